@@ -1,0 +1,590 @@
+Interfaces and data formats
+===========================
+
+This manual fixes every format that crosses a unit boundary, the pins of the
+board, the host protocol and the register map, and the files that the
+testbench, the compiler and the model exchange. Bit 0 is the least
+significant bit. Multi-byte fields on the wire and in files are
+little-endian unless the protocol they come from (Ethernet, IPv4, TCP) says
+otherwise. Sizes shared by RTL and software are defined once in
+``rtl/ips_pkg.sv`` and repeated here.
+
+Variants
+--------
+
+One top level, ``ips_top``, builds both variants from the parameter
+``SENSOR``.
+
+========================  ========  ========
+Parameter                 inline    sensor
+========================  ========  ========
+``SENSOR``                0         1
+verifier clusters         8         10
+threads per cluster       8         8
+payload read requesters   9         11
+program store words       24,576    32,768
+program store EBRs        48        64
+rule load (programs/KB)   64        80
+========================  ========  ========
+
+The program store is interleaved over eight banks so that copies to
+different clusters proceed in parallel. Its depth is a multiple of eight
+EBRs of 512 words, which is why the inline store has 48 EBRs rather than
+the 44 that its rule set alone would need.
+
+Clock domains
+-------------
+
+=====================  ==========  ===================================
+Clock                  Frequency   Logic
+=====================  ==========  ===================================
+``rx_clk[p]``          125 MHz     RGMII receive, FCS check, FIFO write
+``core_clk``           125 MHz     parser, flow engine, SRAM, matcher,
+                                   buffer write, egress, register bus
+``tx_shift_clk``       125 MHz     forwarded TXC only (90 degrees)
+``sram_capture_clk``   125 MHz     SRAM read data capture only
+``verify_clk``         89.29 MHz   dispatcher, store, buffer read,
+                                   arbiter, clusters, frame reader,
+                                   capture
+``bridge_clk``         60 MHz      USB FIFO and command decoder
+``ref_clk``            25 MHz      reset sequencer, monitors, heartbeat
+=====================  ==========  ===================================
+
+Each domain has an active-low reset ``<domain>_rst_n`` that is asserted
+asynchronously and released synchronously by ``reset_sync``. The common
+cells are ``cdc_sync`` (two-flop level), ``cdc_pulse`` (toggle handshake),
+``cdc_fifo`` (Gray-pointer asynchronous FIFO) and ``reset_sync``. A
+``cdc_fifo`` takes both resets, holds both sides empty while either is in
+reset and reports ``wr_ready`` low until both sides are out of reset.
+
+Flow table
+----------
+
+Record
+~~~~~~
+
+A record is 288 bits, ``R[287:0]``, held in four consecutive 72-bit SRAM
+words. Word ``i`` is ``R[72*i+71:72*i]``. SRAM A carries bits 35:0 of a
+word and SRAM B bits 71:36.
+
+=============  ===========  =============================================
+Bits           Field        Meaning
+=============  ===========  =============================================
+31:0           src_ip       IPv4 source address
+63:32          dst_ip       IPv4 destination address
+79:64          src_port     TCP source port
+95:80          dst_port     TCP destination port
+103:96         proto        IP protocol (6)
+105:104        rx_port      receive port of the frames of this record
+106            valid        record holds a flow
+107            blocked      a drop verdict was applied to this flow
+113:108        age          epoch of the last install or hit
+118:114        tail_len     saved tail bytes, 0 to 16
+127:119        flowbits     reserved, zero
+159:128        next_seq     next expected TCP sequence number
+287:160        tail         tail byte ``j`` at ``R[160+8*j +: 8]``
+=============  ===========  =============================================
+
+The tail is right-aligned: the newest byte is ``j = 15`` and the valid
+bytes are ``j = 16 - tail_len`` to 15. Bytes outside the valid range are
+written as zero. The key of a record is bits 105:0, the 5-tuple together
+with the receive port.
+
+Bucket and hash
+~~~~~~~~~~~~~~~
+
+The table has 65,536 buckets of two ways. Way ``w`` of bucket ``b`` starts
+at SRAM word address ``8*b + 4*w``. The bucket of a 5-tuple is computed
+from the 13 key bytes in network order (src_ip, dst_ip, src_port,
+dst_port, proto):
+
+.. code-block:: text
+
+   h      = CRC-32/IEEE of the 13 bytes (as zlib.crc32, initial value
+            0xFFFFFFFF, reflected, final complement)
+   bucket = h[15:0] xor h[31:16]
+
+The receive port is not hashed, so a flow seen on two ports has two
+records in one bucket.
+
+Operations and ownership
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========  =============================================================
+Operation    Action
+===========  =============================================================
+LOOKUP       read both ways, match the key, hit, install or refuse
+WRITEBACK    write tail, tail_len, next_seq, blocked to the owned way,
+             release ownership
+RELEASE      release ownership, record unchanged
+BLOCK        set ``blocked`` in the record of a key if present (inline)
+CLEAR        invalidate every record (512K words), lookups meanwhile
+             answer ``CLEARING``
+===========  =============================================================
+
+An epoch counter of 6 bits advances by one on every LOOKUP after it is
+served. A hit or an install writes ``age = epoch``. The older of two valid
+ways is the one with the larger ``(epoch - age) mod 64``; a tie selects way
+0. A miss installs into an invalid way (way 0 first), otherwise into the
+older way. A way owned by a frame is never chosen. If no way can be chosen
+the lookup is ``REFUSED``. A hit on a record owned by a frame of another
+port is ``BUSY``. Ownership is held in an on-chip table of one entry per
+port, because a flow client issues its next lookup only after the
+write-back or release of its previous frame.
+
+==============  ==============================================================
+Lookup status   Meaning for the frame
+==============  ==============================================================
+HIT             owner of the record, record data returned
+NEW             owner of a freshly installed record (tail_len 0), eviction
+                of a valid victim counted
+BUSY            inspected alone, no ownership, nothing written
+REFUSED         inspected alone, no ownership, nothing written
+CLEARING        inspected alone, no ownership, nothing written
+==============  ==============================================================
+
+Sequence rules
+~~~~~~~~~~~~~~
+
+The parser classifies a TCP segment when both the lookup response and the
+FCS status are known. ``d = (seq - next_seq) mod 2^32``.
+
+================================  ===========  ========================  ============
+Case                              Prefix       Flow operation            Counter
+================================  ===========  ========================  ============
+bad FCS or length                 none         RELEASE if owner          bad_frames
+status BUSY, REFUSED, CLEARING    none         none                      flow_busy etc.
+status NEW                        none         WRITEBACK                 new_flows
+SYN set (HIT)                     none         WRITEBACK, blocked 0      syn_restarts
+HIT, d = 0, payload > 0           saved tail   WRITEBACK                 in_order
+HIT, d = 0, payload = 0           saved tail   RELEASE                   in_order
+HIT, 0 < d < 2^31                 none         WRITEBACK                 out_of_order
+HIT, d >= 2^31                    none         RELEASE                   out_of_order
+================================  ===========  ========================  ============
+
+A WRITEBACK stores ``next_seq = seq + payload_len (+1 if SYN)`` and the
+last ``min(16, n)`` bytes of the bytes inspected, where the inspected bytes
+are the prefix followed by the payload for an in-order segment and the
+payload alone otherwise. A HIT with ``blocked`` set marks the frame
+``blocked`` unless SYN is set. The prefix is the saved tail, so prefix byte
+positions run from ``-tail_len`` to -1.
+
+SRAM port
+~~~~~~~~~
+
+The two 512Kx36 pipelined NoBL SRAMs share address and control and act as
+one 512K x 72 memory with two cycles of read and write latency at
+125 MHz. The controller takes bursts of four (write) or eight (read) words
+and always completes a burst that it has started, also through a reset of
+``core_clk``.
+
+Payload buffer
+--------------
+
+Lines and banks
+~~~~~~~~~~~~~~~
+
+A line is 16 bytes, byte ``i`` at bits ``8*i+7:8*i``. The buffer has 16
+banks of 512 lines, each bank four EBRs of 512 x 36 with one parity bit per
+byte (even parity, bit 8 of each 9-bit lane). Port ``p`` owns a circular
+region of 2,048 lines. Its line ``k`` (0 to 2047) is held in
+
+.. code-block:: text
+
+   bank  = (k + 4*p) mod 16
+   index = 128*p + (k >> 4)
+
+A read address is ``{p[1:0], k[10:0]}``.
+
+Frame layout
+~~~~~~~~~~~~
+
+A frame starts at a line boundary, ``start_line``. Its bytes 0 to
+``hdr_len - 1`` (Ethernet, VLAN, IPv4 and TCP or UDP headers) fill lines
+from ``start_line``. The next line, ``pfx_line``, is the prefix line: the
+saved tail right-aligned, prefix position -1 at byte 15, the rest zero.
+Bytes ``hdr_len`` to ``frame_len - 1`` (payload, then any Ethernet padding)
+fill lines from ``pfx_line + 1``. A frame that is not inspected has
+``hdr_len = frame_len`` and an unused prefix line. ``frame_len`` excludes
+the FCS. Line numbers wrap modulo 2,048.
+
+A buffer position ``q`` (``-pfx_len <= q < payload_len``) is in line
+``pfx_line + 1 + (q >> 4)`` (arithmetic shift), byte ``q & 15``.
+
+Ports
+~~~~~
+
+The write side is in ``core_clk``. Each parser presents one whole line with
+``wr_req``; ``wr_gnt`` accepts it in that cycle. Each bank takes one line
+per cycle and grants rotate among the parsers that request it.
+
+The read side is in ``verify_clk``. Requester 0 is the frame reader
+(egress or capture) with fixed priority; requesters 1 to N are the
+clusters, rotating. A bank grants at most one read per cycle and a
+requester gets at most one grant per cycle. ``rd_valid`` and ``rd_data``
+follow a grant after exactly ``RD_LATENCY`` = 4 cycles.
+
+Frame descriptor
+----------------
+
+The parser closes every frame with a descriptor (``frame_desc_t``). It goes
+to the egress sequencer of its port in ``core_clk`` and, for inspected good
+frames, to the matcher, which forwards it with the hit count to the
+dispatcher.
+
+==============  =====  ==================================================
+Field           Bits   Meaning
+==============  =====  ==================================================
+port            2      receive port
+frame_no        16     per-port count of frames read from the receive FIFO
+start_line      11     first line of the frame in the region
+lines           7      lines used, header, prefix and payload together
+frame_len       11     bytes without FCS
+hdr_len         11     bytes before the payload
+pfx_line        11     line index of the prefix line
+pfx_len         5      prefix bytes, 0 to 16
+payload_len     11     payload bytes
+tuple           104    src_ip, dst_ip, src_port, dst_port, proto
+tcp             1      TCP (else UDP)
+syn             1      TCP SYN flag
+good            1      FCS and length good
+inspect         1      inspected (IPv4 TCP or UDP, not fragment, enabled)
+flow_status     3      0 none, 1 HIT, 2 NEW, 3 BUSY, 4 REFUSED, 5 CLEARING
+in_order        1      prefix applied
+blocked         1      record was blocked (inline drops it)
+hit_count       6      hits that follow on the hit channel (matcher only)
+hit_overflow    1      more than 32 distinct fingerprints (incomplete)
+timestamp       16     ``core_clk`` cycle count at the frame's first byte
+==============  =====  ==================================================
+
+Inspection stream
+-----------------
+
+The parser feeds its matcher one byte per cycle: first the prefix bytes,
+then the payload bytes, each with its position (``-16`` to ``1499``, 12
+bits signed), then a close carrying the descriptor. A frame that is not
+inspected sends only the close, with ``inspect = 0``, and the matcher does
+not forward it.
+
+Fast-pattern matcher
+--------------------
+
+The matcher folds ``A`` to ``Z`` to lower case. At each stream byte
+``i`` with at least four bytes of the frame seen, the window
+``W = b[i-3], b[i-2], b[i-1], b[i]`` (folded) is hashed:
+
+.. code-block:: text
+
+   x      = CRC-32/IEEE of the four bytes (zlib.crc32)
+   idx0   = x[9:0]     tag0 = x[31:10]
+   idx1   = x[19:10]   tag1 = {x[31:20], x[9:0]}
+   idx2   = x[29:20]   tag2 = {x[31:30], x[19:0]}
+
+Table ``t`` has 1,024 entries of 35 bits, ``{valid, fpid[11:0],
+tag[21:0]}`` (two EBRs of 1024 x 18). A window hits table ``t`` when its
+entry at ``idx_t`` is valid with tag ``tag_t``. The CRC is a bijection of
+the four bytes, so index and tag together identify the window and a hit
+is exact. The compiler places each fingerprint in one of its three
+candidate entries.
+
+The fingerprint of a rule is the last four folded bytes of its fast
+pattern; rules whose fast patterns share it share one fingerprint id
+(``fpid``). A hit whose window ends at a negative position is suppressed.
+The hit list of a frame holds each fpid once, in order of its first
+occurrence, with ``hit_end``, the position of the last byte of that first
+occurrence. A frame has at most 32 hits; a 33rd distinct fpid sets
+``hit_overflow`` and is dropped.
+
+Hit channel word (``core_clk`` to ``verify_clk``, per port): ``{fpid[11:0],
+hit_end[10:0]}``.
+
+Program store
+-------------
+
+The store holds 36-bit words, word address ``a`` in bank ``a mod 8``, row
+``a >> 3``. Addresses ``0`` to ``F-1`` hold the map head of each fpid,
+further map words follow, then the programs.
+
+Map word:
+
+=========  ==============================================
+Bits       Field
+=========  ==============================================
+35:21      program address
+20:15      program length in words, minus one
+14:0       next map word of the same fpid, 0 = last
+=========  ==============================================
+
+Program words
+~~~~~~~~~~~~~
+
+A program is at most 64 words, so it fits the thread's slot. Bits 35:32 of
+an instruction word hold the opcode. Pattern and value words that follow an
+instruction carry data in bits 31:0 and zero in bits 35:32.
+
+RULE, opcode 1, always the first word:
+
+=========  ====================================================
+Bits       Field
+=========  ====================================================
+31         action drop (inline drops the frame), else alert
+30:29      protocol, 0 any (TCP or UDP), 1 TCP, 2 UDP
+23:0       sid
+=========  ====================================================
+
+HDR, opcode 2, four value words follow (saddr, daddr, ``{sport_lo,
+sport_hi}``, ``{dport_lo, dport_hi}``, ``lo`` in bits 31:16):
+
+=========  ====================================================
+Bits       Field
+=========  ====================================================
+23         source port range negated
+22         destination port range negated
+21         source address negated
+20         destination address negated
+17:12      source prefix length, 0 to 32
+5:0        destination prefix length, 0 to 32
+=========  ====================================================
+
+CONT, opcode 3, followed by ``ceil(len/4)`` pattern words, pattern byte
+``i`` in word ``i/4`` at bits ``8*(i mod 4)+7:8*(i mod 4)``:
+
+=========  ====================================================
+Bits       Field
+=========  ====================================================
+31         relative (distance and within), else offset and depth
+30         nocase
+29         fast pattern of the rule
+28:23      length minus one (1 to 64 bytes)
+22:11      offset or distance, signed
+10:0       depth or within, 0 = none
+=========  ====================================================
+
+CONTV, opcode 4, is CONT with variables. Word 0 has bits 31:23 as CONT,
+bit 22 offset from variable, bit 21 its variable, bit 20 limit from
+variable, bit 19 its variable. Word 1 holds the constant offset in bits
+31:16 (signed) and the constant limit in bits 15:0. Pattern words follow.
+
+BTEST, opcode 5, one value word follows:
+
+=========  ====================================================
+Bits       Field
+=========  ====================================================
+31         relative
+30         little-endian (binary only)
+29:28      format, 0 binary, 1 decimal, 2 hexadecimal, 3 octal
+27:24      bytes, 1, 2 or 4 binary, 1 to 10 string
+23:21      operator, 0 ``<``, 1 ``>``, 2 ``=``, 3 ``&``, 4 ``^``,
+           5 ``<=``, 6 ``>=``
+20         negate (``!``)
+19:8       offset, signed
+7          compare against variable (value word ignored)
+6          variable
+=========  ====================================================
+
+BEXT, opcode 6, no value word: bits 31:24 as BTEST, 23:22 align (0 none,
+1 to 2, 2 to 4), 21 variable, 20:16 multiplier as a left shift, 15:4
+offset signed.
+
+BJUMP, opcode 7, one value word (post_offset, signed, bits 31:16): bits
+31:24 as BTEST, 23 align to 4, 22 from_beginning, 20:16 multiplier as a
+left shift, 15:4 offset signed.
+
+Option semantics, the step cost and the fast-pattern rule are defined in
+the specification under Rule semantics.
+
+Dispatch and results
+--------------------
+
+The dispatcher starts a thread with a context and copies the program, one
+word per cycle per cluster:
+
+==============  =====  ================================================
+Context field   Bits   Meaning
+==============  =====  ================================================
+port            2
+frame_no        16
+pfx_line        11     prefix line in the region
+pfx_len         5
+payload_len     11
+hit_end         11     end of the first occurrence of the fingerprint
+tuple           104
+tcp             1
+==============  =====  ================================================
+
+A result is ``{cluster, thread, port, frame_no, outcome[1:0], sid[23:0],
+drop}``, outcome 0 no match, 1 match, 2 incomplete (step budget), 3
+cancelled.
+
+A verdict (``verify_clk`` to ``core_clk``) is ``{port, frame_no[15:0],
+drop, alerted, incomplete, guarded}``. An alert is ``{port, frame_no,
+sid, drop, incomplete}``. A cancel (``core_clk`` to ``verify_clk``) is
+``{port, frame_no}``. The verdict of a cancelled frame carries ``guarded``
+and is the acknowledgement of the cancel.
+
+Host bridge
+-----------
+
+The bridge is a synchronous 245-style FIFO: ``usb_clk`` 60 MHz from the
+bridge, ``usb_data[7:0]``, ``usb_rxf_n`` (host data available),
+``usb_txe_n`` (room for upstream data), ``usb_rd_n``, ``usb_wr_n``,
+``usb_oe_n`` and ``usb_siwu_n``.
+
+Host commands:
+
+=====  ==============================================  =================
+Byte   Command and arguments                           Response
+=====  ==============================================  =================
+0x52   ``R`` address[15:0]                             0xA1 status data[31:0]
+0x57   ``W`` address[15:0] data[31:0]                 none
+0x54   ``T`` table[7:0] address[23:0] count[15:0],     none
+       then count words of 8 bytes
+0x00   no operation                                    none
+=====  ==============================================  =================
+
+Any other command byte sets ``STATUS.command_error`` and is skipped.
+
+Upstream packets, register responses first:
+
+=====  ===========================================================
+Byte   Packet
+=====  ===========================================================
+0xA1   status (0 ok, 1 no register), data[31:0]
+0xB1   alert: port, frame_no[15:0], sid[31:0], flags, frame_len[15:0]
+0xB2   frame: port, frame_no[15:0], length[15:0], bytes
+0xB3   frame not exported: port, frame_no[15:0]
+=====  ===========================================================
+
+Alert flags: bit 0 drop, bit 1 incomplete, bit 2 guarded.
+
+Tables
+~~~~~~
+
+=====  ==========================  =======  ======  ======================
+Table  Contents                    Words    Bits    Written to
+=====  ==========================  =======  ======  ======================
+0      matcher table 0             1,024    35      all four matchers
+1      matcher table 1             1,024    35      all four matchers
+2      matcher table 2             1,024    35      all four matchers
+3      program store               24,576 / 36      dispatcher
+                                   32,768
+=====  ==========================  =======  ======  ======================
+
+A table word is accepted only while ``STATUS.quiescent`` is set.
+Otherwise it is discarded, ``TABLE_ERRORS`` counts it and
+``STATUS.table_error`` is set.
+
+Register map
+------------
+
+Registers are 32 bits at byte addresses. Counters wrap and are cleared only
+by a reset of their domain.
+
+=========  ===============  ====  ============================================
+Address    Name             Type  Contents
+=========  ===============  ====  ============================================
+0x0000     ID               R     0x49505300 plus ``SENSOR``
+0x0004     CONTROL          RW    0 inspect_enable, 1 overload_drop,
+                                  2 heartbeat_enable, 7:4 port_enable
+0x0008     STATUS           R     0 quiescent, 1 pll_lock, 2 heartbeat,
+                                  3 flow_clear_busy, 7:4 rx_clock_alive,
+                                  8 table_error, 9 command_error (sticky)
+0x000C     SCRATCH          RW
+0x0010     FLOW_CLEAR       W     1 starts a clear of the flow table
+0x0014     GUARD_LIMIT      RW    ``core_clk`` cycles, reset 5,625 (45 us)
+0x0018     STATUS_CLEAR     W     1 to clear the sticky bits of STATUS
+0x001C     TABLE_ERRORS     R     refused table words
+0x0100     MAC              R     port ``p`` at ``0x0100 + 0x20*p``:
+                                  +0 rx_frames, +4 rx_bytes,
+                                  +8 rx_fcs_errors, +C rx_length_errors,
+                                  +10 rx_overflows, +14 rx_flushes,
+                                  +18 tx_frames, +1C tx_bytes
+0x0200     PARSER           R     port ``p`` at ``0x0200 + 0x40*p``:
+                                  +0 frames, +4 inspected, +8 uninspected,
+                                  +C fragments, +10 bad_frames,
+                                  +14 in_order, +18 out_of_order,
+                                  +1C new_flows, +20 flow_busy,
+                                  +24 flow_refused, +28 hit_overflows,
+                                  +2C flushed_frames, +30 blocked_frames,
+                                  +34 syn_restarts, +38 flow_clearing
+0x0300     FLOW             R     +0 lookups, +4 hits, +8 misses,
+                                  +C installs, +10 evictions, +14 refused,
+                                  +18 busy, +1C writebacks, +20 releases,
+                                  +24 clears, +28 lookups_during_clear,
+                                  +2C blocks
+0x0400     DISPATCH         R     +0 frames, +4 programs_dispatched,
+                                  +8 programs_retired, +C rules_matched,
+                                  +10 programs_incomplete,
+                                  +14 guard_cancels, +18 verdicts,
+                                  +1C copy_words, +20 busy_cycles
+0x0480     ARBITER          R     +0 grants, +4 conflict_stalls, +8 cycles
+0x0500     EGRESS           R     port ``p`` at ``0x0500 + 0x10*p``:
+                                  +0 forwarded, +4 dropped,
+                                  +8 uninspected_forwarded, +C guarded
+0x0600     EXPORT           R     +0 alert_records, +4 frames_exported,
+                                  +8 frames_not_exported, +C records_lost
+0x0700     HEARTBEAT        R     +0 last trip cause, +4 trips
+=========  ===============  ====  ============================================
+
+Test files
+----------
+
+Traffic
+~~~~~~~
+
+One file per receive port, one frame per line:
+
+.. code-block:: text
+
+   <gap> <kind> <hex bytes>
+
+``gap`` is the idle time before the frame in byte times (at least 12),
+``kind`` is ``G`` (good), ``F`` (bad FCS) or ``E`` (receive error at the
+middle byte), and the bytes are the frame from the destination address to
+the end of the payload or padding, without preamble or FCS. The PHY model
+adds preamble, SFD and the FCS. Lines starting with ``#`` are comments.
+
+Flow-engine operation log
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench writes one line per flow-engine operation in the order the
+engine serves them:
+
+.. code-block:: text
+
+   L <port> <frame_no> <status> <way>     lookup, status HIT NEW BUSY
+                                          REFUSED CLEARING
+   W <port> <frame_no>                    write-back
+   R <port> <frame_no>                    release
+   B <port> <frame_no>                    block
+   CB                                     clear begins
+   CE                                     clear ends
+
+The model derives each port's own sequence of operations from its input
+frames and fails when the log omits, adds, changes or reorders any of
+them. It takes only the interleaving between ports from the log and
+computes every status itself.
+
+Outputs
+~~~~~~~
+
+=================  ===========================================================
+File               Lines
+=================  ===========================================================
+``tx_p<n>.txt``    ``<hex bytes>`` of each frame transmitted on port ``n``,
+                   without preamble and FCS
+``verdicts.txt``   ``<port> <frame_no> <drop> <alerted> <incomplete>
+                   <guarded>``
+``alerts.txt``     ``<port> <frame_no> <sid> <flags>``
+``frames.txt``     ``<port> <frame_no> <hex bytes>`` (sensor exports)
+``counters.txt``   ``<name> <value>`` for every register at the end
+=================  ===========================================================
+
+Compiler output
+~~~~~~~~~~~~~~~
+
+The compiler writes ``tables.hex``, one table word per line as
+``<table> <address> <hex data>``, the host command stream
+``tables.bin`` that loads it through the bridge, and ``report.txt`` with
+words, steps and store use per rule, the totals and every rejected sid
+with its reason.

@@ -1,0 +1,4 @@
+`verilator_config
+lint_off -rule UNUSEDPARAM -file "*/ips_pkg.sv"
+lint_off -rule UNUSEDSIGNAL -file "*/ips_pkg.sv"
+lint_off -rule SYNCASYNCNET -file "*/cdc_fifo.sv"

@@ -1,6 +1,269 @@
 Rule-option verification engine
 ===============================
 
+The engine inspects four gigabit Ethernet ports. Each received frame is
+parsed, its TCP flow is looked up in a table held in two external SRAMs,
+its bytes are written once into an on-chip payload buffer, and its prefix
+and payload are scanned by the port's fast-pattern matcher. Every
+fingerprint hit dispatches the compiled programs of its rules to threads of
+the verifier clusters, which re-read the payload through the bank-conflict
+arbiter and evaluate the rule options. The verdicts decide what the inline
+variant forwards and what the sensor variant exports. Formats, ports and
+registers are defined in the interface manual (``doc/interface.rst``). The
+pin and bank plan is in ``doc/pins.rst`` and the flow-engine protocol and
+its models in ``doc/flow_protocol.rst``.
+
+Variants
+--------
+
+=======================  ==========================  ==========================
+                         inline                      sensor
+=======================  ==========================  ==========================
+ports                    two segments, 0 with 1 and  four receive-only taps
+                         2 with 3
+verifier clusters        8                           10
+rule set                 2,000 rules                 3,000 rules
+rule load                64 programs per KB          80 programs per KB
+output                   forwards or drops, exports  exports alert records and
+                         alert records               flagged frames
+=======================  ==========================  ==========================
+
+Both are built from ``rtl/ips_top.sv`` with the parameter ``SENSOR``. The
+shell (MACs, SRAM interface, bridge, clocks, resets, heartbeat, pins and
+constraints) is the same in both.
+
+Sizing against the estimates
+----------------------------
+
+Three figures of the requirements' estimate table are overridden by
+external figures, and the arithmetic is kept here.
+
+Program store. The rule sets hold 2,000 and 3,000 rules. A rule takes one
+map word and its program, which averages under ten 36-bit words in the
+team's rule set, so the stores need about 21,000 and 31,000 words. The
+store is interleaved over eight banks so that eight copy links can read it
+in one cycle, which makes its depth a multiple of eight EBRs of 512 words:
+48 EBRs (24,576 words) inline and 64 EBRs (32,768 words) sensor, against
+24 and 32 in the estimate.
+
+Read crossbar. A grant returns one aligned 16-byte line from any of 16
+banks to any of 9 (inline) or 11 (sensor) requesters. A 16-to-1 select of
+128 bits costs about 9 LUT4 per bit, about 1,150 LUTs per requester, so the
+buffer and arbiter need about 11,600 and 14,000 LUTs against 5,500 and
+6,200.
+
+Matcher tables. Three exact hash tables of 1,024 entries of 35 bits take
+six EBRs per matcher, as estimated. The per-frame hit list is kept in
+registers rather than an EBR.
+
+SRAM bus. Two independent 512Kx36 buses need 114 pins, more than banks 0
+and 1 hold, so the two devices share address and control and act as one
+512K x 72 memory (interface manual, SRAM port).
+
+Measured LUT and EBR figures per unit are kept with each full run in
+``runs/``.
+
+Clocks and crossings
+--------------------
+
+=====================  ==========  =====================================
+Clock                  Frequency   Source
+=====================  ==========  =====================================
+rx_clk[0..3]           125 MHz     PHY RXC, +/-100 ppm, PCLKT pin
+core_clk               125 MHz     PLL CLKOP, VCO 625 MHz from 25 MHz
+tx_shift_clk           125 MHz     PLL CLKOS, 90 degrees
+sram_capture_clk       125 MHz     PLL CLKOS2
+verify_clk             89.29 MHz   PLL CLKOS3, VCO / 7
+bridge_clk             60 MHz      USB bridge CLKOUT, general pin
+ref_clk                25 MHz      oscillator
+=====================  ==========  =====================================
+
+verify_clk is set by the instruction rate. At the stated load a cluster
+must finish a program every 24.1 verify_clk cycles (Load budget), and
+625/7 MHz is the highest division of the VCO that the verifier closes
+with margin.
+
+Every crossing is one of three cells. ``cdc_fifo`` passes Gray-coded
+pointers through two flops, so each pointer bit may take any delay below
+one destination period, and the bits of one pointer must arrive within one
+destination period of each other. ``cdc_pulse`` passes a toggle through
+two flops and needs pulses at least three destination cycles apart.
+``cdc_sync`` passes a level.
+
+==============================  =================  ==================  ===========================
+Signal                          From               To                  Cell
+==============================  =================  ==================  ===========================
+receive bytes and status        rx_clk[p]          core_clk            cdc_fifo 2048 x 10
+receive error events            rx_clk[p]          core_clk            cdc_pulse
+hits                            core_clk           verify_clk          cdc_fifo 64 x 23 per port
+closing descriptors             core_clk           verify_clk          cdc_fifo 16 deep per port
+latency-guard cancels           core_clk           verify_clk          cdc_fifo
+verdicts                        verify_clk         core_clk            cdc_fifo
+forwarded lines                 verify_clk         core_clk            cdc_fifo per port
+payload lines                   core_clk write     verify_clk read     dual-clock EBR, see below
+register requests, table words  bridge_clk         core_clk            cdc_fifo
+program-store words             core_clk           verify_clk          cdc_fifo
+register responses              core_clk           bridge_clk          cdc_fifo
+upstream packet bytes           verify_clk         bridge_clk          cdc_fifo
+counter snapshots               verify_clk         core_clk            request and acknowledge
+configuration levels            core_clk           verify_clk, ref     cdc_sync
+stall and alive flags           all                ref_clk             cdc_sync
+resets                          ref_clk            all                 reset_sync
+==============================  =================  ==================  ===========================
+
+SRAM read data is captured by sram_capture_clk, which comes from the same
+VCO as core_clk with a fixed phase, so that path is timed as a synchronous
+transfer and is not a crossing.
+
+The payload EBRs are written in core_clk and read in verify_clk. A line is
+read only after the closing descriptor of its frame has passed through a
+``cdc_fifo``, which takes at least two verify_clk cycles after the write,
+and a line is written again only after the frame's region has been
+released in core_clk, which follows the last read by a ``cdc_fifo``
+crossing. No address is therefore read and written in the same interval.
+The routed-delay bound of every crossing is checked on the routed design by
+``syn/report.py`` against one destination period.
+
+Resets
+------
+
+Every domain has its own reset, asserted asynchronously and released by a
+synchronizer in that domain. A ``cdc_fifo`` holds both sides empty while
+either side is in reset and its write side is not ready until both sides
+are out of reset, so no port accepts a transfer while the logic behind it
+is in reset. Configuration registers are on a power-on reset of their own,
+and the rule tables (matcher tables, program store) are EBR contents that
+no reset touches.
+
+====================  =====================================================================
+Reset                 Effect
+====================  =====================================================================
+rx_clk[p]             The MAC receive logic and the receive FIFO are emptied. The parser
+                      sees the flush, closes the frame in progress as bad, releases its
+                      flow ownership and counts it (flushed_frames). Other ports, the flow
+                      table and the counters are unaffected.
+core_clk datapath     The verify_clk datapath is reset with it, because every frame in
+                      flight has state in both. Frames in flight are lost and the payload
+                      buffer is empty again. The flow engine clears its ownership table,
+                      after the SRAM controller has finished the burst it started. The
+                      flow records stay. The MACs discard the frame whose bytes were
+                      refused until the next SFD and count it (rx_flushes). Counters of the
+                      two domains restart from zero.
+verify_clk datapath   Resets the core_clk datapath with it, for the same reason, with the
+                      same effects.
+bridge_clk            A host command in progress is lost and the bridge waits for the next
+                      command byte. Configuration, tables and traffic are unaffected.
+ref_clk               Only at power-on. It holds every other reset.
+====================  =====================================================================
+
+Heartbeat and recovery
+----------------------
+
+The heartbeat pin toggles every 50 us from ref_clk while the engine is
+healthy. It stops when any of these holds:
+
+* PLL lock is low.
+* An enabled port has shown no rx_clk edge for 64 us.
+* A stage has work pending and has made no progress for 64 us (receive
+  FIFO, flow engine, dispatcher, egress and capture, each with its own
+  ``stall_watch`` in its own clock).
+* The core_clk or verify_clk alive toggle has not changed for 64 us.
+
+================================  ===========  =====================================
+Cause                             Detection    Heartbeat stopped after
+================================  ===========  =====================================
+PLL lock low                      < 1 us       at most 51 us
+lost rx_clk                       64 us        at most 115 us
+stalled stage                     64 us        at most 116 us
+core_clk or verify_clk stopped    64 us        at most 115 us
+================================  ===========  =====================================
+
+Each figure adds at most one 50 us toggle interval and two ref_clk
+synchronizer cycles, well inside the 1 ms that the bypass relays allow.
+Overload is never a stall, because the latency guard keeps every stage
+moving.
+
+Recovery needs no reload. A lost rx_clk resets that port's receive domain
+until the clock has run for 1 ms. A lost lock holds the PLL domains in
+reset until relock, then the flow table is cleared (524,288 words at one
+per cycle, 4.2 ms) while lookups answer CLEARING and are counted. A stall
+resets the core_clk and verify_clk datapaths. The heartbeat resumes after
+1 ms of health.
+
+Load budget
+-----------
+
+At 1,518-byte frames a port carries 1,460 payload bytes every 12.30 us,
+so four ports carry 474.6 MB/s of payload.
+
+===========================================  ========  ========
+Quantity                                     inline    sensor
+===========================================  ========  ========
+programs per second                          29.7 M    37.1 M
+programs per cluster per second              3.71 M    3.71 M
+verify_clk cycles available per program      24.1      24.1
+cycles per program at 80% utilization        19.3      19.3
+===========================================  ========  ========
+
+A program holds its cluster for the larger of its copy words and its
+steps. The reference program mix is taken from the team's rule sets by the
+compiler report, and the measured cycles per program, payload reads per
+program and grants per cycle come from the rate runs of ``tb/run_top.py``.
+Both are recorded with each release run in ``runs/``.
+
+Flow-engine bandwidth. At 64-byte frames the four ports bring 5.95 M
+lookups per second. A lookup reads eight words and a write-back writes
+four, which is 57% of the 125 MHz SRAM bus, or 76% when a miss installs
+its record before the write-back.
+
+Payload writes. Four ports write 31.25 M lines per second, a quarter of a
+line per core_clk cycle against 16 banks that each take one line per
+cycle.
+
+Payload reads. Requester 0 takes about 0.35 lines per verify_clk cycle
+when the inline variant forwards every frame. The clusters take what their
+programs read. With ``k`` requests on random banks a cycle grants about
+``16 * (1 - (15/16)^k)`` of them, 7.6 for ten requests, so the arbiter
+keeps its 20% headroom while the clusters ask for fewer than about six
+lines per cycle.
+
+Inline latency
+--------------
+
+Latency runs from the first byte at the receive pins to the first byte at
+the transmit pins.
+
+=====================================  ==========
+Part, 1,518-byte frame                 Time
+=====================================  ==========
+reception                              12.3 us
+parser hold and matcher lag            up to 1 us
+verification under the stated load     about 10 us
+egress queueing behind one frame       up to 12.3 us
+transmit start                         under 1 us
+total                                  about 37 us
+=====================================  ==========
+
+The latency guard acts on an inspected frame still without a verdict at
+``GUARD_LIMIT`` (45 us) after its first byte. It cancels the frame's
+programs, and the frame is released only when the dispatcher has issued
+its guarded verdict, which it does once every thread of the frame has
+stopped and its reads have returned. The inline variant then forwards or
+drops the frame by ``CONTROL.overload_drop``, and the sensor marks its
+alert records incomplete. At the stated load the guard never fires.
+
+Table writes
+------------
+
+Rule tables may be written only while inspection is disabled. Clearing
+``CONTROL.inspect_enable`` takes effect at each port's next frame
+boundary, and the inline variant then forwards every frame uninspected and
+counts it. ``STATUS.quiescent`` is set once every port has passed its
+boundary and no inspected frame is outstanding in a matcher, the
+dispatcher, a cluster or egress. A table word written before that is
+discarded, counted in ``TABLE_ERRORS`` and flagged in
+``STATUS.table_error``.
+
 Rule semantics
 --------------
 

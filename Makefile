@@ -1,0 +1,59 @@
+BUILD ?= build
+PYTHON ?= python3
+JOBS ?= 8
+VARIANTS := inline sensor
+SEEDS := 1 2 3 4
+
+RTL_PKG := rtl/ips_pkg.sv
+RTL := $(filter-out $(RTL_PKG),$(wildcard rtl/*.sv))
+LINT_CFG := $(wildcard rtl/lint*.vlt)
+
+.PHONY: test lint pytest unit tb synth pack mutants release pnr model clean
+
+# the CI entry point
+test:
+	$(MAKE) -j$(JOBS) lint pytest unit tb synth-inline synth-sensor
+	$(MAKE) pack mutants
+	@echo "all checks passed"
+
+lint:
+	verilator --lint-only -Wall $(LINT_CFG) $(RTL_PKG) $(RTL) --top-module ips_top -GSENSOR=0
+	verilator --lint-only -Wall $(LINT_CFG) $(RTL_PKG) $(RTL) --top-module ips_top -GSENSOR=1
+
+pytest:
+	$(PYTHON) -m pytest -q tests
+
+unit:
+	@set -e; for script in tb/unit/*/run.sh; do echo "== $$script"; sh $$script; done
+
+tb:
+	$(PYTHON) tb/run_top.py --config short --variant inline
+	$(PYTHON) tb/run_top.py --config short --variant sensor
+
+synth: synth-inline synth-sensor
+
+synth-%:
+	sh syn/synth.sh $* $(BUILD)/synth/$*
+
+pack:
+	sh syn/pack.sh inline $(BUILD)/synth/inline
+	sh syn/pack.sh sensor $(BUILD)/synth/sensor
+
+mutants:
+	$(PYTHON) tools/mutate.py run --table tests/mutants.tsv --work $(BUILD)/mutants
+
+# full-size runs outside CI
+pnr:
+	@set -e; for v in $(VARIANTS); do for s in $(SEEDS); do \
+	  sh syn/pnr.sh $$v $$s $(BUILD)/pnr/$$v-seed$$s & done; done; wait
+	$(PYTHON) syn/report.py --runs $(BUILD)/pnr --synth $(BUILD)/synth
+
+release: synth pnr
+	$(PYTHON) tb/run_top.py --config full --variant inline
+	$(PYTHON) tb/run_top.py --config full --variant sensor
+
+model:
+	sh formal/run.sh $(BUILD)/formal
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb $(BUILD)/mutants $(BUILD)/formal

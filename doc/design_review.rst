@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and read only the requirements and the plan. Each fault below comes
+with the case that shows it. The architecture was changed as listed, and
+no requirement was eased. The last column names the test or run that
+covers the case and its state at the commit of this file.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, state
+   * - R1
+     - Back-to-back in-order segments of one flow on one port. The next
+       lookup comes about 58 byte times after the previous frame ends,
+       while that frame still owns its record because its write-back waits
+       for the matcher, so a straddling pattern is missed.
+     - high
+     - Write-back at the FCS status. A flow client holds its next lookup
+       until the previous write-back or release is issued, and the engine
+       serves each port in order.
+     - Parser unit test of back-to-back in-order segments with straddling
+       fingerprints. Top-level scenario ``backtoback`` (full run).
+   * - R2
+     - Port 2 owns Q, port 0 evicts P for X, port 1 looks up Y early or
+       late. The lookup order is the same, but Y is refused in one case
+       and evicts X in the other, so the model cannot follow the lookup
+       order alone.
+     - high
+     - The testbench logs every flow-engine operation in service order.
+       The model replays the interleaving and computes every outcome
+       itself.
+     - Flow-engine unit test of the cross-port case. Top-level scenario
+       ``churn`` compared frame for frame.
+   * - R3
+     - A store of 24 and 32 EBRs holds 12,288 and 16,384 words, but the
+       rule sets need about 21,000 and 31,000.
+     - high
+     - The store is sized from the rule sets (48 and 64 EBRs, arithmetic in
+       the specification). The compiler reports words per rule and names
+       the sids that do not fit.
+     - Compiler tests with the oversize rule set. Both variants load their
+       full sets in the release run.
+   * - R4
+     - ``content:"user"; nocase`` as fast pattern against ``USER admin``.
+       The folding matcher hits, a case-exact confirm fails, and the alert
+       is lost.
+     - high
+     - The confirm uses the content's own case mode.
+     - Verifier unit test of nocase. Top-level scenario ``mixedcase``.
+   * - R5
+     - Region bases on multiples of 16 lines make four ports fed the same
+       traffic in step write one bank every cycle.
+     - medium
+     - Line ``k`` of port ``p`` is in bank ``(k + 4p) mod 16``. Parsers
+       write whole lines under a rotating grant.
+     - Payload-buffer unit test of simultaneous writes. Top-level scenario
+       ``lockstep`` with no receive overflow.
+   * - R6
+     - A payload of one repeated fast pattern gives 1,457 dispatches. The
+       guard frees the region while threads still read it and the late
+       verdict is taken by the next frame.
+     - high
+     - Verdicts carry port and frame number. The guard cancels, and the
+       region is freed only after the guarded verdict. A rule is dispatched
+       once per frame and a program has a step budget.
+     - Dispatcher and egress unit tests of cancel. Top-level scenario
+       ``adversarial``.
+   * - R7
+     - A 1 us receive-domain reset at byte 600 of frame F makes the parser
+       read the next frame G as the rest of F and forward a spliced frame.
+     - high
+     - The receive FIFO flags its flush, the parser closes the frame as bad,
+       and the MAC discards a refused frame until the next SFD.
+     - MAC and parser unit tests of flush. Top-level reset events of the
+       short configuration.
+   * - R8
+     - The host disables inspection mid-frame and writes tables at once,
+       so the frame's programs run partly against new programs.
+     - medium
+     - ``STATUS.quiescent`` gates table writes, and early writes are
+       refused with an error status.
+     - Shell unit test of refusal. Top-level event of the short
+       configuration.
+   * - R9
+     - A hung stage keeps frames out of the buffer, so no frame ages and the
+       heartbeat never stops; sensor overload is mistaken for a stall.
+     - medium
+     - A 64 us progress watchdog per stage fires only with work pending.
+       The latency guard keeps overload moving in both variants.
+     - Shell unit test of trip and recovery. Top-level lost-clock event.
+   * - R10
+     - A stall reset between the words of a write-back leaves a record with
+       one flow's key and another's tail.
+     - medium
+     - The SRAM controller completes a started burst before its reset
+       takes effect. After a lost lock the table is cleared.
+     - Flow-engine unit test of reset in mid write-back.
+   * - R11
+     - A 16-byte window at any offset needs a bank select and byte rotate
+       per output bit, far over the LUT estimate.
+     - high
+     - A grant returns one aligned line and the cluster aligns bytes.
+     - Out-of-context timing of the buffer and the cluster, and the
+       per-unit LUT figures of the full run.
+   * - R12
+     - A 17-byte scan touches two banks every step, and a rotating arbiter
+       grants about 4.9 of 10 requests.
+     - high
+     - A thread keeps its last two lines and reads one new line per step.
+     - Verifier unit test of line reuse. Grants per cycle in the rate runs.
+   * - R13
+     - The 24.1-cycle budget ignores the copy link.
+     - medium
+     - A program holds its cluster for the larger of copy words and steps.
+       The compiler reports words per rule.
+     - Rate runs at 64 and 80 programs per KB.
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, state
+   * - S1
+     - Inline. S2 completes a straddling pattern and is dropped, but its
+       tail was already written to the record. TCP retransmits S2, which is
+       now behind the expected sequence number, is inspected alone and is
+       forwarded.
+     - high
+     - A drop of a TCP frame with a record blocks the record. Later
+       payload segments of the flow are dropped until a SYN restarts it,
+       and a per-port register catches segments already past their lookup.
+     - Egress unit test of the blocked register, flow-engine unit test of
+       BLOCK. Model rule in ``ipsmodel``.
+   * - S2
+     - A duplicate of an old segment rewrites the record, so the next
+       in-order segment loses its prefix.
+     - high
+     - Sequence numbers are compared modulo 2^32. An older segment leaves
+       the record unchanged, a newer one replaces it, a SYN restarts it.
+     - Parser unit test of the sequence table. Top-level scenario
+       ``reorder``.
+   * - S3
+     - A flow seen on two ports shares one record, so each port's in-order
+       stream looks out of order.
+     - medium
+     - The receive port is part of the stored key. The bucket hash stays
+       on the 5-tuple.
+     - Flow-engine unit test of two ports with one 5-tuple. Top-level
+       scenario ``twoport``.
+   * - S4
+     - The model replays the engine's own log, so a flow client that
+       issues operations in the wrong order or kind passes.
+     - medium
+     - The model derives each port's operations from its frames and fails
+       on any missing, added, changed or reordered operation, taking only
+       the interleaving from the log.
+     - Model tests with a corrupted log.

@@ -1,0 +1,275 @@
+import argparse
+import sys
+from collections import defaultdict
+
+from .device import DeviceError, DeviceOutputs, counter_addresses, lookup_counter, write_outputs
+from .model import FLAG_GUARDED, LogError, Model
+from .packet import PORTS, TrafficError, read_disabled, read_traffic
+from .rules import load_rules
+
+SHOWN = 20
+
+
+class Tally:
+    def __init__(self, verbose):
+        self.passed = 0
+        self.failed = 0
+        self.shown = defaultdict(int)
+        self.verbose = verbose
+
+    def check(self, ok, group, message):
+        if ok:
+            self.passed += 1
+            return
+        self.fail(group, message)
+
+    def fail(self, group, message):
+        self.failed += 1
+        self.shown[group] += 1
+        if self.verbose or self.shown[group] <= SHOWN:
+            print(f"FAIL {group}: {message}")
+        elif self.shown[group] == SHOWN + 1:
+            print(f"FAIL {group}: further failures not shown")
+
+
+def load_inputs(args):
+    ruleset = load_rules(args.rules)
+    ports = read_traffic(args.traffic)
+    if args.disabled:
+        for port, first, last in read_disabled(args.disabled):
+            for frame in ports[port][first:last + 1]:
+                frame.enabled = False
+    return ruleset, ports
+
+
+def read_log(path):
+    with open(path, encoding="ascii") as handle:
+        return [(number, raw.strip()) for number, raw in enumerate(handle, 1)
+                if raw.strip() and not raw.startswith("#")]
+
+
+def candidates(ports):
+    table = defaultdict(list)
+    for frames in ports:
+        for frame in frames:
+            if frame.inspected:
+                table[(frame.port, frame.frame_no)].append(frame)
+    return table
+
+
+def assign_verdicts(device, ports, tally):
+    table = candidates(ports)
+    used = defaultdict(int)
+    assigned = {}
+    for port, frame_no, verdict in device.verdicts:
+        key = (port, frame_no)
+        if used[key] >= len(table[key]):
+            tally.fail("verdict", f"port {port} frame {frame_no}: verdict for no inspected frame")
+            continue
+        frame = table[key][used[key]]
+        used[key] += 1
+        assigned[(frame.port, frame.index)] = verdict
+    return assigned
+
+
+def group_alerts(device):
+    grouped = defaultdict(list)
+    for port, frame_no, sid, flags in device.alerts:
+        grouped[(port, frame_no)].append((sid, flags))
+    return grouped
+
+
+def guarded_inputs(assigned, grouped, ports):
+    given = {}
+    for frames in ports:
+        for frame in frames:
+            verdict = assigned.get((frame.port, frame.index))
+            if verdict is None or not verdict.guarded:
+                continue
+            alerts = [a for a in grouped.get((frame.port, frame.frame_no), []) if a[1] & FLAG_GUARDED]
+            given[(frame.port, frame.index)] = (verdict, sorted(alerts))
+    return given
+
+
+def compare_transmit(model_frames, device_frames, port, tally):
+    i = j = 0
+    while i < len(model_frames) or j < len(device_frames):
+        if i < len(model_frames) and j < len(device_frames) and model_frames[i].data == device_frames[j]:
+            tally.passed += 1
+            i += 1
+            j += 1
+            continue
+        if i >= len(model_frames):
+            tally.fail("transmit", f"port {port}: extra frame {j} ({len(device_frames[j])} bytes)")
+            j += 1
+            continue
+        frame = model_frames[i]
+        where = f"port {port}: frame from port {frame.port} frame {frame.frame_no}"
+        if j >= len(device_frames):
+            tally.fail("transmit", f"{where} missing")
+            i += 1
+        elif i + 1 < len(model_frames) and model_frames[i + 1].data == device_frames[j]:
+            tally.fail("transmit", f"{where} missing")
+            i += 1
+        elif j + 1 < len(device_frames) and frame.data == device_frames[j + 1]:
+            tally.fail("transmit", f"port {port}: extra frame {j} before {where}")
+            j += 1
+        else:
+            tally.fail("transmit", f"{where} differs from transmitted frame {j}")
+            i += 1
+            j += 1
+
+
+def compare_frames(model, outputs, device, assigned, grouped, tally):
+    verdict_frames = 0
+    for frame, verdict in outputs.verdicts:
+        got = assigned.get((frame.port, frame.index))
+        where = f"port {frame.port} frame {frame.frame_no}"
+        verdict_frames += 1
+        if got is None:
+            tally.fail("verdict", f"{where}: missing, model {verdict.fields()}")
+        else:
+            tally.check(got == verdict, "verdict", f"{where}: device {got.fields()}, model {verdict.fields()}")
+
+    taken = defaultdict(int)
+    seen_keys = set()
+    for frame, alerts in outputs.alerts:
+        key = (frame.port, frame.frame_no)
+        seen_keys.add(key)
+        pool = grouped.get(key, [])
+        start = taken[key]
+        guarded = assigned.get((frame.port, frame.index))
+        if guarded is not None and guarded.guarded:
+            got = sorted(a for a in pool[start:] if a[1] & FLAG_GUARDED)
+            taken[key] = len(pool)
+        else:
+            got = sorted(pool[start:start + len(alerts)])
+            taken[key] = start + len(alerts)
+        if alerts or got:
+            tally.check(got == alerts, "alert", f"port {frame.port} frame {frame.frame_no}: "
+                        f"device {got}, model {alerts}")
+    for key, pool in grouped.items():
+        extra = pool[taken[key]:] if key in seen_keys else pool
+        for sid, flags in extra:
+            tally.fail("alert", f"port {key[0]} frame {key[1]}: extra alert sid {sid} flags {flags}")
+
+    if not model.sensor:
+        for port in range(PORTS):
+            compare_transmit(outputs.transmit[port], device.transmit[port], port, tally)
+        for port, frame_no, _ in device.exports:
+            tally.fail("export", f"port {port} frame {frame_no}: frame export from the inline variant")
+    else:
+        for port in range(PORTS):
+            for index, _ in enumerate(device.transmit[port]):
+                tally.fail("transmit", f"port {port}: frame {index} transmitted by the sensor")
+    return verdict_frames
+
+
+def compare_exports(model, outputs, device, tally):
+    expected = defaultdict(list)
+    for frame in outputs.exports:
+        expected[(frame.port, frame.frame_no)].append(frame)
+    used = defaultdict(int)
+    not_exported = []
+    matched = set()
+    for port, frame_no, data in device.exports:
+        key = (port, frame_no)
+        if used[key] >= len(expected[key]):
+            tally.fail("export", f"port {port} frame {frame_no}: exported but not flagged by the model")
+            continue
+        frame = expected[key][used[key]]
+        used[key] += 1
+        matched.add(id(frame))
+        if data is None:
+            not_exported.append(frame)
+            tally.passed += 1
+        else:
+            tally.check(data == frame.data, "export", f"port {port} frame {frame_no}: bytes differ")
+    for frame in outputs.exports:
+        if id(frame) not in matched:
+            tally.fail("export", f"port {frame.port} frame {frame.frame_no}: flagged frame not exported")
+    return not_exported
+
+
+def compare_counters(expected, device, tally):
+    addresses = counter_addresses()
+    for name, value in expected.items():
+        got = lookup_counter(device.counters, name, addresses[name])
+        if got is None:
+            tally.fail("counter", f"{name} missing")
+        else:
+            tally.check(got == value & 0xFFFFFFFF, "counter", f"{name}: device {got}, model {value}")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m ipsmodel.compare")
+    parser.add_argument("--variant", required=True, choices=("inline", "sensor"))
+    parser.add_argument("--rules", required=True)
+    parser.add_argument("--traffic", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--device", required=True)
+    parser.add_argument("--disabled", help="frames with inspection disabled, <port> <first> [<last>]")
+    parser.add_argument("--overload-drop", action="store_true", help="CONTROL.overload_drop was set")
+    parser.add_argument("--expect", help="also write the model's outputs to this directory")
+    parser.add_argument("--verbose", action="store_true")
+    args = parser.parse_args(argv)
+    tally = Tally(args.verbose)
+    sensor = args.variant == "sensor"
+
+    try:
+        ruleset, ports = load_inputs(args)
+        device = DeviceOutputs(args.device, sensor)
+        log = read_log(args.log)
+    except (OSError, TrafficError, DeviceError) as error:
+        print(f"ERROR {error}")
+        print(f"{tally.passed} passed, {tally.failed + 1} failed")
+        return 2
+
+    assigned = assign_verdicts(device, ports, tally)
+    grouped = group_alerts(device)
+    model = Model(args.variant, ruleset, ports, args.overload_drop,
+                  guarded_inputs(assigned, grouped, ports))
+    try:
+        model.replay(log)
+    except LogError as error:
+        print(f"ERROR {args.log}: {error}")
+        print(f"{tally.passed} passed, {tally.failed + 1} failed")
+        return 2
+    operations = len(log)
+    for message in model.errors:
+        tally.fail("log", message)
+    tally.passed += max(0, operations - len(model.errors))
+
+    outputs = model.outputs()
+    for frame in outputs.unknown:
+        tally.fail("log", f"port {frame.port} frame {frame.frame_no}: no lookup in the log")
+    compared = compare_frames(model, outputs, device, assigned, grouped, tally)
+    compared += sum(len(t) for t in outputs.transmit) + len(outputs.exports)
+    not_exported = compare_exports(model, outputs, device, tally) if sensor else []
+    counters = model.counters(len(not_exported))
+    compare_counters(counters, device, tally)
+    if args.expect:
+        write_outputs(args.expect, model, outputs, counters)
+
+    frames = [f for frames in ports for f in frames]
+    incomplete = sum(1 for f, v in outputs.verdicts if v.incomplete)
+    print(f"rules: {len(ruleset.rules)} accepted, {len(ruleset.rejected)} rejected by sid, "
+          f"{len(ruleset.unnamed)} without sid")
+    print(f"frames: {len(frames)}, inspected {len(outputs.verdicts)}, "
+          f"flow operations {operations}")
+    print(f"out-of-order {sum(counters[f'parser{p}.out_of_order'] for p in range(PORTS))}, "
+          f"refused {counters['flow.refused']}, busy {counters['flow.busy']}, "
+          f"guarded {len(model.guarded)}, incomplete {incomplete}, "
+          f"not exported {len(not_exported)}")
+    for frame in model.guarded:
+        print(f"guarded: port {frame.port} frame {frame.frame_no} taken from the device")
+    for frame in not_exported:
+        print(f"not exported: port {frame.port} frame {frame.frame_no} taken from the device")
+    if compared == 0:
+        tally.fail("summary", "no frame was compared")
+    print(f"{tally.passed} passed, {tally.failed} failed")
+    return 1 if tally.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,138 @@
+import zlib
+from dataclasses import dataclass
+
+BUCKETS = 65536
+WAYS = 2
+EPOCH_MOD = 64
+TAIL_BYTES = 16
+SEQ_MOD = 1 << 32
+
+HIT = "HIT"
+NEW = "NEW"
+BUSY = "BUSY"
+REFUSED = "REFUSED"
+CLEARING = "CLEARING"
+STATUSES = (HIT, NEW, BUSY, REFUSED, CLEARING)
+STATUS_CODES = {None: 0, HIT: 1, NEW: 2, BUSY: 3, REFUSED: 4, CLEARING: 5}
+
+
+def key_bytes(tuple_):
+    src_ip, dst_ip, src_port, dst_port, proto = tuple_
+    return (src_ip.to_bytes(4, "big") + dst_ip.to_bytes(4, "big") + src_port.to_bytes(2, "big")
+            + dst_port.to_bytes(2, "big") + bytes([proto]))
+
+
+def bucket_of(tuple_):
+    h = zlib.crc32(key_bytes(tuple_)) & 0xFFFFFFFF
+    return (h & 0xFFFF) ^ (h >> 16)
+
+
+@dataclass
+class Record:
+    key: tuple
+    age: int
+    valid: bool = True
+    blocked: bool = False
+    next_seq: int = 0
+    tail: bytes = b""
+
+
+@dataclass
+class Owner:
+    frame: object
+    bucket: int
+    way: int
+
+
+class FlowTable:
+    def __init__(self):
+        self.buckets = {}
+        self.owners = {}
+        self.epoch = 0
+        self.clearing = False
+        self.counters = dict.fromkeys(
+            ("lookups", "hits", "misses", "installs", "evictions", "refused", "busy",
+             "writebacks", "releases", "clears", "lookups_during_clear", "blocks"), 0)
+
+    def ways(self, bucket):
+        return self.buckets.setdefault(bucket, [None] * WAYS)
+
+    def owned(self, bucket, way):
+        return any(o.bucket == bucket and o.way == way for o in self.owners.values())
+
+    def find(self, bucket, key):
+        for way, record in enumerate(self.buckets.get(bucket, ())):
+            if record is not None and record.valid and record.key == key:
+                return way, record
+        return None, None
+
+    def lookup(self, port, frame):
+        counters = self.counters
+        counters["lookups"] += 1
+        bucket = bucket_of(frame.tuple)
+        key = (frame.tuple, port)
+        try:
+            if self.clearing:
+                counters["lookups_during_clear"] += 1
+                return CLEARING, 0, None
+            way, record = self.find(bucket, key)
+            if record is not None:
+                if self.owned(bucket, way):
+                    counters["busy"] += 1
+                    return BUSY, way, None
+                counters["hits"] += 1
+                record.age = self.epoch
+                self.owners[port] = Owner(frame, bucket, way)
+                return HIT, way, record
+            counters["misses"] += 1
+            ways = self.ways(bucket)
+            free = [w for w in range(WAYS) if not self.owned(bucket, w)]
+            empty = [w for w in free if ways[w] is None or not ways[w].valid]
+            if empty:
+                way = empty[0]
+            elif free:
+                way = max(free, key=lambda w: ((self.epoch - ways[w].age) % EPOCH_MOD, -w))
+            else:
+                counters["refused"] += 1
+                return REFUSED, 0, None
+            if ways[way] is not None and ways[way].valid:
+                counters["evictions"] += 1
+            counters["installs"] += 1
+            record = Record(key, self.epoch)
+            ways[way] = record
+            self.owners[port] = Owner(frame, bucket, way)
+            return NEW, way, record
+        finally:
+            self.epoch = (self.epoch + 1) % EPOCH_MOD
+
+    def owner(self, port):
+        return self.owners.get(port)
+
+    def writeback(self, port, next_seq, tail, blocked):
+        self.counters["writebacks"] += 1
+        owner = self.owners.pop(port)
+        record = self.buckets.get(owner.bucket, [None] * WAYS)[owner.way]
+        if record is not None:
+            record.next_seq = next_seq % SEQ_MOD
+            record.tail = bytes(tail[-TAIL_BYTES:]) if tail else b""
+            record.blocked = blocked
+
+    def release(self, port):
+        self.counters["releases"] += 1
+        self.owners.pop(port)
+
+    def block(self, port, tuple_):
+        self.counters["blocks"] += 1
+        bucket = bucket_of(tuple_)
+        _, record = self.find(bucket, (tuple_, port))
+        if record is not None:
+            record.blocked = True
+
+    def clear_begin(self):
+        self.counters["clears"] += 1
+        self.clearing = True
+        self.buckets = {}
+
+    def clear_end(self):
+        self.clearing = False
+        self.buckets = {}

@@ -52,6 +52,7 @@ def header_words(rule):
 def content_words(content, variables):
     start = content.distance if content.relative else content.offset
     end = content.within if content.relative else content.depth
+    start_name, end_name = ("distance", "within") if content.relative else ("offset", "depth")
     if start is None and end is None and not content.relative:
         start = UNBOUNDED_OFFSET
     common = (content.relative << 31) | (content.nocase << 30) | (content.fast_pattern << 29) \
@@ -59,9 +60,9 @@ def content_words(content, variables):
     patterns = pattern_words(content.data)
 
     if not content.variables:
-        fields = common | (signed(start or 0, 12, "offset or distance") << 11)
+        fields = common | (signed(start or 0, 12, start_name) << 11)
         if end is not None:
-            fields |= limit(end, 11, "depth or within")
+            fields |= limit(end, 11, end_name)
         return [instruction(OP_CONT, fields)] + patterns
 
     fields = common
@@ -69,11 +70,11 @@ def content_words(content, variables):
     if isinstance(start, str):
         fields |= (1 << 22) | (variables.index(start) << 21)
     else:
-        constants |= signed(start or 0, 16, "offset or distance") << 16
+        constants |= signed(start or 0, 16, start_name) << 16
     if isinstance(end, str):
         fields |= (1 << 20) | (variables.index(end) << 19)
     elif end is not None:
-        constants |= limit(end, 16, "depth or within")
+        constants |= limit(end, 16, end_name)
     return [instruction(OP_CONTV, fields), constants] + patterns
 
 

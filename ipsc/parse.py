@@ -321,9 +321,9 @@ def byte_modifiers(arguments, keyword, allowed):
         elif word == "post_offset":
             flags["post_offset"] = number(words[1], "post_offset", -32768, 32767)
         elif word == "align":
-            flags["align"] = number(words[1], "align", 2, 4) if len(words) == 2 else 4
-            if flags["align"] == 3:
-                raise RuleError("align must be 2 or 4")
+            flags["align"] = number(words[1], "align") if len(words) == 2 else 4
+            if flags["align"] not in (2, 4):
+                raise RuleError(f"{keyword} align {flags['align']}, 2 or 4 allowed")
         elif word in BASES:
             flags["base"] = word
         elif word in ("big", "little"):
@@ -441,7 +441,9 @@ def parse_options(body):
             if name == "sid":
                 if sid is not None:
                     raise RuleError("sid repeated")
-                sid = number(value or "", "sid", 0, (1 << 24) - 1)
+                sid = number(value or "", "sid")
+                if not 0 <= sid < (1 << 24):
+                    error = error or f"sid {sid} outside 0 to {(1 << 24) - 1}"
             elif name in IGNORED_OPTIONS:
                 pass
             elif name == "content":

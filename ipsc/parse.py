@@ -122,6 +122,7 @@ IGNORED_OPTIONS = {"msg", "rev", "classtype", "reference", "metadata", "priority
 MODIFIERS = {"nocase", "offset", "depth", "distance", "within", "fast_pattern"}
 OPERATORS = ("<=", ">=", "<", ">", "=", "&", "^")
 BASES = ("dec", "hex", "oct")
+ESCAPED = '"\\;:|'
 NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_]*$")
 FOLD = bytes.maketrans(bytes(range(65, 91)), bytes(range(97, 123)))
 
@@ -186,30 +187,28 @@ def content_bytes(text):
         raise RuleError("content is not a quoted string")
     data = bytearray()
     in_hex = False
-    hex_digits = ""
-    index = 1
-    while index < len(text) - 1:
-        char = text[index]
-        if in_hex:
-            if char == "|":
-                if len(hex_digits) % 2:
-                    raise RuleError("odd number of hex digits in content")
-                data += bytes.fromhex(hex_digits)
-                hex_digits = ""
-                in_hex = False
-            elif char in "0123456789abcdefABCDEF":
-                hex_digits += char
-            elif char != " ":
-                raise RuleError(f"bad hex digit '{char}' in content")
-        elif char == "|":
-            in_hex = True
+    inner = text[1:-1]
+    index = 0
+    while index < len(inner):
+        char = inner[index]
+        if char == "|":
+            in_hex = not in_hex
+        elif in_hex:
+            if char not in " \t":
+                pair = inner[index:index + 2]
+                if not re.fullmatch(r"[0-9A-Fa-f]{2}", pair):
+                    raise RuleError(f"bad hex byte '{pair}' in content")
+                data.append(int(pair, 16))
+                index += 1
         elif char == "\\":
             index += 1
-            if index >= len(text) - 1:
-                raise RuleError("content ends in an escape")
-            data += text[index].encode("latin-1")
+            if index >= len(inner) or inner[index] not in ESCAPED:
+                raise RuleError("bad escape in content")
+            data.append(ord(inner[index]))
+        elif char in '";' or not 0x20 <= ord(char) < 0x7F:
+            raise RuleError(f"character {ord(char):#04x} in content must be escaped or in hex")
         else:
-            data += char.encode("latin-1")
+            data.append(ord(char))
         index += 1
     if in_hex:
         raise RuleError("unterminated hex block in content")
@@ -226,7 +225,11 @@ class Variables:
     def define(self, kind, name, value):
         if not NAME.match(name):
             raise RuleError(f"bad variable name '{name}'")
-        (self.addresses if kind == "var" else self.ports)[name] = value
+        if kind == "var":
+            self.addresses[name] = value
+            self.ports.setdefault(name, value)
+        else:
+            self.ports[name] = value
 
     def address(self, text, depth=0):
         text = text.strip()
@@ -330,12 +333,11 @@ def byte_modifiers(arguments, keyword, allowed):
             flags["little"] = word == "little"
         else:
             flags[word] = True
-    if flags["string"] and flags["base"] is None:
-        raise RuleError(f"{keyword} string without dec, hex or oct")
     if flags["base"] and not flags["string"]:
         raise RuleError(f"{keyword} {flags['base']} without string")
-    if flags["string"] and flags["little"]:
-        raise RuleError(f"{keyword} little with a string read")
+    if flags["string"]:
+        flags["base"] = flags["base"] or "dec"
+        flags["little"] = False
     if flags["multiplier"] & (flags["multiplier"] - 1):
         raise RuleError(f"{keyword} multiplier {flags['multiplier']} is not a power of two")
     return flags
@@ -359,7 +361,7 @@ def parse_byte_test(text, variables):
     operator = arguments[1].replace(" ", "")
     negate = operator.startswith("!")
     if negate:
-        operator = operator[1:]
+        operator = operator[1:] or "="
     if operator not in OPERATORS:
         raise RuleError(f"byte_test operator '{arguments[1]}' not supported")
     value = arguments[2]
@@ -456,8 +458,9 @@ def parse_options(body):
                 options.append(parse_byte_test(value, variables))
             elif name == "byte_extract":
                 extract = parse_byte_extract(value)
-                if extract.name not in variables:
-                    variables.append(extract.name)
+                if extract.name in variables:
+                    raise RuleError(f"variable {extract.name} extracted twice")
+                variables.append(extract.name)
                 options.append(extract)
             elif name == "byte_jump":
                 options.append(parse_byte_jump(value))

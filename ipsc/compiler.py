@@ -65,7 +65,7 @@ def compile_rules(lines, variant):
         if placed[fingerprint]:
             result.accepted.append(item)
         else:
-            result.overflow.append(Rejected(item.rule.sid, item.rule.line, "fast-pattern matcher full"))
+            result.overflow.append(Rejected(item.rule.sid, item.rule.line, "no free matcher entry for the fingerprint"))
 
     entries = [(item.rule.fingerprint, item.rule.sid, item.words) for item in result.accepted]
     result.store = build_store(entries, size)

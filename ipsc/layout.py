@@ -21,8 +21,8 @@ class Matcher:
     def __init__(self):
         self.slots = {}
 
+    # breadth-first search for the shortest chain of moves to a free entry
     def insert(self, fingerprint):
-        """Breadth-first cuckoo insertion, so the shortest chain of moves is taken."""
         starts = [(table, index) for table, index, _ in candidates(fingerprint)]
         for slot in starts:
             if slot not in self.slots:
@@ -65,7 +65,6 @@ class Store:
 
 
 def build_store(entries, size):
-    """entries are (fingerprint, sid, program words) in accepted order."""
     groups = {}
     for fingerprint, sid, words in entries:
         groups.setdefault(fingerprint, []).append((sid, words))

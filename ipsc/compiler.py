@@ -122,6 +122,8 @@ def write_report(result, folder, source):
         f"  program words {program_words} (average {program_words / count:.2f})",
         f"  instructions {instructions} (average {instructions / count:.2f})",
         f"  estimated steps {steps} (average {steps / count:.2f}, {PAYLOAD}-byte payload)",
+        f"  largest program {max((len(item.words) for item in accepted), default=0)} words, "
+        f"largest estimate {max((item.steps for item in accepted), default=0)} steps",
         f"  map words {len(accepted)}",
         f"  program store {share(store_used, result.store.size)}",
         f"  fingerprints {fingerprints}",

@@ -436,7 +436,7 @@ def parse_options(body):
     options = []
     sid = None
     variables = []
-    unsupported = None
+    sid_error = None
     error = None
     for name, value in split_options(body):
         try:
@@ -468,10 +468,10 @@ def parse_options(body):
                 raise RuleError(f"option '{name}' not supported")
         except RuleError as failure:
             if name == "sid":
-                unsupported = unsupported or str(failure)
+                sid_error = sid_error or str(failure)
             error = error or str(failure)
     if sid is None:
-        raise RuleError(unsupported or "missing sid")
+        raise RuleError(sid_error or "missing sid")
     return sid, options, variables, error
 
 

@@ -360,6 +360,11 @@ Bits       Field
 10:0       depth or within, 0 = none
 =========  ====================================================
 
+A content without offset, depth, distance or within is written as a CONT
+with offset -16 and depth 0. Every window start, absolute or relative, is
+clipped to ``-P`` before the search, so that encoding gives the window
+``[-P, N)`` and offset 0 would exclude the prefix.
+
 CONTV, opcode 4, is CONT with variables. Word 0 has bits 31:23 as CONT,
 bit 22 offset from variable, bit 21 its variable, bit 20 limit from
 variable, bit 19 its variable. Word 1 holds the constant offset in bits
@@ -389,6 +394,13 @@ offset signed.
 BJUMP, opcode 7, one value word (post_offset, signed, bits 31:16): bits
 31:24 as BTEST, 23 align to 4, 22 from_beginning, 20:16 multiplier as a
 left shift, 15:4 offset signed.
+
+The variables of a rule are numbered 0 and 1 in the order of their
+byte_extract options. A CONTV constant whose field comes from a variable is
+zero, and so is the value word of a BTEST that compares against a variable.
+The little-endian bit is set for binary reads only. HDR is present when an
+address has a prefix or negation, or a port range is narrower than 0 to
+65535 or negated.
 
 Option semantics, the step cost and the fast-pattern rule are defined in
 the specification under Rule semantics.
@@ -584,7 +596,8 @@ Compiler output
 ~~~~~~~~~~~~~~~
 
 The compiler writes ``tables.hex``, one table word per line as
-``<table> <address> <hex data>``, the host command stream
+``<table> <address> <hex data>`` (table and address decimal, data nine hex
+digits), the host command stream
 ``tables.bin`` that loads it through the bridge, and ``report.txt`` with
 words, steps and store use per rule, the totals and every rejected sid
 with its reason.

@@ -406,6 +406,7 @@ match.
   ``e``. Each block costs one step. Within a block each position whose
   first byte, and second byte when ``L >= 2``, match costs ``ceil(L/16)``
   steps, and the first full match ends the search.
+* The start of every search is clipped to ``-P``, the start of the buffer.
 * A resumed search is a new search from the last position plus one.
 * The fast-pattern content starts its search at
   ``max(window start, hit_end - L + 1)``, where ``hit_end`` is the end of

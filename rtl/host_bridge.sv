@@ -32,4 +32,323 @@ module host_bridge
 
   output logic          command_error
 );
+
+  localparam logic [7:0] CMD_NOP   = 8'h00;
+  localparam logic [7:0] CMD_READ  = 8'h52;
+  localparam logic [7:0] CMD_WRITE = 8'h57;
+  localparam logic [7:0] CMD_TABLE = 8'h54;
+  localparam logic [7:0] PKT_REG   = 8'hA1;
+
+  // pin registers
+  // usb_clk reaches the IOLOGIC through fabric routing, so inputs are taken
+  // from the falling-edge sample, which stays inside the bridge's output
+  // window for any insertion delay from 0 to 9 ns.
+  logic       rxf_n_q;
+  logic       txe_n_q;
+  logic [7:0] din_q;
+  logic       rd_n_next;
+  logic       wr_n_next;
+  logic       oe_n_next;
+  logic [7:0] dout_next;
+  logic       drive_next;
+  logic [1:0] drive_q;
+  logic [7:0] dout_pad;
+  logic [9:0] unused_rise;
+
+  IDDRX1F u_rxf_in (.D(usb_rxf_n), .SCLK(bridge_clk), .RST(1'b0), .Q0(unused_rise[8]), .Q1(rxf_n_q));
+  IDDRX1F u_txe_in (.D(usb_txe_n), .SCLK(bridge_clk), .RST(1'b0), .Q0(unused_rise[9]), .Q1(txe_n_q));
+
+  ODDRX1F u_rd_out (.SCLK(bridge_clk), .RST(1'b0), .D0(rd_n_next), .D1(rd_n_next), .Q(usb_rd_n));
+  ODDRX1F u_wr_out (.SCLK(bridge_clk), .RST(1'b0), .D0(wr_n_next), .D1(wr_n_next), .Q(usb_wr_n));
+  ODDRX1F u_oe_out (.SCLK(bridge_clk), .RST(1'b0), .D0(oe_n_next), .D1(oe_n_next), .Q(usb_oe_n));
+
+  // the output enable takes two flops to line up with the ODDRX1F data
+  always_ff @(posedge bridge_clk or negedge bridge_rst_n)
+    if (!bridge_rst_n) drive_q <= '0;
+    else               drive_q <= {drive_q[0], drive_next};
+
+  for (genvar i = 0; i < 8; i++) begin : g_data_pin
+    IDDRX1F u_in (.D(usb_data[i]), .SCLK(bridge_clk), .RST(1'b0), .Q0(unused_rise[i]), .Q1(din_q[i]));
+    ODDRX1F u_out (.SCLK(bridge_clk), .RST(1'b0), .D0(dout_next[i]), .D1(dout_next[i]), .Q(dout_pad[i]));
+    assign usb_data[i] = drive_q[1] ? dout_pad[i] : 1'bz;
+  end
+
+  assign usb_siwu_n = 1'b1;
+
+  // receive fifo
+  logic [7:0] rx_mem [16];
+  logic [4:0] rx_wr;
+  logic [4:0] rx_rd;
+  logic [4:0] rx_count;
+  logic       rx_push;
+  logic       rx_pop;
+  logic [7:0] rx_byte;
+
+  assign rx_count = rx_wr - rx_rd;
+  assign rx_byte  = rx_mem[rx_rd[3:0]];
+
+  always_ff @(posedge bridge_clk)
+    if (rx_push) rx_mem[rx_wr[3:0]] <= din_q;
+
+  always_ff @(posedge bridge_clk or negedge bridge_rst_n)
+    if (!bridge_rst_n) begin
+      rx_wr <= '0;
+      rx_rd <= '0;
+    end else begin
+      if (rx_push) rx_wr <= rx_wr + 1'b1;
+      if (rx_pop)  rx_rd <= rx_rd + 1'b1;
+    end
+
+  // upstream buffer, launched bytes stay until the bridge is seen taking them
+  logic [7:0] up_mem [16];
+  logic [4:0] up_fill;
+  logic [4:0] up_commit;
+  logic [4:0] up_launch;
+  logic       up_push;
+  logic [7:0] up_byte;
+  logic       up_room;
+
+  assign up_room = (up_fill - up_commit) < 5'd16;
+
+  always_ff @(posedge bridge_clk)
+    if (up_push) up_mem[up_fill[3:0]] <= up_byte;
+
+  // bus sequencer
+  typedef enum logic [2:0] {
+    BUS_IDLE, BUS_OE, BUS_READ, BUS_READ_END, BUS_DRIVE, BUS_WRITE, BUS_TURN
+  } bus_state_e;
+
+  bus_state_e bus_state;
+  logic [2:0] rd_history;
+  logic [2:0] wr_history;
+  logic       rd_seen;
+  logic       wr_seen;
+  logic       taken;
+  logic       refused;
+  logic       up_pending;
+  logic       up_idle;
+  logic       read_wanted;
+  logic       write_wanted;
+  logic       in_flight;
+  logic [5:0] burst;
+
+  // a level registered for the ODDRX1F is seen by the bridge two rising edges later
+  assign rd_seen = rd_history[2];
+  assign wr_seen = wr_history[2];
+  assign rx_push = !rxf_n_q && !rd_seen;
+  assign taken   = !wr_seen && !txe_n_q;
+  assign refused = !wr_seen && txe_n_q;
+
+  assign up_pending   = up_launch != up_fill;
+  assign up_idle      = up_commit == up_fill;
+  assign read_wanted  = !rxf_n_q && rx_count <= 5'd11;
+  assign write_wanted = up_pending && !txe_n_q;
+  assign in_flight    = wr_history[1:0] != 2'b11;
+
+  always_comb begin
+    rd_n_next  = 1'b1;
+    wr_n_next  = 1'b1;
+    oe_n_next  = 1'b1;
+    drive_next = 1'b0;
+    dout_next  = up_mem[up_launch[3:0]];
+
+    unique case (bus_state)
+      BUS_IDLE:
+        oe_n_next = !(read_wanted && !write_wanted);
+      BUS_OE: begin
+        oe_n_next = 1'b0;
+        rd_n_next = 1'b0;
+      end
+      BUS_READ: begin
+        oe_n_next = 1'b0;
+        rd_n_next = !(read_wanted && !(write_wanted && burst == '1));
+      end
+      BUS_DRIVE:
+        drive_next = 1'b1;
+      BUS_WRITE: begin
+        drive_next = 1'b1;
+        wr_n_next  = !(up_pending && !txe_n_q && !refused);
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge bridge_clk or negedge bridge_rst_n)
+    if (!bridge_rst_n) begin
+      bus_state  <= BUS_IDLE;
+      rd_history <= '1;
+      wr_history <= '1;
+      burst      <= '0;
+      up_commit  <= '0;
+      up_launch  <= '0;
+    end else begin
+      rd_history <= {rd_history[1:0], rd_n_next};
+      wr_history <= {wr_history[1:0], wr_n_next};
+
+      if (taken) up_commit <= up_commit + 1'b1;
+
+      // a refusal also voids the two bytes behind it, because TXE# is assumed
+      // to stay high for at least three edges once the bridge is full
+      if (refused)
+        up_launch <= up_commit;
+      else if (!wr_n_next)
+        up_launch <= up_launch + 1'b1;
+
+      unique case (bus_state)
+        BUS_IDLE: begin
+          burst <= '0;
+          if (write_wanted)
+            bus_state <= BUS_DRIVE;
+          else if (read_wanted)
+            bus_state <= BUS_OE;
+        end
+        BUS_OE:
+          bus_state <= BUS_READ;
+        BUS_READ: begin
+          burst <= burst + 1'b1;
+          if (rd_n_next) bus_state <= BUS_READ_END;
+        end
+        BUS_READ_END, BUS_TURN:
+          bus_state <= BUS_IDLE;
+        BUS_DRIVE:
+          bus_state <= BUS_WRITE;
+        BUS_WRITE: begin
+          if (burst != '1) burst <= burst + 1'b1;
+          if (wr_n_next && !in_flight && !refused &&
+              (up_idle || (read_wanted && (txe_n_q || burst == '1))))
+            bus_state <= BUS_TURN;
+        end
+        default:
+          bus_state <= BUS_IDLE;
+      endcase
+    end
+
+  // command decoder
+  typedef enum logic [2:0] {
+    DEC_COMMAND, DEC_ARGS, DEC_ISSUE, DEC_RESPONSE, DEC_WORD, DEC_TABLE
+  } dec_state_e;
+
+  dec_state_e  dec_state;
+  logic [7:0]  command;
+  logic [47:0] args;
+  logic [2:0]  arg_count;
+  logic [2:0]  arg_need;
+  logic [2:0]  word_bytes;
+  logic [15:0] words_left;
+  logic        want_read_rsp;
+  logic        rsp_busy;
+
+  assign rx_pop = rx_count != '0 &&
+                  (dec_state == DEC_COMMAND || dec_state == DEC_ARGS || dec_state == DEC_WORD);
+
+  // arguments arrive least significant byte first
+  assign reg_req_valid = dec_state == DEC_ISSUE && command != CMD_TABLE;
+  assign reg_req.write = command == CMD_WRITE;
+  assign reg_req.addr  = command == CMD_READ ? args[47:32] : args[15:0];
+  assign reg_req.wdata = args[47:16];
+  assign reg_rsp_ready = dec_state == DEC_RESPONSE && !rsp_busy;
+  assign tbl_valid     = dec_state == DEC_TABLE;
+
+  always_ff @(posedge bridge_clk or negedge bridge_rst_n)
+    if (!bridge_rst_n) begin
+      dec_state     <= DEC_COMMAND;
+      command       <= CMD_NOP;
+      args          <= '0;
+      arg_count     <= '0;
+      arg_need      <= '0;
+      word_bytes    <= '0;
+      words_left    <= '0;
+      want_read_rsp <= 1'b0;
+      command_error <= 1'b0;
+      tbl           <= '0;
+    end else begin
+      command_error <= 1'b0;
+
+      unique case (dec_state)
+        DEC_COMMAND:
+          if (rx_pop) begin
+            command   <= rx_byte;
+            arg_count <= '0;
+            unique case (rx_byte)
+              CMD_READ: begin
+                arg_need  <= 3'd2;
+                dec_state <= DEC_ARGS;
+              end
+              CMD_WRITE, CMD_TABLE: begin
+                arg_need  <= 3'd6;
+                dec_state <= DEC_ARGS;
+              end
+              CMD_NOP: ;
+              default: command_error <= 1'b1;
+            endcase
+          end
+        DEC_ARGS:
+          if (rx_pop) begin
+            args      <= {rx_byte, args[47:8]};
+            arg_count <= arg_count + 1'b1;
+            if (arg_count + 1'b1 == arg_need) dec_state <= DEC_ISSUE;
+          end
+        DEC_ISSUE:
+          if (command == CMD_TABLE) begin
+            tbl.table_id <= args[7:0];
+            tbl.addr     <= args[31:8];
+            words_left   <= args[47:32];
+            word_bytes   <= '0;
+            dec_state    <= args[47:32] == '0 ? DEC_COMMAND : DEC_WORD;
+          end else if (reg_req_ready) begin
+            want_read_rsp <= command == CMD_READ;
+            dec_state     <= DEC_RESPONSE;
+          end
+        DEC_RESPONSE:
+          if (reg_rsp_valid) dec_state <= DEC_COMMAND;
+        DEC_WORD:
+          if (rx_pop) begin
+            tbl.data   <= {rx_byte, tbl.data[63:8]};
+            word_bytes <= word_bytes + 1'b1;
+            if (word_bytes == 3'd7) dec_state <= DEC_TABLE;
+          end
+        DEC_TABLE:
+          if (tbl_ready) begin
+            tbl.addr   <= tbl.addr + 1'b1;
+            words_left <= words_left - 1'b1;
+            dec_state  <= words_left == 16'd1 ? DEC_COMMAND : DEC_WORD;
+          end
+        default:
+          dec_state <= DEC_COMMAND;
+      endcase
+    end
+
+  // upstream packets
+  // a register response waits only for the end of the export packet in progress
+  logic [47:0] rsp_bytes;
+  logic [2:0]  rsp_left;
+  logic        in_packet;
+  logic        rsp_turn;
+
+  assign rsp_busy  = rsp_left != '0;
+  assign rsp_turn  = rsp_busy && !in_packet;
+  assign exp_ready = up_room && !rsp_turn;
+  assign up_push   = up_room && (rsp_turn || exp_valid);
+  assign up_byte   = rsp_turn ? rsp_bytes[7:0] : exp_data;
+
+  always_ff @(posedge bridge_clk or negedge bridge_rst_n)
+    if (!bridge_rst_n) begin
+      rsp_bytes <= '0;
+      rsp_left  <= '0;
+      in_packet <= 1'b0;
+      up_fill   <= '0;
+    end else begin
+      if (up_push) up_fill <= up_fill + 1'b1;
+
+      if (exp_valid && exp_ready) in_packet <= !exp_last;
+
+      if (reg_rsp_valid && reg_rsp_ready && want_read_rsp) begin
+        rsp_bytes <= {reg_rsp.rdata, 7'd0, reg_rsp.error, PKT_REG};
+        rsp_left  <= 3'd6;
+      end else if (up_push && rsp_turn) begin
+        rsp_bytes <= rsp_bytes >> 8;
+        rsp_left  <= rsp_left - 1'b1;
+      end
+    end
+
 endmodule

@@ -723,9 +723,12 @@ def load(rules, rng, traffic, options):
             at = 0
             while debt >= 1 and len(placed) < 32:
                 pool = shared if debt > 24 else groups
-                fingerprint, members = pool[rng.randrange(len(pool))]
-                pattern = members[0].fast.pattern
-                if at + len(pattern) > room or fingerprint in placed:
+                for _ in range(16):
+                    fingerprint, members = pool[rng.randrange(len(pool))]
+                    pattern = members[0].fast.pattern
+                    if at + len(pattern) <= room and fingerprint not in placed:
+                        break
+                else:
                     break
                 payload[at:at + len(pattern)] = pattern
                 at += len(pattern) + 1
@@ -741,14 +744,16 @@ def load(rules, rng, traffic, options):
 def ci(rules, rng, traffic, options):
     fingerprints = rules.by_fingerprint()
     candidates = pattern_rule(rules, rng)
+    alerting = [r for r in candidates if r.action == "alert"] or candidates
     count = options.frames or 240
     for p in range(PORTS):
-        flows = [Flow(address("192.168.40.1") + 8 * p + n, address("10.6.0.1"), 8000 + n, 80,
-                      seq=rng.randrange(1 << 32)) for n in range(6)]
+        flows = [Flow(address("192.168.40.1") + 32 * p + n, address("10.6.0.1"), 8000 + n, 80,
+                      seq=rng.randrange(1 << 32)) for n in range(24)]
         udp_flow = Flow(address("192.168.41.1") + p, address("10.6.0.2"), 9100, 53, proto=17)
         for number in range(count):
             flow = flows[rng.randrange(len(flows))]
-            rule = candidates[rng.randrange(len(candidates))]
+            pool = candidates if rng.random() < 0.25 else alerting
+            rule = pool[rng.randrange(len(pool))]
             room = flow.payload_room(rng.choice((64, 64, 96, 128, 200, 256)))
             payload = bytearray([0xEE]) * room
             roll = rng.random()
@@ -764,10 +769,8 @@ def ci(rules, rng, traffic, options):
                 rest = rule.fast.pattern[split:] + bytes([0xEE]) * 4
                 traffic.add(p, flow.segment(rest), "straddle tail", gap=GAP)
             elif roll < 0.58:
-                skipped = flow.seq
                 flow.seq = (flow.seq + 100) & 0xFFFFFFFF
                 traffic.add(p, flow.segment(bytes(payload)), "out of order", gap=gap)
-                flow.seq = skipped
             elif roll < 0.63:
                 traffic.add(p, flow.packet(bytes(payload)), "bad fcs", kind="F", gap=gap)
             elif roll < 0.66:

@@ -240,9 +240,19 @@ class Model:
             return
         frame = queue[seen]
         if frame.frame_no != frame_no:
-            self.error(f"log line {line_number}: port {port} block of frame {frame_no}, "
-                       f"expected frame {frame.frame_no}")
-        elif not frame.result.flow_done:
+            ahead = next((k for k in range(seen + 1, min(len(queue), seen + 64))
+                          if queue[k].frame_no == frame_no), None)
+            if ahead is None:
+                self.error(f"log line {line_number}: port {port} block of frame {frame_no}, "
+                           f"expected frame {frame.frame_no}")
+            else:
+                self.error(f"log line {line_number}: port {port} blocks of frames "
+                           f"{frame.frame_no} to {queue[ahead - 1].frame_no} omitted or reordered")
+                for skipped in queue[seen:ahead]:
+                    self.table.block(port, skipped.tuple)
+                seen = ahead
+                frame = queue[seen]
+        if frame.frame_no == frame_no and not frame.result.flow_done:
             self.error(f"log line {line_number}: port {port} block of frame {frame_no} "
                        f"before its write-back")
         self.blocks_seen[port] = seen + 1

@@ -59,6 +59,11 @@ def main(argv=None):
           f"dropped {sum(1 for _, v in outputs.verdicts if v.drop)}, "
           f"incomplete {sum(1 for _, v in outputs.verdicts if v.incomplete)}, "
           f"transmitted {sum(len(t) for t in outputs.transmit)}, most steps {steps}")
+    inspected = [f for p in ports for f in p if f.inspected and f.result.verdict]
+    payload = sum(len(f.payload) for f in inspected)
+    dispatched = sum(f.result.dispatched for f in inspected)
+    print(f"programs dispatched {dispatched}, payload {payload} bytes, "
+          f"{1024 * dispatched / max(payload, 1):.1f} programs per KB")
     print("flow " + ", ".join(f"{k} {v}" for k, v in model.table.counters.items()))
     for port in range(PORTS):
         print(f"port {port} " + ", ".join(

@@ -509,7 +509,10 @@ def churn(rules, rng, traffic, options):
     for number, flow in enumerate(created):
         payload = bytes(rng.randrange(256) for _ in range(rng.randint(6, 40)))
         traffic.add(number % PORTS, flow.segment(payload), "churn first")
-    marker = payload_rules[0].fast.pattern
+    sample = created[0].tuple
+    fitting = [r for r in payload_rules if r.header_matches(sample, True) and r.action == "alert"]
+    marker = (fitting or payload_rules)[0].fast.pattern
+    traffic.notes["revisit rule"] = (fitting or payload_rules)[0].sid
     for number, flow in enumerate(created):
         if number % 3 == 0:
             traffic.add(number % PORTS, flow.segment(b"again " + marker), "churn revisit")
@@ -702,9 +705,31 @@ def backtoback(rules, rng, traffic, options):
     traffic.notes["segments"] = {str(k): v for k, v in made.items()}
 
 
+def load_insert(members, drop_fingerprints):
+    """the bytes that make a fingerprint hit without letting a drop rule match"""
+    pattern = members[0].fast.pattern
+    windows = {pattern[k:k + 4].lower() for k in range(len(pattern) - 3)}
+    if all(rule.action == "alert" for rule in members) and not windows & drop_fingerprints:
+        return pattern
+    if any(len(rule.fast.pattern) == 4 for rule in members):
+        return None
+    return members[0].fingerprint
+
+
+def drop_match(buffer, hits, fingerprints, flow):
+    for fingerprint, hit_end in hits:
+        for rule in fingerprints[fingerprint]:
+            if rule.action == "drop" and evaluate(rule, buffer, hit_end, flow.tuple, True)[0] == MATCH:
+                return True
+    return False
+
+
 def load(rules, rng, traffic, options):
     density = 80 if traffic.variant == "sensor" else 64
-    groups = list(rules.by_fingerprint().items())
+    fingerprints = rules.by_fingerprint()
+    drops = {rule.fingerprint for rule in rules.rules if rule.action == "drop"}
+    groups = [(fp, members, load_insert(members, drops)) for fp, members in fingerprints.items()]
+    groups = [g for g in groups if g[2] is not None]
     shared = [g for g in groups if len(g[1]) >= 3] or groups
     count = options.frames or 2000
     programs = 0
@@ -713,32 +738,45 @@ def load(rules, rng, traffic, options):
     for p in range(PORTS):
         flows = [Flow(address("192.168.30.1") + 64 * p + n, address("10.5.0.1") + n, 7000 + n, 80)
                  for n in range(32)]
+        tails = [b""] * len(flows)
         for number in range(count):
-            flow = flows[number % len(flows)]
+            slot = number % len(flows)
+            flow = flows[slot]
             size = rng.randint(64, 1518)
             room = flow.payload_room(size)
             debt += density * room / 1024
-            payload = bytearray(rng.randrange(256) for _ in range(room))
-            placed = []
+            filler = bytes(rng.randrange(256) for _ in range(room))
+            inserts = []
             at = 0
-            while debt >= 1 and len(placed) < 32:
-                pool = shared if debt > 24 else groups
+            wanted = debt
+            while wanted >= 1 and len(inserts) < 28:
+                pool = shared if wanted > 24 else groups
                 for _ in range(16):
-                    fingerprint, members = pool[rng.randrange(len(pool))]
-                    pattern = members[0].fast.pattern
-                    if at + len(pattern) <= room and fingerprint not in placed:
+                    _, members, data = pool[rng.randrange(len(pool))]
+                    if at + len(data) <= room:
                         break
                 else:
                     break
-                payload[at:at + len(pattern)] = pattern
-                at += len(pattern) + 1
-                placed.append(fingerprint)
-                debt -= len(members)
-                programs += len(members)
+                inserts.append((at, data))
+                at += len(data) + 1
+                wanted -= len(members)
+            while True:
+                payload = bytearray(filler)
+                for position, data in inserts:
+                    payload[position:position + len(data)] = data
+                buffer = Buffer(tails[slot], payload)
+                hits, _ = scan_fingerprints(buffer, fingerprints)
+                if not inserts or (len(hits) <= 30 and not drop_match(buffer, hits, fingerprints, flow)):
+                    break
+                inserts.pop()
+            dispatched = sum(len(fingerprints[fp]) for fp, _ in hits)
+            debt -= dispatched
+            programs += dispatched
             payload_bytes += room
+            tails[slot] = (tails[slot] + bytes(payload))[-16:]
             traffic.add(p, flow.segment(bytes(payload)), f"load {size // 256 * 256}")
     traffic.notes["target programs per KB"] = density
-    traffic.notes["placed programs per KB"] = round(1024 * programs / max(payload_bytes, 1), 2)
+    traffic.notes["programs per KB"] = round(1024 * programs / max(payload_bytes, 1), 2)
 
 
 def ci(rules, rng, traffic, options):

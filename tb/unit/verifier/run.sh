@@ -1,0 +1,55 @@
+#!/bin/sh
+# builds the cluster testbench, runs every case clean and then once per
+# planted fault, each of which must be caught
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/verify/tb_verifier
+mkdir -p "$out"
+status=0
+
+python3 "$root/tb/unit/verifier/cases.py" "$out/cases.txt" 300 || exit 1
+verilator --binary --timing -Wno-fatal -O2 -j 2 -Mdir "$out/obj" --top-module verifier_tb \
+  "$root/rtl/ips_pkg.sv" "$root/rtl/verifier_cluster.sv" "$root/tb/unit/verifier/verifier_tb.sv" \
+  > "$out/build.log" 2>&1 || { echo "build failed, see $out/build.log"; exit 1; }
+
+"$out/obj/Vverifier_tb" +cases="$out/cases.txt" | tee "$out/clean.log" | grep -v "^- "
+grep -q "^1 passed, 0 failed" "$out/clean.log" || status=1
+
+for fault in 1 2 4 5 6 7 8; do
+  "$out/obj/Vverifier_tb" +cases="$out/cases.txt" +fault=$fault > "$out/fault$fault.log" 2>&1
+  if grep -q "^0 passed, 1 failed" "$out/fault$fault.log"; then
+    echo "fault $fault caught: $(grep -m1 '^FAIL' "$out/fault$fault.log")"
+  else
+    echo "fault $fault NOT caught"
+    status=1
+  fi
+done
+
+# planted bugs in copies of the cluster, each must fail the clean run
+mutate() {
+  name=$1
+  expression=$2
+  sed "$expression" "$root/rtl/verifier_cluster.sv" > "$out/$name.sv"
+  if cmp -s "$root/rtl/verifier_cluster.sv" "$out/$name.sv"; then
+    echo "mutant $name did not change the source"
+    status=1
+    return
+  fi
+  verilator --binary --timing -Wno-fatal -O2 -j 2 -Mdir "$out/$name" --top-module verifier_tb \
+    "$root/rtl/ips_pkg.sv" "$out/$name.sv" "$root/tb/unit/verifier/verifier_tb.sv" > "$out/$name.build.log" 2>&1 \
+    || { echo "mutant $name does not build"; status=1; return; }
+  "$out/$name/Vverifier_tb" +cases="$out/cases.txt" > "$out/$name.log" 2>&1
+  if grep -q "^0 passed, 1 failed" "$out/$name.log"; then
+    echo "mutant $name caught: $(grep -m1 '^FAIL' "$out/$name.log")"
+  else
+    echo "mutant $name NOT caught"
+    status=1
+  fi
+}
+
+mutate cancel_early 's/if (th\[t\].killed \&\& !reading\[t\] \&\&/if (th[t].killed \&\&/; s/th\[t\].state == S_DONE \&\& !reading\[t\]/th[t].state == S_DONE/'
+mutate confirm_cost "s/steps = steps + 13'(7'(length + 7'd15) >> 4);/steps = steps + 13'd1;/"
+mutate case_exact 's/b\[i\] = t.ins\[30\] ? fold(xc_window\[8\*i +: 8\]) : /b[i] = /'
+
+if [ $status -eq 0 ]; then echo "verifier_cluster: 1 passed, 0 failed"; else echo "verifier_cluster: 0 passed, 1 failed"; fi
+exit $status

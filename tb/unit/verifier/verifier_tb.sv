@@ -1,0 +1,357 @@
+module verifier_tb;
+  import ips_pkg::*;
+
+  logic verify_clk = 0;
+  logic verify_rst_n = 0;
+  always #5.6 verify_clk = ~verify_clk;
+
+  logic [7:0]     thread_free;
+  logic           start_valid;
+  logic [2:0]     start_thread;
+  verify_ctx_t    start_ctx;
+  logic           copy_valid;
+  logic [2:0]     copy_thread;
+  logic [5:0]     copy_index;
+  logic [35:0]    copy_word;
+  logic           copy_last;
+  logic           cancel_valid;
+  cancel_t        cancel;
+  logic           res_valid;
+  verify_result_t res;
+  logic           res_ready;
+  logic           rd_req;
+  logic [12:0]    rd_addr;
+  logic           rd_gnt;
+  logic           rd_valid;
+  logic [127:0]   rd_data;
+  logic           busy;
+
+  verifier_cluster dut (.*);
+
+  // a fault number corrupts one input or expectation so that its check can be seen to fail
+  int fault = 0;
+  int errors = 0;
+  int checks[string];
+
+  function automatic void check(input string name, input bit ok, input string detail);
+    checks[name] = checks[name] + 1;
+    if (!ok) begin
+      errors++;
+      if (errors <= 12)
+        $display("FAIL %s: %s", name, detail);
+    end
+  endfunction
+
+  // cases
+  typedef struct {
+    int port, frame_no, pfx_line, pfx_len, payload_len, hit_end, tcp;
+    logic [31:0] src_ip, dst_ip;
+    logic [15:0] src_port, dst_port;
+    int outcome, steps, words, lines, sid, drop, cancel_after;
+    int word_at, line_at;
+    string name;
+  } case_t;
+
+  case_t       cases [$];
+  logic [35:0]  program_words [$];
+  logic [12:0]  line_addr [$];
+  logic [127:0] line_data [$];
+
+  task automatic load_cases(input string path);
+    int fd;
+    string text;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("FAIL cannot open %s", path);
+      $finish(1);
+    end
+    while ($fgets(text, fd)) begin
+      if (text.substr(0, 3) == "case") begin
+        case_t c;
+        int number, at;
+        void'($sscanf(text, "case %d %d %d %d %d %d %d %d %h %h %h %h %d %d %d %d %d %d %d",
+                      number, c.port, c.frame_no, c.pfx_line, c.pfx_len, c.payload_len, c.hit_end, c.tcp,
+                      c.src_ip, c.dst_ip, c.src_port, c.dst_port, c.outcome, c.steps, c.words, c.lines,
+                      c.sid, c.drop, c.cancel_after));
+        at = 0;
+        for (int i = 0; i < text.len(); i++)
+          if (text[i] == "#")
+            at = i + 2;
+        c.name = text.substr(at, text.len() - 2);
+        c.word_at = program_words.size();
+        c.line_at = line_addr.size();
+        cases.push_back(c);
+      end else if (text.substr(0, 1) == "w ") begin
+        logic [35:0] w;
+        void'($sscanf(text, "w %h", w));
+        program_words.push_back(w);
+      end else if (text.substr(0, 1) == "l ") begin
+        logic [12:0] a;
+        logic [127:0] d;
+        void'($sscanf(text, "l %h %h", a, d));
+        line_addr.push_back(a);
+        line_data.push_back(d);
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  // payload buffer: random grants, fixed latency
+  logic [127:0] buffer [8192];
+  int           owner [8192];
+  int           grant_percent = 70;
+  logic         grant_enable;
+  logic [12:0]  return_addr [RD_LATENCY - 1];
+  logic         return_live [RD_LATENCY - 1];
+  int           cycle;
+  int           reads;
+
+  assign rd_gnt = rd_req && grant_enable;
+
+  always @(negedge verify_clk)
+    grant_enable <= ($urandom % 100) < grant_percent;
+
+  always @(posedge verify_clk) begin
+    cycle <= cycle + 1;
+    for (int i = RD_LATENCY - 2; i > 0; i--) begin
+      return_addr[i] <= return_addr[i - 1];
+      return_live[i] <= return_live[i - 1];
+    end
+    return_addr[0] <= rd_addr;
+    return_live[0] <= rd_req && rd_gnt;
+    rd_valid <= return_live[RD_LATENCY - 2];
+    rd_data  <= buffer[return_addr[RD_LATENCY - 2]];
+    if (fault == 4 && return_live[RD_LATENCY - 2])
+      rd_data[8] <= ~buffer[return_addr[RD_LATENCY - 2]][8];
+    if (rd_req && rd_gnt) begin
+      reads++;
+      check("read inside frame", owner[rd_addr] >= 0 && fault != 7,
+            $sformatf("read of line %h by thread %0d that no running case owns at cycle %0d, case %0d", rd_addr,
+                      dut.req_thread, cycle, thread_case[dut.req_thread]));
+    end
+  end
+
+  // dispatch and results
+  int thread_case [8];
+  int started_at [8];
+  bit cancel_sent [8];
+  int next_case;
+  int finished;
+  int steps_seen [8];
+  int busy_cycles;
+  int total_steps;
+
+  function automatic int outstanding_for(input int number);
+    int count;
+    count = 0;
+    for (int i = 0; i < RD_LATENCY - 1; i++)
+      if (return_live[i] && owner[return_addr[i]] == number)
+        count++;
+    return count;
+  endfunction
+
+  always @(posedge verify_clk) begin
+    if ($test$plusargs("trace"))
+      for (int t = 0; t < 1; t++)
+        $display("%0d t%0d st %0d xop %0d pc %0d left %0d pos %0d lim %0d xpos %0d cur %0d steps %0d depth %0d cand %h need %0d have %b%b acc %h",
+          cycle, t, dut.th[t].state, dut.th[t].xop, dut.th[t].pc, dut.th[t].left, dut.th[t].pos, dut.th[t].limit,
+          dut.th[t].xpos, dut.th[t].cursor, dut.th[t].steps, dut.th[t].depth, dut.th[t].cand, dut.need_line[t],
+          dut.have0[t], dut.have1[t], dut.th[t].acc);
+    if (busy)
+      busy_cycles++;
+    for (int t = 0; t < 8; t++)
+      if (dut.th[t].state == 3'd7)
+        steps_seen[t] = int'(dut.th[t].steps);
+  end
+
+  task automatic run_cases(input int first, input int last_case, input int gap_percent);
+    next_case = first;
+    finished = 0;
+    for (int t = 0; t < 8; t++)
+      thread_case[t] = -1;
+    while (finished < last_case - first) begin
+      int free;
+      @(negedge verify_clk);
+      start_valid = 0;
+      copy_valid = 0;
+      copy_last = 0;
+      cancel_valid = 0;
+      res_ready = ($urandom % 100) < 80;
+
+      // cancels that are due
+      for (int t = 0; t < 8; t++)
+        if (thread_case[t] >= 0 && cases[thread_case[t]].cancel_after > 1 && !cancel_sent[t] &&
+            cycle >= started_at[t] + cases[thread_case[t]].cancel_after && fault != 6 && !cancel_valid) begin
+          cancel_sent[t] = 1;
+          cancel_valid = 1;
+          cancel.port = 2'(cases[thread_case[t]].port);
+          cancel.frame_no = 16'(cases[thread_case[t]].frame_no);
+        end
+
+      // start the next case on a free thread and copy its words
+      free = -1;
+      for (int t = 7; t >= 0; t--)
+        if (thread_free[t] && thread_case[t] < 0)
+          free = t;
+      // a case waits while a running case still holds one of its lines
+      if (free >= 0 && next_case < last_case)
+        for (int i = cases[next_case].line_at; i < cases[next_case].line_at + cases[next_case].lines; i++)
+          if (owner[line_addr[i]] >= 0)
+            free = -1;
+      if (free >= 0 && next_case < last_case) begin
+        case_t c;
+        int n;
+        c = cases[next_case];
+        n = next_case;
+        for (int i = c.line_at; i < c.line_at + c.lines; i++) begin
+          buffer[line_addr[i]] = line_data[i];
+          owner[line_addr[i]] = n;
+        end
+        if (fault == 7)
+          owner[line_addr[c.line_at + c.lines - 1]] = -1;
+        start_valid = 1;
+        start_thread = 3'(free);
+        start_ctx.port = 2'(c.port);
+        start_ctx.frame_no = 16'(c.frame_no);
+        start_ctx.pfx_line = 11'(c.pfx_line);
+        start_ctx.pfx_len = 5'(c.pfx_len);
+        start_ctx.payload_len = 11'(c.payload_len);
+        start_ctx.hit_end = 11'(c.hit_end);
+        start_ctx.tuple = {c.src_ip, c.dst_ip, c.src_port, c.dst_port, 8'd6};
+        start_ctx.tcp = c.tcp[0];
+        thread_case[free] = n;
+        started_at[free] = cycle;
+        cancel_sent[free] = 0;
+        next_case++;
+        for (int i = 0; i < c.words; i++) begin
+          @(negedge verify_clk);
+          start_valid = 0;
+          cancel_valid = 0;
+          if (c.cancel_after == 1 && i == 0 && fault != 6) begin
+            cancel_valid = 1;
+            cancel.port = 2'(c.port);
+            cancel.frame_no = 16'(c.frame_no);
+          end
+          while (($urandom % 100) < gap_percent) begin
+            copy_valid = 0;
+            @(negedge verify_clk);
+            cancel_valid = 0;
+          end
+          copy_valid = 1;
+          copy_thread = 3'(free);
+          copy_index = 6'(i);
+          copy_word = program_words[c.word_at + i];
+          copy_last = i == c.words - 1;
+        end
+      end
+      #1;
+    end
+  endtask
+
+  always @(posedge verify_clk) begin
+    if (res_valid && res_ready) begin
+      int n, t, expected_steps, expected_outcome;
+      t = int'(res.thread);
+      n = thread_case[t];
+      if ($test$plusargs("results"))
+        $display("%0d result thread %0d case %0d outcome %0d", cycle, t, n, res.outcome);
+      if (n < 0) begin
+        check("result", 0, $sformatf("result from idle thread %0d", t));
+      end else begin
+        expected_outcome = cases[n].outcome;
+        expected_steps = cases[n].steps;
+        if (fault == 1 && n == 12)
+          expected_outcome = 1 - expected_outcome;
+        if (fault == 2 && n == 20)
+          expected_steps++;
+        check("outcome", int'(res.outcome) == expected_outcome,
+              $sformatf("case %0d (%s) outcome %0d expected %0d", n, cases[n].name, res.outcome, expected_outcome));
+        if (expected_outcome != 3)
+          check("steps", steps_seen[t] == expected_steps,
+                $sformatf("case %0d (%s) %0d steps expected %0d", n, cases[n].name, steps_seen[t], expected_steps));
+        else
+          check("reads back before cancel", outstanding_for(n) == 0,
+                $sformatf("case %0d reported cancelled with reads in flight", n));
+        check("result fields", int'(res.sid) == cases[n].sid + (fault == 5 ? 1 : 0) && int'(res.drop) == cases[n].drop &&
+              int'(res.port) == cases[n].port && int'(res.frame_no) == cases[n].frame_no,
+              $sformatf("case %0d sid %0d port %0d frame %0d", n, res.sid, res.port, res.frame_no));
+        if (expected_outcome != 3)
+          total_steps += expected_steps;
+        for (int i = cases[n].line_at; i < cases[n].line_at + cases[n].lines; i++)
+          if (owner[line_addr[i]] == n)
+            owner[line_addr[i]] = -1;
+        thread_case[t] = -1;
+      end
+      finished++;
+    end
+  end
+
+  initial begin
+    string path;
+    int limit;
+    int first_busy, first_cycle;
+    int only;
+    bit only_one;
+    void'($value$plusargs("fault=%d", fault));
+    if (!$value$plusargs("cases=%s", path))
+      path = "cases.txt";
+    load_cases(path);
+    for (int i = 0; i < 8192; i++)
+      owner[i] = -1;
+    if (fault == 8)
+      grant_percent = 0;
+    start_valid = 0;
+    copy_valid = 0;
+    copy_last = 0;
+    cancel_valid = 0;
+    res_ready = 0;
+    start_ctx = '0;
+    cancel = '0;
+    repeat (3) @(negedge verify_clk);
+    verify_rst_n = 1;
+
+    // everything with copy gaps and slow grants, then back to back
+    if ($value$plusargs("only=%d", only))
+      only_one = 1;
+    fork
+      if (only_one)
+        run_cases(only, only + 1, 0);
+      else
+        run_cases(0, cases.size(), 20);
+      begin
+        limit = 400000;
+        repeat (limit) @(negedge verify_clk);
+        check("finishes", 0, $sformatf("%0d of %0d results after %0d cycles", finished, cases.size(), limit));
+        errors++;
+      end
+    join_any
+    disable fork;
+
+    grant_percent = 100;
+    first_busy = busy_cycles;
+    first_cycle = cycle;
+    total_steps = 0;
+    if (errors == 0 && !only_one) begin
+      fork
+        run_cases(0, cases.size(), 0);
+        begin
+          repeat (400000) @(negedge verify_clk);
+          check("finishes", 0, "second pass did not finish");
+        end
+      join_any
+      disable fork;
+    end
+    check("idle at end", !busy || errors != 0, "busy after the last result");
+
+    foreach (checks[name])
+      $display("check %-26s %0d", name, checks[name]);
+    $display("second pass: %0d cases, %0d steps in %0d cycles, %0d reads", cases.size(), total_steps,
+             cycle - first_cycle, reads);
+    if (errors == 0)
+      $display("1 passed, 0 failed");
+    else
+      $display("0 passed, 1 failed: %0d errors", errors);
+    $finish(errors != 0);
+  end
+
+endmodule

@@ -46,33 +46,55 @@ module host_bridge
   logic       rxf_n_q;
   logic       txe_n_q;
   logic [7:0] din_q;
-  logic       rd_n_next;
-  logic       wr_n_next;
-  logic       oe_n_next;
-  logic [7:0] dout_next;
-  logic       drive_next;
-  logic [1:0] drive_q;
-  logic [7:0] dout_pad;
   logic [9:0] unused_rise;
 
   IDDRX1F u_rxf_in (.D(usb_rxf_n), .SCLK(bridge_clk), .RST(1'b0), .Q0(unused_rise[8]), .Q1(rxf_n_q));
   IDDRX1F u_txe_in (.D(usb_txe_n), .SCLK(bridge_clk), .RST(1'b0), .Q0(unused_rise[9]), .Q1(txe_n_q));
 
-  ODDRX1F u_rd_out (.SCLK(bridge_clk), .RST(1'b0), .D0(rd_n_next), .D1(rd_n_next), .Q(usb_rd_n));
-  ODDRX1F u_wr_out (.SCLK(bridge_clk), .RST(1'b0), .D0(wr_n_next), .D1(wr_n_next), .Q(usb_wr_n));
-  ODDRX1F u_oe_out (.SCLK(bridge_clk), .RST(1'b0), .D0(oe_n_next), .D1(oe_n_next), .Q(usb_oe_n));
-
-  // the output enable takes two flops to line up with the ODDRX1F data
-  always_ff @(posedge bridge_clk or negedge bridge_rst_n)
-    if (!bridge_rst_n) drive_q <= '0;
-    else               drive_q <= {drive_q[0], drive_next};
-
-  for (genvar i = 0; i < 8; i++) begin : g_data_pin
+  for (genvar i = 0; i < 8; i++) begin : g_data_in
     IDDRX1F u_in (.D(usb_data[i]), .SCLK(bridge_clk), .RST(1'b0), .Q0(unused_rise[i]), .Q1(din_q[i]));
-    ODDRX1F u_out (.SCLK(bridge_clk), .RST(1'b0), .D0(dout_next[i]), .D1(dout_next[i]), .Q(dout_pad[i]));
-    assign usb_data[i] = drive_q[1] ? dout_pad[i] : 1'bz;
   end
 
+  // outputs use IOLOGIC flops with a preset rather than ODDRX1F, which
+  // powers up low and would strobe RD#, WR# and OE# before the first edges
+  logic       rd_n_next;
+  logic       wr_n_next;
+  logic       oe_n_next;
+  logic       drive_next;
+  logic [7:0] dout_next;
+
+  (* syn_useioff *) logic       rd_n_pin;
+  (* syn_useioff *) logic       wr_n_pin;
+  (* syn_useioff *) logic       oe_n_pin;
+  (* syn_useioff *) logic       drive_pin;
+  (* syn_useioff *) logic [7:0] dout_pin;
+
+  initial begin
+    rd_n_pin  = 1'b1;
+    wr_n_pin  = 1'b1;
+    oe_n_pin  = 1'b1;
+    drive_pin = 1'b0;
+  end
+
+  always_ff @(posedge bridge_clk or negedge bridge_rst_n)
+    if (!bridge_rst_n) begin
+      rd_n_pin  <= 1'b1;
+      wr_n_pin  <= 1'b1;
+      oe_n_pin  <= 1'b1;
+      drive_pin <= 1'b0;
+    end else begin
+      rd_n_pin  <= rd_n_next;
+      wr_n_pin  <= wr_n_next;
+      oe_n_pin  <= oe_n_next;
+      drive_pin <= drive_next;
+    end
+
+  always_ff @(posedge bridge_clk) dout_pin <= dout_next;
+
+  assign usb_rd_n   = rd_n_pin;
+  assign usb_wr_n   = wr_n_pin;
+  assign usb_oe_n   = oe_n_pin;
+  assign usb_data   = drive_pin ? dout_pin : 'z;
   assign usb_siwu_n = 1'b1;
 
   // receive fifo
@@ -119,8 +141,8 @@ module host_bridge
   } bus_state_e;
 
   bus_state_e bus_state;
-  logic [2:0] rd_history;
-  logic [2:0] wr_history;
+  logic [1:0] rd_history;
+  logic [1:0] wr_history;
   logic       rd_seen;
   logic       wr_seen;
   logic       taken;
@@ -132,9 +154,9 @@ module host_bridge
   logic       in_flight;
   logic [5:0] burst;
 
-  // a level registered for the ODDRX1F is seen by the bridge two rising edges later
-  assign rd_seen = rd_history[2];
-  assign wr_seen = wr_history[2];
+  // a level launched on one rising edge is seen by the bridge on the next
+  assign rd_seen = rd_history[1];
+  assign wr_seen = wr_history[1];
   assign rx_push = !rxf_n_q && !rd_seen;
   assign taken   = !wr_seen && !txe_n_q;
   assign refused = !wr_seen && txe_n_q;
@@ -143,7 +165,7 @@ module host_bridge
   assign up_idle      = up_commit == up_fill;
   assign read_wanted  = !rxf_n_q && rx_count <= 5'd11;
   assign write_wanted = up_pending && !txe_n_q;
-  assign in_flight    = wr_history[1:0] != 2'b11;
+  assign in_flight    = !wr_history[0];
 
   always_comb begin
     rd_n_next  = 1'b1;
@@ -182,13 +204,13 @@ module host_bridge
       up_commit  <= '0;
       up_launch  <= '0;
     end else begin
-      rd_history <= {rd_history[1:0], rd_n_next};
-      wr_history <= {wr_history[1:0], wr_n_next};
+      rd_history <= {rd_history[0], rd_n_next};
+      wr_history <= {wr_history[0], wr_n_next};
 
       if (taken) up_commit <= up_commit + 1'b1;
 
-      // a refusal also voids the two bytes behind it, because TXE# is assumed
-      // to stay high for at least three edges once the bridge is full
+      // a refusal also voids the byte behind it, because TXE# is assumed to
+      // stay high for at least two edges once the bridge is full
       if (refused)
         up_launch <= up_commit;
       else if (!wr_n_next)

@@ -1,0 +1,22 @@
+#!/bin/sh
+# usage: syn/pnr.sh inline|sensor SEED OUTDIR, netlist from syn/synth.sh in $SYNTH_DIR
+set -eu
+variant=$1
+seed=$2
+out=$3
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=${SYNTH_DIR:-$root/build/synth/$variant}/ips_top.json
+mkdir -p "$out"
+
+python3 "$root/tools/pinplan.py" --check
+
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+  --json "$netlist" --lpf "$root/constraints/ips.lpf" \
+  --placer static --seed "$seed" --threads 1 \
+  --report "$out/report.json" --detailed-timing-report \
+  --placed-svg "$out/placed.svg" \
+  --textcfg "$out/ips_top.config" -l "$out/pnr.log" -q
+
+ecppack --compress "$out/ips_top.config" "$out/ips_top.bit"
+
+grep -a "Max frequency" "$out/pnr.log" | tail -n 8

@@ -1,0 +1,487 @@
+module tb_shell
+  import ips_pkg::*;
+  import tb_pkg::*;
+#(
+  parameter bit SENSOR = 1'b0
+);
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  string fault = "";
+
+  // board clocks
+  logic       osc_25m = 1'b0;
+  logic [3:0] rx_clk = '0;
+  bit   [3:0] rx_run = 4'hF;
+
+  always #20 osc_25m = ~osc_25m;
+
+  for (genvar p = 0; p < 4; p++) begin : g_rx
+    always #(4.0 + 0.0004 * p) if (rx_run[p]) rx_clk[p] = ~rx_clk[p];
+  end
+
+  // bridge chip
+  logic       usb_clk;
+  wire  [7:0] usb_data;
+  logic       usb_rxf_n;
+  logic       usb_txe_n;
+  logic       usb_rd_n;
+  logic       usb_wr_n;
+  logic       usb_oe_n;
+  logic       usb_siwu_n;
+
+  usb_host u_host (.*);
+
+  // clocks, resets and heartbeat
+  logic        ref_clk;
+  logic        core_clk;
+  logic        tx_shift_clk;
+  logic        sram_capture_clk;
+  logic        verify_clk;
+  logic        pll_lock;
+  logic        heartbeat_enable;
+  logic [3:0]  port_enable;
+  logic [7:0]  core_stalled;
+  logic [3:0]  verify_stalled;
+  logic        core_cfg_rst_n;
+  logic        core_rst_n;
+  logic        verify_rst_n;
+  logic        bridge_rst_n;
+  logic [3:0]  rx_arst_n;
+  logic [3:0]  rx_clock_alive;
+  logic        flow_clear_req;
+  logic        heartbeat;
+  logic [1:0][31:0] heartbeat_counters;
+
+  clock_reset u_clock_reset (
+    .osc_clk(osc_25m), .bridge_clk(usb_clk), .rx_clk,
+    .ref_clk, .core_clk, .tx_shift_clk, .sram_capture_clk, .verify_clk, .pll_lock,
+    .heartbeat_enable, .port_enable, .core_stalled, .verify_stalled,
+    .core_cfg_rst_n, .core_rst_n, .verify_rst_n, .bridge_rst_n, .rx_arst_n,
+    .rx_clock_alive, .flow_clear_req, .heartbeat, .counters(heartbeat_counters));
+
+  // one watched stage in core_clk
+  logic stage_busy = 1'b0;
+  logic stage_progress = 1'b0;
+
+  stall_watch #(.LIMIT(8000)) u_watch (
+    .clk(core_clk), .rst_n(core_rst_n), .busy(stage_busy), .progress(stage_progress),
+    .stalled(core_stalled[3]));
+
+  assign core_stalled[2:0] = '0;
+  assign core_stalled[7:4] = '0;
+  assign verify_stalled    = '0;
+
+  // export bytes from verify_clk
+  logic       exp_push = 1'b0;
+  logic [7:0] exp_byte = '0;
+  logic       exp_room;
+  logic       up_valid;
+  logic [7:0] up_data;
+  logic       up_ready;
+  logic       up_last;
+
+  cdc_fifo #(.WIDTH(8), .DEPTH_LOG2(5)) u_export_fifo (
+    .wr_clk(verify_clk), .wr_rst_n(verify_rst_n),
+    .wr_valid(exp_push), .wr_data(exp_byte), .wr_ready(exp_room),
+    .wr_in_reset(), .wr_level(),
+    .rd_clk(usb_clk), .rd_rst_n(bridge_rst_n),
+    .rd_valid(up_valid), .rd_data(up_data), .rd_ready(up_ready), .rd_in_reset());
+
+  shell_export_framer u_framer (
+    .clk(usb_clk), .rst_n(bridge_rst_n),
+    .valid(up_valid), .data(up_data), .ready(up_ready), .last(up_last));
+
+  // bridge and registers
+  logic         reg_req_valid;
+  reg_req_t     reg_req;
+  logic         reg_req_ready;
+  logic         reg_rsp_valid;
+  reg_rsp_t     reg_rsp;
+  logic         reg_rsp_ready;
+  logic         tbl_valid;
+  table_write_t tbl;
+  logic         tbl_ready;
+  logic         command_error;
+
+  host_bridge u_bridge (
+    .bridge_clk(usb_clk), .bridge_rst_n,
+    .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
+    .reg_req_valid, .reg_req, .reg_req_ready, .reg_rsp_valid, .reg_rsp, .reg_rsp_ready,
+    .tbl_valid, .tbl, .tbl_ready,
+    .exp_valid(up_valid), .exp_data(up_data), .exp_last(up_last), .exp_ready(up_ready),
+    .command_error);
+
+  logic        inspect_enable;
+  logic        overload_drop;
+  logic [15:0] guard_limit;
+  logic        flow_clear_start;
+  logic        quiescent = 1'b0;
+  logic        flow_clear_busy = 1'b0;
+  logic        m_tbl_we;
+  logic [1:0]  m_tbl_sel;
+  logic [9:0]  m_tbl_addr;
+  logic [34:0] m_tbl_data;
+  logic        s_tbl_we;
+  logic [14:0] s_tbl_addr;
+  logic [35:0] s_tbl_data;
+
+  logic [3:0][7:0][31:0]  mac_counters;
+  logic [3:0][14:0][31:0] parser_counters;
+  logic [11:0][31:0]      flow_counters;
+  logic [3:0][3:0][31:0]  egress_counters;
+  logic [8:0][31:0]       dispatch_counters;
+  logic [2:0][31:0]       arbiter_counters;
+  logic [3:0][31:0]       export_counters;
+
+  control_regs #(.SENSOR(SENSOR)) u_regs (
+    .bridge_clk(usb_clk), .bridge_rst_n, .core_clk, .core_rst_n, .core_cfg_rst_n,
+    .verify_clk, .verify_rst_n,
+    .reg_req_valid, .reg_req, .reg_req_ready, .reg_rsp_valid, .reg_rsp, .reg_rsp_ready,
+    .tbl_valid, .tbl, .tbl_ready, .command_error,
+    .inspect_enable, .overload_drop, .heartbeat_enable, .port_enable, .guard_limit,
+    .flow_clear_start,
+    .quiescent, .pll_lock, .heartbeat, .flow_clear_busy, .rx_clock_alive,
+    .m_tbl_we, .m_tbl_sel, .m_tbl_addr, .m_tbl_data, .s_tbl_we, .s_tbl_addr, .s_tbl_data,
+    .mac_counters, .parser_counters, .flow_counters, .egress_counters,
+    .dispatch_counters, .arbiter_counters, .export_counters, .heartbeat_counters);
+
+  // every counter input carries its own register address
+  function automatic logic [31:0] marker(input int addr);
+    return 32'hC000_0000 | 32'(addr);
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 8; i++)  mac_counters[p][i]    = marker('h100 + 'h20 * p + 4 * i);
+      for (int i = 0; i < 15; i++) parser_counters[p][i] = marker('h200 + 'h40 * p + 4 * i);
+      for (int i = 0; i < 4; i++)  egress_counters[p][i] = marker('h500 + 'h10 * p + 4 * i);
+    end
+    for (int i = 0; i < 12; i++) flow_counters[i]     = marker('h300 + 4 * i);
+    for (int i = 0; i < 9; i++)  dispatch_counters[i] = marker('h400 + 4 * i);
+    for (int i = 0; i < 3; i++)  arbiter_counters[i]  = marker('h480 + 4 * i);
+    for (int i = 0; i < 4; i++)  export_counters[i]   = marker('h600 + 4 * i);
+    if (fault == "counter")  mac_counters[2][3]   ^= 32'h10;
+    if (fault == "snapshot") dispatch_counters[7] ^= 32'h10;
+  end
+
+  // checks
+  task automatic check(input bit ok, input string name, input string message);
+    if (!ok) begin
+      $display("FAIL %s: %s at %0.3f us", name, message, $realtime / 1000.0);
+      $finish;
+    end
+  endtask
+
+  // table writes seen by the matchers and the store
+  int          matcher_writes = 0;
+  logic [46:0] matcher_log[$];
+  int          store_writes = 0;
+  logic [50:0] store_log[$];
+
+  always @(posedge core_clk)
+    if (m_tbl_we) begin
+      matcher_writes++;
+      matcher_log.push_back({m_tbl_sel, m_tbl_addr, m_tbl_data});
+    end
+
+  always @(posedge verify_clk)
+    if (s_tbl_we) begin
+      store_writes++;
+      store_log.push_back({s_tbl_addr, s_tbl_data});
+    end
+
+  // upstream packets in the order the bridge chip took them
+  logic [7:0] upstream_kinds[$];
+  int         upstream_need = 0;
+  int         upstream_have = 0;
+  logic [7:0] upstream_head[6];
+
+  always @(posedge usb_clk)
+    if (!usb_wr_n && !usb_txe_n) begin
+      if (upstream_have < 6) upstream_head[upstream_have] = usb_data;
+      if (upstream_have == 0) begin
+        upstream_kinds.push_back(usb_data);
+        upstream_need = usb_data == 8'hA1 ? 6 : usb_data == 8'hB1 ? 11 :
+                        usb_data == 8'hB3 ? 4 : 6;
+      end
+      upstream_have++;
+      if (upstream_have == 6 && upstream_head[0] == 8'hB2)
+        upstream_need = 6 + int'({usb_data, upstream_head[4]});
+      if (upstream_have == upstream_need) upstream_have = 0;
+    end
+
+  // host access
+  task automatic read_register(input logic [15:0] addr, output logic [31:0] data,
+                               output logic [7:0] status);
+    int  count_before = u_host.response_data.size();
+    real deadline = $realtime + 200_000.0;
+    u_host.send('{8'h52, addr[7:0], addr[15:8]});
+    while (u_host.response_data.size() == count_before && $realtime < deadline) @(posedge usb_clk);
+    check(u_host.response_data.size() > count_before, "response",
+          $sformatf("no response to a read of %04x", addr));
+    data   = u_host.response_data.pop_back();
+    status = u_host.response_status.pop_back();
+  endtask
+
+  task automatic expect_register(input logic [15:0] addr, input logic [31:0] expected,
+                                 input string name);
+    logic [31:0] data;
+    logic [7:0]  status;
+    read_register(addr, data, status);
+    check(status == 8'd0 && data == expected, name,
+          $sformatf("read %04x gave status %0d data %08x, expected %08x", addr, status, data,
+                    expected));
+  endtask
+
+  task automatic write_register(input logic [15:0] addr, input logic [31:0] data);
+    u_host.write_reg(addr, data);
+  endtask
+
+  task automatic table_write(input logic [7:0] table_id, input logic [23:0] addr,
+                             input logic [63:0] words[$]);
+    logic [7:0] stream[$];
+    stream = '{8'h54, table_id, addr[7:0], addr[15:8], addr[23:16],
+              8'(words.size()), 8'(words.size() >> 8)};
+    foreach (words[i]) for (int b = 0; b < 8; b++) stream.push_back(words[i][8*b +: 8]);
+    u_host.send(stream);
+  endtask
+
+  task automatic export_packet(input logic [7:0] bytes[$]);
+    foreach (bytes[i]) begin
+      @(posedge verify_clk);
+      while (!exp_room) @(posedge verify_clk);
+      exp_push <= 1'b1;
+      exp_byte <= bytes[i];
+      @(posedge verify_clk);
+      exp_push <= 1'b0;
+    end
+  endtask
+
+  // heartbeat edges
+  realtime beat_last = 0.0;
+  int      beat_edges = 0;
+
+  always @(heartbeat) begin
+    beat_last = $realtime;
+    beat_edges++;
+  end
+
+  task automatic wait_us(input real us);
+    #(us * 1000.0);
+  endtask
+
+  task automatic expect_beating(input real within_us, input string name);
+    int      edges;
+    realtime deadline = $realtime + within_us * 1000.0;
+    while ($realtime < deadline && !($realtime - beat_last < 60_000.0 && beat_edges > 2))
+      #1000;
+    edges = beat_edges;
+    wait_us(210.0);
+    check(beat_edges - edges >= 4 && beat_edges - edges <= 5, name,
+          $sformatf("%0d heartbeat edges in 210 us", beat_edges - edges));
+  endtask
+
+  task automatic expect_stopped(input realtime since, input string name);
+    realtime deadline = since + 1_000_000.0;
+    while ($realtime < deadline && $realtime - beat_last < 60_000.0) #1000;
+    check($realtime - beat_last >= 60_000.0, name, "heartbeat still running 1 ms after the fault");
+    check(beat_last - since < 1_000_000.0, name, "heartbeat edge after the limit");
+  endtask
+
+  int clear_requests = 0;
+  always @(posedge core_clk) if (flow_clear_req) clear_requests++;
+
+  logic [7:0]  cfg_status;
+  logic [31:0] data;
+
+  initial begin
+    void'($value$plusargs("fault=%s", fault));
+    u_host.slow_percent = 0;
+
+    wait (core_cfg_rst_n && bridge_rst_n);
+    wait_us(2.0);
+
+    // identity and configuration
+    expect_register(fault == "id" ? 16'h0004 : 16'h0000, 32'h4950_5300 | 32'(SENSOR), "id");
+    expect_register(16'h0004, 32'h0000_00F0, "control");
+    expect_register(16'h0014, 32'd5625, "guard_limit");
+    if (fault == "control") u_host.send('{8'h58, 8'h04, 8'h00, 8'hF5, 8'h00, 8'h00, 8'h00});
+    else                    write_register(16'h0004, 32'h0000_00F1);
+    write_register(16'h000C, 32'h5A5A_1234);
+    expect_register(16'h0004, 32'h0000_00F1, "control");
+    check(inspect_enable && port_enable == 4'hF && !heartbeat_enable, "control",
+          "configuration outputs do not follow CONTROL");
+    expect_register(16'h000C, 32'h5A5A_1234, "scratch");
+    write_register(16'h0014, 32'd4000);
+    expect_register(16'h0014, 32'd4000, "guard_limit");
+
+    // an address without a register answers status 1
+    read_register(fault == "unmapped" ? 16'h0014 : 16'h0020, data, cfg_status);
+    check(cfg_status == 8'd1, "unmapped", $sformatf("status %0d for an empty address", cfg_status));
+    read_register(16'h0102, data, cfg_status);
+    check(cfg_status == 8'd1, "unmapped", "unaligned address answered");
+
+    // counters of both domains
+    for (int p = 0; p < 4; p++) begin
+      expect_register(16'(16'h100 + 16'h20 * p + 4 * 3), marker('h100 + 'h20 * p + 12), "counter");
+      expect_register(16'(16'h200 + 16'h40 * p + 4 * 14), marker('h200 + 'h40 * p + 56), "counter");
+      expect_register(16'(16'h500 + 16'h10 * p + 4), marker('h500 + 'h10 * p + 4), "counter");
+    end
+    expect_register(16'h032C, marker('h32C), "counter");
+    for (int i = 0; i < 9; i++) expect_register(16'(16'h400 + 4 * i), marker('h400 + 4 * i), "snapshot");
+    expect_register(16'h0488, marker('h488), "snapshot");
+    expect_register(16'h060C, marker('h60C), "snapshot");
+    read_register(16'h0424, data, cfg_status);
+    check(cfg_status == 8'd1, "unmapped", "dispatch block answered past its end");
+
+    // a bad command byte is skipped and flagged
+    u_host.send('{fault == "cmderr" ? 8'h00 : 8'h99});
+    expect_register(16'h0000, 32'h4950_5300 | 32'(SENSOR), "command_error");
+    read_register(16'h0008, data, cfg_status);
+    check(data[9], "command_error", "STATUS.command_error not set");
+    write_register(16'h0018, 32'd1);
+    read_register(16'h0008, data, cfg_status);
+    check(!data[9], "command_error", "STATUS_CLEAR left command_error set");
+
+    // a register response waits for the export packet in progress, then goes first
+    begin
+      logic [7:0] frame[$];
+      logic [7:0] alert[$];
+      int         first;
+      frame = '{8'hB2, 8'h01, 8'h34, 8'h12, 8'd200, 8'd0};
+      for (int i = 0; i < 200; i++) frame.push_back(8'(i));
+      alert = '{8'hB1, 8'h02, 8'h01, 8'h00, 8'h11, 8'h22, 8'h33, 8'h00, 8'h01, 8'h40, 8'h00};
+      u_host.txe_hold = 1'b1;
+      first = upstream_kinds.size();
+      if (fault == "priority") begin
+        u_host.send('{8'h52, 8'h00, 8'h00});
+        wait_us(2.0);
+      end
+      fork
+        begin
+          export_packet(frame);
+          export_packet(alert);
+        end
+      join_none
+      wait_us(2.0);
+      if (fault != "priority") u_host.send('{8'h52, 8'h00, 8'h00});
+      wait_us(5.0);
+      u_host.txe_hold = 1'b0;
+      wait_us(30.0);
+      check(upstream_kinds.size() - first == 3, "priority",
+            $sformatf("%0d upstream packets", upstream_kinds.size() - first));
+      check(upstream_kinds[first] == 8'hB2 && upstream_kinds[first+1] == 8'hA1 &&
+            upstream_kinds[first+2] == 8'hB1, "priority",
+            $sformatf("packet order %02x %02x %02x", upstream_kinds[first],
+                      upstream_kinds[first+1], upstream_kinds[first+2]));
+      check(u_host.frames == 1 && u_host.alerts == 1, "priority", "export packets not parsed");
+      void'(u_host.response_data.pop_back());
+      void'(u_host.response_status.pop_back());
+    end
+
+    // table words are refused until quiescent
+    quiescent = fault == "refuse";
+    table_write(8'd0, 24'd5, '{64'h1_2345_6789, 64'h2_3456_789A});
+    wait_us(5.0);
+    expect_register(16'h001C, 32'd2, "refuse");
+    read_register(16'h0008, data, cfg_status);
+    check(data[8] && !data[0], "refuse", "STATUS.table_error not set");
+    check(matcher_writes == 0, "refuse", "a refused word reached the matchers");
+
+    quiescent = fault != "table";
+    wait_us(1.0);
+    table_write(8'd1, 24'd7, '{64'h5_0000_0001, 64'h7_0000_0002});
+    table_write(8'd3, 24'd100, '{64'hA_0000_0003, 64'h0_0000_0004, 64'hF_FFFF_FFFF});
+    wait_us(5.0);
+    check(matcher_writes == 2 && store_writes == 3, "table",
+          $sformatf("%0d matcher and %0d store writes", matcher_writes, store_writes));
+    check(matcher_log[0] == {2'd1, 10'd7, 35'h5_0000_0001} &&
+          matcher_log[1] == {2'd1, 10'd8, 35'h7_0000_0002}, "table", "matcher word wrong");
+    check(store_log[0] == {15'd100, 36'hA_0000_0003} && store_log[2] == {15'd102, 36'hF_FFFF_FFFF},
+          "table", "store word wrong");
+    table_write(8'd3, 24'(store_words(SENSOR)), '{64'h1});
+    wait_us(5.0);
+    expect_register(16'h001C, 32'd3, "table");
+    write_register(16'h0018, 32'd1);
+    read_register(16'h0008, data, cfg_status);
+    check(!data[8] && data[0] && data[1] && data[7:4] == 4'hF, "status",
+          $sformatf("STATUS %08x", data));
+
+    // heartbeat after 1 ms of health
+    if (fault != "beat") write_register(16'h0004, 32'h0000_00F4);
+    expect_beating(1200.0, "beat");
+    read_register(16'h0008, data, cfg_status);
+    check(data[2], "beat", "STATUS.heartbeat not set while beating");
+
+    // stalled stage
+    begin
+      realtime start;
+      start = $realtime;
+      stage_busy = 1'b1;
+      while (core_rst_n && $realtime < start + 300_000.0) begin
+        @(posedge core_clk);
+        stage_progress = fault == "stall";
+      end
+      stage_busy = 1'b0;
+      stage_progress = 1'b0;
+      check(!core_rst_n && !verify_rst_n, "stall", "no datapath reset after a stall");
+      check($realtime - start > 63_000.0 && $realtime - start < 120_000.0, "stall",
+            "stall detected outside 64 us");
+      expect_stopped(start, "stall");
+      expect_beating(1300.0, "stall");
+      expect_register(16'h0704, 32'd1, "stall");
+      expect_register(16'h0700, 32'h0000_0800, "stall");
+    end
+
+    // lost receive clock on an enabled port
+    begin
+      realtime start;
+      if (fault == "rxloss") write_register(16'h0004, 32'h0000_00B4);
+      wait_us(5.0);
+      start = $realtime;
+      rx_run[2] = 1'b0;
+      expect_stopped(start, "rxloss");
+      check(!rx_arst_n[2] && rx_arst_n[1], "rxloss", "receive reset not on the lost port alone");
+      wait_us(100.0);
+      start = $realtime;
+      rx_run[2] = 1'b1;
+      wait (rx_arst_n[2] || $realtime > start + 2_000_000.0);
+      check($realtime - start > 1_000_000.0 && $realtime - start < 1_100_000.0, "rxloss",
+            $sformatf("receive reset released %0.1f us after the clock", ($realtime - start) / 1000.0));
+      expect_beating(1300.0, "rxloss");
+      expect_register(16'h0700, 32'h0000_0040, "rxloss");
+    end
+
+    // lost lock
+    begin
+      realtime start;
+      int      clears;
+      start  = $realtime;
+      clears = clear_requests;
+      if (fault != "lock") u_clock_reset.u_pll.lose_lock = 1'b1;
+      wait_us(20.0);
+      u_clock_reset.u_pll.lose_lock = 1'b0;
+      check(fault == "lock" || !core_rst_n, "lock", "PLL domains not held");
+      expect_stopped(start, "lock");
+      wait_us(10.0);
+      check(clear_requests == clears + 1, "lock", "no flow-table clear after relock");
+      expect_beating(1300.0, "lock");
+      expect_register(16'h0704, 32'd3, "lock");
+      expect_register(16'h0700, 32'h0000_0001, "lock");
+      check(core_cfg_rst_n, "lock", "configuration reset by a lost lock");
+      expect_register(16'h000C, 32'h5A5A_1234, "lock");
+    end
+
+    check(errors == 0, "host", $sformatf("%0d errors from the bridge chip model", errors));
+    $display("PASS tb_shell SENSOR=%0d at %0.3f us", SENSOR, $realtime / 1000.0);
+    $finish;
+  end
+
+  initial begin
+    #20_000_000;
+    $display("FAIL timeout: simulation limit reached");
+    $finish;
+  end
+
+endmodule

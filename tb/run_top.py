@@ -1,0 +1,469 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from dataclasses import dataclass
+from glob import glob
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = os.path.join(ROOT, "build", "tb")
+BYTE_NS = 8.0
+USB_BYTE_NS = 1000.0 / 60.0
+
+
+@dataclass
+class Case:
+    name: str
+    rules: str
+    scenario: str
+    seed: int = 1
+    events: str = ""
+    frames: int = 0
+
+
+EDGE = "tests/cases/rules_edge.rules"
+TEAM = "tests/cases/rules_{variant}.rules"
+
+CONFIGS = {
+    "short": [
+        Case("ci", EDGE, "ci", 1, "tb/top/events_ci.txt"),
+        Case("resets", EDGE, "ci", 2, "tb/top/events_resets.txt"),
+    ],
+    "full": [Case(s, TEAM, s) for s in ("nearmiss", "straddle", "reorder", "churn", "case", "link",
+                                          "repeat", "lockstep", "backtoback", "load")]
+    + [Case("full-events", TEAM, "ci", 3, "tb/top/events_ci.txt"),
+       Case("full-resets", TEAM, "ci", 4, "tb/top/events_resets.txt")],
+}
+
+
+def log(message):
+    print(message, flush=True)
+
+
+# simulator build, cached on the content of its inputs
+
+def sources(extra):
+    rtl = sorted(glob(os.path.join(ROOT, "rtl", "*.sv")))
+    packages = [p for p in rtl if p.endswith("_pkg.sv")]
+    packages.sort(key=lambda p: not p.endswith("ips_pkg.sv"))
+    units = [p for p in rtl if p not in packages]
+    if extra:
+        replaced = {os.path.basename(p) for p in extra}
+        units = [p for p in units if os.path.basename(p) not in replaced]
+    models = sorted(glob(os.path.join(ROOT, "tb", "models", "*.sv")))
+    if extra:
+        models = [p for p in models if os.path.basename(p) not in replaced]
+    waivers = sorted(glob(os.path.join(ROOT, "rtl", "*.vlt")))
+    top = [os.path.join(ROOT, "tb", "top", "tb_pkg.sv")]
+    return waivers + packages + top + units + list(extra) + models + [os.path.join(ROOT, "tb", "top", "tb_top.sv")]
+
+
+def build(variant, extra):
+    files = sources(extra)
+    missing = [f for f in files if not os.path.isfile(f)]
+    if missing:
+        log(f"FAIL build: missing {', '.join(missing)}")
+        return None
+    options = ["--binary", "--timing", "--timescale", "1ns/1fs", "-Wno-fatal", "--top-module", "tb_top",
+               f"-GSENSOR={1 if variant == 'sensor' else 0}", "-o", "tb_top"]
+    version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
+    digest = hashlib.sha256(version.encode())
+    digest.update(" ".join(options).encode())
+    for path in files:
+        digest.update(os.path.relpath(path, ROOT).encode())
+        with open(path, "rb") as handle:
+            digest.update(handle.read())
+    folder = os.path.join(BUILD, "sim", f"{variant}-{digest.hexdigest()[:16]}")
+    binary = os.path.join(folder, "tb_top")
+    if os.path.isfile(binary):
+        log(f"build {variant}: cached {os.path.relpath(folder, ROOT)}")
+        return binary
+
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    start = time.time()
+    result = subprocess.run(["verilator", "-j", "2", "-Mdir", folder] + options + files,
+                            capture_output=True, text=True)
+    with open(os.path.join(folder, "build.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    warnings = len(re.findall(r"^%Warning", result.stderr, re.M))
+    if result.returncode != 0 or not os.path.isfile(binary):
+        errors = [line for line in result.stderr.splitlines() if line.startswith("%Error")]
+        log(f"FAIL build {variant}: " + ("; ".join(errors[:5]) or f"exit {result.returncode}"))
+        return None
+    log(f"build {variant}: {time.time() - start:.0f} s, {warnings} warnings, {os.path.relpath(folder, ROOT)}")
+    return binary
+
+
+# inputs
+
+def traffic_ns(folder):
+    longest = 0.0
+    for port in range(4):
+        total = 0
+        with open(os.path.join(folder, f"rx_p{port}.txt")) as handle:
+            for line in handle:
+                if line.startswith("#") or not line.strip():
+                    continue
+                gap, _, data = line.split(None, 2)
+                total += int(gap) + 12 + len(re.sub(r"\s", "", data)) // 2
+        longest = max(longest, total * BYTE_NS)
+    return longest
+
+
+def run_tool(arguments, where, name):
+    result = subprocess.run([sys.executable, "-m"] + arguments, cwd=ROOT, capture_output=True, text=True)
+    with open(os.path.join(where, f"{name}.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    return result
+
+
+# frames disturbed by resets, derived from the testbench trace
+
+class Trace:
+    def __init__(self, path):
+        self.frames = {p: {} for p in range(4)}
+        self.descriptors = {p: [] for p in range(4)}
+        self.verdicts = {}
+        self.transmitted = {p: [] for p in range(4)}
+        self.upstream = {}
+        self.disturbances = []
+        self.windows = []
+        with open(path) as handle:
+            for line in handle:
+                f = line.split()
+                if not f:
+                    continue
+                if f[0] == "F":
+                    self.frames[int(f[1])][int(f[2])] = (int(f[3]), int(f[4]), f[5] == "1")
+                elif f[0] == "D":
+                    self.descriptors[int(f[1])].append((int(f[2]), int(f[3]), f[4] == "1", f[5] == "1"))
+                elif f[0] == "V":
+                    key = (int(f[1]), int(f[2]))
+                    self.verdicts.setdefault(key, []).append((int(f[3]), f[4] == "1", f[5] == "1"))
+                elif f[0] == "T":
+                    self.transmitted[int(f[1])].append(int(f[3]))
+                elif f[0] == "U":
+                    key = (int(f[2]), int(f[3]))
+                    self.upstream.setdefault(key, []).append((f[1], int(f[4])))
+                elif f[0] == "E":
+                    self.disturbances.append((f[1], int(f[2]), int(f[3]), int(f[4])))
+                elif f[0] == "I":
+                    self.windows.append((int(f[1]), int(f[2])))
+
+
+def read_frames(path):
+    frames = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            frames.append(bytes.fromhex(re.sub(r"\s", "", line.split(None, 2)[2])))
+    return frames
+
+
+def transmit_times(trace, traffic, device):
+    """Map each transmitted frame back to the received frame that it forwards."""
+    done = {}
+    for port in range(4):
+        path = os.path.join(device, f"tx_p{port}.txt")
+        if not os.path.isfile(path):
+            continue
+        source = port ^ 1
+        received = read_frames(os.path.join(traffic, f"rx_p{source}.txt"))
+        padded = [data + bytes(max(0, 60 - len(data))) for data in received]
+        sent = [bytes.fromhex(line.strip()) for line in open(path) if line.strip()]
+        cursor = 0
+        for number, data in enumerate(sent):
+            match = next((i for i in range(cursor, len(padded)) if padded[i] == data), None)
+            if match is None or number >= len(trace.transmitted[port]):
+                continue
+            done[(source, match)] = trace.transmitted[port][number]
+            cursor = match + 1
+    return done
+
+
+def finished(trace, done, sensor, port, index, seen, before):
+    if seen is None or seen[1] >= before:
+        return False
+    frame_no, presented, inspect, good = seen
+    if not good:
+        return True
+    drop = alerted = False
+    if inspect:
+        times = sorted(v for v in trace.verdicts.get((port, frame_no), []) if v[0] >= presented)
+        if not times or times[0][0] >= before:
+            return False
+        _, drop, alerted = times[0]
+    if alerted:
+        records = [k for k, t in trace.upstream.get((port, frame_no), []) if presented <= t < before]
+        if not records or (sensor and not {"b2", "b3"} & set(records)):
+            return False
+    if not sensor and not drop:
+        return done.get((port, index), before) < before
+    return True
+
+
+WINDOW_PS = 50_000_000
+
+
+def disturbed_frames(sensor, traffic, device, folder):
+    """Write excluded.txt and disabled.txt; return the excluded count and the file paths."""
+    trace = Trace(os.path.join(device, "trace.txt"))
+    done = transmit_times(trace, traffic, device)
+    excluded = []
+    renumbered = []
+    mapped = {p: {} for p in range(4)}
+
+    for port in range(4):
+        frames = trace.frames[port]
+        events = sorted((d for d in trace.disturbances if d[1] >> port & 1), key=lambda d: d[2])
+        queue = list(trace.descriptors[port])
+        index = 0
+        for kind, _, start, stop in events + [("end", 0, None, None)]:
+            # descriptors before the disturbance follow the frames one for one
+            while queue and (start is None or queue[0][1] < start):
+                mapped[port][index] = queue.pop(0)
+                index += 1
+            if start is None:
+                break
+
+            # a datapath reset also loses frames already read but not yet through egress
+            datapath = kind in ("core", "verify")
+            clean = min((i for i, (s, _, _) in frames.items() if s >= stop), default=None)
+            for i in range(0 if datapath else index, len(frames) if clean is None else clean):
+                if i not in frames or frames[i][0] >= stop or (port, i) in [e[:2] for e in excluded]:
+                    continue
+                seen = mapped[port].get(i)
+                if datapath:
+                    complete = finished(trace, done, sensor, port, i, seen, start)
+                else:
+                    complete = seen is not None and seen[1] < start
+                if not complete:
+                    excluded.append((port, i, kind))
+            if clean is None:
+                queue = []
+                break
+
+            # the first descriptor after the first clean frame ends belongs to it
+            while queue and queue[0][1] < frames[clean][1]:
+                queue.pop(0)
+            if queue:
+                renumbered.append((port, clean, queue[0][0]))
+            index = clean
+
+    disabled = []
+    for off, on in trace.windows:
+        for port in range(4):
+            for index, (_, seen, inspect, _) in mapped[port].items():
+                if off <= seen <= on + WINDOW_PS and not inspect:
+                    disabled.append((port, index))
+
+    paths = {}
+    if excluded or renumbered:
+        paths["exclude"] = os.path.join(folder, "excluded.txt")
+        with open(paths["exclude"], "w") as handle:
+            for port, index, kind in sorted(excluded):
+                handle.write(f"X {port} {index} {kind}\n")
+            for port, index, frame_no in renumbered:
+                handle.write(f"S {port} {index} {frame_no}\n")
+    if disabled:
+        paths["disabled"] = os.path.join(folder, "disabled.txt")
+        with open(paths["disabled"], "w") as handle:
+            for port, index in sorted(set(disabled)):
+                handle.write(f"{port} {index}\n")
+    return len(excluded), paths
+
+
+# faults planted after the run, each of which the comparison must catch
+
+def plant(kind, traffic, device, folder):
+    planted_traffic = os.path.join(folder, "planted_traffic")
+    planted_device = os.path.join(folder, "planted_device")
+    shutil.rmtree(planted_traffic, ignore_errors=True)
+    shutil.rmtree(planted_device, ignore_errors=True)
+    shutil.copytree(traffic, planted_traffic)
+    shutil.copytree(device, planted_device)
+
+    if kind == "oplog":
+        path = os.path.join(planted_device, "oplog.txt")
+        lines = open(path).readlines()
+        target = next((i for i, l in enumerate(lines) if l.startswith("W ")), None)
+        if target is None:
+            return None
+        what = f"dropped log line {target + 1}: {lines[target].strip()}"
+        del lines[target]
+        open(path, "w").writelines(lines)
+    elif kind == "frame":
+        name = "frames.txt" if os.path.getsize(os.path.join(device, "frames.txt")) else None
+        candidates = [f"tx_p{p}.txt" for p in range(4)
+                      if os.path.isfile(os.path.join(device, f"tx_p{p}.txt"))
+                      and os.path.getsize(os.path.join(device, f"tx_p{p}.txt"))]
+        name = name or (candidates[0] if candidates else None)
+        if name is None:
+            return None
+        path = os.path.join(planted_device, name)
+        lines = open(path).readlines()
+        fields = lines[0].split()
+        data = bytearray(bytes.fromhex(fields[-1]))
+        data[len(data) // 2] ^= 0x01
+        fields[-1] = data.hex()
+        lines[0] = " ".join(fields) + "\n"
+        open(path, "w").writelines(lines)
+        what = f"flipped a bit of the first frame in {name}"
+    else:
+        path = os.path.join(planted_traffic, "rx_p0.txt")
+        lines = open(path).readlines()
+        target = next(i for i, l in enumerate(lines) if not l.startswith("#") and l.split()[1] == "G")
+        gap, kind_field, data = lines[target].split()
+        raw = bytearray(bytes.fromhex(data))
+        raw[-1] ^= 0x01
+        lines[target] = f"{gap} {kind_field} {raw.hex()}\n"
+        open(path, "w").writelines(lines)
+        what = f"flipped a bit of expected frame {target} in rx_p0.txt"
+    return planted_traffic, planted_device, what
+
+
+# one case
+
+def compare(variant, rules, traffic, device, extra, folder, name):
+    arguments = ["ipsmodel.compare", "--variant", variant, "--rules", rules, "--traffic", traffic,
+                 "--log", os.path.join(device, "oplog.txt"), "--device", device]
+    for option, path in extra.items():
+        arguments += [f"--{option}", path]
+    result = run_tool(arguments, os.path.dirname(device), name)
+    summary = re.findall(r"^(\d+) passed, (\d+) failed$", result.stdout, re.M)
+    return result.returncode, (summary[-1] if summary else None), result
+
+
+def run_case(case, variant, binary, args):
+    label = f"{variant} {case.name}"
+    folder = os.path.join(BUILD, "runs", f"{variant}-{case.name}")
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    rules = os.path.join(ROOT, case.rules.format(variant=variant))
+    tables = os.path.join(folder, "tables")
+    traffic = os.path.join(folder, "traffic")
+    device = os.path.join(folder, "device")
+    os.makedirs(device)
+
+    result = run_tool(["ipsc", "compile", rules, "--variant", variant, "--out", tables], folder, "ipsc")
+    if result.returncode != 0 or not os.path.isfile(os.path.join(tables, "tables.bin")):
+        log(f"FAIL {label}: ipsc exit {result.returncode}, see {folder}/ipsc.log")
+        return False
+
+    generate = ["ipsgen.traffic", "--rules", rules, "--scenario", case.scenario, "--seed", str(case.seed),
+                "--variant", variant, "--out", traffic]
+    if case.frames:
+        generate += ["--frames", str(case.frames)]
+    result = run_tool(generate, folder, "traffic")
+    files = [os.path.join(traffic, f"rx_p{p}.txt") for p in range(4)]
+    if result.returncode != 0 or not all(os.path.isfile(f) for f in files):
+        log(f"FAIL {label}: ipsgen.traffic exit {result.returncode}, see {folder}/traffic.log")
+        return False
+
+    # simulated time limit from the traffic, the table loads and the event script
+    table_ns = os.path.getsize(os.path.join(tables, "tables.bin")) * USB_BYTE_NS * 2
+    events = os.path.join(ROOT, case.events) if case.events else ""
+    event_ns = 0.0
+    if events:
+        text = open(events).read()
+        event_ns += table_ns * len(re.findall(r"^\s*[\d.]+\s+disable\b", text, re.M))
+        event_ns += sum(float(d) * 1000 + 6e6 for d in re.findall(r"clock_loss\s+\d\s+([\d.]+)", text))
+    limit_us = (table_ns + traffic_ns(traffic) + event_ns) / 1000 + 2000
+    command = [binary, f"+out={device}", f"+tables={os.path.join(tables, 'tables.bin')}",
+               f"+timeout_us={limit_us:.0f}"] + [f"+rx{p}={files[p]}" for p in range(4)]
+    if events:
+        command.append(f"+events={events}")
+
+    start = time.time()
+    try:
+        sim = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=args.wall_limit)
+        output = sim.stdout + sim.stderr
+        code = sim.returncode
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        code = None
+    wall = time.time() - start
+    with open(os.path.join(folder, "sim.log"), "w") as handle:
+        handle.write(output)
+    ended = re.findall(r"^tb: (?:run complete|time-out) at ([\d.]+) us", output, re.M)
+    simulated = float(ended[-1]) if ended else 0.0
+    speed = simulated / wall if wall > 0 else 0.0
+    errors = [line for line in output.splitlines() if line.startswith("error")]
+    log(f"{label}: simulated {simulated:.1f} us in {wall:.1f} s, {speed:.1f} us/s")
+    if code is None:
+        log(f"FAIL {label}: simulation still running after {args.wall_limit} s of wall time")
+        return False
+    if code != 0 or "tb: PASSED" not in output:
+        log(f"FAIL {label}: simulation exit {code}, {len(errors)} errors, first: "
+            f"{errors[0] if errors else 'none'} (see {folder}/sim.log)")
+        return False
+
+    count, extra = disturbed_frames(variant == "sensor", traffic, device, folder)
+    if count:
+        log(f"{label}: {count} frames disturbed by resets, excluded from the comparison")
+
+    if args.plant:
+        planted = plant(args.plant, traffic, device, folder)
+        if planted is None:
+            log(f"FAIL {label}: nothing to plant a {args.plant} fault in")
+            return False
+        planted_traffic, planted_device, what = planted
+        code, summary, _ = compare(variant, rules, planted_traffic, planted_device, extra, folder, "compare_planted")
+        caught = code != 0
+        log(f"{'PASS' if caught else 'FAIL'} {label}: planted fault ({what}) "
+            f"{'caught' if caught else 'missed'}, compare exit {code}, "
+            f"{' passed, '.join(summary) + ' failed' if summary else 'no summary'}")
+        return caught
+
+    code, summary, result = compare(variant, rules, traffic, device, extra, folder, "compare")
+    if code != 0 or summary is None or summary[1] != "0" or summary[0] == "0":
+        shown = [l for l in result.stdout.splitlines() if l.startswith(("FAIL", "ERROR"))][:5]
+        shown += result.stderr.strip().splitlines()[-2:]
+        log(f"FAIL {label}: compare exit {code}, "
+            f"{' passed, '.join(summary) + ' failed' if summary else 'no summary'}")
+        for line in shown:
+            log(f"  {line}")
+        return False
+    log(f"PASS {label}: compare {summary[0]} passed, 0 failed")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description="top-level testbench runs against the reference model")
+    parser.add_argument("config", choices=sorted(CONFIGS))
+    parser.add_argument("--variant", choices=("inline", "sensor", "both"), default="both")
+    parser.add_argument("--case", action="append", help="run only the named cases")
+    parser.add_argument("--plant", choices=("frame", "oplog", "traffic"),
+                        help="plant a fault after each run and require the comparison to fail")
+    parser.add_argument("--sources", nargs="*", default=[],
+                        help="files that replace the rtl or model files of the same name")
+    parser.add_argument("--wall-limit", type=float, default=3600.0, help="seconds per simulation")
+    args = parser.parse_args()
+
+    cases = [c for c in CONFIGS[args.config] if not args.case or c.name in args.case]
+    variants = ("inline", "sensor") if args.variant == "both" else (args.variant,)
+    extra = [os.path.abspath(p) for p in args.sources]
+    passed = failed = 0
+    for variant in variants:
+        binary = build(variant, extra)
+        for case in cases:
+            if binary and run_case(case, variant, binary, args):
+                passed += 1
+            else:
+                failed += 1
+    if not cases:
+        failed += 1
+        log("FAIL: no case selected")
+    log(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,6 +1,5 @@
 import contextlib
 import io
-import os
 import re
 import struct
 import subprocess
@@ -37,9 +36,6 @@ class Compiled:
     rejected: dict = field(default_factory=dict)
     unnamed: list = field(default_factory=list)
     overflow: dict = field(default_factory=dict)
-
-    def store(self):
-        return self.tables.get(3, [])
 
 
 def read_hex_tables(path):
@@ -316,6 +312,7 @@ def write_traffic(folder, ports):
 @dataclass
 class ModelRun:
     folder: Path
+    traffic: Path
     returncode: int
     stdout: str
     log: list = field(default_factory=list)
@@ -361,7 +358,7 @@ def model_run(folder, rules, ports, variant="inline", overload_drop=False, skew=
     folder.mkdir(parents=True, exist_ok=True)
     rules_path = folder / "rules.rules"
     rules_path.write_text(rules if rules.endswith("\n") else rules + "\n", encoding="ascii")
-    traffic = write_traffic(folder / "traffic", ports)
+    traffic = ports if isinstance(ports, Path) else write_traffic(folder / "traffic", ports)
     argv = ["--variant", variant, "--rules", str(rules_path), "--traffic", str(traffic),
             "--make-log", str(folder / "log.txt"), "--out", str(folder / "expect")]
     if overload_drop:
@@ -369,7 +366,7 @@ def model_run(folder, rules, ports, variant="inline", overload_drop=False, skew=
     if skew is not None:
         argv += ["--skew", ",".join(str(value) for value in skew)]
     status, text = call_main(entry, argv)
-    result = ModelRun(folder, status, text)
+    result = ModelRun(folder, traffic, status, text)
     result.log = read_lines(folder / "log.txt")
     expect = folder / "expect"
     for fields in read_lines(expect / "verdicts.txt"):
@@ -389,7 +386,7 @@ def model_compare(run, variant="inline", log=None, device=None, overload_drop=Fa
     from ipsmodel import compare as entry
 
     argv = ["--variant", variant, "--rules", str(run.folder / "rules.rules"),
-            "--traffic", str(run.folder / "traffic"), "--log", str(log or run.folder / "log.txt"),
+            "--traffic", str(run.traffic), "--log", str(log or run.folder / "log.txt"),
             "--device", str(device or run.folder / "expect")]
     if overload_drop:
         argv.append("--overload-drop")
@@ -408,7 +405,3 @@ def team_sets(build_folder):
     for variant in ("inline", "sensor"):
         compiled[variant] = compile_rules(CASES / f"rules_{variant}.rules", build_folder / f"team_{variant}", variant)
     return compiled
-
-
-def pytest_report_header(config):
-    return [f"repository {ROOT}", f"HOME {os.environ.get('HOME', '')!r}"]

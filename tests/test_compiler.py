@@ -85,7 +85,7 @@ def test_unsupported_rule_rejected_by_sid(rejected_set, sid, reason):
 
 
 def test_rejected_rules_leave_no_program(rejected_set):
-    assert rejected_set.store() == []
+    assert rejected_set.tables.get(3, []) == []
     assert all(word == 0 for table in (0, 1, 2) for word in rejected_set.tables[table])
     assert (rejected_set.folder / "rules.txt").read_text() == ""
 

@@ -1,6 +1,6 @@
 import pytest
 
-from conftest import (ACK, CASES, PSH, SYN, UNIT, compile_rules, content_bytes, expected_fast_pattern, fold, frame,
+from conftest import (ACK, CASES, PSH, SYN, UNIT, call_main, compile_rules, content_bytes, expected_fast_pattern, fold, frame,
                       model_compare, model_run, programs_of, rule_texts, split_options)
 
 from ipsmodel import semantics
@@ -512,6 +512,19 @@ def test_overload_policy(tmp_path, overload_drop):
     assert run.transmit[1] == (ports[0][:1] if overload_drop else ports[0])
 
 
+def test_sensor_marks_alerts_of_an_incomplete_frame(tmp_path):
+    rules = "\n".join([rule(BUDGET_RULE, sid=20), rule('content:"....";', sid=21)])
+    data = segment(budget_payload(1345))
+    run = model_run(tmp_path, rules, {0: [data]}, variant="sensor")
+    assert run.alerts[(0, 0)] == [(21, 2)]
+    assert run.exports == [(0, 0, data.hex())]
+
+
+def test_one_alert_per_rule_and_frame(tmp_path):
+    run = model_run(tmp_path, rule('content:"abcd";'), {0: [segment(b"abcd abcd ABCD abcd")]})
+    assert run.alerts[(0, 0)] == [(1, 0)]
+
+
 def fingerprint_rules(count):
     return "\n".join(rule(f'content:"fp{index:02d}";', sid=100 + index) for index in range(count))
 
@@ -552,6 +565,13 @@ def test_mac_decision(tmp_path, name, data, kind, good):
     assert run.counters["mac0.rx_length_errors"] == int(length_error)
     if kind == "F":
         assert run.counters["mac0.rx_fcs_errors"] == 1
+
+
+def test_tagged_frame_inspected(tmp_path):
+    data = frame(b"..abcd..", vlan=100)
+    run = model_run(tmp_path, rule('content:"abcd";'), {0: [data]})
+    assert run.alerted_sids(0, 0) == [1]
+    assert run.transmit[1] == [data]
 
 
 def test_uninspected_frames_forwarded(tmp_path):
@@ -669,3 +689,18 @@ def test_compare_fails_when_nothing_was_compared(tmp_path):
     run = model_run(tmp_path, STRADDLE, {})
     status, text = model_compare(run)
     assert status != 0, text
+
+
+
+def test_generated_traffic_compares_clean(tmp_path):
+    from ipsgen import traffic
+
+    status, text = call_main(traffic, ["--rules", str(CASES / "rules_edge.rules"), "--scenario", "ci",
+                                       "--seed", "3", "--out", str(tmp_path / "traffic")])
+    assert status == 0, text
+    run = model_run(tmp_path / "model", (CASES / "rules_edge.rules").read_text(), tmp_path / "traffic")
+    assert run.returncode == 0, run.stdout
+    assert sum(len(frames) for frames in run.transmit) > 100
+    assert len(run.alerts) > 10
+    status, text = model_compare(run)
+    assert status == 0, text[-2000:]

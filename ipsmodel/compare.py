@@ -34,12 +34,22 @@ class Tally:
 
 def load_inputs(args):
     ruleset = load_rules(args.rules)
+    reloaded = load_rules(args.rules_after) if args.rules_after else None
     ports = read_traffic(args.traffic)
     if args.disabled:
-        for port, first, last in read_disabled(args.disabled):
+        windows = sorted(read_disabled(args.disabled))
+        for port, first, last in windows:
             for frame in ports[port][first:last + 1]:
                 frame.enabled = False
-    return ruleset, ports
+        # the tables are reloaded in the first window of each port
+        for port in range(PORTS):
+            first_window = next((w for w in windows if w[0] == port), None)
+            if first_window is not None:
+                for frame in ports[port][first_window[2] + 1:]:
+                    frame.reloaded = True
+    elif reloaded is not None:
+        raise TrafficError("--rules-after needs --disabled for the reload window")
+    return ruleset, reloaded, ports
 
 
 def read_log(path):
@@ -210,6 +220,7 @@ def main(argv=None):
     parser.add_argument("--device", required=True)
     parser.add_argument("--disabled", help="frames with inspection disabled, <port> <first> [<last>]")
     parser.add_argument("--overload-drop", action="store_true", help="CONTROL.overload_drop was set")
+    parser.add_argument("--rules-after", help="rules loaded in the first disabled window of each port")
     parser.add_argument("--expect", help="also write the model's outputs to this directory")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args(argv)
@@ -217,7 +228,7 @@ def main(argv=None):
     sensor = args.variant == "sensor"
 
     try:
-        ruleset, ports = load_inputs(args)
+        ruleset, reloaded, ports = load_inputs(args)
         device = DeviceOutputs(args.device, sensor)
         log = read_log(args.log)
     except (OSError, TrafficError, DeviceError) as error:
@@ -228,7 +239,7 @@ def main(argv=None):
     assigned = assign_verdicts(device, ports, tally)
     grouped = group_alerts(device)
     model = Model(args.variant, ruleset, ports, args.overload_drop,
-                  guarded_inputs(assigned, grouped, ports))
+                  guarded_inputs(assigned, grouped, ports), reloaded)
     try:
         model.replay(log)
     except LogError as error:
@@ -261,6 +272,10 @@ def main(argv=None):
           f"refused {counters['flow.refused']}, busy {counters['flow.busy']}, "
           f"guarded {len(model.guarded)}, incomplete {incomplete}, "
           f"not exported {len(not_exported)}")
+    for sid, reason in sorted(ruleset.rejected.items()):
+        print(f"rejected: sid {sid}, {reason}")
+    for line, reason in ruleset.unnamed:
+        print(f"rejected: rule file line {line}, {reason}")
     for frame in model.guarded:
         print(f"guarded: port {frame.port} frame {frame.frame_no} taken from the device")
     for frame in not_exported:

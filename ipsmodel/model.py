@@ -63,13 +63,15 @@ class Result:
 class Model:
     """replays the operation log against the frames of every port"""
 
-    def __init__(self, variant, ruleset, ports, overload_drop=False, device_verdicts=None):
+    def __init__(self, variant, ruleset, ports, overload_drop=False, device_verdicts=None,
+                 reloaded=None):
         if variant not in ("inline", "sensor"):
             raise ValueError(f"unknown variant {variant}")
         self.variant = variant
         self.sensor = variant == "sensor"
         self.ruleset = ruleset
         self.fingerprints = ruleset.by_fingerprint()
+        self.reloaded = reloaded.by_fingerprint() if reloaded is not None else None
         self.ports = ports
         self.overload_drop = overload_drop
         self.device_verdicts = device_verdicts or {}
@@ -264,7 +266,8 @@ class Model:
         result = frame.result
         guarded = self.device_verdicts.get((frame.port, frame.index))
         buffer = Buffer(result.prefix, frame.payload)
-        hits, overflow = scan_fingerprints(buffer, self.fingerprints, HIT_CAP)
+        fingerprints = self.reloaded if frame.reloaded and self.reloaded is not None else self.fingerprints
+        hits, overflow = scan_fingerprints(buffer, fingerprints, HIT_CAP)
         result.hit_overflow = overflow
         if guarded is not None and guarded[0].guarded:
             result.verdict = guarded[0]
@@ -275,7 +278,7 @@ class Model:
         incomplete = overflow
         matched = []
         for fingerprint, hit_end in hits:
-            for rule in self.fingerprints[fingerprint]:
+            for rule in fingerprints[fingerprint]:
                 result.dispatched += 1
                 outcome, steps = evaluate(rule, buffer, hit_end, frame.tuple, frame.tcp)
                 result.steps = max(result.steps, steps)

@@ -39,6 +39,7 @@ class Frame:
     hdr_len: int = 0
     payload: bytes = b""
     enabled: bool = True
+    reloaded: bool = False
 
     @property
     def frame_no(self):

@@ -20,17 +20,18 @@ def main(argv=None):
     parser.add_argument("--skew", default="0,0,0,0", help="port start offsets in byte times")
     parser.add_argument("--clear-at", type=int, help="byte time of a flow-table clear")
     parser.add_argument("--disabled")
+    parser.add_argument("--rules-after")
     parser.add_argument("--overload-drop", action="store_true")
     parser.add_argument("--out", required=True, help="directory for the expected device outputs")
     args = parser.parse_args(argv)
 
     started = time.time()
     try:
-        ruleset, ports = load_inputs(args)
+        ruleset, reloaded, ports = load_inputs(args)
     except (OSError, TrafficError) as error:
         print(f"ERROR {error}")
         return 2
-    model = Model(args.variant, ruleset, ports, args.overload_drop)
+    model = Model(args.variant, ruleset, ports, args.overload_drop, reloaded=reloaded)
     try:
         if args.log:
             model.replay(read_log(args.log))

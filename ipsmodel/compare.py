@@ -276,6 +276,8 @@ def main(argv=None):
         print(f"rejected: sid {sid}, {reason}")
     for line, reason in ruleset.unnamed:
         print(f"rejected: rule file line {line}, {reason}")
+    for line, sid in ruleset.repeated:
+        print(f"rejected: rule file line {line}, sid {sid} repeated")
     for frame in model.guarded:
         print(f"guarded: port {frame.port} frame {frame.frame_no} taken from the device")
     for frame in not_exported:

@@ -111,6 +111,7 @@ class RuleSet:
     rules: list = field(default_factory=list)
     rejected: dict = field(default_factory=dict)
     unnamed: list = field(default_factory=list)
+    repeated: list = field(default_factory=list)
 
     def by_fingerprint(self):
         table = {}
@@ -491,7 +492,10 @@ def parse_rule(text, line, variables):
         if len(fast.pattern) < 4:
             raise Reject("fast pattern shorter than four bytes")
 
-        words = RULE_WORDS + HDR_WORDS
+        src, sport, dst, dport = header
+        open_header = all(a.prefix == 0 and not a.negated for a in (src, dst)) and all(
+            (p.low, p.high) == (0, 65535) and not p.negated for p in (sport, dport))
+        words = RULE_WORDS + (0 if open_header else HDR_WORDS)
         for option in options:
             if isinstance(option, Content):
                 words += content_words(option)
@@ -518,6 +522,7 @@ def load_rules(path):
 def parse_rules(text):
     variables = {"var": {"HOME_NET": HOME_NET, "EXTERNAL_NET": "!$HOME_NET"}, "portvar": {}}
     ruleset = RuleSet()
+    accepted = set()
     for number, raw in enumerate(text.splitlines(), 1):
         line = raw.strip()
         if not line or line.startswith("#"):
@@ -532,7 +537,13 @@ def parse_rules(text):
                 variables["portvar"].setdefault(words[1], words[2].strip())
             continue
         try:
-            ruleset.rules.append(parse_rule(line, number, variables))
+            rule = parse_rule(line, number, variables)
+            if rule.sid in accepted:
+                # the first rule of a sid keeps it, as in the compiler's program map
+                ruleset.repeated.append((number, rule.sid))
+                continue
+            accepted.add(rule.sid)
+            ruleset.rules.append(rule)
         except Reject as error:
             if error.sid is None:
                 ruleset.unnamed.append((number, str(error)))

@@ -37,11 +37,8 @@ module clock_reset (
   assign ref_clk = osc_clk;
 
   // pll
-  // CLKOS2 sits 3.6 ns after CLKOP (2 VCO periods and 2 eighths). The SRAM
-  // read data is valid 9.1 to 13.9 ns after the core_clk edge that launches
-  // the SRAM clock, with assumed figures of 3.0 to 4.5 ns clock output delay,
-  // 0.8 ns board flight each way and 1.3 to 3.0 ns SRAM hold and access, so
-  // the capture edge at 8 + 3.6 ns is near the middle of that window.
+  // CLKOS2 lags CLKOP by 3.6 ns (two VCO periods and two eighths), the
+  // middle of the SRAM read data window at the capture flops
   logic clkop;
 
   EHXPLLL #(

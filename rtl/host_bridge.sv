@@ -42,7 +42,7 @@ module host_bridge
   // pin registers
   // usb_clk reaches the IOLOGIC through fabric routing, so inputs are taken
   // from the falling-edge sample, which stays inside the bridge's output
-  // window for any insertion delay from 0 to 9 ns.
+  // window for any insertion delay from 0 to 8 ns.
   logic       rxf_n_q;
   logic       txe_n_q;
   logic [7:0] din_q;

@@ -424,12 +424,22 @@ module ips_top
     .dispatch_counters, .arbiter_counters, .export_counters, .heartbeat_counters);
 
   // quiescent status
-  // the verify_clk flags arrive two cycles late, so every condition must hold for 16 cycles
+  // a port has passed its boundary once its parser is idle or has closed a
+  // frame since inspection was disabled, so later frames are not inspected
+  logic [3:0] boundary_passed;
   logic       verify_idle;
   logic       verify_idle_s;
   logic       egress_idle_s;
   logic       core_idle;
   logic [3:0] quiet_cycles;
+
+  always_ff @(posedge core_clk or negedge core_dp_rst_n)
+    if (!core_dp_rst_n)
+      boundary_passed <= '0;
+    else if (inspect_enable)
+      boundary_passed <= '0;
+    else
+      boundary_passed <= boundary_passed | ~parser_busy | (desc_valid & desc_ready);
 
   assign verify_idle = !dispatch_busy && cluster_busy == '0;
 
@@ -438,9 +448,10 @@ module ips_top
   cdc_sync u_egress_idle_sync (
     .clk(core_clk), .rst_n(core_dp_rst_n), .d(!inspected_pending), .q(egress_idle_s));
 
-  assign core_idle = !inspect_enable && parser_busy == '0 && matcher_busy == '0 &&
+  assign core_idle = !inspect_enable && boundary_passed == '1 && matcher_busy == '0 &&
                      hit_level == '0 && fdesc_level == '0 && verify_idle_s && egress_idle_s;
 
+  // the verify_clk flags arrive two cycles late, so the status waits for 16 idle cycles
   always_ff @(posedge core_clk or negedge core_dp_rst_n)
     if (!core_dp_rst_n) begin
       quiet_cycles <= '0;

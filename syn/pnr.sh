@@ -10,13 +10,16 @@ mkdir -p "$out"
 
 python3 "$root/tools/pinplan.py" --check
 
+# a timing failure still leaves the report and the routed design for syn/report.py
+status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf "$root/constraints/ips.lpf" \
   --placer static --seed "$seed" --threads 1 \
   --report "$out/report.json" --detailed-timing-report \
   --placed-svg "$out/placed.svg" \
-  --textcfg "$out/ips_top.config" -l "$out/pnr.log" -q
+  --textcfg "$out/ips_top.config" -l "$out/pnr.log" -q || status=$?
 
 ecppack --compress "$out/ips_top.config" "$out/ips_top.bit"
 
 grep -a "Max frequency" "$out/pnr.log" | tail -n 8
+exit $status

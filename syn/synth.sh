@@ -15,14 +15,11 @@ mkdir -p "$out"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 sources=$(ls "$root"/rtl/*.sv | grep -v '/ips_pkg.sv$' | tr '\n' ' ')
 
-# the primitive library is read by slang so that PLL and DDR parameters survive
+# slang reads the primitive library itself so that PLL and DDR parameters survive
 yosys -l "$out/synth.log" -q -p "
   read_slang -D SYNTHESIS $cells $root/rtl/ips_pkg.sv $sources --top ips_top -G SENSOR=$sensor;
-  synth_ecp5 -nowidelut -noflatten -top ips_top;
-  tee -q -o $out/stat_units.txt stat -top ips_top;
-  flatten;
-  opt_clean -purge;
+  synth_ecp5 -nowidelut -top ips_top;
   tee -q -o $out/stat.txt stat;
   write_json $out/ips_top.json"
 
-grep -A12 "Number of cells" "$out/stat.txt" | head -20
+grep -A14 "cells$" "$out/stat.txt"

@@ -122,8 +122,10 @@ module rgmii_phy
     idle   = 0;
     next   = 0;
 
-    if ($value$plusargs($sformatf("rx%0d=%%s", PORT), path)) void'(load(path));
-    else phy_done[PORT] = 1'b1;
+    if (!$value$plusargs($sformatf("rx%0d=%%s", PORT), path) || !load(path)) begin
+      phy_total[PORT] = 0;
+      phy_done[PORT]  = 1'b1;
+    end
 
     forever begin
       // lost clock

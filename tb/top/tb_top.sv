@@ -179,10 +179,26 @@ module tb_top
   longint heartbeat_edge;
   int     heartbeat_edges;
 
+  int     disturbing;
+  longint excused_until;
+
+  // a heartbeat gap is an error unless a reset or clock loss explains it
   always @(heartbeat) begin
+    if (heartbeat_edges > 1 && now_ps() - heartbeat_edge > 150_000_000 && disturbing == 0 &&
+        heartbeat_edge > excused_until)
+      fail($sformatf("heartbeat stopped for %0.1f us", real'(now_ps() - heartbeat_edge) / 1.0e6));
     heartbeat_edge = now_ps();
     heartbeat_edges++;
   end
+
+  function automatic void begin_disturbance();
+    disturbing++;
+  endfunction
+
+  function automatic void end_disturbance();
+    disturbing--;
+    excused_until = now_ps() + 2_000_000_000;
+  endfunction
 
   function automatic bit heartbeat_running();
     return heartbeat_edges > 1 && now_ps() - heartbeat_edge < 120_000_000;
@@ -294,10 +310,12 @@ module tb_top
     phy_hold[p] = 1'b1;
     rx_reset_value = `TB_RX_RST & ~(4'd1 << p);
     force `TB_RX_RST = rx_reset_value;
+    begin_disturbance();
     start = now_ps();
     #(duration_us * 1000.0);
     wait_rx_fall(p);
     release `TB_RX_RST;
+    end_disturbance();
     phy_hold[p] = 1'b0;
     note_disturbance($sformatf("rx%0d", p), 1 << p, start, now_ps());
   endtask
@@ -309,12 +327,14 @@ module tb_top
     hold_all(1'b1);
     tolerate_tx(1'b1);
     force `TB_CORE_RST = 1'b0;
+    begin_disturbance();
     start = now_ps();
     if (oplog_file != 0) $fdisplay(oplog_file, "RST");
     #(duration_us * 1000.0);
     u_host.send('{8'h52, 8'h0C, 8'h00});
     @(negedge `TB_CORE_CLK);
     release `TB_CORE_RST;
+    end_disturbance();
     hold_all(1'b0);
     note_disturbance("core", 15, start, now_ps());
     await_read(16'h000C, data);
@@ -331,11 +351,13 @@ module tb_top
     hold_all(1'b1);
     tolerate_tx(1'b1);
     force `TB_VERIFY_RST = 1'b0;
+    begin_disturbance();
     start = now_ps();
     #(duration_us * 1000.0);
     u_host.send('{8'h52, 8'h00, 8'h04});
     @(negedge `TB_VERIFY_CLK);
     release `TB_VERIFY_RST;
+    end_disturbance();
     hold_all(1'b0);
     note_disturbance("verify", 15, start, now_ps());
     await_read(16'h0400, data);
@@ -357,6 +379,7 @@ module tb_top
       #100;
     end
     force `TB_BRIDGE_RST = 1'b0;
+    begin_disturbance();
     start = now_ps();
     @(posedge usb_clk);
     u_host.in_reset = 1'b1;
@@ -365,6 +388,7 @@ module tb_top
     @(negedge usb_clk);
     u_host.in_reset = 1'b0;
     release `TB_BRIDGE_RST;
+    end_disturbance();
     note_disturbance("bridge", 0, start, now_ps());
     await_read(16'h0000, data);
     if (data != 32'h4950_5300 + 32'(SENSOR)) fail($sformatf("ID after a bridge reset: %08x", data));
@@ -440,6 +464,7 @@ module tb_top
 
     phy_hold[p] = 1'b1;
     phy_run[p]  = 1'b0;
+    begin_disturbance();
     start = now_ps();
     #(duration_us * 1000.0);
     stopped_after = heartbeat_edge - start;
@@ -460,6 +485,7 @@ module tb_top
 
     deadline = $realtime + 4_000_000.0;
     while (heartbeat_edge < restart && $realtime < deadline) #1000;
+    end_disturbance();
     if (heartbeat_edge < restart) fail("heartbeat did not resume after the clock came back");
     else $display("tb: heartbeat resumed %0.1f us after the clock came back",
                   real'(heartbeat_edge - restart) / 1.0e6);
@@ -630,6 +656,7 @@ module tb_top
   real timeout_us = 20_000.0;
 
   initial begin
+    void'($value$plusargs("timeout_us=%f", timeout_us));
     #(timeout_us * 1000.0);
     fail($sformatf("time-out after %0.0f us", timeout_us));
     finish_run("time-out");
@@ -646,7 +673,6 @@ module tb_top
       fail("no +out folder");
       finish_run("no output folder");
     end
-    void'($value$plusargs("timeout_us=%f", timeout_us));
     oplog_file   = open_output("oplog.txt");
     verdict_file = open_output("verdicts.txt");
     counter_file = open_output("counters.txt");
@@ -685,6 +711,7 @@ module tb_top
       for (int p = 0; p < 4; p++) all_done &= phy_done[p];
     end while (!all_done || now_ps() - latest_activity() < longint'(IDLE_US * 1.0e6));
 
+    if (!heartbeat_running()) fail("heartbeat not running at the end of the run");
     dump_counters();
     finish_run("run complete");
   end

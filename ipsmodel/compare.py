@@ -4,7 +4,7 @@ from collections import defaultdict
 
 from .device import DeviceError, DeviceOutputs, counter_addresses, lookup_counter, write_outputs
 from .model import FLAG_GUARDED, LogError, Model
-from .packet import PORTS, TrafficError, read_disabled, read_traffic
+from .packet import PORTS, TrafficError, read_disabled, read_exclusions, read_traffic
 from .rules import load_rules
 
 SHOWN = 20
@@ -49,6 +49,8 @@ def load_inputs(args):
                     frame.reloaded = True
     elif reloaded is not None:
         raise TrafficError("--rules-after needs --disabled for the reload window")
+    if getattr(args, "exclude", None):
+        read_exclusions(args.exclude, ports)
     return ruleset, reloaded, ports
 
 
@@ -58,35 +60,58 @@ def read_log(path):
                 if raw.strip() and not raw.startswith("#")]
 
 
-def candidates(ports):
-    table = defaultdict(list)
-    for frames in ports:
-        for frame in frames:
-            if frame.inspected:
-                table[(frame.port, frame.frame_no)].append(frame)
-    return table
+class Matcher:
+    """assigns device lines to frames by port and frame number
+
+    Frame numbers repeat after a wrap or a reset, so a line goes to the frame
+    of its number nearest to the last frame that a line of its port named.
+    """
+
+    def __init__(self, ports, wanted):
+        self.table = defaultdict(list)
+        for frames in ports:
+            for frame in frames:
+                if wanted(frame):
+                    self.table[(frame.port, frame.frame_no)].append(frame)
+        self.cursor = [0] * PORTS
+
+    def find(self, port, frame_no, taken=None):
+        frames = self.table.get((port, frame_no), [])
+        if taken is not None:
+            frames = [f for f in frames if id(f) not in taken]
+        if not frames:
+            return None
+        cursor = self.cursor[port]
+        frame = min(frames, key=lambda f: (abs(f.index - cursor), f.index))
+        self.cursor[port] = frame.index
+        return frame
 
 
 def assign_verdicts(device, ports, tally):
-    table = candidates(ports)
-    used = defaultdict(int)
+    matcher = Matcher(ports, lambda f: f.inspected)
+    taken = set()
     assigned = {}
     for port, frame_no, verdict in device.verdicts:
-        key = (port, frame_no)
-        if used[key] >= len(table[key]):
+        frame = matcher.find(port, frame_no, taken)
+        if frame is None:
             tally.fail("verdict", f"port {port} frame {frame_no}: verdict for no inspected frame")
             continue
-        frame = table[key][used[key]]
-        used[key] += 1
+        taken.add(id(frame))
         assigned[(frame.port, frame.index)] = verdict
     return assigned
 
 
-def group_alerts(device):
+def assign_alerts(device, ports):
+    matcher = Matcher(ports, lambda f: f.inspected)
     grouped = defaultdict(list)
+    unmatched = []
     for port, frame_no, sid, flags in device.alerts:
-        grouped[(port, frame_no)].append((sid, flags))
-    return grouped
+        frame = matcher.find(port, frame_no)
+        if frame is None:
+            unmatched.append((port, frame_no, sid, flags))
+        else:
+            grouped[(frame.port, frame.index)].append((sid, flags))
+    return grouped, unmatched
 
 
 def guarded_inputs(assigned, grouped, ports):
@@ -96,18 +121,22 @@ def guarded_inputs(assigned, grouped, ports):
             verdict = assigned.get((frame.port, frame.index))
             if verdict is None or not verdict.guarded:
                 continue
-            alerts = [a for a in grouped.get((frame.port, frame.frame_no), []) if a[1] & FLAG_GUARDED]
+            alerts = [a for a in grouped.get((frame.port, frame.index), []) if a[1] & FLAG_GUARDED]
             given[(frame.port, frame.index)] = (verdict, sorted(alerts))
     return given
 
 
-def compare_transmit(model_frames, device_frames, port, tally):
+def compare_transmit(model_frames, device_frames, port, tally, optional):
     i = j = 0
     while i < len(model_frames) or j < len(device_frames):
         if i < len(model_frames) and j < len(device_frames) and model_frames[i].data == device_frames[j]:
-            tally.passed += 1
+            if id(model_frames[i]) not in optional:
+                tally.passed += 1
             i += 1
             j += 1
+            continue
+        if i < len(model_frames) and id(model_frames[i]) in optional:
+            i += 1
             continue
         if i >= len(model_frames):
             tally.fail("transmit", f"port {port}: extra frame {j} ({len(device_frames[j])} bytes)")
@@ -130,7 +159,7 @@ def compare_transmit(model_frames, device_frames, port, tally):
             j += 1
 
 
-def compare_frames(model, outputs, device, assigned, grouped, tally):
+def compare_frames(model, outputs, device, assigned, grouped, unmatched, tally):
     verdict_frames = 0
     for frame, verdict in outputs.verdicts:
         got = assigned.get((frame.port, frame.index))
@@ -141,31 +170,27 @@ def compare_frames(model, outputs, device, assigned, grouped, tally):
         else:
             tally.check(got == verdict, "verdict", f"{where}: device {got.fields()}, model {verdict.fields()}")
 
-    taken = defaultdict(int)
-    seen_keys = set()
+    compared = set()
     for frame, alerts in outputs.alerts:
-        key = (frame.port, frame.frame_no)
-        seen_keys.add(key)
-        pool = grouped.get(key, [])
-        start = taken[key]
-        guarded = assigned.get((frame.port, frame.index))
-        if guarded is not None and guarded.guarded:
-            got = sorted(a for a in pool[start:] if a[1] & FLAG_GUARDED)
-            taken[key] = len(pool)
-        else:
-            got = sorted(pool[start:start + len(alerts)])
-            taken[key] = start + len(alerts)
+        key = (frame.port, frame.index)
+        compared.add(key)
+        got = sorted(grouped.get(key, []))
         if alerts or got:
             tally.check(got == alerts, "alert", f"port {frame.port} frame {frame.frame_no}: "
                         f"device {got}, model {alerts}")
+    excluded = {(f.port, f.index) for frames in model.ports for f in frames if f.excluded}
     for key, pool in grouped.items():
-        extra = pool[taken[key]:] if key in seen_keys else pool
-        for sid, flags in extra:
-            tally.fail("alert", f"port {key[0]} frame {key[1]}: extra alert sid {sid} flags {flags}")
+        if key in compared or key in excluded:
+            continue
+        frame = model.ports[key[0]][key[1]]
+        for sid, flags in pool:
+            tally.fail("alert", f"port {key[0]} frame {frame.frame_no}: extra alert sid {sid} flags {flags}")
+    for port, frame_no, sid, flags in unmatched:
+        tally.fail("alert", f"port {port} frame {frame_no}: alert sid {sid} for no inspected frame")
 
     if not model.sensor:
         for port in range(PORTS):
-            compare_transmit(outputs.transmit[port], device.transmit[port], port, tally)
+            compare_transmit(outputs.transmit[port], device.transmit[port], port, tally, outputs.optional)
         for port, frame_no, _ in device.exports:
             tally.fail("export", f"port {port} frame {frame_no}: frame export from the inline variant")
     else:
@@ -176,19 +201,18 @@ def compare_frames(model, outputs, device, assigned, grouped, tally):
 
 
 def compare_exports(model, outputs, device, tally):
-    expected = defaultdict(list)
-    for frame in outputs.exports:
-        expected[(frame.port, frame.frame_no)].append(frame)
-    used = defaultdict(int)
+    flagged = {id(frame) for frame in outputs.exports}
+    matcher = Matcher(model.ports, lambda f: f.inspected)
     not_exported = []
     matched = set()
     for port, frame_no, data in device.exports:
-        key = (port, frame_no)
-        if used[key] >= len(expected[key]):
+        frame = matcher.find(port, frame_no, matched)
+        if frame is not None and frame.excluded:
+            matched.add(id(frame))
+            continue
+        if frame is None or id(frame) not in flagged:
             tally.fail("export", f"port {port} frame {frame_no}: exported but not flagged by the model")
             continue
-        frame = expected[key][used[key]]
-        used[key] += 1
         matched.add(id(frame))
         if data is None:
             not_exported.append(frame)
@@ -221,6 +245,7 @@ def main(argv=None):
     parser.add_argument("--disabled", help="frames with inspection disabled, <port> <first> [<last>]")
     parser.add_argument("--overload-drop", action="store_true", help="CONTROL.overload_drop was set")
     parser.add_argument("--rules-after", help="rules loaded in the first disabled window of each port")
+    parser.add_argument("--exclude", help="frames disturbed by resets (X) and renumbering (S)")
     parser.add_argument("--expect", help="also write the model's outputs to this directory")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args(argv)
@@ -237,7 +262,7 @@ def main(argv=None):
         return 2
 
     assigned = assign_verdicts(device, ports, tally)
-    grouped = group_alerts(device)
+    grouped, unmatched = assign_alerts(device, ports)
     model = Model(args.variant, ruleset, ports, args.overload_drop,
                   guarded_inputs(assigned, grouped, ports), reloaded)
     try:
@@ -254,11 +279,11 @@ def main(argv=None):
     outputs = model.outputs()
     for frame in outputs.unknown:
         tally.fail("log", f"port {frame.port} frame {frame.frame_no}: no lookup in the log")
-    compared = compare_frames(model, outputs, device, assigned, grouped, tally)
+    compared = compare_frames(model, outputs, device, assigned, grouped, unmatched, tally)
     compared += sum(len(t) for t in outputs.transmit) + len(outputs.exports)
     not_exported = compare_exports(model, outputs, device, tally) if sensor else []
     counters = model.counters(len(not_exported))
-    compare_counters(counters, device, tally)
+    compare_counters(model.comparable(counters), device, tally)
     if args.expect:
         write_outputs(args.expect, model, outputs, counters)
 
@@ -278,6 +303,10 @@ def main(argv=None):
         print(f"rejected: rule file line {line}, {reason}")
     for line, sid in ruleset.repeated:
         print(f"rejected: rule file line {line}, sid {sid} repeated")
+    excluded = sum(1 for frames in ports for f in frames if f.excluded)
+    if excluded:
+        print(f"excluded: {excluded} frames disturbed by resets, {len(model.skipped_counters)} "
+              f"counters not compared")
     for frame in model.guarded:
         print(f"guarded: port {frame.port} frame {frame.frame_no} taken from the device")
     for frame in not_exported:

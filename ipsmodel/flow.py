@@ -136,3 +136,9 @@ class FlowTable:
     def clear_end(self):
         self.clearing = False
         self.buckets = {}
+
+    def reset(self):
+        # a core reset loses the ownership table and the epoch, the records stay in the SRAMs
+        self.owners = {}
+        self.epoch = 0
+        self.clearing = False

@@ -88,6 +88,8 @@ class Model:
             for frame in frames:
                 frame.result = Result()
         self.guarded = []
+        self.excluded_frames = [[f for f in frames if f.excluded] for frames in ports]
+        self.skipped_counters = []
 
     # log replay
 
@@ -96,6 +98,11 @@ class Model:
 
     def apply(self, line_number, fields, fill=False):
         op = fields[0]
+        if op == "RST":
+            if len(fields) != 1:
+                raise LogError(f"log line {line_number}: unparsable")
+            self.reset_engine(line_number)
+            return fields
         if op in ("CB", "CE"):
             if len(fields) != 1:
                 raise LogError(f"log line {line_number}: unparsable")
@@ -129,13 +136,39 @@ class Model:
         self.apply_flow_end(line_number, op, port, frame_no)
         return fields
 
+    def reset_engine(self, line_number):
+        for port in range(PORTS):
+            if self.pending[port] is not None:
+                op, frame = self.pending[port]
+                if not frame.excluded:
+                    self.error(f"log line {line_number}: reset while port {port} frame "
+                               f"{frame.frame_no} waits for its {op}")
+                self.drop_pending(port)
+        self.table.reset()
+
+    def drop_pending(self, port):
+        _, frame = self.pending[port]
+        self.table.owners.pop(port, None)
+        frame.result.flow_done = True
+        self.pending[port] = None
+
     def apply_lookup(self, line_number, port, frame_no, fields, fill):
         if self.pending[port] is not None:
             op, frame = self.pending[port]
-            self.error(f"log line {line_number}: port {port} lookup before {op} of frame {frame.frame_no}")
-            self.finish_flow(frame, op)
+            if frame.excluded:
+                self.drop_pending(port)
+            else:
+                self.error(f"log line {line_number}: port {port} lookup before {op} of frame {frame.frame_no}")
+                self.finish_flow(frame, op)
         queue = self.lookup_frames[port]
         position = self.next_lookup[port]
+        while (position < len(queue) and queue[position].excluded
+               and queue[position].frame_no != frame_no):
+            skipped = queue[position].result
+            skipped.looked_up = skipped.flow_done = True
+            skipped.status = "EXCLUDED"
+            position += 1
+        self.next_lookup[port] = position
         if position >= len(queue):
             self.error(f"log line {line_number}: port {port} lookup of frame {frame_no} added")
             return fields
@@ -224,6 +257,12 @@ class Model:
 
     def apply_flow_end(self, line_number, op, port, frame_no):
         pending = self.pending[port]
+        if pending is not None and pending[1].excluded and pending[1].frame_no == frame_no:
+            self.finish_flow(pending[1], op)
+            return
+        if pending is None or pending[1].frame_no != frame_no:
+            if self.excluded_number(port, frame_no):
+                return
         if pending is None:
             self.error(f"log line {line_number}: port {port} {op} of frame {frame_no} added")
             return
@@ -233,10 +272,17 @@ class Model:
                        f"expected {expected_op} of frame {frame.frame_no}")
         self.finish_flow(frame, expected_op)
 
+    def excluded_number(self, port, frame_no):
+        return any(f.excluded and f.frame_no == frame_no for f in self.excluded_frames[port])
+
     def apply_block(self, line_number, port, frame_no):
         self.advance_egress(port)
         queue = self.blocks_expected[port]
         seen = self.blocks_seen[port]
+        if (seen >= len(queue) or queue[seen].frame_no != frame_no) and self.excluded_number(port, frame_no):
+            frame = next(f for f in self.excluded_frames[port] if f.frame_no == frame_no)
+            self.table.block(port, frame.tuple)
+            return
         if seen >= len(queue):
             self.error(f"log line {line_number}: port {port} block of frame {frame_no} added")
             return
@@ -298,7 +344,7 @@ class Model:
         frames = self.ports[port]
         while self.egress_next[port] < len(frames):
             frame = frames[self.egress_next[port]]
-            if frame.lookup and not frame.result.looked_up:
+            if frame.lookup and not frame.result.looked_up and not frame.excluded:
                 if not final:
                     return
                 frame.result.status = "MISSING"
@@ -308,6 +354,11 @@ class Model:
     def decide(self, frame):
         result = frame.result
         result.decided = True
+        if frame.excluded:
+            # a datapath reset also clears the blocked-flow register
+            if frame.excluded in ("core", "verify"):
+                self.register[frame.port] = None
+            return
         if result.status == "MISSING":
             return
         if not frame.inspected:
@@ -333,11 +384,18 @@ class Model:
         for port in range(PORTS):
             if self.pending[port] is not None:
                 op, frame = self.pending[port]
-                self.error(f"log end: port {port} {op} of frame {frame.frame_no} omitted")
-                self.finish_flow(frame, op)
+                if frame.excluded:
+                    self.drop_pending(port)
+                else:
+                    self.error(f"log end: port {port} {op} of frame {frame.frame_no} omitted")
+                    self.finish_flow(frame, op)
             queue = self.lookup_frames[port]
-            if self.next_lookup[port] < len(queue):
-                missing = queue[self.next_lookup[port]:]
+            missing = [f for f in queue[self.next_lookup[port]:] if not f.excluded]
+            for frame in queue[self.next_lookup[port]:]:
+                if frame.excluded:
+                    frame.result.looked_up = frame.result.flow_done = True
+                    frame.result.status = "EXCLUDED"
+            if missing:
                 self.error(f"log end: port {port} lookups of {len(missing)} frames omitted, "
                            f"first frame {missing[0].frame_no}")
             self.advance_egress(port, final=True)
@@ -358,6 +416,11 @@ class Model:
         for port, frames in enumerate(self.ports):
             for frame in frames:
                 result = frame.result
+                if frame.excluded:
+                    if frame.good and not self.sensor:
+                        out.optional.add(id(frame))
+                        out.transmit[port ^ 1].append(frame)
+                    continue
                 if result.status == "MISSING":
                     out.unknown.append(frame)
                     continue
@@ -451,6 +514,22 @@ class Model:
             values[f"export.{name}"] = value
         return values
 
+    def comparable(self, values):
+        """leaves out the counters that a reset cleared or that count disturbed frames"""
+        affected = {f.port for frames in self.ports for f in frames if f.excluded}
+        if not affected:
+            return values
+        kept = {}
+        for name, value in values.items():
+            block = name.split(".")[0]
+            unit = block.rstrip("0123456789")
+            port = block[len(unit):]
+            if not port or int(port) in affected or (unit == "mac" and int(port) ^ 1 in affected):
+                self.skipped_counters.append(name)
+            else:
+                kept[name] = value
+        return kept
+
 
 @dataclass
 class Outputs:
@@ -459,3 +538,4 @@ class Outputs:
     exports: list = field(default_factory=list)
     transmit: list = field(default_factory=lambda: [[] for _ in range(PORTS)])
     unknown: list = field(default_factory=list)
+    optional: set = field(default_factory=set)

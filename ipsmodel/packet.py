@@ -40,10 +40,12 @@ class Frame:
     payload: bytes = b""
     enabled: bool = True
     reloaded: bool = False
+    excluded: str = None
+    number: int = None
 
     @property
     def frame_no(self):
-        return self.index & 0xFFFF
+        return (self.index if self.number is None else self.number) & 0xFFFF
 
     @property
     def good(self):
@@ -199,3 +201,29 @@ def read_disabled(path):
             last = values[2] if len(values) == 3 else values[1]
             windows.add((values[0], values[1], last))
     return windows
+
+
+def read_exclusions(path, ports):
+    """applies the frames that a reset disturbed and the device's renumbering after it"""
+    with open(path, encoding="ascii") as handle:
+        for number, raw in enumerate(handle, 1):
+            text = raw.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = text.split()
+            try:
+                if fields[0] not in ("X", "S") or len(fields) != 4:
+                    raise ValueError
+                port, index = int(fields[1]), int(fields[2])
+                value = int(fields[3]) if fields[0] == "S" else fields[3]
+                if not 0 <= port < PORTS or not 0 <= index < len(ports[port]):
+                    raise ValueError
+                frames = ports[port]
+            except (ValueError, IndexError):
+                raise TrafficError(f"{path}:{number}: expected X <port> <index> <kind> "
+                                   f"or S <port> <index> <frame_no>")
+            if fields[0] == "X":
+                frames[index].excluded = value
+            else:
+                for frame in frames[index:]:
+                    frame.number = value + frame.index - index

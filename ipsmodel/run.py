@@ -21,6 +21,7 @@ def main(argv=None):
     parser.add_argument("--clear-at", type=int, help="byte time of a flow-table clear")
     parser.add_argument("--disabled")
     parser.add_argument("--rules-after")
+    parser.add_argument("--exclude")
     parser.add_argument("--overload-drop", action="store_true")
     parser.add_argument("--out", required=True, help="directory for the expected device outputs")
     args = parser.parse_args(argv)

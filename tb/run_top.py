@@ -300,11 +300,10 @@ def plant(kind, traffic, device, folder):
         del lines[target]
         open(path, "w").writelines(lines)
     elif kind == "frame":
-        name = "frames.txt" if os.path.getsize(os.path.join(device, "frames.txt")) else None
-        candidates = [f"tx_p{p}.txt" for p in range(4)
-                      if os.path.isfile(os.path.join(device, f"tx_p{p}.txt"))
-                      and os.path.getsize(os.path.join(device, f"tx_p{p}.txt"))]
-        name = name or (candidates[0] if candidates else None)
+        candidates = [n for n in ["frames.txt"] + [f"tx_p{p}.txt" for p in range(4)]
+                      if os.path.isfile(os.path.join(device, n)) and os.path.getsize(os.path.join(device, n))
+                      and (n != "frames.txt" or " -" not in open(os.path.join(device, n)).readline())]
+        name = candidates[0] if candidates else None
         if name is None:
             return None
         path = os.path.join(planted_device, name)
@@ -317,15 +316,26 @@ def plant(kind, traffic, device, folder):
         open(path, "w").writelines(lines)
         what = f"flipped a bit of the first frame in {name}"
     else:
-        path = os.path.join(planted_traffic, "rx_p0.txt")
+        # the sensor only shows the bytes of the frames that it exports
+        port, number = 0, None
+        exports = os.path.join(device, "frames.txt")
+        if os.path.isfile(exports):
+            shown = [l.split() for l in open(exports) if len(l.split()) == 3 and l.split()[2] != "-"]
+            if shown:
+                port, number = int(shown[0][0]), int(shown[0][1])
+        path = os.path.join(planted_traffic, f"rx_p{port}.txt")
         lines = open(path).readlines()
-        target = next(i for i, l in enumerate(lines) if not l.startswith("#") and l.split()[1] == "G")
+        frames = [i for i, l in enumerate(lines) if not l.startswith("#") and l.strip()]
+        if number is None:
+            target = next(i for i in frames if lines[i].split()[1] == "G")
+        else:
+            target = frames[number]
         gap, kind_field, data = lines[target].split()
         raw = bytearray(bytes.fromhex(data))
         raw[-1] ^= 0x01
         lines[target] = f"{gap} {kind_field} {raw.hex()}\n"
         open(path, "w").writelines(lines)
-        what = f"flipped a bit of expected frame {target} in rx_p0.txt"
+        what = f"flipped a bit of expected frame {frames.index(target)} in rx_p{port}.txt"
     return planted_traffic, planted_device, what
 
 
@@ -435,9 +445,55 @@ def run_case(case, variant, binary, args):
     return True
 
 
+def self_test(variant):
+    """Device outputs made by the model itself must pass, and each planted fault must fail."""
+    label = f"{variant} selftest"
+    folder = os.path.join(BUILD, "runs", f"{variant}-selftest")
+    shutil.rmtree(folder, ignore_errors=True)
+    device = os.path.join(folder, "device")
+    os.makedirs(device)
+    traffic = os.path.join(folder, "traffic")
+    rules = os.path.join(ROOT, EDGE)
+    result = run_tool(["ipsgen.traffic", "--rules", rules, "--scenario", "ci", "--seed", "1",
+                       "--variant", variant, "--out", traffic], folder, "traffic")
+    if result.returncode != 0:
+        log(f"FAIL {label}: ipsgen.traffic exit {result.returncode}")
+        return 0, 1
+    result = run_tool(["ipsmodel.run", "--variant", variant, "--rules", rules, "--traffic", traffic,
+                       "--make-log", os.path.join(device, "oplog.txt"), "--out", device], folder, "model")
+    if result.returncode != 0:
+        log(f"FAIL {label}: ipsmodel.run exit {result.returncode}")
+        return 0, 1
+
+    passed = failed = 0
+    code, summary, _ = compare(variant, rules, traffic, device, {}, folder, "compare")
+    if code == 0 and summary and summary[1] == "0":
+        log(f"PASS {label}: model outputs compare clean, {summary[0]} passed")
+        passed += 1
+    else:
+        log(f"FAIL {label}: model outputs do not compare clean, exit {code}")
+        failed += 1
+    for kind in ("frame", "oplog", "traffic"):
+        planted = plant(kind, traffic, device, folder)
+        if planted is None:
+            log(f"FAIL {label}: nothing to plant a {kind} fault in")
+            failed += 1
+            continue
+        planted_traffic, planted_device, what = planted
+        code, summary, _ = compare(variant, rules, planted_traffic, planted_device, {}, folder, f"compare_{kind}")
+        if code != 0:
+            log(f"PASS {label}: {what} caught, compare exit {code}, "
+                f"{summary[1] if summary else 'no'} failed")
+            passed += 1
+        else:
+            log(f"FAIL {label}: {what} missed")
+            failed += 1
+    return passed, failed
+
+
 def main():
     parser = argparse.ArgumentParser(description="top-level testbench runs against the reference model")
-    parser.add_argument("config", choices=sorted(CONFIGS))
+    parser.add_argument("config", choices=sorted(CONFIGS) + ["selftest"])
     parser.add_argument("--variant", choices=("inline", "sensor", "both"), default="both")
     parser.add_argument("--case", action="append", help="run only the named cases")
     parser.add_argument("--plant", choices=("frame", "oplog", "traffic"),
@@ -447,18 +503,23 @@ def main():
     parser.add_argument("--wall-limit", type=float, default=3600.0, help="seconds per simulation")
     args = parser.parse_args()
 
-    cases = [c for c in CONFIGS[args.config] if not args.case or c.name in args.case]
+    cases = [c for c in CONFIGS.get(args.config, []) if not args.case or c.name in args.case]
     variants = ("inline", "sensor") if args.variant == "both" else (args.variant,)
     extra = [os.path.abspath(p) for p in args.sources]
     passed = failed = 0
     for variant in variants:
+        if args.config == "selftest":
+            counts = self_test(variant)
+            passed += counts[0]
+            failed += counts[1]
+            continue
         binary = build(variant, extra)
         for case in cases:
             if binary and run_case(case, variant, binary, args):
                 passed += 1
             else:
                 failed += 1
-    if not cases:
+    if not cases and args.config != "selftest":
         failed += 1
         log("FAIL: no case selected")
     log(f"{passed} passed, {failed} failed")

@@ -138,6 +138,18 @@ module tb_top
     end
   end
 
+  // the shell resets the flow engine with either datapath domain, and its ownership goes with it
+  bit flow_up;
+
+  always @(`TB_FLOW.core_rst_n) begin
+    if (`TB_FLOW.core_rst_n) flow_up = 1'b1;
+    else if (flow_up) begin
+      if (oplog_file != 0) $fdisplay(oplog_file, "RST");
+      oplog_lines++;
+      flow_up = 1'b0;
+    end
+  end
+
   // verdict handshake
   always @(posedge `TB_VERIFY_CLK) begin
     verdict_t v;
@@ -329,7 +341,6 @@ module tb_top
     force `TB_CORE_RST = 1'b0;
     begin_disturbance();
     start = now_ps();
-    if (oplog_file != 0) $fdisplay(oplog_file, "RST");
     #(duration_us * 1000.0);
     u_host.send('{8'h52, 8'h0C, 8'h00});
     @(negedge `TB_CORE_CLK);

@@ -1,3 +1,3 @@
 `verilator_config
-// stages copy the whole thread record and use a few of its fields
-lint_off -rule UNUSEDSIGNAL -file "*/verifier_cluster.sv" -match "*Bits of signal are not used: 't'*"
+// stages copy the instruction word and use the fields of its opcode
+lint_off -rule UNUSEDSIGNAL -file "*/verifier_cluster.sv" -match "*Bits of signal are not used: 'ins'*"

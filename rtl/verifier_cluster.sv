@@ -41,65 +41,86 @@ module verifier_cluster
   } state_e;
 
   typedef enum logic [2:0] {
-    X_WINDOW, X_SEARCH, X_CONFIRM, X_BYTE, X_FINISH
+    X_WINDOW, X_SEARCH, X_CONFIRM, X_PREP, X_BYTE, X_FINISH
   } xop_e;
 
+  // instruction record, written by the fetch unit only
   typedef struct packed {
-    state_e             state;
-    logic               killed;
-    outcome_e           outcome;
-    logic [1:0]         port;
-    logic [15:0]        frame_no;
-    logic [10:0]        pfx_line;
-    logic [4:0]         pfx_len;
-    logic [10:0]        payload_len;
-    logic [10:0]        hit_end;
-    logic               tcp;
-    logic [6:0]         last;
-    logic [6:0]         pc;
-    logic [23:0]        sid;
-    logic               drop;
-    logic [3:0]         op;
-    logic [31:0]        ins;
-    logic [31:0]        val;
-    logic [4:0]         left;
-    logic [4:0]         count;
-    logic [5:0]         content_pc;
-    logic               pop;
-    logic               resume;
-    logic [7:0]         first;
-    logic [7:0]         second;
-    logic signed [12:0] pos;
-    logic signed [12:0] limit;
+    logic [3:0]  op;
+    logic [31:0] ins;
+    logic [31:0] val;
+    logic [4:0]  count;
+    logic [5:0]  content_pc;
+    logic [7:0]  first;
+    logic [7:0]  second;
+  } fetch_t;
+
+  // search and byte state, written by the execute unit only
+  typedef struct packed {
     logic [15:0]        cand;
     logic [1:0]         chunk;
     logic signed [12:0] cursor;
     logic [31:0]        var0;
     logic [31:0]        var1;
     logic [12:0]        steps;
-    logic [5:0]         depth;
-    xop_e               xop;
-    logic signed [12:0] bpos;
-    logic [3:0]         digit;
     logic [31:0]        acc;
+    logic [3:0]         digit;
+    logic signed [12:0] bpos;
     logic               outside;
-    logic signed [12:0] xpos;
-    logic               xspan;
-    logic               xnoline;
-  } thread_t;
+  } exec_t;
 
-  thread_t th [T];
+  typedef struct packed {
+    logic [4:0]  pfx_len;
+    logic [10:0] payload_len;
+    logic [10:0] hit_end;
+  } frame_t;
+
+  // execute pipeline record
+  typedef struct packed {
+    logic [2:0]         thread;
+    fetch_t             f;
+    exec_t              x;
+    frame_t             c;
+    xop_e               xop;
+    logic signed [12:0] pos;
+    logic signed [12:0] limit;
+    logic signed [12:0] xpos;
+    logic [5:0]         depth;
+  } slot_t;
+
+  // thread control
+  state_e [T-1:0]             state;
+  logic [T-1:0]               killed;
+  outcome_e [T-1:0]           outcome;
+  logic [T-1:0][1:0]          port;
+  logic [T-1:0][15:0]         frame_no;
+  logic [T-1:0][10:0]         pfx_line;
+  logic [T-1:0]               tcp;
+  logic [T-1:0][6:0]          last;
+  logic [T-1:0][6:0]          pc;
+  logic [T-1:0][4:0]          left;
+  logic [T-1:0]               pop;
+  logic [T-1:0]               resume;
+  logic [T-1:0][5:0]          depth;
+  logic signed [12:0]         pos [T];
+  logic signed [12:0]         limit [T];
+  xop_e [T-1:0]               xop;
+  logic signed [12:0]         xpos [T];
+  logic [T-1:0]               xspan;
+  logic [T-1:0]               xnoline;
+  logic [T-1:0]               fresh;
+  logic [T-1:0]               byte_fresh;
 
   function automatic logic [7:0] fold(input logic [7:0] b);
     return (b >= 8'h41 && b <= 8'h5a) ? (b | 8'h20) : b;
   endfunction
 
-  function automatic logic [2:0] rotate_pick(input logic [T-1:0] want, input logic [2:0] last);
+  function automatic logic [2:0] rotate_pick(input logic [T-1:0] want, input logic [2:0] previous);
     logic [2:0] pick;
-    pick = last;
+    pick = previous;
     for (int i = T; i >= 1; i--)
-      if (want[3'(32'(last) + i)])
-        pick = 3'(32'(last) + i);
+      if (want[3'(32'(previous) + i)])
+        pick = 3'(32'(previous) + i);
     return pick;
   endfunction
 
@@ -112,7 +133,7 @@ module verifier_cluster
     return index;
   endfunction
 
-  // the bytes from position p to p + count - 1 lie in two lines
+  // the bytes from offset to offset + count - 1 of a line run into the next line
   function automatic logic spans(input logic [3:0] offset, input logic [5:0] count);
     return 6'(offset) + count > 6'd16;
   endfunction
@@ -121,15 +142,25 @@ module verifier_cluster
     return 7'(field) + 7'd1;
   endfunction
 
-  // memories: program slots, pattern of the current content, line pairs,
-  // tuples and backtrack stacks
+  // bytes that a search block reads, the second pattern byte included
+  function automatic logic [5:0] block_bytes(input logic signed [12:0] from, input logic signed [12:0] to,
+                                             input logic [6:0] length);
+    return (to - from > 13'sd15 ? 6'd16 : 6'(to - from) + 6'd1) + 6'(length > 1);
+  endfunction
+
+  // memories: program slots, records, pattern of the current content,
+  // line pairs, tuples and backtrack stacks
   logic [35:0]  program_ram [T * SLOT_WORDS];
+  fetch_t       fetch_ram [T];
+  exec_t        exec_ram [T];
+  frame_t       frame_ram [T];
+  logic [95:0]  tuple_ram [T];
+  logic [24:0]  sid_ram [T];
   logic [31:0]  pattern_ram0 [T * 4];
   logic [31:0]  pattern_ram1 [T * 4];
   logic [31:0]  pattern_ram2 [T * 4];
   logic [31:0]  pattern_ram3 [T * 4];
   logic [127:0] line_ram [T * 2];
-  logic [95:0]  tuple_ram [T];
   logic [30:0]  stack_ram [T * 32];
 
   // line slots, slot s holds a line whose number has bit 0 equal to s
@@ -145,13 +176,13 @@ module verifier_cluster
     end
 
   // outstanding reads per thread
-  logic        req_valid;
-  logic [2:0]  req_thread;
-  logic        req_slot;
-  logic [3:0]  ret_valid;
+  logic            req_valid;
+  logic [2:0]      req_thread;
+  logic            req_slot;
+  logic [3:0]      ret_valid;
   logic [3:0][2:0] ret_thread;
-  logic [3:0]  ret_slot;
-  logic [T-1:0] reading;
+  logic [3:0]      ret_slot;
+  logic [T-1:0]    reading;
 
   always_comb
     for (int t = 0; t < T; t++) begin
@@ -170,14 +201,15 @@ module verifier_cluster
   logic [2:0]   f1_thread, f2_thread;
   logic         f1_end, f2_end;
   logic [30:0]  f1_entry, f2_entry;
+  fetch_t       f1_rec, f2_rec;
   logic [35:0]  f1_word, f2_word;
 
   always_comb begin
     for (int t = 0; t < T; t++)
-      fetch_want[t] = th[t].state == S_FETCH && !th[t].killed;
+      fetch_want[t] = state[t] == S_FETCH && !killed[t];
     f0_thread = rotate_pick(fetch_want, fetch_last);
-    f0_entry  = stack_ram[{f0_thread, 5'(th[f0_thread].depth - 6'd1)}];
-    f0_addr   = th[f0_thread].pop ? f0_entry[30:25] : th[f0_thread].pc[5:0];
+    f0_entry  = stack_ram[{f0_thread, 5'(depth[f0_thread] - 6'd1)}];
+    f0_addr   = pop[f0_thread] ? f0_entry[30:25] : pc[f0_thread][5:0];
   end
 
   always_ff @(posedge verify_clk) begin
@@ -202,15 +234,27 @@ module verifier_cluster
   always_ff @(posedge verify_clk) begin
     f1_thread <= f0_thread;
     f1_entry  <= f0_entry;
-    f1_end    <= !th[f0_thread].pop && th[f0_thread].left == 0 && th[f0_thread].pc > th[f0_thread].last;
+    f1_rec    <= fetch_ram[f0_thread];
+    f1_end    <= !pop[f0_thread] && left[f0_thread] == 0 && pc[f0_thread] > last[f0_thread];
     f2_thread <= f1_thread;
     f2_entry  <= f1_entry;
+    f2_rec    <= f1_rec;
     f2_end    <= f1_end;
     f2_word   <= f1_word;
   end
 
   // fetch stage 2: decode or absorb the word
-  thread_t     fd;
+  fetch_t      fd;
+  state_e      fd_state;
+  outcome_e    fd_outcome;
+  logic [6:0]  fd_pc;
+  logic [4:0]  fd_left;
+  logic        fd_pop, fd_resume;
+  logic [5:0]  fd_depth;
+  logic signed [12:0] fd_pos, fd_limit;
+  xop_e        fd_xop;
+  logic signed [12:0] fd_xpos;
+  logic        fd_xspan, fd_xnoline;
   logic        fd_pattern_we;
   logic [1:0]  fd_pattern_lane;
   logic [1:0]  fd_pattern_chunk;
@@ -227,29 +271,9 @@ module verifier_cluster
     return f;
   endfunction
 
-  // set up a byte option, the offset field moves with the opcode
-  function automatic thread_t byte_setup(input thread_t t, input logic [11:0] field, input logic relative,
-                                         input logic [3:0] bytes, input logic binary);
-    logic signed [12:0] base, p;
-    thread_t            n;
-    n       = t;
-    base    = relative ? t.cursor : 13'sd0;
-    p       = base + 13'(signed'(field));
-    n.bpos  = p;
-    n.digit = '0;
-    n.acc   = '0;
-    n.outside = p < -13'(signed'({1'b0, t.pfx_len})) ||
-                p + 13'(signed'({1'b0, bytes})) > 13'(signed'({2'b0, t.payload_len}));
-    n.xop     = X_BYTE;
-    n.xpos    = p;
-    n.xnoline = n.outside;
-    n.xspan   = binary ? spans(p[3:0], 6'(bytes)) : 1'b0;
-    n.state   = S_SETTLE;
-    return n;
-  endfunction
-
   always_comb begin
-    thread_t t;
+    fetch_t      r;
+    logic [2:0]  t;
     logic [31:0] w;
     logic [3:0]  opcode;
     logic [6:0]  length;
@@ -258,11 +282,25 @@ module verifier_cluster
     logic        ok;
     logic [95:0] tuple;
 
-    t = th[f2_thread];
+    t = f2_thread;
+    r = f2_rec;
     w = f2_word[31:0];
     opcode = f2_word[35:32];
-    tuple = tuple_ram[f2_thread];
-    fd = t;
+    tuple = tuple_ram[t];
+    fd = r;
+    fd_state = S_FETCH;
+    fd_outcome = outcome[t];
+    fd_pc = pc[t] + 7'd1;
+    fd_left = left[t];
+    fd_pop = pop[t];
+    fd_resume = resume[t];
+    fd_depth = depth[t];
+    fd_pos = pos[t];
+    fd_limit = limit[t];
+    fd_xop = xop[t];
+    fd_xpos = xpos[t];
+    fd_xspan = xspan[t];
+    fd_xnoline = xnoline[t];
     fd_pattern_we = 1'b0;
     fd_pattern_lane = '0;
     fd_pattern_chunk = '0;
@@ -273,118 +311,118 @@ module verifier_cluster
     ok = 1'b1;
 
     if (f2_end) begin
-      fd.state   = S_DONE;
-      fd.outcome = OUT_MATCH;
-    end else if (t.left == 0) begin
+      fd_state   = S_DONE;
+      fd_outcome = OUT_MATCH;
+    end else if (left[t] == 0) begin
       // instruction word
       fd.op    = opcode;
       fd.ins   = w;
       fd.count = '0;
-      fd.pc    = t.pc + 7'd1;
-      fd.state = S_FETCH;
-      if (t.pop) begin
-        fd.pop        = 1'b0;
-        fd.resume     = 1'b1;
-        fd.depth      = t.depth - 6'd1;
+      fd_left  = '0;
+      if (pop[t]) begin
+        fd_pop        = 1'b0;
+        fd_resume     = 1'b1;
+        fd_depth      = depth[t] - 6'd1;
         fd.content_pc = f2_entry[30:25];
-        fd.pc         = 7'(f2_entry[30:25]) + 7'd1;
-        fd.pos        = 13'(signed'(f2_entry[24:12])) + 13'sd1;
-        fd.limit      = 13'(signed'(f2_entry[11:0]));
+        fd_pc         = 7'(f2_entry[30:25]) + 7'd1;
+        fd_pos        = 13'(signed'(f2_entry[24:12])) + 13'sd1;
+        fd_limit      = 13'(signed'(f2_entry[11:0]));
       end else begin
-        fd.content_pc = t.pc[5:0];
-        fd.resume     = 1'b0;
+        fd.content_pc = pc[t][5:0];
+        fd_resume     = 1'b0;
       end
       case (opcode)
-        OP_RULE: begin
-          if ((w[30:29] == 2'd1 && !t.tcp) || (w[30:29] == 2'd2 && t.tcp) || w[30:29] == 2'd3) begin
-            fd.state   = S_DONE;
-            fd.outcome = OUT_NOMATCH;
+        OP_RULE:
+          if ((w[30:29] == 2'd1 && !tcp[t]) || (w[30:29] == 2'd2 && tcp[t]) || w[30:29] == 2'd3) begin
+            fd_state   = S_DONE;
+            fd_outcome = OUT_NOMATCH;
           end
+        OP_HDR:   fd_left = 5'd4;
+        OP_CONT:  fd_left = pattern_words;
+        OP_CONTV: fd_left = pattern_words + 5'd1;
+        OP_BTEST, OP_BJUMP: fd_left = 5'd1;
+        OP_BEXT: begin
+          fd_state   = S_SETTLE;
+          fd_xop     = X_PREP;
+          fd_xnoline = 1'b1;
         end
-        OP_HDR:   fd.left = 5'd4;
-        OP_CONT:  fd.left = pattern_words;
-        OP_CONTV: fd.left = pattern_words + 5'd1;
-        OP_BTEST, OP_BJUMP: fd.left = 5'd1;
-        OP_BEXT:  fd = byte_setup(fd, w[15:4], w[31], w[27:24], w[29:28] == 2'd0);
         default: begin
-          fd.state   = S_DONE;
-          fd.outcome = OUT_NOMATCH;
+          fd_state   = S_DONE;
+          fd_outcome = OUT_NOMATCH;
         end
       endcase
     end else begin
-      // data word of the instruction in t.ins
-      fd.left  = t.left - 5'd1;
-      fd.count = t.count + 5'd1;
-      fd.pc    = t.pc + 7'd1;
-      fd.state = S_FETCH;
-      index    = t.op == OP_CONTV ? t.count - 5'd1 : t.count;
-      case (t.op)
+      // data word of the instruction in the record
+      fd_left  = left[t] - 5'd1;
+      fd.count = r.count + 5'd1;
+      index    = r.op == OP_CONTV ? r.count - 5'd1 : r.count;
+      case (r.op)
         OP_HDR: begin
-          case (t.count[1:0])
-            2'd0: ok = (((tuple[95:64] ^ w) & prefix_mask(t.ins[17:12])) == 0) != t.ins[21];
-            2'd1: ok = (((tuple[63:32] ^ w) & prefix_mask(t.ins[5:0])) == 0) != t.ins[20];
-            2'd2: ok = (tuple[31:16] >= w[31:16] && tuple[31:16] <= w[15:0]) != t.ins[23];
-            default: ok = (tuple[15:0] >= w[31:16] && tuple[15:0] <= w[15:0]) != t.ins[22];
+          case (r.count[1:0])
+            2'd0: ok = (((tuple[95:64] ^ w) & prefix_mask(r.ins[17:12])) == 0) != r.ins[21];
+            2'd1: ok = (((tuple[63:32] ^ w) & prefix_mask(r.ins[5:0])) == 0) != r.ins[20];
+            2'd2: ok = (tuple[31:16] >= w[31:16] && tuple[31:16] <= w[15:0]) != r.ins[23];
+            default: ok = (tuple[15:0] >= w[31:16] && tuple[15:0] <= w[15:0]) != r.ins[22];
           endcase
           if (!ok) begin
-            fd.state   = S_DONE;
-            fd.outcome = OUT_NOMATCH;
+            fd_state   = S_DONE;
+            fd_outcome = OUT_NOMATCH;
           end
         end
         OP_CONT, OP_CONTV: begin
-          if (t.op == OP_CONTV && t.count == 0) begin
+          if (r.op == OP_CONTV && r.count == 0) begin
             fd.val = w;
           end else begin
             fd_pattern_we    = 1'b1;
             fd_pattern_lane  = index[1:0];
             fd_pattern_chunk = index[3:2];
-            fd_pattern       = fold_word(w, t.ins[30]);
+            fd_pattern       = fold_word(w, r.ins[30]);
             if (index == 0) begin
               fd.first  = fd_pattern[7:0];
               fd.second = fd_pattern[15:8];
             end
           end
-          if (t.left == 1) begin
-            fd.cand    = '0;
-            fd.chunk   = '0;
-            fd.xnoline = 1'b1;
-            fd.xspan   = 1'b0;
-            fd.state   = S_SETTLE;
-            fd.xop     = t.resume ? X_SEARCH : X_WINDOW;
-            fd.resume  = 1'b0;
-            if (t.resume) begin
-              fd.xpos    = t.pos;
-              fd.xnoline = 1'b0;
-              fd.xspan   = spans(t.pos[3:0], t.limit - t.pos > 13'sd15 ? 6'd16 + 6'(content_length(t.ins[28:23]) > 1) :
-                                 6'(t.limit - t.pos) + 6'd1 + 6'(content_length(t.ins[28:23]) > 1));
-              if (t.pos > t.limit) begin
-                fd.state = t.depth == 0 ? S_DONE : S_FETCH;
-                fd.outcome = OUT_NOMATCH;
-                fd.pop = t.depth != 0;
-              end
+          if (left[t] == 1) begin
+            fd_state   = S_SETTLE;
+            fd_xop     = resume[t] ? X_SEARCH : X_WINDOW;
+            fd_resume  = 1'b0;
+            fd_xnoline = !resume[t];
+            fd_xpos    = pos[t];
+            fd_xspan   = spans(pos[t][3:0], block_bytes(pos[t], limit[t], content_length(r.ins[28:23])));
+            if (resume[t] && pos[t] > limit[t]) begin
+              fd_state   = depth[t] == 0 ? S_DONE : S_FETCH;
+              fd_outcome = OUT_NOMATCH;
+              fd_pop     = depth[t] != 0;
             end
           end
         end
         default: begin
-          fd.val = w;
-          fd = byte_setup(fd, t.op == OP_BTEST ? t.ins[19:8] : t.ins[15:4], t.ins[31], t.ins[27:24],
-                          t.ins[29:28] == 2'd0);
+          fd.val     = w;
+          fd_state   = S_SETTLE;
+          fd_xop     = X_PREP;
+          fd_xnoline = 1'b1;
         end
       endcase
     end
   end
 
   always_ff @(posedge verify_clk) begin
-    if (f2_valid && fd_pattern_we) begin
-      case (fd_pattern_lane)
-        2'd0: pattern_ram0[{f2_thread, fd_pattern_chunk}] <= fd_pattern;
-        2'd1: pattern_ram1[{f2_thread, fd_pattern_chunk}] <= fd_pattern;
-        2'd2: pattern_ram2[{f2_thread, fd_pattern_chunk}] <= fd_pattern;
-        default: pattern_ram3[{f2_thread, fd_pattern_chunk}] <= fd_pattern;
-      endcase
+    if (f2_valid) begin
+      fetch_ram[f2_thread] <= fd;
+      if (fd_pattern_we)
+        case (fd_pattern_lane)
+          2'd0: pattern_ram0[{f2_thread, fd_pattern_chunk}] <= fd_pattern;
+          2'd1: pattern_ram1[{f2_thread, fd_pattern_chunk}] <= fd_pattern;
+          2'd2: pattern_ram2[{f2_thread, fd_pattern_chunk}] <= fd_pattern;
+          default: pattern_ram3[{f2_thread, fd_pattern_chunk}] <= fd_pattern;
+        endcase
     end
-    if (start_valid)
+    if (start_valid) begin
       tuple_ram[start_thread] <= start_ctx.tuple[103:8];
+      frame_ram[start_thread] <= {start_ctx.pfx_len, start_ctx.payload_len, start_ctx.hit_end};
+    end
+    if (copy_valid && copy_index == 0)
+      sid_ram[copy_thread] <= {copy_word[31], copy_word[23:0]};
   end
 
   // execute stage a: pick a thread whose lines are present
@@ -392,14 +430,14 @@ module verifier_cluster
   logic [2:0]   exec_last;
   logic [2:0]   xa_thread;
   logic         xb_valid, xc_valid, xd_valid;
-  logic [2:0]   xb_thread, xc_thread, xd_thread;
+  slot_t        xb, xc, xd;
   logic [255:0] xb_lines;
-  logic [127:0] xb_pattern, xc_pattern;
+  logic [127:0] xc_pattern;
 
   always_comb begin
     for (int t = 0; t < T; t++)
-      exec_want[t] = th[t].state == S_EXEC && !th[t].killed &&
-                     (th[t].xnoline || (have0[t] && (!th[t].xspan || have1[t])));
+      exec_want[t] = state[t] == S_EXEC && !killed[t] &&
+                     (xnoline[t] || (have0[t] && (!xspan[t] || have1[t])));
     xa_thread = rotate_pick(exec_want, exec_last);
   end
 
@@ -419,12 +457,28 @@ module verifier_cluster
   end
 
   always_ff @(posedge verify_clk) begin
-    logic lo;
+    logic  lo;
+    exec_t x;
     lo = need_line[xa_thread][0];
-    xb_thread  <= xa_thread;
-    xb_lines   <= {line_ram[{xa_thread, ~lo}], line_ram[{xa_thread, lo}]};
-    xb_pattern <= {pattern_ram3[{xa_thread, th[xa_thread].chunk}], pattern_ram2[{xa_thread, th[xa_thread].chunk}],
-                   pattern_ram1[{xa_thread, th[xa_thread].chunk}], pattern_ram0[{xa_thread, th[xa_thread].chunk}]};
+    x = exec_ram[xa_thread];
+    if (fresh[xa_thread]) begin
+      x.cursor = '0;
+      x.steps  = '0;
+    end
+    if (byte_fresh[xa_thread]) begin
+      x.digit = '0;
+      x.acc   = '0;
+    end
+    xb.thread <= xa_thread;
+    xb.f      <= fetch_ram[xa_thread];
+    xb.x      <= x;
+    xb.c      <= frame_ram[xa_thread];
+    xb.xop    <= xop[xa_thread];
+    xb.pos    <= pos[xa_thread];
+    xb.limit  <= limit[xa_thread];
+    xb.xpos   <= xpos[xa_thread];
+    xb.depth  <= depth[xa_thread];
+    xb_lines  <= {line_ram[{xa_thread, ~lo}], line_ram[{xa_thread, lo}]};
   end
 
   // execute stage b: align, first arithmetic
@@ -434,34 +488,38 @@ module verifier_cluster
   logic signed [12:0] xc_fast;
   logic signed [13:0] xc_room;
   logic [31:0]        xc_shifted;
+  logic signed [12:0] xc_bpos;
 
   always_ff @(posedge verify_clk) begin
-    thread_t            t;
     logic signed [35:0] base, offset, bound;
-    logic [31:0]        operand0, operand1;
+    logic [31:0]        ins;
+    logic signed [12:0] base13;
 
-    t = th[xb_thread];
-    xc_window  <= 136'(xb_lines >> {t.xpos[3:0], 3'b000});
-    xc_pattern <= xb_pattern;
-    xc_thread  <= xb_thread;
+    ins = xb.f.ins;
+    xc <= xb;
+    xc_window  <= 136'(xb_lines >> {xb.xpos[3:0], 3'b000});
+    xc_pattern <= {pattern_ram3[{xb.thread, xb.x.chunk}], pattern_ram2[{xb.thread, xb.x.chunk}],
+                   pattern_ram1[{xb.thread, xb.x.chunk}], pattern_ram0[{xb.thread, xb.x.chunk}]};
 
-    operand0 = t.var0;
-    operand1 = t.var1;
-    base   = t.ins[31] ? 36'(t.cursor) : 36'sd0;
-    if (t.op == OP_CONTV) begin
-      offset = t.ins[22] ? 36'(t.ins[21] ? operand1 : operand0) : 36'(signed'(t.val[31:16]));
-      bound  = t.ins[20] ? 36'(t.ins[19] ? operand1 : operand0) : 36'(t.val[15:0]);
-      xc_bounded <= t.ins[20] || t.val[15:0] != 0;
+    base = ins[31] ? 36'(xb.x.cursor) : 36'sd0;
+    if (xb.f.op == OP_CONTV) begin
+      offset = ins[22] ? 36'(ins[21] ? xb.x.var1 : xb.x.var0) : 36'(signed'(xb.f.val[31:16]));
+      bound  = ins[20] ? 36'(ins[19] ? xb.x.var1 : xb.x.var0) : 36'(xb.f.val[15:0]);
+      xc_bounded <= ins[20] || xb.f.val[15:0] != 0;
     end else begin
-      offset = 36'(signed'(t.ins[22:11]));
-      bound  = 36'(t.ins[10:0]);
-      xc_bounded <= t.ins[10:0] != 0;
+      offset = 36'(signed'(ins[22:11]));
+      bound  = 36'(ins[10:0]);
+      xc_bounded <= ins[10:0] != 0;
     end
     xc_start <= base + offset;
     xc_end   <= base + offset + bound;
-    xc_fast  <= 13'(signed'({2'b0, t.hit_end})) - 13'(content_length(t.ins[28:23])) + 13'sd1;
-    xc_room  <= 14'(t.limit) - 14'(t.pos);
-    xc_shifted <= t.acc << t.ins[20:16];
+    xc_fast  <= 13'(signed'({2'b0, xb.c.hit_end})) - 13'(content_length(ins[28:23])) + 13'sd1;
+    xc_room  <= 14'(xb.limit) - 14'(xb.pos);
+    xc_shifted <= xb.x.acc << ins[20:16];
+
+    // byte option position, the offset field moves with the opcode
+    base13 = ins[31] ? xb.x.cursor : 13'sd0;
+    xc_bpos <= base13 + 13'(signed'(xb.f.op == OP_BTEST ? ins[19:8] : ins[15:4]));
   end
 
   // execute stage c: compare, second arithmetic
@@ -472,46 +530,46 @@ module verifier_cluster
   logic signed [12:0] xd_start, xd_end;
   logic [31:0]        xd_rounded;
   logic signed [35:0] xd_jump;
+  logic               xd_outside;
+  logic signed [12:0] xd_bpos;
 
   always_ff @(posedge verify_clk) begin
-    thread_t            t;
     logic [7:0]         b [17];
     logic [7:0]         c;
     logic [6:0]         length, remain;
     logic signed [35:0] low, high, payload, start;
     logic [3:0]         value;
     logic               valid;
-    logic [31:0]        word;
+    logic [31:0]        word, ins;
 
-    t = th[xc_thread];
-    xd_thread <= xc_thread;
-    length = content_length(t.ins[28:23]);
+    ins = xc.f.ins;
+    xd <= xc;
+    length = content_length(ins[28:23]);
     for (int i = 0; i < 17; i++)
-      b[i] = t.ins[30] ? fold(xc_window[8*i +: 8]) : xc_window[8*i +: 8];
+      b[i] = ins[30] ? fold(xc_window[8*i +: 8]) : xc_window[8*i +: 8];
 
     // sixteen starts against the first two pattern bytes
     for (int i = 0; i < 16; i++)
-      xd_match[i] <= b[i] == t.first && (length == 1 || b[i + 1] == t.second) && 14'sd0 + 14'(i) <= xc_room;
+      xd_match[i] <= b[i] == xc.f.first && (length == 1 || b[i + 1] == xc.f.second) && 14'sd0 + 14'(i) <= xc_room;
 
     // one chunk of the candidate
-    remain = length - {t.chunk, 4'b0000};
+    remain = length - {xc.x.chunk, 4'b0000};
     xd_equal <= 1'b1;
     for (int i = 0; i < 16; i++)
       if (7'(i) < remain && b[i] != xc_pattern[8*i +: 8])
         xd_equal <= 1'b0;
 
     // binary value or next digit
-    word = '0;
-    case (t.ins[27:24])
+    case (ins[27:24])
       4'd1: word = {24'd0, xc_window[7:0]};
-      4'd2: word = t.ins[30] ? {16'd0, xc_window[15:8], xc_window[7:0]} : {16'd0, xc_window[7:0], xc_window[15:8]};
-      default: word = t.ins[30] ? {xc_window[31:24], xc_window[23:16], xc_window[15:8], xc_window[7:0]}
-                                : {xc_window[7:0], xc_window[15:8], xc_window[23:16], xc_window[31:24]};
+      4'd2: word = ins[30] ? {16'd0, xc_window[15:8], xc_window[7:0]} : {16'd0, xc_window[7:0], xc_window[15:8]};
+      default: word = ins[30] ? {xc_window[31:24], xc_window[23:16], xc_window[15:8], xc_window[7:0]}
+                              : {xc_window[7:0], xc_window[15:8], xc_window[23:16], xc_window[31:24]};
     endcase
     c = xc_window[7:0];
     value = '0;
     valid = 1'b0;
-    case (t.ins[29:28])
+    case (ins[29:28])
       2'd1: begin valid = c >= 8'h30 && c <= 8'h39; value = 4'(c - 8'h30); end
       2'd3: begin valid = c >= 8'h30 && c <= 8'h37; value = 4'(c - 8'h30); end
       default: begin
@@ -519,36 +577,49 @@ module verifier_cluster
         if (fold(c) >= 8'h61 && fold(c) <= 8'h66) begin valid = 1'b1; value = 4'(fold(c) - 8'h57); end
       end
     endcase
-    case (t.ins[29:28])
+    case (ins[29:28])
       2'd0: xd_value <= word;
-      2'd1: xd_value <= (t.acc << 3) + (t.acc << 1) + 32'(value);
-      2'd2: xd_value <= {t.acc[27:0], value};
-      default: xd_value <= {t.acc[28:0], value[2:0]};
+      2'd1: xd_value <= (xc.x.acc << 3) + (xc.x.acc << 1) + 32'(value);
+      2'd2: xd_value <= {xc.x.acc[27:0], value};
+      default: xd_value <= {xc.x.acc[28:0], value[2:0]};
     endcase
     xd_digit_ok <= valid;
 
     // window of a content, clamped to the buffer
-    low     = -36'(signed'({1'b0, t.pfx_len}));
-    payload = 36'(signed'({1'b0, t.payload_len}));
+    low     = -36'(signed'({1'b0, xc.c.pfx_len}));
+    payload = 36'(signed'({1'b0, xc.c.payload_len}));
     start   = xc_start < low ? low : xc_start;
-    if (t.ins[29] && 36'(xc_fast) > start)
+    if (ins[29] && 36'(xc_fast) > start)
       start = 36'(xc_fast);
     high    = (xc_bounded && xc_end < payload) ? xc_end : payload;
     high    = high - 36'(length);
     xd_start <= start > 36'sd2047 ? 13'sd2047 : 13'(start);
     xd_end   <= high < -36'sd2048 ? -13'sd2048 : 13'(high);
 
+    // byte option bounds
+    xd_bpos    <= xc_bpos;
+    xd_outside <= xc_bpos < -13'(signed'({1'b0, xc.c.pfx_len})) ||
+                  xc_bpos + 13'(signed'({1'b0, ins[27:24]})) > 13'(signed'({2'b0, xc.c.payload_len}));
+
     // byte_extract and byte_jump value
-    case (t.op == OP_BJUMP ? {t.ins[23], 1'b0} : t.ins[23:22])
+    case (xc.f.op == OP_BJUMP ? {ins[23], 1'b0} : ins[23:22])
       2'b01:   xd_rounded <= (xc_shifted + 32'd1) & ~32'd1;
       2'b10:   xd_rounded <= (xc_shifted + 32'd3) & ~32'd3;
       default: xd_rounded <= xc_shifted;
     endcase
-    xd_jump <= 36'(t.bpos) + 36'(t.ins[27:24]) + 36'(signed'(t.val[31:16]));
+    xd_jump <= 36'(xc.x.bpos) + 36'(ins[27:24]) + 36'(signed'(xc.f.val[31:16]));
   end
 
   // execute stage d: decide and write back
-  thread_t xw;
+  exec_t              xw;
+  state_e             xw_state;
+  outcome_e           xw_outcome;
+  logic signed [12:0] xw_pos, xw_limit, xw_xpos;
+  logic [5:0]         xw_depth;
+  logic               xw_pop, xw_xspan, xw_xnoline;
+  xop_e               xw_xop;
+  logic               xw_push;
+  logic signed [12:0] xw_match;
 
   function automatic logic compare(input logic [2:0] operator, input logic [31:0] x, input logic [31:0] v);
     case (operator)
@@ -563,41 +634,52 @@ module verifier_cluster
   endfunction
 
   always_comb begin
-    thread_t            t;
+    logic [31:0]        ins;
     logic [6:0]         length;
     logic [12:0]        steps;
-    logic               fail, advance;
+    logic               fail, advance, binary;
     logic signed [12:0] p, next;
     logic [3:0]         low;
     logic [15:0]        rest;
     logic signed [35:0] target;
     logic [31:0]        operand;
 
-    t = th[xd_thread];
-    xw = t;
-    length = content_length(t.ins[28:23]);
-    steps = t.steps;
+    ins = xd.f.ins;
+    xw = xd.x;
+    xw_state = S_SETTLE;
+    xw_outcome = OUT_NOMATCH;
+    xw_pos = xd.pos;
+    xw_limit = xd.limit;
+    xw_xpos = xd.xpos;
+    xw_depth = xd.depth;
+    xw_pop = 1'b0;
+    xw_xop = xd.xop;
+    xw_xspan = 1'b0;
+    xw_xnoline = 1'b0;
+    xw_push = 1'b0;
+    length = content_length(ins[28:23]);
+    steps = xd.x.steps;
     fail = 1'b0;
     advance = 1'b0;
-    low = lowest(t.cand);
-    rest = t.cand & ~(16'd1 << low);
-    p = t.pos + 13'(low);
-    next = t.pos + 13'sd16;
+    binary = ins[29:28] == 2'd0;
+    low = lowest(xd.x.cand);
+    rest = xd.x.cand & ~(16'd1 << low);
+    p = xd.pos + 13'(low);
+    xw_match = p;
+    next = xd.pos + 13'sd16;
     target = '0;
-    operand = t.ins[7] ? (t.ins[6] ? t.var1 : t.var0) : t.val;
-    xw.state = S_SETTLE;
-    xw.xnoline = 1'b0;
+    operand = ins[7] ? (ins[6] ? xd.x.var1 : xd.x.var0) : xd.f.val;
 
-    case (t.xop)
+    case (xd.xop)
       X_WINDOW: begin
         if (xd_start > xd_end) begin
           fail = 1'b1;
         end else begin
-          xw.pos   = xd_start;
-          xw.limit = xd_end;
-          xw.xop   = X_SEARCH;
-          xw.xpos  = xd_start;
-          xw.xspan = spans(xd_start[3:0], (xd_end - xd_start > 13'sd15 ? 6'd16 : 6'(xd_end - xd_start) + 6'd1) + 6'(length > 1));
+          xw_pos   = xd_start;
+          xw_limit = xd_end;
+          xw_xop   = X_SEARCH;
+          xw_xpos  = xd_start;
+          xw_xspan = spans(xd_start[3:0], block_bytes(xd_start, xd_end, length));
         end
       end
 
@@ -608,67 +690,76 @@ module verifier_cluster
         end else begin
           xw.cand  = xd_match;
           xw.chunk = '0;
-          xw.xop   = X_CONFIRM;
-          xw.xpos  = t.pos + 13'(lowest(xd_match));
-          xw.xspan = spans(4'(t.pos[3:0] + lowest(xd_match)), length > 16 ? 6'd16 : 6'(length));
+          xw_xop   = X_CONFIRM;
+          xw_xpos  = xd.pos + 13'(lowest(xd_match));
+          xw_xspan = spans(4'(xd.pos[3:0] + lowest(xd_match)), length > 16 ? 6'd16 : 6'(length));
         end
       end
 
       X_CONFIRM: begin
-        if (t.chunk == 0)
+        if (xd.x.chunk == 0)
           steps = steps + 13'(7'(length + 7'd15) >> 4);
-        if (xd_equal && 7'({t.chunk, 4'b0000}) + 7'd16 >= length) begin
-          xw.depth  = t.depth + 6'd1;
-          xw.cursor = p + 13'(length);
-          xw.state  = S_FETCH;
+        if (xd_equal && 7'({xd.x.chunk, 4'b0000}) + 7'd16 >= length) begin
+          xw_depth    = xd.depth + 6'd1;
+          xw_push     = 1'b1;
+          xw.cursor   = p + 13'(length);
+          xw_state    = S_FETCH;
         end else if (xd_equal) begin
-          xw.chunk = t.chunk + 2'd1;
-          xw.xpos  = p + 13'({t.chunk + 2'd1, 4'b0000});
-          xw.xspan = spans(xw.xpos[3:0], length - 7'({t.chunk + 2'd1, 4'b0000}) > 16 ? 6'd16
-                                    : 6'(length - 7'({t.chunk + 2'd1, 4'b0000})));
+          xw.chunk = xd.x.chunk + 2'd1;
+          xw_xpos  = p + 13'({xd.x.chunk + 2'd1, 4'b0000});
+          xw_xspan = spans(xw_xpos[3:0], length - 7'({xd.x.chunk + 2'd1, 4'b0000}) > 16 ? 6'd16
+                                        : 6'(length - 7'({xd.x.chunk + 2'd1, 4'b0000})));
         end else if (rest != 0) begin
           xw.cand  = rest;
           xw.chunk = '0;
-          xw.xpos  = t.pos + 13'(lowest(rest));
-          xw.xspan = spans(xw.xpos[3:0], length > 16 ? 6'd16 : 6'(length));
+          xw_xpos  = xd.pos + 13'(lowest(rest));
+          xw_xspan = spans(xw_xpos[3:0], length > 16 ? 6'd16 : 6'(length));
         end else begin
           advance = 1'b1;
         end
       end
 
+      X_PREP: begin
+        xw.bpos    = xd_bpos;
+        xw.outside = xd_outside;
+        xw_xop     = X_BYTE;
+        xw_xpos    = xd_bpos;
+        xw_xnoline = xd_outside;
+        xw_xspan   = binary ? spans(xd_bpos[3:0], 6'(ins[27:24])) : 1'b0;
+      end
+
       X_BYTE: begin
-        if (t.digit == 0)
+        if (xd.x.digit == 0)
           steps = steps + 13'd1;
-        if (t.outside || (t.ins[29:28] != 0 && !xd_digit_ok)) begin
+        if (xd.x.outside || (!binary && !xd_digit_ok)) begin
           fail = 1'b1;
         end else begin
           xw.acc   = xd_value;
-          xw.digit = t.digit + 4'd1;
-          if (t.ins[29:28] == 0 || t.digit + 4'd1 == t.ins[27:24]) begin
-            xw.xop     = X_FINISH;
-            xw.xnoline = 1'b1;
+          xw.digit = xd.x.digit + 4'd1;
+          if (binary || xd.x.digit + 4'd1 == ins[27:24]) begin
+            xw_xop     = X_FINISH;
+            xw_xnoline = 1'b1;
           end else begin
-            xw.xpos  = t.bpos + 13'(t.digit + 4'd1);
-            xw.xspan = 1'b0;
+            xw_xpos = xd.x.bpos + 13'(xd.x.digit + 4'd1);
           end
         end
       end
 
       default: begin
-        xw.state = S_FETCH;
-        case (t.op)
+        xw_state = S_FETCH;
+        case (xd.f.op)
           OP_BTEST:
-            fail = compare(t.ins[23:21], t.acc, operand) == t.ins[20];
+            fail = compare(ins[23:21], xd.x.acc, operand) == ins[20];
           OP_BEXT: begin
-            if (t.ins[21])
+            if (ins[21])
               xw.var1 = xd_rounded;
             else
               xw.var0 = xd_rounded;
-            xw.cursor = t.bpos + 13'(t.ins[27:24]);
+            xw.cursor = xd.x.bpos + 13'(ins[27:24]);
           end
           default: begin
-            target = t.ins[22] ? 36'(xd_rounded) + 36'(signed'(t.val[31:16])) : xd_jump + 36'(xd_rounded);
-            if (target < -36'(signed'({1'b0, t.pfx_len})) || target > 36'(signed'({1'b0, t.payload_len})))
+            target = ins[22] ? 36'(xd_rounded) + 36'(signed'(xd.f.val[31:16])) : xd_jump + 36'(xd_rounded);
+            if (target < -36'(signed'({1'b0, xd.c.pfx_len})) || target > 36'(signed'({1'b0, xd.c.payload_len})))
               fail = 1'b1;
             else
               xw.cursor = 13'(target);
@@ -679,35 +770,35 @@ module verifier_cluster
 
     // a search that runs past its last start fails the content
     if (advance) begin
-      if (next > t.limit) begin
+      if (next > xd.limit) begin
         fail = 1'b1;
       end else begin
-        xw.pos   = next;
+        xw_pos   = next;
         xw.cand  = '0;
-        xw.xop   = X_SEARCH;
-        xw.xpos  = next;
-        xw.xspan = spans(next[3:0], (t.limit - next > 13'sd15 ? 6'd16 : 6'(t.limit - next) + 6'd1) + 6'(length > 1));
+        xw_xop   = X_SEARCH;
+        xw_xpos  = next;
+        xw_xspan = spans(next[3:0], block_bytes(next, xd.limit, length));
       end
     end
 
     if (fail) begin
-      xw.state   = t.depth == 0 ? S_DONE : S_FETCH;
-      xw.outcome = OUT_NOMATCH;
-      xw.pop     = t.depth != 0;
+      xw_state = xd.depth == 0 ? S_DONE : S_FETCH;
+      xw_pop   = xd.depth != 0;
     end
 
     xw.steps = steps;
     if (steps > 13'(STEP_BUDGET)) begin
-      xw.state   = S_DONE;
-      xw.outcome = OUT_INCOMPLETE;
+      xw_state   = S_DONE;
+      xw_outcome = OUT_INCOMPLETE;
     end
   end
 
-  // stack push on a content match
   always_ff @(posedge verify_clk) begin
-    if (xd_valid && th[xd_thread].xop == X_CONFIRM && xw.depth != th[xd_thread].depth)
-      stack_ram[{xd_thread, 5'(th[xd_thread].depth)}] <=
-        {th[xd_thread].content_pc, th[xd_thread].pos + 13'(lowest(th[xd_thread].cand)), th[xd_thread].limit[11:0]};
+    if (xd_valid) begin
+      exec_ram[xd.thread] <= xw;
+      if (xw_push)
+        stack_ram[{xd.thread, 5'(xd.depth)}] <= {xd.f.content_pc, xw_match, xd.limit[11:0]};
+    end
   end
 
   // payload reads
@@ -723,8 +814,8 @@ module verifier_cluster
       logic s0, s1;
       s0 = need_line[t][0];
       s1 = ~s0;
-      line_want[t] = th[t].state == S_EXEC && !th[t].killed && !th[t].xnoline &&
-                     ((!have0[t] && !slot_pend[t][s0]) || (th[t].xspan && have0[t] && !have1[t] && !slot_pend[t][s1]));
+      line_want[t] = state[t] == S_EXEC && !killed[t] && !xnoline[t] &&
+                     ((!have0[t] && !slot_pend[t][s0]) || (xspan[t] && have0[t] && !have1[t] && !slot_pend[t][s1]));
     end
     line_thread = rotate_pick(line_want, line_last);
     line_slot   = have0[line_thread] ? ~need_line[line_thread][0] : need_line[line_thread][0];
@@ -744,7 +835,7 @@ module verifier_cluster
       if (line_load) begin
         req_valid <= 1'b1;
         line_last <= line_thread;
-      end else if (rd_gnt || (req_valid && th[req_thread].killed)) begin
+      end else if (rd_gnt || (req_valid && killed[req_thread])) begin
         req_valid <= 1'b0;
       end
     end
@@ -756,30 +847,49 @@ module verifier_cluster
     if (line_load) begin
       req_thread <= line_thread;
       req_slot   <= line_slot;
-      rd_addr    <= {th[line_thread].port, line_number};
+      rd_addr    <= {port[line_thread], line_number};
     end
     if (rd_valid)
       line_ram[{ret_thread[3], ret_slot[3]}] <= rd_data;
     for (int t = 0; t < T; t++)
-      need_line[t] <= 11'(th[t].pfx_line + 11'd1 + 11'(signed'(th[t].xpos[12:4])));
+      need_line[t] <= 11'(pfx_line[t] + 11'd1 + 11'(signed'(xpos[t][12:4])));
   end
 
   // thread state
-  logic [2:0] result_last;
+  logic [2:0]   result_last;
   logic [T-1:0] result_want;
-  logic [2:0] result_thread;
+  logic [2:0]   result_thread;
 
   always_comb begin
     for (int t = 0; t < T; t++)
-      result_want[t] = th[t].state == S_DONE && !reading[t];
+      result_want[t] = state[t] == S_DONE && !reading[t];
     result_thread = rotate_pick(result_want, result_last);
   end
 
   always_ff @(posedge verify_clk or negedge verify_rst_n) begin
     if (!verify_rst_n) begin
+      state       <= {T{S_FREE}};
+      killed      <= '0;
+      outcome     <= '0;
+      port        <= '0;
+      frame_no    <= '0;
+      pfx_line    <= '0;
+      tcp         <= '0;
+      last        <= '0;
+      pc          <= '0;
+      left        <= '0;
+      pop         <= '0;
+      resume      <= '0;
+      depth       <= '0;
+      xop         <= '0;
+      xspan       <= '0;
+      xnoline     <= '1;
+      fresh       <= '0;
+      byte_fresh  <= '0;
       for (int t = 0; t < T; t++) begin
-        th[t] <= '0;
-        th[t].state <= S_FREE;
+        pos[t]   <= '0;
+        limit[t] <= '0;
+        xpos[t]  <= '0;
       end
       slot_ok     <= '0;
       slot_pend   <= '0;
@@ -790,17 +900,42 @@ module verifier_cluster
     end else begin
       // settle one cycle so that the needed lines are current
       for (int t = 0; t < T; t++)
-        if (th[t].state == S_SETTLE)
-          th[t].state <= S_EXEC;
+        if (state[t] == S_SETTLE)
+          state[t] <= S_EXEC;
 
       if (|fetch_want)
-        th[f0_thread].state <= S_FETCHING;
-      if (f2_valid)
-        th[f2_thread] <= fd;
+        state[f0_thread] <= S_FETCHING;
+      if (f2_valid) begin
+        state[f2_thread]   <= fd_state;
+        outcome[f2_thread] <= fd_outcome;
+        pc[f2_thread]      <= fd_pc;
+        left[f2_thread]    <= fd_left;
+        pop[f2_thread]     <= fd_pop;
+        resume[f2_thread]  <= fd_resume;
+        depth[f2_thread]   <= fd_depth;
+        pos[f2_thread]     <= fd_pos;
+        limit[f2_thread]   <= fd_limit;
+        xop[f2_thread]     <= fd_xop;
+        xpos[f2_thread]    <= fd_xpos;
+        xspan[f2_thread]   <= fd_xspan;
+        xnoline[f2_thread] <= fd_xnoline;
+      end
       if (|exec_want)
-        th[xa_thread].state <= S_EXECUTING;
-      if (xd_valid)
-        th[xd_thread] <= xw;
+        state[xa_thread] <= S_EXECUTING;
+      if (xd_valid) begin
+        state[xd.thread]      <= xw_state;
+        outcome[xd.thread]    <= xw_outcome;
+        pos[xd.thread]        <= xw_pos;
+        limit[xd.thread]      <= xw_limit;
+        depth[xd.thread]      <= xw_depth;
+        pop[xd.thread]        <= xw_pop;
+        xop[xd.thread]        <= xw_xop;
+        xpos[xd.thread]       <= xw_xpos;
+        xspan[xd.thread]      <= xw_xspan;
+        xnoline[xd.thread]    <= xw_xnoline;
+        fresh[xd.thread]      <= 1'b0;
+        byte_fresh[xd.thread] <= xd.xop == X_PREP;
+      end
 
       // line slots
       if (line_load) begin
@@ -812,68 +947,65 @@ module verifier_cluster
         slot_ok[ret_thread[3]][ret_slot[3]]   <= 1'b1;
         slot_pend[ret_thread[3]][ret_slot[3]] <= 1'b0;
       end
-      if (req_valid && !rd_gnt && th[req_thread].killed)
+      if (req_valid && !rd_gnt && killed[req_thread])
         slot_pend[req_thread][req_slot] <= 1'b0;
 
       // cancel, then report once the reads are back
       for (int t = 0; t < T; t++) begin
-        if (cancel_valid && th[t].state != S_FREE && th[t].port == cancel.port && th[t].frame_no == cancel.frame_no)
-          th[t].killed <= 1'b1;
-        if (th[t].killed && !reading[t] &&
-            (th[t].state == S_FETCH || th[t].state == S_EXEC || th[t].state == S_SETTLE)) begin
-          th[t].state   <= S_DONE;
-          th[t].outcome <= OUT_CANCELLED;
-        end
+        if (cancel_valid && state[t] != S_FREE && port[t] == cancel.port && frame_no[t] == cancel.frame_no)
+          killed[t] <= 1'b1;
+        if (killed[t] && !reading[t] && (state[t] == S_FETCH || state[t] == S_EXEC || state[t] == S_SETTLE))
+          state[t] <= S_DONE;
       end
 
       // results
       if (res_valid && res_ready)
         res_valid <= 1'b0;
       if (|result_want && (!res_valid || res_ready)) begin
-        res_valid <= 1'b1;
+        res_valid    <= 1'b1;
         res.thread   <= result_thread;
-        res.port     <= th[result_thread].port;
-        res.frame_no <= th[result_thread].frame_no;
-        res.outcome  <= th[result_thread].killed ? OUT_CANCELLED : th[result_thread].outcome;
-        res.sid      <= th[result_thread].sid;
-        res.drop     <= th[result_thread].drop;
-        th[result_thread].state <= S_FREE;
-        result_last <= result_thread;
+        res.port     <= port[result_thread];
+        res.frame_no <= frame_no[result_thread];
+        res.outcome  <= killed[result_thread] ? OUT_CANCELLED : outcome[result_thread];
+        res.sid      <= sid_ram[result_thread][23:0];
+        res.drop     <= sid_ram[result_thread][24];
+        state[result_thread] <= S_FREE;
+        result_last  <= result_thread;
       end
 
       // start and program copy
       if (start_valid) begin
-        th[start_thread]             <= '0;
-        th[start_thread].state       <= S_LOAD;
-        th[start_thread].port        <= start_ctx.port;
-        th[start_thread].frame_no    <= start_ctx.frame_no;
-        th[start_thread].pfx_line    <= start_ctx.pfx_line;
-        th[start_thread].pfx_len     <= start_ctx.pfx_len;
-        th[start_thread].payload_len <= start_ctx.payload_len;
-        th[start_thread].hit_end     <= start_ctx.hit_end;
-        th[start_thread].tcp         <= start_ctx.tcp;
-        th[start_thread].xnoline     <= 1'b1;
-        slot_ok[start_thread]        <= '0;
-      end
-      if (copy_valid && copy_index == 0) begin
-        th[copy_thread].sid  <= copy_word[23:0];
-        th[copy_thread].drop <= copy_word[31];
+        state[start_thread]    <= S_LOAD;
+        killed[start_thread]   <= 1'b0;
+        outcome[start_thread]  <= OUT_NOMATCH;
+        port[start_thread]     <= start_ctx.port;
+        frame_no[start_thread] <= start_ctx.frame_no;
+        pfx_line[start_thread] <= start_ctx.pfx_line;
+        tcp[start_thread]      <= start_ctx.tcp;
+        pc[start_thread]       <= '0;
+        left[start_thread]     <= '0;
+        pop[start_thread]      <= 1'b0;
+        resume[start_thread]   <= 1'b0;
+        depth[start_thread]    <= '0;
+        xnoline[start_thread]  <= 1'b1;
+        fresh[start_thread]    <= 1'b1;
+        slot_ok[start_thread]  <= '0;
       end
       if (copy_valid && copy_last) begin
-        th[copy_thread].state <= S_FETCH;
-        th[copy_thread].last  <= {1'b0, copy_index};
+        state[copy_thread] <= S_FETCH;
+        last[copy_thread]  <= {1'b0, copy_index};
       end
     end
   end
 
   always_comb
     for (int t = 0; t < T; t++)
-      thread_free[t] = th[t].state == S_FREE;
+      thread_free[t] = state[t] == S_FREE;
 
   always_comb begin
     busy = res_valid;
     for (int t = 0; t < T; t++)
-      busy |= th[t].state != S_FREE;
+      busy |= state[t] != S_FREE;
   end
 
 endmodule

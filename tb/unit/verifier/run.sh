@@ -47,9 +47,9 @@ mutate() {
   fi
 }
 
-mutate cancel_early 's/if (th\[t\].killed \&\& !reading\[t\] \&\&/if (th[t].killed \&\&/; s/th\[t\].state == S_DONE \&\& !reading\[t\]/th[t].state == S_DONE/'
+mutate cancel_early 's/if (killed\[t\] \&\& !reading\[t\] \&\& /if (killed[t] \&\& /; s/state\[t\] == S_DONE \&\& !reading\[t\];/state[t] == S_DONE;/'
 mutate confirm_cost "s/steps = steps + 13'(7'(length + 7'd15) >> 4);/steps = steps + 13'd1;/"
-mutate case_exact 's/b\[i\] = t.ins\[30\] ? fold(xc_window\[8\*i +: 8\]) : /b[i] = /'
+mutate case_exact 's/b\[i\] = ins\[30\] ? fold(xc_window\[8\*i +: 8\]) : xc_window/b[i] = xc_window/'
 
 if [ $status -eq 0 ]; then echo "verifier_cluster: 1 passed, 0 failed"; else echo "verifier_cluster: 0 passed, 1 failed"; fi
 exit $status

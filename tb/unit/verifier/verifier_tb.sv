@@ -152,16 +152,14 @@ module verifier_tb;
 
   always @(posedge verify_clk) begin
     if ($test$plusargs("trace"))
-      for (int t = 0; t < 1; t++)
-        $display("%0d t%0d st %0d xop %0d pc %0d left %0d pos %0d lim %0d xpos %0d cur %0d steps %0d depth %0d cand %h need %0d have %b%b acc %h",
-          cycle, t, dut.th[t].state, dut.th[t].xop, dut.th[t].pc, dut.th[t].left, dut.th[t].pos, dut.th[t].limit,
-          dut.th[t].xpos, dut.th[t].cursor, dut.th[t].steps, dut.th[t].depth, dut.th[t].cand, dut.need_line[t],
-          dut.have0[t], dut.have1[t], dut.th[t].acc);
+      $display("%0d t0 state %0d xop %0d pc %0d left %0d pos %0d limit %0d xpos %0d depth %0d need %0d have %b%b",
+        cycle, dut.state[0], dut.xop[0], dut.pc[0], dut.left[0], dut.pos[0], dut.limit[0], dut.xpos[0],
+        dut.depth[0], dut.need_line[0], dut.have0[0], dut.have1[0]);
     if (busy)
       busy_cycles++;
     for (int t = 0; t < 8; t++)
-      if (dut.th[t].state == 3'd7)
-        steps_seen[t] = int'(dut.th[t].steps);
+      if (dut.state[t] == 3'd7)
+        steps_seen[t] = dut.fresh[t] ? 0 : int'(dut.exec_ram[t].steps);
   end
 
   task automatic run_cases(input int first, input int last_case, input int gap_percent);

@@ -783,6 +783,7 @@ def ci(rules, rng, traffic, options):
     fingerprints = rules.by_fingerprint()
     candidates = pattern_rule(rules, rng)
     alerting = [r for r in candidates if r.action == "alert"] or candidates
+    dropping = [r for r in rules.rules if r.action == "drop"]
     count = options.frames or 240
     for p in range(PORTS):
         flows = [Flow(address("192.168.40.1") + 32 * p + n, address("10.6.0.1"), 8000 + n, 80,
@@ -806,7 +807,18 @@ def ci(rules, rng, traffic, options):
                 traffic.add(p, flow.segment(bytes(payload)), "straddle head", gap=gap)
                 rest = rule.fast.pattern[split:] + bytes([0xEE]) * 4
                 traffic.add(p, flow.segment(rest), "straddle tail", gap=GAP)
-            elif roll < 0.58:
+            elif roll < 0.56:
+                pool = dropping if dropping and rng.random() < 0.5 else rules.rules
+                target = pool[rng.randrange(len(pool))]
+                witness = Witness(target).build(rule_filler(target))
+                own = flow_for(target, rng)
+                if witness is None or own is None:
+                    traffic.add(p, flow.segment(bytes(payload)), "plain", gap=gap)
+                else:
+                    traffic.add(p, first_segment(own, witness), "rule witness", gap=gap)
+                    if target.action == "drop" and own.proto == 6:
+                        traffic.add(p, own.segment(b"after the drop " + bytes(8)), "blocked flow")
+            elif roll < 0.6:
                 flow.seq = (flow.seq + 100) & 0xFFFFFFFF
                 traffic.add(p, flow.segment(bytes(payload)), "out of order", gap=gap)
             elif roll < 0.63:

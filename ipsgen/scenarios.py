@@ -725,7 +725,7 @@ def drop_match(buffer, hits, fingerprints, flow):
 
 
 def load(rules, rng, traffic, options):
-    density = 80 if traffic.variant == "sensor" else 64
+    density = options.rate or (80 if traffic.variant == "sensor" else 64)
     fingerprints = rules.by_fingerprint()
     drops = {rule.fingerprint for rule in rules.rules if rule.action == "drop"}
     groups = [(fp, members, load_insert(members, drops)) for fp, members in fingerprints.items()]

@@ -20,6 +20,7 @@ def main(argv=None):
     parser.add_argument("--frames", type=int, help="frames per port where the scenario has a length")
     parser.add_argument("--flows", type=int, help="flows of the churn scenario")
     parser.add_argument("--limit", type=int, help="rules, cases or crafted buckets to use")
+    parser.add_argument("--rate", type=float, help="programs per KB of the load scenario")
     args = parser.parse_args(argv)
 
     rules = load_rules(args.rules)

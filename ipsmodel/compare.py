@@ -61,11 +61,8 @@ def read_log(path):
 
 
 class Matcher:
-    """assigns device lines to frames by port and frame number
-
-    Frame numbers repeat after a wrap or a reset, so a line goes to the frame
-    of its number nearest to the last frame that a line of its port named.
-    """
+    # frame numbers repeat after a wrap or a reset, so a line goes to the frame of its
+    # number nearest to the last frame that a line of its port named
 
     def __init__(self, ports, wanted):
         self.table = defaultdict(list)

@@ -339,6 +339,19 @@ def plant(kind, traffic, device, folder):
     return planted_traffic, planted_device, what
 
 
+def rates(label, device):
+    counters = {}
+    for line in open(os.path.join(device, "counters.txt")):
+        name, value = line.split()
+        counters[name] = int(value)
+    cycles = counters.get("arbiter.cycles", 0)
+    if cycles:
+        log(f"{label}: {counters.get('dispatch.programs_dispatched', 0)} programs, "
+            f"dispatcher busy {counters.get('dispatch.busy_cycles', 0) / cycles:.2f}, "
+            f"grants {counters.get('arbiter.grants', 0) / cycles:.2f} and conflict stalls "
+            f"{counters.get('arbiter.conflict_stalls', 0) / cycles:.2f} per verify_clk cycle")
+
+
 # one case
 
 def compare(variant, rules, traffic, device, extra, folder, name):
@@ -431,6 +444,8 @@ def run_case(case, variant, binary, args):
             f"{'caught' if caught else 'missed'}, compare exit {code}, "
             f"{' passed, '.join(summary) + ' failed' if summary else 'no summary'}")
         return caught
+
+    rates(label, device)
 
     code, summary, result = compare(variant, rules, traffic, device, extra, folder, "compare")
     if code != 0 or summary is None or summary[1] != "0" or summary[0] == "0":

@@ -488,7 +488,6 @@ module tb_top
     phy_run[p] = 1'b1;
     restart = now_ps();
     deadline = $realtime + 3_000_000.0;
-    wait (`TB_RX_RST[p] == 1'b0 || $realtime > deadline);
     while (`TB_RX_RST[p] == 1'b0 && $realtime < deadline) #100;
     if (`TB_RX_RST[p] == 1'b0) fail($sformatf("port %0d receive domain still in reset", p));
     phy_hold[p] = 1'b0;

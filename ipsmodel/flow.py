@@ -42,6 +42,7 @@ class Owner:
     frame: object
     bucket: int
     way: int
+    block_pending: bool = False
 
 
 class FlowTable:
@@ -110,28 +111,38 @@ class FlowTable:
 
     def writeback(self, port, next_seq, tail, blocked):
         self.counters["writebacks"] += 1
-        owner = self.owners.pop(port)
-        record = self.buckets.get(owner.bucket, [None] * WAYS)[owner.way]
-        if record is not None:
-            record.next_seq = next_seq % SEQ_MOD
-            record.tail = bytes(tail[-TAIL_BYTES:]) if tail else b""
-            record.blocked = blocked
+        owner = self.owners.pop(port, None)
+        if owner is None:
+            return
+        record = self.buckets[owner.bucket][owner.way]
+        record.next_seq = next_seq % SEQ_MOD
+        record.tail = bytes(tail[-TAIL_BYTES:]) if tail else b""
+        # a block that reached the record while it was owned survives the write-back
+        record.blocked = blocked or owner.block_pending
 
     def release(self, port):
         self.counters["releases"] += 1
-        self.owners.pop(port)
+        self.owners.pop(port, None)
 
     def block(self, port, tuple_):
         self.counters["blocks"] += 1
+        if self.clearing:
+            return
         bucket = bucket_of(tuple_)
-        _, record = self.find(bucket, (tuple_, port))
-        if record is not None:
-            record.blocked = True
+        way, record = self.find(bucket, (tuple_, port))
+        if record is None:
+            return
+        record.blocked = True
+        for owner in self.owners.values():
+            if owner.bucket == bucket and owner.way == way:
+                owner.block_pending = True
 
     def clear_begin(self):
+        # the owners of the cleared records are orphaned, so their write-backs change nothing
         self.counters["clears"] += 1
         self.clearing = True
         self.buckets = {}
+        self.owners = {}
 
     def clear_end(self):
         self.clearing = False

@@ -24,6 +24,7 @@ class Case:
     seed: int = 1
     events: str = ""
     frames: int = 0
+    wait_clear: bool = False
 
 
 EDGE = "tests/cases/rules_edge.rules"
@@ -34,10 +35,11 @@ CONFIGS = {
         Case("ci", EDGE, "ci", 1, "tb/top/events_ci.txt"),
         Case("resets", EDGE, "ci", 2, "tb/top/events_resets.txt"),
     ],
-    "full": [Case(s, TEAM, s) for s in ("nearmiss", "straddle", "reorder", "churn", "case", "link",
-                                          "repeat", "lockstep", "backtoback", "load")]
-    + [Case("full-events", TEAM, "ci", 3, "tb/top/events_ci.txt"),
-       Case("full-resets", TEAM, "ci", 4, "tb/top/events_resets.txt")],
+    "full": [Case(s, TEAM, s, wait_clear=True)
+             for s in ("nearmiss", "straddle", "reorder", "churn", "case", "link", "repeat", "lockstep",
+                       "backtoback", "load")]
+    + [Case("full-events", TEAM, "ci", 3, "tb/top/events_ci.txt", wait_clear=True),
+       Case("full-resets", TEAM, "ci", 4, "tb/top/events_resets.txt", wait_clear=True)],
 }
 
 
@@ -63,7 +65,7 @@ def sources(extra):
     return waivers + packages + top + units + list(extra) + models + [os.path.join(ROOT, "tb", "top", "tb_top.sv")]
 
 
-def build(variant, extra):
+def build(variant, extra, threads):
     files = sources(extra)
     missing = [f for f in files if not os.path.isfile(f)]
     if missing:
@@ -71,6 +73,8 @@ def build(variant, extra):
         return None
     options = ["--binary", "--timing", "--timescale", "1ns/1fs", "-Wno-fatal", "--top-module", "tb_top",
                f"-GSENSOR={1 if variant == 'sensor' else 0}", "-o", "tb_top"]
+    if threads > 1:
+        options += ["--threads", str(threads)]
     version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
     digest = hashlib.sha256(version.encode())
     digest.update(" ".join(options).encode())
@@ -398,11 +402,13 @@ def run_case(case, variant, binary, args):
         text = open(events).read()
         event_ns += table_ns * len(re.findall(r"^\s*[\d.]+\s+disable\b", text, re.M))
         event_ns += sum(float(d) * 1000 + 6e6 for d in re.findall(r"clock_loss\s+\d\s+([\d.]+)", text))
-    limit_us = (table_ns + traffic_ns(traffic) + event_ns) / 1000 + 2000
+    limit_us = (table_ns + traffic_ns(traffic) + event_ns) / 1000 + (7000 if case.wait_clear else 2000)
     command = [binary, f"+out={device}", f"+tables={os.path.join(tables, 'tables.bin')}",
                f"+timeout_us={limit_us:.0f}"] + [f"+rx{p}={files[p]}" for p in range(4)]
     if events:
         command.append(f"+events={events}")
+    if case.wait_clear:
+        command.append("+wait_clear")
 
     start = time.time()
     try:
@@ -515,6 +521,7 @@ def main():
                         help="plant a fault after each run and require the comparison to fail")
     parser.add_argument("--sources", nargs="*", default=[],
                         help="files that replace the rtl or model files of the same name")
+    parser.add_argument("--threads", type=int, default=1, help="simulation threads")
     parser.add_argument("--wall-limit", type=float, default=3600.0, help="seconds per simulation")
     args = parser.parse_args()
 
@@ -528,7 +535,7 @@ def main():
             passed += counts[0]
             failed += counts[1]
             continue
-        binary = build(variant, extra)
+        binary = build(variant, extra, args.threads)
         for case in cases:
             if binary and run_case(case, variant, binary, args):
                 passed += 1

@@ -245,6 +245,20 @@ module tb_top
     end
   endtask
 
+  task automatic wait_clear_done(input real limit_us);
+    logic [31:0] status;
+    real deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      read_reg(16'h0008, status);
+      if (!status[3]) return;
+      if ($realtime > deadline) begin
+        fail("STATUS.flow_clear_busy never cleared");
+        return;
+      end
+      #10_000;
+    end
+  endtask
+
   logic [7:0] tables[$];
 
   task automatic load_tables();
@@ -706,6 +720,7 @@ module tb_top
     load_tables();
     expect_reg(16'h001C, 32'hFFFF_FFFF, 32'd0, "TABLE_ERRORS after loading");
     expect_reg(16'h0008, 32'h0000_0101, 32'h0000_0001, "STATUS after loading");
+    if ($test$plusargs("wait_clear")) wait_clear_done(10_000.0);
     u_host.write_reg(16'h0004, CONTROL_INSPECT);
     expect_reg(16'h0004, 32'hFFFF_FFFF, CONTROL_INSPECT, "CONTROL");
     $display("tb: tables loaded (%0d bytes), traffic starts at %0.3f us", tables.size(),

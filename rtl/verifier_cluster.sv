@@ -37,11 +37,11 @@ module verifier_cluster
   localparam int T = THREADS;
 
   typedef enum logic [2:0] {
-    S_FREE, S_LOAD, S_FETCH, S_FETCHING, S_EXEC, S_EXECUTING, S_SETTLE, S_DONE
+    S_FREE, S_LOAD, S_FETCH, S_EXEC, S_EXECUTING, S_DONE
   } state_e;
 
   typedef enum logic [2:0] {
-    X_WINDOW, X_SEARCH, X_CONFIRM, X_PREP, X_BYTE, X_FINISH
+    X_WINDOW, X_SEARCH, X_CONFIRM, X_BYTE, X_FINISH
   } xop_e;
 
   // instruction record, written by the fetch unit only
@@ -59,15 +59,18 @@ module verifier_cluster
   typedef struct packed {
     logic [15:0]        cand;
     logic [1:0]         chunk;
-    logic signed [12:0] cursor;
     logic [31:0]        var0;
     logic [31:0]        var1;
     logic [12:0]        steps;
     logic [31:0]        acc;
     logic [3:0]         digit;
+  } exec_t;
+
+  // byte option position, written by the fetch unit only
+  typedef struct packed {
     logic signed [12:0] bpos;
     logic               outside;
-  } exec_t;
+  } byte_t;
 
   typedef struct packed {
     logic [4:0]  pfx_len;
@@ -80,6 +83,9 @@ module verifier_cluster
     logic [2:0]         thread;
     fetch_t             f;
     exec_t              x;
+    byte_t              b;
+    logic signed [12:0] cursor;
+    logic [10:0]        line_base;
     frame_t             c;
     xop_e               xop;
     logic signed [12:0] pos;
@@ -99,6 +105,7 @@ module verifier_cluster
   logic [T-1:0][6:0]          last;
   logic [T-1:0][6:0]          pc;
   logic [T-1:0][4:0]          left;
+  logic [T-1:0][1:0]          issued;
   logic [T-1:0]               pop;
   logic [T-1:0]               resume;
   logic [T-1:0][5:0]          depth;
@@ -110,6 +117,8 @@ module verifier_cluster
   logic [T-1:0]               xnoline;
   logic [T-1:0]               fresh;
   logic [T-1:0]               byte_fresh;
+  logic [T-1:0]               ahead;
+  logic [T-1:0][10:0]         ahead_line;
 
   function automatic logic [7:0] fold(input logic [7:0] b);
     return (b >= 8'h41 && b <= 8'h5a) ? (b | 8'h20) : b;
@@ -142,6 +151,10 @@ module verifier_cluster
     return 7'(field) + 7'd1;
   endfunction
 
+  function automatic logic [10:0] line_of(input logic [10:0] pfx, input logic signed [8:0] line);
+    return 11'(pfx + 11'd1 + 11'(line));
+  endfunction
+
   // bytes that a search block reads, the second pattern byte included
   function automatic logic [5:0] block_bytes(input logic signed [12:0] from, input logic signed [12:0] to,
                                              input logic [6:0] length);
@@ -153,6 +166,8 @@ module verifier_cluster
   logic [35:0]  program_ram [T * SLOT_WORDS];
   fetch_t       fetch_ram [T];
   exec_t        exec_ram [T];
+  byte_t        byte_ram [T];
+  logic [12:0]  cursor_ram [T];
   frame_t       frame_ram [T];
   logic [95:0]  tuple_ram [T];
   logic [24:0]  sid_ram [T];
@@ -201,15 +216,17 @@ module verifier_cluster
   logic [2:0]   f1_thread, f2_thread;
   logic         f1_end, f2_end;
   logic [30:0]  f1_entry, f2_entry;
-  fetch_t       f1_rec, f2_rec;
+  fetch_t       f2_rec;
   logic [35:0]  f1_word, f2_word;
 
   always_comb begin
+    // data words stream, an instruction word waits for the decode of the one before
     for (int t = 0; t < T; t++)
-      fetch_want[t] = state[t] == S_FETCH && !killed[t];
+      fetch_want[t] = state[t] == S_FETCH && !killed[t] &&
+                      (issued[t] == 0 || (!pop[t] && left[t] > 5'(issued[t])));
     f0_thread = rotate_pick(fetch_want, fetch_last);
     f0_entry  = stack_ram[{f0_thread, 5'(depth[f0_thread] - 6'd1)}];
-    f0_addr   = pop[f0_thread] ? f0_entry[30:25] : pc[f0_thread][5:0];
+    f0_addr   = pop[f0_thread] ? f0_entry[30:25] : 6'(pc[f0_thread][5:0] + 6'(issued[f0_thread]));
   end
 
   always_ff @(posedge verify_clk) begin
@@ -234,17 +251,23 @@ module verifier_cluster
   always_ff @(posedge verify_clk) begin
     f1_thread <= f0_thread;
     f1_entry  <= f0_entry;
-    f1_rec    <= fetch_ram[f0_thread];
-    f1_end    <= !pop[f0_thread] && left[f0_thread] == 0 && pc[f0_thread] > last[f0_thread];
+    f1_end    <= !pop[f0_thread] && left[f0_thread] == 0 && issued[f0_thread] == 0 && pc[f0_thread] > last[f0_thread];
     f2_thread <= f1_thread;
     f2_entry  <= f1_entry;
-    f2_rec    <= f1_rec;
     f2_end    <= f1_end;
     f2_word   <= f1_word;
   end
 
   // fetch stage 2: decode or absorb the word
+  logic f2_live;
+
+  // words that reach a thread after it left the fetch state are dropped
+  assign f2_rec  = fetch_ram[f2_thread];
+  assign f2_live = f2_valid && state[f2_thread] == S_FETCH;
+
   fetch_t      fd;
+  byte_t       fd_byte;
+  logic [10:0] fd_need;
   state_e      fd_state;
   outcome_e    fd_outcome;
   logic [6:0]  fd_pc;
@@ -281,6 +304,10 @@ module verifier_cluster
     logic [4:0]  index;
     logic        ok;
     logic [95:0] tuple;
+    logic signed [12:0] base, offset, p;
+    logic [31:0] ins;
+    logic [4:0]  prefix_bytes;
+    logic [10:0] payload_bytes;
 
     t = f2_thread;
     r = f2_rec;
@@ -305,10 +332,21 @@ module verifier_cluster
     fd_pattern_lane = '0;
     fd_pattern_chunk = '0;
     fd_pattern = '0;
+    fd_need = need_line[t];
     length = 7'(w[28:23]) + 7'd1;
     pattern_words = 5'((length + 7'd3) >> 2);
     index = '0;
     ok = 1'b1;
+
+    // byte option position, the offset field moves with the opcode
+    ins = opcode == OP_BEXT && left[t] == 0 ? w : r.ins;
+    {prefix_bytes, payload_bytes} = frame_ram[t][26:11];
+    base = ins[31] && !fresh[t] ? 13'(signed'(cursor_ram[t])) : 13'sd0;
+    offset = 13'(signed'(r.op == OP_BTEST && left[t] != 0 ? ins[19:8] : ins[15:4]));
+    p = base + offset;
+    fd_byte.bpos = p;
+    fd_byte.outside = p < -13'(signed'({1'b0, prefix_bytes})) ||
+                      p + 13'(signed'({1'b0, ins[27:24]})) > 13'(signed'({2'b0, payload_bytes}));
 
     if (f2_end) begin
       fd_state   = S_DONE;
@@ -342,9 +380,12 @@ module verifier_cluster
         OP_CONTV: fd_left = pattern_words + 5'd1;
         OP_BTEST, OP_BJUMP: fd_left = 5'd1;
         OP_BEXT: begin
-          fd_state   = S_SETTLE;
-          fd_xop     = X_PREP;
-          fd_xnoline = 1'b1;
+          fd_state   = S_EXEC;
+          fd_xop     = X_BYTE;
+          fd_xpos    = p;
+          fd_xnoline = fd_byte.outside;
+          fd_xspan   = w[29:28] == 2'd0 && spans(p[3:0], 6'(w[27:24]));
+          fd_need    = line_of(pfx_line[t], p[12:4]);
         end
         default: begin
           fd_state   = S_DONE;
@@ -383,8 +424,9 @@ module verifier_cluster
             end
           end
           if (left[t] == 1) begin
-            fd_state   = S_SETTLE;
+            fd_state   = S_EXEC;
             fd_xop     = resume[t] ? X_SEARCH : X_WINDOW;
+            fd_need    = line_of(pfx_line[t], pos[t][12:4]);
             fd_resume  = 1'b0;
             fd_xnoline = !resume[t];
             fd_xpos    = pos[t];
@@ -398,17 +440,21 @@ module verifier_cluster
         end
         default: begin
           fd.val     = w;
-          fd_state   = S_SETTLE;
-          fd_xop     = X_PREP;
-          fd_xnoline = 1'b1;
+          fd_state   = S_EXEC;
+          fd_xop     = X_BYTE;
+          fd_xpos    = p;
+          fd_xnoline = fd_byte.outside;
+          fd_xspan   = r.ins[29:28] == 2'd0 && spans(p[3:0], 6'(r.ins[27:24]));
+          fd_need    = line_of(pfx_line[t], p[12:4]);
         end
       endcase
     end
   end
 
   always_ff @(posedge verify_clk) begin
-    if (f2_valid) begin
+    if (f2_live) begin
       fetch_ram[f2_thread] <= fd;
+      byte_ram[f2_thread]  <= fd_byte;
       if (fd_pattern_we)
         case (fd_pattern_lane)
           2'd0: pattern_ram0[{f2_thread, fd_pattern_chunk}] <= fd_pattern;
@@ -461,10 +507,8 @@ module verifier_cluster
     exec_t x;
     lo = need_line[xa_thread][0];
     x = exec_ram[xa_thread];
-    if (fresh[xa_thread]) begin
-      x.cursor = '0;
-      x.steps  = '0;
-    end
+    if (fresh[xa_thread])
+      x.steps = '0;
     if (byte_fresh[xa_thread]) begin
       x.digit = '0;
       x.acc   = '0;
@@ -472,7 +516,10 @@ module verifier_cluster
     xb.thread <= xa_thread;
     xb.f      <= fetch_ram[xa_thread];
     xb.x      <= x;
+    xb.b      <= byte_ram[xa_thread];
+    xb.cursor <= fresh[xa_thread] ? 13'sd0 : 13'(signed'(cursor_ram[xa_thread]));
     xb.c      <= frame_ram[xa_thread];
+    xb.line_base <= pfx_line[xa_thread];
     xb.xop    <= xop[xa_thread];
     xb.pos    <= pos[xa_thread];
     xb.limit  <= limit[xa_thread];
@@ -488,12 +535,10 @@ module verifier_cluster
   logic signed [12:0] xc_fast;
   logic signed [13:0] xc_room;
   logic [31:0]        xc_shifted;
-  logic signed [12:0] xc_bpos;
 
   always_ff @(posedge verify_clk) begin
     logic signed [35:0] base, offset, bound;
     logic [31:0]        ins;
-    logic signed [12:0] base13;
 
     ins = xb.f.ins;
     xc <= xb;
@@ -501,7 +546,7 @@ module verifier_cluster
     xc_pattern <= {pattern_ram3[{xb.thread, xb.x.chunk}], pattern_ram2[{xb.thread, xb.x.chunk}],
                    pattern_ram1[{xb.thread, xb.x.chunk}], pattern_ram0[{xb.thread, xb.x.chunk}]};
 
-    base = ins[31] ? 36'(xb.x.cursor) : 36'sd0;
+    base = ins[31] ? 36'(xb.cursor) : 36'sd0;
     if (xb.f.op == OP_CONTV) begin
       offset = ins[22] ? 36'(ins[21] ? xb.x.var1 : xb.x.var0) : 36'(signed'(xb.f.val[31:16]));
       bound  = ins[20] ? 36'(ins[19] ? xb.x.var1 : xb.x.var0) : 36'(xb.f.val[15:0]);
@@ -516,10 +561,17 @@ module verifier_cluster
     xc_fast  <= 13'(signed'({2'b0, xb.c.hit_end})) - 13'(content_length(ins[28:23])) + 13'sd1;
     xc_room  <= 14'(xb.limit) - 14'(xb.pos);
     xc_shifted <= xb.x.acc << ins[20:16];
+  end
 
-    // byte option position, the offset field moves with the opcode
-    base13 = ins[31] ? xb.x.cursor : 13'sd0;
-    xc_bpos <= base13 + 13'(signed'(xb.f.op == OP_BTEST ? ins[19:8] : ins[15:4]));
+  // a search block that will be followed by one in the next line asks for
+  // that line now, because the lines of this block have already been read
+  logic               xb_ahead;
+  logic signed [12:0] xb_next;
+
+  always_comb begin
+    xb_next  = xb.pos + 13'sd16;
+    xb_ahead = xb_valid && xb.xop == X_SEARCH && xb_next <= xb.limit &&
+               spans(xb_next[3:0], block_bytes(xb_next, xb.limit, content_length(xb.f.ins[28:23])));
   end
 
   // execute stage c: compare, second arithmetic
@@ -530,8 +582,6 @@ module verifier_cluster
   logic signed [12:0] xd_start, xd_end;
   logic [31:0]        xd_rounded;
   logic signed [35:0] xd_jump;
-  logic               xd_outside;
-  logic signed [12:0] xd_bpos;
 
   always_ff @(posedge verify_clk) begin
     logic [7:0]         b [17];
@@ -596,22 +646,19 @@ module verifier_cluster
     xd_start <= start > 36'sd2047 ? 13'sd2047 : 13'(start);
     xd_end   <= high < -36'sd2048 ? -13'sd2048 : 13'(high);
 
-    // byte option bounds
-    xd_bpos    <= xc_bpos;
-    xd_outside <= xc_bpos < -13'(signed'({1'b0, xc.c.pfx_len})) ||
-                  xc_bpos + 13'(signed'({1'b0, ins[27:24]})) > 13'(signed'({2'b0, xc.c.payload_len}));
-
     // byte_extract and byte_jump value
     case (xc.f.op == OP_BJUMP ? {ins[23], 1'b0} : ins[23:22])
       2'b01:   xd_rounded <= (xc_shifted + 32'd1) & ~32'd1;
       2'b10:   xd_rounded <= (xc_shifted + 32'd3) & ~32'd3;
       default: xd_rounded <= xc_shifted;
     endcase
-    xd_jump <= 36'(xc.x.bpos) + 36'(ins[27:24]) + 36'(signed'(xc.f.val[31:16]));
+    xd_jump <= 36'(xc.b.bpos) + 36'(ins[27:24]) + 36'(signed'(xc.f.val[31:16]));
   end
 
   // execute stage d: decide and write back
   exec_t              xw;
+  logic signed [12:0] xw_cursor;
+  logic [10:0]        xw_need;
   state_e             xw_state;
   outcome_e           xw_outcome;
   logic signed [12:0] xw_pos, xw_limit, xw_xpos;
@@ -646,7 +693,8 @@ module verifier_cluster
 
     ins = xd.f.ins;
     xw = xd.x;
-    xw_state = S_SETTLE;
+    xw_cursor = xd.cursor;
+    xw_state = S_EXEC;
     xw_outcome = OUT_NOMATCH;
     xw_pos = xd.pos;
     xw_limit = xd.limit;
@@ -702,7 +750,7 @@ module verifier_cluster
         if (xd_equal && 7'({xd.x.chunk, 4'b0000}) + 7'd16 >= length) begin
           xw_depth    = xd.depth + 6'd1;
           xw_push     = 1'b1;
-          xw.cursor   = p + 13'(length);
+          xw_cursor   = p + 13'(length);
           xw_state    = S_FETCH;
         end else if (xd_equal) begin
           xw.chunk = xd.x.chunk + 2'd1;
@@ -719,28 +767,23 @@ module verifier_cluster
         end
       end
 
-      X_PREP: begin
-        xw.bpos    = xd_bpos;
-        xw.outside = xd_outside;
-        xw_xop     = X_BYTE;
-        xw_xpos    = xd_bpos;
-        xw_xnoline = xd_outside;
-        xw_xspan   = binary ? spans(xd_bpos[3:0], 6'(ins[27:24])) : 1'b0;
-      end
-
       X_BYTE: begin
         if (xd.x.digit == 0)
           steps = steps + 13'd1;
-        if (xd.x.outside || (!binary && !xd_digit_ok)) begin
+        if (xd.b.outside || (!binary && !xd_digit_ok)) begin
           fail = 1'b1;
         end else begin
           xw.acc   = xd_value;
           xw.digit = xd.x.digit + 4'd1;
-          if (binary || xd.x.digit + 4'd1 == ins[27:24]) begin
+          if ((binary || xd.x.digit + 4'd1 == ins[27:24]) && xd.f.op == OP_BTEST) begin
+            // byte_test decides on the last pass
+            xw_state = S_FETCH;
+            fail = compare(ins[23:21], xd_value, operand) == ins[20];
+          end else if (binary || xd.x.digit + 4'd1 == ins[27:24]) begin
             xw_xop     = X_FINISH;
             xw_xnoline = 1'b1;
           end else begin
-            xw_xpos = xd.x.bpos + 13'(xd.x.digit + 4'd1);
+            xw_xpos = xd.b.bpos + 13'(xd.x.digit + 4'd1);
           end
         end
       end
@@ -748,21 +791,19 @@ module verifier_cluster
       default: begin
         xw_state = S_FETCH;
         case (xd.f.op)
-          OP_BTEST:
-            fail = compare(ins[23:21], xd.x.acc, operand) == ins[20];
           OP_BEXT: begin
             if (ins[21])
               xw.var1 = xd_rounded;
             else
               xw.var0 = xd_rounded;
-            xw.cursor = xd.x.bpos + 13'(ins[27:24]);
+            xw_cursor = xd.b.bpos + 13'(ins[27:24]);
           end
           default: begin
             target = ins[22] ? 36'(xd_rounded) + 36'(signed'(xd.f.val[31:16])) : xd_jump + 36'(xd_rounded);
             if (target < -36'(signed'({1'b0, xd.c.pfx_len})) || target > 36'(signed'({1'b0, xd.c.payload_len})))
               fail = 1'b1;
             else
-              xw.cursor = 13'(target);
+              xw_cursor = 13'(target);
           end
         endcase
       end
@@ -786,6 +827,7 @@ module verifier_cluster
       xw_pop   = xd.depth != 0;
     end
 
+    xw_need = line_of(xd.line_base, xw_xpos[12:4]);
     xw.steps = steps;
     if (steps > 13'(STEP_BUDGET)) begin
       xw_state   = S_DONE;
@@ -795,7 +837,8 @@ module verifier_cluster
 
   always_ff @(posedge verify_clk) begin
     if (xd_valid) begin
-      exec_ram[xd.thread] <= xw;
+      exec_ram[xd.thread]   <= xw;
+      cursor_ram[xd.thread] <= xw_cursor;
       if (xw_push)
         stack_ram[{xd.thread, 5'(xd.depth)}] <= {xd.f.content_pc, xw_match, xd.limit[11:0]};
     end
@@ -803,6 +846,8 @@ module verifier_cluster
 
   // payload reads
   logic [T-1:0] line_want;
+  logic [T-1:0] ahead_want;
+  logic [T-1:0] first_missing;
   logic [2:0]   line_last;
   logic [2:0]   line_thread;
   logic         line_slot;
@@ -814,13 +859,21 @@ module verifier_cluster
       logic s0, s1;
       s0 = need_line[t][0];
       s1 = ~s0;
+      first_missing[t] = !have0[t] && !slot_pend[t][s0];
       line_want[t] = state[t] == S_EXEC && !killed[t] && !xnoline[t] &&
-                     ((!have0[t] && !slot_pend[t][s0]) || (xspan[t] && have0[t] && !have1[t] && !slot_pend[t][s1]));
+                     (first_missing[t] || (xspan[t] && !have1[t] && !slot_pend[t][s1]));
+      ahead_want[t] = ahead[t] && !killed[t] && !slot_pend[t][ahead_line[t][0]];
     end
-    line_thread = rotate_pick(line_want, line_last);
-    line_slot   = have0[line_thread] ? ~need_line[line_thread][0] : need_line[line_thread][0];
-    line_number = have0[line_thread] ? 11'(need_line[line_thread] + 11'd1) : need_line[line_thread];
-    line_load   = |line_want && (!req_valid || rd_gnt);
+    if (|line_want) begin
+      line_thread = rotate_pick(line_want, line_last);
+      line_slot   = first_missing[line_thread] ? need_line[line_thread][0] : ~need_line[line_thread][0];
+      line_number = first_missing[line_thread] ? need_line[line_thread] : 11'(need_line[line_thread] + 11'd1);
+    end else begin
+      line_thread = rotate_pick(ahead_want, line_last);
+      line_slot   = ahead_line[line_thread][0];
+      line_number = ahead_line[line_thread];
+    end
+    line_load   = (|line_want || |ahead_want) && (!req_valid || rd_gnt);
   end
 
   assign rd_req = req_valid;
@@ -851,8 +904,6 @@ module verifier_cluster
     end
     if (rd_valid)
       line_ram[{ret_thread[3], ret_slot[3]}] <= rd_data;
-    for (int t = 0; t < T; t++)
-      need_line[t] <= 11'(pfx_line[t] + 11'd1 + 11'(signed'(xpos[t][12:4])));
   end
 
   // thread state
@@ -862,7 +913,7 @@ module verifier_cluster
 
   always_comb begin
     for (int t = 0; t < T; t++)
-      result_want[t] = state[t] == S_DONE && !reading[t];
+      result_want[t] = state[t] == S_DONE && !reading[t] && issued[t] == 0;
     result_thread = rotate_pick(result_want, result_last);
   end
 
@@ -878,6 +929,10 @@ module verifier_cluster
       last        <= '0;
       pc          <= '0;
       left        <= '0;
+      issued      <= '0;
+      need_line   <= '0;
+      ahead       <= '0;
+      ahead_line  <= '0;
       pop         <= '0;
       resume      <= '0;
       depth       <= '0;
@@ -898,14 +953,11 @@ module verifier_cluster
       res         <= '0;
       result_last <= '0;
     end else begin
-      // settle one cycle so that the needed lines are current
+      // words in flight in the fetch unit
       for (int t = 0; t < T; t++)
-        if (state[t] == S_SETTLE)
-          state[t] <= S_EXEC;
+        issued[t] <= issued[t] + 2'(|fetch_want && f0_thread == 3'(t)) - 2'(f2_valid && f2_thread == 3'(t));
 
-      if (|fetch_want)
-        state[f0_thread] <= S_FETCHING;
-      if (f2_valid) begin
+      if (f2_live) begin
         state[f2_thread]   <= fd_state;
         outcome[f2_thread] <= fd_outcome;
         pc[f2_thread]      <= fd_pc;
@@ -919,9 +971,15 @@ module verifier_cluster
         xpos[f2_thread]    <= fd_xpos;
         xspan[f2_thread]   <= fd_xspan;
         xnoline[f2_thread] <= fd_xnoline;
+        need_line[f2_thread] <= fd_need;
+        byte_fresh[f2_thread] <= 1'b1;
       end
       if (|exec_want)
         state[xa_thread] <= S_EXECUTING;
+      if (xb_ahead) begin
+        ahead[xb.thread]      <= 1'b1;
+        ahead_line[xb.thread] <= 11'(need_line[xb.thread] + 11'd2);
+      end
       if (xd_valid) begin
         state[xd.thread]      <= xw_state;
         outcome[xd.thread]    <= xw_outcome;
@@ -933,12 +991,16 @@ module verifier_cluster
         xpos[xd.thread]       <= xw_xpos;
         xspan[xd.thread]      <= xw_xspan;
         xnoline[xd.thread]    <= xw_xnoline;
+        need_line[xd.thread]  <= xw_need;
+        ahead[xd.thread]      <= 1'b0;
         fresh[xd.thread]      <= 1'b0;
-        byte_fresh[xd.thread] <= xd.xop == X_PREP;
+        byte_fresh[xd.thread] <= 1'b0;
       end
 
       // line slots
       if (line_load) begin
+        if (!(|line_want))
+          ahead[line_thread] <= 1'b0;
         slot_ok[line_thread][line_slot]   <= 1'b0;
         slot_pend[line_thread][line_slot] <= 1'b1;
         slot_line[line_thread][line_slot] <= line_number;
@@ -954,7 +1016,7 @@ module verifier_cluster
       for (int t = 0; t < T; t++) begin
         if (cancel_valid && state[t] != S_FREE && port[t] == cancel.port && frame_no[t] == cancel.frame_no)
           killed[t] <= 1'b1;
-        if (killed[t] && !reading[t] && (state[t] == S_FETCH || state[t] == S_EXEC || state[t] == S_SETTLE))
+        if (killed[t] && !reading[t] && issued[t] == 0 && (state[t] == S_FETCH || state[t] == S_EXEC))
           state[t] <= S_DONE;
       end
 

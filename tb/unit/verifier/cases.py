@@ -429,6 +429,36 @@ def random_case(rng, index):
     return ("random %d" % index, rule, frame)
 
 
+def load_case(rng, index, scan=False):
+    """A program shaped like the reference mix: header, four contents, two byte tests.
+
+    With scan the header is left out and the first content scans from the
+    start of the payload, which trades copy words for steps.
+    """
+    words = [b"user", b"pass", b"admin", b"login", b"token", b"session", b"cookie", b"secret"]
+    filler = bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz0123456789 =&") for _ in range(1460))
+    payload = bytearray(filler)
+    picks = rng.sample(words, 4)
+    at = rng.randrange(100, 200) if scan else rng.randrange(100, 1200)
+    gap = 0
+    for w in picks:
+        payload[at:at + len(w)] = w
+        gap = rng.randrange(2, 12)
+        at += len(w) + gap
+    payload[at:at + 4] = b"0042"
+    header = dict(saddr=0x0A000000, sprefix=8, saddr_not=False, daddr=0, dprefix=0, daddr_not=False,
+                  sport=(0, 65535), sport_not=False, dport=(80, 80), dport_not=False)
+    options = [Content(picks[0], fast=not scan)]
+    for w in picks[1:]:
+        options.append(Content(w, relative=True, limit=len(w) + 12))
+    options.append(ByteOp(OP_BTEST, 4, fmt=DECIMAL, relative=True, offset=gap, operator=GE, value=0))
+    options.append(ByteOp(OP_BTEST, 1, relative=True, offset=0, operator=GT, value=0))
+    rule = Rule(5000 + index, options, protocol=1, header=None if scan else header)
+    frame = Frame(b"", bytes(payload))
+    frame.hit_end = fast_hit(rule, frame)
+    return ("load %d" % index, rule, frame)
+
+
 def emit(cases, path):
     line = 0
     with open(path, "w") as f:
@@ -461,7 +491,10 @@ def main():
     path = sys.argv[1]
     count = int(sys.argv[2]) if len(sys.argv) > 2 else 300
     rng = random.Random(7)
-    cases = directed() + [random_case(rng, i) for i in range(count)]
+    if len(sys.argv) > 3 and sys.argv[3] in ("load", "scan"):
+        cases = [load_case(rng, i, sys.argv[3] == "scan") for i in range(count)]
+    else:
+        cases = directed() + [random_case(rng, i) for i in range(count)]
     emit(cases, path)
     outcomes = [Model(r, f).run() if not f.cancel_after else CANCELLED for _, r, f in cases]
     print("%d cases, %d match, %d no match, %d incomplete, %d cancelled" % (

@@ -139,6 +139,8 @@ module verifier_tb;
   int finished;
   int steps_seen [8];
   int busy_cycles;
+  int exec_issues, fetch_issues;
+  int state_cycles [8];
   int total_steps;
 
   function automatic int outstanding_for(input int number);
@@ -157,8 +159,14 @@ module verifier_tb;
         dut.depth[0], dut.need_line[0], dut.have0[0], dut.have1[0]);
     if (busy)
       busy_cycles++;
+    if (dut.xb_valid)
+      exec_issues++;
+    if (dut.f1_valid)
+      fetch_issues++;
     for (int t = 0; t < 8; t++)
-      if (dut.state[t] == 3'd7)
+      state_cycles[dut.state[t]]++;
+    for (int t = 0; t < 8; t++)
+      if (dut.state[t] == 3'd5)
         steps_seen[t] = dut.fresh[t] ? 0 : int'(dut.exec_ram[t].steps);
   end
 
@@ -290,6 +298,8 @@ module verifier_tb;
     int first_busy, first_cycle;
     int only;
     bit only_one;
+    bit load_run;
+    int words;
     void'($value$plusargs("fault=%d", fault));
     if (!$value$plusargs("cases=%s", path))
       path = "cases.txt";
@@ -311,10 +321,11 @@ module verifier_tb;
     // everything with copy gaps and slow grants, then back to back
     if ($value$plusargs("only=%d", only))
       only_one = 1;
+    load_run = $test$plusargs("load");
     fork
       if (only_one)
         run_cases(only, only + 1, 0);
-      else
+      else if (!load_run)
         run_cases(0, cases.size(), 20);
       begin
         limit = 400000;
@@ -343,8 +354,16 @@ module verifier_tb;
 
     foreach (checks[name])
       $display("check %-26s %0d", name, checks[name]);
-    $display("second pass: %0d cases, %0d steps in %0d cycles, %0d reads", cases.size(), total_steps,
-             cycle - first_cycle, reads);
+    words = 0;
+    foreach (cases[i])
+      words += cases[i].words;
+    $display("second pass: %0d cases, %0d steps, %0d words in %0d cycles, %0d reads", cases.size(), total_steps,
+             words, cycle - first_cycle, reads);
+    $display("execute issues %0d, fetch issues %0d, thread cycles free %0d load %0d fetch %0d wait %0d execute %0d done %0d",
+             exec_issues, fetch_issues, state_cycles[0], state_cycles[1], state_cycles[2], state_cycles[3],
+             state_cycles[4], state_cycles[5]);
+    $display("per program: %.1f steps, %.1f words, %.1f cycles", real'(total_steps) / cases.size(),
+             real'(words) / cases.size(), real'(cycle - first_cycle) / cases.size());
     if (errors == 0)
       $display("1 passed, 0 failed");
     else

@@ -1,7 +1,7 @@
 import pytest
 
-from conftest import (ACK, CASES, PSH, SYN, UNIT, call_main, compile_rules, content_bytes, expected_fast_pattern, fold, frame,
-                      model_compare, model_run, programs_of, rule_texts, split_options)
+from conftest import (ACK, CASES, PSH, SYN, UNIT, call_main, compile_rules, content_bytes, expected_fast_pattern,
+                      fast_content, fold, frame, model_compare, model_run, programs_of, rule_texts, split_options)
 
 from ipsmodel import semantics
 from ipsmodel.rules import parse_rules
@@ -96,8 +96,7 @@ def test_model_and_compiler_accept_the_same_edge_rules(build_folder):
 def test_model_rejects_a_repeated_sid(build_folder):
     text = "\n".join([rule('content:"first";', sid=9), rule('content:"again";', sid=9)]) + "\n"
     compiled = compile_rules(text, build_folder / "repeated")
-    assert [fast for _, _, words in programs_of(compiled.tables).values() for fast in
-            __import__("conftest").fast_content(words)] == [b"first"]
+    assert [fast_content(words) for _, _, words in programs_of(compiled.tables).values()] == [[b"first"]]
     ruleset = parse_rules(text)
     assert [item.fast.pattern for item in ruleset.rules] == [b"first"]
 
@@ -160,6 +159,12 @@ def test_fast_pattern_never_matches_inside_the_prefix():
     text = rule('content:"abcd"; content:"Q"; distance:0; within:1;')
     assert outcome(text, b"zzabcd", prefix=b"xxabcdQ") == NOMATCH
     assert outcome(text, b"zzabcdQ", prefix=b"xxabcdQ") == MATCH
+
+
+def test_fast_pattern_match_ending_at_minus_one_is_skipped():
+    text = rule('content:"aaaa"; byte_test:1,=,0x61,0,relative;')
+    assert outcome(text, b"aZ....", prefix=b"aaaa") == NOMATCH
+    assert outcome(text, b"aa....", prefix=b"aaaa") == MATCH
 
 
 def test_case_sensitive_fast_pattern_after_a_folded_hit():
@@ -403,6 +408,12 @@ def test_straddle_found_in_order(tmp_path):
     assert run.statuses(0) == ["NEW", "HIT"]
     assert run.alerted_sids(0, 1) == [1]
     assert run.counters["parser0.new_flows"] == 1 and run.counters["parser0.in_order"] == 1
+
+
+def test_short_in_order_segment_keeps_the_older_tail(tmp_path):
+    run = flow_run(tmp_path, [b"." * 20 + b"ab", b"cd", b"efgh" + b"." * 20])
+    assert run.operations(0) == [("L", 0), ("W", 0), ("L", 1), ("W", 1), ("L", 2), ("W", 2)]
+    assert run.alerted_sids(0, 2) == [1]
 
 
 def test_prefix_only_pattern_is_not_reported_again(tmp_path):

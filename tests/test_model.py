@@ -66,8 +66,6 @@ def test_model_rejects_every_unsupported_rule():
     assert set(ruleset.rejected) == sids(UNIT / "rejected.rules")
 
 
-@pytest.mark.xfail(strict=True, reason="the model counts five HDR words for every rule, so it rejects a "
-                                       "64-word program without HDR that the program format allows")
 def test_model_accepts_rules_at_the_format_limits():
     ruleset = parse_rules((UNIT / "accepted.rules").read_text())
     assert ruleset.rejected == {}
@@ -91,8 +89,6 @@ def test_model_and_compiler_accept_the_same_edge_rules(build_folder):
     assert set(ruleset.rejected) == set(compiled.rejected) - repeated
 
 
-@pytest.mark.xfail(strict=True, reason="the model accepts a rule whose sid repeats an earlier one, which the "
-                                       "compiler rejects, so the model can raise an alert that the device cannot")
 def test_model_rejects_a_repeated_sid(build_folder):
     text = "\n".join([rule('content:"first";', sid=9), rule('content:"again";', sid=9)]) + "\n"
     compiled = compile_rules(text, build_folder / "repeated")

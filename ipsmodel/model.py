@@ -441,18 +441,14 @@ class Model:
             egress = dict.fromkeys(EGRESS_COUNTERS, 0)
             for frame in frames:
                 result = frame.result
-                mac["rx_frames"] += 1
-                mac["rx_bytes"] += frame.wire_bytes
+                mac["rx_frames"] += int(frame.good)
+                mac["rx_bytes"] += len(frame.data) if frame.good else 0
                 mac["rx_fcs_errors"] += int(frame.fcs_error)
                 mac["rx_length_errors"] += int(frame.length_error)
                 parser["frames"] += 1
-                if not frame.good:
-                    parser["bad_frames"] += 1
-                elif frame.inspected:
-                    parser["inspected"] += 1
-                else:
-                    parser["uninspected"] += 1
-                    parser["fragments"] += int(frame.category == "fragment")
+                parser["bad_frames"] += int(not frame.good)
+                parser["inspected" if frame.parsed else "uninspected"] += 1
+                parser["fragments"] += int(frame.enabled and frame.category == "fragment")
                 if frame.good and frame.lookup and frame.category == "tcp":
                     name = {flow.BUSY: "flow_busy", flow.REFUSED: "flow_refused",
                             flow.CLEARING: "flow_clearing"}.get(result.status)
@@ -479,7 +475,7 @@ class Model:
             for frame in partner:
                 if frame.result.forwarded:
                     mac["tx_frames"] += 1
-                    mac["tx_bytes"] += frame.wire_bytes
+                    mac["tx_bytes"] += len(frame.data)
             for name, value in mac.items():
                 values[f"mac{port}.{name}"] = value
             for name, value in parser.items():

@@ -58,11 +58,15 @@ class Frame:
     @property
     def lookup(self):
         # the tuple is complete before the frame status is known, so bad frames look up too
-        return self.enabled and self.category in ("tcp", "truncated_tcp")
+        return self.enabled and self.category == "tcp"
+
+    @property
+    def parsed(self):
+        return self.enabled and self.category in ("tcp", "udp")
 
     @property
     def inspected(self):
-        return self.good and self.enabled and self.category in ("tcp", "udp")
+        return self.good and self.parsed
 
 
 def parse_frame(frame):
@@ -96,12 +100,15 @@ def parse_frame(frame):
     version = data[ip] >> 4
     ihl = (data[ip] & 15) * 4
     total = int.from_bytes(data[ip + 2:ip + 4], "big")
-    if version != 4 or ihl < 20 or len(data) < ip + ihl or total < ihl:
+    if version != 4 or ihl < 20:
         frame.category = "malformed"
         return
     flags_fragment = int.from_bytes(data[ip + 6:ip + 8], "big")
     if flags_fragment & 0x3FFF:
         frame.category = "fragment"
+        return
+    if len(data) < ip + ihl or total < ihl:
+        frame.category = "malformed"
         return
     proto = data[ip + 9]
     src_ip = int.from_bytes(data[ip + 12:ip + 16], "big")
@@ -130,13 +137,9 @@ def parse_frame(frame):
     dst_port = int.from_bytes(data[l4 + 2:l4 + 4], "big")
     frame.tuple = (src_ip, dst_ip, src_port, dst_port, proto)
     frame.hdr_len = l4 + l4_len
-    end = ip + total
-    if end > len(data):
-        # the header is complete, so a TCP lookup was issued before the shortfall shows
-        frame.category = "truncated_tcp" if proto == PROTO_TCP else "truncated"
-        return
+    # the payload ends at the IP total length or at the last byte received, whichever is first
     frame.category = "tcp" if proto == PROTO_TCP else "udp"
-    frame.payload = data[frame.hdr_len:end]
+    frame.payload = data[frame.hdr_len:ip + total]
 
 
 LINE = re.compile(r"(\d+)\s+([GFE])\s+([0-9A-Fa-f]*)\s*")

@@ -13,7 +13,6 @@ BUSY = "BUSY"
 REFUSED = "REFUSED"
 CLEARING = "CLEARING"
 STATUSES = (HIT, NEW, BUSY, REFUSED, CLEARING)
-STATUS_CODES = {None: 0, HIT: 1, NEW: 2, BUSY: 3, REFUSED: 4, CLEARING: 5}
 
 
 def key_bytes(tuple_):
@@ -105,9 +104,6 @@ class FlowTable:
             return NEW, way, record
         finally:
             self.epoch = (self.epoch + 1) % EPOCH_MOD
-
-    def owner(self, port):
-        return self.owners.get(port)
 
     def writeback(self, port, next_seq, tail, blocked):
         self.counters["writebacks"] += 1

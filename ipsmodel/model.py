@@ -56,8 +56,6 @@ class Result:
     incomplete_programs: int = 0
     steps: int = 0
     forwarded: bool = False
-    block_expected: bool = False
-    decided: bool = False
 
 
 class Model:
@@ -353,7 +351,6 @@ class Model:
 
     def decide(self, frame):
         result = frame.result
-        result.decided = True
         if frame.excluded:
             # a datapath reset also clears the blocked-flow register
             if frame.excluded in ("core", "verify"):
@@ -376,7 +373,6 @@ class Model:
             self.register[frame.port] = None
         result.forwarded = not drop
         if drop and frame.tcp and result.status in (flow.HIT, flow.NEW):
-            result.block_expected = True
             self.register[frame.port] = key
             self.blocks_expected[frame.port].append(frame)
 

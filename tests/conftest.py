@@ -1,4 +1,5 @@
 import contextlib
+import functools
 import io
 import re
 import struct
@@ -380,6 +381,43 @@ def model_run(folder, rules, ports, variant="inline", overload_drop=False, skew=
     result.exports = [(int(fields[0]), int(fields[1]), fields[2]) for fields in read_lines(expect / "frames.txt")]
     result.counters = {fields[0]: int(fields[1], 0) for fields in read_lines(expect / "counters.txt")}
     return result
+
+
+def model_replay(folder, rules, ports, log_lines, variant="inline"):
+    """replays a hand-written operation log, which the model must accept as consistent"""
+    from ipsmodel import run as entry
+
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    rules_path = folder / "rules.rules"
+    rules_path.write_text(rules + "\n", encoding="ascii")
+    traffic = write_traffic(folder / "traffic", ports)
+    log = folder / "log.txt"
+    log.write_text("".join(line + "\n" for line in log_lines), encoding="ascii")
+    return call_main(entry, ["--variant", variant, "--rules", str(rules_path), "--traffic", str(traffic),
+                             "--log", str(log), "--out", str(folder / "expect")])
+
+
+def bucket(tuple_):
+    src, dst, sport, dport, proto = tuple_
+    key = struct.pack("!IIHHB", src, dst, sport, dport, proto)
+    h = zlib.crc32(key)
+    return (h & 0xFFFF) ^ (h >> 16)
+
+
+@functools.lru_cache
+def colliding_sources(count, dst="10.0.0.20", dport=80):
+    """(source address, source port) pairs whose TCP tuples share one bucket"""
+    destination = ip_address(dst)
+    target = bucket((ip_address("192.168.1.1"), destination, 1024, dport, 6))
+    found = [("192.168.1.1", 1024)]
+    for host in range(2, 255):
+        for sport in range(1024, 65536):
+            if bucket((ip_address(f"192.168.1.{host}"), destination, sport, dport, 6)) == target:
+                found.append((f"192.168.1.{host}", sport))
+                if len(found) == count:
+                    return found
+    raise AssertionError("not enough colliding tuples")
 
 
 def model_compare(run, variant="inline", log=None, device=None, overload_drop=False):

@@ -1,7 +1,8 @@
 import pytest
 
-from conftest import (ACK, CASES, PSH, SYN, UNIT, call_main, compile_rules, content_bytes, expected_fast_pattern,
-                      fast_content, fold, frame, model_compare, model_run, programs_of, rule_texts, split_options)
+from conftest import (ACK, CASES, PSH, SYN, UNIT, bucket, call_main, colliding_sources, compile_rules, content_bytes,
+                      expected_fast_pattern, fast_content, fold, frame, ip_address, model_compare, model_replay,
+                      model_run, programs_of, rule_texts, split_options)
 
 from ipsmodel import semantics
 from ipsmodel.rules import parse_rules
@@ -223,6 +224,8 @@ def test_byte_extract_values_are_undone_on_backtracking():
     # the same buffer case-sensitive has no candidate, so 3 blocks and 4 more to resume the fast pattern
     ('content:"wxyz"; content:"abc"; distance:0;',
      b"wxyz" + b"." * 6 + b"aBx" + b"." * 17 + b"ABy" + b"." * 17 + b"AbC", b"", (NOMATCH, 9)),
+    # a position whose second byte differs is no candidate
+    ('content:"wxyz"; content:"abc"; distance:0;', b"wxyza." + b"." * 4 + b"abx..abc", b"", (MATCH, 5)),
     # an 18-byte pattern costs two steps per candidate
     ('content:"zzzz"; fast_pattern; content:"0123456789abcdefXY"; distance:0;',
      b"zzzz..01." + b"." * 11 + b"0123456789abcdefXY", b"", (MATCH, 8)),
@@ -313,6 +316,12 @@ def test_byte_extract_multiplier_and_align():
     text = rule('content:"len="; byte_extract:1,0,n,relative,multiplier 2,align 4; content:"X"; distance:n; within:1;')
     assert outcome(text, b"len=\x03" + b"." * 8 + b"X") == MATCH
     assert outcome(text, b"len=\x03" + b"." * 6 + b"X.") == NOMATCH
+
+
+def test_byte_extract_string():
+    text = rule('content:"len="; byte_extract:2,0,n,relative,string,hex; content:"X"; distance:n; within:1;')
+    assert outcome(text, b"len=0a" + b"." * 10 + b"X") == MATCH
+    assert outcome(text, b"len=0g" + b"." * 10 + b"X") == NOMATCH
 
 
 def test_byte_extract_as_offset_and_operand():
@@ -424,6 +433,22 @@ def test_zero_payload_in_order_releases(tmp_path):
     assert run.alerted_sids(0, 2) == [1]
 
 
+@pytest.mark.parametrize("distance, operation", [(0x7FFFFFFF, "W"), (0x80000000, "R")])
+def test_half_sequence_space_boundary(tmp_path, distance, operation):
+    run = flow_run(tmp_path, [(b"." * 24, 1000, ACK | PSH), (b"." * 24, (1024 + distance) & 0xFFFFFFFF, ACK | PSH)])
+    assert run.operations(0)[2:] == [("L", 1), (operation, 1)]
+    assert run.counters["parser0.out_of_order"] == 1
+
+
+def test_bad_frame_releases_the_record(tmp_path):
+    ports = {0: [segment(b"." * 20 + b"abcd", 1000), (12, "F", segment(b"." * 24, 1024)),
+                 segment(b"efgh" + b"." * 20, 1024)]}
+    run = model_run(tmp_path, STRADDLE, ports)
+    assert run.operations(0) == [("L", 0), ("W", 0), ("L", 1), ("R", 1), ("L", 2), ("W", 2)]
+    assert run.alerted_sids(0, 2) == [1]
+    assert run.transmit[1] == [ports[0][0], ports[0][2]]
+
+
 def test_duplicate_old_segment_leaves_the_record(tmp_path):
     run = flow_run(tmp_path, [(b"." * 24, 1000, ACK | PSH), (b"." * 20 + b"abcd", 1024, ACK | PSH),
                               (b"." * 24, 1000, ACK | PSH), (b"efgh" + b"." * 20, 1048, ACK | PSH)])
@@ -468,6 +493,67 @@ def test_one_tuple_on_two_ports_keeps_two_records(tmp_path):
     assert run.alerted_sids(0, 1) == [1]
 
 
+# flow table, replayed from hand-written logs
+
+def from_source(source, payload=b".", seq=1000):
+    return frame(payload, src=source[0], sport=source[1], seq=seq)
+
+
+EVICTION_LOG = ["L 0 0 NEW 0", "W 0 0", "L 0 1 NEW 1", "W 0 1", "L 0 2 NEW 0", "W 0 2", "L 0 3 NEW 1", "W 0 3",
+                "L 0 4 HIT 0", "W 0 4"]
+
+
+@pytest.mark.parametrize("change", [None, (4, "L 0 2 NEW 1"), (8, "L 0 4 NEW 0"), (6, "L 0 3 NEW 0")])
+def test_miss_installs_into_the_older_way(tmp_path, change):
+    a, b, c = colliding_sources(3)
+    frames = [from_source(a), from_source(b), from_source(c), from_source(a), from_source(c, seq=1001)]
+    log = list(EVICTION_LOG)
+    if change:
+        log[change[0]] = change[1]
+    status, text = model_replay(tmp_path, STRADDLE, {0: frames}, log)
+    assert (status == 0) == (change is None), text
+
+
+def test_age_tie_after_64_lookups_selects_way_0(tmp_path):
+    a, b, c = colliding_sources(3)
+    fillers = [("192.168.1.1", 2000 + index) for index in range(63)]
+    target = bucket(frame_tuple(a))
+    assert len({bucket(frame_tuple(source)) for source in fillers} - {target}) == 63
+    frames = [from_source(a)] + [from_source(source) for source in fillers] + \
+        [from_source(b), from_source(c), from_source(a, seq=2000)]
+    log = ["L 0 0 NEW 0", "W 0 0"]
+    for number in range(1, 64):
+        log += [f"L 0 {number} NEW 0", f"W 0 {number}"]
+    log += ["L 0 64 NEW 1", "W 0 64", "L 0 65 NEW 0", "W 0 65", "L 0 66 NEW 1", "W 0 66"]
+    status, text = model_replay(tmp_path, STRADDLE, {0: frames}, log)
+    assert status == 0, text
+
+
+def frame_tuple(source):
+    return (ip_address(source[0]), ip_address("10.0.0.20"), source[1], 80, 6)
+
+
+@pytest.mark.parametrize("change", [None, (2, "L 2 0 NEW 0"), (5, "L 2 1 NEW 1")])
+def test_owned_ways_refuse_a_third_port(tmp_path, change):
+    a, b, c = colliding_sources(3)
+    ports = {0: [from_source(a)], 1: [from_source(b)], 2: [from_source(c), from_source(c)]}
+    log = ["L 0 0 NEW 0", "L 1 0 NEW 1", "L 2 0 REFUSED 0", "W 0 0", "W 1 0", "L 2 1 NEW 0", "W 2 1"]
+    if change:
+        log[change[0]] = change[1]
+    status, text = model_replay(tmp_path, STRADDLE, ports, log)
+    assert (status == 0) == (change is None), text
+
+
+@pytest.mark.parametrize("change", [None, (3, "L 0 1 HIT 0"), (5, "L 0 2 HIT 0")])
+def test_clear_answers_clearing_and_empties_the_table(tmp_path, change):
+    frames = [frame(b".", seq=1000), frame(b".", seq=1001), frame(b".", seq=1002)]
+    log = ["L 0 0 NEW 0", "W 0 0", "CB", "L 0 1 CLEARING 0", "CE", "L 0 2 NEW 0", "W 0 2"]
+    if change:
+        log[change[0]] = change[1]
+    status, text = model_replay(tmp_path, STRADDLE, {0: frames}, log)
+    assert (status == 0) == (change is None), text
+
+
 # verdicts
 
 VERDICT_RULES = "\n".join([rule('content:"kill";', "drop tcp any any -> any any", 10),
@@ -494,6 +580,31 @@ def test_inline_drop_and_blocked_flow(tmp_path):
     assert ("B", 1) in run.operations(0)
     assert run.counters["parser0.blocked_frames"] == 1
     assert run.counters["egress0.dropped"] == 2
+
+
+def test_segment_past_its_lookup_caught_by_the_port_register(tmp_path):
+    ports = {0: [segment(b"kill now", 1000), segment(b"innocent", 1008), (3000, "G", segment(b"later", 1016))]}
+    run = model_run(tmp_path, VERDICT_RULES, ports)
+    order = [tuple(fields[:3]) for fields in run.log]
+    assert order.index(("L", "0", "1")) < order.index(("B", "0", "0"))
+    assert run.transmit[1] == []
+
+
+@pytest.mark.xfail(strict=True, reason="a block served after the write-back of a later SYN blocks the restarted "
+                                       "record again, so the model drops a segment that follows the SYN")
+def test_syn_right_after_a_drop_restarts_the_flow(tmp_path):
+    ports = {0: [segment(b"kill now", 1000), segment(b"", 5000, flags=SYN), (3000, "G", segment(b"fine", 5001))]}
+    run = model_run(tmp_path, VERDICT_RULES, ports)
+    order = [tuple(fields[:3]) for fields in run.log]
+    assert order.index(("W", "0", "1")) < order.index(("B", "0", "0"))
+    assert run.transmit[1] == [ports[0][1], ports[0][2][2]]
+
+
+def test_drop_rule_wins_over_the_overload_policy(tmp_path):
+    rules = "\n".join([rule(BUDGET_RULE, sid=20), rule('content:"....";', "drop tcp any any -> any any", 21)])
+    run = model_run(tmp_path, rules, {0: [segment(budget_payload(1345))]})
+    assert run.verdicts[(0, 0)] == (1, 1, 1, 0)
+    assert run.transmit[1] == []
 
 
 def test_sensor_exports_and_never_blocks(tmp_path):

@@ -40,4 +40,547 @@ module flow_engine
   // counters in the order of the FLOW register block
   output logic [11:0][31:0] counters
 );
+
+  localparam int SWEEP_BURSTS = SRAM_WORDS / 4;
+
+  typedef enum logic [3:0] {
+    ACT_NONE,
+    ACT_WRITE,
+    ACT_DECIDE,
+    ACT_RELEASE,
+    ACT_CLEAR_BEGIN,
+    ACT_CLEAR_LOOKUP,
+    ACT_CLEAR_BLOCK,
+    ACT_CLEAR_END,
+    ACT_SWEEP,
+    ACT_READ,
+    ACT_STAGE
+  } action_e;
+
+  // record key, the 5-tuple with the receive port
+  function automatic logic [105:0] key_of(input logic [1:0] port, input tuple_t t);
+    return {port, t.proto, t.dst_port, t.src_port, t.dst_ip, t.src_ip};
+  endfunction
+
+  // bucket index, CRC-32/IEEE of the 13 key bytes in network order, halves folded
+  function automatic logic [15:0] bucket_of(input tuple_t t);
+    logic [103:0] bytes;
+    logic [31:0]  crc;
+    bytes = t;
+    crc = '1;
+    for (int i = 12; i >= 0; i--)
+      for (int j = 0; j < 8; j++)
+        crc = {1'b0, crc[31:1]} ^ ((crc[0] ^ bytes[8*i+j]) ? 32'hEDB88320 : 32'h0);
+    crc = ~crc;
+    return crc[15:0] ^ crc[31:16];
+  endfunction
+
+  // tables
+  logic [3:0]        own_valid;
+  logic [3:0][15:0]  own_bucket;
+  logic [3:0]        own_way;
+  logic [3:0][5:0]   own_age;
+  logic [3:0]        own_block;
+  tuple_t [3:0]      own_tuple;
+  logic [5:0]        epoch;
+
+  logic              clear_pending;
+  logic              clearing;
+  logic              sweep_done;
+  logic [16:0]       sweep_burst;
+
+  // staged probe, hashed one cycle after it is taken
+  logic              stage_valid;
+  logic              stage_hashed;
+  logic              stage_block;
+  logic [1:0]        stage_port;
+  logic [15:0]       stage_frame;
+  tuple_t            stage_tuple;
+  logic [15:0]       stage_bucket;
+
+  // probes with their reads issued, in issue order from head
+  logic [1:0]        slot_valid;
+  logic [1:0]        slot_block;
+  logic [1:0][1:0]   slot_port;
+  logic [1:0][15:0]  slot_frame;
+  tuple_t [1:0]      slot_tuple;
+  logic [1:0][15:0]  slot_bucket;
+  logic [1:0][3:0]   slot_beats;
+  logic [1:0][1:0]   slot_patched;
+  logic [71:0]       slot_word [2][8];
+  logic              head;
+
+  // write decided by a probe
+  logic              write_valid;
+  logic [18:0]       write_addr;
+  logic [3:0][71:0]  write_data;
+
+  logic [3:0]        port_busy;
+  logic [1:0]        release_next;
+  logic [2:0]        probe_next;
+
+  // requests that may be served
+  logic [3:0] release_request;
+  logic [3:0] lookup_request;
+
+  always_comb
+    for (int p = 0; p < 4; p++) begin
+      release_request[p] = req_valid[p] && !port_busy[p] && req[p].op != FLOW_LOOKUP;
+      lookup_request[p]  = req_valid[p] && !port_busy[p] && req[p].op == FLOW_LOOKUP;
+    end
+
+  // round-robin picks
+  logic [1:0] release_port;
+  logic       release_any;
+  logic [2:0] probe_pick;
+  logic       probe_any;
+  logic [1:0] clear_port;
+  logic       clear_any;
+
+  always_comb begin
+    release_port = release_next;
+    release_any  = 1'b0;
+    for (int i = 3; i >= 0; i--)
+      if (release_request[2'(release_next + 2'(i))]) begin
+        release_port = 2'(release_next + 2'(i));
+        release_any  = 1'b1;
+      end
+
+    clear_port = release_next;
+    clear_any  = 1'b0;
+    for (int i = 3; i >= 0; i--)
+      if (lookup_request[2'(release_next + 2'(i))]) begin
+        clear_port = 2'(release_next + 2'(i));
+        clear_any  = 1'b1;
+      end
+
+    probe_pick = probe_next;
+    probe_any  = 1'b0;
+    for (int i = 4; i >= 0; i--) begin
+      logic [3:0] sum;
+      logic [2:0] candidate;
+      sum = {1'b0, probe_next} + 4'(i);
+      candidate = sum > 4'd4 ? 3'(sum - 4'd5) : sum[2:0];
+      if (candidate == 3'd4 ? blk_valid : lookup_request[candidate[1:0]]) begin
+        probe_pick = candidate;
+        probe_any  = 1'b1;
+      end
+    end
+  end
+
+  // head probe decision
+  logic              decide_ready;
+  logic [1:0][287:0] way_record;
+  logic [1:0]        way_match;
+  logic [1:0]        way_owned;
+  logic [1:0][5:0]   way_elapsed;
+  logic [105:0]      head_key;
+  logic              hit_way;
+  logic              victim_found;
+  logic              victim_way;
+  flow_status_e      decide_status;
+  logic              decide_way;
+
+  always_comb begin
+    decide_ready = slot_valid[head] && slot_beats[head] == 4'd8;
+    head_key = key_of(slot_port[head], slot_tuple[head]);
+
+    for (int w = 0; w < 2; w++) begin
+      way_record[w] = {slot_word[head][4*w+3], slot_word[head][4*w+2],
+                       slot_word[head][4*w+1], slot_word[head][4*w]};
+      way_match[w] = way_record[w][R_VALID] && way_record[w][105:0] == head_key;
+      way_elapsed[w] = epoch - way_record[w][R_AGE +: 6];
+      way_owned[w] = 1'b0;
+      for (int p = 0; p < 4; p++)
+        if (own_valid[p] && own_bucket[p] == slot_bucket[head] && own_way[p] == 1'(w))
+          way_owned[w] = 1'b1;
+    end
+
+    hit_way = way_match[1];
+
+    // invalid way first, way 0 first, otherwise the older, a tie takes way 0
+    victim_found = 1'b1;
+    if (!way_owned[0] && !way_record[0][R_VALID])
+      victim_way = 1'b0;
+    else if (!way_owned[1] && !way_record[1][R_VALID])
+      victim_way = 1'b1;
+    else if (!way_owned[0] && !way_owned[1])
+      victim_way = way_elapsed[1] > way_elapsed[0];
+    else if (!way_owned[0])
+      victim_way = 1'b0;
+    else if (!way_owned[1])
+      victim_way = 1'b1;
+    else begin
+      victim_way   = 1'b0;
+      victim_found = 1'b0;
+    end
+
+    if (way_match != 2'b00) begin
+      decide_status = way_owned[hit_way] ? FS_BUSY : FS_HIT;
+      decide_way    = hit_way;
+    end else begin
+      decide_status = victim_found ? FS_NEW : FS_REFUSED;
+      decide_way    = victim_way;
+    end
+  end
+
+  // one action per cycle, write-backs and releases ahead of every lookup not yet issued
+  action_e action;
+  logic    stage_conflict;
+
+  always_comb begin
+    stage_conflict = write_valid && write_addr[18:3] == stage_bucket;
+    for (int s = 0; s < 2; s++)
+      if (slot_valid[s] && slot_bucket[s] == stage_bucket)
+        stage_conflict = 1'b1;
+
+    action = ACT_NONE;
+    if (write_valid && sc_cmd_ready)
+      action = ACT_WRITE;
+    else if (decide_ready && !write_valid)
+      action = ACT_DECIDE;
+    else if (release_any && (sc_cmd_ready || req[release_port].op != FLOW_WRITEBACK
+                             || !own_valid[release_port] || clearing))
+      action = ACT_RELEASE;
+    else if (clear_pending && !stage_valid && slot_valid == 2'b00 && !write_valid)
+      action = ACT_CLEAR_BEGIN;
+    else if (clearing && clear_any)
+      action = ACT_CLEAR_LOOKUP;
+    else if (clearing && blk_valid)
+      action = ACT_CLEAR_BLOCK;
+    else if (clearing && sweep_done)
+      action = ACT_CLEAR_END;
+    else if (clearing && sc_cmd_ready)
+      action = ACT_SWEEP;
+    else if (stage_valid && stage_hashed && !stage_conflict && slot_valid != 2'b11
+             && sc_cmd_ready)
+      action = ACT_READ;
+    else if (!stage_valid && !clearing && !clear_pending && !release_any && probe_any)
+      action = ACT_STAGE;
+  end
+
+  logic log_valid_next;
+
+  assign log_valid_next = action inside {ACT_DECIDE, ACT_RELEASE, ACT_CLEAR_BEGIN,
+                                         ACT_CLEAR_LOOKUP, ACT_CLEAR_BLOCK, ACT_CLEAR_END};
+
+  // record written back by the owner
+  logic [287:0] release_record;
+
+  always_comb begin
+    release_record = '0;
+    release_record[105:0] = key_of(release_port, own_tuple[release_port]);
+    release_record[R_VALID] = 1'b1;
+    release_record[R_BLOCKED] = req[release_port].blocked || own_block[release_port];
+    release_record[R_AGE +: 6] = own_age[release_port];
+    release_record[R_TAIL_LEN +: 5] = req[release_port].tail_len;
+    release_record[R_NEXT_SEQ +: 32] = req[release_port].next_seq;
+    release_record[R_TAIL +: 128] = req[release_port].tail;
+  end
+
+  // record written by a decision
+  logic [287:0] decide_record;
+
+  always_comb begin
+    decide_record = way_record[decide_way];
+    if (slot_block[head]) begin
+      decide_record[R_BLOCKED] = 1'b1;
+    end else if (decide_status == FS_NEW) begin
+      decide_record = '0;
+      decide_record[105:0] = head_key;
+      decide_record[R_VALID] = 1'b1;
+    end
+    if (!slot_block[head])
+      decide_record[R_AGE +: 6] = epoch;
+  end
+
+  // sram commands
+  always_comb begin
+    sc_cmd_valid = 1'b0;
+    sc_cmd_write = 1'b1;
+    sc_cmd_len   = 4'd4;
+    sc_cmd_addr  = write_addr;
+    sc_cmd_wdata = write_data;
+    case (action)
+      ACT_WRITE: sc_cmd_valid = 1'b1;
+      ACT_RELEASE: begin
+        sc_cmd_valid = req[release_port].op == FLOW_WRITEBACK && own_valid[release_port]
+                       && !clearing;
+        sc_cmd_addr  = {own_bucket[release_port], own_way[release_port], 2'b00};
+        sc_cmd_wdata = release_record;
+      end
+      ACT_SWEEP: begin
+        sc_cmd_valid = 1'b1;
+        sc_cmd_addr  = {sweep_burst, 2'b00};
+        sc_cmd_wdata = '0;
+      end
+      ACT_READ: begin
+        sc_cmd_valid = 1'b1;
+        sc_cmd_write = 1'b0;
+        sc_cmd_len   = 4'd8;
+        sc_cmd_addr  = {stage_bucket, 3'b000};
+      end
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    req_ready = '0;
+    blk_ready = 1'b0;
+    case (action)
+      ACT_RELEASE:      req_ready[release_port] = 1'b1;
+      ACT_CLEAR_LOOKUP: req_ready[clear_port] = 1'b1;
+      ACT_CLEAR_BLOCK:  blk_ready = 1'b1;
+      ACT_STAGE:
+        if (probe_pick == 3'd4) blk_ready = 1'b1;
+        else req_ready[probe_pick[1:0]] = 1'b1;
+      default: ;
+    endcase
+  end
+
+  // the read word goes to the oldest probe still collecting, a patched way keeps its patch
+  logic       fill;
+  logic       fill_ok;
+  logic [2:0] fill_word;
+  logic       new_slot;
+
+  always_comb begin
+    fill = (slot_valid[head] && slot_beats[head] != 4'd8) ? head : !head;
+    fill_ok = sc_rd_valid && slot_valid[fill] && slot_beats[fill] != 4'd8;
+    fill_word = slot_beats[fill][2:0];
+    new_slot = slot_valid[head] ? !head : head;
+  end
+
+  logic [1:0] release_patch;
+
+  always_comb
+    for (int s = 0; s < 2; s++)
+      release_patch[s] = action == ACT_RELEASE && sc_cmd_valid && slot_valid[s]
+                         && slot_bucket[s] == own_bucket[release_port];
+
+  always_ff @(posedge core_clk) begin
+    if (fill_ok && !slot_patched[fill][fill_word[2]])
+      slot_word[fill][fill_word] <= sc_rd_data;
+
+    for (int s = 0; s < 2; s++)
+      if (release_patch[s])
+        for (int i = 0; i < 4; i++)
+          slot_word[s][{own_way[release_port], 2'(i)}] <= release_record[72*i +: 72];
+
+    if (action == ACT_STAGE) begin
+      stage_block <= probe_pick == 3'd4;
+      stage_port  <= probe_pick == 3'd4 ? blk_port : probe_pick[1:0];
+      stage_frame <= probe_pick == 3'd4 ? blk.frame_no : req[probe_pick[1:0]].frame_no;
+      stage_tuple <= probe_pick == 3'd4 ? blk.tuple : req[probe_pick[1:0]].tuple;
+    end
+    stage_bucket <= bucket_of(stage_tuple);
+
+    if (action == ACT_READ) begin
+      slot_block[new_slot]  <= stage_block;
+      slot_port[new_slot]   <= stage_port;
+      slot_frame[new_slot]  <= stage_frame;
+      slot_tuple[new_slot]  <= stage_tuple;
+      slot_bucket[new_slot] <= stage_bucket;
+    end
+
+    if (action == ACT_DECIDE) begin
+      write_addr <= {slot_bucket[head], decide_way, 2'b00};
+      write_data <= decide_record;
+    end
+
+    if (action == ACT_RELEASE)
+      log_entry <= '{op: req[release_port].op, clear_begin: 1'b0, clear_end: 1'b0,
+                     port: release_port, frame_no: req[release_port].frame_no,
+                     status: FS_NONE, way: own_way[release_port]};
+    else if (action == ACT_DECIDE)
+      log_entry <= '{op: slot_block[head] ? FLOW_BLOCK : FLOW_LOOKUP, clear_begin: 1'b0,
+                     clear_end: 1'b0, port: slot_port[head], frame_no: slot_frame[head],
+                     status: slot_block[head] ? FS_NONE : decide_status, way: decide_way};
+    else if (action == ACT_CLEAR_LOOKUP)
+      log_entry <= '{op: FLOW_LOOKUP, clear_begin: 1'b0, clear_end: 1'b0, port: clear_port,
+                     frame_no: req[clear_port].frame_no, status: FS_CLEARING, way: 1'b0};
+    else if (action == ACT_CLEAR_BLOCK)
+      log_entry <= '{op: FLOW_BLOCK, clear_begin: 1'b0, clear_end: 1'b0, port: blk_port,
+                     frame_no: blk.frame_no, status: FS_NONE, way: 1'b0};
+    else if (action == ACT_CLEAR_BEGIN || action == ACT_CLEAR_END)
+      log_entry <= '{op: FLOW_LOOKUP, clear_begin: action == ACT_CLEAR_BEGIN,
+                     clear_end: action == ACT_CLEAR_END, port: 2'd0, frame_no: 16'd0,
+                     status: FS_NONE, way: 1'b0};
+
+    for (int p = 0; p < 4; p++) begin
+      if (action == ACT_DECIDE && !slot_block[head] && slot_port[head] == 2'(p)) begin
+        rsp[p].status   <= decide_status;
+        rsp[p].way      <= decide_way;
+        rsp[p].next_seq <= decide_status == FS_HIT ? way_record[decide_way][R_NEXT_SEQ +: 32] : '0;
+        rsp[p].tail     <= decide_status == FS_HIT ? way_record[decide_way][R_TAIL +: 128] : '0;
+        rsp[p].tail_len <= decide_status == FS_HIT ? way_record[decide_way][R_TAIL_LEN +: 5] : '0;
+        rsp[p].blocked  <= decide_status == FS_HIT && way_record[decide_way][R_BLOCKED];
+      end
+      if (action == ACT_CLEAR_LOOKUP && clear_port == 2'(p))
+        rsp[p] <= '{status: FS_CLEARING, way: 1'b0, next_seq: '0, tail: '0, tail_len: '0,
+                    blocked: 1'b0};
+      if (action == ACT_DECIDE && (decide_status == FS_HIT || decide_status == FS_NEW)
+          && !slot_block[head] && slot_port[head] == 2'(p)) begin
+        own_bucket[p] <= slot_bucket[head];
+        own_way[p]    <= decide_way;
+        own_age[p]    <= epoch;
+        own_tuple[p]  <= slot_tuple[head];
+      end
+    end
+  end
+
+  // control state
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      own_valid     <= '0;
+      own_block     <= '0;
+      epoch         <= '0;
+      clear_pending <= 1'b0;
+      clearing      <= 1'b0;
+      sweep_done    <= 1'b0;
+      sweep_burst   <= '0;
+      stage_valid   <= 1'b0;
+      stage_hashed  <= 1'b0;
+      slot_valid    <= '0;
+      slot_beats    <= '0;
+      slot_patched  <= '0;
+      head          <= 1'b0;
+      write_valid   <= 1'b0;
+      port_busy     <= '0;
+      release_next  <= '0;
+      probe_next    <= '0;
+      rsp_valid     <= '0;
+      log_valid     <= 1'b0;
+      progress      <= 1'b0;
+      counters      <= '0;
+    end else begin
+      rsp_valid <= '0;
+      log_valid <= 1'b0;
+      progress  <= (sc_cmd_valid && sc_cmd_ready) || log_valid_next;
+
+      if (clear_start && !clearing)
+        clear_pending <= 1'b1;
+
+      if (fill_ok)
+        slot_beats[fill] <= slot_beats[fill] + 4'd1;
+
+      for (int s = 0; s < 2; s++)
+        if (release_patch[s])
+          slot_patched[s][own_way[release_port]] <= 1'b1;
+
+      stage_hashed <= stage_valid;
+
+      case (action)
+        ACT_WRITE:
+          write_valid <= 1'b0;
+
+        ACT_DECIDE: begin
+          log_valid <= 1'b1;
+          slot_valid[head]   <= 1'b0;
+          slot_beats[head]   <= '0;
+          slot_patched[head] <= '0;
+          head <= !head;
+          if (slot_block[head]) begin
+            counters[11] <= counters[11] + 32'd1;
+            write_valid  <= way_match != 2'b00;
+            for (int p = 0; p < 4; p++)
+              if (own_valid[p] && own_bucket[p] == slot_bucket[head] && own_way[p] == hit_way
+                  && way_match != 2'b00)
+                own_block[p] <= 1'b1;
+          end else begin
+            port_busy[slot_port[head]] <= 1'b0;
+            rsp_valid[slot_port[head]] <= 1'b1;
+            epoch <= epoch + 6'd1;
+            counters[0] <= counters[0] + 32'd1;
+            write_valid <= decide_status == FS_HIT || decide_status == FS_NEW;
+            if (decide_status == FS_HIT || decide_status == FS_NEW) begin
+              own_valid[slot_port[head]] <= 1'b1;
+              own_block[slot_port[head]] <= 1'b0;
+            end
+            case (decide_status)
+              FS_HIT:  counters[1] <= counters[1] + 32'd1;
+              FS_NEW: begin
+                counters[2] <= counters[2] + 32'd1;
+                counters[3] <= counters[3] + 32'd1;
+                if (way_record[decide_way][R_VALID])
+                  counters[4] <= counters[4] + 32'd1;
+              end
+              FS_REFUSED: begin
+                counters[2] <= counters[2] + 32'd1;
+                counters[5] <= counters[5] + 32'd1;
+              end
+              default: counters[6] <= counters[6] + 32'd1;
+            endcase
+          end
+        end
+
+        ACT_RELEASE: begin
+          log_valid <= 1'b1;
+          release_next <= release_port + 2'd1;
+          own_valid[release_port] <= 1'b0;
+          own_block[release_port] <= 1'b0;
+          if (req[release_port].op == FLOW_WRITEBACK)
+            counters[7] <= counters[7] + 32'd1;
+          else
+            counters[8] <= counters[8] + 32'd1;
+        end
+
+        ACT_CLEAR_BEGIN: begin
+          log_valid     <= 1'b1;
+          clear_pending <= 1'b0;
+          clearing      <= 1'b1;
+          sweep_done    <= 1'b0;
+          sweep_burst   <= '0;
+          own_valid     <= '0;
+          own_block     <= '0;
+          counters[9]   <= counters[9] + 32'd1;
+        end
+
+        ACT_CLEAR_LOOKUP: begin
+          log_valid <= 1'b1;
+          rsp_valid[clear_port] <= 1'b1;
+          release_next <= clear_port + 2'd1;
+          epoch <= epoch + 6'd1;
+          counters[0]  <= counters[0] + 32'd1;
+          counters[10] <= counters[10] + 32'd1;
+        end
+
+        ACT_CLEAR_BLOCK: begin
+          log_valid    <= 1'b1;
+          counters[11] <= counters[11] + 32'd1;
+        end
+
+        ACT_CLEAR_END: begin
+          log_valid  <= 1'b1;
+          clearing   <= 1'b0;
+          sweep_done <= 1'b0;
+        end
+
+        ACT_SWEEP: begin
+          sweep_burst <= sweep_burst + 17'd1;
+          if (sweep_burst == 17'(SWEEP_BURSTS - 1))
+            sweep_done <= 1'b1;
+        end
+
+        ACT_READ: begin
+          stage_valid <= 1'b0;
+          slot_valid[new_slot] <= 1'b1;
+        end
+
+        ACT_STAGE: begin
+          stage_valid  <= 1'b1;
+          stage_hashed <= 1'b0;
+          probe_next   <= probe_pick == 3'd4 ? 3'd0 : probe_pick + 3'd1;
+          if (probe_pick != 3'd4)
+            port_busy[probe_pick[1:0]] <= 1'b1;
+        end
+
+        default: ;
+      endcase
+    end
+
+  assign clear_busy = clear_pending || clearing;
+  assign busy = req_valid != 4'b0000 || blk_valid || stage_valid || slot_valid != 2'b00
+                || write_valid || clear_busy;
+
 endmodule

@@ -1,0 +1,105 @@
+module sram_nobl #(
+  parameter int  WORDS = 524288,
+  parameter real TCO   = 1.0
+) (
+  input  logic [1:0]  sram_clk,
+  input  logic [18:0] sram_addr,
+  inout  wire  [71:0] sram_dq,
+  input  logic        sram_we_n,
+  input  logic        sram_adv_n,
+  input  logic        sram_ce_n
+);
+
+  int errors = 0;
+  bit trace = 1'b0;
+  initial trace = $test$plusargs("sram_trace");
+  int reads = 0;
+  int writes = 0;
+
+  // both devices hold one 72-bit word, SRAM A bits 35:0 and SRAM B bits 71:36
+  logic [71:0] memory [WORDS];
+
+  logic [71:0] drive_value;
+  logic        drive_on = 1'b0;
+
+  assign sram_dq = drive_on ? drive_value : 'z;
+
+  function automatic void flag(input string what);
+    errors++;
+    $display("%t sram_nobl: %s", $time, what);
+  endfunction
+
+  // two-stage operation pipeline, stage 1 is the access at the next edge
+  typedef struct {
+    logic        active;
+    logic        write;
+    logic [18:0] addr;
+  } op_t;
+
+  op_t stage [2];
+  op_t loaded;
+  logic started = 1'b0;
+
+  initial begin
+    stage[0] = '{1'b0, 1'b0, '0};
+    stage[1] = '{1'b0, 1'b0, '0};
+    for (int i = 0; i < WORDS; i++) memory[i] = '0;
+  end
+
+  // both devices must see the same edges
+  always @(sram_clk)
+    if (started && sram_clk[0] !== sram_clk[1])
+      flag("forwarded clocks differ");
+
+  always @(posedge sram_clk[0]) begin
+    if (sram_ce_n === 1'b0 || sram_ce_n === 1'b1)
+      started <= 1'b1;
+
+    if (started) begin
+      if ($isunknown({sram_ce_n, sram_adv_n}))
+        flag("unknown chip enable or load");
+      else if (sram_adv_n !== 1'b0)
+        flag("burst advance is not used by this controller");
+      else if (!sram_ce_n && $isunknown({sram_we_n, sram_addr}))
+        flag("unknown address or write enable on a selected cycle");
+    end
+
+    loaded.active = started && sram_ce_n === 1'b0 && sram_adv_n === 1'b0;
+    loaded.write  = sram_we_n === 1'b0;
+    loaded.addr   = sram_addr;
+
+    // a write right after a read meets the read data on the bus
+    if (loaded.active && loaded.write && stage[0].active && !stage[0].write)
+      flag("write loaded in the cycle after a read, bus contention");
+
+    // data phase of the operation loaded two edges ago
+    if (stage[1].active && stage[1].write) begin
+      if ($isunknown(sram_dq))
+        flag($sformatf("unknown write data at word %0d", stage[1].addr));
+      memory[stage[1].addr] = sram_dq;
+      writes++;
+      if (trace) $display("%t sram_nobl: write %h <= %h", $time, stage[1].addr, sram_dq);
+    end
+
+    if (stage[1].active && !stage[1].write) begin
+      drive_value <= #(TCO) memory[stage[1].addr];
+      if (trace) $display("%t sram_nobl: read %h = %h", $time, stage[1].addr, memory[stage[1].addr]);
+      drive_on    <= #(TCO) 1'b1;
+      reads++;
+    end else begin
+      drive_on    <= #(TCO) 1'b0;
+    end
+
+    stage[1] = stage[0];
+    stage[0] = loaded;
+  end
+
+  function automatic logic [71:0] peek(input int addr);
+    return memory[addr];
+  endfunction
+
+  function automatic void poke(input int addr, input logic [71:0] value);
+    memory[addr] = value;
+  endfunction
+
+endmodule

@@ -1,0 +1,24 @@
+#!/bin/sh
+# flow engine and sram controller unit testbench, exits nonzero on any failure
+# RTL selects another source folder, extra arguments go to the simulation (+inject=...)
+set -eu
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+rtl=${RTL:-$root/rtl}
+out=${OUT:-$root/build/flow/unit}
+mkdir -p "$out"
+
+# shared DDR cell models once they exist, the local ones until then
+ddr=$root/tb/models/ecp5_ddr.sv
+[ -f "$ddr" ] || ddr=$here/ecp5_ddr_local.sv
+
+verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -I"$here" --Mdir "$out/obj" --top-module tb_flow_engine -o tb_flow_engine \
+  "$root/rtl/ips_pkg.sv" "$ddr" "$root/tb/models/sram_nobl.sv" \
+  "$rtl/sram_ctrl.sv" "$rtl/flow_engine.sv" "$here/tb_flow_engine.sv" > "$out/build.log" 2>&1 || {
+  tail -40 "$out/build.log"
+  exit 1
+}
+
+"$out/obj/tb_flow_engine" "$@" | tee "$out/sim.log"
+grep -q '^PASS$' "$out/sim.log"

@@ -1,0 +1,311 @@
+  tuple_t flow_a, flow_b, flow_c, flow_d;
+  tuple_t flow_p, flow_q, flow_x, flow_y;
+  tuple_t flow_e;
+
+  function automatic int log_index(input string line);
+    foreach (log_text[i]) if (log_text[i] == line) return i;
+    return -1;
+  endfunction
+
+  // lookups of ports 1 to 3 presented with a write-back of port 0 in the same cycle
+  task automatic test_release_first();
+    flow_rsp_t answer [4];
+    test_name = "release ahead of lookups";
+    lookup(0, flow_a, answer[0]);
+    fork
+      writeback(0, 32'h100, 4, 1'b0);
+      lookup(1, flow_b, answer[1]);
+      lookup(2, flow_c, answer[2]);
+      lookup(3, flow_d, answer[3]);
+    join
+    drain();
+    begin
+      int wb = log_index($sformatf("W 0 %0d", pending[0].frame_no));
+      for (int p = 1; p < 4; p++) begin
+        int lk = log_index($sformatf("L %0d %0d %s %0d", p, pending[p].frame_no,
+                                     last_status[p].name(), last_rsp[p].way));
+        if (wb < 0 || lk < 0 || lk < wb)
+          fail($sformatf("lookup of port %0d served ahead of the write-back of port 0", p));
+      end
+    end
+    for (int p = 1; p < 4; p++)
+      if (answer[p].status inside {FS_HIT, FS_NEW}) release_record(p);
+    drain();
+  endtask
+
+  // back-to-back segments of one flow, the next lookup right after the write-back
+  task automatic test_back_to_back();
+    flow_rsp_t answer;
+    test_name = "write-back then lookup of one port";
+    for (int i = 0; i < 6; i++) begin
+      lookup(2, flow_e, answer);
+      if (i > 0 && answer.next_seq != 32'(5000 + i - 1))
+        fail($sformatf("segment %0d saw next_seq %0d", i, answer.next_seq));
+      writeback(2, 32'(5000 + i), 16, 1'b0);
+    end
+    drain();
+    check_bucket(flow_e);
+  endtask
+
+  initial begin
+    flow_rsp_t answer, other;
+
+    flow_a = '{src_ip: 32'h0A000001, dst_ip: 32'h0A000002, src_port: 16'd12345, dst_port: 16'd80,
+               proto: 8'd6};
+    flow_b = colliding(flow_a, 2, 0);
+    flow_c = colliding(flow_a, 3, 0);
+    flow_d = colliding(flow_a, 4, 0);
+    flow_p = make_tuple(50, 7000);
+    flow_q = colliding(flow_p, 51, 0);
+    flow_x = colliding(flow_p, 52, 0);
+    flow_y = colliding(flow_p, 53, 0);
+    flow_e = make_tuple(60, 8000);
+
+    idle(5);
+    core_rst_n = 1'b1;
+    idle(5);
+
+    test_name = "hash";
+    if (bucket_of(flow_a) != 16'hEA16)
+      fail($sformatf("bucket of the zlib vector is %h, expected ea16", bucket_of(flow_a)));
+
+    // install, write-back and hit, the record lands at the zlib bucket
+    test_name = "install and hit";
+    lookup(0, flow_a, answer);
+    expect_status(answer, FS_NEW, "first lookup");
+    writeback(0, 32'd1000, 10, 1'b0);
+    drain();
+    check_bucket(flow_a);
+    lookup(0, flow_a, answer);
+    expect_status(answer, FS_HIT, "second lookup");
+    if (answer.next_seq != 32'd1000 || answer.tail_len != 5'd10)
+      fail("hit returned other record data");
+    release_record(0);
+    drain();
+
+    // the third flow evicts the older way
+    test_name = "evict";
+    lookup(0, flow_b, answer);
+    expect_status(answer, FS_NEW, "second flow");
+    writeback(0, 32'd2000, 3, 1'b0);
+    lookup(0, flow_c, answer);
+    expect_status(answer, FS_NEW, "third flow");
+    if (answer.way != 1'b0) fail("third flow did not evict the older way");
+    writeback(0, 32'd3000, 16, 1'b0);
+    drain();
+    check_bucket(flow_a);
+    if (counters[4] != 32'd1) fail($sformatf("evictions %0d, expected 1", counters[4]));
+
+    // both ways owned by other ports, the receive port is part of the key
+    test_name = "refused";
+    lookup(0, flow_c, answer);
+    expect_status(answer, FS_HIT, "port 0 owns c");
+    lookup(1, flow_b, answer);
+    expect_status(answer, FS_NEW, "port 1 installs its own record of b");
+    lookup(2, flow_a, answer);
+    expect_status(answer, FS_REFUSED, "port 2 finds both ways owned");
+    release_record(0);
+    release_record(1);
+    drain();
+
+    // a client that breaks the hold rule finds its own record owned
+    test_name = "busy";
+    lookup(3, flow_d, answer);
+    lookup(3, flow_d, other);
+    expect_status(other, FS_BUSY, "second lookup before the write-back");
+    release_record(3);
+    drain();
+
+    // the outcome of a cross-port lookup depends on when the write-back is served
+    test_name = "cross-port order";
+    lookup(0, flow_p, answer);
+    writeback(0, 32'd10, 0, 1'b0);
+    lookup(2, flow_q, answer);
+    expect_status(answer, FS_NEW, "port 2 owns q");
+    lookup(0, flow_x, answer);
+    expect_status(answer, FS_NEW, "port 0 evicts p for x");
+    lookup(1, flow_y, answer);
+    expect_status(answer, FS_REFUSED, "y before the write-back of x");
+    writeback(0, 32'd20, 0, 1'b0);
+    lookup(1, flow_y, answer);
+    expect_status(answer, FS_NEW, "y after the write-back of x");
+    release_record(1);
+    release_record(2);
+    drain();
+    check_bucket(flow_p);
+
+    test_release_first();
+    test_back_to_back();
+
+    // block of a free record, of an owned record, and of a missing key
+    test_name = "block";
+    lookup(0, flow_c, answer);
+    writeback(0, 32'd3000, 16, 1'b0);
+    drain();
+    block(0, flow_c);
+    drain();
+    lookup(0, flow_c, answer);
+    expect_status(answer, FS_HIT, "lookup after the block");
+    if (!answer.blocked) fail("blocked bit not set by a block");
+    block(0, flow_c);
+    writeback(0, 32'd3100, 16, 1'b0);
+    drain();
+    lookup(0, flow_c, answer);
+    if (!answer.blocked) fail("block of an owned record lost to its write-back");
+    writeback(0, 32'd3200, 16, 1'b0);
+    block(3, flow_c);
+    drain();
+    check_bucket(flow_c);
+
+    // a write-back lands while a block of the same record reads its bucket
+    test_name = "write-back during a block read";
+    for (int delay = 0; delay < 16; delay++) begin
+      lookup(0, flow_a, answer);
+      fork
+        block(0, flow_a);
+        begin
+          wait_read_issue();
+          idle(delay);
+          writeback(0, 32'(7000 + delay), 16, 1'b0);
+        end
+      join
+      drain();
+      check_bucket(flow_a);
+    end
+
+    // a write-back lands while another port's lookup of the bucket collects its words
+    test_name = "write-back during a lookup read";
+    for (int delay = 0; delay < 16; delay++) begin
+      lookup(1, flow_b, answer);
+      fork
+        lookup(0, flow_c, other);
+        begin
+          wait_read_issue();
+          idle(delay);
+          writeback(1, 32'(8000 + delay), 12, 1'b0);
+        end
+      join
+      release_record(0);
+      drain();
+      check_bucket(flow_a);
+    end
+
+    // two lookups of one bucket at once, the second waits for the first install
+    test_name = "two lookups of one bucket";
+    fork
+      lookup(0, flow_d, answer);
+      lookup(1, flow_d, other);
+    join
+    if (answer.status != FS_NEW || other.status != FS_NEW || answer.way == other.way)
+      fail("two installs did not take both ways");
+    release_record(0);
+    release_record(1);
+    drain();
+    check_bucket(flow_d);
+
+    // reset in the middle of a write-back burst, then a lookup in the first cycle after it
+    test_name = "reset in write-back";
+    lookup(2, flow_e, answer);
+    idle(40);
+    fork
+      writeback(2, 32'd9999, 16, 1'b0);
+      begin
+        int words = 0;
+        while (words < 2) begin
+          @(posedge sram_clk[0]);
+          if (sram_we_n === 1'b0 && sram_ce_n === 1'b0) words++;
+        end
+        core_rst_n = 1'b0;
+      end
+    join
+    idle(3);
+    core_rst_n = 1'b1;
+    own_valid = '0;
+    epoch = '0;
+    status_count = '{default: 0};
+    lookup(2, flow_e, answer);
+    expect_status(answer, FS_HIT, "lookup after the reset");
+    if (answer.next_seq != 32'd9999) fail("write-back cut by the reset");
+    release_record(2);
+    drain();
+    check_bucket(flow_e);
+
+    // reset while a read returns its words
+    test_name = "reset in lookup";
+    fork
+      begin
+        flow_req_t r = '0;
+        r.op = FLOW_LOOKUP;
+        r.tuple = flow_e;
+        r.frame_no = 16'(frame_no[2]++);
+        pending[2] = r;
+        @(negedge core_clk);
+        req[2] = r;
+        req_valid[2] = 1'b1;
+        wait_read_issue();
+        @(negedge core_clk);
+        req_valid[2] = 1'b0;
+        idle(7);
+        reset_engine(2);
+      end
+    join
+    lookup(2, flow_e, answer);
+    expect_status(answer, FS_HIT, "lookup after a reset in a read");
+    if (answer.next_seq != 32'd9999) fail("read after the reset returned stale words");
+    release_record(2);
+    drain();
+
+    // clear with lookups, a write-back of an earlier owner and a block meanwhile
+    test_name = "clear";
+    lookup(1, flow_b, other);
+    @(negedge core_clk);
+    clear_start = 1'b1;
+    @(negedge core_clk);
+    clear_start = 1'b0;
+    idle(10);
+    if (!clear_busy) fail("clear_busy not asserted");
+    lookup(0, flow_a, answer);
+    expect_status(answer, FS_CLEARING, "lookup during the clear");
+    writeback(1, 32'd4242, 16, 1'b0);
+    block(0, flow_c);
+    while (clear_busy) idle(1000);
+    drain();
+    if (log_index("CB") < 0 || log_index("CE") < log_index("CB"))
+      fail("clear not logged as CB then CE");
+    check_bucket(flow_a);
+    check_bucket(flow_p);
+    check_bucket(flow_d);
+    check_bucket(flow_e);
+    for (int i = 0; i < 8192; i++)
+      if (memory.peek(i * 61) != '0) begin
+        fail($sformatf("word %0d not cleared", i * 61));
+        break;
+      end
+    lookup(0, flow_a, answer);
+    expect_status(answer, FS_NEW, "lookup after the clear");
+    release_record(0);
+    drain();
+
+    // counters against the replayed log
+    test_name = "counters";
+    begin
+      int expected [12];
+      expected = '{status_count[FS_HIT] + status_count[FS_NEW] + status_count[FS_BUSY]
+                   + status_count[FS_REFUSED] + status_count[FS_CLEARING],
+                   status_count[FS_HIT], status_count[FS_NEW] + status_count[FS_REFUSED],
+                   status_count[FS_NEW], -1, status_count[FS_REFUSED], status_count[FS_BUSY],
+                   -1, -1, log_index("CB") >= 0 ? 1 : 0, status_count[FS_CLEARING], -1};
+      for (int i = 0; i < 12; i++)
+        if (expected[i] >= 0 && counters[i] != 32'(expected[i]))
+          fail($sformatf("counter %0d is %0d, expected %0d", i, counters[i], expected[i]));
+    end
+
+    test_name = "final";
+    check_all();
+    errors += memory.errors;
+    $display("log lines %0d, sram reads %0d writes %0d, %0d ns", log_lines, memory.reads,
+             memory.writes, $time);
+    if (errors != 0) $fatal(1, "%0d errors", errors);
+    $display("PASS");
+    $finish;
+  end

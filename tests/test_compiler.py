@@ -308,6 +308,21 @@ def test_oversize_set_names_the_sids_that_do_not_fit(build_folder, variant):
     assert used + 1 + length > STORE_WORDS[variant]
 
 
+def test_matcher_overflow_names_the_sids_that_do_not_fit(build_folder):
+    fingerprints = sorted({bytes([97 + (index // 676) % 26, 97 + (index // 26) % 26, 97 + index % 26, 48 + index // 17576])
+                           for index in range(3300)})
+    text = "".join(f'alert tcp any any -> any any (content:"{pattern.decode()}"; sid:{10000 + index};)\n'
+                   for index, pattern in enumerate(fingerprints))
+    result = compile_rules(text, build_folder / "matcher_full")
+    assert result.returncode == 1
+    assert result.overflow and all(sid - 10000 < len(fingerprints) for sid in result.overflow)
+    programs = check_store(result, STORE_WORDS["sensor"])
+    assert len(programs) + len(result.overflow) == len(fingerprints)
+    assert len(programs) <= 3 * MATCH_ENTRIES
+    for sid in result.overflow:
+        assert placed_fpid(result.tables, fingerprints[sid - 10000]) == (None, 0)
+
+
 # command line
 
 def test_missing_rule_file_exits_2(tmp_path):

@@ -254,6 +254,12 @@ def budget_payload(length):
     return b"abcd" * 272 + b"." * (length - 1088)
 
 
+def test_budget_is_per_program(tmp_path):
+    rules = "\n".join([rule(BUDGET_RULE, sid=20), rule(BUDGET_RULE, sid=21)])
+    run = model_run(tmp_path, rules, {0: [segment(budget_payload(1329))]})
+    assert run.verdicts[(0, 0)] == (0, 0, 0, 0)
+
+
 def test_step_budget_boundary():
     assert verify(rule(BUDGET_RULE), budget_payload(1329)) == (NOMATCH, 4096)
     assert outcome(rule(BUDGET_RULE), budget_payload(1345)) == INCOMPLETE
@@ -638,6 +644,21 @@ def test_sensor_marks_alerts_of_an_incomplete_frame(tmp_path):
     assert run.exports == [(0, 0, data.hex())]
 
 
+def test_rules_sharing_a_fingerprint_are_all_evaluated(tmp_path):
+    rules = "\n".join([rule('content:"xxABCD";', sid=1), rule('content:"abcd"; nocase;', sid=2),
+                       rule('content:"zzabcd";', sid=3)])
+    run = model_run(tmp_path, rules, {0: [segment(b"..xxABCD..")]})
+    assert run.alerted_sids(0, 0) == [1, 2]
+
+
+def test_udp_frames_bypass_the_flow_table(tmp_path):
+    data = frame(b"..abcd..", proto=17)
+    run = model_run(tmp_path, rule('content:"abcd";', "alert udp any any -> any any"), {0: [data, data]})
+    assert run.log == []
+    assert run.alerted_sids(0, 0) == [1] and run.alerted_sids(0, 1) == [1]
+    assert run.transmit[1] == [data, data]
+
+
 def test_one_alert_per_rule_and_frame(tmp_path):
     run = model_run(tmp_path, rule('content:"abcd";'), {0: [segment(b"abcd abcd ABCD abcd")]})
     assert run.alerts[(0, 0)] == [(1, 0)]
@@ -801,6 +822,47 @@ def test_compare_fails_on_a_changed_forwarded_byte(tmp_path):
     path.write_text("\n".join(lines) + "\n")
     status, _ = model_compare(run)
     assert status != 0
+
+
+def edit_line(path, index, change):
+    lines = path.read_text().splitlines()
+    change(lines, index)
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+DEVICE_FAULTS = {
+    "verdict bit": ("verdicts.txt", lambda lines, i: lines.__setitem__(i, lines[i][:-1] + "1")),
+    "missing verdict": ("verdicts.txt", lambda lines, i: lines.pop(i)),
+    "missing alert": ("alerts.txt", lambda lines, i: lines.pop(i)),
+    "extra alert": ("alerts.txt", lambda lines, i: lines.append("0 0 11 0")),
+    "alert flags": ("alerts.txt", lambda lines, i: lines.__setitem__(i, lines[i][:-1] + "2")),
+    "extra frame": ("tx_p1.txt", lambda lines, i: lines.append(lines[i])),
+    "missing frame": ("tx_p1.txt", lambda lines, i: lines.pop(i)),
+    "frame order": ("tx_p1.txt", lambda lines, i: lines.insert(0, lines.pop())),
+    "counter": ("counters.txt", lambda lines, i: lines.__setitem__(i, lines[i].split()[0] + " 12345")),
+}
+
+
+@pytest.mark.parametrize("fault", sorted(DEVICE_FAULTS))
+def test_compare_fails_on_a_changed_output(tmp_path, fault):
+    run = log_run(tmp_path)
+    name, change = DEVICE_FAULTS[fault]
+    path = run.folder / "expect" / name
+    before = path.read_text()
+    edit_line(path, 0, change)
+    assert path.read_text() != before
+    status, text = model_compare(run)
+    assert status != 0, text
+
+
+def test_compare_fails_on_a_changed_export(tmp_path):
+    run = model_run(tmp_path, VERDICT_RULES, verdict_traffic(), variant="sensor")
+    assert model_compare(run, variant="sensor")[0] == 0
+    path = run.folder / "expect" / "frames.txt"
+    port, number, data = path.read_text().splitlines()[0].split()
+    path.write_text(f"{port} {number} {data[:-2]}ff\n" + "".join(line + "\n" for line in path.read_text().splitlines()[1:]))
+    status, text = model_compare(run, variant="sensor")
+    assert status != 0, text
 
 
 def test_compare_fails_when_nothing_was_compared(tmp_path):

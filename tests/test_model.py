@@ -226,6 +226,8 @@ def test_byte_extract_values_are_undone_on_backtracking():
      b"wxyz" + b"." * 6 + b"aBx" + b"." * 17 + b"ABy" + b"." * 17 + b"AbC", b"", (NOMATCH, 9)),
     # a position whose second byte differs is no candidate
     ('content:"wxyz"; content:"abc"; distance:0;', b"wxyza." + b"." * 4 + b"abx..abc", b"", (MATCH, 5)),
+    # a candidate past the last start of the window is not scanned
+    ('content:"wxyz"; content:"abc"; distance:0; within:6;', b"wxyz....abX.....", b"", (NOMATCH, 4)),
     # an 18-byte pattern costs two steps per candidate
     ('content:"zzzz"; fast_pattern; content:"0123456789abcdefXY"; distance:0;',
      b"zzzz..01." + b"." * 11 + b"0123456789abcdefXY", b"", (MATCH, 8)),
@@ -305,6 +307,11 @@ def test_byte_test_formats(arguments, data, expected):
     assert outcome(rule(f'content:"wxyz"; byte_test:{arguments};'), payload) == expected
 
 
+def test_byte_test_leaves_the_cursor():
+    text = rule('content:"wxyz"; byte_test:1,=,0x41,0,relative; content:"A"; distance:0; within:1;')
+    assert outcome(text, b"wxyzA.") == MATCH
+
+
 def test_byte_test_in_the_prefix():
     assert outcome(rule('content:"wxyz"; byte_test:1,=,0x50,-6;'), b"wxyz", prefix=b"P.....") == MATCH
     assert outcome(rule('content:"wxyz"; byte_test:1,=,0x50,-7;'), b"wxyz", prefix=b"P.....") == NOMATCH
@@ -334,6 +341,9 @@ def test_byte_extract_as_offset_and_operand():
     text = rule('content:"abcd"; byte_extract:1,0,off,relative; content:"Z"; offset:off; depth:1;')
     assert outcome(text, b"abcd\x09....Z") == MATCH
     assert outcome(text, b"abcd\x08....Z") == NOMATCH
+    text = rule('content:"abcd"; byte_extract:1,0,size,relative; content:"Z"; depth:size;')
+    assert outcome(text, b"abcd\x09...Z") == MATCH
+    assert outcome(text, b"abcd\x08...Z") == NOMATCH
     text = rule('content:"len="; byte_extract:1,0,n,relative; byte_test:1,=,n,0,relative;')
     assert outcome(text, b"len=\x07\x07") == MATCH
     assert outcome(text, b"len=\x07\x06") == NOMATCH
@@ -776,6 +786,7 @@ LOG_FAULTS = {
     "changed status": lambda lines: lines[first(lines, "L", 0, 1)].__setitem__(3, "NEW"),
     "changed way": lambda lines: lines[first(lines, "L", 0, 1)].__setitem__(4, "1"),
     "changed operation": lambda lines: lines[first(lines, "W", 0, 1)].__setitem__(0, "R"),
+    "changed block frame": lambda lines: lines[first(lines, "B", 0, 2)].__setitem__(2, "3"),
     "reordered": lambda lines: lines.insert(first(lines, "L", 0, 1), lines.pop(first(lines, "L", 0, 2))),
     "unparsable": lambda lines: lines.insert(1, ["L", "zero"]),
 }

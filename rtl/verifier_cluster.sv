@@ -104,6 +104,7 @@ module verifier_cluster
   logic [T-1:0]               tcp;
   logic [T-1:0][6:0]          last;
   logic [T-1:0][6:0]          pc;
+  logic [T-1:0][5:0]          fetch_addr;
   logic [T-1:0][4:0]          left;
   logic [T-1:0][1:0]          issued;
   logic [T-1:0]               pop;
@@ -207,54 +208,69 @@ module verifier_cluster
     end
 
   // fetch stage 0: pick a thread and read its next word
-  logic [T-1:0] fetch_want;
+  logic [T-1:0] fetch_want, fetch_ready, fetch_pick;
+  logic [T-1:0] at_end;
   logic [2:0]   fetch_last;
   logic [2:0]   f0_thread;
-  logic [30:0]  f0_entry;
-  logic [5:0]   f0_addr;
+  logic         f0_go;
   logic         f1_valid, f2_valid;
   logic [2:0]   f1_thread, f2_thread;
-  logic         f1_end, f2_end;
-  logic [30:0]  f1_entry, f2_entry;
+  logic         f1_end, f2_end, f1_pop, f2_pop;
+  logic         f3_leave;
+  logic [2:0]   f3_thread;
+  logic [30:0]  f2_entry;
   fetch_t       f2_rec;
   logic [35:0]  f1_word, f2_word;
 
+  // the ready vectors are registered, so the thread picked in the cycle
+  // before and the thread that has just left the fetch state are masked
   always_comb begin
-    // data words stream, an instruction word waits for the decode of the one before
-    for (int t = 0; t < T; t++)
+    for (int t = 0; t < T; t++) begin
       fetch_want[t] = state[t] == S_FETCH && !killed[t] &&
                       (issued[t] == 0 || (!pop[t] && left[t] > 5'(issued[t])));
-    f0_thread = rotate_pick(fetch_want, fetch_last);
-    f0_entry  = stack_ram[{f0_thread, 5'(depth[f0_thread] - 6'd1)}];
-    f0_addr   = pop[f0_thread] ? f0_entry[30:25] : 6'(pc[f0_thread][5:0] + 6'(issued[f0_thread]));
+      at_end[t] = pc[t] > last[t];
+    end
+    fetch_pick = fetch_ready & ~killed;
+    if (f1_valid)
+      fetch_pick[f1_thread] = 1'b0;
+    if (f3_leave)
+      fetch_pick[f3_thread] = 1'b0;
+    f0_thread = rotate_pick(fetch_pick, fetch_last);
+    f0_go     = |fetch_pick;
   end
 
   always_ff @(posedge verify_clk) begin
     if (copy_valid)
       program_ram[{copy_thread, copy_index}] <= copy_word;
-    f1_word <= program_ram[{f0_thread, f0_addr}];
+    f1_word <= program_ram[{f0_thread, fetch_addr[f0_thread]}];
   end
 
   always_ff @(posedge verify_clk or negedge verify_rst_n) begin
     if (!verify_rst_n) begin
-      f1_valid   <= 1'b0;
-      f2_valid   <= 1'b0;
-      fetch_last <= '0;
+      f1_valid    <= 1'b0;
+      f2_valid    <= 1'b0;
+      f3_leave    <= 1'b0;
+      fetch_last  <= '0;
+      fetch_ready <= '0;
     end else begin
-      f1_valid <= |fetch_want;
+      fetch_ready <= fetch_want;
+      f1_valid <= f0_go;
       f2_valid <= f1_valid;
-      if (|fetch_want)
+      f3_leave <= f2_live && fd_state != S_FETCH;
+      if (f0_go)
         fetch_last <= f0_thread;
     end
   end
 
   always_ff @(posedge verify_clk) begin
     f1_thread <= f0_thread;
-    f1_entry  <= f0_entry;
-    f1_end    <= !pop[f0_thread] && left[f0_thread] == 0 && issued[f0_thread] == 0 && pc[f0_thread] > last[f0_thread];
+    f1_pop    <= pop[f0_thread];
+    f1_end    <= !pop[f0_thread] && left[f0_thread] == 0 && issued[f0_thread] == 0 && at_end[f0_thread];
     f2_thread <= f1_thread;
-    f2_entry  <= f1_entry;
+    f2_pop    <= f1_pop;
+    f2_entry  <= stack_ram[{f1_thread, 5'(depth[f1_thread] - 6'd1)}];
     f2_end    <= f1_end;
+    f3_thread <= f2_thread;
     f2_word   <= f1_word;
   end
 
@@ -348,7 +364,15 @@ module verifier_cluster
     fd_byte.outside = p < -13'(signed'({1'b0, prefix_bytes})) ||
                       p + 13'(signed'({1'b0, ins[27:24]})) > 13'(signed'({2'b0, payload_bytes}));
 
-    if (f2_end) begin
+    if (f2_pop) begin
+      // return to the content on top of the stack and resume after its match
+      fd_pop    = 1'b0;
+      fd_resume = 1'b1;
+      fd_depth  = depth[t] - 6'd1;
+      fd_pc     = 7'(f2_entry[30:25]);
+      fd_pos    = 13'(signed'(f2_entry[24:12])) + 13'sd1;
+      fd_limit  = 13'(signed'(f2_entry[11:0]));
+    end else if (f2_end) begin
       fd_state   = S_DONE;
       fd_outcome = OUT_MATCH;
     end else if (left[t] == 0) begin
@@ -357,18 +381,7 @@ module verifier_cluster
       fd.ins   = w;
       fd.count = '0;
       fd_left  = '0;
-      if (pop[t]) begin
-        fd_pop        = 1'b0;
-        fd_resume     = 1'b1;
-        fd_depth      = depth[t] - 6'd1;
-        fd.content_pc = f2_entry[30:25];
-        fd_pc         = 7'(f2_entry[30:25]) + 7'd1;
-        fd_pos        = 13'(signed'(f2_entry[24:12])) + 13'sd1;
-        fd_limit      = 13'(signed'(f2_entry[11:0]));
-      end else begin
-        fd.content_pc = pc[t][5:0];
-        fd_resume     = 1'b0;
-      end
+      fd.content_pc = pc[t][5:0];
       case (opcode)
         OP_RULE:
           if ((w[30:29] == 2'd1 && !tcp[t]) || (w[30:29] == 2'd2 && tcp[t]) || w[30:29] == 2'd3) begin
@@ -472,7 +485,7 @@ module verifier_cluster
   end
 
   // execute stage a: pick a thread whose lines are present
-  logic [T-1:0] exec_want;
+  logic [T-1:0] exec_want, exec_ready, exec_pick;
   logic [2:0]   exec_last;
   logic [2:0]   xa_thread;
   logic         xb_valid, xc_valid, xd_valid;
@@ -484,20 +497,25 @@ module verifier_cluster
     for (int t = 0; t < T; t++)
       exec_want[t] = state[t] == S_EXEC && !killed[t] &&
                      (xnoline[t] || (have0[t] && (!xspan[t] || have1[t])));
-    xa_thread = rotate_pick(exec_want, exec_last);
+    exec_pick = exec_ready & ~killed;
+    if (xb_valid)
+      exec_pick[xb.thread] = 1'b0;
+    xa_thread = rotate_pick(exec_pick, exec_last);
   end
 
   always_ff @(posedge verify_clk or negedge verify_rst_n) begin
     if (!verify_rst_n) begin
-      xb_valid  <= 1'b0;
-      xc_valid  <= 1'b0;
-      xd_valid  <= 1'b0;
-      exec_last <= '0;
+      xb_valid   <= 1'b0;
+      xc_valid   <= 1'b0;
+      xd_valid   <= 1'b0;
+      exec_last  <= '0;
+      exec_ready <= '0;
     end else begin
-      xb_valid <= |exec_want;
+      exec_ready <= exec_want;
+      xb_valid <= |exec_pick;
       xc_valid <= xb_valid;
       xd_valid <= xc_valid;
-      if (|exec_want)
+      if (|exec_pick)
         exec_last <= xa_thread;
     end
   end
@@ -845,9 +863,12 @@ module verifier_cluster
   end
 
   // payload reads
-  logic [T-1:0] line_want;
-  logic [T-1:0] ahead_want;
+  logic [T-1:0] line_want, line_ready, line_pick;
+  logic [T-1:0] ahead_want, ahead_ready, ahead_pick;
   logic [T-1:0] first_missing;
+  logic [T-1:0] line_slot_ready;
+  logic [T-1:0][10:0] line_number_ready;
+  logic         line_taken;
   logic [2:0]   line_last;
   logic [2:0]   line_thread;
   logic         line_slot;
@@ -864,26 +885,44 @@ module verifier_cluster
                      (first_missing[t] || (xspan[t] && !have1[t] && !slot_pend[t][s1]));
       ahead_want[t] = ahead[t] && !killed[t] && !slot_pend[t][ahead_line[t][0]];
     end
-    if (|line_want) begin
-      line_thread = rotate_pick(line_want, line_last);
-      line_slot   = first_missing[line_thread] ? need_line[line_thread][0] : ~need_line[line_thread][0];
-      line_number = first_missing[line_thread] ? need_line[line_thread] : 11'(need_line[line_thread] + 11'd1);
+    line_pick  = line_ready & ~killed;
+    ahead_pick = ahead_ready & ahead & ~killed;
+    if (line_taken) begin
+      line_pick[line_last]  = 1'b0;
+      ahead_pick[line_last] = 1'b0;
+    end
+    if (|line_pick) begin
+      line_thread = rotate_pick(line_pick, line_last);
+      line_slot   = line_slot_ready[line_thread];
+      line_number = line_number_ready[line_thread];
     end else begin
-      line_thread = rotate_pick(ahead_want, line_last);
+      line_thread = rotate_pick(ahead_pick, line_last);
       line_slot   = ahead_line[line_thread][0];
       line_number = ahead_line[line_thread];
     end
-    line_load   = (|line_want || |ahead_want) && (!req_valid || rd_gnt);
+    line_load   = (|line_pick || |ahead_pick) && (!req_valid || rd_gnt);
   end
 
   assign rd_req = req_valid;
 
   always_ff @(posedge verify_clk or negedge verify_rst_n) begin
     if (!verify_rst_n) begin
-      req_valid <= 1'b0;
-      ret_valid <= '0;
-      line_last <= '0;
+      req_valid   <= 1'b0;
+      ret_valid   <= '0;
+      line_last   <= '0;
+      line_ready  <= '0;
+      ahead_ready <= '0;
+      line_taken  <= 1'b0;
+      line_slot_ready   <= '0;
+      line_number_ready <= '0;
     end else begin
+      line_ready  <= line_want;
+      ahead_ready <= ahead_want;
+      line_taken  <= line_load;
+      for (int t = 0; t < T; t++) begin
+        line_slot_ready[t]   <= first_missing[t] ? need_line[t][0] : ~need_line[t][0];
+        line_number_ready[t] <= first_missing[t] ? need_line[t] : 11'(need_line[t] + 11'd1);
+      end
       ret_valid <= {ret_valid[2:0], req_valid && rd_gnt};
       if (line_load) begin
         req_valid <= 1'b1;
@@ -908,13 +947,17 @@ module verifier_cluster
 
   // thread state
   logic [2:0]   result_last;
-  logic [T-1:0] result_want;
+  logic [T-1:0] result_want, result_ready, result_pick;
+  logic         result_taken;
   logic [2:0]   result_thread;
 
   always_comb begin
     for (int t = 0; t < T; t++)
       result_want[t] = state[t] == S_DONE && !reading[t] && issued[t] == 0;
-    result_thread = rotate_pick(result_want, result_last);
+    result_pick = result_ready;
+    if (result_taken)
+      result_pick[result_last] = 1'b0;
+    result_thread = rotate_pick(result_pick, result_last);
   end
 
   always_ff @(posedge verify_clk or negedge verify_rst_n) begin
@@ -930,6 +973,7 @@ module verifier_cluster
       pc          <= '0;
       left        <= '0;
       issued      <= '0;
+      fetch_addr  <= '0;
       need_line   <= '0;
       ahead       <= '0;
       ahead_line  <= '0;
@@ -949,13 +993,17 @@ module verifier_cluster
       slot_ok     <= '0;
       slot_pend   <= '0;
       slot_line   <= '0;
-      res_valid   <= 1'b0;
-      res         <= '0;
-      result_last <= '0;
+      res_valid    <= 1'b0;
+      res          <= '0;
+      result_last  <= '0;
+      result_ready <= '0;
+      result_taken <= 1'b0;
     end else begin
       // words in flight in the fetch unit
       for (int t = 0; t < T; t++)
-        issued[t] <= issued[t] + 2'(|fetch_want && f0_thread == 3'(t)) - 2'(f2_valid && f2_thread == 3'(t));
+        issued[t] <= issued[t] + 2'(f0_go && f0_thread == 3'(t)) - 2'(f2_valid && f2_thread == 3'(t));
+      if (f0_go && !pop[f0_thread])
+        fetch_addr[f0_thread] <= fetch_addr[f0_thread] + 6'd1;
 
       if (f2_live) begin
         state[f2_thread]   <= fd_state;
@@ -973,8 +1021,11 @@ module verifier_cluster
         xnoline[f2_thread] <= fd_xnoline;
         need_line[f2_thread] <= fd_need;
         byte_fresh[f2_thread] <= 1'b1;
+        // words issued past the end of the instruction are dropped and fetched again
+        if (f2_pop || fd_state != S_FETCH)
+          fetch_addr[f2_thread] <= fd_pc[5:0];
       end
-      if (|exec_want)
+      if (|exec_pick)
         state[xa_thread] <= S_EXECUTING;
       if (xb_ahead) begin
         ahead[xb.thread]      <= 1'b1;
@@ -999,7 +1050,7 @@ module verifier_cluster
 
       // line slots
       if (line_load) begin
-        if (!(|line_want))
+        if (!(|line_pick))
           ahead[line_thread] <= 1'b0;
         slot_ok[line_thread][line_slot]   <= 1'b0;
         slot_pend[line_thread][line_slot] <= 1'b1;
@@ -1021,9 +1072,12 @@ module verifier_cluster
       end
 
       // results
+      result_ready <= result_want;
+      result_taken <= 1'b0;
       if (res_valid && res_ready)
         res_valid <= 1'b0;
-      if (|result_want && (!res_valid || res_ready)) begin
+      if (|result_pick && (!res_valid || res_ready)) begin
+        result_taken <= 1'b1;
         res_valid    <= 1'b1;
         res.thread   <= result_thread;
         res.port     <= port[result_thread];
@@ -1045,6 +1099,7 @@ module verifier_cluster
         pfx_line[start_thread] <= start_ctx.pfx_line;
         tcp[start_thread]      <= start_ctx.tcp;
         pc[start_thread]       <= '0;
+        fetch_addr[start_thread] <= '0;
         left[start_thread]     <= '0;
         pop[start_thread]      <= 1'b0;
         resume[start_thread]   <= 1'b0;

@@ -634,7 +634,9 @@ def link(rules, rng, traffic, options):
 
 def repeat(rules, rng, traffic, options):
     groups = rules.by_fingerprint()
-    best = max(groups.items(), key=lambda item: (len(item[1]), -len(item[1][0].fast.pattern)))
+    shortest = min(len(r.fast.pattern) for r in rules.rules)
+    best = max((item for item in groups.items() if min(len(r.fast.pattern) for r in item[1]) == shortest),
+               key=lambda item: len(item[1]))
     rule = min(best[1], key=lambda r: len(r.fast.pattern))
     unit = rule.fast.pattern
     count = options.frames or 40
@@ -647,7 +649,8 @@ def repeat(rules, rng, traffic, options):
             if number % 4 == 0:
                 traffic.add(p, flow.segment(body), "repeated fast pattern")
             else:
-                traffic.add(p, normal.segment(bytes([0xEE]) * rng.randint(6, room)), "plain")
+                plain = rng.randint(6, normal.payload_room(1518))
+                traffic.add(p, normal.segment(bytes([0xEE]) * plain), "plain")
     traffic.notes["pattern"] = unit.hex()
     traffic.notes["rules sharing the fingerprint"] = len(best[1])
 

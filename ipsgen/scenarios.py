@@ -401,7 +401,7 @@ def straddle(rules, rng, traffic, options):
     traffic.notes["splits"] = dict(made)
 
 
-def pattern_rule(rules, rng):
+def pattern_rules(rules):
     candidates = straddle_rules(rules, 400)
     if not candidates:
         raise SystemExit("no single-content TCP rule without position limits in the rule file")
@@ -409,7 +409,7 @@ def pattern_rule(rules, rng):
 
 
 def reorder(rules, rng, traffic, options):
-    candidates = pattern_rule(rules, rng)
+    candidates = pattern_rules(rules)
     port = PortCycle()
     ports = flow_port_counter(rng)
     for number in range(options.limit or 60):
@@ -423,19 +423,13 @@ def reorder(rules, rng, traffic, options):
         split = max(1, len(pattern) // 2)
         pieces = [filler * 20 + pattern[:split], pattern[split:] + filler * 10 + pattern[:split],
                   pattern[split:] + filler * 12, filler * 16 + pattern + filler * 4]
+        # every seventh flow wraps its sequence numbers inside the second piece
+        seq = (1 << 32) - len(pieces[0]) - 3 if number % 7 == 3 else flow.seq
         starts = []
-        seq = flow.seq
         for piece in pieces:
             starts.append(seq)
             seq = (seq + len(piece)) & 0xFFFFFFFF
         case = number % 6
-        if number % 7 == 3:
-            flow.seq = (1 << 32) - len(pieces[0]) - 3
-            starts = []
-            seq = flow.seq
-            for piece in pieces:
-                starts.append(seq)
-                seq = (seq + len(piece)) & 0xFFFFFFFF
         if case == 0:
             order, label = [0, 2, 1, 3], "out of order"
         elif case == 1:
@@ -499,7 +493,7 @@ def solve_bucket(base, target):
 
 def churn(rules, rng, traffic, options):
     flows_total = options.flows or 100000
-    payload_rules = pattern_rule(rules, rng)
+    payload_rules = pattern_rules(rules)
     server = address("10.1.0.10")
     created = []
     for number in range(flows_total):
@@ -584,7 +578,7 @@ def case(rules, rng, traffic, options):
 
 
 def link(rules, rng, traffic, options):
-    rule = pattern_rule(rules, rng)[0]
+    rule = pattern_rules(rules)[0]
     pattern = rule.fast.pattern
     body = b"link " + pattern + b" end"
 
@@ -656,7 +650,7 @@ def repeat(rules, rng, traffic, options):
 
 
 def lockstep(rules, rng, traffic, options):
-    candidates = pattern_rule(rules, rng)
+    candidates = pattern_rules(rules)
     sequence = []
     flows = [Flow(address("192.168.20.1") + n, address("10.4.0.1"), 5000 + n, 80) for n in range(8)]
     for number in range(options.frames or 400):
@@ -675,7 +669,7 @@ def lockstep(rules, rng, traffic, options):
 
 
 def backtoback(rules, rng, traffic, options):
-    candidates = [r for r in pattern_rule(rules, rng) if r.proto != "udp"]
+    candidates = [r for r in pattern_rules(rules) if r.proto != "udp"]
     rule = candidates[0]
     pattern = rule.fast.pattern
     length = len(pattern)
@@ -784,7 +778,7 @@ def load(rules, rng, traffic, options):
 
 def ci(rules, rng, traffic, options):
     fingerprints = rules.by_fingerprint()
-    candidates = pattern_rule(rules, rng)
+    candidates = pattern_rules(rules)
     alerting = [r for r in candidates if r.action == "alert"] or candidates
     dropping = [r for r in rules.rules if r.action == "drop"]
     count = options.frames or 240

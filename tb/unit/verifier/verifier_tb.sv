@@ -143,6 +143,31 @@ module verifier_tb;
   int state_cycles [8];
   int total_steps;
 
+  // cancels: 1 while the program is copied, 2 in the cycle after a read of
+  // the frame is granted, larger values that many cycles after the start
+  int granted_case;
+
+  always @(posedge verify_clk)
+    granted_case <= (rd_req && rd_gnt) ? owner[rd_addr] : -1;
+
+  always @(negedge verify_clk) begin
+    cancel_valid = 0;
+    for (int t = 0; t < 8; t++) begin
+      int n, after;
+      n = thread_case[t];
+      if (n < 0 || cancel_sent[t] || cancel_valid || fault == 6)
+        continue;
+      after = cases[n].cancel_after;
+      if ((after == 1 && cycle >= started_at[t] + 1) || (after == 2 && granted_case == n) ||
+          (after > 2 && cycle >= started_at[t] + after)) begin
+        cancel_sent[t] = 1;
+        cancel_valid = 1;
+        cancel.port = 2'(cases[n].port);
+        cancel.frame_no = 16'(cases[n].frame_no);
+      end
+    end
+  end
+
   function automatic int outstanding_for(input int number);
     int count;
     count = 0;
@@ -181,18 +206,7 @@ module verifier_tb;
       start_valid = 0;
       copy_valid = 0;
       copy_last = 0;
-      cancel_valid = 0;
       res_ready = ($urandom % 100) < 80;
-
-      // cancels that are due
-      for (int t = 0; t < 8; t++)
-        if (thread_case[t] >= 0 && cases[thread_case[t]].cancel_after > 1 && !cancel_sent[t] &&
-            cycle >= started_at[t] + cases[thread_case[t]].cancel_after && fault != 6 && !cancel_valid) begin
-          cancel_sent[t] = 1;
-          cancel_valid = 1;
-          cancel.port = 2'(cases[thread_case[t]].port);
-          cancel.frame_no = 16'(cases[thread_case[t]].frame_no);
-        end
 
       // start the next case on a free thread and copy its words
       free = -1;
@@ -232,16 +246,9 @@ module verifier_tb;
         for (int i = 0; i < c.words; i++) begin
           @(negedge verify_clk);
           start_valid = 0;
-          cancel_valid = 0;
-          if (c.cancel_after == 1 && i == 0 && fault != 6) begin
-            cancel_valid = 1;
-            cancel.port = 2'(c.port);
-            cancel.frame_no = 16'(c.frame_no);
-          end
           while (($urandom % 100) < gap_percent) begin
             copy_valid = 0;
             @(negedge verify_clk);
-            cancel_valid = 0;
           end
           copy_valid = 1;
           copy_thread = 3'(free);

@@ -219,6 +219,8 @@ module verifier_cluster
   logic         f3_leave;
   logic [2:0]   f3_thread;
   logic [30:0]  f2_entry;
+  logic         f2_live;
+  state_e       fd_state;
   fetch_t       f2_rec;
   logic [35:0]  f1_word, f2_word;
 
@@ -275,7 +277,6 @@ module verifier_cluster
   end
 
   // fetch stage 2: decode or absorb the word
-  logic f2_live;
 
   // words that reach a thread after it left the fetch state are dropped
   assign f2_rec  = fetch_ram[f2_thread];
@@ -284,7 +285,6 @@ module verifier_cluster
   fetch_t      fd;
   byte_t       fd_byte;
   logic [10:0] fd_need;
-  state_e      fd_state;
   outcome_e    fd_outcome;
   logic [6:0]  fd_pc;
   logic [4:0]  fd_left;

@@ -490,6 +490,13 @@ def test_syn_restarts_the_sequence(tmp_path):
     assert run.counters["parser0.syn_restarts"] == 1 and run.counters["parser0.in_order"] == 2
 
 
+def test_syn_payload_counts_one_more(tmp_path):
+    run = flow_run(tmp_path, [(b"." * 5 + b"abcd", 500, SYN), (b"efgh" + b"." * 20, 510, ACK | PSH)])
+    assert run.statuses(0) == ["NEW", "HIT"]
+    assert run.alerted_sids(0, 1) == [1]
+    assert run.counters["parser0.in_order"] == 1
+
+
 def test_sequence_wraps_modulo_2_32(tmp_path):
     run = flow_run(tmp_path, [(b"." * 16 + b"abcd", 0xFFFFFFF0, ACK | PSH), (b"efgh" + b"." * 20, 4, ACK | PSH)])
     assert run.alerted_sids(0, 1) == [1]

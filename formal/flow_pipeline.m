@@ -419,27 +419,10 @@ ruleset ready: boolean; pick: port_t do
     & (pick = 0 | (req[0].valid & req[1].valid))
   ==>
   var s: slot_t; x: way_t; done: boolean; p: port_t; complete: boolean; back: boolean;
+      collecting: boolean;
   begin
     complete := slot[0].valid & slot[0].beats = BEATS;
-
-    -- read word into the oldest slot still collecting, a patched way keeps its patch
-    if (slot[0].valid & slot[0].beats < BEATS) | (slot[1].valid & slot[1].beats < BEATS) then
-      s := receiving_slot();
-      x := slot[s].beats / 2;
-      if !slot[s].patched[x] then
-        if slot[s].beats % 2 = 0 then
-          back := slot[s].buf[x].back_gen;
-          slot[s].buf[x] := slot[s].sram[x];
-          slot[s].buf[x].back_gen := back;
-        else
-          slot[s].buf[x].back_gen := slot[s].sram[x].back_gen;
-        endif;
-      endif;
-      slot[s].beats := slot[s].beats + 1;
-      if slot[s].beats = BEATS then
-        undefine slot[s].sram;
-      endif;
-    endif;
+    collecting := (slot[0].valid & slot[0].beats < BEATS) | (slot[1].valid & slot[1].beats < BEATS);
 
     done := false;
 
@@ -517,6 +500,25 @@ ruleset ready: boolean; pick: port_t do
         blk_valid := false;
         undefine blk_flow;
         done := true;
+      endif;
+    endif;
+
+    -- read word into the oldest slot still collecting, a patch in the same clock wins
+    if collecting then
+      s := receiving_slot();
+      x := slot[s].beats / 2;
+      if !slot[s].patched[x] then
+        if slot[s].beats % 2 = 0 then
+          back := slot[s].buf[x].back_gen;
+          slot[s].buf[x] := slot[s].sram[x];
+          slot[s].buf[x].back_gen := back;
+        else
+          slot[s].buf[x].back_gen := slot[s].sram[x].back_gen;
+        endif;
+      endif;
+      slot[s].beats := slot[s].beats + 1;
+      if slot[s].beats = BEATS then
+        undefine slot[s].sram;
       endif;
     endif;
   end;

@@ -63,16 +63,37 @@ module flow_engine
   endfunction
 
   // bucket index, CRC-32/IEEE of the 13 key bytes in network order, halves folded
-  function automatic logic [15:0] bucket_of(input tuple_t t);
-    logic [103:0] bytes;
-    logic [31:0]  crc;
-    bytes = t;
+  function automatic logic [15:0] hash_serial(input logic [103:0] bytes);
+    logic [31:0] crc;
     crc = '1;
     for (int i = 12; i >= 0; i--)
       for (int j = 0; j < 8; j++)
         crc = {1'b0, crc[31:1]} ^ ((crc[0] ^ bytes[8*i+j]) ? 32'hEDB88320 : 32'h0);
     crc = ~crc;
     return crc[15:0] ^ crc[31:16];
+  endfunction
+
+  // The hash is affine in the key bits, so each bucket bit is built as one flat
+  // parity of its key bits. The serial form above only sets up these masks.
+  localparam logic [15:0] HASH_ZERO = hash_serial('0);
+
+  function automatic logic [15:0][103:0] hash_rows();
+    logic [15:0][103:0] rows;
+    logic [15:0]        column;
+    for (int i = 0; i < 104; i++) begin
+      column = hash_serial(104'(1) << i) ^ HASH_ZERO;
+      for (int k = 0; k < 16; k++) rows[k][i] = column[k];
+    end
+    return rows;
+  endfunction
+
+  localparam logic [15:0][103:0] HASH_ROWS = hash_rows();
+
+  function automatic logic [15:0] bucket_of(input tuple_t t);
+    logic [15:0] bucket;
+    for (int k = 0; k < 16; k++)
+      bucket[k] = HASH_ZERO[k] ^ ^(t & HASH_ROWS[k]);
+    return bucket;
   endfunction
 
   // tables

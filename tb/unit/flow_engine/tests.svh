@@ -47,6 +47,41 @@
     check_bucket(flow_e);
   endtask
 
+  // four ports each with a write-back and then a lookup, all presented in one cycle
+  int worst_latency = 0;
+
+  task automatic test_full_load();
+    tuple_t flows [4];
+    flow_rsp_t answer [4];
+    test_name = "full load";
+    for (int p = 0; p < 4; p++) begin
+      flows[p] = make_tuple(70 + p, 9000 + p);
+      lookup(p, flows[p], answer[p]);
+    end
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 4; p++)
+        fork
+          automatic int q = p;
+          begin
+            realtime start;
+            writeback(q, 32'(round * 100 + q), 16, 1'b0);
+            start = $realtime;
+            lookup(q, flows[q], answer[q]);
+            expect_status(answer[q], FS_HIT, "lookup under load");
+            if (int'(($realtime - start) / 8.0) > worst_latency)
+              worst_latency = int'(($realtime - start) / 8.0);
+          end
+        join_none
+      wait fork;
+    end
+    for (int p = 0; p < 4; p++) release_record(p);
+    drain();
+    $display("worst lookup latency behind four write-backs and three lookups: %0d cycles",
+             worst_latency);
+    if (worst_latency > 72)
+      fail($sformatf("lookup latency %0d cycles above the 72 derived", worst_latency));
+  endtask
+
   initial begin
     flow_rsp_t answer, other;
 
@@ -136,6 +171,7 @@
 
     test_release_first();
     test_back_to_back();
+    test_full_load();
 
     // block of a free record, of an owned record, and of a missing key
     test_name = "block";

@@ -1,0 +1,236 @@
+Flow-engine ownership protocol
+==============================
+
+Engine
+------
+
+The flow engine serves the four flow clients and the block requests of
+inline egress in ``core_clk``. It takes at most one action per cycle, in
+this order of priority:
+
+#. issue the write decided by a lookup or block (4 words),
+#. decide the oldest probe whose 8 bucket words have arrived,
+#. serve a write-back or release, round robin over the ports,
+#. begin a clear, answer a lookup or block during a clear, end a clear,
+   or issue a sweep write,
+#. issue the bucket read of the staged probe,
+#. stage the next lookup or block, round robin over the four ports and
+   egress, only while no write-back or release waits.
+
+A lookup or block is a probe. It is staged with its tuple, hashed in the
+next cycle and then issues its 8-word read into one of two probe slots.
+The oldest slot decides once its words are in, computes the status, the
+way and the record to write, answers the client and updates the owner
+table and the epoch. A write-back is served in the cycle it is taken. Its
+4-word write is issued in that cycle and its ownership is released, so the
+next lookup of the same port always reads the written record.
+
+The owner table has one entry per port with the bucket, way, age and
+tuple of the owned record and a pending-block bit. The epoch advances on
+every lookup served, CLEARING answers included, and both the epoch and
+the owner table restart from zero at a reset of ``core_clk``.
+
+Two rules keep a probe consistent with the service order:
+
+* A probe issues its read only when no other probe and no decided write
+  of the same bucket is in flight. One probe per bucket is in flight at
+  any time.
+* A write-back served while a probe of its bucket is in flight is also
+  written into that probe's word buffer, and the way is marked patched. A
+  read word that arrives for a patched way is dropped, so the probe decides
+  on the record that the write-back left.
+
+Service order
+-------------
+
+The operation log lists each operation in the cycle it is served. A
+lookup and a block are served when they decide, a write-back and a release
+when they are taken, and ``CB`` and ``CE`` when the clear begins and when
+its last sweep write has been issued. Every outcome follows from replaying
+the log in order with the rules of the interface manual and the rules
+below.
+
+===================================  ==============================================
+Case                                 Rule
+===================================  ==============================================
+block of an unowned record           ``blocked`` is set and the record is written
+block of an owned record             ``blocked`` is set and the record is written,
+                                     and the owner's write-back writes ``blocked``
+                                     as the OR of its request and the block, a
+                                     SYN write-back included
+block of an absent key               no change
+write-back or release without        served and logged, no change (a record
+ownership                            orphaned by a clear)
+clear begins                         every record is invalid and every owner
+                                     entry is dropped
+during a clear                       lookups answer CLEARING and count, blocks,
+                                     write-backs and releases change nothing
+lookup of a record that the port     BUSY, possible only for a client that
+itself owns                          breaks the hold rule
+===================================  ==============================================
+
+Because the receive port is part of the key, a lookup can only match a
+record of its own port. With the hold rule of the flow clients BUSY is
+therefore never answered, and the models confirm it.
+
+The block rule is a decision of this design. The engine cannot tell a
+SYN write-back from another one, so a block that arrives while the record
+is owned survives the owner's write-back even when the owner is a SYN that
+restarts the flow. The alternative would lose the block whenever a
+non-SYN write-back carries the ``blocked`` value read before the block. A
+``restart`` bit in ``flow_req_t`` would let a SYN write-back override the
+pending block.
+
+Counters
+--------
+
+====  ======================  ==========================================
+Reg   Counter                 Counts
+====  ======================  ==========================================
++0    lookups                 every lookup served, CLEARING included
++4    hits                    HIT
++8    misses                  NEW and REFUSED
++C    installs                NEW
++10   evictions               NEW over a valid victim
++14   refused                 REFUSED
++18   busy                    BUSY
++1C   writebacks              write-backs served
++20   releases                releases served
++24   clears                  clears begun
++28   lookups_during_clear    CLEARING
++2C   blocks                  blocks served
+====  ======================  ==========================================
+
+Lookup latency
+--------------
+
+The SRAM controller takes the next command in the last cycle of a burst,
+so bursts follow each other without a gap, except for one idle cycle
+before a write that follows a read. A read word reaches the engine 7
+cycles after it is issued. A probe decides in the cycle after its eighth
+word and the response is registered one cycle later.
+
+The worst case at full load is a lookup presented just after another
+probe has issued its read, with the write-backs of all four ports and the
+lookups of the three other ports ahead of it. Each lookup ahead costs at
+most 13 bus cycles (8 read, 1 turnaround, 4 write).
+
+====================================================  ======
+Item                                                  Cycles
+====================================================  ======
+read of the probe in flight                           8
+turnaround before the writes                          1
+four write-backs                                      16
+write decided by the probe in flight                  4
+three lookups ahead                                   39
+own read                                              8
+return of the last word                               7
+decision and response                                 2
+total                                                 85
+====================================================  ======
+
+The worst lookup latency is therefore 85 cycles (0.68 us, 85 byte times
+at line rate). Without the probe in flight the same sum gives 72 cycles,
+and the unit testbench, which presents four write-backs and four lookups
+in one cycle, measures 69 and fails above 72.
+
+At 64-byte frames the four ports bring one lookup every 21 cycles. A
+lookup with its write and a write-back need 17 bus cycles (81%).
+
+SRAM controller
+---------------
+
+The controller forwards ``sram_clk`` inverted through ODDRX1F, so each
+device samples in the middle of the address and data eye. Address,
+control and write data leave through ODDRX1F registers, write data two
+cycles after its address. Read data is captured with IDDRX1F in
+``sram_capture_clk``, whose edge is placed 2 ns after ``core_clk``, and
+taken into ``core_clk`` on the next edge. The read delay of 7 cycles
+assumes that ODDRX1F drives its input two edges after taking it and that
+IDDRX1F presents a sample one edge after taking it. The output enable is a
+fabric register delayed to match.
+
+The burst engine has no reset. A core reset stops it from taking new
+commands and from returning read words, but a burst it has started always
+runs to its end. The pin model checks that every write after a read is
+separated by an idle cycle, that control and write data are never unknown
+on a selected cycle and that the burst-advance mode is never used. The
+unit testbench also fails if the controller enables its drivers while the
+SRAM drives the bus.
+
+Models
+------
+
+Both models have two ports, one bucket of two ways and three flows (a and
+c on port 0, b on port 1), with the epoch cut to 2 bits. Clients present
+one request at a time, take each response at once and may write back with
+or without SYN. ``formal/run.sh`` runs both with rumur and fails on any
+error or after five minutes.
+
+================  ====================================  ==========  =======
+Model             Contents                              States      Time
+================  ====================================  ==========  =======
+flow_messages     messages (lookup, response,           1,276,912   24 s
+                  write-back, release, block, clear)
+                  served atomically, a message that
+                  the receiving state does not expect
+                  is an error
+flow_pipeline     one clock per step, with the owner    2,751,066   76 s
+                  table, epoch, stage, two probe
+                  slots with their word buffers and
+                  patch bits, the decided write and
+                  the SRAM, against a reference table
+                  updated in service order
+================  ====================================  ==========  =======
+
+=====================================  ===========================================
+Check                                  Property
+=====================================  ===========================================
+one owner per record                   no two ports own one way
+owned record kept                      an owned way holds the owner's flow
+block kept                             a block served during an ownership
+                                       survives the owner's write-back
+record at every decision               each decision sees exactly the reference
+                                       record of both ways, never torn, stale or
+                                       misplaced
+SRAM against the reference             with the decided write applied, the SRAM
+                                       equals the reference table
+write-backs first                      no lookup is staged while a write-back or
+                                       release waits
+liveness                               every request, block and clear completes
+busy                                   BUSY is never answered
+=====================================  ===========================================
+
+Counterexamples
+---------------
+
+Each design change below was checked by planting it in a copy of a model,
+and each trace became a directed test in ``tb/unit/flow_engine``.
+
+====================================  ==============================  ===========================
+Fault planted                         Model result                    Directed test
+====================================  ==============================  ===========================
+write-back not written into a probe   stale record at a decision      write-back during a block
+in flight                                                             read, 16 delays
+read word written over a patch        torn record at a decision       write-back during a lookup
+                                                                      read, 16 delays
+block not kept through the            block lost to a write-back      block
+write-back
+no bucket interlock                   stale record at a decision      two lookups of one bucket
+lookup staged ahead of a waiting      lookup taken ahead of a         release ahead of lookups
+write-back                            write-back
+owned way taken as victim             two owners of one record        refused
+owner kept across a clear             undefined owned way             clear
+decision one word early               undefined read word             covered by every lookup
+====================================  ==============================  ===========================
+
+What the models leave out
+-------------------------
+
+The models have one bucket, so the second probe slot and the epoch order
+between buckets are exercised only by the unit testbench. The pipeline
+model returns a bucket in four half-record words instead of eight words,
+issues reads after a nondeterministic wait for the command port and
+returns words one per step. It leaves out the clear, which only the
+message model and the unit testbench cover, and it blocks only flow a.
+The hash, the key compare width and the counters are not modelled.

@@ -1,0 +1,57 @@
+#!/bin/sh
+# plants one fault at a time in copies of the flow engine and the sram controller
+# and fails unless the unit testbench catches every one
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out=${OUT:-$root/build/flow/mutants}
+mkdir -p "$out"
+missed=0
+
+plant() {
+  name=$1
+  file=$2
+  shift 2
+  rm -rf "$out/$name"
+  mkdir -p "$out/$name"
+  cp "$root/rtl/flow_engine.sv" "$root/rtl/sram_ctrl.sv" "$out/$name/"
+  for expression in "$@"; do
+    sed -i "$expression" "$out/$name/$file"
+  done
+  if cmp -s "$out/$name/$file" "$root/rtl/$file"; then
+    echo "$name: not planted"
+    missed=1
+    return
+  fi
+  if RTL="$out/$name" OUT="$out/$name/sim" "$here/run.sh" > "$out/$name/run.log" 2>&1; then
+    echo "$name: MISSED"
+    missed=1
+  else
+    echo "$name: caught, $(grep -m1 'FAIL\|sram_nobl' "$out/$name/run.log" | sed 's/^ *//')"
+  fi
+}
+
+plant no_patch flow_engine.sv 's/release_patch\[s\] = action == ACT_RELEASE/release_patch[s] = 1'"'"'b0 \&\& action == ACT_RELEASE/'
+plant beat_over_patch flow_engine.sv 's/if (fill_ok \&\& !slot_patched\[fill\]\[fill_word\[2\]\])/if (fill_ok)/'
+plant block_lost flow_engine.sv 's/req\[release_port\].blocked || own_block\[release_port\]/req[release_port].blocked/'
+plant lookup_first flow_engine.sv 's/!release_any \&\& probe_any/probe_any/'
+plant no_interlock flow_engine.sv 's/stage_conflict = write_valid \&\& write_addr\[18:3\] == stage_bucket;/stage_conflict = 1'"'"'b0;/' 's/        stage_conflict = 1'"'"'b1;/        stage_conflict = 1'"'"'b0;/'
+plant victim_younger flow_engine.sv 's/victim_way = way_elapsed\[1\] > way_elapsed\[0\];/victim_way = way_elapsed[1] < way_elapsed[0];/'
+plant hash_uncomplemented flow_engine.sv 's/    crc = ~crc;/    crc = crc;/'
+plant clear_keeps_owner flow_engine.sv '/ACT_CLEAR_BEGIN: begin/,/end/{/own_valid     <= /d}'
+plant epoch_frozen flow_engine.sv 's/            epoch <= epoch + 6'"'"'d1;/            epoch <= epoch;/'
+plant no_turnaround sram_ctrl.sv 's/hold          <= sc_cmd_write \&\& remaining == 4'"'"'d1 \&\& !burst_write;/hold          <= 1'"'"'b0;/'
+plant reset_cuts_burst sram_ctrl.sv 's/end else if (remaining != 4'"'"'d0) begin/end else if (remaining != 4'"'"'d0 \&\& run) begin/'
+plant stale_words_after_reset sram_ctrl.sv 's/beat_deliver <= burst_deliver \&\& run;/beat_deliver <= burst_deliver;/' '/if (!run)$/,+1d' 's/read_pipe   <= run ? /read_pipe   <= 1 ? /'
+plant read_delay_short sram_ctrl.sv 's/localparam int READ_DELAY = 7;/localparam int READ_DELAY = 6;/'
+plant enable_early sram_ctrl.sv 's/dq_oe <= write_pipe\[2\];/dq_oe <= write_pipe[1];/'
+
+# the comparison against the replayed log, with a wrong reference outcome
+if OUT="$out/inject/sim" "$here/run.sh" +inject=status > "$out/inject.log" 2>&1; then
+  echo "reference status: MISSED"
+  missed=1
+else
+  echo "reference status: caught, $(grep -m1 'FAIL' "$out/inject.log" | sed 's/^ *//')"
+fi
+
+exit $missed

@@ -51,4 +51,868 @@ module parser
   // counters in the order of the PARSER register block
   output logic [14:0][31:0] counters
 );
+
+  typedef struct packed {
+    logic        inspect;
+    logic        tcp;
+    logic [10:0] hdr_len;
+    logic [10:0] claim;
+  } split_t;
+
+  typedef struct packed {
+    logic [15:0] frame_no;
+    logic [10:0] frame_len;
+    logic        good;
+    logic        inspect;
+    logic [10:0] hdr_len;
+    logic [10:0] payload_len;
+    tuple_t      tuple;
+    logic        tcp;
+    logic        syn;
+    logic [15:0] timestamp;
+  } frame_end_t;
+
+  typedef struct packed {
+    flow_status_e status;
+    logic         in_order;
+    logic         blocked;
+    logic [127:0] tail;
+    logic [4:0]   tail_len;
+  } flow_result_t;
+
+  typedef enum logic [2:0] {H_ETH, H_VLAN, H_IP, H_L4, H_PAY, H_SKIP} header_state_e;
+
+  localparam logic [11:0] FREE_RESERVE = 12'(MAX_FRAME_LINES);
+
+  function automatic logic [4:0] min16(input logic [10:0] n);
+    return n > 11'd16 ? 5'd16 : n[4:0];
+  endfunction
+
+  // ingest
+
+  logic        take;
+  logic        is_status;
+  logic [7:0]  rx_byte;
+  logic        hold_full;
+  logic        header_last;
+  logic        end_ok;
+  logic        frame_end;
+  logic        flush_pending;
+  logic        split_full;
+  logic        end_full;
+  logic        rsp_full;
+  logic        split_push;
+  logic        end_push;
+
+  header_state_e hstate;
+  logic        in_frame;
+  logic [10:0] count;
+  logic [5:0]  offset;
+  logic [15:0] frame_no;
+  logic [15:0] first_time;
+  logic        split_sent;
+  logic [7:0]  type_hi;
+  logic [3:0]  ihl;
+  logic [15:0] total_len;
+  logic        fragment;
+  logic        proto_tcp;
+  logic [5:0]  l4_last;
+  logic [10:0] hdr_len;
+  logic [10:0] claim;
+  logic [10:0] pay_count;
+  logic [127:0] pay_tail;
+  tuple_t      tuple;
+  logic [31:0] seq;
+  logic        syn;
+
+  logic        wb_full;
+  logic        wb_has_lookup;
+  logic        lk_pending;
+
+  // input register stage, emptied by a flush because its words belong to the lost frame
+  logic       in_valid;
+  logic [9:0] in_word;
+  logic       in_full;
+
+  parser_queue #(.WIDTH(10)) u_input_queue (
+    .clk(core_clk), .rst_n(core_rst_n), .clear(rxf_flush),
+    .push(rxf_valid && rxf_ready), .push_data(rxf_data),
+    .pop(take), .head(in_word), .not_empty(in_valid), .full(in_full));
+
+  assign rxf_ready = !in_full && !rxf_flush;
+  assign is_status = in_word[9:8] != RXK_DATA;
+  assign rx_byte   = in_word[7:0];
+
+  // the frame in progress becomes a flow frame when its tcp header completes
+  logic flow_frame;
+  assign flow_frame = hstate == H_PAY && proto_tcp;
+
+  assign end_ok = !end_full && !(split_full && !split_sent) && !(flow_frame && wb_full);
+
+  assign take      = in_valid && !rxf_flush && !flush_pending && !hold_full && (!is_status || end_ok)
+                  && !(header_last && (split_full || (proto_tcp && lk_pending)));
+  assign frame_end = (take && is_status) || (flush_pending && end_ok);
+
+  // header checks at the last header byte
+  logic [15:0] l4_len;
+  logic [15:0] ip_hdr_len;
+  logic        header_good;
+  logic [15:0] claim_full;
+
+  assign ip_hdr_len = {10'd0, ihl, 2'b00};
+  assign l4_len     = {10'd0, l4_last} + 16'd1;
+
+  // the length fields settle many bytes before the last header byte, so the checks are registered
+  logic [10:0] claim_next;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      header_good <= 1'b0;
+      claim_full  <= '0;
+    end else begin
+      header_good <= total_len >= ip_hdr_len + l4_len;
+      claim_full  <= total_len - ip_hdr_len - l4_len;
+    end
+
+  assign claim_next = claim_full[15:11] != '0 ? 11'h7FF : claim_full[10:0];
+
+  logic header_done;
+  assign header_done = take && !is_status && header_last && header_good;
+
+  // hold buffer
+  logic [7:0]  hold_mem [2048];
+  logic [11:0] hold_wr;
+  logic [11:0] hold_fetch;
+  logic [11:0] hold_level;
+
+  assign hold_level = hold_wr - hold_fetch;
+
+  // full is registered with room for the write it lags behind
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) hold_full <= 1'b0;
+    else             hold_full <= hold_level >= 12'd2046;
+
+  always_ff @(posedge core_clk)
+    if (take && !is_status) hold_mem[hold_wr[10:0]] <= rx_byte;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) hold_wr <= '0;
+    else if (take && !is_status) hold_wr <= hold_wr + 1'b1;
+
+  // header decode
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      hstate        <= H_ETH;
+      in_frame      <= 1'b0;
+      count         <= '0;
+      offset        <= '0;
+      frame_no      <= '0;
+      first_time    <= '0;
+      split_sent    <= 1'b0;
+      type_hi       <= '0;
+      ihl           <= '0;
+      total_len     <= '0;
+      fragment      <= 1'b0;
+      proto_tcp     <= 1'b0;
+      l4_last       <= '0;
+      hdr_len       <= '0;
+      claim         <= '0;
+      pay_count     <= '0;
+      pay_tail      <= '0;
+      tuple         <= '0;
+      seq           <= '0;
+      syn           <= 1'b0;
+      flush_pending <= 1'b0;
+    end else begin
+      if (rxf_flush && in_frame) flush_pending <= 1'b1;
+
+      if (frame_end) begin
+        hstate        <= H_ETH;
+        in_frame      <= 1'b0;
+        count         <= '0;
+        offset        <= '0;
+        frame_no      <= frame_no + 1'b1;
+        split_sent    <= 1'b0;
+        fragment      <= 1'b0;
+        proto_tcp     <= 1'b0;
+        pay_count     <= '0;
+        pay_tail      <= '0;
+        tuple         <= '0;
+        syn           <= 1'b0;
+        flush_pending <= 1'b0;
+      end else if (take) begin
+        in_frame <= 1'b1;
+        if (count != '1) count <= count + 1'b1;
+        offset <= offset + 1'b1;
+        if (!in_frame) first_time <= timestamp;
+
+        case (hstate)
+          H_ETH: begin
+            if (count == '0 && !inspect_enable) hstate <= H_SKIP;
+            if (offset == 6'd12) type_hi <= rx_byte;
+            if (offset == 6'd13) begin
+              offset <= '0;
+              if ({type_hi, rx_byte} == 16'h8100)      hstate <= H_VLAN;
+              else if ({type_hi, rx_byte} == 16'h0800) hstate <= H_IP;
+              else                                     hstate <= H_SKIP;
+            end
+          end
+
+          H_VLAN: begin
+            if (offset == 6'd2) type_hi <= rx_byte;
+            if (offset == 6'd3) begin
+              offset    <= '0;
+              hstate    <= {type_hi, rx_byte} == 16'h0800 ? H_IP : H_SKIP;
+            end
+          end
+
+          H_IP: begin
+            case (offset)
+              6'd0: begin
+                ihl <= rx_byte[3:0];
+                if (rx_byte[7:4] != 4'd4 || rx_byte[3:0] < 4'd5) hstate <= H_SKIP;
+              end
+              6'd2: total_len[15:8] <= rx_byte;
+              6'd3: total_len[7:0]  <= rx_byte;
+              6'd6: if (rx_byte[5] || rx_byte[4:0] != '0) fragment <= 1'b1;
+              6'd7: if (rx_byte != '0) fragment <= 1'b1;
+              6'd9: begin
+                proto_tcp <= rx_byte == 8'd6;
+                if (fragment || (rx_byte != 8'd6 && rx_byte != 8'd17)) hstate <= H_SKIP;
+              end
+              6'd12, 6'd13, 6'd14, 6'd15:
+                tuple.src_ip <= {tuple.src_ip[23:0], rx_byte};
+              6'd16, 6'd17, 6'd18, 6'd19:
+                tuple.dst_ip <= {tuple.dst_ip[23:0], rx_byte};
+              default: ;
+            endcase
+            if (offset == {ihl, 2'b00} - 6'd1) begin
+              offset       <= '0;
+              hstate       <= H_L4;
+              l4_last      <= proto_tcp ? 6'd63 : 6'd7;
+              tuple.proto  <= proto_tcp ? 8'd6 : 8'd17;
+            end
+          end
+
+          H_L4: begin
+            case (offset)
+              6'd0, 6'd1: tuple.src_port <= {tuple.src_port[7:0], rx_byte};
+              6'd2, 6'd3: tuple.dst_port <= {tuple.dst_port[7:0], rx_byte};
+              6'd4, 6'd5, 6'd6, 6'd7: seq <= {seq[23:0], rx_byte};
+              6'd12:
+                if (proto_tcp) begin
+                  l4_last <= {rx_byte[7:4], 2'b00} - 6'd1;
+                  if (rx_byte[7:4] < 4'd5) hstate <= H_SKIP;
+                end
+              6'd13: if (proto_tcp) syn <= rx_byte[1];
+              default: ;
+            endcase
+            if (header_last) begin
+              if (header_good) begin
+                hstate     <= H_PAY;
+                split_sent <= 1'b1;
+                hdr_len    <= count + 1'b1;
+                claim      <= claim_next;
+              end else begin
+                hstate <= H_SKIP;
+              end
+            end
+          end
+
+          H_PAY:
+            if (pay_count != claim) begin
+              pay_count <= pay_count + 1'b1;
+              pay_tail  <= {rx_byte, pay_tail[127:8]};
+            end
+
+          default: ;
+        endcase
+      end
+    end
+
+  assign header_last = hstate == H_L4 && offset == l4_last;
+
+  // queues to the write side
+  split_t       split_in;
+  split_t       split_head;
+  logic         split_valid;
+  logic         split_pop;
+  frame_end_t   end_in;
+  frame_end_t   end_head;
+  logic         end_valid;
+  logic         end_pop;
+  flow_result_t result_in;
+  flow_result_t result_head;
+  logic         result_valid;
+  logic         result_pop;
+  logic         frame_good;
+  logic         frame_inspect;
+
+  assign frame_good    = take && in_word[9:8] == RXK_GOOD;
+  assign frame_inspect = hstate == H_PAY;
+
+  assign split_push = header_done || (frame_end && !split_sent);
+  assign split_in   = header_done ? '{inspect: 1'b1, tcp: proto_tcp, hdr_len: count + 1'b1,
+                                      claim: claim_next}
+                                  : '{inspect: 1'b0, tcp: 1'b0, hdr_len: count, claim: '0};
+
+  assign end_push = frame_end;
+  assign end_in   = '{frame_no: frame_no, frame_len: count, good: frame_good,
+                      inspect: frame_inspect, hdr_len: frame_inspect ? hdr_len : count,
+                      payload_len: frame_inspect ? pay_count : 11'd0,
+                      tuple: frame_inspect ? tuple : '0,
+                      tcp: frame_inspect && proto_tcp, syn: frame_inspect && proto_tcp && syn,
+                      timestamp: in_frame ? first_time : timestamp};
+
+  parser_queue #(.WIDTH($bits(split_t))) u_split_queue (
+    .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0), .push(split_push), .push_data(split_in),
+    .pop(split_pop), .head(split_head), .not_empty(split_valid), .full(split_full));
+
+  parser_queue #(.WIDTH($bits(frame_end_t))) u_end_queue (
+    .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0), .push(end_push), .push_data(end_in),
+    .pop(end_pop), .head(end_head), .not_empty(end_valid), .full(end_full));
+
+  parser_queue #(.WIDTH($bits(flow_result_t))) u_result_queue (
+    .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0), .push(fl_rsp_valid), .push_data(result_in),
+    .pop(result_pop), .head(result_head), .not_empty(result_valid), .full(rsp_full));
+
+  // flow client
+
+  tuple_t       lk_tuple;
+  logic [31:0]  lk_seq;
+  logic         lk_syn;
+  logic [15:0]  lk_frame_no;
+  logic [31:0]  out_seq;
+  logic         out_syn;
+
+  logic         rsp_got;
+  flow_status_e rsp_status;
+  logic         rsp_blocked;
+  logic [4:0]   rsp_tail_len;
+  logic         rsp_d_zero;
+  logic         rsp_d_ahead;
+  logic [127:0] rsp_shift;
+  logic [4:0]   shift_done;
+
+  logic         wb_good;
+  logic [31:0]  wb_seq;
+  logic         wb_syn;
+  logic [10:0]  wb_count;
+  logic [127:0] wb_tail;
+  logic [15:0]  wb_frame_no;
+  tuple_t       wb_tuple;
+
+  logic         req_free;
+  logic         resolve;
+  logic         issue;
+  logic [4:0]   shift_target;
+  logic [31:0]  rsp_distance;
+
+  assign req_free     = !fl_req_valid || fl_req_ready;
+  assign shift_target = min16(wb_full && wb_has_lookup ? wb_count : pay_count);
+  assign resolve      = wb_full && wb_has_lookup && rsp_got && shift_done == min16(wb_count) && req_free;
+  assign issue        = lk_pending && !(wb_full && wb_has_lookup) && !resolve && req_free
+                     && !rsp_full;
+  assign rsp_distance = out_seq - fl_rsp.next_seq;
+
+  assign result_in = '{status: fl_rsp.status,
+                       in_order: fl_rsp.status == FS_HIT && !out_syn && rsp_distance == '0,
+                       blocked: fl_rsp.status == FS_HIT && fl_rsp.blocked && !out_syn,
+                       tail: fl_rsp.tail, tail_len: fl_rsp.tail_len};
+
+  // sequence table
+  flow_op_e     wb_op;
+  logic         wb_send;
+  logic [127:0] wb_new_tail;
+  logic [4:0]   wb_new_len;
+  logic         wb_blocked;
+  logic         owner;
+
+  assign owner = rsp_status == FS_HIT || rsp_status == FS_NEW;
+
+  always_comb begin
+    wb_op       = FLOW_WRITEBACK;
+    wb_send     = 1'b0;
+    wb_new_tail = wb_tail;
+    wb_new_len  = min16(wb_count);
+    wb_blocked  = 1'b0;
+    if (!wb_good) begin
+      wb_op   = FLOW_RELEASE;
+      wb_send = owner;
+    end else if (rsp_status == FS_NEW) begin
+      wb_send = 1'b1;
+    end else if (rsp_status == FS_HIT) begin
+      wb_send = 1'b1;
+      if (wb_syn) begin
+        wb_blocked = 1'b0;
+      end else if (rsp_d_zero) begin
+        wb_blocked  = rsp_blocked;
+        wb_new_tail = rsp_shift | wb_tail;
+        wb_new_len  = min16(11'(rsp_tail_len) + wb_count);
+        if (wb_count == '0) wb_op = FLOW_RELEASE;
+      end else if (rsp_d_ahead) begin
+        wb_blocked = rsp_blocked;
+      end else begin
+        wb_op = FLOW_RELEASE;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      lk_pending    <= 1'b0;
+      lk_tuple      <= '0;
+      lk_seq        <= '0;
+      lk_syn        <= 1'b0;
+      lk_frame_no   <= '0;
+      out_seq       <= '0;
+      out_syn       <= 1'b0;
+      rsp_got       <= 1'b0;
+      rsp_status    <= FS_NONE;
+      rsp_blocked   <= 1'b0;
+      rsp_tail_len  <= '0;
+      rsp_d_zero    <= 1'b0;
+      rsp_d_ahead   <= 1'b0;
+      rsp_shift     <= '0;
+      shift_done    <= '0;
+      wb_full       <= 1'b0;
+      wb_has_lookup <= 1'b0;
+      wb_good       <= 1'b0;
+      wb_seq        <= '0;
+      wb_syn        <= 1'b0;
+      wb_count      <= '0;
+      wb_tail       <= '0;
+      wb_frame_no   <= '0;
+      wb_tuple      <= '0;
+      fl_req_valid  <= 1'b0;
+      fl_req        <= '0;
+    end else begin
+      if (fl_req_valid && fl_req_ready) fl_req_valid <= 1'b0;
+
+      // lookup after the tcp header
+      if (header_done && proto_tcp) begin
+        lk_pending  <= 1'b1;
+        lk_tuple    <= tuple;
+        lk_seq      <= seq;
+        lk_syn      <= syn;
+        lk_frame_no <= frame_no;
+      end
+
+      if (issue) begin
+        lk_pending   <= 1'b0;
+        out_seq      <= lk_seq;
+        out_syn      <= lk_syn;
+        fl_req_valid <= 1'b1;
+        fl_req       <= '{op: FLOW_LOOKUP, frame_no: lk_frame_no, tuple: lk_tuple,
+                          next_seq: '0, tail: '0, tail_len: '0, blocked: 1'b0};
+        if (wb_full) wb_has_lookup <= 1'b1;
+      end
+
+      // response
+      if (fl_rsp_valid) begin
+        rsp_got      <= 1'b1;
+        rsp_status   <= fl_rsp.status;
+        rsp_blocked  <= fl_rsp.blocked;
+        rsp_tail_len <= fl_rsp.tail_len;
+        rsp_d_zero   <= rsp_distance == '0;
+        rsp_d_ahead  <= rsp_distance != '0 && !rsp_distance[31];
+        rsp_shift    <= fl_rsp.tail;
+        shift_done   <= '0;
+      end else if (rsp_got && shift_done != shift_target) begin
+        rsp_shift  <= {8'd0, rsp_shift[127:8]};
+        shift_done <= shift_done + 1'b1;
+      end
+
+      // status of a flow frame
+      if (frame_end && flow_frame) begin
+        wb_full       <= 1'b1;
+        wb_has_lookup <= !lk_pending || issue;
+        wb_good       <= frame_good;
+        wb_seq        <= seq;
+        wb_syn        <= syn;
+        wb_count      <= pay_count;
+        wb_tail       <= pay_tail;
+        wb_frame_no   <= frame_no;
+        wb_tuple      <= tuple;
+      end
+
+      if (resolve) begin
+        wb_full <= 1'b0;
+        rsp_got <= 1'b0;
+        if (wb_send) begin
+          fl_req_valid <= 1'b1;
+          fl_req       <= '{op: wb_op, frame_no: wb_frame_no, tuple: wb_tuple,
+                            next_seq: wb_seq + 32'(wb_count) + 32'(wb_syn),
+                            tail: wb_new_tail, tail_len: wb_new_len, blocked: wb_blocked};
+        end
+      end
+    end
+
+  // write side
+  typedef enum logic [3:0] {
+    B_START, B_HEADER, B_HEADER_FLUSH, B_PREFIX, B_PREFIX_STREAM,
+    B_PAYLOAD, B_PAYLOAD_FLUSH, B_SPARE_PREFIX, B_CLOSE
+  } write_state_e;
+
+  write_state_e bstate;
+  logic         header_inspect;
+  logic [10:0]  bcount;
+  logic [3:0]   lane;
+  logic [127:0] line_data;
+  logic [10:0]  next_line;
+  logic [10:0]  start_line;
+  logic [10:0]  pfx_line;
+  logic [6:0]   frame_lines;
+  logic [11:0]  free_lines;
+  logic [3:0]   pfx_index;
+  logic [4:0]   pfx_len;
+  logic         in_order;
+  logic         blocked;
+  flow_status_e flow_status;
+  logic [10:0]  pay_left;
+  logic         pay_more;
+  logic [10:0]  pay_pos;
+
+  // hold buffer read into a three-byte queue, so the ram enable never waits on pop
+  logic [2:0][7:0] head_q;
+  logic [1:0]   head_count;
+  logic         head_valid;
+  logic [7:0]   head_byte;
+  logic         pop;
+  logic         fetch;
+  logic         fetched;
+  logic [7:0]   fetch_byte;
+  logic [1:0]   head_slot;
+
+  assign fetch      = hold_wr != hold_fetch && 3'(head_count) + 3'(fetched) < 3'd3;
+  assign head_valid = head_count != '0;
+  assign head_byte  = head_q[0];
+  assign head_slot  = head_count - 2'(pop);
+
+  always_ff @(posedge core_clk)
+    if (fetch) fetch_byte <= hold_mem[hold_fetch[10:0]];
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      hold_fetch <= '0;
+      fetched    <= 1'b0;
+      head_q     <= '0;
+      head_count <= '0;
+    end else begin
+      if (fetch) hold_fetch <= hold_fetch + 1'b1;
+      fetched <= fetch;
+      if (pop) head_q <= {8'd0, head_q[2:1]};
+      if (fetched) head_q[head_slot] <= fetch_byte;
+      head_count <= head_count + 2'(fetched) - 2'(pop);
+    end
+
+  // two lines wait for the write grant
+  logic [1:0][138:0] line_q;
+  logic [1:0]        line_count;
+  logic              line_room;
+  logic              push_line;
+  logic [127:0]      push_data;
+  logic              line_slot;
+  logic              line_taken;
+
+  assign line_taken = wr_req && wr_gnt;
+  assign line_room  = line_count != 2'd2;
+  assign wr_req    = line_count != '0;
+  assign wr_line   = line_q[0][138:128];
+  assign wr_data   = line_q[0][127:0];
+  assign line_slot = 1'(line_count - 2'(line_taken));
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      line_q     <= '0;
+      line_count <= '0;
+    end else begin
+      if (line_taken) line_q[0] <= line_q[1];
+      if (push_line)  line_q[line_slot] <= {next_line, push_data};
+      line_count <= line_count + 2'(push_line) - 2'(line_taken);
+    end
+
+  // frame boundaries, registered one cycle ahead
+  logic        at_split;
+  logic        at_end;
+  logic        end_fresh;
+  logic [10:0] bcount_next;
+  logic        ins_free;
+  logic        close_ok;
+  logic        close_now;
+  logic        start_now;
+
+  assign ins_free  = !ins_valid || ins_ready;
+  // a frame closes only once its last line is written, so no reader finds a stale line
+  assign close_ok  = ins_free && !(ins_valid && ins_close) && !desc_valid && line_count == '0;
+  assign close_now = bstate == B_CLOSE && close_ok;
+  assign start_now = bstate == B_START && free_lines >= FREE_RESERVE && (head_valid || end_valid);
+  assign bcount_next = start_now ? 11'd0 : bcount + 11'(pop);
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      at_split  <= 1'b0;
+      at_end    <= 1'b0;
+      end_fresh <= 1'b0;
+    end else begin
+      at_split  <= split_valid && !split_pop && split_head.inspect && bcount_next == split_head.hdr_len;
+      at_end    <= end_valid && !end_pop && bcount_next == end_head.frame_len;
+      end_fresh <= end_push && !end_valid;
+    end
+
+  always_comb begin
+    pop       = 1'b0;
+    push_line = 1'b0;
+    push_data = line_data;
+    case (bstate)
+      B_HEADER:
+        pop = head_valid && !at_split && !at_end && !end_fresh && (lane != 4'd15 || line_room);
+      B_PAYLOAD:
+        pop = head_valid && !at_end && !end_fresh && (lane != 4'd15 || line_room)
+           && (!pay_more || ins_free);
+      B_HEADER_FLUSH, B_PAYLOAD_FLUSH:
+        push_line = lane != '0 && line_room;
+      B_PREFIX: begin
+        push_line = line_room && (!split_head.tcp || result_valid);
+        push_data = split_head.tcp && result_head.in_order ? result_head.tail : '0;
+      end
+      B_SPARE_PREFIX: begin
+        push_line = line_room;
+        push_data = '0;
+      end
+      default: ;
+    endcase
+    if (pop && lane == 4'd15) begin
+      push_line = 1'b1;
+      push_data = {head_byte, line_data[119:0]};
+    end
+  end
+
+  assign split_pop  = close_now;
+  assign end_pop    = close_now;
+  assign result_pop = close_now && split_head.inspect && split_head.tcp;
+
+  frame_desc_t close_desc;
+
+  always_comb begin
+    close_desc             = '0;
+    close_desc.port        = PORT;
+    close_desc.frame_no    = end_head.frame_no;
+    close_desc.start_line  = start_line;
+    close_desc.lines       = frame_lines;
+    close_desc.frame_len   = end_head.frame_len;
+    close_desc.hdr_len     = end_head.hdr_len;
+    close_desc.pfx_line    = pfx_line;
+    close_desc.pfx_len     = end_head.good ? pfx_len : 5'd0;
+    close_desc.payload_len = end_head.payload_len;
+    close_desc.tuple       = end_head.tuple;
+    close_desc.tcp         = end_head.tcp;
+    close_desc.syn         = end_head.syn;
+    close_desc.good        = end_head.good;
+    close_desc.inspect     = end_head.inspect;
+    close_desc.flow_status = end_head.tcp ? flow_status : FS_NONE;
+    close_desc.in_order    = end_head.good && in_order;
+    close_desc.blocked     = end_head.good && blocked;
+    close_desc.timestamp   = end_head.timestamp;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      bstate         <= B_START;
+      header_inspect <= 1'b0;
+      bcount         <= '0;
+      lane           <= '0;
+      line_data      <= '0;
+      next_line      <= '0;
+      start_line     <= '0;
+      pfx_line       <= '0;
+      frame_lines    <= '0;
+      free_lines     <= 12'(REGION_LINES);
+      pfx_index      <= '0;
+      pfx_len        <= '0;
+      in_order       <= 1'b0;
+      blocked        <= 1'b0;
+      flow_status    <= FS_NONE;
+      pay_left       <= '0;
+      pay_more       <= 1'b0;
+      pay_pos        <= '0;
+      ins_valid      <= 1'b0;
+      ins_byte       <= '0;
+      ins_pos        <= '0;
+      ins_close      <= 1'b0;
+      ins_desc       <= '0;
+      desc_valid     <= 1'b0;
+    end else begin
+      if (ins_ready)                ins_valid  <= 1'b0;
+      if (desc_valid && desc_ready) desc_valid <= 1'b0;
+      bcount <= bcount_next;
+
+      // line assembly
+      if (pop) begin
+        lane <= lane + 1'b1;
+        line_data[8*lane +: 8] <= head_byte;
+      end
+      if (push_line) begin
+        next_line   <= next_line + 1'b1;
+        frame_lines <= frame_lines + 1'b1;
+        line_data   <= '0;
+        lane        <= '0;
+      end
+
+      // payload bytes to the matcher
+      if (bstate == B_PAYLOAD && pop && pay_more) begin
+        ins_valid <= 1'b1;
+        ins_close <= 1'b0;
+        ins_byte  <= head_byte;
+        ins_pos   <= {1'b0, pay_pos};
+        pay_pos   <= pay_pos + 1'b1;
+        pay_left  <= pay_left - 1'b1;
+        pay_more  <= pay_left != 11'd1;
+      end
+
+      case (bstate)
+        B_START:
+          if (start_now) begin
+            bstate      <= B_HEADER;
+            start_line  <= next_line;
+            frame_lines <= '0;
+            pfx_len     <= '0;
+            in_order    <= 1'b0;
+            blocked     <= 1'b0;
+            flow_status <= FS_NONE;
+          end
+
+        B_HEADER:
+          if (at_split || at_end) begin
+            bstate         <= B_HEADER_FLUSH;
+            header_inspect <= at_split;
+          end
+
+        B_HEADER_FLUSH:
+          if (lane == '0 || line_room)
+            bstate <= header_inspect ? B_PREFIX : B_SPARE_PREFIX;
+
+        B_PREFIX:
+          if (push_line) begin
+            pfx_line <= next_line;
+            pay_left <= split_head.claim;
+            pay_more <= split_head.claim != '0;
+            pay_pos  <= '0;
+            if (split_head.tcp) begin
+              flow_status <= result_head.status;
+              in_order    <= result_head.in_order;
+              blocked     <= result_head.blocked;
+            end
+            if (split_head.tcp && result_head.in_order && result_head.tail_len != '0) begin
+              pfx_len   <= result_head.tail_len;
+              pfx_index <= 4'(5'd16 - result_head.tail_len);
+              bstate    <= B_PREFIX_STREAM;
+            end else begin
+              bstate <= B_PAYLOAD;
+            end
+          end
+
+        B_PREFIX_STREAM:
+          if (ins_free) begin
+            ins_valid <= 1'b1;
+            ins_close <= 1'b0;
+            ins_byte  <= result_head.tail[8*pfx_index +: 8];
+            ins_pos   <= {8'hFF, pfx_index};
+            pfx_index <= pfx_index + 1'b1;
+            if (pfx_index == 4'd15) bstate <= B_PAYLOAD;
+          end
+
+        B_PAYLOAD:
+          if (at_end) bstate <= B_PAYLOAD_FLUSH;
+
+        B_PAYLOAD_FLUSH:
+          if (lane == '0 || line_room) bstate <= B_CLOSE;
+
+        B_SPARE_PREFIX:
+          if (push_line) begin
+            pfx_line <= next_line;
+            bstate   <= B_CLOSE;
+          end
+
+        B_CLOSE:
+          if (close_ok) begin
+            bstate     <= B_START;
+            ins_valid  <= 1'b1;
+            ins_close  <= 1'b1;
+            ins_desc   <= close_desc;
+            desc_valid <= 1'b1;
+          end
+
+        default: ;
+      endcase
+
+      // a whole frame is reserved at its start and the rest returned at its close
+      free_lines <= free_lines
+                  - (start_now ? FREE_RESERVE : 12'd0)
+                  + (close_now ? FREE_RESERVE - 12'(frame_lines) : 12'd0)
+                  + (rel_valid ? 12'(rel_lines) : 12'd0);
+    end
+
+  assign desc = ins_desc;
+
+  // counters
+
+  logic [14:0][31:0] count_reg;
+  logic [14:0]       bump;
+
+  localparam int C_FRAMES         = 0;
+  localparam int C_INSPECTED      = 1;
+  localparam int C_UNINSPECTED    = 2;
+  localparam int C_FRAGMENTS      = 3;
+  localparam int C_BAD_FRAMES     = 4;
+  localparam int C_IN_ORDER       = 5;
+  localparam int C_OUT_OF_ORDER   = 6;
+  localparam int C_NEW_FLOWS      = 7;
+  localparam int C_FLOW_BUSY      = 8;
+  localparam int C_FLOW_REFUSED   = 9;
+  localparam int C_HIT_OVERFLOWS  = 10;
+  localparam int C_FLUSHED_FRAMES = 11;
+  localparam int C_BLOCKED_FRAMES = 12;
+  localparam int C_SYN_RESTARTS   = 13;
+  localparam int C_FLOW_CLEARING  = 14;
+
+  logic flushed_end;
+  assign flushed_end = frame_end && !take;
+
+  always_comb begin
+    bump = '0;
+    bump[C_FRAMES]         = frame_end;
+    bump[C_INSPECTED]      = frame_end && frame_inspect;
+    bump[C_UNINSPECTED]    = frame_end && !frame_inspect;
+    bump[C_FRAGMENTS]      = frame_end && fragment;
+    bump[C_BAD_FRAMES]     = frame_end && take && !frame_good;
+    bump[C_FLUSHED_FRAMES] = flushed_end;
+
+    // the overflow is known only inside the matcher, which has no counter port
+    bump[C_HIT_OVERFLOWS] = 1'b0;
+    if (resolve && wb_good) begin
+      bump[C_NEW_FLOWS]      = rsp_status == FS_NEW;
+      bump[C_FLOW_BUSY]      = rsp_status == FS_BUSY;
+      bump[C_FLOW_REFUSED]   = rsp_status == FS_REFUSED;
+      bump[C_FLOW_CLEARING]  = rsp_status == FS_CLEARING;
+      bump[C_SYN_RESTARTS]   = rsp_status == FS_HIT && wb_syn;
+      bump[C_IN_ORDER]       = rsp_status == FS_HIT && !wb_syn && rsp_d_zero;
+      bump[C_OUT_OF_ORDER]   = rsp_status == FS_HIT && !wb_syn && !rsp_d_zero;
+      bump[C_BLOCKED_FRAMES] = rsp_status == FS_HIT && !wb_syn && rsp_blocked;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) count_reg <= '0;
+    else
+      for (int i = 0; i < 15; i++)
+        if (bump[i]) count_reg[i] <= count_reg[i] + 1'b1;
+
+  assign counters = count_reg;
+
+  assign busy = in_frame || bstate != B_START || split_valid || end_valid || lk_pending
+             || wb_full || rsp_got || fl_req_valid || wr_req || ins_valid || desc_valid
+             || hold_wr != hold_fetch || head_valid || fetched;
+  assign progress = take || line_taken || (desc_valid && desc_ready);
+
 endmodule

@@ -216,11 +216,28 @@ module verifier_cluster
   logic         f1_valid, f2_valid;
   logic [2:0]   f1_thread, f2_thread;
   logic         f1_end, f2_end, f1_pop, f2_pop;
-  logic         f3_leave;
+  logic         f4_leave;
+  logic [2:0]   f4_thread;
+  logic [30:0]  f2_entry, f3_entry;
+  logic         f3_valid, f3_live, f3_pop, f3_end;
   logic [2:0]   f3_thread;
-  logic [30:0]  f2_entry;
-  logic         f2_live;
+  logic [35:0]  f3_word;
+  fetch_t       f3_rec;
   state_e       fd_state;
+
+  // operands of the decode, worked out one stage ahead
+  typedef struct packed {
+    logic        header_ok;
+    logic        rule_ok;
+    logic [31:0] pattern;
+    byte_t       position;
+    logic        position_span;
+    logic [10:0] position_line;
+    logic        resume_span;
+    logic [10:0] resume_line;
+  } decode_t;
+
+  decode_t      f2_pre, f3_pre;
   fetch_t       f2_rec;
   logic [35:0]  f1_word, f2_word;
 
@@ -235,8 +252,8 @@ module verifier_cluster
     fetch_pick = fetch_ready & ~killed;
     if (f1_valid)
       fetch_pick[f1_thread] = 1'b0;
-    if (f3_leave)
-      fetch_pick[f3_thread] = 1'b0;
+    if (f4_leave)
+      fetch_pick[f4_thread] = 1'b0;
     f0_thread = rotate_pick(fetch_pick, fetch_last);
     f0_go     = |fetch_pick;
   end
@@ -251,14 +268,16 @@ module verifier_cluster
     if (!verify_rst_n) begin
       f1_valid    <= 1'b0;
       f2_valid    <= 1'b0;
-      f3_leave    <= 1'b0;
+      f3_valid    <= 1'b0;
+      f4_leave    <= 1'b0;
       fetch_last  <= '0;
       fetch_ready <= '0;
     end else begin
       fetch_ready <= fetch_want;
       f1_valid <= f0_go;
       f2_valid <= f1_valid;
-      f3_leave <= f2_live && fd_state != S_FETCH;
+      f3_valid <= f2_valid;
+      f4_leave <= f3_live && fd_state != S_FETCH;
       if (f0_go)
         fetch_last <= f0_thread;
     end
@@ -273,14 +292,73 @@ module verifier_cluster
     f2_entry  <= stack_ram[{f1_thread, 5'(depth[f1_thread] - 6'd1)}];
     f2_end    <= f1_end;
     f3_thread <= f2_thread;
+    f3_word   <= f2_word;
+    f3_pop    <= f2_pop;
+    f3_end    <= f2_end;
+    f3_entry  <= f2_entry;
+    f3_rec    <= f2_rec;
+    f3_pre    <= f2_pre;
+    f4_thread <= f3_thread;
     f2_word   <= f1_word;
   end
 
-  // fetch stage 2: decode or absorb the word
+  // fetch stage 2: read the thread records and work out the operands
 
-  // words that reach a thread after it left the fetch state are dropped
-  assign f2_rec  = fetch_ram[f2_thread];
-  assign f2_live = f2_valid && state[f2_thread] == S_FETCH;
+  function automatic logic [31:0] prefix_mask(input logic [5:0] length);
+    return length == 0 ? 32'd0 : ~(32'hffff_ffff >> length);
+  endfunction
+
+  function automatic logic [31:0] fold_word(input logic [31:0] w, input logic nocase);
+    logic [31:0] f;
+    for (int i = 0; i < 4; i++)
+      f[8*i +: 8] = nocase ? fold(w[8*i +: 8]) : w[8*i +: 8];
+    return f;
+  endfunction
+
+  always_comb begin
+    fetch_t      r;
+    logic [2:0]  t;
+    logic [31:0] w;
+    logic [3:0]  opcode;
+    logic [95:0] tuple;
+    logic signed [12:0] base, offset, p;
+    logic [31:0] ins;
+    logic [4:0]  prefix_bytes;
+    logic [10:0] payload_bytes;
+
+    t = f2_thread;
+    r = fetch_ram[t];
+    f2_rec = r;
+    w = f2_word[31:0];
+    opcode = f2_word[35:32];
+    tuple = tuple_ram[t];
+
+    case (r.count[1:0])
+      2'd0: f2_pre.header_ok = (((tuple[95:64] ^ w) & prefix_mask(r.ins[17:12])) == 0) != r.ins[21];
+      2'd1: f2_pre.header_ok = (((tuple[63:32] ^ w) & prefix_mask(r.ins[5:0])) == 0) != r.ins[20];
+      2'd2: f2_pre.header_ok = (tuple[31:16] >= w[31:16] && tuple[31:16] <= w[15:0]) != r.ins[23];
+      default: f2_pre.header_ok = (tuple[15:0] >= w[31:16] && tuple[15:0] <= w[15:0]) != r.ins[22];
+    endcase
+    f2_pre.rule_ok = !((w[30:29] == 2'd1 && !tcp[t]) || (w[30:29] == 2'd2 && tcp[t]) || w[30:29] == 2'd3);
+    f2_pre.pattern = fold_word(w, r.ins[30]);
+
+    // byte option position, the offset field moves with the opcode
+    ins = opcode == OP_BEXT && left[t] == 0 ? w : r.ins;
+    {prefix_bytes, payload_bytes} = frame_ram[t][26:11];
+    base = ins[31] && !fresh[t] ? 13'(signed'(cursor_ram[t])) : 13'sd0;
+    offset = 13'(signed'(r.op == OP_BTEST && left[t] != 0 ? ins[19:8] : ins[15:4]));
+    p = base + offset;
+    f2_pre.position.bpos = p;
+    f2_pre.position.outside = p < -13'(signed'({1'b0, prefix_bytes})) ||
+                              p + 13'(signed'({1'b0, ins[27:24]})) > 13'(signed'({2'b0, payload_bytes}));
+    f2_pre.position_span = ins[29:28] == 2'd0 && spans(p[3:0], 6'(ins[27:24]));
+    f2_pre.position_line = line_of(pfx_line[t], p[12:4]);
+    f2_pre.resume_span = spans(pos[t][3:0], block_bytes(pos[t], limit[t], content_length(r.ins[28:23])));
+    f2_pre.resume_line = line_of(pfx_line[t], pos[t][12:4]);
+  end
+
+  // fetch stage 3: decode or absorb the word
+  assign f3_live = f3_valid && state[f3_thread] == S_FETCH;
 
   fetch_t      fd;
   byte_t       fd_byte;
@@ -299,17 +377,6 @@ module verifier_cluster
   logic [1:0]  fd_pattern_chunk;
   logic [31:0] fd_pattern;
 
-  function automatic logic [31:0] prefix_mask(input logic [5:0] length);
-    return length == 0 ? 32'd0 : ~(32'hffff_ffff >> length);
-  endfunction
-
-  function automatic logic [31:0] fold_word(input logic [31:0] w, input logic nocase);
-    logic [31:0] f;
-    for (int i = 0; i < 4; i++)
-      f[8*i +: 8] = nocase ? fold(w[8*i +: 8]) : w[8*i +: 8];
-    return f;
-  endfunction
-
   always_comb begin
     fetch_t      r;
     logic [2:0]  t;
@@ -318,19 +385,13 @@ module verifier_cluster
     logic [6:0]  length;
     logic [4:0]  pattern_words;
     logic [4:0]  index;
-    logic        ok;
-    logic [95:0] tuple;
-    logic signed [12:0] base, offset, p;
-    logic [31:0] ins;
-    logic [4:0]  prefix_bytes;
-    logic [10:0] payload_bytes;
 
-    t = f2_thread;
-    r = f2_rec;
-    w = f2_word[31:0];
-    opcode = f2_word[35:32];
-    tuple = tuple_ram[t];
+    t = f3_thread;
+    r = f3_rec;
+    w = f3_word[31:0];
+    opcode = f3_word[35:32];
     fd = r;
+    fd_byte = f3_pre.position;
     fd_state = S_FETCH;
     fd_outcome = outcome[t];
     fd_pc = pc[t] + 7'd1;
@@ -352,27 +413,16 @@ module verifier_cluster
     length = 7'(w[28:23]) + 7'd1;
     pattern_words = 5'((length + 7'd3) >> 2);
     index = '0;
-    ok = 1'b1;
 
-    // byte option position, the offset field moves with the opcode
-    ins = opcode == OP_BEXT && left[t] == 0 ? w : r.ins;
-    {prefix_bytes, payload_bytes} = frame_ram[t][26:11];
-    base = ins[31] && !fresh[t] ? 13'(signed'(cursor_ram[t])) : 13'sd0;
-    offset = 13'(signed'(r.op == OP_BTEST && left[t] != 0 ? ins[19:8] : ins[15:4]));
-    p = base + offset;
-    fd_byte.bpos = p;
-    fd_byte.outside = p < -13'(signed'({1'b0, prefix_bytes})) ||
-                      p + 13'(signed'({1'b0, ins[27:24]})) > 13'(signed'({2'b0, payload_bytes}));
-
-    if (f2_pop) begin
+    if (f3_pop) begin
       // return to the content on top of the stack and resume after its match
       fd_pop    = 1'b0;
       fd_resume = 1'b1;
       fd_depth  = depth[t] - 6'd1;
-      fd_pc     = 7'(f2_entry[30:25]);
-      fd_pos    = 13'(signed'(f2_entry[24:12])) + 13'sd1;
-      fd_limit  = 13'(signed'(f2_entry[11:0]));
-    end else if (f2_end) begin
+      fd_pc     = 7'(f3_entry[30:25]);
+      fd_pos    = 13'(signed'(f3_entry[24:12])) + 13'sd1;
+      fd_limit  = 13'(signed'(f3_entry[11:0]));
+    end else if (f3_end) begin
       fd_state   = S_DONE;
       fd_outcome = OUT_MATCH;
     end else if (left[t] == 0) begin
@@ -384,7 +434,7 @@ module verifier_cluster
       fd.content_pc = pc[t][5:0];
       case (opcode)
         OP_RULE:
-          if ((w[30:29] == 2'd1 && !tcp[t]) || (w[30:29] == 2'd2 && tcp[t]) || w[30:29] == 2'd3) begin
+          if (!f3_pre.rule_ok) begin
             fd_state   = S_DONE;
             fd_outcome = OUT_NOMATCH;
           end
@@ -395,10 +445,10 @@ module verifier_cluster
         OP_BEXT: begin
           fd_state   = S_EXEC;
           fd_xop     = X_BYTE;
-          fd_xpos    = p;
+          fd_xpos    = fd_byte.bpos;
           fd_xnoline = fd_byte.outside;
-          fd_xspan   = w[29:28] == 2'd0 && spans(p[3:0], 6'(w[27:24]));
-          fd_need    = line_of(pfx_line[t], p[12:4]);
+          fd_xspan   = f3_pre.position_span;
+          fd_need    = f3_pre.position_line;
         end
         default: begin
           fd_state   = S_DONE;
@@ -412,13 +462,7 @@ module verifier_cluster
       index    = r.op == OP_CONTV ? r.count - 5'd1 : r.count;
       case (r.op)
         OP_HDR: begin
-          case (r.count[1:0])
-            2'd0: ok = (((tuple[95:64] ^ w) & prefix_mask(r.ins[17:12])) == 0) != r.ins[21];
-            2'd1: ok = (((tuple[63:32] ^ w) & prefix_mask(r.ins[5:0])) == 0) != r.ins[20];
-            2'd2: ok = (tuple[31:16] >= w[31:16] && tuple[31:16] <= w[15:0]) != r.ins[23];
-            default: ok = (tuple[15:0] >= w[31:16] && tuple[15:0] <= w[15:0]) != r.ins[22];
-          endcase
-          if (!ok) begin
+          if (!f3_pre.header_ok) begin
             fd_state   = S_DONE;
             fd_outcome = OUT_NOMATCH;
           end
@@ -430,7 +474,7 @@ module verifier_cluster
             fd_pattern_we    = 1'b1;
             fd_pattern_lane  = index[1:0];
             fd_pattern_chunk = index[3:2];
-            fd_pattern       = fold_word(w, r.ins[30]);
+            fd_pattern       = f3_pre.pattern;
             if (index == 0) begin
               fd.first  = fd_pattern[7:0];
               fd.second = fd_pattern[15:8];
@@ -439,11 +483,11 @@ module verifier_cluster
           if (left[t] == 1) begin
             fd_state   = S_EXEC;
             fd_xop     = resume[t] ? X_SEARCH : X_WINDOW;
-            fd_need    = line_of(pfx_line[t], pos[t][12:4]);
+            fd_need    = f3_pre.resume_line;
             fd_resume  = 1'b0;
             fd_xnoline = !resume[t];
             fd_xpos    = pos[t];
-            fd_xspan   = spans(pos[t][3:0], block_bytes(pos[t], limit[t], content_length(r.ins[28:23])));
+            fd_xspan   = f3_pre.resume_span;
             if (resume[t] && pos[t] > limit[t]) begin
               fd_state   = depth[t] == 0 ? S_DONE : S_FETCH;
               fd_outcome = OUT_NOMATCH;
@@ -455,25 +499,25 @@ module verifier_cluster
           fd.val     = w;
           fd_state   = S_EXEC;
           fd_xop     = X_BYTE;
-          fd_xpos    = p;
+          fd_xpos    = fd_byte.bpos;
           fd_xnoline = fd_byte.outside;
-          fd_xspan   = r.ins[29:28] == 2'd0 && spans(p[3:0], 6'(r.ins[27:24]));
-          fd_need    = line_of(pfx_line[t], p[12:4]);
+          fd_xspan   = f3_pre.position_span;
+          fd_need    = f3_pre.position_line;
         end
       endcase
     end
   end
 
   always_ff @(posedge verify_clk) begin
-    if (f2_live) begin
-      fetch_ram[f2_thread] <= fd;
-      byte_ram[f2_thread]  <= fd_byte;
+    if (f3_live) begin
+      fetch_ram[f3_thread] <= fd;
+      byte_ram[f3_thread]  <= fd_byte;
       if (fd_pattern_we)
         case (fd_pattern_lane)
-          2'd0: pattern_ram0[{f2_thread, fd_pattern_chunk}] <= fd_pattern;
-          2'd1: pattern_ram1[{f2_thread, fd_pattern_chunk}] <= fd_pattern;
-          2'd2: pattern_ram2[{f2_thread, fd_pattern_chunk}] <= fd_pattern;
-          default: pattern_ram3[{f2_thread, fd_pattern_chunk}] <= fd_pattern;
+          2'd0: pattern_ram0[{f3_thread, fd_pattern_chunk}] <= fd_pattern;
+          2'd1: pattern_ram1[{f3_thread, fd_pattern_chunk}] <= fd_pattern;
+          2'd2: pattern_ram2[{f3_thread, fd_pattern_chunk}] <= fd_pattern;
+          default: pattern_ram3[{f3_thread, fd_pattern_chunk}] <= fd_pattern;
         endcase
     end
     if (start_valid) begin
@@ -600,6 +644,7 @@ module verifier_cluster
   logic signed [12:0] xd_start, xd_end;
   logic [31:0]        xd_rounded;
   logic signed [35:0] xd_jump;
+  logic [5:0]         xd_next_bytes;
 
   always_ff @(posedge verify_clk) begin
     logic [7:0]         b [17];
@@ -671,17 +716,18 @@ module verifier_cluster
       default: xd_rounded <= xc_shifted;
     endcase
     xd_jump <= 36'(xc.b.bpos) + 36'(ins[27:24]) + 36'(signed'(xc.f.val[31:16]));
+    xd_next_bytes <= block_bytes(xc.pos + 13'sd16, xc.limit, length);
   end
 
   // execute stage d: decide and write back
   exec_t              xw;
   logic signed [12:0] xw_cursor;
-  logic [10:0]        xw_need;
+  logic [5:0]         xw_count;
   state_e             xw_state;
   outcome_e           xw_outcome;
   logic signed [12:0] xw_pos, xw_limit, xw_xpos;
   logic [5:0]         xw_depth;
-  logic               xw_pop, xw_xspan, xw_xnoline;
+  logic               xw_pop, xw_xnoline;
   xop_e               xw_xop;
   logic               xw_push;
   logic signed [12:0] xw_match;
@@ -720,7 +766,7 @@ module verifier_cluster
     xw_depth = xd.depth;
     xw_pop = 1'b0;
     xw_xop = xd.xop;
-    xw_xspan = 1'b0;
+    xw_count = 6'd1;
     xw_xnoline = 1'b0;
     xw_push = 1'b0;
     length = content_length(ins[28:23]);
@@ -745,7 +791,7 @@ module verifier_cluster
           xw_limit = xd_end;
           xw_xop   = X_SEARCH;
           xw_xpos  = xd_start;
-          xw_xspan = spans(xd_start[3:0], block_bytes(xd_start, xd_end, length));
+          xw_count = block_bytes(xd_start, xd_end, length);
         end
       end
 
@@ -758,7 +804,7 @@ module verifier_cluster
           xw.chunk = '0;
           xw_xop   = X_CONFIRM;
           xw_xpos  = xd.pos + 13'(lowest(xd_match));
-          xw_xspan = spans(4'(xd.pos[3:0] + lowest(xd_match)), length > 16 ? 6'd16 : 6'(length));
+          xw_count = length > 16 ? 6'd16 : 6'(length);
         end
       end
 
@@ -773,13 +819,13 @@ module verifier_cluster
         end else if (xd_equal) begin
           xw.chunk = xd.x.chunk + 2'd1;
           xw_xpos  = p + 13'({xd.x.chunk + 2'd1, 4'b0000});
-          xw_xspan = spans(xw_xpos[3:0], length - 7'({xd.x.chunk + 2'd1, 4'b0000}) > 16 ? 6'd16
-                                        : 6'(length - 7'({xd.x.chunk + 2'd1, 4'b0000})));
+          xw_count = length - 7'({xd.x.chunk + 2'd1, 4'b0000}) > 16 ? 6'd16
+                     : 6'(length - 7'({xd.x.chunk + 2'd1, 4'b0000}));
         end else if (rest != 0) begin
           xw.cand  = rest;
           xw.chunk = '0;
           xw_xpos  = xd.pos + 13'(lowest(rest));
-          xw_xspan = spans(xw_xpos[3:0], length > 16 ? 6'd16 : 6'(length));
+          xw_count = length > 16 ? 6'd16 : 6'(length);
         end else begin
           advance = 1'b1;
         end
@@ -836,7 +882,7 @@ module verifier_cluster
         xw.cand  = '0;
         xw_xop   = X_SEARCH;
         xw_xpos  = next;
-        xw_xspan = spans(next[3:0], block_bytes(next, xd.limit, length));
+        xw_count = xd_next_bytes;
       end
     end
 
@@ -845,7 +891,6 @@ module verifier_cluster
       xw_pop   = xd.depth != 0;
     end
 
-    xw_need = line_of(xd.line_base, xw_xpos[12:4]);
     xw.steps = steps;
     if (steps > 13'(STEP_BUDGET)) begin
       xw_state   = S_DONE;
@@ -853,12 +898,54 @@ module verifier_cluster
     end
   end
 
+  // execute stage e: write back
+  logic               xe_valid;
+  logic [2:0]         xe_thread;
+  exec_t              xe_x;
+  logic signed [12:0] xe_cursor, xe_pos, xe_limit, xe_xpos, xe_match;
+  logic [11:0]        xe_old_limit;
+  logic [4:0]         xe_old_depth;
+  state_e             xe_state;
+  outcome_e           xe_outcome;
+  logic [5:0]         xe_count, xe_depth, xe_content_pc;
+  logic               xe_pop, xe_xnoline, xe_push;
+  xop_e               xe_xop;
+  logic [10:0]        xe_line_base;
+
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n)
+      xe_valid <= 1'b0;
+    else
+      xe_valid <= xd_valid;
+
   always_ff @(posedge verify_clk) begin
-    if (xd_valid) begin
-      exec_ram[xd.thread]   <= xw;
-      cursor_ram[xd.thread] <= xw_cursor;
-      if (xw_push)
-        stack_ram[{xd.thread, 5'(xd.depth)}] <= {xd.f.content_pc, xw_match, xd.limit[11:0]};
+    xe_thread     <= xd.thread;
+    xe_x          <= xw;
+    xe_cursor     <= xw_cursor;
+    xe_state      <= xw_state;
+    xe_outcome    <= xw_outcome;
+    xe_pos        <= xw_pos;
+    xe_limit      <= xw_limit;
+    xe_xpos       <= xw_xpos;
+    xe_count      <= xw_count;
+    xe_depth      <= xw_depth;
+    xe_pop        <= xw_pop;
+    xe_xop        <= xw_xop;
+    xe_xnoline    <= xw_xnoline;
+    xe_push       <= xw_push;
+    xe_match      <= xw_match;
+    xe_old_depth  <= xd.depth[4:0];
+    xe_old_limit  <= xd.limit[11:0];
+    xe_content_pc <= xd.f.content_pc;
+    xe_line_base  <= xd.line_base;
+  end
+
+  always_ff @(posedge verify_clk) begin
+    if (xe_valid) begin
+      exec_ram[xe_thread]   <= xe_x;
+      cursor_ram[xe_thread] <= xe_cursor;
+      if (xe_push)
+        stack_ram[{xe_thread, xe_old_depth}] <= {xe_content_pc, xe_match, xe_old_limit};
     end
   end
 
@@ -1001,29 +1088,29 @@ module verifier_cluster
     end else begin
       // words in flight in the fetch unit
       for (int t = 0; t < T; t++)
-        issued[t] <= issued[t] + 2'(f0_go && f0_thread == 3'(t)) - 2'(f2_valid && f2_thread == 3'(t));
+        issued[t] <= issued[t] + 2'(f0_go && f0_thread == 3'(t)) - 2'(f3_valid && f3_thread == 3'(t));
       if (f0_go && !pop[f0_thread])
         fetch_addr[f0_thread] <= fetch_addr[f0_thread] + 6'd1;
 
-      if (f2_live) begin
-        state[f2_thread]   <= fd_state;
-        outcome[f2_thread] <= fd_outcome;
-        pc[f2_thread]      <= fd_pc;
-        left[f2_thread]    <= fd_left;
-        pop[f2_thread]     <= fd_pop;
-        resume[f2_thread]  <= fd_resume;
-        depth[f2_thread]   <= fd_depth;
-        pos[f2_thread]     <= fd_pos;
-        limit[f2_thread]   <= fd_limit;
-        xop[f2_thread]     <= fd_xop;
-        xpos[f2_thread]    <= fd_xpos;
-        xspan[f2_thread]   <= fd_xspan;
-        xnoline[f2_thread] <= fd_xnoline;
-        need_line[f2_thread] <= fd_need;
-        byte_fresh[f2_thread] <= 1'b1;
+      if (f3_live) begin
+        state[f3_thread]   <= fd_state;
+        outcome[f3_thread] <= fd_outcome;
+        pc[f3_thread]      <= fd_pc;
+        left[f3_thread]    <= fd_left;
+        pop[f3_thread]     <= fd_pop;
+        resume[f3_thread]  <= fd_resume;
+        depth[f3_thread]   <= fd_depth;
+        pos[f3_thread]     <= fd_pos;
+        limit[f3_thread]   <= fd_limit;
+        xop[f3_thread]     <= fd_xop;
+        xpos[f3_thread]    <= fd_xpos;
+        xspan[f3_thread]   <= fd_xspan;
+        xnoline[f3_thread] <= fd_xnoline;
+        need_line[f3_thread] <= fd_need;
+        byte_fresh[f3_thread] <= 1'b1;
         // words issued past the end of the instruction are dropped and fetched again
-        if (f2_pop || fd_state != S_FETCH)
-          fetch_addr[f2_thread] <= fd_pc[5:0];
+        if (f3_pop || fd_state != S_FETCH)
+          fetch_addr[f3_thread] <= fd_pc[5:0];
       end
       if (|exec_pick)
         state[xa_thread] <= S_EXECUTING;
@@ -1031,21 +1118,21 @@ module verifier_cluster
         ahead[xb.thread]      <= 1'b1;
         ahead_line[xb.thread] <= 11'(need_line[xb.thread] + 11'd2);
       end
-      if (xd_valid) begin
-        state[xd.thread]      <= xw_state;
-        outcome[xd.thread]    <= xw_outcome;
-        pos[xd.thread]        <= xw_pos;
-        limit[xd.thread]      <= xw_limit;
-        depth[xd.thread]      <= xw_depth;
-        pop[xd.thread]        <= xw_pop;
-        xop[xd.thread]        <= xw_xop;
-        xpos[xd.thread]       <= xw_xpos;
-        xspan[xd.thread]      <= xw_xspan;
-        xnoline[xd.thread]    <= xw_xnoline;
-        need_line[xd.thread]  <= xw_need;
-        ahead[xd.thread]      <= 1'b0;
-        fresh[xd.thread]      <= 1'b0;
-        byte_fresh[xd.thread] <= 1'b0;
+      if (xe_valid) begin
+        state[xe_thread]      <= xe_state;
+        outcome[xe_thread]    <= xe_outcome;
+        pos[xe_thread]        <= xe_pos;
+        limit[xe_thread]      <= xe_limit;
+        depth[xe_thread]      <= xe_depth;
+        pop[xe_thread]        <= xe_pop;
+        xop[xe_thread]        <= xe_xop;
+        xpos[xe_thread]       <= xe_xpos;
+        xspan[xe_thread]      <= spans(xe_xpos[3:0], xe_count);
+        xnoline[xe_thread]    <= xe_xnoline;
+        need_line[xe_thread]  <= line_of(xe_line_base, xe_xpos[12:4]);
+        ahead[xe_thread]      <= 1'b0;
+        fresh[xe_thread]      <= 1'b0;
+        byte_fresh[xe_thread] <= 1'b0;
       end
 
       // line slots

@@ -36,9 +36,10 @@ Bank  Side    VCCIO  I/O type   Pins  Used  Signals
 ====  ======  =====  =========  ====  ====  ==========================================
 
 Each PHY takes 15 pins: RXC, four RXD, RX_CTL, TXC, four TXD, TX_CTL, MDC,
-MDIO and its reset. General pins are taken in edge order, and pins with a
-clock or reference function are used only when a bank has no other pin
-left, which none of the banks reaches.
+MDIO and its reset. General pins are taken in edge order and pins with a
+clock or PLL function last. Banks 0 and 1 run out of general pins, so eight
+SRAM address and control outputs sit on clock-function pins, which makes no
+difference to an output.
 
 Clock inputs
 ------------

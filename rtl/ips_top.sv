@@ -88,7 +88,8 @@ module ips_top
   assign core_dp_rst_n   = core_rst_n & core_sees_verify_n;
   assign verify_dp_rst_n = verify_rst_n & verify_sees_core_n;
 
-  // phy management pins, resets held for 2^18 ref_clk cycles after configuration
+  // phy management pins, MDIO left undriven, resets held for 2^18 ref_clk cycles
+  // after configuration
   logic [18:0] phy_reset_count;
 
   initial phy_reset_count = '0;
@@ -98,7 +99,6 @@ module ips_top
 
   assign phy_rst_n = {4{phy_reset_count[18]}};
   assign phy_mdc   = '0;
-  assign phy_mdio  = 'z;
 
   // timestamp
   logic [15:0] timestamp;
@@ -465,7 +465,7 @@ module ips_top
     end
 
   // stall watchdogs
-  // core_clk: receive fifo and parser per port, flow engine, egress, buffer writes, matchers
+  // core_clk stages
   logic [7:0] core_busy;
   logic [7:0] core_progress;
 
@@ -488,7 +488,7 @@ module ips_top
       .busy(core_busy[s]), .progress(core_progress[s]), .stalled(core_stalled[s]));
   end
 
-  // verify_clk: dispatcher, clusters, verdicts and alerts, payload reads
+  // verify_clk stages
   logic [3:0] verify_busy;
   logic [3:0] verify_progress;
 
@@ -508,8 +508,8 @@ module ips_top
       .busy(verify_busy[s]), .progress(verify_progress[s]), .stalled(verify_stalled[s]));
   end
 
-  // taps read by the testbench only
+  // taps read by the testbench only, and MDIO read so that it stays an input
   logic unused_taps;
-  assign unused_taps = ^{flow_log_valid, flow_log_entry, rd_parity_error, rd_valid[0]};
+  assign unused_taps = ^{flow_log_valid, flow_log_entry, rd_parity_error, phy_mdio};
 
 endmodule

@@ -133,9 +133,13 @@ def check(ports, placed, bank_of, fixed_function, pins, dropped):
         if pins[pin]["bank"] != bank_of.get(signal):
             errors.append(f"{signal} on {pin} in bank {pins[pin]['bank']}, "
                           f"planned for bank {bank_of.get(signal)}")
-        if signal in fixed_function and pins[pin]["function"] != fixed_function[signal]:
+        # an RXC may use either PCLKT pin of its bank
+        needed = fixed_function.get(signal, "")
+        if needed.startswith("PCLKT"):
+            needed = needed.rstrip("0123456789")
+        if needed and not pins[pin]["function"].startswith(needed):
             errors.append(f"{signal} on {pin} ({pins[pin]['function'] or 'general'}), "
-                          f"needs {fixed_function[signal]}")
+                          f"needs a {needed} pin")
     for pin, signals in users.items():
         if len(signals) > 1:
             errors.append(f"{pin} used by {', '.join(signals)}")

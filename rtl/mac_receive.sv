@@ -39,11 +39,15 @@ module mac_receive
   logic       in_dv;
   logic       in_er;
   logic [7:0] in_byte;
+  logic       in_preamble;
+  logic       in_sfd;
 
   always_ff @(posedge rx_clk) begin
-    in_dv   <= ctl_rise;
-    in_er   <= ctl_rise ^ ctl_fall;
-    in_byte <= {rxd_fall, rxd_rise};
+    in_dv       <= ctl_rise;
+    in_er       <= ctl_rise ^ ctl_fall;
+    in_byte     <= {rxd_fall, rxd_rise};
+    in_preamble <= {rxd_fall, rxd_rise} == 8'h55;
+    in_sfd      <= {rxd_fall, rxd_rise} == 8'hD5;
   end
 
   // receive fifo
@@ -83,7 +87,7 @@ module mac_receive
   logic        length_bad;
   logic [2:0]  errors;
 
-  assign sfd_seen   = in_dv && in_byte == 8'hD5 && preamble_seen;
+  assign sfd_seen   = in_dv && in_sfd && preamble_seen;
   assign admit      = fifo_wr_ready && fifo_level < (FIFO_LOG2+1)'(ADMIT_LEVEL);
   assign data_write = rx_state == RX_DATA && in_dv && rx_count >= 11'd4 && rx_count < 11'(MAX_DATA + 4);
   assign length_bad = rx_count < 11'd64 || rx_count > (rx_vlan ? 11'd1522 : 11'd1518) || rx_oversize;
@@ -134,7 +138,7 @@ module mac_receive
         RX_IDLE:
           if (!in_dv) begin
             preamble_seen <= 1'b0;
-          end else if (in_byte == 8'h55) begin
+          end else if (in_preamble) begin
             preamble_seen <= 1'b1;
           end else if (!sfd_seen) begin
             rx_state <= RX_DISCARD;

@@ -120,6 +120,7 @@ module parser
   logic [10:0] hdr_len;
   logic [10:0] claim;
   logic [10:0] pay_count;
+  logic [4:0]  pay_kept;
   logic [127:0] pay_tail;
   tuple_t      tuple;
   logic [31:0] seq;
@@ -218,6 +219,7 @@ module parser
       hdr_len       <= '0;
       claim         <= '0;
       pay_count     <= '0;
+      pay_kept      <= '0;
       pay_tail      <= '0;
       tuple         <= '0;
       seq           <= '0;
@@ -236,6 +238,7 @@ module parser
         fragment      <= 1'b0;
         proto_tcp     <= 1'b0;
         pay_count     <= '0;
+        pay_kept      <= '0;
         pay_tail      <= '0;
         tuple         <= '0;
         syn           <= 1'b0;
@@ -322,6 +325,7 @@ module parser
           H_PAY:
             if (pay_count != claim) begin
               pay_count <= pay_count + 1'b1;
+              if (pay_kept != 5'd16) pay_kept <= pay_kept + 1'b1;
               pay_tail  <= {rx_byte, pay_tail[127:8]};
             end
 
@@ -406,11 +410,13 @@ module parser
   logic         resolve;
   logic         issue;
   logic [4:0]   shift_target;
+  logic [4:0]   wb_kept;
   logic [31:0]  rsp_distance;
 
-  assign req_free     = !fl_req_valid || fl_req_ready;
-  assign shift_target = min16(wb_full && wb_has_lookup ? wb_count : pay_count);
-  assign resolve      = wb_full && wb_has_lookup && rsp_got && shift_done == min16(wb_count) && req_free;
+  // a request waits a cycle after the previous one is taken, to keep fl_req_ready off the wide enables
+  assign req_free     = !fl_req_valid;
+  assign shift_target = wb_full && wb_has_lookup ? wb_kept : pay_kept;
+  assign resolve      = wb_full && wb_has_lookup && rsp_got && shift_done == wb_kept && req_free;
   assign issue        = lk_pending && !(wb_full && wb_has_lookup) && !resolve && req_free
                      && !rsp_full;
   assign rsp_distance = out_seq - fl_rsp.next_seq;
@@ -434,7 +440,7 @@ module parser
     wb_op       = FLOW_WRITEBACK;
     wb_send     = 1'b0;
     wb_new_tail = wb_tail;
-    wb_new_len  = min16(wb_count);
+    wb_new_len  = wb_kept;
     wb_blocked  = 1'b0;
     if (!wb_good) begin
       wb_op   = FLOW_RELEASE;
@@ -481,6 +487,7 @@ module parser
       wb_seq        <= '0;
       wb_syn        <= 1'b0;
       wb_count      <= '0;
+      wb_kept       <= '0;
       wb_tail       <= '0;
       wb_frame_no   <= '0;
       wb_tuple      <= '0;
@@ -531,6 +538,7 @@ module parser
         wb_seq        <= seq;
         wb_syn        <= syn;
         wb_count      <= pay_count;
+        wb_kept       <= pay_kept;
         wb_tail       <= pay_tail;
         wb_frame_no   <= frame_no;
         wb_tuple      <= tuple;

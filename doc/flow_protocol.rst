@@ -8,8 +8,10 @@ The flow engine serves the four flow clients and the block requests of
 inline egress in ``core_clk``. It takes at most one action per cycle, in
 this order of priority:
 
-#. issue the write decided by a lookup or block (4 words),
-#. decide the oldest probe whose 8 bucket words have arrived,
+#. issue the pending write (4 words), decided by a probe or taken from a
+   write-back,
+#. decide the oldest probe whose 8 bucket words have arrived and been
+   compared,
 #. serve a write-back or release, round robin over the ports,
 #. begin a clear, answer a lookup or block during a clear, end a clear,
    or issue a sweep write,
@@ -19,11 +21,20 @@ this order of priority:
 
 A lookup or block is a probe. It is staged with its tuple, hashed in the
 next cycle and then issues its 8-word read into one of two probe slots.
-The oldest slot decides once its words are in, computes the status, the
-way and the record to write, answers the client and updates the owner
-table and the epoch. A write-back is served in the cycle it is taken. Its
-4-word write is issued in that cycle and its ownership is released, so the
-next lookup of the same port always reads the written record.
+Every slot compares its words with its key, the owner table and the epoch
+in each cycle, and the result is registered. The oldest slot decides once
+its words are in and compared, which gives the status and the way and
+updates the owner table and the epoch. In the next cycle the record to
+write, the response and the log entry are formed, and no other operation
+is served in that cycle. A write-back is served in the cycle it is taken
+and releases its ownership there. Its 4-word write becomes the pending
+write and is issued before any later read, so the next lookup of the same
+port always reads the written record.
+
+The compare result lags the owner table, the epoch and the slot buffer by
+one cycle. A decision therefore waits one cycle after any operation that
+changes the owner table or the epoch, and after any write into the head
+buffer.
 
 The owner table has one entry per port with the bucket, way, age and
 tuple of the owned record and a pending-block bit. The epoch advances on
@@ -36,9 +47,10 @@ Two rules keep a probe consistent with the service order:
   of the same bucket is in flight. One probe per bucket is in flight at
   any time.
 * A write-back served while a probe of its bucket is in flight is also
-  written into that probe's word buffer, and the way is marked patched. A
-  read word that arrives for a patched way is dropped, so the probe decides
-  on the record that the write-back left.
+  written into that probe's word buffer in the next cycle, and the way is
+  marked patched. A read word that arrives for a patched way is dropped,
+  and one that arrives in the cycle of the patch is overwritten by it, so
+  the probe decides on the record that the write-back left.
 
 Service order
 -------------
@@ -107,8 +119,10 @@ Lookup latency
 The SRAM controller takes the next command in the last cycle of a burst,
 so bursts follow each other without a gap, except for one idle cycle
 before a write that follows a read. A read word reaches the engine 7
-cycles after it is issued. A probe decides in the cycle after its eighth
-word and the response is registered one cycle later.
+cycles after it is issued and is in the slot buffer one cycle later. The
+bucket is compared in the next cycle, the probe decides in the cycle
+after that, and its record, response and log entry follow one cycle
+later. A write-back is written one cycle after it is served.
 
 The worst case at full load is a lookup presented just after another
 probe has issued its read, with the write-backs of all four ports and the
@@ -120,19 +134,19 @@ Item                                                  Cycles
 ====================================================  ======
 read of the probe in flight                           8
 turnaround before the writes                          1
-four write-backs                                      16
 write decided by the probe in flight                  4
+four write-backs, the first one cycle after service   17
 three lookups ahead                                   39
 own read                                              8
-return of the last word                               7
-decision and response                                 2
-total                                                 85
+last word into the slot buffer                        8
+compare, decision and response                        3
+total                                                 88
 ====================================================  ======
 
-The worst lookup latency is therefore 85 cycles (0.68 us, 85 byte times
-at line rate). Without the probe in flight the same sum gives 72 cycles,
-and the unit testbench, which presents four write-backs and four lookups
-in one cycle, measures 69 and fails above 72.
+The worst lookup latency is therefore 88 cycles (0.70 us, 88 byte times
+at line rate). Without the probe in flight the sum is 75 cycles. The unit
+testbench presents four write-backs and four lookups in one cycle,
+measures 74 and fails above 75.
 
 At 64-byte frames the four ports bring one lookup every 21 cycles. A
 lookup with its write and a write-back need 17 bus cycles (81%).

@@ -131,11 +131,27 @@ module flow_engine
   logic [71:0]       slot_word [2][8];
   logic              head;
 
-  // write decided by a probe
+  // bucket words compared one cycle ahead of the decision
+  logic [1:0]        slot_fresh;
+  logic [1:0][1:0]   slot_match;
+  logic [1:0][1:0]   slot_live;
+  logic [1:0][1:0]   slot_owned;
+  logic [1:0]        slot_older;
+
+  // decision waiting for its record, response and log
+  logic              result_valid;
+  logic              result_slot;
+  logic              result_way;
+  flow_status_e      result_status;
+
+  // write decided by a probe or taken from a write-back
   logic              write_valid;
   logic [18:0]       write_addr;
   logic [3:0][71:0]  write_data;
+  logic [1:0]        patch_slot;
+  logic              patch_way;
 
+  logic              table_changed;
   logic [3:0]        port_busy;
   logic [1:0]        release_next;
   logic [2:0]        probe_next;
@@ -189,44 +205,55 @@ module flow_engine
     end
   end
 
+  // compare of every collected bucket against its key, the owner table and the epoch
+  always_ff @(posedge core_clk)
+    for (int s = 0; s < 2; s++) begin
+      logic [105:0]      key;
+      logic [1:0][287:0] record;
+      logic [1:0][5:0]   elapsed;
+      key = key_of(slot_port[s], slot_tuple[s]);
+      for (int w = 0; w < 2; w++) begin
+        record[w] = {slot_word[s][4*w+3], slot_word[s][4*w+2], slot_word[s][4*w+1],
+                     slot_word[s][4*w]};
+        slot_live[s][w]  <= record[w][R_VALID];
+        slot_match[s][w] <= record[w][R_VALID] && record[w][105:0] == key;
+        elapsed[w] = epoch - record[w][R_AGE +: 6];
+        slot_owned[s][w] <= 1'b0;
+        for (int p = 0; p < 4; p++)
+          if (own_valid[p] && own_bucket[p] == slot_bucket[s] && own_way[p] == 1'(w))
+            slot_owned[s][w] <= 1'b1;
+      end
+      slot_older[s] <= elapsed[1] > elapsed[0];
+    end
+
   // head probe decision
   logic              decide_ready;
-  logic [1:0][287:0] way_record;
   logic [1:0]        way_match;
+  logic [1:0]        way_live;
   logic [1:0]        way_owned;
-  logic [1:0][5:0]   way_elapsed;
-  logic [105:0]      head_key;
   logic              hit_way;
   logic              victim_found;
   logic              victim_way;
   flow_status_e      decide_status;
   logic              decide_way;
 
+  // The compare flags lag the tables by one cycle, so a decision waits one
+  // cycle after any change of the owner table, the epoch or the head buffer.
   always_comb begin
-    decide_ready = slot_valid[head] && slot_beats[head] == 4'd8;
-    head_key = key_of(slot_port[head], slot_tuple[head]);
-
-    for (int w = 0; w < 2; w++) begin
-      way_record[w] = {slot_word[head][4*w+3], slot_word[head][4*w+2],
-                       slot_word[head][4*w+1], slot_word[head][4*w]};
-      way_match[w] = way_record[w][R_VALID] && way_record[w][105:0] == head_key;
-      way_elapsed[w] = epoch - way_record[w][R_AGE +: 6];
-      way_owned[w] = 1'b0;
-      for (int p = 0; p < 4; p++)
-        if (own_valid[p] && own_bucket[p] == slot_bucket[head] && own_way[p] == 1'(w))
-          way_owned[w] = 1'b1;
-    end
-
-    hit_way = way_match[1];
+    decide_ready = slot_valid[head] && slot_fresh[head] && !table_changed && !result_valid;
+    way_match = slot_match[head];
+    way_live  = slot_live[head];
+    way_owned = slot_owned[head];
+    hit_way   = way_match[1];
 
     // invalid way first, way 0 first, otherwise the older, a tie takes way 0
     victim_found = 1'b1;
-    if (!way_owned[0] && !way_record[0][R_VALID])
+    if (!way_owned[0] && !way_live[0])
       victim_way = 1'b0;
-    else if (!way_owned[1] && !way_record[1][R_VALID])
+    else if (!way_owned[1] && !way_live[1])
       victim_way = 1'b1;
     else if (!way_owned[0] && !way_owned[1])
-      victim_way = way_elapsed[1] > way_elapsed[0];
+      victim_way = slot_older[head];
     else if (!way_owned[0])
       victim_way = 1'b0;
     else if (!way_owned[1])
@@ -250,7 +277,8 @@ module flow_engine
   logic    stage_conflict;
 
   always_comb begin
-    stage_conflict = write_valid && write_addr[18:3] == stage_bucket;
+    stage_conflict = (write_valid && write_addr[18:3] == stage_bucket)
+                     || (result_valid && slot_bucket[result_slot] == stage_bucket);
     for (int s = 0; s < 2; s++)
       if (slot_valid[s] && slot_bucket[s] == stage_bucket)
         stage_conflict = 1'b1;
@@ -260,16 +288,16 @@ module flow_engine
       action = ACT_WRITE;
     else if (decide_ready && !write_valid)
       action = ACT_DECIDE;
-    else if (release_any && (sc_cmd_ready || req[release_port].op != FLOW_WRITEBACK
-                             || !own_valid[release_port] || clearing))
+    else if (release_any && !write_valid && !result_valid)
       action = ACT_RELEASE;
-    else if (clear_pending && !stage_valid && slot_valid == 2'b00 && !write_valid)
+    else if (clear_pending && !stage_valid && slot_valid == 2'b00 && !write_valid
+             && !result_valid)
       action = ACT_CLEAR_BEGIN;
-    else if (clearing && clear_any)
+    else if (clearing && clear_any && !result_valid)
       action = ACT_CLEAR_LOOKUP;
-    else if (clearing && blk_valid)
+    else if (clearing && blk_valid && !result_valid)
       action = ACT_CLEAR_BLOCK;
-    else if (clearing && sweep_done)
+    else if (clearing && sweep_done && !result_valid)
       action = ACT_CLEAR_END;
     else if (clearing && sc_cmd_ready)
       action = ACT_SWEEP;
@@ -280,13 +308,9 @@ module flow_engine
       action = ACT_STAGE;
   end
 
-  logic log_valid_next;
-
-  assign log_valid_next = action inside {ACT_DECIDE, ACT_RELEASE, ACT_CLEAR_BEGIN,
-                                         ACT_CLEAR_LOOKUP, ACT_CLEAR_BLOCK, ACT_CLEAR_END};
-
   // record written back by the owner
   logic [287:0] release_record;
+  logic         release_writes;
 
   always_comb begin
     release_record = '0;
@@ -297,22 +321,27 @@ module flow_engine
     release_record[R_TAIL_LEN +: 5] = req[release_port].tail_len;
     release_record[R_NEXT_SEQ +: 32] = req[release_port].next_seq;
     release_record[R_TAIL +: 128] = req[release_port].tail;
+    release_writes = req[release_port].op == FLOW_WRITEBACK && own_valid[release_port];
   end
 
-  // record written by a decision
-  logic [287:0] decide_record;
+  // record of the decision, a cycle after it
+  logic [287:0] result_record;
+  logic [287:0] result_write;
 
   always_comb begin
-    decide_record = way_record[decide_way];
-    if (slot_block[head]) begin
-      decide_record[R_BLOCKED] = 1'b1;
-    end else if (decide_status == FS_NEW) begin
-      decide_record = '0;
-      decide_record[105:0] = head_key;
-      decide_record[R_VALID] = 1'b1;
+    result_record = {slot_word[result_slot][4*result_way+3], slot_word[result_slot][4*result_way+2],
+                     slot_word[result_slot][4*result_way+1], slot_word[result_slot][4*result_way]};
+    result_write = result_record;
+    if (slot_block[result_slot]) begin
+      result_write[R_BLOCKED] = 1'b1;
+    end else begin
+      if (result_status == FS_NEW) begin
+        result_write = '0;
+        result_write[105:0] = key_of(slot_port[result_slot], slot_tuple[result_slot]);
+        result_write[R_VALID] = 1'b1;
+      end
+      result_write[R_AGE +: 6] = epoch - 6'd1;
     end
-    if (!slot_block[head])
-      decide_record[R_AGE +: 6] = epoch;
   end
 
   // sram commands
@@ -324,12 +353,6 @@ module flow_engine
     sc_cmd_wdata = write_data;
     case (action)
       ACT_WRITE: sc_cmd_valid = 1'b1;
-      ACT_RELEASE: begin
-        sc_cmd_valid = req[release_port].op == FLOW_WRITEBACK && own_valid[release_port]
-                       && !clearing;
-        sc_cmd_addr  = {own_bucket[release_port], own_way[release_port], 2'b00};
-        sc_cmd_wdata = release_record;
-      end
       ACT_SWEEP: begin
         sc_cmd_valid = 1'b1;
         sc_cmd_addr  = {sweep_burst, 2'b00};
@@ -372,21 +395,17 @@ module flow_engine
     new_slot = slot_valid[head] ? !head : head;
   end
 
-  logic [1:0] release_patch;
-
-  always_comb
-    for (int s = 0; s < 2; s++)
-      release_patch[s] = action == ACT_RELEASE && sc_cmd_valid && slot_valid[s]
-                         && slot_bucket[s] == own_bucket[release_port];
-
+  // a write-back is written into every probe of its bucket in flight, a cycle after it is served
   always_ff @(posedge core_clk) begin
     if (fill_ok && !slot_patched[fill][fill_word[2]])
       slot_word[fill][fill_word] <= sc_rd_data;
 
     for (int s = 0; s < 2; s++)
-      if (release_patch[s])
+      if (patch_slot[s])
         for (int i = 0; i < 4; i++)
-          slot_word[s][{own_way[release_port], 2'(i)}] <= release_record[72*i +: 72];
+          slot_word[s][{patch_way, 2'(i)}] <= write_data[i];
+
+    patch_way <= own_way[release_port];
 
     if (action == ACT_STAGE) begin
       stage_block <= probe_pick == 3'd4;
@@ -405,18 +424,27 @@ module flow_engine
     end
 
     if (action == ACT_DECIDE) begin
-      write_addr <= {slot_bucket[head], decide_way, 2'b00};
-      write_data <= decide_record;
+      result_slot   <= head;
+      result_way    <= decide_way;
+      result_status <= slot_block[head] ? FS_NONE : decide_status;
     end
 
-    if (action == ACT_RELEASE)
+    if (result_valid) begin
+      write_addr <= {slot_bucket[result_slot], result_way, 2'b00};
+      write_data <= result_write;
+    end else if (action == ACT_RELEASE) begin
+      write_addr <= {own_bucket[release_port], own_way[release_port], 2'b00};
+      write_data <= release_record;
+    end
+
+    if (result_valid)
+      log_entry <= '{op: slot_block[result_slot] ? FLOW_BLOCK : FLOW_LOOKUP, clear_begin: 1'b0,
+                     clear_end: 1'b0, port: slot_port[result_slot],
+                     frame_no: slot_frame[result_slot], status: result_status, way: result_way};
+    else if (action == ACT_RELEASE)
       log_entry <= '{op: req[release_port].op, clear_begin: 1'b0, clear_end: 1'b0,
                      port: release_port, frame_no: req[release_port].frame_no,
                      status: FS_NONE, way: own_way[release_port]};
-    else if (action == ACT_DECIDE)
-      log_entry <= '{op: slot_block[head] ? FLOW_BLOCK : FLOW_LOOKUP, clear_begin: 1'b0,
-                     clear_end: 1'b0, port: slot_port[head], frame_no: slot_frame[head],
-                     status: slot_block[head] ? FS_NONE : decide_status, way: decide_way};
     else if (action == ACT_CLEAR_LOOKUP)
       log_entry <= '{op: FLOW_LOOKUP, clear_begin: 1'b0, clear_end: 1'b0, port: clear_port,
                      frame_no: req[clear_port].frame_no, status: FS_CLEARING, way: 1'b0};
@@ -429,13 +457,13 @@ module flow_engine
                      status: FS_NONE, way: 1'b0};
 
     for (int p = 0; p < 4; p++) begin
-      if (action == ACT_DECIDE && !slot_block[head] && slot_port[head] == 2'(p)) begin
-        rsp[p].status   <= decide_status;
-        rsp[p].way      <= decide_way;
-        rsp[p].next_seq <= decide_status == FS_HIT ? way_record[decide_way][R_NEXT_SEQ +: 32] : '0;
-        rsp[p].tail     <= decide_status == FS_HIT ? way_record[decide_way][R_TAIL +: 128] : '0;
-        rsp[p].tail_len <= decide_status == FS_HIT ? way_record[decide_way][R_TAIL_LEN +: 5] : '0;
-        rsp[p].blocked  <= decide_status == FS_HIT && way_record[decide_way][R_BLOCKED];
+      if (result_valid && !slot_block[result_slot] && slot_port[result_slot] == 2'(p)) begin
+        rsp[p].status   <= result_status;
+        rsp[p].way      <= result_way;
+        rsp[p].next_seq <= result_status == FS_HIT ? result_record[R_NEXT_SEQ +: 32] : '0;
+        rsp[p].tail     <= result_status == FS_HIT ? result_record[R_TAIL +: 128] : '0;
+        rsp[p].tail_len <= result_status == FS_HIT ? result_record[R_TAIL_LEN +: 5] : '0;
+        rsp[p].blocked  <= result_status == FS_HIT && result_record[R_BLOCKED];
       end
       if (action == ACT_CLEAR_LOOKUP && clear_port == 2'(p))
         rsp[p] <= '{status: FS_CLEARING, way: 1'b0, next_seq: '0, tail: '0, tail_len: '0,
@@ -465,8 +493,12 @@ module flow_engine
       slot_valid    <= '0;
       slot_beats    <= '0;
       slot_patched  <= '0;
+      slot_fresh    <= '0;
       head          <= 1'b0;
+      result_valid  <= 1'b0;
       write_valid   <= 1'b0;
+      patch_slot    <= '0;
+      table_changed <= 1'b0;
       port_busy     <= '0;
       release_next  <= '0;
       probe_next    <= '0;
@@ -475,9 +507,16 @@ module flow_engine
       progress      <= 1'b0;
       counters      <= '0;
     end else begin
-      rsp_valid <= '0;
-      log_valid <= 1'b0;
-      progress  <= (sc_cmd_valid && sc_cmd_ready) || log_valid_next;
+      rsp_valid     <= '0;
+      log_valid     <= result_valid || action inside {ACT_RELEASE, ACT_CLEAR_BEGIN,
+                       ACT_CLEAR_LOOKUP, ACT_CLEAR_BLOCK, ACT_CLEAR_END};
+      progress      <= (sc_cmd_valid && sc_cmd_ready) || result_valid || action inside
+                       {ACT_RELEASE, ACT_CLEAR_LOOKUP, ACT_CLEAR_BLOCK};
+      result_valid  <= action == ACT_DECIDE;
+      table_changed <= action inside {ACT_DECIDE, ACT_RELEASE, ACT_CLEAR_BEGIN,
+                                      ACT_CLEAR_LOOKUP};
+      patch_slot    <= '0;
+      stage_hashed  <= stage_valid;
 
       if (clear_start && !clearing)
         clear_pending <= 1'b1;
@@ -485,35 +524,39 @@ module flow_engine
       if (fill_ok)
         slot_beats[fill] <= slot_beats[fill] + 4'd1;
 
-      for (int s = 0; s < 2; s++)
-        if (release_patch[s])
-          slot_patched[s][own_way[release_port]] <= 1'b1;
+      for (int s = 0; s < 2; s++) begin
+        slot_fresh[s] <= slot_valid[s] && slot_beats[s] == 4'd8 && !patch_slot[s];
+        if (patch_slot[s])
+          slot_patched[s][patch_way] <= 1'b1;
+      end
 
-      stage_hashed <= stage_valid;
+      if (result_valid) begin
+        write_valid <= slot_block[result_slot] ? slot_match[result_slot] != 2'b00
+                                               : result_status inside {FS_HIT, FS_NEW};
+        if (!slot_block[result_slot])
+          rsp_valid[slot_port[result_slot]] <= 1'b1;
+      end
 
       case (action)
         ACT_WRITE:
           write_valid <= 1'b0;
 
         ACT_DECIDE: begin
-          log_valid <= 1'b1;
           slot_valid[head]   <= 1'b0;
           slot_beats[head]   <= '0;
           slot_patched[head] <= '0;
+          slot_fresh[head]   <= 1'b0;
           head <= !head;
           if (slot_block[head]) begin
             counters[11] <= counters[11] + 32'd1;
-            write_valid  <= way_match != 2'b00;
             for (int p = 0; p < 4; p++)
               if (own_valid[p] && own_bucket[p] == slot_bucket[head] && own_way[p] == hit_way
                   && way_match != 2'b00)
                 own_block[p] <= 1'b1;
           end else begin
             port_busy[slot_port[head]] <= 1'b0;
-            rsp_valid[slot_port[head]] <= 1'b1;
             epoch <= epoch + 6'd1;
             counters[0] <= counters[0] + 32'd1;
-            write_valid <= decide_status == FS_HIT || decide_status == FS_NEW;
             if (decide_status == FS_HIT || decide_status == FS_NEW) begin
               own_valid[slot_port[head]] <= 1'b1;
               own_block[slot_port[head]] <= 1'b0;
@@ -523,7 +566,7 @@ module flow_engine
               FS_NEW: begin
                 counters[2] <= counters[2] + 32'd1;
                 counters[3] <= counters[3] + 32'd1;
-                if (way_record[decide_way][R_VALID])
+                if (way_live[decide_way])
                   counters[4] <= counters[4] + 32'd1;
               end
               FS_REFUSED: begin
@@ -536,10 +579,14 @@ module flow_engine
         end
 
         ACT_RELEASE: begin
-          log_valid <= 1'b1;
           release_next <= release_port + 2'd1;
           own_valid[release_port] <= 1'b0;
           own_block[release_port] <= 1'b0;
+          if (release_writes && !clearing) begin
+            write_valid <= 1'b1;
+            for (int s = 0; s < 2; s++)
+              patch_slot[s] <= slot_valid[s] && slot_bucket[s] == own_bucket[release_port];
+          end
           if (req[release_port].op == FLOW_WRITEBACK)
             counters[7] <= counters[7] + 32'd1;
           else
@@ -547,7 +594,6 @@ module flow_engine
         end
 
         ACT_CLEAR_BEGIN: begin
-          log_valid     <= 1'b1;
           clear_pending <= 1'b0;
           clearing      <= 1'b1;
           sweep_done    <= 1'b0;
@@ -558,7 +604,6 @@ module flow_engine
         end
 
         ACT_CLEAR_LOOKUP: begin
-          log_valid <= 1'b1;
           rsp_valid[clear_port] <= 1'b1;
           release_next <= clear_port + 2'd1;
           epoch <= epoch + 6'd1;
@@ -566,13 +611,10 @@ module flow_engine
           counters[10] <= counters[10] + 32'd1;
         end
 
-        ACT_CLEAR_BLOCK: begin
-          log_valid    <= 1'b1;
+        ACT_CLEAR_BLOCK:
           counters[11] <= counters[11] + 32'd1;
-        end
 
         ACT_CLEAR_END: begin
-          log_valid  <= 1'b1;
           clearing   <= 1'b0;
           sweep_done <= 1'b0;
         end
@@ -602,6 +644,6 @@ module flow_engine
 
   assign clear_busy = clear_pending || clearing;
   assign busy = req_valid != 4'b0000 || blk_valid || stage_valid || slot_valid != 2'b00
-                || write_valid || clear_busy;
+                || result_valid || write_valid || clear_busy;
 
 endmodule

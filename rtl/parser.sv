@@ -98,7 +98,6 @@ module parser
   logic        end_ok;
   logic        frame_end;
   logic        flush_pending;
-  logic        split_full;
   logic        end_full;
   logic        rsp_full;
   logic        split_push;
@@ -134,25 +133,38 @@ module parser
   logic       in_valid;
   logic [9:0] in_word;
   logic       in_full;
+  logic       accept;
+  logic [9:0] word;
 
   parser_queue #(.WIDTH(10)) u_input_queue (
     .clk(core_clk), .rst_n(core_rst_n), .clear(rxf_flush),
     .push(rxf_valid && rxf_ready), .push_data(rxf_data),
-    .pop(take), .head(in_word), .not_empty(in_valid), .full(in_full));
+    .pop(accept), .head(in_word), .not_empty(in_valid), .full(in_full));
 
   assign rxf_ready = !in_full && !rxf_flush;
-  assign is_status = in_word[9:8] != RXK_DATA;
-  assign rx_byte   = in_word[7:0];
+
+  // the word read is decoded a cycle later, which keeps the read decision off the wide enables
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      take <= 1'b0;
+      word <= '0;
+    end else begin
+      take <= accept;
+      if (accept) word <= in_word;
+    end
+
+  assign is_status = word[9:8] != RXK_DATA;
+  assign rx_byte   = word[7:0];
 
   // the frame in progress becomes a flow frame when its tcp header completes
   logic flow_frame;
   assign flow_frame = hstate == H_PAY && proto_tcp;
 
-  assign end_ok = !end_full && !(split_full && !split_sent) && !(flow_frame && wb_full);
-
-  assign take      = in_valid && !rxf_flush && !flush_pending && !hold_full && (!is_status || end_ok)
-                  && !(header_last && (split_full || (proto_tcp && lk_pending)));
-  assign frame_end = (take && is_status) || (flush_pending && end_ok);
+  // a status word waits until the byte ahead of it has settled the frame state
+  assign end_ok    = !end_full && !(flow_frame && wb_full);
+  assign accept    = in_valid && !rxf_flush && !flush_pending && !hold_full
+                  && (in_word[9:8] == RXK_DATA || (!take && end_ok));
+  assign frame_end = (take && is_status) || (flush_pending && !take && end_ok);
 
   // header checks at the last header byte
   logic [15:0] l4_len;
@@ -191,7 +203,7 @@ module parser
   // full is registered with room for the write it lags behind
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) hold_full <= 1'b0;
-    else             hold_full <= hold_level >= 12'd2046;
+    else             hold_full <= hold_level >= 12'd2044;
 
   always_ff @(posedge core_clk)
     if (take && !is_status) hold_mem[hold_wr[10:0]] <= rx_byte;
@@ -226,7 +238,7 @@ module parser
       syn           <= 1'b0;
       flush_pending <= 1'b0;
     end else begin
-      if (rxf_flush && in_frame) flush_pending <= 1'b1;
+      if (rxf_flush && (in_frame || take)) flush_pending <= 1'b1;
 
       if (frame_end) begin
         hstate        <= H_ETH;
@@ -352,7 +364,7 @@ module parser
   logic         frame_good;
   logic         frame_inspect;
 
-  assign frame_good    = take && in_word[9:8] == RXK_GOOD;
+  assign frame_good    = take && word[9:8] == RXK_GOOD;
   assign frame_inspect = hstate == H_PAY;
 
   assign split_push = header_done || (frame_end && !split_sent);
@@ -368,9 +380,10 @@ module parser
                       tcp: frame_inspect && proto_tcp, syn: frame_inspect && proto_tcp && syn,
                       timestamp: in_frame ? first_time : timestamp};
 
-  parser_queue #(.WIDTH($bits(split_t))) u_split_queue (
+  // three splits at most are open: two ended frames and the one in progress
+  parser_queue #(.WIDTH($bits(split_t)), .DEPTH(3)) u_split_queue (
     .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0), .push(split_push), .push_data(split_in),
-    .pop(split_pop), .head(split_head), .not_empty(split_valid), .full(split_full));
+    .pop(split_pop), .head(split_head), .not_empty(split_valid), .full());
 
   parser_queue #(.WIDTH($bits(frame_end_t))) u_end_queue (
     .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0), .push(end_push), .push_data(end_in),
@@ -382,10 +395,20 @@ module parser
 
   // flow client
 
-  tuple_t       lk_tuple;
-  logic [31:0]  lk_seq;
-  logic         lk_syn;
-  logic [15:0]  lk_frame_no;
+  typedef struct packed {
+    tuple_t      tuple;
+    logic [31:0] seq;
+    logic        syn;
+    logic [15:0] frame_no;
+  } lookup_t;
+
+  // two lookups can wait: the frame in the write-back slot and the one after it
+  lookup_t lk_head;
+
+  parser_queue #(.WIDTH($bits(lookup_t))) u_lookup_queue (
+    .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0),
+    .push(header_done && proto_tcp), .push_data({tuple, seq, syn, frame_no}),
+    .pop(issue), .head(lk_head), .not_empty(lk_pending), .full());
   logic [31:0]  out_seq;
   logic         out_syn;
 
@@ -466,11 +489,6 @@ module parser
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      lk_pending    <= 1'b0;
-      lk_tuple      <= '0;
-      lk_seq        <= '0;
-      lk_syn        <= 1'b0;
-      lk_frame_no   <= '0;
       out_seq       <= '0;
       out_syn       <= 1'b0;
       rsp_got       <= 1'b0;
@@ -496,21 +514,11 @@ module parser
     end else begin
       if (fl_req_valid && fl_req_ready) fl_req_valid <= 1'b0;
 
-      // lookup after the tcp header
-      if (header_done && proto_tcp) begin
-        lk_pending  <= 1'b1;
-        lk_tuple    <= tuple;
-        lk_seq      <= seq;
-        lk_syn      <= syn;
-        lk_frame_no <= frame_no;
-      end
-
       if (issue) begin
-        lk_pending   <= 1'b0;
-        out_seq      <= lk_seq;
-        out_syn      <= lk_syn;
+        out_seq      <= lk_head.seq;
+        out_syn      <= lk_head.syn;
         fl_req_valid <= 1'b1;
-        fl_req       <= '{op: FLOW_LOOKUP, frame_no: lk_frame_no, tuple: lk_tuple,
+        fl_req       <= '{op: FLOW_LOOKUP, frame_no: lk_head.frame_no, tuple: lk_head.tuple,
                           next_seq: '0, tail: '0, tail_len: '0, blocked: 1'b0};
         if (wb_full) wb_has_lookup <= 1'b1;
       end

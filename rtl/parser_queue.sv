@@ -1,5 +1,6 @@
 module parser_queue #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,14 +13,16 @@ module parser_queue #(
   output logic             full
 );
 
-  logic [1:0][WIDTH-1:0] slot;
-  logic [1:0]            count;
-  logic                  tail;
+  localparam int CW = $clog2(DEPTH + 1);
+
+  logic [DEPTH-1:0][WIDTH-1:0] slot;
+  logic [CW-1:0]               count;
+  logic [CW-1:0]               tail;
 
   assign head      = slot[0];
   assign not_empty = count != '0;
-  assign full      = count == 2'd2;
-  assign tail      = 1'(count - 2'(pop));
+  assign full      = count == CW'(DEPTH);
+  assign tail      = count - CW'(pop);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -28,9 +31,10 @@ module parser_queue #(
     end else if (clear) begin
       count <= '0;
     end else begin
-      if (pop)  slot[0]    <= slot[1];
+      if (pop)
+        for (int i = 0; i < DEPTH - 1; i++) slot[i] <= slot[i+1];
       if (push) slot[tail] <= push_data;
-      count <= count + 2'(push) - 2'(pop);
+      count <= count + CW'(push) - CW'(pop);
     end
 
 endmodule

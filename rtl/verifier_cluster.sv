@@ -590,16 +590,26 @@ module verifier_cluster
     xb_lines  <= {line_ram[{xa_thread, ~lo}], line_ram[{xa_thread, lo}]};
   end
 
+  function automatic logic signed [15:0] saturate(input logic [31:0] value);
+    return value > 32'd4095 ? 16'sd4095 : 16'(value);
+  endfunction
+
+  function automatic logic signed [15:0] clamp(input logic [15:0] value);
+    logic signed [15:0] v;
+    v = signed'(value);
+    return v > 16'sd4095 ? 16'sd4095 : (v < -16'sd4096 ? -16'sd4096 : v);
+  endfunction
+
   // execute stage b: align, first arithmetic
   logic [135:0]       xc_window;
-  logic signed [35:0] xc_start, xc_end;
+  logic signed [15:0] xc_start, xc_end;
   logic               xc_bounded;
   logic signed [12:0] xc_fast;
   logic signed [13:0] xc_room;
   logic [31:0]        xc_shifted;
 
   always_ff @(posedge verify_clk) begin
-    logic signed [35:0] base, offset, bound;
+    logic signed [15:0] base, offset, bound;
     logic [31:0]        ins;
 
     ins = xb.f.ins;
@@ -608,14 +618,15 @@ module verifier_cluster
     xc_pattern <= {pattern_ram3[{xb.thread, xb.x.chunk}], pattern_ram2[{xb.thread, xb.x.chunk}],
                    pattern_ram1[{xb.thread, xb.x.chunk}], pattern_ram0[{xb.thread, xb.x.chunk}]};
 
-    base = ins[31] ? 36'(xb.cursor) : 36'sd0;
+    // positions past 4095 lie outside every frame, so wide values saturate
+    base = ins[31] ? 16'(xb.cursor) : 16'sd0;
     if (xb.f.op == OP_CONTV) begin
-      offset = ins[22] ? 36'(ins[21] ? xb.x.var1 : xb.x.var0) : 36'(signed'(xb.f.val[31:16]));
-      bound  = ins[20] ? 36'(ins[19] ? xb.x.var1 : xb.x.var0) : 36'(xb.f.val[15:0]);
+      offset = ins[22] ? saturate(ins[21] ? xb.x.var1 : xb.x.var0) : clamp(xb.f.val[31:16]);
+      bound  = ins[20] ? saturate(ins[19] ? xb.x.var1 : xb.x.var0) : saturate(32'(xb.f.val[15:0]));
       xc_bounded <= ins[20] || xb.f.val[15:0] != 0;
     end else begin
-      offset = 36'(signed'(ins[22:11]));
-      bound  = 36'(ins[10:0]);
+      offset = 16'(signed'(ins[22:11]));
+      bound  = 16'(ins[10:0]);
       xc_bounded <= ins[10:0] != 0;
     end
     xc_start <= base + offset;
@@ -643,17 +654,18 @@ module verifier_cluster
   logic               xd_digit_ok;
   logic signed [12:0] xd_start, xd_end;
   logic [31:0]        xd_rounded;
-  logic signed [35:0] xd_jump;
+  logic signed [19:0] xd_jump;
+  logic signed [19:0] xd_scaled;
   logic [5:0]         xd_next_bytes;
 
   always_ff @(posedge verify_clk) begin
     logic [7:0]         b [17];
     logic [7:0]         c;
     logic [6:0]         length, remain;
-    logic signed [35:0] low, high, payload, start;
+    logic signed [15:0] low, high, payload, start;
     logic [3:0]         value;
     logic               valid;
-    logic [31:0]        word, ins;
+    logic [31:0]        word, ins, rounded;
 
     ins = xc.f.ins;
     xd <= xc;
@@ -699,23 +711,27 @@ module verifier_cluster
     xd_digit_ok <= valid;
 
     // window of a content, clamped to the buffer
-    low     = -36'(signed'({1'b0, xc.c.pfx_len}));
-    payload = 36'(signed'({1'b0, xc.c.payload_len}));
+    low     = -16'(signed'({1'b0, xc.c.pfx_len}));
+    payload = 16'(signed'({1'b0, xc.c.payload_len}));
     start   = xc_start < low ? low : xc_start;
-    if (ins[29] && 36'(xc_fast) > start)
-      start = 36'(xc_fast);
+    if (ins[29] && 16'(xc_fast) > start)
+      start = 16'(xc_fast);
     high    = (xc_bounded && xc_end < payload) ? xc_end : payload;
-    high    = high - 36'(length);
-    xd_start <= start > 36'sd2047 ? 13'sd2047 : 13'(start);
-    xd_end   <= high < -36'sd2048 ? -13'sd2048 : 13'(high);
+    high    = high - 16'(length);
+    xd_start <= start > 16'sd2047 ? 13'sd2047 : 13'(start);
+    xd_end   <= high < -16'sd2048 ? -13'sd2048 : 13'(high);
 
     // byte_extract and byte_jump value
     case (xc.f.op == OP_BJUMP ? {ins[23], 1'b0} : ins[23:22])
-      2'b01:   xd_rounded <= (xc_shifted + 32'd1) & ~32'd1;
-      2'b10:   xd_rounded <= (xc_shifted + 32'd3) & ~32'd3;
-      default: xd_rounded <= xc_shifted;
+      2'b01:   rounded = (xc_shifted + 32'd1) & ~32'd1;
+      2'b10:   rounded = (xc_shifted + 32'd3) & ~32'd3;
+      default: rounded = xc_shifted;
     endcase
-    xd_jump <= 36'(xc.b.bpos) + 36'(ins[27:24]) + 36'(signed'(xc.f.val[31:16]));
+    xd_rounded <= rounded;
+
+    // a jump past 65535 fails with any post_offset, so the value saturates
+    xd_scaled <= rounded > 32'd65535 ? 20'sd65535 : 20'(rounded);
+    xd_jump   <= 20'(xc.b.bpos) + 20'(ins[27:24]) + 20'(signed'(xc.f.val[31:16]));
     xd_next_bytes <= block_bytes(xc.pos + 13'sd16, xc.limit, length);
   end
 
@@ -752,7 +768,7 @@ module verifier_cluster
     logic signed [12:0] p, next;
     logic [3:0]         low;
     logic [15:0]        rest;
-    logic signed [35:0] target;
+    logic signed [19:0] target;
     logic [31:0]        operand;
 
     ins = xd.f.ins;
@@ -863,8 +879,8 @@ module verifier_cluster
             xw_cursor = xd.b.bpos + 13'(ins[27:24]);
           end
           default: begin
-            target = ins[22] ? 36'(xd_rounded) + 36'(signed'(xd.f.val[31:16])) : xd_jump + 36'(xd_rounded);
-            if (target < -36'(signed'({1'b0, xd.c.pfx_len})) || target > 36'(signed'({1'b0, xd.c.payload_len})))
+            target = ins[22] ? xd_scaled + 20'(signed'(xd.f.val[31:16])) : xd_jump + xd_scaled;
+            if (target < -20'(signed'({1'b0, xd.c.pfx_len})) || target > 20'(signed'({1'b0, xd.c.payload_len})))
               fail = 1'b1;
             else
               xw_cursor = 13'(target);

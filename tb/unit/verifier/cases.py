@@ -367,6 +367,15 @@ def directed():
     add("jump shift", Rule(46, [ByteOp(OP_BJUMP, 1, offset=32, shift=1, from_beginning=True),
                                 ByteOp(OP_BTEST, 1, relative=True, value=ord(' '))]), nums)
 
+    # values far past the payload
+    big = Frame(b"", b"\x00\x00\x80\x00" + b"0123456789abcdef" + b"\xff\xff\xff\xf0" + b"abcabc")
+    add("jump far back", Rule(47, [ByteOp(OP_BJUMP, 4, offset=0, from_beginning=True, post_offset=-32758),
+                                   ByteOp(OP_BTEST, 1, relative=True, value=ord('6'))]), big)
+    add("jump wraps", Rule(48, [ByteOp(OP_BJUMP, 4, offset=20, post_offset=20)]), big)
+    add("offset far", Rule(49, [ByteOp(OP_BEXT, 4, offset=0, variable=0), Content(b"abc", offset_var=0)]), big)
+    add("limit far", Rule(53, [ByteOp(OP_BEXT, 4, offset=20, variable=1),
+                               Content(b"abc", offset=-16, limit_var=1)]), big)
+
     # step budget: long candidates everywhere, then byte tests up to the limit
     flood = Frame(b"", b"a" * 1071)
     pattern = b"a" * 63 + b"b"

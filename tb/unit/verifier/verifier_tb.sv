@@ -103,6 +103,7 @@ module verifier_tb;
   logic         grant_enable;
   logic [12:0]  return_addr [RD_LATENCY - 1];
   logic         return_live [RD_LATENCY - 1];
+  logic [12:0]  returning;
   int           cycle;
   int           reads;
 
@@ -120,6 +121,7 @@ module verifier_tb;
     return_addr[0] <= rd_addr;
     return_live[0] <= rd_req && rd_gnt;
     rd_valid <= return_live[RD_LATENCY - 2];
+    returning <= return_addr[RD_LATENCY - 2];
     rd_data  <= buffer[return_addr[RD_LATENCY - 2]];
     if (fault == 4 && return_live[RD_LATENCY - 2])
       rd_data[8] <= ~buffer[return_addr[RD_LATENCY - 2]][8];
@@ -174,6 +176,8 @@ module verifier_tb;
     for (int i = 0; i < RD_LATENCY - 1; i++)
       if (return_live[i] && owner[return_addr[i]] == number)
         count++;
+    if (rd_valid && owner[returning] == number)
+      count++;
     return count;
   endfunction
 

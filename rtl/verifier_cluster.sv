@@ -662,7 +662,9 @@ module verifier_cluster
     logic [7:0]         b [17];
     logic [7:0]         c;
     logic [6:0]         length, remain;
-    logic signed [15:0] low, high, payload, start;
+    logic signed [15:0] low, payload, fast;
+    logic signed [12:0] high;
+    logic               start_low, start_fast, fast_low;
     logic [3:0]         value;
     logic               valid;
     logic [31:0]        word, ins, rounded;
@@ -710,16 +712,24 @@ module verifier_cluster
     endcase
     xd_digit_ok <= valid;
 
-    // window of a content, clamped to the buffer
+    // window of a content, clamped to the buffer, with the comparisons side by side
     low     = -16'(signed'({1'b0, xc.c.pfx_len}));
     payload = 16'(signed'({1'b0, xc.c.payload_len}));
-    start   = xc_start < low ? low : xc_start;
-    if (ins[29] && 16'(xc_fast) > start)
-      start = 16'(xc_fast);
-    high    = (xc_bounded && xc_end < payload) ? xc_end : payload;
-    high    = high - 16'(length);
-    xd_start <= start > 16'sd2047 ? 13'sd2047 : 13'(start);
-    xd_end   <= high < -16'sd2048 ? -13'sd2048 : 13'(high);
+    fast    = 16'(xc_fast);
+    start_low  = xc_start < low;
+    start_fast = ins[29] && xc_start < fast;
+    fast_low   = fast < low;
+    if (!start_low && !start_fast)
+      xd_start <= xc_start > 16'sd2047 ? 13'sd2047 : 13'(xc_start);
+    else if (!ins[29] || fast_low)
+      xd_start <= 13'(low);
+    else
+      xd_start <= 13'(fast);
+    high     = 13'(xc_end - 16'(length));
+    if (!xc_bounded || xc_end >= payload)
+      xd_end <= 13'(payload - 16'(length));
+    else
+      xd_end <= xc_end < -16'sd1024 ? -13'sd2048 : high;
 
     // byte_extract and byte_jump value
     case (xc.f.op == OP_BJUMP ? {ins[23], 1'b0} : ins[23:22])

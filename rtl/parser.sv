@@ -404,6 +404,7 @@ module parser
 
   // two lookups can wait: the frame in the write-back slot and the one after it
   lookup_t lk_head;
+  logic    issue;
 
   parser_queue #(.WIDTH($bits(lookup_t))) u_lookup_queue (
     .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0),
@@ -431,7 +432,6 @@ module parser
 
   logic         req_free;
   logic         resolve;
-  logic         issue;
   logic [4:0]   shift_target;
   logic [4:0]   wb_kept;
   logic [31:0]  rsp_distance;

@@ -29,88 +29,75 @@ module payload_buffer
   localparam int CLUSTERS = REQUESTERS - 1;
   localparam int RR_BITS  = $clog2(CLUSTERS);
 
-  // write arbitration
-  logic [3:0][3:0] wr_bank;
-  logic [BANKS-1:0][3:0] wr_want;
-  logic [BANKS-1:0][3:0] wr_win;
-  logic [BANKS-1:0][1:0] wr_next;
+  // write side: the parsers share one line bus and take turns, which is
+  // four times the rate at which the parsers fill lines
+  logic [3:0] wr_win;
+  logic [1:0] wr_next;
 
   always_comb begin
-    for (int p = 0; p < 4; p++)
-      wr_bank[p] = line_bank(2'(p), wr_line[p]);
-    for (int b = 0; b < BANKS; b++)
-      for (int p = 0; p < 4; p++)
-        wr_want[b][p] = wr_req[p] && wr_bank[p] == 4'(b);
-  end
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_wr_arb
-    always_comb begin
-      wr_win[b] = '0;
-      for (int i = 3; i >= 0; i--) begin
-        if (wr_want[b][2'(wr_next[b] + 2'(i))]) begin
-          wr_win[b] = '0;
-          wr_win[b][2'(wr_next[b] + 2'(i))] = 1'b1;
-        end
+    wr_win = '0;
+    for (int i = 3; i >= 0; i--)
+      if (wr_req[2'(wr_next + 2'(i))]) begin
+        wr_win = '0;
+        wr_win[2'(wr_next + 2'(i))] = 1'b1;
       end
-    end
-
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n)
-        wr_next[b] <= '0;
-      else
-        for (int p = 0; p < 4; p++)
-          if (wr_win[b][p])
-            wr_next[b] <= 2'(p + 1);
-    end
   end
 
-  always_comb
-    for (int p = 0; p < 4; p++) begin
-      wr_gnt[p] = 1'b0;
-      for (int b = 0; b < BANKS; b++)
-        wr_gnt[p] |= wr_win[b][p];
-    end
+  assign wr_gnt = wr_win;
 
-  // write pipeline, parity is added before the bank select
-  logic [3:0][143:0]     wr_word;
-  logic [3:0][8:0]       wr_index;
-  logic [BANKS-1:0][3:0] wr_sel;
-  logic [BANKS-1:0]      bank_we;
-  logic [BANKS-1:0][8:0] bank_wa;
-  logic [BANKS-1:0][143:0] bank_wd;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      wr_next <= '0;
+    else
+      for (int p = 0; p < 4; p++)
+        if (wr_win[p])
+          wr_next <= 2'(p + 1);
+  end
+
+  // line with parity, then the bus, then the bank
+  logic [3:0][143:0] wr_word;
+  logic [3:0][8:0]   wr_index;
+  logic [3:0][3:0]   wr_bank;
+  logic [3:0]        wr_sel;
+  logic              bus_valid;
+  logic [143:0]      bus_word;
+  logic [8:0]        bus_index;
+  logic [3:0]        bus_bank;
 
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < LINE_BYTES; i++)
         wr_word[p][9*i +: 9] <= {^wr_data[p][8*i +: 8], wr_data[p][8*i +: 8]};
       wr_index[p] <= line_index(2'(p), wr_line[p]);
+      wr_bank[p]  <= line_bank(2'(p), wr_line[p]);
     end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      wr_sel  <= '0;
-      bank_we <= '0;
+      wr_sel    <= '0;
+      bus_valid <= 1'b0;
     end else begin
-      wr_sel <= wr_win;
-      for (int b = 0; b < BANKS; b++)
-        bank_we[b] <= |wr_sel[b];
+      wr_sel    <= wr_win;
+      bus_valid <= |wr_sel;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      logic [8:0]   index;
-      logic [143:0] word;
-      index = '0;
-      word  = '0;
-      for (int p = 0; p < 4; p++) begin
-        index |= wr_index[p] & {9{wr_sel[b][p]}};
-        word  |= wr_word[p] & {144{wr_sel[b][p]}};
-      end
-      bank_wa[b] <= index;
-      bank_wd[b] <= word;
+    logic [143:0] word;
+    logic [8:0]   index;
+    logic [3:0]   bank;
+    word  = '0;
+    index = '0;
+    bank  = '0;
+    for (int p = 0; p < 4; p++) begin
+      word  |= wr_word[p] & {144{wr_sel[p]}};
+      index |= wr_index[p] & {9{wr_sel[p]}};
+      bank  |= wr_bank[p] & {4{wr_sel[p]}};
     end
+    bus_word  <= word;
+    bus_index <= index;
+    bus_bank  <= bank;
   end
 
   // read arbitration
@@ -215,8 +202,8 @@ module payload_buffer
     logic [143:0] ram [BANK_LINES];
 
     always_ff @(posedge core_clk)
-      if (bank_we[b])
-        ram[bank_wa[b]] <= bank_wd[b];
+      if (bus_valid && bus_bank == 4'(b))
+        ram[bus_index] <= bus_word;
 
     always_ff @(posedge verify_clk)
       if (bank_re[b])

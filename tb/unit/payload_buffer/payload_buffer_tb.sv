@@ -55,8 +55,8 @@ module payload_buffer_tb;
   logic [127:0] image [4][2048];
 
   // write side
-  int wr_next_ref [16];
-  int wr_granted, wr_cycles, wr_parallel;
+  int wr_next_ref;
+  int wr_granted, wr_cycles, wr_contended;
 
   task automatic write_all(input int round, input bit same_bank);
     int next_line [4];
@@ -83,32 +83,27 @@ module payload_buffer_tb;
       end
       wr_req = want;
       expect_gnt = '0;
-      for (int b = 0; b < 16; b++)
-        for (int i = 3; i >= 0; i--) begin
-          int p;
-          p = (wr_next_ref[b] + i) % 4;
-          if (want[p] && bank[p] == b) begin
-            for (int q = 0; q < 4; q++)
-              if (bank[q] == b)
-                expect_gnt[q] = 1'b0;
-            expect_gnt[p] = 1'b1;
-          end
-        end
+      for (int i = 3; i >= 0; i--) begin
+        int p;
+        p = (wr_next_ref + i) % 4;
+        if (want[p])
+          expect_gnt = 4'b0001 << p;
+      end
       if (fault == 2)
         expect_gnt = want;
       #1;
       check("write grant", wr_gnt == expect_gnt,
             $sformatf("want %b got %b expected %b", want, wr_gnt, expect_gnt));
       wr_cycles++;
-      if ($countones(wr_gnt) > 1)
-        wr_parallel++;
+      if ($countones(want) > 1)
+        wr_contended++;
       for (int p = 0; p < 4; p++)
         if (wr_gnt[p]) begin
           image[p][wr_line[p]] = wr_data[p];
           next_line[p]++;
           remaining--;
           wr_granted++;
-          wr_next_ref[bank[p]] = (p + 1) % 4;
+          wr_next_ref = (p + 1) % 4;
         end
     end
     @(negedge core_clk);
@@ -247,10 +242,9 @@ module payload_buffer_tb;
     wr_line = '0;
     wr_data = '0;
     rd_addr = '0;
-    for (int b = 0; b < 16; b++) begin
-      wr_next_ref[b] = 0;
+    wr_next_ref = 0;
+    for (int b = 0; b < 16; b++)
       rd_last_ref[b] = CLUSTERS - 1;
-    end
     repeat (3) @(negedge verify_clk);
     core_rst_n = 1;
     verify_rst_n = 1;
@@ -331,11 +325,12 @@ module payload_buffer_tb;
             $sformatf("%0d cycles counted in 100", cycles_after - cycles_before));
     end
     check("drained", pending.size() == 0, $sformatf("%0d reads never returned", pending.size()));
-    check("parallel writes", wr_parallel > 0, "no cycle granted two parsers");
+    check("contended writes", wr_contended > 0, "no cycle with two parsers asking");
 
     foreach (checks[name])
       $display("check %-16s %0d", name, checks[name]);
-    $display("writes %0d in %0d cycles, %0d cycles with parallel grants", wr_granted, wr_cycles, wr_parallel);
+    $display("writes %0d in %0d cycles, %0d cycles with more than one parser asking", wr_granted, wr_cycles,
+             wr_contended);
     $display("reads %0d granted, %0d stalls, %0d cycles", grant_total, stall_total, cycle_total);
     for (int r = 0; r < N; r++)
       $display("requester %0d longest wait %0d cycles", r, wait_max[r]);

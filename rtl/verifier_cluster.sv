@@ -657,6 +657,9 @@ module verifier_cluster
   logic signed [19:0] xd_jump;
   logic signed [19:0] xd_scaled;
   logic [5:0]         xd_next_bytes;
+  logic [31:0]        xd_operand;
+  logic [3:0]         xd_low, xd_rest_low;
+  logic [15:0]        xd_rest;
 
   always_ff @(posedge verify_clk) begin
     logic [7:0]         b [17];
@@ -743,6 +746,12 @@ module verifier_cluster
     xd_scaled <= rounded > 32'd65535 ? 20'sd65535 : 20'(rounded);
     xd_jump   <= 20'(xc.b.bpos) + 20'(ins[27:24]) + 20'(signed'(xc.f.val[31:16]));
     xd_next_bytes <= block_bytes(xc.pos + 13'sd16, xc.limit, length);
+
+    // candidate bookkeeping and the byte_test operand, ahead of the decision
+    xd_operand  <= ins[7] ? (ins[6] ? xc.x.var1 : xc.x.var0) : xc.f.val;
+    xd_low      <= lowest(xc.x.cand);
+    xd_rest     <= xc.x.cand & ~(16'd1 << lowest(xc.x.cand));
+    xd_rest_low <= lowest(xc.x.cand & ~(16'd1 << lowest(xc.x.cand)));
   end
 
   // execute stage d: decide and write back
@@ -776,10 +785,7 @@ module verifier_cluster
     logic [12:0]        steps;
     logic               fail, advance, binary;
     logic signed [12:0] p, next;
-    logic [3:0]         low;
-    logic [15:0]        rest;
     logic signed [19:0] target;
-    logic [31:0]        operand;
 
     ins = xd.f.ins;
     xw = xd.x;
@@ -800,13 +806,10 @@ module verifier_cluster
     fail = 1'b0;
     advance = 1'b0;
     binary = ins[29:28] == 2'd0;
-    low = lowest(xd.x.cand);
-    rest = xd.x.cand & ~(16'd1 << low);
-    p = xd.pos + 13'(low);
+    p = xd.pos + 13'(xd_low);
     xw_match = p;
     next = xd.pos + 13'sd16;
     target = '0;
-    operand = ins[7] ? (ins[6] ? xd.x.var1 : xd.x.var0) : xd.f.val;
 
     case (xd.xop)
       X_WINDOW: begin
@@ -847,10 +850,10 @@ module verifier_cluster
           xw_xpos  = p + 13'({xd.x.chunk + 2'd1, 4'b0000});
           xw_count = length - 7'({xd.x.chunk + 2'd1, 4'b0000}) > 16 ? 6'd16
                      : 6'(length - 7'({xd.x.chunk + 2'd1, 4'b0000}));
-        end else if (rest != 0) begin
-          xw.cand  = rest;
+        end else if (xd_rest != 0) begin
+          xw.cand  = xd_rest;
           xw.chunk = '0;
-          xw_xpos  = xd.pos + 13'(lowest(rest));
+          xw_xpos  = xd.pos + 13'(xd_rest_low);
           xw_count = length > 16 ? 6'd16 : 6'(length);
         end else begin
           advance = 1'b1;
@@ -868,7 +871,7 @@ module verifier_cluster
           if ((binary || xd.x.digit + 4'd1 == ins[27:24]) && xd.f.op == OP_BTEST) begin
             // byte_test decides on the last pass
             xw_state = S_FETCH;
-            fail = compare(ins[23:21], xd_value, operand) == ins[20];
+            fail = compare(ins[23:21], xd_value, xd_operand) == ins[20];
           end else if (binary || xd.x.digit + 4'd1 == ins[27:24]) begin
             xw_xop     = X_FINISH;
             xw_xnoline = 1'b1;

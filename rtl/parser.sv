@@ -190,7 +190,14 @@ module parser
   assign claim_next = claim_full[15:11] != '0 ? 11'h7FF : claim_full[10:0];
 
   logic header_done;
+  logic header_done_q;
+
+  // the queues take a completed header a cycle later, when hdr_len and claim are registered
   assign header_done = take && !is_status && header_last && header_good;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) header_done_q <= 1'b0;
+    else             header_done_q <= header_done;
 
   // hold buffer
   logic [7:0]  hold_mem [2048];
@@ -367,9 +374,8 @@ module parser
   assign frame_good    = take && word[9:8] == RXK_GOOD;
   assign frame_inspect = hstate == H_PAY;
 
-  assign split_push = header_done || (frame_end && !split_sent);
-  assign split_in   = header_done ? '{inspect: 1'b1, tcp: proto_tcp, hdr_len: count + 1'b1,
-                                      claim: claim_next}
+  assign split_push = header_done_q || (frame_end && !split_sent);
+  assign split_in   = header_done_q ? '{inspect: 1'b1, tcp: proto_tcp, hdr_len: hdr_len, claim: claim}
                                   : '{inspect: 1'b0, tcp: 1'b0, hdr_len: count, claim: '0};
 
   assign end_push = frame_end;
@@ -408,7 +414,7 @@ module parser
 
   parser_queue #(.WIDTH($bits(lookup_t))) u_lookup_queue (
     .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0),
-    .push(header_done && proto_tcp), .push_data({tuple, seq, syn, frame_no}),
+    .push(header_done_q && proto_tcp), .push_data({tuple, seq, syn, frame_no}),
     .pop(issue), .head(lk_head), .not_empty(lk_pending), .full());
   logic [31:0]  out_seq;
   logic         out_syn;
@@ -918,11 +924,17 @@ module parser
     end
   end
 
+  logic [14:0] bump_q;
+
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) count_reg <= '0;
-    else
+    if (!core_rst_n) begin
+      bump_q    <= '0;
+      count_reg <= '0;
+    end else begin
+      bump_q <= bump;
       for (int i = 0; i < 15; i++)
-        if (bump[i]) count_reg[i] <= count_reg[i] + 1'b1;
+        if (bump_q[i]) count_reg[i] <= count_reg[i] + 1'b1;
+    end
 
   assign counters = count_reg;
 

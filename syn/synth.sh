@@ -85,14 +85,16 @@ synth_shell & second=$!
 wait $first
 wait $second
 
-# stitch the units into the shell
+# stitch the units into the shell, with the cell library for the port directions
 yosys -l "$out/merge.log" -q -p "
+  read_verilog -lib +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v;
   read_json $out/shell.json;
   $(for json in "$out"/unit_*.json; do printf 'read_json %s; ' "$json"; done)
   hierarchy -top ips_top;
   flatten;
   opt_clean;
   tee -q -o $out/stat.txt stat;
-  write_json $out/ips_top.json"
+  select ips_top;
+  write_json -selected $out/ips_top.json"
 
 grep -A14 "cells$" "$out/stat.txt"

@@ -122,7 +122,7 @@ SRAM capture phase
 ------------------
 
 The SRAMs are clocked by ``sram_clk``, forwarded from ``core_clk``, and
-their read data is captured in the IOLOGIC by ``sram_capture_clk``.
+their read data is captured at the FPGA pins.
 
 =======================================  ===============  ========
 Figure                                   Value            Source
@@ -137,9 +137,14 @@ Read data launched by the SRAM on a clock edge is valid at the FPGA pin from
 the core_clk edge that forwarded it. The middle of that window is 11.5 ns,
 which is 3.5 ns into the next core_clk period. CLKOS2 is set to the nearest
 phase step, 3.6 ns (162 degrees), which leaves 2.5 ns of setup and 2.3 ns of
-hold at the pin before the IOLOGIC setup and hold. The transfer from
-``sram_capture_clk`` to ``core_clk`` then has 4.4 ns and is timed as a
-synchronous path because both clocks come from one VCO.
+hold at the pin before the IOLOGIC setup and hold.
+
+An ECP5 IOLOGIC has one clock for its input and output registers, so a DQ
+pin cannot capture on ``sram_capture_clk`` while it drives write data from
+``core_clk``, and the packer stops with conflicting clocks. The falling
+edge of ``core_clk`` falls at 12.0 ns, inside the same window with 2.9 ns of
+setup and 1.9 ns of hold, so the DQ pins can capture with the falling-edge
+sample (Q1) of an IDDRX1F on ``core_clk`` and leave CLKOS2 unused.
 
 Management pins and the heartbeat
 ---------------------------------

@@ -629,30 +629,22 @@ module parser
     end
 
   // two lines wait for the write grant
-  logic [1:0][138:0] line_q;
-  logic [1:0]        line_count;
   logic              line_room;
+  logic              line_full;
+  logic              line_taken;
   logic              push_line;
   logic [127:0]      push_data;
-  logic              line_slot;
-  logic              line_taken;
+  logic [138:0]      line_head;
+
+  parser_queue #(.WIDTH(139)) u_line_queue (
+    .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0),
+    .push(push_line), .push_data({next_line, push_data}),
+    .pop(line_taken), .head(line_head), .not_empty(wr_req), .full(line_full));
 
   assign line_taken = wr_req && wr_gnt;
-  assign line_room  = line_count != 2'd2;
-  assign wr_req    = line_count != '0;
-  assign wr_line   = line_q[0][138:128];
-  assign wr_data   = line_q[0][127:0];
-  assign line_slot = 1'(line_count - 2'(line_taken));
-
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
-      line_q     <= '0;
-      line_count <= '0;
-    end else begin
-      if (line_taken) line_q[0] <= line_q[1];
-      if (push_line)  line_q[line_slot] <= {next_line, push_data};
-      line_count <= line_count + 2'(push_line) - 2'(line_taken);
-    end
+  assign line_room  = !line_full;
+  assign wr_line    = line_head[138:128];
+  assign wr_data    = line_head[127:0];
 
   // frame boundaries, registered one cycle ahead
   logic        at_split;
@@ -666,10 +658,23 @@ module parser
 
   assign ins_free  = !ins_valid || ins_ready;
   // a frame closes only once its last line is written, so no reader finds a stale line
-  assign close_ok  = ins_free && !(ins_valid && ins_close) && !desc_valid && line_count == '0;
+  assign close_ok  = ins_free && !(ins_valid && ins_close) && !desc_valid && !wr_req;
   assign close_now = bstate == B_CLOSE && close_ok;
   assign start_now = bstate == B_START && free_lines >= FREE_RESERVE && (head_valid || end_valid);
   assign bcount_next = start_now ? 11'd0 : bcount + 11'(pop);
+
+  // both outcomes of this cycle's pop are compared in parallel
+  logic [10:0] bcount_one;
+  logic        split_here;
+  logic        split_one;
+  logic        end_here;
+  logic        end_one;
+
+  assign bcount_one = bcount + 1'b1;
+  assign split_here = bcount == split_head.hdr_len;
+  assign split_one  = bcount_one == split_head.hdr_len;
+  assign end_here   = bcount == end_head.frame_len;
+  assign end_one    = bcount_one == end_head.frame_len;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -677,8 +682,10 @@ module parser
       at_end    <= 1'b0;
       end_fresh <= 1'b0;
     end else begin
-      at_split  <= split_valid && !split_pop && split_head.inspect && bcount_next == split_head.hdr_len;
-      at_end    <= end_valid && !end_pop && bcount_next == end_head.frame_len;
+      at_split  <= split_valid && !split_pop && split_head.inspect
+                && (start_now ? split_head.hdr_len == '0 : pop ? split_one : split_here);
+      at_end    <= end_valid && !end_pop
+                && (start_now ? end_head.frame_len == '0 : pop ? end_one : end_here);
       end_fresh <= end_push && !end_valid;
     end
 

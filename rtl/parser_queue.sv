@@ -14,26 +14,38 @@ module parser_queue #(
 );
 
   localparam int CW = $clog2(DEPTH + 1);
+  localparam int PW = DEPTH > 1 ? $clog2(DEPTH) : 1;
 
+  // circular, so the slot written never depends on a pop in the same cycle
   logic [DEPTH-1:0][WIDTH-1:0] slot;
   logic [CW-1:0]               count;
-  logic [CW-1:0]               tail;
+  logic [PW-1:0]               write_at;
+  logic [PW-1:0]               read_at;
 
-  assign head      = slot[0];
+  assign head      = slot[read_at];
   assign not_empty = count != '0;
   assign full      = count == CW'(DEPTH);
-  assign tail      = count - CW'(pop);
+
+  function automatic logic [PW-1:0] step(input logic [PW-1:0] p);
+    return p == PW'(DEPTH - 1) ? '0 : p + 1'b1;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      slot  <= '0;
-      count <= '0;
+      slot     <= '0;
+      count    <= '0;
+      write_at <= '0;
+      read_at  <= '0;
     end else if (clear) begin
-      count <= '0;
+      count    <= '0;
+      write_at <= '0;
+      read_at  <= '0;
     end else begin
-      if (pop)
-        for (int i = 0; i < DEPTH - 1; i++) slot[i] <= slot[i+1];
-      if (push) slot[tail] <= push_data;
+      if (push) begin
+        slot[write_at] <= push_data;
+        write_at       <= step(write_at);
+      end
+      if (pop) read_at <= step(read_at);
       count <= count + CW'(push) - CW'(pop);
     end
 

@@ -54,4 +54,697 @@ module dispatcher
   // counters in the order of the DISPATCH register block
   output logic [8:0][31:0]            counters
 );
+
+  localparam int SLOTS       = 16;
+  localparam int CLUSTER_BITS = $clog2(CLUSTERS);
+  // store latency plus the request register of the walker
+  localparam int RING        = 4;
+
+  typedef logic [3:0] slot_t;
+
+  typedef struct packed {
+    logic [1:0]   port;
+    logic [15:0]  frame_no;
+    logic [10:0]  pfx_line;
+    logic [4:0]   pfx_len;
+    logic [10:0]  payload_len;
+    tuple_t       tuple;
+    logic         tcp;
+  } frame_ctx_t;
+
+  typedef struct packed {
+    slot_t       slot;
+    logic [11:0] fpid;
+    logic [10:0] hit_end;
+  } hit_job_t;
+
+  typedef struct packed {
+    slot_t       slot;
+    logic [10:0] hit_end;
+    logic [14:0] addr;
+    logic [5:0]  last;
+  } program_job_t;
+
+  typedef struct packed {
+    logic        busy;
+    logic        held;
+    logic [35:0] word;
+    slot_t       slot;
+    logic [10:0] hit_end;
+    logic [14:0] addr;
+  } chain_t;
+
+  function automatic logic [1:0] pick_port(input logic [3:0] want, input logic [1:0] from);
+    logic [1:0] lowest;
+    logic [1:0] above;
+    logic       found;
+    lowest = '0;
+    above  = '0;
+    found  = 1'b0;
+    for (int i = 3; i >= 0; i--) begin
+      if (want[i]) lowest = 2'(i);
+      if (want[i] && 2'(i) >= from) begin
+        above = 2'(i);
+        found = 1'b1;
+      end
+    end
+    return found ? above : lowest;
+  endfunction
+
+  function automatic logic [CLUSTER_BITS-1:0] pick_cluster(input logic [CLUSTERS-1:0] want,
+                                                           input logic [CLUSTER_BITS-1:0] from);
+    logic [CLUSTER_BITS-1:0] lowest;
+    logic [CLUSTER_BITS-1:0] above;
+    logic                    found;
+    lowest = '0;
+    above  = '0;
+    found  = 1'b0;
+    for (int i = CLUSTERS - 1; i >= 0; i--) begin
+      if (want[i]) lowest = CLUSTER_BITS'(i);
+      if (want[i] && CLUSTER_BITS'(i) >= from) begin
+        above = CLUSTER_BITS'(i);
+        found = 1'b1;
+      end
+    end
+    return found ? above : lowest;
+  endfunction
+
+  // frame slots
+  logic [SLOTS-1:0]            slot_valid;
+  logic [SLOTS-1:0]            slot_closed;
+  logic [SLOTS-1:0]            slot_guarded;
+  logic [SLOTS-1:0]            slot_drop;
+  logic [SLOTS-1:0]            slot_alerted;
+  logic [SLOTS-1:0]            slot_incomplete;
+  logic [SLOTS-1:0][8:0]       slot_pending;
+  logic [SLOTS-1:0][1:0]       slot_port;
+  logic [SLOTS-1:0][15:0]      slot_frame;
+  frame_ctx_t                  ctx_mem [SLOTS];
+
+  logic  free_found;
+  slot_t free_slot;
+
+  // cancel of a present frame, one cycle after it is taken
+  logic [SLOTS-1:0] g1_match;
+  logic             g1_hit;
+  slot_t            g1_slot;
+
+  assign g1_hit = g1_match != '0;
+
+  always_comb begin
+    free_found = 1'b0;
+    free_slot  = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (!slot_valid[s]) begin
+        free_found = 1'b1;
+        free_slot  = slot_t'(s);
+      end
+  end
+
+  // descriptor intake
+  logic [3:0]       port_open;
+  logic [3:0][3:0]  port_slot;
+  logic [3:0][5:0]  port_left;
+  logic [1:0]       desc_turn;
+  logic [1:0]       hit_turn;
+  logic             desc_take;
+  logic [1:0]       desc_port;
+  frame_desc_t      desc_in;
+
+  assign desc_take = |(fdesc_valid & ~port_open) && free_found;
+  assign desc_port = pick_port(fdesc_valid & ~port_open, desc_turn);
+  assign desc_in   = fdesc[desc_port];
+
+  always_comb begin
+    fdesc_ready = '0;
+    fdesc_ready[desc_port] = desc_take;
+  end
+
+  always_ff @(posedge verify_clk)
+    if (desc_take)
+      ctx_mem[free_slot] <= '{port: desc_in.port, frame_no: desc_in.frame_no,
+                              pfx_line: desc_in.pfx_line, pfx_len: desc_in.pfx_len,
+                              payload_len: desc_in.payload_len, tuple: desc_in.tuple,
+                              tcp: desc_in.tcp};
+
+  // hit intake
+  logic      hitq_full;
+  logic      hitq_empty;
+  hit_job_t  hitq_head;
+  logic      hitq_pop;
+  logic      hit_take;
+  logic      hit_push;
+  logic [1:0] hit_port;
+  slot_t     hit_slot;
+
+  assign hit_take = |(hit_valid & port_open) && !hitq_full;
+  assign hit_port = pick_port(hit_valid & port_open, hit_turn);
+  assign hit_slot = port_slot[hit_port];
+  assign hit_push = hit_take && !slot_guarded[hit_slot];
+
+  always_comb begin
+    hit_ready = '0;
+    hit_ready[hit_port] = hit_take;
+  end
+
+  dispatch_queue #(.WIDTH($bits(hit_job_t)), .DEPTH_LOG2(5)) u_hit_queue (
+    .clk(verify_clk), .rst_n(verify_rst_n),
+    .push(hit_push),
+    .push_data({hit_slot, hit[hit_port].fpid, hit[hit_port].hit_end}),
+    .pop(hitq_pop), .head(hitq_head), .empty(hitq_empty), .full(hitq_full));
+
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) begin
+      port_open <= '0;
+      port_slot <= '0;
+      port_left <= '0;
+      desc_turn <= '0;
+      hit_turn  <= '0;
+    end else begin
+      if (desc_take) begin
+        desc_turn <= desc_port + 1'b1;
+        if (desc_in.hit_count != '0) begin
+          port_open[desc_port] <= 1'b1;
+          port_slot[desc_port] <= free_slot;
+          port_left[desc_port] <= desc_in.hit_count;
+        end
+      end
+      if (hit_take) begin
+        hit_turn <= hit_port + 1'b1;
+        port_left[hit_port] <= port_left[hit_port] - 1'b1;
+        if (port_left[hit_port] == 6'd1) port_open[hit_port] <= 1'b0;
+      end
+    end
+
+  // program store
+  localparam int LANES    = STORE_BANKS;
+  localparam int ROW_BITS = $clog2(STORE_WORDS / STORE_BANKS);
+
+  logic                          walk_req;
+  logic [14:0]                   walk_addr;
+  logic                          map_valid_unused;
+  logic [35:0]                   map_word;
+  logic [2:0]                    phase;
+  logic [LANES-1:0]              lane_req;
+  logic [LANES-1:0][ROW_BITS-1:0] lane_row;
+  logic [LANES-1:0]              lane_gnt;
+  logic [LANES-1:0]              lane_valid;
+  logic [LANES-1:0][35:0]        lane_data;
+
+  dispatch_store #(.STORE_WORDS(STORE_WORDS)) u_store (
+    .clk(verify_clk), .rst_n(verify_rst_n),
+    .wr_en(tbl_we), .wr_addr(tbl_addr), .wr_data(tbl_data),
+    .map_req(walk_req), .map_addr(walk_addr), .map_valid(map_valid_unused), .map_data(map_word),
+    .phase(phase), .lane_req(lane_req), .lane_row(lane_row), .lane_gnt(lane_gnt),
+    .lane_valid(lane_valid), .lane_data(lane_data));
+
+  // map walker
+  // Map reads are never refused, so a chain read returns exactly when its
+  // context is back at the head of the ring.
+  chain_t [RING-1:0] ring;
+  chain_t            head_next;
+  logic              walk_issue;
+  logic [14:0]       walk_issue_addr;
+  logic              walk_push;
+  logic              walk_end;
+  slot_t             walk_slot;
+  program_job_t      walk_job;
+  logic              progq_full;
+
+  logic [14:0] map_program;
+  logic [5:0]  map_last;
+  logic [14:0] map_next;
+
+  logic [35:0] chain_word;
+
+  assign chain_word  = ring[0].held ? ring[0].word : map_word;
+  assign map_program = chain_word[35:21];
+  assign map_last    = chain_word[20:15];
+  assign map_next    = chain_word[14:0];
+
+  always_comb begin
+    head_next       = ring[0];
+    walk_issue      = 1'b0;
+    walk_issue_addr = ring[0].addr;
+    walk_push       = 1'b0;
+    walk_end        = 1'b0;
+    walk_slot       = ring[0].slot;
+    hitq_pop        = 1'b0;
+    walk_job        = '{slot: ring[0].slot, hit_end: ring[0].hit_end,
+                        addr: map_program, last: map_last};
+
+    if (ring[0].busy) begin
+      if (slot_guarded[ring[0].slot]) begin
+        walk_end       = 1'b1;
+        head_next.busy = 1'b0;
+      end else if (!progq_full) begin
+        walk_push      = 1'b1;
+        head_next.held = 1'b0;
+        if (map_next != '0) begin
+          walk_issue      = 1'b1;
+          walk_issue_addr = map_next;
+          head_next.addr  = map_next;
+        end else begin
+          walk_end       = 1'b1;
+          head_next.busy = 1'b0;
+        end
+      end else begin
+        // keep the word rather than read it again, so that a full queue
+        // cannot keep the lanes off their banks
+        head_next.held = 1'b1;
+        head_next.word = chain_word;
+      end
+    end else if (!hitq_empty) begin
+      hitq_pop        = 1'b1;
+      walk_issue      = 1'b1;
+      walk_issue_addr = 15'(hitq_head.fpid);
+      walk_slot       = hitq_head.slot;
+      head_next       = '{busy: 1'b1, held: 1'b0, word: '0, slot: hitq_head.slot,
+                          hit_end: hitq_head.hit_end, addr: 15'(hitq_head.fpid)};
+    end
+  end
+
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) begin
+      ring      <= '0;
+      walk_req  <= 1'b0;
+      walk_addr <= '0;
+    end else begin
+      for (int i = 0; i < RING - 1; i++) ring[i] <= ring[i+1];
+      ring[RING-1] <= head_next;
+      walk_req     <= walk_issue;
+      walk_addr    <= walk_issue_addr;
+    end
+
+  // program queue
+  logic         progq_empty;
+  program_job_t progq_head;
+  logic         progq_pop;
+
+  dispatch_queue #(.WIDTH($bits(program_job_t)), .DEPTH_LOG2(5)) u_program_queue (
+    .clk(verify_clk), .rst_n(verify_rst_n),
+    .push(walk_push), .push_data(walk_job),
+    .pop(progq_pop), .head(progq_head), .empty(progq_empty), .full(progq_full));
+
+  // launch
+  // A cluster copies through lane (cluster mod 8), so in the sensor clusters
+  // 8 and 9 share the lanes of clusters 0 and 1. Free threads are sampled a
+  // cycle early; a cluster just launched is still excluded by its busy lane.
+  logic [CLUSTERS-1:0][7:0]   reserved;
+  logic [CLUSTERS-1:0]        has_free;
+  logic [CLUSTERS-1:0][2:0]   first_free;
+  logic [LANES-1:0]           engine_busy;
+  logic [CLUSTERS-1:0]        want;
+  logic [CLUSTERS-1:0]        turn_mask;
+  logic [CLUSTERS-1:0]        above;
+  logic [CLUSTERS-1:0]        pick;
+  logic                       launch;
+  logic [CLUSTERS-1:0]        launch_at;
+  logic [LANES-1:0]           lane_launch;
+  logic [LANES-1:0][CLUSTER_BITS-1:0] lane_cluster;
+  logic [LANES-1:0][2:0]      lane_thread;
+
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) begin
+      has_free   <= '0;
+      first_free <= '0;
+    end else begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        logic [7:0] open;
+        open          = thread_free[c] & ~reserved[c];
+        has_free[c]   <= open != '0;
+        first_free[c] <= '0;
+        for (int t = 7; t >= 0; t--)
+          if (open[t]) first_free[c] <= 3'(t);
+      end
+    end
+
+  // next job, checked against cancels as it waits
+  program_job_t job;
+  logic         job_valid;
+  logic         job_guarded;
+  logic         discard;
+  logic         job_load;
+  slot_t        job_slot;
+
+  assign job_slot  = job.slot;
+  assign discard   = job_valid && job_guarded;
+  assign job_load  = !progq_empty && (!job_valid || launch || discard);
+  assign progq_pop = job_load;
+
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) begin
+      job_valid   <= 1'b0;
+      job         <= '0;
+      job_guarded <= 1'b0;
+    end else if (job_load) begin
+      job_valid   <= 1'b1;
+      job         <= progq_head;
+      job_guarded <= slot_guarded[progq_head.slot] || (g1_hit && g1_slot == progq_head.slot);
+    end else begin
+      if (launch || discard) job_valid <= 1'b0;
+      if (g1_hit && g1_slot == job.slot) job_guarded <= 1'b1;
+    end
+
+  // rotating pick, one-hot
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) want[c] = has_free[c] && !engine_busy[c % LANES];
+    above  = want & turn_mask;
+    pick   = above != '0 ? above & (~above + 1'b1) : want & (~want + 1'b1);
+    launch = job_valid && !job_guarded && want != '0;
+    launch_at = launch ? pick : '0;
+
+    for (int l = 0; l < LANES; l++) begin
+      lane_launch[l]  = 1'b0;
+      lane_cluster[l] = CLUSTER_BITS'(l);
+      lane_thread[l]  = first_free[l % CLUSTERS];
+      for (int c = l; c < CLUSTERS; c += LANES)
+        if (launch_at[c]) begin
+          lane_launch[l]  = 1'b1;
+          lane_cluster[l] = CLUSTER_BITS'(c);
+          lane_thread[l]  = first_free[c];
+        end
+    end
+  end
+
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) turn_mask <= '1;
+    else if (launch)   turn_mask <= ~((pick << 1) - 1'b1);
+
+  // copy engines, one per lane
+  typedef struct packed {
+    logic [CLUSTER_BITS-1:0] cluster;
+    logic                    last;
+    logic [2:0]              thread;
+    logic [5:0]              index;
+  } copy_tag_t;
+
+  logic [LANES-1:0][CLUSTER_BITS-1:0] engine_cluster;
+  logic [LANES-1:0][2:0]              engine_thread;
+  logic [LANES-1:0][14:0]             engine_addr;
+  logic [LANES-1:0][5:0]              engine_index;
+  logic [LANES-1:0][5:0]              engine_last;
+  copy_tag_t [LANES-1:0][2:0]         copy_tag;
+  logic [CLUSTERS-1:0][7:0][3:0]      thread_slot;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_engine
+    // a lane reads only when its next word sits in the bank it faces
+    assign lane_req[l] = engine_busy[l] && engine_addr[l][2:0] == 3'(l) + phase;
+    assign lane_row[l] = engine_addr[l][ROW_BITS+2:3];
+
+    always_ff @(posedge verify_clk or negedge verify_rst_n)
+      if (!verify_rst_n) begin
+        engine_busy[l]    <= 1'b0;
+        engine_cluster[l] <= '0;
+        engine_thread[l]  <= '0;
+        engine_addr[l]    <= '0;
+        engine_index[l]   <= '0;
+        engine_last[l]    <= '0;
+        copy_tag[l]       <= '0;
+      end else begin
+        if (lane_launch[l]) begin
+          engine_busy[l]    <= 1'b1;
+          engine_cluster[l] <= lane_cluster[l];
+          engine_thread[l]  <= lane_thread[l];
+          engine_addr[l]    <= job.addr;
+          engine_index[l]   <= '0;
+          engine_last[l]    <= job.last;
+        end else if (lane_gnt[l]) begin
+          engine_addr[l]  <= engine_addr[l] + 1'b1;
+          engine_index[l] <= engine_index[l] + 1'b1;
+          if (engine_index[l] == engine_last[l]) engine_busy[l] <= 1'b0;
+        end
+
+        // tag of each word, aligned with the store latency
+        copy_tag[l][0] <= '{cluster: engine_cluster[l], last: engine_index[l] == engine_last[l],
+                            thread: engine_thread[l], index: engine_index[l]};
+        copy_tag[l][1] <= copy_tag[l][0];
+        copy_tag[l][2] <= copy_tag[l][1];
+      end
+  end
+
+  for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
+    localparam int LANE = c % LANES;
+
+    always_ff @(posedge verify_clk or negedge verify_rst_n)
+      if (!verify_rst_n) begin
+        start_valid[c]  <= 1'b0;
+        start_thread[c] <= '0;
+      end else begin
+        start_valid[c] <= launch_at[c];
+        if (launch_at[c]) start_thread[c] <= first_free[c];
+      end
+
+    always_ff @(posedge verify_clk)
+      if (launch_at[c])
+        start_ctx[c] <= '{port: ctx_mem[job_slot].port, frame_no: ctx_mem[job_slot].frame_no,
+                          pfx_line: ctx_mem[job_slot].pfx_line, pfx_len: ctx_mem[job_slot].pfx_len,
+                          payload_len: ctx_mem[job_slot].payload_len, hit_end: job.hit_end,
+                          tuple: ctx_mem[job_slot].tuple, tcp: ctx_mem[job_slot].tcp};
+
+    assign copy_valid[c]  = lane_valid[LANE] && copy_tag[LANE][2].cluster == CLUSTER_BITS'(c);
+    assign copy_word[c]   = lane_data[LANE];
+    assign copy_last[c]   = copy_tag[LANE][2].last;
+    assign copy_thread[c] = copy_tag[LANE][2].thread;
+    assign copy_index[c]  = copy_tag[LANE][2].index;
+  end
+
+  // results
+  logic                     result_take;
+  logic [CLUSTER_BITS-1:0]  result_turn;
+  logic [CLUSTER_BITS-1:0]  result_cluster;
+  logic                     r1_valid;
+  logic [CLUSTER_BITS-1:0]  r1_cluster;
+  verify_result_t           r1;
+  slot_t                    r1_slot;
+  logic                     r1_match;
+
+  assign r1_match       = r1_valid && r1.outcome == OUT_MATCH;
+  assign result_cluster = pick_cluster(res_valid, result_turn);
+  assign result_take    = res_valid != '0 && (!alert_valid || alert_ready) && !r1_match;
+  assign r1_slot        = thread_slot[r1_cluster][r1.thread];
+
+  always_comb begin
+    res_ready = '0;
+    res_ready[result_cluster] = result_take;
+  end
+
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) begin
+      r1_valid    <= 1'b0;
+      r1_cluster  <= '0;
+      r1          <= '0;
+      result_turn <= '0;
+      reserved    <= '0;
+      thread_slot <= '0;
+    end else begin
+      r1_valid <= result_take;
+      if (result_take) begin
+        r1_cluster  <= result_cluster;
+        r1          <= res[result_cluster];
+        result_turn <= (result_cluster == CLUSTER_BITS'(CLUSTERS - 1)) ? '0 : result_cluster + 1'b1;
+      end
+      for (int c = 0; c < CLUSTERS; c++)
+        if (launch_at[c]) begin
+          reserved[c][first_free[c]]    <= 1'b1;
+          thread_slot[c][first_free[c]] <= job_slot;
+        end
+      if (r1_valid) reserved[r1_cluster][r1.thread] <= 1'b0;
+    end
+
+  // guard cancels
+  logic                 g1_valid;
+  cancel_t              g1_cancel;
+  logic                 g2_valid;
+  cancel_t              g2_cancel;
+  logic [SLOTS-1:0]     guard_match;
+
+  assign guard_ready = !g1_valid && !g2_valid;
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      guard_match[s] = slot_valid[s] && !slot_guarded[s] &&
+                       slot_port[s] == guard.port && slot_frame[s] == guard.frame_no;
+
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) begin
+      g1_valid     <= 1'b0;
+      g1_match     <= '0;
+      g1_slot      <= '0;
+      g1_cancel    <= '0;
+      g2_valid     <= 1'b0;
+      g2_cancel    <= '0;
+      cancel_valid <= 1'b0;
+      cancel       <= '0;
+    end else begin
+      g1_valid     <= guard_valid && guard_ready;
+      g1_match     <= (guard_valid && guard_ready) ? guard_match : '0;
+      g1_slot      <= '0;
+      for (int s = SLOTS - 1; s >= 0; s--)
+        if (guard_match[s]) g1_slot <= slot_t'(s);
+      g1_cancel    <= guard;
+      g2_valid     <= g1_hit;
+      g2_cancel    <= g1_cancel;
+      // a cancel leaves one cycle after the flag, so every start of the
+      // frame reaches the clusters before it
+      cancel_valid <= g2_valid;
+      cancel       <= g2_cancel;
+    end
+
+  // verdicts
+  logic [SLOTS-1:0] finished;
+  logic             verdict_issue;
+  slot_t            verdict_slot;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++)
+      finished[s] = slot_valid[s] && slot_closed[s] && slot_pending[s] == '0;
+    verdict_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (finished[s]) verdict_slot = slot_t'(s);
+    // alerts of a frame always leave ahead of its verdict
+    verdict_issue = finished != '0 && (!verdict_valid || verdict_ready) &&
+                    (!alert_valid || alert_ready);
+  end
+
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) begin
+      verdict_valid <= 1'b0;
+      verdict       <= '0;
+      alert_valid   <= 1'b0;
+      alert         <= '0;
+    end else begin
+      if (verdict_issue) begin
+        verdict_valid <= 1'b1;
+        verdict       <= '{port: slot_port[verdict_slot], frame_no: slot_frame[verdict_slot],
+                           drop: slot_drop[verdict_slot], alerted: slot_alerted[verdict_slot],
+                           incomplete: slot_incomplete[verdict_slot],
+                           guarded: slot_guarded[verdict_slot]};
+      end else if (verdict_ready) begin
+        verdict_valid <= 1'b0;
+      end
+
+      if (r1_match) begin
+        alert_valid <= 1'b1;
+        alert       <= '{port: slot_port[r1_slot], frame_no: slot_frame[r1_slot], sid: r1.sid,
+                         drop: r1.drop,
+                         incomplete: slot_incomplete[r1_slot] || slot_guarded[r1_slot]};
+      end else if (alert_ready) begin
+        alert_valid <= 1'b0;
+      end
+    end
+
+  // slot events
+  // Counts and closes are applied one cycle late, all together, which keeps
+  // the intake and walker decisions off the counter adders.
+  logic  event_hit;
+  logic  event_close;
+  slot_t event_hit_slot;
+  logic  event_push;
+  logic  event_end;
+  slot_t event_walk_slot;
+  logic  event_discard;
+  slot_t event_discard_slot;
+  logic  event_retire;
+  slot_t event_retire_slot;
+
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) begin
+      event_hit          <= 1'b0;
+      event_close        <= 1'b0;
+      event_hit_slot     <= '0;
+      event_push         <= 1'b0;
+      event_end          <= 1'b0;
+      event_walk_slot    <= '0;
+      event_discard      <= 1'b0;
+      event_discard_slot <= '0;
+      event_retire       <= 1'b0;
+      event_retire_slot  <= '0;
+    end else begin
+      event_hit          <= hit_push;
+      event_close        <= hit_take && port_left[hit_port] == 6'd1;
+      event_hit_slot     <= hit_slot;
+      event_push         <= walk_push;
+      event_end          <= walk_end;
+      event_walk_slot    <= walk_slot;
+      event_discard      <= discard;
+      event_discard_slot <= job_slot;
+      event_retire       <= r1_valid;
+      event_retire_slot  <= r1_slot;
+    end
+
+  // slot state
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) begin
+      slot_valid      <= '0;
+      slot_closed     <= '0;
+      slot_guarded    <= '0;
+      slot_drop       <= '0;
+      slot_alerted    <= '0;
+      slot_incomplete <= '0;
+      slot_pending    <= '0;
+      slot_port       <= '0;
+      slot_frame      <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        logic [1:0] up;
+        logic [1:0] down;
+        up   = 2'(event_hit  && event_hit_slot  == slot_t'(s)) +
+               2'(event_push && event_walk_slot == slot_t'(s));
+        down = 2'(event_end  && event_walk_slot == slot_t'(s)) +
+               2'(event_discard && event_discard_slot == slot_t'(s)) +
+               2'(event_retire  && event_retire_slot  == slot_t'(s));
+        slot_pending[s] <= slot_pending[s] + 9'(up) - 9'(down);
+      end
+
+      slot_guarded <= slot_guarded | g1_match;
+
+      if (desc_take) begin
+        slot_valid[free_slot]      <= 1'b1;
+        slot_closed[free_slot]     <= desc_in.hit_count == '0;
+        slot_guarded[free_slot]    <= 1'b0;
+        slot_drop[free_slot]       <= 1'b0;
+        slot_alerted[free_slot]    <= 1'b0;
+        slot_incomplete[free_slot] <= desc_in.hit_overflow;
+        slot_port[free_slot]       <= desc_in.port;
+        slot_frame[free_slot]      <= desc_in.frame_no;
+      end
+
+      if (event_close) slot_closed[event_hit_slot] <= 1'b1;
+
+      if (r1_match) begin
+        slot_alerted[r1_slot] <= 1'b1;
+        if (r1.drop) slot_drop[r1_slot] <= 1'b1;
+      end
+      if (r1_valid && r1.outcome == OUT_INCOMPLETE) slot_incomplete[r1_slot] <= 1'b1;
+
+      if (verdict_issue) slot_valid[verdict_slot] <= 1'b0;
+    end
+
+  // counters
+  logic [31:0] copy_count;
+
+  always_comb begin
+    copy_count = '0;
+    for (int c = 0; c < CLUSTERS; c++) copy_count = copy_count + 32'(copy_valid[c]);
+  end
+
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) begin
+      counters <= '0;
+    end else begin
+      if (desc_take)                                 counters[0] <= counters[0] + 1'b1;
+      if (launch)                                    counters[1] <= counters[1] + 1'b1;
+      if (r1_valid)                                  counters[2] <= counters[2] + 1'b1;
+      if (r1_match)                                  counters[3] <= counters[3] + 1'b1;
+      if (r1_valid && r1.outcome == OUT_INCOMPLETE)  counters[4] <= counters[4] + 1'b1;
+      if (g1_match != '0)                            counters[5] <= counters[5] + 1'b1;
+      if (verdict_issue)                             counters[6] <= counters[6] + 1'b1;
+      counters[7] <= counters[7] + copy_count;
+      if (busy)                                      counters[8] <= counters[8] + 1'b1;
+    end
+
+  assign busy     = slot_valid != '0;
+  assign progress = r1_valid;
+
 endmodule

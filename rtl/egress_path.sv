@@ -63,4 +63,256 @@ module egress_path
   output logic [3:0][3:0][31:0] egress_counters,
   output logic [3:0][31:0]   export_counters
 );
+
+  typedef struct packed {
+    logic [15:0] frame_no;
+    logic [10:0] start_line;
+    logic [10:0] frame_len;
+    logic [10:0] hdr_len;
+  } info_t;
+
+  typedef struct packed {
+    logic [10:0] line;
+    logic [6:0]  lines;
+  } job_t;
+
+  typedef struct packed {
+    logic [15:0] frame_no;
+    tuple_t      tuple;
+  } block_t;
+
+  // per-port sequencers
+  logic [3:0]          seq_verdict_valid;
+  verdict_t            core_verdict;
+  logic [3:0]          seq_info_valid;
+  logic [3:0]          seq_info_ready;
+  info_t [3:0]         seq_info;
+  logic [3:0]          seq_guard_valid;
+  logic [3:0][15:0]    seq_guard_frame;
+  logic [3:0]          seq_guard_ready;
+  logic [3:0]          seq_job_valid;
+  job_t [3:0]          seq_job;
+  logic [3:0]          seq_job_ready;
+  logic [3:0]          seq_line_valid;
+  logic [3:0][127:0]   seq_line_data;
+  logic [3:0]          seq_line_ready;
+  logic [3:0]          seq_tx_valid;
+  logic [3:0][7:0]     seq_tx_data;
+  logic [3:0]          seq_tx_last;
+  logic [3:0]          seq_tx_short_gap;
+  logic [3:0]          seq_tx_ready;
+  logic [3:0]          seq_blk_valid;
+  block_t [3:0]        seq_blk;
+  logic [3:0]          seq_blk_ready;
+  logic [3:0]          seq_busy;
+  logic [3:0]          seq_progress;
+  logic [3:0]          seq_pending;
+
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    egress_sequencer #(.SENSOR(SENSOR)) u_sequencer (
+      .clk(core_clk), .rst_n(core_rst_n),
+      .timestamp(timestamp), .guard_limit(guard_limit), .overload_drop(overload_drop),
+      .desc_valid(desc_valid[p]), .desc(desc[p]), .desc_ready(desc_ready[p]),
+      .info_valid(seq_info_valid[p]), .info_ready(seq_info_ready[p]),
+      .verdict_valid(seq_verdict_valid[p]), .verdict(core_verdict),
+      .guard_valid(seq_guard_valid[p]), .guard_frame(seq_guard_frame[p]), .guard_ready(seq_guard_ready[p]),
+      .job_valid(seq_job_valid[p]), .job_line(seq_job[p].line), .job_lines(seq_job[p].lines),
+      .job_ready(seq_job_ready[p]),
+      .line_valid(seq_line_valid[p]), .line_data(seq_line_data[p]), .line_ready(seq_line_ready[p]),
+      .tx_valid(seq_tx_valid[p]), .tx_data(seq_tx_data[p]), .tx_last(seq_tx_last[p]),
+      .tx_short_gap(seq_tx_short_gap[p]), .tx_ready(seq_tx_ready[p]),
+      .blk_valid(seq_blk_valid[p]), .blk_tuple(seq_blk[p].tuple), .blk_frame(seq_blk[p].frame_no),
+      .blk_ready(seq_blk_ready[p]),
+      .rel_valid(rel_valid[p]), .rel_lines(rel_lines[p]),
+      .busy(seq_busy[p]), .progress(seq_progress[p]), .inspected_pending(seq_pending[p]),
+      .counters(egress_counters[p]));
+
+    assign seq_info[p] = '{frame_no: desc[p].frame_no, start_line: desc[p].start_line,
+                           frame_len: desc[p].frame_len, hdr_len: desc[p].hdr_len};
+
+    // a segment pairs ports 0 with 1 and 2 with 3
+    if (SENSOR) begin : g_tap
+      assign tx_valid[p]     = 1'b0;
+      assign tx_data[p]      = '0;
+      assign tx_last[p]      = 1'b0;
+      assign tx_short_gap[p] = 1'b0;
+      assign seq_tx_ready[p] = 1'b0;
+    end else begin : g_segment
+      assign tx_valid[p ^ 1]     = seq_tx_valid[p];
+      assign tx_data[p ^ 1]      = seq_tx_data[p];
+      assign tx_last[p ^ 1]      = seq_tx_last[p];
+      assign tx_short_gap[p ^ 1] = seq_tx_short_gap[p];
+      assign seq_tx_ready[p]     = tx_ready[p ^ 1];
+    end
+  end
+
+  // verdicts into core_clk
+  logic     pass_valid;
+  verdict_t pass;
+  logic     pass_ready;
+  logic     core_verdict_valid;
+  logic     verdict_in_reset_unused;
+  logic [4:0] verdict_level_unused;
+  logic     verdict_out_reset_unused;
+
+  cdc_fifo #(.WIDTH($bits(verdict_t)), .DEPTH_LOG2(4)) u_verdict_cdc (
+    .wr_clk(verify_clk), .wr_rst_n(verify_rst_n), .wr_valid(pass_valid), .wr_data(pass),
+    .wr_ready(pass_ready), .wr_in_reset(verdict_in_reset_unused), .wr_level(verdict_level_unused),
+    .rd_clk(core_clk), .rd_rst_n(core_rst_n), .rd_valid(core_verdict_valid), .rd_data(core_verdict),
+    .rd_ready(1'b1), .rd_in_reset(verdict_out_reset_unused));
+
+  always_comb
+    for (int p = 0; p < 4; p++)
+      seq_verdict_valid[p] = core_verdict_valid && core_verdict.port == 2'(p);
+
+  // guard cancels into verify_clk
+  logic        guard_any;
+  logic [1:0]  guard_port;
+  logic [15:0] guard_frame;
+  logic        guard_accept;
+  logic        guard_in_reset_unused;
+  logic [2:0]  guard_level_unused;
+  logic        guard_out_reset_unused;
+
+  egress_arbiter #(.WIDTH(16)) u_guard_arbiter (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .in_valid(seq_guard_valid), .in_data(seq_guard_frame), .in_ready(seq_guard_ready),
+    .out_valid(guard_any), .out_port(guard_port), .out_data(guard_frame), .out_ready(guard_accept));
+
+  cdc_fifo #(.WIDTH($bits(cancel_t)), .DEPTH_LOG2(2)) u_guard_cdc (
+    .wr_clk(core_clk), .wr_rst_n(core_rst_n), .wr_valid(guard_any), .wr_data({guard_port, guard_frame}),
+    .wr_ready(guard_accept), .wr_in_reset(guard_in_reset_unused), .wr_level(guard_level_unused),
+    .rd_clk(verify_clk), .rd_rst_n(verify_rst_n), .rd_valid(guard_valid), .rd_data(guard),
+    .rd_ready(guard_ready), .rd_in_reset(guard_out_reset_unused));
+
+  // frame announcements into verify_clk
+  logic        info_any;
+  logic [1:0]  info_port;
+  info_t       info_data;
+  logic        info_accept;
+  logic        info_valid;
+  logic [1:0]  info_port_v;
+  info_t       info_v;
+  logic        info_in_reset_unused;
+  logic [4:0]  info_level_unused;
+  logic        info_out_reset_unused;
+
+  egress_arbiter #(.WIDTH($bits(info_t))) u_info_arbiter (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .in_valid(seq_info_valid), .in_data(seq_info), .in_ready(seq_info_ready),
+    .out_valid(info_any), .out_port(info_port), .out_data(info_data), .out_ready(info_accept));
+
+  cdc_fifo #(.WIDTH(2 + $bits(info_t)), .DEPTH_LOG2(4)) u_info_cdc (
+    .wr_clk(core_clk), .wr_rst_n(core_rst_n), .wr_valid(info_any), .wr_data({info_port, info_data}),
+    .wr_ready(info_accept), .wr_in_reset(info_in_reset_unused), .wr_level(info_level_unused),
+    .rd_clk(verify_clk), .rd_rst_n(verify_rst_n), .rd_valid(info_valid), .rd_data({info_port_v, info_v}),
+    .rd_ready(1'b1), .rd_in_reset(info_out_reset_unused));
+
+  // block requests
+  block_t blk_data;
+
+  egress_arbiter #(.WIDTH($bits(block_t))) u_block_arbiter (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .in_valid(seq_blk_valid), .in_data(seq_blk), .in_ready(seq_blk_ready),
+    .out_valid(blk_valid), .out_port(blk_port), .out_data(blk_data), .out_ready(blk_ready));
+
+  assign blk = '{op: FLOW_BLOCK, frame_no: blk_data.frame_no, tuple: blk_data.tuple,
+                 next_seq: '0, tail: '0, tail_len: '0, blocked: 1'b1};
+
+  // frame reader, shared by forwarding or capture
+  logic         job_valid;
+  logic [1:0]   job_port;
+  job_t         job;
+  logic         job_ready;
+  logic         line_valid;
+  logic [1:0]   line_port;
+  logic [127:0] line_data;
+  logic         line_last_unused;
+  logic         line_ready;
+
+  logic         export_job_valid;
+  logic [1:0]   export_job_port;
+  job_t         export_job;
+  logic         export_line_ready;
+
+  frame_reader u_reader (
+    .verify_clk(verify_clk), .verify_rst_n(verify_rst_n),
+    .job_valid(job_valid), .job_port(job_port), .job_line(job.line), .job_lines(job.lines),
+    .job_ready(job_ready),
+    .rd_req(rd_req), .rd_addr(rd_addr), .rd_gnt(rd_gnt), .rd_valid(rd_valid), .rd_data(rd_data),
+    .line_valid(line_valid), .line_port(line_port), .line_data(line_data), .line_last(line_last_unused),
+    .line_ready(line_ready));
+
+  logic export_busy;
+
+  egress_export #(.SENSOR(SENSOR)) u_export (
+    .clk(verify_clk), .rst_n(verify_rst_n),
+    .info_valid(info_valid), .info_port(info_port_v), .info_frame(info_v.frame_no),
+    .info_start(info_v.start_line), .info_len(info_v.frame_len), .info_hdr(info_v.hdr_len),
+    .alert_valid(alert_valid), .alert(alert), .alert_ready(alert_ready),
+    .verdict_valid(verdict_valid), .verdict(verdict), .verdict_ready(verdict_ready),
+    .pass_valid(pass_valid), .pass(pass), .pass_ready(pass_ready),
+    .job_valid(export_job_valid), .job_port(export_job_port), .job_line(export_job.line),
+    .job_lines(export_job.lines), .job_ready(job_ready),
+    .line_valid(line_valid), .line_data(line_data), .line_ready(export_line_ready),
+    .exp_valid(exp_valid), .exp_data(exp_data), .exp_ready(exp_ready),
+    .busy(export_busy), .counters(export_counters));
+
+  if (SENSOR) begin : g_capture_reads
+    assign job_valid     = export_job_valid;
+    assign job_port      = export_job_port;
+    assign job           = export_job;
+    assign line_ready    = export_line_ready;
+    assign seq_job_ready = '0;
+    assign seq_line_valid = '0;
+    assign seq_line_data  = '0;
+  end else begin : g_forward_reads
+    logic       core_job_valid;
+    logic [1:0] core_job_port;
+    job_t       core_job;
+    logic       core_job_ready;
+    logic       job_in_reset_unused;
+    logic [2:0] job_level_unused;
+    logic       job_out_reset_unused;
+    logic [3:0] line_fifo_ready;
+
+    egress_arbiter #(.WIDTH($bits(job_t))) u_job_arbiter (
+      .clk(core_clk), .rst_n(core_rst_n),
+      .in_valid(seq_job_valid), .in_data(seq_job), .in_ready(seq_job_ready),
+      .out_valid(core_job_valid), .out_port(core_job_port), .out_data(core_job),
+      .out_ready(core_job_ready));
+
+    cdc_fifo #(.WIDTH(2 + $bits(job_t)), .DEPTH_LOG2(2)) u_job_cdc (
+      .wr_clk(core_clk), .wr_rst_n(core_rst_n), .wr_valid(core_job_valid),
+      .wr_data({core_job_port, core_job}), .wr_ready(core_job_ready),
+      .wr_in_reset(job_in_reset_unused), .wr_level(job_level_unused),
+      .rd_clk(verify_clk), .rd_rst_n(verify_rst_n), .rd_valid(job_valid), .rd_data({job_port, job}),
+      .rd_ready(job_ready), .rd_in_reset(job_out_reset_unused));
+
+    // one line fifo per port, sized to the sequencer's read credit
+    for (genvar p = 0; p < 4; p++) begin : g_lines
+      logic       lines_in_reset_unused;
+      logic [4:0] lines_level_unused;
+      logic       lines_out_reset_unused;
+
+      cdc_fifo #(.WIDTH(128), .DEPTH_LOG2(4)) u_line_cdc (
+        .wr_clk(verify_clk), .wr_rst_n(verify_rst_n), .wr_valid(line_valid && line_port == 2'(p)),
+        .wr_data(line_data), .wr_ready(line_fifo_ready[p]),
+        .wr_in_reset(lines_in_reset_unused), .wr_level(lines_level_unused),
+        .rd_clk(core_clk), .rd_rst_n(core_rst_n), .rd_valid(seq_line_valid[p]),
+        .rd_data(seq_line_data[p]), .rd_ready(seq_line_ready[p]), .rd_in_reset(lines_out_reset_unused));
+    end
+
+    assign line_ready = line_fifo_ready[line_port];
+  end
+
+  // status in core_clk
+  logic export_busy_core;
+
+  cdc_sync u_busy_sync (.clk(core_clk), .rst_n(core_rst_n), .d(export_busy), .q(export_busy_core));
+
+  assign busy              = seq_busy != '0 || export_busy_core;
+  assign progress          = seq_progress != '0;
+  assign inspected_pending = seq_pending != '0;
+
 endmodule

@@ -1,0 +1,131 @@
+module dispatch_store
+  import ips_pkg::*;
+#(
+  parameter int STORE_WORDS = 24576,
+  localparam int ROW_BITS   = $clog2(STORE_WORDS / STORE_BANKS)
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  input  logic                              wr_en,
+  input  logic [14:0]                       wr_addr,
+  input  logic [35:0]                       wr_data,
+
+  // map reads are never refused
+  input  logic                              map_req,
+  input  logic [14:0]                       map_addr,
+  output logic                              map_valid,
+  output logic [35:0]                       map_data,
+
+  // lane l faces bank (l + phase) mod 8 in each cycle
+  output logic [2:0]                        phase,
+  input  logic [STORE_BANKS-1:0]            lane_req,
+  input  logic [STORE_BANKS-1:0][ROW_BITS-1:0] lane_row,
+  output logic [STORE_BANKS-1:0]            lane_gnt,
+  output logic [STORE_BANKS-1:0]            lane_valid,
+  output logic [STORE_BANKS-1:0][35:0]      lane_data
+);
+
+  localparam int ROWS = STORE_WORDS / STORE_BANKS;
+
+  typedef logic [ROW_BITS:0] request_t;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) phase <= '0;
+    else        phase <= phase + 1'b1;
+
+  // lane requests turned to face their banks
+  request_t [STORE_BANKS-1:0] by_lane;
+  request_t [STORE_BANKS-1:0] turn_1;
+  request_t [STORE_BANKS-1:0] turn_2;
+  request_t [STORE_BANKS-1:0] by_bank;
+
+  always_comb begin
+    for (int l = 0; l < STORE_BANKS; l++) by_lane[l] = {lane_req[l], lane_row[l]};
+    for (int b = 0; b < STORE_BANKS; b++) turn_1[b]  = phase[0] ? by_lane[(b + 7) % 8] : by_lane[b];
+    for (int b = 0; b < STORE_BANKS; b++) turn_2[b]  = phase[1] ? turn_1[(b + 6) % 8] : turn_1[b];
+    for (int b = 0; b < STORE_BANKS; b++) by_bank[b] = phase[2] ? turn_2[(b + 4) % 8] : turn_2[b];
+  end
+
+  // the map read takes its bank from whichever lane faces it
+  logic [STORE_BANKS-1:0]               map_bank;
+  logic [STORE_BANKS-1:0]               bank_read;
+  logic [STORE_BANKS-1:0][ROW_BITS-1:0] bank_row;
+
+  always_comb
+    for (int b = 0; b < STORE_BANKS; b++) begin
+      map_bank[b]  = map_req && map_addr[2:0] == 3'(b);
+      bank_read[b] = map_bank[b] || by_bank[b][ROW_BITS];
+      bank_row[b]  = map_bank[b] ? map_addr[ROW_BITS+2:3] : by_bank[b][ROW_BITS-1:0];
+    end
+
+  always_comb
+    for (int l = 0; l < STORE_BANKS; l++)
+      lane_gnt[l] = lane_req[l] && !(map_req && map_addr[2:0] == 3'(l) + phase);
+
+  // banks
+  logic [STORE_BANKS-1:0][35:0] bank_out;
+  logic [STORE_BANKS-1:0][35:0] bank_data;
+
+  for (genvar b = 0; b < STORE_BANKS; b++) begin : g_bank
+    logic [35:0] mem [ROWS];
+
+    always_ff @(posedge clk)
+      if (wr_en && wr_addr[2:0] == 3'(b)) mem[wr_addr[ROW_BITS+2:3]] <= wr_data;
+
+    always_ff @(posedge clk)
+      if (bank_read[b]) bank_out[b] <= mem[bank_row[b]];
+
+    always_ff @(posedge clk) bank_data[b] <= bank_out[b];
+  end
+
+  // words turned back to their lanes
+  logic [2:0]                   phase_1;
+  logic [2:0]                   phase_2;
+  logic [STORE_BANKS-1:0]       gnt_1;
+  logic [STORE_BANKS-1:0]       gnt_2;
+  logic                         map_1;
+  logic                         map_2;
+  logic [2:0]                   map_bank_1;
+  logic [2:0]                   map_bank_2;
+  logic [STORE_BANKS-1:0][35:0] back_1;
+  logic [STORE_BANKS-1:0][35:0] back_2;
+  logic [STORE_BANKS-1:0][35:0] back_3;
+
+  always_comb begin
+    for (int l = 0; l < STORE_BANKS; l++) back_1[l] = phase_2[0] ? bank_data[(l + 1) % 8] : bank_data[l];
+    for (int l = 0; l < STORE_BANKS; l++) back_2[l] = phase_2[1] ? back_1[(l + 2) % 8] : back_1[l];
+    for (int l = 0; l < STORE_BANKS; l++) back_3[l] = phase_2[2] ? back_2[(l + 4) % 8] : back_2[l];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      phase_1    <= '0;
+      phase_2    <= '0;
+      gnt_1      <= '0;
+      gnt_2      <= '0;
+      lane_valid <= '0;
+      map_1      <= 1'b0;
+      map_2      <= 1'b0;
+      map_valid  <= 1'b0;
+      map_bank_1 <= '0;
+      map_bank_2 <= '0;
+    end else begin
+      phase_1    <= phase;
+      phase_2    <= phase_1;
+      gnt_1      <= lane_gnt;
+      gnt_2      <= gnt_1;
+      lane_valid <= gnt_2;
+      map_1      <= map_req;
+      map_2      <= map_1;
+      map_valid  <= map_2;
+      map_bank_1 <= map_addr[2:0];
+      map_bank_2 <= map_bank_1;
+    end
+
+  always_ff @(posedge clk) begin
+    lane_data <= back_3;
+    map_data  <= bank_data[map_bank_2];
+  end
+
+endmodule

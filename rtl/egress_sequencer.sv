@@ -1,0 +1,502 @@
+module egress_sequencer
+  import ips_pkg::*;
+#(
+  parameter bit SENSOR = 1'b0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic [15:0]  timestamp,
+  input  logic [15:0]  guard_limit,
+  input  logic         overload_drop,
+
+  input  logic         desc_valid,
+  input  frame_desc_t  desc,
+  output logic         desc_ready,
+
+  // inspected good frames, announced to the export side at intake
+  output logic         info_valid,
+  input  logic         info_ready,
+
+  input  logic         verdict_valid,
+  input  verdict_t     verdict,
+
+  output logic         guard_valid,
+  output logic [15:0]  guard_frame,
+  input  logic         guard_ready,
+
+  // line reads and the lines that come back
+  output logic         job_valid,
+  output logic [10:0]  job_line,
+  output logic [6:0]   job_lines,
+  input  logic         job_ready,
+  input  logic         line_valid,
+  input  logic [127:0] line_data,
+  output logic         line_ready,
+
+  output logic         tx_valid,
+  output logic [7:0]   tx_data,
+  output logic         tx_last,
+  output logic         tx_short_gap,
+  input  logic         tx_ready,
+
+  output logic         blk_valid,
+  output tuple_t       blk_tuple,
+  output logic [15:0]  blk_frame,
+  input  logic         blk_ready,
+
+  output logic         rel_valid,
+  output logic [6:0]   rel_lines,
+
+  output logic         busy,
+  output logic         progress,
+  output logic         inspected_pending,
+
+  // forwarded, dropped, uninspected_forwarded, guarded
+  output logic [3:0][31:0] counters
+);
+
+  localparam int WORDS     = SENSOR ? 2 : 5;
+  localparam int WORD_BITS = SENSOR ? 1 : 3;
+  localparam int CHUNK     = 8;
+  localparam int CREDIT    = 16;
+
+  typedef logic [6:0] index_t;
+
+  // queue state
+  logic [15:0]  head_no;
+  logic [15:0]  tail_no;
+  logic [15:0]  count;
+  logic [127:0] present;
+  logic [127:0] decided;
+  logic [2:0]   verdict_mem [128];
+  logic [7:0]   inspected_count;
+
+  assign count = tail_no - head_no;
+
+  // descriptor store
+  logic [35:0]             desc_mem [128 << WORD_BITS];
+  frame_desc_t             incoming;
+  logic                    writing;
+  logic [2:0]              write_word;
+  logic [35:0]             write_data;
+  logic                    needs_verdict_in;
+  logic                    accept;
+
+  assign needs_verdict_in = desc.inspect && desc.good;
+  assign desc_ready = !writing && count < 16'd128 && (!needs_verdict_in || info_ready);
+  assign info_valid = desc_valid && !writing && count < 16'd128 && needs_verdict_in;
+  assign accept     = desc_valid && desc_ready;
+
+  always_comb
+    case (write_word)
+      3'd0:    write_data = {incoming.timestamp, incoming.good, incoming.inspect, incoming.tcp,
+                             incoming.syn, incoming.flow_status == FS_HIT || incoming.flow_status == FS_NEW,
+                             incoming.blocked, incoming.lines, 7'd0};
+      3'd1:    write_data = {3'd0, incoming.start_line, incoming.frame_len, incoming.hdr_len};
+      3'd2:    write_data = incoming.tuple[35:0];
+      3'd3:    write_data = incoming.tuple[71:36];
+      default: write_data = {4'd0, incoming.tuple[103:72]};
+    endcase
+
+  always_ff @(posedge clk)
+    if (writing) desc_mem[{incoming.frame_no[6:0], write_word[WORD_BITS-1:0]}] <= write_data;
+
+  // shared read port, the release side first
+  logic                    release_read;
+  logic [WORD_BITS+6:0]    release_addr;
+  logic                    scan_read;
+  logic [WORD_BITS+6:0]    scan_addr;
+  logic [35:0]             read_data;
+
+  always_ff @(posedge clk)
+    if (release_read || scan_read)
+      read_data <= desc_mem[release_read ? release_addr : scan_addr];
+
+  // release side
+  typedef enum logic [2:0] {F_IDLE, F_READ, F_WAIT, F_DECIDE, F_FETCH} front_e;
+
+  front_e      front;
+  index_t      head_index;
+  logic [2:0]  read_word;
+  logic        read_pending;
+  logic        entry_good;
+  logic        entry_inspect;
+  logic        entry_tcp;
+  logic        entry_syn;
+  logic        entry_record;
+  logic        entry_blocked;
+  logic [6:0]  entry_lines;
+  logic [10:0] entry_start;
+  logic [10:0] entry_len;
+  logic [10:0] entry_hdr;
+  tuple_t      entry_tuple;
+  logic [2:0]  entry_verdict;
+
+  assign head_index   = head_no[6:0];
+  assign release_read = front == F_READ && read_word != 3'(WORDS);
+  assign release_addr = {head_index, read_word[WORD_BITS-1:0]};
+
+  // verdict bits {drop, incomplete, guarded}
+  logic last_blocked_valid;
+  tuple_t last_blocked;
+  logic key_hit;
+  logic drop;
+  logic need_block;
+
+  assign key_hit = !SENSOR && last_blocked_valid && entry_inspect && entry_tcp && !entry_syn &&
+                   entry_tuple == last_blocked;
+  // a tap drops nothing but bad frames
+  assign drop    = !entry_good ||
+                   (!SENSOR && entry_inspect && (entry_verdict[2] || entry_blocked || key_hit ||
+                                                 ((entry_verdict[1] || entry_verdict[0]) && overload_drop)));
+  assign need_block = !SENSOR && drop && entry_good && entry_inspect && entry_tcp && entry_record;
+
+  // records for the transmit side, in release order
+  typedef struct packed {
+    logic        forward;
+    logic        inspect;
+    logic [6:0]  lines;
+    logic [10:0] frame_len;
+    logic [10:0] hdr_len;
+  } record_t;
+
+  record_t    records [4];
+  logic [1:0] record_wr;
+  logic [1:0] record_rd;
+  logic [2:0] record_count;
+  logic [2:0] forward_count;
+  logic       record_push;
+  logic       record_pop;
+  record_t    record_in;
+  logic       block_busy;
+  logic       decide_go;
+
+  assign record_in = '{forward: !drop, inspect: entry_inspect, lines: entry_lines,
+                       frame_len: entry_len, hdr_len: entry_hdr};
+  assign decide_go = front == F_DECIDE && (SENSOR || record_count != 3'd4) &&
+                     !(need_block && block_busy);
+  assign record_push = !SENSOR && decide_go;
+
+  // line fetch
+  logic        fetch_payload;
+  logic [10:0] fetch_line;
+  logic [6:0]  fetch_left;
+  logic [6:0]  chunk;
+  logic [4:0]  credit_used;
+  logic        job_take;
+  logic        line_take;
+  logic [6:0]  header_lines;
+  logic [6:0]  payload_lines;
+  logic [10:0] payload_bytes;
+
+  assign header_lines  = 7'((entry_hdr + 11'd15) >> 4);
+  assign payload_bytes = entry_len - entry_hdr;
+  assign payload_lines = 7'((payload_bytes + 11'd15) >> 4);
+  assign chunk         = fetch_left > 7'(CHUNK) ? 7'(CHUNK) : fetch_left;
+  assign job_valid     = front == F_FETCH && fetch_left != '0 &&
+                         5'(credit_used) + 5'(chunk) <= 5'(CREDIT);
+  assign job_line      = fetch_line;
+  assign job_lines     = chunk;
+  assign job_take      = job_valid && job_ready;
+  assign line_take     = line_valid && line_ready;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) credit_used <= '0;
+    else        credit_used <= credit_used + (job_take ? 5'(chunk) : 5'd0) - 5'(line_take);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      front              <= F_IDLE;
+      read_word          <= '0;
+      read_pending       <= 1'b0;
+      entry_good         <= 1'b0;
+      entry_inspect      <= 1'b0;
+      entry_tcp          <= 1'b0;
+      entry_syn          <= 1'b0;
+      entry_record       <= 1'b0;
+      entry_blocked      <= 1'b0;
+      entry_lines        <= '0;
+      entry_start        <= '0;
+      entry_len          <= '0;
+      entry_hdr          <= '0;
+      entry_tuple        <= '0;
+      entry_verdict      <= '0;
+      fetch_payload      <= 1'b0;
+      fetch_line         <= '0;
+      fetch_left         <= '0;
+      last_blocked_valid <= 1'b0;
+      last_blocked       <= '0;
+    end else begin
+      read_pending <= release_read;
+      if (read_pending)
+        case (read_word - 1'b1)
+          3'd0: {entry_good, entry_inspect, entry_tcp, entry_syn, entry_record, entry_blocked,
+                 entry_lines} <= read_data[19:7];
+          3'd1: {entry_start, entry_len, entry_hdr} <= read_data[32:0];
+          3'd2: entry_tuple[35:0]   <= read_data;
+          3'd3: entry_tuple[71:36]  <= read_data;
+          default: entry_tuple[103:72] <= read_data[31:0];
+        endcase
+
+      case (front)
+        F_IDLE:
+          if (count != '0 && present[head_index]) begin
+            front     <= F_READ;
+            read_word <= '0;
+          end
+        F_READ:
+          if (read_word != 3'(WORDS)) read_word <= read_word + 1'b1;
+          else if (!read_pending) front <= F_WAIT;
+        F_WAIT:
+          if (!(entry_good && entry_inspect) || decided[head_index]) begin
+            entry_verdict <= (entry_good && entry_inspect) ? verdict_mem[head_index] : 3'd0;
+            front         <= F_DECIDE;
+          end
+        F_DECIDE:
+          if (decide_go) begin
+            if (need_block) begin
+              last_blocked_valid <= 1'b1;
+              last_blocked       <= entry_tuple;
+            end else if (!drop && entry_syn && last_blocked_valid && entry_tuple == last_blocked) begin
+              last_blocked_valid <= 1'b0;
+            end
+            if (!SENSOR && !drop) begin
+              front         <= F_FETCH;
+              fetch_payload <= 1'b0;
+              fetch_line    <= entry_start;
+              fetch_left    <= header_lines;
+            end else begin
+              front <= F_IDLE;
+            end
+          end
+        F_FETCH:
+          if (job_take) begin
+            fetch_line <= fetch_line + 11'(chunk);
+            fetch_left <= fetch_left - chunk;
+          end else if (fetch_left == '0) begin
+            if (!fetch_payload && payload_lines != '0) begin
+              fetch_payload <= 1'b1;
+              fetch_line    <= entry_start + 11'(header_lines) + 11'd1;
+              fetch_left    <= payload_lines;
+            end else begin
+              front <= F_IDLE;
+            end
+          end
+        default: front <= F_IDLE;
+      endcase
+    end
+
+  // head advances when a frame leaves the front
+  logic advance;
+  logic skip;
+
+  assign skip    = front == F_IDLE && count != '0 && !present[head_index] &&
+                   !(writing && incoming.frame_no == head_no);
+  assign advance = skip ||
+                   (front == F_DECIDE && decide_go && (SENSOR || drop)) ||
+                   (front == F_FETCH && !job_take && fetch_left == '0 &&
+                    (fetch_payload || payload_lines == '0));
+
+  // block requests
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      block_busy <= 1'b0;
+      blk_tuple  <= '0;
+      blk_frame  <= '0;
+    end else if (front == F_DECIDE && decide_go && need_block) begin
+      block_busy <= 1'b1;
+      blk_tuple  <= entry_tuple;
+      blk_frame  <= head_no;
+    end else if (blk_ready) begin
+      block_busy <= 1'b0;
+    end
+
+  assign blk_valid = block_busy;
+
+  // transmit side
+  record_t record_head;
+  logic    unpack_started;
+  logic    frame_take;
+  logic    tx_step;
+
+  assign record_head = records[record_rd];
+
+  always_ff @(posedge clk)
+    if (record_push) records[record_wr] <= record_in;
+
+  egress_unpack u_unpack (
+    .clk(clk), .rst_n(rst_n),
+    .frame_valid(record_count != '0 && record_head.forward && !unpack_started),
+    .frame_len(record_head.frame_len), .hdr_len(record_head.hdr_len), .frame_ready(frame_take),
+    .line_valid(line_valid), .line_data(line_data), .line_ready(line_ready),
+    .byte_valid(tx_valid), .byte_data(tx_data), .byte_last(tx_last), .byte_ready(tx_ready));
+
+  assign tx_step      = tx_valid && tx_ready;
+  assign tx_short_gap = forward_count > 3'd1;
+  assign record_pop   = record_count != '0 && (!record_head.forward || (tx_step && tx_last));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      record_wr      <= '0;
+      record_rd      <= '0;
+      record_count   <= '0;
+      forward_count  <= '0;
+      unpack_started <= 1'b0;
+    end else begin
+      if (record_push) record_wr <= record_wr + 1'b1;
+      if (record_pop)  record_rd <= record_rd + 1'b1;
+      record_count  <= record_count + 3'(record_push) - 3'(record_pop);
+      forward_count <= forward_count + 3'(record_push && record_in.forward) -
+                       3'(record_pop && record_head.forward);
+      if (record_count != '0 && record_head.forward && !unpack_started && frame_take)
+        unpack_started <= 1'b1;
+      else if (record_pop)
+        unpack_started <= 1'b0;
+    end
+
+  // released lines go back in arrival order
+  logic release_now;
+  logic release_inspected;
+
+  always_comb begin
+    if (SENSOR) begin
+      release_now       = front == F_DECIDE && decide_go;
+      rel_lines         = entry_lines;
+      release_inspected = entry_inspect;
+    end else begin
+      release_now       = record_pop;
+      rel_lines         = record_head.lines;
+      release_inspected = record_head.inspect;
+    end
+  end
+
+  assign rel_valid = release_now;
+
+  // guard scan
+  typedef enum logic [1:0] {G_CHECK, G_READ, G_WATCH, G_SEND} scan_e;
+
+  scan_e       scan;
+  logic [15:0] scan_no;
+  logic [15:0] scan_stamp;
+  index_t      scan_index;
+  logic [15:0] scan_offset;
+  logic [15:0] age;
+
+  assign scan_index  = scan_no[6:0];
+  assign scan_offset = scan_no - head_no;
+  assign scan_read   = scan == G_CHECK && scan_offset < count && present[scan_index] &&
+                       !decided[scan_index];
+  assign scan_addr   = {scan_index, {WORD_BITS{1'b0}}};
+  assign age         = timestamp - scan_stamp;
+  assign guard_valid = scan == G_SEND;
+  assign guard_frame = scan_no;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      scan       <= G_CHECK;
+      scan_no    <= '0;
+      scan_stamp <= '0;
+    end else begin
+      case (scan)
+        G_CHECK:
+          if (scan_offset > count) begin
+            scan_no <= head_no;
+          end else if (scan_offset < count) begin
+            if (present[scan_index] && !decided[scan_index]) begin
+              if (!release_read) scan <= G_READ;
+            end else if (present[scan_index] || !(writing && incoming.frame_no == scan_no)) begin
+              scan_no <= scan_no + 1'b1;
+            end
+          end
+        G_READ:
+          if (!read_data[19] || !read_data[18]) begin
+            scan    <= G_CHECK;
+            scan_no <= scan_no + 1'b1;
+          end else begin
+            scan       <= G_WATCH;
+            scan_stamp <= read_data[35:20];
+          end
+        G_WATCH:
+          if (decided[scan_index] || scan_offset >= count) begin
+            scan    <= G_CHECK;
+            scan_no <= scan_no + 1'b1;
+          end else if (age > guard_limit) begin
+            scan <= G_SEND;
+          end
+        G_SEND:
+          if (guard_ready) begin
+            scan    <= G_CHECK;
+            scan_no <= scan_no + 1'b1;
+          end
+        default: scan <= G_CHECK;
+      endcase
+    end
+
+  // verdict intake
+  logic   verdict_fits;
+  index_t verdict_index;
+
+  assign verdict_index = verdict.frame_no[6:0];
+  // a verdict may arrive ahead of its descriptor, so it is kept for any frame
+  // of the next 128
+  assign verdict_fits  = verdict_valid && 16'(verdict.frame_no - head_no) < 16'd128;
+
+  always_ff @(posedge clk)
+    if (verdict_fits)
+      verdict_mem[verdict_index] <= {verdict.drop, verdict.incomplete, verdict.guarded};
+
+  // queue bookkeeping
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      head_no         <= '0;
+      tail_no         <= '0;
+      present         <= '0;
+      decided         <= '0;
+      writing         <= 1'b0;
+      write_word      <= '0;
+      incoming        <= '0;
+      inspected_count <= '0;
+    end else begin
+      if (accept) begin
+        incoming   <= desc;
+        writing    <= 1'b1;
+        write_word <= '0;
+        tail_no    <= desc.frame_no + 1'b1;
+        if (count == '0) head_no <= desc.frame_no;
+      end else if (writing) begin
+        if (write_word == 3'(WORDS - 1)) begin
+          writing <= 1'b0;
+          present[incoming.frame_no[6:0]] <= 1'b1;
+        end
+        write_word <= write_word + 1'b1;
+      end
+
+      if (verdict_fits) decided[verdict_index] <= 1'b1;
+
+      if (advance) begin
+        head_no <= head_no + 1'b1;
+        present[head_index] <= 1'b0;
+        decided[head_index] <= 1'b0;
+      end
+
+      inspected_count <= inspected_count + 8'(accept && desc.inspect) -
+                         8'(release_now && release_inspected);
+    end
+
+  // counters
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      counters <= '0;
+    end else if (front == F_DECIDE && decide_go) begin
+      if (drop) counters[1] <= counters[1] + 1'b1;
+      else      counters[0] <= counters[0] + 1'b1;
+      if (!drop && !entry_inspect) counters[2] <= counters[2] + 1'b1;
+      if (entry_inspect && entry_good && entry_verdict[0]) counters[3] <= counters[3] + 1'b1;
+    end
+
+  assign busy              = count != '0 || record_count != '0 || writing;
+  assign progress          = rel_valid || tx_step;
+  assign inspected_pending = inspected_count != '0;
+
+endmodule

@@ -1,0 +1,67 @@
+module egress_unpack (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // one frame, header bytes then payload bytes, each part from a line boundary
+  input  logic         frame_valid,
+  input  logic [10:0]  frame_len,
+  input  logic [10:0]  hdr_len,
+  output logic         frame_ready,
+
+  input  logic         line_valid,
+  input  logic [127:0] line_data,
+  output logic         line_ready,
+
+  output logic         byte_valid,
+  output logic [7:0]   byte_data,
+  output logic         byte_last,
+  input  logic         byte_ready
+);
+
+  logic        busy;
+  logic        in_payload;
+  logic [10:0] position;
+  logic [10:0] last_position;
+  logic [10:0] header_end;
+  logic [3:0]  offset;
+  logic        step;
+  logic        line_done;
+
+  assign frame_ready = !busy;
+  assign byte_valid  = busy && line_valid;
+  assign byte_data   = line_data[8*offset +: 8];
+  assign byte_last   = position == last_position;
+  assign step        = byte_valid && byte_ready;
+  assign line_done   = byte_last || offset == 4'd15 || (!in_payload && position == header_end);
+  assign line_ready  = step && line_done;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      busy          <= 1'b0;
+      in_payload    <= 1'b0;
+      position      <= '0;
+      last_position <= '0;
+      header_end    <= '0;
+      offset        <= '0;
+    end else if (!busy) begin
+      if (frame_valid) begin
+        busy          <= 1'b1;
+        in_payload    <= hdr_len == '0;
+        position      <= '0;
+        last_position <= frame_len - 1'b1;
+        header_end    <= hdr_len - 1'b1;
+        offset        <= '0;
+      end
+    end else if (step) begin
+      position <= position + 1'b1;
+      if (byte_last) begin
+        busy <= 1'b0;
+      end else if (!in_payload && position == header_end) begin
+        in_payload <= 1'b1;
+        offset     <= '0;
+      end else begin
+        offset <= offset + 1'b1;
+      end
+    end
+
+endmodule

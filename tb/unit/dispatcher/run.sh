@@ -1,0 +1,36 @@
+#!/bin/sh
+# builds the dispatcher testbench for both variants, runs it clean and
+# once with every planted fault, which must be caught by the named check
+set -eu
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${BUILD:-$root/build}/unit/dispatcher
+mkdir -p "$out"
+
+for variant in "8 24576" "10 32768"; do
+  set -- $variant
+  dir=$out/c$1
+  verilator --binary -j 2 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 \
+    -GCLUSTERS=$1 -GSTORE_WORDS=$2 -Mdir "$dir" --top-module tb_dispatcher \
+    "$root/rtl/ips_pkg.sv" "$root/rtl/dispatch_queue.sv" "$root/rtl/dispatch_store.sv" \
+    "$root/rtl/dispatcher.sv" "$root/tb/unit/dispatcher/tb_dispatcher.sv" > "$dir.build.log" 2>&1 \
+    || { cat "$dir.build.log"; exit 1; }
+  "$dir/Vtb_dispatcher" > "$dir.run.log" 2>&1 || true
+  tail -n 2 "$dir.run.log"
+  grep -q "^PASS tb_dispatcher" "$dir.run.log" || { grep FAIL "$dir.run.log" | head; exit 1; }
+done
+
+# each fault must trip its own check
+status=0
+for pair in copy:copy once:once parallel:parallel cancel:cancel early:close stuck:close \
+            stuck:busy verdict:verdict alert:alert free:thread_free context:context early:counters; do
+  fault=${pair%%:*}
+  check=${pair#*:}
+  "$out/c8/Vtb_dispatcher" +fault=$fault > "$out/fault_$fault.log" 2>&1 || true
+  if grep -q "^FAIL $check:" "$out/fault_$fault.log"; then
+    echo "fault $fault caught by $check"
+  else
+    echo "fault $fault NOT caught by $check"
+    status=1
+  fi
+done
+exit $status

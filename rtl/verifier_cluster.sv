@@ -125,13 +125,21 @@ module verifier_cluster
     return (b >= 8'h41 && b <= 8'h5a) ? (b | 8'h20) : b;
   endfunction
 
+  function automatic logic [2:0] first_of(input logic [T-1:0] want);
+    logic [2:0] index;
+    index = '0;
+    for (int i = T - 1; i >= 0; i--)
+      if (want[i])
+        index = 3'(i);
+    return index;
+  endfunction
+
+  // the first wanted thread after the previous one, two encoders side by side
   function automatic logic [2:0] rotate_pick(input logic [T-1:0] want, input logic [2:0] previous);
-    logic [2:0] pick;
-    pick = previous;
-    for (int i = T; i >= 1; i--)
-      if (want[3'(32'(previous) + i)])
-        pick = 3'(32'(previous) + i);
-    return pick;
+    logic [T-1:0] after;
+    for (int i = 0; i < T; i++)
+      after[i] = want[i] && 3'(i) > previous;
+    return |after ? first_of(after) : first_of(want);
   endfunction
 
   function automatic logic [3:0] lowest(input logic [15:0] mask);
@@ -531,7 +539,8 @@ module verifier_cluster
   // execute stage a: pick a thread whose lines are present
   logic [T-1:0] exec_want, exec_ready, exec_pick;
   logic [2:0]   exec_last;
-  logic [2:0]   xa_thread;
+  logic [2:0]   xp_thread, xa_thread;
+  logic         xa_valid;
   logic         xb_valid, xc_valid, xd_valid;
   slot_t        xb, xc, xd;
   logic [255:0] xb_lines;
@@ -542,25 +551,29 @@ module verifier_cluster
       exec_want[t] = state[t] == S_EXEC && !killed[t] &&
                      (xnoline[t] || (have0[t] && (!xspan[t] || have1[t])));
     exec_pick = exec_ready & ~killed;
-    if (xb_valid)
-      exec_pick[xb.thread] = 1'b0;
-    xa_thread = rotate_pick(exec_pick, exec_last);
+    if (xa_valid)
+      exec_pick[xa_thread] = 1'b0;
+    xp_thread = rotate_pick(exec_pick, exec_last);
   end
 
   always_ff @(posedge verify_clk or negedge verify_rst_n) begin
     if (!verify_rst_n) begin
+      xa_valid   <= 1'b0;
       xb_valid   <= 1'b0;
       xc_valid   <= 1'b0;
       xd_valid   <= 1'b0;
       exec_last  <= '0;
       exec_ready <= '0;
+      xa_thread  <= '0;
     end else begin
       exec_ready <= exec_want;
-      xb_valid <= |exec_pick;
+      xa_valid <= |exec_pick;
+      xa_thread <= xp_thread;
+      xb_valid <= xa_valid;
       xc_valid <= xb_valid;
       xd_valid <= xc_valid;
       if (|exec_pick)
-        exec_last <= xa_thread;
+        exec_last <= xp_thread;
     end
   end
 
@@ -1142,7 +1155,7 @@ module verifier_cluster
           fetch_addr[f3_thread] <= fd_pc[5:0];
       end
       if (|exec_pick)
-        state[xa_thread] <= S_EXECUTING;
+        state[xp_thread] <= S_EXECUTING;
       if (xb_ahead) begin
         ahead[xb.thread]      <= 1'b1;
         ahead_line[xb.thread] <= 11'(need_line[xb.thread] + 11'd2);

@@ -243,6 +243,8 @@ module verifier_cluster
     logic [10:0] position_line;
     logic        resume_span;
     logic [10:0] resume_line;
+    logic        resume_empty;
+    logic        live;
   } decode_t;
 
   decode_t      f2_pre, f3_pre;
@@ -363,10 +365,12 @@ module verifier_cluster
     f2_pre.position_line = line_of(pfx_line[t], p[12:4]);
     f2_pre.resume_span = spans(pos[t][3:0], block_bytes(pos[t], limit[t], content_length(r.ins[28:23])));
     f2_pre.resume_line = line_of(pfx_line[t], pos[t][12:4]);
+    f2_pre.resume_empty = pos[t] > limit[t];
+    f2_pre.live = f2_valid && state[t] == S_FETCH;
   end
 
   // fetch stage 3: decode or absorb the word
-  assign f3_live = f3_valid && state[f3_thread] == S_FETCH;
+  assign f3_live = f3_valid && f3_pre.live;
 
   fetch_t      fd;
   byte_t       fd_byte;
@@ -374,7 +378,7 @@ module verifier_cluster
   outcome_e    fd_outcome;
   logic [6:0]  fd_pc;
   logic [4:0]  fd_left;
-  logic        fd_pop, fd_resume;
+  logic        fd_pop;
   logic [5:0]  fd_depth;
   logic signed [12:0] fd_pos, fd_limit;
   xop_e        fd_xop;
@@ -401,23 +405,22 @@ module verifier_cluster
     fd = r;
     fd_byte = f3_pre.position;
     fd_state = S_FETCH;
-    fd_outcome = outcome[t];
+    fd_outcome = OUT_NOMATCH;
     fd_pc = pc[t] + 7'd1;
     fd_left = left[t];
-    fd_pop = pop[t];
-    fd_resume = resume[t];
+    fd_pop = 1'b0;
     fd_depth = depth[t];
     fd_pos = pos[t];
     fd_limit = limit[t];
-    fd_xop = xop[t];
-    fd_xpos = xpos[t];
-    fd_xspan = xspan[t];
-    fd_xnoline = xnoline[t];
+    fd_xop = X_WINDOW;
+    fd_xpos = pos[t];
+    fd_xspan = 1'b0;
+    fd_xnoline = 1'b1;
     fd_pattern_we = 1'b0;
     fd_pattern_lane = '0;
     fd_pattern_chunk = '0;
     fd_pattern = '0;
-    fd_need = need_line[t];
+    fd_need = f3_pre.resume_line;
     length = 7'(w[28:23]) + 7'd1;
     pattern_words = 5'((length + 7'd3) >> 2);
     index = '0;
@@ -425,7 +428,6 @@ module verifier_cluster
     if (f3_pop) begin
       // return to the content on top of the stack and resume after its match
       fd_pop    = 1'b0;
-      fd_resume = 1'b1;
       fd_depth  = depth[t] - 6'd1;
       fd_pc     = 7'(f3_entry[30:25]);
       fd_pos    = 13'(signed'(f3_entry[24:12])) + 13'sd1;
@@ -492,11 +494,10 @@ module verifier_cluster
             fd_state   = S_EXEC;
             fd_xop     = resume[t] ? X_SEARCH : X_WINDOW;
             fd_need    = f3_pre.resume_line;
-            fd_resume  = 1'b0;
             fd_xnoline = !resume[t];
             fd_xpos    = pos[t];
             fd_xspan   = f3_pre.resume_span;
-            if (resume[t] && pos[t] > limit[t]) begin
+            if (resume[t] && f3_pre.resume_empty) begin
               fd_state   = depth[t] == 0 ? S_DONE : S_FETCH;
               fd_outcome = OUT_NOMATCH;
               fd_pop     = depth[t] != 0;
@@ -1134,22 +1135,29 @@ module verifier_cluster
       if (f0_go && !pop[f0_thread])
         fetch_addr[f0_thread] <= fetch_addr[f0_thread] + 6'd1;
 
+      // fields are written only where the decode changes them
       if (f3_live) begin
-        state[f3_thread]   <= fd_state;
-        outcome[f3_thread] <= fd_outcome;
-        pc[f3_thread]      <= fd_pc;
-        left[f3_thread]    <= fd_left;
-        pop[f3_thread]     <= fd_pop;
-        resume[f3_thread]  <= fd_resume;
-        depth[f3_thread]   <= fd_depth;
-        pos[f3_thread]     <= fd_pos;
-        limit[f3_thread]   <= fd_limit;
-        xop[f3_thread]     <= fd_xop;
-        xpos[f3_thread]    <= fd_xpos;
-        xspan[f3_thread]   <= fd_xspan;
-        xnoline[f3_thread] <= fd_xnoline;
-        need_line[f3_thread] <= fd_need;
-        byte_fresh[f3_thread] <= 1'b1;
+        state[f3_thread] <= fd_state;
+        pc[f3_thread]    <= fd_pc;
+        left[f3_thread]  <= fd_left;
+        pop[f3_thread]   <= fd_pop;
+        if (fd_state == S_DONE)
+          outcome[f3_thread] <= fd_outcome;
+        if (f3_pop) begin
+          resume[f3_thread] <= 1'b1;
+          depth[f3_thread]  <= fd_depth;
+          pos[f3_thread]    <= fd_pos;
+          limit[f3_thread]  <= fd_limit;
+        end
+        if (fd_state == S_EXEC) begin
+          resume[f3_thread]     <= 1'b0;
+          xop[f3_thread]        <= fd_xop;
+          xpos[f3_thread]       <= fd_xpos;
+          xspan[f3_thread]      <= fd_xspan;
+          xnoline[f3_thread]    <= fd_xnoline;
+          need_line[f3_thread]  <= fd_need;
+          byte_fresh[f3_thread] <= 1'b1;
+        end
         // words issued past the end of the instruction are dropped and fetched again
         if (f3_pop || fd_state != S_FETCH)
           fetch_addr[f3_thread] <= fd_pc[5:0];

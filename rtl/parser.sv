@@ -586,6 +586,11 @@ module parser
   logic [10:0]  pfx_line;
   logic [6:0]   frame_lines;
   logic [11:0]  free_lines;
+  logic [11:0]  free_taken;
+  logic [11:0]  free_returned;
+
+  // the count lags a start by three cycles, and no frame closes and restarts faster than that
+  logic         free_ok;
   logic [3:0]   pfx_index;
   logic [4:0]   pfx_len;
   logic         in_order;
@@ -660,7 +665,7 @@ module parser
   // a frame closes only once its last line is written, so no reader finds a stale line
   assign close_ok  = ins_free && !(ins_valid && ins_close) && !desc_valid && !wr_req;
   assign close_now = bstate == B_CLOSE && close_ok;
-  assign start_now = bstate == B_START && free_lines >= FREE_RESERVE && (head_valid || end_valid);
+  assign start_now = bstate == B_START && free_ok && (head_valid || end_valid);
   assign bcount_next = start_now ? 11'd0 : bcount + 11'(pop);
 
   // both outcomes of this cycle's pop are compared in parallel
@@ -757,6 +762,9 @@ module parser
       pfx_line       <= '0;
       frame_lines    <= '0;
       free_lines     <= 12'(REGION_LINES);
+      free_taken     <= '0;
+      free_returned  <= '0;
+      free_ok        <= 1'b0;
       pfx_index      <= '0;
       pfx_len        <= '0;
       in_order       <= 1'b0;
@@ -876,10 +884,11 @@ module parser
       endcase
 
       // a whole frame is reserved at its start and the rest returned at its close
-      free_lines <= free_lines
-                  - (start_now ? FREE_RESERVE : 12'd0)
-                  + (close_now ? FREE_RESERVE - 12'(frame_lines) : 12'd0)
-                  + (rel_valid ? 12'(rel_lines) : 12'd0);
+      free_taken    <= start_now ? FREE_RESERVE : 12'd0;
+      free_returned <= (close_now ? FREE_RESERVE - 12'(frame_lines) : 12'd0)
+                     + (rel_valid ? 12'(rel_lines) : 12'd0);
+      free_lines    <= free_lines - free_taken + free_returned;
+      free_ok       <= free_lines >= FREE_RESERVE;
     end
 
   assign desc = ins_desc;

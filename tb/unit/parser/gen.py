@@ -137,7 +137,7 @@ def main():
     for _ in range(40):
         tcp_frame(flow_c, seq_c, payload(6), gap=20)
         seq_c += 6
-    for _ in range(6):
+    for _ in range(14):
         n = 1460
         tcp_frame(flow_c, seq_c, payload(n), gap=20)
         seq_c += n
@@ -150,6 +150,10 @@ def main():
     tcp_frame(flow_c, seq_c, payload(300), flush=200)
     tcp_frame(flow_c, seq_c, payload(300))
     seq_c += 300
+    # releases are withheld until the region runs out of lines
+    for _ in range(24):
+        tcp_frame(flow_c, seq_c, payload(1460), gap=22)
+        seq_c += 1460
 
     # reference model
     records = {}

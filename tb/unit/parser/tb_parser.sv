@@ -97,6 +97,7 @@ module tb_parser;
   logic [127:0] lines [REGION_LINES];
   bit           line_busy [REGION_LINES];
   int           next_start = 0;
+  int           lines_total = 0;
 
   always @(posedge clk) begin
     if (wr_req && wr_gnt) begin
@@ -115,12 +116,13 @@ module tb_parser;
   } release_t;
 
   release_t releases[$];
+  bit       withhold = 1'b0;
   longint   cycle = 0;
 
   always @(posedge clk) begin
     cycle++;
     rel_valid <= 1'b0;
-    if (releases.size() != 0 && releases[0].due <= cycle) begin
+    if (releases.size() != 0 && releases[0].due <= cycle && !withhold) begin
       release_t r;
       r = releases.pop_front();
       for (int i = 0; i < r.count; i++) line_busy[(r.start + i) % REGION_LINES] = 1'b0;
@@ -137,6 +139,7 @@ module tb_parser;
         if (desc.start_line != 11'(next_start)) fail($sformatf("frame %0d starts at line %0d, expected %0d", e.frame_no, desc.start_line, next_start));
         check_lines(desc, e);
         next_start = (next_start + desc.lines) % REGION_LINES;
+        lines_total += desc.lines;
         releases.push_back('{start: int'(desc.start_line), count: int'(desc.lines), due: cycle + 1500});
       end
     end
@@ -185,7 +188,7 @@ module tb_parser;
         got_positions = {};
       end
     end
-    ins_ready <= $urandom_range(0, 7) != 0;
+    ins_ready <= line_rate || $urandom_range(0, 7) != 0;
   end
 
   // flow engine serving scripted responses
@@ -247,6 +250,8 @@ module tb_parser;
   int         backlog_max = 0;
   int         hold_stall_cycles = 0;
   int         hold_level_max = 0;
+  int         region_full_cycles = 0;
+  int         free_min = 4096;
   bit         line_rate = 1'b0;
   bit         slow = 1'b0;
 
@@ -256,6 +261,9 @@ module tb_parser;
     rxf_data  <= words.size() != 0 ? words[0] : '0;
     if (line_rate && words.size() > backlog_max) backlog_max = words.size();
     if (slow && dut.hold_full) hold_stall_cycles++;
+    if (rst_n && dut.free_lines < free_min) free_min = int'(dut.free_lines);
+    if (rst_n && dut.bstate == 4'd0 && !dut.free_ok && (dut.head_valid || dut.end_valid)) region_full_cycles++;
+    if ($test$plusargs("trace") && dut.free_lines < 12'd100) $display("%t free %0d state %0d ok %0d head %0d end %0d", $time, dut.free_lines, dut.bstate, dut.free_ok, dut.head_valid, dut.end_valid);
     if (slow && dut.hold_level > hold_level_max) hold_level_max = dut.hold_level;
   end
 
@@ -360,6 +368,7 @@ module tb_parser;
       hex_bytes(text, count, data);
       line_rate = gap == 20;
       slow = gap == 21;
+      withhold = gap == 22;
       if (enable != int'(inspect_enable)) begin
         while (words.size() != 0 || dut.in_valid || dut.in_frame) @(posedge clk);
         inspect_enable <= 1'(enable);
@@ -383,6 +392,8 @@ module tb_parser;
       n++;
     end
     $fclose(fd);
+    for (int i = 0; i < 30000 && region_full_cycles < 200; i++) @(posedge clk);
+    withhold = 1'b0;
 
     for (int i = 0; i < 40000 && (egress_expected.size() != 0 || stream_expected.size() != 0); i++) @(posedge clk);
     repeat (3000) @(posedge clk);
@@ -395,9 +406,12 @@ module tb_parser;
         fail($sformatf("counter %0d is %0d, expected %0d", i, counters[i], expect_counts[i]));
     if (busy) fail("busy at the end");
     if (hold_stall_cycles == 0) fail("the hold buffer never filled in the slow phase");
+    if (region_full_cycles == 0) fail("the region never ran out of free lines");
     if (backlog_max > 2048 - 1519) fail($sformatf("fifo backlog %0d at line rate", backlog_max));
     $display("fifo backlog at line rate %0d words, hold buffer full for %0d cycles, peak level %0d",
              backlog_max, hold_stall_cycles, hold_level_max);
+    $display("frames waited %0d cycles for free lines, %0d lines written, %0d free at least",
+             region_full_cycles, lines_total, free_min);
     if (errors == 0) $display("PASS parser");
     else $display("FAIL parser, %0d errors", errors);
     $finish;

@@ -600,37 +600,44 @@ module parser
   logic         pay_more;
   logic [10:0]  pay_pos;
 
-  // hold buffer read into a three-byte queue, so the ram enable never waits on pop
-  logic [2:0][7:0] head_q;
-  logic [1:0]   head_count;
+  // hold buffer read into a four-byte queue, so the ram enable never waits on pop;
+  // the ram output goes straight into a register because its clock-to-output is 4.3 ns
+  logic [3:0][7:0] head_q;
+  logic [2:0]   head_count;
   logic         head_valid;
   logic [7:0]   head_byte;
   logic         pop;
   logic         fetch;
   logic         fetched;
+  logic         staged;
   logic [7:0]   fetch_byte;
+  logic [7:0]   staged_byte;
   logic [1:0]   head_slot;
 
-  assign fetch      = hold_wr != hold_fetch && 3'(head_count) + 3'(fetched) < 3'd3;
+  assign fetch      = hold_wr != hold_fetch && head_count + 3'(fetched) + 3'(staged) < 3'd4;
   assign head_valid = head_count != '0;
   assign head_byte  = head_q[0];
-  assign head_slot  = head_count - 2'(pop);
+  assign head_slot  = 2'(head_count - 3'(pop));
 
   always_ff @(posedge core_clk)
     if (fetch) fetch_byte <= hold_mem[hold_fetch[10:0]];
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      hold_fetch <= '0;
-      fetched    <= 1'b0;
-      head_q     <= '0;
-      head_count <= '0;
+      hold_fetch  <= '0;
+      fetched     <= 1'b0;
+      staged      <= 1'b0;
+      staged_byte <= '0;
+      head_q      <= '0;
+      head_count  <= '0;
     end else begin
       if (fetch) hold_fetch <= hold_fetch + 1'b1;
-      fetched <= fetch;
-      if (pop) head_q <= {8'd0, head_q[2:1]};
-      if (fetched) head_q[head_slot] <= fetch_byte;
-      head_count <= head_count + 2'(fetched) - 2'(pop);
+      fetched     <= fetch;
+      staged      <= fetched;
+      staged_byte <= fetch_byte;
+      if (pop) head_q <= {8'd0, head_q[3:1]};
+      if (staged) head_q[head_slot] <= staged_byte;
+      head_count <= head_count + 3'(staged) - 3'(pop);
     end
 
   // two lines wait for the write grant
@@ -956,7 +963,7 @@ module parser
 
   assign busy = in_frame || bstate != B_START || split_valid || end_valid || lk_pending
              || wb_full || rsp_got || fl_req_valid || wr_req || ins_valid || desc_valid
-             || hold_wr != hold_fetch || head_valid || fetched;
+             || hold_wr != hold_fetch || head_valid || fetched || staged;
   assign progress = take || line_taken || (desc_valid && desc_ready);
 
 endmodule

@@ -85,6 +85,9 @@ module verifier_cluster
     exec_t              x;
     byte_t              b;
     logic signed [12:0] cursor;
+    logic signed [15:0] offset;
+    logic signed [15:0] bound;
+    logic               bounded;
     logic [10:0]        line_base;
     frame_t             c;
     xop_e               xop;
@@ -235,7 +238,10 @@ module verifier_cluster
 
   // operands of the decode, worked out one stage ahead
   typedef struct packed {
-    logic        header_ok;
+    logic        header_address;
+    logic [7:0]  header_differs;
+    logic        header_port;
+    logic        header_negate;
     logic        rule_ok;
     logic [31:0] pattern;
     byte_t       position;
@@ -331,6 +337,8 @@ module verifier_cluster
     logic [31:0] w;
     logic [3:0]  opcode;
     logic [95:0] tuple;
+    logic [31:0] difference;
+    logic [15:0] service;
     logic signed [12:0] base, offset, p;
     logic [31:0] ins;
     logic [4:0]  prefix_bytes;
@@ -343,11 +351,19 @@ module verifier_cluster
     opcode = f2_word[35:32];
     tuple = tuple_ram[t];
 
+    // header value words, the address comparison is finished in the decode
+    difference = r.count[0] ? (tuple[63:32] ^ w) & prefix_mask(r.ins[5:0])
+                            : (tuple[95:64] ^ w) & prefix_mask(r.ins[17:12]);
+    for (int i = 0; i < 8; i++)
+      f2_pre.header_differs[i] = |difference[4*i +: 4];
+    service = r.count[0] ? tuple[15:0] : tuple[31:16];
+    f2_pre.header_address = !r.count[1];
+    f2_pre.header_port = service >= w[31:16] && service <= w[15:0];
     case (r.count[1:0])
-      2'd0: f2_pre.header_ok = (((tuple[95:64] ^ w) & prefix_mask(r.ins[17:12])) == 0) != r.ins[21];
-      2'd1: f2_pre.header_ok = (((tuple[63:32] ^ w) & prefix_mask(r.ins[5:0])) == 0) != r.ins[20];
-      2'd2: f2_pre.header_ok = (tuple[31:16] >= w[31:16] && tuple[31:16] <= w[15:0]) != r.ins[23];
-      default: f2_pre.header_ok = (tuple[15:0] >= w[31:16] && tuple[15:0] <= w[15:0]) != r.ins[22];
+      2'd0: f2_pre.header_negate = r.ins[21];
+      2'd1: f2_pre.header_negate = r.ins[20];
+      2'd2: f2_pre.header_negate = r.ins[23];
+      default: f2_pre.header_negate = r.ins[22];
     endcase
     f2_pre.rule_ok = !((w[30:29] == 2'd1 && !tcp[t]) || (w[30:29] == 2'd2 && tcp[t]) || w[30:29] == 2'd3);
     f2_pre.pattern = fold_word(w, r.ins[30]);
@@ -472,7 +488,7 @@ module verifier_cluster
       index    = r.op == OP_CONTV ? r.count - 5'd1 : r.count;
       case (r.op)
         OP_HDR: begin
-          if (!f3_pre.header_ok) begin
+          if ((f3_pre.header_address ? f3_pre.header_differs == 0 : f3_pre.header_port) == f3_pre.header_negate) begin
             fd_state   = S_DONE;
             fd_outcome = OUT_NOMATCH;
           end
@@ -537,6 +553,16 @@ module verifier_cluster
       sid_ram[copy_thread] <= {copy_word[31], copy_word[23:0]};
   end
 
+  function automatic logic signed [15:0] saturate(input logic [31:0] value);
+    return value > 32'd4095 ? 16'sd4095 : 16'(value);
+  endfunction
+
+  function automatic logic signed [15:0] clamp(input logic [15:0] value);
+    logic signed [15:0] v;
+    v = signed'(value);
+    return v > 16'sd4095 ? 16'sd4095 : (v < -16'sd4096 ? -16'sd4096 : v);
+  endfunction
+
   // execute stage a: pick a thread whose lines are present
   logic [T-1:0] exec_want, exec_ready, exec_pick;
   logic [2:0]   exec_last;
@@ -579,8 +605,9 @@ module verifier_cluster
   end
 
   always_ff @(posedge verify_clk) begin
-    logic  lo;
-    exec_t x;
+    logic   lo;
+    exec_t  x;
+    fetch_t f;
     lo = need_line[xa_thread][0];
     x = exec_ram[xa_thread];
     if (fresh[xa_thread])
@@ -590,7 +617,19 @@ module verifier_cluster
       x.acc   = '0;
     end
     xb.thread <= xa_thread;
-    xb.f      <= fetch_ram[xa_thread];
+    f = fetch_ram[xa_thread];
+    xb.f      <= f;
+
+    // positions past 4095 lie outside every frame, so wide values saturate
+    if (f.op == OP_CONTV) begin
+      xb.offset  <= f.ins[22] ? saturate(f.ins[21] ? x.var1 : x.var0) : clamp(f.val[31:16]);
+      xb.bound   <= f.ins[20] ? saturate(f.ins[19] ? x.var1 : x.var0) : saturate(32'(f.val[15:0]));
+      xb.bounded <= f.ins[20] || f.val[15:0] != 0;
+    end else begin
+      xb.offset  <= 16'(signed'(f.ins[22:11]));
+      xb.bound   <= 16'(f.ins[10:0]);
+      xb.bounded <= f.ins[10:0] != 0;
+    end
     xb.x      <= x;
     xb.b      <= byte_ram[xa_thread];
     xb.cursor <= fresh[xa_thread] ? 13'sd0 : 13'(signed'(cursor_ram[xa_thread]));
@@ -604,16 +643,6 @@ module verifier_cluster
     xb_lines  <= {line_ram[{xa_thread, ~lo}], line_ram[{xa_thread, lo}]};
   end
 
-  function automatic logic signed [15:0] saturate(input logic [31:0] value);
-    return value > 32'd4095 ? 16'sd4095 : 16'(value);
-  endfunction
-
-  function automatic logic signed [15:0] clamp(input logic [15:0] value);
-    logic signed [15:0] v;
-    v = signed'(value);
-    return v > 16'sd4095 ? 16'sd4095 : (v < -16'sd4096 ? -16'sd4096 : v);
-  endfunction
-
   // execute stage b: align, first arithmetic
   logic [135:0]       xc_window;
   logic signed [15:0] xc_start, xc_end;
@@ -623,7 +652,7 @@ module verifier_cluster
   logic [31:0]        xc_shifted;
 
   always_ff @(posedge verify_clk) begin
-    logic signed [15:0] base, offset, bound;
+    logic signed [15:0] base;
     logic [31:0]        ins;
 
     ins = xb.f.ins;
@@ -632,19 +661,10 @@ module verifier_cluster
     xc_pattern <= {pattern_ram3[{xb.thread, xb.x.chunk}], pattern_ram2[{xb.thread, xb.x.chunk}],
                    pattern_ram1[{xb.thread, xb.x.chunk}], pattern_ram0[{xb.thread, xb.x.chunk}]};
 
-    // positions past 4095 lie outside every frame, so wide values saturate
     base = ins[31] ? 16'(xb.cursor) : 16'sd0;
-    if (xb.f.op == OP_CONTV) begin
-      offset = ins[22] ? saturate(ins[21] ? xb.x.var1 : xb.x.var0) : clamp(xb.f.val[31:16]);
-      bound  = ins[20] ? saturate(ins[19] ? xb.x.var1 : xb.x.var0) : saturate(32'(xb.f.val[15:0]));
-      xc_bounded <= ins[20] || xb.f.val[15:0] != 0;
-    end else begin
-      offset = 16'(signed'(ins[22:11]));
-      bound  = 16'(ins[10:0]);
-      xc_bounded <= ins[10:0] != 0;
-    end
-    xc_start <= base + offset;
-    xc_end   <= base + offset + bound;
+    xc_bounded <= xb.bounded;
+    xc_start <= base + xb.offset;
+    xc_end   <= base + xb.offset + xb.bound;
     xc_fast  <= 13'(signed'({2'b0, xb.c.hit_end})) - 13'(content_length(ins[28:23])) + 13'sd1;
     xc_room  <= 14'(xb.limit) - 14'(xb.pos);
     xc_shifted <= xb.x.acc << ins[20:16];

@@ -43,9 +43,10 @@ the owner table restart from zero at a reset of ``core_clk``.
 
 Two rules keep a probe consistent with the service order:
 
-* A probe issues its read only when no other probe and no decided write
-  of the same bucket is in flight. One probe per bucket is in flight at
-  any time.
+* A probe issues its read only when no other probe of the same bucket is
+  in flight and no decision is in its record cycle. One probe per bucket
+  is in flight at any time. A pending write is always issued before a
+  read, so a read never overtakes a write that was served before it.
 * A write-back served while a probe of its bucket is in flight is also
   written into that probe's word buffer in the next cycle, and the way is
   marked patched. A read word that arrives for a patched way is dropped,
@@ -119,7 +120,8 @@ Lookup latency
 The SRAM controller takes the next command in the last cycle of a burst,
 so bursts follow each other without a gap, except for one idle cycle
 before a write that follows a read. A read word reaches the engine 7
-cycles after it is issued and is in the slot buffer one cycle later. The
+cycles after it is issued, is registered with its slot and word, and is
+in the slot buffer two cycles later. The
 bucket is compared in the next cycle, the probe decides in the cycle
 after that, and its record, response and log entry follow one cycle
 later. A write-back is written one cycle after it is served.
@@ -138,15 +140,15 @@ write decided by the probe in flight                  4
 four write-backs, the first one cycle after service   17
 three lookups ahead                                   39
 own read                                              8
-last word into the slot buffer                        8
+last word into the slot buffer                        9
 compare, decision and response                        3
-total                                                 88
+total                                                 89
 ====================================================  ======
 
-The worst lookup latency is therefore 88 cycles (0.70 us, 88 byte times
-at line rate). Without the probe in flight the sum is 75 cycles. The unit
+The worst lookup latency is therefore 89 cycles (0.71 us, 89 byte times
+at line rate). Without the probe in flight the sum is 76 cycles. The unit
 testbench presents four write-backs and four lookups in one cycle,
-measures 74 and fails above 75.
+measures 76 and fails above 76.
 
 At 64-byte frames the four ports bring one lookup every 21 cycles. A
 lookup with its write and a write-back need 17 bus cycles (81%).

@@ -79,6 +79,16 @@ var
   slot: array[slot_t] of slot_rec_t;
   pending_write: write_rec_t;
 
+  -- compare of the head probe registered a clock ahead of its decision
+  cmp_fresh: boolean;
+  cmp_status: status_t;
+  cmp_way: way_t;
+  table_changed: boolean;
+
+  -- decision waiting one clock for its write, and a write-back waiting for its patch
+  result: write_rec_t;
+  patch: write_rec_t;
+
   -- requesters
   req: array[port_t] of request_t;
   rsp_valid: array[port_t] of boolean;
@@ -168,7 +178,7 @@ end;
 
 function bucket_busy(): boolean;
 begin
-  return slot[0].valid | slot[1].valid | pending_write.valid;
+  return slot[0].valid | slot[1].valid | result.valid;
 end;
 
 function release_waiting(): boolean;
@@ -215,6 +225,8 @@ var st: status_t; w: way_t; ref_st: status_t; ref_w: way_t; r: record_t; p: port
 begin
   p := slot[s].port;
   f := slot[s].flow;
+  st := cmp_status;
+  if st != REFUSED then w := cmp_way; else undefine w; endif;
 
   for x: way_t do
     if slot[s].buf[x].gen != slot[s].buf[x].back_gen then
@@ -225,14 +237,14 @@ begin
     endif;
   endfor;
 
-  if slot[s].block then
+  if slot[s].block & (st = HIT | st = BUSY) then
     for x: way_t do
-      if slot[s].buf[x].valid & slot[s].buf[x].flow = f then
+      if w = x then
         r := slot[s].buf[x];
         r.blocked := true;
-        pending_write.valid := true;
-        pending_write.way := x;
-        pending_write.data := r;
+        result.valid := true;
+        result.way := x;
+        result.data := r;
         spec[x].blocked := true;
         for q: port_t do
           if owner[q].valid & owner[q].way = x then
@@ -244,8 +256,7 @@ begin
         endfor;
       endif;
     endfor;
-  else
-    decide(slot[s].buf, f, st, w);
+  elsif !slot[s].block then
     decide(spec, f, ref_st, ref_w);
     if st != ref_st | ((st = HIT | st = NEW) & w != ref_w) then
       error "pipeline decision differs from the reference";
@@ -262,9 +273,9 @@ begin
     endif;
     if st = HIT | st = NEW then
       r.age := epoch;
-      pending_write.valid := true;
-      pending_write.way := w;
-      pending_write.data := r;
+      result.valid := true;
+      result.way := w;
+      result.data := r;
       spec[w] := r;
       owner[p].valid := true;
       owner[p].way := w;
@@ -303,8 +314,14 @@ begin
       r.gen := req[p].gen;
       r.back_gen := req[p].gen;
       spec[w] := r;
-      mem[w] := r;
-      patch_slots(w, r);
+      pending_write.valid := true;
+      pending_write.way := w;
+      pending_write.data := r;
+      if slot[0].valid | slot[1].valid then
+        patch.valid := true;
+        patch.way := w;
+        patch.data := r;
+      endif;
     endif;
     if blocked_while_owned[p] & !spec[w].blocked then
       error "block lost to a write-back";
@@ -333,6 +350,12 @@ begin
   pending_write.valid := false;
   undefine pending_write.way;
   undefine pending_write.data;
+  result := pending_write;
+  patch := pending_write;
+  cmp_fresh := false;
+  undefine cmp_status;
+  undefine cmp_way;
+  table_changed := false;
   for p: port_t do
     owner[p].valid := false;
     undefine owner[p].way;
@@ -418,15 +441,43 @@ ruleset ready: boolean; pick: port_t do
     !(rsp_valid[0] | rsp_valid[1])
     & (pick = 0 | (req[0].valid & req[1].valid))
   ==>
-  var s: slot_t; x: way_t; done: boolean; p: port_t; complete: boolean; back: boolean;
-      collecting: boolean;
+  var s: slot_t; x: way_t; done: boolean; p: port_t; back: boolean; collecting: boolean;
+      next_fresh: boolean; next_status: status_t; next_way: way_t; changed: boolean;
+      patching: boolean; resulting: boolean;
   begin
-    complete := slot[0].valid & slot[0].beats = BEATS;
     collecting := (slot[0].valid & slot[0].beats < BEATS) | (slot[1].valid & slot[1].beats < BEATS);
+    patching := patch.valid;
+    resulting := result.valid;
+
+    -- compare of the head as the registers hold it in this clock
+    next_fresh := slot[0].valid & slot[0].beats = BEATS & !patching;
+    if next_fresh then
+      decide(slot[0].buf, slot[0].flow, next_status, next_way);
+    else
+      undefine next_status;
+      undefine next_way;
+    endif;
 
     done := false;
+    changed := false;
 
-    -- decided write
+    -- decision from the clock before goes to the pending write
+    if result.valid then
+      pending_write := result;
+      result.valid := false;
+      undefine result.way;
+      undefine result.data;
+    endif;
+
+    -- write-back patch from the clock before
+    if patching then
+      patch_slots(patch.way, patch.data);
+      patch.valid := false;
+      undefine patch.way;
+      undefine patch.data;
+    endif;
+
+    -- pending write
     if !done & pending_write.valid & ready then
       mem[pending_write.way] := pending_write.data;
       pending_write.valid := false;
@@ -435,9 +486,10 @@ ruleset ready: boolean; pick: port_t do
       done := true;
     endif;
 
-    -- decision of the oldest probe
-    if !done & complete & !pending_write.valid then
+    -- decision of the oldest probe, a clock after its compare and any table change
+    if !done & cmp_fresh & !table_changed & !pending_write.valid & !resulting then
       serve_probe(0);
+      changed := true;
       done := true;
     endif;
 
@@ -446,8 +498,9 @@ ruleset ready: boolean; pick: port_t do
       for q: port_t do
         p := (q + pick) % PORTS;
         if !done & req[p].valid & req[p].op != LOOKUP & !inflight[p]
-           & (req[p].op = RELEASE | ready | !owner[p].valid) then
+           & !pending_write.valid & !resulting then
           serve_release(p);
+          changed := true;
           done := true;
         endif;
       endfor;
@@ -503,6 +556,20 @@ ruleset ready: boolean; pick: port_t do
       endif;
     endif;
 
+    cmp_fresh := next_fresh;
+    if next_fresh then
+      cmp_status := next_status;
+      if next_status != REFUSED then
+        cmp_way := next_way;
+      else
+        undefine cmp_way;
+      endif;
+    else
+      undefine cmp_status;
+      undefine cmp_way;
+    endif;
+    table_changed := changed;
+
     -- read word into the oldest slot still collecting, a patch in the same clock wins
     if collecting then
       s := receiving_slot();
@@ -539,11 +606,13 @@ invariant "owned record kept"
 
 invariant "sram holds the reference table"
     forall w: way_t do
-      (pending_write.valid & pending_write.way = w) | mem[w] = spec[w]
+      (pending_write.valid & pending_write.way = w) | (result.valid & result.way = w)
+      | mem[w] = spec[w]
     endforall;
 
 invariant "decided write holds the reference record"
-  pending_write.valid -> pending_write.data = spec[pending_write.way];
+  (pending_write.valid -> pending_write.data = spec[pending_write.way])
+  & (result.valid -> result.data = spec[result.way]);
 
 invariant "busy is never answered"
   forall p: port_t do rsp_valid[p] -> rsp_status[p] != BUSY endforall;

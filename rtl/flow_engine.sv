@@ -118,6 +118,8 @@ module flow_engine
   logic [15:0]       stage_frame;
   tuple_t            stage_tuple;
   logic [15:0]       stage_bucket;
+  logic              stage_checked;
+  logic              stage_clash;
 
   // probes with their reads issued, in issue order from head
   logic [1:0]        slot_valid;
@@ -160,49 +162,72 @@ module flow_engine
   logic [3:0] release_request;
   logic [3:0] lookup_request;
 
+  // a request is seen one cycle after it is presented, and not again after it is taken
+  logic [3:0] release_seen;
+  logic [3:0] lookup_seen;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      release_seen <= '0;
+      lookup_seen  <= '0;
+    end else
+      for (int p = 0; p < 4; p++) begin
+        release_seen[p] <= req_valid[p] && !req_ready[p] && req[p].op != FLOW_LOOKUP;
+        lookup_seen[p]  <= req_valid[p] && !req_ready[p] && req[p].op == FLOW_LOOKUP;
+      end
+
   always_comb
     for (int p = 0; p < 4; p++) begin
-      release_request[p] = req_valid[p] && !port_busy[p] && req[p].op != FLOW_LOOKUP;
-      lookup_request[p]  = req_valid[p] && !port_busy[p] && req[p].op == FLOW_LOOKUP;
+      release_request[p] = release_seen[p] && req_valid[p] && !port_busy[p];
+      lookup_request[p]  = lookup_seen[p] && req_valid[p] && !port_busy[p];
     end
 
-  // round-robin picks
+  // round-robin picks, registered and checked against the live requests when used
   logic [1:0] release_port;
   logic       release_any;
+  logic       release_waiting;
   logic [2:0] probe_pick;
   logic       probe_any;
   logic [1:0] clear_port;
   logic       clear_any;
+  logic [1:0] release_choice;
+  logic [1:0] clear_choice;
+  logic [2:0] probe_choice;
 
   always_comb begin
-    release_port = release_next;
-    release_any  = 1'b0;
+    release_choice = release_next;
     for (int i = 3; i >= 0; i--)
-      if (release_request[2'(release_next + 2'(i))]) begin
-        release_port = 2'(release_next + 2'(i));
-        release_any  = 1'b1;
-      end
+      if (release_request[2'(release_next + 2'(i))])
+        release_choice = 2'(release_next + 2'(i));
 
-    clear_port = release_next;
-    clear_any  = 1'b0;
+    clear_choice = release_next;
     for (int i = 3; i >= 0; i--)
-      if (lookup_request[2'(release_next + 2'(i))]) begin
-        clear_port = 2'(release_next + 2'(i));
-        clear_any  = 1'b1;
-      end
+      if (lookup_request[2'(release_next + 2'(i))])
+        clear_choice = 2'(release_next + 2'(i));
 
-    probe_pick = probe_next;
-    probe_any  = 1'b0;
+    probe_choice = probe_next;
     for (int i = 4; i >= 0; i--) begin
       logic [3:0] sum;
       logic [2:0] candidate;
       sum = {1'b0, probe_next} + 4'(i);
       candidate = sum > 4'd4 ? 3'(sum - 4'd5) : sum[2:0];
-      if (candidate == 3'd4 ? blk_valid : lookup_request[candidate[1:0]]) begin
-        probe_pick = candidate;
-        probe_any  = 1'b1;
-      end
+      if (candidate == 3'd4 ? blk_valid : lookup_request[candidate[1:0]])
+        probe_choice = candidate;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    release_port <= release_choice;
+    clear_port   <= clear_choice;
+    probe_pick   <= probe_choice;
+  end
+
+  always_comb begin
+    release_any     = release_request[release_port];
+    release_waiting = release_request != 4'b0000;
+    clear_any       = lookup_request[clear_port];
+    probe_any       = probe_pick == 3'd4 ? blk_valid
+                                         : probe_pick < 3'd4 && lookup_request[probe_pick[1:0]];
   end
 
   // compare of every collected bucket against its key, the owner table and the epoch
@@ -277,11 +302,9 @@ module flow_engine
   logic    stage_conflict;
 
   always_comb begin
-    stage_conflict = (write_valid && write_addr[18:3] == stage_bucket)
-                     || (result_valid && slot_bucket[result_slot] == stage_bucket);
-    for (int s = 0; s < 2; s++)
-      if (slot_valid[s] && slot_bucket[s] == stage_bucket)
-        stage_conflict = 1'b1;
+    // a pending write always goes out before a read, so only probes in flight and a
+    // decision in its record cycle can hold a read back
+    stage_conflict = result_valid || stage_clash;
 
     action = ACT_NONE;
     if (write_valid && sc_cmd_ready)
@@ -301,10 +324,10 @@ module flow_engine
       action = ACT_CLEAR_END;
     else if (clearing && sc_cmd_ready)
       action = ACT_SWEEP;
-    else if (stage_valid && stage_hashed && !stage_conflict && slot_valid != 2'b11
+    else if (stage_valid && stage_checked && !stage_conflict && slot_valid != 2'b11
              && sc_cmd_ready)
       action = ACT_READ;
-    else if (!stage_valid && !clearing && !clear_pending && !release_any && probe_any)
+    else if (!stage_valid && !clearing && !clear_pending && !release_waiting && probe_any)
       action = ACT_STAGE;
   end
 
@@ -382,11 +405,15 @@ module flow_engine
     endcase
   end
 
-  // the read word goes to the oldest probe still collecting, a patched way keeps its patch
+  // read words are registered with their slot and word before they are written
   logic       fill;
   logic       fill_ok;
   logic [2:0] fill_word;
   logic       new_slot;
+  logic       word_valid;
+  logic       word_slot;
+  logic [2:0] word_index;
+  logic [71:0] word_data;
 
   always_comb begin
     fill = (slot_valid[head] && slot_beats[head] != 4'd8) ? head : !head;
@@ -397,8 +424,12 @@ module flow_engine
 
   // a write-back is written into every probe of its bucket in flight, a cycle after it is served
   always_ff @(posedge core_clk) begin
-    if (fill_ok && !slot_patched[fill][fill_word[2]])
-      slot_word[fill][fill_word] <= sc_rd_data;
+    word_slot  <= fill;
+    word_index <= fill_word;
+    word_data  <= sc_rd_data;
+
+    if (word_valid && !slot_patched[word_slot][word_index[2]])
+      slot_word[word_slot][word_index] <= word_data;
 
     for (int s = 0; s < 2; s++)
       if (patch_slot[s])
@@ -414,6 +445,8 @@ module flow_engine
       stage_tuple <= probe_pick == 3'd4 ? blk.tuple : req[probe_pick[1:0]].tuple;
     end
     stage_bucket <= bucket_of(stage_tuple);
+    stage_clash  <= (slot_valid[0] && slot_bucket[0] == stage_bucket)
+                    || (slot_valid[1] && slot_bucket[1] == stage_bucket);
 
     if (action == ACT_READ) begin
       slot_block[new_slot]  <= stage_block;
@@ -490,10 +523,12 @@ module flow_engine
       sweep_burst   <= '0;
       stage_valid   <= 1'b0;
       stage_hashed  <= 1'b0;
+      stage_checked <= 1'b0;
       slot_valid    <= '0;
       slot_beats    <= '0;
       slot_patched  <= '0;
       slot_fresh    <= '0;
+      word_valid    <= 1'b0;
       head          <= 1'b0;
       result_valid  <= 1'b0;
       write_valid   <= 1'b0;
@@ -517,6 +552,7 @@ module flow_engine
                                       ACT_CLEAR_LOOKUP};
       patch_slot    <= '0;
       stage_hashed  <= stage_valid;
+      stage_checked <= stage_valid && stage_hashed;
 
       if (clear_start && !clearing)
         clear_pending <= 1'b1;
@@ -524,8 +560,11 @@ module flow_engine
       if (fill_ok)
         slot_beats[fill] <= slot_beats[fill] + 4'd1;
 
+      word_valid <= fill_ok;
+
       for (int s = 0; s < 2; s++) begin
-        slot_fresh[s] <= slot_valid[s] && slot_beats[s] == 4'd8 && !patch_slot[s];
+        slot_fresh[s] <= slot_valid[s] && slot_beats[s] == 4'd8 && !patch_slot[s]
+                         && !(word_valid && word_slot == 1'(s));
         if (patch_slot[s])
           slot_patched[s][patch_way] <= 1'b1;
       end
@@ -631,8 +670,9 @@ module flow_engine
         end
 
         ACT_STAGE: begin
-          stage_valid  <= 1'b1;
-          stage_hashed <= 1'b0;
+          stage_valid   <= 1'b1;
+          stage_hashed  <= 1'b0;
+          stage_checked <= 1'b0;
           probe_next   <= probe_pick == 3'd4 ? 3'd0 : probe_pick + 3'd1;
           if (probe_pick != 3'd4)
             port_busy[probe_pick[1:0]] <= 1'b1;

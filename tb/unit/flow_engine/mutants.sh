@@ -31,12 +31,14 @@ plant() {
   fi
 }
 
-plant no_patch flow_engine.sv 's/release_patch\[s\] = action == ACT_RELEASE/release_patch[s] = 1'"'"'b0 \&\& action == ACT_RELEASE/'
-plant beat_over_patch flow_engine.sv 's/if (fill_ok \&\& !slot_patched\[fill\]\[fill_word\[2\]\])/if (fill_ok)/'
+plant no_patch flow_engine.sv 's/patch_slot\[s\] <= slot_valid\[s\] \&\& slot_bucket\[s\] == own_bucket\[release_port\];/patch_slot[s] <= 1'"'"'b0;/'
+plant word_over_patch flow_engine.sv 's/if (word_valid \&\& !slot_patched\[word_slot\]\[word_index\[2\]\])/if (word_valid)/'
 plant block_lost flow_engine.sv 's/req\[release_port\].blocked || own_block\[release_port\]/req[release_port].blocked/'
-plant lookup_first flow_engine.sv 's/!release_any \&\& probe_any/probe_any/'
-plant no_interlock flow_engine.sv 's/stage_conflict = write_valid \&\& write_addr\[18:3\] == stage_bucket;/stage_conflict = 1'"'"'b0;/' 's/        stage_conflict = 1'"'"'b1;/        stage_conflict = 1'"'"'b0;/'
-plant victim_younger flow_engine.sv 's/victim_way = way_elapsed\[1\] > way_elapsed\[0\];/victim_way = way_elapsed[1] < way_elapsed[0];/'
+plant lookup_first flow_engine.sv 's/!release_waiting \&\& probe_any/probe_any/'
+plant no_interlock flow_engine.sv 's/stage_conflict = result_valid || stage_clash;/stage_conflict = result_valid;/'
+plant no_table_wait flow_engine.sv 's/ \&\& slot_fresh\[head\] \&\& !table_changed/ \&\& slot_fresh[head]/'
+plant compare_before_patch flow_engine.sv 's/slot_beats\[s\] == 4'"'"'d8 \&\& !patch_slot\[s\]/slot_beats[s] == 4'"'"'d8/'
+plant victim_younger flow_engine.sv 's/slot_older\[s\] <= elapsed\[1\] > elapsed\[0\];/slot_older[s] <= elapsed[1] < elapsed[0];/'
 plant hash_uncomplemented flow_engine.sv 's/    crc = ~crc;/    crc = crc;/'
 plant clear_keeps_owner flow_engine.sv '/ACT_CLEAR_BEGIN: begin/,/end/{/own_valid     <= /d}'
 plant epoch_frozen flow_engine.sv 's/            epoch <= epoch + 6'"'"'d1;/            epoch <= epoch;/'

@@ -78,8 +78,8 @@
     drain();
     $display("worst lookup latency behind four write-backs and three lookups: %0d cycles",
              worst_latency);
-    if (worst_latency > 75)
-      fail($sformatf("lookup latency %0d cycles above the 75 derived", worst_latency));
+    if (worst_latency > 76)
+      fail($sformatf("lookup latency %0d cycles above the 76 derived", worst_latency));
   endtask
 
   initial begin

@@ -109,8 +109,6 @@ module verifier_tb;
 
   assign rd_gnt = rd_req && grant_enable;
 
-  always @(negedge verify_clk)
-    grant_enable <= ($urandom % 100) < grant_percent;
 
   always @(posedge verify_clk) begin
     cycle <= cycle + 1;
@@ -145,14 +143,13 @@ module verifier_tb;
   int state_cycles [8];
   int total_steps;
 
-  // cancels: 1 while the program is copied, 2 in the cycle after a read of
-  // the frame is granted, larger values that many cycles after the start
+  // cancels: 1 while the program is copied, 2 in the cycle in which a read
+  // of the frame is granted, larger values that many cycles after the start
   int granted_case;
 
-  always @(posedge verify_clk)
-    granted_case <= (rd_req && rd_gnt) ? owner[rd_addr] : -1;
-
   always @(negedge verify_clk) begin
+    grant_enable = ($urandom % 100) < grant_percent;
+    granted_case = (rd_req && grant_enable) ? owner[rd_addr] : -1;
     cancel_valid = 0;
     for (int t = 0; t < 8; t++) begin
       int n, after;

@@ -154,6 +154,12 @@ module flow_engine
   logic              patch_way;
 
   logic              table_changed;
+
+  // CLEARING answer waiting a cycle for its response and log entry
+  logic              reply_valid;
+  logic [1:0]        reply_port;
+  logic [15:0]       reply_frame;
+  logic              answering;
   logic [3:0]        port_busy;
   logic [1:0]        release_next;
   logic [2:0]        probe_next;
@@ -306,21 +312,23 @@ module flow_engine
     // decision in its record cycle can hold a read back
     stage_conflict = result_valid || stage_clash;
 
+    answering = result_valid || reply_valid;
+
     action = ACT_NONE;
     if (write_valid && sc_cmd_ready)
       action = ACT_WRITE;
     else if (decide_ready && !write_valid)
       action = ACT_DECIDE;
-    else if (release_any && !write_valid && !result_valid)
+    else if (release_any && !write_valid && !answering)
       action = ACT_RELEASE;
     else if (clear_pending && !stage_valid && slot_valid == 2'b00 && !write_valid
-             && !result_valid)
+             && !answering)
       action = ACT_CLEAR_BEGIN;
-    else if (clearing && clear_any && !result_valid)
+    else if (clearing && clear_any && !answering)
       action = ACT_CLEAR_LOOKUP;
-    else if (clearing && blk_valid && !result_valid)
+    else if (clearing && blk_valid && !answering)
       action = ACT_CLEAR_BLOCK;
-    else if (clearing && sweep_done && !result_valid)
+    else if (clearing && sweep_done && !answering)
       action = ACT_CLEAR_END;
     else if (clearing && sc_cmd_ready)
       action = ACT_SWEEP;
@@ -436,7 +444,9 @@ module flow_engine
         for (int i = 0; i < 4; i++)
           slot_word[s][{patch_way, 2'(i)}] <= write_data[i];
 
-    patch_way <= own_way[release_port];
+    patch_way   <= own_way[release_port];
+    reply_port  <= clear_port;
+    reply_frame <= req[clear_port].frame_no;
 
     if (action == ACT_STAGE) begin
       stage_block <= probe_pick == 3'd4;
@@ -462,10 +472,12 @@ module flow_engine
       result_status <= slot_block[head] ? FS_NONE : decide_status;
     end
 
+    // the pending write is loaded without waiting for the action, it is only used once
+    // write_valid is set by the decision or the write-back that goes with it
     if (result_valid) begin
       write_addr <= {slot_bucket[result_slot], result_way, 2'b00};
       write_data <= result_write;
-    end else if (action == ACT_RELEASE) begin
+    end else if (!write_valid) begin
       write_addr <= {own_bucket[release_port], own_way[release_port], 2'b00};
       write_data <= release_record;
     end
@@ -474,13 +486,13 @@ module flow_engine
       log_entry <= '{op: slot_block[result_slot] ? FLOW_BLOCK : FLOW_LOOKUP, clear_begin: 1'b0,
                      clear_end: 1'b0, port: slot_port[result_slot],
                      frame_no: slot_frame[result_slot], status: result_status, way: result_way};
+    else if (reply_valid)
+      log_entry <= '{op: FLOW_LOOKUP, clear_begin: 1'b0, clear_end: 1'b0, port: reply_port,
+                     frame_no: reply_frame, status: FS_CLEARING, way: 1'b0};
     else if (action == ACT_RELEASE)
       log_entry <= '{op: req[release_port].op, clear_begin: 1'b0, clear_end: 1'b0,
                      port: release_port, frame_no: req[release_port].frame_no,
                      status: FS_NONE, way: own_way[release_port]};
-    else if (action == ACT_CLEAR_LOOKUP)
-      log_entry <= '{op: FLOW_LOOKUP, clear_begin: 1'b0, clear_end: 1'b0, port: clear_port,
-                     frame_no: req[clear_port].frame_no, status: FS_CLEARING, way: 1'b0};
     else if (action == ACT_CLEAR_BLOCK)
       log_entry <= '{op: FLOW_BLOCK, clear_begin: 1'b0, clear_end: 1'b0, port: blk_port,
                      frame_no: blk.frame_no, status: FS_NONE, way: 1'b0};
@@ -498,7 +510,7 @@ module flow_engine
         rsp[p].tail_len <= result_status == FS_HIT ? result_record[R_TAIL_LEN +: 5] : '0;
         rsp[p].blocked  <= result_status == FS_HIT && result_record[R_BLOCKED];
       end
-      if (action == ACT_CLEAR_LOOKUP && clear_port == 2'(p))
+      if (reply_valid && reply_port == 2'(p))
         rsp[p] <= '{status: FS_CLEARING, way: 1'b0, next_seq: '0, tail: '0, tail_len: '0,
                     blocked: 1'b0};
       if (action == ACT_DECIDE && (decide_status == FS_HIT || decide_status == FS_NEW)
@@ -531,6 +543,7 @@ module flow_engine
       word_valid    <= 1'b0;
       head          <= 1'b0;
       result_valid  <= 1'b0;
+      reply_valid   <= 1'b0;
       write_valid   <= 1'b0;
       patch_slot    <= '0;
       table_changed <= 1'b0;
@@ -543,11 +556,14 @@ module flow_engine
       counters      <= '0;
     end else begin
       rsp_valid     <= '0;
-      log_valid     <= result_valid || action inside {ACT_RELEASE, ACT_CLEAR_BEGIN,
-                       ACT_CLEAR_LOOKUP, ACT_CLEAR_BLOCK, ACT_CLEAR_END};
-      progress      <= (sc_cmd_valid && sc_cmd_ready) || result_valid || action inside
-                       {ACT_RELEASE, ACT_CLEAR_LOOKUP, ACT_CLEAR_BLOCK};
+      log_valid     <= answering || action inside {ACT_RELEASE, ACT_CLEAR_BEGIN,
+                       ACT_CLEAR_BLOCK, ACT_CLEAR_END};
+      progress      <= (sc_cmd_valid && sc_cmd_ready) || answering || action inside
+                       {ACT_RELEASE, ACT_CLEAR_BLOCK};
       result_valid  <= action == ACT_DECIDE;
+      reply_valid   <= action == ACT_CLEAR_LOOKUP;
+      if (reply_valid)
+        rsp_valid[reply_port] <= 1'b1;
       table_changed <= action inside {ACT_DECIDE, ACT_RELEASE, ACT_CLEAR_BEGIN,
                                       ACT_CLEAR_LOOKUP};
       patch_slot    <= '0;
@@ -643,7 +659,6 @@ module flow_engine
         end
 
         ACT_CLEAR_LOOKUP: begin
-          rsp_valid[clear_port] <= 1'b1;
           release_next <= clear_port + 2'd1;
           epoch <= epoch + 6'd1;
           counters[0]  <= counters[0] + 32'd1;
@@ -684,6 +699,6 @@ module flow_engine
 
   assign clear_busy = clear_pending || clearing;
   assign busy = req_valid != 4'b0000 || blk_valid || stage_valid || slot_valid != 2'b00
-                || result_valid || write_valid || clear_busy;
+                || answering || write_valid || clear_busy;
 
 endmodule

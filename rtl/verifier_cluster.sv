@@ -37,7 +37,7 @@ module verifier_cluster
   localparam int T = THREADS;
 
   typedef enum logic [2:0] {
-    S_FREE, S_LOAD, S_FETCH, S_EXEC, S_EXECUTING, S_DONE
+    S_FREE, S_LOAD, S_FETCH, S_EXEC, S_DONE
   } state_e;
 
   typedef enum logic [2:0] {
@@ -100,6 +100,8 @@ module verifier_cluster
   // thread control
   state_e [T-1:0]             state;
   logic [T-1:0]               killed;
+  logic [T-1:0]               executing;
+  logic [T-1:0]               reported;
   outcome_e [T-1:0]           outcome;
   logic [T-1:0][1:0]          port;
   logic [T-1:0][15:0]         frame_no;
@@ -575,7 +577,7 @@ module verifier_cluster
 
   always_comb begin
     for (int t = 0; t < T; t++)
-      exec_want[t] = state[t] == S_EXEC && !killed[t] &&
+      exec_want[t] = state[t] == S_EXEC && !executing[t] && !killed[t] &&
                      (xnoline[t] || (have0[t] && (!xspan[t] || have1[t])));
     exec_pick = exec_ready & ~killed;
     if (xa_valid)
@@ -1031,7 +1033,7 @@ module verifier_cluster
       s0 = need_line[t][0];
       s1 = ~s0;
       first_missing[t] = !have0[t] && !slot_pend[t][s0];
-      line_want[t] = state[t] == S_EXEC && !killed[t] && !xnoline[t] &&
+      line_want[t] = state[t] == S_EXEC && !executing[t] && !killed[t] && !xnoline[t] &&
                      (first_missing[t] || (xspan[t] && !have1[t] && !slot_pend[t][s1]));
       ahead_want[t] = ahead[t] && !killed[t] && !slot_pend[t][ahead_line[t][0]];
     end
@@ -1103,7 +1105,7 @@ module verifier_cluster
 
   always_comb begin
     for (int t = 0; t < T; t++)
-      result_want[t] = state[t] == S_DONE && !reading[t] && issued[t] == 0;
+      result_want[t] = state[t] == S_DONE && !reported[t] && !reading[t] && issued[t] == 0;
     result_pick = result_ready;
     if (result_taken)
       result_pick[result_last] = 1'b0;
@@ -1113,6 +1115,8 @@ module verifier_cluster
   always_ff @(posedge verify_clk or negedge verify_rst_n) begin
     if (!verify_rst_n) begin
       state       <= {T{S_FREE}};
+      executing   <= '0;
+      reported    <= '0;
       killed      <= '0;
       outcome     <= '0;
       port        <= '0;
@@ -1183,12 +1187,13 @@ module verifier_cluster
           fetch_addr[f3_thread] <= fd_pc[5:0];
       end
       if (|exec_pick)
-        state[xp_thread] <= S_EXECUTING;
+        executing[xp_thread] <= 1'b1;
       if (xb_ahead) begin
         ahead[xb.thread]      <= 1'b1;
         ahead_line[xb.thread] <= 11'(need_line[xb.thread] + 11'd2);
       end
       if (xe_valid) begin
+        executing[xe_thread]  <= 1'b0;
         state[xe_thread]      <= xe_state;
         outcome[xe_thread]    <= xe_outcome;
         pos[xe_thread]        <= xe_pos;
@@ -1222,9 +1227,9 @@ module verifier_cluster
 
       // cancel, then report once the reads are back
       for (int t = 0; t < T; t++) begin
-        if (cancel_valid && state[t] != S_FREE && port[t] == cancel.port && frame_no[t] == cancel.frame_no)
+        if (cancel_valid && !thread_free[t] && port[t] == cancel.port && frame_no[t] == cancel.frame_no)
           killed[t] <= 1'b1;
-        if (killed[t] && !reading[t] && issued[t] == 0 && (state[t] == S_FETCH || state[t] == S_EXEC))
+        if (killed[t] && !reading[t] && issued[t] == 0 && !executing[t] && (state[t] == S_FETCH || state[t] == S_EXEC))
           state[t] <= S_DONE;
       end
 
@@ -1242,7 +1247,7 @@ module verifier_cluster
         res.outcome  <= killed[result_thread] ? OUT_CANCELLED : outcome[result_thread];
         res.sid      <= sid_ram[result_thread][23:0];
         res.drop     <= sid_ram[result_thread][24];
-        state[result_thread] <= S_FREE;
+        reported[result_thread] <= 1'b1;
         result_last  <= result_thread;
       end
 
@@ -1250,6 +1255,7 @@ module verifier_cluster
       if (start_valid) begin
         state[start_thread]    <= S_LOAD;
         killed[start_thread]   <= 1'b0;
+        reported[start_thread] <= 1'b0;
         outcome[start_thread]  <= OUT_NOMATCH;
         port[start_thread]     <= start_ctx.port;
         frame_no[start_thread] <= start_ctx.frame_no;
@@ -1274,12 +1280,12 @@ module verifier_cluster
 
   always_comb
     for (int t = 0; t < T; t++)
-      thread_free[t] = state[t] == S_FREE;
+      thread_free[t] = state[t] == S_FREE || (state[t] == S_DONE && reported[t]);
 
   always_comb begin
     busy = res_valid;
     for (int t = 0; t < T; t++)
-      busy |= state[t] != S_FREE;
+      busy |= !thread_free[t];
   end
 
 endmodule

@@ -47,7 +47,7 @@ mutate() {
   fi
 }
 
-mutate cancel_early 's/if (killed\[t\] \&\& !reading\[t\] \&\& /if (killed[t] \&\& /; s/state\[t\] == S_DONE \&\& !reading\[t\] \&\&/state[t] == S_DONE \&\&/'
+mutate cancel_early 's/if (killed\[t\] \&\& !reading\[t\] \&\& /if (killed[t] \&\& /; s/!reported\[t\] \&\& !reading\[t\] \&\&/!reported[t] \&\&/'
 mutate confirm_cost "s/steps = steps + 13'(7'(length + 7'd15) >> 4);/steps = steps + 13'd1;/"
 mutate case_exact 's/b\[i\] = ins\[30\] ? fold(xc_window\[8\*i +: 8\]) : xc_window/b[i] = xc_window/'
 

@@ -192,7 +192,7 @@ module verifier_tb;
     for (int t = 0; t < 8; t++)
       state_cycles[dut.state[t]]++;
     for (int t = 0; t < 8; t++)
-      if (dut.state[t] == 3'd5)
+      if (dut.state[t] == 3'd4)
         steps_seen[t] = dut.fresh[t] ? 0 : int'(dut.exec_ram[t].steps);
   end
 

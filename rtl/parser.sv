@@ -134,6 +134,7 @@ module parser
   logic [9:0] in_word;
   logic       in_full;
   logic       accept;
+  logic       inject;
   logic [9:0] word;
 
   parser_queue #(.WIDTH(10)) u_input_queue (
@@ -149,8 +150,9 @@ module parser
       take <= 1'b0;
       word <= '0;
     end else begin
-      take <= accept;
-      if (accept) word <= in_word;
+      take <= accept || inject;
+      if (accept)      word <= in_word;
+      else if (inject) word <= {RXK_FLUSH, 8'h00};
     end
 
   assign is_status = word[9:8] != RXK_DATA;
@@ -164,7 +166,9 @@ module parser
   assign end_ok    = !end_full && !(flow_frame && wb_full);
   assign accept    = in_valid && !rxf_flush && !flush_pending && !hold_full
                   && (in_word[9:8] == RXK_DATA || (!take && end_ok));
-  assign frame_end = (take && is_status) || (flush_pending && !take && end_ok);
+  // a flush closes the frame through a flush word of its own, like a status word
+  assign inject    = flush_pending && !take && end_ok;
+  assign frame_end = take && is_status;
 
   // header checks at the last header byte
   logic [15:0] l4_len;
@@ -701,16 +705,23 @@ module parser
       end_fresh <= end_push && !end_valid;
     end
 
+  // the line data is chosen by state alone, since a byte state pushes only at lane 15
   always_comb begin
     pop       = 1'b0;
     push_line = 1'b0;
     push_data = line_data;
     case (bstate)
-      B_HEADER:
-        pop = head_valid && !at_split && !at_end && !end_fresh && (lane != 4'd15 || line_room);
-      B_PAYLOAD:
-        pop = head_valid && !at_end && !end_fresh && (lane != 4'd15 || line_room)
-           && (!pay_more || ins_free);
+      B_HEADER: begin
+        pop       = head_valid && !at_split && !at_end && !end_fresh && (lane != 4'd15 || line_room);
+        push_line = pop && lane == 4'd15;
+        push_data = {head_byte, line_data[119:0]};
+      end
+      B_PAYLOAD: begin
+        pop       = head_valid && !at_end && !end_fresh && (lane != 4'd15 || line_room)
+                 && (!pay_more || ins_free);
+        push_line = pop && lane == 4'd15;
+        push_data = {head_byte, line_data[119:0]};
+      end
       B_HEADER_FLUSH, B_PAYLOAD_FLUSH:
         push_line = lane != '0 && line_room;
       B_PREFIX: begin
@@ -723,10 +734,6 @@ module parser
       end
       default: ;
     endcase
-    if (pop && lane == 4'd15) begin
-      push_line = 1'b1;
-      push_data = {head_byte, line_data[119:0]};
-    end
   end
 
   assign split_pop  = close_now;
@@ -922,7 +929,7 @@ module parser
   localparam int C_FLOW_CLEARING  = 14;
 
   logic flushed_end;
-  assign flushed_end = frame_end && !take;
+  assign flushed_end = frame_end && word[9:8] == RXK_FLUSH;
 
   always_comb begin
     bump = '0;
@@ -930,7 +937,7 @@ module parser
     bump[C_INSPECTED]      = frame_end && frame_inspect;
     bump[C_UNINSPECTED]    = frame_end && !frame_inspect;
     bump[C_FRAGMENTS]      = frame_end && fragment;
-    bump[C_BAD_FRAMES]     = frame_end && take && !frame_good;
+    bump[C_BAD_FRAMES]     = frame_end && !frame_good && !flushed_end;
     bump[C_FLUSHED_FRAMES] = flushed_end;
 
     // the overflow is known only inside the matcher, which has no counter port

@@ -160,6 +160,12 @@ module flow_engine
   logic [1:0]        reply_port;
   logic [15:0]       reply_frame;
   logic              answering;
+
+  // clear events and blocks during a clear, logged a cycle after they are served
+  logic              event_valid;
+  logic [1:0]        event_kind;
+  logic [1:0]        event_port;
+  logic [15:0]       event_frame;
   logic [3:0]        port_busy;
   logic [1:0]        release_next;
   logic [2:0]        probe_next;
@@ -312,7 +318,7 @@ module flow_engine
     // decision in its record cycle can hold a read back
     stage_conflict = result_valid || stage_clash;
 
-    answering = result_valid || reply_valid;
+    answering = result_valid || reply_valid || event_valid;
 
     action = ACT_NONE;
     if (write_valid && sc_cmd_ready)
@@ -482,6 +488,11 @@ module flow_engine
       write_data <= release_record;
     end
 
+    event_kind  <= action == ACT_CLEAR_BEGIN ? 2'd1 : action == ACT_CLEAR_END ? 2'd2 : 2'd0;
+    event_port  <= blk_port;
+    event_frame <= blk.frame_no;
+
+    // the entry is formed every cycle, log_valid marks the cycles that carry one
     if (result_valid)
       log_entry <= '{op: slot_block[result_slot] ? FLOW_BLOCK : FLOW_LOOKUP, clear_begin: 1'b0,
                      clear_end: 1'b0, port: slot_port[result_slot],
@@ -489,17 +500,14 @@ module flow_engine
     else if (reply_valid)
       log_entry <= '{op: FLOW_LOOKUP, clear_begin: 1'b0, clear_end: 1'b0, port: reply_port,
                      frame_no: reply_frame, status: FS_CLEARING, way: 1'b0};
-    else if (action == ACT_RELEASE)
+    else if (event_valid)
+      log_entry <= '{op: FLOW_BLOCK, clear_begin: event_kind == 2'd1,
+                     clear_end: event_kind == 2'd2, port: event_port, frame_no: event_frame,
+                     status: FS_NONE, way: 1'b0};
+    else
       log_entry <= '{op: req[release_port].op, clear_begin: 1'b0, clear_end: 1'b0,
                      port: release_port, frame_no: req[release_port].frame_no,
                      status: FS_NONE, way: own_way[release_port]};
-    else if (action == ACT_CLEAR_BLOCK)
-      log_entry <= '{op: FLOW_BLOCK, clear_begin: 1'b0, clear_end: 1'b0, port: blk_port,
-                     frame_no: blk.frame_no, status: FS_NONE, way: 1'b0};
-    else if (action == ACT_CLEAR_BEGIN || action == ACT_CLEAR_END)
-      log_entry <= '{op: FLOW_LOOKUP, clear_begin: action == ACT_CLEAR_BEGIN,
-                     clear_end: action == ACT_CLEAR_END, port: 2'd0, frame_no: 16'd0,
-                     status: FS_NONE, way: 1'b0};
 
     for (int p = 0; p < 4; p++) begin
       if (result_valid && !slot_block[result_slot] && slot_port[result_slot] == 2'(p)) begin
@@ -544,6 +552,7 @@ module flow_engine
       head          <= 1'b0;
       result_valid  <= 1'b0;
       reply_valid   <= 1'b0;
+      event_valid   <= 1'b0;
       write_valid   <= 1'b0;
       patch_slot    <= '0;
       table_changed <= 1'b0;
@@ -556,10 +565,9 @@ module flow_engine
       counters      <= '0;
     end else begin
       rsp_valid     <= '0;
-      log_valid     <= answering || action inside {ACT_RELEASE, ACT_CLEAR_BEGIN,
-                       ACT_CLEAR_BLOCK, ACT_CLEAR_END};
-      progress      <= (sc_cmd_valid && sc_cmd_ready) || answering || action inside
-                       {ACT_RELEASE, ACT_CLEAR_BLOCK};
+      log_valid     <= answering || action == ACT_RELEASE;
+      progress      <= (sc_cmd_valid && sc_cmd_ready) || answering || action == ACT_RELEASE;
+      event_valid   <= action inside {ACT_CLEAR_BEGIN, ACT_CLEAR_BLOCK, ACT_CLEAR_END};
       result_valid  <= action == ACT_DECIDE;
       reply_valid   <= action == ACT_CLEAR_LOOKUP;
       if (reply_valid)

@@ -21,9 +21,9 @@ sources=$(ls "$rtl"/*.sv | grep -v '/ips_pkg.sv$' | tr '\n' ' ')
 read="read_slang -D SYNTHESIS $cells $rtl/ips_pkg.sv $sources"
 
 # each distinct unit is synthesized once, so the replicated ones cost one run
-units="rgmii_mac parser matcher verifier_cluster dispatcher payload_buffer egress_path flow_engine"
+units="rgmii_mac parser matcher verifier_cluster dispatcher payload_buffer egress_path flow_engine control_regs"
 blackboxes=$(for unit in $units; do printf ' --blackboxed-module %s' "$unit"; done)
-unit_cells="t:rgmii_mac t:parser t:matcher t:verifier_cluster t:dispatcher t:payload_buffer t:egress_path t:flow_engine"
+unit_cells="t:rgmii_mac t:parser t:matcher t:verifier_cluster t:dispatcher t:payload_buffer t:egress_path t:flow_engine t:control_regs"
 
 # slang gives the black-box instances every parameter of their module, which must go
 yosys -q -p "$read --top ips_top -G SENSOR=$sensor $blackboxes;
@@ -81,9 +81,10 @@ synth_unit parser_port2 parser -G PORT=2 & second=$!
 wait $first
 wait $second
 synth_unit parser_port3 parser -G PORT=3 & first=$!
-synth_shell & second=$!
+synth_unit control_regs control_regs -G SENSOR=$sensor & second=$!
 wait $first
 wait $second
+synth_shell
 
 # stitch the units into the shell, with the cell library for the port directions
 yosys -l "$out/merge.log" -q -p "

@@ -215,6 +215,10 @@ def finished(trace, done, sensor, port, index, seen, before):
 
 WINDOW_PS = 50_000_000
 
+# a frame that left the wire this long before a reset must have finished by then, so a reset
+# never excuses a frame that the device had simply lost (guard 45 us, egress queue, export backlog)
+REACH_PS = 200_000_000
+
 
 def disturbed_frames(sensor, traffic, device, folder):
     """Write excluded.txt and disabled.txt; return the excluded count and the file paths."""
@@ -241,7 +245,8 @@ def disturbed_frames(sensor, traffic, device, folder):
             datapath = kind in ("core", "verify")
             clean = min((i for i, (s, _, _) in frames.items() if s >= stop), default=None)
             for i in range(0 if datapath else index, len(frames) if clean is None else clean):
-                if i not in frames or frames[i][0] >= stop or (port, i) in [e[:2] for e in excluded]:
+                if (i not in frames or frames[i][0] >= stop or frames[i][1] < start - REACH_PS
+                        or (port, i) in [e[:2] for e in excluded]):
                     continue
                 seen = mapped[port].get(i)
                 if datapath:

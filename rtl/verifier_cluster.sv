@@ -94,6 +94,7 @@ module verifier_cluster
     logic signed [12:0] pos;
     logic signed [12:0] limit;
     logic signed [12:0] xpos;
+    logic signed [13:0] room;
     logic [5:0]         depth;
   } slot_t;
 
@@ -117,6 +118,7 @@ module verifier_cluster
   logic [T-1:0][5:0]          depth;
   logic signed [12:0]         pos [T];
   logic signed [12:0]         limit [T];
+  logic signed [13:0]         room [T];
   xop_e [T-1:0]               xop;
   logic signed [12:0]         xpos [T];
   logic [T-1:0]               xspan;
@@ -381,9 +383,10 @@ module verifier_cluster
                               p + 13'(signed'({1'b0, ins[27:24]})) > 13'(signed'({2'b0, payload_bytes}));
     f2_pre.position_span = ins[29:28] == 2'd0 && spans(p[3:0], 6'(ins[27:24]));
     f2_pre.position_line = line_of(pfx_line[t], p[12:4]);
-    f2_pre.resume_span = spans(pos[t][3:0], block_bytes(pos[t], limit[t], content_length(r.ins[28:23])));
+    f2_pre.resume_span = spans(pos[t][3:0], (room[t] > 14'sd15 ? 6'd16 : 6'(room[t]) + 6'd1) +
+                                            6'(r.ins[28:23] != 0));
     f2_pre.resume_line = line_of(pfx_line[t], pos[t][12:4]);
-    f2_pre.resume_empty = pos[t] > limit[t];
+    f2_pre.resume_empty = room[t] < 14'sd0;
     f2_pre.live = f2_valid && state[t] == S_FETCH;
   end
 
@@ -640,6 +643,7 @@ module verifier_cluster
     xb.xop    <= xop[xa_thread];
     xb.pos    <= pos[xa_thread];
     xb.limit  <= limit[xa_thread];
+    xb.room   <= 14'(limit[xa_thread]) - 14'(pos[xa_thread]);
     xb.xpos   <= xpos[xa_thread];
     xb.depth  <= depth[xa_thread];
     xb_lines  <= {line_ram[{xa_thread, ~lo}], line_ram[{xa_thread, lo}]};
@@ -668,20 +672,18 @@ module verifier_cluster
     xc_start <= base + xb.offset;
     xc_end   <= base + xb.offset + xb.bound;
     xc_fast  <= 13'(signed'({2'b0, xb.c.hit_end})) - 13'(content_length(ins[28:23])) + 13'sd1;
-    xc_room  <= 14'(xb.limit) - 14'(xb.pos);
+    xc_room  <= xb.room;
     xc_shifted <= xb.x.acc << ins[20:16];
   end
 
   // a search block that will be followed by one in the next line asks for
   // that line now, because the lines of this block have already been read
-  logic               xb_ahead;
-  logic signed [12:0] xb_next;
+  logic xb_ahead;
 
-  always_comb begin
-    xb_next  = xb.pos + 13'sd16;
-    xb_ahead = xb_valid && xb.xop == X_SEARCH && xb_next <= xb.limit &&
-               spans(xb_next[3:0], block_bytes(xb_next, xb.limit, content_length(xb.f.ins[28:23])));
-  end
+  always_comb
+    xb_ahead = xb_valid && xb.xop == X_SEARCH && xb.room >= 14'sd16 &&
+               spans(xb.pos[3:0], (xb.room >= 14'sd32 ? 6'd16 : 6'(xb.room - 14'sd15)) +
+                                  6'(xb.f.ins[28:23] != 0));
 
   // execute stage c: compare, second arithmetic
   logic [15:0]        xd_match;
@@ -781,7 +783,7 @@ module verifier_cluster
     // a jump past 65535 fails with any post_offset, so the value saturates
     xd_scaled <= rounded > 32'd65535 ? 20'sd65535 : 20'(rounded);
     xd_jump   <= 20'(xc.b.bpos) + 20'(ins[27:24]) + 20'(signed'(xc.f.val[31:16]));
-    xd_next_bytes <= block_bytes(xc.pos + 13'sd16, xc.limit, length);
+    xd_next_bytes <= (xc.room >= 14'sd32 ? 6'd16 : 6'(xc.room - 14'sd15)) + 6'(length > 1);
 
     // candidate bookkeeping and the byte_test operand, ahead of the decision
     xd_operand  <= ins[7] ? (ins[6] ? xc.x.var1 : xc.x.var0) : xc.f.val;
@@ -1142,6 +1144,7 @@ module verifier_cluster
       for (int t = 0; t < T; t++) begin
         pos[t]   <= '0;
         limit[t] <= '0;
+        room[t]  <= '0;
         xpos[t]  <= '0;
       end
       slot_ok     <= '0;
@@ -1172,6 +1175,7 @@ module verifier_cluster
           depth[f3_thread]  <= fd_depth;
           pos[f3_thread]    <= fd_pos;
           limit[f3_thread]  <= fd_limit;
+          room[f3_thread]   <= 14'(signed'(f3_entry[11:0])) - 14'(signed'(f3_entry[24:12])) - 14'sd1;
         end
         if (fd_state == S_EXEC) begin
           resume[f3_thread]     <= 1'b0;
@@ -1198,6 +1202,7 @@ module verifier_cluster
         outcome[xe_thread]    <= xe_outcome;
         pos[xe_thread]        <= xe_pos;
         limit[xe_thread]      <= xe_limit;
+        room[xe_thread]       <= 14'(xe_limit) - 14'(xe_pos);
         depth[xe_thread]      <= xe_depth;
         pop[xe_thread]        <= xe_pop;
         xop[xe_thread]        <= xe_xop;

@@ -1018,11 +1018,12 @@ module verifier_cluster
 
   // payload reads
   logic [T-1:0] line_want, line_ready, line_pick;
-  logic [T-1:0] ahead_want, ahead_ready, ahead_pick;
+  logic [T-1:0] ahead_want;
   logic [T-1:0] first_missing;
   logic [T-1:0] line_slot_ready;
   logic [T-1:0][10:0] line_number_ready;
   logic         line_taken;
+  logic [T-1:0] line_requested;
   logic [2:0]   line_last;
   logic [2:0]   line_thread;
   logic         line_slot;
@@ -1039,22 +1040,14 @@ module verifier_cluster
                      (first_missing[t] || (xspan[t] && !have1[t] && !slot_pend[t][s1]));
       ahead_want[t] = ahead[t] && !killed[t] && !slot_pend[t][ahead_line[t][0]];
     end
-    line_pick  = line_ready & ~killed;
-    ahead_pick = ahead_ready & ahead & ~killed;
-    if (line_taken) begin
-      line_pick[line_last]  = 1'b0;
-      ahead_pick[line_last] = 1'b0;
-    end
-    if (|line_pick) begin
-      line_thread = rotate_pick(line_pick, line_last);
-      line_slot   = line_slot_ready[line_thread];
-      line_number = line_number_ready[line_thread];
-    end else begin
-      line_thread = rotate_pick(ahead_pick, line_last);
-      line_slot   = ahead_line[line_thread][0];
-      line_number = ahead_line[line_thread];
-    end
-    line_load   = (|line_pick || |ahead_pick) && (!req_valid || rd_gnt);
+    // a needed line and a look-ahead line share one registered request per thread
+    line_pick = line_ready & ~killed & (line_requested | ahead);
+    if (line_taken)
+      line_pick[line_last] = 1'b0;
+    line_thread = rotate_pick(line_pick, line_last);
+    line_slot   = line_slot_ready[line_thread];
+    line_number = line_number_ready[line_thread];
+    line_load   = |line_pick && (!req_valid || rd_gnt);
   end
 
   assign rd_req = req_valid;
@@ -1065,17 +1058,22 @@ module verifier_cluster
       ret_valid   <= '0;
       line_last   <= '0;
       line_ready  <= '0;
-      ahead_ready <= '0;
+      line_requested <= '0;
       line_taken  <= 1'b0;
       line_slot_ready   <= '0;
       line_number_ready <= '0;
     end else begin
-      line_ready  <= line_want;
-      ahead_ready <= ahead_want;
+      line_ready  <= line_want | ahead_want;
+      line_requested <= line_want;
       line_taken  <= line_load;
       for (int t = 0; t < T; t++) begin
-        line_slot_ready[t]   <= first_missing[t] ? need_line[t][0] : ~need_line[t][0];
-        line_number_ready[t] <= first_missing[t] ? need_line[t] : 11'(need_line[t] + 11'd1);
+        if (!line_want[t]) begin
+          line_slot_ready[t]   <= ahead_line[t][0];
+          line_number_ready[t] <= ahead_line[t];
+        end else begin
+          line_slot_ready[t]   <= first_missing[t] ? need_line[t][0] : ~need_line[t][0];
+          line_number_ready[t] <= first_missing[t] ? need_line[t] : 11'(need_line[t] + 11'd1);
+        end
       end
       ret_valid <= {ret_valid[2:0], req_valid && rd_gnt};
       if (line_load) begin
@@ -1217,7 +1215,7 @@ module verifier_cluster
 
       // line slots
       if (line_load) begin
-        if (!(|line_pick))
+        if (!line_requested[line_thread])
           ahead[line_thread] <= 1'b0;
         slot_ok[line_thread][line_slot]   <= 1'b0;
         slot_pend[line_thread][line_slot] <= 1'b1;

@@ -609,6 +609,7 @@ module parser
   logic [3:0][7:0] head_q;
   logic [2:0]   head_count;
   logic         head_valid;
+  logic         head_any;
   logic [7:0]   head_byte;
   logic         pop;
   logic         fetch;
@@ -619,7 +620,7 @@ module parser
   logic [1:0]   head_slot;
 
   assign fetch      = hold_wr != hold_fetch && head_count + 3'(fetched) + 3'(staged) < 3'd4;
-  assign head_valid = head_count != '0;
+  assign head_valid = head_any;
   assign head_byte  = head_q[0];
   assign head_slot  = 2'(head_count - 3'(pop));
 
@@ -634,6 +635,7 @@ module parser
       staged_byte <= '0;
       head_q      <= '0;
       head_count  <= '0;
+      head_any    <= 1'b0;
     end else begin
       if (fetch) hold_fetch <= hold_fetch + 1'b1;
       fetched     <= fetch;
@@ -642,6 +644,7 @@ module parser
       if (pop) head_q <= {8'd0, head_q[3:1]};
       if (staged) head_q[head_slot] <= staged_byte;
       head_count <= head_count + 3'(staged) - 3'(pop);
+      head_any   <= head_count + 3'(staged) - 3'(pop) != '0;
     end
 
   // two lines wait for the write grant
@@ -705,6 +708,19 @@ module parser
       end_fresh <= end_push && !end_valid;
     end
 
+  // the prefix line is registered from the queue heads, which hold still within a frame
+  logic [127:0] prefix_line;
+  logic         prefix_known;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      prefix_line  <= '0;
+      prefix_known <= 1'b0;
+    end else begin
+      prefix_line  <= split_head.tcp && result_head.in_order ? result_head.tail : '0;
+      prefix_known <= !split_head.tcp || result_valid;
+    end
+
   // the line data is chosen by state alone, since a byte state pushes only at lane 15
   always_comb begin
     pop       = 1'b0;
@@ -725,8 +741,8 @@ module parser
       B_HEADER_FLUSH, B_PAYLOAD_FLUSH:
         push_line = lane != '0 && line_room;
       B_PREFIX: begin
-        push_line = line_room && (!split_head.tcp || result_valid);
-        push_data = split_head.tcp && result_head.in_order ? result_head.tail : '0;
+        push_line = line_room && prefix_known;
+        push_data = prefix_line;
       end
       B_SPARE_PREFIX: begin
         push_line = line_room;
@@ -885,14 +901,16 @@ module parser
             bstate   <= B_CLOSE;
           end
 
-        B_CLOSE:
+        // the descriptor loads while the previous one is gone, which keeps ins_ready off its enables
+        B_CLOSE: begin
+          if (!desc_valid && !(ins_valid && ins_close)) ins_desc <= close_desc;
           if (close_ok) begin
             bstate     <= B_START;
             ins_valid  <= 1'b1;
             ins_close  <= 1'b1;
-            ins_desc   <= close_desc;
             desc_valid <= 1'b1;
           end
+        end
 
         default: ;
       endcase

@@ -312,6 +312,21 @@ module tb_top
     end
   endtask
 
+  // the refused writes must land while some port is still inside a frame
+  task automatic wait_long_frame();
+    real deadline = $realtime + 500_000.0;
+    forever begin
+      for (int p = 0; p < 4; p++)
+        if (phy_current[p] >= 0 && phy_position[p] >= 40 && phy_current_len[p] - phy_position[p] >= 150)
+          return;
+      if ($realtime > deadline) begin
+        fail("no frame long enough for the disable");
+        return;
+      end
+      #8;
+    end
+  endtask
+
   function automatic void note_disturbance(input string kind, input int mask, input longint start,
                                            input longint stop);
     $display("tb: %s reset from %0.3f to %0.3f us", kind, real'(start) / 1.0e6,
@@ -441,7 +456,7 @@ module tb_top
     end
     words = int'({refused[6], refused[5]});
     read_reg(16'h001C, errors_before);
-    wait_mid_frame(0);
+    wait_long_frame();
     u_host.write_reg(16'h0004, CONTROL_IDLE);
     inspect_off = now_ps();
     u_host.send(refused);

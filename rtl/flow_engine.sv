@@ -454,7 +454,9 @@ module flow_engine
     reply_port  <= clear_port;
     reply_frame <= req[clear_port].frame_no;
 
-    if (action == ACT_STAGE) begin
+    // free stage and slot registers follow their source, so taking a probe needs no
+    // wide enable from the action select
+    if (!stage_valid) begin
       stage_block <= probe_pick == 3'd4;
       stage_port  <= probe_pick == 3'd4 ? blk_port : probe_pick[1:0];
       stage_frame <= probe_pick == 3'd4 ? blk.frame_no : req[probe_pick[1:0]].frame_no;
@@ -464,13 +466,14 @@ module flow_engine
     stage_clash  <= (slot_valid[0] && slot_bucket[0] == stage_bucket)
                     || (slot_valid[1] && slot_bucket[1] == stage_bucket);
 
-    if (action == ACT_READ) begin
-      slot_block[new_slot]  <= stage_block;
-      slot_port[new_slot]   <= stage_port;
-      slot_frame[new_slot]  <= stage_frame;
-      slot_tuple[new_slot]  <= stage_tuple;
-      slot_bucket[new_slot] <= stage_bucket;
-    end
+    for (int s = 0; s < 2; s++)
+      if (!slot_valid[s]) begin
+        slot_block[s]  <= stage_block;
+        slot_port[s]   <= stage_port;
+        slot_frame[s]  <= stage_frame;
+        slot_tuple[s]  <= stage_tuple;
+        slot_bucket[s] <= stage_bucket;
+      end
 
     if (action == ACT_DECIDE) begin
       result_slot   <= head;

@@ -537,17 +537,18 @@ def test_miss_installs_into_the_older_way(tmp_path, change):
     assert (status == 0) == (change is None), text
 
 
-def test_age_tie_after_64_lookups_selects_way_0(tmp_path):
+def test_age_tie_modulo_64_selects_way_0(tmp_path):
+    # way 1 holds the truly older record, so only a 6-bit age comparison gives the tie
     a, b, c = colliding_sources(3)
     fillers = [("192.168.1.1", 2000 + index) for index in range(63)]
     target = bucket(frame_tuple(a))
     assert len({bucket(frame_tuple(source)) for source in fillers} - {target}) == 63
-    frames = [from_source(a)] + [from_source(source) for source in fillers] + \
-        [from_source(b), from_source(c), from_source(a, seq=2000)]
-    log = ["L 0 0 NEW 0", "W 0 0"]
-    for number in range(1, 64):
+    frames = [from_source(a), from_source(b)] + [from_source(source) for source in fillers] + \
+        [from_source(a, seq=1001), from_source(c)]
+    log = ["L 0 0 NEW 0", "W 0 0", "L 0 1 NEW 1", "W 0 1"]
+    for number in range(2, 65):
         log += [f"L 0 {number} NEW 0", f"W 0 {number}"]
-    log += ["L 0 64 NEW 1", "W 0 64", "L 0 65 NEW 0", "W 0 65", "L 0 66 NEW 1", "W 0 66"]
+    log += ["L 0 65 HIT 0", "W 0 65", "L 0 66 NEW 0", "W 0 66"]
     status, text = model_replay(tmp_path, STRADDLE, {0: frames}, log)
     assert status == 0, text
 
@@ -702,7 +703,7 @@ def test_thirty_third_fingerprint_is_dropped(tmp_path):
 
 # MAC decisions
 
-@pytest.mark.parametrize("name, data, kind, good", [
+MAC_CASES = [
     ("runt", frame(b"abcd.", pad=False), "G", False),
     ("minimum", frame(b"abcd.."), "G", True),
     ("largest", frame(b"abcd" + b"." * 1456), "G", True),
@@ -711,7 +712,10 @@ def test_thirty_third_fingerprint_is_dropped(tmp_path):
     ("tagged oversize", frame(b"abcd" + b"." * 1457, vlan=5), "G", False),
     ("bad fcs", frame(b"abcd" + b"." * 100), "F", False),
     ("receive error", frame(b"abcd" + b"." * 100), "E", False),
-])
+]
+
+
+@pytest.mark.parametrize("name, data, kind, good", MAC_CASES, ids=[case[0] for case in MAC_CASES])
 def test_mac_decision(tmp_path, name, data, kind, good):
     run = model_run(tmp_path, rule('content:"abcd";'), {0: [(12, kind, data)]})
     assert run.returncode == 0, run.stdout

@@ -455,7 +455,7 @@ module parser
   assign rsp_distance = out_seq - fl_rsp.next_seq;
 
   assign result_in = '{status: fl_rsp.status,
-                       in_order: fl_rsp.status == FS_HIT && !out_syn && rsp_distance == '0,
+                       in_order: fl_rsp.status == FS_HIT && !out_syn && out_seq == fl_rsp.next_seq,
                        blocked: fl_rsp.status == FS_HIT && fl_rsp.blocked && !out_syn,
                        tail: fl_rsp.tail, tail_len: fl_rsp.tail_len};
 

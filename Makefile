@@ -16,9 +16,13 @@ test:
 	$(MAKE) pack mutants
 	@echo "all checks passed"
 
+# the primitive models stand in for the ECP5 cells that the RTL instantiates
+PRIMITIVES := tb/models/ecp5_pll.sv tb/models/ecp5_ddr.sv
+LINT_FLAGS := --lint-only -Wall --timing --timescale 1ns/1ps
+
 lint:
-	verilator --lint-only -Wall $(LINT_CFG) $(RTL_PKG) $(RTL) --top-module ips_top -GSENSOR=0
-	verilator --lint-only -Wall $(LINT_CFG) $(RTL_PKG) $(RTL) --top-module ips_top -GSENSOR=1
+	verilator $(LINT_FLAGS) $(LINT_CFG) $(PRIMITIVES) $(RTL_PKG) $(RTL) --top-module ips_top -GSENSOR=0
+	verilator $(LINT_FLAGS) $(LINT_CFG) $(PRIMITIVES) $(RTL_PKG) $(RTL) --top-module ips_top -GSENSOR=1
 
 pytest:
 	$(PYTHON) -m pytest -q tests

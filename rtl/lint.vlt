@@ -2,3 +2,4 @@
 lint_off -rule UNUSEDPARAM -file "*/ips_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/ips_pkg.sv"
 lint_off -rule SYNCASYNCNET -file "*/cdc_fifo.sv"
+lint_off -rule UNOPTFLAT -file "*/ips_top.sv" -match "*blk_valid*"

@@ -12,7 +12,9 @@ mkdir -p "$out"
 # OOC_FILES narrows the sources, otherwise every file in rtl/ is read
 files=${OOC_FILES:-$(ls "$root"/rtl/*.sv | grep -v ips_pkg.sv | tr '\n' ' ')}
 
-yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS $root/rtl/ips_pkg.sv $files --top $top $*; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -q -o $out/stat.txt stat"
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+
+yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS $cells $root/rtl/ips_pkg.sv $files --top $top $*; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -q -o $out/stat.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/$top.json" \
   --out-of-context --freq "$freq" --seed 1 \

@@ -122,6 +122,14 @@ CLEAR        invalidate every record (512K words), lookups meanwhile
              answer ``CLEARING``
 ===========  =============================================================
 
+A BLOCK that finds its record owned sets ``blocked`` in the owner's entry,
+so the owner's write-back keeps it. A CLEAR drops every ownership, and a
+write-back or release of an orphaned frame is served without effect. A
+reset of the flow engine drops every ownership and restarts the epoch at
+0, and the records stay. Because the receive port is part of the key, a
+frame never finds its record owned by another port, so BUSY cannot occur
+and is kept only as a code.
+
 An epoch counter of 6 bits advances by one on every LOOKUP after it is
 served. A hit or an install writes ``age = epoch``. The older of two valid
 ways is the one with the larger ``(epoch - age) mod 64``; a tie selects way
@@ -165,7 +173,8 @@ HIT, d >= 2^31                    none         RELEASE                   out_of_
 A WRITEBACK stores ``next_seq = seq + payload_len (+1 if SYN)`` and the
 last ``min(16, n)`` bytes of the bytes inspected, where the inspected bytes
 are the prefix followed by the payload for an in-order segment and the
-payload alone otherwise. A HIT with ``blocked`` set marks the frame
+payload alone otherwise. An install writes ``next_seq`` 0 and
+``tail_len`` 0. A HIT with ``blocked`` set marks the frame
 ``blocked`` unless SYN is set. The prefix is the saved tail, so prefix byte
 positions run from ``-tail_len`` to -1.
 
@@ -490,7 +499,17 @@ Register map
 ------------
 
 Registers are 32 bits at byte addresses. Counters wrap and are cleared only
-by a reset of their domain.
+by a reset of their domain. CONTROL resets to 0x000000F0 (every port
+enabled, inspection off). A counter of the verify_clk domain is read by a
+snapshot request, and a read whose snapshot does not return within 4,096
+core_clk cycles answers status 1. ``rx_frames`` and ``rx_bytes`` count good
+frames without their FCS; a receive error (``E``) counts as an FCS error;
+a frame shorter than 64 or longer than 1,518 bytes (1,522 with a tag),
+FCS included, is a length error. The parser counts every frame as
+inspected or uninspected and counts bad frames also in ``bad_frames``; the
+payload of a segment ends at the IPv4 total length or at the last byte,
+whichever comes first. ``hit_overflows`` of a port is counted by its
+matcher. ``dropped`` of an egress port includes bad frames.
 
 =========  ===============  ====  ============================================
 Address    Name             Type  Contents
@@ -498,7 +517,8 @@ Address    Name             Type  Contents
 0x0000     ID               R     0x49505300 plus ``SENSOR``
 0x0004     CONTROL          RW    0 inspect_enable, 1 overload_drop,
                                   2 heartbeat_enable, 7:4 port_enable
-0x0008     STATUS           R     0 quiescent, 1 pll_lock, 2 heartbeat,
+0x0008     STATUS           R     0 quiescent, 1 pll_lock, 2 heartbeat
+                                  (an edge within the last 100 us),
                                   3 flow_clear_busy, 7:4 rx_clock_alive,
                                   8 table_error, 9 command_error (sticky)
 0x000C     SCRATCH          RW
@@ -544,7 +564,7 @@ Test files
 Traffic
 ~~~~~~~
 
-One file per receive port, one frame per line:
+One file per receive port, ``rx_p<n>.txt``, one frame per line:
 
 .. code-block:: text
 
@@ -571,6 +591,7 @@ engine serves them:
    B <port> <frame_no>                    block
    CB                                     clear begins
    CE                                     clear ends
+   RST                                    flow engine reset
 
 The model derives each port's own sequence of operations from its input
 frames and fails when the log omits, adds, changes or reorders any of
@@ -588,7 +609,8 @@ File               Lines
 ``verdicts.txt``   ``<port> <frame_no> <drop> <alerted> <incomplete>
                    <guarded>``
 ``alerts.txt``     ``<port> <frame_no> <sid> <flags>``
-``frames.txt``     ``<port> <frame_no> <hex bytes>`` (sensor exports)
+``frames.txt``     ``<port> <frame_no> <hex bytes>`` (sensor exports),
+                   ``<port> <frame_no> -`` for a 0xB3 packet
 ``counters.txt``   ``<name> <value>`` for every register at the end
 =================  ===========================================================
 

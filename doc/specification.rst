@@ -427,4 +427,5 @@ When the inline variant drops a TCP frame whose flow has a record (status
 HIT or NEW), it blocks the record, and until a SYN restarts the record
 every later payload segment of that flow on that port is dropped. Segments
 already past their lookup are caught by a per-port register that holds the
-key of the last blocked flow and is checked as each frame is released.
+key of the last blocked flow and is checked as each frame is released. A
+forwarded SYN of that flow clears the register.

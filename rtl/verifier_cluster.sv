@@ -1100,7 +1100,7 @@ module verifier_cluster
   // thread state
   logic [2:0]   result_last;
   logic [T-1:0] result_want, result_ready, result_pick;
-  logic         result_taken;
+  logic         result_taken, result_held;
   logic [2:0]   result_thread;
 
   always_comb begin
@@ -1153,6 +1153,7 @@ module verifier_cluster
       result_last  <= '0;
       result_ready <= '0;
       result_taken <= 1'b0;
+      result_held  <= 1'b0;
     end else begin
       // words in flight in the fetch unit
       for (int t = 0; t < T; t++)
@@ -1236,22 +1237,26 @@ module verifier_cluster
           state[t] <= S_DONE;
       end
 
-      // results
+      // results: pick a thread, then load it into the result register
       result_ready <= result_want;
       result_taken <= 1'b0;
       if (res_valid && res_ready)
         res_valid <= 1'b0;
-      if (|result_pick && (!res_valid || res_ready)) begin
+      if (|result_pick && !result_held) begin
         result_taken <= 1'b1;
-        res_valid    <= 1'b1;
-        res.thread   <= result_thread;
-        res.port     <= port[result_thread];
-        res.frame_no <= frame_no[result_thread];
-        res.outcome  <= killed[result_thread] ? OUT_CANCELLED : outcome[result_thread];
-        res.sid      <= sid_ram[result_thread][23:0];
-        res.drop     <= sid_ram[result_thread][24];
+        result_held  <= 1'b1;
         reported[result_thread] <= 1'b1;
         result_last  <= result_thread;
+      end
+      if (result_held && (!res_valid || res_ready)) begin
+        result_held  <= 1'b0;
+        res_valid    <= 1'b1;
+        res.thread   <= result_last;
+        res.port     <= port[result_last];
+        res.frame_no <= frame_no[result_last];
+        res.outcome  <= killed[result_last] ? OUT_CANCELLED : outcome[result_last];
+        res.sid      <= sid_ram[result_last][23:0];
+        res.drop     <= sid_ram[result_last][24];
       end
 
       // start and program copy
@@ -1283,10 +1288,11 @@ module verifier_cluster
 
   always_comb
     for (int t = 0; t < T; t++)
-      thread_free[t] = state[t] == S_FREE || (state[t] == S_DONE && reported[t]);
+      thread_free[t] = state[t] == S_FREE ||
+                       (state[t] == S_DONE && reported[t] && !(result_held && result_last == 3'(t)));
 
   always_comb begin
-    busy = res_valid;
+    busy = res_valid || result_held;
     for (int t = 0; t < T; t++)
       busy |= !thread_free[t];
   end

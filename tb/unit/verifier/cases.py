@@ -390,7 +390,7 @@ def directed():
     add("budget deep", deep, Frame(b"", b"a" * 400))
 
     # cancelled while running and while the program is still copied
-    for delay in (2, 2, 2, 300, 303, 308):
+    for delay in (2, 2, 3, 3, 3, 300, 308):
         add("cancel running", Rule(60, deep.options), Frame(b"", b"a" * 400))
         out[-1][2].cancel_after = delay
     add("cancel loading", Rule(61, deep.options), Frame(b"", b"a" * 400))

@@ -144,12 +144,14 @@ module verifier_tb;
   int total_steps;
 
   // cancels: 1 while the program is copied, 2 in the cycle in which a read
-  // of the frame is granted, larger values that many cycles after the start
-  int granted_case;
+  // of the frame is granted, 3 while one waits for its grant, larger values
+  // that many cycles after the start
+  int granted_case, waiting_case;
 
   always @(negedge verify_clk) begin
     grant_enable = ($urandom % 100) < grant_percent;
     granted_case = (rd_req && grant_enable) ? owner[rd_addr] : -1;
+    waiting_case = (rd_req && !grant_enable) ? owner[rd_addr] : -1;
     cancel_valid = 0;
     for (int t = 0; t < 8; t++) begin
       int n, after;
@@ -158,7 +160,8 @@ module verifier_tb;
         continue;
       after = cases[n].cancel_after;
       if ((after == 1 && cycle >= started_at[t] + 1) || (after == 2 && granted_case == n) ||
-          (after > 2 && cycle >= started_at[t] + after)) begin
+          (after == 3 && waiting_case == n) || (after > 3 && cycle >= started_at[t] + after) ||
+          (after > 1 && cycle >= started_at[t] + 500)) begin
         cancel_sent[t] = 1;
         cancel_valid = 1;
         cancel.port = 2'(cases[n].port);

@@ -249,8 +249,11 @@ module verifier_cluster
     logic        rule_ok;
     logic [31:0] pattern;
     byte_t       position;
-    logic        position_span;
-    logic [10:0] position_line;
+    logic [3:0]  position_bytes;
+    logic        position_binary;
+    logic signed [12:0] position_low;
+    logic signed [12:0] position_high;
+    logic [10:0] position_base;
     logic        resume_span;
     logic [10:0] resume_line;
     logic        resume_empty;
@@ -379,10 +382,12 @@ module verifier_cluster
     offset = 13'(signed'(r.op == OP_BTEST && left[t] != 0 ? ins[19:8] : ins[15:4]));
     p = base + offset;
     f2_pre.position.bpos = p;
-    f2_pre.position.outside = p < -13'(signed'({1'b0, prefix_bytes})) ||
-                              p + 13'(signed'({1'b0, ins[27:24]})) > 13'(signed'({2'b0, payload_bytes}));
-    f2_pre.position_span = ins[29:28] == 2'd0 && spans(p[3:0], 6'(ins[27:24]));
-    f2_pre.position_line = line_of(pfx_line[t], p[12:4]);
+    f2_pre.position.outside = 1'b0;
+    f2_pre.position_bytes  = ins[27:24];
+    f2_pre.position_binary = ins[29:28] == 2'd0;
+    f2_pre.position_low    = -13'(signed'({1'b0, prefix_bytes}));
+    f2_pre.position_high   = 13'(signed'({2'b0, payload_bytes})) - 13'(signed'({1'b0, ins[27:24]}));
+    f2_pre.position_base   = pfx_line[t];
     f2_pre.resume_span = spans(pos[t][3:0], (room[t] > 14'sd15 ? 6'd16 : 6'(room[t]) + 6'd1) +
                                             6'(r.ins[28:23] != 0));
     f2_pre.resume_line = line_of(pfx_line[t], pos[t][12:4]);
@@ -418,13 +423,20 @@ module verifier_cluster
     logic [6:0]  length;
     logic [4:0]  pattern_words;
     logic [4:0]  index;
+    logic        position_span;
+    logic [10:0] position_line;
 
     t = f3_thread;
     r = f3_rec;
     w = f3_word[31:0];
     opcode = f3_word[35:32];
     fd = r;
-    fd_byte = f3_pre.position;
+
+    // bounds of the byte option position
+    fd_byte.bpos    = f3_pre.position.bpos;
+    fd_byte.outside = f3_pre.position.bpos < f3_pre.position_low || f3_pre.position.bpos > f3_pre.position_high;
+    position_span   = f3_pre.position_binary && spans(f3_pre.position.bpos[3:0], 6'(f3_pre.position_bytes));
+    position_line   = line_of(f3_pre.position_base, f3_pre.position.bpos[12:4]);
     fd_state = S_FETCH;
     fd_outcome = OUT_NOMATCH;
     fd_pc = pc[t] + 7'd1;
@@ -478,8 +490,8 @@ module verifier_cluster
           fd_xop     = X_BYTE;
           fd_xpos    = fd_byte.bpos;
           fd_xnoline = fd_byte.outside;
-          fd_xspan   = f3_pre.position_span;
-          fd_need    = f3_pre.position_line;
+          fd_xspan   = position_span;
+          fd_need    = position_line;
         end
         default: begin
           fd_state   = S_DONE;
@@ -531,8 +543,8 @@ module verifier_cluster
           fd_xop     = X_BYTE;
           fd_xpos    = fd_byte.bpos;
           fd_xnoline = fd_byte.outside;
-          fd_xspan   = f3_pre.position_span;
-          fd_need    = f3_pre.position_line;
+          fd_xspan   = position_span;
+          fd_need    = position_line;
         end
       endcase
     end

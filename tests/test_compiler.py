@@ -23,6 +23,7 @@ alert tcp any any -> any any (content:"opcd"; byte_test:1,<,1,0; byte_test:1,>,1
 alert tcp any any -> any any (content:"offs"; offset:5; content:"dept"; depth:9; sid:112;)
 alert tcp any any -> any any (content:"anchor"; content:"wnly"; within:7; sid:113;)
 alert tcp any any -> any any (content:"A|00 FF|b\\"c"; nocase; sid:114;)
+alert tcp any any -> any any (content:"bext"; byte_extract:3,-4,a,string,hex; byte_extract:4,0,b,relative,little,align 2; byte_test:1,>,b,0,relative; sid:115;)
 """
 
 # derived by hand from the program word tables of the interface manual
@@ -48,6 +49,7 @@ EXPECTED_WORDS = {
     112: [0x120000070, 0x321802800, 0x07366666F, 0x301800009, 0x074706564],
     113: [0x120000071, 0x322FF8000, 0x068636E61, 0x00000726F, 0x381800007, 0x0796C6E77],
     114: [0x120000072, 0x362FF8000, 0x062FF0041, 0x000006322],
+    115: [0x120000073, 0x321FF8000, 0x074786562, 0x62300FFC0, 0x6C4600000, 0x5812000C0, 0x000000000],
 }
 
 

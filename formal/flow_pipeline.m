@@ -87,6 +87,7 @@ var
 
   -- decision waiting one clock for its write, and a write-back waiting for its patch
   result: write_rec_t;
+  result_cycle: boolean;
   patch: write_rec_t;
 
   -- requesters
@@ -225,6 +226,7 @@ var st: status_t; w: way_t; ref_st: status_t; ref_w: way_t; r: record_t; p: port
 begin
   p := slot[s].port;
   f := slot[s].flow;
+  result_cycle := true;
   st := cmp_status;
   if st != REFUSED then w := cmp_way; else undefine w; endif;
 
@@ -351,6 +353,7 @@ begin
   undefine pending_write.way;
   undefine pending_write.data;
   result := pending_write;
+  result_cycle := false;
   patch := pending_write;
   cmp_fresh := false;
   undefine cmp_status;
@@ -447,7 +450,8 @@ ruleset ready: boolean; pick: port_t do
   begin
     collecting := (slot[0].valid & slot[0].beats < BEATS) | (slot[1].valid & slot[1].beats < BEATS);
     patching := patch.valid;
-    resulting := result.valid;
+    resulting := result_cycle;
+    result_cycle := false;
 
     -- compare of the head as the registers hold it in this clock
     next_fresh := slot[0].valid & slot[0].beats = BEATS & !patching;

@@ -119,6 +119,7 @@ module parser
   logic [10:0] hdr_len;
   logic [10:0] claim;
   logic [10:0] pay_count;
+  logic        claim_left;
   logic [4:0]  pay_kept;
   logic [127:0] pay_tail;
   tuple_t      tuple;
@@ -242,6 +243,7 @@ module parser
       hdr_len       <= '0;
       claim         <= '0;
       pay_count     <= '0;
+      claim_left    <= 1'b0;
       pay_kept      <= '0;
       pay_tail      <= '0;
       tuple         <= '0;
@@ -339,6 +341,7 @@ module parser
                 split_sent <= 1'b1;
                 hdr_len    <= count + 1'b1;
                 claim      <= claim_next;
+                claim_left <= claim_next != '0;
               end else begin
                 hstate <= H_SKIP;
               end
@@ -346,8 +349,9 @@ module parser
           end
 
           H_PAY:
-            if (pay_count != claim) begin
+            if (claim_left) begin
               pay_count <= pay_count + 1'b1;
+              claim_left <= pay_count + 1'b1 != claim;
               if (pay_kept != 5'd16) pay_kept <= pay_kept + 1'b1;
               pay_tail  <= {rx_byte, pay_tail[127:8]};
             end
@@ -449,9 +453,15 @@ module parser
   // a request waits a cycle after the previous one is taken, to keep fl_req_ready off the wide enables
   assign req_free     = !fl_req_valid;
   assign shift_target = wb_full && wb_has_lookup ? wb_kept : pay_kept;
-  assign resolve      = wb_full && wb_has_lookup && rsp_got && shift_done == wb_kept && req_free;
-  assign issue        = lk_pending && !(wb_full && wb_has_lookup) && !resolve && req_free
-                     && !rsp_full;
+  // resolve_ready lags a cycle; wb_full and rsp_got clear at a resolve and cannot refill in two cycles
+  logic resolve_ready;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) resolve_ready <= 1'b0;
+    else             resolve_ready <= wb_full && wb_has_lookup && rsp_got && shift_done == wb_kept;
+
+  assign resolve = resolve_ready && wb_full && rsp_got && req_free;
+  assign issue   = lk_pending && !(wb_full && wb_has_lookup) && !resolve_ready && req_free && !rsp_full;
   assign rsp_distance = out_seq - fl_rsp.next_seq;
 
   assign result_in = '{status: fl_rsp.status,

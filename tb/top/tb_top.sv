@@ -495,6 +495,7 @@ module tb_top
     while (!heartbeat_running()) begin
       if ($realtime > deadline) begin
         fail("heartbeat not running before the clock loss");
+        phy_hold[p] = 1'b0;
         pending--;
         return;
       end

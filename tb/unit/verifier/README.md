@@ -1,0 +1,40 @@
+# Verifier cluster testbench
+
+The testbench drives one `verifier_cluster` the way the dispatcher does: it starts a free thread with a frame context, copies the program one word per cycle with random gaps, and accepts results with random back-pressure. A payload-buffer model grants reads at random and returns each line exactly `RD_LATENCY` cycles after its grant. `cases.py` assembles every program from the program-word formats of the interface manual and computes the expected outcome and step count from its own reading of the rule semantics of the specification, so the RTL is compared against an independent model.
+
+`run.sh` builds with Verilator into `build/verify/tb_verifier` and exits non-zero on any failure. The clean run must pass, and each planted fault and each mutant of the RTL must be caught.
+
+## Cases
+
+| Group | Covers |
+| --- | --- |
+| header | RULE protocol, HDR addresses with prefixes and ports with ranges, each negation |
+| content | offset and depth, distance and within, nocase, case-exact failure, contents of 50 bytes, fast-pattern start |
+| prefix | matches that start in the prefix, byte_test and byte_jump at negative positions |
+| backtracking | resumed searches after a failing byte_test or relative content, exhausted first content |
+| byte options | binary of 1, 2 and 4 bytes in both byte orders, decimal, hexadecimal and octal strings, invalid digits, reads past the payload, every operator and negation, byte_extract with shift and alignment, byte_jump with alignment, from_beginning and post_offset, values far beyond the payload |
+| CONTV | offset and limit from byte_extract variables |
+| step budget | a program that costs exactly 4,096 steps (no match) and one that costs 4,097 (incomplete), and a backtracking program that runs out |
+| cancel | while the program is copied, in the cycle in which one of the frame's reads is granted, while a read waits for its grant, and at fixed times |
+| random | 300 programs of one to four options over small alphabets |
+
+Every result is checked for outcome, sid, drop flag, port and frame number, and, except for cancelled threads, for the exact step count. Every read must address a line of a running case. A cancelled result must not be reported while a read of its frame is still in flight, the returning cycle included.
+
+## Planted faults and mutants
+
+| Run | Bad input | Check that fails |
+| --- | --- | --- |
+| `+fault=1` | expected outcome of one case inverted | outcome |
+| `+fault=2` | expected step count of one case off by one | steps |
+| `+fault=4` | one bit of every returned line flipped | outcome |
+| `+fault=5` | expected sid off by one | result fields |
+| `+fault=6` | cancels withheld | outcome |
+| `+fault=7` | last line of each case left out of the owned range | read inside frame |
+| `+fault=8` | no read is ever granted | finishes |
+| `cancel_early` | cancelled threads report without waiting for their reads | reads back before cancel |
+| `confirm_cost` | a candidate costs one step whatever its length | steps |
+| `case_exact` | nocase no longer folds the payload | outcome |
+
+## Load runs
+
+`cases.py FILE COUNT load` writes programs shaped like the reference mix (header, four contents within a short distance of each other, two byte tests), and `scan` writes programs without a header whose first content scans from the start of the payload. Running the testbench with `+load` copies them back to back with every read granted and prints steps, copy words and cycles per program.

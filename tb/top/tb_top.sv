@@ -671,6 +671,7 @@ module tb_top
   // end of run
   task automatic finish_run(input string reason);
     if (u_host.packet_open()) fail("upstream packet cut short at the end of the run");
+    if (u_sram.errors != 0) fail($sformatf("%0d illegal SRAM pin sequences", u_sram.errors));
     $display("tb: %s at %0.3f us", reason, $realtime / 1000.0);
     for (int p = 0; p < 4; p++)
       $display("tb: port %0d sent %0d of %0d frames, transmitted %0d, %0d cut by resets", p,

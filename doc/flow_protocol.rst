@@ -5,8 +5,9 @@ Engine
 ------
 
 The flow engine serves the four flow clients and the block requests of
-inline egress in ``core_clk``. It takes at most one action per cycle, in
-this order of priority:
+inline egress in ``core_clk``. A request is seen one cycle after it is
+presented. The engine takes at most one action per cycle, in this order
+of priority:
 
 #. issue the pending write (4 words), decided by a probe or taken from a
    write-back,
@@ -56,10 +57,12 @@ Two rules keep a probe consistent with the service order:
 Service order
 -------------
 
-The operation log lists each operation in the cycle it is served. A
+The operation log lists the operations in the order they are served. A
 lookup and a block are served when they decide, a write-back and a release
 when they are taken, and ``CB`` and ``CE`` when the clear begins and when
-its last sweep write has been issued. Every outcome follows from replaying
+its last sweep write has been issued. An entry leaves the engine one or
+two cycles after its operation, and no other operation is served in
+between. Every outcome follows from replaying
 the log in order with the rules of the interface manual and the rules
 below.
 
@@ -78,8 +81,8 @@ clear begins                         every record is invalid and every owner
                                      entry is dropped
 during a clear                       lookups answer CLEARING and count, blocks,
                                      write-backs and releases change nothing
-lookup of a record that the port     BUSY, possible only for a client that
-itself owns                          breaks the hold rule
+lookup of a port that still owns a   BUSY, possible only for a client that
+record                               breaks the hold rule
 ===================================  ==============================================
 
 Because the receive port is part of the key, a lookup can only match a
@@ -186,17 +189,18 @@ error or after five minutes.
 ================  ====================================  ==========  =======
 Model             Contents                              States      Time
 ================  ====================================  ==========  =======
-flow_messages     messages (lookup, response,           1,276,912   24 s
+flow_messages     messages (lookup, response,           1,276,912   27 s
                   write-back, release, block, clear)
                   served atomically, a message that
                   the receiving state does not expect
                   is an error
-flow_pipeline     one clock per step, with the owner    2,751,066   76 s
+flow_pipeline     one clock per step, with the owner    5,825,220   196 s
                   table, epoch, stage, two probe
                   slots with their word buffers and
-                  patch bits, the decided write and
-                  the SRAM, against a reference table
-                  updated in service order
+                  patch bits, the registered compare,
+                  the record cycle, the pending write
+                  and the SRAM, against a reference
+                  table updated in service order
 ================  ====================================  ==========  =======
 
 =====================================  ===========================================
@@ -220,25 +224,33 @@ busy                                   BUSY is never answered
 Counterexamples
 ---------------
 
-Each design change below was checked by planting it in a copy of a model,
-and each trace became a directed test in ``tb/unit/flow_engine``.
+Each row is a fault planted in a copy of a model, with the error that the
+model reported. Each trace became a directed test in
+``tb/unit/flow_engine``, and ``tb/unit/flow_engine/mutants.sh`` plants the
+same faults in copies of the RTL.
 
-====================================  ==============================  ===========================
-Fault planted                         Model result                    Directed test
-====================================  ==============================  ===========================
-write-back not written into a probe   stale record at a decision      write-back during a block
-in flight                                                             read, 16 delays
-read word written over a patch        torn record at a decision       write-back during a lookup
-                                                                      read, 16 delays
-block not kept through the            block lost to a write-back      block
-write-back
-no bucket interlock                   stale record at a decision      two lookups of one bucket
-lookup staged ahead of a waiting      lookup taken ahead of a         release ahead of lookups
-write-back                            write-back
-owned way taken as victim             two owners of one record        refused
-owner kept across a clear             undefined owned way             clear
-decision one word early               undefined read word             covered by every lookup
-====================================  ==============================  ===========================
+=====================================  ==============================  ==========================
+Fault planted                          Model result                    Directed test
+=====================================  ==============================  ==========================
+write-back not written into a probe    stale record at a decision      write-back during a block
+in flight                                                              read, 16 delays
+read word written over a patch         torn record at a decision       write-back during a lookup
+                                                                       read, 16 delays
+block not kept through the write-back  block lost to a write-back      block
+no bucket interlock                    stale record at a decision      two lookups of one bucket
+lookup staged ahead of a waiting       lookup taken ahead of a         release ahead of lookups
+write-back                             write-back
+decision without the wait after an     decision differs from the       cross-port order
+owner-table change                     reference
+owned way taken as victim              two owners of one record        refused
+owner kept across a clear              owned record not kept           clear
+=====================================  ==============================  ==========================
+
+Two planted faults gave no error and are equivalent. A compare taken in
+the cycle of a patch is never stale, because a write-back leaves the key,
+valid bit and age of its record unchanged. A release in the record cycle
+of a decision is already held back by the pending write that the decision
+leaves.
 
 What the models leave out
 -------------------------

@@ -138,6 +138,7 @@ module flow_engine
   logic [1:0][1:0]   slot_match;
   logic [1:0][1:0]   slot_live;
   logic [1:0][1:0]   slot_owned;
+  logic [1:0]        slot_holder;
   logic [1:0]        slot_older;
 
   // decision waiting for its record, response and log
@@ -154,6 +155,7 @@ module flow_engine
   logic              patch_way;
 
   logic              table_changed;
+  logic [11:0]       count;
 
   // CLEARING answer waiting a cycle for its response and log entry
   logic              reply_valid;
@@ -261,6 +263,7 @@ module flow_engine
             slot_owned[s][w] <= 1'b1;
       end
       slot_older[s] <= elapsed[1] > elapsed[0];
+      slot_holder[s] <= own_valid[slot_port[s]];
     end
 
   // head probe decision
@@ -300,7 +303,10 @@ module flow_engine
       victim_found = 1'b0;
     end
 
-    if (way_match != 2'b00) begin
+    if (slot_holder[head] && !slot_block[head]) begin
+      decide_status = FS_BUSY;
+      decide_way    = hit_way;
+    end else if (way_match != 2'b00) begin
       decide_status = way_owned[hit_way] ? FS_BUSY : FS_HIT;
       decide_way    = hit_way;
     end else begin
@@ -524,8 +530,9 @@ module flow_engine
       if (reply_valid && reply_port == 2'(p))
         rsp[p] <= '{status: FS_CLEARING, way: 1'b0, next_seq: '0, tail: '0, tail_len: '0,
                     blocked: 1'b0};
-      if (action == ACT_DECIDE && (decide_status == FS_HIT || decide_status == FS_NEW)
-          && !slot_block[head] && slot_port[head] == 2'(p)) begin
+      // an entry that holds nothing follows the head probe, and keeps what it has
+      // in the cycle that makes the port an owner
+      if (!own_valid[p]) begin
         own_bucket[p] <= slot_bucket[head];
         own_way[p]    <= decide_way;
         own_age[p]    <= epoch;
@@ -566,8 +573,13 @@ module flow_engine
       log_valid     <= 1'b0;
       progress      <= 1'b0;
       counters      <= '0;
+      count         <= '0;
     end else begin
       rsp_valid     <= '0;
+      count         <= '0;
+      for (int i = 0; i < 12; i++)
+        if (count[i])
+          counters[i] <= counters[i] + 32'd1;
       log_valid     <= answering || action == ACT_RELEASE;
       progress      <= (sc_cmd_valid && sc_cmd_ready) || answering || action == ACT_RELEASE;
       event_valid   <= action inside {ACT_CLEAR_BEGIN, ACT_CLEAR_BLOCK, ACT_CLEAR_END};
@@ -614,7 +626,7 @@ module flow_engine
           slot_fresh[head]   <= 1'b0;
           head <= !head;
           if (slot_block[head]) begin
-            counters[11] <= counters[11] + 32'd1;
+            count[11] <= 1'b1;
             for (int p = 0; p < 4; p++)
               if (own_valid[p] && own_bucket[p] == slot_bucket[head] && own_way[p] == hit_way
                   && way_match != 2'b00)
@@ -622,24 +634,24 @@ module flow_engine
           end else begin
             port_busy[slot_port[head]] <= 1'b0;
             epoch <= epoch + 6'd1;
-            counters[0] <= counters[0] + 32'd1;
+            count[0] <= 1'b1;
             if (decide_status == FS_HIT || decide_status == FS_NEW) begin
               own_valid[slot_port[head]] <= 1'b1;
               own_block[slot_port[head]] <= 1'b0;
             end
             case (decide_status)
-              FS_HIT:  counters[1] <= counters[1] + 32'd1;
+              FS_HIT:  count[1] <= 1'b1;
               FS_NEW: begin
-                counters[2] <= counters[2] + 32'd1;
-                counters[3] <= counters[3] + 32'd1;
+                count[2] <= 1'b1;
+                count[3] <= 1'b1;
                 if (way_live[decide_way])
-                  counters[4] <= counters[4] + 32'd1;
+                  count[4] <= 1'b1;
               end
               FS_REFUSED: begin
-                counters[2] <= counters[2] + 32'd1;
-                counters[5] <= counters[5] + 32'd1;
+                count[2] <= 1'b1;
+                count[5] <= 1'b1;
               end
-              default: counters[6] <= counters[6] + 32'd1;
+              default: count[6] <= 1'b1;
             endcase
           end
         end
@@ -654,9 +666,9 @@ module flow_engine
               patch_slot[s] <= slot_valid[s] && slot_bucket[s] == own_bucket[release_port];
           end
           if (req[release_port].op == FLOW_WRITEBACK)
-            counters[7] <= counters[7] + 32'd1;
+            count[7] <= 1'b1;
           else
-            counters[8] <= counters[8] + 32'd1;
+            count[8] <= 1'b1;
         end
 
         ACT_CLEAR_BEGIN: begin
@@ -666,18 +678,18 @@ module flow_engine
           sweep_burst   <= '0;
           own_valid     <= '0;
           own_block     <= '0;
-          counters[9]   <= counters[9] + 32'd1;
+          count[9] <= 1'b1;
         end
 
         ACT_CLEAR_LOOKUP: begin
           release_next <= clear_port + 2'd1;
           epoch <= epoch + 6'd1;
-          counters[0]  <= counters[0] + 32'd1;
-          counters[10] <= counters[10] + 32'd1;
+          count[0] <= 1'b1;
+          count[10] <= 1'b1;
         end
 
         ACT_CLEAR_BLOCK:
-          counters[11] <= counters[11] + 32'd1;
+          count[11] <= 1'b1;
 
         ACT_CLEAR_END: begin
           clearing   <= 1'b0;

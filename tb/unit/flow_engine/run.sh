@@ -12,7 +12,7 @@ mkdir -p "$out"
 ddr=$root/tb/models/ecp5_ddr.sv
 [ -f "$ddr" ] || ddr=$here/ecp5_ddr_local.sv
 
-verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${JOBS:-2}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -I"$here" --Mdir "$out/obj" --top-module tb_flow_engine -o tb_flow_engine \
   "$root/rtl/ips_pkg.sv" "$ddr" "$root/tb/models/sram_nobl.sv" \
   "$rtl/sram_ctrl.sv" "$rtl/flow_engine.sv" "$here/tb_flow_engine.sv" > "$out/build.log" 2>&1 || {

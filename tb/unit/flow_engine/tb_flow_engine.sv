@@ -167,6 +167,8 @@ module tb_flow_engine;
     way = 0;
     if (ref_clearing) begin
       status = FS_CLEARING;
+    end else if (own_valid[p]) begin
+      status = FS_BUSY;
     end else if (r[0][R_VALID] && r[0][105:0] == key || r[1][R_VALID] && r[1][105:0] == key) begin
       way = (r[1][R_VALID] && r[1][105:0] == key) ? 1 : 0;
       status = ref_owned(b, way) ? FS_BUSY : FS_HIT;

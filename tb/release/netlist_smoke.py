@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from types import SimpleNamespace
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "tb"))
+import run_top  # noqa: E402
+
+BUILD = os.path.join(ROOT, "build", "release", "netlist")
+run_top.BUILD = BUILD
+
+# the testbench taps these units by port, so they stay separate modules in the netlist
+TAPPED = ("flow_engine", "dispatcher", "egress_path")
+
+# ci traffic cut to a few dozen frames, no events
+SMOKE = run_top.Case("smoke", run_top.EDGE, "ci", 1, "", frames=10)
+
+
+def log(message):
+    print(message, flush=True)
+
+
+def run(command, where, name):
+    start = time.time()
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    with open(os.path.join(where, f"{name}.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    return result, time.time() - start
+
+
+def synthesize(variant, folder):
+    synth = os.path.join(folder, "synth")
+    result, seconds = run(["sh", "syn/synth.sh", variant, synth], folder, "synth")
+    if result.returncode != 0:
+        log(f"FAIL {variant} synthesis: syn/synth.sh exit {result.returncode}, see {folder}/synth.log")
+        return None
+    log(f"{variant}: syn/synth.sh {seconds:.0f} s")
+    return synth
+
+
+def write_netlist(variant, synth, folder):
+    """Stitch the units into the shell as synth.sh does, but keep the hierarchy."""
+    units = sorted(f for f in os.listdir(synth) if f.startswith("unit_") and f.endswith(".json"))
+    reads = " ".join(f"read_json {os.path.join(synth, f)};" for f in units)
+    netlist = os.path.join(folder, "ips_top_netlist.v")
+    script = (f"read_verilog -lib +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v;"
+              f" read_json {os.path.join(synth, 'shell.json')}; {reads}"
+              " hierarchy -top ips_top;"
+              " chtype -map egress_path egress_path_gates; rename egress_path egress_path_gates;"
+              f" tee -q -o {os.path.join(folder, 'netlist_stat.txt')} stat;"
+              f" write_verilog -noattr {netlist}")
+    result, seconds = run(["yosys", "-q", "-p", script], folder, "netlist")
+    if result.returncode != 0 or not os.path.isfile(netlist):
+        log(f"FAIL {variant} netlist: yosys exit {result.returncode}, see {folder}/netlist.log")
+        return None
+    text = open(netlist).read()
+    modules = re.findall(r"^module (\S+)\(", text, re.M)
+    missing = [u for u in ("flow_engine", "dispatcher", "egress_path_gates") if u not in modules]
+    if missing:
+        log(f"FAIL {variant} netlist: no module {', '.join(missing)} in {netlist}")
+        return None
+    log(f"{variant}: netlist of {len(modules)} modules, {os.path.getsize(netlist) >> 20} MB, {seconds:.0f} s")
+    return netlist
+
+
+def egress_shim(folder):
+    """The rtl port list of egress_path around its gates, so that the testbench sees typed ports."""
+    text = open(os.path.join(ROOT, "rtl", "egress_path.sv")).read()
+    start = text.index("module egress_path")
+    end = text.index("\n);", start) + 3
+    shim = os.path.join(folder, "egress_path_shim.sv")
+    with open(shim, "w") as handle:
+        handle.write(text[start:end] + "\n\n  egress_path_gates u_gates (.*);\n\nendmodule\n")
+    return shim
+
+
+def build(variant, netlist, shim, folder, jobs):
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
+    cells = os.path.join(datdir, "ecp5")
+    models = [os.path.join(ROOT, "tb", "models", f"{m}.sv")
+              for m in ("ecp5_ddr", "ecp5_pll", "rgmii_phy", "sram_nobl", "usb_host")]
+    files = ([os.path.join(ROOT, "rtl", "ips_pkg.sv"), os.path.join(ROOT, "tb", "top", "tb_pkg.sv"),
+              os.path.join(cells, "cells_sim.v"), os.path.join(datdir, "simcells.v"), netlist, shim] + models
+             + [os.path.join(ROOT, "tb", "top", "tb_top.sv")])
+    sim = os.path.join(folder, "sim")
+    shutil.rmtree(sim, ignore_errors=True)
+    os.makedirs(sim)
+    options = ["--binary", "--timing", "--timescale", "1ns/1fs", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "tb_top", f"-GSENSOR={1 if variant == 'sensor' else 0}", "-o", "tb_top",
+               f"-I{cells}", "-j", str(jobs), "-Mdir", sim,
+               # core_rst_n is merged into the datapath reset by synthesis and keeps no net of its
+               # own, so the tap is bound to the datapath reset, which the smoke case never forces
+               "-DTB_CORE_RST=dut.\\u_sram_ctrl.core_rst_n "]
+    result, seconds = run(["verilator"] + options + files, folder, "verilator")
+    binary = os.path.join(sim, "tb_top")
+    if result.returncode != 0 or not os.path.isfile(binary):
+        errors = [line for line in result.stderr.splitlines() if line.startswith("%Error")]
+        log(f"FAIL {variant} netlist build: " + ("; ".join(errors[:5]) or f"exit {result.returncode}"))
+        return None
+    log(f"{variant}: verilator build of the netlist {seconds:.0f} s")
+    return binary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="top-level smoke test on the synthesized netlist")
+    parser.add_argument("--variant", choices=("inline", "sensor", "both"), default="both")
+    parser.add_argument("--synth", help="reuse the syn/synth.sh output in this folder (one variant)")
+    parser.add_argument("--frames", type=int, default=SMOKE.frames, help="frames per port")
+    parser.add_argument("--jobs", type=int, default=3, help="compile jobs")
+    parser.add_argument("--wall-limit", type=float, default=10800.0, help="seconds per simulation")
+    parser.add_argument("--plant", choices=("frame", "oplog", "traffic"),
+                        help="plant a fault after the run and require the comparison to fail")
+    args = parser.parse_args()
+
+    case = run_top.Case(SMOKE.name, SMOKE.rules, SMOKE.scenario, SMOKE.seed, SMOKE.events, frames=args.frames)
+    options = SimpleNamespace(plant=args.plant, wall_limit=args.wall_limit, threads=1)
+    variants = ("inline", "sensor") if args.variant == "both" else (args.variant,)
+    failed = []
+    for variant in variants:
+        folder = os.path.join(BUILD, variant)
+        os.makedirs(folder, exist_ok=True)
+
+        # the same case on the rtl first, so that a netlist failure is not a testbench one
+        run_top.BUILD = os.path.join(BUILD, "rtl")
+        binary = run_top.build(variant, [], 1)
+        case.name = "smoke-rtl"
+        if not binary or not run_top.run_case(case, variant, binary, options):
+            failed.append(f"{variant} rtl")
+
+        synth = args.synth or synthesize(variant, folder)
+        netlist = synth and write_netlist(variant, synth, folder)
+        binary = netlist and build(variant, netlist, egress_shim(folder), folder, args.jobs)
+        run_top.BUILD = BUILD
+        case.name = "smoke-netlist"
+        if not binary or not run_top.run_case(case, variant, binary, options):
+            failed.append(f"{variant} netlist")
+
+    if failed:
+        log(f"FAIL netlist smoke: {', '.join(failed)}")
+        return 1
+    log("PASS netlist smoke")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

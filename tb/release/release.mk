@@ -1,0 +1,13 @@
+# release checks, run outside CI
+
+.PHONY: coverage netlist-smoke four-state
+
+coverage:
+	$(PYTHON) tb/release/coverage.py --config short full
+
+netlist-smoke:
+	$(PYTHON) tb/release/netlist_smoke.py --variant both
+
+four-state:
+	sh tb/release/four_state.sh inline $(BUILD)/release/four_state/inline
+	sh tb/release/four_state.sh sensor $(BUILD)/release/four_state/sensor

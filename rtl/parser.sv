@@ -404,7 +404,7 @@ module parser
     .pop(end_pop), .head(end_head), .not_empty(end_valid), .full(end_full));
 
   parser_queue #(.WIDTH($bits(flow_result_t))) u_result_queue (
-    .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0), .push(fl_rsp_valid), .push_data(result_in),
+    .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0), .push(held_valid), .push_data(result_in),
     .pop(result_pop), .head(result_head), .not_empty(result_valid), .full(rsp_full));
 
   // flow client
@@ -464,10 +464,38 @@ module parser
   assign issue   = lk_pending && !(wb_full && wb_has_lookup) && !resolve_ready && req_free && !rsp_full;
   assign rsp_distance = out_seq - fl_rsp.next_seq;
 
-  assign result_in = '{status: fl_rsp.status,
-                       in_order: fl_rsp.status == FS_HIT && !out_syn && out_seq == fl_rsp.next_seq,
-                       blocked: fl_rsp.status == FS_HIT && fl_rsp.blocked && !out_syn,
-                       tail: fl_rsp.tail, tail_len: fl_rsp.tail_len};
+  // the response reaches the write side a cycle later, with the sequence compare registered;
+  // no lookup can issue within three cycles of a response, so the queue count is never stale
+  logic         held_valid;
+  flow_status_e held_status;
+  logic         held_blocked;
+  logic [127:0] held_tail;
+  logic [4:0]   held_tail_len;
+  logic         held_equal;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      held_valid    <= 1'b0;
+      held_status   <= FS_NONE;
+      held_blocked  <= 1'b0;
+      held_tail     <= '0;
+      held_tail_len <= '0;
+      held_equal    <= 1'b0;
+    end else begin
+      held_valid <= fl_rsp_valid;
+      if (fl_rsp_valid) begin
+        held_status   <= fl_rsp.status;
+        held_blocked  <= fl_rsp.blocked;
+        held_tail     <= fl_rsp.tail;
+        held_tail_len <= fl_rsp.tail_len;
+        held_equal    <= out_seq == fl_rsp.next_seq;
+      end
+    end
+
+  assign result_in = '{status: held_status,
+                       in_order: held_status == FS_HIT && !out_syn && held_equal,
+                       blocked: held_status == FS_HIT && held_blocked && !out_syn,
+                       tail: held_tail, tail_len: held_tail_len};
 
   // sequence table
   flow_op_e     wb_op;

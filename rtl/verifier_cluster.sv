@@ -119,6 +119,8 @@ module verifier_cluster
   logic signed [12:0]         pos [T];
   logic signed [12:0]         limit [T];
   logic signed [13:0]         room [T];
+  logic [T-1:0][1:0]          resume_span;
+  logic [T-1:0][10:0]         resume_line;
   xop_e [T-1:0]               xop;
   logic signed [12:0]         xpos [T];
   logic [T-1:0]               xspan;
@@ -233,7 +235,8 @@ module verifier_cluster
   logic         f1_end, f2_end, f1_pop, f2_pop;
   logic         f4_leave;
   logic [2:0]   f4_thread;
-  logic [30:0]  f2_entry, f3_entry;
+  logic [30:0]  f2_entry;
+  logic [17:0]  f3_entry;
   logic         f3_valid, f3_live, f3_pop, f3_end;
   logic [2:0]   f3_thread;
   logic [35:0]  f3_word;
@@ -252,10 +255,11 @@ module verifier_cluster
     logic [3:0]  position_bytes;
     logic        position_binary;
     logic signed [12:0] position_low;
-    logic signed [12:0] position_high;
+    logic signed [12:0] position_end;
+    logic signed [12:0] position_payload;
     logic [10:0] position_base;
-    logic        resume_span;
-    logic [10:0] resume_line;
+    logic signed [12:0] pop_pos;
+    logic signed [13:0] pop_room;
     logic        resume_empty;
     logic        live;
   } decode_t;
@@ -318,7 +322,7 @@ module verifier_cluster
     f3_word   <= f2_word;
     f3_pop    <= f2_pop;
     f3_end    <= f2_end;
-    f3_entry  <= f2_entry;
+    f3_entry  <= {f2_entry[30:25], f2_entry[11:0]};
     f3_rec    <= f2_rec;
     f3_pre    <= f2_pre;
     f4_thread <= f3_thread;
@@ -386,11 +390,11 @@ module verifier_cluster
     f2_pre.position_bytes  = ins[27:24];
     f2_pre.position_binary = ins[29:28] == 2'd0;
     f2_pre.position_low    = -13'(signed'({1'b0, prefix_bytes}));
-    f2_pre.position_high   = 13'(signed'({2'b0, payload_bytes})) - 13'(signed'({1'b0, ins[27:24]}));
+    f2_pre.position_end    = base + offset + 13'(signed'({1'b0, ins[27:24]}));
+    f2_pre.position_payload = 13'(signed'({2'b0, payload_bytes}));
     f2_pre.position_base   = pfx_line[t];
-    f2_pre.resume_span = spans(pos[t][3:0], (room[t] > 14'sd15 ? 6'd16 : 6'(room[t]) + 6'd1) +
-                                            6'(r.ins[28:23] != 0));
-    f2_pre.resume_line = line_of(pfx_line[t], pos[t][12:4]);
+    f2_pre.pop_pos  = 13'(signed'(f2_entry[24:12])) + 13'sd1;
+    f2_pre.pop_room = 14'(signed'(f2_entry[11:0])) - 14'(signed'(f2_entry[24:12])) - 14'sd1;
     f2_pre.resume_empty = room[t] < 14'sd0;
     f2_pre.live = f2_valid && state[t] == S_FETCH;
   end
@@ -434,7 +438,7 @@ module verifier_cluster
 
     // bounds of the byte option position
     fd_byte.bpos    = f3_pre.position.bpos;
-    fd_byte.outside = f3_pre.position.bpos < f3_pre.position_low || f3_pre.position.bpos > f3_pre.position_high;
+    fd_byte.outside = f3_pre.position.bpos < f3_pre.position_low || f3_pre.position_end > f3_pre.position_payload;
     position_span   = f3_pre.position_binary && spans(f3_pre.position.bpos[3:0], 6'(f3_pre.position_bytes));
     position_line   = line_of(f3_pre.position_base, f3_pre.position.bpos[12:4]);
     fd_state = S_FETCH;
@@ -453,7 +457,7 @@ module verifier_cluster
     fd_pattern_lane = '0;
     fd_pattern_chunk = '0;
     fd_pattern = '0;
-    fd_need = f3_pre.resume_line;
+    fd_need = resume_line[t];
     length = 7'(w[28:23]) + 7'd1;
     pattern_words = 5'((length + 7'd3) >> 2);
     index = '0;
@@ -462,8 +466,8 @@ module verifier_cluster
       // return to the content on top of the stack and resume after its match
       fd_pop    = 1'b0;
       fd_depth  = depth[t] - 6'd1;
-      fd_pc     = 7'(f3_entry[30:25]);
-      fd_pos    = 13'(signed'(f3_entry[24:12])) + 13'sd1;
+      fd_pc     = 7'(f3_entry[17:12]);
+      fd_pos    = f3_pre.pop_pos;
       fd_limit  = 13'(signed'(f3_entry[11:0]));
     end else if (f3_end) begin
       fd_state   = S_DONE;
@@ -526,10 +530,10 @@ module verifier_cluster
           if (left[t] == 1) begin
             fd_state   = S_EXEC;
             fd_xop     = resume[t] ? X_SEARCH : X_WINDOW;
-            fd_need    = f3_pre.resume_line;
+            fd_need    = resume_line[t];
             fd_xnoline = !resume[t];
             fd_xpos    = pos[t];
-            fd_xspan   = f3_pre.resume_span;
+            fd_xspan   = r.ins[28:23] != 0 ? resume_span[t][1] : resume_span[t][0];
             if (resume[t] && f3_pre.resume_empty) begin
               fd_state   = depth[t] == 0 ? S_DONE : S_FETCH;
               fd_outcome = OUT_NOMATCH;
@@ -1143,6 +1147,8 @@ module verifier_cluster
       need_line   <= '0;
       ahead       <= '0;
       ahead_line  <= '0;
+      resume_span <= '0;
+      resume_line <= '0;
       pop         <= '0;
       resume      <= '0;
       depth       <= '0;
@@ -1186,7 +1192,13 @@ module verifier_cluster
           depth[f3_thread]  <= fd_depth;
           pos[f3_thread]    <= fd_pos;
           limit[f3_thread]  <= fd_limit;
-          room[f3_thread]   <= 14'(signed'(f3_entry[11:0])) - 14'(signed'(f3_entry[24:12])) - 14'sd1;
+          room[f3_thread]   <= f3_pre.pop_room;
+          // lines of the first resumed block, with and without a second pattern byte
+          resume_line[f3_thread] <= line_of(pfx_line[f3_thread], f3_pre.pop_pos[12:4]);
+          resume_span[f3_thread] <= f3_pre.pop_room >= 14'sd15 ?
+                                    {1'b1, f3_pre.pop_pos[3:0] != 0} :
+                                    {5'(f3_pre.pop_pos[3:0]) + 5'(f3_pre.pop_room[3:0]) + 5'd2 > 5'd16,
+                                     5'(f3_pre.pop_pos[3:0]) + 5'(f3_pre.pop_room[3:0]) + 5'd1 > 5'd16};
         end
         if (fd_state == S_EXEC) begin
           resume[f3_thread]     <= 1'b0;

@@ -71,6 +71,11 @@ module tb_flow_engine;
     if (ctrl.dq_oe === 1'b1 && memory.drive_on === 1'b1)
       fail("sram and controller drive the data bus together");
 
+  // a lookup or block never enters the stage while a write-back or release is waiting
+  always @(posedge core_clk)
+    if (core_rst_n && dut.action.name() == "ACT_STAGE" && dut.release_request != 4'b0000)
+      fail("probe staged while a write-back or release waits");
+
   // independent hash, table driven
   logic [31:0] crc_table [256];
 

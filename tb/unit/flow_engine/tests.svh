@@ -184,6 +184,9 @@
     expect_status(answer, FS_HIT, "lookup after the block");
     if (!answer.blocked) fail("blocked bit not set by a block");
     block(0, flow_c);
+    idle(60);
+    if (log_index($sformatf("B 0 %0d", pending_blk.frame_no)) < 0)
+      fail("block not served while the record is owned");
     writeback(0, 32'd3100, 16, 1'b0);
     drain();
     lookup(0, flow_c, answer);

@@ -325,7 +325,7 @@ def plant(kind, traffic, device, folder):
         open(path, "w").writelines(lines)
         what = f"flipped a bit of the first frame in {name}"
     else:
-        # the sensor only shows the bytes of the frames that it exports
+        # only a forwarded or exported frame shows its bytes
         port, number = 0, None
         exports = os.path.join(device, "frames.txt")
         if os.path.isfile(exports):
@@ -336,7 +336,15 @@ def plant(kind, traffic, device, folder):
         lines = open(path).readlines()
         frames = [i for i, l in enumerate(lines) if not l.startswith("#") and l.strip()]
         if number is None:
-            target = next(i for i in frames if lines[i].split()[1] == "G")
+            sent = set()
+            forwarded = os.path.join(device, "tx_p1.txt")
+            if os.path.isfile(forwarded):
+                sent = {line.strip() for line in open(forwarded)}
+            padded = [(i, lines[i].split()[2] + "00" * max(0, 60 - len(lines[i].split()[2]) // 2))
+                      for i in frames]
+            target = next((i for i, data in padded if data in sent), None)
+            if target is None:
+                return None
         else:
             target = frames[number]
         gap, kind_field, data = lines[target].split()

@@ -10,7 +10,8 @@ module dispatch_queue #(
   input  logic             pop,
   output logic [WIDTH-1:0] head,
   output logic             empty,
-  output logic             full
+  output logic             full,
+  output logic             almost_full
 );
 
   logic [WIDTH-1:0]      mem [1 << DEPTH_LOG2];
@@ -20,6 +21,7 @@ module dispatch_queue #(
 
   assign empty = level == '0;
   assign full  = level[DEPTH_LOG2];
+  assign almost_full = level >= (DEPTH_LOG2+1)'((1 << DEPTH_LOG2) - 1);
   assign head  = mem[rd_ptr];
 
   always_ff @(posedge clk)

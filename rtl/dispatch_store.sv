@@ -67,14 +67,53 @@ module dispatch_store
   logic [STORE_BANKS-1:0][35:0] bank_out;
   logic [STORE_BANKS-1:0][35:0] bank_data;
 
+  // Each bank is built from 1024 x 18 blocks, so that only the depth groups
+  // need a select and no deeper cascade is inferred. Tables are written only
+  // while inspection is quiescent, so no read/write collision logic is kept.
+  localparam int GROUPS = ROWS / 1024;
+
   for (genvar b = 0; b < STORE_BANKS; b++) begin : g_bank
-    logic [35:0] mem [ROWS];
+    logic [GROUPS-1:0][35:0] group_out;
+    logic [GROUPS-1:0][35:0] group_q;
+    logic [GROUPS-1:0]       group_pick;
+    logic [GROUPS-1:0]       group_pick_q;
+    logic                    write_bank;
+
+    assign write_bank = wr_en && wr_addr[2:0] == 3'(b);
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      (* no_rw_check *) logic [17:0] low  [1024];
+      (* no_rw_check *) logic [17:0] high [1024];
+      logic        write_group;
+
+      assign write_group = write_bank && wr_addr[ROW_BITS+2:13] == (ROW_BITS-10)'(g);
+
+      always_ff @(posedge clk)
+        if (write_group) begin
+          low[wr_addr[12:3]]  <= wr_data[17:0];
+          high[wr_addr[12:3]] <= wr_data[35:18];
+        end
+
+      always_ff @(posedge clk)
+        if (bank_read[b]) group_out[g] <= {high[bank_row[b][9:0]], low[bank_row[b][9:0]]};
+    end
 
     always_ff @(posedge clk)
-      if (wr_en && wr_addr[2:0] == 3'(b)) mem[wr_addr[ROW_BITS+2:3]] <= wr_data;
+      if (bank_read[b])
+        for (int g = 0; g < GROUPS; g++) group_pick[g] <= bank_row[b][ROW_BITS-1:10] == (ROW_BITS-10)'(g);
 
-    always_ff @(posedge clk)
-      if (bank_read[b]) bank_out[b] <= mem[bank_row[b]];
+    // block outputs are registered beside the blocks, because a bank's
+    // blocks lie far apart and their clock-to-out leaves no time to route
+    always_ff @(posedge clk) begin
+      group_q      <= group_out;
+      group_pick_q <= group_pick;
+    end
+
+    always_comb begin
+      bank_out[b] = '0;
+      for (int g = 0; g < GROUPS; g++)
+        if (group_pick_q[g]) bank_out[b] = bank_out[b] | group_q[g];
+    end
 
     always_ff @(posedge clk) bank_data[b] <= bank_out[b];
   end
@@ -82,50 +121,62 @@ module dispatch_store
   // words turned back to their lanes
   logic [2:0]                   phase_1;
   logic [2:0]                   phase_2;
+  logic [2:0]                   phase_3;
   logic [STORE_BANKS-1:0]       gnt_1;
   logic [STORE_BANKS-1:0]       gnt_2;
+  logic [STORE_BANKS-1:0]       gnt_3;
   logic                         map_1;
   logic                         map_2;
+  logic                         map_3;
   logic [2:0]                   map_bank_1;
   logic [2:0]                   map_bank_2;
+  logic [2:0]                   map_bank_3;
   logic [STORE_BANKS-1:0][35:0] back_1;
   logic [STORE_BANKS-1:0][35:0] back_2;
   logic [STORE_BANKS-1:0][35:0] back_3;
 
   always_comb begin
-    for (int l = 0; l < STORE_BANKS; l++) back_1[l] = phase_2[0] ? bank_data[(l + 1) % 8] : bank_data[l];
-    for (int l = 0; l < STORE_BANKS; l++) back_2[l] = phase_2[1] ? back_1[(l + 2) % 8] : back_1[l];
-    for (int l = 0; l < STORE_BANKS; l++) back_3[l] = phase_2[2] ? back_2[(l + 4) % 8] : back_2[l];
+    for (int l = 0; l < STORE_BANKS; l++) back_1[l] = phase_3[0] ? bank_data[(l + 1) % 8] : bank_data[l];
+    for (int l = 0; l < STORE_BANKS; l++) back_2[l] = phase_3[1] ? back_1[(l + 2) % 8] : back_1[l];
+    for (int l = 0; l < STORE_BANKS; l++) back_3[l] = phase_3[2] ? back_2[(l + 4) % 8] : back_2[l];
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       phase_1    <= '0;
       phase_2    <= '0;
+      phase_3    <= '0;
       gnt_1      <= '0;
       gnt_2      <= '0;
+      gnt_3      <= '0;
       lane_valid <= '0;
       map_1      <= 1'b0;
       map_2      <= 1'b0;
+      map_3      <= 1'b0;
       map_valid  <= 1'b0;
       map_bank_1 <= '0;
       map_bank_2 <= '0;
+      map_bank_3 <= '0;
     end else begin
       phase_1    <= phase;
       phase_2    <= phase_1;
+      phase_3    <= phase_2;
       gnt_1      <= lane_gnt;
       gnt_2      <= gnt_1;
-      lane_valid <= gnt_2;
+      gnt_3      <= gnt_2;
+      lane_valid <= gnt_3;
       map_1      <= map_req;
       map_2      <= map_1;
-      map_valid  <= map_2;
+      map_3      <= map_2;
+      map_valid  <= map_3;
       map_bank_1 <= map_addr[2:0];
       map_bank_2 <= map_bank_1;
+      map_bank_3 <= map_bank_2;
     end
 
   always_ff @(posedge clk) begin
     lane_data <= back_3;
-    map_data  <= bank_data[map_bank_2];
+    map_data  <= bank_data[map_bank_3];
   end
 
 endmodule

@@ -58,7 +58,7 @@ module dispatcher
   localparam int SLOTS       = 16;
   localparam int CLUSTER_BITS = $clog2(CLUSTERS);
   // store latency plus the request register of the walker
-  localparam int RING        = 4;
+  localparam int RING        = 5;
 
   typedef logic [3:0] slot_t;
 
@@ -143,6 +143,7 @@ module dispatcher
 
   logic  free_found;
   slot_t free_slot;
+  logic  desc_take;
 
   // cancel of a present frame, one cycle after it is taken
   logic [SLOTS-1:0] g1_match;
@@ -151,15 +152,20 @@ module dispatcher
 
   assign g1_hit = g1_match != '0;
 
-  always_comb begin
-    free_found = 1'b0;
-    free_slot  = '0;
-    for (int s = SLOTS - 1; s >= 0; s--)
-      if (!slot_valid[s]) begin
-        free_found = 1'b1;
-        free_slot  = slot_t'(s);
-      end
-  end
+  // the free slot is found a cycle ahead, leaving out the one taken now
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) begin
+      free_found <= 1'b1;
+      free_slot  <= '0;
+    end else begin
+      logic [SLOTS-1:0] taken;
+      taken = slot_valid;
+      if (desc_take) taken[free_slot] = 1'b1;
+      free_found <= taken != '1;
+      free_slot  <= '0;
+      for (int s = SLOTS - 1; s >= 0; s--)
+        if (!taken[s]) free_slot <= slot_t'(s);
+    end
 
   // descriptor intake
   logic [3:0]       port_open;
@@ -167,7 +173,6 @@ module dispatcher
   logic [3:0][5:0]  port_left;
   logic [1:0]       desc_turn;
   logic [1:0]       hit_turn;
-  logic             desc_take;
   logic [1:0]       desc_port;
   frame_desc_t      desc_in;
 
@@ -187,31 +192,44 @@ module dispatcher
                               payload_len: desc_in.payload_len, tuple: desc_in.tuple,
                               tcp: desc_in.tcp};
 
-  // hit intake
+  // hit intake, registered once before the queue
   logic      hitq_full;
+  logic      hitq_almost_full;
   logic      hitq_empty;
   hit_job_t  hitq_head;
   logic      hitq_pop;
   logic      hit_take;
   logic      hit_push;
   logic [1:0] hit_port;
-  slot_t     hit_slot;
+  logic      held_valid;
+  logic      held_close;
+  hit_job_t  held_hit;
 
-  assign hit_take = |(hit_valid & port_open) && !hitq_full;
+  assign hit_take = |(hit_valid & port_open) && !(held_valid ? hitq_almost_full : hitq_full);
   assign hit_port = pick_port(hit_valid & port_open, hit_turn);
-  assign hit_slot = port_slot[hit_port];
-  assign hit_push = hit_take && !slot_guarded[hit_slot];
+  assign hit_push = held_valid && !slot_guarded[held_hit.slot];
 
   always_comb begin
     hit_ready = '0;
     hit_ready[hit_port] = hit_take;
   end
 
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) begin
+      held_valid <= 1'b0;
+      held_close <= 1'b0;
+      held_hit   <= '0;
+    end else begin
+      held_valid <= hit_take;
+      held_close <= hit_take && port_left[hit_port] == 6'd1;
+      held_hit   <= '{slot: port_slot[hit_port], fpid: hit[hit_port].fpid, hit_end: hit[hit_port].hit_end};
+    end
+
   dispatch_queue #(.WIDTH($bits(hit_job_t)), .DEPTH_LOG2(5)) u_hit_queue (
     .clk(verify_clk), .rst_n(verify_rst_n),
-    .push(hit_push),
-    .push_data({hit_slot, hit[hit_port].fpid, hit[hit_port].hit_end}),
-    .pop(hitq_pop), .head(hitq_head), .empty(hitq_empty), .full(hitq_full));
+    .push(hit_push), .push_data(held_hit),
+    .pop(hitq_pop), .head(hitq_head), .empty(hitq_empty), .full(hitq_full),
+    .almost_full(hitq_almost_full));
 
   always_ff @(posedge verify_clk or negedge verify_rst_n)
     if (!verify_rst_n) begin
@@ -340,11 +358,13 @@ module dispatcher
   logic         progq_empty;
   program_job_t progq_head;
   logic         progq_pop;
+  logic         progq_almost_full_unused;
 
   dispatch_queue #(.WIDTH($bits(program_job_t)), .DEPTH_LOG2(5)) u_program_queue (
     .clk(verify_clk), .rst_n(verify_rst_n),
     .push(walk_push), .push_data(walk_job),
-    .pop(progq_pop), .head(progq_head), .empty(progq_empty), .full(progq_full));
+    .pop(progq_pop), .head(progq_head), .empty(progq_empty), .full(progq_full),
+    .almost_full(progq_almost_full_unused));
 
   // launch
   // A cluster copies through lane (cluster mod 8), so in the sensor clusters
@@ -406,9 +426,18 @@ module dispatcher
       if (g1_hit && g1_slot == job.slot) job_guarded <= 1'b1;
     end
 
-  // rotating pick, one-hot
+  // rotating pick, one-hot, registered before it reaches the lanes
+  logic [CLUSTERS-1:0]        go_at;
+  logic [CLUSTERS-1:0][2:0]   go_thread;
+  program_job_t               go_job;
+  logic [LANES-1:0]           go_lanes;
+
   always_comb begin
-    for (int c = 0; c < CLUSTERS; c++) want[c] = has_free[c] && !engine_busy[c % LANES];
+    go_lanes = '0;
+    for (int c = 0; c < CLUSTERS; c++)
+      if (go_at[c]) go_lanes[c % LANES] = 1'b1;
+    for (int c = 0; c < CLUSTERS; c++)
+      want[c] = has_free[c] && !engine_busy[c % LANES] && !go_lanes[c % LANES];
     above  = want & turn_mask;
     pick   = above != '0 ? above & (~above + 1'b1) : want & (~want + 1'b1);
     launch = job_valid && !job_guarded && want != '0;
@@ -417,19 +446,28 @@ module dispatcher
     for (int l = 0; l < LANES; l++) begin
       lane_launch[l]  = 1'b0;
       lane_cluster[l] = CLUSTER_BITS'(l);
-      lane_thread[l]  = first_free[l % CLUSTERS];
+      lane_thread[l]  = go_thread[l % CLUSTERS];
       for (int c = l; c < CLUSTERS; c += LANES)
-        if (launch_at[c]) begin
+        if (go_at[c]) begin
           lane_launch[l]  = 1'b1;
           lane_cluster[l] = CLUSTER_BITS'(c);
-          lane_thread[l]  = first_free[c];
+          lane_thread[l]  = go_thread[c];
         end
     end
   end
 
   always_ff @(posedge verify_clk or negedge verify_rst_n)
-    if (!verify_rst_n) turn_mask <= '1;
-    else if (launch)   turn_mask <= ~((pick << 1) - 1'b1);
+    if (!verify_rst_n) begin
+      turn_mask <= '1;
+      go_at     <= '0;
+      go_thread <= '0;
+      go_job    <= '0;
+    end else begin
+      if (launch) turn_mask <= ~((pick << 1) - 1'b1);
+      go_at     <= launch_at;
+      go_thread <= first_free;
+      if (launch) go_job <= job;
+    end
 
   // copy engines, one per lane
   typedef struct packed {
@@ -444,13 +482,32 @@ module dispatcher
   logic [LANES-1:0][14:0]             engine_addr;
   logic [LANES-1:0][5:0]              engine_index;
   logic [LANES-1:0][5:0]              engine_last;
-  copy_tag_t [LANES-1:0][2:0]         copy_tag;
+  copy_tag_t [LANES-1:0][3:0]         copy_tag;
   logic [CLUSTERS-1:0][7:0][3:0]      thread_slot;
 
   for (genvar l = 0; l < LANES; l++) begin : g_engine
-    // a lane reads only when its next word sits in the bank it faces
-    assign lane_req[l] = engine_busy[l] && engine_addr[l][2:0] == 3'(l) + phase;
+    // A lane reads only when its next word sits in the bank it faces. The
+    // test is made a cycle ahead for the engine state that follows.
+    logic        busy_next;
+    logic [2:0]  bank_next;
+
     assign lane_row[l] = engine_addr[l][ROW_BITS+2:3];
+
+    always_comb begin
+      busy_next = engine_busy[l];
+      bank_next = engine_addr[l][2:0];
+      if (lane_launch[l]) begin
+        busy_next = 1'b1;
+        bank_next = go_job.addr[2:0];
+      end else if (lane_gnt[l]) begin
+        bank_next = engine_addr[l][2:0] + 1'b1;
+        if (engine_index[l] == engine_last[l]) busy_next = 1'b0;
+      end
+    end
+
+    always_ff @(posedge verify_clk or negedge verify_rst_n)
+      if (!verify_rst_n) lane_req[l] <= 1'b0;
+      else               lane_req[l] <= busy_next && bank_next == 3'(l) + phase + 3'd1;
 
     always_ff @(posedge verify_clk or negedge verify_rst_n)
       if (!verify_rst_n) begin
@@ -466,9 +523,9 @@ module dispatcher
           engine_busy[l]    <= 1'b1;
           engine_cluster[l] <= lane_cluster[l];
           engine_thread[l]  <= lane_thread[l];
-          engine_addr[l]    <= job.addr;
+          engine_addr[l]    <= go_job.addr;
           engine_index[l]   <= '0;
-          engine_last[l]    <= job.last;
+          engine_last[l]    <= go_job.last;
         end else if (lane_gnt[l]) begin
           engine_addr[l]  <= engine_addr[l] + 1'b1;
           engine_index[l] <= engine_index[l] + 1'b1;
@@ -480,6 +537,7 @@ module dispatcher
                             thread: engine_thread[l], index: engine_index[l]};
         copy_tag[l][1] <= copy_tag[l][0];
         copy_tag[l][2] <= copy_tag[l][1];
+        copy_tag[l][3] <= copy_tag[l][2];
       end
   end
 
@@ -491,38 +549,42 @@ module dispatcher
         start_valid[c]  <= 1'b0;
         start_thread[c] <= '0;
       end else begin
-        start_valid[c] <= launch_at[c];
-        if (launch_at[c]) start_thread[c] <= first_free[c];
+        start_valid[c] <= go_at[c];
+        if (go_at[c]) start_thread[c] <= go_thread[c];
       end
 
     always_ff @(posedge verify_clk)
-      if (launch_at[c])
-        start_ctx[c] <= '{port: ctx_mem[job_slot].port, frame_no: ctx_mem[job_slot].frame_no,
-                          pfx_line: ctx_mem[job_slot].pfx_line, pfx_len: ctx_mem[job_slot].pfx_len,
-                          payload_len: ctx_mem[job_slot].payload_len, hit_end: job.hit_end,
-                          tuple: ctx_mem[job_slot].tuple, tcp: ctx_mem[job_slot].tcp};
+      if (go_at[c])
+        start_ctx[c] <= '{port: ctx_mem[go_job.slot].port, frame_no: ctx_mem[go_job.slot].frame_no,
+                          pfx_line: ctx_mem[go_job.slot].pfx_line, pfx_len: ctx_mem[go_job.slot].pfx_len,
+                          payload_len: ctx_mem[go_job.slot].payload_len, hit_end: go_job.hit_end,
+                          tuple: ctx_mem[go_job.slot].tuple, tcp: ctx_mem[go_job.slot].tcp};
 
-    assign copy_valid[c]  = lane_valid[LANE] && copy_tag[LANE][2].cluster == CLUSTER_BITS'(c);
+    assign copy_valid[c]  = lane_valid[LANE] && copy_tag[LANE][3].cluster == CLUSTER_BITS'(c);
     assign copy_word[c]   = lane_data[LANE];
-    assign copy_last[c]   = copy_tag[LANE][2].last;
-    assign copy_thread[c] = copy_tag[LANE][2].thread;
-    assign copy_index[c]  = copy_tag[LANE][2].index;
+    assign copy_last[c]   = copy_tag[LANE][3].last;
+    assign copy_thread[c] = copy_tag[LANE][3].thread;
+    assign copy_index[c]  = copy_tag[LANE][3].index;
   end
 
-  // results
+  // results, the slot lookup gets a stage of its own
   logic                     result_take;
   logic [CLUSTER_BITS-1:0]  result_turn;
   logic [CLUSTER_BITS-1:0]  result_cluster;
   logic                     r1_valid;
   logic [CLUSTER_BITS-1:0]  r1_cluster;
   verify_result_t           r1;
-  slot_t                    r1_slot;
   logic                     r1_match;
+  logic                     r2_valid;
+  logic [CLUSTER_BITS-1:0]  r2_cluster;
+  verify_result_t           r2;
+  slot_t                    r2_slot;
+  logic                     r2_match;
 
   assign r1_match       = r1_valid && r1.outcome == OUT_MATCH;
+  assign r2_match       = r2_valid && r2.outcome == OUT_MATCH;
   assign result_cluster = pick_cluster(res_valid, result_turn);
-  assign result_take    = res_valid != '0 && (!alert_valid || alert_ready) && !r1_match;
-  assign r1_slot        = thread_slot[r1_cluster][r1.thread];
+  assign result_take    = res_valid != '0 && (!alert_valid || alert_ready) && !r1_match && !r2_match;
 
   always_comb begin
     res_ready = '0;
@@ -534,6 +596,10 @@ module dispatcher
       r1_valid    <= 1'b0;
       r1_cluster  <= '0;
       r1          <= '0;
+      r2_valid    <= 1'b0;
+      r2_cluster  <= '0;
+      r2          <= '0;
+      r2_slot     <= '0;
       result_turn <= '0;
       reserved    <= '0;
       thread_slot <= '0;
@@ -544,12 +610,16 @@ module dispatcher
         r1          <= res[result_cluster];
         result_turn <= (result_cluster == CLUSTER_BITS'(CLUSTERS - 1)) ? '0 : result_cluster + 1'b1;
       end
+      r2_valid   <= r1_valid;
+      r2_cluster <= r1_cluster;
+      r2         <= r1;
+      r2_slot    <= thread_slot[r1_cluster][r1.thread];
       for (int c = 0; c < CLUSTERS; c++)
-        if (launch_at[c]) begin
-          reserved[c][first_free[c]]    <= 1'b1;
-          thread_slot[c][first_free[c]] <= job_slot;
+        if (go_at[c]) begin
+          reserved[c][go_thread[c]]    <= 1'b1;
+          thread_slot[c][go_thread[c]] <= go_job.slot;
         end
-      if (r1_valid) reserved[r1_cluster][r1.thread] <= 1'b0;
+      if (r2_valid) reserved[r2_cluster][r2.thread] <= 1'b0;
     end
 
   // guard cancels
@@ -557,9 +627,11 @@ module dispatcher
   cancel_t              g1_cancel;
   logic                 g2_valid;
   cancel_t              g2_cancel;
+  logic                 g3_valid;
+  cancel_t              g3_cancel;
   logic [SLOTS-1:0]     guard_match;
 
-  assign guard_ready = !g1_valid && !g2_valid;
+  assign guard_ready = !g1_valid && !g2_valid && !g3_valid;
 
   always_comb
     for (int s = 0; s < SLOTS; s++)
@@ -574,6 +646,8 @@ module dispatcher
       g1_cancel    <= '0;
       g2_valid     <= 1'b0;
       g2_cancel    <= '0;
+      g3_valid     <= 1'b0;
+      g3_cancel    <= '0;
       cancel_valid <= 1'b0;
       cancel       <= '0;
     end else begin
@@ -585,27 +659,38 @@ module dispatcher
       g1_cancel    <= guard;
       g2_valid     <= g1_hit;
       g2_cancel    <= g1_cancel;
-      // a cancel leaves one cycle after the flag, so every start of the
+      g3_valid     <= g2_valid;
+      g3_cancel    <= g2_cancel;
+      // a cancel leaves two cycles after the flag, so every start of the
       // frame reaches the clusters before it
-      cancel_valid <= g2_valid;
-      cancel       <= g2_cancel;
+      cancel_valid <= g3_valid;
+      cancel       <= g3_cancel;
     end
 
   // verdicts
+  // Finished slots are sampled a cycle early, and the slot issued in that
+  // cycle is masked, because it is still valid when the sample is taken.
   logic [SLOTS-1:0] finished;
+  logic [SLOTS-1:0] issued;
   logic             verdict_issue;
   slot_t            verdict_slot;
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++)
-      finished[s] = slot_valid[s] && slot_closed[s] && slot_pending[s] == '0;
     verdict_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--)
       if (finished[s]) verdict_slot = slot_t'(s);
     // alerts of a frame always leave ahead of its verdict
     verdict_issue = finished != '0 && (!verdict_valid || verdict_ready) &&
                     (!alert_valid || alert_ready);
+    issued = '0;
+    issued[verdict_slot] = verdict_issue;
   end
+
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) finished <= '0;
+    else
+      for (int s = 0; s < SLOTS; s++)
+        finished[s] <= slot_valid[s] && slot_closed[s] && slot_pending[s] == '0 && !issued[s];
 
   always_ff @(posedge verify_clk or negedge verify_rst_n)
     if (!verify_rst_n) begin
@@ -624,11 +709,11 @@ module dispatcher
         verdict_valid <= 1'b0;
       end
 
-      if (r1_match) begin
+      if (r2_match) begin
         alert_valid <= 1'b1;
-        alert       <= '{port: slot_port[r1_slot], frame_no: slot_frame[r1_slot], sid: r1.sid,
-                         drop: r1.drop,
-                         incomplete: slot_incomplete[r1_slot] || slot_guarded[r1_slot]};
+        alert       <= '{port: slot_port[r2_slot], frame_no: slot_frame[r2_slot], sid: r2.sid,
+                         drop: r2.drop,
+                         incomplete: slot_incomplete[r2_slot] || slot_guarded[r2_slot]};
       end else if (alert_ready) begin
         alert_valid <= 1'b0;
       end
@@ -662,15 +747,15 @@ module dispatcher
       event_retire_slot  <= '0;
     end else begin
       event_hit          <= hit_push;
-      event_close        <= hit_take && port_left[hit_port] == 6'd1;
-      event_hit_slot     <= hit_slot;
+      event_close        <= held_valid && held_close;
+      event_hit_slot     <= held_hit.slot;
       event_push         <= walk_push;
       event_end          <= walk_end;
       event_walk_slot    <= walk_slot;
       event_discard      <= discard;
       event_discard_slot <= job_slot;
-      event_retire       <= r1_valid;
-      event_retire_slot  <= r1_slot;
+      event_retire       <= r2_valid;
+      event_retire_slot  <= r2_slot;
     end
 
   // slot state
@@ -712,11 +797,11 @@ module dispatcher
 
       if (event_close) slot_closed[event_hit_slot] <= 1'b1;
 
-      if (r1_match) begin
-        slot_alerted[r1_slot] <= 1'b1;
-        if (r1.drop) slot_drop[r1_slot] <= 1'b1;
+      if (r2_match) begin
+        slot_alerted[r2_slot] <= 1'b1;
+        if (r2.drop) slot_drop[r2_slot] <= 1'b1;
       end
-      if (r1_valid && r1.outcome == OUT_INCOMPLETE) slot_incomplete[r1_slot] <= 1'b1;
+      if (r2_valid && r2.outcome == OUT_INCOMPLETE) slot_incomplete[r2_slot] <= 1'b1;
 
       if (verdict_issue) slot_valid[verdict_slot] <= 1'b0;
     end
@@ -735,9 +820,9 @@ module dispatcher
     end else begin
       if (desc_take)                                 counters[0] <= counters[0] + 1'b1;
       if (launch)                                    counters[1] <= counters[1] + 1'b1;
-      if (r1_valid)                                  counters[2] <= counters[2] + 1'b1;
-      if (r1_match)                                  counters[3] <= counters[3] + 1'b1;
-      if (r1_valid && r1.outcome == OUT_INCOMPLETE)  counters[4] <= counters[4] + 1'b1;
+      if (r2_valid)                                  counters[2] <= counters[2] + 1'b1;
+      if (r2_match)                                  counters[3] <= counters[3] + 1'b1;
+      if (r2_valid && r2.outcome == OUT_INCOMPLETE)  counters[4] <= counters[4] + 1'b1;
       if (g1_match != '0)                            counters[5] <= counters[5] + 1'b1;
       if (verdict_issue)                             counters[6] <= counters[6] + 1'b1;
       counters[7] <= counters[7] + copy_count;
@@ -745,6 +830,6 @@ module dispatcher
     end
 
   assign busy     = slot_valid != '0;
-  assign progress = r1_valid;
+  assign progress = r2_valid;
 
 endmodule

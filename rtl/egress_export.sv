@@ -50,7 +50,9 @@ module egress_export
   localparam int FIFO_LOG2    = 12;
 
   // frame table, one entry per port and frame_no[6:0]
+  // an entry never written reads as zero, so it needs its own valid bit
   typedef struct packed {
+    logic        valid;
     logic [8:0]  tag;
     logic [10:0] start;
     logic [10:0] len;
@@ -65,7 +67,7 @@ module egress_export
 
   always_ff @(posedge clk)
     if (info_valid)
-      info_mem[{info_port, info_frame[6:0]}] <= '{tag: info_frame[15:7], start: info_start,
+      info_mem[{info_port, info_frame[6:0]}] <= '{valid: 1'b1, tag: info_frame[15:7], start: info_start,
                                                 len: info_len, hdr: info_hdr};
 
   // alert records
@@ -90,7 +92,7 @@ module egress_export
 
   assign alert_ready  = !alert_busy;
   assign alert_lookup = alert_busy && !alert_check && !capture_lookup;
-  assign alert_found  = alert_check && info_read.tag == held_alert.frame_no[15:7];
+  assign alert_found  = alert_check && info_read.valid && info_read.tag == held_alert.frame_no[15:7];
   assign record_push  = alert_found && !record_count[RECORDS_LOG2];
 
   // an alert can overtake its frame's announcement, so a miss is looked up again
@@ -147,7 +149,8 @@ module egress_export
   logic [2:1][31:0] capture_counts;
 
   if (SENSOR) begin : g_capture
-    logic [8:0]           fifo_mem [1 << FIFO_LOG2];
+    // the read pointer never meets the write pointer on a valid byte
+    (* no_rw_check *) logic [8:0] fifo_mem [1 << FIFO_LOG2];
     logic [FIFO_LOG2-1:0] fifo_wr;
     logic [FIFO_LOG2-1:0] fifo_rd;
 
@@ -266,7 +269,7 @@ module egress_export
             frame_len    <= info_read.len;
             frame_hdr    <= info_read.hdr;
             header_index <= '0;
-            if (info_read.tag == held.frame_no[15:7] && 13'(fifo_free) >= frame_need) begin
+            if (info_read.valid && info_read.tag == held.frame_no[15:7] && 13'(fifo_free) >= frame_need) begin
               exported    <= 1'b1;
               header_last <= 3'd5;
               state       <= C_HEADER;

@@ -65,17 +65,16 @@ module egress_sequencer
 
   // queue state
   logic [15:0]  head_no;
-  logic [15:0]  tail_no;
-  logic [15:0]  count;
-  logic [127:0] present;
+  logic [7:0]   count;
+  logic [7:0]   stored;
   logic [127:0] decided;
   logic [2:0]   verdict_mem [128];
   logic [7:0]   inspected_count;
 
-  assign count = tail_no - head_no;
 
   // descriptor store
-  logic [35:0]             desc_mem [128 << WORD_BITS];
+  // an entry is read only once it is completely written
+  (* no_rw_check *) logic [35:0] desc_mem [128 << WORD_BITS];
   frame_desc_t             incoming;
   logic                    writing;
   logic [2:0]              write_word;
@@ -84,8 +83,8 @@ module egress_sequencer
   logic                    accept;
 
   assign needs_verdict_in = desc.inspect && desc.good;
-  assign desc_ready = !writing && count < 16'd128 && (!needs_verdict_in || info_ready);
-  assign info_valid = desc_valid && !writing && count < 16'd128 && needs_verdict_in;
+  assign desc_ready = !writing && !count[7] && (!needs_verdict_in || info_ready);
+  assign info_valid = desc_valid && !writing && !count[7] && needs_verdict_in;
   assign accept     = desc_valid && desc_ready;
 
   always_comb
@@ -109,17 +108,25 @@ module egress_sequencer
   logic [WORD_BITS+6:0]    scan_addr;
   logic [35:0]             read_data;
 
+  // the block output is registered once more, as its clock-to-out takes
+  // most of a core_clk period
+  logic [35:0] read_raw;
+
   always_ff @(posedge clk)
     if (release_read || scan_read)
-      read_data <= desc_mem[release_read ? release_addr : scan_addr];
+      read_raw <= desc_mem[release_read ? release_addr : scan_addr];
+
+  always_ff @(posedge clk) read_data <= read_raw;
 
   // release side
-  typedef enum logic [2:0] {F_IDLE, F_READ, F_WAIT, F_DECIDE, F_FETCH} front_e;
+  typedef enum logic [2:0] {F_IDLE, F_READ, F_WAIT, F_JUDGE, F_DECIDE, F_FETCH} front_e;
 
   front_e      front;
   index_t      head_index;
   logic [2:0]  read_word;
   logic        read_pending;
+  logic        read_landed;
+  logic [2:0]  land_word;
   logic        entry_good;
   logic        entry_inspect;
   logic        entry_tcp;
@@ -140,17 +147,18 @@ module egress_sequencer
   // verdict bits {drop, incomplete, guarded}
   logic last_blocked_valid;
   tuple_t last_blocked;
+  logic key_match;
   logic key_hit;
+  logic drop_now;
   logic drop;
   logic need_block;
 
-  assign key_hit = !SENSOR && last_blocked_valid && entry_inspect && entry_tcp && !entry_syn &&
-                   entry_tuple == last_blocked;
+  // the decision is registered in a state of its own, ahead of its effects
+  assign key_hit  = !SENSOR && key_match && entry_inspect && entry_tcp && !entry_syn;
   // a tap drops nothing but bad frames
-  assign drop    = !entry_good ||
-                   (!SENSOR && entry_inspect && (entry_verdict[2] || entry_blocked || key_hit ||
-                                                 ((entry_verdict[1] || entry_verdict[0]) && overload_drop)));
-  assign need_block = !SENSOR && drop && entry_good && entry_inspect && entry_tcp && entry_record;
+  assign drop_now = !entry_good ||
+                    (!SENSOR && entry_inspect && (entry_verdict[2] || entry_blocked || key_hit ||
+                                                  ((entry_verdict[1] || entry_verdict[0]) && overload_drop)));
 
   // records for the transmit side, in release order
   typedef struct packed {
@@ -190,9 +198,7 @@ module egress_sequencer
   logic [6:0]  payload_lines;
   logic [10:0] payload_bytes;
 
-  assign header_lines  = 7'((entry_hdr + 11'd15) >> 4);
   assign payload_bytes = entry_len - entry_hdr;
-  assign payload_lines = 7'((payload_bytes + 11'd15) >> 4);
   assign chunk         = fetch_left > 7'(CHUNK) ? 7'(CHUNK) : fetch_left;
   assign job_valid     = front == F_FETCH && fetch_left != '0 &&
                          5'(credit_used) + 5'(chunk) <= 5'(CREDIT);
@@ -210,6 +216,8 @@ module egress_sequencer
       front              <= F_IDLE;
       read_word          <= '0;
       read_pending       <= 1'b0;
+      read_landed        <= 1'b0;
+      land_word          <= '0;
       entry_good         <= 1'b0;
       entry_inspect      <= 1'b0;
       entry_tcp          <= 1'b0;
@@ -227,10 +235,20 @@ module egress_sequencer
       fetch_left         <= '0;
       last_blocked_valid <= 1'b0;
       last_blocked       <= '0;
+      key_match          <= 1'b0;
+      header_lines       <= '0;
+      payload_lines      <= '0;
+      drop               <= 1'b0;
+      need_block         <= 1'b0;
     end else begin
+      key_match <= last_blocked_valid && entry_tuple == last_blocked;
+
       read_pending <= release_read;
-      if (read_pending)
-        case (read_word - 1'b1)
+      read_landed  <= read_pending;
+      if (front == F_IDLE)  land_word <= '0;
+      else if (read_landed) land_word <= land_word + 1'b1;
+      if (read_landed)
+        case (land_word)
           3'd0: {entry_good, entry_inspect, entry_tcp, entry_syn, entry_record, entry_blocked,
                  entry_lines} <= read_data[19:7];
           3'd1: {entry_start, entry_len, entry_hdr} <= read_data[32:0];
@@ -241,24 +259,31 @@ module egress_sequencer
 
       case (front)
         F_IDLE:
-          if (count != '0 && present[head_index]) begin
+          if (stored != '0) begin
             front     <= F_READ;
             read_word <= '0;
           end
         F_READ:
           if (read_word != 3'(WORDS)) read_word <= read_word + 1'b1;
-          else if (!read_pending) front <= F_WAIT;
+          else if (!read_pending && !read_landed) front <= F_WAIT;
         F_WAIT:
           if (!(entry_good && entry_inspect) || decided[head_index]) begin
             entry_verdict <= (entry_good && entry_inspect) ? verdict_mem[head_index] : 3'd0;
-            front         <= F_DECIDE;
+            front         <= F_JUDGE;
           end
+        F_JUDGE: begin
+          header_lines  <= 7'((entry_hdr + 11'd15) >> 4);
+          payload_lines <= 7'((payload_bytes + 11'd15) >> 4);
+          drop       <= drop_now;
+          need_block <= !SENSOR && drop_now && entry_good && entry_inspect && entry_tcp && entry_record;
+          front      <= F_DECIDE;
+        end
         F_DECIDE:
           if (decide_go) begin
             if (need_block) begin
               last_blocked_valid <= 1'b1;
               last_blocked       <= entry_tuple;
-            end else if (!drop && entry_syn && last_blocked_valid && entry_tuple == last_blocked) begin
+            end else if (!drop && entry_syn && key_match) begin
               last_blocked_valid <= 1'b0;
             end
             if (!SENSOR && !drop) begin
@@ -289,12 +314,8 @@ module egress_sequencer
 
   // head advances when a frame leaves the front
   logic advance;
-  logic skip;
 
-  assign skip    = front == F_IDLE && count != '0 && !present[head_index] &&
-                   !(writing && incoming.frame_no == head_no);
-  assign advance = skip ||
-                   (front == F_DECIDE && decide_go && (SENSOR || drop)) ||
+  assign advance = (front == F_DECIDE && decide_go && (SENSOR || drop)) ||
                    (front == F_FETCH && !job_take && fetch_left == '0 &&
                     (fetch_payload || payload_lines == '0));
 
@@ -373,85 +394,144 @@ module egress_sequencer
 
   assign rel_valid = release_now;
 
-  // guard scan
-  typedef enum logic [1:0] {G_CHECK, G_READ, G_WATCH, G_SEND} scan_e;
+  // guard scan, kept as an offset from the head
+  // Lookups are registered before they are acted on. A look taken while the
+  // head moved under a scan at offset zero belongs to the old entry and is
+  // taken again.
+  typedef enum logic [2:0] {G_CHECK, G_LOOK, G_READ, G_DATA, G_WATCH, G_SEND} scan_e;
 
   scan_e       scan;
-  logic [15:0] scan_no;
-  logic [15:0] scan_stamp;
+  logic [7:0]  scan_offset;
   index_t      scan_index;
-  logic [15:0] scan_offset;
+  logic [15:0] scan_stamp;
   logic [15:0] age;
+  logic        scan_step;
+  logic        decided_here;
+  logic        look_ready;
+  logic        look_stale;
 
-  assign scan_index  = scan_no[6:0];
-  assign scan_offset = scan_no - head_no;
-  assign scan_read   = scan == G_CHECK && scan_offset < count && present[scan_index] &&
-                       !decided[scan_index];
+  assign scan_read   = scan == G_LOOK && look_ready && !look_stale && !decided_here;
   assign scan_addr   = {scan_index, {WORD_BITS{1'b0}}};
-  assign age         = timestamp - scan_stamp;
   assign guard_valid = scan == G_SEND;
-  assign guard_frame = scan_no;
+
+  always_comb begin
+    scan_step = 1'b0;
+    case (scan)
+      G_LOOK:  scan_step = look_ready && !look_stale && decided_here;
+      G_DATA:  scan_step = !read_data[19] || !read_data[18];
+      G_WATCH: scan_step = decided_here;
+      G_SEND:  scan_step = guard_ready;
+      default: scan_step = 1'b0;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      scan       <= G_CHECK;
-      scan_no    <= '0;
-      scan_stamp <= '0;
+      scan         <= G_CHECK;
+      scan_offset  <= '0;
+      scan_index   <= '0;
+      decided_here <= 1'b0;
+      look_ready   <= 1'b0;
+      look_stale   <= 1'b0;
+      scan_stamp  <= '0;
+      age         <= '0;
+      guard_frame <= '0;
     end else begin
+      age <= timestamp - scan_stamp;
+
+      decided_here <= decided[scan_index];
+
       case (scan)
-        G_CHECK:
-          if (scan_offset > count) begin
-            scan_no <= head_no;
-          end else if (scan_offset < count) begin
-            if (present[scan_index] && !decided[scan_index]) begin
-              if (!release_read) scan <= G_READ;
-            end else if (present[scan_index] || !(writing && incoming.frame_no == scan_no)) begin
-              scan_no <= scan_no + 1'b1;
-            end
-          end
+        G_CHECK: begin
+          look_ready <= scan_offset < stored;
+          look_stale <= advance && scan_offset == '0;
+          scan       <= G_LOOK;
+        end
+        G_LOOK:
+          if (scan_read && !release_read) scan <= G_READ;
+          else                             scan <= G_CHECK;
         G_READ:
-          if (!read_data[19] || !read_data[18]) begin
-            scan    <= G_CHECK;
-            scan_no <= scan_no + 1'b1;
+          scan <= G_DATA;
+        G_DATA:
+          if (scan_step) begin
+            scan <= G_CHECK;
           end else begin
             scan       <= G_WATCH;
             scan_stamp <= read_data[35:20];
+            age        <= '0;
           end
         G_WATCH:
-          if (decided[scan_index] || scan_offset >= count) begin
-            scan    <= G_CHECK;
-            scan_no <= scan_no + 1'b1;
+          if (scan_step) begin
+            scan <= G_CHECK;
           end else if (age > guard_limit) begin
-            scan <= G_SEND;
+            scan        <= G_SEND;
+            guard_frame <= head_no + 16'(scan_offset);
           end
         G_SEND:
-          if (guard_ready) begin
-            scan    <= G_CHECK;
-            scan_no <= scan_no + 1'b1;
-          end
+          if (scan_step) scan <= G_CHECK;
         default: scan <= G_CHECK;
       endcase
+
+      // the head moves under a scan at offset zero without stepping it
+      if (scan_step || (advance && scan_offset == '0)) scan_index <= scan_index + 1'b1;
+      if (scan_step && !advance) scan_offset <= scan_offset + 1'b1;
+      else if (!scan_step && advance && scan_offset != '0) scan_offset <= scan_offset - 1'b1;
+
+      if (accept && count == '0) begin
+        scan_index  <= desc.frame_no[6:0];
+        scan_offset <= '0;
+      end
     end
 
-  // verdict intake
-  logic   verdict_fits;
-  index_t verdict_index;
+  // verdict intake, registered once
+  // A verdict may arrive ahead of its descriptor, so it is kept for any
+  // frame of the next 128. The window test compares the high bits only.
+  logic        verdict_held;
+  logic [15:0] verdict_frame;
+  logic [2:0]  verdict_bits;
+  logic        verdict_fits;
+  index_t      verdict_index;
+  logic [8:0]  head_high;
+  logic [8:0]  head_next_high;
 
-  assign verdict_index = verdict.frame_no[6:0];
-  // a verdict may arrive ahead of its descriptor, so it is kept for any frame
-  // of the next 128
-  assign verdict_fits  = verdict_valid && 16'(verdict.frame_no - head_no) < 16'd128;
+  assign verdict_index = verdict_frame[6:0];
+  // the high halves follow the head in step, so they are never stale
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      head_high      <= '0;
+      head_next_high <= 9'd1;
+    end else if (accept && count == '0) begin
+      head_high      <= desc.frame_no[15:7];
+      head_next_high <= desc.frame_no[15:7] + 1'b1;
+    end else if (advance && head_no[6:0] == 7'd127) begin
+      head_high      <= head_next_high;
+      head_next_high <= head_next_high + 1'b1;
+    end
+  assign verdict_fits  = verdict_held &&
+                         (verdict_index >= head_index ? verdict_frame[15:7] == head_high
+                                                      : verdict_frame[15:7] == head_next_high);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      verdict_held  <= 1'b0;
+      verdict_frame <= '0;
+      verdict_bits  <= '0;
+    end else begin
+      verdict_held  <= verdict_valid;
+      verdict_frame <= verdict.frame_no;
+      verdict_bits  <= {verdict.drop, verdict.incomplete, verdict.guarded};
+    end
 
   always_ff @(posedge clk)
     if (verdict_fits)
-      verdict_mem[verdict_index] <= {verdict.drop, verdict.incomplete, verdict.guarded};
+      verdict_mem[verdict_index] <= verdict_bits;
 
   // queue bookkeeping
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       head_no         <= '0;
-      tail_no         <= '0;
-      present         <= '0;
+      count           <= '0;
+      stored          <= '0;
       decided         <= '0;
       writing         <= 1'b0;
       write_word      <= '0;
@@ -462,13 +542,9 @@ module egress_sequencer
         incoming   <= desc;
         writing    <= 1'b1;
         write_word <= '0;
-        tail_no    <= desc.frame_no + 1'b1;
         if (count == '0) head_no <= desc.frame_no;
       end else if (writing) begin
-        if (write_word == 3'(WORDS - 1)) begin
-          writing <= 1'b0;
-          present[incoming.frame_no[6:0]] <= 1'b1;
-        end
+        if (write_word == 3'(WORDS - 1)) writing <= 1'b0;
         write_word <= write_word + 1'b1;
       end
 
@@ -476,9 +552,11 @@ module egress_sequencer
 
       if (advance) begin
         head_no <= head_no + 1'b1;
-        present[head_index] <= 1'b0;
         decided[head_index] <= 1'b0;
       end
+
+      count  <= count + 8'(accept) - 8'(advance);
+      stored <= stored + 8'(writing && write_word == 3'(WORDS - 1)) - 8'(advance);
 
       inspected_count <= inspected_count + 8'(accept && desc.inspect) -
                          8'(release_now && release_inspected);

@@ -2,7 +2,7 @@
 // descriptor fields that only egress uses
 lint_off -rule UNUSEDSIGNAL -file "*/dispatcher.sv" -match "*'desc_in'*"
 // results are tagged by their thread slot, so their port and frame_no go unused
-lint_off -rule UNUSEDSIGNAL -file "*/dispatcher.sv" -match "*'r1'*"
+lint_off -rule UNUSEDSIGNAL -file "*/dispatcher.sv" -match "*'r2'*"
 // egress keeps only the descriptor fields it acts on, and its port is implied
 lint_off -rule UNUSEDSIGNAL -file "*/egress_sequencer.sv" -match "*'incoming'*"
 lint_off -rule UNUSEDSIGNAL -file "*/egress_sequencer.sv" -match "*'verdict'*"

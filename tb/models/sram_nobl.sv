@@ -30,19 +30,16 @@ module sram_nobl #(
   endfunction
 
   // two-stage operation pipeline, stage 1 is the access at the next edge
-  typedef struct {
-    logic        active;
-    logic        write;
-    logic [18:0] addr;
-  } op_t;
-
-  op_t stage [2];
-  op_t loaded;
-  logic started = 1'b0;
+  logic [1:0]  stage_active = '0;
+  logic [1:0]  stage_write = '0;
+  logic [18:0] stage_addr [2];
+  logic        loaded_active;
+  logic        loaded_write;
+  logic        started = 1'b0;
 
   initial begin
-    stage[0] = '{1'b0, 1'b0, '0};
-    stage[1] = '{1'b0, 1'b0, '0};
+    stage_addr[0] = '0;
+    stage_addr[1] = '0;
     for (int i = 0; i < WORDS; i++) memory[i] = '0;
   end
 
@@ -56,42 +53,43 @@ module sram_nobl #(
       started <= 1'b1;
 
     if (started) begin
-      if ($isunknown({sram_ce_n, sram_adv_n}))
+      if ((^{sram_ce_n, sram_adv_n}) === 1'bx)
         flag("unknown chip enable or load");
       else if (sram_adv_n !== 1'b0)
         flag("burst advance is not used by this controller");
-      else if (!sram_ce_n && $isunknown({sram_we_n, sram_addr}))
+      else if (!sram_ce_n && (^{sram_we_n, sram_addr}) === 1'bx)
         flag("unknown address or write enable on a selected cycle");
     end
 
-    loaded.active = started && sram_ce_n === 1'b0 && sram_adv_n === 1'b0;
-    loaded.write  = sram_we_n === 1'b0;
-    loaded.addr   = sram_addr;
+    loaded_active = started && sram_ce_n === 1'b0 && sram_adv_n === 1'b0;
+    loaded_write  = sram_we_n === 1'b0;
 
     // a write right after a read meets the read data on the bus
-    if (loaded.active && loaded.write && stage[0].active && !stage[0].write)
+    if (loaded_active && loaded_write && stage_active[0] && !stage_write[0])
       flag("write loaded in the cycle after a read, bus contention");
 
     // data phase of the operation loaded two edges ago
-    if (stage[1].active && stage[1].write) begin
-      if ($isunknown(sram_dq))
-        flag($sformatf("unknown write data at word %0d", stage[1].addr));
-      memory[stage[1].addr] = sram_dq;
+    if (stage_active[1] && stage_write[1]) begin
+      if ((^sram_dq) === 1'bx)
+        flag($sformatf("unknown write data at word %0d", stage_addr[1]));
+      memory[stage_addr[1]] = sram_dq;
       writes++;
-      if (trace) $display("%t sram_nobl: write %h <= %h", $time, stage[1].addr, sram_dq);
+      if (trace) $display("%t sram_nobl: write %h <= %h", $time, stage_addr[1], sram_dq);
     end
 
-    if (stage[1].active && !stage[1].write) begin
-      drive_value <= #(TCO) memory[stage[1].addr];
-      if (trace) $display("%t sram_nobl: read %h = %h", $time, stage[1].addr, memory[stage[1].addr]);
+    if (stage_active[1] && !stage_write[1]) begin
+      drive_value <= #(TCO) memory[stage_addr[1]];
+      if (trace) $display("%t sram_nobl: read %h = %h", $time, stage_addr[1], memory[stage_addr[1]]);
       drive_on    <= #(TCO) 1'b1;
       reads++;
     end else begin
       drive_on    <= #(TCO) 1'b0;
     end
 
-    stage[1] = stage[0];
-    stage[0] = loaded;
+    stage_active = {stage_active[0], loaded_active};
+    stage_write  = {stage_write[0], loaded_write};
+    stage_addr[1] = stage_addr[0];
+    stage_addr[0] = sram_addr;
   end
 
   function automatic logic [71:0] peek(input int addr);

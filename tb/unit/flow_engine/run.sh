@@ -21,4 +21,9 @@ verilator --binary --timing -j "${JOBS:-2}" --timescale 1ns/1ps -Wno-fatal -Wno-
 }
 
 "$out/obj/tb_flow_engine" "$@" | tee "$out/sim.log"
-grep -q '^PASS$' "$out/sim.log"
+grep -q '^PASS$' "$out/sim.log" || exit 1
+
+# the pin model flags each illegal sequence, in a four-state simulator
+iverilog -g2012 -o "$out/model_check" "$root/tb/models/sram_nobl.sv" "$here/sram_model_check.sv"
+vvp -n "$out/model_check" | tee "$out/model_check.log"
+grep -q '^PASS$' "$out/model_check.log"

@@ -177,6 +177,36 @@ on a selected cycle and that the burst-advance mode is never used. The
 unit testbench also fails if the controller enables its drivers while the
 SRAM drives the bus.
 
+Implementation results
+----------------------
+
+The figures below are from ``syn/ooc.sh`` at 166 MHz (seed 1) and from
+the synthesis statistics. The SRAM controller cannot be placed out of
+context, because its ODDRX1F and IDDRX1F cells must drive pads, so its
+timing is left to the full design.
+
+===============  ======  =====  ========  ====  ===========================
+Unit             LUT4    FF     CCU2C     EBR   Out-of-context fmax
+===============  ======  =====  ========  ====  ===========================
+flow_engine      5,855   3,714  225       0     132.2 MHz, fails 166 MHz
+sram_ctrl        261     639    10        0     not placed (96 ODDRX1F,
+                                                72 IDDRX1F)
+===============  ======  =====  ========  ====  ===========================
+
+The engine meets the 125 MHz of ``core_clk`` out of context but not the
+target of 166 MHz. Its critical paths run from the action select, which
+picks one of eleven actions from about fifteen conditions, through about
+eight LUT levels to wide register enables, and routing is about three
+quarters of each path. Registering the compare, the request picks, the
+read words and the log sources raised the figure from 54.6 MHz to
+132.2 MHz. Closing the rest needs the bus actions (pending write, sweep
+and read), which depend on ``sc_cmd_ready``, to be chosen apart from the
+serve actions, with both choices registered.
+
+The LUT count is above the estimate of 2,500 because the two probe
+buffers (1,152 flip-flops) and the records, responses and owner tuples are
+held in registers and multiplexed in the fabric. No EBR is used.
+
 Models
 ------
 

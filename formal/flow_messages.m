@@ -1,6 +1,3 @@
--- flow engine ownership protocol, message level
--- two ports, one bucket of two ways, three flows (a and c on port 0, b on port 1)
-
 const
   PORTS: 2;
   FLOWS: 3;

@@ -1,7 +1,3 @@
--- flow engine pipeline, one clock per tick
--- two ports, one bucket of two ways, three flows (a and c on port 0, b on port 1)
--- a read returns four beats (way 0 front and back half, way 1 front and back half)
-
 const
   PORTS: 2;
   FLOWS: 3;

@@ -73,8 +73,8 @@ module flow_engine
     return crc[15:0] ^ crc[31:16];
   endfunction
 
-  // The hash is affine in the key bits, so each bucket bit is built as one flat
-  // parity of its key bits. The serial form above only sets up these masks.
+  // the hash is affine in the key bits, so each bucket bit is built as one flat
+  // parity of its key bits, and the serial form above only sets up the masks
   localparam logic [15:0] HASH_ZERO = hash_serial('0);
 
   function automatic logic [15:0][103:0] hash_rows();
@@ -277,8 +277,8 @@ module flow_engine
   flow_status_e      decide_status;
   logic              decide_way;
 
-  // The compare flags lag the tables by one cycle, so a decision waits one
-  // cycle after any change of the owner table, the epoch or the head buffer.
+  // the compare flags lag the tables by one cycle, so a decision waits one
+  // cycle after any change of the owner table, the epoch or the head buffer
   always_comb begin
     decide_ready = slot_valid[head] && slot_fresh[head] && !table_changed && !result_valid;
     way_match = slot_match[head];

@@ -23,15 +23,14 @@ module sram_ctrl (
 );
 
   // ODDRX1F drives D0 two SCLK edges after taking it and IDDRX1F presents a
-  // sample one edge after taking it. A word issued at edge k is then on the pins
-  // from edge k+2, and with the capture edge 2 ns after core_clk its read data
-  // reaches sc_rd_data at edge k+7. The output enable is a fabric register, so
-  // it is delayed to match the ODDRX1F data path.
+  // sample one edge after taking it, so a word issued at edge k is on the pins
+  // from edge k+2 and, with the capture edge 2 ns after core_clk, its read data
+  // reaches sc_rd_data at edge k+7, while the output enable, a fabric register,
+  // is delayed to match the ODDRX1F data path
   localparam int READ_DELAY = 7;
 
-  // reset seen synchronously
-  // The burst engine has no reset so that a burst in progress always
-  // completes. It only stops accepting commands while the reset is seen.
+  // the burst engine has no reset, so that a burst in progress always
+  // completes, and only stops taking commands while the reset is seen
   logic [1:0] run_sync = '0;
   logic       run;
 

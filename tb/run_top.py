@@ -146,7 +146,8 @@ class Trace:
                 if f[0] == "F":
                     self.frames[int(f[1])][int(f[2])] = (int(f[3]), int(f[4]), f[5] == "1")
                 elif f[0] == "D":
-                    self.descriptors[int(f[1])].append((int(f[2]), int(f[3]), f[4] == "1", f[5] == "1"))
+                    self.descriptors[int(f[1])].append((int(f[2]), int(f[3]), f[4] == "1", f[5] == "1",
+                                                        int(f[6])))
                 elif f[0] == "V":
                     key = (int(f[1]), int(f[2]))
                     self.verdicts.setdefault(key, []).append((int(f[3]), f[4] == "1", f[5] == "1"))
@@ -195,7 +196,7 @@ def transmit_times(trace, traffic, device):
 def finished(trace, done, sensor, port, index, seen, before):
     if seen is None or seen[1] >= before:
         return False
-    frame_no, presented, inspect, good = seen
+    frame_no, presented, inspect, good, _ = seen
     if not good:
         return True
     drop = alerted = False
@@ -230,10 +231,12 @@ def disturbed_frames(sensor, traffic, device, folder):
 
     for port in range(4):
         frames = trace.frames[port]
+        lengths = [len(data) for data in read_frames(os.path.join(traffic, f"rx_p{port}.txt"))]
         events = sorted((d for d in trace.disturbances if d[1] >> port & 1), key=lambda d: d[2])
         queue = list(trace.descriptors[port])
         index = 0
-        for kind, _, start, stop in events + [("end", 0, None, None)]:
+        events.append(("end", 0, None, None))
+        for number, (kind, _, start, stop) in enumerate(events):
             # descriptors before the disturbance follow the frames one for one
             while queue and (start is None or queue[0][1] < start):
                 mapped[port][index] = queue.pop(0)
@@ -259,17 +262,24 @@ def disturbed_frames(sensor, traffic, device, folder):
                 queue = []
                 break
 
-            # the first descriptor after the first clean frame ends belongs to it
+            # the first descriptor after the first clean frame ends belongs to it, unless the
+            # receive FIFO was still refusing whole frames, which the frame length shows
             while queue and queue[0][1] < frames[clean][1]:
                 queue.pop(0)
-            if queue:
-                renumbered.append((port, clean, queue[0][0]))
+            following = events[number + 1][2]
+            if queue and (following is None or queue[0][1] < following):
+                first = queue[0]
+                if first[3]:
+                    clean = next((j for j in range(clean, min(clean + 64, len(lengths)))
+                                  if lengths[j] == first[4] and j in frames and frames[j][1] <= first[1]),
+                                 clean)
+                renumbered.append((port, clean, first[0]))
             index = clean
 
     disabled = []
     for off, on in trace.windows:
         for port in range(4):
-            for index, (_, seen, inspect, _) in mapped[port].items():
+            for index, (_, seen, inspect, _, _) in mapped[port].items():
                 if off <= seen <= on + WINDOW_PS and not inspect:
                     disabled.append((port, index))
 

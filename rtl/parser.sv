@@ -373,6 +373,12 @@ module parser
   logic         end_valid;
   logic         end_pop;
   flow_result_t result_in;
+  logic         held_valid;
+  flow_status_e held_status;
+  logic         held_blocked;
+  logic [127:0] held_tail;
+  logic [4:0]   held_tail_len;
+  logic         held_equal;
   flow_result_t result_head;
   logic         result_valid;
   logic         result_pop;
@@ -466,12 +472,6 @@ module parser
 
   // the response reaches the write side a cycle later, with the sequence compare registered;
   // no lookup can issue within three cycles of a response, so the queue count is never stale
-  logic         held_valid;
-  flow_status_e held_status;
-  logic         held_blocked;
-  logic [127:0] held_tail;
-  logic [4:0]   held_tail_len;
-  logic         held_equal;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin

@@ -711,6 +711,8 @@ module verifier_cluster
   logic signed [19:0] xd_jump;
   logic signed [19:0] xd_scaled;
   logic [5:0]         xd_next_bytes;
+  logic [12:0]        xd_step_one, xd_step_chunks;
+  logic               xd_over_one, xd_over_chunks;
   logic [31:0]        xd_operand;
   logic [3:0]         xd_low, xd_rest_low;
   logic [15:0]        xd_rest;
@@ -799,6 +801,11 @@ module verifier_cluster
     // a jump past 65535 fails with any post_offset, so the value saturates
     xd_scaled <= rounded > 32'd65535 ? 20'sd65535 : 20'(rounded);
     xd_jump   <= 20'(xc.b.bpos) + 20'(ins[27:24]) + 20'(signed'(xc.f.val[31:16]));
+    // a candidate costs one step per 16 bytes of the content
+    xd_step_one    <= xc.x.steps + 13'd1;
+    xd_step_chunks <= xc.x.steps + 13'(ins[28:27]) + 13'd1;
+    xd_over_one    <= xc.x.steps + 13'd1 > 13'(STEP_BUDGET);
+    xd_over_chunks <= xc.x.steps + 13'(ins[28:27]) + 13'd1 > 13'(STEP_BUDGET);
     xd_next_bytes <= (xc.room >= 14'sd32 ? 6'd16 : 6'(xc.room - 14'sd15)) + 6'(length > 1);
 
     // candidate bookkeeping and the byte_test operand, ahead of the decision
@@ -837,7 +844,7 @@ module verifier_cluster
     logic [31:0]        ins;
     logic [6:0]         length;
     logic [12:0]        steps;
-    logic               fail, advance, binary;
+    logic               fail, advance, binary, over;
     logic signed [12:0] p, next;
     logic signed [19:0] target;
 
@@ -857,6 +864,7 @@ module verifier_cluster
     xw_push = 1'b0;
     length = content_length(ins[28:23]);
     steps = xd.x.steps;
+    over = 1'b0;
     fail = 1'b0;
     advance = 1'b0;
     binary = ins[29:28] == 2'd0;
@@ -879,7 +887,8 @@ module verifier_cluster
       end
 
       X_SEARCH: begin
-        steps = steps + 13'd1;
+        steps = xd_step_one;
+        over  = xd_over_one;
         if (xd_match == 0) begin
           advance = 1'b1;
         end else begin
@@ -892,8 +901,10 @@ module verifier_cluster
       end
 
       X_CONFIRM: begin
-        if (xd.x.chunk == 0)
-          steps = steps + 13'(7'(length + 7'd15) >> 4);
+        if (xd.x.chunk == 0) begin
+          steps = xd_step_chunks;
+          over  = xd_over_chunks;
+        end
         if (xd_equal && 7'({xd.x.chunk, 4'b0000}) + 7'd16 >= length) begin
           xw_depth    = xd.depth + 6'd1;
           xw_push     = 1'b1;
@@ -915,8 +926,10 @@ module verifier_cluster
       end
 
       X_BYTE: begin
-        if (xd.x.digit == 0)
-          steps = steps + 13'd1;
+        if (xd.x.digit == 0) begin
+          steps = xd_step_one;
+          over  = xd_over_one;
+        end
         if (xd.b.outside || (!binary && !xd_digit_ok)) begin
           fail = 1'b1;
         end else begin
@@ -975,7 +988,7 @@ module verifier_cluster
     end
 
     xw.steps = steps;
-    if (steps > 13'(STEP_BUDGET)) begin
+    if (over) begin
       xw_state   = S_DONE;
       xw_outcome = OUT_INCOMPLETE;
     end

@@ -48,7 +48,7 @@ mutate() {
 }
 
 mutate cancel_early 's/if (killed\[t\] \&\& !reading\[t\] \&\& /if (killed[t] \&\& /; s/!reported\[t\] \&\& !reading\[t\] \&\&/!reported[t] \&\&/'
-mutate confirm_cost "s/steps = steps + 13'(7'(length + 7'd15) >> 4);/steps = steps + 13'd1;/"
+mutate confirm_cost "s/xc.x.steps + 13'(ins\[28:27\]) + 13'd1/xc.x.steps + 13'd1/g"
 mutate case_exact 's/b\[i\] = ins\[30\] ? fold(xc_window\[8\*i +: 8\]) : xc_window/b[i] = xc_window/'
 
 if [ $status -eq 0 ]; then echo "verifier_cluster: 1 passed, 0 failed"; else echo "verifier_cluster: 0 passed, 1 failed"; fi

@@ -254,8 +254,10 @@ busy                                   BUSY is never answered
 Counterexamples
 ---------------
 
-Each row is a fault planted in a copy of a model, with the error that the
-model reported. Each trace became a directed test in
+``formal/mutants.sh`` plants 17 faults in copies of the models, at least
+one for every check, and fails unless each is reported. The rows below are
+the faults that a design change could plausibly introduce, with the error
+that the model reported. Each trace became a directed test in
 ``tb/unit/flow_engine``, and ``tb/unit/flow_engine/mutants.sh`` plants the
 same faults in copies of the RTL.
 

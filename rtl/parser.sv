@@ -706,7 +706,11 @@ module parser
   // frame boundaries, registered one cycle ahead
   logic        at_split;
   logic        at_end;
-  logic        end_fresh;
+  logic        stop_header;
+  logic        stop_payload;
+  logic        split_next;
+  logic        end_next;
+  logic        fresh_next;
   logic [10:0] bcount_next;
   logic        ins_free;
   logic        close_ok;
@@ -733,17 +737,23 @@ module parser
   assign end_here   = bcount == end_head.frame_len;
   assign end_one    = bcount_one == end_head.frame_len;
 
+  assign split_next = split_valid && !split_pop && split_head.inspect
+                   && (start_now ? split_head.hdr_len == '0 : pop ? split_one : split_here);
+  assign end_next   = end_valid && !end_pop
+                   && (start_now ? end_head.frame_len == '0 : pop ? end_one : end_here);
+  assign fresh_next = end_push && !end_valid;
+
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      at_split  <= 1'b0;
-      at_end    <= 1'b0;
-      end_fresh <= 1'b0;
+      at_split     <= 1'b0;
+      at_end       <= 1'b0;
+      stop_header  <= 1'b0;
+      stop_payload <= 1'b0;
     end else begin
-      at_split  <= split_valid && !split_pop && split_head.inspect
-                && (start_now ? split_head.hdr_len == '0 : pop ? split_one : split_here);
-      at_end    <= end_valid && !end_pop
-                && (start_now ? end_head.frame_len == '0 : pop ? end_one : end_here);
-      end_fresh <= end_push && !end_valid;
+      at_split     <= split_next;
+      at_end       <= end_next;
+      stop_header  <= split_next || end_next || fresh_next;
+      stop_payload <= end_next || fresh_next;
     end
 
   // the prefix line is registered from the queue heads, which hold still within a frame
@@ -766,12 +776,12 @@ module parser
     push_data = line_data;
     case (bstate)
       B_HEADER: begin
-        pop       = head_valid && !at_split && !at_end && !end_fresh && (lane != 4'd15 || line_room);
+        pop       = head_valid && !stop_header && (lane != 4'd15 || line_room);
         push_line = pop && lane == 4'd15;
         push_data = {head_byte, line_data[119:0]};
       end
       B_PAYLOAD: begin
-        pop       = head_valid && !at_end && !end_fresh && (lane != 4'd15 || line_room)
+        pop       = head_valid && !stop_payload && (lane != 4'd15 || line_room)
                  && (!pay_more || ins_free);
         push_line = pop && lane == 4'd15;
         push_data = {head_byte, line_data[119:0]};

@@ -134,6 +134,26 @@ module verifier_cluster
     return (b >= 8'h41 && b <= 8'h5a) ? (b | 8'h20) : b;
   endfunction
 
+  // one-hot pick, the first wanted thread above the mask of the previous pick
+  function automatic logic [T-1:0] rotate_one(input logic [T-1:0] want, input logic [T-1:0] after);
+    logic [T-1:0] above;
+    above = want & after;
+    return |above ? above & (~above + T'(1)) : want & (~want + T'(1));
+  endfunction
+
+  function automatic logic [T-1:0] above_of(input logic [T-1:0] pick);
+    return ~((pick << 1) - T'(1));
+  endfunction
+
+  function automatic logic [2:0] index_of(input logic [T-1:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < T; i++)
+      if (onehot[i])
+        index |= 3'(i);
+    return index;
+  endfunction
+
   function automatic logic [2:0] first_of(input logic [T-1:0] want);
     logic [2:0] index;
     index = '0;
@@ -227,7 +247,7 @@ module verifier_cluster
   // fetch stage 0: pick a thread and read its next word
   logic [T-1:0] fetch_want, fetch_ready, fetch_pick;
   logic [T-1:0] at_end;
-  logic [2:0]   fetch_last;
+  logic [T-1:0] fetch_after, f0_one;
   logic [2:0]   f0_thread;
   logic         f0_go;
   logic         f1_valid, f2_valid;
@@ -281,7 +301,8 @@ module verifier_cluster
       fetch_pick[f1_thread] = 1'b0;
     if (f4_leave)
       fetch_pick[f4_thread] = 1'b0;
-    f0_thread = rotate_pick(fetch_pick, fetch_last);
+    f0_one    = rotate_one(fetch_pick, fetch_after);
+    f0_thread = index_of(f0_one);
     f0_go     = |fetch_pick;
   end
 
@@ -297,7 +318,7 @@ module verifier_cluster
       f2_valid    <= 1'b0;
       f3_valid    <= 1'b0;
       f4_leave    <= 1'b0;
-      fetch_last  <= '0;
+      fetch_after <= '0;
       fetch_ready <= '0;
     end else begin
       fetch_ready <= fetch_want;
@@ -306,7 +327,7 @@ module verifier_cluster
       f3_valid <= f2_valid;
       f4_leave <= f3_live && fd_state != S_FETCH;
       if (f0_go)
-        fetch_last <= f0_thread;
+        fetch_after <= above_of(f0_one);
     end
   end
 
@@ -586,8 +607,8 @@ module verifier_cluster
 
   // execute stage a: pick a thread whose lines are present
   logic [T-1:0] exec_want, exec_ready, exec_pick;
-  logic [2:0]   exec_last;
-  logic [2:0]   xp_thread, xa_thread;
+  logic [T-1:0] exec_after, xp_one, xa_one;
+  logic [2:0]   xa_thread;
   logic         xa_valid;
   logic         xb_valid, xc_valid, xd_valid;
   slot_t        xb, xc, xd;
@@ -600,8 +621,8 @@ module verifier_cluster
                      (xnoline[t] || (have0[t] && (!xspan[t] || have1[t])));
     exec_pick = exec_ready & ~killed;
     if (xa_valid)
-      exec_pick[xa_thread] = 1'b0;
-    xp_thread = rotate_pick(exec_pick, exec_last);
+      exec_pick &= ~xa_one;
+    xp_one = rotate_one(exec_pick, exec_after);
   end
 
   always_ff @(posedge verify_clk or negedge verify_rst_n) begin
@@ -610,20 +631,22 @@ module verifier_cluster
       xb_valid   <= 1'b0;
       xc_valid   <= 1'b0;
       xd_valid   <= 1'b0;
-      exec_last  <= '0;
+      exec_after <= '0;
+      xa_one     <= '0;
       exec_ready <= '0;
-      xa_thread  <= '0;
     end else begin
       exec_ready <= exec_want;
       xa_valid <= |exec_pick;
-      xa_thread <= xp_thread;
+      xa_one <= xp_one;
       xb_valid <= xa_valid;
       xc_valid <= xb_valid;
       xd_valid <= xc_valid;
       if (|exec_pick)
-        exec_last <= xp_thread;
+        exec_after <= above_of(xp_one);
     end
   end
+
+  assign xa_thread = index_of(xa_one);
 
   always_ff @(posedge verify_clk) begin
     logic   lo;
@@ -1188,9 +1211,10 @@ module verifier_cluster
     end else begin
       // words in flight in the fetch unit
       for (int t = 0; t < T; t++)
-        issued[t] <= issued[t] + 2'(f0_go && f0_thread == 3'(t)) - 2'(f3_valid && f3_thread == 3'(t));
-      if (f0_go && !pop[f0_thread])
-        fetch_addr[f0_thread] <= fetch_addr[f0_thread] + 6'd1;
+        issued[t] <= issued[t] + 2'(f0_one[t]) - 2'(f3_valid && f3_thread == 3'(t));
+      for (int t = 0; t < T; t++)
+        if (f0_one[t] && !pop[t])
+          fetch_addr[t] <= fetch_addr[t] + 6'd1;
 
       // fields are written only where the decode changes them
       if (f3_live) begin
@@ -1227,7 +1251,7 @@ module verifier_cluster
           fetch_addr[f3_thread] <= fd_pc[5:0];
       end
       if (|exec_pick)
-        executing[xp_thread] <= 1'b1;
+        executing <= executing | xp_one;
       if (xb_ahead) begin
         ahead[xb.thread]      <= 1'b1;
         ahead_line[xb.thread] <= 11'(need_line[xb.thread] + 11'd2);

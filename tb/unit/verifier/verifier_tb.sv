@@ -370,9 +370,9 @@ module verifier_tb;
       words += cases[i].words;
     $display("second pass: %0d cases, %0d steps, %0d words in %0d cycles, %0d reads", cases.size(), total_steps,
              words, cycle - first_cycle, reads);
-    $display("execute issues %0d, fetch issues %0d, thread cycles free %0d load %0d fetch %0d wait %0d execute %0d done %0d",
+    $display("execute issues %0d, fetch issues %0d, thread cycles free %0d load %0d fetch %0d execute %0d done %0d",
              exec_issues, fetch_issues, state_cycles[0], state_cycles[1], state_cycles[2], state_cycles[3],
-             state_cycles[4], state_cycles[5]);
+             state_cycles[4]);
     $display("per program: %.1f steps, %.1f words, %.1f cycles", real'(total_steps) / cases.size(),
              real'(words) / cases.size(), real'(cycle - first_cycle) / cases.size());
     if (errors == 0)

@@ -1,6 +1,6 @@
 BUILD ?= build
 PYTHON ?= python3
-JOBS ?= 8
+JOBS ?= 12
 VARIANTS := inline sensor
 SEEDS := 1 2 3 4
 
@@ -10,9 +10,11 @@ LINT_CFG := $(wildcard rtl/lint*.vlt)
 
 .PHONY: test lint pytest unit tb synth pack mutants release pnr model clean
 
+UNITS := $(notdir $(wildcard tb/unit/*))
+
 # the CI entry point
 test:
-	$(MAKE) -j$(JOBS) lint pytest unit tb synth-inline synth-sensor
+	$(MAKE) -j$(JOBS) lint pytest $(addprefix unit-,$(UNITS)) tb-inline tb-sensor tb-selftest synth-inline synth-sensor
 	$(MAKE) pack mutants
 	@echo "all checks passed"
 
@@ -27,12 +29,18 @@ lint:
 pytest:
 	$(PYTHON) -m pytest -q tests
 
-unit:
-	@set -e; for script in tb/unit/*/run.sh; do echo "== $$script"; sh $$script; done
+unit: $(addprefix unit-,$(UNITS))
 
-tb:
-	$(PYTHON) tb/run_top.py --config short --variant inline
-	$(PYTHON) tb/run_top.py --config short --variant sensor
+unit-%:
+	sh tb/unit/$*/run.sh
+
+tb: tb-inline tb-sensor tb-selftest
+
+tb-inline tb-sensor:
+	$(PYTHON) tb/run_top.py short --variant $(@:tb-%=%)
+
+tb-selftest:
+	$(PYTHON) tb/run_top.py selftest
 
 synth: synth-inline synth-sensor
 
@@ -53,8 +61,7 @@ pnr:
 	$(PYTHON) syn/report.py --runs $(BUILD)/pnr --synth $(BUILD)/synth
 
 release: synth pnr
-	$(PYTHON) tb/run_top.py --config full --variant inline
-	$(PYTHON) tb/run_top.py --config full --variant sensor
+	$(PYTHON) tb/run_top.py full --variant both
 
 model:
 	sh formal/run.sh $(BUILD)/formal

@@ -724,14 +724,13 @@ module parser
   assign start_now = bstate == B_START && free_ok && (head_valid || end_valid);
   assign bcount_next = start_now ? 11'd0 : bcount + 11'(pop);
 
-  // both outcomes of this cycle's pop are compared in parallel
+  // both outcomes of this cycle's pop are compared in parallel, bcount_one kept as a register
   logic [10:0] bcount_one;
   logic        split_here;
   logic        split_one;
   logic        end_here;
   logic        end_one;
 
-  assign bcount_one = bcount + 1'b1;
   assign split_here = bcount == split_head.hdr_len;
   assign split_one  = bcount_one == split_head.hdr_len;
   assign end_here   = bcount == end_head.frame_len;
@@ -833,6 +832,7 @@ module parser
       bstate         <= B_START;
       header_inspect <= 1'b0;
       bcount         <= '0;
+      bcount_one     <= 11'd1;
       lane           <= '0;
       line_data      <= '0;
       next_line      <= '0;
@@ -860,7 +860,8 @@ module parser
     end else begin
       if (ins_ready)                ins_valid  <= 1'b0;
       if (desc_valid && desc_ready) desc_valid <= 1'b0;
-      bcount <= bcount_next;
+      bcount     <= bcount_next;
+      bcount_one <= bcount_next + 1'b1;
 
       // line assembly
       if (pop) begin

@@ -861,7 +861,7 @@ module parser
       if (ins_ready)                ins_valid  <= 1'b0;
       if (desc_valid && desc_ready) desc_valid <= 1'b0;
       bcount     <= bcount_next;
-      bcount_one <= bcount_next + 1'b1;
+      bcount_one <= start_now ? 11'd1 : bcount_one + 11'(pop);
 
       // line assembly
       if (pop) begin

@@ -201,7 +201,7 @@ module verifier_cluster
 
   // memories: program slots, records, pattern of the current content,
   // line pairs, tuples and backtrack stacks
-  logic [35:0]  program_ram [T * SLOT_WORDS];
+  (* no_rw_check *) logic [35:0] program_ram [T * SLOT_WORDS];
   fetch_t       fetch_ram [T];
   exec_t        exec_ram [T];
   byte_t        byte_ram [T];
@@ -214,7 +214,7 @@ module verifier_cluster
   logic [31:0]  pattern_ram2 [T * 4];
   logic [31:0]  pattern_ram3 [T * 4];
   logic [127:0] line_ram [T * 2];
-  logic [30:0]  stack_ram [T * 32];
+  (* no_rw_check *) logic [30:0] stack_ram [T * 32];
 
   // line slots, slot s holds a line whose number has bit 0 equal to s
   logic [T-1:0][1:0]       slot_ok, slot_pend;

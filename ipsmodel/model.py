@@ -277,10 +277,13 @@ class Model:
         self.advance_egress(port)
         queue = self.blocks_expected[port]
         seen = self.blocks_seen[port]
-        if (seen >= len(queue) or queue[seen].frame_no != frame_no) and self.excluded_number(port, frame_no):
-            frame = next(f for f in self.excluded_frames[port] if f.frame_no == frame_no)
-            self.table.block(port, frame.tuple)
-            return
+        if seen >= len(queue) or queue[seen].frame_no != frame_no:
+            # numbers restart after a reset, so only a disturbed TCP frame can own the block
+            disturbed = [f for f in self.excluded_frames[port]
+                         if f.frame_no == frame_no and f.tcp and f.tuple is not None]
+            if disturbed:
+                self.table.block(port, disturbed[-1].tuple)
+                return
         if seen >= len(queue):
             self.error(f"log line {line_number}: port {port} block of frame {frame_no} added")
             return

@@ -82,6 +82,9 @@ module egress_export
   alert_t  held_alert;
   logic    alert_busy;
   logic    alert_check;
+  logic    alert_decide;
+  logic    alert_hit;
+  logic [10:0] alert_len;
   logic    alert_found;
   record_t records [1 << RECORDS_LOG2];
   logic [RECORDS_LOG2-1:0] record_wr;
@@ -91,18 +94,24 @@ module egress_export
   logic    record_pop;
 
   assign alert_ready  = !alert_busy;
-  assign alert_lookup = alert_busy && !alert_check && !capture_lookup;
-  assign alert_found  = alert_check && info_read.valid && info_read.tag == held_alert.frame_no[15:7];
+  assign alert_lookup = alert_busy && !alert_check && !alert_decide && !capture_lookup;
+  assign alert_found  = alert_decide && alert_hit;
   assign record_push  = alert_found && !record_count[RECORDS_LOG2];
 
   // an alert can overtake its frame's announcement, so a miss is looked up again
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      alert_busy  <= 1'b0;
-      alert_check <= 1'b0;
-      held_alert  <= '0;
+      alert_busy   <= 1'b0;
+      alert_check  <= 1'b0;
+      alert_decide <= 1'b0;
+      alert_hit    <= 1'b0;
+      alert_len    <= '0;
+      held_alert   <= '0;
     end else begin
-      alert_check <= alert_lookup;
+      alert_check  <= alert_lookup;
+      alert_decide <= alert_check;
+      alert_hit    <= info_read.valid && info_read.tag == held_alert.frame_no[15:7];
+      alert_len    <= info_read.len;
       if (alert_valid && alert_ready) begin
         alert_busy <= 1'b1;
         held_alert <= alert;
@@ -116,7 +125,7 @@ module egress_export
       records[record_wr] <= '{port: held_alert.port, frame_no: held_alert.frame_no,
                               sid: held_alert.sid,
                               flags: {1'b0, held_alert.incomplete, held_alert.drop},
-                              len: info_read.len};
+                              len: alert_len};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -137,6 +146,7 @@ module egress_export
   logic [15:0]          packets;
   logic                 fifo_read;
   logic                 fifo_end_read;
+  logic                 end_taken;
   logic                 out_valid;
   logic                 out_take;
   logic [8:0]           out_byte;
@@ -170,17 +180,18 @@ module egress_export
         if (fifo_write) fifo_wr <= fifo_wr + 1'b1;
         if (fifo_read)  fifo_rd <= fifo_rd + 1'b1;
         fifo_level <= fifo_level + (FIFO_LOG2+1)'(fifo_write) - (FIFO_LOG2+1)'(fifo_read);
-        packets    <= packets + 16'(fifo_write && fifo_byte[8]) - 16'(fifo_end_read);
+        packets    <= packets + 16'(fifo_write && fifo_byte[8]) - 16'(end_taken);
       end
 
     // capture of flagged frames
-    typedef enum logic [2:0] {C_IDLE, C_LOOKUP, C_CHECK, C_HEADER, C_JOBS, C_BYTES, C_PASS} capture_e;
+    typedef enum logic [2:0] {C_IDLE, C_LOOKUP, C_LOAD, C_CHECK, C_HEADER, C_JOBS, C_BYTES, C_PASS} capture_e;
 
     capture_e    state;
     verdict_t    held;
     logic [10:0] frame_start;
     logic [10:0] frame_len;
     logic [10:0] frame_hdr;
+    logic        frame_known;
     logic        exported;
     logic [2:0]  header_index;
     logic [2:0]  header_last;
@@ -198,7 +209,7 @@ module egress_export
     assign header_lines  = 7'((frame_hdr + 11'd15) >> 4);
     assign payload_bytes = frame_len - frame_hdr;
     assign payload_lines = 7'((payload_bytes + 11'd15) >> 4);
-    assign frame_need    = 13'(info_read.len) + 13'd10;
+    assign frame_need    = 13'(frame_len) + 13'd10;
 
     // verdicts without alerts pass while a flagged frame is being read
     assign capture_lookup = state == C_LOOKUP;
@@ -248,6 +259,7 @@ module egress_export
         frame_start    <= '0;
         frame_len      <= '0;
         frame_hdr      <= '0;
+        frame_known    <= 1'b0;
         exported       <= 1'b0;
         header_index   <= '0;
         header_last    <= '0;
@@ -263,13 +275,17 @@ module egress_export
               state <= C_LOOKUP;
             end
           C_LOOKUP:
-            state <= C_CHECK;
+            state <= C_LOAD;
+          C_LOAD: begin
+            frame_start <= info_read.start;
+            frame_len   <= info_read.len;
+            frame_hdr   <= info_read.hdr;
+            frame_known <= info_read.valid && info_read.tag == held.frame_no[15:7];
+            state       <= C_CHECK;
+          end
           C_CHECK: begin
-            frame_start  <= info_read.start;
-            frame_len    <= info_read.len;
-            frame_hdr    <= info_read.hdr;
             header_index <= '0;
-            if (info_read.valid && info_read.tag == held.frame_no[15:7] && 13'(fifo_free) >= frame_need) begin
+            if (frame_known && 13'(fifo_free) >= frame_need) begin
               exported    <= 1'b1;
               header_last <= 3'd5;
               state       <= C_HEADER;
@@ -371,13 +387,18 @@ module egress_export
       export_state <= X_IDLE;
       record_byte  <= '0;
       out_valid    <= 1'b0;
+      end_taken    <= 1'b0;
     end else begin
+      // the packet count drops a cycle late, which keeps the block output off
+      // the counter, and the idle test allows for it
+      end_taken <= fifo_end_read;
+
       case (export_state)
         X_IDLE:
           if (record_count != '0) begin
             export_state <= X_RECORD;
             record_byte  <= '0;
-          end else if (packets != '0) begin
+          end else if (packets != 16'(end_taken)) begin
             export_state <= X_FRAME;
           end
         X_RECORD:

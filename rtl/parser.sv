@@ -459,6 +459,13 @@ module parser
   // a request waits a cycle after the previous one is taken, to keep fl_req_ready off the wide enables
   assign req_free     = !fl_req_valid;
   assign shift_target = wb_full && wb_has_lookup ? wb_kept : pay_kept;
+  // the merged tail length is registered; both terms settle at least a cycle before a resolve
+  logic [4:0] merged_len;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) merged_len <= '0;
+    else             merged_len <= min16(11'(rsp_tail_len) + wb_count);
+
   // resolve_ready lags a cycle; wb_full and rsp_got clear at a resolve and cannot refill in two cycles
   logic resolve_ready;
 
@@ -525,7 +532,7 @@ module parser
       end else if (rsp_d_zero) begin
         wb_blocked  = rsp_blocked;
         wb_new_tail = rsp_shift | wb_tail;
-        wb_new_len  = min16(11'(rsp_tail_len) + wb_count);
+        wb_new_len  = merged_len;
         if (wb_count == '0) wb_op = FLOW_RELEASE;
       end else if (rsp_d_ahead) begin
         wb_blocked = rsp_blocked;
@@ -713,13 +720,18 @@ module parser
   logic        fresh_next;
   logic [10:0] bcount_next;
   logic        ins_free;
+  logic        ins_full;
+  logic        ins_push;
+  logic [20:0] ins_entry;
+  logic [20:0] ins_head;
+  logic        close_pending;
   logic        close_ok;
   logic        close_now;
   logic        start_now;
 
-  assign ins_free  = !ins_valid || ins_ready;
+  assign ins_free  = !ins_full;
   // a frame closes only once its last line is written, so no reader finds a stale line
-  assign close_ok  = ins_free && !(ins_valid && ins_close) && !desc_valid && !wr_req;
+  assign close_ok  = ins_free && !close_pending && !desc_valid && !wr_req;
   assign close_now = bstate == B_CLOSE && close_ok;
   assign start_now = bstate == B_START && free_ok && (head_valid || end_valid);
   assign bcount_next = start_now ? 11'd0 : bcount + 11'(pop);
@@ -851,14 +863,9 @@ module parser
       pay_left       <= '0;
       pay_more       <= 1'b0;
       pay_pos        <= '0;
-      ins_valid      <= 1'b0;
-      ins_byte       <= '0;
-      ins_pos        <= '0;
-      ins_close      <= 1'b0;
       ins_desc       <= '0;
       desc_valid     <= 1'b0;
     end else begin
-      if (ins_ready)                ins_valid  <= 1'b0;
       if (desc_valid && desc_ready) desc_valid <= 1'b0;
       bcount     <= bcount_next;
       bcount_one <= start_now ? 11'd1 : bcount_one + 11'(pop);
@@ -877,10 +884,6 @@ module parser
 
       // payload bytes to the matcher
       if (bstate == B_PAYLOAD && pop && pay_more) begin
-        ins_valid <= 1'b1;
-        ins_close <= 1'b0;
-        ins_byte  <= head_byte;
-        ins_pos   <= {1'b0, pay_pos};
         pay_pos   <= pay_pos + 1'b1;
         pay_left  <= pay_left - 1'b1;
         pay_more  <= pay_left != 11'd1;
@@ -930,10 +933,6 @@ module parser
 
         B_PREFIX_STREAM:
           if (ins_free) begin
-            ins_valid <= 1'b1;
-            ins_close <= 1'b0;
-            ins_byte  <= result_head.tail[8*pfx_index +: 8];
-            ins_pos   <= {8'hFF, pfx_index};
             pfx_index <= pfx_index + 1'b1;
             if (pfx_index == 4'd15) bstate <= B_PAYLOAD;
           end
@@ -952,11 +951,9 @@ module parser
 
         // the descriptor loads while the previous one is gone, which keeps ins_ready off its enables
         B_CLOSE: begin
-          if (!desc_valid && !(ins_valid && ins_close)) ins_desc <= close_desc;
+          if (!desc_valid && !close_pending) ins_desc <= close_desc;
           if (close_ok) begin
             bstate     <= B_START;
-            ins_valid  <= 1'b1;
-            ins_close  <= 1'b1;
             desc_valid <= 1'b1;
           end
         end
@@ -973,6 +970,35 @@ module parser
     end
 
   assign desc = ins_desc;
+
+  // the matcher stream leaves through two entries, so ins_ready reaches no decision here
+
+  always_comb begin
+    ins_push  = 1'b0;
+    ins_entry = '0;
+    if (bstate == B_PAYLOAD && pop && pay_more) begin
+      ins_push  = 1'b1;
+      ins_entry = {1'b0, 1'b0, pay_pos, head_byte};
+    end else if (bstate == B_PREFIX_STREAM && ins_free) begin
+      ins_push  = 1'b1;
+      ins_entry = {1'b0, 8'hFF, pfx_index, result_head.tail[8*pfx_index +: 8]};
+    end else if (close_now) begin
+      ins_push  = 1'b1;
+      ins_entry = {1'b1, 20'd0};
+    end
+  end
+
+  parser_queue #(.WIDTH(21)) u_ins_queue (
+    .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0),
+    .push(ins_push), .push_data(ins_entry),
+    .pop(ins_valid && ins_ready), .head(ins_head), .not_empty(ins_valid), .full(ins_full));
+
+  assign {ins_close, ins_pos, ins_byte} = ins_head;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)                            close_pending <= 1'b0;
+    else if (close_now)                         close_pending <= 1'b1;
+    else if (ins_valid && ins_ready && ins_close) close_pending <= 1'b0;
 
   // counters
 

@@ -61,6 +61,8 @@ module verifier_cluster
     logic [1:0]         chunk;
     logic [31:0]        var0;
     logic [31:0]        var1;
+    logic [12:0]        small0;
+    logic [12:0]        small1;
     logic [12:0]        steps;
     logic [31:0]        acc;
     logic [3:0]         digit;
@@ -85,8 +87,8 @@ module verifier_cluster
     exec_t              x;
     byte_t              b;
     logic signed [12:0] cursor;
-    logic signed [15:0] offset;
-    logic signed [15:0] bound;
+    logic signed [17:0] offset;
+    logic signed [17:0] bound;
     logic               bounded;
     logic [10:0]        line_base;
     frame_t             c;
@@ -595,16 +597,6 @@ module verifier_cluster
       sid_ram[copy_thread] <= {copy_word[31], copy_word[23:0]};
   end
 
-  function automatic logic signed [15:0] saturate(input logic [31:0] value);
-    return value > 32'd4095 ? 16'sd4095 : 16'(value);
-  endfunction
-
-  function automatic logic signed [15:0] clamp(input logic [15:0] value);
-    logic signed [15:0] v;
-    v = signed'(value);
-    return v > 16'sd4095 ? 16'sd4095 : (v < -16'sd4096 ? -16'sd4096 : v);
-  endfunction
-
   // execute stage a: pick a thread whose lines are present
   logic [T-1:0] exec_want, exec_ready, exec_pick;
   logic [T-1:0] exec_after, xp_one, xa_one;
@@ -664,14 +656,14 @@ module verifier_cluster
     f = fetch_ram[xa_thread];
     xb.f      <= f;
 
-    // positions past 4095 lie outside every frame, so wide values saturate
+    // variables enter saturated at 4095, past every frame
     if (f.op == OP_CONTV) begin
-      xb.offset  <= f.ins[22] ? saturate(f.ins[21] ? x.var1 : x.var0) : clamp(f.val[31:16]);
-      xb.bound   <= f.ins[20] ? saturate(f.ins[19] ? x.var1 : x.var0) : saturate(32'(f.val[15:0]));
+      xb.offset  <= f.ins[22] ? 18'(f.ins[21] ? x.small1 : x.small0) : 18'(signed'(f.val[31:16]));
+      xb.bound   <= f.ins[20] ? 18'(f.ins[19] ? x.small1 : x.small0) : 18'(f.val[15:0]);
       xb.bounded <= f.ins[20] || f.val[15:0] != 0;
     end else begin
-      xb.offset  <= 16'(signed'(f.ins[22:11]));
-      xb.bound   <= 16'(f.ins[10:0]);
+      xb.offset  <= 18'(signed'(f.ins[22:11]));
+      xb.bound   <= 18'(f.ins[10:0]);
       xb.bounded <= f.ins[10:0] != 0;
     end
     xb.x      <= x;
@@ -690,14 +682,14 @@ module verifier_cluster
 
   // execute stage b: align, first arithmetic
   logic [135:0]       xc_window;
-  logic signed [15:0] xc_start, xc_end;
+  logic signed [17:0] xc_start, xc_end;
   logic               xc_bounded;
   logic signed [12:0] xc_fast;
   logic signed [13:0] xc_room;
   logic [31:0]        xc_shifted;
 
   always_ff @(posedge verify_clk) begin
-    logic signed [15:0] base;
+    logic signed [17:0] base;
     logic [31:0]        ins;
 
     ins = xb.f.ins;
@@ -706,7 +698,7 @@ module verifier_cluster
     xc_pattern <= {pattern_ram3[{xb.thread, xb.x.chunk}], pattern_ram2[{xb.thread, xb.x.chunk}],
                    pattern_ram1[{xb.thread, xb.x.chunk}], pattern_ram0[{xb.thread, xb.x.chunk}]};
 
-    base = ins[31] ? 16'(xb.cursor) : 16'sd0;
+    base = ins[31] ? 18'(xb.cursor) : 18'sd0;
     xc_bounded <= xb.bounded;
     xc_start <= base + xb.offset;
     xc_end   <= base + xb.offset + xb.bound;
@@ -731,6 +723,7 @@ module verifier_cluster
   logic               xd_digit_ok;
   logic signed [12:0] xd_start, xd_end;
   logic [31:0]        xd_rounded;
+  logic [12:0]        xd_small;
   logic signed [19:0] xd_jump;
   logic signed [19:0] xd_scaled;
   logic [5:0]         xd_next_bytes;
@@ -744,7 +737,7 @@ module verifier_cluster
     logic [7:0]         b [17];
     logic [7:0]         c;
     logic [6:0]         length, remain;
-    logic signed [15:0] low, payload, fast;
+    logic signed [17:0] low, payload, fast;
     logic signed [12:0] high;
     logic               start_low, start_fast, fast_low;
     logic [3:0]         value;
@@ -795,23 +788,23 @@ module verifier_cluster
     xd_digit_ok <= valid;
 
     // window of a content, clamped to the buffer, with the comparisons side by side
-    low     = -16'(signed'({1'b0, xc.c.pfx_len}));
-    payload = 16'(signed'({1'b0, xc.c.payload_len}));
-    fast    = 16'(xc_fast);
+    low     = -18'(signed'({1'b0, xc.c.pfx_len}));
+    payload = 18'(signed'({1'b0, xc.c.payload_len}));
+    fast    = 18'(xc_fast);
     start_low  = xc_start < low;
     start_fast = ins[29] && xc_start < fast;
     fast_low   = fast < low;
     if (!start_low && !start_fast)
-      xd_start <= xc_start > 16'sd2047 ? 13'sd2047 : 13'(xc_start);
+      xd_start <= xc_start > 18'sd2047 ? 13'sd2047 : 13'(xc_start);
     else if (!ins[29] || fast_low)
       xd_start <= 13'(low);
     else
       xd_start <= 13'(fast);
-    high     = 13'(xc_end - 16'(length));
+    high     = 13'(xc_end - 18'(length));
     if (!xc_bounded || xc_end >= payload)
-      xd_end <= 13'(payload - 16'(length));
+      xd_end <= 13'(payload - 18'(length));
     else
-      xd_end <= xc_end < -16'sd1024 ? -13'sd2048 : high;
+      xd_end <= xc_end < -18'sd1024 ? -13'sd2048 : high;
 
     // byte_extract and byte_jump value
     case (xc.f.op == OP_BJUMP ? {ins[23], 1'b0} : ins[23:22])
@@ -820,6 +813,7 @@ module verifier_cluster
       default: rounded = xc_shifted;
     endcase
     xd_rounded <= rounded;
+    xd_small   <= rounded > 32'd4095 ? 13'd4095 : rounded[12:0];
 
     // a jump past 65535 fails with any post_offset, so the value saturates
     xd_scaled <= rounded > 32'd65535 ? 20'sd65535 : 20'(rounded);
@@ -975,10 +969,13 @@ module verifier_cluster
         xw_state = S_FETCH;
         case (xd.f.op)
           OP_BEXT: begin
-            if (ins[21])
-              xw.var1 = xd_rounded;
-            else
-              xw.var0 = xd_rounded;
+            if (ins[21]) begin
+              xw.var1   = xd_rounded;
+              xw.small1 = xd_small;
+            end else begin
+              xw.var0   = xd_rounded;
+              xw.small0 = xd_small;
+            end
             xw_cursor = xd.b.bpos + 13'(ins[27:24]);
           end
           default: begin

@@ -60,8 +60,8 @@ def build(variant, jobs):
 
 def run_cases(variants, configs, jobs, wall_limit):
     data = os.path.join(BUILD, "data")
-    shutil.rmtree(data, ignore_errors=True)
-    os.makedirs(data)
+    os.makedirs(data, exist_ok=True)
+    points = []
     args = SimpleNamespace(plant=None, wall_limit=wall_limit, threads=1)
     failed = []
     for variant in variants:
@@ -72,15 +72,19 @@ def run_cases(variants, configs, jobs, wall_limit):
         for config in configs:
             for case in run_top.CONFIGS[config]:
                 label = f"{variant}-{case.name}"
+                kept = os.path.join(data, f"{label}.dat")
+                if os.path.isfile(kept):
+                    os.remove(kept)
                 if not run_top.run_case(case, variant, binary, args):
                     failed.append(label)
                 written = os.path.join(BUILD, "runs", label, "coverage.dat")
                 if os.path.isfile(written):
-                    shutil.copy(written, os.path.join(data, f"{label}.dat"))
+                    shutil.copy(written, kept)
+                    points.append(kept)
                 else:
                     log(f"FAIL {label}: no coverage.dat written")
                     failed.append(f"{label} coverage")
-    return sorted(glob(os.path.join(data, "*.dat"))), failed
+    return points, failed
 
 
 # line counts per rtl file from the lcov export of the merged data

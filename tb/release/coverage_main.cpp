@@ -8,7 +8,8 @@ int main(int argc, char** argv) {
     const std::unique_ptr<VerilatedContext> context{new VerilatedContext};
     context->commandArgs(argc, argv);
 
-    // $fatal ends the loop instead of exiting, so a failing run still writes its coverage
+    // $fatal ends the loop instead of exiting, so a failing run still writes its coverage.
+    // The statements after $fatal still run, so the result is the exit code and not the log.
     context->fatalOnError(false);
 
     const std::unique_ptr<Vtb_top> top{new Vtb_top{context.get(), "TOP"}};

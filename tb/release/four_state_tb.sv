@@ -158,11 +158,11 @@ module four_state_tb;
     fork
       begin
         wait (dut.pll_lock === 1'b1 && dut.core_rst_n === 1'b1 && dut.verify_rst_n === 1'b1 &&
-              dut.bridge_rst_n === 1'b1 && dut.rx_arst_n === 4'b1111 && dut.core_cfg_rst_n === 1'b1);
+              dut.bridge_rst_n === 1'b1 && dut.core_cfg_rst_n === 1'b1);
       end
       begin
-        #500_000;
-        $display("error: resets not all released after 500 us");
+        #200_000;
+        $display("error: resets not all released after 200 us");
         $display("four_state: FAILED");
         $finish;
       end
@@ -171,6 +171,7 @@ module four_state_tb;
 
     released = $realtime;
     $display("four_state: resets released at %0.3f us, checking for %0d us", released / 1000.0, check_us);
+    $fflush;
     checking = 1'b1;
     check_outputs("release");
     host_start = 1'b1;

@@ -53,6 +53,7 @@ def write_netlist(variant, synth, folder):
               f" read_json {os.path.join(synth, 'shell.json')}; {reads}"
               " hierarchy -top ips_top;"
               " chtype -map egress_path egress_path_gates; rename egress_path egress_path_gates;"
+              " rename ips_top ips_top_gates;"
               f" tee -q -o {os.path.join(folder, 'netlist_stat.txt')} stat;"
               f" write_verilog -noattr {netlist}")
     result, seconds = run(["yosys", "-q", "-p", script], folder, "netlist")
@@ -61,7 +62,7 @@ def write_netlist(variant, synth, folder):
         return None
     text = open(netlist).read()
     modules = re.findall(r"^module (\S+)\(", text, re.M)
-    missing = [u for u in ("flow_engine", "dispatcher", "egress_path_gates") if u not in modules]
+    missing = [u for u in ("ips_top_gates", "flow_engine", "dispatcher", "egress_path_gates") if u not in modules]
     if missing:
         log(f"FAIL {variant} netlist: no module {', '.join(missing)} in {netlist}")
         return None
@@ -69,24 +70,40 @@ def write_netlist(variant, synth, folder):
     return netlist
 
 
-def egress_shim(folder):
-    """The rtl port list of egress_path around its gates, so that the testbench sees typed ports."""
-    text = open(os.path.join(ROOT, "rtl", "egress_path.sv")).read()
-    start = text.index("module egress_path")
+def shim(module, folder, body):
+    """The rtl header of a module around its gates, so that the testbench sees typed ports."""
+    text = open(os.path.join(ROOT, "rtl", f"{module}.sv")).read()
+    start = text.index(f"module {module}")
     end = text.index("\n);", start) + 3
-    shim = os.path.join(folder, "egress_path_shim.sv")
-    with open(shim, "w") as handle:
-        handle.write(text[start:end] + "\n\n  egress_path_gates u_gates (.*);\n\nendmodule\n")
-    return shim
+    path = os.path.join(folder, f"{module}_shim.sv")
+    with open(path, "w") as handle:
+        handle.write(text[start:end] + "\n\n" + body + "\nendmodule\n")
+    return path
 
 
-def build(variant, netlist, shim, folder, jobs):
+def shims(variant, folder):
+    sensor = 1 if variant == "sensor" else 0
+    top = ("  ips_top_gates u_gates (.*);\n\n"
+           f"  initial if (SENSOR != 1'b{sensor}) $fatal(1, \"netlist of the {variant} variant, SENSOR %0d\", SENSOR);\n")
+    return [shim("ips_top", folder, top), shim("egress_path", folder, "  egress_path_gates u_gates (.*);\n")]
+
+
+# testbench taps one level down, inside the shim
+TAPS = {"TB_FLOW": "u_flow_engine", "TB_DISPATCH": "u_dispatcher", "TB_EGRESS": "u_egress_path",
+        "TB_CORE_CLK": "core_clk", "TB_VERIFY_CLK": "verify_clk", "TB_VERIFY_RST": "verify_rst_n",
+        "TB_BRIDGE_RST": "bridge_rst_n", "TB_RX_RST": "rx_arst_n",
+        # core_rst_n is merged into the datapath reset by synthesis and keeps no net of its own,
+        # so this tap is bound to the datapath reset, which the smoke case never forces
+        "TB_CORE_RST": "\\u_sram_ctrl.core_rst_n "}
+
+
+def build(variant, netlist, wrappers, folder, jobs):
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
     cells = os.path.join(datdir, "ecp5")
     models = [os.path.join(ROOT, "tb", "models", f"{m}.sv")
               for m in ("ecp5_ddr", "ecp5_pll", "rgmii_phy", "sram_nobl", "usb_host")]
     files = ([os.path.join(ROOT, "rtl", "ips_pkg.sv"), os.path.join(ROOT, "tb", "top", "tb_pkg.sv"),
-              os.path.join(cells, "cells_sim.v"), os.path.join(datdir, "simcells.v"), netlist, shim] + models
+              os.path.join(cells, "cells_sim.v"), os.path.join(datdir, "simcells.v"), netlist] + wrappers + models
              + [os.path.join(ROOT, "tb", "top", "tb_top.sv")])
     sim = os.path.join(folder, "sim")
     shutil.rmtree(sim, ignore_errors=True)
@@ -94,9 +111,10 @@ def build(variant, netlist, shim, folder, jobs):
     options = ["--binary", "--timing", "--timescale", "1ns/1fs", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "tb_top", f"-GSENSOR={1 if variant == 'sensor' else 0}", "-o", "tb_top",
                f"-I{cells}", "-j", str(jobs), "-Mdir", sim,
-               # core_rst_n is merged into the datapath reset by synthesis and keeps no net of its
-               # own, so the tap is bound to the datapath reset, which the smoke case never forces
-               "-DTB_CORE_RST=dut.\\u_sram_ctrl.core_rst_n "]
+               # the default groups the output into one file per job, about 180 MB of C++ each for
+               # this netlist, so files are compiled one by one and at lower optimization
+               "--output-groups", "0", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0"]
+    options += [f"-D{name}=dut.u_gates.{path}" for name, path in TAPS.items()]
     result, seconds = run(["verilator"] + options + files, folder, "verilator")
     binary = os.path.join(sim, "tb_top")
     if result.returncode != 0 or not os.path.isfile(binary):
@@ -135,7 +153,7 @@ def main():
 
         synth = args.synth or synthesize(variant, folder)
         netlist = synth and write_netlist(variant, synth, folder)
-        binary = netlist and build(variant, netlist, egress_shim(folder), folder, args.jobs)
+        binary = netlist and build(variant, netlist, shims(variant, folder), folder, args.jobs)
         run_top.BUILD = BUILD
         case.name = "smoke-netlist"
         if not binary or not run_top.run_case(case, variant, binary, options):

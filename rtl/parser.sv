@@ -981,7 +981,7 @@ module parser
       ins_entry = {1'b0, 1'b0, pay_pos, head_byte};
     end else if (bstate == B_PREFIX_STREAM && ins_free) begin
       ins_push  = 1'b1;
-      ins_entry = {1'b0, 8'hFF, pfx_index, result_head.tail[8*pfx_index +: 8]};
+      ins_entry = {1'b0, 8'hFF, pfx_index, prefix_line[8*pfx_index +: 8]};
     end else if (close_now) begin
       ins_push  = 1'b1;
       ins_entry = {1'b1, 20'd0};

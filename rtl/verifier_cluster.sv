@@ -282,6 +282,12 @@ module verifier_cluster
     logic [10:0] position_base;
     logic signed [12:0] pop_pos;
     logic signed [13:0] pop_room;
+    logic        word_first;
+    logic        word_last;
+    logic        stack_empty;
+    logic [4:0]  left_next;
+    logic [6:0]  pc_next;
+    logic [5:0]  depth_next;
     logic        resume_empty;
     logic        live;
   } decode_t;
@@ -416,6 +422,13 @@ module verifier_cluster
     f2_pre.position_end    = base + offset + 13'(signed'({1'b0, ins[27:24]}));
     f2_pre.position_payload = 13'(signed'({2'b0, payload_bytes}));
     f2_pre.position_base   = pfx_line[t];
+    // thread counters as the decode will find them, fixed while the word is in flight
+    f2_pre.word_first  = left[t] == 0;
+    f2_pre.word_last   = left[t] == 1;
+    f2_pre.stack_empty = depth[t] == 0;
+    f2_pre.left_next   = left[t] - 5'd1;
+    f2_pre.pc_next     = pc[t] + 7'd1;
+    f2_pre.depth_next  = depth[t] - 6'd1;
     f2_pre.pop_pos  = 13'(signed'(f2_entry[24:12])) + 13'sd1;
     f2_pre.pop_room = 14'(signed'(f2_entry[11:0])) - 14'(signed'(f2_entry[24:12])) - 14'sd1;
     f2_pre.resume_empty = room[t] < 14'sd0;
@@ -466,10 +479,10 @@ module verifier_cluster
     position_line   = line_of(f3_pre.position_base, f3_pre.position.bpos[12:4]);
     fd_state = S_FETCH;
     fd_outcome = OUT_NOMATCH;
-    fd_pc = pc[t] + 7'd1;
-    fd_left = left[t];
+    fd_pc = f3_pre.pc_next;
+    fd_left = '0;
     fd_pop = 1'b0;
-    fd_depth = depth[t];
+    fd_depth = f3_pre.depth_next;
     fd_pos = pos[t];
     fd_limit = limit[t];
     fd_xop = X_WINDOW;
@@ -488,14 +501,14 @@ module verifier_cluster
     if (f3_pop) begin
       // return to the content on top of the stack and resume after its match
       fd_pop    = 1'b0;
-      fd_depth  = depth[t] - 6'd1;
+      fd_depth  = f3_pre.depth_next;
       fd_pc     = 7'(f3_entry[17:12]);
       fd_pos    = f3_pre.pop_pos;
       fd_limit  = 13'(signed'(f3_entry[11:0]));
     end else if (f3_end) begin
       fd_state   = S_DONE;
       fd_outcome = OUT_MATCH;
-    end else if (left[t] == 0) begin
+    end else if (f3_pre.word_first) begin
       // instruction word
       fd.op    = opcode;
       fd.ins   = w;
@@ -527,7 +540,7 @@ module verifier_cluster
       endcase
     end else begin
       // data word of the instruction in the record
-      fd_left  = left[t] - 5'd1;
+      fd_left  = f3_pre.left_next;
       fd.count = r.count + 5'd1;
       index    = r.op == OP_CONTV ? r.count - 5'd1 : r.count;
       case (r.op)
@@ -550,7 +563,7 @@ module verifier_cluster
               fd.second = fd_pattern[15:8];
             end
           end
-          if (left[t] == 1) begin
+          if (f3_pre.word_last) begin
             fd_state   = S_EXEC;
             fd_xop     = resume[t] ? X_SEARCH : X_WINDOW;
             fd_need    = resume_line[t];
@@ -558,9 +571,9 @@ module verifier_cluster
             fd_xpos    = pos[t];
             fd_xspan   = r.ins[28:23] != 0 ? resume_span[t][1] : resume_span[t][0];
             if (resume[t] && f3_pre.resume_empty) begin
-              fd_state   = depth[t] == 0 ? S_DONE : S_FETCH;
+              fd_state   = f3_pre.stack_empty ? S_DONE : S_FETCH;
               fd_outcome = OUT_NOMATCH;
-              fd_pop     = depth[t] != 0;
+              fd_pop     = !f3_pre.stack_empty;
             end
           end
         end

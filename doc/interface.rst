@@ -509,7 +509,10 @@ FCS included, is a length error. The parser counts every frame as
 inspected or uninspected and counts bad frames also in ``bad_frames``; the
 payload of a segment ends at the IPv4 total length or at the last byte,
 whichever comes first. ``hit_overflows`` of a port is counted by its
-matcher. ``dropped`` of an egress port includes bad frames.
+matcher. ``dropped`` of an egress port includes bad frames. A receive domain
+stays in reset until its clock has run for 1 ms, after power-on as after a
+lost clock, and frames that arrive meanwhile are lost without a count, so
+the host waits for ``STATUS.rx_running`` before it sends traffic to a port.
 
 =========  ===============  ====  ============================================
 Address    Name             Type  Contents
@@ -520,7 +523,9 @@ Address    Name             Type  Contents
 0x0008     STATUS           R     0 quiescent, 1 pll_lock, 2 heartbeat
                                   (an edge within the last 100 us),
                                   3 flow_clear_busy, 7:4 rx_clock_alive,
-                                  8 table_error, 9 command_error (sticky)
+                                  8 table_error, 9 command_error (sticky),
+                                  13:10 rx_running (receive domain out of
+                                  reset)
 0x000C     SCRATCH          RW
 0x0010     FLOW_CLEAR       W     1 starts a clear of the flow table
 0x0014     GUARD_LIMIT      RW    ``core_clk`` cycles, reset 5,625 (45 us)

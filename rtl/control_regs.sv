@@ -37,6 +37,7 @@ module control_regs
   input  logic          heartbeat,
   input  logic          flow_clear_busy,
   input  logic [3:0]    rx_clock_alive,
+  input  logic [3:0]    rx_running,
 
   // table writes
   output logic          m_tbl_we,
@@ -115,6 +116,7 @@ module control_regs
   logic       beat_s;
   logic       beat_q;
   logic [3:0] rx_alive_s;
+  logic [3:0] rx_running_s;
   logic [13:0] beat_age;
   logic       beat_running;
 
@@ -122,6 +124,8 @@ module control_regs
   cdc_sync u_beat_sync (.clk(core_clk), .rst_n(core_cfg_rst_n), .d(heartbeat), .q(beat_s));
   cdc_sync #(.WIDTH(4)) u_alive_sync (
     .clk(core_clk), .rst_n(core_cfg_rst_n), .d(rx_clock_alive), .q(rx_alive_s));
+  cdc_sync #(.WIDTH(4)) u_running_sync (
+    .clk(core_clk), .rst_n(core_cfg_rst_n), .d(rx_running), .q(rx_running_s));
 
   // running means a heartbeat edge in the last 100 us
   always_ff @(posedge core_clk or negedge core_cfg_rst_n)
@@ -188,8 +192,8 @@ module control_regs
   logic        command_error_seen;
 
   assign control = {24'd0, port_enable, 1'b0, heartbeat_enable, overload_drop, inspect_enable};
-  assign status  = {22'd0, command_error_seen, table_error, rx_alive_s, flow_clear_busy,
-                    beat_running, pll_lock_s, quiescent};
+  assign status  = {18'd0, rx_running_s, command_error_seen, table_error, rx_alive_s,
+                    flow_clear_busy, beat_running, pll_lock_s, quiescent};
 
   always_comb begin
     rd_word  = '0;

@@ -259,6 +259,21 @@ module tb_top
     end
   endtask
 
+  // a receive domain leaves reset 1 ms after its clock starts, and frames before that are lost
+  task automatic wait_ports_running(input real limit_us);
+    logic [31:0] status;
+    real deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      read_reg(16'h0008, status);
+      if (status[13:10] == 4'hF) return;
+      if ($realtime > deadline) begin
+        fail($sformatf("receive domains not running, STATUS reads %08x", status));
+        return;
+      end
+      #10_000;
+    end
+  endtask
+
   logic [7:0] tables[$];
 
   task automatic load_tables();
@@ -737,6 +752,7 @@ module tb_top
     load_tables();
     expect_reg(16'h001C, 32'hFFFF_FFFF, 32'd0, "TABLE_ERRORS after loading");
     expect_reg(16'h0008, 32'h0000_0101, 32'h0000_0001, "STATUS after loading");
+    wait_ports_running(2000.0);
     if ($test$plusargs("wait_clear")) wait_clear_done(10_000.0);
     u_host.write_reg(16'h0004, CONTROL_INSPECT);
     expect_reg(16'h0004, 32'hFFFF_FFFF, CONTROL_INSPECT, "CONTROL");

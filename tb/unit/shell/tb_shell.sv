@@ -141,7 +141,7 @@ module tb_shell
     .tbl_valid, .tbl, .tbl_ready, .command_error,
     .inspect_enable, .overload_drop, .heartbeat_enable, .port_enable, .guard_limit,
     .flow_clear_start,
-    .quiescent, .pll_lock, .heartbeat, .flow_clear_busy, .rx_clock_alive,
+    .quiescent, .pll_lock, .heartbeat, .flow_clear_busy, .rx_clock_alive, .rx_running(rx_arst_n),
     .m_tbl_we, .m_tbl_sel, .m_tbl_addr, .m_tbl_data, .s_tbl_we, .s_tbl_addr, .s_tbl_data,
     .mac_counters, .parser_counters, .flow_counters, .egress_counters,
     .dispatch_counters, .arbiter_counters, .export_counters, .heartbeat_counters);

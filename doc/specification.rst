@@ -260,9 +260,10 @@ Rule tables may be written only while inspection is disabled. Clearing
 boundary, and the inline variant then forwards every frame uninspected and
 counts it. ``STATUS.quiescent`` is set once every port has passed its
 boundary and no inspected frame is outstanding in a matcher, the
-dispatcher, a cluster or egress. A table word written before that is
-discarded, counted in ``TABLE_ERRORS`` and flagged in
-``STATUS.table_error``.
+dispatcher, a cluster or egress. It then stays set until inspection is
+enabled again, because every later frame is uninspected. A table word
+written before that is discarded, counted in ``TABLE_ERRORS`` and flagged
+in ``STATUS.table_error``.
 
 Rule semantics
 --------------

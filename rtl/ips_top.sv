@@ -448,10 +448,13 @@ module ips_top
   cdc_sync u_egress_idle_sync (
     .clk(core_clk), .rst_n(core_dp_rst_n), .d(!inspected_pending), .q(egress_idle_s));
 
-  assign core_idle = !inspect_enable && boundary_passed == '1 && matcher_busy == '0 &&
-                     hit_level == '0 && fdesc_level == '0 && verify_idle_s && egress_idle_s;
+  assign core_idle = !inspect_enable && boundary_passed == '1 && ins_valid == '0 &&
+                     matcher_busy == '0 && hit_level == '0 && fdesc_level == '0 &&
+                     verify_idle_s && egress_idle_s;
 
-  // the verify_clk flags arrive two cycles late, so the status waits for 16 idle cycles
+  // the verify_clk flags arrive two cycles late, so the status waits for 16 idle cycles.
+  // once set it holds until inspection is enabled, because the matchers and the dispatcher
+  // still pass the closes of uninspected frames and would refuse table words between them
   always_ff @(posedge core_clk or negedge core_dp_rst_n)
     if (!core_dp_rst_n) begin
       quiet_cycles <= '0;
@@ -461,7 +464,7 @@ module ips_top
         quiet_cycles <= '0;
       else if (quiet_cycles != '1)
         quiet_cycles <= quiet_cycles + 1'b1;
-      quiescent <= core_idle && quiet_cycles == '1;
+      quiescent <= !inspect_enable && (quiescent || (core_idle && quiet_cycles == '1));
     end
 
   // stall watchdogs

@@ -21,6 +21,9 @@ module usb_host
   bit  txe_hold = 1'b0;
   bit  in_reset = 1'b0;
 
+  int  txe_run = 0;
+  bit  txe_busy;
+
   logic [7:0] down[$];
   logic [7:0] head;
   bit         drive;
@@ -86,10 +89,17 @@ module usb_host
       last_upstream = now_ps();
     end
 
+    // a slowed host raises TXE# in runs of 2 to 16 edges, as a bridge does whose buffer is full
+    if (txe_run == 0) begin
+      txe_busy = $urandom_range(99) < slow_percent;
+      txe_run  = $urandom_range(16, 2);
+    end
+    txe_run--;
+
     #(clock_to_out);
     usb_rxf_n = (down.size() == 0);
     head      = (down.size() != 0) ? down[0] : 8'd0;
-    usb_txe_n = txe_hold || ($urandom_range(99) < slow_percent);
+    usb_txe_n = txe_hold || (slow_percent != 0 && txe_busy);
   end
 
   // upstream packet parser

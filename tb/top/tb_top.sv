@@ -579,7 +579,7 @@ module tb_top
           else phy_ppm[a] = int'(b);
         end
         "slow": begin
-          if ($sscanf(line, "%f %s %d %f", at, name, a, b) != 4) fail("bad slow event");
+          if ($sscanf(line, "%f %s %f %d", at, name, b, a) != 4 || a > 100) fail("bad slow event");
           else fork
             begin
               u_host.slow_percent = a;

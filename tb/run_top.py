@@ -432,6 +432,7 @@ def run_case(case, variant, binary, args):
         command.append(f"+events={events}")
     if case.wait_clear:
         command.append("+wait_clear")
+    command += [f"+{p}" for p in args.plusarg]
 
     start = time.time()
     try:
@@ -536,6 +537,7 @@ def self_test(variant):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description="top-level testbench runs against the reference model")
     parser.add_argument("config", choices=sorted(CONFIGS) + ["selftest"])
     parser.add_argument("--variant", choices=("inline", "sensor", "both"), default="both")
@@ -546,7 +548,11 @@ def main():
                         help="files that replace the rtl or model files of the same name")
     parser.add_argument("--threads", type=int, default=1, help="simulation threads")
     parser.add_argument("--wall-limit", type=float, default=3600.0, help="seconds per simulation")
+    parser.add_argument("--work", default=BUILD, help="folder for simulators and runs")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="extra simulator plusarg without the +, such as wait_clear")
     args = parser.parse_args()
+    BUILD = os.path.abspath(args.work)
 
     cases = [c for c in CONFIGS.get(args.config, []) if not args.case or c.name in args.case]
     variants = ("inline", "sensor") if args.variant == "both" else (args.variant,)

@@ -663,14 +663,32 @@ module parser
   logic [7:0]   fetch_byte;
   logic [7:0]   staged_byte;
   logic [1:0]   head_slot;
+  logic [11:0] hold_fill;
+  logic        hold_avail;
+  logic        hold_single;
+  logic        hold_write;
 
-  assign fetch      = hold_wr != hold_fetch && head_count + 3'(fetched) + 3'(staged) < 3'd4;
+  assign fetch      = hold_avail && head_count + 3'(fetched) + 3'(staged) < 3'd4;
   assign head_valid = head_any;
   assign head_byte  = head_q[0];
   assign head_slot  = 2'(head_count - 3'(pop));
 
   always_ff @(posedge core_clk)
     if (fetch) fetch_byte <= hold_mem[hold_fetch[10:0]];
+
+  // the fill level is kept as a counter with registered flags, so the ram enable sees flops only
+  assign hold_write = take && !is_status;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      hold_fill   <= '0;
+      hold_avail  <= 1'b0;
+      hold_single <= 1'b0;
+    end else begin
+      hold_fill   <= hold_fill + 12'(hold_write) - 12'(fetch);
+      hold_avail  <= hold_write || (hold_avail && !(hold_single && fetch));
+      hold_single <= hold_fill + 12'(hold_write) - 12'(fetch) == 12'd1;
+    end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin

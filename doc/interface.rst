@@ -433,6 +433,12 @@ tuple           104
 tcp             1
 ==============  =====  ================================================
 
+Copy words reach a cluster four cycles after the store read. A start may
+reach a cluster before the last copy words of its previous program, so a
+cluster routes words by ``copy_thread``. In the sensor, clusters 8 and 9
+share the copy lanes of clusters 0 and 1, so their ``copy_word`` wires are
+the same and only ``copy_valid`` tells them apart.
+
 A result is ``{cluster, thread, port, frame_no, outcome[1:0], sid[23:0],
 drop}``, outcome 0 no match, 1 match, 2 incomplete (step budget), 3
 cancelled.
@@ -441,7 +447,9 @@ A verdict (``verify_clk`` to ``core_clk``) is ``{port, frame_no[15:0],
 drop, alerted, incomplete, guarded}``. An alert is ``{port, frame_no,
 sid, drop, incomplete}``. A cancel (``core_clk`` to ``verify_clk``) is
 ``{port, frame_no}``. The verdict of a cancelled frame carries ``guarded``
-and is the acknowledgement of the cancel.
+and is the acknowledgement of the cancel. Frame numbers are consecutive
+per port, and a verdict may reach egress up to 127 frames ahead of its
+descriptor.
 
 Host bridge
 -----------
@@ -476,7 +484,10 @@ Byte   Packet
 0xB3   frame not exported: port, frame_no[15:0]
 =====  ===========================================================
 
-Alert flags: bit 0 drop, bit 1 incomplete, bit 2 guarded.
+Alert flags: bit 0 drop, bit 1 incomplete (the frame's hit list
+overflowed), bit 2 guarded (zero, because an alert is exported as soon as
+its rule matches, before a guard can act). A frame made incomplete by the
+step budget or the guard shows in its verdict and the DISPATCH counters.
 
 Tables
 ~~~~~~

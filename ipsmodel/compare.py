@@ -61,8 +61,9 @@ def read_log(path):
 
 
 class Matcher:
-    # frame numbers repeat after a wrap or a reset, so a line goes to the frame of its
-    # number nearest to the last frame that a line of its port named
+    # frame numbers repeat after a wrap or a reset, and the device may report frames of one port
+    # slightly out of order, so the lines of a port go to the frames of their numbers that keep
+    # consecutive lines closest together over the whole sequence, not line by line
 
     def __init__(self, ports, wanted):
         self.table = defaultdict(list)
@@ -70,30 +71,52 @@ class Matcher:
             for frame in frames:
                 if wanted(frame):
                     self.table[(frame.port, frame.frame_no)].append(frame)
-        self.cursor = [0] * PORTS
 
-    def find(self, port, frame_no, taken=None):
-        frames = self.table.get((port, frame_no), [])
-        if taken is not None:
-            frames = [f for f in frames if id(f) not in taken]
-        if not frames:
-            return None
-        cursor = self.cursor[port]
-        frame = min(frames, key=lambda f: (abs(f.index - cursor), f.index))
-        self.cursor[port] = frame.index
-        return frame
+    def assign(self, lines, unique=False):
+        """the frame of each (port, frame_no) line, or None"""
+        chosen = [None] * len(lines)
+        for port in range(PORTS):
+            steps = [(k, self.table.get((port, frame_no), [])) for k, (line_port, frame_no) in enumerate(lines)
+                     if line_port == port]
+            steps = [(k, candidates) for k, candidates in steps if candidates]
+            cost = [0]
+            positions = [0]
+            pointers = []
+            for _, candidates in steps:
+                step_cost = []
+                step_pointers = []
+                for frame in candidates:
+                    best = min(range(len(cost)), key=lambda i: (cost[i] + abs(frame.index - positions[i]), i))
+                    step_cost.append(cost[best] + abs(frame.index - positions[best]))
+                    step_pointers.append(best)
+                cost = step_cost
+                positions = [frame.index for frame in candidates]
+                pointers.append(step_pointers)
+            if not steps:
+                continue
+            pick = min(range(len(cost)), key=lambda i: cost[i])
+            for number in range(len(steps) - 1, -1, -1):
+                k, candidates = steps[number]
+                chosen[k] = candidates[pick]
+                pick = pointers[number][pick]
+        if unique:
+            seen = set()
+            for k, frame in enumerate(chosen):
+                if frame is not None and id(frame) in seen:
+                    chosen[k] = None
+                elif frame is not None:
+                    seen.add(id(frame))
+        return chosen
 
 
 def assign_verdicts(device, ports, tally):
     matcher = Matcher(ports, lambda f: f.inspected)
-    taken = set()
     assigned = {}
-    for port, frame_no, verdict in device.verdicts:
-        frame = matcher.find(port, frame_no, taken)
+    frames = matcher.assign([(port, frame_no) for port, frame_no, _ in device.verdicts], unique=True)
+    for (port, frame_no, verdict), frame in zip(device.verdicts, frames):
         if frame is None:
             tally.fail("verdict", f"port {port} frame {frame_no}: verdict for no inspected frame")
             continue
-        taken.add(id(frame))
         assigned[(frame.port, frame.index)] = verdict
     return assigned
 
@@ -102,8 +125,8 @@ def assign_alerts(device, ports):
     matcher = Matcher(ports, lambda f: f.inspected)
     grouped = defaultdict(list)
     unmatched = []
-    for port, frame_no, sid, flags in device.alerts:
-        frame = matcher.find(port, frame_no)
+    frames = matcher.assign([(port, frame_no) for port, frame_no, _, _ in device.alerts])
+    for (port, frame_no, sid, flags), frame in zip(device.alerts, frames):
         if frame is None:
             unmatched.append((port, frame_no, sid, flags))
         else:
@@ -202,8 +225,8 @@ def compare_exports(model, outputs, device, tally):
     matcher = Matcher(model.ports, lambda f: f.inspected)
     not_exported = []
     matched = set()
-    for port, frame_no, data in device.exports:
-        frame = matcher.find(port, frame_no, matched)
+    frames = matcher.assign([(port, frame_no) for port, frame_no, _ in device.exports], unique=True)
+    for (port, frame_no, data), frame in zip(device.exports, frames):
         if frame is not None and frame.excluded:
             matched.add(id(frame))
             continue

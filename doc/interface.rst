@@ -489,6 +489,10 @@ overflowed), bit 2 guarded (zero, because an alert is exported as soon as
 its rule matches, before a guard can act). A frame made incomplete by the
 step budget or the guard shows in its verdict and the DISPATCH counters.
 
+An export packet is held in the bridge domain (2,048 bytes) until its last
+byte is in, and only whole packets go upstream. A datapath reset that cuts
+a packet short drops it, so the host never loses packet alignment.
+
 Tables
 ~~~~~~
 

@@ -373,7 +373,11 @@ module ips_top
     .busy(egress_busy), .progress(egress_progress), .inspected_pending,
     .egress_counters, .export_counters);
 
-  // upstream bytes into bridge_clk
+  // upstream bytes into bridge_clk, passed on in whole packets
+  logic       cross_valid;
+  logic [7:0] cross_data;
+  logic       cross_ready;
+  logic       cross_cut;
   logic       up_valid;
   logic [7:0] up_data;
   logic       up_ready;
@@ -384,11 +388,13 @@ module ips_top
     .wr_valid(exp_valid), .wr_data(exp_data), .wr_ready(exp_ready),
     .wr_in_reset(), .wr_level(),
     .rd_clk(bridge_clk), .rd_rst_n(bridge_rst_n),
-    .rd_valid(up_valid), .rd_data(up_data), .rd_ready(up_ready), .rd_in_reset());
+    .rd_valid(cross_valid), .rd_data(cross_data), .rd_ready(cross_ready),
+    .rd_in_reset(cross_cut));
 
   shell_export_framer u_export_framer (
     .clk(bridge_clk), .rst_n(bridge_rst_n),
-    .valid(up_valid), .data(up_data), .ready(up_ready), .last(up_last));
+    .in_valid(cross_valid), .in_data(cross_data), .in_ready(cross_ready), .in_cut(cross_cut),
+    .out_valid(up_valid), .out_data(up_data), .out_last(up_last), .out_ready(up_ready));
 
   // host bridge and registers
   logic         reg_req_valid;

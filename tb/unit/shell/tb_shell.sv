@@ -76,21 +76,32 @@ module tb_shell
   logic       exp_push = 1'b0;
   logic [7:0] exp_byte = '0;
   logic       exp_room;
+  logic       cross_valid;
+  logic [7:0] cross_data;
+  logic       cross_ready;
+  logic       cross_cut;
   logic       up_valid;
   logic [7:0] up_data;
   logic       up_ready;
   logic       up_last;
 
+  // a reset of the export side alone, and the planted framer that ignores it
+  logic export_rst_n = 1'b1;
+  bit   cut_hidden = 1'b0;
+
   cdc_fifo #(.WIDTH(8), .DEPTH_LOG2(5)) u_export_fifo (
-    .wr_clk(verify_clk), .wr_rst_n(verify_rst_n),
+    .wr_clk(verify_clk), .wr_rst_n(verify_rst_n && export_rst_n),
     .wr_valid(exp_push), .wr_data(exp_byte), .wr_ready(exp_room),
     .wr_in_reset(), .wr_level(),
     .rd_clk(usb_clk), .rd_rst_n(bridge_rst_n),
-    .rd_valid(up_valid), .rd_data(up_data), .rd_ready(up_ready), .rd_in_reset());
+    .rd_valid(cross_valid), .rd_data(cross_data), .rd_ready(cross_ready),
+    .rd_in_reset(cross_cut));
 
   shell_export_framer u_framer (
     .clk(usb_clk), .rst_n(bridge_rst_n),
-    .valid(up_valid), .data(up_data), .ready(up_ready), .last(up_last));
+    .in_valid(cross_valid), .in_data(cross_data), .in_ready(cross_ready),
+    .in_cut(cross_cut && !cut_hidden),
+    .out_valid(up_valid), .out_data(up_data), .out_last(up_last), .out_ready(up_ready));
 
   // bridge and registers
   logic         reg_req_valid;
@@ -346,6 +357,7 @@ module tb_shell
 
     // a register response waits for the export packet in progress, then goes first
     begin
+      bit         framed;
       logic [7:0] frame[$];
       logic [7:0] alert[$];
       int         first;
@@ -358,13 +370,17 @@ module tb_shell
         u_host.send('{8'h52, 8'h00, 8'h00});
         wait_us(2.0);
       end
+      // the framer passes a packet on only once it is whole, so the read waits for the frame
+      framed = 1'b0;
       fork
         begin
           export_packet(frame);
+          framed = 1'b1;
           export_packet(alert);
         end
       join_none
-      wait_us(2.0);
+      wait (framed);
+      wait_us(1.0);
       if (fault != "priority") u_host.send('{8'h52, 8'h00, 8'h00});
       wait_us(5.0);
       u_host.txe_hold = 1'b0;
@@ -378,6 +394,38 @@ module tb_shell
       check(u_host.frames == 1 && u_host.alerts == 1, "priority", "export packets not parsed");
       void'(u_host.response_data.pop_back());
       void'(u_host.response_status.pop_back());
+    end
+
+    // an export packet cut by a reset never reaches the host, and the next one is whole
+    begin
+      logic [7:0] frame[$];
+      logic [7:0] alert[$];
+      int         first;
+      int         alerts;
+      int         frames;
+      frame = '{8'hB2, 8'h03, 8'h21, 8'h00, 8'd120, 8'd0};
+      for (int i = 0; i < 120; i++) frame.push_back(8'(i));
+      alert = '{8'hB1, 8'h03, 8'h22, 8'h00, 8'h44, 8'h55, 8'h66, 8'h00, 8'h00, 8'h40, 8'h00};
+      cut_hidden = fault == "cut";
+      first  = upstream_kinds.size();
+      alerts = u_host.alerts;
+      frames = u_host.frames;
+      fork : cut_export
+        export_packet(frame);
+      join_none
+      wait_us(0.5);
+      disable cut_export;
+      exp_push     <= 1'b0;
+      export_rst_n <= 1'b0;
+      wait_us(1.0);
+      export_rst_n <= 1'b1;
+      wait_us(1.0);
+      export_packet(alert);
+      wait_us(10.0);
+      check(upstream_kinds.size() - first == 1 && upstream_kinds[first] == 8'hB1 &&
+            u_host.alerts == alerts + 1 && u_host.frames == frames && !u_host.packet_open(), "cut",
+            $sformatf("%0d packets, %0d alerts and %0d frames after a cut",
+                      upstream_kinds.size() - first, u_host.alerts - alerts, u_host.frames - frames));
     end
 
     // table words are refused until quiescent

@@ -146,9 +146,10 @@ core_clk datapath     The verify_clk datapath is reset with it, because every fr
                       flight has state in both. Frames in flight are lost and the payload
                       buffer is empty again. The flow engine clears its ownership table,
                       after the SRAM controller has finished the burst it started. The
-                      flow records stay. The MACs discard the frame whose bytes were
-                      refused until the next SFD and count it (rx_flushes). Counters of the
-                      two domains restart from zero.
+                      flow records stay, and a clear that the reset cut short starts
+                      again from the first bucket. The MACs discard the frame whose
+                      bytes were refused until the next SFD and count it (rx_flushes).
+                      Counters of the two domains restart from zero.
 verify_clk datapath   Resets the core_clk datapath with it, for the same reason, with the
                       same effects.
 bridge_clk            A host command in progress is lost and the bridge waits for the next

@@ -209,12 +209,32 @@ module ips_top
   logic              flow_progress;
   logic [11:0][31:0] flow_counters;
 
+  // a datapath reset cuts a clear short and leaves part of the table unswept, so a clear
+  // stays owed until the engine logs its end and is started again after the reset
+  logic clear_owed;
+  logic clear_issued;
+  logic clear_request;
+
+  assign clear_request = flow_clear_start || flow_clear_req || (clear_owed && !clear_issued);
+
+  always_ff @(posedge core_clk or negedge core_cfg_rst_n)
+    if (!core_cfg_rst_n)
+      clear_owed <= 1'b0;
+    else if (flow_clear_start || flow_clear_req)
+      clear_owed <= 1'b1;
+    else if (flow_log_valid && flow_log_entry.clear_end)
+      clear_owed <= 1'b0;
+
+  always_ff @(posedge core_clk or negedge core_dp_rst_n)
+    if (!core_dp_rst_n) clear_issued <= 1'b0;
+    else                clear_issued <= clear_issued || clear_request;
+
   flow_engine u_flow_engine (
     .core_clk, .core_rst_n(core_dp_rst_n),
     .req_valid(fl_req_valid), .req(fl_req), .req_ready(fl_req_ready),
     .rsp_valid(fl_rsp_valid), .rsp(fl_rsp),
     .blk_valid, .blk, .blk_port, .blk_ready,
-    .clear_start(flow_clear_start || flow_clear_req), .clear_busy(flow_clear_busy),
+    .clear_start(clear_request), .clear_busy(flow_clear_busy),
     .sc_cmd_valid, .sc_cmd_write, .sc_cmd_addr, .sc_cmd_len, .sc_cmd_ready, .sc_cmd_wdata,
     .sc_rd_valid, .sc_rd_data,
     .log_valid(flow_log_valid), .log_entry(flow_log_entry),

@@ -700,10 +700,15 @@ module verifier_cluster
   logic signed [12:0] xc_fast;
   logic signed [13:0] xc_room;
   logic [31:0]        xc_shifted;
+  logic [3:0]         xc_digit;
+  logic               xc_digit_ok;
 
   always_ff @(posedge verify_clk) begin
     logic signed [17:0] base;
     logic [31:0]        ins;
+    logic [7:0]         c;
+    logic [3:0]         value;
+    logic               valid;
 
     ins = xb.f.ins;
     xc <= xb;
@@ -718,6 +723,21 @@ module verifier_cluster
     xc_fast  <= 13'(signed'({2'b0, xb.c.hit_end})) - 13'(content_length(ins[28:23])) + 13'sd1;
     xc_room  <= xb.room;
     xc_shifted <= xb.x.acc << ins[20:16];
+
+    // a digit is read one byte per pass, from the line that holds its position
+    c = xb_lines[{1'b0, xb.xpos[3:0], 3'b000} +: 8];
+    value = '0;
+    valid = 1'b0;
+    case (ins[29:28])
+      2'd1: begin valid = c >= 8'h30 && c <= 8'h39; value = 4'(c - 8'h30); end
+      2'd3: begin valid = c >= 8'h30 && c <= 8'h37; value = 4'(c - 8'h30); end
+      default: begin
+        if (c >= 8'h30 && c <= 8'h39) begin valid = 1'b1; value = 4'(c - 8'h30); end
+        if (fold(c) >= 8'h61 && fold(c) <= 8'h66) begin valid = 1'b1; value = 4'(fold(c) - 8'h57); end
+      end
+    endcase
+    xc_digit    <= value;
+    xc_digit_ok <= valid;
   end
 
   // a search block that will be followed by one in the next line asks for
@@ -748,13 +768,10 @@ module verifier_cluster
 
   always_ff @(posedge verify_clk) begin
     logic [7:0]         b [17];
-    logic [7:0]         c;
     logic [6:0]         length, remain;
     logic signed [17:0] low, payload, fast;
     logic signed [12:0] high;
     logic               start_low, start_fast, fast_low;
-    logic [3:0]         value;
-    logic               valid;
     logic [31:0]        word, ins, rounded;
 
     ins = xc.f.ins;
@@ -781,24 +798,13 @@ module verifier_cluster
       default: word = ins[30] ? {xc_window[31:24], xc_window[23:16], xc_window[15:8], xc_window[7:0]}
                               : {xc_window[7:0], xc_window[15:8], xc_window[23:16], xc_window[31:24]};
     endcase
-    c = xc_window[7:0];
-    value = '0;
-    valid = 1'b0;
-    case (ins[29:28])
-      2'd1: begin valid = c >= 8'h30 && c <= 8'h39; value = 4'(c - 8'h30); end
-      2'd3: begin valid = c >= 8'h30 && c <= 8'h37; value = 4'(c - 8'h30); end
-      default: begin
-        if (c >= 8'h30 && c <= 8'h39) begin valid = 1'b1; value = 4'(c - 8'h30); end
-        if (fold(c) >= 8'h61 && fold(c) <= 8'h66) begin valid = 1'b1; value = 4'(fold(c) - 8'h57); end
-      end
-    endcase
     case (ins[29:28])
       2'd0: xd_value <= word;
-      2'd1: xd_value <= (xc.x.acc << 3) + (xc.x.acc << 1) + 32'(value);
-      2'd2: xd_value <= {xc.x.acc[27:0], value};
-      default: xd_value <= {xc.x.acc[28:0], value[2:0]};
+      2'd1: xd_value <= (xc.x.acc << 3) + (xc.x.acc << 1) + 32'(xc_digit);
+      2'd2: xd_value <= {xc.x.acc[27:0], xc_digit};
+      default: xd_value <= {xc.x.acc[28:0], xc_digit[2:0]};
     endcase
-    xd_digit_ok <= valid;
+    xd_digit_ok <= xc_digit_ok;
 
     // window of a content, clamped to the buffer, with the comparisons side by side
     low     = -18'(signed'({1'b0, xc.c.pfx_len}));

@@ -9,11 +9,11 @@ inline egress in ``core_clk``. A request is seen one cycle after it is
 presented. The engine takes at most one action per cycle, in this order
 of priority:
 
-#. issue the pending write (4 words), decided by a probe or taken from a
-   write-back,
+#. issue the pending write (4 words) decided by a probe,
 #. decide the oldest probe whose 8 bucket words have arrived and been
    compared,
-#. serve a write-back or release, round robin over the ports,
+#. serve a write-back, issuing its 4-word write, or a release, round
+   robin over the ports,
 #. begin a clear, answer a lookup or block during a clear, end a clear,
    or issue a sweep write,
 #. issue the bucket read of the staged probe,
@@ -27,10 +27,11 @@ in each cycle, and the result is registered. The oldest slot decides once
 its words are in and compared, which gives the status and the way and
 updates the owner table and the epoch. In the next cycle the record to
 write, the response and the log entry are formed, and no other operation
-is served in that cycle. A write-back is served in the cycle it is taken
-and releases its ownership there. Its 4-word write becomes the pending
-write and is issued before any later read, so the next lookup of the same
-port always reads the written record.
+is served in that cycle. A write-back is served in the cycle that the SRAM
+controller takes its write, and releases its ownership there, so the next
+lookup of the same port always reads the written record. A reset that
+follows can no longer lose the write, and the log keeps the entry because
+the log register has no reset.
 
 The compare result lags the owner table, the epoch and the slot buffer by
 one cycle. A decision therefore waits one cycle after any operation that
@@ -127,8 +128,7 @@ cycles after it is issued, is registered with its slot and word, and is
 in the slot buffer two cycles later. The
 bucket is compared in the next cycle, the probe decides in the cycle
 after that, and its record, response and log entry follow one cycle
-later. A write-back is written one cycle after it is served.
-
+later. 
 The worst case at full load is a lookup presented just after another
 probe has issued its read, with the write-backs of all four ports and the
 lookups of the three other ports ahead of it. Each lookup ahead costs at
@@ -140,18 +140,18 @@ Item                                                  Cycles
 read of the probe in flight                           8
 turnaround before the writes                          1
 write decided by the probe in flight                  4
-four write-backs, the first one cycle after service   17
+four write-backs                                      16
 three lookups ahead                                   39
 own read                                              8
 last word into the slot buffer                        9
 compare, decision and response                        3
-total                                                 89
+total                                                 88
 ====================================================  ======
 
-The worst lookup latency is therefore 89 cycles (0.71 us, 89 byte times
-at line rate). Without the probe in flight the sum is 76 cycles. The unit
+The worst lookup latency is therefore 88 cycles (0.70 us, 88 byte times
+at line rate). Without the probe in flight the sum is 75 cycles. The unit
 testbench presents four write-backs and four lookups in one cycle,
-measures 76 and fails above 76.
+measures 75 and fails above 75.
 
 At 64-byte frames the four ports bring one lookup every 21 cycles. A
 lookup with its write and a write-back need 17 bus cycles (81%).

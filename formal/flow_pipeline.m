@@ -312,9 +312,7 @@ begin
       r.gen := req[p].gen;
       r.back_gen := req[p].gen;
       spec[w] := r;
-      pending_write.valid := true;
-      pending_write.way := w;
-      pending_write.data := r;
+      mem[w] := r;
       if slot[0].valid | slot[1].valid then
         patch.valid := true;
         patch.way := w;
@@ -498,7 +496,8 @@ ruleset ready: boolean; pick: port_t do
       for q: port_t do
         p := (q + pick) % PORTS;
         if !done & req[p].valid & req[p].op != LOOKUP & !inflight[p]
-           & !pending_write.valid & !resulting then
+           & !pending_write.valid & !resulting
+           & (ready | req[p].op = RELEASE | !owner[p].valid) then
           serve_release(p);
           changed := true;
           done := true;

@@ -315,6 +315,22 @@ module flow_engine
     end
   end
 
+  // record written back by the owner
+  logic [287:0] release_record;
+  logic         release_writes;
+
+  always_comb begin
+    release_record = '0;
+    release_record[105:0] = key_of(release_port, own_tuple[release_port]);
+    release_record[R_VALID] = 1'b1;
+    release_record[R_BLOCKED] = req[release_port].blocked || own_block[release_port];
+    release_record[R_AGE +: 6] = own_age[release_port];
+    release_record[R_TAIL_LEN +: 5] = req[release_port].tail_len;
+    release_record[R_NEXT_SEQ +: 32] = req[release_port].next_seq;
+    release_record[R_TAIL +: 128] = req[release_port].tail;
+    release_writes = req[release_port].op == FLOW_WRITEBACK && own_valid[release_port];
+  end
+
   // one action per cycle, write-backs and releases ahead of every lookup not yet issued
   action_e action;
   logic    stage_conflict;
@@ -331,7 +347,8 @@ module flow_engine
       action = ACT_WRITE;
     else if (decide_ready && !write_valid)
       action = ACT_DECIDE;
-    else if (release_any && !write_valid && !answering)
+    else if (release_any && !write_valid && !answering
+             && (sc_cmd_ready || !release_writes || clearing))
       action = ACT_RELEASE;
     else if (clear_pending && !stage_valid && slot_valid == 2'b00 && !write_valid
              && !answering)
@@ -349,22 +366,6 @@ module flow_engine
       action = ACT_READ;
     else if (!stage_valid && !clearing && !clear_pending && !release_waiting && probe_any)
       action = ACT_STAGE;
-  end
-
-  // record written back by the owner
-  logic [287:0] release_record;
-  logic         release_writes;
-
-  always_comb begin
-    release_record = '0;
-    release_record[105:0] = key_of(release_port, own_tuple[release_port]);
-    release_record[R_VALID] = 1'b1;
-    release_record[R_BLOCKED] = req[release_port].blocked || own_block[release_port];
-    release_record[R_AGE +: 6] = own_age[release_port];
-    release_record[R_TAIL_LEN +: 5] = req[release_port].tail_len;
-    release_record[R_NEXT_SEQ +: 32] = req[release_port].next_seq;
-    release_record[R_TAIL +: 128] = req[release_port].tail;
-    release_writes = req[release_port].op == FLOW_WRITEBACK && own_valid[release_port];
   end
 
   // record of the decision, a cycle after it
@@ -396,6 +397,11 @@ module flow_engine
     sc_cmd_wdata = write_data;
     case (action)
       ACT_WRITE: sc_cmd_valid = 1'b1;
+      ACT_RELEASE: begin
+        sc_cmd_valid = release_writes && !clearing;
+        sc_cmd_addr  = {own_bucket[release_port], own_way[release_port], 2'b00};
+        sc_cmd_wdata = release_record;
+      end
       ACT_SWEEP: begin
         sc_cmd_valid = 1'b1;
         sc_cmd_addr  = {sweep_burst, 2'b00};
@@ -501,6 +507,10 @@ module flow_engine
     event_port  <= blk_port;
     event_frame <= blk.frame_no;
 
+    // the log has no reset, so that an operation served just before a reset is still
+    // logged, its write having gone to the sram controller
+    log_valid <= answering || action == ACT_RELEASE;
+
     // the entry is formed every cycle, log_valid marks the cycles that carry one
     if (result_valid)
       log_entry <= '{op: slot_block[result_slot] ? FLOW_BLOCK : FLOW_LOOKUP, clear_begin: 1'b0,
@@ -541,6 +551,8 @@ module flow_engine
     end
   end
 
+  initial log_valid = 1'b0;
+
   // control state
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -570,7 +582,6 @@ module flow_engine
       release_next  <= '0;
       probe_next    <= '0;
       rsp_valid     <= '0;
-      log_valid     <= 1'b0;
       progress      <= 1'b0;
       counters      <= '0;
       count         <= '0;
@@ -580,7 +591,6 @@ module flow_engine
       for (int i = 0; i < 12; i++)
         if (count[i])
           counters[i] <= counters[i] + 32'd1;
-      log_valid     <= answering || action == ACT_RELEASE;
       progress      <= (sc_cmd_valid && sc_cmd_ready) || answering || action == ACT_RELEASE;
       event_valid   <= action inside {ACT_CLEAR_BEGIN, ACT_CLEAR_BLOCK, ACT_CLEAR_END};
       result_valid  <= action == ACT_DECIDE;
@@ -661,7 +671,6 @@ module flow_engine
           own_valid[release_port] <= 1'b0;
           own_block[release_port] <= 1'b0;
           if (release_writes && !clearing) begin
-            write_valid <= 1'b1;
             for (int s = 0; s < 2; s++)
               patch_slot[s] <= slot_valid[s] && slot_bucket[s] == own_bucket[release_port];
           end

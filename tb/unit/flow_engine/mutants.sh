@@ -39,11 +39,11 @@ plant no_interlock flow_engine.sv 's/stage_conflict = result_valid || stage_clas
 plant no_table_wait flow_engine.sv 's/ \&\& slot_fresh\[head\] \&\& !table_changed/ \&\& slot_fresh[head]/'
 plant compare_before_patch flow_engine.sv 's/slot_beats\[s\] == 4'"'"'d8 \&\& !patch_slot\[s\]/slot_beats[s] == 4'"'"'d8/'
 plant victim_younger flow_engine.sv 's/slot_older\[s\] <= elapsed\[1\] > elapsed\[0\];/slot_older[s] <= elapsed[1] < elapsed[0];/'
-plant hash_uncomplemented flow_engine.sv 's/    crc = ~crc;/    crc = crc;/'
-plant clear_keeps_owner flow_engine.sv '/ACT_CLEAR_BEGIN: begin/,/end/{/own_valid     <= /d}'
+plant hash_initial_zero flow_engine.sv "s/    crc = '1;/    crc = '0;/"
+plant clear_keeps_owner flow_engine.sv '/ACT_CLEAR_BEGIN: begin/,/ACT_CLEAR_LOOKUP: begin/{/own_valid     <= /d}'
 plant epoch_frozen flow_engine.sv 's/            epoch <= epoch + 6'"'"'d1;/            epoch <= epoch;/'
 plant no_turnaround sram_ctrl.sv 's/hold          <= sc_cmd_write \&\& remaining == 4'"'"'d1 \&\& !burst_write;/hold          <= 1'"'"'b0;/'
-plant reset_cuts_burst sram_ctrl.sv 's/end else if (remaining != 4'"'"'d0) begin/end else if (remaining != 4'"'"'d0 \&\& run) begin/'
+plant reset_cuts_burst sram_ctrl.sv "s/^      burst_deliver <= 1'b0;/      begin burst_deliver <= 1'b0; remaining <= 4'd0; end/"
 plant stale_words_after_reset sram_ctrl.sv 's/beat_deliver <= burst_deliver \&\& run;/beat_deliver <= burst_deliver;/' '/if (!run)$/,+1d' 's/read_pipe   <= run ? /read_pipe   <= 1 ? /'
 plant read_delay_short sram_ctrl.sv 's/localparam int READ_DELAY = 7;/localparam int READ_DELAY = 6;/'
 plant enable_early sram_ctrl.sv 's/dq_oe <= write_pipe\[2\];/dq_oe <= write_pipe[1];/'

@@ -271,7 +271,7 @@ module tb_flow_engine;
   int    status_count [8];
 
   always @(posedge core_clk)
-    if (core_rst_n && log_valid) begin
+    if (log_valid) begin
       log_lines++;
       if (log_entry.clear_begin) begin
         log_text.push_back("CB");

@@ -78,8 +78,8 @@
     drain();
     $display("worst lookup latency behind four write-backs and three lookups: %0d cycles",
              worst_latency);
-    if (worst_latency > 76)
-      fail($sformatf("lookup latency %0d cycles above the 76 derived", worst_latency));
+    if (worst_latency > 75)
+      fail($sformatf("lookup latency %0d cycles above the 75 derived", worst_latency));
   endtask
 
   initial begin
@@ -229,70 +229,106 @@
       check_bucket(flow_a);
     end
 
+    // a block and a lookup of one record in flight together
+    test_name = "block and lookup of one record";
+    lookup(1, flow_d, answer);
+    writeback(1, 32'd6000, 16, 1'b0);
+    drain();
+    fork
+      block(1, flow_d);
+      begin
+        idle(1);
+        lookup(1, flow_d, answer);
+      end
+    join
+    if (!answer.blocked) fail("lookup behind a block of its record missed the block");
+    release_record(1);
+    drain();
+    check_bucket(flow_d);
+
+    // a release served in the cycle that another port's probe is compared
+    test_name = "release against a compare";
+    for (int delay = 0; delay < 40; delay++) begin
+      lookup(1, flow_y, answer);
+      lookup(0, flow_x, answer);
+      writeback(0, 32'd11, 0, 1'b0);
+      idle(20);
+      fork
+        lookup(0, flow_p, other);
+        begin
+          wait_read_issue();
+          idle(delay);
+          release_record(1);
+        end
+      join
+      if (other.status inside {FS_HIT, FS_NEW}) release_record(0);
+      drain();
+      check_bucket(flow_x);
+    end
+
     // two lookups of one bucket at once, the second waits for the first install
     test_name = "two lookups of one bucket";
     fork
       lookup(0, flow_d, answer);
       lookup(1, flow_d, other);
     join
-    if (answer.status != FS_NEW || other.status != FS_NEW || answer.way == other.way)
-      fail("two installs did not take both ways");
+    if (!(answer.status inside {FS_HIT, FS_NEW}) || !(other.status inside {FS_HIT, FS_NEW})
+        || answer.way == other.way)
+      fail("two lookups of one bucket did not take both ways");
     release_record(0);
     release_record(1);
     drain();
     check_bucket(flow_d);
 
-    // reset in the middle of a write-back burst, then a lookup in the first cycle after it
+    // reset at each word of a write-back burst, then a lookup in the first cycle after it
     test_name = "reset in write-back";
-    lookup(2, flow_e, answer);
-    idle(40);
-    fork
-      writeback(2, 32'd9999, 16, 1'b0);
-      begin
-        int words = 0;
-        while (words < 2) begin
-          @(posedge sram_clk[0]);
-          if (sram_we_n === 1'b0 && sram_ce_n === 1'b0) words++;
+    for (int delay = 0; delay < 6; delay++) begin
+      lookup(2, flow_e, answer);
+      idle(40);
+      fork
+        writeback(2, 32'(9990 + delay), 16, 1'b0);
+        begin
+          do @(negedge core_clk); while (!(sc_cmd_valid && sc_cmd_ready && sc_cmd_write));
+          @(negedge core_clk);
+          idle(delay);
+          core_rst_n = 1'b0;
         end
-        core_rst_n = 1'b0;
-      end
-    join
-    idle(3);
-    core_rst_n = 1'b1;
-    own_valid = '0;
-    epoch = '0;
-    status_count = '{default: 0};
-    lookup(2, flow_e, answer);
-    expect_status(answer, FS_HIT, "lookup after the reset");
-    if (answer.next_seq != 32'd9999) fail("write-back cut by the reset");
-    release_record(2);
-    drain();
-    check_bucket(flow_e);
+      join
+      idle(3);
+      core_rst_n = 1'b1;
+      own_valid = '0;
+      epoch = '0;
+      status_count = '{default: 0};
+      lookup(2, flow_e, answer);
+      expect_status(answer, FS_HIT, "lookup after the reset");
+      if (answer.next_seq != 32'(9990 + delay)) fail("write-back cut by the reset");
+      writeback(2, 32'd9999, 16, 1'b0);
+      drain();
+      check_bucket(flow_e);
+    end
 
-    // reset while a read returns its words
+    // reset while a read returns its words, then a lookup at once
     test_name = "reset in lookup";
-    fork
-      begin
-        flow_req_t r = '0;
-        r.op = FLOW_LOOKUP;
-        r.tuple = flow_e;
-        r.frame_no = 16'(frame_no[2]++);
-        pending[2] = r;
-        @(negedge core_clk);
-        req[2] = r;
-        req_valid[2] = 1'b1;
-        wait_read_issue();
-        @(negedge core_clk);
-        req_valid[2] = 1'b0;
-        idle(7);
-        reset_engine(2);
-      end
-    join
-    lookup(2, flow_e, answer);
-    expect_status(answer, FS_HIT, "lookup after a reset in a read");
-    if (answer.next_seq != 32'd9999) fail("read after the reset returned stale words");
-    release_record(2);
-    drain();
+    for (int delay = 0; delay < 10; delay++) begin
+      flow_req_t r = '0;
+      r.op = FLOW_LOOKUP;
+      r.tuple = flow_e;
+      r.frame_no = 16'(frame_no[2]++);
+      pending[2] = r;
+      @(negedge core_clk);
+      req[2] = r;
+      req_valid[2] = 1'b1;
+      wait_read_issue();
+      @(negedge core_clk);
+      req_valid[2] = 1'b0;
+      idle(delay);
+      reset_engine(2);
+      lookup(2, flow_e, answer);
+      expect_status(answer, FS_HIT, "lookup after a reset in a read");
+      if (answer.next_seq != 32'd9999) fail("read after the reset returned stale words");
+      release_record(2);
+      drain();
+    end
 
     // clear with lookups, a write-back of an earlier owner and a block meanwhile
     test_name = "clear";

@@ -233,6 +233,22 @@ clusters, rotating. A bank grants at most one read per cycle and a
 requester gets at most one grant per cycle. ``rd_valid`` and ``rd_data``
 follow a grant after exactly ``RD_LATENCY`` = 4 cycles.
 
+Receive FIFO and parsing
+------------------------
+
+The receive FIFO carries ``{kind[1:0], data[7:0]}`` words: the frame bytes
+without FCS (kind 0), then one status word, kind 1 for a good frame or
+kind 2 for a bad one with ``data[0]`` FCS error, ``data[1]`` length error
+(runt or oversize) and ``data[2]`` receive error. The receiver accepts an
+SFD only after at least one 0x55 byte. ``tx_bytes`` counts the bytes taken
+from egress, without padding or FCS.
+
+A frame is not inspected when its IPv4 version is not 4, its IHL is below
+5, its total length is below the IP and L4 headers, its TCP data offset is
+below 5, or it ends before its L4 header does. A payload cut short by the
+end of the frame is inspected over the bytes present. A descriptor leaves
+the parser only after every line of its frame has been written.
+
 Frame descriptor
 ----------------
 

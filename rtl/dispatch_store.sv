@@ -68,15 +68,15 @@ module dispatch_store
   logic [STORE_BANKS-1:0][35:0] bank_data;
 
   // Each bank is built from 1024 x 18 blocks, so that only the depth groups
-  // need a select and no deeper cascade is inferred. Tables are written only
-  // while inspection is quiescent, so no read/write collision logic is kept.
+  // need a select and no deeper cascade is inferred. A group that does not
+  // hold the row clears its output through the block's own read reset, which
+  // leaves a plain OR for the select. Tables are written only while
+  // inspection is quiescent, so no read/write collision logic is kept.
   localparam int GROUPS = ROWS / 1024;
 
   for (genvar b = 0; b < STORE_BANKS; b++) begin : g_bank
     logic [GROUPS-1:0][35:0] group_out;
     logic [GROUPS-1:0][35:0] group_q;
-    logic [GROUPS-1:0]       group_pick;
-    logic [GROUPS-1:0]       group_pick_q;
     logic                    write_bank;
 
     assign write_bank = wr_en && wr_addr[2:0] == 3'(b);
@@ -95,24 +95,21 @@ module dispatch_store
         end
 
       always_ff @(posedge clk)
-        if (bank_read[b]) group_out[g] <= {high[bank_row[b][9:0]], low[bank_row[b][9:0]]};
+        if (bank_read[b]) begin
+          if (bank_row[b][ROW_BITS-1:10] == (ROW_BITS-10)'(g))
+            group_out[g] <= {high[bank_row[b][9:0]], low[bank_row[b][9:0]]};
+          else
+            group_out[g] <= '0;
+        end
     end
-
-    always_ff @(posedge clk)
-      if (bank_read[b])
-        for (int g = 0; g < GROUPS; g++) group_pick[g] <= bank_row[b][ROW_BITS-1:10] == (ROW_BITS-10)'(g);
 
     // block outputs are registered beside the blocks, because a bank's
     // blocks lie far apart and their clock-to-out leaves no time to route
-    always_ff @(posedge clk) begin
-      group_q      <= group_out;
-      group_pick_q <= group_pick;
-    end
+    always_ff @(posedge clk) group_q <= group_out;
 
     always_comb begin
       bank_out[b] = '0;
-      for (int g = 0; g < GROUPS; g++)
-        if (group_pick_q[g]) bank_out[b] = bank_out[b] | group_q[g];
+      for (int g = 0; g < GROUPS; g++) bank_out[b] = bank_out[b] | group_q[g];
     end
 
     always_ff @(posedge clk) bank_data[b] <= bank_out[b];

@@ -483,7 +483,7 @@ module dispatcher
   logic [LANES-1:0][5:0]              engine_index;
   logic [LANES-1:0][5:0]              engine_last;
   copy_tag_t [LANES-1:0][3:0]         copy_tag;
-  logic [CLUSTERS-1:0][7:0][3:0]      thread_slot;
+  slot_t                              thread_slot [CLUSTERS * 8];
 
   for (genvar l = 0; l < LANES; l++) begin : g_engine
     // A lane reads only when its next word sits in the bank it faces. The
@@ -541,6 +541,17 @@ module dispatcher
       end
   end
 
+  // A cluster takes the context only with its start, so one register serves
+  // every cluster.
+  verify_ctx_t go_ctx;
+
+  always_ff @(posedge verify_clk)
+    if (go_at != '0)
+      go_ctx <= '{port: ctx_mem[go_job.slot].port, frame_no: ctx_mem[go_job.slot].frame_no,
+                  pfx_line: ctx_mem[go_job.slot].pfx_line, pfx_len: ctx_mem[go_job.slot].pfx_len,
+                  payload_len: ctx_mem[go_job.slot].payload_len, hit_end: go_job.hit_end,
+                  tuple: ctx_mem[go_job.slot].tuple, tcp: ctx_mem[go_job.slot].tcp};
+
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
     localparam int LANE = c % LANES;
 
@@ -553,12 +564,7 @@ module dispatcher
         if (go_at[c]) start_thread[c] <= go_thread[c];
       end
 
-    always_ff @(posedge verify_clk)
-      if (go_at[c])
-        start_ctx[c] <= '{port: ctx_mem[go_job.slot].port, frame_no: ctx_mem[go_job.slot].frame_no,
-                          pfx_line: ctx_mem[go_job.slot].pfx_line, pfx_len: ctx_mem[go_job.slot].pfx_len,
-                          payload_len: ctx_mem[go_job.slot].payload_len, hit_end: go_job.hit_end,
-                          tuple: ctx_mem[go_job.slot].tuple, tcp: ctx_mem[go_job.slot].tcp};
+    assign start_ctx[c] = go_ctx;
 
     assign copy_valid[c]  = lane_valid[LANE] && copy_tag[LANE][3].cluster == CLUSTER_BITS'(c);
     assign copy_word[c]   = lane_data[LANE];
@@ -602,7 +608,6 @@ module dispatcher
       r2_slot     <= '0;
       result_turn <= '0;
       reserved    <= '0;
-      thread_slot <= '0;
     end else begin
       r1_valid <= result_take;
       if (result_take) begin
@@ -613,14 +618,23 @@ module dispatcher
       r2_valid   <= r1_valid;
       r2_cluster <= r1_cluster;
       r2         <= r1;
-      r2_slot    <= thread_slot[r1_cluster][r1.thread];
+      r2_slot    <= thread_slot[{r1_cluster, r1.thread}];
       for (int c = 0; c < CLUSTERS; c++)
-        if (go_at[c]) begin
-          reserved[c][go_thread[c]]    <= 1'b1;
-          thread_slot[c][go_thread[c]] <= go_job.slot;
-        end
+        if (go_at[c]) reserved[c][go_thread[c]] <= 1'b1;
       if (r2_valid) reserved[r2_cluster][r2.thread] <= 1'b0;
     end
+
+  // go_at has at most one bit set
+  logic [CLUSTER_BITS+2:0] go_index;
+
+  always_comb begin
+    go_index = '0;
+    for (int c = 0; c < CLUSTERS; c++)
+      if (go_at[c]) go_index = {CLUSTER_BITS'(c), go_thread[c]};
+  end
+
+  always_ff @(posedge verify_clk)
+    if (go_at != '0) thread_slot[go_index] <= go_job.slot;
 
   // guard cancels
   logic                 g1_valid;
@@ -667,6 +681,12 @@ module dispatcher
       cancel       <= g3_cancel;
     end
 
+  // slot port and frame, copied for the verdict and alert reads
+  logic [17:0] slot_id [SLOTS];
+
+  always_ff @(posedge verify_clk)
+    if (desc_take) slot_id[free_slot] <= {desc_in.port, desc_in.frame_no};
+
   // verdicts
   // Finished slots are sampled a cycle early, and the slot issued in that
   // cycle is masked, because it is still valid when the sample is taken.
@@ -701,7 +721,7 @@ module dispatcher
     end else begin
       if (verdict_issue) begin
         verdict_valid <= 1'b1;
-        verdict       <= '{port: slot_port[verdict_slot], frame_no: slot_frame[verdict_slot],
+        verdict       <= '{port: slot_id[verdict_slot][17:16], frame_no: slot_id[verdict_slot][15:0],
                            drop: slot_drop[verdict_slot], alerted: slot_alerted[verdict_slot],
                            incomplete: slot_incomplete[verdict_slot],
                            guarded: slot_guarded[verdict_slot]};
@@ -711,7 +731,7 @@ module dispatcher
 
       if (r2_match) begin
         alert_valid <= 1'b1;
-        alert       <= '{port: slot_port[r2_slot], frame_no: slot_frame[r2_slot], sid: r2.sid,
+        alert       <= '{port: slot_id[r2_slot][17:16], frame_no: slot_id[r2_slot][15:0], sid: r2.sid,
                          drop: r2.drop,
                          incomplete: slot_incomplete[r2_slot] || slot_guarded[r2_slot]};
       end else if (alert_ready) begin
@@ -722,40 +742,33 @@ module dispatcher
   // slot events
   // Counts and closes are applied one cycle late, all together, which keeps
   // the intake and walker decisions off the counter adders.
-  logic  event_hit;
-  logic  event_close;
-  slot_t event_hit_slot;
-  logic  event_push;
-  logic  event_end;
-  slot_t event_walk_slot;
-  logic  event_discard;
-  slot_t event_discard_slot;
-  logic  event_retire;
-  slot_t event_retire_slot;
+  logic             event_close;
+  slot_t            event_hit_slot;
+  logic [SLOTS-1:0] event_hit;
+  logic [SLOTS-1:0] event_push;
+  logic [SLOTS-1:0] event_end;
+  logic [SLOTS-1:0] event_discard;
+  logic [SLOTS-1:0] event_retire;
 
   always_ff @(posedge verify_clk or negedge verify_rst_n)
     if (!verify_rst_n) begin
-      event_hit          <= 1'b0;
-      event_close        <= 1'b0;
-      event_hit_slot     <= '0;
-      event_push         <= 1'b0;
-      event_end          <= 1'b0;
-      event_walk_slot    <= '0;
-      event_discard      <= 1'b0;
-      event_discard_slot <= '0;
-      event_retire       <= 1'b0;
-      event_retire_slot  <= '0;
+      event_close    <= 1'b0;
+      event_hit_slot <= '0;
+      event_hit      <= '0;
+      event_push     <= '0;
+      event_end      <= '0;
+      event_discard  <= '0;
+      event_retire   <= '0;
     end else begin
-      event_hit          <= hit_push;
-      event_close        <= held_valid && held_close;
-      event_hit_slot     <= held_hit.slot;
-      event_push         <= walk_push;
-      event_end          <= walk_end;
-      event_walk_slot    <= walk_slot;
-      event_discard      <= discard;
-      event_discard_slot <= job_slot;
-      event_retire       <= r2_valid;
-      event_retire_slot  <= r2_slot;
+      event_close    <= held_valid && held_close;
+      event_hit_slot <= held_hit.slot;
+      for (int s = 0; s < SLOTS; s++) begin
+        event_hit[s]     <= hit_push && held_hit.slot == slot_t'(s);
+        event_push[s]    <= walk_push && walk_slot == slot_t'(s);
+        event_end[s]     <= walk_end && walk_slot == slot_t'(s);
+        event_discard[s] <= discard && job_slot == slot_t'(s);
+        event_retire[s]  <= r2_valid && r2_slot == slot_t'(s);
+      end
     end
 
   // slot state
@@ -772,14 +785,10 @@ module dispatcher
       slot_frame      <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        logic [1:0] up;
-        logic [1:0] down;
-        up   = 2'(event_hit  && event_hit_slot  == slot_t'(s)) +
-               2'(event_push && event_walk_slot == slot_t'(s));
-        down = 2'(event_end  && event_walk_slot == slot_t'(s)) +
-               2'(event_discard && event_discard_slot == slot_t'(s)) +
-               2'(event_retire  && event_retire_slot  == slot_t'(s));
-        slot_pending[s] <= slot_pending[s] + 9'(up) - 9'(down);
+        logic [2:0] delta;
+        delta = 3'(event_hit[s]) + 3'(event_push[s]) - 3'(event_end[s]) - 3'(event_discard[s]) -
+                3'(event_retire[s]);
+        slot_pending[s] <= slot_pending[s] + {{6{delta[2]}}, delta};
       end
 
       slot_guarded <= slot_guarded | g1_match;

@@ -125,10 +125,10 @@ The SRAM controller takes the next command in the last cycle of a burst,
 so bursts follow each other without a gap, except for one idle cycle
 before a write that follows a read. A read word reaches the engine 7
 cycles after it is issued, is registered with its slot and word, and is
-in the slot buffer two cycles later. The
-bucket is compared in the next cycle, the probe decides in the cycle
-after that, and its record, response and log entry follow one cycle
-later. 
+in the slot buffer two cycles later. The bucket is compared in the next
+cycle, the probe decides in the cycle after that, and its record,
+response and log entry follow one cycle later.
+
 The worst case at full load is a lookup presented just after another
 probe has issued its read, with the write-backs of all four ports and the
 lookups of the three other ports ahead of it. Each lookup ahead costs at
@@ -224,7 +224,7 @@ flow_messages     messages (lookup, response,           1,276,912   27 s
                   served atomically, a message that
                   the receiving state does not expect
                   is an error
-flow_pipeline     one clock per step, with the owner    5,825,220   196 s
+flow_pipeline     one clock per step, with the owner    4,880,964   151 s
                   table, epoch, stage, two probe
                   slots with their word buffers and
                   patch bits, the registered compare,

@@ -224,14 +224,18 @@ Ports
 ~~~~~
 
 The write side is in ``core_clk``. Each parser presents one whole line with
-``wr_req``; ``wr_gnt`` accepts it in that cycle. Each bank takes one line
-per cycle and grants rotate among the parsers that request it.
+``wr_req``; ``wr_gnt`` accepts it in that cycle. The four parsers share one
+write bus that takes one line per cycle, four times the rate at which the
+parsers fill lines, and the grant rotates among the parsers that request
+it. A shared bus needs no per-bank write multiplexers, which saves about
+9,000 LUTs, and makes the bank of a line irrelevant to writing.
 
 The read side is in ``verify_clk``. Requester 0 is the frame reader
 (egress or capture) with fixed priority; requesters 1 to N are the
 clusters, rotating. A bank grants at most one read per cycle and a
 requester gets at most one grant per cycle. ``rd_valid`` and ``rd_data``
-follow a grant after exactly ``RD_LATENCY`` = 4 cycles.
+follow a grant after exactly ``RD_LATENCY`` = 4 cycles, and
+``rd_parity_error`` is valid with ``rd_valid``.
 
 Receive FIFO and parsing
 ------------------------
@@ -394,6 +398,8 @@ CONTV, opcode 4, is CONT with variables. Word 0 has bits 31:23 as CONT,
 bit 22 offset from variable, bit 21 its variable, bit 20 limit from
 variable, bit 19 its variable. Word 1 holds the constant offset in bits
 31:16 (signed) and the constant limit in bits 15:0. Pattern words follow.
+A constant limit of 0 means no limit, but a limit taken from a variable is
+always a limit, so a variable of 0 gives an empty window.
 
 BTEST, opcode 5, one value word follows:
 
@@ -457,7 +463,8 @@ the same and only ``copy_valid`` tells them apart.
 
 A result is ``{cluster, thread, port, frame_no, outcome[1:0], sid[23:0],
 drop}``, outcome 0 no match, 1 match, 2 incomplete (step budget), 3
-cancelled.
+cancelled. A cancelled result carries the sid and drop flag of its RULE
+word.
 
 A verdict (``verify_clk`` to ``core_clk``) is ``{port, frame_no[15:0],
 drop, alerted, incomplete, guarded}``. An alert is ``{port, frame_no,
@@ -540,7 +547,8 @@ FCS included, is a length error. The parser counts every frame as
 inspected or uninspected and counts bad frames also in ``bad_frames``; the
 payload of a segment ends at the IPv4 total length or at the last byte,
 whichever comes first. ``hit_overflows`` of a port is counted by its
-matcher. ``dropped`` of an egress port includes bad frames. A receive domain
+matcher. ``dropped`` of an egress port includes bad frames. The sensor
+transmits nothing, so its EGRESS blocks count only ``guarded``. A receive domain
 stays in reset until its clock has run for 1 ms, after power-on as after a
 lost clock, and frames that arrive meanwhile are lost without a count, so
 the host waits for ``STATUS.rx_running`` before it sends traffic to a port.

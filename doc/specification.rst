@@ -153,7 +153,8 @@ core_clk datapath     The verify_clk datapath is reset with it, because every fr
 verify_clk datapath   Resets the core_clk datapath with it, for the same reason, with the
                       same effects.
 bridge_clk            A host command in progress is lost and the bridge waits for the next
-                      command byte. Configuration, tables and traffic are unaffected.
+                      command byte. Export packets held in the bridge domain are lost.
+                      Configuration, tables and traffic are unaffected.
 ref_clk               Only at power-on. It holds every other reset.
 ====================  =====================================================================
 
@@ -401,7 +402,8 @@ A program may spend at most 4,096 steps; if the complete depth-first
 search would cost more, its outcome is incomplete instead of match or no
 match.
 
-* byte_test, byte_extract and byte_jump cost one step each.
+* byte_test, byte_extract and byte_jump cost one step each, also when
+  their bytes fall outside the buffer.
 * A content search that starts at position ``s``, with ``e`` its last
   possible start, costs nothing when ``s > e``. Otherwise it scans blocks of
   16 start positions, ``[s, s+15]``, ``[s+16, s+31]`` and so on, up to

@@ -219,7 +219,7 @@ four, which is 57% of the 125 MHz SRAM bus, or 76% when a miss installs
 its record before the write-back.
 
 Payload writes. Four ports write 31.25 M lines per second, a quarter of a
-line per core_clk cycle against 16 banks that each take one line per
+line per core_clk cycle, against a shared write bus that takes one line per
 cycle.
 
 Payload reads. Requester 0 takes about 0.35 lines per verify_clk cycle

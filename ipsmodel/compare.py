@@ -54,6 +54,23 @@ def load_inputs(args):
     return ruleset, reloaded, ports
 
 
+def read_matched(path):
+    """the frame index of every verdict, alert and export line, in file order"""
+    known = defaultdict(list)
+    if path is None:
+        return known
+    with open(path, encoding="ascii") as handle:
+        for number, raw in enumerate(handle, 1):
+            fields = raw.split()
+            if not fields:
+                continue
+            if len(fields) != 2 or fields[0] not in ("verdict", "alert", "export") or \
+                    not (fields[1] == "-" or fields[1].isdigit()):
+                raise TrafficError(f"{path}:{number}: expected verdict, alert or export and an index")
+            known[fields[0]].append(None if fields[1] == "-" else int(fields[1]))
+    return known
+
+
 def read_log(path):
     with open(path, encoding="ascii") as handle:
         return [(number, raw.strip()) for number, raw in enumerate(handle, 1)
@@ -72,8 +89,8 @@ class Matcher:
                 if wanted(frame):
                     self.table[(frame.port, frame.frame_no)].append(frame)
 
-    def assign(self, lines, unique=False):
-        """the frame of each (port, frame_no) line, or None"""
+    def assign(self, lines, unique=False, known=None):
+        """the frame of each (port, frame_no) line, or None; known gives a frame index per line"""
         chosen = [None] * len(lines)
         for port in range(PORTS):
             steps = [(k, self.table.get((port, frame_no), [])) for k, (line_port, frame_no) in enumerate(lines)
@@ -99,6 +116,11 @@ class Matcher:
                 k, candidates = steps[number]
                 chosen[k] = candidates[pick]
                 pick = pointers[number][pick]
+        if known is not None and len(known) == len(lines):
+            for k, ((port, frame_no), index) in enumerate(zip(lines, known)):
+                frame = next((f for f in self.table.get((port, frame_no), []) if f.index == index), None)
+                if frame is not None:
+                    chosen[k] = frame
         if unique:
             seen = set()
             for k, frame in enumerate(chosen):
@@ -109,10 +131,11 @@ class Matcher:
         return chosen
 
 
-def assign_verdicts(device, ports, tally):
+def assign_verdicts(device, ports, tally, known):
     matcher = Matcher(ports, lambda f: f.inspected)
     assigned = {}
-    frames = matcher.assign([(port, frame_no) for port, frame_no, _ in device.verdicts], unique=True)
+    frames = matcher.assign([(port, frame_no) for port, frame_no, _ in device.verdicts], unique=True,
+                            known=known.get("verdict"))
     for (port, frame_no, verdict), frame in zip(device.verdicts, frames):
         if frame is None:
             tally.fail("verdict", f"port {port} frame {frame_no}: verdict for no inspected frame")
@@ -121,11 +144,12 @@ def assign_verdicts(device, ports, tally):
     return assigned
 
 
-def assign_alerts(device, ports):
+def assign_alerts(device, ports, known):
     matcher = Matcher(ports, lambda f: f.inspected)
     grouped = defaultdict(list)
     unmatched = []
-    frames = matcher.assign([(port, frame_no) for port, frame_no, _, _ in device.alerts])
+    frames = matcher.assign([(port, frame_no) for port, frame_no, _, _ in device.alerts],
+                            known=known.get("alert"))
     for (port, frame_no, sid, flags), frame in zip(device.alerts, frames):
         if frame is None:
             unmatched.append((port, frame_no, sid, flags))
@@ -220,12 +244,13 @@ def compare_frames(model, outputs, device, assigned, grouped, unmatched, tally):
     return verdict_frames
 
 
-def compare_exports(model, outputs, device, tally):
+def compare_exports(model, outputs, device, tally, known):
     flagged = {id(frame) for frame in outputs.exports}
     matcher = Matcher(model.ports, lambda f: f.inspected)
     not_exported = []
     matched = set()
-    frames = matcher.assign([(port, frame_no) for port, frame_no, _ in device.exports], unique=True)
+    frames = matcher.assign([(port, frame_no) for port, frame_no, _ in device.exports], unique=True,
+                            known=known.get("export"))
     for (port, frame_no, data), frame in zip(device.exports, frames):
         if frame is not None and frame.excluded:
             matched.add(id(frame))
@@ -266,6 +291,7 @@ def main(argv=None):
     parser.add_argument("--overload-drop", action="store_true", help="CONTROL.overload_drop was set")
     parser.add_argument("--rules-after", help="rules loaded in the first disabled window of each port")
     parser.add_argument("--exclude", help="frames disturbed by resets (X) and renumbering (S)")
+    parser.add_argument("--matched", help="the frame index of each verdict, alert and export line")
     parser.add_argument("--expect", help="also write the model's outputs to this directory")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args(argv)
@@ -276,13 +302,14 @@ def main(argv=None):
         ruleset, reloaded, ports = load_inputs(args)
         device = DeviceOutputs(args.device, sensor)
         log = read_log(args.log)
+        known = read_matched(args.matched)
     except (OSError, TrafficError, DeviceError) as error:
         print(f"ERROR {error}")
         print(f"{tally.passed} passed, {tally.failed + 1} failed")
         return 2
 
-    assigned = assign_verdicts(device, ports, tally)
-    grouped, unmatched = assign_alerts(device, ports)
+    assigned = assign_verdicts(device, ports, tally, known)
+    grouped, unmatched = assign_alerts(device, ports, known)
     model = Model(args.variant, ruleset, ports, args.overload_drop,
                   guarded_inputs(assigned, grouped, ports), reloaded)
     try:
@@ -301,7 +328,7 @@ def main(argv=None):
         tally.fail("log", f"port {frame.port} frame {frame.frame_no}: no lookup in the log")
     compared = compare_frames(model, outputs, device, assigned, grouped, unmatched, tally)
     compared += sum(len(t) for t in outputs.transmit) + len(outputs.exports)
-    not_exported = compare_exports(model, outputs, device, tally) if sensor else []
+    not_exported = compare_exports(model, outputs, device, tally, known) if sensor else []
     counters = model.counters(len(not_exported))
     compare_counters(model.comparable(counters), device, tally)
     if args.expect:

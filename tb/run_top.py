@@ -134,6 +134,8 @@ class Trace:
         self.frames = {p: {} for p in range(4)}
         self.descriptors = {p: [] for p in range(4)}
         self.verdicts = {}
+        self.verdict_lines = []
+        self.upstream_lines = []
         self.transmitted = {p: [] for p in range(4)}
         self.upstream = {}
         self.disturbances = []
@@ -151,11 +153,13 @@ class Trace:
                 elif f[0] == "V":
                     key = (int(f[1]), int(f[2]))
                     self.verdicts.setdefault(key, []).append((int(f[3]), f[4] == "1", f[5] == "1"))
+                    self.verdict_lines.append((int(f[1]), int(f[2]), int(f[3])))
                 elif f[0] == "T":
                     self.transmitted[int(f[1])].append(int(f[3]))
                 elif f[0] == "U":
                     key = (int(f[2]), int(f[3]))
                     self.upstream.setdefault(key, []).append((f[1], int(f[4])))
+                    self.upstream_lines.append((f[1], int(f[2]), int(f[3]), int(f[4])))
                 elif f[0] == "E":
                     self.disturbances.append((f[1], int(f[2]), int(f[3]), int(f[4])))
                 elif f[0] == "I":
@@ -283,7 +287,24 @@ def disturbed_frames(sensor, traffic, device, folder):
                 if off <= seen <= on + WINDOW_PS and not inspect:
                     disabled.append((port, index))
 
-    paths = {}
+    # each verdict, alert and export line belongs to the last descriptor of its number
+    # presented before it, which tells the comparison the frame across renumberings
+    presented = {}
+    for port in range(4):
+        for index, (frame_no, seen, _, _, _) in mapped[port].items():
+            presented.setdefault((port, frame_no), []).append((seen, index))
+
+    def frame_of(port, frame_no, when):
+        earlier = [entry for entry in presented.get((port, frame_no), []) if entry[0] <= when]
+        return str(max(earlier)[1]) if earlier else "-"
+
+    matched = [f"verdict {frame_of(port, frame_no, when)}" for port, frame_no, when in trace.verdict_lines]
+    for kind, port, frame_no, when in trace.upstream_lines:
+        matched.append(f"{'alert' if kind == 'b1' else 'export'} {frame_of(port, frame_no, when)}")
+
+    paths = {"matched": os.path.join(folder, "matched.txt")}
+    with open(paths["matched"], "w") as handle:
+        handle.write("\n".join(matched) + "\n")
     if excluded or renumbered:
         paths["exclude"] = os.path.join(folder, "excluded.txt")
         with open(paths["exclude"], "w") as handle:

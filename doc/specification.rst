@@ -108,6 +108,7 @@ upstream packet bytes           verify_clk         bridge_clk          cdc_fifo
 counter snapshots               verify_clk         core_clk            request and acknowledge
 configuration levels            core_clk           verify_clk, ref     cdc_sync
 stall and alive flags           all                ref_clk             cdc_sync
+export progress toggle          verify_clk         core_clk            cdc_sync
 resets                          ref_clk            all                 reset_sync
 ==============================  =================  ==================  ===========================
 

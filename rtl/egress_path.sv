@@ -83,6 +83,7 @@ module egress_path
 
   // per-port sequencers
   logic [3:0]          seq_verdict_valid;
+  logic [3:0]          seq_clearing;
   verdict_t            core_verdict;
   logic [3:0]          seq_info_valid;
   logic [3:0]          seq_info_ready;
@@ -114,7 +115,7 @@ module egress_path
       .timestamp(timestamp), .guard_limit(guard_limit), .overload_drop(overload_drop),
       .desc_valid(desc_valid[p]), .desc(desc[p]), .desc_ready(desc_ready[p]),
       .info_valid(seq_info_valid[p]), .info_ready(seq_info_ready[p]),
-      .verdict_valid(seq_verdict_valid[p]), .verdict(core_verdict),
+      .verdict_valid(seq_verdict_valid[p]), .verdict(core_verdict), .clearing(seq_clearing[p]),
       .guard_valid(seq_guard_valid[p]), .guard_frame(seq_guard_frame[p]), .guard_ready(seq_guard_ready[p]),
       .job_valid(seq_job_valid[p]), .job_line(seq_job[p].line), .job_lines(seq_job[p].lines),
       .job_ready(seq_job_ready[p]),
@@ -159,11 +160,12 @@ module egress_path
     .wr_clk(verify_clk), .wr_rst_n(verify_rst_n), .wr_valid(pass_valid), .wr_data(pass),
     .wr_ready(pass_ready), .wr_in_reset(verdict_in_reset_unused), .wr_level(verdict_level_unused),
     .rd_clk(core_clk), .rd_rst_n(core_rst_n), .rd_valid(core_verdict_valid), .rd_data(core_verdict),
-    .rd_ready(1'b1), .rd_in_reset(verdict_out_reset_unused));
+    .rd_ready(seq_clearing == '0), .rd_in_reset(verdict_out_reset_unused));
 
+  // verdicts wait in the fifo while the sequencers clear their flags after reset
   always_comb
     for (int p = 0; p < 4; p++)
-      seq_verdict_valid[p] = core_verdict_valid && core_verdict.port == 2'(p);
+      seq_verdict_valid[p] = core_verdict_valid && seq_clearing == '0 && core_verdict.port == 2'(p);
 
   // guard cancels into verify_clk
   logic        guard_any;

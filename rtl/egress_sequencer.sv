@@ -20,6 +20,7 @@ module egress_sequencer
 
   input  logic         verdict_valid,
   input  verdict_t     verdict,
+  output logic         clearing,
 
   output logic         guard_valid,
   output logic [15:0]  guard_frame,
@@ -67,10 +68,15 @@ module egress_sequencer
   logic [15:0]  head_no;
   logic [7:0]   count;
   logic [7:0]   stored;
-  logic [127:0] decided;
-  logic [2:0]   verdict_mem [128];
   logic [7:0]   inspected_count;
 
+  // verdict flags
+  logic [3:0]   verdict_head;
+  logic         verdict_scan;
+  logic         cleared_head;
+  logic         cleared_scan;
+  logic         decided_head;
+  logic [3:0]   sweep_index;
 
   // descriptor store
   // an entry is read only once it is completely written
@@ -83,8 +89,8 @@ module egress_sequencer
   logic                    accept;
 
   assign needs_verdict_in = desc.inspect && desc.good;
-  assign desc_ready = !writing && !count[7] && (!needs_verdict_in || info_ready);
-  assign info_valid = desc_valid && !writing && !count[7] && needs_verdict_in;
+  assign desc_ready = !writing && !clearing && !count[7] && (!needs_verdict_in || info_ready);
+  assign info_valid = desc_valid && !writing && !clearing && !count[7] && needs_verdict_in;
   assign accept     = desc_valid && desc_ready;
 
   always_comb
@@ -267,8 +273,8 @@ module egress_sequencer
           if (read_word != 3'(WORDS)) read_word <= read_word + 1'b1;
           else if (!read_pending && !read_landed) front <= F_WAIT;
         F_WAIT:
-          if (!(entry_good && entry_inspect) || decided[head_index]) begin
-            entry_verdict <= (entry_good && entry_inspect) ? verdict_mem[head_index] : 3'd0;
+          if (!(entry_good && entry_inspect) || decided_head) begin
+            entry_verdict <= (entry_good && entry_inspect) ? verdict_head[2:0] : 3'd0;
             front         <= F_JUDGE;
           end
         F_JUDGE: begin
@@ -439,7 +445,7 @@ module egress_sequencer
     end else begin
       age <= timestamp - scan_stamp;
 
-      decided_here <= decided[scan_index];
+      decided_here <= verdict_scan ^ cleared_scan;
 
       case (scan)
         G_CHECK: begin
@@ -522,9 +528,66 @@ module egress_sequencer
       verdict_bits  <= {verdict.drop, verdict.incomplete, verdict.guarded};
     end
 
-  always_ff @(posedge clk)
-    if (verdict_fits)
-      verdict_mem[verdict_index] <= verdict_bits;
+  // An entry is decided while its two flags differ. A verdict sets it by
+  // writing the inverse of the cleared flag beside the verdict bits, and the
+  // release clears it by copying the verdict flag, so that each memory keeps
+  // one write port. The flags are held in eight parts of 16 entries, all
+  // swept to zero together in the 16 cycles after reset, with verdicts and
+  // descriptors held off meanwhile.
+  logic       verdict_write;
+  logic [7:0] verdict_head_part;
+  logic [7:0] verdict_scan_part;
+  logic [7:0] cleared_head_part;
+  logic [7:0] cleared_scan_part;
+  logic [7:0] cleared_verdict_part;
+  logic [7:0][2:0] bits_head_part;
+
+  // a verdict that meets the release of its own entry leaves it cleared
+  assign verdict_write = verdict_fits && !(advance && verdict_index == head_index);
+
+  logic [3:0] verdict_addr;
+  logic [3:0] verdict_data;
+  logic [3:0] cleared_addr;
+  logic       cleared_data;
+
+  assign verdict_addr = clearing ? sweep_index : verdict_index[3:0];
+  assign verdict_data = clearing ? 4'd0 : {~cleared_verdict_part[verdict_index[6:4]], verdict_bits};
+  assign cleared_addr = clearing ? sweep_index : head_index[3:0];
+  assign cleared_data = !clearing && verdict_head[3];
+
+  for (genvar b = 0; b < 8; b++) begin : g_flags
+    (* ram_style = "distributed" *) logic [3:0] verdict_part [16];
+    (* ram_style = "distributed" *) logic       cleared_part [16];
+
+    always_ff @(posedge clk)
+      if (clearing || (verdict_write && verdict_index[6:4] == 3'(b)))
+        verdict_part[verdict_addr] <= verdict_data;
+
+    always_ff @(posedge clk)
+      if (clearing || (advance && head_index[6:4] == 3'(b)))
+        cleared_part[cleared_addr] <= cleared_data;
+
+    assign {verdict_head_part[b], bits_head_part[b]} = verdict_part[head_index[3:0]];
+    assign verdict_scan_part[b]    = verdict_part[scan_index[3:0]][3];
+    assign cleared_head_part[b]    = cleared_part[head_index[3:0]];
+    assign cleared_scan_part[b]    = cleared_part[scan_index[3:0]];
+    assign cleared_verdict_part[b] = cleared_part[verdict_index[3:0]];
+  end
+
+  assign verdict_head = {verdict_head_part[head_index[6:4]], bits_head_part[head_index[6:4]]};
+  assign verdict_scan = verdict_scan_part[scan_index[6:4]];
+  assign cleared_head = cleared_head_part[head_index[6:4]];
+  assign cleared_scan = cleared_scan_part[scan_index[6:4]];
+  assign decided_head = verdict_head[3] ^ cleared_head;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      clearing    <= 1'b1;
+      sweep_index <= '0;
+    end else if (clearing) begin
+      sweep_index <= sweep_index + 1'b1;
+      if (sweep_index == 4'd15) clearing <= 1'b0;
+    end
 
   // queue bookkeeping
   always_ff @(posedge clk or negedge rst_n)
@@ -532,7 +595,6 @@ module egress_sequencer
       head_no         <= '0;
       count           <= '0;
       stored          <= '0;
-      decided         <= '0;
       writing         <= 1'b0;
       write_word      <= '0;
       incoming        <= '0;
@@ -548,12 +610,7 @@ module egress_sequencer
         write_word <= write_word + 1'b1;
       end
 
-      if (verdict_fits) decided[verdict_index] <= 1'b1;
-
-      if (advance) begin
-        head_no <= head_no + 1'b1;
-        decided[head_index] <= 1'b0;
-      end
+      if (advance) head_no <= head_no + 1'b1;
 
       count  <= count + 8'(accept) - 8'(advance);
       stored <= stored + 8'(writing && write_word == 3'(WORDS - 1)) - 8'(advance);

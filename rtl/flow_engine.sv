@@ -230,7 +230,12 @@ module flow_engine
     end
   end
 
+  // slots that a write-back of the next pick would patch, registered with the pick
+  logic [1:0] release_match;
+
   always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 2; s++)
+      release_match[s] <= slot_bucket[s] == own_bucket[release_choice];
     release_port <= release_choice;
     clear_port   <= clear_choice;
     probe_pick   <= probe_choice;
@@ -671,8 +676,7 @@ module flow_engine
           own_valid[release_port] <= 1'b0;
           own_block[release_port] <= 1'b0;
           if (release_writes && !clearing) begin
-            for (int s = 0; s < 2; s++)
-              patch_slot[s] <= slot_valid[s] && slot_bucket[s] == own_bucket[release_port];
+            patch_slot <= slot_valid & release_match;
           end
           if (req[release_port].op == FLOW_WRITEBACK)
             count[7] <= 1'b1;

@@ -31,7 +31,7 @@ plant() {
   fi
 }
 
-plant no_patch flow_engine.sv 's/patch_slot\[s\] <= slot_valid\[s\] \&\& slot_bucket\[s\] == own_bucket\[release_port\];/patch_slot[s] <= 1'"'"'b0;/'
+plant no_patch flow_engine.sv "s/patch_slot <= slot_valid \\& release_match;/patch_slot <= '0;/"
 plant word_over_patch flow_engine.sv 's/if (word_valid \&\& !slot_patched\[word_slot\]\[word_index\[2\]\])/if (word_valid)/'
 plant block_lost flow_engine.sv 's/req\[release_port\].blocked || own_block\[release_port\]/req[release_port].blocked/'
 plant lookup_first flow_engine.sv 's/!release_waiting \&\& probe_any/probe_any/'

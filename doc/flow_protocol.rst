@@ -173,9 +173,12 @@ The burst engine has no reset. A core reset stops it from taking new
 commands and from returning read words, but a burst it has started always
 runs to its end. The pin model checks that every write after a read is
 separated by an idle cycle, that control and write data are never unknown
-on a selected cycle and that the burst-advance mode is never used. The
-unit testbench also fails if the controller enables its drivers while the
-SRAM drives the bus.
+on a selected cycle, that both forwarded clocks agree and that the
+burst-advance mode is never used. The unknown-value checks work only in a
+four-state simulator, so ``run.sh`` also drives each illegal sequence into
+the model under Icarus and fails unless all six are flagged. The unit
+testbench also fails if the controller enables its drivers while the SRAM
+drives the bus.
 
 Implementation results
 ----------------------
@@ -269,20 +272,19 @@ in flight                                                              read, 16 
 read word written over a patch         torn record at a decision       write-back during a lookup
                                                                        read, 16 delays
 block not kept through the write-back  block lost to a write-back      block
-no bucket interlock                    stale record at a decision      two lookups of one bucket
+no bucket interlock                    stale record at a decision      block and lookup of one
+                                                                       record
 lookup staged ahead of a waiting       lookup taken ahead of a         release ahead of lookups
 write-back                             write-back
-decision without the wait after an     decision differs from the       cross-port order
-owner-table change                     reference
+decision without the wait after an     decision differs from the       release against a compare,
+owner-table change                     reference                       40 delays
 owned way taken as victim              two owners of one record        refused
 owner kept across a clear              owned record not kept           clear
 =====================================  ==============================  ==========================
 
-Two planted faults gave no error and are equivalent. A compare taken in
+One planted fault gave no error and is equivalent. A compare taken in
 the cycle of a patch is never stale, because a write-back leaves the key,
-valid bit and age of its record unchanged. A release in the record cycle
-of a decision is already held back by the pending write that the decision
-leaves.
+valid bit and age of its record unchanged.
 
 What the models leave out
 -------------------------

@@ -416,6 +416,13 @@ module ips_top
     .in_valid(cross_valid), .in_data(cross_data), .in_ready(cross_ready), .in_cut(cross_cut),
     .out_valid(up_valid), .out_data(up_data), .out_last(up_last), .out_ready(up_ready));
 
+  // the sensor transmits nothing, so its egress blocks show only the guarded count
+  logic [3:0][3:0][31:0] egress_shown;
+
+  for (genvar p = 0; p < 4; p++) begin : g_egress_shown
+    assign egress_shown[p] = SENSOR ? {egress_counters[p][3], 96'd0} : egress_counters[p];
+  end
+
   // host bridge and registers
   logic         reg_req_valid;
   reg_req_t     reg_req;
@@ -446,7 +453,7 @@ module ips_top
     .flow_clear_start,
     .quiescent, .pll_lock, .heartbeat, .flow_clear_busy, .rx_clock_alive, .rx_running(rx_arst_n),
     .m_tbl_we, .m_tbl_sel, .m_tbl_addr, .m_tbl_data, .s_tbl_we, .s_tbl_addr, .s_tbl_data,
-    .mac_counters, .parser_counters, .flow_counters, .egress_counters,
+    .mac_counters, .parser_counters, .flow_counters, .egress_counters(egress_shown),
     .dispatch_counters, .arbiter_counters, .export_counters, .heartbeat_counters);
 
   // quiescent status

@@ -447,8 +447,6 @@ module parser
   logic         wb_syn;
   logic [10:0]  wb_count;
   logic [127:0] wb_tail;
-  logic [15:0]  wb_frame_no;
-  tuple_t       wb_tuple;
 
   logic         req_free;
   logic         resolve;
@@ -562,19 +560,19 @@ module parser
       wb_count      <= '0;
       wb_kept       <= '0;
       wb_tail       <= '0;
-      wb_frame_no   <= '0;
-      wb_tuple      <= '0;
       fl_req_valid  <= 1'b0;
       fl_req        <= '0;
     end else begin
       if (fl_req_valid && fl_req_ready) fl_req_valid <= 1'b0;
 
+      // the engine reads the key of a lookup only, and the write-back that follows is for the same frame
       if (issue) begin
-        out_seq      <= lk_head.seq;
-        out_syn      <= lk_head.syn;
-        fl_req_valid <= 1'b1;
-        fl_req       <= '{op: FLOW_LOOKUP, frame_no: lk_head.frame_no, tuple: lk_head.tuple,
-                          next_seq: '0, tail: '0, tail_len: '0, blocked: 1'b0};
+        out_seq         <= lk_head.seq;
+        out_syn         <= lk_head.syn;
+        fl_req_valid    <= 1'b1;
+        fl_req.op       <= FLOW_LOOKUP;
+        fl_req.frame_no <= lk_head.frame_no;
+        fl_req.tuple    <= lk_head.tuple;
         if (wb_full) wb_has_lookup <= 1'b1;
       end
 
@@ -603,18 +601,18 @@ module parser
         wb_count      <= pay_count;
         wb_kept       <= pay_kept;
         wb_tail       <= pay_tail;
-        wb_frame_no   <= frame_no;
-        wb_tuple      <= tuple;
       end
 
       if (resolve) begin
         wb_full <= 1'b0;
         rsp_got <= 1'b0;
         if (wb_send) begin
-          fl_req_valid <= 1'b1;
-          fl_req       <= '{op: wb_op, frame_no: wb_frame_no, tuple: wb_tuple,
-                            next_seq: wb_seq + 32'(wb_count) + 32'(wb_syn),
-                            tail: wb_new_tail, tail_len: wb_new_len, blocked: wb_blocked};
+          fl_req_valid    <= 1'b1;
+          fl_req.op       <= wb_op;
+          fl_req.next_seq <= wb_seq + 32'(wb_count) + 32'(wb_syn);
+          fl_req.tail     <= wb_new_tail;
+          fl_req.tail_len <= wb_new_len;
+          fl_req.blocked  <= wb_blocked;
         end
       end
     end

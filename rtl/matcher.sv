@@ -26,6 +26,7 @@ module matcher
   output frame_desc_t  fdesc,
   input  logic         fdesc_ready,
 
+  output logic         hit_overflow_event,
   output logic         busy
 );
 
@@ -275,8 +276,10 @@ module matcher
       hit_commit   <= '0;
       fin_push     <= 1'b0;
       fin_word     <= '0;
+      hit_overflow_event <= 1'b0;
     end else begin
       fin_push <= 1'b0;
+      hit_overflow_event <= s6_valid && s6_close && s6_forward && hit_overflow;
       if (s6_valid && s6_close) begin
         fin_push     <= 1'b1;
         fin_word     <= {s6_forward ? hit_overflow : 1'b0, s6_forward ? hit_count : 6'd0};

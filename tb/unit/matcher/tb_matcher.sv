@@ -23,6 +23,7 @@ module tb_matcher;
   logic        fdesc_valid;
   frame_desc_t fdesc;
   logic        fdesc_ready = 1'b1;
+  logic        hit_overflow_event;
   logic        busy;
 
   matcher dut (.core_clk(clk), .core_rst_n(rst_n), .*);
@@ -33,6 +34,8 @@ module tb_matcher;
   int stall_cycles = 0;
   int spaced_stalls = 0;
   int since_close = 0;
+  int overflow_events = 0;
+  int overflow_frames = 0;
   bit stalls = 1'b0;
   string dir;
 
@@ -74,9 +77,11 @@ module tb_matcher;
           fail($sformatf("descriptor frame %0h count %0d overflow %0d, expected %0h %0d %0d",
                          fdesc.frame_no, fdesc.hit_count, fdesc.hit_overflow,
                          expected[0].frame_no, expected[0].count, expected[0].overflow));
+        if (expected[0].overflow) overflow_frames++;
         void'(expected.pop_front());
       end
     end
+    if (rst_n && hit_overflow_event) overflow_events++;
     if (stalls) begin
       hit_ready   <= ($urandom_range(0, 3) != 0);
       fdesc_ready <= ($urandom_range(0, 3) != 0);
@@ -168,6 +173,8 @@ module tb_matcher;
     repeat (200) @(posedge clk);
     if (expected.size() != 0) fail($sformatf("%0d expected outputs never came", expected.size()));
     if (busy) fail("busy after the stream");
+    if (overflow_events != overflow_frames)
+      fail($sformatf("%0d overflow events for %0d overflowed frames", overflow_events, overflow_frames));
     if (!stalls && spaced_stalls != 0) fail($sformatf("%0d input stalls with closes 16 cycles apart", spaced_stalls));
     $display("input stall cycles %0d, %0d with closes 16 cycles apart", stall_cycles, spaced_stalls);
     if (errors == 0) $display("PASS matcher");

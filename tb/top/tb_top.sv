@@ -151,6 +151,8 @@ module tb_top
   end
 
   // verdict handshake
+  longint last_alert_verdict;
+
   always @(posedge `TB_VERIFY_CLK) begin
     verdict_t v;
     if (`TB_DISPATCH.verdict_valid && `TB_DISPATCH.verdict_ready && verdict_file != 0) begin
@@ -160,6 +162,7 @@ module tb_top
       if (trace_file != 0) $fdisplay(trace_file, "V %0d %0d %0d %0d %0d", v.port, v.frame_no, now_ps(), v.drop,
                                      v.alerted);
       verdicts++;
+      if (v.alerted) last_alert_verdict = now_ps();
       last_activity = now_ps();
     end
   end
@@ -425,8 +428,10 @@ module tb_top
     logic [31:0] data;
     real         deadline = $realtime + 500_000.0;
 
-    // the upstream stream has no framing to resynchronize on, so the reset waits for a gap
-    while (u_host.packet_open() || now_ps() - u_host.last_upstream < 2_000_000) begin
+    // the upstream stream has no framing to resynchronize on, and the bridge domain holds
+    // the alert records of recent verdicts, so the reset waits until neither is in flight
+    while (u_host.packet_open() || now_ps() - u_host.last_upstream < 2_000_000 ||
+           now_ps() - last_alert_verdict < 2_000_000) begin
       if ($realtime > deadline) begin
         fail("no gap in the upstream stream for a bridge reset");
         return;

@@ -135,7 +135,7 @@ module egress_export
     end else begin
       if (record_push) record_wr <= record_wr + 1'b1;
       if (record_pop)  record_rd <= record_rd + 1'b1;
-      record_count <= record_count + (RECORDS_LOG2+1)'(record_push) - (RECORDS_LOG2+1)'(record_pop);
+      record_count <= record_count + {{RECORDS_LOG2{record_pop && !record_push}}, record_push ^ record_pop};
     end
 
   // capture fifo bytes, bit 8 marks the end of a packet
@@ -179,8 +179,9 @@ module egress_export
       end else begin
         if (fifo_write) fifo_wr <= fifo_wr + 1'b1;
         if (fifo_read)  fifo_rd <= fifo_rd + 1'b1;
-        fifo_level <= fifo_level + (FIFO_LOG2+1)'(fifo_write) - (FIFO_LOG2+1)'(fifo_read);
-        packets    <= packets + 16'(fifo_write && fifo_byte[8]) - 16'(end_taken);
+        fifo_level <= fifo_level + {{FIFO_LOG2{fifo_read && !fifo_write}}, fifo_read ^ fifo_write};
+        packets    <= packets + {{15{end_taken && !(fifo_write && fifo_byte[8])}},
+                                 end_taken ^ (fifo_write && fifo_byte[8])};
       end
 
     // capture of flagged frames
@@ -422,7 +423,7 @@ module egress_export
       counters[3] <= '0;
     end else begin
       if (record_push) counters[0] <= counters[0] + 1'b1;
-      counters[3] <= counters[3] + 32'(alert_found && record_count[RECORDS_LOG2]) + 32'(capture_lost);
+      counters[3] <= counters[3] + 32'(2'(alert_found && record_count[RECORDS_LOG2]) + 2'(capture_lost));
     end
 
   assign counters[1] = capture_counts[1];

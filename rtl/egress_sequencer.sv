@@ -64,8 +64,18 @@ module egress_sequencer
 
   typedef logic [6:0] index_t;
 
+  // up/down steps as one signed addend, so that a counter needs one adder
+  function automatic logic [7:0] step8(input logic up, input logic down);
+    return {{7{down && !up}}, up ^ down};
+  endfunction
+
+  function automatic logic [2:0] step3(input logic up, input logic down);
+    return {{2{down && !up}}, up ^ down};
+  endfunction
+
   // queue state
   logic [15:0]  head_no;
+  logic [6:0]   head_low;
   logic [7:0]   count;
   logic [7:0]   stored;
   logic [7:0]   inspected_count;
@@ -93,8 +103,9 @@ module egress_sequencer
   assign info_valid = desc_valid && !writing && !clearing && !count[7] && needs_verdict_in;
   assign accept     = desc_valid && desc_ready;
 
+  // the sensor keeps two words of an entry and never writes the tuple
   always_comb
-    case (write_word)
+    case (SENSOR ? {2'b00, write_word[0]} : write_word)
       3'd0:    write_data = {incoming.timestamp, incoming.good, incoming.inspect, incoming.tcp,
                              incoming.syn, incoming.flow_status == FS_HIT || incoming.flow_status == FS_NEW,
                              incoming.blocked, incoming.lines, 7'd0};
@@ -373,9 +384,9 @@ module egress_sequencer
     end else begin
       if (record_push) record_wr <= record_wr + 1'b1;
       if (record_pop)  record_rd <= record_rd + 1'b1;
-      record_count  <= record_count + 3'(record_push) - 3'(record_pop);
-      forward_count <= forward_count + 3'(record_push && record_in.forward) -
-                       3'(record_pop && record_head.forward);
+      record_count  <= record_count + step3(record_push, record_pop);
+      forward_count <= forward_count + step3(record_push && record_in.forward,
+                                             record_pop && record_head.forward);
       if (record_count != '0 && record_head.forward && !unpack_started && frame_take)
         unpack_started <= 1'b1;
       else if (record_pop)
@@ -501,6 +512,7 @@ module egress_sequencer
   logic [8:0]  head_next_high;
 
   assign verdict_index = verdict_frame[6:0];
+  assign head_no       = {head_high, head_low};
   // the high halves follow the head in step, so they are never stale
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -592,7 +604,7 @@ module egress_sequencer
   // queue bookkeeping
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      head_no         <= '0;
+      head_low        <= '0;
       count           <= '0;
       stored          <= '0;
       writing         <= 1'b0;
@@ -604,19 +616,18 @@ module egress_sequencer
         incoming   <= desc;
         writing    <= 1'b1;
         write_word <= '0;
-        if (count == '0) head_no <= desc.frame_no;
+        if (count == '0) head_low <= desc.frame_no[6:0];
       end else if (writing) begin
         if (write_word == 3'(WORDS - 1)) writing <= 1'b0;
         write_word <= write_word + 1'b1;
       end
 
-      if (advance) head_no <= head_no + 1'b1;
+      if (advance) head_low <= head_low + 1'b1;
 
-      count  <= count + 8'(accept) - 8'(advance);
-      stored <= stored + 8'(writing && write_word == 3'(WORDS - 1)) - 8'(advance);
+      count  <= count + step8(accept, advance);
+      stored <= stored + step8(writing && write_word == 3'(WORDS - 1), advance);
 
-      inspected_count <= inspected_count + 8'(accept && desc.inspect) -
-                         8'(release_now && release_inspected);
+      inspected_count <= inspected_count + step8(accept && desc.inspect, release_now && release_inspected);
     end
 
   // counters

@@ -191,20 +191,36 @@ timing is left to the full design.
 ===============  ======  =====  ========  ====  ===========================
 Unit             LUT4    FF     CCU2C     EBR   Out-of-context fmax
 ===============  ======  =====  ========  ====  ===========================
-flow_engine      5,855   3,714  225       0     132.2 MHz, fails 166 MHz
+flow_engine      6,012   3,716  225       0     120.5 MHz, fails 166 MHz
 sram_ctrl        261     639    10        0     not placed (96 ODDRX1F,
                                                 72 IDDRX1F)
 ===============  ======  =====  ========  ====  ===========================
 
-The engine meets the 125 MHz of ``core_clk`` out of context but not the
-target of 166 MHz. Its critical paths run from the action select, which
-picks one of eleven actions from about fifteen conditions, through about
-eight LUT levels to wide register enables, and routing is about three
-quarters of each path. Registering the compare, the request picks, the
-read words and the log sources raised the figure from 54.6 MHz to
-132.2 MHz. Closing the rest needs the bus actions (pending write, sweep
-and read), which depend on ``sc_cmd_ready``, to be chosen apart from the
-serve actions, with both choices registered.
+The engine misses the target of 166 MHz and, out of context, also the
+125 MHz of ``core_clk``. Its critical paths run from the action select,
+which picks one of eleven actions from about fifteen conditions, through
+about eight LUT levels to wide register enables, and routing is about
+three quarters of each path.
+
+======================================================  ==========
+Change                                                  fmax (MHz)
+======================================================  ==========
+first version, bit-serial hash                          54.6
+hash as flat parity trees                               71.1
+compare registered ahead of the decision                99.0
+read words, request picks and clash check registered    110.3
+pending write and CLEARING answers off the action       125.1
+log events, free stage and slot registers off it        136.8
+write-back write issued in its service cycle            118.4
+patch match registered with the pick                    120.5
+======================================================  ==========
+
+The write-back change is a correctness fix. A write-back whose write
+waited one cycle in the pending register could be logged and then lost to
+a reset in that cycle. Closing timing needs the bus actions (pending
+write, write-back write, sweep and read), which depend on
+``sc_cmd_ready``, to be chosen apart from the serve actions, with both
+choices registered.
 
 The LUT count is above the estimate of 2,500 because the two probe
 buffers (1,152 flip-flops) and the records, responses and owner tuples are

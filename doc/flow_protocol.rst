@@ -208,12 +208,19 @@ Change                                                  fmax (MHz)
 first version, bit-serial hash                          54.6
 hash as flat parity trees                               71.1
 compare registered ahead of the decision                99.0
-read words, request picks and clash check registered    110.3
+read words registered                                   93.8
+requests seen a cycle late, simpler clash check         103.2
+request picks and clash check registered                110.3
 pending write and CLEARING answers off the action       125.1
-log events, free stage and slot registers off it        136.8
+log events off the action                               114.5
+free stage and slot registers off the action            136.8
+owner entries and counters off the action               132.2
 write-back write issued in its service cycle            118.4
 patch match registered with the pick                    120.5
 ======================================================  ==========
+
+The figures move by several MHz between runs of similar logic, because
+placement with one seed varies.
 
 The write-back change is a correctness fix. A write-back whose write
 waited one cycle in the pending register could be logged and then lost to

@@ -258,6 +258,7 @@ module ips_top
   frame_desc_t [3:0] fdesc_wr;
   logic [3:0]        fdesc_wr_ready;
   logic [3:0]        matcher_busy;
+  logic [3:0]        hit_overflow_event;
 
   for (genvar p = 0; p < 4; p++) begin : g_matcher
     matcher u_matcher (
@@ -267,7 +268,23 @@ module ips_top
       .tbl_we(m_tbl_we), .tbl_sel(m_tbl_sel), .tbl_addr(m_tbl_addr), .tbl_data(m_tbl_data),
       .hit_valid(hit_wr_valid[p]), .hit(hit_wr[p]), .hit_ready(hit_wr_ready[p]),
       .fdesc_valid(fdesc_wr_valid[p]), .fdesc(fdesc_wr[p]), .fdesc_ready(fdesc_wr_ready[p]),
-      .busy(matcher_busy[p]));
+      .hit_overflow_event(hit_overflow_event[p]), .busy(matcher_busy[p]));
+  end
+
+  // hit_overflows of the PARSER block is counted from the matcher pulses
+  logic [3:0][31:0]       hit_overflows;
+  logic [3:0][14:0][31:0] parser_shown;
+
+  always_ff @(posedge core_clk or negedge core_dp_rst_n)
+    if (!core_dp_rst_n)
+      hit_overflows <= '0;
+    else
+      for (int p = 0; p < 4; p++)
+        if (hit_overflow_event[p]) hit_overflows[p] <= hit_overflows[p] + 32'd1;
+
+  always_comb begin
+    parser_shown = parser_counters;
+    for (int p = 0; p < 4; p++) parser_shown[p][10] = hit_overflows[p];
   end
 
   // matcher to dispatcher crossings
@@ -453,7 +470,7 @@ module ips_top
     .flow_clear_start,
     .quiescent, .pll_lock, .heartbeat, .flow_clear_busy, .rx_clock_alive, .rx_running(rx_arst_n),
     .m_tbl_we, .m_tbl_sel, .m_tbl_addr, .m_tbl_data, .s_tbl_we, .s_tbl_addr, .s_tbl_data,
-    .mac_counters, .parser_counters, .flow_counters, .egress_counters(egress_shown),
+    .mac_counters, .parser_counters(parser_shown), .flow_counters, .egress_counters(egress_shown),
     .dispatch_counters, .arbiter_counters, .export_counters, .heartbeat_counters);
 
   // quiescent status

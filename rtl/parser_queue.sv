@@ -16,11 +16,11 @@ module parser_queue #(
   localparam int CW = $clog2(DEPTH + 1);
   localparam int PW = DEPTH > 1 ? $clog2(DEPTH) : 1;
 
-  // circular, so the slot written never depends on a pop in the same cycle
-  logic [DEPTH-1:0][WIDTH-1:0] slot;
-  logic [CW-1:0]               count;
-  logic [PW-1:0]               write_at;
-  logic [PW-1:0]               read_at;
+  // the entries sit in distributed ram, read asynchronously; an empty queue shows a stale head
+  logic [WIDTH-1:0] slot [DEPTH];
+  logic [CW-1:0]    count;
+  logic [PW-1:0]    write_at;
+  logic [PW-1:0]    read_at;
 
   assign head      = slot[read_at];
   assign not_empty = count != '0;
@@ -30,9 +30,11 @@ module parser_queue #(
     return p == PW'(DEPTH - 1) ? '0 : p + 1'b1;
   endfunction
 
+  always_ff @(posedge clk)
+    if (push) slot[write_at] <= push_data;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      slot     <= '0;
       count    <= '0;
       write_at <= '0;
       read_at  <= '0;
@@ -41,11 +43,8 @@ module parser_queue #(
       write_at <= '0;
       read_at  <= '0;
     end else begin
-      if (push) begin
-        slot[write_at] <= push_data;
-        write_at       <= step(write_at);
-      end
-      if (pop) read_at <= step(read_at);
+      if (push) write_at <= step(write_at);
+      if (pop)  read_at  <= step(read_at);
       count <= count + CW'(push) - CW'(pop);
     end
 

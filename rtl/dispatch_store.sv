@@ -17,37 +17,22 @@ module dispatch_store
   output logic                              map_valid,
   output logic [35:0]                       map_data,
 
-  // lane l faces bank (l + phase) mod 8 in each cycle
+  // copy reads by bank, returned to lane l from bank (l + phase) mod 8
   output logic [2:0]                        phase,
-  input  logic [STORE_BANKS-1:0]            lane_req,
-  input  logic [STORE_BANKS-1:0][ROW_BITS-1:0] lane_row,
-  output logic [STORE_BANKS-1:0]            lane_gnt,
+  input  logic [STORE_BANKS-1:0]            bank_req,
+  input  logic [STORE_BANKS-1:0][ROW_BITS-1:0] bank_row_in,
+  output logic [STORE_BANKS-1:0]            bank_gnt,
   output logic [STORE_BANKS-1:0]            lane_valid,
   output logic [STORE_BANKS-1:0][35:0]      lane_data
 );
 
   localparam int ROWS = STORE_WORDS / STORE_BANKS;
 
-  typedef logic [ROW_BITS:0] request_t;
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) phase <= '0;
     else        phase <= phase + 1'b1;
 
-  // lane requests turned to face their banks
-  request_t [STORE_BANKS-1:0] by_lane;
-  request_t [STORE_BANKS-1:0] turn_1;
-  request_t [STORE_BANKS-1:0] turn_2;
-  request_t [STORE_BANKS-1:0] by_bank;
-
-  always_comb begin
-    for (int l = 0; l < STORE_BANKS; l++) by_lane[l] = {lane_req[l], lane_row[l]};
-    for (int b = 0; b < STORE_BANKS; b++) turn_1[b]  = phase[0] ? by_lane[(b + 7) % 8] : by_lane[b];
-    for (int b = 0; b < STORE_BANKS; b++) turn_2[b]  = phase[1] ? turn_1[(b + 6) % 8] : turn_1[b];
-    for (int b = 0; b < STORE_BANKS; b++) by_bank[b] = phase[2] ? turn_2[(b + 4) % 8] : turn_2[b];
-  end
-
-  // the map read takes its bank from whichever lane faces it
+  // the map read takes its bank from the copy read
   logic [STORE_BANKS-1:0]               map_bank;
   logic [STORE_BANKS-1:0]               bank_read;
   logic [STORE_BANKS-1:0][ROW_BITS-1:0] bank_row;
@@ -55,13 +40,10 @@ module dispatch_store
   always_comb
     for (int b = 0; b < STORE_BANKS; b++) begin
       map_bank[b]  = map_req && map_addr[2:0] == 3'(b);
-      bank_read[b] = map_bank[b] || by_bank[b][ROW_BITS];
-      bank_row[b]  = map_bank[b] ? map_addr[ROW_BITS+2:3] : by_bank[b][ROW_BITS-1:0];
+      bank_read[b] = map_bank[b] || bank_req[b];
+      bank_row[b]  = map_bank[b] ? map_addr[ROW_BITS+2:3] : bank_row_in[b];
+      bank_gnt[b]  = bank_req[b] && !map_bank[b];
     end
-
-  always_comb
-    for (int l = 0; l < STORE_BANKS; l++)
-      lane_gnt[l] = lane_req[l] && !(map_req && map_addr[2:0] == 3'(l) + phase);
 
   // banks
   logic [STORE_BANKS-1:0][35:0] bank_out;
@@ -128,12 +110,14 @@ module dispatch_store
   logic [2:0]                   map_bank_1;
   logic [2:0]                   map_bank_2;
   logic [2:0]                   map_bank_3;
-  logic [STORE_BANKS-1:0][35:0] back_1;
-  logic [STORE_BANKS-1:0][35:0] back_2;
-  logic [STORE_BANKS-1:0][35:0] back_3;
+  logic [STORE_BANKS-1:0][36:0] back_0;
+  logic [STORE_BANKS-1:0][36:0] back_1;
+  logic [STORE_BANKS-1:0][36:0] back_2;
+  logic [STORE_BANKS-1:0][36:0] back_3;
 
   always_comb begin
-    for (int l = 0; l < STORE_BANKS; l++) back_1[l] = phase_3[0] ? bank_data[(l + 1) % 8] : bank_data[l];
+    for (int b = 0; b < STORE_BANKS; b++) back_0[b] = {gnt_3[b], bank_data[b]};
+    for (int l = 0; l < STORE_BANKS; l++) back_1[l] = phase_3[0] ? back_0[(l + 1) % 8] : back_0[l];
     for (int l = 0; l < STORE_BANKS; l++) back_2[l] = phase_3[1] ? back_1[(l + 2) % 8] : back_1[l];
     for (int l = 0; l < STORE_BANKS; l++) back_3[l] = phase_3[2] ? back_2[(l + 4) % 8] : back_2[l];
   end
@@ -146,7 +130,6 @@ module dispatch_store
       gnt_1      <= '0;
       gnt_2      <= '0;
       gnt_3      <= '0;
-      lane_valid <= '0;
       map_1      <= 1'b0;
       map_2      <= 1'b0;
       map_3      <= 1'b0;
@@ -158,10 +141,9 @@ module dispatch_store
       phase_1    <= phase;
       phase_2    <= phase_1;
       phase_3    <= phase_2;
-      gnt_1      <= lane_gnt;
+      gnt_1      <= bank_gnt;
       gnt_2      <= gnt_1;
       gnt_3      <= gnt_2;
-      lane_valid <= gnt_3;
       map_1      <= map_req;
       map_2      <= map_1;
       map_3      <= map_2;
@@ -171,8 +153,13 @@ module dispatch_store
       map_bank_3 <= map_bank_2;
     end
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) lane_valid <= '0;
+    else
+      for (int l = 0; l < STORE_BANKS; l++) lane_valid[l] <= back_3[l][36];
+
   always_ff @(posedge clk) begin
-    lane_data <= back_3;
+    for (int l = 0; l < STORE_BANKS; l++) lane_data[l] <= back_3[l][35:0];
     map_data  <= bank_data[map_bank_3];
   end
 

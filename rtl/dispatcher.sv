@@ -137,8 +137,6 @@ module dispatcher
   logic [SLOTS-1:0]            slot_alerted;
   logic [SLOTS-1:0]            slot_incomplete;
   logic [SLOTS-1:0][8:0]       slot_pending;
-  logic [SLOTS-1:0][1:0]       slot_port;
-  logic [SLOTS-1:0][15:0]      slot_frame;
   frame_ctx_t                  ctx_mem [SLOTS];
 
   logic  free_found;
@@ -149,6 +147,7 @@ module dispatcher
   logic [SLOTS-1:0] g1_match;
   logic             g1_hit;
   slot_t            g1_slot;
+  cancel_t          g1_cancel;
 
   assign g1_hit = g1_match != '0;
 
@@ -263,9 +262,9 @@ module dispatcher
   logic                          map_valid_unused;
   logic [35:0]                   map_word;
   logic [2:0]                    phase;
-  logic [LANES-1:0]              lane_req;
-  logic [LANES-1:0][ROW_BITS-1:0] lane_row;
-  logic [LANES-1:0]              lane_gnt;
+  logic [LANES-1:0]              bank_req;
+  logic [LANES-1:0][ROW_BITS-1:0] bank_row;
+  logic [LANES-1:0]              bank_gnt;
   logic [LANES-1:0]              lane_valid;
   logic [LANES-1:0][35:0]        lane_data;
 
@@ -273,7 +272,7 @@ module dispatcher
     .clk(verify_clk), .rst_n(verify_rst_n),
     .wr_en(tbl_we), .wr_addr(tbl_addr), .wr_data(tbl_data),
     .map_req(walk_req), .map_addr(walk_addr), .map_valid(map_valid_unused), .map_data(map_word),
-    .phase(phase), .lane_req(lane_req), .lane_row(lane_row), .lane_gnt(lane_gnt),
+    .phase(phase), .bank_req(bank_req), .bank_row_in(bank_row), .bank_gnt(bank_gnt),
     .lane_valid(lane_valid), .lane_data(lane_data));
 
   // map walker
@@ -456,20 +455,70 @@ module dispatcher
     end
   end
 
+  // The launched lane's read state enters the ring two seats past the one
+  // it faces now, because the ring turns once before go_at and once as it
+  // is loaded.
+  logic [LANES-1:0] pick_lanes;
+  logic [LANES-1:0] go_seat;
+
+  always_comb begin
+    pick_lanes = '0;
+    for (int c = 0; c < CLUSTERS; c++)
+      if (launch_at[c]) pick_lanes[c % LANES] = 1'b1;
+  end
+
   always_ff @(posedge verify_clk or negedge verify_rst_n)
     if (!verify_rst_n) begin
       turn_mask <= '1;
       go_at     <= '0;
+      go_seat   <= '0;
       go_thread <= '0;
       go_job    <= '0;
     end else begin
       if (launch) turn_mask <= ~((pick << 1) - 1'b1);
       go_at     <= launch_at;
+      for (int b = 0; b < LANES; b++) go_seat[b] <= pick_lanes[3'(b) - phase - 3'd2];
       go_thread <= first_free;
       if (launch) go_job <= job;
     end
 
-  // copy engines, one per lane
+  // read ring
+  // Seat b holds the read address of the lane that faces bank b in this
+  // cycle and requests only when that address lies in bank b. The seats
+  // turn with the phase, so an address never passes through a bank select.
+  logic [LANES-1:0]        seat_busy;
+  logic [LANES-1:0][14:0]  seat_addr;
+  logic [LANES-1:0][5:0]   seat_left;
+
+  always_comb
+    for (int b = 0; b < LANES; b++) begin
+      bank_req[b] = seat_busy[b] && seat_addr[b][2:0] == 3'(b);
+      bank_row[b] = seat_addr[b][ROW_BITS+2:3];
+    end
+
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) begin
+      seat_busy <= '0;
+      seat_addr <= '0;
+      seat_left <= '0;
+    end else
+      for (int b = 0; b < LANES; b++) begin
+        if (go_seat[b]) begin
+          seat_busy[b] <= 1'b1;
+          seat_addr[b] <= go_job.addr;
+          seat_left[b] <= go_job.last;
+        end else if (bank_gnt[(b + LANES - 1) % LANES]) begin
+          seat_busy[b] <= seat_left[(b + LANES - 1) % LANES] != '0;
+          seat_addr[b] <= seat_addr[(b + LANES - 1) % LANES] + 1'b1;
+          seat_left[b] <= seat_left[(b + LANES - 1) % LANES] - 1'b1;
+        end else begin
+          seat_busy[b] <= seat_busy[(b + LANES - 1) % LANES];
+          seat_addr[b] <= seat_addr[(b + LANES - 1) % LANES];
+          seat_left[b] <= seat_left[(b + LANES - 1) % LANES];
+        end
+      end
+
+  // copy engines, one per lane, counting the grants of their seats
   typedef struct packed {
     logic [CLUSTER_BITS-1:0] cluster;
     logic                    last;
@@ -477,44 +526,35 @@ module dispatcher
     logic [5:0]              index;
   } copy_tag_t;
 
+  logic [LANES-1:0]                   lane_gnt;
+  logic [LANES-1:0]                   seat_done;
+  logic [LANES-1:0]                   lane_done;
   logic [LANES-1:0][CLUSTER_BITS-1:0] engine_cluster;
   logic [LANES-1:0][2:0]              engine_thread;
-  logic [LANES-1:0][14:0]             engine_addr;
   logic [LANES-1:0][5:0]              engine_index;
   logic [LANES-1:0][5:0]              engine_last;
-  copy_tag_t [LANES-1:0][3:0]         copy_tag;
+  copy_tag_t [LANES-1:0][2:0]         copy_tag;
   slot_t                              thread_slot [CLUSTERS * 8];
 
-  for (genvar l = 0; l < LANES; l++) begin : g_engine
-    // A lane reads only when its next word sits in the bank it faces. The
-    // test is made a cycle ahead for the engine state that follows.
-    logic        busy_next;
-    logic [2:0]  bank_next;
-
-    assign lane_row[l] = engine_addr[l][ROW_BITS+2:3];
-
-    always_comb begin
-      busy_next = engine_busy[l];
-      bank_next = engine_addr[l][2:0];
-      if (lane_launch[l]) begin
-        busy_next = 1'b1;
-        bank_next = go_job.addr[2:0];
-      end else if (lane_gnt[l]) begin
-        bank_next = engine_addr[l][2:0] + 1'b1;
-        if (engine_index[l] == engine_last[l]) busy_next = 1'b0;
-      end
+  // The grants reach the lanes a cycle late, which is enough for the tags,
+  // but the last grant frees its lane at once so that launches are not held.
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      seat_done[l] = bank_gnt[l] && seat_left[l] == '0;
+      lane_done[l] = seat_done[3'(l) + phase];
     end
 
-    always_ff @(posedge verify_clk or negedge verify_rst_n)
-      if (!verify_rst_n) lane_req[l] <= 1'b0;
-      else               lane_req[l] <= busy_next && bank_next == 3'(l) + phase + 3'd1;
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) lane_gnt <= '0;
+    else
+      for (int l = 0; l < LANES; l++) lane_gnt[l] <= bank_gnt[3'(l) + phase];
 
+  for (genvar l = 0; l < LANES; l++) begin : g_engine
     always_ff @(posedge verify_clk or negedge verify_rst_n)
       if (!verify_rst_n) begin
         engine_busy[l]    <= 1'b0;
         engine_cluster[l] <= '0;
         engine_thread[l]  <= '0;
-        engine_addr[l]    <= '0;
         engine_index[l]   <= '0;
         engine_last[l]    <= '0;
         copy_tag[l]       <= '0;
@@ -523,13 +563,11 @@ module dispatcher
           engine_busy[l]    <= 1'b1;
           engine_cluster[l] <= lane_cluster[l];
           engine_thread[l]  <= lane_thread[l];
-          engine_addr[l]    <= go_job.addr;
           engine_index[l]   <= '0;
           engine_last[l]    <= go_job.last;
-        end else if (lane_gnt[l]) begin
-          engine_addr[l]  <= engine_addr[l] + 1'b1;
-          engine_index[l] <= engine_index[l] + 1'b1;
-          if (engine_index[l] == engine_last[l]) engine_busy[l] <= 1'b0;
+        end else begin
+          if (lane_gnt[l])  engine_index[l] <= engine_index[l] + 1'b1;
+          if (lane_done[l]) engine_busy[l]  <= 1'b0;
         end
 
         // tag of each word, aligned with the store latency
@@ -537,7 +575,6 @@ module dispatcher
                             thread: engine_thread[l], index: engine_index[l]};
         copy_tag[l][1] <= copy_tag[l][0];
         copy_tag[l][2] <= copy_tag[l][1];
-        copy_tag[l][3] <= copy_tag[l][2];
       end
   end
 
@@ -566,11 +603,11 @@ module dispatcher
 
     assign start_ctx[c] = go_ctx;
 
-    assign copy_valid[c]  = lane_valid[LANE] && copy_tag[LANE][3].cluster == CLUSTER_BITS'(c);
+    assign copy_valid[c]  = lane_valid[LANE] && copy_tag[LANE][2].cluster == CLUSTER_BITS'(c);
     assign copy_word[c]   = lane_data[LANE];
-    assign copy_last[c]   = copy_tag[LANE][3].last;
-    assign copy_thread[c] = copy_tag[LANE][3].thread;
-    assign copy_index[c]  = copy_tag[LANE][3].index;
+    assign copy_last[c]   = copy_tag[LANE][2].last;
+    assign copy_thread[c] = copy_tag[LANE][2].thread;
+    assign copy_index[c]  = copy_tag[LANE][2].index;
   end
 
   // results, the slot lookup gets a stage of its own
@@ -636,25 +673,33 @@ module dispatcher
   always_ff @(posedge verify_clk)
     if (go_at != '0) thread_slot[go_index] <= go_job.slot;
 
+  // slot port and frame, copied for the guard, verdict and alert reads
+  logic [17:0] slot_id [SLOTS];
+
+  always_ff @(posedge verify_clk)
+    if (desc_take) slot_id[free_slot] <= {desc_in.port, desc_in.frame_no};
+
   // guard cancels
-  logic                 g1_valid;
-  cancel_t              g1_cancel;
-  logic                 g2_valid;
-  cancel_t              g2_cancel;
-  logic                 g3_valid;
-  cancel_t              g3_cancel;
-  logic [SLOTS-1:0]     guard_match;
+  // A cancel is looked up one slot per cycle. Cancels are rare, and a lookup
+  // of every slot at once needs a comparator per slot.
+  logic     scan_busy;
+  slot_t    scan_slot;
+  cancel_t  scan_cancel;
+  logic     scan_match;
+  logic     g2_valid;
+  cancel_t  g2_cancel;
+  logic     g3_valid;
+  cancel_t  g3_cancel;
 
-  assign guard_ready = !g1_valid && !g2_valid && !g3_valid;
-
-  always_comb
-    for (int s = 0; s < SLOTS; s++)
-      guard_match[s] = slot_valid[s] && !slot_guarded[s] &&
-                       slot_port[s] == guard.port && slot_frame[s] == guard.frame_no;
+  assign guard_ready = !scan_busy && !g1_hit && !g2_valid && !g3_valid;
+  assign scan_match  = scan_busy && slot_valid[scan_slot] && !slot_guarded[scan_slot] &&
+                       slot_id[scan_slot] == {scan_cancel.port, scan_cancel.frame_no};
 
   always_ff @(posedge verify_clk or negedge verify_rst_n)
     if (!verify_rst_n) begin
-      g1_valid     <= 1'b0;
+      scan_busy    <= 1'b0;
+      scan_slot    <= '0;
+      scan_cancel  <= '0;
       g1_match     <= '0;
       g1_slot      <= '0;
       g1_cancel    <= '0;
@@ -665,12 +710,19 @@ module dispatcher
       cancel_valid <= 1'b0;
       cancel       <= '0;
     end else begin
-      g1_valid     <= guard_valid && guard_ready;
-      g1_match     <= (guard_valid && guard_ready) ? guard_match : '0;
-      g1_slot      <= '0;
-      for (int s = SLOTS - 1; s >= 0; s--)
-        if (guard_match[s]) g1_slot <= slot_t'(s);
-      g1_cancel    <= guard;
+      if (guard_valid && guard_ready) begin
+        scan_busy   <= 1'b1;
+        scan_slot   <= '0;
+        scan_cancel <= guard;
+      end else if (scan_busy) begin
+        scan_slot <= scan_slot + 1'b1;
+        if (scan_match || scan_slot == slot_t'(SLOTS - 1)) scan_busy <= 1'b0;
+      end
+
+      g1_match <= '0;
+      if (scan_match) g1_match[scan_slot] <= 1'b1;
+      g1_slot      <= scan_slot;
+      g1_cancel    <= scan_cancel;
       g2_valid     <= g1_hit;
       g2_cancel    <= g1_cancel;
       g3_valid     <= g2_valid;
@@ -680,12 +732,6 @@ module dispatcher
       cancel_valid <= g3_valid;
       cancel       <= g3_cancel;
     end
-
-  // slot port and frame, copied for the verdict and alert reads
-  logic [17:0] slot_id [SLOTS];
-
-  always_ff @(posedge verify_clk)
-    if (desc_take) slot_id[free_slot] <= {desc_in.port, desc_in.frame_no};
 
   // verdicts
   // Finished slots are sampled a cycle early, and the slot issued in that
@@ -781,8 +827,6 @@ module dispatcher
       slot_alerted    <= '0;
       slot_incomplete <= '0;
       slot_pending    <= '0;
-      slot_port       <= '0;
-      slot_frame      <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         logic [2:0] delta;
@@ -800,8 +844,6 @@ module dispatcher
         slot_drop[free_slot]       <= 1'b0;
         slot_alerted[free_slot]    <= 1'b0;
         slot_incomplete[free_slot] <= desc_in.hit_overflow;
-        slot_port[free_slot]       <= desc_in.port;
-        slot_frame[free_slot]      <= desc_in.frame_no;
       end
 
       if (event_close) slot_closed[event_hit_slot] <= 1'b1;

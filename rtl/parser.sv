@@ -627,7 +627,6 @@ module parser
   logic         header_inspect;
   logic [10:0]  bcount;
   logic [3:0]   lane;
-  logic [127:0] line_data;
   logic [10:0]  next_line;
   logic [10:0]  start_line;
   logic [10:0]  pfx_line;
@@ -638,7 +637,6 @@ module parser
 
   // the count lags a start by three cycles, and no frame closes and restarts faster than that
   logic         free_ok;
-  logic [3:0]   pfx_index;
   logic [4:0]   pfx_len;
   logic         in_order;
   logic         blocked;
@@ -708,23 +706,55 @@ module parser
       head_any   <= head_count + 3'(staged) - 3'(pop) != '0;
     end
 
-  // two lines wait for the write grant
-  logic              line_room;
-  logic              line_full;
-  logic              line_taken;
-  logic              push_line;
-  logic [127:0]      push_data;
-  logic [138:0]      line_head;
-
-  parser_queue #(.WIDTH(139)) u_line_queue (
-    .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0),
-    .push(push_line), .push_data({next_line, push_data}),
-    .pop(line_taken), .head(line_head), .not_empty(wr_req), .full(line_full));
+  // lines are assembled in place in four slots of distributed ram, one ram per byte lane
+  logic         line_room;
+  logic         line_taken;
+  logic         push_line;
+  logic         lane_write;
+  logic         zero_fill;
+  logic [7:0]   lane_byte;
+  logic [7:0]   prefix_byte;
+  logic [15:0]  lane_enable;
+  logic [1:0]   fill_slot;
+  logic [1:0]   send_slot;
+  logic [2:0]   lines_queued;
+  logic [10:0]  send_line;
 
   assign line_taken = wr_req && wr_gnt;
-  assign line_room  = !line_full;
-  assign wr_line    = line_head[138:128];
-  assign wr_data    = line_head[127:0];
+  assign line_room  = !lines_queued[2];
+  assign wr_req     = lines_queued != '0;
+  assign wr_line    = send_line;
+
+  // a zero fill clears the lanes from the current one up
+  always_comb
+    for (int j = 0; j < LINE_BYTES; j++)
+      lane_enable[j] = lane_write ? lane == 4'(j) : zero_fill && 4'(j) >= lane;
+
+  assign lane_byte = lane_write ? (bstate == B_PREFIX_STREAM ? prefix_byte : head_byte) : 8'd0;
+
+  for (genvar j = 0; j < LINE_BYTES; j++) begin : g_lane
+    logic [7:0] lane_ram [4];
+
+    always_ff @(posedge core_clk)
+      if (lane_enable[j]) lane_ram[fill_slot] <= lane_byte;
+
+    assign wr_data[8*j +: 8] = lane_ram[send_slot];
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      fill_slot    <= '0;
+      send_slot    <= '0;
+      lines_queued <= '0;
+      send_line    <= '0;
+    end else begin
+      if (push_line) fill_slot <= fill_slot + 1'b1;
+      if (line_taken) begin
+        send_slot <= send_slot + 1'b1;
+        send_line <= send_line + 1'b1;
+      end
+      lines_queued <= lines_queued + 3'(push_line) - 3'(line_taken);
+    end
 
   // frame boundaries, registered one cycle ahead
   logic        at_split;
@@ -786,42 +816,53 @@ module parser
   // the prefix line is registered from the queue heads, which hold still within a frame
   logic [127:0] prefix_line;
   logic         prefix_known;
+  logic         prefix_some;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       prefix_line  <= '0;
       prefix_known <= 1'b0;
+      prefix_some  <= 1'b0;
     end else begin
       prefix_line  <= split_head.tcp && result_head.in_order ? result_head.tail : '0;
       prefix_known <= !split_head.tcp || result_valid;
+      prefix_some  <= split_head.tcp && result_head.in_order && result_head.tail_len != '0;
     end
 
-  // the line data is chosen by state alone, since a byte state pushes only at lane 15
+  assign prefix_byte = prefix_line[8*lane +: 8];
+
+  // a byte state pushes at lane 15, a flush pushes a partial line with its upper lanes cleared
   always_comb begin
-    pop       = 1'b0;
-    push_line = 1'b0;
-    push_data = line_data;
+    pop        = 1'b0;
+    push_line  = 1'b0;
+    lane_write = 1'b0;
+    zero_fill  = 1'b0;
     case (bstate)
       B_HEADER: begin
-        pop       = head_valid && !stop_header && (lane != 4'd15 || line_room);
-        push_line = pop && lane == 4'd15;
-        push_data = {head_byte, line_data[119:0]};
+        pop        = head_valid && !stop_header && line_room;
+        lane_write = pop;
+        push_line  = pop && lane == 4'd15;
       end
       B_PAYLOAD: begin
-        pop       = head_valid && !stop_payload && (lane != 4'd15 || line_room)
-                 && (!pay_more || ins_free);
-        push_line = pop && lane == 4'd15;
-        push_data = {head_byte, line_data[119:0]};
+        pop        = head_valid && !stop_payload && line_room && (!pay_more || ins_free);
+        lane_write = pop;
+        push_line  = pop && lane == 4'd15;
       end
-      B_HEADER_FLUSH, B_PAYLOAD_FLUSH:
-        push_line = lane != '0 && line_room;
+      B_HEADER_FLUSH, B_PAYLOAD_FLUSH: begin
+        zero_fill = lane != '0 && line_room;
+        push_line = zero_fill;
+      end
       B_PREFIX: begin
-        push_line = line_room && prefix_known;
-        push_data = prefix_line;
+        zero_fill = line_room && prefix_known;
+        push_line = zero_fill && !prefix_some;
+      end
+      B_PREFIX_STREAM: begin
+        lane_write = ins_free;
+        push_line  = ins_free && lane == 4'd15;
       end
       B_SPARE_PREFIX: begin
-        push_line = line_room;
-        push_data = '0;
+        zero_fill = line_room;
+        push_line = zero_fill;
       end
       default: ;
     endcase
@@ -862,7 +903,6 @@ module parser
       bcount         <= '0;
       bcount_one     <= 11'd1;
       lane           <= '0;
-      line_data      <= '0;
       next_line      <= '0;
       start_line     <= '0;
       pfx_line       <= '0;
@@ -871,7 +911,6 @@ module parser
       free_taken     <= '0;
       free_returned  <= '0;
       free_ok        <= 1'b0;
-      pfx_index      <= '0;
       pfx_len        <= '0;
       in_order       <= 1'b0;
       blocked        <= 1'b0;
@@ -887,14 +926,10 @@ module parser
       bcount_one <= start_now ? 11'd1 : bcount_one + 11'(pop);
 
       // line assembly
-      if (pop) begin
-        lane <= lane + 1'b1;
-        line_data[8*lane +: 8] <= head_byte;
-      end
+      if (lane_write) lane <= lane + 1'b1;
       if (push_line) begin
         next_line   <= next_line + 1'b1;
         frame_lines <= frame_lines + 1'b1;
-        line_data   <= '0;
         lane        <= '0;
       end
 
@@ -928,7 +963,7 @@ module parser
             bstate <= header_inspect ? B_PREFIX : B_SPARE_PREFIX;
 
         B_PREFIX:
-          if (push_line) begin
+          if (zero_fill) begin
             pfx_line <= next_line;
             pay_left <= split_head.claim;
             pay_more <= split_head.claim != '0;
@@ -938,20 +973,17 @@ module parser
               in_order    <= result_head.in_order;
               blocked     <= result_head.blocked;
             end
-            if (split_head.tcp && result_head.in_order && result_head.tail_len != '0) begin
-              pfx_len   <= result_head.tail_len;
-              pfx_index <= 4'(5'd16 - result_head.tail_len);
-              bstate    <= B_PREFIX_STREAM;
+            if (prefix_some) begin
+              pfx_len <= result_head.tail_len;
+              lane    <= 4'(5'd16 - result_head.tail_len);
+              bstate  <= B_PREFIX_STREAM;
             end else begin
               bstate <= B_PAYLOAD;
             end
           end
 
         B_PREFIX_STREAM:
-          if (ins_free) begin
-            pfx_index <= pfx_index + 1'b1;
-            if (pfx_index == 4'd15) bstate <= B_PAYLOAD;
-          end
+          if (push_line) bstate <= B_PAYLOAD;
 
         B_PAYLOAD:
           if (at_end) bstate <= B_PAYLOAD_FLUSH;
@@ -997,7 +1029,7 @@ module parser
       ins_entry = {1'b0, 1'b0, pay_pos, head_byte};
     end else if (bstate == B_PREFIX_STREAM && ins_free) begin
       ins_push  = 1'b1;
-      ins_entry = {1'b0, 8'hFF, pfx_index, prefix_line[8*pfx_index +: 8]};
+      ins_entry = {1'b0, 8'hFF, lane, prefix_byte};
     end else if (close_now) begin
       ins_push  = 1'b1;
       ins_entry = {1'b1, 20'd0};

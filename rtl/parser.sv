@@ -121,7 +121,8 @@ module parser
   logic [10:0] pay_count;
   logic        claim_left;
   logic [4:0]  pay_kept;
-  logic [127:0] pay_tail;
+  logic        pay_write;
+  logic        pay_slot;
   tuple_t      tuple;
   logic [31:0] seq;
   logic        syn;
@@ -245,7 +246,7 @@ module parser
       pay_count     <= '0;
       claim_left    <= 1'b0;
       pay_kept      <= '0;
-      pay_tail      <= '0;
+      pay_slot      <= 1'b0;
       tuple         <= '0;
       seq           <= '0;
       syn           <= 1'b0;
@@ -264,7 +265,7 @@ module parser
         proto_tcp     <= 1'b0;
         pay_count     <= '0;
         pay_kept      <= '0;
-        pay_tail      <= '0;
+        if (flow_frame) pay_slot <= !pay_slot;
         tuple         <= '0;
         syn           <= 1'b0;
         flush_pending <= 1'b0;
@@ -353,7 +354,6 @@ module parser
               pay_count <= pay_count + 1'b1;
               claim_left <= pay_count + 1'b1 != claim;
               if (pay_kept != 5'd16) pay_kept <= pay_kept + 1'b1;
-              pay_tail  <= {rx_byte, pay_tail[127:8]};
             end
 
           default: ;
@@ -362,6 +362,17 @@ module parser
     end
 
   assign header_last = hstate == H_L4 && offset == l4_last;
+
+  // the last 16 payload bytes of a flow frame stay in one half until its tail is merged;
+  // the next flow frame fills the other half, and the one after waits for the merge at its status word
+  logic [7:0] pay_ram [32];
+  logic       merge_slot;
+  logic [3:0] merge_rd;
+
+  assign pay_write = take && !is_status && hstate == H_PAY && claim_left;
+
+  always_ff @(posedge core_clk)
+    if (pay_write) pay_ram[{pay_slot, pay_count[3:0]}] <= rx_byte;
 
   // queues to the write side
   split_t       split_in;
@@ -439,24 +450,32 @@ module parser
   logic [4:0]   rsp_tail_len;
   logic         rsp_d_zero;
   logic         rsp_d_ahead;
-  logic [127:0] rsp_shift;
-  logic [4:0]   shift_done;
+  logic         merge_fresh;
+  logic         merge_keep;
+  logic         merge_shift;
+  logic         merge_arrive;
+  logic [4:0]   merge_left;
+  logic [4:0]   pay_kept_next;
+  logic [127:0] merge_tail;
+  flow_op_e     req_op;
+  logic [15:0]  req_frame_no;
+  tuple_t       req_tuple;
+  logic [31:0]  req_next_seq;
+  logic [4:0]   req_tail_len;
+  logic         req_blocked;
 
   logic         wb_good;
   logic [31:0]  wb_seq;
   logic         wb_syn;
   logic [10:0]  wb_count;
-  logic [127:0] wb_tail;
 
   logic         req_free;
   logic         resolve;
-  logic [4:0]   shift_target;
   logic [4:0]   wb_kept;
   logic [31:0]  rsp_distance;
 
   // a request waits a cycle after the previous one is taken, to keep fl_req_ready off the wide enables
   assign req_free     = !fl_req_valid;
-  assign shift_target = wb_full && wb_has_lookup ? wb_kept : pay_kept;
   // the merged tail length is registered; both terms settle at least a cycle before a resolve
   logic [4:0] merged_len;
 
@@ -469,7 +488,7 @@ module parser
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) resolve_ready <= 1'b0;
-    else             resolve_ready <= wb_full && wb_has_lookup && rsp_got && shift_done == wb_kept;
+    else             resolve_ready <= wb_full && wb_has_lookup && rsp_got && merge_left == '0;
 
   assign resolve = resolve_ready && wb_full && rsp_got && req_free;
   assign issue   = lk_pending && !(wb_full && wb_has_lookup) && !resolve_ready && req_free && !rsp_full;
@@ -505,7 +524,6 @@ module parser
   // sequence table
   flow_op_e     wb_op;
   logic         wb_send;
-  logic [127:0] wb_new_tail;
   logic [4:0]   wb_new_len;
   logic         wb_blocked;
   logic         owner;
@@ -515,7 +533,6 @@ module parser
   always_comb begin
     wb_op       = FLOW_WRITEBACK;
     wb_send     = 1'b0;
-    wb_new_tail = wb_tail;
     wb_new_len  = wb_kept;
     wb_blocked  = 1'b0;
     if (!wb_good) begin
@@ -529,7 +546,6 @@ module parser
         wb_blocked = 1'b0;
       end else if (rsp_d_zero) begin
         wb_blocked  = rsp_blocked;
-        wb_new_tail = rsp_shift | wb_tail;
         wb_new_len  = merged_len;
         if (wb_count == '0) wb_op = FLOW_RELEASE;
       end else if (rsp_d_ahead) begin
@@ -550,8 +566,10 @@ module parser
       rsp_tail_len  <= '0;
       rsp_d_zero    <= 1'b0;
       rsp_d_ahead   <= 1'b0;
-      rsp_shift     <= '0;
-      shift_done    <= '0;
+      merge_fresh   <= 1'b0;
+      merge_left    <= '0;
+      merge_rd      <= '0;
+      merge_slot    <= 1'b0;
       wb_full       <= 1'b0;
       wb_has_lookup <= 1'b0;
       wb_good       <= 1'b0;
@@ -559,9 +577,13 @@ module parser
       wb_syn        <= 1'b0;
       wb_count      <= '0;
       wb_kept       <= '0;
-      wb_tail       <= '0;
       fl_req_valid  <= 1'b0;
-      fl_req        <= '0;
+      req_op        <= FLOW_LOOKUP;
+      req_frame_no  <= '0;
+      req_tuple     <= '0;
+      req_next_seq  <= '0;
+      req_tail_len  <= '0;
+      req_blocked   <= 1'b0;
     end else begin
       if (fl_req_valid && fl_req_ready) fl_req_valid <= 1'b0;
 
@@ -570,9 +592,9 @@ module parser
         out_seq         <= lk_head.seq;
         out_syn         <= lk_head.syn;
         fl_req_valid    <= 1'b1;
-        fl_req.op       <= FLOW_LOOKUP;
-        fl_req.frame_no <= lk_head.frame_no;
-        fl_req.tuple    <= lk_head.tuple;
+        req_op          <= FLOW_LOOKUP;
+        req_frame_no    <= lk_head.frame_no;
+        req_tuple       <= lk_head.tuple;
         if (wb_full) wb_has_lookup <= 1'b1;
       end
 
@@ -584,11 +606,20 @@ module parser
         rsp_tail_len <= fl_rsp.tail_len;
         rsp_d_zero   <= rsp_distance == '0;
         rsp_d_ahead  <= rsp_distance != '0 && !rsp_distance[31];
-        rsp_shift    <= fl_rsp.tail;
-        shift_done   <= '0;
-      end else if (rsp_got && shift_done != shift_target) begin
-        rsp_shift  <= {8'd0, rsp_shift[127:8]};
-        shift_done <= shift_done + 1'b1;
+      end
+
+      // tail merge window, opened on the bytes the frame has kept so far
+      merge_fresh <= fl_rsp_valid;
+      if (fl_rsp_valid) begin
+        merge_slot <= wb_full ? !pay_slot : pay_slot;
+        merge_left <= wb_full ? wb_kept : pay_kept_next;
+        if (wb_full)                    merge_rd <= wb_kept[4] ? wb_count[3:0] : 4'd0;
+        else if (pay_kept_next[4])      merge_rd <= pay_count[3:0] + 4'(pay_write);
+        else                            merge_rd <= 4'd0;
+      end else if (rsp_got) begin
+        if (merge_shift || (merge_arrive && merge_left[4]))    merge_rd <= merge_rd + 1'b1;
+        if (merge_shift && !merge_arrive)                      merge_left <= merge_left - 1'b1;
+        else if (merge_arrive && !merge_shift && !merge_left[4]) merge_left <= merge_left + 1'b1;
       end
 
       // status of a flow frame
@@ -600,7 +631,6 @@ module parser
         wb_syn        <= syn;
         wb_count      <= pay_count;
         wb_kept       <= pay_kept;
-        wb_tail       <= pay_tail;
       end
 
       if (resolve) begin
@@ -608,14 +638,27 @@ module parser
         rsp_got <= 1'b0;
         if (wb_send) begin
           fl_req_valid    <= 1'b1;
-          fl_req.op       <= wb_op;
-          fl_req.next_seq <= wb_seq + 32'(wb_count) + 32'(wb_syn);
-          fl_req.tail     <= wb_new_tail;
-          fl_req.tail_len <= wb_new_len;
-          fl_req.blocked  <= wb_blocked;
+          req_op          <= wb_op;
+          req_next_seq    <= wb_seq + 32'(wb_count) + 32'(wb_syn);
+          req_tail_len    <= wb_new_len;
+          req_blocked     <= wb_blocked;
         end
       end
     end
+
+  assign pay_kept_next = pay_write && !pay_kept[4] ? pay_kept + 1'b1 : pay_kept;
+  assign merge_arrive  = pay_write && !wb_full;
+  assign merge_keep    = rsp_status == FS_HIT && !out_syn && rsp_d_zero;
+  assign merge_shift   = rsp_got && !merge_fresh && merge_left != '0;
+
+  // the response tail is kept only for an in-order segment, then the payload bytes are shifted in after it
+  always_ff @(posedge core_clk)
+    if (merge_fresh && !merge_keep) merge_tail <= '0;
+    else if (fl_rsp_valid)          merge_tail <= fl_rsp.tail;
+    else if (merge_shift)           merge_tail <= {pay_ram[{merge_slot, merge_rd}], merge_tail[127:8]};
+
+  assign fl_req = '{op: req_op, frame_no: req_frame_no, tuple: req_tuple, next_seq: req_next_seq,
+                    tail: merge_tail, tail_len: req_tail_len, blocked: req_blocked};
 
   // write side
   typedef enum logic [3:0] {

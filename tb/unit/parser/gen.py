@@ -112,6 +112,10 @@ def main():
     seq_b += 30
     tcp_frame(flow_b, seq_b, payload(2))
     seq_b += 2
+    # responses that arrive while the payload streams, before and after 16 bytes of it
+    for n, latency in ((200, 60), (300, 25), (40, 30)):
+        tcp_frame(flow_b, seq_b, payload(n), latency=latency)
+        seq_b += n
     udp_frame((1, 2, 53, 53), payload(40))
     udp_frame((1, 2, 53, 53), payload(3))
     # frames that are never inspected

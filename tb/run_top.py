@@ -333,7 +333,9 @@ def plant(kind, traffic, device, folder):
     if kind == "oplog":
         path = os.path.join(planted_device, "oplog.txt")
         lines = open(path).readlines()
-        target = next((i for i, l in enumerate(lines) if l.startswith("W ")), None)
+        # a run inside the power-on clear has no write-back, only lookups answered CLEARING
+        target = next((i for i, l in enumerate(lines) if l.startswith("W ")),
+                      next((i for i, l in enumerate(lines) if l.startswith("L ")), None))
         if target is None:
             return None
         what = f"dropped log line {target + 1}: {lines[target].strip()}"

@@ -114,7 +114,8 @@ module egress_path
       .clk(core_clk), .rst_n(core_rst_n),
       .timestamp(timestamp), .guard_limit(guard_limit), .overload_drop(overload_drop),
       .desc_valid(desc_valid[p]), .desc(desc[p]), .desc_ready(desc_ready[p]),
-      .info_valid(seq_info_valid[p]), .info_ready(seq_info_ready[p]),
+      .info_valid(seq_info_valid[p]), .info_frame(seq_info[p].frame_no), .info_start(seq_info[p].start_line),
+      .info_len(seq_info[p].frame_len), .info_hdr(seq_info[p].hdr_len), .info_ready(seq_info_ready[p]),
       .verdict_valid(seq_verdict_valid[p]), .verdict(core_verdict), .clearing(seq_clearing[p]),
       .guard_valid(seq_guard_valid[p]), .guard_frame(seq_guard_frame[p]), .guard_ready(seq_guard_ready[p]),
       .job_valid(seq_job_valid[p]), .job_line(seq_job[p].line), .job_lines(seq_job[p].lines),
@@ -127,9 +128,6 @@ module egress_path
       .rel_valid(rel_valid[p]), .rel_lines(rel_lines[p]),
       .busy(seq_busy[p]), .progress(seq_progress[p]), .inspected_pending(seq_pending[p]),
       .counters(egress_counters[p]));
-
-    assign seq_info[p] = '{frame_no: desc[p].frame_no, start_line: desc[p].start_line,
-                           frame_len: desc[p].frame_len, hdr_len: desc[p].hdr_len};
 
     // a segment pairs ports 0 with 1 and 2 with 3
     if (SENSOR) begin : g_tap

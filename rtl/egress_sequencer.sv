@@ -14,8 +14,12 @@ module egress_sequencer
   input  frame_desc_t  desc,
   output logic         desc_ready,
 
-  // inspected good frames, announced to the export side at intake
+  // inspected good frames, announced to the export side after intake
   output logic         info_valid,
+  output logic [15:0]  info_frame,
+  output logic [10:0]  info_start,
+  output logic [10:0]  info_len,
+  output logic [10:0]  info_hdr,
   input  logic         info_ready,
 
   input  logic         verdict_valid,
@@ -99,9 +103,22 @@ module egress_sequencer
   logic                    accept;
 
   assign needs_verdict_in = desc.inspect && desc.good;
-  assign desc_ready = !writing && !clearing && !count[7] && (!needs_verdict_in || info_ready);
-  assign info_valid = desc_valid && !writing && !clearing && !count[7] && needs_verdict_in;
+  // The announcement waits in a register of its own, so that intake does
+  // not hang on the shared announcement arbiter of all four ports.
+  logic info_held;
+
+  assign desc_ready = !writing && !clearing && !count[7] && !info_held;
   assign accept     = desc_valid && desc_ready;
+  assign info_valid = info_held;
+  assign info_frame = incoming.frame_no;
+  assign info_start = incoming.start_line;
+  assign info_len   = incoming.frame_len;
+  assign info_hdr   = incoming.hdr_len;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                               info_held <= 1'b0;
+    else if (accept && needs_verdict_in)      info_held <= 1'b1;
+    else if (info_ready)                      info_held <= 1'b0;
 
   // the sensor keeps two words of an entry and never writes the tuple
   always_comb

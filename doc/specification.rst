@@ -150,7 +150,9 @@ core_clk datapath     The verify_clk datapath is reset with it, because every fr
                       flow records stay, and a clear that the reset cut short starts
                       again from the first bucket. The MACs discard the frame whose
                       bytes were refused until the next SFD and count it (rx_flushes).
-                      Counters of the two domains restart from zero.
+                      Counters of the two domains restart from zero. Egress takes no
+                      descriptor and no verdict in the first 16 core_clk cycles after
+                      the reset, while it clears its verdict flags.
 verify_clk datapath   Resets the core_clk datapath with it, for the same reason, with the
                       same effects.
 bridge_clk            A host command in progress is lost and the bridge waits for the next

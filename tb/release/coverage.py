@@ -62,7 +62,7 @@ def run_cases(variants, configs, jobs, wall_limit):
     data = os.path.join(BUILD, "data")
     os.makedirs(data, exist_ok=True)
     points = []
-    args = SimpleNamespace(plant=None, wall_limit=wall_limit, threads=1)
+    args = SimpleNamespace(plant=None, wall_limit=wall_limit, threads=1, plusarg=[])
     failed = []
     for variant in variants:
         binary = build(variant, jobs)

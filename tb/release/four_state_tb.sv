@@ -95,6 +95,21 @@ module four_state_tb;
     head      = sent < 7 ? command[sent] : 8'h00;
   end
 
+  // por_n starts low from its initial value and never falls, so a flop that is only reset on
+  // its falling edge stays unknown. +por_edge makes that edge at 1 ns, to show what remains.
+  initial
+    if ($test$plusargs("por_edge")) begin
+`ifdef ELABORATED
+      force dut.\u_clock_reset.por_count  = 5'h10;
+      #1 force dut.\u_clock_reset.por_count  = 5'h00;
+      #1 release dut.\u_clock_reset.por_count ;
+`else
+      force dut.u_clock_reset.por_count = 5'h10;
+      #1 force dut.u_clock_reset.por_count = 5'h00;
+      #1 release dut.u_clock_reset.por_count;
+`endif
+    end
+
   // checks from the release of every reset
   integer check_us;
   integer errors;
@@ -108,30 +123,54 @@ module four_state_tb;
     if (!$value$plusargs("check_us=%d", check_us)) check_us = 200;
   end
 
-  task check_outputs(input [255:0] when);
+  task check_outputs(input [63:0] when);
     begin
-      if (^heartbeat === 1'bx) report("heartbeat", heartbeat, when);
-      if (^rgmii_tx_ctl === 1'bx) report("rgmii_tx_ctl", rgmii_tx_ctl, when);
-      if (^rgmii_txc === 1'bx) report("rgmii_txc", rgmii_txc, when);
-      if (^sram_we_n === 1'bx) report("sram_we_n", sram_we_n, when);
-      if (^sram_adv_n === 1'bx) report("sram_adv_n", sram_adv_n, when);
-      if (^sram_ce_n === 1'bx) report("sram_ce_n", sram_ce_n, when);
-      if (^usb_rd_n === 1'bx) report("usb_rd_n", usb_rd_n, when);
-      if (^usb_wr_n === 1'bx) report("usb_wr_n", usb_wr_n, when);
-      if (^usb_oe_n === 1'bx) report("usb_oe_n", usb_oe_n, when);
+      check_one(0, "heartbeat", ^heartbeat, when);
+      check_one(1, "rgmii_tx_ctl", ^rgmii_tx_ctl, when);
+      check_one(2, "rgmii_txc", ^rgmii_txc, when);
+      check_one(3, "sram_we_n", sram_we_n, when);
+      check_one(4, "sram_adv_n", sram_adv_n, when);
+      check_one(5, "sram_ce_n", sram_ce_n, when);
+      check_one(6, "usb_rd_n", usb_rd_n, when);
+      check_one(7, "usb_wr_n", usb_wr_n, when);
+      check_one(8, "usb_oe_n", usb_oe_n, when);
     end
   endtask
 
-  task report(input [127:0] name, input [3:0] value, input [255:0] when);
+  // each output is reported when it first goes unknown, and counted after that
+  integer unknown [0:8];
+
+  initial for (int i = 0; i < 9; i++) unknown[i] = 0;
+
+  task check_one(input integer index, input [95:0] name, input value, input [63:0] when);
     begin
-      errors = errors + 1;
-      if (errors <= 20) $display("error: %0s is %b at %0.3f us (%0s)", name, value, $realtime / 1000.0, when);
+      if (value === 1'bx || value === 1'bz) begin
+        if (unknown[index] == 0)
+          $display("error: %0s first unknown at %0.3f us (%0s)", name, $realtime / 1000.0, when);
+        unknown[index] = unknown[index] + 1;
+        errors = errors + 1;
+      end
     end
   endtask
 
   always @(heartbeat or rgmii_tx_ctl or rgmii_txc or sram_we_n or sram_adv_n or sram_ce_n or
            usb_rd_n or usb_wr_n or usb_oe_n)
     if (checking) check_outputs("change");
+
+  // heartbeat sources, for the diagnosis of an unknown heartbeat
+  task show_internals;
+    begin
+`ifdef ELABORATED
+      $display("four_state: clock_reset health %b, beat_enable_s %b, pll_hold %b, stall_hold %b, cause %b",
+               dut.\u_clock_reset.health , dut.\u_clock_reset.beat_enable_s , dut.\u_clock_reset.pll_hold ,
+               dut.\u_clock_reset.stall_hold , dut.\u_clock_reset.cause );
+`else
+      $display("four_state: clock_reset health %b, beat_enable_s %b, pll_hold %b, stall_hold %b, cause %b",
+               dut.u_clock_reset.health, dut.u_clock_reset.beat_enable_s, dut.u_clock_reset.pll_hold,
+               dut.u_clock_reset.stall_hold, dut.u_clock_reset.cause);
+`endif
+    end
+  endtask
 
   // activity, so that a run where nothing moved is seen as such
   integer heartbeat_edges;
@@ -180,6 +219,9 @@ module four_state_tb;
     check_outputs("end");
     $display("four_state: %0d heartbeat edges, %0d txc[0] edges, %0d WE# edges, %0d RD# strobes, %0d WR# strobes",
              heartbeat_edges, txc_edges, we_edges, rd_edges, wr_edges);
+    for (int i = 0; i < 9; i++)
+      if (unknown[i] != 0) $display("four_state: output %0d unknown at %0d checks", i, unknown[i]);
+    show_internals();
     if (sent < 7) begin
       errors = errors + 1;
       $display("error: bridge took %0d of 7 command bytes", sent);

@@ -137,7 +137,7 @@ def main():
     args = parser.parse_args()
 
     case = run_top.Case(SMOKE.name, SMOKE.rules, SMOKE.scenario, SMOKE.seed, SMOKE.events, frames=args.frames)
-    options = SimpleNamespace(plant=args.plant, wall_limit=args.wall_limit, threads=1)
+    options = SimpleNamespace(plant=args.plant, wall_limit=args.wall_limit, threads=1, plusarg=[])
     variants = ("inline", "sensor") if args.variant == "both" else (args.variant,)
     failed = []
     for variant in variants:

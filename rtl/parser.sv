@@ -211,7 +211,6 @@ module parser
   logic [11:0] hold_fetch;
   logic [11:0] hold_level;
 
-  assign hold_level = hold_wr - hold_fetch;
 
   // full is registered with room for the write it lags behind
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -266,7 +265,6 @@ module parser
         pay_count     <= '0;
         pay_kept      <= '0;
         if (flow_frame) pay_slot <= !pay_slot;
-        tuple         <= '0;
         syn           <= 1'b0;
         flush_pending <= 1'b0;
       end else if (take) begin
@@ -385,11 +383,7 @@ module parser
   logic         end_pop;
   flow_result_t result_in;
   logic         held_valid;
-  flow_status_e held_status;
-  logic         held_blocked;
   logic [127:0] held_tail;
-  logic [4:0]   held_tail_len;
-  logic         held_equal;
   flow_result_t result_head;
   logic         result_valid;
   logic         result_pop;
@@ -407,7 +401,7 @@ module parser
   assign end_in   = '{frame_no: frame_no, frame_len: count, good: frame_good,
                       inspect: frame_inspect, hdr_len: frame_inspect ? hdr_len : count,
                       payload_len: frame_inspect ? pay_count : 11'd0,
-                      tuple: frame_inspect ? tuple : '0,
+                      tuple: tuple,
                       tcp: frame_inspect && proto_tcp, syn: frame_inspect && proto_tcp && syn,
                       timestamp: in_frame ? first_time : timestamp};
 
@@ -499,27 +493,16 @@ module parser
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      held_valid    <= 1'b0;
-      held_status   <= FS_NONE;
-      held_blocked  <= 1'b0;
-      held_tail     <= '0;
-      held_tail_len <= '0;
-      held_equal    <= 1'b0;
+      held_valid <= 1'b0;
+      held_tail  <= '0;
     end else begin
       held_valid <= fl_rsp_valid;
-      if (fl_rsp_valid) begin
-        held_status   <= fl_rsp.status;
-        held_blocked  <= fl_rsp.blocked;
-        held_tail     <= fl_rsp.tail;
-        held_tail_len <= fl_rsp.tail_len;
-        held_equal    <= out_seq == fl_rsp.next_seq;
-      end
+      if (fl_rsp_valid) held_tail <= fl_rsp.tail;
     end
 
-  assign result_in = '{status: held_status,
-                       in_order: held_status == FS_HIT && !out_syn && held_equal,
-                       blocked: held_status == FS_HIT && held_blocked && !out_syn,
-                       tail: held_tail, tail_len: held_tail_len};
+  assign result_in = '{status: rsp_status, in_order: merge_keep,
+                       blocked: rsp_status == FS_HIT && rsp_blocked && !out_syn,
+                       tail: held_tail, tail_len: rsp_tail_len};
 
   // sequence table
   flow_op_e     wb_op;
@@ -717,6 +700,7 @@ module parser
 
   // the fill level is kept as a counter with registered flags, so the ram enable sees flops only
   assign hold_write = take && !is_status;
+  assign hold_level = hold_fill;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -857,22 +841,19 @@ module parser
     end
 
   // the prefix line is registered from the queue heads, which hold still within a frame
-  logic [127:0] prefix_line;
   logic         prefix_known;
   logic         prefix_some;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      prefix_line  <= '0;
       prefix_known <= 1'b0;
       prefix_some  <= 1'b0;
     end else begin
-      prefix_line  <= split_head.tcp && result_head.in_order ? result_head.tail : '0;
       prefix_known <= !split_head.tcp || result_valid;
       prefix_some  <= split_head.tcp && result_head.in_order && result_head.tail_len != '0;
     end
 
-  assign prefix_byte = prefix_line[8*lane +: 8];
+  assign prefix_byte = result_head.tail[8*lane +: 8];
 
   // a byte state pushes at lane 15, a flush pushes a partial line with its upper lanes cleared
   always_comb begin
@@ -916,6 +897,8 @@ module parser
   assign result_pop = close_now && split_head.inspect && split_head.tcp;
 
   frame_desc_t close_desc;
+  frame_desc_t desc_held;
+  tuple_t      desc_tuple;
 
   always_comb begin
     close_desc             = '0;
@@ -928,7 +911,6 @@ module parser
     close_desc.pfx_line    = pfx_line;
     close_desc.pfx_len     = end_head.good ? pfx_len : 5'd0;
     close_desc.payload_len = end_head.payload_len;
-    close_desc.tuple       = end_head.tuple;
     close_desc.tcp         = end_head.tcp;
     close_desc.syn         = end_head.syn;
     close_desc.good        = end_head.good;
@@ -961,7 +943,7 @@ module parser
       pay_left       <= '0;
       pay_more       <= 1'b0;
       pay_pos        <= '0;
-      ins_desc       <= '0;
+      desc_held      <= '0;
       desc_valid     <= 1'b0;
     end else begin
       if (desc_valid && desc_ready) desc_valid <= 1'b0;
@@ -1042,7 +1024,7 @@ module parser
 
         // the descriptor loads while the previous one is gone, which keeps ins_ready off its enables
         B_CLOSE: begin
-          if (!desc_valid && !close_pending) ins_desc <= close_desc;
+          if (!desc_valid && !close_pending) desc_held <= close_desc;
           if (close_ok) begin
             bstate     <= B_START;
             desc_valid <= 1'b1;
@@ -1059,6 +1041,16 @@ module parser
       free_lines    <= free_lines - free_taken + free_returned;
       free_ok       <= free_lines >= FREE_RESERVE;
     end
+
+  // the key of an uninspected frame reads as zero
+  always_ff @(posedge core_clk)
+    if (bstate == B_CLOSE && !desc_valid && !close_pending)
+      desc_tuple <= end_head.inspect ? end_head.tuple : '0;
+
+  always_comb begin
+    ins_desc       = desc_held;
+    ins_desc.tuple = desc_tuple;
+  end
 
   assign desc = ins_desc;
 

@@ -55,7 +55,6 @@ module parser
   typedef struct packed {
     logic        inspect;
     logic        tcp;
-    logic [10:0] hdr_len;
     logic [10:0] claim;
   } split_t;
 
@@ -205,8 +204,9 @@ module parser
     if (!core_rst_n) header_done_q <= 1'b0;
     else             header_done_q <= header_done;
 
-  // hold buffer
-  logic [7:0]  hold_mem [2048];
+  // hold buffer, bit 8 marks the last header byte of an inspected frame and the status entry
+  // that ends every frame, so the write side finds both boundaries without counting
+  logic [8:0]  hold_mem [2048];
   logic [11:0] hold_wr;
   logic [11:0] hold_fetch;
   logic [11:0] hold_level;
@@ -218,11 +218,11 @@ module parser
     else             hold_full <= hold_level >= 12'd2044;
 
   always_ff @(posedge core_clk)
-    if (take && !is_status) hold_mem[hold_wr[10:0]] <= rx_byte;
+    if (take) hold_mem[hold_wr[10:0]] <= {is_status || header_done, rx_byte};
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) hold_wr <= '0;
-    else if (take && !is_status) hold_wr <= hold_wr + 1'b1;
+    else if (take) hold_wr <= hold_wr + 1'b1;
 
   // header decode
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -394,8 +394,8 @@ module parser
   assign frame_inspect = hstate == H_PAY;
 
   assign split_push = header_done_q || (frame_end && !split_sent);
-  assign split_in   = header_done_q ? '{inspect: 1'b1, tcp: proto_tcp, hdr_len: hdr_len, claim: claim}
-                                  : '{inspect: 1'b0, tcp: 1'b0, hdr_len: count, claim: '0};
+  assign split_in   = header_done_q ? '{inspect: 1'b1, tcp: proto_tcp, claim: claim}
+                                  : '{inspect: 1'b0, tcp: 1'b0, claim: '0};
 
   assign end_push = frame_end;
   assign end_in   = '{frame_no: frame_no, frame_len: count, good: frame_good,
@@ -651,7 +651,6 @@ module parser
 
   write_state_e bstate;
   logic         header_inspect;
-  logic [10:0]  bcount;
   logic [3:0]   lane;
   logic [10:0]  next_line;
   logic [10:0]  start_line;
@@ -673,17 +672,18 @@ module parser
 
   // hold buffer read into a four-byte queue, so the ram enable never waits on pop;
   // the ram output goes straight into a register because its clock-to-output is 4.3 ns
-  logic [3:0][7:0] head_q;
+  logic [3:0][8:0] head_q;
   logic [2:0]   head_count;
   logic         head_valid;
   logic         head_any;
   logic [7:0]   head_byte;
+  logic         head_mark;
   logic         pop;
   logic         fetch;
   logic         fetched;
   logic         staged;
-  logic [7:0]   fetch_byte;
-  logic [7:0]   staged_byte;
+  logic [8:0]   fetch_byte;
+  logic [8:0]   staged_byte;
   logic [1:0]   head_slot;
   logic [11:0] hold_fill;
   logic        hold_avail;
@@ -692,14 +692,15 @@ module parser
 
   assign fetch      = hold_avail && head_count + 3'(fetched) + 3'(staged) < 3'd4;
   assign head_valid = head_any;
-  assign head_byte  = head_q[0];
+  assign head_byte  = head_q[0][7:0];
+  assign head_mark  = head_q[0][8];
   assign head_slot  = 2'(head_count - 3'(pop));
 
   always_ff @(posedge core_clk)
     if (fetch) fetch_byte <= hold_mem[hold_fetch[10:0]];
 
   // the fill level is kept as a counter with registered flags, so the ram enable sees flops only
-  assign hold_write = take && !is_status;
+  assign hold_write = take;
   assign hold_level = hold_fill;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -727,7 +728,7 @@ module parser
       fetched     <= fetch;
       staged      <= fetched;
       staged_byte <= fetch_byte;
-      if (pop) head_q <= {8'd0, head_q[3:1]};
+      if (pop) head_q <= {9'd0, head_q[3:1]};
       if (staged) head_q[head_slot] <= staged_byte;
       head_count <= head_count + 3'(staged) - 3'(pop);
       head_any   <= head_count + 3'(staged) - 3'(pop) != '0;
@@ -783,15 +784,18 @@ module parser
       lines_queued <= lines_queued + 3'(push_line) - 3'(line_taken);
     end
 
-  // frame boundaries, registered one cycle ahead
-  logic        at_split;
-  logic        at_end;
-  logic        stop_header;
-  logic        stop_payload;
-  logic        split_next;
-  logic        end_next;
-  logic        fresh_next;
-  logic [10:0] bcount_next;
+  // the inspect flag of the frame at the head, registered; its split is queued at least
+  // three cycles before the marked entry reaches the head
+  logic        split_inspect;
+  logic        header_byte;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) split_inspect <= 1'b0;
+    else             split_inspect <= split_valid && split_head.inspect;
+
+  // a marked entry in the header is its last byte when the frame is inspected, else the status
+  assign header_byte = !head_mark || split_inspect;
+
   logic        ins_free;
   logic        ins_full;
   logic        ins_push;
@@ -806,39 +810,7 @@ module parser
   // a frame closes only once its last line is written, so no reader finds a stale line
   assign close_ok  = ins_free && !close_pending && !desc_valid && !wr_req;
   assign close_now = bstate == B_CLOSE && close_ok;
-  assign start_now = bstate == B_START && free_ok && (head_valid || end_valid);
-  assign bcount_next = start_now ? 11'd0 : bcount + 11'(pop);
-
-  // both outcomes of this cycle's pop are compared in parallel, bcount_one kept as a register
-  logic [10:0] bcount_one;
-  logic        split_here;
-  logic        split_one;
-  logic        end_here;
-  logic        end_one;
-
-  assign split_here = bcount == split_head.hdr_len;
-  assign split_one  = bcount_one == split_head.hdr_len;
-  assign end_here   = bcount == end_head.frame_len;
-  assign end_one    = bcount_one == end_head.frame_len;
-
-  assign split_next = split_valid && !split_pop && split_head.inspect
-                   && (start_now ? split_head.hdr_len == '0 : pop ? split_one : split_here);
-  assign end_next   = end_valid && !end_pop
-                   && (start_now ? end_head.frame_len == '0 : pop ? end_one : end_here);
-  assign fresh_next = end_push && !end_valid;
-
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
-      at_split     <= 1'b0;
-      at_end       <= 1'b0;
-      stop_header  <= 1'b0;
-      stop_payload <= 1'b0;
-    end else begin
-      at_split     <= split_next;
-      at_end       <= end_next;
-      stop_header  <= split_next || end_next || fresh_next;
-      stop_payload <= end_next || fresh_next;
-    end
+  assign start_now = bstate == B_START && free_ok && head_valid;
 
   // the prefix line is registered from the queue heads, which hold still within a frame
   logic         prefix_known;
@@ -863,14 +835,14 @@ module parser
     zero_fill  = 1'b0;
     case (bstate)
       B_HEADER: begin
-        pop        = head_valid && !stop_header && line_room;
-        lane_write = pop;
-        push_line  = pop && lane == 4'd15;
+        pop        = head_valid && line_room;
+        lane_write = pop && header_byte;
+        push_line  = lane_write && lane == 4'd15;
       end
       B_PAYLOAD: begin
-        pop        = head_valid && !stop_payload && line_room && (!pay_more || ins_free);
-        lane_write = pop;
-        push_line  = pop && lane == 4'd15;
+        pop        = head_valid && line_room && (!pay_more || ins_free);
+        lane_write = pop && !head_mark;
+        push_line  = lane_write && lane == 4'd15;
       end
       B_HEADER_FLUSH, B_PAYLOAD_FLUSH: begin
         zero_fill = lane != '0 && line_room;
@@ -925,8 +897,6 @@ module parser
     if (!core_rst_n) begin
       bstate         <= B_START;
       header_inspect <= 1'b0;
-      bcount         <= '0;
-      bcount_one     <= 11'd1;
       lane           <= '0;
       next_line      <= '0;
       start_line     <= '0;
@@ -947,8 +917,6 @@ module parser
       desc_valid     <= 1'b0;
     end else begin
       if (desc_valid && desc_ready) desc_valid <= 1'b0;
-      bcount     <= bcount_next;
-      bcount_one <= start_now ? 11'd1 : bcount_one + 11'(pop);
 
       // line assembly
       if (lane_write) lane <= lane + 1'b1;
@@ -959,7 +927,7 @@ module parser
       end
 
       // payload bytes to the matcher
-      if (bstate == B_PAYLOAD && pop && pay_more) begin
+      if (bstate == B_PAYLOAD && lane_write && pay_more) begin
         pay_pos   <= pay_pos + 1'b1;
         pay_left  <= pay_left - 1'b1;
         pay_more  <= pay_left != 11'd1;
@@ -978,9 +946,9 @@ module parser
           end
 
         B_HEADER:
-          if (at_split || at_end) begin
+          if (pop && head_mark) begin
             bstate         <= B_HEADER_FLUSH;
-            header_inspect <= at_split;
+            header_inspect <= split_inspect;
           end
 
         B_HEADER_FLUSH:
@@ -1011,7 +979,7 @@ module parser
           if (push_line) bstate <= B_PAYLOAD;
 
         B_PAYLOAD:
-          if (at_end) bstate <= B_PAYLOAD_FLUSH;
+          if (pop && head_mark) bstate <= B_PAYLOAD_FLUSH;
 
         B_PAYLOAD_FLUSH:
           if (lane == '0 || line_room) bstate <= B_CLOSE;
@@ -1059,7 +1027,7 @@ module parser
   always_comb begin
     ins_push  = 1'b0;
     ins_entry = '0;
-    if (bstate == B_PAYLOAD && pop && pay_more) begin
+    if (bstate == B_PAYLOAD && lane_write && pay_more) begin
       ins_push  = 1'b1;
       ins_entry = {1'b0, 1'b0, pay_pos, head_byte};
     end else if (bstate == B_PREFIX_STREAM && ins_free) begin

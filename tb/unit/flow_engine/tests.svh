@@ -332,6 +332,7 @@
 
     // clear with lookups, a write-back of an earlier owner and a block meanwhile
     test_name = "clear";
+    lookup(3, flow_d, answer);
     lookup(1, flow_b, other);
     @(negedge core_clk);
     clear_start = 1'b1;
@@ -344,6 +345,8 @@
     writeback(1, 32'd4242, 16, 1'b0);
     block(0, flow_c);
     while (clear_busy) idle(1000);
+    drain();
+    writeback(3, 32'd4343, 16, 1'b0);
     drain();
     if (log_index("CB") < 0 || log_index("CE") < log_index("CB"))
       fail("clear not logged as CB then CE");

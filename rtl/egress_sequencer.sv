@@ -349,25 +349,25 @@ module egress_sequencer
   // head advances when a frame leaves the front
   logic advance;
 
+  // no job is offered once fetch_left is zero, so the shared job grant stays
+  // out of this term
   assign advance = (front == F_DECIDE && decide_go && (SENSOR || drop)) ||
-                   (front == F_FETCH && !job_take && fetch_left == '0 &&
-                    (fetch_payload || payload_lines == '0));
+                   (front == F_FETCH && fetch_left == '0 && (fetch_payload || payload_lines == '0));
 
-  // block requests
+  // block requests, the key is the one kept as last blocked
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       block_busy <= 1'b0;
-      blk_tuple  <= '0;
       blk_frame  <= '0;
     end else if (front == F_DECIDE && decide_go && need_block) begin
       block_busy <= 1'b1;
-      blk_tuple  <= entry_tuple;
       blk_frame  <= head_no;
     end else if (blk_ready) begin
       block_busy <= 1'b0;
     end
 
   assign blk_valid = block_busy;
+  assign blk_tuple = last_blocked;
 
   // transmit side
   record_t record_head;
@@ -557,56 +557,70 @@ module egress_sequencer
       verdict_bits  <= {verdict.drop, verdict.incomplete, verdict.guarded};
     end
 
-  // An entry is decided while its two flags differ. A verdict sets it by
-  // writing the inverse of the cleared flag beside the verdict bits, and the
-  // release clears it by copying the verdict flag, so that each memory keeps
-  // one write port. The flags are held in eight parts of 16 entries, all
-  // swept to zero together in the 16 cycles after reset, with verdicts and
-  // descriptors held off meanwhile.
+  // An entry is decided while its verdict and cleared flags differ. A
+  // verdict sets it by writing the inverse of the cleared flag, and the
+  // release clears it by copying the verdict flag, so that each memory has
+  // one write port. The flags of 128 entries are 16 rows of eight bits,
+  // rewritten whole from a read of the same row, and the verdict bits are
+  // eight parts of 16 entries. All are swept to zero in the 16 cycles after
+  // reset, with verdicts and descriptors held off meanwhile.
   logic       verdict_write;
-  logic [7:0] verdict_head_part;
-  logic [7:0] verdict_scan_part;
-  logic [7:0] cleared_head_part;
-  logic [7:0] cleared_scan_part;
-  logic [7:0] cleared_verdict_part;
-  logic [7:0][2:0] bits_head_part;
+  logic [7:0] set_row;
+  logic [7:0] clear_row;
+  logic [7:0] set_scan;
+  logic [7:0] set_verdict;
+  logic [7:0] cleared_scan_row;
+  logic [7:0] cleared_head_row;
+  logic [7:0] cleared_verdict_row;
+  logic [7:0][3:0] bits_head_part;
+
+  (* ram_style = "distributed" *) logic [7:0] set_mem [16];
+  (* ram_style = "distributed" *) logic [7:0] cleared_mem [16];
 
   // a verdict that meets the release of its own entry leaves it cleared
   assign verdict_write = verdict_fits && !(advance && verdict_index == head_index);
 
+  assign set_scan            = set_mem[scan_index[3:0]];
+  assign set_verdict         = set_mem[verdict_index[3:0]];
+  assign cleared_scan_row    = cleared_mem[scan_index[3:0]];
+  assign cleared_head_row    = cleared_mem[head_index[3:0]];
+  assign cleared_verdict_row = cleared_mem[verdict_index[3:0]];
+
+  always_comb begin
+    set_row = set_verdict;
+    set_row[verdict_index[6:4]] = ~cleared_verdict_row[verdict_index[6:4]];
+    clear_row = cleared_head_row;
+    clear_row[head_index[6:4]] = verdict_head[3];
+  end
+
   logic [3:0] verdict_addr;
   logic [3:0] verdict_data;
-  logic [3:0] cleared_addr;
-  logic       cleared_data;
+  logic [3:0] head_addr;
 
   assign verdict_addr = clearing ? sweep_index : verdict_index[3:0];
-  assign verdict_data = clearing ? 4'd0 : {~cleared_verdict_part[verdict_index[6:4]], verdict_bits};
-  assign cleared_addr = clearing ? sweep_index : head_index[3:0];
-  assign cleared_data = !clearing && verdict_head[3];
+  assign verdict_data = clearing ? 4'd0 : {set_row[verdict_index[6:4]], verdict_bits};
+  assign head_addr    = clearing ? sweep_index : head_index[3:0];
+
+  always_ff @(posedge clk)
+    if (clearing || verdict_write) set_mem[verdict_addr] <= clearing ? 8'd0 : set_row;
+
+  always_ff @(posedge clk)
+    if (clearing || advance) cleared_mem[head_addr] <= clearing ? 8'd0 : clear_row;
 
   for (genvar b = 0; b < 8; b++) begin : g_flags
     (* ram_style = "distributed" *) logic [3:0] verdict_part [16];
-    (* ram_style = "distributed" *) logic       cleared_part [16];
 
     always_ff @(posedge clk)
       if (clearing || (verdict_write && verdict_index[6:4] == 3'(b)))
         verdict_part[verdict_addr] <= verdict_data;
 
-    always_ff @(posedge clk)
-      if (clearing || (advance && head_index[6:4] == 3'(b)))
-        cleared_part[cleared_addr] <= cleared_data;
-
-    assign {verdict_head_part[b], bits_head_part[b]} = verdict_part[head_index[3:0]];
-    assign verdict_scan_part[b]    = verdict_part[scan_index[3:0]][3];
-    assign cleared_head_part[b]    = cleared_part[head_index[3:0]];
-    assign cleared_scan_part[b]    = cleared_part[scan_index[3:0]];
-    assign cleared_verdict_part[b] = cleared_part[verdict_index[3:0]];
+    assign bits_head_part[b] = verdict_part[head_index[3:0]];
   end
 
-  assign verdict_head = {verdict_head_part[head_index[6:4]], bits_head_part[head_index[6:4]]};
-  assign verdict_scan = verdict_scan_part[scan_index[6:4]];
-  assign cleared_head = cleared_head_part[head_index[6:4]];
-  assign cleared_scan = cleared_scan_part[scan_index[6:4]];
+  assign verdict_head = bits_head_part[head_index[6:4]];
+  assign verdict_scan = set_scan[scan_index[6:4]];
+  assign cleared_head = cleared_head_row[head_index[6:4]];
+  assign cleared_scan = cleared_scan_row[scan_index[6:4]];
   assign decided_head = verdict_head[3] ^ cleared_head;
 
   always_ff @(posedge clk or negedge rst_n)

@@ -12,6 +12,7 @@ case $variant in
   *) echo "four_state.sh: unknown variant $variant" >&2; exit 2 ;;
 esac
 
+tree=$(git -C "$root" describe --always --dirty)
 mkdir -p "$out"
 rm -f "$out"/sim.vvp "$out"/sim.log "$out"/ips_top_rtl.v
 models="$root/tb/models/ecp5_ddr.sv $root/tb/models/ecp5_pll.sv"
@@ -42,7 +43,7 @@ else
   form="rtl elaborated by yosys (read_slang, proc)"
 fi
 
-echo "four_state: $variant, $form"
+echo "four_state: $variant, $form, tree $tree"
 start=$(date +%s)
 vvp -n "$out/sim.vvp" "$@" | tee "$out/sim.log"
 echo "four_state: $(($(date +%s) - start)) s of wall time"

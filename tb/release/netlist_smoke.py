@@ -136,9 +136,13 @@ def main():
                         help="plant a fault after the run and require the comparison to fail")
     args = parser.parse_args()
 
-    case = run_top.Case(SMOKE.name, SMOKE.rules, SMOKE.scenario, SMOKE.seed, SMOKE.events, frames=args.frames)
+    case = run_top.Case(SMOKE.name, SMOKE.rules, SMOKE.scenario, SMOKE.seed, SMOKE.events, frames=args.frames,
+                        wait_clear=SMOKE.wait_clear)
     options = SimpleNamespace(plant=args.plant, wall_limit=args.wall_limit, threads=1, plusarg=[])
     variants = ("inline", "sensor") if args.variant == "both" else (args.variant,)
+    tree = subprocess.run(["git", "-C", ROOT, "describe", "--always", "--dirty"],
+                          capture_output=True, text=True).stdout.strip()
+    log(f"netlist smoke of tree {tree or 'unknown'}")
     failed = []
     for variant in variants:
         folder = os.path.join(BUILD, variant)

@@ -226,7 +226,8 @@ module egress_sequencer
   logic [6:0]  fetch_left;
   logic [6:0]  chunk;
   logic [4:0]  credit_used;
-  logic        job_take;
+  logic        job_issue;
+  logic        job_held;
   logic        line_take;
   logic [6:0]  header_lines;
   logic [6:0]  payload_lines;
@@ -234,16 +235,28 @@ module egress_sequencer
 
   assign payload_bytes = entry_len - entry_hdr;
   assign chunk         = fetch_left > 7'(CHUNK) ? 7'(CHUNK) : fetch_left;
-  assign job_valid     = front == F_FETCH && fetch_left != '0 &&
+  assign job_issue     = front == F_FETCH && fetch_left != '0 && !job_held &&
                          5'(credit_used) + 5'(chunk) <= 5'(CREDIT);
-  assign job_line      = fetch_line;
-  assign job_lines     = chunk;
-  assign job_take      = job_valid && job_ready;
+  assign job_valid     = job_held;
   assign line_take     = line_valid && line_ready;
+
+  // a job waits in a register for the job arbiter that all ports share
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      job_held  <= 1'b0;
+      job_line  <= '0;
+      job_lines <= '0;
+    end else if (job_issue) begin
+      job_held  <= 1'b1;
+      job_line  <= fetch_line;
+      job_lines <= chunk;
+    end else if (job_ready) begin
+      job_held  <= 1'b0;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) credit_used <= '0;
-    else        credit_used <= credit_used + (job_take ? 5'(chunk) : 5'd0) - 5'(line_take);
+    else        credit_used <= credit_used + (job_issue ? 5'(chunk) : 5'd0) - 5'(line_take);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -330,10 +343,10 @@ module egress_sequencer
             end
           end
         F_FETCH:
-          if (job_take) begin
+          if (job_issue) begin
             fetch_line <= fetch_line + 11'(chunk);
             fetch_left <= fetch_left - chunk;
-          end else if (fetch_left == '0) begin
+          end else if (fetch_left == '0 && !job_held) begin
             if (!fetch_payload && payload_lines != '0) begin
               fetch_payload <= 1'b1;
               fetch_line    <= entry_start + 11'(header_lines) + 11'd1;
@@ -349,10 +362,9 @@ module egress_sequencer
   // head advances when a frame leaves the front
   logic advance;
 
-  // no job is offered once fetch_left is zero, so the shared job grant stays
-  // out of this term
   assign advance = (front == F_DECIDE && decide_go && (SENSOR || drop)) ||
-                   (front == F_FETCH && fetch_left == '0 && (fetch_payload || payload_lines == '0));
+                   (front == F_FETCH && fetch_left == '0 && !job_held &&
+                    (fetch_payload || payload_lines == '0));
 
   // block requests, the key is the one kept as last blocked
   always_ff @(posedge clk or negedge rst_n)

@@ -62,11 +62,7 @@ module parser
     logic [15:0] frame_no;
     logic [10:0] frame_len;
     logic        good;
-    logic        inspect;
     logic [10:0] hdr_len;
-    logic [10:0] payload_len;
-    tuple_t      tuple;
-    logic        tcp;
     logic        syn;
     logic [15:0] timestamp;
   } frame_end_t;
@@ -75,7 +71,6 @@ module parser
     flow_status_e status;
     logic         in_order;
     logic         blocked;
-    logic [127:0] tail;
     logic [4:0]   tail_len;
   } flow_result_t;
 
@@ -382,7 +377,7 @@ module parser
   logic         end_valid;
   logic         end_pop;
   flow_result_t result_in;
-  logic         held_valid;
+  logic         result_push;
   logic [127:0] held_tail;
   flow_result_t result_head;
   logic         result_valid;
@@ -399,10 +394,8 @@ module parser
 
   assign end_push = frame_end;
   assign end_in   = '{frame_no: frame_no, frame_len: count, good: frame_good,
-                      inspect: frame_inspect, hdr_len: frame_inspect ? hdr_len : count,
-                      payload_len: frame_inspect ? pay_count : 11'd0,
-                      tuple: tuple,
-                      tcp: frame_inspect && proto_tcp, syn: frame_inspect && proto_tcp && syn,
+                      hdr_len: frame_inspect ? hdr_len : count,
+                      syn: frame_inspect && proto_tcp && syn,
                       timestamp: in_frame ? first_time : timestamp};
 
   // three splits at most are open: two ended frames and the one in progress
@@ -415,13 +408,12 @@ module parser
     .pop(end_pop), .head(end_head), .not_empty(end_valid), .full(end_full));
 
   parser_queue #(.WIDTH($bits(flow_result_t))) u_result_queue (
-    .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0), .push(held_valid), .push_data(result_in),
+    .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0), .push(result_push), .push_data(result_in),
     .pop(result_pop), .head(result_head), .not_empty(result_valid), .full(rsp_full));
 
   // flow client
 
   typedef struct packed {
-    tuple_t      tuple;
     logic [31:0] seq;
     logic        syn;
     logic [15:0] frame_no;
@@ -433,8 +425,24 @@ module parser
 
   parser_queue #(.WIDTH($bits(lookup_t))) u_lookup_queue (
     .clk(core_clk), .rst_n(core_rst_n), .clear(1'b0),
-    .push(header_done_q && proto_tcp), .push_data({tuple, seq, syn, frame_no}),
+    .push(header_done_q && proto_tcp), .push_data({seq, syn, frame_no}),
     .pop(issue), .head(lk_head), .not_empty(lk_pending), .full());
+
+  // the key of a frame is kept by the low bits of its number, since no more than three frames
+  // are open between a completed header and the close; the lookup and the close share the read,
+  // and the close takes it in its first cycle, when no lookup issues
+  tuple_t     key_ram [4];
+  tuple_t     key_read;
+  logic [1:0] key_at;
+  logic       close_entry;
+  logic       was_closing;
+  tuple_t     close_key;
+
+  always_ff @(posedge core_clk)
+    if (header_done_q) key_ram[frame_no[1:0]] <= tuple;
+
+  assign key_at   = close_entry ? end_head.frame_no[1:0] : lk_head.frame_no[1:0];
+  assign key_read = key_ram[key_at];
   logic [31:0]  out_seq;
   logic         out_syn;
 
@@ -445,6 +453,9 @@ module parser
   logic         rsp_d_zero;
   logic         rsp_d_ahead;
   logic         merge_fresh;
+  logic         emitting;
+  logic [15:0]  prefix_word;
+  logic         prefix_rd;
   logic         merge_keep;
   logic         merge_shift;
   logic         merge_arrive;
@@ -485,24 +496,47 @@ module parser
     else             resolve_ready <= wb_full && wb_has_lookup && rsp_got && merge_left == '0;
 
   assign resolve = resolve_ready && wb_full && rsp_got && req_free;
-  assign issue   = lk_pending && !(wb_full && wb_has_lookup) && !resolve_ready && req_free && !rsp_full;
+  assign issue   = lk_pending && !(wb_full && wb_has_lookup) && !resolve_ready && req_free && !rsp_full
+                && !merge_fresh && !emitting && !close_entry;
   assign rsp_distance = out_seq - fl_rsp.next_seq;
 
-  // the response reaches the write side a cycle later, with the sequence compare registered;
-  // no lookup can issue within three cycles of a response, so the queue count is never stale
+  // the saved tail of an in-order segment is copied into the prefix ram two bytes a cycle,
+  // newest first, and the result is queued once the words that hold the prefix are in;
+  // no lookup issues meanwhile, so the result queue count is never stale
+  logic [15:0] prefix_ram [16];
+  logic        prefix_wr;
+  logic        emit_now;
+  logic        emit_last;
+  logic [2:0]  emit_word;
+
+  assign emit_now    = merge_fresh || emitting;
+  assign emit_last   = emit_word == 3'((5'd16 - rsp_tail_len) >> 1);
+  assign result_push = merge_fresh && !(merge_keep && rsp_tail_len != '0) || emit_now && emit_last;
+
+  always_ff @(posedge core_clk)
+    if (fl_rsp_valid)  held_tail <= fl_rsp.tail;
+    else if (emit_now) held_tail <= {held_tail[111:0], 16'd0};
+
+  always_ff @(posedge core_clk)
+    if (emit_now) prefix_ram[{prefix_wr, emit_word}] <= held_tail[127:112];
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      held_valid <= 1'b0;
-      held_tail  <= '0;
+      emitting  <= 1'b0;
+      emit_word <= '1;
+      prefix_wr <= 1'b0;
+      prefix_rd <= 1'b0;
     end else begin
-      held_valid <= fl_rsp_valid;
-      if (fl_rsp_valid) held_tail <= fl_rsp.tail;
+      if (fl_rsp_valid) emit_word <= '1;
+      else if (emit_now) emit_word <= emit_word - 1'b1;
+      emitting <= emit_now && !result_push;
+      if (result_push) prefix_wr <= !prefix_wr;
+      if (result_pop)  prefix_rd <= !prefix_rd;
     end
 
   assign result_in = '{status: rsp_status, in_order: merge_keep,
                        blocked: rsp_status == FS_HIT && rsp_blocked && !out_syn,
-                       tail: held_tail, tail_len: rsp_tail_len};
+                       tail_len: rsp_tail_len};
 
   // sequence table
   flow_op_e     wb_op;
@@ -577,7 +611,7 @@ module parser
         fl_req_valid    <= 1'b1;
         req_op          <= FLOW_LOOKUP;
         req_frame_no    <= lk_head.frame_no;
-        req_tuple       <= lk_head.tuple;
+        req_tuple       <= key_read;
         if (wb_full) wb_has_lookup <= 1'b1;
       end
 
@@ -656,12 +690,13 @@ module parser
   logic [10:0]  start_line;
   logic [10:0]  pfx_line;
   logic [6:0]   frame_lines;
+  logic [11:0]  lines_written;
+  logic [11:0]  lines_released;
   logic [11:0]  free_lines;
-  logic [11:0]  free_taken;
-  logic [11:0]  free_returned;
-
-  // the count lags a start by three cycles, and no frame closes and restarts faster than that
   logic         free_ok;
+
+  assign next_line  = lines_written[10:0];
+  assign free_lines = 12'(REGION_LINES) - (lines_written - lines_released);
   logic [4:0]   pfx_len;
   logic         in_order;
   logic         blocked;
@@ -809,7 +844,7 @@ module parser
   assign ins_free  = !ins_full;
   // a frame closes only once its last line is written, so no reader finds a stale line
   assign close_ok  = ins_free && !close_pending && !desc_valid && !wr_req;
-  assign close_now = bstate == B_CLOSE && close_ok;
+  assign close_now = bstate == B_CLOSE && close_ok && !close_entry;
   assign start_now = bstate == B_START && free_ok && head_valid;
 
   // the prefix line is registered from the queue heads, which hold still within a frame
@@ -825,7 +860,8 @@ module parser
       prefix_some  <= split_head.tcp && result_head.in_order && result_head.tail_len != '0;
     end
 
-  assign prefix_byte = result_head.tail[8*lane +: 8];
+  assign prefix_word = prefix_ram[{prefix_rd, lane[3:1]}];
+  assign prefix_byte = lane[0] ? prefix_word[15:8] : prefix_word[7:0];
 
   // a byte state pushes at lane 15, a flush pushes a partial line with its upper lanes cleared
   always_comb begin
@@ -882,12 +918,12 @@ module parser
     close_desc.hdr_len     = end_head.hdr_len;
     close_desc.pfx_line    = pfx_line;
     close_desc.pfx_len     = end_head.good ? pfx_len : 5'd0;
-    close_desc.payload_len = end_head.payload_len;
-    close_desc.tcp         = end_head.tcp;
+    close_desc.payload_len = pay_pos;
+    close_desc.tcp         = split_head.tcp;
     close_desc.syn         = end_head.syn;
     close_desc.good        = end_head.good;
-    close_desc.inspect     = end_head.inspect;
-    close_desc.flow_status = end_head.tcp ? flow_status : FS_NONE;
+    close_desc.inspect     = split_head.inspect;
+    close_desc.flow_status = split_head.tcp ? flow_status : FS_NONE;
     close_desc.in_order    = end_head.good && in_order;
     close_desc.blocked     = end_head.good && blocked;
     close_desc.timestamp   = end_head.timestamp;
@@ -898,13 +934,11 @@ module parser
       bstate         <= B_START;
       header_inspect <= 1'b0;
       lane           <= '0;
-      next_line      <= '0;
       start_line     <= '0;
       pfx_line       <= '0;
       frame_lines    <= '0;
-      free_lines     <= 12'(REGION_LINES);
-      free_taken     <= '0;
-      free_returned  <= '0;
+      lines_written  <= '0;
+      lines_released <= '0;
       free_ok        <= 1'b0;
       pfx_len        <= '0;
       in_order       <= 1'b0;
@@ -921,7 +955,7 @@ module parser
       // line assembly
       if (lane_write) lane <= lane + 1'b1;
       if (push_line) begin
-        next_line   <= next_line + 1'b1;
+        lines_written <= lines_written + 1'b1;
         frame_lines <= frame_lines + 1'b1;
         lane        <= '0;
       end
@@ -939,6 +973,7 @@ module parser
             bstate      <= B_HEADER;
             start_line  <= next_line;
             frame_lines <= '0;
+            pay_pos     <= '0;
             pfx_len     <= '0;
             in_order    <= 1'b0;
             blocked     <= 1'b0;
@@ -960,7 +995,6 @@ module parser
             pfx_line <= next_line;
             pay_left <= split_head.claim;
             pay_more <= split_head.claim != '0;
-            pay_pos  <= '0;
             if (split_head.tcp) begin
               flow_status <= result_head.status;
               in_order    <= result_head.in_order;
@@ -993,7 +1027,7 @@ module parser
         // the descriptor loads while the previous one is gone, which keeps ins_ready off its enables
         B_CLOSE: begin
           if (!desc_valid && !close_pending) desc_held <= close_desc;
-          if (close_ok) begin
+          if (close_now) begin
             bstate     <= B_START;
             desc_valid <= 1'b1;
           end
@@ -1002,18 +1036,23 @@ module parser
         default: ;
       endcase
 
-      // a whole frame is reserved at its start and the rest returned at its close
-      free_taken    <= start_now ? FREE_RESERVE : 12'd0;
-      free_returned <= (close_now ? FREE_RESERVE - 12'(frame_lines) : 12'd0)
-                     + (rel_valid ? 12'(rel_lines) : 12'd0);
-      free_lines    <= free_lines - free_taken + free_returned;
-      free_ok       <= free_lines >= FREE_RESERVE;
+      // a frame starts only with room for the longest one, and no other frame is open then
+      if (rel_valid) lines_released <= lines_released + 12'(rel_lines);
+      free_ok <= lines_written - lines_released <= 12'(REGION_LINES) - FREE_RESERVE;
     end
 
   // the key of an uninspected frame reads as zero
   always_ff @(posedge core_clk)
-    if (bstate == B_CLOSE && !desc_valid && !close_pending)
-      desc_tuple <= end_head.inspect ? end_head.tuple : '0;
+    if (close_now) desc_tuple <= split_head.inspect ? close_key : '0;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) was_closing <= 1'b0;
+    else             was_closing <= bstate == B_CLOSE;
+
+  assign close_entry = bstate == B_CLOSE && !was_closing;
+
+  always_ff @(posedge core_clk)
+    if (close_entry) close_key <= key_read;
 
   always_comb begin
     ins_desc       = desc_held;

@@ -58,7 +58,7 @@ def build(variant, jobs):
     return binary
 
 
-def run_cases(variants, configs, jobs, wall_limit):
+def run_cases(variants, configs, jobs, wall_limit, tree):
     data = os.path.join(BUILD, "data")
     os.makedirs(data, exist_ok=True)
     points = []
@@ -80,6 +80,8 @@ def run_cases(variants, configs, jobs, wall_limit):
                 written = os.path.join(BUILD, "runs", label, "coverage.dat")
                 if os.path.isfile(written):
                     shutil.copy(written, kept)
+                    with open(kept[:-4] + ".tree", "w") as handle:
+                        handle.write(tree + "\n")
                     points.append(kept)
                 else:
                     log(f"FAIL {label}: no coverage.dat written")
@@ -111,10 +113,14 @@ def line_table(points):
     return lines
 
 
-def report(points, minimum, commit):
+def report(points, minimum):
     if not points:
         log("FAIL coverage: no coverage data")
         return False
+    trees = set()
+    for point in points:
+        sidecar = point[:-4] + ".tree"
+        trees.add(open(sidecar).read().strip() if os.path.isfile(sidecar) else "unknown")
     lines = line_table(points)
     rows = []
     for path in sorted(glob(os.path.join(RTL, "*.sv"))):
@@ -125,7 +131,7 @@ def report(points, minimum, commit):
     covered = sum(r[2] for r in rows)
     percent = 100.0 * covered / total if total else 0.0
 
-    table = [f"line coverage of rtl/ at {commit}, from {len(points)} runs: "
+    table = [f"line coverage of rtl/ at {', '.join(sorted(trees))}, from {len(points)} runs: "
              + ", ".join(os.path.basename(p)[:-4] for p in points), "",
              f"{'file':32} {'lines':>7} {'covered':>8} {'percent':>8}"]
     for name, count, hit in rows:
@@ -140,6 +146,9 @@ def report(points, minimum, commit):
     empty = [name for name, count, _ in rows if count == 0]
     if empty:
         log(f"note: no line points in {', '.join(empty)}")
+    if len(trees) > 1:
+        log("FAIL coverage: the runs come from different trees, whose line numbers need not agree")
+        return False
     if total == 0 or percent < minimum:
         log(f"FAIL coverage: {percent:.1f}% of {total} rtl lines, below {minimum:.0f}%")
         return False
@@ -159,16 +168,16 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(BUILD, exist_ok=True)
-    commit = subprocess.run(["git", "-C", ROOT, "describe", "--always", "--dirty"],
-                            capture_output=True, text=True).stdout.strip() or "unknown"
+    tree = subprocess.run(["git", "-C", ROOT, "describe", "--always", "--dirty"],
+                          capture_output=True, text=True).stdout.strip() or "unknown"
     failed = []
     if args.report_only is not None:
         points = [os.path.abspath(p) for p in args.report_only]
     else:
         variants = ("inline", "sensor") if args.variant == "both" else (args.variant,)
-        points, failed = run_cases(variants, args.config, args.jobs, args.wall_limit)
+        points, failed = run_cases(variants, args.config, args.jobs, args.wall_limit, tree)
 
-    passed = report(points, args.minimum, commit)
+    passed = report(points, args.minimum)
     if failed:
         log(f"FAIL coverage: {len(failed)} runs failed: {', '.join(failed)}")
     return 0 if passed and not failed else 1

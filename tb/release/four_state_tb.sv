@@ -68,7 +68,6 @@ module four_state_tb;
   logic [7:0] command [0:6];
   integer     sent;
   logic [7:0] head;
-  logic       float_txe;
   logic       host_start;
 
   initial begin
@@ -82,8 +81,7 @@ module four_state_tb;
     sent       = 0;
     head       = command[0];
     usb_rxf_n  = 1'b1;
-    float_txe  = $test$plusargs("float_txe");
-    usb_txe_n  = float_txe ? 1'bz : 1'b0;
+    usb_txe_n  = 1'b0;
   end
 
   assign usb_data = usb_oe_n ? 8'hzz : head;

@@ -1,0 +1,221 @@
+Release checks
+==============
+
+CI runs the top-level testbench on short cases and synthesizes the design.
+A release also needs three checks that take too long for CI. Line coverage
+is measured over the top-level testbench, the synthesized netlist runs a
+smoke case of the same testbench, and a four-state simulation shows that
+no control output is unknown after reset. Each check is a make target
+defined in ``tb/release/release.mk``, writes its results under
+``build/release/`` and exits nonzero when its criterion is not met, when
+a run it depends on fails, or when it cannot run at all.
+
+.. code-block:: text
+
+   make coverage        # both variants, short and full cases
+   make netlist-smoke   # both variants, synthesis included
+   make four-state      # both variants
+
+=================  ========================================  ===========================================
+Target             Check                                     Pass criterion
+=================  ========================================  ===========================================
+``coverage``       line coverage of ``rtl/`` under the       at least 90% of the RTL lines, and every
+                   top-level testbench                       case passes its comparison
+``netlist-smoke``  smoke case on the synthesized netlist     the comparison with the model passes, for
+                                                             the netlist and for the RTL alike
+``four-state``     Icarus run of ``ips_top`` from reset      no listed control output is X or Z from the
+                                                             release of every reset to the end of the run
+=================  ========================================  ===========================================
+
+Line coverage
+-------------
+
+``tb/release/coverage.py`` builds ``tb_top`` with the sources and options of
+``tb/run_top.py`` and adds ``--coverage-line``. The simulator is linked
+with ``tb/release/coverage_main.cpp`` instead of the generated main, so
+that a case ending in ``$fatal`` still writes its ``coverage.dat``. Every
+case of the chosen configurations (``short`` and ``full`` by default) is
+run and compared with the model through ``run_top.run_case``, for both
+variants. The files are merged with ``verilator_coverage`` and exported
+in lcov form, and only the files under ``rtl/`` are counted. The testbench,
+the board models and the primitive models are left out.
+
+A line counts when Verilator places a coverage point on it, which it does
+for the statements of procedural blocks and for each branch. Continuous
+assignments and declarations carry no point, so a file built mostly of
+``assign`` statements (``egress_path.sv``) has few counted lines, and the
+packages and ``rgmii_mac.sv`` have none. A line is covered when its count
+is nonzero in either variant. Merged data, the per-file table
+(``coverage.txt``) and annotated sources are written to
+``build/release/coverage/``. Each case keeps its data in
+``build/release/coverage/data/`` with the tree it was built from, and a
+report over data of more than one tree fails, because line numbers move
+between trees.
+
+.. code-block:: text
+
+   python3 tb/release/coverage.py --config short --variant inline
+   python3 tb/release/coverage.py --report-only build/release/coverage/data/*.dat
+
+Netlist smoke test
+------------------
+
+``tb/release/netlist_smoke.py`` runs ``syn/synth.sh`` for the variant and
+stitches the shell and the unit netlists with the same Yosys commands, but
+keeps the hierarchy and writes ``write_verilog -noattr``. The testbench
+taps ``u_flow_engine``, ``u_dispatcher`` and ``u_egress_path`` by their
+ports, and those stay whole modules when the units are kept. Two small
+wrappers are generated from the RTL headers of ``ips_top`` and
+``egress_path``, so that ``tb_top`` sees the ``SENSOR`` parameter and the
+typed ports it expects. The ``TB_*`` tap macros of ``tb_top.sv`` are
+pointed one level down into the wrapper.
+
+The netlist is simulated with the ECP5 cell models installed with Yosys
+(``$(yosys-config --datdir)/ecp5/cells_sim.v``), its generic cells
+(``simcells.v``, for the ``$_TBUF_`` of the bidirectional pins), and
+``tb/models/ecp5_ddr.sv`` and ``ecp5_pll.sv`` for ``IDDRX1F``, ``ODDRX1F``
+and ``EHXPLLL``. The smoke case is the ``ci`` traffic cut to 10 frames
+per port (about 55 frames in all) with the edge rule set and no events. It
+covers reset, the table load through the bridge and every frame compared
+with the model. The same case is run on the RTL first, so that a failure
+of the testbench or the model is not taken for a netlist fault.
+
+Note that ``core_rst_n`` has no net of its own in the netlist, because
+synthesis merges it into the datapath reset. The reset tap of the
+testbench is bound to the datapath reset instead. The smoke case forces
+no reset, so this does not change the run.
+
+Four-state run
+--------------
+
+``tb/release/four_state.sh`` simulates ``ips_top`` in Icarus Verilog
+(``iverilog -g2012``) with the testbench ``tb/release/four_state_tb.sv``.
+Nothing is initialized beyond what the RTL declares, so every flop starts
+at X. The board drives idle receive pins and free-running clocks, and the
+host writes ``CONTROL`` (heartbeat and ports enabled) once the resets are
+released. From the release of every reset to the end of the run, each
+change of the following outputs is checked for X and Z.
+
+===================  ===========================
+Output               Pins
+===================  ===========================
+heartbeat            ``heartbeat``
+PHY transmit         ``rgmii_tx_ctl``, ``rgmii_txc``
+SRAM control         ``sram_we_n``, ``sram_adv_n``, ``sram_ce_n``
+USB control          ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``
+===================  ===========================
+
+Icarus 13 cannot read the RTL as written. The script tries it first,
+keeps the messages in ``parse.log``, and then runs the same source
+elaborated by Yosys (``read_slang``, ``proc``, ``bwmuxmap``) and written as
+plain Verilog that keeps the hierarchical signal names. Yosys gives initial values only to
+the flops that the RTL initializes, so the run is still four-state, but a
+multiplexer with an unknown select yields X where the RTL ``if`` would
+take the else branch. The rejected constructs are these:
+
+==================================================  =======================================================
+Construct                                           Files
+==================================================  =======================================================
+assignment pattern with member names,               ``control_regs.sv``, ``dispatcher.sv``,
+``'{name: value, ...}`` (26 places at ``1d9e416``)  ``egress_export.sv``, ``egress_path.sv``,
+                                                    ``egress_sequencer.sv``, ``flow_engine.sv``,
+                                                    ``matcher.sv``, ``parser.sv``
+``inside`` expression (3 places)                    ``flow_engine.sv``
+packed array parameter (``HASH_ROWS``)              ``flow_engine.sv``
+==================================================  =======================================================
+
+The check starts once ``pll_lock``, ``core_rst_n``, ``verify_rst_n``,
+``bridge_rst_n`` and ``core_cfg_rst_n`` are all high, and fails if that
+takes more than 200 us. The receive domains are not waited for, because
+they stay in reset for 1 ms after their clocks start and drive none of the
+listed outputs. The plusarg ``+check_us=N`` sets the checked time (200 us
+by default). ``+por_edge`` forces ``por_count`` of ``clock_reset`` so that
+``por_n`` falls at 1 ns, which is a diagnostic for the finding below and
+not part of the check.
+
+Results
+-------
+
+The figures below are from runs on a working tree that other changes
+were still landing in, so each names the commit it was built from
+(``-dirty`` marks uncommitted changes of that tree).
+
+================================  ===================  =============================================
+Check                             Tree                 Result
+================================  ===================  =============================================
+coverage, inline, short           ``1efeabb-dirty``    95.2% of 3,492 lines, both cases fail compare
+coverage, sensor, short           ``303db49-dirty``    94.4% of 3,628 lines, both cases fail compare
+coverage, inline, full            ``f15cba4-dirty``    97.0% of 3,607 lines over 10 of 12 cases,
+                                                       6 of the 10 fail compare
+coverage, sensor, full            none                 not run
+netlist smoke, inline             ``1efeabb-dirty``    fails, no frame received, heartbeat stopped
+netlist smoke, sensor             none                 not run
+RTL smoke, inline                 ``fc15c7e-dirty``    passes, 293 comparisons
+four-state, inline                ``3c95c3a-dirty``    fails, ``heartbeat`` unknown from 1.18 us
+four-state, sensor                ``1d9e416-dirty``    fails, ``heartbeat`` unknown from 1.18 us
+================================  ===================  =============================================
+
+The coverage figure passes its 90% bar in every set that was run, but
+the check fails because cases of the same runs fail their comparison
+with the model. The short ``ci`` case stops at the ``disable`` event (no
+table word refused before quiescence), and the ``resets`` case and the
+full cases ``straddle``, ``churn``, ``case``, ``lockstep``, ``backtoback``
+and ``load`` report alert or operation-log differences (``load``: 15,160
+of 37,123 comparisons). These ten cases simulate 89.3 ms, which takes
+about 35 minutes at 35 to 58 us per second with coverage. In the inline
+full set the lowest files are ``shell_bus_sync.sv`` (71.4%), ``shell_export_framer.sv``
+(76.2%), ``mac_transmit.sv`` (83.6%) and ``control_regs.sv`` (89.1%), and
+the lines that no case reached are marked in the annotated sources. The
+cases ``full-events`` and ``full-resets`` of the inline variant and the
+full cases of the sensor were not finished in the time available.
+
+The netlist of the inline variant has 118,452 LUT4, 76,779 flip-flops,
+11,181 CCU2C and 178 DP16KD. Its build takes 5 minutes of synthesis,
+20 minutes of Verilator at 6 GB, and 21 minutes of C++ compile on two
+jobs. It simulates at 2.0 us per second against about 50 us per second
+for the RTL, so the smoke case (1.2 ms) would take about 10 minutes. The
+netlist answered the register reads (``ID``, ``SCRATCH``) and took the
+whole table stream without a refused word, but received no frame and
+its heartbeat was not running at the end of the run (716.5 us). The RTL
+of the same tree also received no frame in its ``ci`` case
+(``mac0.rx_frames`` 0), so the netlist agrees with its RTL on this
+point, and the run shows nothing about the frame path after synthesis.
+The RTL of a later tree passes the smoke case, and its netlist was not
+built in the time available.
+
+The four-state run finds a real hazard. ``por_n`` is ``por_count[4]``,
+which starts low from its initial value, so it never falls and produces
+no edge. ``reset_sync`` in ``shell_clock_watch`` (``u_div_reset``) resets
+only on that edge, and its own clock (``core_clk``, ``verify_clk``) starts
+after the PLL locks, when ``por_n`` is already high. Its divider therefore
+stays unknown, ``core_alive`` and ``verify_alive`` stay unknown, and so do
+``health`` and ``heartbeat`` in ``clock_reset``. The stall flags of the
+four parsers and the flow engine reach ``clock_reset`` unknown as well.
+On the device every flop is set at configuration, so the hazard is in
+simulation only, but a release needs the check to pass. Every other
+listed output stayed known in the run (``rgmii_txc`` toggled 25,000 times
+in the inline variant, RD# strobed once to take the ``CONTROL`` write).
+With ``+por_edge`` the sensor run passes, with ``health`` counting and
+every trip cause at zero, so the missing edge is the only source of the
+unknown heartbeat in that run. Each Icarus run takes about 15 minutes to
+compile and 3.5 minutes to simulate 100 us.
+
+Checks of the checks
+--------------------
+
+Each check was made to fail on a bad input:
+
+==============  ==============================================================
+Check           Bad input and outcome
+==============  ==============================================================
+coverage        a 30 us run of the inline simulator, reported with
+                ``--report-only``, gives 16.0% and exit 1. No data at all
+                also gives exit 1.
+netlist smoke   the RTL run of the smoke case with ``--plant frame`` flips
+                a bit of the first transmitted frame, and the comparison
+                fails (292 passed, 1 failed), so the case counts as caught.
+                The netlist run itself failed (above).
+four-state      the current design fails the check (above), and the same
+                simulation passes with ``+por_edge``.
+coverage merge  data of two trees reported together gives exit 1.
+==============  ==============================================================

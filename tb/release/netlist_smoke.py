@@ -15,9 +15,6 @@ import run_top  # noqa: E402
 BUILD = os.path.join(ROOT, "build", "release", "netlist")
 run_top.BUILD = BUILD
 
-# the testbench taps these units by port, so they stay separate modules in the netlist
-TAPPED = ("flow_engine", "dispatcher", "egress_path")
-
 # ci traffic cut to a few dozen frames, no events
 SMOKE = run_top.Case("smoke", run_top.EDGE, "ci", 1, "", frames=10)
 

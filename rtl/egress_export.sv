@@ -141,7 +141,6 @@ module egress_export
   // capture fifo bytes, bit 8 marks the end of a packet
   logic                 fifo_write;
   logic [8:0]           fifo_byte;
-  logic [FIFO_LOG2:0]   fifo_level;
   logic [FIFO_LOG2:0]   fifo_free;
   logic [15:0]          packets;
   logic                 fifo_read;
@@ -150,8 +149,6 @@ module egress_export
   logic                 out_valid;
   logic                 out_take;
   logic [8:0]           out_byte;
-
-  assign fifo_free = (FIFO_LOG2+1)'(1 << FIFO_LOG2) - fifo_level;
 
   logic capture_busy;
   logic capture_lost;
@@ -174,12 +171,12 @@ module egress_export
       if (!rst_n) begin
         fifo_wr    <= '0;
         fifo_rd    <= '0;
-        fifo_level <= '0;
+        fifo_free  <= (FIFO_LOG2+1)'(1 << FIFO_LOG2);
         packets    <= '0;
       end else begin
         if (fifo_write) fifo_wr <= fifo_wr + 1'b1;
         if (fifo_read)  fifo_rd <= fifo_rd + 1'b1;
-        fifo_level <= fifo_level + {{FIFO_LOG2{fifo_read && !fifo_write}}, fifo_read ^ fifo_write};
+        fifo_free  <= fifo_free + {{FIFO_LOG2{fifo_write && !fifo_read}}, fifo_read ^ fifo_write};
         packets    <= packets + {{15{end_taken && !(fifo_write && fifo_byte[8])}},
                                  end_taken ^ (fifo_write && fifo_byte[8])};
       end
@@ -328,7 +325,7 @@ module egress_export
   end else begin : g_inline
     assign fifo_write     = 1'b0;
     assign fifo_byte      = '0;
-    assign fifo_level     = '0;
+    assign fifo_free      = (FIFO_LOG2+1)'(1 << FIFO_LOG2);
     assign packets        = '0;
     assign out_byte       = '0;
     assign capture_lookup = 1'b0;
@@ -377,7 +374,8 @@ module egress_export
     endcase
 
   assign out_take      = export_state == X_FRAME && out_valid && exp_ready;
-  assign fifo_read     = export_state == X_FRAME && fifo_level != '0 && (!out_valid || exp_ready);
+  assign fifo_read     = export_state == X_FRAME && fifo_free != (FIFO_LOG2+1)'(1 << FIFO_LOG2) &&
+                         (!out_valid || exp_ready);
   assign fifo_end_read = out_take && out_byte[8];
   assign exp_valid     = export_state == X_RECORD || (export_state == X_FRAME && out_valid);
   assign exp_data      = export_state == X_RECORD ? record_data : out_byte[7:0];

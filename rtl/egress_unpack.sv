@@ -20,43 +20,44 @@ module egress_unpack (
 
   logic        busy;
   logic        in_payload;
-  logic [10:0] position;
-  logic [10:0] last_position;
-  logic [10:0] header_end;
+  logic [10:0] left;
+  logic [10:0] header_left;
   logic [3:0]  offset;
+  logic        header_end;
   logic        step;
   logic        line_done;
 
+  // both counts include the byte on offer
   assign frame_ready = !busy;
   assign byte_valid  = busy && line_valid;
   assign byte_data   = line_data[8*offset +: 8];
-  assign byte_last   = position == last_position;
+  assign byte_last   = left == 11'd1;
+  assign header_end  = !in_payload && header_left == 11'd1;
   assign step        = byte_valid && byte_ready;
-  assign line_done   = byte_last || offset == 4'd15 || (!in_payload && position == header_end);
+  assign line_done   = byte_last || offset == 4'd15 || header_end;
   assign line_ready  = step && line_done;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      busy          <= 1'b0;
-      in_payload    <= 1'b0;
-      position      <= '0;
-      last_position <= '0;
-      header_end    <= '0;
-      offset        <= '0;
+      busy        <= 1'b0;
+      in_payload  <= 1'b0;
+      left        <= '0;
+      header_left <= '0;
+      offset      <= '0;
     end else if (!busy) begin
       if (frame_valid) begin
-        busy          <= 1'b1;
-        in_payload    <= hdr_len == '0;
-        position      <= '0;
-        last_position <= frame_len - 1'b1;
-        header_end    <= hdr_len - 1'b1;
-        offset        <= '0;
+        busy        <= 1'b1;
+        in_payload  <= hdr_len == '0;
+        left        <= frame_len;
+        header_left <= hdr_len;
+        offset      <= '0;
       end
     end else if (step) begin
-      position <= position + 1'b1;
+      left <= left - 1'b1;
+      if (!in_payload) header_left <= header_left - 1'b1;
       if (byte_last) begin
         busy <= 1'b0;
-      end else if (!in_payload && position == header_end) begin
+      end else if (header_end) begin
         in_payload <= 1'b1;
         offset     <= '0;
       end else begin

@@ -162,11 +162,11 @@ SRAM controller
 The controller forwards ``sram_clk`` inverted through ODDRX1F, so each
 device samples in the middle of the address and data eye. Address,
 control and write data leave through ODDRX1F registers, write data two
-cycles after its address. Read data is captured with IDDRX1F in
-``sram_capture_clk``, whose edge is placed 2 ns after ``core_clk``, and
-taken into ``core_clk`` on the next edge. The read delay of 7 cycles
-assumes that ODDRX1F drives its input two edges after taking it and that
-IDDRX1F presents a sample one edge after taking it. The output enable is a
+cycles after its address. Read data is captured by an IDDRX1F on the
+falling edge of ``core_clk`` (its Q1 sample) and taken into the fabric on
+the next rising edge. The read delay of 7 cycles assumes that ODDRX1F
+drives its input two edges after taking it and that IDDRX1F presents its
+falling-edge sample at the next rising edge. The output enable is a
 fabric register delayed to match.
 
 The burst engine has no reset. A core reset stops it from taking new

@@ -42,7 +42,6 @@ Clock                  Frequency   Logic
 ``core_clk``           125 MHz     parser, flow engine, SRAM, matcher,
                                    buffer write, egress, register bus
 ``tx_shift_clk``       125 MHz     forwarded TXC only (90 degrees)
-``sram_capture_clk``   125 MHz     SRAM read data capture only
 ``verify_clk``         89.29 MHz   dispatcher, store, buffer read,
                                    arbiter, clusters, frame reader,
                                    capture

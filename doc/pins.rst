@@ -64,7 +64,6 @@ Output       Clock             Divider  Phase  CPHASE  FPHASE  Delay after CLKOP
 ===========  ================  =======  =====  ======  ======  =====================
 CLKOP        core_clk          5        0      4       0       0
 CLKOS        tx_shift_clk      5        90     5       2       2.0 ns
-CLKOS2       sram_capture_clk  5        162    6       2       3.6 ns
 CLKOS3       verify_clk        7        n/a    6       0       none, asynchronous
 ===========  ================  =======  =====  ======  ======  =====================
 
@@ -135,16 +134,14 @@ SRAM clock to output, output hold        3.0 ns, 1.3 ns   assumed
 Read data launched by the SRAM on a clock edge is valid at the FPGA pin from
 4.5 + 0.8 + 3.0 + 0.8 = 9.1 ns to 8 + 3.0 + 0.8 + 1.3 + 0.8 = 13.9 ns after
 the core_clk edge that forwarded it. The middle of that window is 11.5 ns,
-which is 3.5 ns into the next core_clk period. CLKOS2 is set to the nearest
-phase step, 3.6 ns (162 degrees), which leaves 2.5 ns of setup and 2.3 ns of
-hold at the pin before the IOLOGIC setup and hold.
+which is 3.5 ns into the next core_clk period.
 
 An ECP5 IOLOGIC has one clock for its input and output registers, so a DQ
-pin cannot capture on ``sram_capture_clk`` while it drives write data from
-``core_clk``, and the packer stops with conflicting clocks. The falling
-edge of ``core_clk`` falls at 12.0 ns, inside the same window with 2.9 ns of
-setup and 1.9 ns of hold, so the DQ pins can capture with the falling-edge
-sample (Q1) of an IDDRX1F on ``core_clk`` and leave CLKOS2 unused.
+pin cannot capture on a phase-shifted PLL output while it drives write data
+from ``core_clk``. The falling edge of ``core_clk`` falls at 12.0 ns,
+inside the window with 2.9 ns of setup and 1.9 ns of hold, so the DQ pins
+capture with the falling-edge sample (Q1) of an IDDRX1F on ``core_clk`` and
+CLKOS2 is unused.
 
 Management pins and the heartbeat
 ---------------------------------

@@ -72,7 +72,6 @@ Clock                  Frequency   Source
 rx_clk[0..3]           125 MHz     PHY RXC, +/-100 ppm, PCLKT pin
 core_clk               125 MHz     PLL CLKOP, VCO 625 MHz from 25 MHz
 tx_shift_clk           125 MHz     PLL CLKOS, 90 degrees
-sram_capture_clk       125 MHz     PLL CLKOS2
 verify_clk             89.29 MHz   PLL CLKOS3, VCO / 7
 bridge_clk             60 MHz      USB bridge CLKOUT, general pin
 ref_clk                25 MHz      oscillator
@@ -112,9 +111,10 @@ export progress toggle          verify_clk         core_clk            cdc_sync
 resets                          ref_clk            all                 reset_sync
 ==============================  =================  ==================  ===========================
 
-SRAM read data is captured by sram_capture_clk, which comes from the same
-VCO as core_clk with a fixed phase, so that path is timed as a synchronous
-transfer and is not a crossing.
+SRAM read data is captured in the I/O cells on the falling edge of
+core_clk, because an ECP5 I/O cell has one clock for its input and output
+registers, so that path is a synchronous transfer and not a crossing. The
+budget is in ``doc/pins.rst``.
 
 The payload EBRs are written in core_clk and read in verify_clk. A line is
 read only after the closing descriptor of its frame has passed through a

@@ -6,7 +6,6 @@ module clock_reset (
   output logic        ref_clk,
   output logic        core_clk,
   output logic        tx_shift_clk,
-  output logic        sram_capture_clk,
   output logic        verify_clk,
   output logic        pll_lock,
 
@@ -37,8 +36,6 @@ module clock_reset (
   assign ref_clk = osc_clk;
 
   // pll
-  // CLKOS2 lags CLKOP by 3.6 ns (two VCO periods and two eighths), the
-  // middle of the SRAM read data window at the capture flops
   logic clkop;
 
   EHXPLLL #(
@@ -53,10 +50,6 @@ module clock_reset (
     .CLKOS_DIV(5),
     .CLKOS_CPHASE(5),
     .CLKOS_FPHASE(2),
-    .CLKOS2_ENABLE("ENABLED"),
-    .CLKOS2_DIV(5),
-    .CLKOS2_CPHASE(6),
-    .CLKOS2_FPHASE(2),
     .CLKOS3_ENABLE("ENABLED"),
     .CLKOS3_DIV(7),
     .CLKOS3_CPHASE(6),
@@ -74,11 +67,11 @@ module clock_reset (
     .RST(1'b0),
     .ENCLKOP(1'b1),
     .ENCLKOS(1'b1),
-    .ENCLKOS2(1'b1),
+    .ENCLKOS2(1'b0),
     .ENCLKOS3(1'b1),
     .CLKOP(clkop),
     .CLKOS(tx_shift_clk),
-    .CLKOS2(sram_capture_clk),
+    .CLKOS2(),
     .CLKOS3(verify_clk),
     .LOCK(pll_lock),
     .INTLOCK(),

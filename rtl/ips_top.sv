@@ -44,7 +44,6 @@ module ips_top
   logic       ref_clk;
   logic       core_clk;
   logic       tx_shift_clk;
-  logic       sram_capture_clk;
   logic       verify_clk;
   logic       bridge_clk;
   logic [3:0] rx_clk;
@@ -71,7 +70,7 @@ module ips_top
 
   clock_reset u_clock_reset (
     .osc_clk(osc_25m), .bridge_clk, .rx_clk,
-    .ref_clk, .core_clk, .tx_shift_clk, .sram_capture_clk, .verify_clk, .pll_lock,
+    .ref_clk, .core_clk, .tx_shift_clk, .verify_clk, .pll_lock,
     .heartbeat_enable, .port_enable, .core_stalled, .verify_stalled,
     .core_cfg_rst_n, .core_rst_n, .verify_rst_n, .bridge_rst_n, .rx_arst_n,
     .rx_clock_alive, .flow_clear_req, .heartbeat, .counters(heartbeat_counters));
@@ -241,7 +240,7 @@ module ips_top
     .busy(flow_busy), .progress(flow_progress), .counters(flow_counters));
 
   sram_ctrl u_sram_ctrl (
-    .core_clk, .core_rst_n(core_dp_rst_n), .sram_capture_clk,
+    .core_clk, .core_rst_n(core_dp_rst_n),
     .sc_cmd_valid, .sc_cmd_write, .sc_cmd_addr, .sc_cmd_len, .sc_cmd_ready, .sc_cmd_wdata,
     .sc_rd_valid, .sc_rd_data,
     .sram_clk, .sram_addr, .sram_dq, .sram_we_n, .sram_adv_n, .sram_ce_n);

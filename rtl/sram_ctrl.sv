@@ -1,7 +1,6 @@
 module sram_ctrl (
   input  logic         core_clk,
   input  logic         core_rst_n,
-  input  logic         sram_capture_clk,
 
   // bursts of sc_cmd_len words (4 or 8), a write carries its four words
   input  logic         sc_cmd_valid,
@@ -22,11 +21,12 @@ module sram_ctrl (
   output logic         sram_ce_n
 );
 
-  // ODDRX1F drives D0 two SCLK edges after taking it and IDDRX1F presents a
-  // sample one edge after taking it, so a word issued at edge k is on the pins
-  // from edge k+2 and, with the capture edge 2 ns after core_clk, its read data
-  // reaches sc_rd_data at edge k+7, while the output enable, a fabric register,
-  // is delayed to match the ODDRX1F data path
+  // ODDRX1F drives D0 two SCLK edges after taking it and IDDRX1F presents its
+  // falling-edge sample at the next rising edge, so a word issued at edge k is
+  // on the pins from edge k+2 and its read data reaches sc_rd_data at edge
+  // k+7, while the output enable, a fabric register, is delayed to match the
+  // ODDRX1F data path. read data is sampled on the falling edge of core_clk
+  // because an ECP5 I/O cell has one clock for its input and output registers
   localparam int READ_DELAY = 7;
 
   // the burst engine has no reset, so that a burst in progress always
@@ -125,8 +125,8 @@ module sram_ctrl (
   for (genvar i = 0; i < 72; i++) begin : g_dq
     ODDRX1F dq_drive (.SCLK(core_clk), .RST(1'b0), .D0(data_pipe[1][i]), .D1(data_pipe[1][i]),
                       .Q(dq_out[i]));
-    IDDRX1F dq_capture (.D(sram_dq[i]), .SCLK(sram_capture_clk), .RST(1'b0), .Q0(dq_in[i]),
-                        .Q1());
+    IDDRX1F dq_capture (.D(sram_dq[i]), .SCLK(core_clk), .RST(1'b0), .Q0(),
+                        .Q1(dq_in[i]));
     assign sram_dq[i] = dq_oe ? dq_out[i] : 1'bz;
   end
 

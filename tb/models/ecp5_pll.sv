@@ -105,8 +105,12 @@ module EHXPLLL #(
   assign REFCLK   = CLKI;
   assign CLKINTFB = CLKOP;
 
+  // a phase below zero wraps into the output period, as on the device
   function automatic realtime offset(input int div, input int cphase, input int fphase);
-    return vco * ((cphase - (div - 1)) + fphase / 8.0);
+    realtime shift;
+    shift = vco * ((cphase - (div - 1)) + fphase / 8.0);
+    while (shift < 0) shift += vco * div;
+    return shift;
   endfunction
 
   initial begin

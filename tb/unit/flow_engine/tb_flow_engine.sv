@@ -2,16 +2,9 @@ module tb_flow_engine;
   import ips_pkg::*;
 
   logic core_clk = 1'b0;
-  logic capture_clk = 1'b0;
   logic core_rst_n = 1'b0;
 
   always #4 core_clk = !core_clk;
-
-  // capture edge 2 ns after the core_clk edge
-  initial begin
-    #2;
-    forever #4 capture_clk = !capture_clk;
-  end
 
   logic [3:0]        req_valid = '0;
   flow_req_t [3:0]   req;
@@ -47,7 +40,7 @@ module tb_flow_engine;
 
   flow_engine dut (.*);
 
-  sram_ctrl ctrl (.core_clk, .core_rst_n, .sram_capture_clk(capture_clk), .sc_cmd_valid,
+  sram_ctrl ctrl (.core_clk, .core_rst_n, .sc_cmd_valid,
                   .sc_cmd_write, .sc_cmd_addr, .sc_cmd_len, .sc_cmd_ready, .sc_cmd_wdata,
                   .sc_rd_valid, .sc_rd_data, .sram_clk, .sram_addr, .sram_dq, .sram_we_n,
                   .sram_adv_n, .sram_ce_n);

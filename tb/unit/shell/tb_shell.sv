@@ -36,7 +36,6 @@ module tb_shell
   logic        ref_clk;
   logic        core_clk;
   logic        tx_shift_clk;
-  logic        sram_capture_clk;
   logic        verify_clk;
   logic        pll_lock;
   logic        heartbeat_enable;
@@ -55,7 +54,7 @@ module tb_shell
 
   clock_reset u_clock_reset (
     .osc_clk(osc_25m), .bridge_clk(usb_clk), .rx_clk,
-    .ref_clk, .core_clk, .tx_shift_clk, .sram_capture_clk, .verify_clk, .pll_lock,
+    .ref_clk, .core_clk, .tx_shift_clk, .verify_clk, .pll_lock,
     .heartbeat_enable, .port_enable, .core_stalled, .verify_stalled,
     .core_cfg_rst_n, .core_rst_n, .verify_rst_n, .bridge_rst_n, .rx_arst_n,
     .rx_clock_alive, .flow_clear_req, .heartbeat, .counters(heartbeat_counters));

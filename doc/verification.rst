@@ -145,8 +145,8 @@ Check                             Tree                 Result
 ================================  ===================  =============================================
 coverage, inline, short           ``1efeabb-dirty``    95.2% of 3,492 lines, both cases fail compare
 coverage, sensor, short           ``303db49-dirty``    94.4% of 3,628 lines, both cases fail compare
-coverage, inline, full            ``f15cba4-dirty``    97.0% of 3,607 lines over 10 of 12 cases,
-                                                       6 of the 10 fail compare
+coverage, inline, full            ``f15cba4-dirty``    97.4% of 3,607 lines over all 12 cases,
+                                                       8 of the 12 fail
 coverage, sensor, full            none                 not run
 netlist smoke, inline             ``1efeabb-dirty``    fails, no frame received, heartbeat stopped
 netlist smoke, sensor             none                 not run
@@ -160,14 +160,15 @@ the check fails because cases of the same runs fail their comparison
 with the model. The short ``ci`` case stops at the ``disable`` event (no
 table word refused before quiescence), and the ``resets`` case and the
 full cases ``straddle``, ``churn``, ``case``, ``lockstep``, ``backtoback``
-and ``load`` report alert or operation-log differences (``load``: 15,160
-of 37,123 comparisons). These ten cases simulate 89.3 ms, which takes
-about 35 minutes at 35 to 58 us per second with coverage. In the inline
-full set the lowest files are ``shell_bus_sync.sv`` (71.4%), ``shell_export_framer.sv``
-(76.2%), ``mac_transmit.sv`` (83.6%) and ``control_regs.sv`` (89.1%), and
-the lines that no case reached are marked in the annotated sources. The
-cases ``full-events`` and ``full-resets`` of the inline variant and the
-full cases of the sensor were not finished in the time available.
+``load``, ``full-events`` and ``full-resets`` report alert or
+operation-log differences (``load``: 15,160 of 37,123 comparisons), and
+``full-events`` stops at the reload after the ``disable`` event. The
+twelve cases simulate 104.4 ms, which takes about 40 minutes at 35 to
+58 us per second with coverage. In the inline full set the lowest files
+are ``shell_export_framer.sv`` (76.2%), ``mac_transmit.sv`` (83.6%) and
+``flow_engine.sv`` (91.2%), and the lines that no case reached are marked
+in the annotated sources. The full cases of the sensor were started on a
+later tree and had not finished when these figures were taken.
 
 The netlist of the inline variant has 118,452 LUT4, 76,779 flip-flops,
 11,181 CCU2C and 178 DP16KD. Its build takes 5 minutes of synthesis,

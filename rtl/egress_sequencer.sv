@@ -576,7 +576,7 @@ module egress_sequencer
   // rewritten whole from a read of the same row, and the verdict bits are
   // eight parts of 16 entries. All are swept to zero in the 16 cycles after
   // reset, with verdicts and descriptors held off meanwhile.
-  logic       verdict_write;
+  logic       verdict_on_head;
   logic [7:0] set_row;
   logic [7:0] clear_row;
   logic [7:0] set_scan;
@@ -589,8 +589,10 @@ module egress_sequencer
   (* ram_style = "distributed" *) logic [7:0] set_mem [16];
   (* ram_style = "distributed" *) logic [7:0] cleared_mem [16];
 
-  // a verdict that meets the release of its own entry leaves it cleared
-  assign verdict_write = verdict_fits && !(advance && verdict_index == head_index);
+  // A verdict that meets the release of its own entry must leave it
+  // cleared, so the release then copies the new verdict flag. This keeps
+  // the release out of the verdict write enable.
+  assign verdict_on_head = verdict_fits && verdict_index == head_index;
 
   assign set_scan            = set_mem[scan_index[3:0]];
   assign set_verdict         = set_mem[verdict_index[3:0]];
@@ -602,7 +604,7 @@ module egress_sequencer
     set_row = set_verdict;
     set_row[verdict_index[6:4]] = ~cleared_verdict_row[verdict_index[6:4]];
     clear_row = cleared_head_row;
-    clear_row[head_index[6:4]] = verdict_head[3];
+    clear_row[head_index[6:4]] = verdict_on_head ? ~cleared_head : verdict_head[3];
   end
 
   logic [3:0] verdict_addr;
@@ -614,7 +616,7 @@ module egress_sequencer
   assign head_addr    = clearing ? sweep_index : head_index[3:0];
 
   always_ff @(posedge clk)
-    if (clearing || verdict_write) set_mem[verdict_addr] <= clearing ? 8'd0 : set_row;
+    if (clearing || verdict_fits) set_mem[verdict_addr] <= clearing ? 8'd0 : set_row;
 
   always_ff @(posedge clk)
     if (clearing || advance) cleared_mem[head_addr] <= clearing ? 8'd0 : clear_row;
@@ -623,7 +625,7 @@ module egress_sequencer
     (* ram_style = "distributed" *) logic [3:0] verdict_part [16];
 
     always_ff @(posedge clk)
-      if (clearing || (verdict_write && verdict_index[6:4] == 3'(b)))
+      if (clearing || (verdict_fits && verdict_index[6:4] == 3'(b)))
         verdict_part[verdict_addr] <= verdict_data;
 
     assign bits_head_part[b] = verdict_part[head_index[3:0]];

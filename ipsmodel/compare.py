@@ -1,6 +1,6 @@
 import argparse
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 from .device import DeviceError, DeviceOutputs, counter_addresses, lookup_counter, write_outputs
 from .model import FLAG_GUARDED, LogError, Model
@@ -203,7 +203,7 @@ def compare_transmit(model_frames, device_frames, port, tally, optional):
             j += 1
 
 
-def compare_frames(model, outputs, device, assigned, grouped, unmatched, tally):
+def compare_frames(model, outputs, device, assigned, grouped, unmatched, tally, lost):
     verdict_frames = 0
     for frame, verdict in outputs.verdicts:
         got = assigned.get((frame.port, frame.index))
@@ -219,7 +219,9 @@ def compare_frames(model, outputs, device, assigned, grouped, unmatched, tally):
         key = (frame.port, frame.index)
         compared.add(key)
         got = sorted(grouped.get(key, []))
-        if alerts or got:
+        if got != alerts and len(got) < len(alerts) and not Counter(got) - Counter(alerts):
+            lost.append(("alert", frame, f"device {got}, model {alerts}", len(alerts) - len(got)))
+        elif alerts or got:
             tally.check(got == alerts, "alert", f"port {frame.port} frame {frame.frame_no}: "
                         f"device {got}, model {alerts}")
     excluded = {(f.port, f.index) for frames in model.ports for f in frames if f.excluded}
@@ -244,7 +246,7 @@ def compare_frames(model, outputs, device, assigned, grouped, unmatched, tally):
     return verdict_frames
 
 
-def compare_exports(model, outputs, device, tally, known):
+def compare_exports(model, outputs, device, tally, known, lost):
     flagged = {id(frame) for frame in outputs.exports}
     matcher = Matcher(model.ports, lambda f: f.inspected)
     not_exported = []
@@ -266,8 +268,22 @@ def compare_exports(model, outputs, device, tally, known):
             tally.check(data == frame.data, "export", f"port {port} frame {frame_no}: bytes differ")
     for frame in outputs.exports:
         if id(frame) not in matched:
-            tally.fail("export", f"port {frame.port} frame {frame.frame_no}: flagged frame not exported")
+            lost.append(("export", frame, "flagged frame not exported", 1))
     return not_exported
+
+
+def settle_lost(model, device, lost, tally):
+    """records missing from the device are accepted when export.records_lost counts each of them"""
+    counted = lookup_counter(device.counters, "export.records_lost", counter_addresses()["export.records_lost"])
+    missing = sum(count for _, _, _, count in lost)
+    # a reset also loses the records of disturbed frames, which the counter includes
+    disturbed = any(f.excluded for frames in model.ports for f in frames)
+    if counted is not None and (missing == counted or (disturbed and missing <= counted)):
+        tally.passed += len(lost)
+        return lost
+    for group, frame, message, _ in lost:
+        tally.fail(group, f"port {frame.port} frame {frame.frame_no}: {message}")
+    return []
 
 
 def compare_counters(expected, device, tally):
@@ -326,10 +342,13 @@ def main(argv=None):
     outputs = model.outputs()
     for frame in outputs.unknown:
         tally.fail("log", f"port {frame.port} frame {frame.frame_no}: no lookup in the log")
-    compared = compare_frames(model, outputs, device, assigned, grouped, unmatched, tally)
+    lost = []
+    compared = compare_frames(model, outputs, device, assigned, grouped, unmatched, tally, lost)
     compared += sum(len(t) for t in outputs.transmit) + len(outputs.exports)
-    not_exported = compare_exports(model, outputs, device, tally, known) if sensor else []
-    counters = model.counters(len(not_exported))
+    not_exported = compare_exports(model, outputs, device, tally, known, lost) if sensor else []
+    lost = settle_lost(model, device, lost, tally)
+    counters = model.counters(len(not_exported), sum(1 for g, *_ in lost if g == "export"),
+                              sum(count for g, _, _, count in lost if g == "alert"))
     compare_counters(model.comparable(counters), device, tally)
     if args.expect:
         write_outputs(args.expect, model, outputs, counters)
@@ -358,6 +377,8 @@ def main(argv=None):
         print(f"guarded: port {frame.port} frame {frame.frame_no} taken from the device")
     for frame in not_exported:
         print(f"not exported: port {frame.port} frame {frame.frame_no} taken from the device")
+    for group, frame, message, _ in lost:
+        print(f"lost: port {frame.port} frame {frame.frame_no}, {group} {message}, counted in records_lost")
     if compared == 0:
         tally.fail("summary", "no frame was compared")
     print(f"{tally.passed} passed, {tally.failed} failed")

@@ -432,7 +432,7 @@ class Model:
                     out.transmit[port ^ 1].append(frame)
         return out
 
-    def counters(self, exports_missing=0):
+    def counters(self, exports_missing=0, frames_lost=0, alerts_lost=0):
         values = {}
         for port, frames in enumerate(self.ports):
             mac = dict.fromkeys(MAC_COUNTERS, 0)
@@ -500,11 +500,12 @@ class Model:
         for name, value in dispatch.items():
             values[f"dispatch.{name}"] = value
         export = dict.fromkeys(EXPORT_COUNTERS, 0)
-        export["alert_records"] = sum(len(f.result.alerts) for f in inspected)
+        export["alert_records"] = sum(len(f.result.alerts) for f in inspected) - alerts_lost
+        export["records_lost"] = frames_lost + alerts_lost
         if self.sensor:
             flagged = sum(1 for f in inspected if f.result.verdict.alerted)
             export["frames_not_exported"] = exports_missing
-            export["frames_exported"] = flagged - exports_missing
+            export["frames_exported"] = flagged - exports_missing - frames_lost
         for name, value in export.items():
             values[f"export.{name}"] = value
         return values

@@ -77,6 +77,8 @@ module rgmii_mac
     ODDRX1F u_oddr_ctl (.SCLK(core_clk), .RST(1'b0), .D0(out_en), .D1(out_en ^ out_er), .Q(rgmii_tx_ctl));
     ODDRX1F u_oddr_txc (.SCLK(tx_shift_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
   end else begin : g_no_tx
+    logic unused_tx;
+    assign unused_tx    = ^{tx_shift_clk, tx_valid, tx_data, tx_last, tx_short_gap};
     assign tx_ready     = 1'b0;
     assign rgmii_txd    = '0;
     assign rgmii_tx_ctl = 1'b0;

@@ -47,9 +47,9 @@ mutate() {
   fi
 }
 
-mutate cancel_early 's/if (killed\[t\] \&\& !reading\[t\] \&\& /if (killed[t] \&\& /; s/!reported\[t\] \&\& !reading\[t\] \&\&/!reported[t] \&\&/'
-mutate confirm_cost "s/xc.x.steps + 13'(ins\[28:27\]) + 13'd1/xc.x.steps + 13'd1/g"
-mutate case_exact 's/b\[i\] = ins\[30\] ? fold(xc_window\[8\*i +: 8\]) : xc_window/b[i] = xc_window/'
+mutate cancel_early 's/if (killed\[t\] \&\& state\[t\] == S_READY \&\& slot_pend\[t\] == 0 \&\& /if (killed[t] \&\& state[t] == S_READY \&\& /; s/!reported\[t\] \&\& slot_pend\[t\] == 0;/!reported[t];/'
+mutate confirm_cost "s/+ 13'(chunks16);/+ 13'd1;/"
+mutate case_exact "s/if (w.nocase \&\& phase != P_BCHECK \&\& phase != P_BYTE)/if (1'b0)/"
 
 if [ $status -eq 0 ]; then echo "verifier_cluster: 1 passed, 0 failed"; else echo "verifier_cluster: 0 passed, 1 failed"; fi
 exit $status

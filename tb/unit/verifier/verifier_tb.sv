@@ -139,7 +139,7 @@ module verifier_tb;
   int finished;
   int steps_seen [8];
   int busy_cycles;
-  int exec_issues, fetch_issues;
+  int engine_cycles, switches;
   int state_cycles [8];
   int total_steps;
 
@@ -183,20 +183,20 @@ module verifier_tb;
 
   always @(posedge verify_clk) begin
     if ($test$plusargs("trace"))
-      $display("%0d t0 state %0d xop %0d pc %0d left %0d pos %0d limit %0d xpos %0d depth %0d need %0d have %b%b",
-        cycle, dut.state[0], dut.xop[0], dut.pc[0], dut.left[0], dut.pos[0], dut.limit[0], dut.xpos[0],
-        dut.depth[0], dut.need_line[0], dut.have0[0], dut.have1[0]);
+      $display("%0d run %0d thread %0d phase %0d pc %0d mark %0d end %0d last %0d depth %0d steps %0d",
+        cycle, dut.run, dut.cur, dut.phase, dut.w.pc, dut.w.mark, dut.w.block_end, dut.w.last_start,
+        dut.w.depth, dut.w.steps);
     if (busy)
       busy_cycles++;
-    if (dut.xb_valid)
-      exec_issues++;
-    if (dut.f1_valid)
-      fetch_issues++;
+    if (dut.run)
+      engine_cycles++;
+    if (dut.take)
+      switches++;
     for (int t = 0; t < 8; t++)
       state_cycles[dut.state[t]]++;
     for (int t = 0; t < 8; t++)
       if (dut.state[t] == 3'd4)
-        steps_seen[t] = dut.fresh[t] ? 0 : int'(dut.exec_ram[t].steps);
+        steps_seen[t] = dut.fresh[t] ? 0 : int'(dut.record_ram[t].steps);
   end
 
   task automatic run_cases(input int first, input int last_case, input int gap_percent);
@@ -370,9 +370,8 @@ module verifier_tb;
       words += cases[i].words;
     $display("second pass: %0d cases, %0d steps, %0d words in %0d cycles, %0d reads", cases.size(), total_steps,
              words, cycle - first_cycle, reads);
-    $display("execute issues %0d, fetch issues %0d, thread cycles free %0d load %0d fetch %0d execute %0d done %0d",
-             exec_issues, fetch_issues, state_cycles[0], state_cycles[1], state_cycles[2], state_cycles[3],
-             state_cycles[4]);
+    $display("engine cycles %0d, thread switches %0d, thread cycles free %0d load %0d ready %0d done %0d",
+             engine_cycles, switches, state_cycles[0], state_cycles[1], state_cycles[2], state_cycles[4]);
     $display("per program: %.1f steps, %.1f words, %.1f cycles", real'(total_steps) / cases.size(),
              real'(words) / cases.size(), real'(cycle - first_cycle) / cases.size());
     if (errors == 0)

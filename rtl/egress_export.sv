@@ -82,6 +82,7 @@ module egress_export
   alert_t  held_alert;
   logic    alert_busy;
   logic    alert_check;
+  logic    alert_wait;
   logic    alert_decide;
   logic    alert_hit;
   logic [10:0] alert_len;
@@ -94,24 +95,33 @@ module egress_export
   logic    record_pop;
 
   assign alert_ready  = !alert_busy;
-  assign alert_lookup = alert_busy && !alert_check && !alert_decide && !capture_lookup;
+  assign alert_lookup = alert_busy && !alert_check && !alert_wait && !alert_decide && !capture_lookup;
   assign alert_found  = alert_decide && alert_hit;
   assign record_push  = alert_found && !record_count[RECORDS_LOG2];
 
-  // an alert can overtake its frame's announcement, so a miss is looked up again
+  // An alert can overtake its frame's announcement, so a miss is looked up
+  // again. The table entry is copied to registers before it is compared,
+  // because the block output has no register of its own and its
+  // clock-to-out takes half a verify_clk period.
+  logic [9:0] alert_entry;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       alert_busy   <= 1'b0;
       alert_check  <= 1'b0;
+      alert_wait   <= 1'b0;
       alert_decide <= 1'b0;
+      alert_entry  <= '0;
       alert_hit    <= 1'b0;
       alert_len    <= '0;
       held_alert   <= '0;
     end else begin
       alert_check  <= alert_lookup;
-      alert_decide <= alert_check;
-      alert_hit    <= info_read.valid && info_read.tag == held_alert.frame_no[15:7];
-      alert_len    <= info_read.len;
+      alert_wait   <= alert_check;
+      alert_decide <= alert_wait;
+      alert_entry  <= {info_read.valid, info_read.tag};
+      alert_hit    <= alert_entry == {1'b1, held_alert.frame_no[15:7]};
+      if (alert_check) alert_len <= info_read.len;
       if (alert_valid && alert_ready) begin
         alert_busy <= 1'b1;
         held_alert <= alert;
@@ -189,6 +199,7 @@ module egress_export
     logic [10:0] frame_start;
     logic [10:0] frame_len;
     logic [10:0] frame_hdr;
+    logic [9:0]  frame_entry;
     logic        frame_known;
     logic        exported;
     logic [2:0]  header_index;
@@ -204,6 +215,7 @@ module egress_export
     logic        byte_last;
     logic [12:0] frame_need;
 
+    assign frame_known   = frame_entry == {1'b1, held.frame_no[15:7]};
     assign header_lines  = 7'((frame_hdr + 11'd15) >> 4);
     assign payload_bytes = frame_len - frame_hdr;
     assign payload_lines = 7'((payload_bytes + 11'd15) >> 4);
@@ -257,7 +269,7 @@ module egress_export
         frame_start    <= '0;
         frame_len      <= '0;
         frame_hdr      <= '0;
-        frame_known    <= 1'b0;
+        frame_entry    <= '0;
         exported       <= 1'b0;
         header_index   <= '0;
         header_last    <= '0;
@@ -278,7 +290,7 @@ module egress_export
             frame_start <= info_read.start;
             frame_len   <= info_read.len;
             frame_hdr   <= info_read.hdr;
-            frame_known <= info_read.valid && info_read.tag == held.frame_no[15:7];
+            frame_entry <= {info_read.valid, info_read.tag};
             state       <= C_CHECK;
           end
           C_CHECK: begin

@@ -167,13 +167,15 @@ module parser
   assign frame_end = take && is_status;
 
   // header checks at the last header byte
-  logic [15:0] l4_len;
-  logic [15:0] ip_hdr_len;
   logic        header_good;
   logic [15:0] claim_full;
 
-  assign ip_hdr_len = {10'd0, ihl, 2'b00};
-  assign l4_len     = {10'd0, l4_last} + 16'd1;
+  logic [6:0]  header_sum;
+  logic [16:0] claim_diff;
+
+  // the difference goes negative when the headers do not fit in the total length
+  assign header_sum = 7'({ihl, 2'b00}) + 7'(l4_last) + 7'd1;
+  assign claim_diff = {1'b0, total_len} - 17'(header_sum);
 
   // the length fields settle many bytes before the last header byte, so the checks are registered
   logic [10:0] claim_next;
@@ -183,8 +185,8 @@ module parser
       header_good <= 1'b0;
       claim_full  <= '0;
     end else begin
-      header_good <= total_len >= ip_hdr_len + l4_len;
-      claim_full  <= total_len - ip_hdr_len - l4_len;
+      header_good <= !claim_diff[16];
+      claim_full  <= claim_diff[15:0];
     end
 
   assign claim_next = claim_full[15:11] != '0 ? 11'h7FF : claim_full[10:0];
@@ -200,20 +202,33 @@ module parser
     else             header_done_q <= header_done;
 
   // hold buffer, bit 8 marks the last header byte of an inspected frame and the status entry
-  // that ends every frame, so the write side finds both boundaries without counting
-  logic [8:0]  hold_mem [2048];
-  logic [11:0] hold_wr;
-  logic [11:0] hold_fetch;
+  // that ends every frame, so the write side finds both boundaries without counting;
+  // a fetch never reads the word being written, even where the ram pairs entries in one word,
+  // so the read needs no collision logic in front of its register
+  (* no_rw_check *) logic [8:0] hold_mem [2048];
+  logic        hold_put;
+  logic [8:0]  hold_entry;
+  logic [10:0] hold_put_at;
+  logic [10:0] hold_wr;
+  logic [10:0] hold_fetch;
   logic [11:0] hold_level;
 
 
-  // full is registered with room for the write it lags behind
+  // full is registered, with room for the three entries between the read decision and the fill count
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) hold_full <= 1'b0;
-    else             hold_full <= hold_level >= 12'd2044;
+    else             hold_full <= hold_level >= 12'd2043;
 
-  always_ff @(posedge core_clk)
-    if (take) hold_mem[hold_wr[10:0]] <= {is_status || header_done, rx_byte};
+  // the entry is written a cycle after its decode, so the ram inputs come from registers
+  always_ff @(posedge core_clk) begin
+    hold_entry  <= {is_status || header_done, rx_byte};
+    hold_put_at <= hold_wr;
+    if (hold_put) hold_mem[hold_put_at] <= hold_entry;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) hold_put <= 1'b0;
+    else             hold_put <= take;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) hold_wr <= '0;
@@ -247,6 +262,7 @@ module parser
       flush_pending <= 1'b0;
     end else begin
       if (rxf_flush && (in_frame || take)) flush_pending <= 1'b1;
+      if (!in_frame) first_time <= timestamp;
 
       if (frame_end) begin
         hstate        <= H_ETH;
@@ -266,7 +282,6 @@ module parser
         in_frame <= 1'b1;
         if (count != '1) count <= count + 1'b1;
         offset <= offset + 1'b1;
-        if (!in_frame) first_time <= timestamp;
 
         case (hstate)
           H_ETH: begin
@@ -389,14 +404,13 @@ module parser
   assign frame_inspect = hstate == H_PAY;
 
   assign split_push = header_done_q || (frame_end && !split_sent);
-  assign split_in   = header_done_q ? '{inspect: 1'b1, tcp: proto_tcp, claim: claim}
-                                  : '{inspect: 1'b0, tcp: 1'b0, claim: '0};
+  assign split_in   = '{inspect: header_done_q, tcp: header_done_q && proto_tcp, claim: claim};
 
   assign end_push = frame_end;
   assign end_in   = '{frame_no: frame_no, frame_len: count, good: frame_good,
                       hdr_len: frame_inspect ? hdr_len : count,
                       syn: frame_inspect && proto_tcp && syn,
-                      timestamp: in_frame ? first_time : timestamp};
+                      timestamp: first_time};
 
   // three splits at most are open: two ended frames and the one in progress
   parser_queue #(.WIDTH($bits(split_t)), .DEPTH(3)) u_split_queue (
@@ -435,7 +449,6 @@ module parser
   tuple_t     key_read;
   logic [1:0] key_at;
   logic       close_entry;
-  logic       was_closing;
   tuple_t     close_key;
 
   always_ff @(posedge core_clk)
@@ -486,7 +499,7 @@ module parser
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) merged_len <= '0;
-    else             merged_len <= min16(11'(rsp_tail_len) + wb_count);
+    else             merged_len <= min16(11'(rsp_tail_len) + 11'(wb_kept));
 
   // resolve_ready lags a cycle; wb_full and rsp_got clear at a resolve and cannot refill in two cycles
   logic resolve_ready;
@@ -683,7 +696,7 @@ module parser
     B_PAYLOAD, B_PAYLOAD_FLUSH, B_SPARE_PREFIX, B_CLOSE
   } write_state_e;
 
-  write_state_e bstate;
+  (* fsm_encoding = "one-hot" *) write_state_e bstate;
   logic         header_inspect;
   logic [3:0]   lane;
   logic [10:0]  next_line;
@@ -701,7 +714,6 @@ module parser
   logic         in_order;
   logic         blocked;
   flow_status_e flow_status;
-  logic [10:0]  pay_left;
   logic         pay_more;
   logic [10:0]  pay_pos;
 
@@ -725,17 +737,17 @@ module parser
   logic        hold_single;
   logic        hold_write;
 
-  assign fetch      = hold_avail && head_count + 3'(fetched) + 3'(staged) < 3'd4;
+  assign fetch      = hold_avail && !(hold_single && hold_put) && head_count + 3'(fetched) + 3'(staged) < 3'd4;
   assign head_valid = head_any;
   assign head_byte  = head_q[0][7:0];
   assign head_mark  = head_q[0][8];
   assign head_slot  = 2'(head_count - 3'(pop));
 
   always_ff @(posedge core_clk)
-    if (fetch) fetch_byte <= hold_mem[hold_fetch[10:0]];
+    if (fetch) fetch_byte <= hold_mem[hold_fetch];
 
   // the fill level is kept as a counter with registered flags, so the ram enable sees flops only
-  assign hold_write = take;
+  assign hold_write = hold_put;
   assign hold_level = hold_fill;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -944,7 +956,6 @@ module parser
       in_order       <= 1'b0;
       blocked        <= 1'b0;
       flow_status    <= FS_NONE;
-      pay_left       <= '0;
       pay_more       <= 1'b0;
       pay_pos        <= '0;
       desc_held      <= '0;
@@ -963,8 +974,7 @@ module parser
       // payload bytes to the matcher
       if (bstate == B_PAYLOAD && lane_write && pay_more) begin
         pay_pos   <= pay_pos + 1'b1;
-        pay_left  <= pay_left - 1'b1;
-        pay_more  <= pay_left != 11'd1;
+        pay_more  <= pay_pos + 1'b1 != split_head.claim;
       end
 
       case (bstate)
@@ -993,7 +1003,6 @@ module parser
         B_PREFIX:
           if (zero_fill) begin
             pfx_line <= next_line;
-            pay_left <= split_head.claim;
             pay_more <= split_head.claim != '0;
             if (split_head.tcp) begin
               flow_status <= result_head.status;
@@ -1045,11 +1054,11 @@ module parser
   always_ff @(posedge core_clk)
     if (close_now) desc_tuple <= split_head.inspect ? close_key : '0;
 
+  // the first cycle of a close, registered from the transitions into it
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) was_closing <= 1'b0;
-    else             was_closing <= bstate == B_CLOSE;
-
-  assign close_entry = bstate == B_CLOSE && !was_closing;
+    if (!core_rst_n) close_entry <= 1'b0;
+    else             close_entry <= bstate == B_PAYLOAD_FLUSH && (lane == '0 || line_room)
+                                 || bstate == B_SPARE_PREFIX && push_line;
 
   always_ff @(posedge core_clk)
     if (close_entry) close_key <= key_read;
@@ -1123,7 +1132,7 @@ module parser
     bump[C_BAD_FRAMES]     = frame_end && !frame_good && !flushed_end;
     bump[C_FLUSHED_FRAMES] = flushed_end;
 
-    // the overflow is known only inside the matcher, which has no counter port
+    // hit_overflows is counted beside this block from the matcher pulses
     bump[C_HIT_OVERFLOWS] = 1'b0;
     if (resolve && wb_good) begin
       bump[C_NEW_FLOWS]      = rsp_status == FS_NEW;

@@ -66,7 +66,8 @@ module host_bridge
   (* syn_useioff *) logic       rd_n_pin;
   (* syn_useioff *) logic       wr_n_pin;
   (* syn_useioff *) logic       oe_n_pin;
-  (* syn_useioff *) logic       drive_pin;
+  // the data enable drives eight pins, so it stays in the fabric
+  logic                         drive_pin;
   (* syn_useioff *) logic [7:0] dout_pin;
 
   initial begin

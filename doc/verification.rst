@@ -147,7 +147,8 @@ coverage, inline, short           ``1efeabb-dirty``    95.2% of 3,492 lines, bot
 coverage, sensor, short           ``303db49-dirty``    94.4% of 3,628 lines, both cases fail compare
 coverage, inline, full            ``f15cba4-dirty``    97.4% of 3,607 lines over all 12 cases,
                                                        8 of the 12 fail
-coverage, sensor, full            none                 not run
+coverage, sensor, full            ``476089d-dirty``    95.7% of 3,786 lines over 3 of 12 cases,
+                                                       all 3 fail compare
 netlist smoke, inline             ``1efeabb-dirty``    fails, no frame received, heartbeat stopped
 netlist smoke, sensor             none                 not run
 RTL smoke, inline                 ``fc15c7e-dirty``    passes, 293 comparisons
@@ -167,8 +168,10 @@ twelve cases simulate 104.4 ms, which takes about 40 minutes at 35 to
 58 us per second with coverage. In the inline full set the lowest files
 are ``shell_export_framer.sv`` (76.2%), ``mac_transmit.sv`` (83.6%) and
 ``flow_engine.sv`` (91.2%), and the lines that no case reached are marked
-in the annotated sources. The full cases of the sensor were started on a
-later tree and had not finished when these figures were taken.
+in the annotated sources. The full cases of the sensor were run on a
+later tree, and only ``nearmiss``, ``straddle`` and ``reorder`` had
+finished when these figures were taken. All three fail their comparison
+(``nearmiss``: 23,680 of 40,360 comparisons).
 
 The netlist of the inline variant has 118,452 LUT4, 76,779 flip-flops,
 11,181 CCU2C and 178 DP16KD. Its build takes 5 minutes of synthesis,

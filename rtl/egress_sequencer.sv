@@ -231,11 +231,20 @@ module egress_sequencer
   logic        line_take;
   logic [6:0]  header_lines;
   logic [6:0]  payload_lines;
+  logic [6:0]  header_count;
+  logic [6:0]  payload_count;
   logic [10:0] payload_bytes;
+
+  // zero tests of the line counts, kept as flags to shorten the release term
+  logic        fetch_empty;
+  logic        header_empty;
+  logic        payload_empty;
 
   assign payload_bytes = entry_len - entry_hdr;
   assign chunk         = fetch_left > 7'(CHUNK) ? 7'(CHUNK) : fetch_left;
-  assign job_issue     = front == F_FETCH && fetch_left != '0 && !job_held &&
+  assign header_count  = 7'((entry_hdr + 11'd15) >> 4);
+  assign payload_count = 7'((payload_bytes + 11'd15) >> 4);
+  assign job_issue     = front == F_FETCH && !fetch_empty && !job_held &&
                          5'(credit_used) + 5'(chunk) <= 5'(CREDIT);
   assign job_valid     = job_held;
   assign line_take     = line_valid && line_ready;
@@ -285,6 +294,9 @@ module egress_sequencer
       key_match          <= 1'b0;
       header_lines       <= '0;
       payload_lines      <= '0;
+      fetch_empty        <= 1'b1;
+      header_empty       <= 1'b1;
+      payload_empty      <= 1'b1;
       drop               <= 1'b0;
       need_block         <= 1'b0;
     end else begin
@@ -319,8 +331,10 @@ module egress_sequencer
             front         <= F_JUDGE;
           end
         F_JUDGE: begin
-          header_lines  <= 7'((entry_hdr + 11'd15) >> 4);
-          payload_lines <= 7'((payload_bytes + 11'd15) >> 4);
+          header_lines  <= header_count;
+          payload_lines <= payload_count;
+          header_empty  <= header_count == '0;
+          payload_empty <= payload_count == '0;
           drop       <= drop_now;
           need_block <= !SENSOR && drop_now && entry_good && entry_inspect && entry_tcp && entry_record;
           front      <= F_DECIDE;
@@ -338,19 +352,22 @@ module egress_sequencer
               fetch_payload <= 1'b0;
               fetch_line    <= entry_start;
               fetch_left    <= header_lines;
+              fetch_empty   <= header_empty;
             end else begin
               front <= F_IDLE;
             end
           end
         F_FETCH:
           if (job_issue) begin
-            fetch_line <= fetch_line + 11'(chunk);
-            fetch_left <= fetch_left - chunk;
-          end else if (fetch_left == '0 && !job_held) begin
-            if (!fetch_payload && payload_lines != '0) begin
+            fetch_line  <= fetch_line + 11'(chunk);
+            fetch_left  <= fetch_left - chunk;
+            fetch_empty <= fetch_left <= 7'(CHUNK);
+          end else if (fetch_empty && !job_held) begin
+            if (!fetch_payload && !payload_empty) begin
               fetch_payload <= 1'b1;
               fetch_line    <= entry_start + 11'(header_lines) + 11'd1;
               fetch_left    <= payload_lines;
+              fetch_empty   <= 1'b0;
             end else begin
               front <= F_IDLE;
             end
@@ -363,8 +380,7 @@ module egress_sequencer
   logic advance;
 
   assign advance = (front == F_DECIDE && decide_go && (SENSOR || drop)) ||
-                   (front == F_FETCH && fetch_left == '0 && !job_held &&
-                    (fetch_payload || payload_lines == '0));
+                   (front == F_FETCH && fetch_empty && !job_held && (fetch_payload || payload_empty));
 
   // block requests, the key is the one kept as last blocked
   always_ff @(posedge clk or negedge rst_n)

@@ -152,7 +152,7 @@ coverage, sensor, full            ``476089d-dirty``    95.7% of 3,786 lines over
 netlist smoke, inline             ``1efeabb-dirty``    fails, no frame received, heartbeat stopped
 netlist smoke, sensor             none                 not run
 RTL smoke, inline                 ``fc15c7e-dirty``    passes, 293 comparisons
-four-state, inline                ``3c95c3a-dirty``    fails, ``heartbeat`` unknown from 1.18 us
+four-state, inline                ``b147ca4-dirty``    fails, ``heartbeat`` unknown from 1.18 us
 four-state, sensor                ``1d9e416-dirty``    fails, ``heartbeat`` unknown from 1.18 us
 ================================  ===================  =============================================
 
@@ -199,9 +199,9 @@ On the device every flop is set at configuration, so the hazard is in
 simulation only, but a release needs the check to pass. Every other
 listed output stayed known in the run (``rgmii_txc`` toggled 25,000 times
 in the inline variant, RD# strobed once to take the ``CONTROL`` write).
-With ``+por_edge`` the sensor run passes, with ``health`` counting and
+With ``+por_edge`` both variants pass, with ``health`` counting and
 every trip cause at zero, so the missing edge is the only source of the
-unknown heartbeat in that run. Each Icarus run takes about 15 minutes to
+unknown heartbeat in these runs. Each Icarus run takes about 15 minutes to
 compile and 3.5 minutes to simulate 100 us.
 
 Checks of the checks

@@ -86,6 +86,13 @@ def test_unsupported_rule_rejected_by_sid(rejected_set, sid, reason):
     assert re.search(rf"\bsid {sid}\b", rejected_set.stderr), f"sid {sid} not named on stderr"
 
 
+@pytest.mark.parametrize("sid, limits", [(5018, "-2048 to 2047"), (5019, "-2048 to 2047"),
+                                         (5022, "-2048 to 2047"), (5028, "-2048 to 2047"),
+                                         (5035, "-32768 to 32767")])
+def test_range_reason_names_the_field_limits(rejected_set, sid, limits):
+    assert limits in rejected_set.rejected[sid], rejected_set.rejected[sid]
+
+
 def test_rejected_rules_leave_no_program(rejected_set):
     assert rejected_set.tables.get(3, []) == []
     assert all(word == 0 for table in (0, 1, 2) for word in rejected_set.tables[table])

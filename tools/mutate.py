@@ -170,7 +170,8 @@ def make_copy(work):
 
 def run(args):
     rows = read_table(Path(args.table))
-    active = [r for r in rows if r["status"] not in ("equivalent", "gone", "nobuild")]
+    # a status may carry its reason after the word, such as "equivalent: ..."
+    active = [r for r in rows if r["status"].split(":")[0] not in ("equivalent", "gone", "nobuild")]
     if len(active) < 3:
         sys.exit(f"only {len(active)} active mutants in {args.table}, at least 3 are required")
     if not any(r["file"].startswith("constraints/") for r in active):

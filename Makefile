@@ -60,7 +60,9 @@ pnr:
 	  sh syn/pnr.sh $$v $$s $(BUILD)/pnr/$$v-seed$$s & done; done; wait
 	$(PYTHON) syn/report.py --runs $(BUILD)/pnr --synth $(BUILD)/synth
 
-release: synth pnr
+include tb/release/release.mk
+
+release: synth pnr coverage netlist-smoke four-state
 	$(PYTHON) tb/run_top.py full --variant both
 
 model:

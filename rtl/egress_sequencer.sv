@@ -585,13 +585,10 @@ module egress_sequencer
       verdict_bits  <= {verdict.drop, verdict.incomplete, verdict.guarded};
     end
 
-  // An entry is decided while its verdict and cleared flags differ. A
-  // verdict sets it by writing the inverse of the cleared flag, and the
-  // release clears it by copying the verdict flag, so that each memory has
-  // one write port. The flags of 128 entries are 16 rows of eight bits,
-  // rewritten whole from a read of the same row, and the verdict bits are
-  // eight parts of 16 entries. All are swept to zero in the 16 cycles after
-  // reset, with verdicts and descriptors held off meanwhile.
+  // An entry is decided while its verdict and cleared flags differ, so that
+  // the verdict and the release each own the write port of one memory. The
+  // flags are swept to zero in the 16 cycles after reset, with verdicts and
+  // descriptors held off meanwhile.
   logic       verdict_on_head;
   logic [7:0] set_row;
   logic [7:0] clear_row;

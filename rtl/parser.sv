@@ -102,6 +102,7 @@ module parser
   logic [10:0] count;
   logic [5:0]  offset;
   logic [15:0] frame_no;
+  logic [14:0][31:0] count_reg;
   logic [15:0] first_time;
   logic        split_sent;
   logic [7:0]  type_hi;
@@ -241,7 +242,6 @@ module parser
       in_frame      <= 1'b0;
       count         <= '0;
       offset        <= '0;
-      frame_no      <= '0;
       first_time    <= '0;
       split_sent    <= 1'b0;
       type_hi       <= '0;
@@ -269,7 +269,6 @@ module parser
         in_frame      <= 1'b0;
         count         <= '0;
         offset        <= '0;
-        frame_no      <= frame_no + 1'b1;
         split_sent    <= 1'b0;
         fragment      <= 1'b0;
         proto_tcp     <= 1'b0;
@@ -1101,7 +1100,6 @@ module parser
 
   // counters
 
-  logic [14:0][31:0] count_reg;
   logic [14:0]       bump;
 
   localparam int C_FRAMES         = 0;
@@ -1119,6 +1117,9 @@ module parser
   localparam int C_BLOCKED_FRAMES = 12;
   localparam int C_SYN_RESTARTS   = 13;
   localparam int C_FLOW_CLEARING  = 14;
+
+  // the frames counter is up to date two cycles after a status word, and no two are closer
+  assign frame_no = count_reg[C_FRAMES][15:0];
 
   logic flushed_end;
   assign flushed_end = frame_end && word[9:8] == RXK_FLUSH;

@@ -307,8 +307,9 @@ descriptive options ``msg``, ``sid``, ``rev``, ``classtype``,
 ``sid``. Every other option, a negated content, address or port lists,
 ``<>``, a missing ``sid``, and a value outside the ranges of the program
 format (interface manual, Program words) make the compiler reject the rule
-by sid with the reason. The model rejects the same rules and never
-evaluates them.
+by sid with the reason. A rule may have at most four contents, because the
+verifier's backtrack stack holds four, and at most two variables. The
+model rejects the same rules and never evaluates them.
 
 Inspection buffer
 ~~~~~~~~~~~~~~~~~

@@ -511,6 +511,8 @@ def check_rule(rule, names):
     contents = rule.contents
     if not contents:
         raise RuleError("no content for a fast pattern")
+    if len(contents) > 4:
+        raise RuleError(f"{len(contents)} contents, at most 4")
     for content in contents:
         if len(content.data) > 64:
             raise RuleError(f"content of {len(content.data)} bytes, at most 64")

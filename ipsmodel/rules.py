@@ -481,6 +481,8 @@ def parse_rule(text, line, variables):
             check_content_ranges(content)
         if not contents:
             raise Reject("no content for a fast pattern")
+        if len(contents) > 4:
+            raise Reject("more than four contents")
         marked = [c for c in contents if c.fast]
         if len(marked) > 1:
             raise Reject("more than one fast_pattern")

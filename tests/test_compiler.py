@@ -347,3 +347,20 @@ def test_bad_variant_exits_2(tmp_path):
     done = subprocess.run([sys.executable, "-m", "ipsc", "compile", str(source), "--variant", "bridge",
                            "--out", str(tmp_path / "out")], cwd=ROOT, capture_output=True, text=True)
     assert done.returncode == 2
+
+
+def test_report_lists_every_accepted_rule_with_its_program(word_set):
+    programs = programs_of(word_set.tables)
+    lines = (word_set.folder / "report.txt").read_text().splitlines()
+    start = lines.index("accepted, in store order") + 2
+    listed = {}
+    for text in lines[start:]:
+        if not text.strip():
+            break
+        fields = text.split()
+        assert len(fields) == 7 and all(re.fullmatch(r"\d+", f) for f in fields[:1] + fields[2:]), \
+            f"per-rule line does not read sid action fpid address words instructions steps: '{text}'"
+        listed[int(fields[0])] = (int(fields[2]), int(fields[3]), int(fields[4]))
+    assert set(listed) == set(programs)
+    for sid, (fpid, address, words) in programs.items():
+        assert listed[sid] == (fpid, address, len(words)), f"sid {sid}"

@@ -60,12 +60,19 @@ prefix from the queue head, no clears     1,102      403     167  2,409     1,78
 boundary marks in the hold buffer         1,032      391     165  2,309     1,770  157.1   159.7
 prefix RAM, key RAM, free-line totals     1,023      388     109  2,126     1,866  175.1   168.8
 arithmetic, one-hot write side, hold RAM  958        363     109  2,011     1,848  172.7   171.3
+frame number from the frames counter      961        355     109  1,998     1,832  176.5   166.7
 ========================================  =========  ======  ===  ========  =====  ======  ======
 
-The last row closes on both seeds::
+The last row closes on seeds 1 to 4::
 
-   Info: Max frequency for clock 'core_clk': 172.65 MHz (PASS at 166.00 MHz)
-   Info: Max frequency for clock 'core_clk': 171.26 MHz (PASS at 166.00 MHz)
+   Info: Max frequency for clock 'core_clk': 176.49 MHz (PASS at 166.00 MHz)
+   Info: Max frequency for clock 'core_clk': 166.67 MHz (PASS at 166.00 MHz)
+   Info: Max frequency for clock 'core_clk': 168.78 MHz (PASS at 166.00 MHz)
+   Info: Max frequency for clock 'core_clk': 173.37 MHz (PASS at 166.00 MHz)
+
+Seed 2 closes with 0.02 ns to spare. The paths that limit it run from the
+write-side state through the byte pop to the write enables of the lane
+RAMs, and they vary by about 10 MHz from one placement to the next.
 
 The parser and matcher unit testbenches pass, and each planted fault still
 fails them. Responses that arrive while the payload streams, before and
@@ -84,5 +91,5 @@ scheme or a narrower flow interface, and either changes a port.
 The prefix copy holds the next lookup for up to eight cycles after an
 in-order response with a saved tail. The write-back of the same segment
 takes nearly as long, so the lookup chain grows by at most four cycles, for
-segments of fewer than four payload bytes. The top-level testbench, the
-rate runs and seeds 3 and 4 were not run for this record.
+segments of fewer than four payload bytes. The top-level testbench and
+the rate runs were not run for this record.

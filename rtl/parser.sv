@@ -704,11 +704,9 @@ module parser
   logic [6:0]   frame_lines;
   logic [11:0]  lines_written;
   logic [11:0]  lines_released;
-  logic [11:0]  free_lines;
   logic         free_ok;
 
   assign next_line  = lines_written[10:0];
-  assign free_lines = 12'(REGION_LINES) - (lines_written - lines_released);
   logic [4:0]   pfx_len;
   logic         in_order;
   logic         blocked;

@@ -261,9 +261,9 @@ module tb_parser;
     rxf_data  <= words.size() != 0 ? words[0] : '0;
     if (line_rate && words.size() > backlog_max) backlog_max = words.size();
     if (slow && dut.hold_full) hold_stall_cycles++;
-    if (rst_n && dut.free_lines < free_min) free_min = int'(dut.free_lines);
+    if (rst_n && (12'(REGION_LINES) - (dut.lines_written - dut.lines_released)) < free_min) free_min = int'((12'(REGION_LINES) - (dut.lines_written - dut.lines_released)));
     if (rst_n && dut.bstate == 4'd0 && !dut.free_ok && (dut.head_valid || dut.end_valid)) region_full_cycles++;
-    if ($test$plusargs("trace") && dut.free_lines < 12'd100) $display("%t free %0d state %0d ok %0d head %0d end %0d", $time, dut.free_lines, dut.bstate, dut.free_ok, dut.head_valid, dut.end_valid);
+    if ($test$plusargs("trace") && (12'(REGION_LINES) - (dut.lines_written - dut.lines_released)) < 12'd100) $display("%t free %0d state %0d ok %0d head %0d end %0d", $time, (12'(REGION_LINES) - (dut.lines_written - dut.lines_released)), dut.bstate, dut.free_ok, dut.head_valid, dut.end_valid);
     if (slow && dut.hold_level > hold_level_max) hold_level_max = dut.hold_level;
   end
 

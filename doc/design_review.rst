@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in
 it and read only the requirements and the plan. Each fault below comes
 with the case that shows it. The architecture was changed as listed, and
 no requirement was eased. The last column names the test or run that
-covers the case and its state at the commit of this file.
+covers the case and its state at commit ca37083, the tree that CI last ran
+whole. Unit testbenches run in CI (``make test``); the scenarios of the
+full configuration run outside it, and their results are in the run
+record ``runs/full_config_*.rst``.
 
 Findings on the plan
 --------------------
@@ -28,8 +31,8 @@ Findings on the plan
      - Write-back at the FCS status. A flow client holds its next lookup
        until the previous write-back or release is issued, and the engine
        serves each port in order.
-     - Parser unit test of back-to-back in-order segments with straddling
-       fingerprints. Top-level scenario ``backtoback`` (full run).
+     - Parser unit test ``tb_straddle`` (73 segments, every straddle found,
+       no out-of-order count) passes. Top-level scenario ``backtoback``.
    * - R2
      - Port 2 owns Q, port 0 evicts P for X, port 1 looks up Y early or
        late. The lookup order is the same, but Y is refused in one case
@@ -39,8 +42,9 @@ Findings on the plan
      - The testbench logs every flow-engine operation in service order.
        The model replays the interleaving and computes every outcome
        itself.
-     - Flow-engine unit test of the cross-port case. Top-level scenario
-       ``churn`` compared frame for frame.
+     - Flow-engine unit test of the cross-port case passes. The short
+       top-level runs compare every flow operation of the log. Top-level
+       scenario ``churn``.
    * - R3
      - A store of 24 and 32 EBRs holds 12,288 and 16,384 words, but the
        rule sets need about 21,000 and 31,000.
@@ -48,23 +52,27 @@ Findings on the plan
      - The store is sized from the rule sets (48 and 64 EBRs, arithmetic in
        the specification). The compiler reports words per rule and names
        the sids that do not fit.
-     - Compiler tests with the oversize rule set. Both variants load their
-       full sets in the release run.
+     - Compiler tests with the oversize set (214 sids named) and the team's
+       sets (whole, 89% and 79% of the stores) pass. Loading the full sets
+       into the device is part of the full configuration.
    * - R4
      - ``content:"user"; nocase`` as fast pattern against ``USER admin``.
        The folding matcher hits, a case-exact confirm fails, and the alert
        is lost.
      - high
      - The confirm uses the content's own case mode.
-     - Verifier unit test of nocase. Top-level scenario ``mixedcase``.
+     - Verifier unit test of nocase passes, with a planted fault that
+       removes folding caught. Top-level scenario ``case``.
    * - R5
      - Region bases on multiples of 16 lines make four ports fed the same
        traffic in step write one bank every cycle.
      - medium
      - Line ``k`` of port ``p`` is in bank ``(k + 4p) mod 16``. Parsers
        write whole lines under a rotating grant.
-     - Payload-buffer unit test of simultaneous writes. Top-level scenario
-       ``lockstep`` with no receive overflow.
+     - The four parsers now share one write bus at four times their line
+       rate, so the bank of a line no longer matters for writing. Payload
+       buffer unit test of the write arbitration passes. Top-level scenario
+       ``lockstep``.
    * - R6
      - A payload of one repeated fast pattern gives 1,457 dispatches. The
        guard frees the region while threads still read it and the late
@@ -73,57 +81,64 @@ Findings on the plan
      - Verdicts carry port and frame number. The guard cancels, and the
        region is freed only after the guarded verdict. A rule is dispatched
        once per frame and a program has a step budget.
-     - Dispatcher and egress unit tests of cancel. Top-level scenario
-       ``adversarial``.
+     - Dispatcher and egress unit tests of cancel and guarded verdicts pass.
+       Top-level scenario ``repeat``.
    * - R7
      - A 1 us receive-domain reset at byte 600 of frame F makes the parser
        read the next frame G as the rest of F and forward a spliced frame.
      - high
      - The receive FIFO flags its flush, the parser closes the frame as bad,
        and the MAC discards a refused frame until the next SFD.
-     - MAC and parser unit tests of flush. Top-level reset events of the
-       short configuration.
+     - MAC and parser unit tests of flush pass. The short top-level
+       ``resets`` case resets each domain in mid-frame with an access in the
+       first cycle after each reset, and passes in both variants.
    * - R8
      - The host disables inspection mid-frame and writes tables at once,
        so the frame's programs run partly against new programs.
      - medium
      - ``STATUS.quiescent`` gates table writes, and early writes are
        refused with an error status.
-     - Shell unit test of refusal. Top-level event of the short
-       configuration.
+     - Shell unit test of refusal passes. The short ``ci`` case disables
+       inspection in mid-frame and requires the refused words and the error
+       status, and passes in both variants.
    * - R9
      - A hung stage keeps frames out of the buffer, so no frame ages and the
        heartbeat never stops; sensor overload is mistaken for a stall.
      - medium
      - A 64 us progress watchdog per stage fires only with work pending.
        The latency guard keeps overload moving in both variants.
-     - Shell unit test of trip and recovery. Top-level lost-clock event.
+     - Shell unit test of trip and recovery (stall, lost receive clock, lost
+       lock) passes. The short ``resets`` case stops a PHY clock and checks
+       that the heartbeat stops within 1 ms and resumes.
    * - R10
      - A stall reset between the words of a write-back leaves a record with
        one flow's key and another's tail.
      - medium
      - The SRAM controller completes a started burst before its reset
        takes effect. After a lost lock the table is cleared.
-     - Flow-engine unit test of reset in mid write-back.
+     - Flow-engine unit test of a reset at each word of a write-back and of
+       a read passes.
    * - R11
      - A 16-byte window at any offset needs a bank select and byte rotate
        per output bit, far over the LUT estimate.
      - high
      - A grant returns one aligned line and the cluster aligns bytes.
-     - Out-of-context timing of the buffer and the cluster, and the
-       per-unit LUT figures of the full run.
+     - Not met. The buffer is 15,724 and 18,932 LUTs, the cluster about
+       6,000 each, and the buffer did not route out of context
+       (``runs/first_full_synthesis.rst``).
    * - R12
      - A 17-byte scan touches two banks every step, and a rotating arbiter
        grants about 4.9 of 10 requests.
      - high
      - A thread keeps its last two lines and reads one new line per step.
-     - Verifier unit test of line reuse. Grants per cycle in the rate runs.
+     - Verifier unit tests pass. Grants per cycle are reported by every
+       top-level run (0.01 to 0.05 in the short cases) and by the rate runs.
    * - R13
      - The 24.1-cycle budget ignores the copy link.
      - medium
      - A program holds its cluster for the larger of copy words and steps.
        The compiler reports words per rule.
-     - Rate runs at 64 and 80 programs per KB.
+     - Rate runs at 64 and 80 programs per KB in the full configuration.
 
 Second reading of the plan
 --------------------------
@@ -146,24 +161,26 @@ Second reading of the plan
      - A drop of a TCP frame with a record blocks the record. Later
        payload segments of the flow are dropped until a SYN restarts it,
        and a per-port register catches segments already past their lookup.
-     - Egress unit test of the blocked register, flow-engine unit test of
-       BLOCK. Model rule in ``ipsmodel``.
+     - Egress unit test of the blocked register and flow-engine unit test of
+       BLOCK pass. Open: a BLOCK served after a SYN has restarted the record
+       blocks the new connection (model test kept as an expected failure).
    * - S2
      - A duplicate of an old segment rewrites the record, so the next
        in-order segment loses its prefix.
      - high
      - Sequence numbers are compared modulo 2^32. An older segment leaves
        the record unchanged, a newer one replaces it, a SYN restarts it.
-     - Parser unit test of the sequence table. Top-level scenario
-       ``reorder``.
+     - Parser unit test of every row of the sequence table and model tests
+       pass. Top-level scenario ``reorder``.
    * - S3
      - A flow seen on two ports shares one record, so each port's in-order
        stream looks out of order.
      - medium
      - The receive port is part of the stored key. The bucket hash stays
        on the 5-tuple.
-     - Flow-engine unit test of two ports with one 5-tuple. Top-level
-       scenario ``twoport``.
+     - Model test of one 5-tuple on two ports passes. Identical traffic on
+       four ports still needs four records in a two-way bucket, so two ports
+       are refused (listed as a known issue).
    * - S4
      - The model replays the engine's own log, so a flow client that
        issues operations in the wrong order or kind passes.
@@ -171,4 +188,19 @@ Second reading of the plan
      - The model derives each port's operations from its frames and fails
        on any missing, added, changed or reordered operation, taking only
        the interleaving from the log.
-     - Model tests with a corrupted log.
+     - Model tests with omitted, added, changed and reordered operations
+       pass, and the top-level run with a dropped log line fails as it
+       must.
+
+Protocol models
+---------------
+
+The two Murphi models of the flow-engine ownership protocol
+(``doc/flow_protocol.rst``) found no error in the final design. Writing them
+settled three points that are now in the interface manual: a BLOCK that
+finds its record owned is merged into the owner's write-back, a clear drops
+every ownership so that a late write-back or release has no effect, and
+BUSY cannot occur once the receive port is part of the key. Every fault
+that the models reported during their development became a directed test
+of ``tb/unit/flow_engine``, and ``formal/mutants.sh`` shows each check of
+the models failing on a planted fault.

@@ -79,8 +79,8 @@ ref_clk                25 MHz      oscillator
 
 verify_clk is set by the instruction rate. At the stated load a cluster
 must finish a program every 24.1 verify_clk cycles (Load budget), and
-625/7 MHz is the highest division of the VCO that the verifier closes
-with margin.
+625/7 MHz is the integer division of the 625 MHz VCO nearest to the
+90 MHz that the verifier's loops allow.
 
 Every crossing is one of three cells. ``cdc_fifo`` passes Gray-coded
 pointers through two flops, so each pointer bit may take any delay below
@@ -158,7 +158,8 @@ verify_clk datapath   Resets the core_clk datapath with it, for the same reason,
 bridge_clk            A host command in progress is lost and the bridge waits for the next
                       command byte. Export packets held in the bridge domain are lost.
                       Configuration, tables and traffic are unaffected.
-ref_clk               Only at power-on. It holds every other reset.
+ref_clk               Only at power-on, for 16 cycles from the first ref_clk edge. It holds
+                      every other reset.
 ====================  =====================================================================
 
 Heartbeat and recovery
@@ -236,7 +237,9 @@ Inline latency
 --------------
 
 Latency runs from the first byte at the receive pins to the first byte at
-the transmit pins.
+the transmit pins. The table is a budget. The verification share assumes
+that the clusters meet the load budget, and the measured latencies of the
+rate runs are kept in their run records.
 
 =====================================  ==========
 Part, 1,518-byte frame                 Time

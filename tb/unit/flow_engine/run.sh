@@ -8,9 +8,8 @@ rtl=${RTL:-$root/rtl}
 out=${OUT:-$root/build/flow/unit}
 mkdir -p "$out"
 
-# shared DDR cell models once they exist, the local ones until then
+# shared DDR cell models
 ddr=$root/tb/models/ecp5_ddr.sv
-[ -f "$ddr" ] || ddr=$here/ecp5_ddr_local.sv
 
 verilator --binary --timing -j "${JOBS:-2}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -I"$here" --Mdir "$out/obj" --top-module tb_flow_engine -o tb_flow_engine \

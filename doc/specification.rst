@@ -213,9 +213,21 @@ cycles per program at 80% utilization        19.3      19.3
 
 A program holds its cluster for the larger of its copy words and its
 steps. The reference program mix is taken from the team's rule sets by the
-compiler report, and the measured cycles per program, payload reads per
-program and grants per cycle come from the rate runs of ``tb/run_top.py``.
-Both are recorded with each release run in ``runs/``.
+compiler report (``python3 -m ipsc compile``):
+
+=====================================  ========  ========
+Reference program                      inline    sensor
+=====================================  ========  ========
+rules                                  2,000     3,000
+program words, average                 8.69      8.73
+instructions, average                  3.23      3.23
+steps on a 1,460-byte payload          6.49      6.40
+=====================================  ========  ========
+
+The step figure is the compiler's single-pass estimate without
+backtracking. The measured cycles per program, payload reads per program
+and grants per cycle come from the rate runs of ``tb/run_top.py`` and are
+kept in their run records in ``runs/``.
 
 Flow-engine bandwidth. At 64-byte frames the four ports bring 5.95 M
 lookups per second. A lookup reads eight words and a write-back writes

@@ -82,15 +82,20 @@ module clock_reset (
   assign core_clk = clkop;
 
   // power-on reset
+  // por_n starts high from the bitstream and falls at the first ref_clk edge, so that every
+  // flop on it is reset by that edge even where its own clock has not started yet
   logic [4:0] por_count;
   logic       por_n;
 
-  initial por_count = '0;
+  initial begin
+    por_count = '0;
+    por_n     = 1'b1;
+  end
 
-  always_ff @(posedge ref_clk)
+  always_ff @(posedge ref_clk) begin
     if (!por_count[4]) por_count <= por_count + 1'b1;
-
-  assign por_n = por_count[4];
+    por_n <= por_count[4];
+  end
 
   // clock monitors
   logic       core_alive;

@@ -93,21 +93,6 @@ module four_state_tb;
     head      = sent < 7 ? command[sent] : 8'h00;
   end
 
-  // por_n starts low from its initial value and never falls, so a flop that is only reset on
-  // its falling edge stays unknown. +por_edge makes that edge at 1 ns, to show what remains.
-  initial
-    if ($test$plusargs("por_edge")) begin
-`ifdef ELABORATED
-      force dut.\u_clock_reset.por_count  = 5'h10;
-      #1 force dut.\u_clock_reset.por_count  = 5'h00;
-      #1 release dut.\u_clock_reset.por_count ;
-`else
-      force dut.u_clock_reset.por_count = 5'h10;
-      #1 force dut.u_clock_reset.por_count = 5'h00;
-      #1 release dut.u_clock_reset.por_count;
-`endif
-    end
-
   // checks from the release of every reset
   integer check_us;
   integer errors;

@@ -129,9 +129,7 @@ The check starts once ``pll_lock``, ``core_rst_n``, ``verify_rst_n``,
 takes more than 200 us. The receive domains are not waited for, because
 they stay in reset for 1 ms after their clocks start and drive none of the
 listed outputs. The plusarg ``+check_us=N`` sets the checked time (200 us
-by default). ``+por_edge`` forces ``por_count`` of ``clock_reset`` so that
-``por_n`` falls at 1 ns, which is a diagnostic for the finding below and
-not part of the check.
+by default).
 
 Results
 -------
@@ -152,8 +150,8 @@ coverage, sensor, full            ``476089d-dirty``    95.7% of 3,786 lines over
 netlist smoke, inline             ``1efeabb-dirty``    fails, no frame received, heartbeat stopped
 netlist smoke, sensor             none                 not run
 RTL smoke, inline                 ``fc15c7e-dirty``    passes, 293 comparisons
-four-state, inline                ``b147ca4-dirty``    fails, ``heartbeat`` unknown from 1.18 us
-four-state, sensor                ``1d9e416-dirty``    fails, ``heartbeat`` unknown from 1.18 us
+four-state, inline                ``ca37083-dirty``    passes, no listed output unknown in 200 us
+four-state, sensor                ``ca37083-dirty``    passes, no listed output unknown in 200 us
 ================================  ===================  =============================================
 
 The coverage figure passes its 90% bar in every set that was run, but
@@ -187,22 +185,34 @@ point, and the run shows nothing about the frame path after synthesis.
 The RTL of a later tree passes the smoke case, and its netlist was not
 built in the time available.
 
-The four-state run finds a real hazard. ``por_n`` is ``por_count[4]``,
-which starts low from its initial value, so it never falls and produces
-no edge. ``reset_sync`` in ``shell_clock_watch`` (``u_div_reset``) resets
-only on that edge, and its own clock (``core_clk``, ``verify_clk``) starts
-after the PLL locks, when ``por_n`` is already high. Its divider therefore
-stays unknown, ``core_alive`` and ``verify_alive`` stay unknown, and so do
-``health`` and ``heartbeat`` in ``clock_reset``. The stall flags of the
-four parsers and the flow engine reach ``clock_reset`` unknown as well.
-On the device every flop is set at configuration, so the hazard is in
-simulation only, but a release needs the check to pass. Every other
-listed output stayed known in the run (``rgmii_txc`` toggled 25,000 times
-in the inline variant, RD# strobed once to take the ``CONTROL`` write).
-With ``+por_edge`` both variants pass, with ``health`` counting and
-every trip cause at zero, so the missing edge is the only source of the
-unknown heartbeat in these runs. Each Icarus run takes about 15 minutes to
-compile and 3.5 minutes to simulate 100 us.
+The four-state run found a real hazard in the trees ``b147ca4-dirty``
+(inline) and ``1d9e416-dirty`` (sensor), where ``heartbeat`` was unknown
+from 1.18 us. ``por_n`` was then ``por_count[4]``, which starts low from
+its initial value. Yosys turns the ``initial`` assignment into the
+declared value of the register, and Icarus sets that value before the run
+starts, without an event, so ``por_n`` never fell. The ``reset_sync`` in
+``shell_clock_watch`` (``u_div_reset``) and the divider behind it are
+reset only by that edge or by a clock edge while ``por_n`` is low. The
+core_clk and verify_clk monitors get their first clock edge at 700 ns,
+after the PLL locks, and ``por_n`` had risen at 620 ns. Their dividers
+stayed unknown, and so did ``core_alive``, ``verify_alive``, ``health``
+and ``heartbeat`` in ``clock_reset``. The receive monitors were reset,
+because their clocks run from the start. On the device an asynchronous
+reset acts on its level, so the hazard was in simulation only.
+
+``por_n`` is now a flop of its own. It starts high from its initial value,
+which synthesis keeps (``REGSET`` is ``SET``), falls at the first ref_clk
+edge and rises 16 cycles later. Every flop on ``por_n`` is therefore reset
+by an asserting edge, whether or not its own clock runs yet.
+
+Both variants pass on ``ca37083-dirty``, whose changes are those of commit
+``db39ba3``, with no ``+por_edge`` (the plusarg is gone). The resets are
+released at 0.958 us, and at the end of the run ``health`` is 5,001 and
+counting, with every trip cause at zero. The heartbeat stays low, because
+it starts to toggle only after 1 ms of health, beyond the 200 us of the
+run. ``rgmii_txc`` toggled 50,000 times in the inline variant, and RD#
+strobed once to take the ``CONTROL`` write in both. Each Icarus run takes
+about 13 minutes to compile and 6 to 7 minutes to simulate 200 us.
 
 Checks of the checks
 --------------------
@@ -219,7 +229,7 @@ netlist smoke   the RTL run of the smoke case with ``--plant frame`` flips
                 a bit of the first transmitted frame, and the comparison
                 fails (292 passed, 1 failed), so the case counts as caught.
                 The netlist run itself failed (above).
-four-state      the current design fails the check (above), and the same
-                simulation passes with ``+por_edge``.
+four-state      the design before the power-on reset fix fails the check
+                in both variants (above).
 coverage merge  data of two trees reported together gives exit 1.
 ==============  ==============================================================

@@ -3,7 +3,7 @@ import sys
 from collections import Counter, defaultdict
 
 from .device import DeviceError, DeviceOutputs, counter_addresses, lookup_counter, write_outputs
-from .model import FLAG_GUARDED, LogError, Model
+from .model import LogError, Model
 from .packet import PORTS, TrafficError, read_disabled, read_exclusions, read_traffic
 from .rules import load_rules
 
@@ -165,7 +165,8 @@ def guarded_inputs(assigned, grouped, ports):
             verdict = assigned.get((frame.port, frame.index))
             if verdict is None or not verdict.guarded:
                 continue
-            alerts = [a for a in grouped.get((frame.port, frame.index), []) if a[1] & FLAG_GUARDED]
+            # alerts leave as their rules match, before a guard can act, so none carries bit 2
+            alerts = list(grouped.get((frame.port, frame.index), []))
             given[(frame.port, frame.index)] = (verdict, sorted(alerts))
     return given
 

@@ -338,7 +338,7 @@ class Model:
                     incomplete = True
         result.matched = len(matched)
         result.verdict = Verdict(drop, alerted, incomplete, False)
-        flags = FLAG_INCOMPLETE if incomplete else 0
+        flags = FLAG_INCOMPLETE if overflow else 0
         result.alerts = sorted((rule.sid, flags | (FLAG_DROP if rule.drop else 0)) for rule in matched)
 
     def advance_egress(self, port, final=False):

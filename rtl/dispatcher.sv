@@ -136,6 +136,7 @@ module dispatcher
   logic [SLOTS-1:0]            slot_drop;
   logic [SLOTS-1:0]            slot_alerted;
   logic [SLOTS-1:0]            slot_incomplete;
+  logic [SLOTS-1:0]            slot_overflow;
   logic [SLOTS-1:0][8:0]       slot_pending;
   frame_ctx_t                  ctx_mem [SLOTS];
 
@@ -779,7 +780,7 @@ module dispatcher
         alert_valid <= 1'b1;
         alert       <= '{port: slot_id[r2_slot][17:16], frame_no: slot_id[r2_slot][15:0], sid: r2.sid,
                          drop: r2.drop,
-                         incomplete: slot_incomplete[r2_slot] || slot_guarded[r2_slot]};
+                         incomplete: slot_overflow[r2_slot]};
       end else if (alert_ready) begin
         alert_valid <= 1'b0;
       end
@@ -826,6 +827,7 @@ module dispatcher
       slot_drop       <= '0;
       slot_alerted    <= '0;
       slot_incomplete <= '0;
+      slot_overflow   <= '0;
       slot_pending    <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -844,6 +846,7 @@ module dispatcher
         slot_drop[free_slot]       <= 1'b0;
         slot_alerted[free_slot]    <= 1'b0;
         slot_incomplete[free_slot] <= desc_in.hit_overflow;
+        slot_overflow[free_slot]   <= desc_in.hit_overflow;
       end
 
       if (event_close) slot_closed[event_hit_slot] <= 1'b1;

@@ -650,15 +650,17 @@ def test_overload_policy(tmp_path, overload_drop):
     run = model_run(tmp_path, rules, ports, overload_drop=overload_drop)
     assert run.verdicts[(0, 0)] == (0, 1, 0, 0)
     assert run.verdicts[(0, 1)] == (0, 1, 1, 0)
-    assert run.alerts[(0, 1)] == [(21, 2)]
+    # an alert leaves as its rule matches, so its incomplete flag shows a hit-list overflow only
+    assert run.alerts[(0, 1)] == [(21, 0)]
     assert run.transmit[1] == (ports[0][:1] if overload_drop else ports[0])
 
 
-def test_sensor_marks_alerts_of_an_incomplete_frame(tmp_path):
+def test_sensor_alert_of_a_budget_incomplete_frame_has_no_incomplete_flag(tmp_path):
     rules = "\n".join([rule(BUDGET_RULE, sid=20), rule('content:"....";', sid=21)])
     data = segment(budget_payload(1345))
     run = model_run(tmp_path, rules, {0: [data]}, variant="sensor")
-    assert run.alerts[(0, 0)] == [(21, 2)]
+    assert run.verdicts[(0, 0)][2] == 1
+    assert run.alerts[(0, 0)] == [(21, 0)]
     assert run.exports == [(0, 0, data.hex())]
 
 
@@ -698,6 +700,7 @@ def test_thirty_third_fingerprint_is_dropped(tmp_path):
     run = model_run(tmp_path, fingerprint_rules(33), {0: [segment(payload)]})
     assert run.alerted_sids(0, 0) == list(range(100, 131)) + [132]
     assert run.verdicts[(0, 0)][2] == 1
+    assert all(flags & 2 for _, flags in run.alerts[(0, 0)])
     assert run.counters["parser0.hit_overflows"] == 1
 
 

@@ -331,7 +331,7 @@ module tb_dispatcher;
           alerts_expected.push_back(key);
           alerts_expected.push_back(sid);
           alerts_expected.push_back(int'(rule_drop[sid]));
-          alerts_expected.push_back(int'(frames[key].overflow || frames[key].incomplete));
+          alerts_expected.push_back(int'(frames[key].overflow));
         end
         if (res[c].outcome == OUT_INCOMPLETE) frames[key].incomplete = 1;
       end

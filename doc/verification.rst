@@ -148,8 +148,11 @@ coverage, inline, full            ``f15cba4-dirty``    97.4% of 3,607 lines over
 coverage, sensor, full            ``476089d-dirty``    95.7% of 3,786 lines over 3 of 12 cases,
                                                        all 3 fail compare
 netlist smoke, inline             ``1efeabb-dirty``    fails, no frame received, heartbeat stopped
+netlist smoke, inline             ``ca37083``          fails, no descriptor, heartbeat stopped after
+                                                       two edges, tables loaded
 netlist smoke, sensor             none                 not run
 RTL smoke, inline                 ``fc15c7e-dirty``    passes, 293 comparisons
+RTL smoke, inline                 ``ca37083``          passes, 293 comparisons
 four-state, inline                ``ca37083-dirty``    passes, no listed output unknown in 200 us
 four-state, sensor                ``ca37083-dirty``    passes, no listed output unknown in 200 us
 ================================  ===================  =============================================

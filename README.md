@@ -38,20 +38,21 @@ Debian package rumur).
 
 ## Status
 
-Figures are from commit COMMIT unless a run record is named.
+Figures are from commit f31db15 unless a run record is named.
 
 Met:
 
 | Item | Figure |
 |---|---|
 | Lint | `make lint` clean for both variants (Verilator `-Wall`) |
-| Rule compiler and model | pytest 306 passed and 1 expected failure (known issue 6) |
+| Rule compiler and model | pytest 304 passed and 1 expected failure (known issue 6) |
 | Unit testbenches | nine units pass, each with its planted faults caught |
 | Short top-level runs against the model | inline: ci 2,651 and resets 3,447 comparisons, sensor: ci 1,729 and resets 2,462, all passed |
 | Rule sets | sensor 3,000 rules in 29,187 of 32,768 store words and 2,484 fingerprints; inline 2,000 rules in 19,379 of 24,576 words |
 | Pin plan | 173 ports placed and checked against the Trellis database |
 | Protocol models | both Murphi models pass (1.28 M and 4.88 M states), 17 planted faults reported |
 | Pack | both variants pack for the device |
+| Four-state run | no control output unknown after power-on in either variant (commit db39ba3) |
 
 Open (known issues):
 
@@ -71,20 +72,28 @@ Open (known issues):
    egress core_clk side 133.9 MHz against 166 MHz. The payload buffer did
    not route out of context. Parser, MAC, matcher and dispatcher meet their
    targets.
-3. **Verifier load budget.** A cluster must finish a program in about 19
-   verify_clk cycles at the stated load. The rewritten cluster takes 14.8
-   to 23.3 cycles on reference-like mixes and up to 49.6 on long programs;
-   the rate runs are in `runs/` (FULLRUNS).
-4. **Release checks.** Line coverage reaches 95 to 97% of the RTL lines but
-   the runs behind it include failing full-configuration cases; the netlist
-   smoke test has not passed on a current netlist; the four-state run shows
-   the heartbeat unknown after power-on unless the power-on edge is forced
-   (FOURSTATE). Hold timing and the bridge clock insertion delay are not
+3. **The stated rates are not met.** In the full configuration
+   (`runs/full_config_ca37083.rst`) the inline variant passes 10 of 12
+   cases and the sensor 2 of 12. At 64 programs per KB the inline clusters
+   take 36.3 verify_clk cycles per program against the 19.3 allowed, so
+   19.7 M of the 28.2 M programs per second offered are dispatched, the
+   guard fires on 6,057 of 7,258 frames and 32% of the frames exceed the
+   50 us latency limit. The sensor's capture and export take about 140
+   verdicts per ms against 610 frames per ms offered, so its receive FIFOs
+   overflow. A frame lost in a receive overflow gets no frame number, so
+   the comparison of that port loses its alignment after the first loss.
+4. **Release checks** (`doc/verification.rst`). Line coverage reaches 95 to
+   97% of the RTL lines, but the runs behind it include failing
+   full-configuration cases, so the check fails. The netlist smoke test
+   fails: on the inline netlist of ca37083 the register reads and the
+   table load work, but no frame reaches a descriptor and the heartbeat
+   stops after two edges, while the same case passes on the RTL (293
+   comparisons); the cause is not yet found. Hold timing and the bridge clock insertion delay are not
    reported by nextpnr-ecp5 and are unchecked.
 5. **Sensor capture backs up the verdicts.** Alerted verdicts wait while a
    flagged frame is read into the capture FIFO, one byte per cycle, so
-   verdict latency reached 44.7 us in the short runs and the guard fires
-   under load.
+   verdict latency reached 44.7 us in the short runs, and at the start of
+   traffic in the full cases frames wait past the guard.
 6. **A late BLOCK re-blocks a restarted flow.** When a SYN restarts a
    blocked flow before the BLOCK of the earlier drop reaches the table, the
    new connection is blocked again (`test_syn_right_after_a_drop_restarts_the_flow`,

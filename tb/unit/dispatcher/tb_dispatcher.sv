@@ -4,9 +4,18 @@ module tb_dispatcher;
   parameter int CLUSTERS    = 8;
   parameter int STORE_WORDS = 24576;
 
-  localparam int FPIDS   = 24;
-  localparam int FRAMES  = 160;
-  localparam int MAP_TOP = 64;
+  localparam int FPIDS      = 40;
+  localparam int FPID_LONG  = FPIDS;
+  localparam int FPID_SHORT = FPIDS + 1;
+  localparam int FPID_ONE   = FPIDS + 2;
+  localparam int MAP_HEADS  = FPIDS + 3;
+  localparam int FRAMES     = 160;
+  localparam int MAP_TOP    = 128;
+  localparam int FOREVER    = 1 << 30;
+  // no bound from a cancel to its guarded verdict is stated, so this one only
+  // tells a lost acknowledgement from a slow one
+  localparam int ACK_LIMIT  = 1000;
+  localparam int CASE_LIMIT = 200000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -72,34 +81,47 @@ module tb_dispatcher;
   int          rule_outcome [int];
   bit          rule_drop [int];
   int          rule_run [int];
-  int          chain [FPIDS][4];
-  int          chain_len [FPIDS];
+  int          chain [MAP_HEADS][4];
+  int          chain_len [MAP_HEADS];
 
   function automatic int sid_of(int fpid, int k);
     return 1000 + 10 * fpid + k;
   endfunction
 
   task automatic build_store();
-    int next_map = FPIDS;
+    int next_map = MAP_HEADS;
     int next_prog = MAP_TOP;
     for (int a = 0; a < STORE_WORDS; a++) image[a] = '0;
-    for (int f = 0; f < FPIDS; f++) begin
+    for (int f = 0; f < MAP_HEADS; f++) begin
       int rules = 1 + (f % 4);
       int prev_map = f;
+      if (f == FPID_LONG) rules = 4;
+      if (f == FPID_SHORT) rules = 2;
+      if (f == FPID_ONE) rules = 1;
       for (int k = 0; k < rules; k++) begin
         int sid = sid_of(f, k);
-        int words = 1 + ($urandom % 30);
+        int words;
         int map_at;
-        if (f == 5 && k == 0) words = 64;
-        if (f == 2 && k == 1) words = 40;
-        rule_addr[sid]    = next_prog;
-        rule_words[sid]   = words;
-        rule_drop[sid]    = ($urandom % 3) == 0;
-        rule_outcome[sid] = ($urandom % 4 == 0) ? 1 : (($urandom % 16 == 0) ? 2 : 0);
-        rule_run[sid]     = (f == 7) ? 3000 : 4 + ($urandom % 40);
-        if (sid == sid_of(9, 0) || sid == sid_of(4, 0)) rule_outcome[sid] = 1;
-        if (f == 9) rule_drop[sid] = 0;
-        image[next_prog]  = {OP_RULE, rule_drop[sid], 2'(rule_outcome[sid]), 5'd0, 24'(sid)};
+        if (f < FPIDS) begin
+          words = 1 + ($urandom % 30);
+          if (f == 5 && k == 0) words = 64;
+          if (f == 2 && k == 1) words = 40;
+          rule_drop[sid]    = ($urandom % 3) == 0;
+          rule_outcome[sid] = ($urandom % 4 == 0) ? 1 : (($urandom % 16 == 0) ? 2 : 0);
+          rule_run[sid]     = (f == 7) ? 3000 : 4 + ($urandom % 40);
+          if (sid == sid_of(9, 0) || sid == sid_of(4, 0)) rule_outcome[sid] = 1;
+          if (f == 9) rule_drop[sid] = 0;
+        end else begin
+          // rules of the cancel cases match and drop, so that a cancelled
+          // result taken for a match shows in the verdict
+          words             = 6 + 9 * k;
+          rule_drop[sid]    = f != FPID_SHORT;
+          rule_outcome[sid] = (f == FPID_SHORT && k == 1) ? 0 : 1;
+          rule_run[sid]     = (f == FPID_SHORT) ? 6 + 4 * k : FOREVER;
+        end
+        rule_addr[sid]  = next_prog;
+        rule_words[sid] = words;
+        image[next_prog] = {OP_RULE, rule_drop[sid], 2'(rule_outcome[sid]), 5'd0, 24'(sid)};
         for (int w = 1; w < words; w++) image[next_prog + w] = {4'd0, $urandom};
         map_at = f;
         if (k != 0) begin
@@ -129,6 +151,8 @@ module tb_dispatcher;
   typedef struct {
     int  port;
     int  frame_no;
+    int  pfx_line;
+    int  payload_len;
     int  fpids[$];
     int  ends[$];
     bit  overflow;
@@ -140,6 +164,14 @@ module tb_dispatcher;
     bit  alerted;
     bit  incomplete;
     bit  done;
+    int  guard_expect;
+    int  desc_at;
+    int  starts;
+    int  loaded;
+    int  late_starts;
+    int  covered_starts;
+    int  cancelled_results;
+    bit  guarded;
   } frame_t;
 
   frame_t frames [int];
@@ -149,6 +181,13 @@ module tb_dispatcher;
   int     verdicts_seen;
   int     max_parallel;
   int     starts_after_cancel;
+  int     guards_taken [int];
+  int     descs_taken;
+  int     results_total;
+  int     matches_total;
+  int     incompletes_total;
+  int     guarded_seen;
+  int     ack_worst;
 
   function automatic int key_of(int port, int frame_no);
     return port * 65536 + frame_no;
@@ -163,80 +202,103 @@ module tb_dispatcher;
     return -1;
   endfunction
 
+  task automatic drive_desc(int key, int pfx_error, int extra_hits);
+    int port = frames[key].port;
+    @(negedge clk);
+    fdesc[port] = '0;
+    fdesc[port].port         = 2'(port);
+    fdesc[port].frame_no     = 16'(frames[key].frame_no);
+    fdesc[port].pfx_line     = 11'(frames[key].pfx_line + pfx_error);
+    fdesc[port].pfx_len      = 5'(frames[key].frame_no % 17);
+    fdesc[port].payload_len  = 11'(frames[key].payload_len);
+    fdesc[port].tuple        = {32'(key), 72'(frames[key].frame_no)};
+    fdesc[port].tcp          = 1'(frames[key].frame_no);
+    fdesc[port].hit_count    = 6'(frames[key].fpids.size() + extra_hits);
+    fdesc[port].hit_overflow = frames[key].overflow;
+    fdesc_valid[port] = 1'b1;
+    #1;
+    while (!fdesc_ready[port]) begin
+      @(negedge clk);
+      #1;
+    end
+    @(negedge clk);
+    fdesc_valid[port] = 1'b0;
+  endtask
+
+  task automatic drive_hits(int key, int slow);
+    int port = frames[key].port;
+    int fpids[$] = frames[key].fpids;
+    int ends[$] = frames[key].ends;
+    foreach (fpids[i]) begin
+      repeat (($urandom % 4) + slow) @(posedge clk);
+      @(negedge clk);
+      hit_valid[port] = 1'b1;
+      hit[port]       = '{fpid: 12'(fpids[i]), hit_end: 11'(ends[i])};
+      #1;
+      while (!hit_ready[port]) begin
+        @(negedge clk);
+        #1;
+      end
+      @(negedge clk);
+      hit_valid[port] = 1'b0;
+      frames[key].hits_sent++;
+    end
+  endtask
+
+  // A hit list names each fingerprint once, in order of its first occurrence,
+  // so the ends rise and stay inside the payload. An overflowed list is full.
   task automatic send_port(int port);
     for (int n = 0; n < FRAMES / 4; n++) begin
       int key = key_of(port, n + 100 * port);
       frame_t f;
       int hits;
-      int slow_hits;
+      int spacing;
       f = blank;
-      f.port = port;
-      f.frame_no = n + 100 * port;
+      f.port         = port;
+      f.frame_no     = n + 100 * port;
+      f.pfx_line     = n * 7;
+      f.payload_len  = 64 + n * 11;
+      f.guard_expect = -1;
+      f.overflow     = n % 13 == 6 && n % 9 != 4;
       hits = $urandom % 6;
       if (n % 9 == 4) hits = 0;
-      for (int i = 0; i < hits; i++) begin
-        int fp = $urandom % FPIDS;
-        bit seen = 0;
-        if (fp == 7 && !(n % 10 == 3 && port == 1)) fp = 8;
-        foreach (f.fpids[j]) if (f.fpids[j] == fp) seen = 1;
-        if (!seen) begin
-          f.fpids.push_back(fp);
-          f.ends.push_back($urandom % 1500);
+      if (f.overflow) begin
+        int first = $urandom % FPIDS;
+        for (int i = 0; f.fpids.size() < HIT_CAP; i++)
+          if ((first + i) % FPIDS != 7) f.fpids.push_back((first + i) % FPIDS);
+      end else begin
+        for (int i = 0; i < hits; i++) begin
+          int fp = $urandom % FPIDS;
+          bit seen = 0;
+          if (fp == 7) fp = 8;
+          foreach (f.fpids[j]) if (f.fpids[j] == fp) seen = 1;
+          if (!seen) f.fpids.push_back(fp);
         end
+        if (n % 10 == 3 && port == 1) f.fpids.push_back(7);
       end
-      if (n % 10 == 3 && port == 1) begin
-        f.fpids.push_back(7);
-        f.ends.push_back(99);
-      end
+      spacing = f.fpids.size() > 0 ? f.payload_len / f.fpids.size() : 1;
+      foreach (f.fpids[i]) f.ends.push_back(i * spacing + $urandom % spacing);
       if (fault == "once" && port == 2 && n == 5) begin
-        f.fpids.push_back(f.fpids.size() > 0 ? f.fpids[0] : 1);
-        f.ends.push_back(5);
+        if (f.fpids.size() == 0) begin
+          f.fpids.push_back(1);
+          f.ends.push_back(2);
+        end
+        f.fpids.push_back(f.fpids[0]);
+        f.ends.push_back(f.payload_len - 1);
       end
-      f.overflow = (n % 13 == 6);
       frames[key] = f;
 
       repeat ($urandom % 20) @(posedge clk);
-      @(negedge clk);
-      fdesc[port] = '0;
-      fdesc[port].port         = 2'(port);
-      fdesc[port].frame_no     = 16'(f.frame_no);
-      fdesc[port].pfx_line     = 11'(n * 7 + ((fault == "context" && port == 0) ? 1 : 0));
-      fdesc[port].pfx_len      = 5'(n % 17);
-      fdesc[port].payload_len  = 11'(n * 11);
-      fdesc[port].tuple        = {32'(key), 72'(n)};
-      fdesc[port].tcp          = 1'(n);
-      fdesc[port].hit_count    = 6'(f.fpids.size() + ((fault == "stuck" && port == 3 && n == FRAMES / 4 - 1) ? 1 : 0));
-      fdesc[port].hit_overflow = f.overflow;
-      fdesc_valid[port] = 1'b1;
-      #1;
-      while (!fdesc_ready[port]) begin
-        @(negedge clk);
-        #1;
-      end
-      @(negedge clk);
-      fdesc_valid[port] = 1'b0;
-
-      slow_hits = (n % 8 == 2) ? 400 : 0;
-      foreach (f.fpids[i]) begin
-        repeat (($urandom % 4) + slow_hits) @(posedge clk);
-        @(negedge clk);
-        hit_valid[port] = 1'b1;
-        hit[port]       = '{fpid: 12'(f.fpids[i]), hit_end: 11'(f.ends[i])};
-        #1;
-        while (!hit_ready[port]) begin
-          @(negedge clk);
-          #1;
-        end
-        @(negedge clk);
-        hit_valid[port] = 1'b0;
-        frames[key].hits_sent++;
-      end
+      drive_desc(key, (fault == "context" && port == 0) ? 1 : 0,
+                 (fault == "stuck" && port == 3 && n == FRAMES / 4 - 1) ? 1 : 0);
+      drive_hits(key, (n % 8 == 2) ? 400 : 0);
     end
   endtask
 
   // guard cancels for every frame that holds the slow rule
   int cancels_sent;
   int cancels_absent;
+  bit random_done;
 
   task automatic send_guard(int port, int frame_no);
     @(negedge clk);
@@ -255,11 +317,12 @@ module tb_dispatcher;
     forever begin
       int pick = -1;
       @(posedge clk);
-      foreach (frames[key])
-        if (pick < 0 && !frames[key].cancelled && !frames[key].done &&
-            frames[key].hits_sent == frames[key].fpids.size())
-          foreach (frames[key].fpids[i])
-            if (frames[key].fpids[i] == 7) pick = key;
+      if (!random_done)
+        foreach (frames[key])
+          if (pick < 0 && !frames[key].cancelled && !frames[key].done &&
+              frames[key].hits_sent == frames[key].fpids.size())
+            foreach (frames[key].fpids[i])
+              if (frames[key].fpids[i] == 7) pick = key;
       if (pick >= 0) begin
         frames[pick].cancelled = 1;
         repeat (200) @(posedge clk);
@@ -297,12 +360,15 @@ module tb_dispatcher;
   int             result_count [CLUSTERS];
   int             starts_total;
   int             cancels_seen [int];
+  // threads shown free, all when negative, else only the first of cluster 0
+  int             open_threads = -1;
 
   // stand-in outputs change only after the edge
   task automatic drive_clusters();
     for (int c = 0; c < CLUSTERS; c++) begin
       logic [7:0] free;
-      for (int t = 0; t < 8; t++) free[t] = !threads[c][t].active;
+      for (int t = 0; t < 8; t++)
+        free[t] = !threads[c][t].active && (open_threads < 0 || (c == 0 && t < open_threads));
       if (fault == "parallel" && c != 0) free = '0;
       if (fault == "free" && c == 0) free = '1;
       thread_free[c] <= free;
@@ -324,6 +390,7 @@ module tb_dispatcher;
         result_count[c]--;
         frames[key].in_flight--;
         frames[key].results++;
+        results_total++;
         if (res[c].outcome == OUT_MATCH) begin
           automatic int sid = int'(res[c].sid);
           frames[key].alerted = 1;
@@ -332,12 +399,19 @@ module tb_dispatcher;
           alerts_expected.push_back(sid);
           alerts_expected.push_back(int'(rule_drop[sid]));
           alerts_expected.push_back(int'(frames[key].overflow));
+          matches_total++;
         end
-        if (res[c].outcome == OUT_INCOMPLETE) frames[key].incomplete = 1;
+        if (res[c].outcome == OUT_INCOMPLETE) begin
+          frames[key].incomplete = 1;
+          incompletes_total++;
+        end
+        if (res[c].outcome == OUT_CANCELLED) frames[key].cancelled_results++;
       end
 
-      if (cancel_valid) begin
-        cancels_seen[key_of(cancel.port, cancel.frame_no)] = cycle;
+      if (cancel_valid && fault != "stop") begin
+        automatic int key = key_of(cancel.port, cancel.frame_no);
+        cancels_seen[key] = cycle;
+        if (frames.exists(key)) frames[key].covered_starts = frames[key].late_starts;
         for (int t = 0; t < 8; t++)
           if (threads[c][t].active && threads[c][t].ctx.port == cancel.port &&
               threads[c][t].ctx.frame_no == cancel.frame_no) threads[c][t].cancelled = 1;
@@ -347,10 +421,21 @@ module tb_dispatcher;
         automatic int th = start_thread[c];
         automatic int key = key_of(start_ctx[c].port, start_ctx[c].frame_no);
         if (threads[c][th].active) fail("thread_free", $sformatf("start on busy thread %0d.%0d", c, th));
-        if (cancels_seen.exists(key)) starts_after_cancel++;
+        if (frames[key].done) fail("late_start", $sformatf("start of %0h after its verdict", key));
+        if (cancels_seen.exists(key)) begin
+          starts_after_cancel++;
+          if (frames[key].guard_expect >= 0)
+            fail("late_start", $sformatf("start of %0h after its cluster cancel", key));
+        end
+        if (guards_taken.exists(key)) begin
+          frames[key].late_starts++;
+          if (guards_taken[key] < frames[key].desc_at)
+            fail("late_start", $sformatf("start of %0h, whose cancel came ahead of its descriptor", key));
+        end
         threads[c][th] = '{active: 1, loaded: 0, cancelled: 0, ctx: start_ctx[c], sid: -1,
                           next_index: 0, finish: 0};
         frames[key].in_flight++;
+        frames[key].starts++;
         starts_total++;
       end
 
@@ -374,7 +459,8 @@ module tb_dispatcher;
               if (int'(threads[c][th].ctx.hit_end) != expected_end)
                 fail("context", $sformatf("hit_end %0d, expected %0d for rule %0d of %0h", threads[c][th].ctx.hit_end,
                                           expected_end, sid, key));
-              if (int'(threads[c][th].ctx.pfx_line) != (frames[key].frame_no - 100 * frames[key].port) * 7 % 2048 ||
+              if (int'(threads[c][th].ctx.pfx_line) != frames[key].pfx_line % 2048 ||
+                  int'(threads[c][th].ctx.payload_len) != frames[key].payload_len ||
                   threads[c][th].ctx.tuple[103:72] != 32'(key))
                 fail("context", $sformatf("context of %0h", key));
             end
@@ -391,6 +477,7 @@ module tb_dispatcher;
           if (copy_last[c]) begin
             threads[c][th].loaded = 1;
             threads[c][th].finish = cycle + (threads[c][th].sid >= 0 ? rule_run[threads[c][th].sid] : 1);
+            frames[key].loaded++;
           end
         end
       end
@@ -419,11 +506,17 @@ module tb_dispatcher;
   end
 
   // alerts and verdicts
-  int alert_delay;
-
   always @(posedge clk) if (rst_n) begin
     alert_ready <= ($urandom % 4) != 0;
     verdict_ready <= ($urandom % 3) != 0;
+
+    for (int p = 0; p < 4; p++)
+      if (fdesc_valid[p] && fdesc_ready[p]) begin
+        automatic int key = key_of(fdesc[p].port, fdesc[p].frame_no);
+        if (frames.exists(key)) frames[key].desc_at = cycle;
+        descs_taken++;
+      end
+    if (guard_valid && guard_ready) guards_taken[key_of(guard.port, guard.frame_no)] = cycle;
 
     if (alert_valid && alert_ready) begin
       automatic int key = key_of(alert.port, alert.frame_no);
@@ -445,6 +538,7 @@ module tb_dispatcher;
     if (verdict_valid && verdict_ready) begin
       automatic int key = key_of(verdict.port, verdict.frame_no);
       verdicts_seen++;
+      if (verdict.guarded) guarded_seen++;
       if (!frames.exists(key)) fail("verdict", $sformatf("verdict for unknown frame %0h", key));
       else begin
         if (frames[key].done) fail("verdict", $sformatf("second verdict for %0h", key));
@@ -460,12 +554,345 @@ module tb_dispatcher;
           fail("verdict", $sformatf("verdict of %0h is %b%b%b, expected %b%b%b", key,
                verdict.drop, verdict.alerted, verdict.incomplete,
                frames[key].drop, frames[key].alerted, frames[key].overflow || frames[key].incomplete));
-        if (verdict.guarded != cancels_seen.exists(key))
-          fail("cancel", $sformatf("guarded flag of %0h is %b", key, verdict.guarded));
+        if (frames[key].late_starts > frames[key].covered_starts)
+          fail("late_start", $sformatf("%0d programs of %0h started after its cancel and were never cancelled",
+                                       frames[key].late_starts - frames[key].covered_starts, key));
+        if (frames[key].guard_expect < 0) begin
+          if (verdict.guarded != cancels_seen.exists(key))
+            fail("cancel", $sformatf("guarded flag of %0h is %b", key, verdict.guarded));
+        end else begin
+          if (frames[key].guard_expect == 1 && !verdict.guarded)
+            fail("ack", $sformatf("verdict of cancelled %0h is not guarded", key));
+          if (frames[key].guard_expect == 0 && verdict.guarded)
+            fail("ack", $sformatf("verdict of %0h is guarded, and no cancel was sent for it", key));
+          else if (verdict.guarded && !guards_taken.exists(key))
+            fail("ack", $sformatf("verdict of %0h is guarded without a cancel", key));
+          if (!verdict.guarded && cancels_seen.exists(key))
+            fail("ack", $sformatf("threads of %0h were cancelled and its verdict is not guarded", key));
+          if (verdict.guarded && guards_taken.exists(key)) begin
+            automatic int from = guards_taken[key] > frames[key].desc_at ? guards_taken[key] : frames[key].desc_at;
+            if (cycle - from > ack_worst) ack_worst = cycle - from;
+          end
+        end
+        frames[key].guarded = verdict.guarded;
         frames[key].done = 1;
       end
     end
   end
+
+  // cancel cases
+  string case_name = "random";
+  int    next_frame [4];
+  int    snap_counters [7];
+  int    snap_tally [7];
+  string intake_spread;
+  string finish_pattern;
+
+  function automatic int new_frame(int port, int expect_guard);
+    int key = key_of(port, next_frame[port]);
+    frame_t f = blank;
+    f.port         = port;
+    f.frame_no     = next_frame[port];
+    f.pfx_line     = (next_frame[port] * 7) % 2048;
+    f.payload_len  = 1460;
+    f.guard_expect = expect_guard;
+    frames[key] = f;
+    next_frame[port]++;
+    return key;
+  endfunction
+
+  function automatic void add_hit(int key, int fpid);
+    frame_t f = frames[key];
+    f.ends.push_back(20 + 40 * f.fpids.size());
+    f.fpids.push_back(fpid);
+    frames[key] = f;
+  endfunction
+
+  // frames of two ports under one number, so that a cancel that ignores the port shows
+  function automatic void align_frames(int port, int other);
+    int top = next_frame[port] > next_frame[other] ? next_frame[port] : next_frame[other];
+    next_frame[port]  = top;
+    next_frame[other] = top;
+  endfunction
+
+  function automatic int frame_of(int key);
+    return frames[key].frame_no;
+  endfunction
+
+  task automatic send_frame(int key);
+    drive_desc(key, 0, 0);
+    drive_hits(key, 0);
+  endtask
+
+  task automatic wait_verdict(int key, string check);
+    for (int i = 0; i < ACK_LIMIT && !frames[key].done; i++) @(posedge clk);
+    if (!frames[key].done && guards_taken.exists(key))
+      fail(check, $sformatf("%s: no verdict for %0h within %0d cycles of its cancel at cycle %0d", case_name, key,
+                            ACK_LIMIT, guards_taken[key]));
+    else if (!frames[key].done)
+      fail(check, $sformatf("%s: no verdict for %0h within %0d cycles", case_name, key, ACK_LIMIT));
+  endtask
+
+  task automatic wait_loaded(int key, int threads_wanted);
+    for (int i = 0; i < ACK_LIMIT && frames[key].loaded < threads_wanted; i++) @(posedge clk);
+    if (frames[key].loaded < threads_wanted)
+      fail("stop", $sformatf("%s: %0d of %0d programs of %0h loaded", case_name, frames[key].loaded,
+                             threads_wanted, key));
+  endtask
+
+  task automatic expect_stopped(int key, int threads_wanted);
+    if (frames[key].starts != threads_wanted || frames[key].cancelled_results != threads_wanted)
+      fail("stop", $sformatf("%s: %0h started %0d programs and got %0d cancelled results, expected %0d",
+                             case_name, key, frames[key].starts, frames[key].cancelled_results, threads_wanted));
+  endtask
+
+  function automatic void snapshot();
+    int tally [7] = '{descs_taken, starts_total, results_total, matches_total, incompletes_total,
+                      guarded_seen, verdicts_seen};
+    for (int i = 0; i < 7; i++) begin
+      snap_counters[i] = int'(counters[i]);
+      snap_tally[i]    = tally[i];
+    end
+    ack_worst = 0;
+  endfunction
+
+  task automatic check_case_counters();
+    string names [7] = '{"frames", "programs_dispatched", "programs_retired", "rules_matched",
+                         "programs_incomplete", "guard_cancels", "verdicts"};
+    int tally [7];
+    repeat (60) @(posedge clk);
+    tally = '{descs_taken, starts_total, results_total, matches_total, incompletes_total,
+              guarded_seen, verdicts_seen};
+    for (int i = 0; i < 7; i++)
+      if (int'(counters[i]) - snap_counters[i] != tally[i] - snap_tally[i])
+        fail("case_counters", $sformatf("%s: %s moved by %0d, expected %0d", case_name, names[i],
+                                        int'(counters[i]) - snap_counters[i], tally[i] - snap_tally[i]));
+    $display("%s: %0d frames, %0d programs, %0d guarded verdicts, slowest acknowledgement %0d cycles", case_name,
+             tally[0] - snap_tally[0], tally[1] - snap_tally[1], tally[5] - snap_tally[5], ack_worst);
+  endtask
+
+  task automatic cancel_cases();
+    int a;
+    int b;
+    int c;
+    int d;
+
+    // cancel ahead of the descriptor
+    case_name = "intake";
+    snapshot();
+    align_frames(0, 1);
+    a = new_frame(0, 1);
+    add_hit(a, FPID_LONG);
+    add_hit(a, FPID_ONE);
+    add_hit(a, 3);
+    c = new_frame(1, 0);
+    add_hit(c, FPID_SHORT);
+    b = new_frame(0, 0);
+    add_hit(b, FPID_SHORT);
+    send_guard(fault == "mark" ? 1 : 0, frame_of(a));
+    repeat (30) @(posedge clk);
+    send_frame(c);
+    wait_verdict(c, "close");
+    send_frame(a);
+    wait_verdict(a, "ack");
+    send_frame(b);
+    wait_verdict(b, "close");
+
+    a = new_frame(1, 1);
+    b = new_frame(1, 0);
+    send_guard(1, frame_of(a));
+    repeat (10) @(posedge clk);
+    send_frame(a);
+    wait_verdict(a, "ack");
+    send_frame(b);
+    wait_verdict(b, "close");
+
+    // two cancels ahead of both descriptors
+    a = new_frame(2, 1);
+    add_hit(a, FPID_ONE);
+    b = new_frame(2, 1);
+    add_hit(b, FPID_LONG);
+    d = new_frame(2, 0);
+    add_hit(d, FPID_SHORT);
+    send_guard(2, frame_of(a));
+    send_guard(2, frame_of(b));
+    repeat (10) @(posedge clk);
+    send_frame(a);
+    send_frame(b);
+    wait_verdict(a, "ack");
+    wait_verdict(b, "ack");
+    send_frame(d);
+    wait_verdict(d, "close");
+    check_case_counters();
+
+    // every program still queued, behind a backlog that fills the queues
+    case_name = "queued";
+    snapshot();
+    open_threads = 0;
+    repeat (4) @(posedge clk);
+    a = new_frame(0, 1);
+    for (int f = 0; frames[a].fpids.size() < HIT_CAP; f++)
+      if (f != 7) add_hit(a, f);
+    b = new_frame(1, 1);
+    add_hit(b, FPID_LONG);
+    add_hit(b, 5);
+    add_hit(b, 9);
+    fork
+      send_frame(a);
+      send_frame(b);
+    join_none
+    repeat (300) @(posedge clk);
+    $display("queued: hits taken at the cancel %0d of %0d and %0d of %0d", frames[a].hits_sent,
+             frames[a].fpids.size(), frames[b].hits_sent, frames[b].fpids.size());
+    send_guard(1, frame_of(b));
+    wait_verdict(b, "ack");
+    send_guard(0, frame_of(a));
+    wait_verdict(a, "ack");
+    repeat (20) @(posedge clk);
+    open_threads = -1;
+    repeat (300) @(posedge clk);
+    check_case_counters();
+
+    // every program running, next to a frame of another port that must go on
+    case_name = "running";
+    snapshot();
+    align_frames(2, 3);
+    a = new_frame(2, 1);
+    add_hit(a, FPID_LONG);
+    add_hit(a, FPID_ONE);
+    b = new_frame(3, 1);
+    add_hit(b, FPID_ONE);
+    send_frame(b);
+    send_frame(a);
+    wait_loaded(a, 5);
+    wait_loaded(b, 1);
+    c = new_frame(2, 0);
+    add_hit(c, FPID_SHORT);
+    send_frame(c);
+    send_guard(2, frame_of(a));
+    wait_verdict(a, "ack");
+    expect_stopped(a, 5);
+    wait_verdict(c, "close");
+    repeat (100) @(posedge clk);
+    if (frames[b].done || cancels_seen.exists(b) || frames[b].cancelled_results != 0)
+      fail("stop", $sformatf("running: the cancel of %0h reached %0h", a, b));
+    send_guard(3, frame_of(b));
+    wait_verdict(b, "ack");
+    expect_stopped(b, 1);
+    check_case_counters();
+
+    // two programs running and two queued
+    case_name = "mixed";
+    snapshot();
+    open_threads = 2;
+    repeat (4) @(posedge clk);
+    a = new_frame(3, 1);
+    add_hit(a, FPID_LONG);
+    send_frame(a);
+    wait_loaded(a, 2);
+    repeat (50) @(posedge clk);
+    send_guard(3, frame_of(a));
+    wait_verdict(a, "ack");
+    expect_stopped(a, 2);
+    open_threads = -1;
+    repeat (300) @(posedge clk);
+    check_case_counters();
+
+    // cancel of a frame whose verdict is out, with a later frame running
+    case_name = "finished";
+    snapshot();
+    a = new_frame(0, 0);
+    add_hit(a, FPID_SHORT);
+    send_frame(a);
+    wait_verdict(a, "close");
+    b = new_frame(0, 1);
+    add_hit(b, FPID_ONE);
+    send_frame(b);
+    wait_loaded(b, 1);
+    send_guard(0, frame_of(a));
+    repeat (300) @(posedge clk);
+    if (frames[b].done || cancels_seen.exists(b))
+      fail("ack", $sformatf("finished: the cancel of finished %0h reached %0h", a, b));
+    send_guard(0, frame_of(b));
+    wait_verdict(b, "ack");
+    expect_stopped(b, 1);
+
+    c = new_frame(1, 0);
+    add_hit(c, FPID_SHORT);
+    send_frame(c);
+    wait_verdict(c, "close");
+    send_guard(1, frame_of(c));
+    repeat (100) @(posedge clk);
+    d = new_frame(1, 0);
+    add_hit(d, FPID_SHORT);
+    send_frame(d);
+    wait_verdict(d, "close");
+    check_case_counters();
+
+    // cancel and descriptor a few cycles apart, either first
+    case_name = "intake race";
+    snapshot();
+    for (int i = 0; i < 24; i++) begin
+      automatic int port = i % 4;
+      automatic int offset = i < 12 ? i - 5 : 16 - 2 * i;
+      a = new_frame(port, 1);
+      add_hit(a, FPID_ONE);
+      b = new_frame(port, 0);
+      fork
+        begin
+          repeat (offset > 0 ? offset : 0) @(negedge clk);
+          send_frame(a);
+        end
+        begin
+          repeat (offset < 0 ? -offset : 0) @(negedge clk);
+          send_guard(port, frame_of(a));
+        end
+      join
+      wait_verdict(a, "ack");
+      intake_spread = $sformatf("%s %0d", intake_spread, frames[a].desc_at - guards_taken[a]);
+      send_frame(b);
+      wait_verdict(b, "close");
+    end
+    check_case_counters();
+
+    // cancel a few cycles either side of the verdict
+    case_name = "finish race";
+    snapshot();
+    // the sweep ends once eight cancels in a row came after their verdicts
+    for (int k = 0, late = 0; k < 200 && late < 8; k++) begin
+      automatic int port = k % 4;
+      a = new_frame(port, 2);
+      add_hit(a, FPID_SHORT);
+      b = new_frame(port, 0);
+      if (k % 2 == 1) add_hit(b, FPID_SHORT);
+      send_frame(a);
+      repeat (k) @(posedge clk);
+      send_guard(port, frame_of(a));
+      wait_verdict(a, "ack");
+      finish_pattern = {finish_pattern, frames[a].guarded ? "g" : "."};
+      late = frames[a].guarded ? 0 : late + 1;
+      send_frame(b);
+      wait_verdict(b, "close");
+    end
+    check_case_counters();
+  endtask
+
+  task automatic watch_cases();
+    repeat (CASE_LIMIT) @(posedge clk);
+    fail("ack", $sformatf("cancel cases stopped in %s", case_name));
+    report();
+  endtask
+
+  task automatic report();
+    $display("frames %0d programs %0d matched %0d incomplete %0d cancels %0d copy_words %0d busy_cycles %0d max_parallel %0d",
+             counters[0], counters[1], counters[3], counters[4], counters[5], counters[7], counters[8],
+             max_parallel);
+    $display("intake race: descriptor minus cancel in cycles%s", intake_spread);
+    $display("finish race: guarded verdicts by cancel delay %s", finish_pattern);
+    if (errors == 0) $display("PASS tb_dispatcher fault=%s", fault);
+    else $display("FAILED tb_dispatcher fault=%s errors %0d", fault, errors);
+    $finish;
+  endtask
 
   // run
   initial begin
@@ -504,6 +931,7 @@ module tb_dispatcher;
       if (frames.size() == FRAMES && verdicts_seen >= FRAMES) break;
     end
     repeat (20) @(posedge clk);
+    random_done = 1;
 
     // every frame, every rule once
     if (verdicts_seen != FRAMES) fail("close", $sformatf("%0d verdicts of %0d frames", verdicts_seen, FRAMES));
@@ -536,12 +964,15 @@ module tb_dispatcher;
     if (counters[6] != 32'(FRAMES)) fail("counters", $sformatf("verdicts %0d", counters[6]));
     if (starts_total < expected_programs) fail("once", "programs missing");
 
-    $display("frames %0d programs %0d matched %0d incomplete %0d cancels %0d copy_words %0d busy_cycles %0d max_parallel %0d",
-             counters[0], counters[1], counters[3], counters[4], counters[5], counters[7], counters[8],
-             max_parallel);
-    if (errors == 0) $display("PASS tb_dispatcher fault=%s", fault);
-    else $display("FAILED tb_dispatcher fault=%s errors %0d", fault, errors);
-    $finish;
+    for (int p = 0; p < 4; p++) next_frame[p] = FRAMES / 4 + 100 * p;
+    fork
+      watch_cases();
+    join_none
+    cancel_cases();
+    repeat (20) @(posedge clk);
+    if (alerts_expected.size() != 0) fail("alert", "alerts missing after the cancel cases");
+    if (busy) fail("busy", "busy after the cancel cases");
+    report();
   end
 
 endmodule

@@ -67,7 +67,15 @@ module egress_arbiter #(
       if (load) out_port <= chosen_port;
     end
 
+  // The winner's data is copied into a register of its own port and the
+  // others are cleared, so the output is a plain OR of four registers
+  // instead of a wide select.
+  logic [3:0][WIDTH-1:0] taken;
+
   always_ff @(posedge clk)
-    if (load) out_data <= in_data[chosen_port];
+    for (int p = 0; p < 4; p++)
+      if (load) taken[p] <= chosen_port == 2'(p) ? in_data[p] : '0;
+
+  assign out_data = taken[0] | taken[1] | taken[2] | taken[3];
 
 endmodule

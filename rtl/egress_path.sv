@@ -186,26 +186,46 @@ module egress_path
     .rd_ready(guard_ready), .rd_in_reset(guard_out_reset_unused));
 
   // frame announcements into verify_clk
-  logic        info_any;
-  logic [1:0]  info_port;
-  info_t       info_data;
-  logic        info_accept;
-  logic        info_valid;
-  logic [1:0]  info_port_v;
-  info_t       info_v;
-  logic        info_in_reset_unused;
-  logic [4:0]  info_level_unused;
-  logic        info_out_reset_unused;
+  // The inline variant exports only alert records, which need the frame
+  // length alone, so its announcements leave out the line fields.
+  localparam int INFO_BITS = SENSOR ? $bits(info_t) : 27;
 
-  egress_arbiter #(.WIDTH($bits(info_t))) u_info_arbiter (
+  logic [3:0][INFO_BITS-1:0] info_offer;
+  logic                 info_any;
+  logic [1:0]           info_port;
+  logic [INFO_BITS-1:0] info_data;
+  logic                 info_accept;
+  logic                 info_valid;
+  logic [1:0]           info_port_v;
+  logic [INFO_BITS-1:0] info_bits;
+  info_t                info_v;
+  logic                 info_in_reset_unused;
+  logic [4:0]           info_level_unused;
+  logic                 info_out_reset_unused;
+
+  if (SENSOR) begin : g_full_info
+    assign info_offer = seq_info;
+    assign info_v     = info_bits;
+  end else begin : g_short_info
+    logic [3:0][21:0] info_lines_unused;
+
+    for (genvar p = 0; p < 4; p++) begin : g_offer
+      assign info_offer[p]        = {seq_info[p].frame_no, seq_info[p].frame_len};
+      assign info_lines_unused[p] = {seq_info[p].start_line, seq_info[p].hdr_len};
+    end
+
+    assign info_v = '{frame_no: info_bits[26:11], start_line: '0, frame_len: info_bits[10:0], hdr_len: '0};
+  end
+
+  egress_arbiter #(.WIDTH(INFO_BITS)) u_info_arbiter (
     .clk(core_clk), .rst_n(core_rst_n),
-    .in_valid(seq_info_valid), .in_data(seq_info), .in_ready(seq_info_ready),
+    .in_valid(seq_info_valid), .in_data(info_offer), .in_ready(seq_info_ready),
     .out_valid(info_any), .out_port(info_port), .out_data(info_data), .out_ready(info_accept));
 
-  cdc_fifo #(.WIDTH(2 + $bits(info_t)), .DEPTH_LOG2(4)) u_info_cdc (
+  cdc_fifo #(.WIDTH(2 + INFO_BITS), .DEPTH_LOG2(4)) u_info_cdc (
     .wr_clk(core_clk), .wr_rst_n(core_rst_n), .wr_valid(info_any), .wr_data({info_port, info_data}),
     .wr_ready(info_accept), .wr_in_reset(info_in_reset_unused), .wr_level(info_level_unused),
-    .rd_clk(verify_clk), .rd_rst_n(verify_rst_n), .rd_valid(info_valid), .rd_data({info_port_v, info_v}),
+    .rd_clk(verify_clk), .rd_rst_n(verify_rst_n), .rd_valid(info_valid), .rd_data({info_port_v, info_bits}),
     .rd_ready(1'b1), .rd_in_reset(info_out_reset_unused));
 
   // block requests
@@ -235,13 +255,14 @@ module egress_path
   job_t         export_job;
   logic         export_line_ready;
 
-  frame_reader u_reader (
-    .verify_clk(verify_clk), .verify_rst_n(verify_rst_n),
+  frame_reader #(.FORWARD(!SENSOR)) u_reader (
+    .verify_clk(verify_clk), .verify_rst_n(verify_rst_n), .core_clk(core_clk), .core_rst_n(core_rst_n),
     .job_valid(job_valid), .job_port(job_port), .job_line(job.line), .job_lines(job.lines),
     .job_ready(job_ready),
     .rd_req(rd_req), .rd_addr(rd_addr), .rd_gnt(rd_gnt), .rd_valid(rd_valid), .rd_data(rd_data),
     .line_valid(line_valid), .line_port(line_port), .line_data(line_data), .line_last(line_last_unused),
-    .line_ready(line_ready));
+    .line_ready(line_ready),
+    .port_valid(seq_line_valid), .port_data(seq_line_data), .port_ready(seq_line_ready));
 
   logic export_busy;
 
@@ -259,13 +280,14 @@ module egress_path
     .busy(export_busy), .counters(export_counters));
 
   if (SENSOR) begin : g_capture_reads
-    assign job_valid     = export_job_valid;
-    assign job_port      = export_job_port;
-    assign job           = export_job;
-    assign line_ready    = export_line_ready;
-    assign seq_job_ready = '0;
-    assign seq_line_valid = '0;
-    assign seq_line_data  = '0;
+    logic [1:0] line_port_unused;
+
+    assign job_valid        = export_job_valid;
+    assign job_port         = export_job_port;
+    assign job              = export_job;
+    assign line_ready       = export_line_ready;
+    assign line_port_unused = line_port;
+    assign seq_job_ready    = '0;
   end else begin : g_forward_reads
     logic       core_job_valid;
     logic [1:0] core_job_port;
@@ -274,7 +296,10 @@ module egress_path
     logic       job_in_reset_unused;
     logic [2:0] job_level_unused;
     logic       job_out_reset_unused;
-    logic [3:0] line_fifo_ready;
+    logic       export_job_valid_unused;
+    logic [1:0] export_job_port_unused;
+    job_t       export_job_unused;
+    logic       export_line_ready_unused;
 
     egress_arbiter #(.WIDTH($bits(job_t))) u_job_arbiter (
       .clk(core_clk), .rst_n(core_rst_n),
@@ -289,24 +314,11 @@ module egress_path
       .rd_clk(verify_clk), .rd_rst_n(verify_rst_n), .rd_valid(job_valid), .rd_data({job_port, job}),
       .rd_ready(job_ready), .rd_in_reset(job_out_reset_unused));
 
-    // one line fifo per port
-    for (genvar p = 0; p < 4; p++) begin : g_lines
-      logic       lines_in_reset_unused;
-      logic [4:0] lines_level_unused;
-      logic       lines_out_reset_unused;
-
-      cdc_fifo #(.WIDTH(128), .DEPTH_LOG2(4)) u_line_cdc (
-        .wr_clk(verify_clk), .wr_rst_n(verify_rst_n), .wr_valid(line_valid && line_port == 2'(p)),
-        .wr_data(line_data), .wr_ready(line_fifo_ready[p]),
-        .wr_in_reset(lines_in_reset_unused), .wr_level(lines_level_unused),
-        .rd_clk(core_clk), .rd_rst_n(core_rst_n), .rd_valid(seq_line_valid[p]),
-        .rd_data(seq_line_data[p]), .rd_ready(seq_line_ready[p]), .rd_in_reset(lines_out_reset_unused));
-    end
-
-    // The read credit of a sequencer leaves its fifo room for every line in
-    // flight, so a fifo refuses lines only in reset. The reader can then wait
-    // on all four, which keeps the port of the head line out of its handshake.
-    assign line_ready = line_fifo_ready == '1;
+    assign line_ready               = 1'b1;
+    assign export_job_valid_unused  = export_job_valid;
+    assign export_job_port_unused   = export_job_port;
+    assign export_job_unused        = export_job;
+    assign export_line_ready_unused = export_line_ready;
   end
 
   // status in core_clk

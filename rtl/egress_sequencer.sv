@@ -196,6 +196,21 @@ module egress_sequencer
   logic drop;
   logic need_block;
 
+  // The key is compared two bits to a LUT and the results kept apart, which
+  // maps to about half the LUTs of a plain 104-bit compare.
+  logic key_equal;
+
+  if (SENSOR) begin : g_no_key
+    assign key_equal = 1'b0;
+  end else begin : g_key
+    (* keep *) logic [51:0] key_pairs;
+
+    always_comb
+      for (int i = 0; i < 52; i++) key_pairs[i] = entry_tuple[2*i +: 2] == last_blocked[2*i +: 2];
+
+    assign key_equal = &key_pairs;
+  end
+
   // the decision is registered in a state of its own, ahead of its effects
   assign key_hit  = !SENSOR && key_match && entry_inspect && entry_tcp && !entry_syn;
   // a tap drops nothing but bad frames
@@ -309,7 +324,7 @@ module egress_sequencer
       drop               <= 1'b0;
       need_block         <= 1'b0;
     end else begin
-      key_match <= last_blocked_valid && entry_tuple == last_blocked;
+      key_match <= last_blocked_valid && key_equal;
 
       read_pending <= release_read;
       read_landed  <= read_pending;

@@ -1,27 +1,37 @@
 module frame_reader
   import ips_pkg::*;
-(
-  input  logic          verify_clk,
-  input  logic          verify_rst_n,
+#(
+  parameter bit FORWARD = 1'b1
+) (
+  input  logic                verify_clk,
+  input  logic                verify_rst_n,
+  input  logic                core_clk,
+  input  logic                core_rst_n,
 
   // read lines start_line .. start_line+lines-1 of a port's region
-  input  logic          job_valid,
-  input  logic [1:0]    job_port,
-  input  logic [10:0]   job_line,
-  input  logic [6:0]    job_lines,
-  output logic          job_ready,
+  input  logic                job_valid,
+  input  logic [1:0]          job_port,
+  input  logic [10:0]         job_line,
+  input  logic [6:0]          job_lines,
+  output logic                job_ready,
 
-  output logic          rd_req,
-  output logic [12:0]   rd_addr,
-  input  logic          rd_gnt,
-  input  logic          rd_valid,
-  input  logic [127:0]  rd_data,
+  output logic                rd_req,
+  output logic [12:0]         rd_addr,
+  input  logic                rd_gnt,
+  input  logic                rd_valid,
+  input  logic [127:0]        rd_data,
 
-  output logic          line_valid,
-  output logic [1:0]    line_port,
-  output logic [127:0]  line_data,
-  output logic          line_last,
-  input  logic          line_ready
+  // capture: lines in verify_clk, in read order
+  output logic                line_valid,
+  output logic [1:0]          line_port,
+  output logic [127:0]        line_data,
+  output logic                line_last,
+  input  logic                line_ready,
+
+  // forwarding: one line stream per port in core_clk
+  output logic [3:0]          port_valid,
+  output logic [3:0][127:0]   port_data,
+  input  logic [3:0]          port_ready
 );
 
   localparam int SLOTS = 8;
@@ -31,14 +41,11 @@ module frame_reader
   logic [1:0]  port;
   logic [10:0] line;
   logic [6:0]  left;
-
-  // lines granted but not yet taken, so returns always find room
-  logic [3:0]  held;
+  logic        room;
   logic        issue;
-  logic        taken;
 
   assign job_ready = !active;
-  assign rd_req    = active && held < 4'(SLOTS);
+  assign rd_req    = active && room;
   assign rd_addr   = {port, line};
   assign issue     = rd_req && rd_gnt;
 
@@ -61,46 +68,209 @@ module frame_reader
       if (left == 7'd1) active <= 1'b0;
     end
 
-  always_ff @(posedge verify_clk or negedge verify_rst_n)
-    if (!verify_rst_n) held <= '0;
-    else               held <= held + 4'(issue) - 4'(taken);
+  if (FORWARD) begin : g_forward
+    // Returned lines go straight into a block RAM of 128 lines per port,
+    // which is also the crossing into core_clk. The sequencer keeps at most
+    // its read credit of lines in flight, so a region never overflows and a
+    // return never waits.
+    localparam int DEPTH_LOG2 = 7;
 
-  // tags of the reads in flight
-  logic [2:0] tag [SLOTS];
-  logic [2:0] tag_wr;
-  logic [2:0] tag_rd;
+    typedef logic [DEPTH_LOG2-1:0] pointer_t;
 
-  always_ff @(posedge verify_clk)
-    if (issue) tag[tag_wr] <= {port, left == 7'd1};
+    function automatic pointer_t to_gray(input pointer_t value);
+      return value ^ (value >> 1);
+    endfunction
 
-  // returned lines
-  logic [130:0] buffer [SLOTS];
-  logic [2:0]   buf_wr;
-  logic [2:0]   buf_rd;
-  logic [3:0]   buf_count;
+    // either reset empties both sides
+    logic both_rst_n;
+    logic write_rst_n;
+    logic read_rst_n;
 
-  always_ff @(posedge verify_clk)
-    if (rd_valid) buffer[buf_wr] <= {tag[tag_rd], rd_data};
+    assign both_rst_n = verify_rst_n & core_rst_n;
 
-  assign line_valid = buf_count != '0;
-  assign {line_port, line_last, line_data} = buffer[buf_rd];
-  assign taken = line_valid && line_ready;
+    reset_sync u_write_reset (.clk(verify_clk), .arst_n(both_rst_n), .rst_n(write_rst_n));
+    reset_sync u_read_reset (.clk(core_clk), .arst_n(both_rst_n), .rst_n(read_rst_n));
 
-  always_ff @(posedge verify_clk or negedge verify_rst_n)
-    if (!verify_rst_n) begin
-      tag_wr    <= '0;
-      tag_rd    <= '0;
-      buf_wr    <= '0;
-      buf_rd    <= '0;
-      buf_count <= '0;
-    end else begin
-      if (issue)    tag_wr <= tag_wr + 1'b1;
-      if (rd_valid) begin
-        tag_rd <= tag_rd + 1'b1;
-        buf_wr <= buf_wr + 1'b1;
+    assign room = 1'b1;
+
+    // port of each read in flight, by its fixed latency
+    logic [RD_LATENCY-1:0][1:0] tag;
+
+    always_ff @(posedge verify_clk)
+      tag <= {tag[RD_LATENCY-2:0], port};
+
+    // write side
+    (* no_rw_check *) logic [127:0] line_mem [4 << DEPTH_LOG2];
+    pointer_t [3:0] write_ptr;
+    pointer_t [3:0] write_gray;
+    logic [1:0]     write_port;
+
+    assign write_port = tag[RD_LATENCY-1];
+
+    always_ff @(posedge verify_clk)
+      if (rd_valid) line_mem[{write_port, write_ptr[write_port]}] <= rd_data;
+
+    always_ff @(posedge verify_clk or negedge write_rst_n)
+      if (!write_rst_n) begin
+        write_ptr  <= '0;
+        write_gray <= '0;
+      end else if (rd_valid) begin
+        write_ptr[write_port]  <= write_ptr[write_port] + 1'b1;
+        write_gray[write_port] <= to_gray(write_ptr[write_port] + 1'b1);
       end
-      if (taken) buf_rd <= buf_rd + 1'b1;
-      buf_count <= buf_count + 4'(rd_valid) - 4'(taken);
-    end
+
+    // read side
+    pointer_t [3:0] gray_at_read;
+
+    cdc_sync #(.WIDTH(4 * DEPTH_LOG2)) u_write_ptr_sync (
+      .clk(core_clk), .rst_n(read_rst_n), .d(write_gray), .q(gray_at_read));
+
+    // Each port owns one read cycle in four. A line passes three registers
+    // on its way to the byte select, so that a header end of one byte is
+    // followed at once by the payload while the next read is still on its
+    // way.
+    logic [1:0]     turn;
+    pointer_t [3:0] read_ptr;
+    pointer_t [3:0] read_gray;
+    logic [3:0]     waiting;
+    logic [3:0]     pending;
+    logic [3:0]     want;
+    logic           fetch;
+    logic [1:0]     fetch_port [2];
+    logic [1:0]     fetched;
+    logic [127:0]   read_raw;
+    logic [127:0]   read_line;
+    logic [3:0]     stage_valid [2];
+    logic [3:0][127:0] stage_data [2];
+    logic [3:0]     head_move;
+    logic [3:0]     stage_move;
+
+    always_comb
+      for (int p = 0; p < 4; p++)
+        want[p] = read_gray[p] != gray_at_read[p] && !waiting[p] && !pending[p];
+
+    assign fetch = want[turn];
+
+    always_ff @(posedge core_clk)
+      if (fetch) read_raw <= line_mem[{turn, read_ptr[turn]}];
+
+    always_ff @(posedge core_clk) read_line <= read_raw;
+
+    always_ff @(posedge core_clk or negedge read_rst_n)
+      if (!read_rst_n) begin
+        turn       <= '0;
+        read_ptr   <= '0;
+        read_gray  <= '0;
+        pending    <= '0;
+        fetch_port <= '{default: '0};
+        fetched    <= '0;
+      end else begin
+        turn <= turn + 1'b1;
+        if (fetch) begin
+          read_ptr[turn]  <= read_ptr[turn] + 1'b1;
+          read_gray[turn] <= to_gray(read_ptr[turn] + 1'b1);
+        end
+        fetch_port[0] <= turn;
+        fetch_port[1] <= fetch_port[0];
+        fetched       <= {fetched[0], fetch};
+        for (int p = 0; p < 4; p++)
+          if (fetch && turn == 2'(p))                    pending[p] <= 1'b1;
+          else if (fetched[1] && fetch_port[1] == 2'(p)) pending[p] <= 1'b0;
+      end
+
+    // the landing register, then the next line, then the line on offer
+    assign head_move = ~port_valid | port_ready;
+
+    always_comb
+      for (int p = 0; p < 4; p++)
+        stage_move[p] = !stage_valid[1][p] || head_move[p];
+
+    always_comb
+      for (int p = 0; p < 4; p++)
+        waiting[p] = stage_valid[0][p];
+
+    always_ff @(posedge core_clk or negedge read_rst_n)
+      if (!read_rst_n) begin
+        stage_valid <= '{default: '0};
+        port_valid  <= '0;
+      end else begin
+        for (int p = 0; p < 4; p++) begin
+          if (fetched[1] && fetch_port[1] == 2'(p)) stage_valid[0][p] <= 1'b1;
+          else if (stage_move[p])                   stage_valid[0][p] <= 1'b0;
+          if (stage_move[p]) stage_valid[1][p] <= stage_valid[0][p];
+          if (head_move[p])  port_valid[p]     <= stage_valid[1][p];
+        end
+      end
+
+    always_ff @(posedge core_clk)
+      for (int p = 0; p < 4; p++) begin
+        if (fetched[1] && fetch_port[1] == 2'(p)) stage_data[0][p] <= read_line;
+        if (stage_move[p]) stage_data[1][p] <= stage_data[0][p];
+        if (head_move[p])  port_data[p]     <= stage_data[1][p];
+      end
+
+    logic line_ready_unused;
+
+    assign line_valid        = 1'b0;
+    assign line_port         = '0;
+    assign line_data         = '0;
+    assign line_last         = 1'b0;
+    assign line_ready_unused = line_ready;
+  end else begin : g_capture
+    logic [3:0] held;
+    logic       taken;
+
+    // lines granted but not yet taken, so returns always find room
+    assign room = held < 4'(SLOTS);
+
+    always_ff @(posedge verify_clk or negedge verify_rst_n)
+      if (!verify_rst_n) held <= '0;
+      else               held <= held + 4'(issue) - 4'(taken);
+
+    // tags of the reads in flight
+    logic [2:0] tag [SLOTS];
+    logic [2:0] tag_wr;
+    logic [2:0] tag_rd;
+
+    always_ff @(posedge verify_clk)
+      if (issue) tag[tag_wr] <= {port, left == 7'd1};
+
+    // returned lines
+    logic [130:0] buffer [SLOTS];
+    logic [2:0]   buf_wr;
+    logic [2:0]   buf_rd;
+    logic [3:0]   buf_count;
+
+    always_ff @(posedge verify_clk)
+      if (rd_valid) buffer[buf_wr] <= {tag[tag_rd], rd_data};
+
+    assign line_valid = buf_count != '0;
+    assign {line_port, line_last, line_data} = buffer[buf_rd];
+    assign taken = line_valid && line_ready;
+
+    always_ff @(posedge verify_clk or negedge verify_rst_n)
+      if (!verify_rst_n) begin
+        tag_wr    <= '0;
+        tag_rd    <= '0;
+        buf_wr    <= '0;
+        buf_rd    <= '0;
+        buf_count <= '0;
+      end else begin
+        if (issue)    tag_wr <= tag_wr + 1'b1;
+        if (rd_valid) begin
+          tag_rd <= tag_rd + 1'b1;
+          buf_wr <= buf_wr + 1'b1;
+        end
+        if (taken) buf_rd <= buf_rd + 1'b1;
+        buf_count <= buf_count + 4'(rd_valid) - 4'(taken);
+      end
+
+    // the capture reads in verify_clk alone
+    logic core_side_unused;
+
+    assign port_valid       = '0;
+    assign port_data        = '0;
+    assign core_side_unused = ^{core_clk, core_rst_n, port_ready};
+  end
 
 endmodule

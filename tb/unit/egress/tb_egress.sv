@@ -112,6 +112,7 @@ module tb_egress;
   int         blocks_seen [int];
   int         cancels [int];
   int         alerts_sent;
+  int         order_frame = -1;
   int         short_gap_isolated;
   int         short_gap_burst;
   int         burst_frames;
@@ -388,7 +389,7 @@ module tb_egress;
       automatic int p = int'(verdict.port);
       for (int n = released[p]; n < sent[p] + 1; n++)
         if (frames.exists(key_of(p, n)) && frames[key_of(p, n)].frame_no == int'(verdict.frame_no) &&
-            !(fault == "order" && p == 1 && n == 20))
+            !(fault == "order" && p == 1 && n == order_frame))
           verdicts_given[key_of(p, n)] = 1;
     end
 
@@ -526,6 +527,8 @@ module tb_egress;
       int alerts = ($urandom % 3 == 0) ? 1 + $urandom % 2 : 0;
       logic [103:0] tuple = {8'(port), 96'($urandom % 6)};
       seq[port]++;
+      // the order fault hides the verdict of an inspected frame, whatever the draw
+      if (fault == "order" && port == 1 && n >= 20 && inspect && good && order_frame < 0) order_frame = n;
       make_frame(port, n, len, inspect, good, delay, stuck, vdrop, vinc, alerts, 1'b1,
                  ($urandom % 5) == 0, 1'b1, 1'b0, tuple);
       phase_overload[key_of(port, n)] = overload_drop;

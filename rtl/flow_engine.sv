@@ -169,7 +169,7 @@ module flow_engine
   // write decided by a probe or taken from a write-back
   logic              write_valid;
   logic [18:0]       write_addr;
-  logic [3:0][71:0]  write_data;
+  logic [287:0]      write_data;
   logic [1:0]        patch_slot;
   logic              patch_any;
   logic              patch_way;
@@ -468,29 +468,38 @@ module flow_engine
     else if (act_stage) action = ACT_STAGE;
   end
 
-  // record fields from the valid bit up, in lanes for words 1 to 3 addressed by slot and
-  // way. The key below them is the probe's own key whenever the record is used.
-  logic [71:R_VALID-72] lane_one   [4];
-  logic [71:0]          lane_two   [4];
-  logic [71:0]          lane_three [4];
+  // record fields in block ram lanes for words 1 to 3, addressed by slot and way. The key
+  // is the probe's own key whenever the record is used, the valid bit is then always set,
+  // and the age comes from the age registers, so lane one keeps blocked and the fields
+  // from tail_len up and fits one block ram.
+  localparam int LANE_ONE = 72 - (R_TAIL_LEN - 72) + 1;
 
-  // record of the decision, a cycle after it
-  logic [287:0] result_record;
-  logic [287:0] result_write;
+  // the lanes are read at the decision edge with the address that the result registers
+  // take there; no lane write reaches the head slot in a decision cycle
+  (* ram_style = "block", no_rw_check *) logic [LANE_ONE-1:0] lane_one   [4];
+  (* ram_style = "block", no_rw_check *) logic [71:0]         lane_two   [4];
+  (* ram_style = "block", no_rw_check *) logic [71:0]         lane_three [4];
+  logic [LANE_ONE-1:0] lane_one_q;
+  logic [71:0]         lane_two_q;
+  logic [71:0]         lane_three_q;
+
+  // record of the decision, a cycle after it, and the fields of its write below tail_len
+  logic [287:0]            result_record;
+  logic [R_TAIL_LEN-1:0]   result_write;
+  logic                    result_install;
+
+  assign result_install = result_status == FS_NEW;
 
   always_comb begin
-    result_record = {lane_three[{result_slot, result_way}], lane_two[{result_slot, result_way}],
-                     lane_one[{result_slot, result_way}],
-                     key_of(slot_port[result_slot], slot_tuple[result_slot])};
-    result_write = result_record;
+    result_record = {lane_three_q, lane_two_q, lane_one_q[LANE_ONE-1:1], 6'd0,
+                     lane_one_q[0], 1'b1, key_of(slot_port[result_slot], slot_tuple[result_slot])};
+    result_record[R_AGE +: 6] = way_age[result_slot][result_way];
+    result_write = result_record[R_TAIL_LEN-1:0];
     if (slot_block[result_slot]) begin
       result_write[R_BLOCKED] = 1'b1;
     end else begin
-      if (result_status == FS_NEW) begin
-        result_write = '0;
-        result_write[105:0] = result_record[105:0];
-        result_write[R_VALID] = 1'b1;
-      end
+      if (result_install)
+        result_write[R_BLOCKED] = 1'b0;
       result_write[R_AGE +: 6] = epoch - 6'd1;
     end
   end
@@ -619,11 +628,14 @@ module flow_engine
 
   always_ff @(posedge core_clk) begin
     if (lane_write[1])
-      lane_one[lane_address[1]] <= lane_data[1][71:R_VALID-72];
+      lane_one[lane_address[1]] <= {lane_data[1][71:R_TAIL_LEN-72], lane_data[1][R_BLOCKED-72]};
     if (lane_write[2])
       lane_two[lane_address[2]] <= lane_data[2];
     if (lane_write[3])
       lane_three[lane_address[3]] <= lane_data[3];
+    lane_one_q   <= lane_one[{head, decide_way}];
+    lane_two_q   <= lane_two[{head, decide_way}];
+    lane_three_q <= lane_three[{head, decide_way}];
   end
 
   // the picked probe, one-hot
@@ -643,8 +655,9 @@ module flow_engine
   always_ff @(posedge core_clk) begin
     late_slot <= patch_slot[1];
     late_way  <= patch_way;
+    // the command data is the release record in every cycle that can start a patch
     if (!patch_any)
-      patch_data <= release_record[287:R_VALID];
+      patch_data <= {sc_cmd_wdata[3:2], sc_cmd_wdata[1][71:R_VALID-72]};
 
     patch_way   <= own_way[release_port];
     reply_port  <= clear_port;
@@ -681,9 +694,16 @@ module flow_engine
     // write_valid is set by the decision or the write-back that goes with it
     if (result_valid) begin
       write_addr <= {slot_bucket[result_slot], result_way, 2'b00};
-      write_data <= result_write;
+      write_data[R_TAIL_LEN-1:0] <= result_write;
     end else if (!write_valid)
-      write_data <= '0;
+      write_data[R_TAIL_LEN-1:0] <= '0;
+
+    // an install clears the fields above the age through the register reset, so the
+    // record lanes load the pending write without a gate
+    if (result_valid && result_install || !result_valid && !write_valid)
+      write_data[287:R_TAIL_LEN] <= '0;
+    else if (result_valid)
+      write_data[287:R_TAIL_LEN] <= result_record[287:R_TAIL_LEN];
 
     event_kind  <= {act_clear_end, act_clear_begin};
     event_port  <= blk_port;

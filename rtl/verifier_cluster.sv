@@ -54,7 +54,7 @@ module verifier_cluster
 
   typedef enum logic [4:0] {
     P_LOAD, P_DECODE, P_CVAL, P_CLIMIT, P_WIN1, P_WIN2, P_PREP, P_DECIDE, P_NEXT, P_CPREP,
-    P_CDECIDE, P_POP, P_RELOAD, P_RELOAD2, P_BCHECK, P_BFIRST, P_BYTE, P_SHIFT, P_ROUND, P_JUMP, P_SETTLE,
+    P_CDECIDE, P_POP, P_BCHECK, P_BFIRST, P_BYTE, P_SHIFT, P_ROUND, P_JUMP, P_SETTLE,
     P_BFINISH, P_RESUME
   } phase_e;
 
@@ -206,7 +206,8 @@ module verifier_cluster
   logic [5:0]   last_ram [T];
   logic [17:0]  tag_ram [T];
   logic [143:0] line_ram [2 * T];
-  entry_t       stack_ram [T * STACK_LEVELS];
+  logic [26:0]  head_ram [2 * T];
+  (* ram_style = "block" *) entry_t stack_ram [T * STACK_LEVELS];
   request_t     request_ram [T];
 
   // thread table
@@ -227,7 +228,6 @@ module verifier_cluster
   logic               run;
   logic [2:0]         cur;
   phase_e             phase;
-  phase_e             reload_to;
   record_t            w;
   frame_t             fr;
   logic [5:0]         final_pc;
@@ -235,10 +235,8 @@ module verifier_cluster
   logic [1:0]         have;
   logic               resumed;
   logic [6:0]         length_plus;
-  logic [1:0][127:0]  slot_line;
-  logic               view_odd;
+  logic               view_bit;
   logic               confirming;
-  logic               window_nocase;
   logic [35:0]        word;
   logic [31:0]        ins, val;
   logic [3:0]         opcode;
@@ -265,7 +263,7 @@ module verifier_cluster
 
   // byte options
   logic [31:0]        acc, operand;
-  logic [4:0]         byte_at;
+  logic [4:0]         byte_at, byte_next;
   logic [3:0]         digits;
   logic [4:0]         shift;
   logic signed [18:0] jump_base, jump_target;
@@ -432,11 +430,9 @@ module verifier_cluster
                (protocol == 2'd1 && !tcp[copy_thread]) || (protocol == 2'd2 && tcp[copy_thread]);
   end
 
-  // The window is held folded for a nocase content, so that the compare
-  // needs no fold of its own. Byte options read it unfolded.
   // A line is stored with a flag per upper-case byte in bits 143:128, set
-  // as it arrives, so that the fold on the way out of the line RAM is one
-  // gate per byte.
+  // as it arrives, so that the fold of a nocase content on the way out of
+  // the line RAM is one gate per byte. Byte options read it unfolded.
   function automatic logic [15:0] upper_line(input logic [127:0] line);
     logic [15:0] flags;
     for (int k = 0; k < 16; k++)
@@ -449,6 +445,14 @@ module verifier_cluster
     folded = line[127:0];
     for (int k = 0; k < 16; k++)
       folded[8*k+5] = line[8*k+5] | (on && line[128+k]);
+    return folded;
+  endfunction
+
+  function automatic logic [23:0] fold_head(input logic [26:0] head, input logic on);
+    logic [23:0] folded;
+    folded = head[23:0];
+    for (int k = 0; k < 3; k++)
+      folded[8*k+5] = head[8*k+5] | (on && head[24+k]);
     return folded;
   endfunction
 
@@ -476,10 +480,22 @@ module verifier_cluster
     before_mask = ~(16'hffff << w.align);
   end
 
+  // The compare reads the running thread's lines straight from the line
+  // RAM: the whole view line on the main port and the first three bytes of
+  // the other line from the head copy. A running thread never has a line
+  // landing, so its entries hold still while it runs.
+  logic [3:0]   line_addr;
+  logic [143:0] line_read;
+  logic [26:0]  head_read;
+
+  assign line_addr = {cur, view_bit};
+  assign line_read = line_ram[line_addr];
+  assign head_read = head_ram[{cur, ~line_addr[0]}];
+
   always_ff @(posedge verify_clk) begin
     logic [151:0] window;
     logic [3:0]   equal;
-    window = view_odd ? {slot_line[0][23:0], slot_line[1]} : {slot_line[1][23:0], slot_line[0]};
+    window = {fold_head(head_read, w.nocase), fold_line(line_read, w.nocase)};
     for (int i = 0; i < 16; i++) begin
       for (int j = 0; j < 4; j++)
         equal[j] = !care[j] || window[8*(i+j) +: 8] == pattern[8*j +: 8];
@@ -497,7 +513,7 @@ module verifier_cluster
   logic        digit_ok;
 
   always_ff @(posedge verify_clk)
-    current_byte <= slot_line[byte_at[4]][{byte_at[3:0], 3'b000} +: 8];
+    current_byte <= 8'(line_read[127:0] >> {byte_at[3:0], 3'b000});
 
   always_comb begin
     logic decimal_digit;
@@ -532,7 +548,6 @@ module verifier_cluster
   logic               need, ask, push;
   request_t           request;
   logic [1:0][8:0]    n_tag;
-  logic [1:0]         pend_set;
   entry_t             top;
   logic [5:0]         pattern_base;
   logic signed [12:0] low, payload;
@@ -550,9 +565,17 @@ module verifier_cluster
   always_ff @(posedge verify_clk)
     var_short <= saturate(var_value);
   logic [5:0] pattern_next;
-  logic [1:0] depth_less;
 
-  assign top          = stack_ram[{cur, depth_less}];
+  // The stack is a block RAM read every cycle at the entry below the depth
+  // and registered once more, so an entry reaches P_POP two cycles after its
+  // address. Depth and thread hold for at least two cycles before any pop,
+  // because a pop follows a push, a pop or a switch by three cycles or more.
+  entry_t stack_read;
+
+  always_ff @(posedge verify_clk) begin
+    stack_read <= stack_ram[{cur, 2'(w.depth - 3'd1)}];
+    top        <= stack_read;
+  end
   assign pattern_base = 6'(w.pc + (w.extended ? 6'd2 : 6'd1));
 
   // Addresses that chain two sums are registered. Every phase that uses
@@ -567,7 +590,6 @@ module verifier_cluster
     running_content <= 6'(pattern_base + 6'(w.length[5:2]) + 6'd1);
     switch_pattern  <= base;
     switch_content  <= 6'(base + 6'(switch_record.length[5:2]) + 6'd1);
-    depth_less      <= 2'(w.depth - 3'd1);
   end
 
   assign pattern_next = entered ? switch_pattern : running_pattern;
@@ -611,8 +633,8 @@ module verifier_cluster
   // The lines that the next decision reads are checked a cycle ahead, in
   // the phase that prepares it.
   logic [8:0] check_line, asked_line;
-  logic       check_cross, check_fold, asked_cross;
-  logic       lines_held, window_held;
+  logic       check_cross, asked_cross;
+  logic       lines_held;
 
   always_comb begin
     logic [1:0] rest_low;
@@ -621,19 +643,16 @@ module verifier_cluster
       P_CPREP: begin
         check_line  = w.spot[12:4];
         check_cross = 5'(w.spot[3:0]) + 5'(rest_low) >= 5'd16;
-        check_fold  = w.nocase;
       end
       P_WIN1: begin
         check_line  = start_pos[12:4];
         check_cross = 5'(start_pos[3:0]) + 5'(ins[27:24]) - 5'd1 >= 5'd16;
-        check_fold  = 1'b0;
       end
       default: begin
         check_line  = w.mark[12:4];
         check_cross = w.length != 0 &&
                       5'(w.last_start[12:4] == w.mark[12:4] ? w.last_start[3:0] : 4'hf) +
                       (w.length > 6'd3 ? 5'd3 : 5'(w.length)) >= 5'd16;
-        check_fold  = w.nocase;
       end
     endcase
   end
@@ -655,14 +674,13 @@ module verifier_cluster
       asked_line  <= check_line;
       asked_cross <= check_cross;
       lines_held  <= holds(check_line, 1'b0) && (!check_cross || holds(check_line, 1'b1));
-      window_held <= phase == P_WIN1 || window_nocase == check_fold;
     end
     if (phase == P_PREP)
       next_held <= holds(next_line, 1'b0) && (!next_cross || holds(next_line, 1'b1));
     scan_ready <= run && phase == P_PREP && holds(check_line, 1'b0) && (!check_cross || holds(check_line, 1'b1)) &&
-                  window_nocase == check_fold && !(holds(next_line, 1'b0) && (!next_cross || holds(next_line, 1'b1))) &&
+                  !(holds(next_line, 1'b0) && (!next_cross || holds(next_line, 1'b1))) &&
                   w.last_start[12:4] != w.mark[12:4] && !(w.mark > w.last_start);
-    if (phase == P_DECIDE && !search_empty && lines_held && window_held && !over_budget && !found && !last_here) begin
+    if (phase == P_DECIDE && !search_empty && lines_held && !over_budget && !found && !last_here) begin
       asked_line  <= next_line;
       asked_cross <= next_cross;
     end
@@ -688,7 +706,7 @@ module verifier_cluster
 
   always_comb begin
     logic [5:0] next_pc;
-    logic       advance, settle, matched;
+    logic       advance, matched;
 
     n = w;
     n_phase = phase;
@@ -701,7 +719,6 @@ module verifier_cluster
     var_select = ins[6];
     need = 1'b0;
     advance = 1'b0;
-    settle = 1'b0;
     matched = 1'b0;
     next_pc = 6'(w.pc + 6'd2);
 
@@ -789,8 +806,8 @@ module verifier_cluster
       P_DECIDE:
         if (search_empty) begin
           fail = 1'b1;
-        end else if (!lines_held || !window_held) begin
-          settle = 1'b1;
+        end else if (!lines_held) begin
+          need = 1'b1;
         end else if (over_budget) begin
           n.steps = steps_after;
           finish = 1'b1;
@@ -831,8 +848,8 @@ module verifier_cluster
       end
 
       P_CDECIDE:
-        if (!lines_held || !window_held) begin
-          settle = 1'b1;
+        if (!lines_held) begin
+          need = 1'b1;
         end else if (!full[spot_offset]) begin
           n_phase = P_NEXT;
         end else if (last_group) begin
@@ -855,13 +872,6 @@ module verifier_cluster
         n_phase = P_LOAD;
       end
 
-      // the window is loaded again with the fold of the content
-      P_RELOAD:
-        n_phase = P_RELOAD2;
-
-      P_RELOAD2:
-        n_phase = reload_to;
-
       // byte options: bounds and lines, the step is charged once the lines are here
       P_BCHECK: begin
         n.resume = R_INSTR;
@@ -873,8 +883,8 @@ module verifier_cluster
         end else if (below_low || above_end) begin
           n.steps = add_steps(w.steps, steps_up, 4'd1);
           fail = 1'b1;
-        end else if (!lines_held || !window_held) begin
-          settle = 1'b1;
+        end else if (!lines_held) begin
+          need = 1'b1;
         end else begin
           n.steps = add_steps(w.steps, steps_up, 4'd1);
           n_phase = P_BFIRST;
@@ -928,14 +938,6 @@ module verifier_cluster
 
       default: ;
     endcase
-
-    // the deciding phases go on only when the window holds their lines
-    if (settle) begin
-      if (!lines_held)
-        need = 1'b1;
-      else
-        n_phase = P_RELOAD;
-    end
 
     // A content that matches is pushed. The preparing phase fetched the
     // next instruction, so it is decoded next.
@@ -1029,72 +1031,29 @@ module verifier_cluster
     request.two = miss_low && miss_high && asked_cross;
     n_tag = ask_tag;
     n_tag[first_line[0]] = first_line;
-    pend_set = '0;
-    pend_set[first_line[0]] = 1'b1;
     if (request.two) begin
       n_tag[~first_line[0]] = 9'(first_line + 9'd1);
-      pend_set[~first_line[0]] = 1'b1;
     end
     push = asking && !killed[ask_thread];
   end
 
-  // Thread switch: the record and even line come in this cycle, the odd
-  // line and the frame context in the next. A search is resumed without
-  // the load phase when the odd line of the thread is already staged.
+  // Thread switch: the record comes in this cycle and the frame context in
+  // the next. A search resumes in its preparing phase at once, because the
+  // compare reads the line RAM.
   frame_t       switch_frame;
-  logic [143:0] line_read;
   logic [2:0]   frame_thread;
-  logic         switch_fold, fold_now, load_even, load_odd;
-  logic         switched, staging, stage_ok, take_fast;
-  logic         use_even, use_odd, fast_ready;
-  logic [2:0]   stage_thread;
-  logic [127:0] stage_line;
+  logic         take_fast;
 
   assign switch_record = record_ram[next_thread];
   assign frame_thread  = entered ? cur : seen_thread;
   assign switch_frame  = frame_ram[frame_thread];
-  assign switch_fold   = !fresh[next_thread] && switch_record.resume != R_INSTR && switch_record.nocase;
+  assign take_fast     = take && !fresh[next_thread] && switch_record.resume == R_SEARCH;
 
-  // A new instruction loads its window while its sums settle. In the
-  // cycles that may take a thread the line port reads the even line of the
-  // next thread, and in the other free cycles its odd line.
   always_ff @(posedge verify_clk or negedge verify_rst_n)
-    if (!verify_rst_n) begin
-      switched <= 1'b0;
-      entered  <= 1'b0;
-    end else begin
-      switched <= take && !fast_ready;
-      entered  <= take;
-    end
-
-  assign use_even  = run && (phase == P_RELOAD || phase == P_DECODE);
-  assign use_odd   = switched || (run && (phase == P_RELOAD2 || phase == P_WIN1 || phase == P_WIN2 ||
-                                          phase == P_CVAL || phase == P_RESUME));
-  assign load_even = take || use_even;
-  assign load_odd  = use_odd;
-  assign staging   = run && !use_even && !use_odd && !scan_ready;
-  assign fast_ready = stage_ok && stage_thread == next_thread && !fresh[next_thread] &&
-                      switch_record.resume == R_SEARCH;
-  assign take_fast  = take && fast_ready;
-
-  // one read address, so that the line RAM keeps a single read port
-  logic [3:0] line_addr;
-
-  always_comb begin
-    if (use_even || use_odd)
-      line_addr = {cur, use_odd};
+    if (!verify_rst_n)
+      entered <= 1'b0;
     else
-      line_addr = {next_thread, staging};
-    line_read = line_ram[line_addr];
-    if (use_odd)
-      fold_now = window_nocase;
-    else if (!use_even)
-      fold_now = switch_fold;
-    else if (phase == P_DECODE)
-      fold_now = (opcode == OP_CONT || opcode == OP_CONTV) && ins[30];
-    else
-      fold_now = w.nocase;
-  end
+      entered <= take;
 
   always_comb begin
     if (take) begin
@@ -1107,37 +1066,10 @@ module verifier_cluster
     end
   end
 
-  always_ff @(posedge verify_clk) begin
-    logic [127:0] folded;
-    folded = fold_line(line_read, fold_now);
-    if (load_even) begin
-      slot_line[0]  <= folded;
-      window_nocase <= fold_now;
-    end
-    if (load_odd)
-      slot_line[1] <= folded;
-    else if (take_fast)
-      slot_line[1] <= stage_line;
-    if (staging) begin
-      stage_line   <= folded;
-      stage_thread <= next_thread;
-    end
-  end
-
   // the frame context comes a cycle after the switch
   always_ff @(posedge verify_clk)
     if (entered)
       fr <= switch_frame;
-
-  // a staged line stays good until its slot is written or its thread runs
-  always_ff @(posedge verify_clk or negedge verify_rst_n)
-    if (!verify_rst_n)
-      stage_ok <= 1'b0;
-    else if (staging)
-      stage_ok <= !(landing && ret_thread[RD_LATENCY-1] == next_thread && ret_slot[RD_LATENCY-1]);
-    else if ((landing && ret_thread[RD_LATENCY-1] == stage_thread && ret_slot[RD_LATENCY-1]) ||
-             (run && cur == stage_thread))
-      stage_ok <= 1'b0;
 
   // The record is written a cycle after the phase that forms it. A thread
   // that stopped is picked again two cycles later at the earliest, so the
@@ -1175,7 +1107,6 @@ module verifier_cluster
       cur       <= '0;
       pick_last <= '0;
       phase     <= P_LOAD;
-      reload_to <= P_PREP;
       confirming <= 1'b0;
     end else begin
       confirming <= !take && n_phase == P_CPREP;
@@ -1187,13 +1118,6 @@ module verifier_cluster
       end else begin
         run   <= n_run;
         phase <= n_phase;
-        if (n_phase == P_RELOAD)
-          case (phase)
-            P_DECIDE:  reload_to <= P_PREP;
-            P_CDECIDE: reload_to <= P_CPREP;
-            P_BCHECK:  reload_to <= P_WIN1;
-            default:   reload_to <= phase;
-          endcase
       end
     end
   end
@@ -1233,8 +1157,9 @@ module verifier_cluster
     end
     if (phase == P_DECODE)
       val <= word[31:0];
-    if ((phase == P_LOAD && w.resume == R_CONFIRM) || (phase == P_PREP && !decided) ||
-        (phase == P_CDECIDE && n_phase == P_CPREP))
+    // A confirm that goes on needs the next group here. Any other way out
+    // of the confirm loads the group again before it is used.
+    if ((phase == P_LOAD && w.resume == R_CONFIRM) || (phase == P_PREP && !decided) || phase == P_CDECIDE)
       patg <= fold_word(word, w.nocase);
     decided <= !take && phase == P_DECIDE;
   end
@@ -1287,8 +1212,24 @@ module verifier_cluster
     test_false   <= compare(ins[23:21], acc, operand) == ins[20];
   end
 
-  // the line at the view is the low line of the compare
-  assign view_odd = confirming ? w.spot[4] : w.mark[4];
+  // The parity of the line that the compare views is registered, so the
+  // line RAM read starts from a flop. It is right in every preparing phase
+  // and while bytes are read, and is worked out from the current phase
+  // without the next one: a confirm views the line at spot, a search the
+  // line at mark, a byte option the line of its next byte.
+  always_ff @(posedge verify_clk)
+    if (take)
+      view_bit <= switch_record.mark[4];
+    else
+      case (phase)
+        P_LOAD:                    view_bit <= w.resume == R_CONFIRM ? w.spot[4] : w.mark[4];
+        P_WIN2:                    view_bit <= first[4];
+        P_DECIDE:                  view_bit <= w.mark[4] ^ (!found || cand[11:0] == 0);
+        P_NEXT:                    view_bit <= w.mark[4] ^ (&w.mark[3:0]);
+        P_CDECIDE:                 view_bit <= w.spot[4] ^ (&w.spot[3:2]);
+        P_BCHECK, P_BFIRST, P_BYTE: view_bit <= byte_next[4];
+        default:                   view_bit <= w.mark[4];
+      endcase
 
   // The step count after a search cycle is prepared for its three cases:
   // no candidate, a candidate ahead of the next block start, and one after
@@ -1347,16 +1288,21 @@ module verifier_cluster
   end
 
   // byte option accumulator
+  always_comb
+    case (phase)
+      P_BCHECK:        byte_next = ins[30] ? 5'(start_pos[4:0]) + 5'(ins[27:24]) - 5'd1 : 5'(start_pos[4:0]);
+      P_BFIRST, P_BYTE: byte_next = ins[30] ? byte_at - 5'd1 : byte_at + 5'd1;
+      default:         byte_next = byte_at;
+    endcase
+
   always_ff @(posedge verify_clk) begin
+    byte_at <= byte_next;
     case (phase)
       P_BCHECK: begin
         acc     <= '0;
         digits  <= '0;
         shift   <= ins[20:16];
-        byte_at <= ins[30] ? 5'(start_pos[4:0]) + 5'(ins[27:24]) - 5'd1 : 5'(start_pos[4:0]);
       end
-      P_BFIRST:
-        byte_at <= ins[30] ? byte_at - 5'd1 : byte_at + 5'd1;
 
       P_BYTE: begin
         case (ins[29:28])
@@ -1366,7 +1312,6 @@ module verifier_cluster
           default: acc <= {acc[28:0], digit_value[2:0]};
         endcase
         digits  <= digits + 4'd1;
-        byte_at <= ins[30] ? byte_at - 5'd1 : byte_at + 5'd1;
       end
 
       P_SHIFT:
@@ -1401,6 +1346,17 @@ module verifier_cluster
   assign pop      = request_count != 0 && (!req_valid || (rd_gnt && !req_two));
   assign discard  = pop && killed[head.thread];
   assign drop     = req_valid && !rd_gnt && killed[req_thread];
+
+  // A request of a killed thread is dropped while it waits for its grant or
+  // discarded as it leaves the queue. The two never meet, because a pop
+  // needs the waiting request granted or gone.
+  logic       abandon, abandon_slot, abandon_two;
+  logic [2:0] abandon_thread;
+
+  assign abandon        = drop || discard;
+  assign abandon_thread = drop ? req_thread : head.thread;
+  assign abandon_slot   = drop ? req_slot : head.slot;
+  assign abandon_two    = drop ? req_two : head.two;
   assign rd_req   = req_valid;
 
   always_ff @(posedge verify_clk)
@@ -1502,8 +1458,10 @@ module verifier_cluster
   always_ff @(posedge verify_clk) begin
     ret_thread <= {ret_thread[RD_LATENCY-2:0], req_thread};
     ret_slot   <= {ret_slot[RD_LATENCY-2:0], req_slot};
-    if (landing)
+    if (landing) begin
       line_ram[{ret_thread[RD_LATENCY-1], ret_slot[RD_LATENCY-1]}] <= {upper_line(rd_data), rd_data};
+      head_ram[{ret_thread[RD_LATENCY-1], ret_slot[RD_LATENCY-1]}] <= {upper_line(rd_data)[2:0], rd_data[23:0]};
+    end
   end
 
   // results
@@ -1548,30 +1506,22 @@ module verifier_cluster
       end
 
       // line slots
-      if (push) begin
-        slot_ok[ask_thread]   <= slot_ok[ask_thread] & ~pend_set;
-        slot_pend[ask_thread] <= slot_pend[ask_thread] | pend_set;
-      end else if (prefetch_valid) begin
-        slot_ok[prefetch.thread][prefetch.slot]   <= 1'b0;
-        slot_pend[prefetch.thread][prefetch.slot] <= 1'b1;
-        if (prefetch.two) begin
-          slot_ok[prefetch.thread][~prefetch.slot]   <= 1'b0;
-          slot_pend[prefetch.thread][~prefetch.slot] <= 1'b1;
+      if (enter) begin
+        slot_ok[entering.thread][entering.slot]   <= 1'b0;
+        slot_pend[entering.thread][entering.slot] <= 1'b1;
+        if (entering.two) begin
+          slot_ok[entering.thread][~entering.slot]   <= 1'b0;
+          slot_pend[entering.thread][~entering.slot] <= 1'b1;
         end
       end
       if (landing) begin
         slot_ok[ret_thread[RD_LATENCY-1]][ret_slot[RD_LATENCY-1]]   <= 1'b1;
         slot_pend[ret_thread[RD_LATENCY-1]][ret_slot[RD_LATENCY-1]] <= 1'b0;
       end
-      if (drop) begin
-        slot_pend[req_thread][req_slot] <= 1'b0;
-        if (req_two)
-          slot_pend[req_thread][~req_slot] <= 1'b0;
-      end
-      if (discard) begin
-        slot_pend[head.thread][head.slot] <= 1'b0;
-        if (head.two)
-          slot_pend[head.thread][~head.slot] <= 1'b0;
+      if (abandon) begin
+        slot_pend[abandon_thread][abandon_slot] <= 1'b0;
+        if (abandon_two)
+          slot_pend[abandon_thread][~abandon_slot] <= 1'b0;
       end
 
       // cancel, then report once the reads are back

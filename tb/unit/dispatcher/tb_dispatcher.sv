@@ -586,6 +586,7 @@ module tb_dispatcher;
   int    snap_counters [7];
   int    snap_tally [7];
   string intake_spread;
+  int    held [$];
   string finish_pattern;
 
   function automatic int new_frame(int port, int expect_guard);
@@ -596,6 +597,7 @@ module tb_dispatcher;
     f.pfx_line     = (next_frame[port] * 7) % 2048;
     f.payload_len  = 1460;
     f.guard_expect = expect_guard;
+    f.desc_at      = -1;
     frames[key] = f;
     next_frame[port]++;
     return key;
@@ -730,6 +732,14 @@ module tb_dispatcher;
     snapshot();
     open_threads = 0;
     repeat (4) @(posedge clk);
+    c = new_frame(2, 1);
+    add_hit(c, FPID_LONG);
+    add_hit(c, FPID_ONE);
+    send_frame(c);
+    repeat (100) @(posedge clk);
+    send_guard(2, frame_of(c));
+    wait_verdict(c, "ack");
+
     a = new_frame(0, 1);
     for (int f = 0; frames[a].fpids.size() < HIT_CAP; f++)
       if (f != 7) add_hit(a, f);
@@ -742,8 +752,19 @@ module tb_dispatcher;
       send_frame(b);
     join_none
     repeat (300) @(posedge clk);
-    $display("queued: hits taken at the cancel %0d of %0d and %0d of %0d", frames[a].hits_sent,
-             frames[a].fpids.size(), frames[b].hits_sent, frames[b].fpids.size());
+    d = new_frame(3, 1);
+    add_hit(d, FPID_LONG);
+    add_hit(d, 5);
+    add_hit(d, 9);
+    fork
+      send_frame(d);
+    join_none
+    repeat (100) @(posedge clk);
+    $display("queued: hits taken at the cancels %0d of %0d, %0d of %0d and %0d of %0d", frames[a].hits_sent,
+             frames[a].fpids.size(), frames[b].hits_sent, frames[b].fpids.size(), frames[d].hits_sent,
+             frames[d].fpids.size());
+    send_guard(3, frame_of(d));
+    wait_verdict(d, "ack");
     send_guard(1, frame_of(b));
     wait_verdict(b, "ack");
     send_guard(0, frame_of(a));
@@ -796,6 +817,33 @@ module tb_dispatcher;
     expect_stopped(a, 2);
     open_threads = -1;
     repeat (300) @(posedge clk);
+    check_case_counters();
+
+    // cancel of a frame whose descriptor is offered and not yet taken
+    case_name = "intake full";
+    snapshot();
+    open_threads = 0;
+    repeat (4) @(posedge clk);
+    d = -1;
+    for (int i = 0; i < 64 && d < 0; i++) begin
+      a = new_frame(i % 4, 0);
+      add_hit(a, 0);
+      held.push_back(a);
+      fork
+        send_frame(a);
+      join_none
+      repeat (50) @(posedge clk);
+      if (frames[a].desc_at < 0) d = a;
+    end
+    if (d < 0) fail("ack", "intake full: every descriptor was taken with no thread free");
+    else begin
+      $display("intake full: descriptor %0d waits", held.size());
+      frames[d].guard_expect = 1;
+      send_guard(frames[d].port, frame_of(d));
+      repeat (50) @(posedge clk);
+      open_threads = -1;
+      foreach (held[i]) wait_verdict(held[i], held[i] == d ? "ack" : "close");
+    end
     check_case_counters();
 
     // cancel of a frame whose verdict is out, with a later frame running

@@ -81,6 +81,15 @@ module parser
     return n > 6'd16 ? 5'd16 : n[4:0];
   endfunction
 
+  // a compare against a constant as plain logic, which synthesis would otherwise
+  // build as a carry chain
+  function automatic logic at_most(input logic [11:0] value, input logic [11:0] limit);
+    logic below = 1'b1;
+    for (int i = 0; i < 12; i++)
+      below = limit[i] ? !value[i] || below : !value[i] && below;
+    return below;
+  endfunction
+
   // ingest
 
   logic        take;
@@ -217,7 +226,7 @@ module parser
   // full is registered, with room for the three entries between the read decision and the fill count
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) hold_full <= 1'b0;
-    else             hold_full <= hold_level >= 12'd2043;
+    else             hold_full <= !at_most(hold_level, 12'd2042);
 
   // the entry is written a cycle after its decode, so the ram inputs come from registers
   always_ff @(posedge core_clk) begin
@@ -465,6 +474,8 @@ module parser
   logic         merge_keep;
   logic         merge_shift;
   logic         merge_arrive;
+  logic         merge_less;
+  logic         merge_more;
   logic [4:0]   merge_left;
   logic [4:0]   pay_kept_next;
   logic [127:0] merge_tail;
@@ -641,8 +652,7 @@ module parser
         else                            merge_rd <= 4'd0;
       end else if (rsp_got) begin
         if (merge_shift || (merge_arrive && merge_left[4]))    merge_rd <= merge_rd + 1'b1;
-        if (merge_shift && !merge_arrive)                      merge_left <= merge_left - 1'b1;
-        else if (merge_arrive && !merge_shift && !merge_left[4]) merge_left <= merge_left + 1'b1;
+        merge_left <= merge_left + {{4{merge_less}}, merge_less || merge_more};
       end
 
       // status of a flow frame
@@ -669,6 +679,8 @@ module parser
 
   assign pay_kept_next = pay_write && !pay_kept[4] ? pay_kept + 1'b1 : pay_kept;
   assign merge_arrive  = pay_write && !wb_full;
+  assign merge_less    = merge_shift && !merge_arrive;
+  assign merge_more    = merge_arrive && !merge_shift && !merge_left[4];
   assign merge_keep    = rsp_status == FS_HIT && !out_syn && rsp_d_zero;
   assign merge_shift   = rsp_got && !merge_fresh && !emitting && merge_left != '0;
 
@@ -710,7 +722,9 @@ module parser
 
   // hold buffer read into a four-byte queue, so the ram enable never waits on pop;
   // the ram output goes straight into a register because its clock-to-output is 4.3 ns
-  logic [3:0][8:0] head_q;
+  logic [8:0]   head_ram [4];
+  logic [1:0]   head_put;
+  logic [1:0]   head_take;
   logic [2:0]   head_count;
   logic         head_valid;
   logic         head_any;
@@ -722,7 +736,6 @@ module parser
   logic         staged;
   logic [8:0]   fetch_byte;
   logic [8:0]   staged_byte;
-  logic [1:0]   head_slot;
   logic [11:0] hold_fill;
   logic        hold_avail;
   logic        hold_single;
@@ -730,12 +743,13 @@ module parser
 
   assign fetch      = hold_avail && !(hold_single && hold_put) && head_count + 3'(fetched) + 3'(staged) < 3'd4;
   assign head_valid = head_any;
-  assign head_byte  = head_q[0][7:0];
-  assign head_mark  = head_q[0][8];
-  assign head_slot  = 2'(head_count - 3'(pop));
+  assign {head_mark, head_byte} = head_ram[head_take];
 
   always_ff @(posedge core_clk)
     if (fetch) fetch_byte <= hold_mem[hold_fetch];
+
+  always_ff @(posedge core_clk)
+    if (staged) head_ram[head_put] <= staged_byte;
 
   // the fill level is kept as a counter with registered flags, so the ram enable sees flops only
   assign hold_write = hold_put;
@@ -768,7 +782,8 @@ module parser
       fetched     <= 1'b0;
       staged      <= 1'b0;
       staged_byte <= '0;
-      head_q      <= '0;
+      head_put    <= '0;
+      head_take   <= '0;
       head_count  <= '0;
       head_any    <= 1'b0;
     end else begin
@@ -776,8 +791,8 @@ module parser
       fetched     <= fetch;
       staged      <= fetched;
       staged_byte <= fetch_byte;
-      if (pop) head_q <= {9'd0, head_q[3:1]};
-      if (staged) head_q[head_slot] <= staged_byte;
+      if (staged) head_put <= head_put + 1'b1;
+      if (pop)    head_take <= head_take + 1'b1;
       head_count <= head_count + 3'(staged) - 3'(pop);
       head_any   <= head_count + 3'(staged) - 3'(pop) != '0;
     end
@@ -1068,7 +1083,7 @@ module parser
 
       // a frame starts only with room for the longest one, and no other frame is open then
       if (rel_valid) lines_released <= lines_released + 12'(rel_lines);
-      free_ok <= lines_written - lines_released <= 12'(REGION_LINES) - FREE_RESERVE;
+      free_ok <= at_most(lines_written - lines_released, 12'(REGION_LINES) - FREE_RESERVE);
     end
 
   // the key is taken again from the header bytes as they are written, a cycle late for timing;

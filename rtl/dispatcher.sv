@@ -125,7 +125,24 @@ module dispatcher
   logic [SLOTS-1:0]            slot_incomplete;
   logic [SLOTS-1:0]            slot_overflow;
   logic [SLOTS-1:0][8:0]       slot_pending;
-  frame_ctx_t                  ctx_mem [SLOTS];
+
+  // slot contexts, the wide fields in four block RAMs
+  typedef struct packed {
+    logic [15:0] frame_no;
+    logic [10:0] pfx_line;
+    logic [10:0] payload_len;
+    tuple_t      tuple;
+  } ctx_wide_t;
+
+  typedef struct packed {
+    logic [1:0]  port;
+    logic [4:0]  pfx_len;
+    logic        tcp;
+  } ctx_narrow_t;
+
+  (* ram_style = "block", no_rw_check *)
+  ctx_wide_t                   ctx_wide [SLOTS];
+  ctx_narrow_t                 ctx_narrow [SLOTS];
 
   logic  free_found;
   slot_t free_slot;
@@ -241,9 +258,28 @@ module dispatcher
     fdesc_ready[desc_port] = desc_take;
   end
 
-  always_ff @(posedge verify_clk)
-    if (intake_valid)
-      ctx_mem[intake_slot] <= intake.ctx;
+  // The wide fields reach their block RAMs a cycle later from a register of
+  // their own, so that the intake register can stay beside the port select.
+  // The first start of a slot comes many cycles after its intake.
+  logic      wide_valid;
+  slot_t     wide_slot;
+  ctx_wide_t wide_data;
+
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n) wide_valid <= 1'b0;
+    else               wide_valid <= intake_valid;
+
+  always_ff @(posedge verify_clk) begin
+    wide_slot <= intake_slot;
+    wide_data <= '{frame_no: intake.ctx.frame_no, pfx_line: intake.ctx.pfx_line,
+                   payload_len: intake.ctx.payload_len, tuple: intake.ctx.tuple};
+  end
+
+  always_ff @(posedge verify_clk) begin
+    if (wide_valid)   ctx_wide[wide_slot] <= wide_data;
+    if (intake_valid) ctx_narrow[intake_slot] <= '{port: intake.ctx.port, pfx_len: intake.ctx.pfx_len,
+                                                   tcp: intake.ctx.tcp};
+  end
 
   // cancels of frames not taken yet
   // A sequencer cancels its frames in order, so a cancel of a frame still to
@@ -673,15 +709,23 @@ module dispatcher
   end
 
   // A cluster takes the context only with its start, so one register serves
-  // every cluster.
+  // every cluster and is loaded on every cycle. The block RAM read needs no
+  // bypass, because a slot is written only at intake, before any of its
+  // programs can start, and a read without a start is never used.
   verify_ctx_t go_ctx;
+  ctx_wide_t   go_wide;
+  ctx_narrow_t go_narrow;
+  logic [10:0] go_hit_end;
 
-  always_ff @(posedge verify_clk)
-    if (go_at != '0)
-      go_ctx <= '{port: ctx_mem[go_job.slot].port, frame_no: ctx_mem[go_job.slot].frame_no,
-                  pfx_line: ctx_mem[go_job.slot].pfx_line, pfx_len: ctx_mem[go_job.slot].pfx_len,
-                  payload_len: ctx_mem[go_job.slot].payload_len, hit_end: go_job.hit_end,
-                  tuple: ctx_mem[go_job.slot].tuple, tcp: ctx_mem[go_job.slot].tcp};
+  always_ff @(posedge verify_clk) begin
+    go_wide    <= ctx_wide[go_job.slot];
+    go_narrow  <= ctx_narrow[go_job.slot];
+    go_hit_end <= go_job.hit_end;
+  end
+
+  assign go_ctx = '{port: go_narrow.port, frame_no: go_wide.frame_no, pfx_line: go_wide.pfx_line,
+                    pfx_len: go_narrow.pfx_len, payload_len: go_wide.payload_len, hit_end: go_hit_end,
+                    tuple: go_wide.tuple, tcp: go_narrow.tcp};
 
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
     localparam int LANE = c % LANES;
@@ -853,9 +897,15 @@ module dispatcher
   // A frame whose verdict leaves in this cycle is no longer cancelled, and
   // one whose flag is still on its way takes it into the verdict, so that
   // every counted cancel comes back as a guarded verdict.
+  // A slot taken in the cycle of its read still held the frame before it, so
+  // the frame in the intake register is compared instead.
+  logic [17:0] check_frame;
+
+  assign check_frame = intake_valid && intake_slot == check_slot ? {intake.ctx.port, intake.ctx.frame_no}
+                                                                 : check_id;
   assign scan_match  = check_valid && slot_valid[check_slot] && !slot_guarded[check_slot] &&
                        !(verdict_issue && verdict_slot == check_slot) &&
-                       check_id == {scan_cancel.port, scan_cancel.frame_no};
+                       check_frame == {scan_cancel.port, scan_cancel.frame_no};
 
   always_ff @(posedge verify_clk or negedge verify_rst_n)
     if (!verify_rst_n) begin

@@ -199,7 +199,6 @@ module verifier_cluster
   logic [35:0]  program_ram [T * SLOT_WORDS];
   record_t      record_ram [T];
   frame_t       frame_ram [T];
-  logic [95:0]  tuple_ram [T];
   logic [31:0]  var_ram [2 * T];
   logic [17:0]  result_ram [T];
   logic [24:0]  sid_ram [T];
@@ -338,7 +337,6 @@ module verifier_cluster
   always_ff @(posedge verify_clk) begin
     if (start_valid) begin
       frame_ram[start_thread]  <= '{start_ctx.pfx_line, start_ctx.pfx_len, start_ctx.payload_len, start_ctx.hit_end};
-      tuple_ram[start_thread]  <= start_ctx.tuple[103:8];
       result_ram[start_thread] <= {start_ctx.port, start_ctx.frame_no};
     end
     if (copy_valid && copy_index == 0)
@@ -349,6 +347,12 @@ module verifier_cluster
 
   // Header values are checked as they are copied, the compare a cycle after
   // the word, so the end of the copy is decided a cycle late as well.
+  // Only the tuple of the latest start is kept, and the HDR word takes it
+  // for its own check. The dispatcher frees a copy lane two reads before
+  // the end of a copy, and a program with HDR has at least eight words, so
+  // the next start always comes after the HDR word of the previous one.
+  logic [95:0] start_tuple, header_tuple;
+  logic [2:0]  start_last;
   logic [11:0] header_prefix;
   logic [3:0]  header_negate;
   logic [2:0]  header_thread;
@@ -358,12 +362,14 @@ module verifier_cluster
   always_ff @(posedge verify_clk or negedge verify_rst_n)
     if (!verify_rst_n) begin
       header_open   <= 1'b0;
+      header_tuple  <= '0;
       header_prefix <= '0;
       header_negate <= '0;
       header_thread <= '0;
       header_index  <= '0;
     end else if (copy_valid && copy_word[35:32] == OP_HDR) begin
       header_open   <= 1'b1;
+      header_tuple  <= start_tuple;
       header_prefix <= {copy_word[17:12], copy_word[5:0]};
       header_negate <= copy_word[23:20];
       header_thread <= copy_thread;
@@ -371,6 +377,18 @@ module verifier_cluster
     end else if (start_valid && start_thread == header_thread) begin
       header_open   <= 1'b0;
     end
+
+  always_ff @(posedge verify_clk)
+    if (start_valid) begin
+      start_tuple <= start_ctx.tuple[103:8];
+      start_last  <= start_thread;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge verify_clk)
+    if (copy_valid && copy_word[35:32] == OP_HDR && copy_thread != start_last)
+      $error("verifier_cluster: HDR word of thread %0d after a start of thread %0d", copy_thread, start_last);
+`endif
 
   logic        check_valid, check_range, check_negate;
   logic [2:0]  check_thread;
@@ -392,17 +410,15 @@ module verifier_cluster
     end
 
   always_ff @(posedge verify_clk) begin
-    logic [95:0] tuple;
     logic        skip;
-    tuple = tuple_ram[copy_thread];
     check_thread <= copy_thread;
     check_word   <= copy_word[31:0];
     check_range  <= header_at[1];
     case (header_at[1:0])
-      2'd0: begin check_value <= tuple[95:64]; check_negate <= header_negate[1]; end
-      2'd1: begin check_value <= tuple[63:32]; check_negate <= header_negate[0]; end
-      2'd2: begin check_value <= {16'd0, tuple[31:16]}; check_negate <= header_negate[3]; end
-      default: begin check_value <= {16'd0, tuple[15:0]}; check_negate <= header_negate[2]; end
+      2'd0: begin check_value <= header_tuple[95:64]; check_negate <= header_negate[1]; end
+      2'd1: begin check_value <= header_tuple[63:32]; check_negate <= header_negate[0]; end
+      2'd2: begin check_value <= {16'd0, header_tuple[31:16]}; check_negate <= header_negate[3]; end
+      default: begin check_value <= {16'd0, header_tuple[15:0]}; check_negate <= header_negate[2]; end
     endcase
     check_mask <= prefix_mask(header_at[0] ? header_prefix[5:0] : header_prefix[11:6]);
     skip = header_skip[copy_thread] || (copy_index == 6'd1 && copy_word[35:32] == OP_HDR);
@@ -1234,18 +1250,24 @@ module verifier_cluster
   // The step count after a search cycle is prepared for its three cases:
   // no candidate, a candidate ahead of the next block start, and one after
   // it. The budget is exceeded at the first charge past the steps left.
-  task automatic prepare_charges(input logic fresh_block, input logic block_after);
+  typedef struct packed {
+    logic        over_none, over_early, over_late;
+    logic [12:0] steps_none, steps_early, steps_late;
+  } charges_t;
+
+  function automatic charges_t charges(input logic fresh_block, input logic block_after);
     logic [3:0] left, chunks, none, ahead, late;
     logic [9:0] high_up;
+    charges_t   result;
     left    = w.steps[12] ? 4'd0 : &w.steps[11:3] ? 4'd8 - 4'(w.steps[2:0]) : 4'd8;
     high_up = w.steps[12:3] + 10'd1;
     chunks  = 4'(w.length[5:4]) + 4'd1;
     none    = 4'(fresh_block) + 4'(block_after);
     ahead   = 4'(fresh_block) + chunks;
     late    = none + chunks;
-    over_none  <= none > left;
-    over_early <= ahead > left;
-    over_late  <= late > left;
+    result.over_none  = none > left;
+    result.over_early = ahead > left;
+    result.over_late  = late > left;
     if (4'(fresh_block) > left) begin
       none  = 4'(fresh_block);
       ahead = 4'(fresh_block);
@@ -1253,10 +1275,11 @@ module verifier_cluster
     end else if (none > left) begin
       late = none;
     end
-    steps_none  <= add_steps(w.steps, high_up, none);
-    steps_early <= add_steps(w.steps, high_up, ahead);
-    steps_late  <= add_steps(w.steps, high_up, late);
-  endtask
+    result.steps_none  = add_steps(w.steps, high_up, none);
+    result.steps_early = add_steps(w.steps, high_up, ahead);
+    result.steps_late  = add_steps(w.steps, high_up, late);
+    return result;
+  endfunction
 
   // A charge is at most six steps, so only the low three bits of the count
   // are added and the rest takes the increment on their carry.
@@ -1278,7 +1301,11 @@ module verifier_cluster
     search_empty <= w.mark > w.last_start;
     spot_offset  <= w.spot[3:0];
     end_offset = w.last_start[12:4] == w.mark[12:4] ? w.last_start[3:0] : 4'hf;
-    prepare_charges(w.align == mark_offset, w.align > mark_offset && w.align <= end_offset);
+    // Both charges are prepared and the block test that waits for the line
+    // compare only picks one.
+    {over_none, over_early, over_late, steps_none, steps_early, steps_late} <=
+      w.align > mark_offset && w.align <= end_offset ? charges(w.align == mark_offset, 1'b1)
+                                                      : charges(w.align == mark_offset, 1'b0);
     last_group   <= w.length[5:2] <= w.group;
     // Steps left in the budget, counted up to eight, so that the budget
     // checks compare a small count.

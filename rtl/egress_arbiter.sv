@@ -24,11 +24,11 @@ module egress_arbiter #(
   logic       load;
 
   // A winner is chosen in one cycle and its data taken in the next, both
-  // from registers, so that neither the choice nor the wide data select
-  // spans the distance between the ports and the crossing behind them.
-  // A port holds its request until it is taken, so one transfer every
-  // second cycle is enough for every user.
-  assign load = chosen && (!out_valid || out_ready);
+  // from registers, so that neither the choice nor the data registers
+  // wait on the crossing behind them. The output is loaded only while it is
+  // empty. A port holds its request until it is taken, so one transfer
+  // every second cycle is enough for every user.
+  assign load = chosen && !out_valid;
 
   always_comb begin
     lowest = '0;

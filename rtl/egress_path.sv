@@ -105,6 +105,12 @@ module egress_path
   logic [3:0]          seq_blk_valid;
   block_t [3:0]        seq_blk;
   logic [3:0]          seq_blk_ready;
+  logic [3:0]          seq_bits_write;
+  logic [3:0][6:0]     seq_bits_index;
+  logic [3:0][2:0]     seq_bits_value;
+  logic [3:0][6:0]     seq_bits_head;
+  logic [3:0]          seq_bits_valid;
+  logic [2:0]          bits_data;
   logic [3:0]          seq_busy;
   logic [3:0]          seq_progress;
   logic [3:0]          seq_pending;
@@ -117,6 +123,8 @@ module egress_path
       .info_valid(seq_info_valid[p]), .info_frame(seq_info[p].frame_no), .info_start(seq_info[p].start_line),
       .info_len(seq_info[p].frame_len), .info_hdr(seq_info[p].hdr_len), .info_ready(seq_info_ready[p]),
       .verdict_valid(seq_verdict_valid[p]), .verdict(core_verdict), .clearing(seq_clearing[p]),
+      .bits_write(seq_bits_write[p]), .bits_index(seq_bits_index[p]), .bits_value(seq_bits_value[p]),
+      .bits_head(seq_bits_head[p]), .bits_valid(seq_bits_valid[p]), .bits_data(bits_data),
       .guard_valid(seq_guard_valid[p]), .guard_frame(seq_guard_frame[p]), .guard_ready(seq_guard_ready[p]),
       .job_valid(seq_job_valid[p]), .job_line(seq_job[p].line), .job_lines(seq_job[p].lines),
       .job_ready(seq_job_ready[p]),
@@ -164,6 +172,40 @@ module egress_path
   always_comb
     for (int p = 0; p < 4; p++)
       seq_verdict_valid[p] = core_verdict_valid && seq_clearing == '0 && core_verdict.port == 2'(p);
+
+  // Verdict bits of every port in one block RAM. The sequencers keep the
+  // same copy of each verdict, so the write takes its index and bits from
+  // the first. Each port reads its head entry in one cycle of four.
+  (* ram_style = "block" *) logic [2:0] bits_mem [512];
+  logic [1:0]      bits_port;
+  logic [1:0]      bits_turn;
+  logic [2:0]      bits_read;
+  logic [1:0][1:0] bits_reader;
+  logic [3:1][9:0] bits_copies_unused;
+
+  assign bits_port = {seq_bits_write[3] || seq_bits_write[2], seq_bits_write[3] || seq_bits_write[1]};
+
+  always_ff @(posedge core_clk)
+    if (seq_bits_write != '0) bits_mem[{bits_port, seq_bits_index[0]}] <= seq_bits_value[0];
+
+  always_ff @(posedge core_clk) begin
+    bits_read <= bits_mem[{bits_turn, seq_bits_head[bits_turn]}];
+    bits_data <= bits_read;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      bits_turn   <= '0;
+      bits_reader <= '0;
+    end else begin
+      bits_turn   <= bits_turn + 1'b1;
+      bits_reader <= {bits_reader[0], bits_turn};
+    end
+
+  always_comb begin
+    for (int p = 1; p < 4; p++) bits_copies_unused[p] = {seq_bits_index[p], seq_bits_value[p]};
+    for (int p = 0; p < 4; p++) seq_bits_valid[p] = bits_reader[1] == 2'(p);
+  end
 
   // guard cancels into verify_clk
   logic        guard_any;
@@ -245,9 +287,7 @@ module egress_path
   job_t         job;
   logic         job_ready;
   logic         line_valid;
-  logic [1:0]   line_port;
   logic [127:0] line_data;
-  logic         line_last_unused;
   logic         line_ready;
 
   logic         export_job_valid;
@@ -260,8 +300,7 @@ module egress_path
     .job_valid(job_valid), .job_port(job_port), .job_line(job.line), .job_lines(job.lines),
     .job_ready(job_ready),
     .rd_req(rd_req), .rd_addr(rd_addr), .rd_gnt(rd_gnt), .rd_valid(rd_valid), .rd_data(rd_data),
-    .line_valid(line_valid), .line_port(line_port), .line_data(line_data), .line_last(line_last_unused),
-    .line_ready(line_ready),
+    .line_valid(line_valid), .line_data(line_data), .line_ready(line_ready),
     .port_valid(seq_line_valid), .port_data(seq_line_data), .port_ready(seq_line_ready));
 
   logic export_busy;
@@ -280,14 +319,11 @@ module egress_path
     .busy(export_busy), .counters(export_counters));
 
   if (SENSOR) begin : g_capture_reads
-    logic [1:0] line_port_unused;
-
-    assign job_valid        = export_job_valid;
-    assign job_port         = export_job_port;
-    assign job              = export_job;
-    assign line_ready       = export_line_ready;
-    assign line_port_unused = line_port;
-    assign seq_job_ready    = '0;
+    assign job_valid     = export_job_valid;
+    assign job_port      = export_job_port;
+    assign job           = export_job;
+    assign line_ready    = export_line_ready;
+    assign seq_job_ready = '0;
   end else begin : g_forward_reads
     logic       core_job_valid;
     logic [1:0] core_job_port;

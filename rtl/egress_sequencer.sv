@@ -26,6 +26,14 @@ module egress_sequencer
   input  verdict_t     verdict,
   output logic         clearing,
 
+  // verdict bits, kept for all ports in one block RAM outside
+  output logic         bits_write,
+  output logic [6:0]   bits_index,
+  output logic [2:0]   bits_value,
+  output logic [6:0]   bits_head,
+  input  logic         bits_valid,
+  input  logic [2:0]   bits_data,
+
   output logic         guard_valid,
   output logic [15:0]  guard_frame,
   input  logic         guard_ready,
@@ -61,11 +69,15 @@ module egress_sequencer
   output logic [3:0][31:0] counters
 );
 
-  localparam int WORDS     = SENSOR ? 1 : 5;
-  localparam int WORD_BITS = SENSOR ? 0 : 3;
+  // An entry is one row in the sensor and three in the inline variant,
+  // whose rows of 72 bits take both block RAMs side by side, because a
+  // narrower row needs a wider select in front of the write port.
+  localparam int WORDS     = SENSOR ? 1 : 3;
+  localparam int WORD_BITS = SENSOR ? 0 : 2;
+  localparam int ROW_BITS  = SENSOR ? 36 : 72;
+  localparam int STAMP_AT  = ROW_BITS - 16;
   localparam int CHUNK     = 8;
-  // lines in flight, four short of the line fifo, which covers the lag of
-  // its pointer crossing
+  // lines in flight, far below the 128 lines of a port in the line store
   localparam int CREDIT    = 12;
 
   typedef logic [6:0] index_t;
@@ -87,7 +99,7 @@ module egress_sequencer
   logic [7:0]   inspected_count;
 
   // verdict flags
-  logic [3:0]   verdict_head;
+  logic         set_head;
   logic         verdict_scan;
   logic         cleared_head;
   logic         cleared_scan;
@@ -95,17 +107,17 @@ module egress_sequencer
   logic [3:0]   sweep_index;
 
   // the sensor keeps one word of an entry, so its address has no word bits
-  function automatic logic [WORD_BITS+6:0] entry_addr(input index_t index, input logic [2:0] word);
-    return (WORD_BITS+7)'({index, word} >> (3 - WORD_BITS));
+  function automatic logic [WORD_BITS+6:0] entry_addr(input index_t index, input logic [1:0] row);
+    return (WORD_BITS+7)'({index, row} >> (2 - WORD_BITS));
   endfunction
 
   // descriptor store
   // an entry is read only once it is completely written
-  (* no_rw_check *) logic [35:0] desc_mem [128 << WORD_BITS];
+  (* no_rw_check *) logic [ROW_BITS-1:0] desc_mem [128 << WORD_BITS];
   frame_desc_t             incoming;
   logic                    writing;
   logic [2:0]              write_word;
-  logic [35:0]             write_data;
+  logic [ROW_BITS-1:0]     write_data;
   logic                    needs_verdict_in;
   logic                    accept;
 
@@ -127,31 +139,38 @@ module egress_sequencer
     else if (accept && needs_verdict_in)      info_held <= 1'b1;
     else if (info_ready)                      info_held <= 1'b0;
 
-  // the sensor keeps only the first word of an entry
-  always_comb
-    case (SENSOR ? 3'd0 : write_word)
-      3'd0:    write_data = {incoming.timestamp, incoming.good, incoming.inspect, incoming.tcp,
-                             incoming.syn, incoming.flow_status == FS_HIT || incoming.flow_status == FS_NEW,
-                             incoming.blocked, incoming.lines, 7'd0};
-      3'd1:    write_data = {3'd0, incoming.start_line, incoming.frame_len, incoming.hdr_len};
-      3'd2:    write_data = incoming.tuple[35:0];
-      3'd3:    write_data = incoming.tuple[71:36];
-      default: write_data = {4'd0, incoming.tuple[103:72]};
-    endcase
+  // the frame state leads every first row, where the guard scan finds it
+  logic [28:0] entry_head;
+
+  assign entry_head = {incoming.timestamp, incoming.good, incoming.inspect, incoming.tcp, incoming.syn,
+                       incoming.flow_status == FS_HIT || incoming.flow_status == FS_NEW, incoming.blocked,
+                       incoming.lines};
+
+  if (SENSOR) begin : g_short_entry
+    assign write_data = {entry_head, 7'd0};
+  end else begin : g_long_entry
+    always_comb
+      case (write_word[1:0])
+        2'd0:    write_data = {entry_head, incoming.start_line, incoming.frame_len, incoming.hdr_len,
+                               incoming.tuple[9:0]};
+        2'd1:    write_data = incoming.tuple[81:10];
+        default: write_data = {50'd0, incoming.tuple[103:82]};
+      endcase
+  end
 
   always_ff @(posedge clk)
-    if (writing) desc_mem[entry_addr(incoming.frame_no[6:0], write_word)] <= write_data;
+    if (writing) desc_mem[entry_addr(incoming.frame_no[6:0], write_word[1:0])] <= write_data;
 
   // shared read port, the release side first
   logic                    release_read;
   logic [WORD_BITS+6:0]    release_addr;
   logic                    scan_read;
   logic [WORD_BITS+6:0]    scan_addr;
-  logic [35:0]             read_data;
+  logic [ROW_BITS-1:0]     read_data;
 
   // the block output is registered once more, as its clock-to-out takes
   // most of a core_clk period
-  logic [35:0] read_raw;
+  logic [ROW_BITS-1:0] read_raw;
 
   always_ff @(posedge clk)
     if (release_read || scan_read)
@@ -160,7 +179,7 @@ module egress_sequencer
   always_ff @(posedge clk) read_data <= read_raw;
 
   // release side
-  typedef enum logic [2:0] {F_IDLE, F_READ, F_WAIT, F_JUDGE, F_DECIDE, F_FETCH} front_e;
+  typedef enum logic [2:0] {F_IDLE, F_READ, F_WAIT, F_BITS, F_JUDGE, F_DECIDE, F_FETCH} front_e;
 
   front_e      front;
   logic        leaving;
@@ -182,10 +201,11 @@ module egress_sequencer
   logic [10:0] entry_hdr;
   tuple_t      entry_tuple;
   logic [2:0]  entry_verdict;
+  logic        bits_seen;
 
   assign head_index   = head_no[6:0];
   assign release_read = front == F_READ && read_word != 3'(WORDS);
-  assign release_addr = entry_addr(head_index, read_word);
+  assign release_addr = entry_addr(head_index, read_word[1:0]);
 
   // verdict bits {drop, incomplete, guarded}
   logic last_blocked_valid;
@@ -323,6 +343,7 @@ module egress_sequencer
       payload_empty      <= 1'b1;
       drop               <= 1'b0;
       need_block         <= 1'b0;
+      bits_seen          <= 1'b0;
     end else begin
       key_match <= last_blocked_valid && key_equal;
 
@@ -331,13 +352,14 @@ module egress_sequencer
       if (front == F_IDLE)  land_word <= '0;
       else if (read_landed) land_word <= land_word + 1'b1;
       if (read_landed)
-        case (land_word)
-          3'd0: {entry_good, entry_inspect, entry_tcp, entry_syn, entry_record, entry_blocked,
-                 entry_lines} <= read_data[19:7];
-          3'd1: {entry_start, entry_len, entry_hdr} <= read_data[32:0];
-          3'd2: entry_tuple[35:0]   <= read_data;
-          3'd3: entry_tuple[71:36]  <= read_data;
-          default: entry_tuple[103:72] <= read_data[31:0];
+        case (land_word[1:0])
+          2'd0: begin
+            {entry_good, entry_inspect, entry_tcp, entry_syn, entry_record, entry_blocked,
+             entry_lines} <= read_data[STAMP_AT-1 -: 13];
+            if (!SENSOR) {entry_start, entry_len, entry_hdr, entry_tuple[9:0]} <= 43'(read_data);
+          end
+          2'd1:    entry_tuple[81:10]  <= 72'(read_data);
+          default: entry_tuple[103:82] <= 22'(read_data);
         endcase
 
       case (front)
@@ -350,9 +372,21 @@ module egress_sequencer
           if (read_word != 3'(WORDS)) read_word <= read_word + 1'b1;
           else if (!read_pending && !read_landed) front <= F_WAIT;
         F_WAIT:
-          if (!(entry_good && entry_inspect) || decided_head) begin
-            entry_verdict <= (entry_good && entry_inspect) ? verdict_head[2:0] : 3'd0;
+          if (!(entry_good && entry_inspect)) begin
+            entry_verdict <= 3'd0;
             front         <= F_JUDGE;
+          end else if (decided_head) begin
+            bits_seen <= 1'b0;
+            front     <= F_BITS;
+          end
+        // the second read of the verdict bits is surely later than their write
+        F_BITS:
+          if (bits_valid) begin
+            bits_seen <= 1'b1;
+            if (bits_seen) begin
+              entry_verdict <= bits_data;
+              front         <= F_JUDGE;
+            end
           end
         F_JUDGE: begin
           header_lines  <= header_count;
@@ -501,14 +535,14 @@ module egress_sequencer
   logic        look_stale;
 
   assign scan_read   = scan == G_LOOK && look_ready && !look_stale && !decided_here;
-  assign scan_addr   = entry_addr(scan_index, 3'd0);
+  assign scan_addr   = entry_addr(scan_index, 2'd0);
   assign guard_valid = scan == G_SEND;
 
   always_comb begin
     scan_step = 1'b0;
     case (scan)
       G_LOOK:  scan_step = look_ready && !look_stale && decided_here;
-      G_DATA:  scan_step = !read_data[19] || !read_data[18];
+      G_DATA:  scan_step = !read_data[STAMP_AT-1] || !read_data[STAMP_AT-2];
       G_WATCH: scan_step = decided_here;
       G_SEND:  scan_step = guard_ready;
       default: scan_step = 1'b0;
@@ -547,7 +581,7 @@ module egress_sequencer
             scan <= G_CHECK;
           end else begin
             scan       <= G_WATCH;
-            scan_stamp <= read_data[35:20];
+            scan_stamp <= read_data[STAMP_AT +: 16];
             age        <= '0;
           end
         G_WATCH:
@@ -650,14 +684,19 @@ module egress_sequencer
   logic [7:0] cleared_scan_row;
   logic [7:0] cleared_head_row;
   logic [7:0] cleared_verdict_row;
-  logic [7:0][3:0] bits_head_part;
+  logic [7:0] set_head_row;
+  logic [7:0] release_row;
+  logic       head_written;
 
-  (* ram_style = "distributed" *) logic [7:0] set_mem [16];
-  (* ram_style = "distributed" *) logic [7:0] cleared_mem [16];
+  // the registered head rows are used only at a release, long after any
+  // write to the head row, so the reads need no write bypass
+  (* ram_style = "distributed", no_rw_check *) logic [7:0] set_mem [16];
+  (* ram_style = "distributed", no_rw_check *) logic [7:0] cleared_mem [16];
 
   // A verdict that meets the release of its own entry must leave it
-  // cleared, so the release then copies the new verdict flag. This keeps
-  // the release out of the verdict write enable.
+  // cleared, so the release then toggles the cleared flag. It does the same
+  // for a decided entry, which it finds in the registered flag of the cycle
+  // before and in a verdict written to the head in that cycle.
   assign verdict_on_head = verdict_fits && verdict_at_head;
 
   assign set_scan            = set_mem[scan_index[3:0]];
@@ -669,16 +708,15 @@ module egress_sequencer
   always_comb begin
     set_row = set_verdict;
     set_row[verdict_index[6:4]] = ~cleared_verdict_row[verdict_index[6:4]];
-    clear_row = cleared_head_row;
-    clear_row[head_index[6:4]] = verdict_on_head ? ~cleared_head : verdict_head[3];
+    clear_row = release_row;
+    clear_row[head_index[6:4]] = release_row[head_index[6:4]] ^
+                                 (verdict_on_head || head_written || decided_head);
   end
 
   logic [3:0] verdict_addr;
-  logic [3:0] verdict_data;
   logic [3:0] head_addr;
 
   assign verdict_addr = clearing ? sweep_index : verdict_index[3:0];
-  assign verdict_data = clearing ? 4'd0 : {set_row[verdict_index[6:4]], verdict_bits};
   assign head_addr    = clearing ? sweep_index : head_index[3:0];
 
   always_ff @(posedge clk)
@@ -687,21 +725,24 @@ module egress_sequencer
   always_ff @(posedge clk)
     if (clearing || advance) cleared_mem[head_addr] <= clearing ? 8'd0 : clear_row;
 
-  for (genvar b = 0; b < 8; b++) begin : g_flags
-    (* ram_style = "distributed" *) logic [3:0] verdict_part [16];
-
-    always_ff @(posedge clk)
-      if (clearing || (verdict_fits && verdict_index[6:4] == 3'(b)))
-        verdict_part[verdict_addr] <= verdict_data;
-
-    assign bits_head_part[b] = verdict_part[head_index[3:0]];
-  end
-
-  assign verdict_head = bits_head_part[head_index[6:4]];
+  assign set_head_row = set_mem[head_index[3:0]];
+  assign set_head     = set_head_row[head_index[6:4]];
+  assign bits_write   = verdict_fits;
+  assign bits_index   = verdict_index;
+  assign bits_value   = verdict_bits;
+  assign bits_head    = head_index;
   assign verdict_scan = set_scan[scan_index[6:4]];
   assign cleared_head = cleared_head_row[head_index[6:4]];
   assign cleared_scan = cleared_scan_row[scan_index[6:4]];
-  assign decided_head = verdict_head[3] ^ cleared_head;
+
+  // The head flags are copied to registers, because the head stays put for
+  // several cycles before each release and the flag rows are on the longest
+  // core_clk paths otherwise.
+  always_ff @(posedge clk) begin
+    release_row  <= cleared_head_row;
+    head_written <= verdict_on_head;
+    decided_head <= set_head ^ cleared_head;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -718,15 +759,23 @@ module egress_sequencer
     if (!rst_n)                      incoming <= '0;
     else if (!writing && !info_held) incoming <= desc;
 
+  // The inspected count takes its steps a cycle late, from registers, and
+  // the pending flag also shows a frame taken in the cycle before, so the
+  // flag is never low while an inspected frame is held.
+  logic intake_inspected;
+  logic release_counted;
+
   // queue bookkeeping
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      head_low        <= '0;
-      count           <= '0;
-      stored          <= '0;
-      writing         <= 1'b0;
-      write_word      <= '0;
-      inspected_count <= '0;
+      head_low         <= '0;
+      count            <= '0;
+      stored           <= '0;
+      writing          <= 1'b0;
+      write_word       <= '0;
+      inspected_count  <= '0;
+      intake_inspected <= 1'b0;
+      release_counted  <= 1'b0;
     end else begin
       if (accept) begin
         writing    <= 1'b1;
@@ -742,7 +791,9 @@ module egress_sequencer
       count  <= count + step8(accept, advance);
       stored <= stored + step8(writing && write_word == 3'(WORDS - 1), advance);
 
-      inspected_count <= inspected_count + step8(accept && desc.inspect, release_now && release_inspected);
+      intake_inspected <= accept && desc.inspect;
+      release_counted  <= release_now && release_inspected;
+      inspected_count  <= inspected_count + step8(intake_inspected, release_counted);
     end
 
   // counters
@@ -758,6 +809,6 @@ module egress_sequencer
 
   assign busy              = count != '0 || record_count != '0 || writing;
   assign progress          = rel_valid || tx_step;
-  assign inspected_pending = inspected_count != '0;
+  assign inspected_pending = inspected_count != '0 || intake_inspected;
 
 endmodule

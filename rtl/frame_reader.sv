@@ -23,9 +23,7 @@ module frame_reader
 
   // capture: lines in verify_clk, in read order
   output logic                line_valid,
-  output logic [1:0]          line_port,
   output logic [127:0]        line_data,
-  output logic                line_last,
   input  logic                line_ready,
 
   // forwarding: one line stream per port in core_clk
@@ -130,6 +128,8 @@ module frame_reader
     // followed at once by the payload while the next read is still on its
     // way.
     logic [1:0]     turn;
+    logic [1:0]     next_turn;
+    pointer_t       fetch_ptr;
     pointer_t [3:0] read_ptr;
     pointer_t [3:0] read_gray;
     logic [3:0]     waiting;
@@ -149,26 +149,33 @@ module frame_reader
       for (int p = 0; p < 4; p++)
         want[p] = read_gray[p] != gray_at_read[p] && !waiting[p] && !pending[p];
 
-    assign fetch = want[turn];
+    // The read of a slot is chosen in the cycle before, so that the block
+    // RAM address and the pointer step start from registers. A port that
+    // wants a line keeps wanting it until its own read.
+    assign next_turn = turn + 1'b1;
 
     always_ff @(posedge core_clk)
-      if (fetch) read_raw <= line_mem[{turn, read_ptr[turn]}];
+      if (fetch) read_raw <= line_mem[{turn, fetch_ptr}];
 
     always_ff @(posedge core_clk) read_line <= read_raw;
 
     always_ff @(posedge core_clk or negedge read_rst_n)
       if (!read_rst_n) begin
         turn       <= '0;
+        fetch      <= 1'b0;
+        fetch_ptr  <= '0;
         read_ptr   <= '0;
         read_gray  <= '0;
         pending    <= '0;
         fetch_port <= '{default: '0};
         fetched    <= '0;
       end else begin
-        turn <= turn + 1'b1;
+        turn      <= next_turn;
+        fetch     <= want[next_turn];
+        fetch_ptr <= read_ptr[next_turn];
         if (fetch) begin
-          read_ptr[turn]  <= read_ptr[turn] + 1'b1;
-          read_gray[turn] <= to_gray(read_ptr[turn] + 1'b1);
+          read_ptr[turn]  <= fetch_ptr + 1'b1;
+          read_gray[turn] <= to_gray(fetch_ptr + 1'b1);
         end
         fetch_port[0] <= turn;
         fetch_port[1] <= fetch_port[0];
@@ -212,9 +219,7 @@ module frame_reader
     logic line_ready_unused;
 
     assign line_valid        = 1'b0;
-    assign line_port         = '0;
     assign line_data         = '0;
-    assign line_last         = 1'b0;
     assign line_ready_unused = line_ready;
   end else begin : g_capture
     logic [3:0] held;
@@ -227,40 +232,26 @@ module frame_reader
       if (!verify_rst_n) held <= '0;
       else               held <= held + 4'(issue) - 4'(taken);
 
-    // tags of the reads in flight
-    logic [2:0] tag [SLOTS];
-    logic [2:0] tag_wr;
-    logic [2:0] tag_rd;
-
-    always_ff @(posedge verify_clk)
-      if (issue) tag[tag_wr] <= {port, left == 7'd1};
-
     // returned lines
-    logic [130:0] buffer [SLOTS];
+    logic [127:0] buffer [SLOTS];
     logic [2:0]   buf_wr;
     logic [2:0]   buf_rd;
     logic [3:0]   buf_count;
 
     always_ff @(posedge verify_clk)
-      if (rd_valid) buffer[buf_wr] <= {tag[tag_rd], rd_data};
+      if (rd_valid) buffer[buf_wr] <= rd_data;
 
     assign line_valid = buf_count != '0;
-    assign {line_port, line_last, line_data} = buffer[buf_rd];
-    assign taken = line_valid && line_ready;
+    assign line_data  = buffer[buf_rd];
+    assign taken      = line_valid && line_ready;
 
     always_ff @(posedge verify_clk or negedge verify_rst_n)
       if (!verify_rst_n) begin
-        tag_wr    <= '0;
-        tag_rd    <= '0;
         buf_wr    <= '0;
         buf_rd    <= '0;
         buf_count <= '0;
       end else begin
-        if (issue)    tag_wr <= tag_wr + 1'b1;
-        if (rd_valid) begin
-          tag_rd <= tag_rd + 1'b1;
-          buf_wr <= buf_wr + 1'b1;
-        end
+        if (rd_valid) buf_wr <= buf_wr + 1'b1;
         if (taken) buf_rd <= buf_rd + 1'b1;
         buf_count <= buf_count + 4'(rd_valid) - 4'(taken);
       end

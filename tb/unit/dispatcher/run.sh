@@ -22,7 +22,8 @@ done
 # each fault must trip its own check
 status=0
 for pair in copy:copy once:once parallel:parallel cancel:cancel early:close stuck:close \
-            stuck:busy verdict:verdict alert:alert free:thread_free context:context early:counters; do
+            stuck:busy verdict:verdict alert:alert free:thread_free context:context early:counters \
+            mark:ack stop:stop; do
   fault=${pair%%:*}
   check=${pair#*:}
   "$out/c8/Vtb_dispatcher" +fault=$fault > "$out/fault_$fault.log" 2>&1 || true

@@ -62,7 +62,9 @@ module sram_ctrl (
   // registers load whenever the controller is ready.
   assign sc_cmd_ready = ready && core_rst_n;
   assign take = sc_cmd_valid && sc_cmd_ready;
-  assign remaining_kept = hold || remaining == 4'd0 ? remaining : remaining - 4'd1;
+  // the count steps through an adder rather than a hold select, so that synthesis makes no
+  // clock enable of it and a take reaches the count through one gate
+  assign remaining_kept = remaining - 4'(!hold && remaining != 4'd0);
 
   // a write after a read waits one idle cycle so that the bus never has two drivers
   always_ff @(posedge core_clk) begin

@@ -82,23 +82,28 @@ must finish a program every 24.1 verify_clk cycles (Load budget), and
 625/7 MHz is the integer division of the 625 MHz VCO nearest to the
 90 MHz that the verifier's loops allow.
 
-Every crossing is one of three cells. ``cdc_fifo`` passes Gray-coded
+Every crossing is one of four cells. ``cdc_fifo`` passes Gray-coded
 pointers through two flops, so each pointer bit may take any delay below
 one destination period, and the bits of one pointer must arrive within one
-destination period of each other. ``cdc_pulse`` passes a toggle through
-two flops and needs pulses at least three destination cycles apart.
-``cdc_sync`` passes a level.
+destination period of each other. ``dispatch_cross`` holds the hits and the
+closing descriptors of one port in one EBR, as two such FIFOs with pointers
+of their own. A descriptor is kept as five 36-bit words and carries only
+the 155 bits that the dispatcher reads. The read side delivers a
+descriptor and then exactly its hits, in the order in which the dispatcher
+takes them. ``cdc_pulse`` passes a toggle through two flops and needs
+pulses at least three destination cycles apart. ``cdc_sync`` passes a
+level.
 
 ==============================  =================  ==================  ===========================
 Signal                          From               To                  Cell
 ==============================  =================  ==================  ===========================
 receive bytes and status        rx_clk[p]          core_clk            cdc_fifo 2048 x 10
 receive error events            rx_clk[p]          core_clk            cdc_pulse
-hits                            core_clk           verify_clk          cdc_fifo 64 x 23 per port
-closing descriptors             core_clk           verify_clk          cdc_fifo 16 deep per port
+hits                            core_clk           verify_clk          dispatch_cross, 64 per port
+closing descriptors             core_clk           verify_clk          dispatch_cross, 16 per port
 latency-guard cancels           core_clk           verify_clk          cdc_fifo
 verdicts                        verify_clk         core_clk            cdc_fifo
-forwarded lines                 verify_clk         core_clk            cdc_fifo per port
+forwarded lines                 verify_clk         core_clk            dual-clock EBR, see below
 payload lines                   core_clk write     verify_clk read     dual-clock EBR, see below
 register requests, table words  bridge_clk         core_clk            cdc_fifo
 program-store words             core_clk           verify_clk          cdc_fifo
@@ -117,11 +122,20 @@ registers, so that path is a synchronous transfer and not a crossing. The
 budget is in ``doc/pins.rst``.
 
 The payload EBRs are written in core_clk and read in verify_clk. A line is
-read only after the closing descriptor of its frame has passed through a
-``cdc_fifo``, which takes at least two verify_clk cycles after the write,
+read only after the closing descriptor of its frame has passed through
+``dispatch_cross``, which takes at least two verify_clk cycles after the write,
 and a line is written again only after the frame's region has been
 released in core_clk, which follows the last read by a ``cdc_fifo``
 crossing. No address is therefore read and written in the same interval.
+
+The forwarded lines of the inline variant pass through one more dual-clock
+EBR, 128 lines per port, written by the frame reader in verify_clk and read
+by the egress sequencers in core_clk. A port's write pointer advances in the
+edge that writes its line and reaches core_clk in Gray code through
+``cdc_sync``, so a line is read at least two core_clk cycles after its
+write. A sequencer keeps at most 12 lines in flight, so a line is written
+again only after 116 later lines of its port, long after it was read.
+
 The routed-delay bound of every crossing is checked on the routed design by
 ``syn/report.py`` against one destination period.
 
@@ -129,7 +143,7 @@ Resets
 ------
 
 Every domain has its own reset, asserted asynchronously and released by a
-synchronizer in that domain. A ``cdc_fifo`` holds both sides empty while
+synchronizer in that domain. A ``cdc_fifo`` or ``dispatch_cross`` holds both sides empty while
 either side is in reset and its write side is not ready until both sides
 are out of reset, so no port accepts a transfer while the logic behind it
 is in reset. Configuration registers are on a power-on reset of their own,

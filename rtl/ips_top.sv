@@ -287,29 +287,24 @@ module ips_top
   end
 
   // matcher to dispatcher crossings
+  // hits and closing descriptors of a port cross in one block RAM
   logic [3:0]        hit_valid;
   hit_t [3:0]        hit;
   logic [3:0]        hit_ready;
   logic [3:0]        fdesc_valid;
   frame_desc_t [3:0] fdesc;
   logic [3:0]        fdesc_ready;
-  logic [3:0][6:0]   hit_level;
-  logic [3:0][4:0]   fdesc_level;
+  logic [3:0]        cross_busy;
 
   for (genvar p = 0; p < 4; p++) begin : g_cross
-    cdc_fifo #(.WIDTH($bits(hit_t)), .DEPTH_LOG2(6)) u_hit_fifo (
-      .wr_clk(core_clk), .wr_rst_n(core_dp_rst_n),
-      .wr_valid(hit_wr_valid[p]), .wr_data(hit_wr[p]), .wr_ready(hit_wr_ready[p]),
-      .wr_in_reset(), .wr_level(hit_level[p]),
-      .rd_clk(verify_clk), .rd_rst_n(verify_dp_rst_n),
-      .rd_valid(hit_valid[p]), .rd_data(hit[p]), .rd_ready(hit_ready[p]), .rd_in_reset());
-
-    cdc_fifo #(.WIDTH($bits(frame_desc_t)), .DEPTH_LOG2(4)) u_fdesc_fifo (
-      .wr_clk(core_clk), .wr_rst_n(core_dp_rst_n),
-      .wr_valid(fdesc_wr_valid[p]), .wr_data(fdesc_wr[p]), .wr_ready(fdesc_wr_ready[p]),
-      .wr_in_reset(), .wr_level(fdesc_level[p]),
-      .rd_clk(verify_clk), .rd_rst_n(verify_dp_rst_n),
-      .rd_valid(fdesc_valid[p]), .rd_data(fdesc[p]), .rd_ready(fdesc_ready[p]), .rd_in_reset());
+    dispatch_cross #(.PORT(2'(p))) u_cross (
+      .core_clk, .core_rst_n(core_dp_rst_n),
+      .hit_wr_valid(hit_wr_valid[p]), .hit_wr(hit_wr[p]), .hit_wr_ready(hit_wr_ready[p]),
+      .desc_wr_valid(fdesc_wr_valid[p]), .desc_wr(fdesc_wr[p]), .desc_wr_ready(fdesc_wr_ready[p]),
+      .wr_busy(cross_busy[p]),
+      .verify_clk, .verify_rst_n(verify_dp_rst_n),
+      .hit_valid(hit_valid[p]), .hit(hit[p]), .hit_ready(hit_ready[p]),
+      .desc_valid(fdesc_valid[p]), .desc(fdesc[p]), .desc_ready(fdesc_ready[p]));
   end
 
   // dispatcher
@@ -498,7 +493,7 @@ module ips_top
     .clk(core_clk), .rst_n(core_dp_rst_n), .d(!inspected_pending), .q(egress_idle_s));
 
   assign core_idle = !inspect_enable && boundary_passed == '1 && ins_valid == '0 &&
-                     matcher_busy == '0 && hit_level == '0 && fdesc_level == '0 &&
+                     matcher_busy == '0 && cross_busy == '0 &&
                      verify_idle_s && egress_idle_s;
 
   // the verify_clk flags arrive two cycles late, so the status waits for 16 idle cycles.

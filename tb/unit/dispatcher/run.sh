@@ -19,6 +19,19 @@ for variant in "8 24576" "10 32768"; do
   grep -q "^PASS tb_dispatcher" "$dir.run.log" || { grep FAIL "$dir.run.log" | head; exit 1; }
 done
 
+# the descriptor crossing, with either clock the faster and with nearly equal clocks
+for ratio in "4.0 5.6" "5.6 4.0" "4.0 4.1"; do
+  set -- $ratio
+  dir=$out/cross_$(echo "$1_$2" | tr . p)
+  verilator --binary -j 2 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 \
+    -GCORE_HALF=$1 -GVERIFY_HALF=$2 -Mdir "$dir" --top-module tb_dispatch_cross \
+    "$root/rtl/ips_pkg.sv" "$root/rtl/reset_sync.sv" "$root/rtl/cdc_sync.sv" "$root/rtl/dispatch_cross.sv" \
+    "$root/tb/unit/dispatcher/tb_dispatch_cross.sv" > "$dir.build.log" 2>&1 || { cat "$dir.build.log"; exit 1; }
+  "$dir/Vtb_dispatch_cross" > "$dir.run.log" 2>&1 || true
+  grep "^PASS\|^FAIL" "$dir.run.log" | head -n 3
+  grep -q "^PASS tb_dispatch_cross" "$dir.run.log" || exit 1
+done
+
 # each fault must trip its own check
 status=0
 for pair in copy:copy once:once parallel:parallel cancel:cancel early:close stuck:close \

@@ -23,7 +23,8 @@ of priority:
 A lookup or block is a probe. It is staged with its tuple, hashed in the
 next cycle and then issues its 8-word read into one of two probe slots.
 The key, valid bit and age of both ways are taken from the read words as
-they arrive, and the fields above the valid bit are kept in LUT RAM. The
+they arrive, and the fields from the blocked bit up are kept in block RAM
+lanes. The
 oldest slot is compared with the owner table and the epoch in each cycle,
 and the result is registered. It decides once its words are in and
 compared, which gives the status and the way and updates the owner table
@@ -173,7 +174,9 @@ fabric register delayed to match.
 
 The ready output is a register. The command registers load in every
 cycle that the controller is ready, and only the burst count and the
-turnaround flag wait for ``sc_cmd_valid``.
+turnaround flag wait for ``sc_cmd_valid``. The burst count steps down
+through an adder rather than a hold select, so that synthesis makes no
+clock enable of it and a take reaches it through one gate.
 
 The burst engine has no reset. A core reset stops it from taking new
 commands and from returning read words, but a burst it has started always
@@ -200,29 +203,46 @@ registers.
 =================  =====  =======  =====  =====  ===  ======  ==========
 Unit               LUT4   DPR16X4  FF     CCU2C  EBR  Packed  fmax (MHz)
 =================  =====  =======  =====  =====  ===  ======  ==========
-flow_engine        3,034  72       1,988  222    0    3,992   182.4
+flow_engine        2,692  26       1,991  222    5    3,374   172.3
 sram_ctrl          264    0        640    10     0            not placed
-both, pair build                                              151.8
+both, pair build                                              166.6
 =================  =====  =======  =====  =====  ===  ======  ==========
 
-With seed 2 the engine reaches 187.3 MHz and the pair build 164.2 MHz.
-The pair build misses 166 MHz inside the controller, where the burst
-count and the turnaround flag form the beat enable of the beat registers.
+In the full design the unused bits of the log and of the counters are
+removed, which leaves 2,798 LUT sites in the engine (LUT4, two per CCU2C
+and six per DPR16X4) and 284 in the controller. The engine alone is
+limited by the clock-to-output of the lane block RAMs (4.3 ns) and the
+route to the response register. The pair build reaches 164.3 MHz with
+seed 2, limited by the same outputs into the pending write register. The
+same pair build of the engine with its record lanes in LUT RAM and the
+controller with a burst count behind a hold select reached 140.1 MHz with
+seed 1.
 
 The probe buffers hold only what a decision needs. The key, valid bit and
 age of each way are compared or copied as the read words arrive, and the
-record fields from the valid bit up are written into three LUT RAM lanes
-(words 1 to 3) addressed by slot and way. The record of a decision is
-therefore read without a multiplexer, and the key of a HIT, NEW or block
-write is the probe's own key. The owner tuples are in LUT RAM as well,
-and one response register serves the four ports. A response is valid only
-in the cycle of its ``rsp_valid``.
+record fields of words 1 to 3 are written into three block RAM lanes
+addressed by slot and way. The key of a HIT, NEW or block write is the
+probe's own key, the valid bit of a record that is written is always set,
+and the age of a block write is taken from the age registers, so lane one
+keeps only the blocked bit and the fields from ``tail_len`` up (31 bits)
+and each lane fits one or two block RAMs of 512 x 36. The lanes are read
+at the decision edge with the slot and way that the result registers take
+there, so the record is on the block RAM outputs in the record cycle. No
+lane write reaches the head slot in a decision cycle, because a word or
+patch for the head slot clears ``head_fresh`` for the next cycle and a
+late patch lane is written one cycle after its patch. An install clears
+the fields from ``tail_len`` up through the register reset of the pending
+write, so the lanes load it without a gate. The owner tuples are in LUT
+RAM, and one response register serves the four ports. A response is valid
+only in the cycle of its ``rsp_valid``.
 
 A write-back patch is held in its own register. In a lane that takes a
 read word in the patch cycle, the patch is written one cycle later. This
 is safe because patches are at least four cycles apart and a decision
-follows its last word by at least two cycles. The pending write register
-is zero whenever no write is pending, so it also supplies the sweep.
+follows its last word by at least two cycles. The patch register loads
+the command data, which is the release record in every cycle that can
+start a patch. The pending write register is zero whenever no write is
+pending, so it also supplies the sweep.
 
 The action select is one flat term per action, built from registered
 state and the live requests, with one-hot round-robin picks. Registers
@@ -260,6 +280,7 @@ patch register apart from the pending write                 157.3
 release terms without the write condition where not needed  175.9
 bus valid as ready and a state term, key compare split      170.6
 patch hold on one flag, pending write zeroed when idle      182.4
+record lanes in block RAM, patch from the command data      172.3
 ==========================================================  ==========
 
 The figures move by several MHz between runs of similar logic, because
@@ -269,8 +290,9 @@ The write-back change is a correctness fix. A write-back whose write
 waited one cycle in the pending register could be logged and then lost to
 a reset in that cycle.
 
-The packed count is above the estimate of 2,500 LUTs. The 72 DPR16X4 of
-the record lanes and the owner tuples pack into 432 cells. No EBR is used.
+The packed count is above the estimate of 2,500 LUTs. The 26 DPR16X4 of
+the owner tuples pack into 156 cells, and the record lanes take 5 EBRs of
+the 4 that the estimate allows the unit.
 
 Models
 ------

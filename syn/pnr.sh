@@ -14,6 +14,7 @@ python3 "$root/tools/pinplan.py" --check
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf "$root/constraints/ips.lpf" \
+  --pre-place "$root/syn/floorplan.py" \
   --placer static --seed "$seed" --threads 1 \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" \

@@ -206,6 +206,102 @@ Second reading of the plan
        pass, and the top-level run with a dropped log line fails as it
        must.
 
+Changes of the area rounds
+--------------------------
+
+These changes moved state into block RAM or shortened a path to make the
+design fit. Each was read against the plan in the same way, by working
+concrete cases through it, and the cases found are listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, state
+   * - A1
+     - The cluster reads the running thread's lines from its line RAM
+       instead of a held copy. A thread that ran with a line read pending
+       would compare against a line being written.
+     - none
+     - A thread runs only with no read pending, so no case fails.
+     - Verifier unit test and its planted faults pass. The short runs of
+       both variants pass. The inline ``load`` case compares clean.
+   * - A2
+     - The backtrack stack is in a second EBR per cluster, read every cycle
+       at the running thread's top. A pop in the cycle after a push, a pop
+       or a thread switch would read the old top.
+     - medium
+     - A pop comes at least three cycles after a push, a pop or a switch.
+       A later change that lets a newly switched-in thread fail at once
+       breaks this.
+     - Verifier unit test, in which a stack read one cycle late gives 19
+       errors.
+   * - A3
+     - The cluster keeps one tuple register for the latest start. A start
+       of another thread between a thread's start and its HDR word, or an
+       HDR program shorter than six words, would check the header against
+       the wrong tuple.
+     - medium
+     - The dispatcher frees a copy lane two reads before its copy ends and
+       an HDR program has at least eight words. A simulation assertion
+       stops any run in which an HDR word follows another thread's start.
+       Hardware has no check.
+     - The assertion is live in every unit, short and full run, and was seen
+       to fire on a planted fault.
+   * - A4
+     - Forwarded lines cross into core_clk through one dual-clock EBR store
+       of 128 lines per port. A slot rewritten before it was read would
+       send the wrong bytes.
+     - none
+     - A sequencer keeps at most 12 lines in flight, so a slot is written
+       again only after 116 later lines of its port.
+     - Egress unit test and its planted faults pass. Short runs pass.
+   * - A5
+     - The verdict bits of the four ports share one EBR. A port's head waits
+       up to eight more core_clk cycles per inspected frame.
+     - low
+     - Accepted, because egress takes every verdict within a few cycles
+       (``runs/full_config_0a75b1e.rst``).
+     - Egress unit test passes. Full configuration of ``a35052e``.
+   * - A6
+     - The dispatcher keeps the wide slot context in four EBRs, written a
+       cycle after intake and read without a bypass. A start in the cycle
+       after intake would read the old context.
+     - none
+     - A slot is written only before its first start.
+     - Dispatcher unit test passes its context check.
+   * - A7
+     - ``dispatch_cross`` carries a port's hits and closing descriptors in
+       one EBR and hands over a descriptor and then exactly its hits. A
+       descriptor whose hit count disagreed with the hits sent would
+       misalign the port until a reset, as with the two FIFOs before.
+     - low
+     - The matcher writes the count and the hits from one list. A port's
+       next descriptor waits for its last hit, about 7 verify_clk cycles
+       per frame.
+     - Crossing unit test at three clock ratios with resets on either side
+       and five planted faults. Dispatcher unit test and short runs pass.
+   * - A8
+     - The flow engine keeps record words 1 to 3 in five EBRs read at the
+       decision edge. A lane write to the head slot in the decision cycle
+       would be read stale.
+     - medium
+     - A word or patch for the head slot blocks the decision in the next
+       cycle. The testbench has no such case, so this rests on the argument
+       (planted fault ``compare_before_patch`` of
+       ``tb/unit/flow_engine/mutants.sh`` is not caught).
+     - Flow-engine unit test and both Murphi models pass.
+   * - A9
+     - The sensor now uses all 208 EBRs, so the later flowbits change has
+       no block RAM left.
+     - medium
+     - Open. Reverting A6 frees four EBRs for about 160 LUT sites.
+     - Pack of both variants (``runs/area_round_55a567f.rst``).
+
 Protocol models
 ---------------
 

@@ -132,6 +132,7 @@ class Frame:
         self.tuple = tuple_
         self.hit_end = hit_end
         self.cancel_after = 0
+        self.hold = 0
 
     def byte(self, q):
         return self.prefix[len(self.prefix) + q] if q < 0 else self.payload[q]
@@ -395,6 +396,21 @@ def directed():
         out[-1][2].cancel_after = delay
     add("cancel loading", Rule(61, deep.options), Frame(b"", b"a" * 400))
     out[-1][2].cancel_after = 1
+
+    # Grants are withheld from the start of these cases until their cancels, so each
+    # cancel finds its request waiting for a grant or queued behind another. The fast
+    # contents ask for two lines ahead of the search, and the search at offset 10 asks
+    # for lines 0 and 1 together.
+    spread = b"x" * 30 + b"needle" + b"y" * 70
+    add("cancel waiting two lines", Rule(62, [Content(b"needle", fast=True)]), Frame(b"", spread))
+    out[-1][2].cancel_after, out[-1][2].hold = 90, 1
+    add("cancel queued two lines", Rule(63, [Content(b"needle", fast=True)]), Frame(b"", spread))
+    out[-1][2].cancel_after, out[-1][2].hold = 60, 1
+    add("cancel queued search", Rule(64, [Content(b"zzzz", offset=10)]), Frame(b"", b"y" * 100))
+    out[-1][2].cancel_after, out[-1][2].hold = 30, 1
+    # one line of the request granted, the other withheld until the cancel
+    add("cancel between two lines", Rule(65, [Content(b"needle", fast=True)]), Frame(b"", spread))
+    out[-1][2].cancel_after, out[-1][2].hold = 160, 2
     return out
 
 
@@ -481,10 +497,10 @@ def emit(cases, path):
                 line = (line + 2048 - line % 2048) % 8192
             port, pfx_line = line // 2048, line % 2048
             src, dst, sport, dport = frame.tuple
-            f.write("case %d %d %d %d %d %d %d %d %08x %08x %04x %04x %d %d %d %d %d %d %d # %s\n" % (
+            f.write("case %d %d %d %d %d %d %d %d %08x %08x %04x %04x %d %d %d %d %d %d %d %d # %s\n" % (
                 number, port, number & 0xFFFF, pfx_line, P, N, frame.hit_end, int(frame.tcp),
                 src, dst, sport, dport, outcome, model.steps, len(words), lines, rule.sid, int(rule.drop),
-                frame.cancel_after, name))
+                frame.cancel_after, frame.hold, name))
             for w in words:
                 f.write("w %09x\n" % w)
             image = bytes(16 - P) + frame.prefix + frame.payload

@@ -47,7 +47,7 @@ module verifier_tb;
     int port, frame_no, pfx_line, pfx_len, payload_len, hit_end, tcp;
     logic [31:0] src_ip, dst_ip;
     logic [15:0] src_port, dst_port;
-    int outcome, steps, words, lines, sid, drop, cancel_after;
+    int outcome, steps, words, lines, sid, drop, cancel_after, hold;
     int word_at, line_at;
     string name;
   } case_t;
@@ -69,10 +69,10 @@ module verifier_tb;
       if (text.substr(0, 3) == "case") begin
         case_t c;
         int number, at;
-        void'($sscanf(text, "case %d %d %d %d %d %d %d %d %h %h %h %h %d %d %d %d %d %d %d",
+        void'($sscanf(text, "case %d %d %d %d %d %d %d %d %h %h %h %h %d %d %d %d %d %d %d %d",
                       number, c.port, c.frame_no, c.pfx_line, c.pfx_len, c.payload_len, c.hit_end, c.tcp,
                       c.src_ip, c.dst_ip, c.src_port, c.dst_port, c.outcome, c.steps, c.words, c.lines,
-                      c.sid, c.drop, c.cancel_after));
+                      c.sid, c.drop, c.cancel_after, c.hold));
         at = 0;
         for (int i = 0; i < text.len(); i++)
           if (text[i] == "#")
@@ -125,6 +125,8 @@ module verifier_tb;
       rd_data[8] <= ~buffer[return_addr[RD_LATENCY - 2]][8];
     if (rd_req && rd_gnt) begin
       reads++;
+      if (owner[rd_addr] >= 0)
+        granted_reads[owner[rd_addr]]++;
       check("read inside frame", owner[rd_addr] >= 0 && fault != 7,
             $sformatf("read of line %h by thread %0d that no running case owns at cycle %0d, case %0d", rd_addr,
                       dut.req_thread, cycle, thread_case[dut.req_thread]));
@@ -135,6 +137,8 @@ module verifier_tb;
   int thread_case [8];
   int started_at [8];
   bit cancel_sent [8];
+  int cancel_at [8];
+  int granted_reads [int];
   int next_case;
   int finished;
   int steps_seen [8];
@@ -147,9 +151,27 @@ module verifier_tb;
   // of the frame is granted, 3 while one waits for its grant, larger values
   // that many cycles after the start
   int granted_case, waiting_case;
+  int held_at = -1;
+
+  // while a case is held the buffer grants nothing, from its start (hold 1) or
+  // its first grant (hold 2) until the cycle after its cancel
+  function automatic bit holding(input int t);
+    int n;
+    n = thread_case[t];
+    if (n < 0 || cases[n].hold == 0 || (cases[n].hold == 2 && granted_reads[n] == 0))
+      return 0;
+    if (cancel_sent[t])
+      return cycle <= cancel_at[t] + 1;
+    return cycle <= started_at[t] + cases[n].cancel_after + 1;
+  endfunction
 
   always @(negedge verify_clk) begin
     grant_enable = ($urandom % 100) < grant_percent;
+    for (int t = 0; t < 8; t++)
+      if (holding(t)) begin
+        grant_enable = 0;
+        held_at = cycle;
+      end
     granted_case = (rd_req && grant_enable) ? owner[rd_addr] : -1;
     waiting_case = (rd_req && !grant_enable) ? owner[rd_addr] : -1;
     cancel_valid = 0;
@@ -163,6 +185,7 @@ module verifier_tb;
           (after == 3 && waiting_case == n) || (after > 3 && cycle >= started_at[t] + after) ||
           (after > 1 && cycle >= started_at[t] + 500)) begin
         cancel_sent[t] = 1;
+        cancel_at[t] = cycle;
         cancel_valid = 1;
         cancel.port = 2'(cases[n].port);
         cancel.frame_no = 16'(cases[n].frame_no);
@@ -198,6 +221,25 @@ module verifier_tb;
       if (dut.state[t] == 3'd4)
         steps_seen[t] = dut.fresh[t] ? 0 : int'(dut.record_ram[t].steps);
   end
+
+  // A cancelled thread stops at its next step and waits only for its reads in flight
+  // and the requests queued ahead of its own, so its result is due within CANCEL_LIMIT
+  // cycles of its cancel or of the last withheld grant, whichever is later.
+  localparam int CANCEL_LIMIT = 100;
+  bit cancel_late [8];
+  int cancel_slowest, slowest_case;
+
+  function automatic int answer_from(input int t);
+    return held_at > cancel_at[t] ? held_at : cancel_at[t];
+  endfunction
+
+  always @(posedge verify_clk)
+    for (int t = 0; t < 8; t++)
+      if (thread_case[t] >= 0 && cancel_sent[t] && !cancel_late[t] && cycle - answer_from(t) > CANCEL_LIMIT) begin
+        cancel_late[t] = 1;
+        check("cancel answered", 0, $sformatf("case %0d (%s) not answered %0d cycles after its cancel or the last hold",
+                                             thread_case[t], cases[thread_case[t]].name, CANCEL_LIMIT));
+      end
 
   task automatic run_cases(input int first, input int last_case, input int gap_percent);
     next_case = first;
@@ -246,6 +288,8 @@ module verifier_tb;
         thread_case[free] = n;
         started_at[free] = cycle;
         cancel_sent[free] = 0;
+        cancel_late[free] = 0;
+        granted_reads[n] = 0;
         next_case++;
         for (int i = 0; i < c.words; i++) begin
           @(negedge verify_clk);
@@ -289,6 +333,14 @@ module verifier_tb;
         else
           check("reads back before cancel", outstanding_for(n) == 0,
                 $sformatf("case %0d reported cancelled with reads in flight", n));
+        if (cancel_sent[t] && !cancel_late[t])
+          check("cancel answered", cycle - answer_from(t) <= CANCEL_LIMIT,
+                $sformatf("case %0d (%s) answered %0d cycles late", n, cases[n].name,
+                          cycle - answer_from(t)));
+        if (cancel_sent[t] && cycle - answer_from(t) > cancel_slowest) begin
+          cancel_slowest = cycle - answer_from(t);
+          slowest_case = n;
+        end
         check("result fields", int'(res.sid) == cases[n].sid + (fault == 5 ? 1 : 0) && int'(res.drop) == cases[n].drop &&
               int'(res.port) == cases[n].port && int'(res.frame_no) == cases[n].frame_no,
               $sformatf("case %0d sid %0d port %0d frame %0d", n, res.sid, res.port, res.frame_no));
@@ -372,6 +424,7 @@ module verifier_tb;
              words, cycle - first_cycle, reads);
     $display("engine cycles %0d, thread switches %0d, thread cycles free %0d load %0d ready %0d done %0d",
              engine_cycles, switches, state_cycles[0], state_cycles[1], state_cycles[2], state_cycles[4]);
+    $display("slowest cancel answered after %0d cycles, case %0d", cancel_slowest, slowest_case);
     $display("per program: %.1f steps, %.1f words, %.1f cycles", real'(total_steps) / cases.size(),
              real'(words) / cases.size(), real'(cycle - first_cycle) / cases.size());
     if (errors == 0)

@@ -16,9 +16,12 @@ The testbench drives one `verifier_cluster` the way the dispatcher does: it star
 | CONTV | offset and limit from byte_extract variables |
 | step budget | a program that costs exactly 4,096 steps (no match) and one that costs 4,097 (incomplete), and a backtracking program that runs out |
 | cancel | while the program is copied, in the cycle in which one of the frame's reads is granted, while a read waits for its grant, and at fixed times |
+| cancel with grants withheld | two-line requests of a fast content and of a search that spans lines 0 and 1, cancelled while waiting for a grant or queued behind another request, and a request cancelled after its first line was granted |
 | random | 300 programs of one to four options over small alphabets |
 
-Every result is checked for outcome, sid, drop flag, port and frame number, and, except for cancelled threads, for the exact step count. Every read must address a line of a running case. A cancelled result must not be reported while a read of its frame is still in flight, the returning cycle included.
+Every result is checked for outcome, sid, drop flag, port and frame number, and, except for cancelled threads, for the exact step count. Every read must address a line of a running case. A cancelled result must not be reported while a read of its frame is still in flight, the returning cycle included, and must be reported within 100 cycles of its cancel or of the last withheld grant, whichever is later. A cancelled thread stops at its next step and waits only for its reads in flight and the requests queued ahead of its own, so the clean run stays far below that bound.
+
+A case with a hold withholds every grant of the buffer from its start until the cycle after its cancel. With hold 2 the grants stop only once the first line of the case is granted, so the second line of its request waits.
 
 ## Planted faults and mutants
 
@@ -34,6 +37,8 @@ Every result is checked for outcome, sid, drop flag, port and frame number, and,
 | `cancel_early` | cancelled threads report without waiting for their reads | reads back before cancel |
 | `confirm_cost` | a candidate costs one step whatever its length | steps |
 | `case_exact` | nocase no longer folds the payload | outcome |
+| `no_discard` | a queued request of a cancelled thread leaves the queue without clearing its line slots | cancel answered |
+| `one_line` | an abandoned request clears only its first line slot | cancel answered |
 
 ## Load runs
 

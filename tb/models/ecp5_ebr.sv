@@ -204,6 +204,20 @@ module DP16KD #(
     endcase
   endfunction
 
+  // the 1-, 2- and 4-bit modes address single bits of the eight data bits of a lane
+  function automatic int narrow_shift(input int width);
+    return width == 4 ? 2 : width == 2 ? 1 : 0;
+  endfunction
+
+  function automatic logic [3:0] narrow_read(input int width, input logic [13:0] address);
+    int base;
+    logic [3:0] value;
+    base  = int'(address >> narrow_shift(width)) * width;
+    value = '0;
+    for (int i = 0; i < width; i++) value[i] = lanes[(base + i) / 8][(base + i) % 8];
+    return value;
+  endfunction
+
   function automatic int lane_count(input int width);
     return width == 36 ? 4 : width == 18 ? 2 : 1;
   endfunction
@@ -219,7 +233,7 @@ module DP16KD #(
 
   initial begin
     logic [319:0] row;
-    if (DATA_WIDTH_A != DATA_WIDTH_B || !(DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36))
+    if (DATA_WIDTH_A != DATA_WIDTH_B || !(DATA_WIDTH_A inside {1, 2, 4, 9, 18, 36}))
       $fatal(1, "%m: DP16KD widths %0d and %0d not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
     if (!(REGMODE_A == "NOREG" || REGMODE_A == "OUTREG") || !(REGMODE_B == "NOREG" || REGMODE_B == "OUTREG"))
       $fatal(1, "%m: DP16KD output mode %s, %s not modelled", REGMODE_A, REGMODE_B);
@@ -263,7 +277,18 @@ module DP16KD #(
     logic [35:0] updated;
     logic [35:0] data;
     if (async_reset_a || sync_reset_a) out_a <= '0;
-    else if (CEA && selected(CSDECODE_A, {CSA2, CSA1, CSA0})) begin
+    else if (CEA && selected(CSDECODE_A, {CSA2, CSA1, CSA0}) && DATA_WIDTH_A < 9) begin
+      previous = 36'(narrow_read(DATA_WIDTH_A, address_a));
+      updated  = previous;
+      if (WEA)
+        for (int i = 0; i < DATA_WIDTH_A; i++) begin
+          first = int'(address_a >> narrow_shift(DATA_WIDTH_A)) * DATA_WIDTH_A + i;
+          updated[i] = data_a[i];
+          lanes[first / 8][first % 8] <= data_a[i];
+        end
+      if (!WEA || WRITEMODE_A == "READBEFOREWRITE") out_a <= previous;
+      else if (WRITEMODE_A == "WRITETHROUGH")      out_a <= updated;
+    end else if (CEA && selected(CSDECODE_A, {CSA2, CSA1, CSA0})) begin
       first   = first_lane(DATA_WIDTH_A, address_a);
       enables = lane_enables(DATA_WIDTH_A, address_a);
       data    = {data_b, data_a};
@@ -287,7 +312,18 @@ module DP16KD #(
     logic [35:0] previous;
     logic [35:0] updated;
     if (async_reset_b || sync_reset_b) out_b <= '0;
-    else if (CEB && selected(CSDECODE_B, {CSB2, CSB1, CSB0})) begin
+    else if (CEB && selected(CSDECODE_B, {CSB2, CSB1, CSB0}) && DATA_WIDTH_B < 9) begin
+      previous = 36'(narrow_read(DATA_WIDTH_B, address_b));
+      updated  = previous;
+      if (WEB)
+        for (int i = 0; i < DATA_WIDTH_B; i++) begin
+          first = int'(address_b >> narrow_shift(DATA_WIDTH_B)) * DATA_WIDTH_B + i;
+          updated[i] = data_b[i];
+          lanes[first / 8][first % 8] <= data_b[i];
+        end
+      if (!WEB || WRITEMODE_B == "READBEFOREWRITE") out_b <= previous;
+      else if (WRITEMODE_B == "WRITETHROUGH")      out_b <= updated;
+    end else if (CEB && selected(CSDECODE_B, {CSB2, CSB1, CSB0})) begin
       if (WEB && DATA_WIDTH_B == 36) $fatal(1, "%m: DP16KD write on the read port of the 36-bit mode");
       first   = first_lane(DATA_WIDTH_B, address_b);
       enables = lane_enables(DATA_WIDTH_B, address_b);

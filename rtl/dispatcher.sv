@@ -57,6 +57,7 @@ module dispatcher
 
   localparam int SLOTS       = 16;
   localparam int CLUSTER_BITS = $clog2(CLUSTERS);
+  localparam int RUN_BITS    = $clog2(CLUSTERS * 8 + 1);
   // map read latency plus the request register of the walker
   localparam int RING        = 4;
 
@@ -124,7 +125,10 @@ module dispatcher
   logic [SLOTS-1:0]            slot_alerted;
   logic [SLOTS-1:0]            slot_incomplete;
   logic [SLOTS-1:0]            slot_overflow;
-  logic [SLOTS-1:0][8:0]       slot_pending;
+  logic [SLOTS-1:0]            slot_answered;
+  logic [SLOTS-1:0][RUN_BITS-1:0] slot_running;
+  // a slot's waiting entries stay below 64 (hit queue, held hit, ring, program queue, job and two starts)
+  logic [SLOTS-1:0][5:0]       slot_queued;
 
   // slot contexts, the wide fields in four block RAMs
   typedef struct packed {
@@ -567,6 +571,7 @@ module dispatcher
   logic [CLUSTERS-1:0][2:0]   go_thread;
   program_job_t               go_job;
   logic [LANES-1:0]           go_lanes;
+  logic                       go_valid;
 
   always_comb begin
     go_lanes = '0;
@@ -602,11 +607,13 @@ module dispatcher
     if (!verify_rst_n) begin
       turn_mask <= '1;
       go_at     <= '0;
+      go_valid  <= 1'b0;
       go_thread <= '0;
       go_job    <= '0;
     end else begin
       if (launch) turn_mask <= ~((pick << 1) - 1'b1);
       go_at     <= launch_at;
+      go_valid  <= launch;
       go_thread <= first_free;
       if (launch) go_job <= job;
     end
@@ -958,8 +965,22 @@ module dispatcher
   // verdicts
   // Finished slots are sampled a cycle early, and the slot issued in that
   // cycle is masked, because it is still valid when the sample is taken.
+  // A cancelled frame is answered once it is closed and its threads are back,
+  // even while its hits and programs still wait in the queues behind other
+  // frames. Its slot stays taken until they are discarded, so that no stale
+  // entry can reach a new frame. With both outputs ready the answer is seen
+  // at most 22 cycles after the cancel is taken, 5 after the last hit and 6
+  // after the last result of the frame, whichever is latest, plus a cycle for
+  // each verdict ahead of it. A start reaches the running count two cycles
+  // after its launch and holds the answer back meanwhile.
   logic [SLOTS-1:0] finished;
+  logic [SLOTS-1:0] drained;
   logic [SLOTS-1:0] issued;
+  logic [SLOTS-1:0] queued_zero;
+  logic [SLOTS-1:0] running_zero;
+  logic [SLOTS-1:0] released;
+  logic [SLOTS-1:0] go_start;
+  logic [SLOTS-1:0] event_start;
 
   always_comb begin
     verdict_slot = '0;
@@ -973,10 +994,23 @@ module dispatcher
   end
 
   always_ff @(posedge verify_clk or negedge verify_rst_n)
-    if (!verify_rst_n) finished <= '0;
-    else
-      for (int s = 0; s < SLOTS; s++)
-        finished[s] <= slot_valid[s] && slot_closed[s] && slot_pending[s] == '0 && !issued[s];
+    if (!verify_rst_n) begin
+      finished <= '0;
+      drained  <= '0;
+    end else
+      for (int s = 0; s < SLOTS; s++) begin
+        finished[s] <= slot_valid[s] && slot_closed[s] && !slot_answered[s] && !issued[s] && running_zero[s] &&
+                       (queued_zero[s] || (slot_guarded[s] && !go_start[s] && !event_start[s]));
+        drained[s]  <= queued_zero[s] && running_zero[s];
+      end
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++) begin
+      queued_zero[s]  = slot_queued[s] == '0;
+      running_zero[s] = slot_running[s] == '0;
+      released[s]     = slot_answered[s] && queued_zero[s];
+      go_start[s]     = go_valid && go_job.slot == slot_t'(s);
+    end
 
   always_ff @(posedge verify_clk or negedge verify_rst_n)
     if (!verify_rst_n) begin
@@ -1025,6 +1059,7 @@ module dispatcher
       event_end      <= '0;
       event_discard  <= '0;
       event_retire   <= '0;
+      event_start    <= '0;
     end else begin
       event_close    <= held_valid && held_close;
       event_hit_slot <= held_hit.slot;
@@ -1034,6 +1069,7 @@ module dispatcher
         event_end[s]     <= walk_end && walk_slot == slot_t'(s);
         event_discard[s] <= discard && job_slot == slot_t'(s);
         event_retire[s]  <= r2_valid && r2_slot == slot_t'(s);
+        event_start[s]   <= go_start[s];
       end
     end
 
@@ -1047,13 +1083,18 @@ module dispatcher
       slot_alerted    <= '0;
       slot_incomplete <= '0;
       slot_overflow   <= '0;
-      slot_pending    <= '0;
+      slot_answered   <= '0;
+      slot_running    <= '0;
+      slot_queued     <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         logic [2:0] delta;
+        logic       down;
         delta = 3'(event_hit[s]) + 3'(event_push[s]) - 3'(event_end[s]) - 3'(event_discard[s]) -
-                3'(event_retire[s]);
-        slot_pending[s] <= slot_pending[s] + {{6{delta[2]}}, delta};
+                3'(event_start[s]);
+        slot_queued[s]  <= slot_queued[s] + {{3{delta[2]}}, delta};
+        down = event_retire[s] && !event_start[s];
+        slot_running[s] <= slot_running[s] + {{(RUN_BITS - 1){down}}, event_start[s] ^ event_retire[s]};
       end
 
       slot_guarded <= slot_guarded | g1_match;
@@ -1081,9 +1122,19 @@ module dispatcher
 
       // the closed flag is cleared here, because a new frame sets it a cycle after its slot
       if (verdict_issue) begin
-        slot_valid[verdict_slot]  <= 1'b0;
-        slot_closed[verdict_slot] <= 1'b0;
+        if (drained[verdict_slot]) begin
+          slot_valid[verdict_slot]  <= 1'b0;
+          slot_closed[verdict_slot] <= 1'b0;
+        end else begin
+          slot_answered[verdict_slot] <= 1'b1;
+        end
       end
+      for (int s = 0; s < SLOTS; s++)
+        if (released[s]) begin
+          slot_valid[s]    <= 1'b0;
+          slot_closed[s]   <= 1'b0;
+          slot_answered[s] <= 1'b0;
+        end
     end
 
   // counters

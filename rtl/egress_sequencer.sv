@@ -126,7 +126,8 @@ module egress_sequencer
   // not hang on the shared announcement arbiter of all four ports.
   logic info_held;
 
-  assign desc_ready = !writing && !clearing && !count[7] && !info_held;
+  logic queue_empty;
+
   assign accept     = desc_valid && desc_ready;
   assign info_valid = info_held;
   assign info_frame = incoming.frame_no;
@@ -601,7 +602,7 @@ module egress_sequencer
       if (scan_step && !advance) scan_offset <= scan_offset + 1'b1;
       else if (!scan_step && advance && scan_offset != '0) scan_offset <= scan_offset - 1'b1;
 
-      if (accept && count == '0) begin
+      if (accept && queue_empty) begin
         scan_index  <= desc.frame_no[6:0];
         scan_offset <= '0;
       end
@@ -634,7 +635,7 @@ module egress_sequencer
     if (!rst_n) begin
       head_high      <= '0;
       head_next_high <= 9'd1;
-    end else if (accept && count == '0) begin
+    end else if (accept && queue_empty) begin
       head_high      <= desc.frame_no[15:7];
       head_next_high <= desc.frame_no[15:7] + 1'b1;
     end else if (advance && head_no[6:0] == 7'd127) begin
@@ -644,7 +645,7 @@ module egress_sequencer
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)                     head_after <= 7'd1;
-    else if (accept && count == '0) head_after <= desc.frame_no[6:0] + 1'b1;
+    else if (accept && queue_empty) head_after <= desc.frame_no[6:0] + 1'b1;
     else if (advance)               head_after <= head_after + 1'b1;
 
   assign arrival_index = arrival_frame[6:0];
@@ -765,6 +766,21 @@ module egress_sequencer
   logic intake_inspected;
   logic release_counted;
 
+  // Intake readiness and the empty queue are kept in registers, set from the
+  // state that the next cycle will hold, because the accept fans out to the
+  // head, the scan and the store and had no time left for their tests.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      desc_ready  <= 1'b0;
+      queue_empty <= 1'b1;
+    end else begin
+      desc_ready <= !accept && !(writing && write_word != 3'(WORDS - 1)) &&
+                    !(clearing && sweep_index != 4'd15) && !(count[7] && !advance) &&
+                    !(info_held && !info_ready);
+      if (accept)       queue_empty <= 1'b0;
+      else if (advance) queue_empty <= count == 8'd1;
+    end
+
   // queue bookkeeping
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -780,7 +796,7 @@ module egress_sequencer
       if (accept) begin
         writing    <= 1'b1;
         write_word <= '0;
-        if (count == '0) head_low <= desc.frame_no[6:0];
+        if (queue_empty) head_low <= desc.frame_no[6:0];
       end else if (writing) begin
         if (write_word == 3'(WORDS - 1)) writing <= 1'b0;
         write_word <= write_word + 1'b1;

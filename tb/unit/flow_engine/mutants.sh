@@ -56,4 +56,12 @@ else
   echo "reference status: caught, $(grep -m1 'FAIL' "$out/inject.log" | sed 's/^ *//')"
 fi
 
+# the write-back presented after the block has decided, so the patch timing is never reached
+if OUT="$out/late/sim" "$here/run.sh" +inject=late_writeback > "$out/late.log" 2>&1; then
+  echo "patch timing reached: MISSED"
+  missed=1
+else
+  echo "patch timing reached: caught, $(grep -m1 'FAIL' "$out/late.log" | sed 's/^ *//')"
+fi
+
 exit $missed

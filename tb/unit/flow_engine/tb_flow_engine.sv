@@ -261,11 +261,13 @@ module tb_flow_engine;
   // log in service order
   int    log_lines = 0;
   string log_text [$];
+  int    log_cycle [$];
   int    status_count [8];
 
   always @(posedge core_clk)
     if (log_valid) begin
       log_lines++;
+      log_cycle.push_back(int'($time / 8));
       if (log_entry.clear_begin) begin
         log_text.push_back("CB");
         table_ref.delete();

@@ -1,9 +1,14 @@
   tuple_t flow_a, flow_b, flow_c, flow_d;
   tuple_t flow_p, flow_q, flow_x, flow_y;
-  tuple_t flow_e;
+  tuple_t flow_e, flow_f, flow_g;
 
   function automatic int log_index(input string line);
     foreach (log_text[i]) if (log_text[i] == line) return i;
+    return -1;
+  endfunction
+
+  function automatic int log_last(input string line);
+    for (int i = log_text.size() - 1; i >= 0; i--) if (log_text[i] == line) return i;
     return -1;
   endfunction
 
@@ -82,6 +87,52 @@
       fail($sformatf("lookup latency %0d cycles above the 75 derived", worst_latency));
   endtask
 
+  // A block decides just after the write-back patch of its record, while the words of the
+  // next probe take the same lanes. The block must write the record that the write-back
+  // left, and at least one delay must log the block within four cycles of the write-back,
+  // which is a decision in the first cycle allowed after the patch.
+  task automatic test_patch_before_decision();
+    flow_rsp_t answer, other;
+    int closest = 1000;
+    test_name = "write-back patch just before a block decision";
+    if (bucket_of(flow_f) == bucket_of(flow_a) || bucket_of(flow_g) == bucket_of(flow_a))
+      fail("flows f and g must not share the bucket of a");
+    for (int delay = 0; delay < 24; delay++)
+      for (int lead = 0; lead < 3; lead++) begin
+        int written, blocked;
+        lookup(0, flow_a, answer);
+        lookup(3, flow_f, answer);
+        fork
+          block(0, flow_a);
+          begin
+            idle(1);
+            lookup(2, flow_g, other);
+          end
+          begin
+            wait_read_issue();
+            idle(delay + (inject == "late_writeback" ? 40 : 0));
+            fork
+              release_record(3);
+              begin
+                idle(lead);
+                writeback(0, 32'(12000 + 16 * delay + lead), 16, 1'b0);
+              end
+            join
+          end
+        join
+        release_record(2);
+        drain();
+        check_bucket(flow_a);
+        written = log_last($sformatf("W 0 %0d", pending[0].frame_no));
+        blocked = log_last($sformatf("B 0 %0d", pending_blk.frame_no));
+        if (written >= 0 && blocked > written && log_cycle[blocked] - log_cycle[written] < closest)
+          closest = log_cycle[blocked] - log_cycle[written];
+      end
+    $display("closest block after its write-back: %0d cycles between log entries", closest);
+    if (closest > 4)
+      fail($sformatf("no block decided right after the patch, closest %0d cycles", closest));
+  endtask
+
   initial begin
     flow_rsp_t answer, other;
 
@@ -95,6 +146,8 @@
     flow_x = colliding(flow_p, 52, 0);
     flow_y = colliding(flow_p, 53, 0);
     flow_e = make_tuple(60, 8000);
+    flow_f = make_tuple(80, 9100);
+    flow_g = make_tuple(81, 9200);
 
     idle(5);
     core_rst_n = 1'b1;
@@ -228,6 +281,8 @@
       drain();
       check_bucket(flow_a);
     end
+
+    test_patch_before_decision();
 
     // a block and a lookup of one record in flight together
     test_name = "block and lookup of one record";

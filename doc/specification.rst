@@ -323,7 +323,11 @@ The latency guard acts on an inspected frame still without a verdict at
 ``GUARD_LIMIT`` (45 us) after its first byte. It cancels the frame's
 programs, and the frame is released only when the dispatcher has issued
 its guarded verdict, which it does once every thread of the frame has
-stopped and its reads have returned. The inline variant then forwards or
+stopped and its reads have returned. While verdicts and alerts are taken,
+the guarded verdict leaves the dispatcher at most 22 ``verify_clk`` cycles
+after it takes the cancel, 5 after the frame's last hit and 6 after the last result
+of its threads, whichever is latest, plus one cycle for each verdict ahead
+of it. The inline variant then forwards or
 drops the frame by ``CONTROL.overload_drop``, and the sensor marks its
 alert records incomplete. At the stated load the guard never fires.
 

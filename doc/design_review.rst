@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in
 it and read only the requirements and the plan. Each fault below comes
 with the case that shows it. The architecture was changed as listed, and
 no requirement was eased. The last column names the test or run that
-covers the case and its state at commit 0a75b1e, whose full
-configuration is recorded in ``runs/full_config_0a75b1e.rst``. Unit testbenches run in CI (``make test``); the scenarios of the
+covers the case and its state at commit a35052e, whose full
+configuration is recorded in ``runs/full_config_a35052e.rst``, unless
+another commit is named. Unit testbenches run in CI (``make test``); the scenarios of the
 full configuration run outside it, and their results are in the run
 record ``runs/full_config_*.rst``.
 
@@ -84,11 +85,15 @@ Findings on the plan
      - Verdicts carry port and frame number. The guard cancels, and the
        region is freed only after the guarded verdict. A rule is dispatched
        once per frame and a program has a step budget.
-     - Dispatcher and egress unit tests of cancel and guarded verdicts pass.
-       Top-level scenario ``repeat-load`` (every eighth frame a payload of
-       one repeated fingerprint, at the stated load) passes in both
-       variants: the guard fires 4,529 and 4,789 times, each cancel ends in
-       one counted guarded verdict, and every frame compares.
+     - Egress unit test of cancel and guarded verdicts passes. The
+       dispatcher unit test has directed cancel cases (ahead of the
+       descriptor, queued, running, mixed, finished, and sweeps around
+       intake and the verdict), which pass since 8dbad46 with the slowest
+       acknowledgement at 39 cycles. Top-level scenario ``repeat-load``
+       (every eighth frame a payload of one repeated fingerprint, at the
+       stated load) passes in both variants at a35052e: the guard fires
+       4,456 and 4,677 times, each cancel ends in one counted guarded
+       verdict, and every frame compares.
    * - R7
      - A 1 us receive-domain reset at byte 600 of frame F makes the parser
        read the next frame G as the rest of F and forward a spliced frame.
@@ -135,16 +140,16 @@ Findings on the plan
      - A grant returns one aligned line and the cluster aligns bytes.
      - The buffer is 11,467 and 13,772 LUT sites, within the estimate,
        and routes out of context at 118.8 MHz against 119 MHz. Not met for
-       the cluster, about 5,900 sites each against 2,200
-       (``runs/area_round_24315ee.rst``).
+       the cluster, 5,324 sites each against 2,200
+       (``runs/area_round_55a567f.rst``).
    * - R12
      - A 17-byte scan touches two banks every step, and a rotating arbiter
        grants about 4.9 of 10 requests.
      - high
      - A thread keeps its last two lines and reads one new line per step.
      - Verifier unit tests pass. Grants per cycle are reported by every
-       top-level run (0.01 to 0.05 in the short cases, 2.82 inline and 3.08
-       sensor in the ``load`` cases, with 0.42 and 0.57 conflict stalls).
+       top-level run (0.01 to 0.05 in the short cases, 2.85 inline and 3.13
+       sensor in the ``load`` cases, with 0.43 and 0.59 conflict stalls).
    * - R13
      - The 24.1-cycle budget ignores the copy link.
      - medium
@@ -301,6 +306,20 @@ concrete cases through it, and the cases found are listed.
      - medium
      - Open. Reverting A6 frees four EBRs for about 160 LUT sites.
      - Pack of both variants (``runs/area_round_55a567f.rst``).
+   * - A10
+     - A cancel of a frame whose hits wait behind another frame's hits was
+       answered only when those hits had been walked, so with the clusters
+       busy the acknowledgement had no bound (dispatcher test ``queued``,
+       1,027 cycles).
+     - high
+     - The dispatcher counts waiting entries and running threads of a slot
+       apart and answers a cancel once the frame is closed and its threads
+       are back. The slot stays taken until its stale entries are
+       discarded. Many cancels behind a long backlog can still hold all 16
+       slots and stall intake until the backlog moves.
+     - Dispatcher unit test passes at 8 and 10 clusters. Out of context the
+       dispatcher at 10 clusters reaches 121.1 MHz on seed 1 and 115.8 MHz
+       on seed 2 (target 119).
 
 Protocol models
 ---------------

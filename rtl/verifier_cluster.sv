@@ -74,7 +74,7 @@ module verifier_cluster
     logic [3:0]         align;
     logic [3:0]         group;
     logic signed [12:0] spot;
-    logic [31:0]        pattern;
+    logic [35:0]        pattern;
   } record_t;
 
   typedef struct packed {
@@ -105,9 +105,9 @@ module verifier_cluster
   endfunction
 
   // Pattern words are stored with a flag per upper-case byte in bits 35:32,
-  // which are zero in every word that follows an instruction. The fold of a
-  // word read from the slot is then one gate per byte, because the slot
-  // output is slow.
+  // which are zero in every word that follows an instruction. A pattern word
+  // is kept as read, because the slot output is slow, and folded on its way
+  // into the compare, one gate per byte.
   function automatic logic [3:0] upper_flags(input logic [31:0] value);
     logic [3:0] flags;
     for (int j = 0; j < 4; j++)
@@ -136,8 +136,9 @@ module verifier_cluster
   endfunction
 
   // The first candidate is a whole match of its four bytes when, read from
-  // the low end, the whole matches come before the partial ones. Disjoint
-  // masks compare so as one number with their bits reversed.
+  // the low end, the whole matches come before the partial ones. With the
+  // bits reversed the whole matches then outweigh the partial ones, which is
+  // twice the whole matches against all candidates.
   function automatic logic [15:0] reversed(input logic [15:0] mask);
     logic [15:0] flipped;
     for (int i = 0; i < 16; i++)
@@ -157,7 +158,7 @@ module verifier_cluster
   // the first wanted thread after the previous one
   function automatic logic [2:0] rotate_pick(input logic [T-1:0] want, input logic [2:0] previous);
     logic [T-1:0] after;
-    after = want & ~((T'(2) << previous) - T'(1));
+    after = want & (~T'(1) << previous);
     return |after ? first_of(after) : first_of(want);
   endfunction
 
@@ -196,6 +197,9 @@ module verifier_cluster
   endfunction
 
   // memories
+  // A slot is never read for use while it is copied, so the program RAM
+  // needs no bypass for a read of the word being written.
+  (* no_rw_check *)
   logic [35:0]  program_ram [T * SLOT_WORDS];
   record_t      record_ram [T];
   frame_t       frame_ram [T];
@@ -239,9 +243,9 @@ module verifier_cluster
   logic [35:0]        word;
   logic [31:0]        ins, val;
   logic [3:0]         opcode;
-  logic [31:0]        patg;
+  logic [35:0]        patg;
   logic               decided;
-  logic [15:0]        cand, full, whole, part;
+  logic [15:0]        cand, full, whole;
 
   // window arithmetic
   logic signed [18:0] start_pos, end_less, limit_less, limit_room;
@@ -296,8 +300,11 @@ module verifier_cluster
   logic [RD_LATENCY-1:0]      ret_slot;
   logic                       landing;
 
-  // a thread whose first lines are still being asked for neither runs nor reports
+  // A thread whose first lines are still being asked for neither runs nor
+  // reports. Each prefetch stage keeps its thread as a mask as well, so
+  // that this test is one gate.
   logic [T-1:0] prefetching;
+  logic [T-1:0] seen_mask, placed_mask, clip_mask, prefetch_mask;
 
   // The thread that may be taken in this cycle is left out of the next
   // pick, so that the odd line staged in the next cycle belongs to the
@@ -308,8 +315,7 @@ module verifier_cluster
 
   always_comb
     for (int t = 0; t < T; t++) begin
-      prefetching[t] = (prefetch_valid && prefetch.thread == 3'(t)) || (seen_valid && seen_thread == 3'(t)) ||
-                       (placed_valid && placed_thread == 3'(t)) || (clip_valid && clip_thread == 3'(t));
+      prefetching[t] = seen_mask[t] || placed_mask[t] || clip_mask[t] || prefetch_mask[t];
       runnable[t] = state[t] == S_READY && !killed[t] && slot_pend[t] == 0 && !(run && cur == 3'(t)) &&
                     !(asking && ask_thread == 3'(t)) && !(may_take && next_thread == 3'(t)) &&
                     !(ending && ended == 3'(t)) && !prefetching[t];
@@ -481,7 +487,7 @@ module verifier_cluster
     logic       beyond;
     group = confirming ? w.group : 4'd0;
     beyond = w.length[5:2] > group;
-    pattern = confirming ? patg : w.pattern;
+    pattern = confirming ? fold_word(patg, w.nocase) : fold_word(w.pattern, w.nocase);
     care = {beyond || w.length[1:0] == 2'd3, beyond || w.length[1], beyond || w.length[1:0] != 2'd0, 1'b1};
   end
 
@@ -518,33 +524,33 @@ module verifier_cluster
       cand[i]  <= equal[0] && equal[1] && range_mask[i];
       early[i] <= equal[0] && equal[1] && range_mask[i] && before_mask[i];
       whole[i] <= &equal && range_mask[i];
-      part[i]  <= equal[0] && equal[1] && !(&equal) && range_mask[i];
       full[i]  <= &equal;
     end
   end
 
-  // byte option value, the byte read a cycle ahead of its use
+  // Byte option value and its digit, read a cycle ahead of their use. The
+  // instruction holds from the first byte read to the last.
   logic [7:0]  current_byte;
   logic [3:0]  digit_value;
   logic        digit_ok;
 
-  always_ff @(posedge verify_clk)
-    current_byte <= 8'(line_read[127:0] >> {byte_at[3:0], 3'b000});
-
-  always_comb begin
-    logic decimal_digit;
-    decimal_digit = current_byte[7:4] == 4'h3 && (!current_byte[3] || current_byte[2:1] == 2'b00);
+  always_ff @(posedge verify_clk) begin
+    logic [7:0] next_byte;
+    logic       decimal_digit;
+    next_byte = 8'(line_read[127:0] >> {byte_at[3:0], 3'b000});
+    decimal_digit = next_byte[7:4] == 4'h3 && (!next_byte[3] || next_byte[2:1] == 2'b00);
+    current_byte <= next_byte;
     case (ins[29:28])
-      2'd1: begin digit_ok = decimal_digit; digit_value = current_byte[3:0]; end
-      2'd3: begin digit_ok = current_byte[7:3] == 5'b00110; digit_value = current_byte[3:0]; end
+      2'd1: begin digit_ok <= decimal_digit; digit_value <= next_byte[3:0]; end
+      2'd3: begin digit_ok <= next_byte[7:3] == 5'b00110; digit_value <= next_byte[3:0]; end
       default: begin
         if (decimal_digit) begin
-          digit_ok = 1'b1;
-          digit_value = current_byte[3:0];
+          digit_ok <= 1'b1;
+          digit_value <= next_byte[3:0];
         end else begin
-          digit_ok = current_byte[7:6] == 2'b01 && current_byte[4:3] == 2'b00 && current_byte[2:0] != 3'd0 &&
-                     current_byte[2:0] != 3'd7;
-          digit_value = 4'(current_byte[2:0] + 4'd9);
+          digit_ok <= next_byte[7:6] == 2'b01 && next_byte[4:3] == 2'b00 && next_byte[2:0] != 3'd0 &&
+                      next_byte[2:0] != 3'd7;
+          digit_value <= 4'(next_byte[2:0] + 4'd9);
         end
       end
     endcase
@@ -567,6 +573,17 @@ module verifier_cluster
   entry_t             top;
   logic [5:0]         pattern_base;
   logic signed [12:0] low, payload;
+
+  // A compare at offset reaches into the next line when its overhang of
+  // up to three bytes passes the end of the line.
+  function automatic logic crosses(input logic [3:0] offset, input logic [1:0] overhang);
+    case (overhang)
+      2'd0: return 1'b0;
+      2'd1: return &offset;
+      2'd2: return &offset[3:1];
+      default: return &offset[3:2] && |offset[1:0];
+    endcase
+  endfunction
 
   // a slot holds the next line when its tag less one equals the line
   function automatic logic holds(input logic [8:0] line, input logic next);
@@ -598,18 +615,22 @@ module verifier_cluster
   // them comes at least a cycle after the decode that sets the content or
   // the switch that brings the thread in.
   logic [5:0] running_pattern, running_content, switch_pattern, switch_content;
+  logic [5:0] running_after, switch_after, content_after;
 
   always_ff @(posedge verify_clk) begin
     logic [5:0] base;
     base = 6'(switch_record.pc + (switch_record.extended ? 6'd2 : 6'd1));
     running_pattern <= pattern_base;
     running_content <= 6'(pattern_base + 6'(w.length[5:2]) + 6'd1);
+    running_after   <= 6'(pattern_base + 6'(w.length[5:2]) + 6'd2);
     switch_pattern  <= base;
     switch_content  <= 6'(base + 6'(switch_record.length[5:2]) + 6'd1);
+    switch_after    <= 6'(base + 6'(switch_record.length[5:2]) + 6'd2);
   end
 
   assign pattern_next = entered ? switch_pattern : running_pattern;
   assign content_next = entered ? switch_content : running_content;
+  assign content_after = entered ? switch_after : running_after;
 
   // buffer bounds of the running frame, a cycle after its context
   always_ff @(posedge verify_clk) begin
@@ -628,7 +649,7 @@ module verifier_cluster
     found       = |cand;
     found_early = |early;
     found_at    = lowest(cand);
-    found_whole = reversed(whole) > reversed(part);
+    found_whole = {reversed(whole), 1'b0} > {1'b0, reversed(cand)};
     if (!found) begin
       over_budget = over_none;
       steps_after = steps_none;
@@ -651,6 +672,11 @@ module verifier_cluster
   logic [8:0] check_line, asked_line;
   logic       check_cross, asked_cross;
   logic       lines_held;
+  logic [1:0] overhang;
+  logic       mark_cross;
+
+  assign overhang   = |w.length[5:2] ? 2'd3 : w.length[1:0];
+  assign mark_cross = crosses(w.last_start[12:4] == w.mark[12:4] ? w.last_start[3:0] : 4'hf, overhang);
 
   always_comb begin
     logic [1:0] rest_low;
@@ -658,7 +684,7 @@ module verifier_cluster
     case (phase)
       P_CPREP: begin
         check_line  = w.spot[12:4];
-        check_cross = 5'(w.spot[3:0]) + 5'(rest_low) >= 5'd16;
+        check_cross = crosses(w.spot[3:0], rest_low);
       end
       P_WIN1: begin
         check_line  = start_pos[12:4];
@@ -666,9 +692,7 @@ module verifier_cluster
       end
       default: begin
         check_line  = w.mark[12:4];
-        check_cross = w.length != 0 &&
-                      5'(w.last_start[12:4] == w.mark[12:4] ? w.last_start[3:0] : 4'hf) +
-                      (w.length > 6'd3 ? 5'd3 : 5'(w.length)) >= 5'd16;
+        check_cross = mark_cross;
       end
     endcase
   end
@@ -680,9 +704,7 @@ module verifier_cluster
 
   always_comb begin
     next_line  = 9'(w.mark[12:4] + 9'd1);
-    next_cross = w.length != 0 &&
-                 5'(w.last_start[12:4] == next_line ? w.last_start[3:0] : 4'hf) +
-                 (w.length > 6'd3 ? 5'd3 : 5'(w.length)) >= 5'd16;
+    next_cross = crosses(w.last_start[12:4] == next_line ? w.last_start[3:0] : 4'hf, overhang);
   end
 
   always_ff @(posedge verify_clk) begin
@@ -693,7 +715,7 @@ module verifier_cluster
     end
     if (phase == P_PREP)
       next_held <= holds(next_line, 1'b0) && (!next_cross || holds(next_line, 1'b1));
-    scan_ready <= run && phase == P_PREP && holds(check_line, 1'b0) && (!check_cross || holds(check_line, 1'b1)) &&
+    scan_ready <= run && phase == P_PREP && holds(w.mark[12:4], 1'b0) && (!mark_cross || holds(w.mark[12:4], 1'b1)) &&
                   !(holds(next_line, 1'b0) && (!next_cross || holds(next_line, 1'b1))) &&
                   w.last_start[12:4] != w.mark[12:4] && !(w.mark > w.last_start);
     if (phase == P_DECIDE && !search_empty && lines_held && !over_budget && !found && !last_here) begin
@@ -739,7 +761,7 @@ module verifier_cluster
     next_pc = 6'(w.pc + 6'd2);
 
     if (phase == P_DECIDE || phase == P_CDECIDE)
-      fetch = 6'(content_next + 6'd1);
+      fetch = content_after;
 
     case (phase)
       // the word asked for at the switch or the jump arrives
@@ -768,7 +790,7 @@ module verifier_cluster
             n.extended = opcode == OP_CONTV;
             n.group    = '0;
             if (opcode == OP_CONT)
-              n.pattern = fold_word(word, ins[30]);
+              n.pattern = word;
             n_phase    = opcode == OP_CONTV ? P_CVAL : resumed ? P_RESUME : P_WIN2;
           end
           OP_BTEST, OP_BEXT, OP_BJUMP:
@@ -789,7 +811,7 @@ module verifier_cluster
 
       // CONTV: offset, then limit, each possibly from a variable
       P_CVAL: begin
-        n.pattern = fold_word(word, ins[30]);
+        n.pattern = word;
         fetch = 6'(w.pc + 6'd3);
         var_select = ins[19];
         n_phase = resumed ? P_PREP : P_CLIMIT;
@@ -1176,7 +1198,7 @@ module verifier_cluster
     // A confirm that goes on needs the next group here. Any other way out
     // of the confirm loads the group again before it is used.
     if ((phase == P_LOAD && w.resume == R_CONFIRM) || (phase == P_PREP && !decided) || phase == P_CDECIDE)
-      patg <= fold_word(word, w.nocase);
+      patg <= word;
     decided <= !take && phase == P_DECIDE;
   end
 
@@ -1255,29 +1277,41 @@ module verifier_cluster
     logic [12:0] steps_none, steps_early, steps_late;
   } charges_t;
 
+  // A charge is at most six steps and fewer than eight steps are left only
+  // when bits 11:3 of the count are all set, so a charge is over the budget
+  // when the count has passed it or the sum of the charge and the low three
+  // bits exceeds eight.
   function automatic charges_t charges(input logic fresh_block, input logic block_after);
-    logic [3:0] left, chunks, none, ahead, late;
+    logic [3:0] chunks, none, ahead, late;
+    logic [3:0] sum_fresh, sum_none, sum_ahead, sum_late;
+    logic       last_eight, over_fresh;
     logic [9:0] high_up;
     charges_t   result;
-    left    = w.steps[12] ? 4'd0 : &w.steps[11:3] ? 4'd8 - 4'(w.steps[2:0]) : 4'd8;
     high_up = w.steps[12:3] + 10'd1;
     chunks  = 4'(w.length[5:4]) + 4'd1;
     none    = 4'(fresh_block) + 4'(block_after);
     ahead   = 4'(fresh_block) + chunks;
     late    = none + chunks;
-    result.over_none  = none > left;
-    result.over_early = ahead > left;
-    result.over_late  = late > left;
-    if (4'(fresh_block) > left) begin
-      none  = 4'(fresh_block);
-      ahead = 4'(fresh_block);
-      late  = 4'(fresh_block);
-    end else if (none > left) begin
-      late = none;
+
+    last_eight = &w.steps[11:3];
+    sum_fresh  = 4'(w.steps[2:0]) + 4'(fresh_block);
+    sum_none   = 4'(w.steps[2:0]) + none;
+    sum_ahead  = 4'(w.steps[2:0]) + ahead;
+    sum_late   = 4'(w.steps[2:0]) + late;
+    over_fresh        = w.steps[12] ? fresh_block : last_eight && sum_fresh > 4'd8;
+    result.over_none  = w.steps[12] ? none != 0 : last_eight && sum_none > 4'd8;
+    result.over_early = w.steps[12] || (last_eight && sum_ahead > 4'd8);
+    result.over_late  = w.steps[12] || (last_eight && sum_late > 4'd8);
+    if (over_fresh) begin
+      sum_none  = sum_fresh;
+      sum_ahead = sum_fresh;
+      sum_late  = sum_fresh;
+    end else if (result.over_none) begin
+      sum_late = sum_none;
     end
-    result.steps_none  = add_steps(w.steps, high_up, none);
-    result.steps_early = add_steps(w.steps, high_up, ahead);
-    result.steps_late  = add_steps(w.steps, high_up, late);
+    result.steps_none  = {sum_none[3] ? high_up : w.steps[12:3], sum_none[2:0]};
+    result.steps_early = {sum_ahead[3] ? high_up : w.steps[12:3], sum_ahead[2:0]};
+    result.steps_late  = {sum_late[3] ? high_up : w.steps[12:3], sum_late[2:0]};
     return result;
   endfunction
 
@@ -1438,14 +1472,27 @@ module verifier_cluster
       placed_valid   <= 1'b0;
       clip_valid     <= 1'b0;
       prefetch_valid <= 1'b0;
+      seen_mask      <= '0;
+      placed_mask    <= '0;
+      clip_mask      <= '0;
+      prefetch_mask  <= '0;
     end else begin
-      seen_valid   <= copy_valid && (copy_word[35:32] == OP_CONT || copy_word[35:32] == OP_CONTV) && copy_word[29];
+      logic seen_next;
+      seen_next = copy_valid && (copy_word[35:32] == OP_CONT || copy_word[35:32] == OP_CONTV) && copy_word[29];
+      seen_valid   <= seen_next;
       placed_valid <= seen_valid && !entered;
       clip_valid   <= placed_valid && placed_start < placed_payload;
-      if (!push)
+      seen_mask    <= seen_next ? T'(1) << copy_thread : '0;
+      placed_mask  <= entered ? '0 : seen_mask;
+      clip_mask    <= placed_start < placed_payload ? placed_mask : '0;
+      if (!push) begin
         prefetch_valid <= 1'b0;
-      if (clip_valid && !(prefetch_valid && push))
+        prefetch_mask  <= '0;
+      end
+      if (clip_valid && !(prefetch_valid && push)) begin
         prefetch_valid <= 1'b1;
+        prefetch_mask  <= clip_mask;
+      end
     end
   end
 

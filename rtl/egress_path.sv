@@ -175,12 +175,15 @@ module egress_path
 
   // Verdict bits of every port in one block RAM. The sequencers keep the
   // same copy of each verdict, so the write takes its index and bits from
-  // the first. Each port reads its head entry in one cycle of four.
-  (* ram_style = "block" *) logic [2:0] bits_mem [512];
+  // the first. Each port reads its head entry in one cycle of four. A read
+  // that meets the write of its entry is not bypassed, because a sequencer
+  // takes only its second read after the write.
+  (* ram_style = "block", no_rw_check *) logic [2:0] bits_mem [512];
   logic [1:0]      bits_port;
   logic [1:0]      bits_turn;
   logic [2:0]      bits_read;
-  logic [1:0][1:0] bits_reader;
+  logic [2:0]      bits_landed;
+  logic [2:0][1:0] bits_reader;
   logic [3:1][9:0] bits_copies_unused;
 
   assign bits_port = {seq_bits_write[3] || seq_bits_write[2], seq_bits_write[3] || seq_bits_write[1]};
@@ -188,9 +191,11 @@ module egress_path
   always_ff @(posedge core_clk)
     if (seq_bits_write != '0) bits_mem[{bits_port, seq_bits_index[0]}] <= seq_bits_value[0];
 
+  // the block output lands in a register of fanout one beside the block
   always_ff @(posedge core_clk) begin
-    bits_read <= bits_mem[{bits_turn, seq_bits_head[bits_turn]}];
-    bits_data <= bits_read;
+    bits_read   <= bits_mem[{bits_turn, seq_bits_head[bits_turn]}];
+    bits_landed <= bits_read;
+    bits_data   <= bits_landed;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -199,12 +204,12 @@ module egress_path
       bits_reader <= '0;
     end else begin
       bits_turn   <= bits_turn + 1'b1;
-      bits_reader <= {bits_reader[0], bits_turn};
+      bits_reader <= {bits_reader[1:0], bits_turn};
     end
 
   always_comb begin
     for (int p = 1; p < 4; p++) bits_copies_unused[p] = {seq_bits_index[p], seq_bits_value[p]};
-    for (int p = 0; p < 4; p++) seq_bits_valid[p] = bits_reader[1] == 2'(p);
+    for (int p = 0; p < 4; p++) seq_bits_valid[p] = bits_reader[2] == 2'(p);
   end
 
   // guard cancels into verify_clk

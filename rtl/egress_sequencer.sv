@@ -113,7 +113,6 @@ module egress_sequencer
 
   // descriptor store
   // an entry is read only once it is completely written
-  (* no_rw_check *) logic [ROW_BITS-1:0] desc_mem [128 << WORD_BITS];
   frame_desc_t             incoming;
   logic                    writing;
   logic [2:0]              write_word;
@@ -125,7 +124,6 @@ module egress_sequencer
   // The announcement waits in a register of its own, so that intake does
   // not hang on the shared announcement arbiter of all four ports.
   logic info_held;
-
   logic queue_empty;
 
   assign accept     = desc_valid && desc_ready;
@@ -159,9 +157,6 @@ module egress_sequencer
       endcase
   end
 
-  always_ff @(posedge clk)
-    if (writing) desc_mem[entry_addr(incoming.frame_no[6:0], write_word[1:0])] <= write_data;
-
   // shared read port, the release side first
   logic                    release_read;
   logic [WORD_BITS+6:0]    release_addr;
@@ -169,15 +164,86 @@ module egress_sequencer
   logic [WORD_BITS+6:0]    scan_addr;
   logic [ROW_BITS-1:0]     read_data;
 
-  // the block output is registered once more, as its clock-to-out takes
-  // most of a core_clk period
+  // The block output is registered twice more, first in the output register
+  // of the block and then in a fabric register of fanout one, which is
+  // placed beside the block. The clock-to-out of either block register
+  // takes most of a core_clk period.
+  logic [ROW_BITS-1:0] read_out;
+
+`ifdef SYNTHESIS
+  logic [13:0] write_addr;
+  logic [13:0] read_addr;
+
+  assign write_addr = {9'(entry_addr(incoming.frame_no[6:0], write_word[1:0])), 5'b01111};
+  assign read_addr  = {9'(release_read ? release_addr : scan_addr), 5'b00000};
+
+  for (genvar k = 0; k < ROW_BITS / 36; k++) begin : g_block
+    logic [35:0] write_word_bits;
+    logic [35:0] read_word_bits;
+
+    assign write_word_bits = write_data[36*k +: 36];
+    assign read_out[36*k +: 36] = read_word_bits;
+
+    DP16KD #(
+      .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
+      .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+      .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
+      .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+      .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+      .GSR("DISABLED")
+    ) u_ebr (
+      .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(writing), .RSTA(1'b0),
+      .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+      .ADA13(write_addr[13]), .ADA12(write_addr[12]), .ADA11(write_addr[11]), .ADA10(write_addr[10]),
+      .ADA9(write_addr[9]), .ADA8(write_addr[8]), .ADA7(write_addr[7]), .ADA6(write_addr[6]),
+      .ADA5(write_addr[5]), .ADA4(write_addr[4]), .ADA3(write_addr[3]), .ADA2(write_addr[2]),
+      .ADA1(write_addr[1]), .ADA0(write_addr[0]),
+      .DIA17(write_word_bits[17]), .DIA16(write_word_bits[16]), .DIA15(write_word_bits[15]),
+      .DIA14(write_word_bits[14]), .DIA13(write_word_bits[13]), .DIA12(write_word_bits[12]),
+      .DIA11(write_word_bits[11]), .DIA10(write_word_bits[10]), .DIA9(write_word_bits[9]),
+      .DIA8(write_word_bits[8]), .DIA7(write_word_bits[7]), .DIA6(write_word_bits[6]),
+      .DIA5(write_word_bits[5]), .DIA4(write_word_bits[4]), .DIA3(write_word_bits[3]),
+      .DIA2(write_word_bits[2]), .DIA1(write_word_bits[1]), .DIA0(write_word_bits[0]),
+      .DOA17(read_word_bits[17]), .DOA16(read_word_bits[16]), .DOA15(read_word_bits[15]),
+      .DOA14(read_word_bits[14]), .DOA13(read_word_bits[13]), .DOA12(read_word_bits[12]),
+      .DOA11(read_word_bits[11]), .DOA10(read_word_bits[10]), .DOA9(read_word_bits[9]),
+      .DOA8(read_word_bits[8]), .DOA7(read_word_bits[7]), .DOA6(read_word_bits[6]),
+      .DOA5(read_word_bits[5]), .DOA4(read_word_bits[4]), .DOA3(read_word_bits[3]),
+      .DOA2(read_word_bits[2]), .DOA1(read_word_bits[1]), .DOA0(read_word_bits[0]),
+      .CLKB(clk), .CEB(release_read || scan_read), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+      .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+      .ADB13(read_addr[13]), .ADB12(read_addr[12]), .ADB11(read_addr[11]), .ADB10(read_addr[10]),
+      .ADB9(read_addr[9]), .ADB8(read_addr[8]), .ADB7(read_addr[7]), .ADB6(read_addr[6]),
+      .ADB5(read_addr[5]), .ADB4(read_addr[4]), .ADB3(read_addr[3]), .ADB2(read_addr[2]),
+      .ADB1(read_addr[1]), .ADB0(read_addr[0]),
+      .DIB17(write_word_bits[35]), .DIB16(write_word_bits[34]), .DIB15(write_word_bits[33]),
+      .DIB14(write_word_bits[32]), .DIB13(write_word_bits[31]), .DIB12(write_word_bits[30]),
+      .DIB11(write_word_bits[29]), .DIB10(write_word_bits[28]), .DIB9(write_word_bits[27]),
+      .DIB8(write_word_bits[26]), .DIB7(write_word_bits[25]), .DIB6(write_word_bits[24]),
+      .DIB5(write_word_bits[23]), .DIB4(write_word_bits[22]), .DIB3(write_word_bits[21]),
+      .DIB2(write_word_bits[20]), .DIB1(write_word_bits[19]), .DIB0(write_word_bits[18]),
+      .DOB17(read_word_bits[35]), .DOB16(read_word_bits[34]), .DOB15(read_word_bits[33]),
+      .DOB14(read_word_bits[32]), .DOB13(read_word_bits[31]), .DOB12(read_word_bits[30]),
+      .DOB11(read_word_bits[29]), .DOB10(read_word_bits[28]), .DOB9(read_word_bits[27]),
+      .DOB8(read_word_bits[26]), .DOB7(read_word_bits[25]), .DOB6(read_word_bits[24]),
+      .DOB5(read_word_bits[23]), .DOB4(read_word_bits[22]), .DOB3(read_word_bits[21]),
+      .DOB2(read_word_bits[20]), .DOB1(read_word_bits[19]), .DOB0(read_word_bits[18]));
+  end
+`else
+  (* no_rw_check *) logic [ROW_BITS-1:0] desc_mem [128 << WORD_BITS];
   logic [ROW_BITS-1:0] read_raw;
+
+  always_ff @(posedge clk)
+    if (writing) desc_mem[entry_addr(incoming.frame_no[6:0], write_word[1:0])] <= write_data;
 
   always_ff @(posedge clk)
     if (release_read || scan_read)
       read_raw <= desc_mem[release_read ? release_addr : scan_addr];
 
-  always_ff @(posedge clk) read_data <= read_raw;
+  always_ff @(posedge clk) read_out <= read_raw;
+`endif
+
+  always_ff @(posedge clk) read_data <= read_out;
 
   // release side
   typedef enum logic [2:0] {F_IDLE, F_READ, F_WAIT, F_BITS, F_JUDGE, F_DECIDE, F_FETCH} front_e;
@@ -188,6 +254,7 @@ module egress_sequencer
   index_t      head_index;
   logic [2:0]  read_word;
   logic        read_pending;
+  logic        read_moving;
   logic        read_landed;
   logic [2:0]  land_word;
   logic        entry_good;
@@ -252,6 +319,7 @@ module egress_sequencer
   logic [1:0] record_wr;
   logic [1:0] record_rd;
   logic [2:0] record_count;
+  logic       record_full;
   logic [2:0] forward_count;
   logic       record_push;
   logic       record_pop;
@@ -261,7 +329,7 @@ module egress_sequencer
 
   assign record_in = '{forward: !drop, inspect: entry_inspect, lines: entry_lines,
                        frame_len: entry_len, hdr_len: entry_hdr};
-  assign decide_go = front == F_DECIDE && (SENSOR || record_count != 3'd4) &&
+  assign decide_go = front == F_DECIDE && (SENSOR || !record_full) &&
                      !(need_block && block_busy);
   assign record_push = !SENSOR && decide_go;
 
@@ -280,13 +348,14 @@ module egress_sequencer
   logic [6:0]  payload_count;
   logic [10:0] payload_bytes;
 
-  // zero tests of the line counts, kept as flags to shorten the release term
+  // tests of the line counts, kept as flags to shorten the release term and
+  // the line step
   logic        fetch_empty;
-  logic        header_empty;
+  logic        fetch_big;
   logic        payload_empty;
 
   assign payload_bytes = entry_len - entry_hdr;
-  assign chunk         = fetch_left > 7'(CHUNK) ? 7'(CHUNK) : fetch_left;
+  assign chunk         = fetch_big ? 7'(CHUNK) : fetch_left;
   assign header_count  = 7'((entry_hdr + 11'd15) >> 4);
   assign payload_count = 7'((payload_bytes + 11'd15) >> 4);
   assign job_issue     = front == F_FETCH && !fetch_empty && !job_held &&
@@ -317,6 +386,7 @@ module egress_sequencer
       front              <= F_IDLE;
       read_word          <= '0;
       read_pending       <= 1'b0;
+      read_moving        <= 1'b0;
       read_landed        <= 1'b0;
       land_word          <= '0;
       entry_good         <= 1'b0;
@@ -340,7 +410,7 @@ module egress_sequencer
       header_lines       <= '0;
       payload_lines      <= '0;
       fetch_empty        <= 1'b1;
-      header_empty       <= 1'b1;
+      fetch_big          <= 1'b0;
       payload_empty      <= 1'b1;
       drop               <= 1'b0;
       need_block         <= 1'b0;
@@ -349,7 +419,8 @@ module egress_sequencer
       key_match <= last_blocked_valid && key_equal;
 
       read_pending <= release_read;
-      read_landed  <= read_pending;
+      read_moving  <= read_pending;
+      read_landed  <= read_moving;
       if (front == F_IDLE)  land_word <= '0;
       else if (read_landed) land_word <= land_word + 1'b1;
       if (read_landed)
@@ -371,7 +442,7 @@ module egress_sequencer
           end
         F_READ:
           if (read_word != 3'(WORDS)) read_word <= read_word + 1'b1;
-          else if (!read_pending && !read_landed) front <= F_WAIT;
+          else if (!read_pending && !read_moving && !read_landed) front <= F_WAIT;
         F_WAIT:
           if (!(entry_good && entry_inspect)) begin
             entry_verdict <= 3'd0;
@@ -389,11 +460,18 @@ module egress_sequencer
               front         <= F_JUDGE;
             end
           end
+        // The header fetch is set up ahead of the decision, so that its
+        // registers need no enable from it. It is used only if the frame is
+        // forwarded.
         F_JUDGE: begin
           header_lines  <= header_count;
           payload_lines <= payload_count;
-          header_empty  <= header_count == '0;
           payload_empty <= payload_count == '0;
+          fetch_payload <= 1'b0;
+          fetch_line    <= entry_start;
+          fetch_left    <= header_count;
+          fetch_empty   <= header_count == '0;
+          fetch_big     <= header_count > 7'(CHUNK);
           drop       <= drop_now;
           need_block <= !SENSOR && drop_now && entry_good && entry_inspect && entry_tcp && entry_record;
           front      <= F_DECIDE;
@@ -406,27 +484,22 @@ module egress_sequencer
             end else if (!drop && entry_syn && key_match) begin
               last_blocked_valid <= 1'b0;
             end
-            if (!SENSOR && !drop) begin
-              front         <= F_FETCH;
-              fetch_payload <= 1'b0;
-              fetch_line    <= entry_start;
-              fetch_left    <= header_lines;
-              fetch_empty   <= header_empty;
-            end else begin
-              front <= F_IDLE;
-            end
+            if (!SENSOR && !drop) front <= F_FETCH;
+            else                  front <= F_IDLE;
           end
         F_FETCH:
           if (job_issue) begin
             fetch_line  <= fetch_line + 11'(chunk);
             fetch_left  <= fetch_left - chunk;
-            fetch_empty <= fetch_left <= 7'(CHUNK);
+            fetch_empty <= !fetch_big;
+            fetch_big   <= fetch_left > 7'(2 * CHUNK);
           end else if (fetch_empty && !job_held) begin
             if (!fetch_payload && !payload_empty) begin
               fetch_payload <= 1'b1;
               fetch_line    <= entry_start + 11'(header_lines) + 11'd1;
               fetch_left    <= payload_lines;
               fetch_empty   <= 1'b0;
+              fetch_big     <= payload_lines > 7'(CHUNK);
             end else begin
               front <= F_IDLE;
             end
@@ -487,12 +560,15 @@ module egress_sequencer
       record_wr      <= '0;
       record_rd      <= '0;
       record_count   <= '0;
+      record_full    <= 1'b0;
       forward_count  <= '0;
       unpack_started <= 1'b0;
     end else begin
       if (record_push) record_wr <= record_wr + 1'b1;
       if (record_pop)  record_rd <= record_rd + 1'b1;
       record_count  <= record_count + step3(record_push, record_pop);
+      if (record_push && !record_pop)      record_full <= record_count == 3'd3;
+      else if (record_pop && !record_push) record_full <= 1'b0;
       forward_count <= forward_count + step3(record_push && record_in.forward,
                                              record_pop && record_head.forward);
       if (record_count != '0 && record_head.forward && !unpack_started && frame_take)
@@ -523,7 +599,7 @@ module egress_sequencer
   // Lookups are registered before they are acted on. A look taken while the
   // head moved under a scan at offset zero belongs to the old entry and is
   // taken again.
-  typedef enum logic [2:0] {G_CHECK, G_LOOK, G_READ, G_DATA, G_WATCH, G_SEND} scan_e;
+  typedef enum logic [2:0] {G_CHECK, G_LOOK, G_READ, G_LAND, G_DATA, G_WATCH, G_SEND} scan_e;
 
   scan_e       scan;
   logic [7:0]  scan_offset;
@@ -576,6 +652,8 @@ module egress_sequencer
           if (scan_read && !release_read) scan <= G_READ;
           else                             scan <= G_CHECK;
         G_READ:
+          scan <= G_LAND;
+        G_LAND:
           scan <= G_DATA;
         G_DATA:
           if (scan_step) begin

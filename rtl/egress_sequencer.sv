@@ -726,6 +726,14 @@ module egress_sequencer
     else if (accept && queue_empty) head_after <= desc.frame_no[6:0] + 1'b1;
     else if (advance)               head_after <= head_after + 1'b1;
 
+  // the flag bit of the head in its row, one-hot
+  logic [7:0] head_select;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                     head_select <= 8'd1;
+    else if (accept && queue_empty) head_select <= 8'd1 << desc.frame_no[6:4];
+    else if (advance)               head_select <= 8'd1 << head_after[6:4];
+
   assign arrival_index = arrival_frame[6:0];
   assign in_window     = arrival_index >= head_index ? arrival_frame[15:7] == head_high
                                                      : arrival_frame[15:7] == head_next_high;
@@ -787,9 +795,7 @@ module egress_sequencer
   always_comb begin
     set_row = set_verdict;
     set_row[verdict_index[6:4]] = ~cleared_verdict_row[verdict_index[6:4]];
-    clear_row = release_row;
-    clear_row[head_index[6:4]] = release_row[head_index[6:4]] ^
-                                 (verdict_on_head || head_written || decided_head);
+    clear_row = release_row ^ (head_select & {8{verdict_on_head || head_written || decided_head}});
   end
 
   logic [3:0] verdict_addr;

@@ -24,19 +24,18 @@ module egress_unpack (
   logic [10:0] header_left;
   logic [3:0]  offset;
   logic        header_end;
-  logic        offset_end;
+  logic        line_end;
   logic        step;
-  logic        line_done;
 
   // The ends of the frame, the header and the line are kept as flags one
-  // step ahead, so that a taken byte releases its line through a single
-  // gate. The line release enables every register of the next line.
+  // step ahead, the line end for all three, so that a taken byte releases
+  // its line through a single gate. The line release enables every register
+  // of the next line.
   assign frame_ready = !busy;
   assign byte_valid  = busy && line_valid;
   assign byte_data   = line_data[8*offset +: 8];
   assign step        = byte_valid && byte_ready;
-  assign line_done   = byte_last || offset_end || header_end;
-  assign line_ready  = step && line_done;
+  assign line_ready  = step && line_end;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -47,7 +46,7 @@ module egress_unpack (
       offset      <= '0;
       byte_last   <= 1'b0;
       header_end  <= 1'b0;
-      offset_end  <= 1'b0;
+      line_end    <= 1'b0;
     end else if (!busy) begin
       if (frame_valid) begin
         busy        <= 1'b1;
@@ -57,22 +56,22 @@ module egress_unpack (
         offset      <= '0;
         byte_last   <= frame_len == 11'd1;
         header_end  <= hdr_len == 11'd1;
-        offset_end  <= 1'b0;
+        line_end    <= frame_len == 11'd1 || hdr_len == 11'd1;
       end
     end else if (step) begin
       left      <= left - 1'b1;
       byte_last <= left == 11'd2;
       if (!in_payload) header_left <= header_left - 1'b1;
       header_end <= !in_payload && !header_end && header_left == 11'd2;
+      line_end   <= left == 11'd2 || (!in_payload && !header_end && header_left == 11'd2) ||
+                    (!byte_last && !header_end && offset == 4'd14);
       if (byte_last) begin
         busy <= 1'b0;
       end else if (header_end) begin
         in_payload <= 1'b1;
         offset     <= '0;
-        offset_end <= 1'b0;
       end else begin
         offset     <= offset + 1'b1;
-        offset_end <= offset == 4'd14;
       end
     end
 

@@ -296,10 +296,11 @@ concrete cases through it, and the cases found are listed.
        would be read stale.
      - medium
      - A word or patch for the head slot blocks the decision in the next
-       cycle. The testbench has no such case, so this rests on the argument
-       (planted fault ``compare_before_patch`` of
-       ``tb/unit/flow_engine/mutants.sh`` is not caught).
-     - Flow-engine unit test and both Murphi models pass.
+       cycle.
+     - Flow-engine unit test passes its case of a block that decides just
+       after the write-back patch of its record while the next probe's words
+       take the same lane. The planted fault ``compare_before_patch`` is
+       caught there. Both Murphi models pass.
    * - A9
      - The sensor now uses all 208 EBRs, so the later flowbits change has
        no block RAM left.

@@ -50,6 +50,8 @@ mutate() {
 mutate cancel_early 's/if (killed\[t\] \&\& state\[t\] == S_READY \&\& slot_pend\[t\] == 0 \&\& /if (killed[t] \&\& state[t] == S_READY \&\& /; s/!reported\[t\] \&\& slot_pend\[t\] == 0 \&\& /!reported[t] \&\& /'
 mutate confirm_cost "s/chunks  = 4'(w.length\[5:4\]) + 4'd1;/chunks  = 4'd1;/"
 mutate case_exact 's/folded\[8\*k+5\] = line\[8\*k+5\] | (on \&\& line\[128+k\]);/folded[8*k+5] = line[8*k+5];/'
+mutate no_discard 's/assign abandon        = drop || discard;/assign abandon        = drop;/'
+mutate one_line "s/assign abandon_two    = drop ? req_two : head.two;/assign abandon_two    = 1'b0;/"
 
 if [ $status -eq 0 ]; then echo "verifier_cluster: 1 passed, 0 failed"; else echo "verifier_cluster: 0 passed, 1 failed"; fi
 exit $status

@@ -34,14 +34,15 @@ of `tests/mutants.tsv`. `.ci/run` installs what it needs and calls it.
 Outside CI: `make release` (place and route of both variants on four seeds,
 line coverage, the netlist smoke test, the four-state run and the full
 top-level configuration) and `make model` (the Murphi models, which need the
-Debian package rumur). `syn/pnr.sh` also writes a small picture of the
+Debian package rumur). `syn/pnr.sh` fixes the payload banks in place with
+`syn/floorplan.py` before placement and writes a small picture of the
 placement, one colour per unit, with `syn/placement_png.py`.
 
 ## Status
 
-Figures are from commit 0a75b1e unless a run record or commit is named.
-CI (`make test`) passed on a clean clone of 0a75b1e with an empty HOME in
-about 8 minutes.
+Figures are from commit 22fedc4 unless a run record or commit is named.
+CI (`make test`) passed on a clean clone of 22fedc4 with an empty HOME in
+about 7.5 minutes.
 
 Met:
 
@@ -49,77 +50,99 @@ Met:
 |---|---|
 | Lint | `make lint` clean for both variants (Verilator `-Wall`) |
 | Rule compiler and model | pytest 306 passed and 1 expected failure (known issue 6) |
-| Unit testbenches | nine units pass, each with its planted faults caught |
-| Short top-level runs against the model | both cases of both variants pass (inline ci 2,647 and resets 3,450 comparisons, sensor ci 1,687 and resets 2,479 at 24315ee) |
-| Full configuration (`runs/full_config_0a75b1e.rst`) | every case except `load` passes in both variants (12 of 13 each), `repeat-load` (finding R6) included; both `load` cases compare clean and fail only the rate check |
+| Unit testbenches | nine units pass, each with its planted faults caught, including the dispatcher's directed guard-cancel cases and its block RAM crossing |
+| Short top-level runs against the model | both cases of both variants pass (inline ci 2,647 and resets 3,450 comparisons, sensor ci 1,691 and resets 2,479) |
+| Full configuration (`runs/full_config_a35052e.rst`) | every case except `load` passes in both variants (12 of 13 each), `repeat-load` (finding R6) included; both `load` cases compare clean and fail only the rate check |
+| Guard acknowledgement | a guard cancel gets its guarded verdict within the bound of the specification (at most 22 verify_clk cycles after the cancel while outputs are taken), slowest 39 cycles in the dispatcher testbench (8dbad46) |
 | Rule sets | sensor 3,000 rules in 29,187 of 32,768 store words and 2,484 fingerprints; inline 2,000 rules in 19,379 of 24,576 words |
 | Pin plan | 173 ports placed and checked against the Trellis database |
-| Protocol models | both Murphi models pass (1.28 M and 4.88 M states), 17 planted faults reported |
+| Protocol models | both Murphi models pass (1,276,912 and 4,880,964 states) at 2c1be5a; the 17 planted faults of `formal/mutants.sh` were reported at an earlier tree and not run again |
 | Pack | both variants pack for the device |
-| Four-state run | no listed output unknown in 200 us, both variants (commit e4ca3f0) |
-| Netlist smoke test | passes on the inline (293 comparisons) and sensor (249) netlists of the RTL of b81b3b8, with a DP16KD model (`runs/full_config_acf1037.rst`) |
-| Out-of-context timing | parser, flow engine alone, register file, dispatcher and the verify_clk side of egress meet their targets (`runs/area_round_24315ee.rst`) |
+| Four-state run | no listed output unknown in 200 us, both variants (a35052e) |
+| Netlist smoke test | passes on the inline netlist of c4a305d (293 comparisons) and the sensor netlist of a35052e with the DP16KD model of c4a305d (249) |
+| Out-of-context timing | parser, flow engine alone, register file, the matcher-to-dispatcher crossing and both clock sides of egress meet their targets (`runs/area_round_55a567f.rst`, 80964fb) |
 
 Open (known issues):
 
 1. **The design does not fit the device.** After packing, the inline
-   variant needs 100,207 LUT sites (119%) and the sensor 110,837 (132%) of
-   83,640, down from 142% and 157% at the first synthesis (per unit in
-   `runs/area_round_24315ee.rst`, at 98,972 and 109,262). The units other
-   than the verifier clusters are within 6,000 sites of their estimates
-   together, but eight clusters take 48,088 sites and ten take 60,110,
-   against estimates of 17,600 and 22,000.
-   Three cluster designs have missed the estimate of 2,200 LUTs per
-   cluster: the best committed one packs to 5,956 sites (45d3b76) and a
-   clean-sheet design to 4,691. The thread state that eight threads keep
-   (two held lines each, records, stack, variables, header tuple) takes
-   about 820 sites of distributed RAM, the compare array about 500 and the
-   carry chains 700 to 840. Because neither variant fits, place and route
-   was not run again, and no clock figure, placement picture or bitstream
-   exists for the full design.
-2. **Out-of-context timing misses.** Verifier cluster 107.8 MHz against
-   119 MHz (51baae3). Payload buffer 118.8 MHz against 119 MHz on
-   verify_clk and 152.8 MHz on core_clk (a22f213, after 35 minutes of
-   routing). Flow engine with its SRAM controller placed together
-   151.8 MHz against 166 MHz on seed 1 (164.2 on seed 2). Egress core_clk
-   side 144.5 MHz (inline) and 142.5 MHz (sensor) against 166 MHz.
-3. **The stated rates are not met.** In `runs/full_config_0a75b1e.rst`
-   the inline `load` case takes 7,274 of 8,000 frames and the sensor 7,131,
+   variant needs 91,686 LUT sites (109%) and the sensor 102,635 (122%) of
+   83,640, against 91,012 and 101,954 at 55a567f
+   (`runs/area_round_55a567f.rst`), 119% and 132% at 0a75b1e and 142% and
+   157% at the first synthesis. The bounded guard acknowledgement and the
+   cluster's timing step added about 700 sites after 55a567f. The sensor uses
+   all 208 EBRs. At 55a567f eight clusters take 42,592 sites and ten take 53,240,
+   against estimates of 17,600 and 22,000, and the other units together are
+   within about 2,200 sites of theirs. Every cluster design so far misses the
+   estimate of 2,200 LUTs. Packed out of context they take 6,833
+   TRELLIS_COMB (dda6ad8), 5,956 (45d3b76), 6,355 (51baae3) and 5,678
+   (29ab5ee, in the design, with the stack in a second EBR). A clean-sheet
+   design takes 4,691 but 75.5 cycles per program on the unit testbench's
+   load mix against 51.8, and its faster successor (5,457, 47.8 cycles)
+   gave no gain in the full `load` case and was not taken. The sites are
+   spread over the thread table and result path, the next-state logic,
+   the byte options, the compare array and the thread state, so no single
+   block decides it. Because neither variant fits, the
+   full design was not placed and routed, and no clock figure, placement
+   picture or bitstream exists for it.
+2. **Place and route will be congested once the design fits.** A rehearsal
+   on the inline variant with two clusters instead of eight
+   (`runs/pnr_rehearsal_2ecbf67.rst`, 63% of the LUT sites) placed in about
+   16 minutes but had 38,503 of 255,710 arcs still to route after 4.1
+   hours of routing, when it was ended, and the placer estimated core_clk at 51 to 55 MHz and verify_clk at 43 to
+   61 MHz. The payload crossbar's nets made block RAM row 46 the densest
+   part of the die. Fixing the banks in the two middle rows
+   (`syn/floorplan.py`, now in `syn/pnr.sh`) cut the buffer's wire length
+   by a third and moved the hot spot to the program store's row. The
+   program store, the crossbar and the reset trees still need a floorplan.
+3. **Out-of-context timing misses.** Verifier cluster 110.5 MHz on seed 1
+   and 120.0 MHz on seed 2 against 119 MHz (29ab5ee); its worst paths are
+   about ten logic levels with routing 70% of the delay, through the thread
+   switch into the slot RAM address and the search decision. Dispatcher at
+   ten clusters 121.1 MHz on seed 1 and 115.8 MHz on seed 2 (8dbad46).
+   Payload buffer 118.8 MHz on verify_clk (a22f213). Flow engine with its
+   SRAM controller placed together 166.6 MHz on seed 1 and 164.3 MHz on
+   seed 2, with the SRAM I/O cells replaced by fabric registers. Egress now
+   meets both clocks on seeds 1 and 2 (80964fb: core_clk 172.2 and
+   172.7 MHz inline, 173.5 and 178.6 MHz sensor), provided that placement
+   keeps its landing registers beside their block RAMs.
+4. **The stated rates are not met.** In `runs/full_config_a35052e.rst` the
+   inline `load` case takes 7,274 of 8,000 frames and the sensor 7,129,
    the rest being refused by the receive FIFOs, and the guard fires on
-   4,930 and 5,026 of them, so the clusters verify about 30% of the frames
+   4,842 and 5,015 of them, so the clusters verify about 30% of the frames
    within the guard. Their thread switches around the line reads of
-   scanning programs dominate (about 31 busy verify_clk cycles per program
-   at 51baae3 while the guard cancels the rest, against the 19.3 allowed).
-   The dispatcher starts 0.63 programs per cycle with free clusters and
-   egress takes every verdict within a few cycles, so neither limits.
-4. **Guard cancel corners.** A guard cancel that reached the dispatcher
-   before its frame's descriptor was dropped, and under overload this
-   stopped the heartbeat (inline `load` of ad01d7c). Since dd2cdac a per-port
-   mark guards such a frame at intake and no stop has been seen. The time
-   from a cancel to its verdict for a frame already present was measured
-   (at most 7.6 us) but has no proved bound, the mark path was not needed
-   in the final load runs and the dispatcher testbench has no case of a
-   cancel ahead of its descriptor, and a port that passes more than
-   65,280 uninspected frames in a row can lose its next cancel.
-5. **Release checks** (`doc/verification.rst`). Line coverage was not
-   measured again, and its check fails while full cases fail. The netlist
-   smoke test was not run on the netlists of this round. Hold timing and
-   the bridge clock insertion delay are not reported by nextpnr-ecp5 and
-   are unchecked.
+   scanning programs dominate (51.8 cycles per program on the unit
+   testbench's load mix, about 31 busy cycles per program in the full
+   runs, against the 19.3 allowed). The guard must never fire at the
+   stated load. With the bounded guard acknowledgement (e4e860b) the
+   `load` cases refuse 737 and 864 frames, fire the guard 4,850 and 5,002
+   times and compare clean.
+5. **Guard cancel corners.** Many cancels behind a long backlog can hold
+   all 16 dispatcher slots with stale entries and stall intake until the
+   backlog moves, and a port that passes more than 65,280 uninspected
+   frames in a row can lose its next cancel. The cluster's time to stop its
+   threads is not bounded in the specification.
 6. **A late BLOCK re-blocks a restarted flow.** When a SYN restarts a
    blocked flow before the BLOCK of the earlier drop reaches the table, the
    new connection is blocked again (`test_syn_right_after_a_drop_restarts_the_flow`,
    expected failure).
-7. **One flow on four ports.** Identical traffic on four ports needs four
+7. **Release checks** (`doc/verification.rst`). Line coverage was not
+   measured again, and its check fails while full cases fail. Hold timing
+   and the bridge clock insertion delay are not reported by nextpnr-ecp5
+   and are unchecked.
+8. **Checks that rest on argument.** The cluster checks a header against
+   one tuple register, which holds only while no other start reaches the
+   cluster before a thread's HDR word; a simulation assertion checks it,
+   and hardware has none (review row A3). A dispatcher that frees a
+   cancelled frame's slot before its stale hits are discarded is not
+   caught by the dispatcher testbench.
+9. **One flow on four ports.** Identical traffic on four ports needs four
    records in one two-way bucket, so two ports are refused and inspected
    alone.
-8. **Rule limits of the verifier.** At most four contents and two
-   variables per rule; longer rules are rejected by sid.
-9. **Alert flags.** An alert record is exported as soon as its rule
-   matches, so its incomplete flag shows only a hit-list overflow; a frame
-   made incomplete by the step budget or the guard shows in the verdict and
-   the counters.
-10. **Flowbits**, the later change, is not started.
-11. **Dispatcher testbench.** Its random hits can put one fingerprint into
-    a frame twice (port 1, frames with n mod 10 = 3), which passes only
-    with the present intake timing.
+10. **Rule limits of the verifier.** At most four contents and two
+    variables per rule; longer rules are rejected by sid.
+11. **Alert flags.** An alert record is exported as soon as its rule
+    matches, so its incomplete flag shows only a hit-list overflow; a frame
+    made incomplete by the step budget or the guard shows in the verdict and
+    the counters.
+12. **Flowbits**, the later change, is not started, and the sensor has no
+    EBR left for it.

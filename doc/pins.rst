@@ -184,6 +184,18 @@ Bit   Watched condition
 19    payload read requested and not granted (verify_clk)
 ====  ======================================================================
 
+Floorplan
+---------
+
+The I/O timing does not depend on placement, because every pin uses a PIO
+register or an IDDRX1F or ODDRX1F cell. Inside the die, ``syn/floorplan.py``
+fixes the 64 payload block RAMs before placement: banks 0 to 7 in block RAM
+row 46 and banks 8 to 15 in row 70, each bank's four RAMs side by side and
+the sixteen banks centred in their rows, so that the read crossbar lies
+between the rows. Everything else is placed by nextpnr. The program store,
+the egress block RAMs with their landing registers and the reset trees have
+no region yet (``runs/pnr_rehearsal_2ecbf67.rst``).
+
 Pin table
 ---------
 

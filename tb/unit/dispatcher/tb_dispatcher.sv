@@ -188,6 +188,8 @@ module tb_dispatcher;
   int     incompletes_total;
   int     guarded_seen;
   int     ack_worst;
+  int     alerts_of [int][int];
+  bit [3:0] verdict_of [int];
 
   function automatic int key_of(int port, int frame_no);
     return port * 65536 + frame_no;
@@ -520,6 +522,7 @@ module tb_dispatcher;
 
     if (alert_valid && alert_ready) begin
       automatic int key = key_of(alert.port, alert.frame_no);
+      alerts_of[key][int'(alert.sid)] = alerts_of[key].exists(int'(alert.sid)) ? alerts_of[key][int'(alert.sid)] + 1 : 1;
       if (alerts_expected.size() < 4) fail("alert", "unexpected alert");
       else begin
         automatic int ekey = alerts_expected.pop_front();
@@ -574,6 +577,7 @@ module tb_dispatcher;
             if (cycle - from > ack_worst) ack_worst = cycle - from;
           end
         end
+        verdict_of[key] = {verdict.drop, verdict.alerted, verdict.incomplete, verdict.guarded};
         frames[key].guarded = verdict.guarded;
         frames[key].done = 1;
       end
@@ -671,6 +675,162 @@ module tb_dispatcher;
                                         int'(counters[i]) - snap_counters[i], tally[i] - snap_tally[i]));
     $display("%s: %0d frames, %0d programs, %0d guarded verdicts, slowest acknowledgement %0d cycles", case_name,
              tally[0] - snap_tally[0], tally[1] - snap_tally[1], tally[5] - snap_tally[5], ack_worst);
+  endtask
+
+
+  // programs, alerts and verdict of a frame from its own hits and the rule table
+  int own_programs;
+  int own_matches;
+  int own_incompletes;
+  int own_words;
+
+  function automatic void expect_own(int key);
+    int programs = 0;
+    int matched = 0;
+    int ran = dispatched.exists(key) ? dispatched[key].num() : 0;
+    int raised = alerts_of.exists(key) ? alerts_of[key].num() : 0;
+    bit drop = 1'b0;
+    bit alerted = 1'b0;
+    bit incomplete = frames[key].overflow;
+    foreach (frames[key].fpids[i])
+      for (int k = 0; k < chain_len[frames[key].fpids[i]]; k++) begin
+        automatic int sid = chain[frames[key].fpids[i]][k];
+        automatic int count = (ran != 0 && dispatched[key].exists(sid)) ? dispatched[key][sid] : 0;
+        automatic int seen = (raised != 0 && alerts_of[key].exists(sid)) ? alerts_of[key][sid] : 0;
+        programs++;
+        own_words += rule_words[sid];
+        if (count != 1) fail("reuse", $sformatf("%s: rule %0d dispatched %0d times for %0h", case_name, sid, count, key));
+        if (rule_outcome[sid] == 1) begin
+          matched++;
+          alerted = 1'b1;
+          if (rule_drop[sid]) drop = 1'b1;
+        end
+        if (rule_outcome[sid] == 2) begin
+          incomplete = 1'b1;
+          own_incompletes++;
+        end
+        if (seen != int'(rule_outcome[sid] == 1))
+          fail("reuse", $sformatf("%s: %0d alerts of rule %0d for %0h", case_name, seen, sid, key));
+      end
+    if (ran != programs)
+      fail("reuse", $sformatf("%s: %0h ran %0d rules, %0d of them from its own hits", case_name, key, ran, programs));
+    if (raised != matched)
+      fail("reuse", $sformatf("%s: %0h raised alerts for %0d rules, %0d of them its own matches", case_name, key,
+                              raised, matched));
+    if (!verdict_of.exists(key)) fail("reuse", $sformatf("%s: no verdict for %0h", case_name, key));
+    else if (verdict_of[key] != {drop, alerted, incomplete, 1'b0})
+      fail("reuse", $sformatf("%s: verdict of %0h is %b, expected %b", case_name, key, verdict_of[key],
+                              {drop, alerted, incomplete, 1'b0}));
+    own_programs += programs;
+    own_matches  += matched;
+  endfunction
+
+  // Two frames are cancelled while their hits wait in the queue behind a
+  // blocker with no thread free, and new frames are taken before the stale
+  // entries can drain. A slot freed at the guarded verdict hands the stale
+  // hits and programs to whichever new frame takes it.
+  task automatic reuse_round(int blocker_port, int first_port, int second_port, int spare_port);
+    int blocker_fpids [13] = '{2, 3, 6, 10, 11, 14, 15, 18, 19, 22, 23, 26, 27};
+    int stale_fpids [2][2] = '{'{9, 4}, '{13, 17}};
+    int fresh_fpids [5] = '{1, 5, 0, 8, 12};
+    int cancel_ports [2] = '{first_port, second_port};
+    int blocker;
+    int cancelled [2];
+    int fresh [5];
+    int base [9];
+    int expected [9];
+    int early_descs = 0;
+    string names [9] = '{"frames", "programs_dispatched", "programs_retired", "rules_matched",
+                         "programs_incomplete", "guard_cancels", "verdicts", "copy_words", "busy_cycles"};
+
+    snapshot();
+    for (int i = 0; i < 9; i++) base[i] = int'(counters[i]);
+    own_programs    = 0;
+    own_matches     = 0;
+    own_incompletes = 0;
+    own_words       = 0;
+    open_threads = 0;
+    repeat (4) @(posedge clk);
+
+    // blocker fills the program queue and the walk
+    blocker = new_frame(blocker_port, 0);
+    foreach (blocker_fpids[i]) add_hit(blocker, blocker_fpids[i]);
+    fork
+      send_frame(blocker);
+    join_none
+    for (int i = 0; i < ACK_LIMIT && frames[blocker].hits_sent < frames[blocker].fpids.size(); i++) @(posedge clk);
+    repeat (20) @(posedge clk);
+
+    // frames to cancel, queued behind it
+    foreach (cancelled[i]) begin
+      cancelled[i] = new_frame(cancel_ports[i], 1);
+      foreach (stale_fpids[i][j]) add_hit(cancelled[i], stale_fpids[i][j]);
+    end
+    fork
+      send_frame(cancelled[0]);
+      send_frame(cancelled[1]);
+    join_none
+    repeat (200) @(posedge clk);
+    foreach (cancelled[i])
+      if (frames[cancelled[i]].hits_sent != frames[cancelled[i]].fpids.size())
+        fail("reuse", $sformatf("%s: %0d of %0d hits of %0h taken ahead of its cancel", case_name,
+                                frames[cancelled[i]].hits_sent, frames[cancelled[i]].fpids.size(), cancelled[i]));
+    foreach (cancelled[i]) send_guard(cancel_ports[i], frame_of(cancelled[i]));
+    foreach (cancelled[i]) wait_verdict(cancelled[i], "ack");
+    if (frames[blocker].starts != 0 || frames[blocker].done)
+      fail("reuse", $sformatf("%s: blocker %0h moved with no thread free", case_name, blocker));
+
+    // new frames on every port while the stale entries wait
+    fresh[0] = new_frame(first_port, 0);
+    fresh[1] = new_frame(second_port, 0);
+    fresh[2] = new_frame(spare_port, 0);
+    fresh[3] = new_frame(blocker_port, 0);
+    fresh[4] = new_frame(first_port, 0);
+    foreach (fresh[i]) begin
+      add_hit(fresh[i], FPID_SHORT);
+      add_hit(fresh[i], fresh_fpids[i]);
+    end
+    fork
+      begin
+        send_frame(fresh[0]);
+        send_frame(fresh[4]);
+      end
+      send_frame(fresh[1]);
+      send_frame(fresh[2]);
+      send_frame(fresh[3]);
+    join_none
+    repeat (100) @(posedge clk);
+    foreach (fresh[i]) if (frames[fresh[i]].desc_at >= 0) early_descs++;
+    if (frames[fresh[0]].desc_at < 0 || frames[fresh[1]].desc_at < 0)
+      fail("reuse", $sformatf("%s: new frames of the cancelled ports were not taken with the stale entries queued",
+                              case_name));
+    $display("%s: %0d of %0d new descriptors taken with the stale entries queued", case_name, early_descs,
+             $size(fresh));
+
+    open_threads = -1;
+    wait_verdict(blocker, "close");
+    foreach (fresh[i]) wait_verdict(fresh[i], "close");
+    repeat (60) @(posedge clk);
+
+    // every frame has exactly its own work
+    expect_own(blocker);
+    foreach (fresh[i]) expect_own(fresh[i]);
+    foreach (cancelled[i]) begin
+      if (frames[cancelled[i]].starts != 0)
+        fail("reuse", $sformatf("%s: %0d programs of cancelled %0h started after its cancel", case_name,
+                                frames[cancelled[i]].starts, cancelled[i]));
+      if (!verdict_of.exists(cancelled[i]) || verdict_of[cancelled[i]][0] != 1'b1)
+        fail("reuse", $sformatf("%s: no guarded verdict for %0h", case_name, cancelled[i]));
+    end
+
+    // counters from the hits alone
+    expected = '{3 + $size(fresh), own_programs, own_programs, own_matches, own_incompletes, 2, 3 + $size(fresh),
+                 own_words, -1};
+    for (int i = 0; i < 8; i++)
+      if (int'(counters[i]) - base[i] != expected[i])
+        fail("reuse", $sformatf("%s: %s moved by %0d, expected %0d", case_name, names[i], int'(counters[i]) - base[i],
+                                expected[i]));
+    check_case_counters();
   endtask
 
   task automatic cancel_cases();
@@ -923,6 +1083,10 @@ module tb_dispatcher;
       wait_verdict(b, "close");
     end
     check_case_counters();
+
+    case_name = "reuse";
+    reuse_round(0, 1, 2, 3);
+    reuse_round(2, 0, 3, 1);
   endtask
 
   task automatic watch_cases();

@@ -47,4 +47,24 @@ for pair in copy:copy once:once parallel:parallel cancel:cancel early:close stuc
     status=1
   fi
 done
+# a slot freed at the guarded verdict hands its stale hits and programs to a new frame
+sed 's/if (drained\[verdict_slot\]) begin/if (drained[verdict_slot] || slot_guarded[verdict_slot]) begin/' \
+  "$root/rtl/dispatcher.sv" > "$out/dispatcher_release.sv"
+if cmp -s "$root/rtl/dispatcher.sv" "$out/dispatcher_release.sv"; then
+  echo "fault release NOT planted"
+  status=1
+else
+  verilator --binary -j 2 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 \
+    -GCLUSTERS=8 -GSTORE_WORDS=24576 -Mdir "$out/release" --top-module tb_dispatcher \
+    "$root/rtl/ips_pkg.sv" "$root/rtl/dispatch_queue.sv" "$root/rtl/dispatch_store.sv" \
+    "$out/dispatcher_release.sv" "$root/tb/unit/dispatcher/tb_dispatcher.sv" > "$out/release.build.log" 2>&1 \
+    || { cat "$out/release.build.log"; exit 1; }
+  "$out/release/Vtb_dispatcher" > "$out/fault_release.log" 2>&1 || true
+  if grep -q "^FAIL reuse:" "$out/fault_release.log"; then
+    echo "fault release caught by reuse"
+  else
+    echo "fault release NOT caught by reuse"
+    status=1
+  fi
+fi
 exit $status

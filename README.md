@@ -132,9 +132,7 @@ Open (known issues):
 8. **Checks that rest on argument.** The cluster checks a header against
    one tuple register, which holds only while no other start reaches the
    cluster before a thread's HDR word; a simulation assertion checks it,
-   and hardware has none (review row A3). A dispatcher that frees a
-   cancelled frame's slot before its stale hits are discarded is not
-   caught by the dispatcher testbench.
+   and hardware has none (review row A3).
 9. **One flow on four ports.** Identical traffic on four ports needs four
    records in one two-way bucket, so two ports are refused and inspected
    alone.

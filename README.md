@@ -52,7 +52,7 @@ Met:
 | Rule compiler and model | pytest 306 passed and 1 expected failure (known issue 6) |
 | Unit testbenches | nine units pass, each with its planted faults caught, including the dispatcher's directed guard-cancel cases and its block RAM crossing |
 | Short top-level runs against the model | both cases of both variants pass (inline ci 2,647 and resets 3,450 comparisons, sensor ci 1,691 and resets 2,479) |
-| Full configuration (`runs/full_config_a35052e.rst`) | every case except `load` passes in both variants (12 of 13 each), `repeat-load` (finding R6) included; both `load` cases compare clean and fail only the rate check |
+| Full configuration (`runs/full_config_22fedc4.rst`) | every case except `load` passes in both variants (12 of 13 each), `repeat-load` (finding R6) included; both `load` cases compare clean and fail only the rate check |
 | Guard acknowledgement | a guard cancel gets its guarded verdict within the bound of the specification (at most 22 verify_clk cycles after the cancel while outputs are taken), slowest 39 cycles in the dispatcher testbench (8dbad46) |
 | Rule sets | sensor 3,000 rules in 29,187 of 32,768 store words and 2,484 fingerprints; inline 2,000 rules in 19,379 of 24,576 words |
 | Pin plan | 173 ports placed and checked against the Trellis database |
@@ -105,17 +105,15 @@ Open (known issues):
    meets both clocks on seeds 1 and 2 (80964fb: core_clk 172.2 and
    172.7 MHz inline, 173.5 and 178.6 MHz sensor), provided that placement
    keeps its landing registers beside their block RAMs.
-4. **The stated rates are not met.** In `runs/full_config_a35052e.rst` the
-   inline `load` case takes 7,274 of 8,000 frames and the sensor 7,129,
+4. **The stated rates are not met.** In `runs/full_config_22fedc4.rst` the
+   inline `load` case takes 7,255 of 8,000 frames and the sensor 7,136,
    the rest being refused by the receive FIFOs, and the guard fires on
-   4,842 and 5,015 of them, so the clusters verify about 30% of the frames
+   4,873 and 5,002 of them, so the clusters verify about 30% of the frames
    within the guard. Their thread switches around the line reads of
    scanning programs dominate (51.8 cycles per program on the unit
    testbench's load mix, about 31 busy cycles per program in the full
    runs, against the 19.3 allowed). The guard must never fire at the
-   stated load. With the bounded guard acknowledgement (e4e860b) the
-   `load` cases refuse 737 and 864 frames, fire the guard 4,850 and 5,002
-   times and compare clean.
+   stated load.
 5. **Guard cancel corners.** Many cancels behind a long backlog can hold
    all 16 dispatcher slots with stale entries and stall intake until the
    backlog moves, and a port that passes more than 65,280 uninspected

@@ -751,15 +751,21 @@ module verifier_cluster
   // only place where the fast content can match, so its search, resumed or
   // not, ends there. A window that ends before the hit is found empty in
   // the cycle after, from the registered window end, to keep the compare
-  // off the window sum.
+  // off the window sum. The instruction, the frame context and the window
+  // registers still belong to the previous thread in the first cycles after
+  // a switch, so the check is armed only by the running thread's own window
+  // phase.
   logic once_fast, after_window, window_short;
 
   assign once_fast    = ins[29] && fr.once;
   assign window_short = after_window && once_fast && bounded && !(start_pos > limit_room) &&
                         end_less < 19'(fast_start);
 
-  always_ff @(posedge verify_clk)
-    after_window <= phase == P_WIN2;
+  always_ff @(posedge verify_clk or negedge verify_rst_n)
+    if (!verify_rst_n)
+      after_window <= 1'b0;
+    else
+      after_window <= run && !take && phase == P_WIN2;
 
   always_comb begin
     logic [5:0] next_pc;

@@ -529,6 +529,35 @@ def light_cases(rng, count, density=64):
     return cases[:count]
 
 
+def switch_pair():
+    """A scan resumed after a thread of another frame has found its fast-content window short.
+
+    The testbench holds back one line of the scan while the other thread runs
+    its byte tests and reaches its fast content, whose window ends before its
+    only hit, and cancels that thread one cycle later in each round.
+    """
+    rng = random.Random(11)
+    filler = b"acdefghijklmnopqrstuvwxyz ="
+    payload = bytearray(rng.choice(filler) for _ in range(329))
+    payload[266:276] = b"406125805c"
+    payload[289:293] = b"bbbB"
+    scan = Rule(80, [Content(b"bbbB", nocase=True), Content(b"406125805", fast=True, offset=16),
+                     ByteOp(OP_BEXT, 1, fmt=HEX, relative=True, shift=3, variable=0),
+                     ByteOp(OP_BEXT, 1, relative=True, offset=3, variable=1)])
+    first = Frame(b"", bytes(payload))
+    first.hit_end = fast_hit(scan, first)
+
+    payload = bytearray(rng.choice(filler) for _ in range(220))
+    payload[203:207] = b"7193"
+    tests = [ByteOp(OP_BTEST, 1, offset=200 + 4 * i, operator=GE, value=0) for i in range(4)]
+    short = Rule(81, tests + [Content(b"7193", fast=True, offset=0, limit=40)])
+    second = Frame(b"", bytes(payload))
+    second.hit_end = fast_hit(short, second)
+    assert (first.hit_end, second.hit_end, second.once) == (274, 206, True)
+    assert Model(scan, first).run() == MATCH and Model(short, second).run() == NOMATCH
+    return [("switch scan", scan, first), ("switch short window", short, second)]
+
+
 def emit(cases, path):
     line = 0
     with open(path, "w") as f:
@@ -566,7 +595,7 @@ def main():
     elif len(sys.argv) > 3 and sys.argv[3] == "light":
         cases = light_cases(rng, count)
     else:
-        cases = directed() + [random_case(rng, i) for i in range(count)] + light_cases(rng, 24)
+        cases = directed() + [random_case(rng, i) for i in range(count)] + light_cases(rng, 24) + switch_pair()
     emit(cases, path)
     outcomes = [Model(r, f).run() if not f.cancel_after else CANCELLED for _, r, f in cases]
     print("%d cases, %d match, %d no match, %d incomplete, %d cancelled" % (

@@ -15,7 +15,7 @@ verilator --binary --timing -Wno-fatal -O2 -j 2 -Mdir "$out/obj" --top-module ve
 "$out/obj/Vverifier_tb" +cases="$out/cases.txt" | tee "$out/clean.log" | grep -v "^- "
 grep -q "^1 passed, 0 failed" "$out/clean.log" || status=1
 
-for fault in 1 2 4 5 6 7 8; do
+for fault in 1 2 4 5 6 7 8 9; do
   "$out/obj/Vverifier_tb" +cases="$out/cases.txt" +fault=$fault > "$out/fault$fault.log" 2>&1
   if grep -q "^0 passed, 1 failed" "$out/fault$fault.log"; then
     echo "fault $fault caught: $(grep -m1 '^FAIL' "$out/fault$fault.log")"
@@ -56,6 +56,7 @@ mutate one_line "s/assign abandon_two    = drop ? req_two : head.two;/assign aba
 mutate no_once "s/assign once_fast    = ins\\[29\\] \\&\\& fr.once;/assign once_fast    = 1'b0;/"
 mutate always_once "s/assign once_fast    = ins\\[29\\] \\&\\& fr.once;/assign once_fast    = ins[29];/"
 mutate window_end "s/assign window_short = after_window \\&\\& /assign window_short = 1'b0 \\&\\& /"
+mutate switch_window "s/after_window <= run \\&\\& !take \\&\\& phase == P_WIN2;/after_window <= phase == P_WIN2;/"
 mutate pop_any_depth "s/if (w.depth == 3'd1 \\&\\& top.match >= top.last_start)/if (top.match >= top.last_start)/"
 
 if [ $status -eq 0 ]; then echo "verifier_cluster: 1 passed, 0 failed"; else echo "verifier_cluster: 0 passed, 1 failed"; fi

@@ -30,6 +30,7 @@ module verifier_tb;
 
   // a fault number corrupts one input or expectation so that its check can be seen to fail
   int fault = 0;
+  bit switching;
   int errors = 0;
   int checks[string];
 
@@ -177,9 +178,15 @@ module verifier_tb;
         grant_enable = 0;
         held_at = cycle;
       end
+    if (rd_req && int'(rd_addr) == switch_line && cycle < switch_release)
+      grant_enable = 0;
     granted_case = (rd_req && grant_enable) ? owner[rd_addr] : -1;
     waiting_case = (rd_req && !grant_enable) ? owner[rd_addr] : -1;
-    cancel_valid = stop_fire;
+    cancel_valid = stop_fire || switch_fire;
+    if (switch_fire) begin
+      cancel_sent[OTHER_THREAD] = 1;
+      cancel_at[OTHER_THREAD] = cycle;
+    end
     for (int t = 0; t < 8; t++) begin
       int n, after;
       n = thread_case[t];
@@ -281,48 +288,51 @@ module verifier_tb;
           if (owner[line_addr[i]] >= 0)
             free = -1;
       if (free >= 0 && next_case < last_case) begin
-        case_t c;
-        int n;
-        c = cases[next_case];
-        n = next_case;
-        for (int i = c.line_at; i < c.line_at + c.lines; i++) begin
-          buffer[line_addr[i]] = line_data[i];
-          owner[line_addr[i]] = n;
-        end
-        if (fault == 7)
-          owner[line_addr[c.line_at + c.lines - 1]] = -1;
-        start_valid = 1;
-        start_thread = 3'(free);
-        start_ctx.port = 2'(c.port);
-        start_ctx.frame_no = 16'(c.frame_no);
-        start_ctx.pfx_line = 11'(c.pfx_line);
-        start_ctx.pfx_len = 5'(c.pfx_len);
-        start_ctx.payload_len = 11'(c.payload_len);
-        start_ctx.hit_end = 11'(c.hit_end);
-        start_ctx.hit_once = c.once[0];
-        start_ctx.tuple = {c.src_ip, c.dst_ip, c.src_port, c.dst_port, 8'd6};
-        start_ctx.tcp = c.tcp[0];
-        thread_case[free] = n;
-        started_at[free] = cycle;
-        cancel_sent[free] = 0;
-        cancel_late[free] = 0;
-        granted_reads[n] = 0;
         next_case++;
-        for (int i = 0; i < c.words; i++) begin
-          @(negedge verify_clk);
-          start_valid = 0;
-          while (($urandom % 100) < gap_percent) begin
-            copy_valid = 0;
-            @(negedge verify_clk);
-          end
-          copy_valid = 1;
-          copy_thread = 3'(free);
-          copy_index = 6'(i);
-          copy_word = program_words[c.word_at + i];
-          copy_last = i == c.words - 1;
-        end
+        start_case(next_case - 1, free, gap_percent);
       end
       #1;
+    end
+  endtask
+
+  // start case n on thread t and copy its words, with a gap before a word at gap_percent
+  task automatic start_case(input int n, input int t, input int gap_percent);
+    case_t c;
+    c = cases[n];
+    for (int i = c.line_at; i < c.line_at + c.lines; i++) begin
+      buffer[line_addr[i]] = line_data[i];
+      owner[line_addr[i]] = n;
+    end
+    if (fault == 7)
+      owner[line_addr[c.line_at + c.lines - 1]] = -1;
+    start_valid = 1;
+    start_thread = 3'(t);
+    start_ctx.port = 2'(c.port);
+    start_ctx.frame_no = 16'(c.frame_no);
+    start_ctx.pfx_line = 11'(c.pfx_line);
+    start_ctx.pfx_len = 5'(c.pfx_len);
+    start_ctx.payload_len = 11'(c.payload_len);
+    start_ctx.hit_end = 11'(c.hit_end);
+    start_ctx.hit_once = c.once[0] && !(fault == 9 && switching);
+    start_ctx.tuple = {c.src_ip, c.dst_ip, c.src_port, c.dst_port, 8'd6};
+    start_ctx.tcp = c.tcp[0];
+    thread_case[t] = n;
+    started_at[t] = cycle;
+    cancel_sent[t] = 0;
+    cancel_late[t] = 0;
+    granted_reads[n] = 0;
+    for (int i = 0; i < c.words; i++) begin
+      @(negedge verify_clk);
+      start_valid = 0;
+      while (($urandom % 100) < gap_percent) begin
+        copy_valid = 0;
+        @(negedge verify_clk);
+      end
+      copy_valid = 1;
+      copy_thread = 3'(t);
+      copy_index = 6'(i);
+      copy_word = program_words[c.word_at + i];
+      copy_last = i == c.words - 1;
     end
   endtask
 
@@ -355,6 +365,9 @@ module verifier_tb;
       end else begin
         expected_outcome = cases[n].outcome;
         expected_steps = cases[n].steps;
+        // a case that only a switch round cancels may have finished before the cancel
+        if (cancel_sent[t] && int'(res.outcome) == 3)
+          expected_outcome = 3;
         if (fault == 1 && n == 12)
           expected_outcome = 1 - expected_outcome;
         if (fault == 2 && n == 20)
@@ -533,6 +546,99 @@ module verifier_tb;
     $display("stop: least slack %0d cycles", -stop_worst);
   endtask
 
+  // A scan that waits for its lines is entered straight into its preparing
+  // phase after another frame's thread is cancelled. The scan's request for
+  // its line SWITCH_LINE is held until the other thread is copied, and that
+  // thread runs four byte tests and then a fast content whose window ends
+  // before its only hit. Each round cancels the other thread one cycle later,
+  // until it finishes ahead of its cancel. In one round the engine stops as
+  // it decodes that fast content and takes the scan while it stands at
+  // P_WIN2, with the instruction, the frame context and the window
+  // registers still those of the cancelled thread.
+  localparam int SWITCH_LINE = 12;
+  localparam int SWITCH_ROUNDS = 200;
+  localparam int SCAN_THREAD = 0;
+  localparam int OTHER_THREAD = 1;
+  bit switch_fire;
+  int switch_line = -1;
+  int switch_release;
+  int switch_outcome;
+  bit switch_entering;
+  int switch_takes, switch_reached;
+
+  // rounds that reach the short window of the other thread
+  always @(posedge verify_clk)
+    if (switching) begin
+      if (switch_entering && dut.entered && dut.phase == dut.P_PREP && dut.once_fast && dut.bounded &&
+          !(dut.start_pos > dut.limit_room) && dut.end_less < 19'(dut.fast_start))
+        switch_reached++;
+      switch_entering = dut.take && dut.take_fast && !dut.run && dut.phase == dut.P_WIN2 &&
+                        dut.cur == 3'(OTHER_THREAD) && dut.next_thread == 3'(SCAN_THREAD);
+      if (switch_entering)
+        switch_takes++;
+      if (res_valid && res_ready && res.thread == 3'(OTHER_THREAD))
+        switch_outcome = int'(res.outcome);
+    end
+
+  task automatic switch_round(input int scan, input int other, input int delay);
+    int waited;
+    while (thread_free != '1) @(negedge verify_clk);
+    finished = 0;
+    switch_line = int'(line_addr[cases[scan].line_at + 1 + SWITCH_LINE]);
+    switch_release = 1 << 30;
+    start_case(scan, SCAN_THREAD, 0);
+    @(negedge verify_clk);
+    copy_valid = 0;
+    copy_last = 0;
+    for (waited = 0; waited < 2000 && !(rd_req && int'(rd_addr) == switch_line); waited++)
+      @(negedge verify_clk);
+    check("switch", waited < 2000, $sformatf("switch: no request for line %0d of the scan", SWITCH_LINE));
+
+    start_case(other, OTHER_THREAD, 0);
+    @(negedge verify_clk);
+    copy_valid = 0;
+    copy_last = 0;
+    switch_release = cycle + 2;
+    repeat (delay) @(negedge verify_clk);
+    cancel.port = 2'(cases[other].port);
+    cancel.frame_no = 16'(cases[other].frame_no);
+    @(posedge verify_clk);
+    switch_fire = 1;
+    @(posedge verify_clk);
+    switch_fire = 0;
+    for (waited = 0; waited < 2000 && finished < 2; waited++)
+      @(negedge verify_clk);
+    check("switch", finished == 2, $sformatf("switch: %0d of 2 results, cancel delay %0d", finished, delay));
+    switch_line = -1;
+  endtask
+
+  task automatic switch_cases();
+    int scan, other, rounds;
+    scan = -1;
+    other = -1;
+    foreach (cases[i]) begin
+      if (cases[i].name == "switch scan") scan = i;
+      if (cases[i].name == "switch short window") other = i;
+    end
+    if (scan < 0 || other < 0) begin
+      check("switch", 0, "no switch cases to run");
+      return;
+    end
+    grant_percent = 100;
+    res_ready = 1;
+    switching = 1;
+    switch_outcome = 3;
+    for (rounds = 0; rounds < SWITCH_ROUNDS && switch_outcome == 3; rounds++)
+      switch_round(scan, other, rounds + 1);
+    switching = 0;
+    check("switch", switch_outcome != 3,
+          $sformatf("switch: the other thread still cancelled after %0d rounds", SWITCH_ROUNDS));
+    check("switch", switch_reached > 0,
+          $sformatf("switch: the scan was entered from P_WIN2 in %0d rounds, never after a short window", switch_takes));
+    $display("switch: %0d rounds, the scan entered from P_WIN2 in %0d, after a short window of the other frame in %0d",
+             rounds, switch_takes, switch_reached);
+  endtask
+
   initial begin
     string path;
     int limit;
@@ -597,6 +703,15 @@ module verifier_tb;
         begin
           repeat (200000) @(negedge verify_clk);
           check("finishes", 0, "stop cases did not finish");
+        end
+      join_any
+    disable fork;
+    if (errors == 0 && !only_one && !load_run)
+      fork
+        switch_cases();
+        begin
+          repeat (200000) @(negedge verify_clk);
+          check("finishes", 0, "switch cases did not finish");
         end
       join_any
     disable fork;

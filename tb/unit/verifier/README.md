@@ -20,6 +20,7 @@ The testbench drives one `verifier_cluster` the way the dispatcher does: it star
 | random | 300 programs of one to four options over small alphabets |
 | stop time | all eight threads on one long scanning program of one frame, copied without gaps and cancelled at each of 40 delays after the last copy word at 100% and 70% grants, one cycle after the last start while its RULE word is held back 2 to 12 cycles, and with thread 7 on the next frame while the buffer grants nothing from 30 cycles before the cancel to 60 after it |
 | light | 24 programs of the light mix (see load runs), whose fast content comes once in its frame |
+| switch | a scan resumed straight into its search while the engine, idle after the cancel of a thread of another frame, stands at P_WIN2 with that thread's fast content, which comes once and whose window ends before its hit |
 
 A case whose fingerprint (the last four bytes of its fast content, folded) ends at 0 or later exactly once is started with `hit_once` set, as the dispatcher starts a hit that the matcher did not mark again, and the model then ends the search of the fast content at its hit.
 
@@ -28,6 +29,8 @@ Every result is checked for outcome, sid, drop flag, port and frame number, and,
 The stop-time cases take every result at once and check the bound of the specification: the last result of the frame's n threads is taken within 2n + 2 cycles of the cancel, and at least 9, and within 5 cycles of the last RULE word when that comes later. Every thread must show free again within 400 cycles of the last result.
 
 A case with a hold withholds every grant of the buffer from its start until the cycle after its cancel. With hold 2 the grants stop only once the first line of the case is granted, so the second line of its request waits.
+
+After the stop-time cases the two switch cases run again in rounds, alone on threads 0 and 1. The scan runs the rule `content "bbbB" nocase; content "406125805" offset 16` (fast pattern, hit at 274) with two byte_extract after it, on a payload of 329 bytes with `bbbB` at 289. It stops at every payload line, and the grant of its request for line 12 is held until the thread of the other frame has been copied. That thread runs four byte tests and then a fast content with offset 0 and depth 40 whose only hit ends at 206. Each round cancels it one cycle later than the round before, until it finishes ahead of its cancel, and the scan must match with its modelled step count in every round. The other thread may report its own outcome instead of cancelled when it finishes first. The testbench counts the rounds in which the scan is taken straight into its preparing phase while the idle engine stands at P_WIN2 after the other thread, and in which the instruction, frame context and window registers left by that thread would find the window short. The run fails unless at least one round does so.
 
 ## Planted faults and mutants
 
@@ -40,6 +43,7 @@ A case with a hold withholds every grant of the buffer from its start until the 
 | `+fault=6` | cancels withheld | outcome |
 | `+fault=7` | last line of each case left out of the owned range | read inside frame |
 | `+fault=8` | no read is ever granted | finishes |
+| `+fault=9` | the switch cases start without `hit_once` | switch (no round reaches the short window) |
 | `cancel_early` | cancelled threads report without waiting for their reads | reads back before cancel |
 | `copy_wait` | a cancelled thread waits for the end of its program copy | stop time |
 | `confirm_cost` | a candidate costs one step whatever its length | steps |
@@ -49,6 +53,7 @@ A case with a hold withholds every grant of the buffer from its start until the 
 | `no_once` | the search of a fast content seen once runs on past its hit | steps |
 | `always_once` | the search of every fast content ends at its hit | outcome |
 | `window_end` | a window that ends before the hit of a fast content seen once is searched at the hit | steps |
+| `switch_window` | the short-window check is armed by P_WIN2 also when the thread was switched in or the engine was idle | outcome |
 | `pop_any_depth` | an exhausted content ends the program at any stack depth | steps |
 
 ## Load runs

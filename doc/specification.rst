@@ -98,9 +98,10 @@ Cell                   Method                                       Routed delay
                        hits and the closing descriptors
 ``cdc_pulse``          a toggle through two flops, pulses at least  toggle below one period
                        three destination cycles apart
-``mac_event_cross``    a toggle through two flops, events held      toggle below one period
-                       while the destination is in reset and sent
-                       four source cycles apart
+``mac_event_cross``    a toggle through two flops, kept through a   toggle below one period
+                       source reset, events held while the
+                       destination is in reset and sent four
+                       source cycles apart
 ``cdc_sync``           a level through two flops                    below one period
 ``shell_bus_sync``     a bus held still from its request toggle     toggles below one period,
                        until the acknowledge returns                bus below two
@@ -136,6 +137,7 @@ Signal                              From                To                  Cell
 ==================================  ==================  ==================  ==================================
 receive bytes, status and stamp     rx_clk[p]           core_clk            ``cdc_fifo`` 2048 x 18
 receive overflow and flush events   rx_clk[p]           core_clk            ``mac_event_cross``
+receive FIFO flush                  rx_clk[p] reset     core_clk            ``cdc_sync``
 receive time base                   core_clk            rx_clk[p]           ``cdc_sync``, 13-bit Gray code
 hits                                core_clk            verify_clk          ``dispatch_cross``, 64 per port
 closing descriptors                 core_clk            verify_clk          ``dispatch_cross``, 16 per port
@@ -196,21 +198,68 @@ write. A sequencer keeps at most 120 lines in flight and counts each one
 until the unpack has taken it, which is after its read from the EBR, so a
 line is never written again before it has been read.
 
-A reset of a crossing's writing side clears its read side at once, so
-``rd_valid`` falls and ``rd_in_reset`` rises at any point of a read-side
-cycle. The export framer takes every byte into one register, so that a
-single flop settles whether a byte arrived, and takes the cut through a
-``cdc_sync`` of its own. The crossing needs at least two edges more than
+A crossing cell holds both sides empty while either side is in reset, so
+a reset of one side clears the other side at once, at any point of that
+side's cycle. Where the logic behind the other side is reset in the same
+instant, nothing it sampled in that cycle survives. This holds between
+core_clk and verify_clk, whose datapath resets are asserted at the same
+ref_clk edge, and for the bridge_clk and configuration resets, which are
+asserted only at power-on together with every other reset. The four sides
+below are cleared by a reset that does not clear the logic behind them.
+Each is taken so that one flop settles every decision that depends on it.
+
+=================================  =====================  ====================================
+Side cleared at once               By the reset of        Taken by
+=================================  =====================  ====================================
+receive FIFO read side             rx_clk[p]              the MAC read stage (``stage_valid``)
+                                                          and a flush synchronizer
+receive FIFO write side            core_clk datapath      one flop each for ``wr_ready``, the
+                                                          admission level and the refusal
+export FIFO read side              verify_clk datapath    the framer input register and a cut
+                                                          synchronizer
+program-store FIFO write side      verify_clk datapath    ``store_done`` in ``control_regs``
+=================================  =====================  ====================================
+
+The MAC places one register stage between its receive FIFO and the
+parser. ``stage_valid`` is the only flop that samples ``rd_valid``, the
+stage's data register is loaded whenever the FIFO may be read, and
+``rd_data`` changes only at core_clk edges. ``rd_in_reset`` reaches
+core_clk through a ``cdc_sync`` as the flush, which drives ``rxf_flush``,
+empties the stage and clears the MAC's byte count of the frame. The parser,
+the MAC receive counters and the port's stall watch see only these flops.
+The stage takes no word while the flush is high. The read side leaves
+reset at a core_clk edge R, so the flush falls exactly two edges later. A
+new word must first be written, which takes two rx_clk edges after R for
+the write side to see the read side up and a third for the write. Its
+pointer then needs two core_clk edges and the fetch one more, so
+``rd_valid`` rises after edge R+3 at the earliest, and a late pointer
+synchronizer only delays it further. The parser therefore closes the old
+frame before it takes the first word of the next.
+
+A core_clk datapath reset drops ``wr_ready`` and clears the FIFO level at
+any point of an rx_clk cycle. The MAC samples each of them in one flop and
+acts on a refusal in the cycle after the FIFO made it. ``wr_ready`` stays
+low for at least four rx_clk edges, so a word sent in that cycle is refused
+as well and the frame is counted once in rx_flushes. The admission level
+keeps the FIFO from filling, so ``wr_ready`` falls only in a reset.
+
+The toggle of ``mac_event_cross`` keeps its value through a source reset,
+so a receive reset never arrives as an event. After a destination reset
+the pulse output is held off for three cycles while the synchronizer
+catches up with the toggle.
+
+The export framer takes every byte into one register and the cut through
+a ``cdc_sync`` of its own. The crossing needs at least two edges more than
 that synchronizer to show a byte after its reset, so a cut is always
 handled before the next packet. ``control_regs`` settles a program-store
-write in one flop before it pops the command, because a verify_clk reset
-drops ``store_room`` at any point of a core_clk cycle. The parser still
-uses ``rxf_valid`` and ``rxf_flush`` of its receive FIFO directly, and the
-MAC receive state samples ``wr_ready``, so a reset edge inside their
-capture window can split their decisions. Zero-delay simulation can
-produce neither such an edge nor a glitch of a combinational term, so
-these designs rest on the argument above, and the cut sweep of the shell
-testbench shows only that every cut leaves whole packets.
+write in one flop before it pops the command.
+
+Zero-delay simulation can produce neither a reset edge inside a capture
+window nor metastability or a glitch of a combinational term, so these
+designs rest on the arguments above. It does show the order of a flush
+and the words around it, which the MAC and parser unit tests and the
+``clock-cut`` case check, and the cut sweep of the shell testbench shows
+that every cut leaves whole packets.
 
 Resets
 ------

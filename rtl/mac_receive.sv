@@ -71,6 +71,9 @@ module mac_receive
   logic [17:0]     fifo_wr_data;
   logic            fifo_wr_ready;
   logic [FIFO_LOG2:0] fifo_level;
+  logic            fifo_rd_valid;
+  logic [17:0]     fifo_rd_data;
+  logic            fifo_rd_ready;
   logic            fifo_rd_in_reset;
 
   cdc_fifo #(.WIDTH(18), .DEPTH_LOG2(FIFO_LOG2)) u_rx_fifo (
@@ -78,10 +81,37 @@ module mac_receive
     .wr_valid(fifo_wr_valid), .wr_data(fifo_wr_data), .wr_ready(fifo_wr_ready),
     .wr_in_reset(), .wr_level(fifo_level),
     .rd_clk(core_clk), .rd_rst_n(core_rst_n),
-    .rd_valid(rxf_valid), .rd_data(rxf_data), .rd_ready(rxf_ready),
+    .rd_valid(fifo_rd_valid), .rd_data(fifo_rd_data), .rd_ready(fifo_rd_ready),
     .rd_in_reset(fifo_rd_in_reset));
 
-  assign rxf_flush = fifo_rd_in_reset;
+  // read side stage
+  // A receive reset clears the read side at once, so rd_valid falls and rd_in_reset rises at any
+  // point of a core_clk cycle. stage_valid is the only flop that samples rd_valid, and the flush
+  // reaches the core through its own synchronizer, which carries the up level so that the flush
+  // is high while the core side is in reset. The stage takes nothing while the flush is high, so
+  // the first word after the reset waits in the fifo until the flush has fallen.
+  logic        read_up;
+  logic        flush;
+  logic        stage_valid;
+  logic [17:0] stage_data;
+
+  cdc_sync u_read_up_sync (.clk(core_clk), .rst_n(core_rst_n), .d(!fifo_rd_in_reset), .q(read_up));
+
+  assign flush = !read_up;
+
+  assign fifo_rd_ready = !flush && (!stage_valid || rxf_ready);
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)        stage_valid <= 1'b0;
+    else if (flush)         stage_valid <= 1'b0;
+    else if (fifo_rd_ready) stage_valid <= fifo_rd_valid;
+
+  always_ff @(posedge core_clk)
+    if (fifo_rd_ready) stage_data <= fifo_rd_data;
+
+  assign rxf_valid = stage_valid;
+  assign rxf_data  = stage_data;
+  assign rxf_flush = flush;
 
   // receive state machine
   typedef enum logic [1:0] {RX_IDLE, RX_DATA, RX_STATUS, RX_DISCARD} rx_state_e;
@@ -98,13 +128,15 @@ module mac_receive
 
   logic        sfd_seen;
   logic        preamble_seen;
+  logic        fifo_open;
+  logic        fifo_room;
   logic        admit;
   logic        data_write;
   logic        length_bad;
   logic [2:0]  errors;
 
   assign sfd_seen   = in_dv && in_sfd && preamble_seen;
-  assign admit      = fifo_wr_ready && fifo_level < (FIFO_LOG2+1)'(ADMIT_LEVEL);
+  assign admit      = fifo_room;
   assign data_write = rx_state == RX_DATA && in_dv && rx_count >= 11'd4 && rx_count < 11'(MAX_DATA + 4);
   assign length_bad = rx_count < 11'd64 || rx_count > (rx_vlan ? 11'd1522 : 11'd1518) || rx_oversize;
 
@@ -112,14 +144,30 @@ module mac_receive
   assign errors[ERR_LENGTH] = length_bad;
   assign errors[ERR_RX]     = rx_error;
 
-  // one register stage before the fifo, so a refusal is seen a cycle late
+  // one register stage before the fifo
   logic        write_pending;
   logic [17:0] write_word;
   logic        refused;
 
   assign fifo_wr_valid = write_pending;
   assign fifo_wr_data  = write_word;
-  assign refused       = write_pending && !fifo_wr_ready;
+
+  // write side status
+  // A core reset clears the write side at once, so wr_ready and the level change at any point of
+  // an rx_clk cycle. Each is sampled by one flop, and a refusal is acted on in the cycle after the
+  // fifo made it. wr_ready stays low for at least four edges, so a word sent in that cycle is
+  // refused too and is not counted again. The admission level keeps the fifo from filling, so
+  // wr_ready falls only in a reset.
+  always_ff @(posedge rx_clk or negedge rx_rst_n)
+    if (!rx_rst_n) begin
+      fifo_open <= 1'b0;
+      fifo_room <= 1'b0;
+      refused   <= 1'b0;
+    end else begin
+      fifo_open <= fifo_wr_ready;
+      fifo_room <= fifo_wr_ready && fifo_level < (FIFO_LOG2+1)'(ADMIT_LEVEL);
+      refused   <= write_pending && !fifo_wr_ready;
+    end
 
   always_ff @(posedge rx_clk or negedge rx_rst_n)
     if (!rx_rst_n) begin
@@ -137,7 +185,7 @@ module mac_receive
       write_word        <= '0;
     end else begin
       rx_overflow_event <= 1'b0;
-      rx_flush_event    <= refused;
+      rx_flush_event    <= refused && !rx_flush_event;
       write_pending     <= 1'b0;
 
       if (data_write && !refused) begin
@@ -215,14 +263,14 @@ module mac_receive
   logic flush_pulse;
 
   mac_event_cross u_overflow_cross (
-    .src_clk(rx_clk), .src_rst_n(rx_rst_n), .src_event(rx_overflow_event), .src_dst_up(fifo_wr_ready),
-    .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_hold(fifo_rd_in_reset), .dst_pulse(overflow_pulse));
+    .src_clk(rx_clk), .src_rst_n(rx_rst_n), .src_event(rx_overflow_event), .src_dst_up(fifo_open),
+    .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_pulse(overflow_pulse));
 
   mac_event_cross u_flush_cross (
-    .src_clk(rx_clk), .src_rst_n(rx_rst_n), .src_event(rx_flush_event), .src_dst_up(fifo_wr_ready),
-    .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_hold(fifo_rd_in_reset), .dst_pulse(flush_pulse));
+    .src_clk(rx_clk), .src_rst_n(rx_rst_n), .src_event(rx_flush_event), .src_dst_up(fifo_open),
+    .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_pulse(flush_pulse));
 
-  // receive counters from the fifo read side
+  // receive counters from the read stage
   logic [31:0] rx_frames;
   logic [31:0] rx_bytes;
   logic [31:0] rx_fcs_errors;
@@ -248,12 +296,15 @@ module mac_receive
       taken      <= rxf_valid && rxf_ready;
       taken_word <= rxf_data;
 
-      if (fifo_rd_in_reset)
+      // a status word taken just before the flush still counts its frame
+      if (flush)
         read_count <= '0;
       else if (taken && taken_word[17:16] == RXK_DATA)
         read_count <= read_count + 1'b1;
-      else if (taken) begin
+      else if (taken)
         read_count <= '0;
+
+      if (taken && taken_word[17:16] != RXK_DATA) begin
         if (taken_word[17:16] == RXK_GOOD) begin
           rx_frames <= rx_frames + 1'b1;
           rx_bytes  <= rx_bytes + 32'(read_count);

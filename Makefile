@@ -8,13 +8,13 @@ RTL_PKG := rtl/ips_pkg.sv
 RTL := $(filter-out $(RTL_PKG),$(wildcard rtl/*.sv))
 LINT_CFG := $(wildcard rtl/lint*.vlt)
 
-.PHONY: test lint pytest unit tb synth pack mutants release pnr model clean
+.PHONY: test lint pytest unit tb synth pack mutants reset-cross release pnr model clean
 
 UNITS := $(notdir $(wildcard tb/unit/*))
 
 # the CI entry point
 test:
-	$(MAKE) -j$(JOBS) lint pytest $(addprefix unit-,$(UNITS)) tb-inline tb-sensor tb-selftest synth-inline synth-sensor
+	$(MAKE) -j$(JOBS) lint pytest $(addprefix unit-,$(UNITS)) tb-inline tb-sensor tb-selftest synth-inline synth-sensor reset-cross
 	$(MAKE) pack mutants
 	@echo "all checks passed"
 
@@ -54,6 +54,9 @@ pack:
 mutants:
 	$(PYTHON) tools/mutate.py run --table tests/mutants.tsv --work $(BUILD)/mutants
 
+reset-cross:
+	$(PYTHON) tools/reset_cross.py --work $(BUILD)/reset_cross
+
 # full-size runs outside CI
 pnr:
 	@set -e; for v in $(VARIANTS); do for s in $(SEEDS); do \
@@ -69,4 +72,4 @@ model:
 	sh formal/run.sh $(BUILD)/formal
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb $(BUILD)/mutants $(BUILD)/formal
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb $(BUILD)/mutants $(BUILD)/formal $(BUILD)/reset_cross

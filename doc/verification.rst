@@ -1,7 +1,8 @@
 Release checks
 ==============
 
-CI runs the top-level testbench on short cases and synthesizes the design.
+CI runs the top-level testbench on short cases, synthesizes the design and
+checks its reset-domain crossings.
 A release also needs three checks that take too long for CI. Line coverage
 is measured over the top-level testbench, the synthesized netlist runs a
 smoke case of the same testbench, and a four-state simulation shows that
@@ -141,6 +142,82 @@ they stay in reset for 1 ms after their clocks start and drive none of the
 listed outputs. The plusarg ``+check_us=N`` sets the checked time
 (1,200 us by default), which lets the heartbeat start after its 1 ms of
 health.
+
+Reset-domain crossings
+----------------------
+
+``tools/reset_cross.py`` (``make reset-cross``, part of ``make test``)
+elaborates ``ips_top`` of each variant with the front end of
+``syn/synth.sh`` (``read_slang`` with ``SYNTHESIS``, then ``hierarchy``,
+``proc``, ``flatten`` and ``opt_clean``) and reads the netlist, written as
+JSON under ``$(BUILD)/reset_cross/``, in Python. A receiver is a flip-flop
+with an asynchronous reset whose data input, which after ``proc`` contains
+its enable and synchronous reset, depends through combinational logic on a
+flip-flop of the same clock whose asynchronous reset can assert while the
+receiver's does not. Such an input can change at any point of a cycle,
+because the reset clears its source at once.
+
+Which resets imply which is derived from the netlist. A reset net is traced
+back through its gates to the flip-flops that drive it. A flip-flop whose
+input is a constant, or the output of such a flip-flop of the same clock
+and reset, as in ``reset_sync``, only passes on the assertion of its own
+reset. Every other flip-flop that drives a reset is a source of assertion
+itself, such as ``por_n``, ``rx_arst_n``, ``core_arst_n`` and
+``verify_arst_n`` in ``clock_reset.sv``. A flip-flop takes a crossing when
+its input comes from a reset with a source that its own reset lacks. Two
+declarations narrow this, and the tool checks both against the netlist and
+fails if either no longer holds.
+
+=================================  ==========================================================
+Declaration                        Reason
+=================================  ==========================================================
+``verify_arst_n`` is the same      both are registered from the same ref_clk expression, so
+source as ``core_arst_n``          the two datapath resets assert at the same edge
+``cfg_release`` asserts only with  it is set once the PLL holds lock, and only ``por_n``
+``por_n``                          clears it
+=================================  ==========================================================
+
+A receiver that is meant to take such a signal is listed by instance path,
+with its reason, in the table ``INTENDED`` of the tool. Only the first flop
+of a synchronizer and a single flop that settles whether a word arrived
+qualify. Every other receiver fails the check, and so does a table entry
+that matches no receiver. Each receiver is printed with its clock, the
+reset sources that its own reset lacks and the registers it takes them
+from. The check also fails when Yosys is missing or fails, or when the
+netlist cannot be read or holds no flip-flop with an asynchronous reset.
+Both variants are elaborated at the same time, and the check takes about
+14 s.
+
+Flip-flops without a reset, memories and EBRs are not receivers, because
+their contents are read only under a flag that a reset clears. The only
+such flop that takes the receive reset at ``be2884b`` is the output
+register of the receive FIFO (``rd_data``). It is the settling stage of
+the words, so ``taken_word`` of ``mac_receive.sv``, which samples it, is
+not a receiver.
+
+Receive clock cut
+-----------------
+
+``tb/unit/mac/tb_rx_cut.sv`` runs with the MAC unit testbench
+(``make unit-mac``). A zero-delay simulation cannot split a capture, but it
+shows when an output changes. The testbench receives a whole frame and then
+stops the receive clock inside a 600-byte frame, after 100 to 500 bytes,
+while a reader that takes one word in four cycles leaves part of the frame
+in the FIFO. The receive reset asserts 10 to 30 cycles later at a set time
+after a core_clk rising edge, as a ref_clk edge would, and is released
+70 cycles later at another phase, after the clock has restarted. Forty
+cuts place the assertion from 0.1 to 7.9 ns after the edge in steps of
+0.2 ns. Two whole frames follow each cut. The run fails if any of these
+does not hold:
+
+* ``rxf_valid``, ``rxf_flush`` and the counters change only at a core_clk
+  rising edge, and ``rxf_data`` likewise while ``rxf_valid`` is high.
+* Every cut gives exactly one flush to the reader, which, like the parser,
+  takes no word while the flush is high.
+* The cut frame is never closed with a good status.
+* Every whole frame arrives with a good status and its exact bytes, and
+  ``rx_frames`` and ``rx_bytes`` count exactly the whole frames, while
+  ``rx_fcs_errors``, ``rx_length_errors`` and ``rx_overflows`` stay zero.
 
 Results
 -------

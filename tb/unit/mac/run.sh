@@ -22,6 +22,14 @@ verilator --binary --timing -Wno-fatal -Wno-INITIALDLY -Wno-TIMESCALEMOD -Wno-WI
   "$root/rtl/rgmii_mac.sv" "$root/rtl/parser_queue.sv" "$root/rtl/parser.sv" \
   "$here/tb_stamp.sv" > "$out/stamp_build.log"
 
+# receive clock cuts and resets at every phase of core_clk
+verilator --binary --timing --no-sched-zero-delay -Wno-fatal -Wno-INITIALDLY -Wno-TIMESCALEMOD -j 2 \
+  --Mdir "$out/cut_obj" --top-module tb_rx_cut \
+  "$root/rtl/ips_pkg.sv" "$root/rtl/crc32_pkg.sv" "$root/tb/models/ecp5_ddr.sv" \
+  "$root/rtl/reset_sync.sv" "$root/rtl/cdc_sync.sv" "$root/rtl/cdc_fifo.sv" \
+  "$root/rtl/mac_event_cross.sv" "$root/rtl/mac_receive.sv" "$root/rtl/mac_transmit.sv" \
+  "$root/rtl/rgmii_mac.sv" "$here/tb_rx_cut.sv" > "$out/cut_build.log"
+
 status=0
 for fault in ${*:-none}; do
   mkdir -p "$out/$fault"
@@ -29,9 +37,17 @@ for fault in ${*:-none}; do
   (cd "$out/$fault" && "$out/obj/Vtb_mac" > run.log) || true
   if [ "$fault" = none ]; then
     (cd "$out/$fault" && "$out/stamp_obj/Vtb_stamp" >> run.log) || true
+    (cd "$out/$fault" && "$out/cut_obj/Vtb_rx_cut" >> run.log) || true
   fi
-  result=$(grep -E "^(PASS|FAIL) (mac|stamp)" "$out/$fault/run.log" | tr '\n' ' ')
-  echo "$fault: ${result:-FAIL no result}"
-  case $result in *FAIL*|"") status=1 ;; esac
+  result=$(grep -E "^(PASS|FAIL) (mac|stamp|cut)" "$out/$fault/run.log" | tr '\n' ' ')
+
+  # a testbench that dies prints no result of its own
+  names=mac
+  [ "$fault" = none ] && names="mac stamp cut"
+  for name in $names; do
+    case $result in *"$name"*) ;; *) result="$result FAIL $name, no result" ;; esac
+  done
+  echo "$fault: $result"
+  case $result in *FAIL*) status=1 ;; esac
 done
 exit $status

@@ -33,6 +33,20 @@ INTENDED = [
     ("u_control_regs.store_done",
      "single flop that settles a program-store write against store_room, which a verify_clk "
      "reset drops at any point of a core_clk cycle"),
+    ("g_mac[*].u_mac.u_receive.stage_valid",
+     "only flop that samples rd_valid of the receive FIFO, whose receive reset clears it at any "
+     "point of a core_clk cycle"),
+    ("g_mac[*].u_mac.u_receive.u_read_up_sync.meta",
+     "first flop of the synchronizer that carries the receive FIFO's read side up level, whose "
+     "inverse is the flush"),
+    ("g_mac[*].u_mac.u_receive.fifo_open",
+     "single flop that settles wr_ready of the receive FIFO for the event crossings, after a "
+     "core_clk reset clears the write side at any point of an rx_clk cycle"),
+    ("g_mac[*].u_mac.u_receive.fifo_room",
+     "single flop that settles wr_ready and the level of the receive FIFO into the admission "
+     "of a frame"),
+    ("g_mac[*].u_mac.u_receive.refused",
+     "single flop that settles a refused write, which the receive state acts on a cycle later"),
 ]
 
 FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce",

@@ -188,12 +188,49 @@ netlist cannot be read or holds no flip-flop with an asynchronous reset.
 Both variants are elaborated at the same time, and the check takes about
 14 s.
 
-Flip-flops without a reset, memories and EBRs are not receivers, because
-their contents are read only under a flag that a reset clears. The only
-such flop that takes the receive reset at ``be2884b`` is the output
-register of the receive FIFO (``rd_data``). It is the settling stage of
-the words, so ``taken_word`` of ``mac_receive.sv``, which samples it, is
-not a receiver.
+Flip-flops without a reset, memories and EBRs are not checked. Most of
+them hold data that is read only under a flag that a reset clears, and
+about 1,400 of them in the inline variant take the output of a flip-flop
+with a reset. Of these, only the output register of the receive FIFO
+(``rd_data``) takes the receive reset at ``be2884b``. It is the settling
+stage of the words, so ``taken_word`` of ``mac_receive.sv``, which samples
+only ``rd_data``, is not a receiver. With the receive FIFO stage of
+``50776ea`` the toggle of ``mac_event_cross`` joins it, because it keeps
+its value through a source reset on purpose.
+
+=================  ======================  ========  =======  =========================
+Tree               Receivers per variant   Intended  Failing  Run time, both variants
+=================  ======================  ========  =======  =========================
+``be2884b``        144                     3         141      13.9 s
+with ``50776ea``   36                      23        13       13.9 s
+=================  ======================  ========  =======  =========================
+
+At ``be2884b`` every port has 16 failing receivers in core_clk that take
+the receive reset (the parser's ``take``, ``word``, ``flush_pending`` and
+input queue pointers, the MAC's ``read_count``, ``taken`` and four frame
+counters, ``armed`` of both event crossings, and the port's stall watch),
+and 16 in rx_clk that take the core datapath reset through ``wr_ready`` of
+the receive FIFO. The receive FIFO stage of ``50776ea`` leaves only the
+five intended receivers of each port. Both variants list the same 13
+receivers that remain, all on ``core_cfg_rst_n`` and taking the core
+datapath reset:
+
+======================================  =================================================
+Receivers                               Taken through
+======================================  =================================================
+``clear_owed``                          ``flow_clear_req`` (``clear_at_core``,
+                                        ``clear_at_core_q``)
+``state``, ``m_tbl_addr``,              ``quiescent``
+``m_tbl_data``, ``m_tbl_sel``,
+``m_tbl_we``, ``table_error``,
+``table_errors`` and ``rd_bin``,
+``rd_gray``, ``rd_valid`` of
+``u_cmd_fifo`` in ``control_regs``
+``rsp.rdata`` in ``control_regs``       ``quiescent``, ``clear_pending`` and ``clearing``
+                                        of the flow engine
+``scan_index`` in ``control_regs``      ``snap_req``, ``snap_started`` and the snapshot
+                                        acknowledge synchronizer
+======================================  =================================================
 
 Receive clock cut
 -----------------
@@ -205,7 +242,7 @@ stops the receive clock inside a 600-byte frame, after 100 to 500 bytes,
 while a reader that takes one word in four cycles leaves part of the frame
 in the FIFO. The receive reset asserts 10 to 30 cycles later at a set time
 after a core_clk rising edge, as a ref_clk edge would, and is released
-70 cycles later at another phase, after the clock has restarted. Forty
+about 70 cycles later at another phase, after the clock has restarted. Forty
 cuts place the assertion from 0.1 to 7.9 ns after the edge in steps of
 0.2 ns. Two whole frames follow each cut. The run fails if any of these
 does not hold:
@@ -218,6 +255,16 @@ does not hold:
 * Every whole frame arrives with a good status and its exact bytes, and
   ``rx_frames`` and ``rx_bytes`` count exactly the whole frames, while
   ``rx_fcs_errors``, ``rx_length_errors`` and ``rx_overflows`` stay zero.
+
+=================  ==================================================================
+Tree               Result
+=================  ==================================================================
+``be2884b``        fail, ``rxf_valid`` and ``rxf_flush`` change between core_clk
+                   edges at all 40 phases (80 errors), the frame checks pass with
+                   120 good frames
+with ``50776ea``   pass, 120 good frames, 40 cut frames partly read and dropped at
+                   the flush
+=================  ==================================================================
 
 Results
 -------
@@ -276,4 +323,13 @@ four-state      a copy of the elaborated inline design without the reset of
                 1.002 us), and so did the design with ``por_n`` starting
                 low, in both variants.
 coverage merge  data of two trees reported together gives exit 1.
+reset crossing  the RTL of ``be2884b`` gives 141 failing receivers per variant
+                and exit 1. A truncated netlist, a run without Yosys on the
+                path, ``verify_arst_n`` taken from ``!pll_hold`` alone and
+                ``cfg_release`` loaded with ``!pll_hold`` each give exit 1
+                with the reason.
+clock cut       the RTL of ``be2884b`` fails at all 40 phases. A copy of the
+                stage of ``50776ea`` whose flush does not empty the stage
+                delivers a later frame one byte too long and counts the
+                byte in ``rx_bytes`` (61 errors).
 ==============  ==============================================================

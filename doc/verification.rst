@@ -1,7 +1,8 @@
 Release checks
 ==============
 
-CI runs the top-level testbench on short cases and synthesizes the design.
+CI runs the top-level testbench on short cases, synthesizes the design and
+checks its reset-domain crossings.
 A release also needs three checks that take too long for CI. Line coverage
 is measured over the top-level testbench, the synthesized netlist runs a
 smoke case of the same testbench, and a four-state simulation shows that
@@ -142,6 +143,129 @@ listed outputs. The plusarg ``+check_us=N`` sets the checked time
 (1,200 us by default), which lets the heartbeat start after its 1 ms of
 health.
 
+Reset-domain crossings
+----------------------
+
+``tools/reset_cross.py`` (``make reset-cross``, part of ``make test``)
+elaborates ``ips_top`` of each variant with the front end of
+``syn/synth.sh`` (``read_slang`` with ``SYNTHESIS``, then ``hierarchy``,
+``proc``, ``flatten`` and ``opt_clean``) and reads the netlist, written as
+JSON under ``$(BUILD)/reset_cross/``, in Python. A receiver is a flip-flop
+with an asynchronous reset whose data input, which after ``proc`` contains
+its enable and synchronous reset, depends through combinational logic on a
+flip-flop of the same clock whose asynchronous reset can assert while the
+receiver's does not. Such an input can change at any point of a cycle,
+because the reset clears its source at once.
+
+Which resets imply which is derived from the netlist. A reset net is traced
+back through its gates to the flip-flops that drive it. A flip-flop whose
+input is a constant, or the output of such a flip-flop of the same clock
+and reset, as in ``reset_sync``, only passes on the assertion of its own
+reset. Every other flip-flop that drives a reset is a source of assertion
+itself, such as ``por_n``, ``rx_arst_n``, ``core_arst_n`` and
+``verify_arst_n`` in ``clock_reset.sv``. A flip-flop takes a crossing when
+its input comes from a reset with a source that its own reset lacks. Two
+declarations narrow this, and the tool checks both against the netlist and
+fails if either no longer holds.
+
+=================================  ==========================================================
+Declaration                        Reason
+=================================  ==========================================================
+``verify_arst_n`` is the same      both are registered from the same ref_clk expression, so
+source as ``core_arst_n``          the two datapath resets assert at the same edge
+``cfg_release`` asserts only with  it is set once the PLL holds lock, and only ``por_n``
+``por_n``                          clears it
+=================================  ==========================================================
+
+A receiver that is meant to take such a signal is listed by instance path,
+with its reason, in the table ``INTENDED`` of the tool. Only the first flop
+of a synchronizer and a single flop that settles whether a word arrived
+qualify. Every other receiver fails the check, and so does a table entry
+that matches no receiver. Each receiver is printed with its clock, the
+reset sources that its own reset lacks and the registers it takes them
+from. The check also fails when Yosys is missing or fails, or when the
+netlist cannot be read or holds no flip-flop with an asynchronous reset.
+Both variants are elaborated at the same time, and the check takes about
+14 s.
+
+Flip-flops without a reset, memories and EBRs are not checked. Most of
+them hold data that is read only under a flag that a reset clears, and
+about 1,400 of them in the inline variant take the output of a flip-flop
+with a reset. Of these, only the output register of the receive FIFO
+(``rd_data``) takes the receive reset at ``be2884b``. It is the settling
+stage of the words, so ``taken_word`` of ``mac_receive.sv``, which samples
+only ``rd_data``, is not a receiver. With the receive FIFO stage of
+``50776ea`` the toggle of ``mac_event_cross`` joins it, because it keeps
+its value through a source reset on purpose.
+
+=================  ======================  ========  =======  =========================
+Tree               Receivers per variant   Intended  Failing  Run time, both variants
+=================  ======================  ========  =======  =========================
+``be2884b``        144                     3         141      13.9 s
+with ``50776ea``   36                      23        13       13.9 s
+=================  ======================  ========  =======  =========================
+
+At ``be2884b`` every port has 16 failing receivers in core_clk that take
+the receive reset (the parser's ``take``, ``word``, ``flush_pending`` and
+input queue pointers, the MAC's ``read_count``, ``taken`` and four frame
+counters, ``armed`` of both event crossings, and the port's stall watch),
+and 16 in rx_clk that take the core datapath reset through ``wr_ready`` of
+the receive FIFO. The receive FIFO stage of ``50776ea`` leaves only the
+five intended receivers of each port. Both variants list the same 13
+receivers that remain, all on ``core_cfg_rst_n`` and taking the core
+datapath reset:
+
+======================================  =================================================
+Receivers                               Taken through
+======================================  =================================================
+``clear_owed``                          ``flow_clear_req`` (``clear_at_core``,
+                                        ``clear_at_core_q``)
+``state``, ``m_tbl_addr``,              ``quiescent``
+``m_tbl_data``, ``m_tbl_sel``,
+``m_tbl_we``, ``table_error``,
+``table_errors`` and ``rd_bin``,
+``rd_gray``, ``rd_valid`` of
+``u_cmd_fifo`` in ``control_regs``
+``rsp.rdata`` in ``control_regs``       ``quiescent``, ``clear_pending`` and ``clearing``
+                                        of the flow engine
+``scan_index`` in ``control_regs``      ``snap_req``, ``snap_started`` and the snapshot
+                                        acknowledge synchronizer
+======================================  =================================================
+
+Receive clock cut
+-----------------
+
+``tb/unit/mac/tb_rx_cut.sv`` runs with the MAC unit testbench
+(``make unit-mac``). A zero-delay simulation cannot split a capture, but it
+shows when an output changes. The testbench receives a whole frame and then
+stops the receive clock inside a 600-byte frame, after 100 to 500 bytes,
+while a reader that takes one word in four cycles leaves part of the frame
+in the FIFO. The receive reset asserts 10 to 30 cycles later at a set time
+after a core_clk rising edge, as a ref_clk edge would, and is released
+about 70 cycles later at another phase, after the clock has restarted. Forty
+cuts place the assertion from 0.1 to 7.9 ns after the edge in steps of
+0.2 ns. Two whole frames follow each cut. The run fails if any of these
+does not hold:
+
+* ``rxf_valid``, ``rxf_flush`` and the counters change only at a core_clk
+  rising edge, and ``rxf_data`` likewise while ``rxf_valid`` is high.
+* Every cut gives exactly one flush to the reader, which, like the parser,
+  takes no word while the flush is high.
+* The cut frame is never closed with a good status.
+* Every whole frame arrives with a good status and its exact bytes, and
+  ``rx_frames`` and ``rx_bytes`` count exactly the whole frames, while
+  ``rx_fcs_errors``, ``rx_length_errors`` and ``rx_overflows`` stay zero.
+
+=================  ==================================================================
+Tree               Result
+=================  ==================================================================
+``be2884b``        fail, ``rxf_valid`` and ``rxf_flush`` change between core_clk
+                   edges at all 40 phases (80 errors), the frame checks pass with
+                   120 good frames
+with ``50776ea``   pass, 120 good frames, 40 cut frames partly read and dropped at
+                   the flush
+=================  ==================================================================
+
 Results
 -------
 
@@ -199,4 +323,13 @@ four-state      a copy of the elaborated inline design without the reset of
                 1.002 us), and so did the design with ``por_n`` starting
                 low, in both variants.
 coverage merge  data of two trees reported together gives exit 1.
+reset crossing  the RTL of ``be2884b`` gives 141 failing receivers per variant
+                and exit 1. A truncated netlist, a run without Yosys on the
+                path, ``verify_arst_n`` taken from ``!pll_hold`` alone and
+                ``cfg_release`` loaded with ``!pll_hold`` each give exit 1
+                with the reason.
+clock cut       the RTL of ``be2884b`` fails at all 40 phases. A copy of the
+                stage of ``50776ea`` whose flush does not empty the stage
+                delivers a later frame one byte too long and counts the
+                byte in ``rx_bytes`` (61 errors).
 ==============  ==============================================================

@@ -186,15 +186,17 @@ module clock_reset (
   reset_sync u_verify_reset (.clk(verify_clk), .arst_n(verify_arst_n), .rst_n(verify_rst_n));
   reset_sync u_bridge_reset (.clk(bridge_clk), .arst_n(por_n), .rst_n(bridge_rst_n));
 
-  // flow table clear after every lock, one core_clk pulse once core_rst_n is out
+  // flow table clear after every lock, one core_clk pulse at each rise of the level
+  // The edge is found on the configuration reset, because a datapath reset clears its flops at any
+  // point of a cycle and could make a pulse, and the clear stays owed until the engine ends one.
   logic clear_at_core;
   logic clear_at_core_q;
 
-  cdc_sync u_clear_sync (.clk(core_clk), .rst_n(core_rst_n), .d(clear_level), .q(clear_at_core));
+  cdc_sync u_clear_sync (.clk(core_clk), .rst_n(core_cfg_rst_n), .d(clear_level), .q(clear_at_core));
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) clear_at_core_q <= 1'b0;
-    else             clear_at_core_q <= clear_at_core;
+  always_ff @(posedge core_clk or negedge core_cfg_rst_n)
+    if (!core_cfg_rst_n) clear_at_core_q <= 1'b0;
+    else                 clear_at_core_q <= clear_at_core;
 
   assign flow_clear_req = clear_at_core && !clear_at_core_q;
 

@@ -158,9 +158,24 @@ module control_regs
   logic        table_error;
   logic        command_error_seen;
 
+  // datapath levels
+  // A datapath reset clears quiescent and the clear flags at any point of a core_clk cycle, but
+  // not the registers here, so each level settles in one flop before any decision uses it.
+  logic quiescent_settled;
+  logic clear_busy_settled;
+
+  always_ff @(posedge core_clk or negedge core_cfg_rst_n)
+    if (!core_cfg_rst_n) begin
+      quiescent_settled  <= 1'b0;
+      clear_busy_settled <= 1'b0;
+    end else begin
+      quiescent_settled  <= quiescent;
+      clear_busy_settled <= flow_clear_busy;
+    end
+
   assign control = {24'd0, port_enable, 1'b0, heartbeat_enable, overload_drop, inspect_enable};
   assign status  = {18'd0, rx_running_s, command_error_seen, table_error, rx_alive_s,
-                    flow_clear_busy, beat_running, pll_lock_s, quiescent};
+                    clear_busy_settled, beat_running, pll_lock_s, quiescent_settled};
 
   always_comb begin
     rd_word  = '0;
@@ -231,7 +246,8 @@ module control_regs
   logic        table_ok;
 
   assign cmd_slot   = counter_slot(cmd_reg.addr);
-  assign table_ok   = quiescent && cmd[53];
+  // the settled level lags a cycle, so an inspection just enabled is also checked here
+  assign table_ok   = quiescent_settled && !inspect_enable && cmd[53];
   assign cmd_ready  = state == REG_IDLE && cmd_valid &&
                       (cmd_is_table ? cmd[52:51] != 2'd3 || !table_ok : !rsp_push) || store_done;
   assign store_push = state == REG_STORE && !store_done;

@@ -47,6 +47,15 @@ INTENDED = [
      "of a frame"),
     ("g_mac[*].u_mac.u_receive.refused",
      "single flop that settles a refused write, which the receive state acts on a cycle later"),
+    ("u_control_regs.quiescent_settled",
+     "single flop that settles quiescent, which a core_clk datapath reset clears at any point of "
+     "a cycle, before the table write decision and the status word use it"),
+    ("u_control_regs.clear_busy_settled",
+     "single flop that settles the flow engine's clear flags for the status word"),
+    ("u_control_regs.scan_index",
+     "free-running index of the counter scan, in which every value is a legal slot; an index "
+     "split by a datapath reset shifts the scan once, and the pass that reloads every slot after "
+     "the reset starts when the index next passes 0"),
 ]
 
 FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce",

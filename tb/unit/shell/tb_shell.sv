@@ -696,7 +696,8 @@ module tb_shell
       write_register(16'h000C, 32'h5A5A_1234);
     end
 
-    // table words are refused until quiescent
+    // table words are refused until quiescent, which needs inspection off
+    write_register(16'h0004, 32'h0000_00F0);
     quiescent = fault == "refuse";
     table_write(8'd0, 24'd5, '{64'h1_2345_6789, 64'h2_3456_789A});
     wait_us(5.0);

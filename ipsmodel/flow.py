@@ -4,7 +4,8 @@ from dataclasses import dataclass
 BUCKETS = 65536
 WAYS = 2
 EPOCH_MOD = 64
-CONN_MOD = 256
+STAMP_MOD = 256
+STAMP_REACH = 128
 TAIL_BYTES = 16
 SEQ_MOD = 1 << 32
 
@@ -22,6 +23,10 @@ def key_bytes(tuple_):
             + dst_port.to_bytes(2, "big") + bytes([proto]))
 
 
+def near(frame_no, stamp):
+    return (frame_no - stamp) % STAMP_MOD <= STAMP_REACH
+
+
 def bucket_of(tuple_):
     h = zlib.crc32(key_bytes(tuple_)) & 0xFFFFFFFF
     return (h & 0xFFFF) ^ (h >> 16)
@@ -35,7 +40,7 @@ class Record:
     blocked: bool = False
     next_seq: int = 0
     tail: bytes = b""
-    conn: int = 0
+    stamp: int = 0
 
 
 @dataclass
@@ -43,7 +48,7 @@ class Owner:
     frame: object
     bucket: int
     way: int
-    conn: int
+    stamp: int
     block_pending: bool = False
 
 
@@ -52,7 +57,6 @@ class FlowTable:
         self.buckets = {}
         self.owners = {}
         self.epoch = 0
-        self.install_conn = 0
         self.clearing = False
         self.counters = dict.fromkeys(
             ("lookups", "hits", "misses", "installs", "evictions", "refused", "busy",
@@ -86,7 +90,10 @@ class FlowTable:
                     return BUSY, way, None
                 counters["hits"] += 1
                 record.age = self.epoch
-                self.owners[port] = Owner(frame, bucket, way, record.conn)
+                # a stamp more than STAMP_REACH frames behind is moved up to that distance
+                if not near(frame.frame_no, record.stamp):
+                    record.stamp = (frame.frame_no - STAMP_REACH) % STAMP_MOD
+                self.owners[port] = Owner(frame, bucket, way, record.stamp)
                 return HIT, way, record
             counters["misses"] += 1
             ways = self.ways(bucket)
@@ -102,10 +109,9 @@ class FlowTable:
             if ways[way] is not None and ways[way].valid:
                 counters["evictions"] += 1
             counters["installs"] += 1
-            record = Record(key, self.epoch, conn=self.install_conn)
-            self.install_conn = (self.install_conn + 1) % CONN_MOD
+            record = Record(key, self.epoch, stamp=frame.frame_no % STAMP_MOD)
             ways[way] = record
-            self.owners[port] = Owner(frame, bucket, way, record.conn)
+            self.owners[port] = Owner(frame, bucket, way, record.stamp)
             return NEW, way, record
         finally:
             self.epoch = (self.epoch + 1) % EPOCH_MOD
@@ -119,21 +125,21 @@ class FlowTable:
         record.next_seq = next_seq % SEQ_MOD
         record.tail = bytes(tail[-TAIL_BYTES:]) if tail else b""
         # a block taken while the record was owned survives the write-back, unless the
-        # write-back is a SYN that starts the next connection
-        record.conn = (owner.conn + int(restart)) % CONN_MOD
+        # write-back is a SYN that starts the next connection with its own frame's stamp
+        record.stamp = owner.frame.frame_no % STAMP_MOD if restart else owner.stamp
         record.blocked = blocked or (owner.block_pending and not restart)
 
     def release(self, port):
         self.counters["releases"] += 1
         self.owners.pop(port, None)
 
-    def block(self, port, tuple_, conn):
+    def block(self, port, tuple_, frame_no):
         self.counters["blocks"] += 1
         if self.clearing:
             return
         bucket = bucket_of(tuple_)
         way, record = self.find(bucket, (tuple_, port))
-        if record is None or record.conn != conn:
+        if record is None or not near(frame_no, record.stamp):
             return
         record.blocked = True
         for owner in self.owners.values():
@@ -155,5 +161,4 @@ class FlowTable:
         # a core reset loses the ownership table and the epoch, the records stay in the SRAMs
         self.owners = {}
         self.epoch = 0
-        self.install_conn = 0
         self.clearing = False

@@ -47,7 +47,6 @@ class Result:
     in_order: bool = False
     order: str = None
     blocked: bool = False
-    conn: int = None
     flow_op: str = None
     looked_up: bool = False
     flow_done: bool = False
@@ -85,6 +84,7 @@ class Model:
         self.blocked_keys = [[] for _ in range(PORTS)]
         self.blocks_expected = [[] for _ in range(PORTS)]
         self.blocks_seen = [0] * PORTS
+        self.last_lookup = [None] * PORTS
         for frames in ports:
             for frame in frames:
                 frame.result = Result()
@@ -146,6 +146,7 @@ class Model:
                                f"{frame.frame_no} waits for its {op}")
                 self.drop_pending(port)
         self.table.reset()
+        self.last_lookup = [None] * PORTS
 
     def drop_pending(self, port):
         _, frame = self.pending[port]
@@ -154,6 +155,7 @@ class Model:
         self.pending[port] = None
 
     def apply_lookup(self, line_number, port, frame_no, fields, fill):
+        self.last_lookup[port] = frame_no
         if self.pending[port] is not None:
             op, frame = self.pending[port]
             if frame.excluded:
@@ -221,8 +223,6 @@ class Model:
         result.way = way
         if status not in (flow.HIT, flow.NEW):
             return
-        # a SYN belongs to the connection that its write-back starts
-        result.conn = (record.conn + int(frame.syn)) % flow.CONN_MOD
         if not frame.good or frame.category != "tcp":
             result.flow_op = "R"
             return
@@ -280,6 +280,12 @@ class Model:
 
     def apply_block(self, line_number, port, frame_no):
         self.advance_egress(port)
+        # the stamp tells records apart only while every lookup of the port served before a
+        # block is less than STAMP_REACH frames after the block's frame
+        last = self.last_lookup[port]
+        if last is not None and flow.STAMP_REACH <= (last - frame_no) % 0x10000 < 0x8000:
+            self.error(f"log line {line_number}: port {port} block of frame {frame_no} served "
+                       f"after the lookup of frame {last}")
         queue = self.blocks_expected[port]
         seen = self.blocks_seen[port]
         if seen >= len(queue) or queue[seen].frame_no != frame_no:
@@ -287,7 +293,7 @@ class Model:
             disturbed = [f for f in self.excluded_frames[port]
                          if f.frame_no == frame_no and f.tcp and f.tuple is not None]
             if disturbed:
-                self.table.block(port, disturbed[-1].tuple, disturbed[-1].result.conn)
+                self.table.block(port, disturbed[-1].tuple, frame_no)
                 return
         if seen >= len(queue):
             self.error(f"log line {line_number}: port {port} block of frame {frame_no} added")
@@ -303,14 +309,14 @@ class Model:
                 self.error(f"log line {line_number}: port {port} blocks of frames "
                            f"{frame.frame_no} to {queue[ahead - 1].frame_no} omitted or reordered")
                 for skipped in queue[seen:ahead]:
-                    self.table.block(port, skipped.tuple, skipped.result.conn)
+                    self.table.block(port, skipped.tuple, skipped.frame_no)
                 seen = ahead
                 frame = queue[seen]
         if frame.frame_no == frame_no and not frame.result.flow_done:
             self.error(f"log line {line_number}: port {port} block of frame {frame_no} "
                        f"before its write-back")
         self.blocks_seen[port] = seen + 1
-        self.table.block(port, frame.tuple, frame.result.conn)
+        self.table.block(port, frame.tuple, frame.frame_no)
 
     # frame outcome
 

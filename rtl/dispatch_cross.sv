@@ -274,7 +274,7 @@ module dispatch_cross
 
   assign unused_fields = ^{desc_wr.port, desc_wr.start_line, desc_wr.lines, desc_wr.frame_len,
                            desc_wr.hdr_len, desc_wr.syn, desc_wr.good, desc_wr.inspect,
-                           desc_wr.flow_status, desc_wr.in_order, desc_wr.blocked, desc_wr.conn,
+                           desc_wr.flow_status, desc_wr.in_order, desc_wr.blocked,
                            desc_wr.timestamp, held_bits[WORDS*36-1:BITS], row_q[35:HIT_LSB+$bits(hit_t)],
                            row_q[HIT_LSB-1:0]};
 

@@ -79,7 +79,6 @@ module egress_path
   typedef struct packed {
     logic [15:0] frame_no;
     tuple_t      tuple;
-    logic [7:0]  conn;
   } block_t;
 
   // per-port sequencers
@@ -135,7 +134,6 @@ module egress_path
       .tx_valid(seq_tx_valid[p]), .tx_data(seq_tx_data[p]), .tx_last(seq_tx_last[p]),
       .tx_short_gap(seq_tx_short_gap[p]), .tx_ready(seq_tx_ready[p]),
       .blk_valid(seq_blk_valid[p]), .blk_tuple(seq_blk[p].tuple), .blk_frame(seq_blk[p].frame_no),
-      .blk_conn(seq_blk[p].conn),
       .blk_ready(seq_blk_ready[p]),
       .rel_valid(rel_valid[p]), .rel_lines(rel_lines[p]),
       .busy(seq_busy[p]), .progress(seq_progress[p]), .inspected_pending(seq_pending[p]),
@@ -288,8 +286,7 @@ module egress_path
     .out_valid(blk_valid), .out_port(blk_port), .out_data(blk_data), .out_ready(blk_ready));
 
   assign blk = '{op: FLOW_BLOCK, frame_no: blk_data.frame_no, tuple: blk_data.tuple,
-                 next_seq: '0, tail: '0, tail_len: '0, blocked: 1'b1, restart: 1'b0,
-                 conn: blk_data.conn};
+                 next_seq: '0, tail: '0, tail_len: '0, blocked: 1'b1, restart: 1'b0};
 
   // frame reader, shared by forwarding or capture
   logic         job_valid;

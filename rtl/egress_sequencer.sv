@@ -57,7 +57,6 @@ module egress_sequencer
   output logic         blk_valid,
   output tuple_t       blk_tuple,
   output logic [15:0]  blk_frame,
-  output logic [7:0]   blk_conn,
   input  logic         blk_ready,
 
   output logic         rel_valid,
@@ -159,7 +158,7 @@ module egress_sequencer
         2'd0:    write_data = {entry_head, incoming.start_line, incoming.frame_len, incoming.hdr_len,
                                incoming.tuple[9:0]};
         2'd1:    write_data = incoming.tuple[81:10];
-        default: write_data = {42'd0, incoming.conn, incoming.tuple[103:82]};
+        default: write_data = {50'd0, incoming.tuple[103:82]};
       endcase
   end
 
@@ -274,7 +273,6 @@ module egress_sequencer
   logic [10:0] entry_len;
   logic [10:0] entry_hdr;
   tuple_t      entry_tuple;
-  logic [7:0]  entry_conn;
   logic [2:0]  entry_verdict;
   logic        bits_seen;
 
@@ -403,7 +401,6 @@ module egress_sequencer
       entry_len          <= '0;
       entry_hdr          <= '0;
       entry_tuple        <= '0;
-      entry_conn         <= '0;
       entry_verdict      <= '0;
       fetch_payload      <= 1'b0;
       fetch_line         <= '0;
@@ -431,7 +428,7 @@ module egress_sequencer
             if (!SENSOR) {entry_start, entry_len, entry_hdr, entry_tuple[9:0]} <= 43'(read_data);
           end
           2'd1:    entry_tuple[81:10]  <= 72'(read_data);
-          default: {entry_conn, entry_tuple[103:82]} <= 30'(read_data);
+          default: entry_tuple[103:82] <= 22'(read_data);
         endcase
 
       case (front)
@@ -520,11 +517,9 @@ module egress_sequencer
     if (!rst_n) begin
       block_busy <= 1'b0;
       blk_frame  <= '0;
-      blk_conn   <= '0;
     end else if (front == F_DECIDE && decide_go && need_block) begin
       block_busy <= 1'b1;
       blk_frame  <= head_no;
-      blk_conn   <= entry_conn;
     end else if (blk_ready) begin
       block_busy <= 1'b0;
     end

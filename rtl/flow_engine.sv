@@ -89,6 +89,15 @@ module flow_engine
 
   localparam logic [15:0][103:0] HASH_ROWS = hash_rows();
 
+  // A block belongs to the record when the stamp is at most 128 frames behind the block's
+  // frame. A record installed or restarted after the frame's lookup is 1 to 124 frames
+  // ahead of it, because fewer than 125 frames of a port are looked up before the block.
+  function automatic logic near(input logic [7:0] frame, input logic [7:0] stamp);
+    logic [7:0] behind;
+    behind = frame - stamp;
+    return !behind[7] || behind == 8'd128;
+  endfunction
+
   function automatic logic [15:0] bucket_of(input tuple_t t);
     logic [15:0] bucket;
     for (int k = 0; k < 16; k++)
@@ -101,11 +110,10 @@ module flow_engine
   logic [3:0][15:0]  own_bucket;
   logic [3:0]        own_way;
   logic [3:0][5:0]   own_age;
-  logic [3:0][7:0]   own_conn;
+  logic [3:0][7:0]   own_stamp;
   logic [3:0]        own_block;
   tuple_t            own_tuple [4];
   logic [5:0]        epoch;
-  logic [7:0]        install_conn;
 
   logic              clear_pending;
   logic              clearing;
@@ -116,7 +124,6 @@ module flow_engine
   logic              stage_valid;
   logic              stage_hashed;
   logic              stage_block;
-  logic [7:0]        stage_conn;
   logic [1:0]        stage_port;
   logic [15:0]       stage_frame;
   tuple_t            stage_tuple;
@@ -127,7 +134,6 @@ module flow_engine
   // probes with their reads issued, in issue order from head
   logic [1:0]        slot_valid;
   logic [1:0]        slot_block;
-  logic [1:0][7:0]   slot_conn;
   logic [1:0][1:0]   slot_port;
   logic [1:0][15:0]  slot_frame;
   tuple_t [1:0]      slot_tuple;
@@ -147,15 +153,16 @@ module flow_engine
   logic [1:0][1:0]      way_valid;
   logic [1:0][1:0][5:0] way_age;
 
-  // The connection generation sits where the key would hold the protocol, which is always
-  // TCP. A SYN write-back changes it, so unlike the age it is patched.
-  logic [1:0][1:0][7:0] way_conn;
+  // The stamp sits where the key would hold the protocol, which is always TCP. A SYN
+  // write-back changes it, so unlike the age it is patched.
+  logic [1:0][1:0][7:0] way_stamp;
 
   // the head probe compared one cycle ahead of its decision
   logic [1:0]        head_match;
   logic [1:0]        head_live;
   logic [1:0]        head_owned;
-  logic [1:0]        head_conn;
+  logic [1:0]        head_near;
+  logic [1:0][7:0]   head_stamp;
   logic              head_holder;
   logic              head_older;
 
@@ -172,6 +179,7 @@ module flow_engine
   logic              result_valid;
   logic              result_slot;
   logic              result_way;
+  logic [7:0]        result_stamp;
   logic              result_found;
   flow_status_e      result_status;
 
@@ -308,7 +316,9 @@ module flow_engine
     for (int w = 0; w < 2; w++) begin
       head_live[w]  <= way_valid[head][w];
       head_match[w] <= way_valid[head][w] && key_low[head][w] && key_high[head][w];
-      head_conn[w]  <= way_conn[head][w] == slot_conn[head];
+      head_near[w]  <= near(slot_frame[head][7:0], way_stamp[head][w]);
+      head_stamp[w] <= near(slot_frame[head][7:0], way_stamp[head][w]) ? way_stamp[head][w]
+                                                                       : slot_frame[head][7:0] - 8'd128;
       head_owned[w] <= 1'b0;
       for (int p = 0; p < 4; p++)
         if (own_valid[p] && bucket_seen[head][p] && own_way[p] == 1'(w))
@@ -389,10 +399,10 @@ module flow_engine
       release_restart |= release_pick[p] && req[p].restart;
 
     // A SYN write-back starts a new connection, so it drops a block that was taken for the
-    // connection its lookup found.
+    // connection its lookup found and stamps the record with its own frame.
     release_record = '0;
     release_record[105:0] = key_of(release_port, own_tuple[release_port]);
-    release_record[R_CONN +: 8] = own_conn[release_port] + 8'(release_restart);
+    release_record[R_STAMP +: 8] = release_restart ? 8'd0 : own_stamp[release_port];
     release_record[R_VALID] = 1'b1;
     release_record[R_BLOCKED] = own_block[release_port] && !release_restart;
     release_record[R_AGE +: 6] = own_age[release_port];
@@ -401,6 +411,8 @@ module flow_engine
     for (int p = 0; p < 4; p++)
       if (release_pick[p]) begin
         release_record[R_BLOCKED] |= req[p].blocked;
+        if (req[p].restart)
+          release_record[R_STAMP +: 8] |= req[p].frame_no[7:0];
         release_record[R_TAIL_LEN +: 5] |= req[p].tail_len;
         release_record[R_NEXT_SEQ +: 32] |= req[p].next_seq;
         release_record[R_TAIL +: 128] |= req[p].tail;
@@ -512,7 +524,7 @@ module flow_engine
     result_record = {lane_three_q, lane_two_q, lane_one_q[LANE_ONE-1:1], 6'd0,
                      lane_one_q[0], 1'b1, key_of(slot_port[result_slot], slot_tuple[result_slot])};
     result_record[R_AGE +: 6] = way_age[result_slot][result_way];
-    result_record[R_CONN +: 8] = result_install ? install_conn : way_conn[result_slot][result_way];
+    result_record[R_STAMP +: 8] = result_stamp;
     result_write = result_record[R_TAIL_LEN-1:0];
     if (slot_block[result_slot]) begin
       result_write[R_BLOCKED] = 1'b1;
@@ -616,7 +628,7 @@ module flow_engine
   // cycles apart, so one held patch is enough.
   logic                  patch_now;
   logic [287:R_VALID]    patch_data;
-  logic [7:0]            patch_conn;
+  logic [7:0]            patch_stamp;
   logic [3:1]            word_lane;
   logic [3:1]            late_lane;
   logic                  late_slot;
@@ -646,15 +658,15 @@ module flow_engine
     end
   end
 
-  // a read word never overwrites the generation of a way patched in its cycle or before
+  // a read word never overwrites the stamp of a way patched in its cycle or before
   always_ff @(posedge core_clk)
     for (int s = 0; s < 2; s++)
       for (int w = 0; w < 2; w++)
         if (patch_slot[s] && patch_way == 1'(w))
-          way_conn[s][w] <= patch_conn;
+          way_stamp[s][w] <= patch_stamp;
         else if (word_valid && word_index[1:0] == 2'd1 && word_slot == 1'(s) && word_index[2] == 1'(w)
                  && !slot_patched[s][w])
-          way_conn[s][w] <= word_data[R_CONN-72 +: 8];
+          way_stamp[s][w] <= word_data[R_STAMP-72 +: 8];
 
   always_ff @(posedge core_clk) begin
     if (lane_write[1])
@@ -688,7 +700,7 @@ module flow_engine
     // the command data is the release record in every cycle that can start a patch
     if (!patch_any) begin
       patch_data <= {sc_cmd_wdata[3:2], sc_cmd_wdata[1][71:R_VALID-72]};
-      patch_conn <= sc_cmd_wdata[1][R_CONN-72 +: 8];
+      patch_stamp <= sc_cmd_wdata[1][R_STAMP-72 +: 8];
     end
 
     patch_way   <= own_way[release_port];
@@ -699,7 +711,6 @@ module flow_engine
     // wide enable from the action select
     if (!stage_valid) begin
       stage_block <= probe_pick[4];
-      stage_conn  <= blk.conn;
       stage_port  <= probe_pick[4] ? blk_port : probe_port;
       stage_frame <= pick_frame;
       stage_tuple <= pick_tuple;
@@ -711,7 +722,6 @@ module flow_engine
     for (int s = 0; s < 2; s++)
       if (!slot_valid[s]) begin
         slot_block[s]  <= stage_block;
-        slot_conn[s]   <= stage_conn;
         slot_port[s]   <= stage_port;
         slot_frame[s]  <= stage_frame;
         slot_tuple[s]  <= stage_tuple;
@@ -721,7 +731,13 @@ module flow_engine
     // the decision is loaded every cycle, it is only used in the cycle after ACT_DECIDE
     result_slot   <= head;
     result_way    <= decide_way;
-    result_found  <= (way_match & head_conn) != 2'b00;
+    if (way_match == 2'b00)
+      result_stamp <= slot_frame[head][7:0];
+    else if (slot_block[head])
+      result_stamp <= way_stamp[head][hit_way];
+    else
+      result_stamp <= head_stamp[hit_way];
+    result_found  <= (way_match & head_near) != 2'b00;
     result_status <= slot_block[head] ? FS_NONE : decide_status;
 
     // the pending write is loaded without waiting for the action, it is only used once
@@ -766,10 +782,6 @@ module flow_engine
 
     response.status <= reply_valid ? FS_CLEARING : result_status;
     response.way    <= !reply_valid && result_way;
-    if (reply_valid || !(result_status inside {FS_HIT, FS_NEW}))
-      response.conn <= '0;
-    else
-      response.conn <= result_record[R_CONN +: 8];
     if (reply_valid || result_status != FS_HIT) begin
       response.next_seq <= '0;
       response.tail     <= '0;
@@ -789,7 +801,7 @@ module flow_engine
         own_bucket[p] <= slot_bucket[head];
         own_way[p]    <= decide_way;
         own_age[p]    <= epoch;
-        own_conn[p]   <= way_match != 2'b00 ? way_conn[head][hit_way] : install_conn;
+        own_stamp[p]  <= way_match != 2'b00 ? head_stamp[hit_way] : slot_frame[head][7:0];
       end
   end
 
@@ -806,7 +818,6 @@ module flow_engine
       own_valid     <= '0;
       own_block     <= '0;
       epoch         <= '0;
-      install_conn  <= '0;
       clear_pending <= 1'b0;
       clearing      <= 1'b0;
       sweep_done    <= 1'b0;
@@ -879,9 +890,6 @@ module flow_engine
         if (patch_slot[s])
           slot_patched[s][patch_way] <= 1'b1;
 
-      if (result_valid && result_install)
-        install_conn <= install_conn + 8'd1;
-
       if (result_valid) begin
         write_valid <= slot_block[result_slot] ? result_found
                                                : result_status inside {FS_HIT, FS_NEW};
@@ -900,7 +908,7 @@ module flow_engine
           count[11] <= 1'b1;
           for (int p = 0; p < 4; p++)
             if (own_valid[p] && bucket_seen[head][p] && own_way[p] == hit_way
-                && way_match[hit_way] && head_conn[hit_way])
+                && way_match[hit_way] && head_near[hit_way])
               own_block[p] <= 1'b1;
         end else begin
           port_busy[slot_port[head]] <= 1'b0;

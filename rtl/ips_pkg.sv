@@ -41,7 +41,7 @@ package ips_pkg;
   localparam int R_DST_IP    = 32;
   localparam int R_SRC_PORT  = 64;
   localparam int R_DST_PORT  = 80;
-  localparam int R_CONN      = 96;
+  localparam int R_STAMP     = 96;
   localparam int R_RX_PORT   = 104;
   localparam int R_VALID     = 106;
   localparam int R_BLOCKED   = 107;
@@ -76,7 +76,6 @@ package ips_pkg;
     logic [4:0]   tail_len;
     logic         blocked;
     logic         restart;
-    logic [7:0]   conn;
   } flow_req_t;
 
   typedef struct packed {
@@ -86,7 +85,6 @@ package ips_pkg;
     logic [127:0] tail;
     logic [4:0]   tail_len;
     logic         blocked;
-    logic [7:0]   conn;
   } flow_rsp_t;
 
   // one line of the flow-engine operation log
@@ -124,7 +122,6 @@ package ips_pkg;
     flow_status_e flow_status;
     logic         in_order;
     logic         blocked;
-    logic [7:0]   conn;
     logic [5:0]   hit_count;
     logic         hit_overflow;
     logic [15:0]  timestamp;

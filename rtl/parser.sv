@@ -70,7 +70,6 @@ module parser
     logic         in_order;
     logic         blocked;
     logic [4:0]   tail_len;
-    logic [7:0]   conn;
   } flow_result_t;
 
   typedef enum logic [2:0] {H_ETH, H_VLAN, H_IP, H_L4, H_PAY, H_SKIP} header_state_e;
@@ -550,15 +549,9 @@ module parser
       if (result_pop)  prefix_rd <= !prefix_rd;
     end
 
-  // a SYN belongs to the connection that its write-back starts
-  logic [7:0] rsp_conn;
-
-  always_ff @(posedge core_clk)
-    if (fl_rsp_valid) rsp_conn <= fl_rsp.conn;
-
   assign result_in = '{status: rsp_status, in_order: merge_keep,
                        blocked: rsp_status == FS_HIT && rsp_blocked && !out_syn,
-                       tail_len: rsp_tail_len, conn: rsp_conn + 8'(out_syn)};
+                       tail_len: rsp_tail_len};
 
   // sequence table
   flow_op_e     wb_op;
@@ -696,8 +689,7 @@ module parser
     else if (merge_shift)           merge_tail <= {pay_ram[{merge_slot, merge_rd}], merge_tail[127:8]};
 
   assign fl_req = '{op: req_op, frame_no: req_frame_no, tuple: req_tuple, next_seq: req_next_seq,
-                    tail: merge_tail, tail_len: req_tail_len, blocked: req_blocked, restart: out_syn,
-                    conn: '0};
+                    tail: merge_tail, tail_len: req_tail_len, blocked: req_blocked, restart: out_syn};
 
   // write side
   typedef enum logic [3:0] {
@@ -974,7 +966,6 @@ module parser
     close_desc.flow_status = split_head.tcp ? flow_status : FS_NONE;
     close_desc.in_order    = end_head.good && in_order;
     close_desc.blocked     = end_head.good && blocked;
-    close_desc.conn        = result_pop ? result_head.conn : '0;
     close_desc.timestamp   = end_head.timestamp;
   end
 

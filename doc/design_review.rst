@@ -185,8 +185,9 @@ Second reading of the plan
      - A drop of a TCP frame with a record blocks the record. Later
        payload segments of the flow are dropped until a SYN restarts it,
        and the port's blocked-key list catches segments already past their
-       lookup. A block changes only a record of its frame's connection
-       generation, which a SYN write-back advances.
+       lookup. A block changes only the record that its frame's lookup
+       found, told apart by a stamp of frame numbers that a SYN write-back
+       or a new install moves past the block's frame.
      - Egress unit test of the blocked-key list (two and three flows
        blocked close together, a full list of 128 entries caught at 128
        frames and passed at 129) and flow-engine unit tests of BLOCK pass,

@@ -42,8 +42,7 @@ changes the owner table or the epoch, and after any write into the head
 buffer.
 
 The owner table has one entry per port with the bucket, way, age,
-connection generation and tuple of the owned record and a pending-block
-bit. The epoch advances on
+stamp and tuple of the owned record and a pending-block bit. The epoch advances on
 every lookup served, CLEARING answers included, and both the epoch and
 the owner table restart from zero at a reset of ``core_clk``.
 
@@ -75,15 +74,15 @@ below.
 Case                                 Rule
 ===================================  ==============================================
 block of an unowned record of its    ``blocked`` is set and the record is written
-generation
+connection
 block of an owned record of its      ``blocked`` is set and the record is written,
-generation                           and the owner's write-back writes ``blocked``
+connection                           and the owner's write-back writes ``blocked``
                                      as the OR of its request and the block,
                                      unless it has ``restart`` set
 block of an absent key or of         no change
-another generation
-write-back with ``restart``          ``conn`` is the owner's generation plus one
-                                     and ``blocked`` is the request's (0)
+another connection
+write-back with ``restart``          ``stamp`` is the write-back's frame and
+                                     ``blocked`` is the request's (0)
 write-back or release without        served and logged, no change (a record
 ownership                            orphaned by a clear)
 clear begins                         every record is invalid and every owner
@@ -98,13 +97,15 @@ Because the receive port is part of the key, a lookup can only match a
 record of its own port. With the hold rule of the flow clients BUSY is
 therefore never answered, and the models confirm it.
 
-A block carries the generation of its frame, and the generation decides
-which connection it belongs to. A block that finds its record at that
-generation blocks it, also while the record is owned, and a later non-SYN
-write-back keeps the block. A SYN write-back ends that connection, so it
-drops a pending block and advances the generation, and a block of the
-earlier connection served after it finds another generation and changes
-nothing. The generation is compared at the decision with the other compare
+A block carries the number of its frame, and the record's stamp decides
+which connection it belongs to (interface manual, Operations and
+ownership). A block that finds its record within 128 frames of its stamp
+blocks it, also while the record is owned, and a later non-SYN write-back
+keeps the block. A SYN write-back ends that connection, so it drops a
+pending block and stamps the record with its own frame, and a block of the
+earlier connection served after it finds the stamp ahead of its frame and
+changes nothing. The stamp is compared with the slot's frame number and
+moved up for a hit one cycle ahead of the decision, with the other compare
 flags. It is taken from read word 1 of each way, and unlike the age it is
 also written by a write-back patch, because a SYN write-back changes it.
 

@@ -73,8 +73,9 @@ Bits           Field        Meaning
 63:32          dst_ip       IPv4 destination address
 79:64          src_port     TCP source port
 95:80          dst_port     TCP destination port
-103:96         conn         connection generation (every record is TCP,
-                            so the protocol is not stored)
+103:96         stamp        low byte of a frame number of the connection
+                            (every record is TCP, so the protocol is not
+                            stored)
 105:104        rx_port      receive port of the frames of this record
 106            valid        record holds a flow
 107            blocked      a drop verdict was applied to this flow
@@ -115,28 +116,47 @@ Operations and ownership
 Operation    Action
 ===========  =============================================================
 LOOKUP       read both ways, match the key, hit, install or refuse
-WRITEBACK    write tail, tail_len, next_seq, blocked and conn to the owned
+WRITEBACK    write tail, tail_len, next_seq, blocked and stamp to the owned
              way, release ownership
 RELEASE      release ownership, record unchanged
 BLOCK        set ``blocked`` in the record of a key if present and of the
-             block's generation (inline)
+             block's connection (inline)
 CLEAR        invalidate every record (512K words), lookups meanwhile
              answer ``CLEARING``
 ===========  =============================================================
 
 A BLOCK that finds its record owned sets ``blocked`` in the owner's entry,
 so the owner's write-back keeps it, unless the write-back has ``restart``
-set. A BLOCK changes only a record whose ``conn`` equals the ``conn`` of
-the request, and otherwise it is served and logged without effect.
+set.
 
-An install writes ``conn`` from an 8-bit count of the installs since the
-last reset of ``core_clk``, starting at 0. A write-back writes the ``conn``
-that the owner's lookup found, plus one (modulo 256) when ``restart`` is
-set, and the parser sets ``restart`` on the write-back of every SYN
-segment. A HIT or NEW response returns the record's ``conn``, and the
-parser places it in the frame's descriptor, plus one for a SYN, because a
-SYN belongs to the connection that its write-back starts. Egress sends the
-descriptor's ``conn`` with the BLOCK of a dropped frame.
+The stamp ties a record to the frames of its connection. Every request
+carries the number of its frame (``frame_no``), and ``n`` below is its low
+byte, with all arithmetic modulo 256.
+
+===========================  ==============================================
+Operation                    Stamp
+===========================  ==============================================
+LOOKUP that installs         ``n``
+LOOKUP that hits             ``n - 128`` if ``n - stamp`` is above 128,
+                             otherwise unchanged, written with the hit
+WRITEBACK with ``restart``   ``n``, the SYN's own frame
+WRITEBACK without            the stamp that the owner's lookup left
+BLOCK                        changes the record only if ``n - stamp`` is at
+                             most 128, otherwise served and logged without
+                             effect
+===========================  ==============================================
+
+The parser sets ``restart`` on the write-back of every SYN segment, and
+egress sends the number of a dropped frame with its BLOCK. Because the
+receive port is part of the key, every frame of a record has the same
+port and the frames are numbered in order. Fewer than 125 frames of a port
+are looked up between a frame's lookup and the service of its BLOCK
+(specification, Verdicts). The record that the frame's lookup found (or
+that its own SYN write-back restarted) therefore has ``n - stamp`` between
+0 and 128 when the BLOCK is served. A record that was installed or
+restarted after that lookup, by a SYN, after an eviction or after a clear,
+was stamped by a frame 1 to 124 numbers later and has ``n - stamp`` between
+132 and 255.
 
 A CLEAR drops every ownership, and a
 write-back or release of an orphaned frame is served without effect. A
@@ -307,8 +327,6 @@ inspect         1      inspected (IPv4 TCP or UDP, not fragment, enabled)
 flow_status     3      0 none, 1 HIT, 2 NEW, 3 BUSY, 4 REFUSED, 5 CLEARING
 in_order        1      prefix applied
 blocked         1      record was blocked (inline drops it)
-conn            8      connection generation of the frame, sent with its
-                       BLOCK
 hit_count       6      hits that follow on the hit channel (matcher only)
 hit_overflow    1      more than 32 distinct fingerprints (incomplete)
 timestamp       16     ``core_clk`` cycle count at the frame's first byte

@@ -722,18 +722,18 @@ for the flow engine, well within 128. A flow whose record is evicted or
 cleared after its block is no longer dropped once its entries are more
 than 128 frames old.
 
-A SYN that restarts the record also starts a new connection generation in
-it, and a block changes only a record whose generation is the one that its
-frame's lookup found (for a SYN, the one that its write-back starts). A
-block of an earlier connection, served after the SYN in any order,
-therefore leaves the restarted record open. The generation has 8 bits and
-is exact while fewer than 256 SYN write-backs of one flow fall between a
-frame's lookup and the decision of its block. At most 111 frames of a port
-wait behind a frame in egress and at most three more have had their lookup
-in the parser. While the block waits, the engine stages at most one lookup
-of the port ahead of each of the four blocks in the block arbiter, and at
-most three probes are already staged or reading, so fewer than 125 frames
-of one port, and fewer SYNs of one flow, fall between them. A record that
-is evicted and installed again takes its generation from the install
-count, so a block of the evicted record reaches the new one only if the
-two generations are equal.
+A block changes only the record that its frame's lookup found, or for a
+SYN the record that its write-back restarted. A record installed or
+restarted later is left open, whether a SYN restarted it or it was
+evicted or cleared and installed again. A block of an earlier connection,
+served after the SYN in any order, therefore leaves the restarted record
+open. The record keeps a stamp of frame numbers for
+this (interface manual, Operations and ownership), which is exact while
+fewer than 128 frames of a port are looked up between a frame's lookup and
+the service of its block. At most 111 frames of a port wait behind a frame
+in egress and at most three more have had their lookup in the parser.
+While the block waits, the engine stages at most one lookup of the port
+ahead of each of the four blocks in the block arbiter, and at most three
+probes are already staged or reading, so fewer than 125 frames of one port
+fall between them. The model reports a block served after a lookup of its
+port 128 or more frames later.

@@ -663,41 +663,152 @@ def test_dropped_syn_blocks_the_connection_it_starts(tmp_path):
     assert run.transmit[1] == [ports[0][0]]
 
 
-def test_block_of_the_current_connection_still_blocks():
+# connection stamp
+
+STAMPED = (0x0A000001, 0x0A000002, 1234, 80, 6)
+
+
+def numbered(frame_no, key=STAMPED):
+    return SimpleNamespace(tuple=key, frame_no=frame_no % 0x10000)
+
+
+def visit(table, frame_no, key=STAMPED, port=0, restart=False):
+    """lookup and write-back of one frame, returning the status and the record"""
+    status, _, record = table.lookup(port, numbered(frame_no, key))
+    assert status in (flow.HIT, flow.NEW)
+    table.writeback(port, 0, b"", False, restart)
+    return status, record
+
+
+@pytest.mark.parametrize("frame_no", [0, 255, 256, 40_000, 65_535])
+def test_install_takes_the_low_byte_of_its_frame_number(frame_no):
+    status, record = visit(flow.FlowTable(), frame_no)
+    assert status == flow.NEW
+    assert record.stamp == frame_no & 0xFF
+
+
+# the install at 65,500 has stamp 220, and the hit wraps the frame number past 65,535
+@pytest.mark.parametrize("ending", ["W", "R"])
+@pytest.mark.parametrize("distance, stamp", [(128, 220), (129, 221)])
+def test_hit_moves_a_stamp_more_than_128_frames_behind(ending, distance, stamp):
     table = flow.FlowTable()
-    key = (0x0A000001, 0x0A000002, 1234, 80, 6)
-    segment_frame = SimpleNamespace(tuple=key)
-    _, _, record = table.lookup(0, segment_frame)
-    table.writeback(0, 100, b"", False, restart=True)
-    current = record.conn
-    assert current == 1
-    table.block(0, key, current)
+    _, record = visit(table, 65_500)
+    later = (65_500 + distance) % 0x10000
+    status, _, _ = table.lookup(0, numbered(later))
+    assert status == flow.HIT and record.stamp == stamp
+    if ending == "W":
+        table.writeback(0, 0, b"", False)
+    else:
+        table.release(0)
+    assert record.stamp == stamp
+
+    table.block(0, STAMPED, later)
     assert record.blocked
-    _, _, record = table.lookup(0, segment_frame)
-    table.block(0, key, current)
-    table.writeback(0, 300, b"", False)
-    assert record.blocked and record.conn == current
-    _, _, record = table.lookup(0, segment_frame)
-    table.block(0, key, current)
-    table.writeback(0, 400, b"", False, restart=True)
-    assert not record.blocked and record.conn == current + 1
-    table.block(0, key, current)
-    assert not record.blocked
 
 
-def test_generation_wraps_and_restarts_at_reset():
+def test_syn_write_back_takes_its_own_frame_number():
     table = flow.FlowTable()
-    key = (0x0A000001, 0x0A000002, 1234, 80, 6)
-    segment_frame = SimpleNamespace(tuple=key)
-    _, _, record = table.lookup(0, segment_frame)
-    assert record.conn == 0
-    for _ in range(flow.CONN_MOD):
-        table.lookup(0, segment_frame)
-        table.writeback(0, 0, b"", False, restart=True)
-    assert record.conn == 0
+    _, record = visit(table, 65_530)
+    syn = (65_530 + 200) % 0x10000
+    # the hit of the SYN first moves stamp 250 to 66, which its write-back must replace
+    assert visit(table, syn, restart=True)[0] == flow.HIT
+    assert record.stamp == syn & 0xFF
+
+    # last frame of the old connection
+    table.block(0, STAMPED, syn - 1)
+    assert not record.blocked
+    table.block(0, STAMPED, syn)
+    assert record.blocked
+
+
+@pytest.mark.parametrize("distance, applied", [(0, True), (128, True), (129, False), (255, False)])
+def test_block_acts_up_to_128_frames_after_the_stamp(distance, applied):
+    table = flow.FlowTable()
+    _, record = visit(table, 65_480)
+    table.block(0, STAMPED, (65_480 + distance) % 0x10000)
+    assert record.blocked == applied
+    assert table.counters["blocks"] == 1
+
+
+# the reinstall is the 256th install after the first, where an 8-bit install count repeats
+@pytest.mark.parametrize("lag", [1, 124])
+def test_block_misses_a_flow_evicted_and_installed_again(lag):
+    flow_key, first, second = (frame_tuple(source) for source in colliding_sources(3))
+    table = flow.FlowTable()
+    visit(table, 1000, key=flow_key)
+    visit(table, 10, key=first, port=1)
+    visit(table, 11, key=second, port=1)
+    for number in range(253):
+        visit(table, number, key=(0x0A010000 + number, 0x0A000014, 2000, 80, 6), port=2)
+    status, record = visit(table, 1000 + lag, key=flow_key)
+    assert status == flow.NEW
+    assert table.counters["installs"] == 257
+
+    table.block(0, flow_key, 1000)
+    assert not record.blocked
+    table.block(0, flow_key, 1000 + lag)
+    assert record.blocked
+
+
+@pytest.mark.parametrize("lag", [1, 124])
+def test_block_misses_a_flow_cleared_and_installed_again(lag):
+    table = flow.FlowTable()
+    visit(table, 1000)
+    table.clear_begin()
+    table.clear_end()
+    status, record = visit(table, 1000 + lag)
+    assert status == flow.NEW
+
+    table.block(0, STAMPED, 1000)
+    assert not record.blocked
+    table.block(0, STAMPED, 1000 + lag)
+    assert record.blocked
+
+
+@pytest.mark.parametrize("restart", [False, True])
+def test_block_of_an_owned_record_and_its_write_back(restart):
+    table = flow.FlowTable()
+    _, record = visit(table, 500)
+    assert table.lookup(0, numbered(501))[0] == flow.HIT
+    table.block(0, STAMPED, 500)
+    table.writeback(0, 0, b"", False, restart)
+    assert record.blocked == (not restart)
+    assert record.stamp == (501 if restart else 500) & 0xFF
+
+    table.block(0, STAMPED, 500)
+    assert record.blocked == (not restart)
+
+
+def test_first_hit_after_a_reset_brings_a_stale_stamp_into_range():
+    table = flow.FlowTable()
+    _, record = visit(table, 40_000)
     table.reset()
-    other = SimpleNamespace(tuple=(0x0A000003, 0x0A000002, 1234, 80, 6))
-    assert table.lookup(1, other)[2].conn == 0
+
+    # frame numbers restart, so frame 0 is 192 frames after stamp 64
+    status, _ = visit(table, 0)
+    assert status == flow.HIT and record.stamp == 128
+    table.block(0, STAMPED, 0)
+    assert record.blocked
+
+
+# the frames after the dropped one are new flows, each in an empty bucket
+@pytest.mark.parametrize("lag", [127, 128])
+def test_model_reports_a_block_served_128_frames_late(tmp_path, lag):
+    sources = [("192.168.1.10", 40000)] + [("192.168.1.10", 41000 + number) for number in range(1, 129)]
+    assert len({bucket(frame_tuple(source)) for source in sources}) == len(sources)
+    frames = [segment(b"kill now", 1000)] + [segment(b"fine", 2000, sport=port) for _, port in sources[1:]]
+    log = []
+    for number in range(len(frames)):
+        log += [f"L 0 {number} NEW 0", f"W 0 {number}"]
+    log.insert(2 * lag + 2, "B 0 0")
+
+    status, text = model_replay(tmp_path, VERDICT_RULES, {0: frames}, log)
+    failures = [line for line in text.splitlines() if line.startswith("FAIL")]
+    if lag < 128:
+        assert status == 0 and failures == [], text
+    else:
+        assert status != 0 and len(failures) == 1, text
+        assert "block of frame 0" in failures[0] and "frame 128" in failures[0]
 
 
 def test_drop_rule_wins_over_the_overload_policy(tmp_path):

@@ -1008,6 +1008,103 @@ def synafterdrop(rules, rng, traffic, options):
     traffic.notes["leading B counts"] = [60, 90, 120]
 
 
+# a late block on a record installed again with an equal generation
+
+REINSTALL_SPAN = range(250, 259)
+ONE_SEGMENT = b"one segment"
+
+
+def start_at(traffic, port, when, data, label, forward=True):
+    gap = when - traffic.time(port)
+    if gap < GAP:
+        raise ValueError(f"port {port} is busy until byte time {traffic.time(port)}, after {when}")
+    index = traffic.add(port, data, label, gap=gap)
+    traffic.expect_verdict(port, index, forward)
+    return index
+
+
+def fresh_flow(used, src, dst, dport, seq):
+    for sport in range(1024, 65536):
+        flow = Flow(src, dst, sport, dport, seq=seq)
+        if bucket_of(flow.tuple) not in used:
+            used.add(bucket_of(flow.tuple))
+            return flow
+    raise ValueError(f"no free bucket for source {src:#010x}")
+
+
+def colliding_flow(bucket, src, dst, dport, seq):
+    for host in range(256):
+        for sport in range(1024, 65536):
+            flow = Flow(src + host, dst, sport, dport, seq=seq)
+            if bucket_of(flow.tuple) == bucket:
+                return flow
+    raise ValueError(f"no tuple found for bucket {bucket}")
+
+
+def reinstallblock(rules, rng, traffic, options):
+    used = set()
+    installs = 0
+    repetitions = []
+    serial = 0
+
+    # one udp frame per port starts every phy together, since a phy sends its first frame at once
+    for p in range(PORTS):
+        warmup = Flow(address("10.0.9.1") + p, "192.168.9.1", 9001, 9001, proto=17)
+        index = traffic.add(p, warmup.packet(b"start"), "start")
+        traffic.expect_verdict(p, index, True)
+
+    for number, between in enumerate(REINSTALL_SPAN):
+        port = number % PORTS
+        colliders = [(port + 1) % PORTS, (port + 2) % PORTS]
+        leading = 46 + 3 * number
+        flow = fresh_flow(used, address("10.1.0.1") + number, "192.168.5.1", 25, rng.randrange(1 << 32))
+        entry = {"installs": between, "port": port, "leading": leading, "bucket": bucket_of(flow.tuple),
+                 "earlier installs": installs, "collider ports": colliders}
+
+        # install of the flow
+        start = max(traffic.time(p) for p in range(PORTS)) + 20 * US
+        entry["install"] = start_at(traffic, port, start, flow.segment(b"first segment"), "install")
+        installs += 1
+
+        # single-segment flows in fresh buckets, spread over the ports
+        fillers = between - len(colliders)
+        begin = start + 3 * US
+        for count in range(fillers):
+            serial += 1
+            filler = fresh_flow(used, address("10.3.0.0") + serial, "192.168.6.1", 80, rng.randrange(1 << 32))
+            p = count % PORTS
+            when = max(begin, traffic.time(p) + GAP)
+            start_at(traffic, p, when, filler.segment(ONE_SEGMENT), "filler")
+        installs += fillers
+
+        # slow drop, well after every filler has written back
+        start = max(traffic.time(p) for p in range(PORTS)) + 10 * US
+        entry["drop"] = start_at(traffic, port, start, flow.segment(slow_drop(leading)), "slow drop", False)
+        ended = traffic.time(port)
+
+        # the first collider fills the second way and the second evicts the flow
+        for side, (p, delay) in enumerate(zip(colliders, (1 * US, 3 * US))):
+            other = colliding_flow(entry["bucket"], address("10.2.0.0") + 512 * number + 256 * side,
+                                   "192.168.7.1", 25, rng.randrange(1 << 32))
+            start_at(traffic, p, ended + delay, other.segment(ONE_SEGMENT), "collider")
+        installs += len(colliders)
+
+        # the syn misses and installs the flow again while the block of the drop is still to come
+        flow.seq = rng.randrange(1 << 32)
+        entry["syn"] = start_at(traffic, port, ended + 6 * US, flow.syn(), "restart")
+        installs += 1
+
+        entry["later"] = []
+        for later in range(2):
+            when = traffic.time(port) + (200 * US if later == 0 else GAP)
+            entry["later"].append(start_at(traffic, port, when, flow.segment(b"new connection, later segment"),
+                                           "after the restart"))
+        repetitions.append(entry)
+    traffic.notes["repetitions"] = repetitions
+    traffic.notes["installs"] = installs
+    traffic.notes["evictions"] = 2 * len(repetitions)
+
+
 # segments behind headers of every length
 
 CARRY = b"carryover"
@@ -1145,6 +1242,7 @@ SCENARIOS = {
     "blocktwo": blocktwo,
     "blockthree": blockthree,
     "synafterdrop": synafterdrop,
+    "reinstallblock": reinstallblock,
     "prefixload": prefixload,
     "loadlight": loadlight,
 }

@@ -212,3 +212,126 @@ def test_light_load_meets_the_stated_density(tmp_path):
         assert abs(1024 * dispatched / payload - notes["programs per KB"]) < 0.01
         assert run.alerts == {}
         assert all(verdict == (0, 0, 0, 0) for verdict in run.verdicts.values())
+
+
+# late block on a record installed again
+
+def starts(frames):
+    times = []
+    now = 0
+    for frame in frames:
+        now += frame.gap
+        times.append(now)
+        now += 12 + len(frame.data)
+    return times
+
+
+def test_reinstall_block_follows_the_reported_sequence(tmp_path):
+    from ipsmodel.flow import bucket_of
+
+    description, ports = generate(tmp_path / "traffic", "reinstallblock")
+    repetitions = description["notes"]["repetitions"]
+    assert [entry["installs"] for entry in repetitions] == list(range(250, 259))
+    assert sum(len(frames) for frames in ports) <= 5000 and "expect" in description
+    assert all(ports[p][0].category == "udp" and ports[p][0].gap == 12 for p in range(4))
+    begin = [starts(frames) for frames in ports]
+    end = [[t + 12 + len(f.data) for t, f in zip(begin[p], ports[p])] for p in range(4)]
+
+    # every tcp tuple has a bucket of its own, except for each repetition's flow and its two colliders
+    tuples = {f.tuple for frames in ports for f in frames if f.category == "tcp"}
+    buckets = Counter(bucket_of(t) for t in tuples)
+    assert sorted(buckets[entry["bucket"]] for entry in repetitions) == [3] * 9
+    assert sum(buckets.values()) == len(buckets) + 2 * 9
+
+    # installs counted from the traffic in time order: the first segment of every tcp tuple of a port,
+    # and each syn, whose record the second collider evicted
+    restarts = {(entry["port"], entry["syn"]) for entry in repetitions}
+    seen = set()
+    order = []
+    for _, port, index in sorted((t, p, i) for p in range(4) for i, t in enumerate(begin[p])):
+        frame = ports[port][index]
+        if frame.category == "tcp" and ((frame.tuple, port) not in seen or (port, index) in restarts):
+            seen.add((frame.tuple, port))
+            order.append((port, index))
+    assert len(order) == description["notes"]["installs"]
+    for entry in repetitions:
+        port = entry["port"]
+        install, drop, syn = (ports[port][entry[name]] for name in ("install", "drop", "syn"))
+        later = [ports[port][index] for index in entry["later"]]
+        position = order.index((port, entry["install"]))
+        assert entry["earlier installs"] == position
+        assert order.index((port, entry["syn"])) - position - 1 == entry["installs"]
+
+        # the segments of the flow
+        assert len({f.tuple for f in [install, drop, syn] + later}) == 1
+        assert drop.seq == (install.seq + len(install.payload)) % (1 << 32)
+        assert 40 <= entry["leading"] <= 70 and drop.payload == b"B" * entry["leading"] + b"BCslowkill"
+        assert syn.syn and not syn.payload and syn.seq != (drop.seq + len(drop.payload)) % (1 << 32)
+        assert later[0].seq == (syn.seq + 1) % (1 << 32) and later[0].gap == 200 * US and later[1].gap == 12
+        assert later[1].seq == (later[0].seq + len(later[0].payload)) % (1 << 32)
+
+        # colliders 1 and 3 us and the syn 6 us after the last byte of the drop
+        ended = end[port][entry["drop"]]
+        assert begin[port][entry["syn"]] == ended + 6 * US
+        colliders = [(p, i) for p in range(4) for i, f in enumerate(ports[p])
+                     if f.category == "tcp" and bucket_of(f.tuple) == entry["bucket"] and f.tuple != install.tuple]
+        assert [(p, begin[p][i] - ended) for p, i in colliders] == \
+            sorted(zip(entry["collider ports"], (1 * US, 3 * US)))
+        assert port not in entry["collider ports"]
+
+        # the fillers fall between the install and the drop, and end 10 us before the drop
+        fillers = [(p, i) for p, i in order if begin[port][entry["install"]] < begin[p][i] < begin[port][entry["drop"]]]
+        assert len(fillers) == entry["installs"] - 2
+        assert {p for p, _ in fillers} == set(range(4))
+        assert min(begin[p][i] for p, i in fillers) > end[port][entry["install"]]
+        assert max(end[p][i] for p, i in fillers) + 10 * US <= begin[port][entry["drop"]]
+
+    # only the slow drops are stated as dropped
+    dropped = {(entry["port"], entry["drop"]) for entry in repetitions}
+    assert stated(description) == {(p, i): (p, i) not in dropped for p in range(4) for i in range(len(ports[p]))}
+
+
+def test_reinstall_block_install_counts(tmp_path):
+    from ipsgen.reinstall import check
+
+    description, ports = generate(tmp_path / "traffic", "reinstallblock")
+    notes = description["notes"]
+    run = model_of(tmp_path, tmp_path / "traffic")
+    assert run.returncode == 0, run.stdout
+    assert notes["installs"] == sum(entry["installs"] + 2 for entry in notes["repetitions"])
+    counters = {name: value for name, value in run.counters.items() if name.startswith("flow.")}
+    assert counters["flow.installs"] == notes["installs"]
+    assert counters["flow.evictions"] == notes["evictions"] == 18
+    assert counters["flow.refused"] == counters["flow.busy"] == 0
+
+    # the model serves each block about 2 us after its frame, before the syn, so only the order fails
+    report, problems = check(notes, run.log, counters)
+    assert len(report) == 9
+    assert all("before the syn's write-back" in problem for problem in problems) and len(problems) == 9
+
+    # with every block moved behind the syn's write-back the log reaches the condition
+    late = [fields for fields in run.log if fields[0] != "B"]
+    for entry in notes["repetitions"]:
+        block = ["B", str(entry["port"]), str(entry["drop"])]
+        assert block in run.log
+        place = late.index(["W", str(entry["port"]), str(entry["syn"])])
+        late.insert(place + 1, block)
+    report, problems = check(notes, late, counters)
+    assert problems == [], problems
+    assert all(f": {k} installs between" in line for k, line in zip(range(250, 259), report))
+    assert [k for k in range(250, 259) if (k + 2) % 256 == 0] == [254]
+
+    # one install fewer, a syn that hits and a lost eviction each fail
+    entry = notes["repetitions"][4]
+    install = next(n for n, f in enumerate(late) if f[:3] == ["L", str(entry["port"]), str(entry["install"])])
+    filler = next(n for n in range(install + 1, len(late)) if late[n][0] == "L" and late[n][3] == "NEW")
+    wrong = [list(fields) for fields in late]
+    wrong[filler][3] = "HIT"
+    _, problems = check(notes, wrong, counters)
+    assert any("253 installs between" in problem for problem in problems)
+    wrong = [list(fields) for fields in late]
+    syn = next(n for n, f in enumerate(wrong) if f[:3] == ["L", str(entry["port"]), str(entry["syn"])])
+    wrong[syn][3] = "HIT"
+    _, problems = check(notes, wrong, dict(counters, **{"flow.evictions": 17}))
+    assert any("syn segment" in problem and "HIT, not NEW" in problem for problem in problems)
+    assert any(problem.startswith("flow.evictions 17") for problem in problems)

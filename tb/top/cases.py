@@ -38,6 +38,7 @@ CONFIGS = {
     + [Case("block-two", VERDICTS, "blocktwo", wait_clear=True, variants=("inline",)),
        Case("block-three", VERDICTS, "blockthree", wait_clear=True, variants=("inline",)),
        Case("syn-after-drop", VERDICTS, "synafterdrop", wait_clear=True, variants=("inline",)),
+       Case("reinstall-block", VERDICTS, "reinstallblock", wait_clear=True, variants=("inline",)),
        Case("prefix-load", VERDICTS, "prefixload", wait_clear=True, variants=("inline",)),
        Case("load-light", LIGHT, "loadlight", wait_clear=True, rate=True, latency=True)]
     + [Case("clock-cut", EDGE, "ci", 5, "tb/top/events_cut.txt", frames=4000),

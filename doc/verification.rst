@@ -181,22 +181,29 @@ Checks of the checks
 
 Each check was made to fail on a bad input:
 
-==============  ==============================================================
-Check           Bad input and outcome
-==============  ==============================================================
-coverage        a 30 us run of the inline simulator, reported with
-                ``--report-only``, gives 16.0% and exit 1. No data at all
-                also gives exit 1.
-netlist smoke   the RTL run of the smoke case with ``--plant frame`` flips
-                a bit of the first transmitted frame, and the comparison
-                fails (292 passed, 1 failed), so the case counts as caught.
-                The same plant on the netlist run of ``acf1037`` is caught
-                (292 passed, 1 failed). The model check, given the installed
-                ``cells_sim.v`` in place of the block RAM model, reports
-                ``DP16KD`` and stops the build.
-four-state      a copy of the elaborated inline design without the reset of
-                the heartbeat flop fails (heartbeat first unknown at
-                1.002 us), and so did the design with ``por_n`` starting
-                low, in both variants.
-coverage merge  data of two trees reported together gives exit 1.
-==============  ==============================================================
+================  ==============================================================
+Check             Bad input and outcome
+================  ==============================================================
+coverage          a 30 us run of the inline simulator, reported with
+                  ``--report-only``, gives 16.0% and exit 1. No data at all
+                  also gives exit 1.
+netlist smoke     the RTL run of the smoke case with ``--plant frame`` flips
+                  a bit of the first transmitted frame, and the comparison
+                  fails (292 passed, 1 failed), so the case counts as caught.
+                  The same plant on the netlist run of ``acf1037`` is caught
+                  (292 passed, 1 failed). The model check, given the installed
+                  ``cells_sim.v`` in place of the block RAM model, reports
+                  ``DP16KD`` and stops the build.
+four-state        a copy of the elaborated inline design without the reset of
+                  the heartbeat flop fails (heartbeat first unknown at
+                  1.002 us), and so did the design with ``por_n`` starting
+                  low, in both variants.
+coverage merge    data of two trees reported together gives exit 1.
+reinstall-block   the flow engine of ``be2884b``, whose record generation is
+                  an 8-bit install count, fails the case on the repetition
+                  with 254 installs (its two later segments dropped, 2 of
+                  2,335 stated verdicts not met) while the comparison passes
+                  all 9,474. ``python3 -m ipsgen.reinstall`` fails on the
+                  model's own operation log of the case, whose blocks come
+                  before the SYNs, and on a log with one install too few.
+================  ==============================================================

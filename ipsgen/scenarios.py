@@ -56,10 +56,12 @@ class Traffic:
             "classes": [dict(sorted(Counter(c).items())) for c in self.classes],
             "notes": self.notes,
         }
+        # stated verdicts are kept whatever the size, because the runner checks them
         if total <= detail_limit:
             summary["frame_classes"] = self.classes
             summary["expect"] = self.expect
         else:
+            summary["expect"] = [entry for entry in self.expect if "forward" in entry]
             summary["expect_count"] = len(self.expect)
         return summary
 

@@ -565,6 +565,7 @@ def run_case(case, variant, binary, args):
     met = not case.rate or stated_rate(label, device, extra.get("unreceived"))
     fired = not case.guard or guard_fired(label, traffic, device, folder, extra.get("unreceived"))
     stated = scenario_verdicts(label, traffic, device, extra.get("exclude"))
+    reached = not case.check or case_check(label, case.check, folder)
     timely = True
     if case.latency and variant == "sensor":
         log(f"{label}: latency not measured, because the sensor forwards no frame")
@@ -583,7 +584,7 @@ def run_case(case, variant, binary, args):
             log(f"  port {port} frame {index} never reached the receive FIFO and no counter counts it{after}")
         log(f"FAIL {label}: compare {summary[0]} passed, 0 failed, but {len(uncounted)} frames lost without a count")
         return False
-    if not met or not fired or not timely or not stated:
+    if not met or not fired or not timely or not stated or not reached:
         return False
     log(f"PASS {label}: compare {summary[0]} passed, 0 failed" + (", at the stated rate" if case.rate else "")
         + (", within the latency limit" if case.latency and variant == "inline" else ""))
@@ -615,6 +616,21 @@ def latency(label, traffic, device):
             log(f"  port {port} frame {index}: first byte out {figure / 1e6:.2f} us after its first byte in")
         log(f"FAIL {label}: {len(over)} forwarded frames over {LATENCY_PS / 1e6:.0f} us of latency")
         return False
+    return True
+
+
+def case_check(label, module, folder):
+    """A case's own check of its run folder, such as whether the traffic reached the order it is
+    built for."""
+    result = subprocess.run([sys.executable, "-m", module, folder], cwd=ROOT, capture_output=True, text=True)
+    lines = result.stdout.strip().splitlines()
+    summary = lines[-1] if lines else "no output"
+    if result.returncode != 0:
+        for line in [l for l in lines if l.startswith("FAIL")][:5] + result.stderr.strip().splitlines()[-2:]:
+            log(f"  {line}")
+        log(f"FAIL {label}: {module} exit {result.returncode}, {summary}")
+        return False
+    log(f"{label}: {module} {summary}")
     return True
 
 

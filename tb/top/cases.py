@@ -13,6 +13,8 @@ class Case:
     rate: bool = False
     guard: bool = False
     latency: bool = False
+    # a module run as python3 -m MODULE on the run folder, which must exit 0
+    check: str = ""
     variants: tuple = ("inline", "sensor")
 
 
@@ -38,7 +40,8 @@ CONFIGS = {
     + [Case("block-two", VERDICTS, "blocktwo", wait_clear=True, variants=("inline",)),
        Case("block-three", VERDICTS, "blockthree", wait_clear=True, variants=("inline",)),
        Case("syn-after-drop", VERDICTS, "synafterdrop", wait_clear=True, variants=("inline",)),
-       Case("reinstall-block", VERDICTS, "reinstallblock", wait_clear=True, variants=("inline",)),
+       Case("reinstall-block", VERDICTS, "reinstallblock", wait_clear=True, variants=("inline",),
+            check="ipsgen.reinstall"),
        Case("prefix-load", VERDICTS, "prefixload", wait_clear=True, variants=("inline",)),
        Case("load-light", LIGHT, "loadlight", wait_clear=True, rate=True, latency=True)]
     + [Case("clock-cut", EDGE, "ci", 5, "tb/top/events_cut.txt", frames=4000),

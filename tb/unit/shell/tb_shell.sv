@@ -725,6 +725,31 @@ module tb_shell
     check(!data[8] && data[0] && data[1] && data[7:4] == 4'hF, "status",
           $sformatf("STATUS %08x", data));
 
+    // table words right behind the write that enables inspection
+    // The bridge waits for the answer to the write, so the first word is decided about 46 core_clk
+    // cycles after inspect_enable rises. quiescent is therefore held high here, as a datapath level
+    // that has not fallen yet, and only inspect_enable can refuse the words.
+    begin
+      int matchers;
+      int stores;
+      matchers = matcher_writes;
+      stores   = store_writes;
+      write_register(16'h0004, 32'h0000_00F1);
+      table_write(8'd2, 24'd9, '{64'h3_0000_0005});
+      table_write(8'd3, 24'd200, '{64'h6_0000_0006});
+      wait_us(5.0);
+      check(matcher_writes == matchers && store_writes == stores, "inspect",
+            $sformatf("%0d matcher and %0d store writes while inspection was on",
+                      matcher_writes - matchers, store_writes - stores));
+      expect_register(16'h001C, 32'd5, "inspect");
+      read_register(16'h0008, data, cfg_status);
+      check(data[8], "inspect", "STATUS.table_error not set");
+      write_register(16'h0004, 32'h0000_00F0);
+      write_register(16'h0018, 32'd1);
+      read_register(16'h0008, data, cfg_status);
+      check(!data[8], "inspect", "STATUS_CLEAR left table_error set");
+    end
+
     // heartbeat after 1 ms of health
     if (fault != "beat") write_register(16'h0004, 32'h0000_00F4);
     expect_beating(1200.0, "beat");
@@ -734,7 +759,11 @@ module tb_shell
     // stalled stage
     begin
       realtime start;
-      start = $realtime;
+      int      clears;
+      check(clear_requests == 1, "power_on_clear",
+            $sformatf("%0d flow-table clears before the first datapath reset", clear_requests));
+      start  = $realtime;
+      clears = clear_requests;
       stage_busy = 1'b1;
       while (core_rst_n && $realtime < start + 300_000.0) begin
         @(posedge core_clk);
@@ -747,6 +776,7 @@ module tb_shell
             "stall detected outside 64 us");
       expect_stopped(start, "stall");
       expect_beating(1300.0, "stall");
+      check(clear_requests == clears, "stall_clear", "flow-table clear after a stall reset");
       expect_register(16'h0704, 32'd1, "stall");
       expect_register(16'h0700, 32'h0000_0800, "stall");
 

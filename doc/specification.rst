@@ -204,9 +204,10 @@ side's cycle. Where the logic behind the other side is reset in the same
 instant, nothing it sampled in that cycle survives. This holds between
 core_clk and verify_clk, whose datapath resets are asserted at the same
 ref_clk edge, and for the bridge_clk and configuration resets, which are
-asserted only at power-on together with every other reset. The four sides
-below are cleared by a reset that does not clear the logic behind them.
-Each is taken so that one flop settles every decision that depends on it.
+asserted only at power-on together with every other reset. The sides and
+levels below are cleared by a reset that does not clear the logic behind
+them. Each is taken so that one flop settles every decision that depends
+on it.
 
 =================================  =====================  ====================================
 Side cleared at once               By the reset of        Taken by
@@ -218,6 +219,8 @@ receive FIFO write side            core_clk datapath      one flop each for ``wr
 export FIFO read side              verify_clk datapath    the framer input register and a cut
                                                           synchronizer
 program-store FIFO write side      verify_clk datapath    ``store_done`` in ``control_regs``
+``quiescent``, flow clear flags    core_clk datapath      one flop each in ``control_regs``
+flow-table clear level edge        core_clk datapath      found on the configuration reset
 =================================  =====================  ====================================
 
 The MAC places one register stage between its receive FIFO and the
@@ -253,6 +256,21 @@ a ``cdc_sync`` of its own. The crossing needs at least two edges more than
 that synchronizer to show a byte after its reset, so a cut is always
 handled before the next packet. ``control_regs`` settles a program-store
 write in one flop before it pops the command.
+
+The configuration registers are on the power-on reset, and a core_clk
+datapath reset clears ``quiescent`` and the flow engine's clear flags at
+any point of a cycle. ``control_regs`` settles each in one flop before the
+table write decision and the status word use it, and because the settled
+level lags a cycle it also refuses a table word while ``inspect_enable``
+is set. The edge of the flow-table clear level is found by flops on the
+configuration reset, and ``clear_owed`` keeps the request until the flow
+engine has ended a clear. The counter scan index counts on through a
+datapath reset, and any value it takes is a legal slot.
+
+``tools/reset_cross.py`` (``make reset-cross``, part of ``make test``)
+lists every flop whose inputs depend on a flop of its clock that another
+reset clears, for both variants, and fails on any that is not named in its
+table of intended receivers, each with its reason.
 
 Zero-delay simulation can produce neither a reset edge inside a capture
 window nor metastability or a glitch of a combinational term, so these

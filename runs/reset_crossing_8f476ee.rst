@@ -65,6 +65,16 @@ be2884b                              141 failing, 3 intended        ``rxf_valid`
 8f476ee (configuration mended)       0 failing, 26 intended         passes
 ===================================  =============================  ============================
 
+The shell testbench (4c826d0) checks that table words sent right after the
+CONTROL write that enables inspection are refused while ``quiescent`` is
+held high, that a stall reset requests no flow-table clear and that power-on
+requests exactly one, each with a planted fault that it catches. The clear
+edge detector put back on the datapath reset passes the same checks,
+because the clear level has fallen before the stall hold ends, so that
+change is not told apart in simulation. The host path cannot send a table
+word within the two cycles of the settled level's lag (the first arrives 46
+core_clk cycles after ``inspect_enable`` rises).
+
 At 45d3eb8 (the RTL of 8f476ee with the flow record stamp) the full case
 ``clock-cut`` compares 72,253 (inline) and 58,760 (sensor) with no failure,
 the same counts as before the mends, and the MAC, parser and shell unit

@@ -474,6 +474,70 @@ each change before the changes were merged, and only those marked
        pass with 229 and 280 comparisons at 266738f, with a model that
        keeps the same list (bf34faa).
 
+Mends after the full configuration of 266738f
+---------------------------------------------
+
+These faults were found after the full configuration of 266738f. The full
+configuration of 45d3eb8, which holds all three changes, passes every case
+(``runs/full_config_45d3eb8.rst``). As above, the changes have had no
+independent review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, state
+   * - M8
+     - Both variants. A thread resumed straight into its search while the
+       idle cluster stood at P_WIN2 found its search empty, because the
+       short-window check of a fast content seen once read the previous
+       thread's window. A rule that matches gave no match (169 of 170
+       matches inline, 1,068 of 1,071 sensor, in runs outside the
+       repository).
+     - high
+     - The check is armed only by the running thread's own window phase
+       (be2884b).
+     - The cluster testbench's switch rounds reach the stale window and
+       fail on the RTL of 6c0d8fa and on the mutant ``switch_window``
+       (ab02275, ``runs/cluster_switch_window_ab02275.rst``).
+   * - M9
+     - Both variants. A lost PHY clock clears the receive FIFO's read side
+       at any point of a core_clk cycle under the parser's queue, the MAC
+       counters, the event crossings and the stall watch, and a datapath
+       reset clears its write side under the MAC receive state and
+       ``quiescent`` and the clear flags under the configuration
+       registers, any of which an edge inside the capture window can
+       split.
+     - medium
+     - A read stage and a flush synchronizer in the MAC, one settling flop
+       for each level on the write side and in ``control_regs``, the event
+       toggle kept through a source reset, and the clear edge found on the
+       configuration reset (50776ea, 8f476ee).
+     - ``make reset-cross`` lists 141 receivers per variant at be2884b and
+       none outside its intended table after the mends. The MAC receive
+       clock cut test fails at all 40 phases before and passes after, and
+       the shell testbench checks the table refusal and the clear requests
+       (4c826d0, ``runs/reset_crossing_8f476ee.rst``). An edge inside a
+       capture window cannot be simulated, so the mends rest on the
+       specification's argument.
+   * - M10
+     - Inline. A flow evicted and installed again by a SYN as the 255th
+       install after its first took the generation of its dropped segment,
+       so the segment's late block blocked the new connection.
+     - high
+     - The record keeps a stamp of frame numbers, moved up by a hit, set by
+       an install and a SYN write-back, and a block acts only while the
+       stamp is at most 128 frames behind its frame (1718de4).
+     - The full case ``reinstall-block`` with 250 to 258 installs fails on
+       be2884b at 254 and passes after, with its flow-log check of the
+       order. Model tests of every stamp rule and the model's check of the
+       128-frame bound, flow-engine unit tests and the Murphi models
+       (``runs/flow_stamp_1718de4.rst``).
+
 Protocol models
 ---------------
 

@@ -4,7 +4,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=${OUT:-$root/build/flow/mutants}
+out=${OUT:-${BUILD:-$root/build}/flow/mutants}
 mkdir -p "$out"
 missed=0
 
@@ -42,9 +42,16 @@ plant victim_younger flow_engine.sv 's/older = slot_elapsed\[head\]\[1\];/older 
 plant hash_initial_zero flow_engine.sv "s/    crc = '1;/    crc = '0;/"
 plant clear_keeps_owner flow_engine.sv '/if (act_clear_begin) begin/,/if (act_clear_lookup) begin/{/own_valid     <= /d}'
 plant epoch_frozen flow_engine.sv 's/^          epoch <= epoch + 6'"'"'d1;/          epoch <= epoch;/'
-plant no_conn_check flow_engine.sv "s/head_conn\[w\]  <= way_conn\[head\]\[w\] == slot_conn\[head\];/head_conn[w]  <= 1'b1;/"
+plant no_stamp_check flow_engine.sv "s/head_near\[w\]  <= near(slot_frame\[head\]\[7:0\], way_stamp\[head\]\[w\]);/head_near[w]  <= 1'b1;/"
 plant syn_keeps_block flow_engine.sv 's/release_record\[R_BLOCKED\] = own_block\[release_port\] \&\& !release_restart;/release_record[R_BLOCKED] = own_block[release_port];/'
-plant conn_not_patched flow_engine.sv "s/        if (patch_slot\[s\] \&\& patch_way == 1'(w))\$/        if (1'b0)/"
+plant stamp_not_patched flow_engine.sv "s/        if (patch_slot\[s\] \&\& patch_way == 1'(w))\$/        if (1'b0)/"
+plant no_refresh flow_engine.sv "s/^\( *\): slot_frame\[head\]\[7:0\] - 8'd128;/\1: way_stamp[head][w];/"
+plant refresh_to_frame flow_engine.sv "s/: slot_frame\[head\]\[7:0\] - 8'd128;/: slot_frame[head][7:0];/"
+plant owner_before_refresh flow_engine.sv "s/own_stamp\[p\]  <= way_match != 2'b00 ? head_stamp\[hit_way\]/own_stamp[p]  <= way_match != 2'b00 ? way_stamp[head][hit_way]/"
+plant block_equal flow_engine.sv "s/head_near\[w\]  <= near(slot_frame\[head\]\[7:0\], way_stamp\[head\]\[w\]);/head_near[w]  <= slot_frame[head][7:0] == way_stamp[head][w];/"
+plant window_short flow_engine.sv "s/return !behind\[7\] || behind == 8'd128;/return !behind[7];/"
+plant restart_keeps_stamp flow_engine.sv "s/release_record\[R_STAMP +: 8\] = release_restart ? 8'd0 : own_stamp\[release_port\];/release_record[R_STAMP +: 8] = own_stamp[release_port];/" "s/        if (req\[p\].restart)\$/        if (1'b0)/"
+plant install_from_count flow_engine.sv "s/      result_stamp <= slot_frame\[head\]\[7:0\];/      result_stamp <= 8'(counters[3]);/" "s/: slot_frame\[head\]\[7:0\];\$/: 8'(counters[3]);/"
 plant no_turnaround sram_ctrl.sv 's/hold          <= sc_cmd_write \&\& remaining == 4'"'"'d1 \&\& !burst_write;/hold          <= 1'"'"'b0;/'
 plant reset_cuts_burst sram_ctrl.sv "s/^      burst_deliver <= 1'b0;/      begin burst_deliver <= 1'b0; remaining <= 4'd0; end/"
 plant stale_words_after_reset sram_ctrl.sv 's/beat_deliver <= burst_deliver \&\& run;/beat_deliver <= burst_deliver;/' '/if (!run)$/,+1d' 's/read_pipe   <= run ? /read_pipe   <= 1 ? /'

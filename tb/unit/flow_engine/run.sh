@@ -5,7 +5,7 @@ set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL:-$root/rtl}
-out=${OUT:-$root/build/flow/unit}
+out=${OUT:-${BUILD:-$root/build}/flow/unit}
 mkdir -p "$out"
 
 # shared DDR cell models

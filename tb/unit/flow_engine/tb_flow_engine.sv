@@ -133,11 +133,10 @@ module tb_flow_engine;
   int           own_bucket [4];
   logic         own_way [4];
   logic [5:0]   own_age [4];
-  logic [7:0]   own_conn [4];
+  logic [7:0]   own_stamp [4];
   logic         own_block [4];
   tuple_t       own_tuple [4];
   logic [5:0]   epoch = '0;
-  logic [7:0]   install_conn = '0;
   logic         ref_clearing = 1'b0;
 
   flow_req_t    pending [4];
@@ -151,9 +150,14 @@ module tb_flow_engine;
     return {port, t.proto, t.dst_port, t.src_port, t.dst_ip, t.src_ip};
   endfunction
 
-  // the protocol bits of a record hold its connection generation instead
+  // the protocol bits of a record hold its stamp instead
   function automatic logic same_key(input logic [287:0] r, input logic [105:0] key);
     return r[R_VALID] && r[105:104] == key[105:104] && r[95:0] == key[95:0];
+  endfunction
+
+  // a block belongs to a record whose stamp is at most 128 frames behind the block's frame
+  function automatic logic near(input logic [15:0] frame, input logic [7:0] stamp);
+    return 8'(frame[7:0] - stamp) <= 8'd128;
   endfunction
 
   function automatic logic [287:0] ref_record(input int bucket, input int way);
@@ -221,20 +225,18 @@ module tb_flow_engine;
       if (status == FS_NEW) begin
         r[way] = '0;
         r[way][105:0] = key;
-        r[way][R_CONN +: 8] = install_conn;
+        r[way][R_STAMP +: 8] = entry.frame_no[7:0];
         r[way][R_VALID] = 1'b1;
-        install_conn++;
+      end else if (!near(entry.frame_no, r[way][R_STAMP +: 8])) begin
+        r[way][R_STAMP +: 8] = entry.frame_no[7:0] - 8'd128;
       end
-      if (answer.conn != r[way][R_CONN +: 8])
-        fail($sformatf("port %0d frame %0d generation %0d, reference %0d", p, entry.frame_no,
-                       answer.conn, r[way][R_CONN +: 8]));
       r[way][R_AGE +: 6] = epoch;
       table_ref[2 * b + way] = r[way];
       own_valid[p] = 1'b1;
       own_bucket[p] = b;
       own_way[p] = 1'(way);
       own_age[p] = epoch;
-      own_conn[p] = r[way][R_CONN +: 8];
+      own_stamp[p] = r[way][R_STAMP +: 8];
       own_block[p] = 1'b0;
       own_tuple[p] = t;
     end
@@ -254,7 +256,7 @@ module tb_flow_engine;
     if (own_valid[p] && entry.op == FLOW_WRITEBACK) begin
       r = '0;
       r[105:0] = key_of(2'(p), own_tuple[p]);
-      r[R_CONN +: 8] = own_conn[p] + 8'(pending[p].restart);
+      r[R_STAMP +: 8] = pending[p].restart ? pending[p].frame_no[7:0] : own_stamp[p];
       r[R_VALID] = 1'b1;
       r[R_BLOCKED] = pending[p].blocked || (own_block[p] && !pending[p].restart);
       r[R_AGE +: 6] = own_age[p];
@@ -275,7 +277,7 @@ module tb_flow_engine;
     if (clearing) return;
     for (int w = 0; w < 2; w++) begin
       logic [287:0] r = ref_record(b, w);
-      if (same_key(r, key) && r[R_CONN +: 8] == pending_blk.conn) begin
+      if (same_key(r, key) && near(pending_blk.frame_no, r[R_STAMP +: 8])) begin
         r[R_BLOCKED] = 1'b1;
         table_ref[2 * b + w] = r;
         for (int p = 0; p < 4; p++)
@@ -397,25 +399,19 @@ module tb_flow_engine;
     present(p, r);
   endtask
 
-  // generation of the record of a key in the reference, zero when absent
-  function automatic logic [7:0] current_conn(input int p, input tuple_t t);
-    int b = int'(bucket_of(t));
-    for (int w = 0; w < 2; w++) begin
-      logic [287:0] r = ref_record(b, w);
-      if (same_key(r, key_of(2'(p), t))) return r[R_CONN +: 8];
-    end
-    return '0;
-  endfunction
+  // frames of a port that make no flow operation
+  task automatic skip(input int p, input int frames);
+    frame_no[p] += frames;
+  endtask
 
-  // a block of the connection that the reference holds now, unless a generation is given
-  task automatic block(input int p, input tuple_t t, input int conn = -1);
+  // a block of the last frame looked up on the port, unless a frame is given
+  task automatic block(input int p, input tuple_t t, input int frame = -1);
     int wait_cycles = 0;
     @(negedge core_clk);
     pending_blk = '0;
     pending_blk.op = FLOW_BLOCK;
-    pending_blk.frame_no = 16'(frame_no[p]);
+    pending_blk.frame_no = 16'(frame < 0 ? frame_no[p] - 1 : frame);
     pending_blk.tuple = t;
-    pending_blk.conn = conn < 0 ? current_conn(p, t) : 8'(conn);
     pending_blk_port = 2'(p);
     blk = pending_blk;
     blk_port = 2'(p);
@@ -464,6 +460,28 @@ module tb_flow_engine;
     end
   endtask
 
+  // the record of a key as the sram holds it, zero when absent
+  function automatic logic [287:0] stored(input int p, input tuple_t t);
+    int b = int'(bucket_of(t));
+    for (int w = 0; w < 2; w++) begin
+      logic [287:0] image;
+      for (int i = 0; i < 4; i++) image[72*i +: 72] = memory.peek(8 * b + 4 * w + i);
+      if (same_key(image, key_of(2'(p), t))) return image;
+    end
+    return '0;
+  endfunction
+
+  task automatic expect_record(input int p, input tuple_t t, input logic [7:0] stamp,
+                               input logic blocked, input string what);
+    logic [287:0] r = stored(p, t);
+    if (!r[R_VALID])
+      fail($sformatf("%s: no record in sram", what));
+    else if (r[R_STAMP +: 8] != stamp || r[R_BLOCKED] != blocked)
+      fail($sformatf("%s: stamp %0d blocked %0d, expected %0d and %0d", what, r[R_STAMP +: 8],
+                     r[R_BLOCKED], stamp, blocked));
+    check_bucket(t);
+  endtask
+
   task automatic check_all();
     foreach (table_ref[index]) begin
       logic [287:0] image;
@@ -479,7 +497,6 @@ module tb_flow_engine;
     core_rst_n = 1'b1;
     own_valid = '0;
     epoch = '0;
-    install_conn = '0;
     status_count = '{default: 0};
   endtask
 

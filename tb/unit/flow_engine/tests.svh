@@ -1,6 +1,7 @@
   tuple_t flow_a, flow_b, flow_c, flow_d;
   tuple_t flow_p, flow_q, flow_x, flow_y;
   tuple_t flow_e, flow_f, flow_g, flow_h;
+  tuple_t flow_k, flow_m, flow_n, flow_r, flow_s;
 
   function automatic int log_index(input string line);
     foreach (log_text[i]) if (log_text[i] == line) return i;
@@ -133,10 +134,135 @@
       fail($sformatf("no block decided right after the patch, closest %0d cycles", closest));
   endtask
 
-  // A SYN write-back starts a new connection of its record. A block carries the generation
-  // that its frame's lookup found, and must never reach a connection started after that
-  // lookup, whether it is decided after one or more SYN write-backs, while a SYN owns the
-  // record, or while its read is in flight across the SYN write-back.
+  // buckets of the named flows, which the filler installs leave alone
+  function automatic logic named_bucket(input tuple_t t);
+    tuple_t named [9] = '{flow_a, flow_e, flow_f, flow_g, flow_h, flow_p, flow_k, flow_r, flow_s};
+    foreach (named[i])
+      if (bucket_of(t) == bucket_of(named[i])) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Each record is read back from the sram and checked against the stamp rules as well as
+  // against the reference.
+  task automatic test_stamp_rules();
+    flow_rsp_t answer;
+    logic [7:0] stamp;
+    int distances [4] = '{0, 128, 129, 255};
+
+    // install just short of the frame number wrap
+    test_name = "stamp of an install";
+    skip(2, 65500 - frame_no[2]);
+    lookup(2, flow_r, answer);
+    expect_status(answer, FS_NEW, "first lookup");
+    stamp = pending[2].frame_no[7:0];
+    writeback(2, 32'd30000, 4, 1'b0);
+    drain();
+    expect_record(2, flow_r, stamp, 1'b0, "install");
+
+    // hits on either side of the window, written by the hit alone and then by a write-back
+    for (int i = 0; i < 4; i++) begin
+      int distance = 128 + i % 2;
+      string after = "release";
+      if (i >= 2) after = "write-back";
+      test_name = $sformatf("hit %0d frames after the stamp, then a %s", distance, after);
+      skip(2, int'(8'(stamp + 8'(distance) - 8'(frame_no[2]))));
+      lookup(2, flow_r, answer);
+      expect_status(answer, FS_HIT, "lookup");
+      if (i < 2)
+        release_record(2);
+      else
+        writeback(2, 32'(30100 + i), 4, 1'b0);
+      drain();
+      if (distance > 128)
+        stamp = pending[2].frame_no[7:0] - 8'd128;
+      expect_record(2, flow_r, stamp, 1'b0, "after the hit");
+    end
+    if (frame_no[2] <= 65536)
+      fail("frame numbers never passed 65,535");
+
+    test_name = "stamp of a SYN write-back";
+    skip(2, 60);
+    lookup(2, flow_r, answer);
+    writeback(2, 32'd30200, 0, 1'b0, 1'b1);
+    drain();
+    expect_record(2, flow_r, pending[2].frame_no[7:0], 1'b0, "SYN write-back");
+
+    // a SYN write-back of a frame numbered 0xf0 modulo 256 reopens the record before each block
+    foreach (distances[i]) begin
+      test_name = $sformatf("block %0d frames after the stamp", distances[i]);
+      skip(2, int'(8'(8'hF0 - 8'(frame_no[2]))));
+      lookup(2, flow_r, answer);
+      writeback(2, 32'd30300, 0, 1'b0, 1'b1);
+      drain();
+      block(2, flow_r, int'(pending[2].frame_no) + distances[i]);
+      drain();
+      expect_record(2, flow_r, 8'hF0, distances[i] <= 128, "after the block");
+    end
+  endtask
+
+  // The reinstall is the 256th install after the first, so an 8-bit count of installs would
+  // give both records one value.
+  task automatic test_block_after_reinstall();
+    flow_rsp_t answer;
+    logic [287:0] record;
+    int old;
+    int first_install;
+    int filler = 0;
+
+    test_name = "block of an evicted flow after its 256th install";
+    lookup(0, flow_k, answer);
+    expect_status(answer, FS_NEW, "first install");
+    first_install = status_count[FS_NEW];
+    old = int'(pending[0].frame_no);
+    writeback(0, 32'd40000, 8, 1'b0);
+
+    // two more keys of the bucket evict it
+    lookup(2, flow_m, answer);
+    expect_status(answer, FS_NEW, "second key of the bucket");
+    release_record(2);
+    lookup(3, flow_n, answer);
+    expect_status(answer, FS_NEW, "third key of the bucket");
+    release_record(3);
+    drain();
+    record = stored(0, flow_k);
+    if (record[R_VALID]) fail("first record not evicted");
+
+    // installs of other buckets on port 1
+    while (status_count[FS_NEW] < first_install + 255) begin
+      tuple_t t = make_tuple(2000 + filler, 41000);
+      if (++filler > 1000) begin
+        fail("filler installs never reached the 255th");
+        break;
+      end
+      if (!named_bucket(t)) begin
+        lookup(1, t, answer);
+        expect_status(answer, FS_NEW, "filler install");
+        release_record(1);
+      end
+    end
+
+    lookup(0, flow_k, answer);
+    expect_status(answer, FS_NEW, "reinstall");
+    if (status_count[FS_NEW] != first_install + 256)
+      fail($sformatf("reinstall is install %0d after the first",
+                     status_count[FS_NEW] - first_install));
+    if (int'(pending[0].frame_no) != old + 1)
+      fail("port 0 looked up other frames between the installs");
+    writeback(0, 32'd40100, 8, 1'b0);
+    drain();
+    block(0, flow_k, old);
+    drain();
+    expect_record(0, flow_k, pending[0].frame_no[7:0], 1'b0, "late block of the evicted record");
+
+    block(0, flow_k);
+    drain();
+    expect_record(0, flow_k, pending[0].frame_no[7:0], 1'b1, "block of the reinstall's frame");
+  endtask
+
+  // A SYN write-back stamps its record with its own frame, so a block of an earlier frame
+  // finds the stamp ahead of its frame once the SYN is written. It must leave the record open
+  // whether it is decided after one or more SYN write-backs, while a SYN owns the record, or
+  // while its read is in flight across the SYN write-back.
   task automatic expect_open(input string what);
     flow_rsp_t answer;
     lookup(1, flow_h, answer);
@@ -148,20 +274,19 @@
 
   task automatic test_syn_restarts();
     flow_rsp_t answer;
-    logic [7:0] old;
+    int old;
 
     test_name = "block after a SYN write-back";
     for (int syns = 1; syns <= 3; syns++) begin
       lookup(1, flow_h, answer);
-      old = answer.conn;
+      old = int'(pending[1].frame_no);
       writeback(1, 32'd20000, 16, 1'b0);
       for (int i = 0; i < syns; i++) begin
         lookup(1, flow_h, answer);
-        if (answer.conn != old + 8'(i))
-          fail($sformatf("generation %0d after %0d SYN write-backs", answer.conn, i));
         writeback(1, 32'(21000 + 100 * i), 0, 1'b0, 1'b1);
       end
       drain();
+      expect_record(1, flow_h, pending[1].frame_no[7:0], 1'b0, "last SYN write-back");
       block(1, flow_h, old);
       drain();
       expect_open($sformatf("block after SYN write-backs (%0d)", syns));
@@ -169,9 +294,10 @@
 
     test_name = "block merged into a SYN owner's write-back";
     lookup(1, flow_h, answer);
+    old = int'(pending[1].frame_no);
     writeback(1, 32'd22000, 16, 1'b0);
     lookup(1, flow_h, answer);
-    block(1, flow_h, answer.conn);
+    block(1, flow_h, old);
     idle(60);
     if (log_index($sformatf("B 1 %0d", pending_blk.frame_no)) < 0)
       fail("block not served while the SYN owns the record");
@@ -179,9 +305,20 @@
     drain();
     expect_open("block taken while the SYN owned the record");
 
+    test_name = "block of a SYN after its write-back";
+    lookup(1, flow_h, answer);
+    writeback(1, 32'd22200, 0, 1'b0, 1'b1);
+    block(1, flow_h);
+    drain();
+    expect_record(1, flow_h, pending[1].frame_no[7:0], 1'b1, "block of the SYN's own frame");
+    lookup(1, flow_h, answer);
+    writeback(1, 32'd22300, 0, 1'b0, 1'b1);
+    drain();
+    expect_open("SYN after a blocked SYN");
+
     test_name = "block before the SYN";
     lookup(1, flow_h, answer);
-    old = answer.conn;
+    old = int'(pending[1].frame_no);
     writeback(1, 32'd23000, 16, 1'b0);
     block(1, flow_h, old);
     drain();
@@ -195,12 +332,15 @@
     test_name = "SYN write-back during a block read";
     for (int delay = 0; delay < 16; delay++) begin
       lookup(1, flow_h, answer);
+      old = int'(pending[1].frame_no);
+      writeback(1, 32'(24000 + delay), 16, 1'b0);
+      lookup(1, flow_h, answer);
       fork
-        block(1, flow_h, answer.conn);
+        block(1, flow_h, old);
         begin
           wait_read_issue();
           idle(delay);
-          writeback(1, 32'(24000 + delay), 16, 1'b0, 1'b1);
+          writeback(1, 32'(24100 + delay), 16, 1'b0, 1'b1);
         end
       join
       drain();
@@ -210,6 +350,7 @@
 
   initial begin
     flow_rsp_t answer, other;
+    int cleared_frame;
 
     flow_a = '{src_ip: 32'h0A000001, dst_ip: 32'h0A000002, src_port: 16'd12345, dst_port: 16'd80,
                proto: 8'd6};
@@ -224,6 +365,11 @@
     flow_f = make_tuple(80, 9100);
     flow_g = make_tuple(81, 9200);
     flow_h = make_tuple(90, 9300);
+    flow_k = make_tuple(96, 9600);
+    flow_m = colliding(flow_k, 97, 0);
+    flow_n = colliding(flow_k, 98, 0);
+    flow_r = make_tuple(95, 9500);
+    flow_s = make_tuple(99, 9900);
 
     idle(5);
     core_rst_n = 1'b1;
@@ -359,6 +505,8 @@
     end
 
     test_patch_before_decision();
+    test_stamp_rules();
+    test_block_after_reinstall();
     test_syn_restarts();
 
     // a block and a lookup of one record in flight together
@@ -430,7 +578,6 @@
       core_rst_n = 1'b1;
       own_valid = '0;
       epoch = '0;
-      install_conn = '0;
       status_count = '{default: 0};
       lookup(2, flow_e, answer);
       expect_status(answer, FS_HIT, "lookup after the reset");
@@ -462,6 +609,13 @@
       release_record(2);
       drain();
     end
+
+    // a record written before the clear, whose late block comes after its reinstall
+    test_name = "record before a clear";
+    lookup(2, flow_s, answer);
+    writeback(2, 32'd50000, 8, 1'b0);
+    drain();
+    cleared_frame = int'(pending[2].frame_no);
 
     // clear with lookups, a write-back of an earlier owner and a block meanwhile
     test_name = "clear";
@@ -496,6 +650,15 @@
     expect_status(answer, FS_NEW, "lookup after the clear");
     release_record(0);
     drain();
+
+    test_name = "block of a cleared flow after its reinstall";
+    lookup(2, flow_s, answer);
+    expect_status(answer, FS_NEW, "reinstall after the clear");
+    writeback(2, 32'd50100, 8, 1'b0);
+    drain();
+    block(2, flow_s, cleared_frame);
+    drain();
+    expect_record(2, flow_s, pending[2].frame_no[7:0], 1'b0, "late block of the cleared record");
 
     // counters against the replayed log
     test_name = "counters";

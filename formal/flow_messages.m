@@ -3,31 +3,41 @@ const
   FLOWS: 3;
   WAYS: 2;
   EPOCHS: 4;
-  CONNS: 2;
+
+  -- Frame numbers run modulo 8 with a window of 4, and at most 3 frames of port 0 start
+  -- while a block waits, where the design has 256, 128 and 124. A record that a later frame
+  -- installs or restarts is then FRAMES - SPAN or more behind the block, and one that it
+  -- moves up is WINDOW - SPAN or more, so SPAN <= WINDOW < FRAMES - SPAN is all that the
+  -- rules need, and it holds in both.
+  FRAMES: 8;
+  WINDOW: 4;
+  SPAN: 3;
 
 type
   port_t: 0..PORTS-1;
   flow_t: 0..FLOWS-1;
   way_t: 0..WAYS-1;
   epoch_t: 0..EPOCHS-1;
-  conn_t: 0..CONNS-1;
+  frame_t: 0..FRAMES-1;
   status_t: enum {HIT, NEW, BUSY, REFUSED, CLEARING};
   op_t: enum {LOOKUP, WRITEBACK, RELEASE};
   client_state_t: enum {IDLE, WAITING, OWNER};
   entry_state_t: enum {FREE, OWNS, ORPHAN};
 
+  -- only flow a is blocked, so only its records and frames carry a stamp or a number
   record_t: record
     valid: boolean;
     flow: flow_t;
     age: epoch_t;
     blocked: boolean;
-    conn: conn_t;
+    stamp: frame_t;
   end;
 
   request_t: record
     full: boolean;
     op: op_t;
     flow: flow_t;
+    frame: frame_t;
     blocked: boolean;
     restart: boolean;
   end;
@@ -37,32 +47,28 @@ type
     status: status_t;
     way: way_t;
     blocked: boolean;
-    conn: conn_t;
   end;
 
   entry_t: record
     state: entry_state_t;
     way: way_t;
-    conn: conn_t;
+    stamp: frame_t;
     block_pending: boolean;
   end;
 
   client_t: record
     state: client_state_t;
     flow: flow_t;
+    frame: frame_t;
     blocked: boolean;
-    conn: conn_t;
   end;
 
-  -- a block with the generation of its frame; stale once a SYN write-back of another frame
-  -- of its flow is served, gone once its record is evicted or cleared
+  -- creator is set until the write-back of the dropped frame is served
   block_t: record
     full: boolean;
     flow: flow_t;
-    conn: conn_t;
+    frame: frame_t;
     creator: boolean;
-    stale: boolean;
-    gone: boolean;
   end;
 
 var
@@ -76,6 +82,11 @@ var
   blk: block_t;
   clear_pending: boolean;
   blocked_while_owned: array[port_t] of boolean;
+
+  -- The way of the record that the block's frame found, or that its SYN write-back started.
+  -- It is dropped when that record is evicted, cleared or restarted by another frame.
+  found_valid: boolean;
+  found_way: way_t;
 
 function flow_port(f: flow_t): port_t;
 begin
@@ -114,30 +125,47 @@ begin
   undefine bucket[w].flow;
   undefine bucket[w].age;
   bucket[w].blocked := false;
-  undefine bucket[w].conn;
+  undefine bucket[w].stamp;
+end;
+
+procedure lose_found();
+begin
+  found_valid := false;
+  undefine found_way;
 end;
 
 procedure empty_block();
 begin
   blk.full := false;
   undefine blk.flow;
-  undefine blk.conn;
+  undefine blk.frame;
   blk.creator := false;
-  blk.stale := false;
-  blk.gone := false;
+  lose_found();
 end;
 
-function next_conn(c: conn_t; restart: boolean): conn_t;
+function behind(frame: frame_t; stamp: frame_t): frame_t;
 begin
-  if restart then return (c + 1) % CONNS; else return c; endif;
+  return (frame + FRAMES - stamp) % FRAMES;
 end;
 
-function present(f: flow_t): boolean;
+-- Frame numbers of port 0 are kept relative to its latest frame, which is always 0, so
+-- that states differing only by an offset are one state. A new frame moves the others back.
+procedure start_frame();
 begin
   for w: way_t do
-    if bucket[w].valid & bucket[w].flow = f then return true; endif;
+    if !isundefined(bucket[w].stamp) then
+      bucket[w].stamp := (bucket[w].stamp + FRAMES - 1) % FRAMES;
+    endif;
   endfor;
-  return false;
+  if blk.full then
+    blk.frame := (blk.frame + FRAMES - 1) % FRAMES;
+  endif;
+end;
+
+-- a new frame of port 0 at most SPAN frames after the waiting block's frame
+function frame_allowed(): boolean;
+begin
+  return !blk.full | (1 + FRAMES - blk.frame) % FRAMES <= SPAN;
 end;
 
 procedure answer(p: port_t; s: status_t; w: way_t);
@@ -147,11 +175,9 @@ begin
   if s = HIT | s = NEW then
     rsp[p].way := w;
     rsp[p].blocked := bucket[w].blocked;
-    rsp[p].conn := bucket[w].conn;
   else
     undefine rsp[p].way;
     undefine rsp[p].blocked;
-    undefine rsp[p].conn;
   endif;
 end;
 
@@ -177,9 +203,14 @@ begin
         answer(p, BUSY, 0);
       else
         bucket[hw].age := epoch;
+        if f = 0 then
+          if behind(req[p].frame, bucket[hw].stamp) > WINDOW then
+            bucket[hw].stamp := (req[p].frame + FRAMES - WINDOW) % FRAMES;
+          endif;
+          owner[p].stamp := bucket[hw].stamp;
+        endif;
         owner[p].state := OWNS;
         owner[p].way := hw;
-        owner[p].conn := bucket[hw].conn;
         owner[p].block_pending := false;
         answer(p, HIT, hw);
       endif;
@@ -202,17 +233,21 @@ begin
       endif;
 
       if victim then
-        if blk.full & bucket[vw].valid & bucket[vw].flow = blk.flow then
-          blk.gone := true;
+        if found_valid & found_way = vw then
+          lose_found();
         endif;
         bucket[vw].valid := true;
         bucket[vw].flow := f;
         bucket[vw].age := epoch;
         bucket[vw].blocked := false;
-        bucket[vw].conn := 0;
+        if f = 0 then
+          bucket[vw].stamp := req[p].frame;
+          owner[p].stamp := req[p].frame;
+        else
+          undefine bucket[vw].stamp;
+        endif;
         owner[p].state := OWNS;
         owner[p].way := vw;
-        owner[p].conn := 0;
         owner[p].block_pending := false;
         answer(p, NEW, vw);
       else
@@ -235,7 +270,11 @@ begin
     w := owner[p].way;
     if req[p].op = WRITEBACK then
       bucket[w].blocked := req[p].blocked | (owner[p].block_pending & !req[p].restart);
-      bucket[w].conn := next_conn(owner[p].conn, req[p].restart);
+      if req[p].flow = 0 & req[p].restart then
+        bucket[w].stamp := req[p].frame;
+      elsif req[p].flow = 0 then
+        bucket[w].stamp := owner[p].stamp;
+      endif;
     endif;
     if blocked_while_owned[p] & !req[p].restart & !bucket[w].blocked then
       error "block lost to a write-back";
@@ -247,13 +286,14 @@ begin
 
   if blk.full & blk.creator & flow_port(blk.flow) = p then
     blk.creator := false;
-  elsif blk.full & owner[p].state = OWNS & req[p].restart & req[p].flow = blk.flow then
-    blk.stale := true;
+  elsif found_valid & owner[p].state = OWNS & owner[p].way = found_way
+        & req[p].op = WRITEBACK & req[p].restart then
+    lose_found();
   endif;
 
   owner[p].state := FREE;
   undefine owner[p].way;
-  undefine owner[p].conn;
+  undefine owner[p].stamp;
   owner[p].block_pending := false;
   blocked_while_owned[p] := false;
 end;
@@ -268,30 +308,30 @@ begin
   for p: port_t do
     owner[p].state := FREE;
     undefine owner[p].way;
-    undefine owner[p].conn;
+    undefine owner[p].stamp;
     owner[p].block_pending := false;
     blocked_while_owned[p] := false;
     req[p].full := false;
     undefine req[p].op;
     undefine req[p].flow;
+    undefine req[p].frame;
     undefine req[p].blocked;
     undefine req[p].restart;
     rsp[p].full := false;
     undefine rsp[p].status;
     undefine rsp[p].way;
     undefine rsp[p].blocked;
-    undefine rsp[p].conn;
     client[p].state := IDLE;
     undefine client[p].flow;
+    undefine client[p].frame;
     undefine client[p].blocked;
-    undefine client[p].conn;
   endfor;
 end;
 
 -- flow clients
 ruleset p: port_t; f: flow_t do
   rule "client sends lookup"
-    flow_port(f) = p & client[p].state = IDLE & !req[p].full
+    flow_port(f) = p & client[p].state = IDLE & !req[p].full & (p != 0 | frame_allowed())
   ==>
   begin
     req[p].full := true;
@@ -299,35 +339,49 @@ ruleset p: port_t; f: flow_t do
     req[p].flow := f;
     req[p].blocked := false;
     req[p].restart := false;
+    if p = 0 then
+      start_frame();
+      req[p].frame := 0;
+      client[p].frame := 0;
+    endif;
     client[p].flow := f;
     client[p].state := WAITING;
   end;
 endruleset;
 
--- Egress may drop a frame of flow a and block the flow with the generation of the frame, which
--- for a SYN is the one that its write-back starts. At most one SYN of a flow is written back
--- while a block of it waits, as the design bounds the restarts between a lookup and its block.
+-- a frame that makes no flow operation still takes a number
+rule "port 0 frame without a flow operation"
+  client[0].state = IDLE & !req[0].full & frame_allowed()
+==>
+begin
+  start_frame();
+end;
+
+-- Egress may drop a frame of flow a and block the flow with the frame's number.
 ruleset p: port_t; op: op_t; syn: boolean; drop: boolean do
   rule "client sends write-back or release"
     op != LOOKUP & (op = WRITEBACK | !syn) & client[p].state = OWNER & !req[p].full
     & !(drop & (blk.full | client[p].flow != 0))
-    & !(syn & blk.full & blk.stale & blk.flow = client[p].flow)
   ==>
   begin
     req[p].full := true;
     req[p].op := op;
     req[p].flow := client[p].flow;
+    if p = 0 then req[p].frame := client[p].frame; endif;
     req[p].blocked := client[p].blocked & !syn;
     req[p].restart := syn;
     if drop then
       blk.full := true;
       blk.flow := client[p].flow;
-      blk.conn := next_conn(client[p].conn, syn);
+      blk.frame := client[p].frame;
       blk.creator := true;
-      blk.gone := owner[p].state = ORPHAN;
+      if owner[p].state = OWNS then
+        found_valid := true;
+        found_way := owner[p].way;
+      endif;
     endif;
     undefine client[p].blocked;
-    undefine client[p].conn;
+    undefine client[p].frame;
     client[p].state := IDLE;
     undefine client[p].flow;
   end;
@@ -344,16 +398,15 @@ ruleset p: port_t do
     if rsp[p].status = HIT | rsp[p].status = NEW then
       client[p].state := OWNER;
       client[p].blocked := rsp[p].blocked;
-      client[p].conn := rsp[p].conn;
     else
       client[p].state := IDLE;
       undefine client[p].flow;
+      undefine client[p].frame;
     endif;
     rsp[p].full := false;
     undefine rsp[p].status;
     undefine rsp[p].way;
     undefine rsp[p].blocked;
-    undefine rsp[p].conn;
   end;
 endruleset;
 
@@ -374,6 +427,7 @@ ruleset p: port_t do
     req[p].full := false;
     undefine req[p].op;
     undefine req[p].flow;
+    undefine req[p].frame;
     undefine req[p].blocked;
     undefine req[p].restart;
   end;
@@ -386,6 +440,7 @@ ruleset p: port_t do
     req[p].full := false;
     undefine req[p].op;
     undefine req[p].flow;
+    undefine req[p].frame;
     undefine req[p].blocked;
     undefine req[p].restart;
   end;
@@ -399,8 +454,12 @@ begin
   applied := false;
   if !clearing then
     for w: way_t do
-      if bucket[w].valid & bucket[w].flow = blk.flow & bucket[w].conn = blk.conn then
+      if bucket[w].valid & bucket[w].flow = blk.flow
+         & behind(blk.frame, bucket[w].stamp) <= WINDOW then
         applied := true;
+        if !(found_valid & found_way = w) then
+          error "block reached a record that its frame did not find";
+        endif;
         bucket[w].blocked := true;
         for p: port_t do
           if owner[p].state = OWNS & owner[p].way = w then
@@ -409,18 +468,15 @@ begin
         endfor;
       endif;
     endfor;
-    if !blk.stale & !blk.gone then
+    if found_valid then
       for p: port_t do
-        if owner[p].state = OWNS & client_flow(p) = blk.flow then
+        if owner[p].state = OWNS & owner[p].way = found_way then
           blocked_while_owned[p] := true;
         endif;
       endfor;
     endif;
-    if applied & blk.stale & !blk.gone then
-      error "block reached a restarted connection";
-    endif;
-    if !applied & !blk.stale & !blk.gone & !blk.creator & present(blk.flow) then
-      error "block of the current connection lost";
+    if !applied & found_valid then
+      error "block of the found record lost";
     endif;
   endif;
   empty_block();
@@ -432,7 +488,7 @@ rule "engine begins clear"
 begin
   clear_pending := false;
   clearing := true;
-  if blk.full then blk.gone := true; endif;
+  lose_found();
   for w: way_t do clear_record(w); endfor;
   for p: port_t do
     if owner[p].state = OWNS then
@@ -476,6 +532,9 @@ invariant "busy is never answered"
 
 invariant "one record per key"
   bucket[0].valid & bucket[1].valid -> bucket[0].flow != bucket[1].flow;
+
+invariant "found record kept"
+  found_valid -> (blk.full & bucket[found_way].valid & bucket[found_way].flow = blk.flow);
 
 liveness "port 0 served" !req[0].full;
 liveness "port 1 served" !req[1].full;

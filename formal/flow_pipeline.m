@@ -3,37 +3,45 @@ const
   FLOWS: 3;
   WAYS: 2;
   EPOCHS: 4;
-  CONNS: 2;
   SLOTS: 2;
   BEATS: 4;
+
+  -- Frame numbers are cut further than in the message model, which keeps the run within its
+  -- five minutes, and SPAN <= WINDOW < FRAMES - SPAN holds as there.
+  FRAMES: 4;
+  WINDOW: 2;
+  SPAN: 1;
 
 type
   port_t: 0..PORTS-1;
   flow_t: 0..FLOWS-1;
   way_t: 0..WAYS-1;
   epoch_t: 0..EPOCHS-1;
-  conn_t: 0..CONNS-1;
+  frame_t: 0..FRAMES-1;
   slot_t: 0..SLOTS-1;
   beat_t: 0..BEATS;
   status_t: enum {HIT, NEW, BUSY, REFUSED};
   op_t: enum {LOOKUP, WRITEBACK, RELEASE};
   client_state_t: enum {IDLE, WAITING, OWNER};
 
-  -- front half holds key, valid, age, blocked, back half the tail (gen marks the writer)
+  -- front half holds key, valid, age, blocked and the stamp (flow a only), back half the
+  -- tail (gen marks the writer)
   record_t: record
     valid: boolean;
     flow: flow_t;
     age: epoch_t;
     blocked: boolean;
-    conn: conn_t;
+    stamp: frame_t;
     gen: boolean;
     back_gen: boolean;
   end;
 
+  -- frame numbers only for port 0
   request_t: record
     valid: boolean;
     op: op_t;
     flow: flow_t;
+    frame: frame_t;
     blocked: boolean;
     restart: boolean;
     gen: boolean;
@@ -49,7 +57,7 @@ type
   slot_rec_t: record
     valid: boolean;
     block: boolean;
-    conn: conn_t;
+    frame: frame_t;
     port: port_t;
     flow: flow_t;
     beats: beat_t;
@@ -75,7 +83,7 @@ var
   inflight: array[port_t] of boolean;
   stage_valid: boolean;
   stage_block: boolean;
-  stage_conn: conn_t;
+  stage_frame: frame_t;
   stage_port: port_t;
   stage_flow: flow_t;
   slot: array[slot_t] of slot_rec_t;
@@ -101,18 +109,19 @@ var
   client_flow: array[port_t] of flow_t;
   client_blocked: array[port_t] of boolean;
   client_gen: array[port_t] of boolean;
-  client_conn: array[port_t] of conn_t;
+  client_frame: array[port_t] of frame_t;
 
-  -- block of flow a, presented while blk_valid and in the pipeline until it decides, with
-  -- the generation of its frame; stale once a SYN write-back of a later frame is served,
-  -- gone once its record is evicted
+  -- block of flow a, presented while blk_valid and in the pipeline until it decides
   blk_valid: boolean;
   blk_live: boolean;
-  blk_conn: conn_t;
+  blk_frame: frame_t;
   blk_creator: boolean;
-  blk_stale: boolean;
-  blk_gone: boolean;
   blocked_while_owned: array[port_t] of boolean;
+
+  -- way of the record that the block's frame found or that its SYN write-back started, in
+  -- the reference table
+  found_valid: boolean;
+  found_way: way_t;
 
 function flow_port(f: flow_t): port_t;
 begin
@@ -138,30 +147,35 @@ begin
   undefine r.flow;
   undefine r.age;
   r.blocked := false;
-  undefine r.conn;
+  undefine r.stamp;
   r.gen := false;
   r.back_gen := false;
 end;
 
-function next_conn(c: conn_t; restart: boolean): conn_t;
+function behind(frame: frame_t; stamp: frame_t): frame_t;
 begin
-  if restart then return (c + 1) % CONNS; else return c; endif;
+  return (frame + FRAMES - stamp) % FRAMES;
+end;
+
+procedure lose_found();
+begin
+  found_valid := false;
+  undefine found_way;
 end;
 
 procedure end_block();
 begin
   blk_live := false;
-  undefine blk_conn;
+  undefine blk_frame;
   blk_creator := false;
-  blk_stale := false;
-  blk_gone := false;
+  lose_found();
 end;
 
 procedure empty_slot(s: slot_t);
 begin
   slot[s].valid := false;
   undefine slot[s].block;
-  undefine slot[s].conn;
+  undefine slot[s].frame;
   undefine slot[s].port;
   undefine slot[s].flow;
   slot[s].beats := 0;
@@ -170,6 +184,47 @@ begin
     slot[s].patched[w] := false;
     undefine slot[s].sram[w];
   endfor;
+end;
+
+-- Frame numbers of port 0 are kept relative to its latest frame, which is always 0. A new
+-- frame moves every number and stamp back by one.
+procedure move_back(var r: record_t);
+begin
+  if !isundefined(r.stamp) then
+    r.stamp := (r.stamp + FRAMES - 1) % FRAMES;
+  endif;
+end;
+
+procedure start_frame();
+begin
+  for w: way_t do
+    move_back(mem[w]);
+    move_back(spec[w]);
+  endfor;
+  for s: slot_t do
+    if !isundefined(slot[s].frame) then
+      slot[s].frame := (slot[s].frame + FRAMES - 1) % FRAMES;
+    endif;
+    for w: way_t do
+      move_back(slot[s].buf[w]);
+      move_back(slot[s].sram[w]);
+    endfor;
+  endfor;
+  if !isundefined(stage_frame) then
+    stage_frame := (stage_frame + FRAMES - 1) % FRAMES;
+  endif;
+  move_back(pending_write.data);
+  move_back(result.data);
+  move_back(patch.data);
+  if blk_live then
+    blk_frame := (blk_frame + FRAMES - 1) % FRAMES;
+  endif;
+end;
+
+-- a new frame of port 0 at most SPAN frames after the waiting block's frame
+function frame_allowed(): boolean;
+begin
+  return !blk_live | (1 + FRAMES - blk_frame) % FRAMES <= SPAN;
 end;
 
 -- lookup decision over a bucket image, shared by the reference and the pipeline
@@ -243,6 +298,7 @@ begin
   req[p].valid := false;
   undefine req[p].op;
   undefine req[p].flow;
+  undefine req[p].frame;
   undefine req[p].blocked;
   undefine req[p].restart;
   undefine req[p].gen;
@@ -273,8 +329,11 @@ begin
     if st = HIT | st = BUSY then
       for x: way_t do
         if w = x then
-          if slot[s].buf[x].conn = slot[s].conn then
+          if behind(slot[s].frame, slot[s].buf[x].stamp) <= WINDOW then
             applied := true;
+            if !(found_valid & found_way = x) then
+              error "block reached a record that its frame did not find";
+            endif;
             r := slot[s].buf[x];
             r.blocked := true;
             result.valid := true;
@@ -290,18 +349,15 @@ begin
         endif;
       endfor;
     endif;
-    if !blk_stale & !blk_gone then
+    if found_valid then
       for q: port_t do
-        if owner[q].valid & client_flow[q] = f then
+        if owner[q].valid & owner[q].way = found_way then
           blocked_while_owned[q] := true;
         endif;
       endfor;
     endif;
-    if applied & blk_stale & !blk_gone then
-      error "block reached a restarted connection";
-    endif;
-    if !applied & !blk_stale & !blk_gone & !blk_creator & (st = HIT | st = BUSY) then
-      error "block of the current connection lost";
+    if !applied & found_valid then
+      error "block of the found record lost";
     endif;
     end_block();
   else
@@ -312,13 +368,16 @@ begin
 
     if st = HIT then
       r := slot[s].buf[w];
+      if f = 0 & behind(slot[s].frame, r.stamp) > WINDOW then
+        r.stamp := (slot[s].frame + FRAMES - WINDOW) % FRAMES;
+      endif;
     elsif st = NEW then
-      if blk_live & spec[w].valid & spec[w].flow = 0 then
-        blk_gone := true;
+      if found_valid & found_way = w then
+        lose_found();
       endif;
       r.valid := true;
       r.flow := f;
-      r.conn := 0;
+      if f = 0 then r.stamp := slot[s].frame; else undefine r.stamp; endif;
       r.blocked := false;
       r.gen := false;
       r.back_gen := false;
@@ -363,7 +422,9 @@ begin
     if req[p].op = WRITEBACK then
       r := spec[w];
       r.blocked := req[p].blocked | (owner[p].block_pending & !req[p].restart);
-      r.conn := next_conn(r.conn, req[p].restart);
+      if req[p].restart then
+        r.stamp := req[p].frame;
+      endif;
       r.gen := req[p].gen;
       r.back_gen := req[p].gen;
       spec[w] := r;
@@ -383,8 +444,9 @@ begin
   endif;
   if blk_live & blk_creator & p = 0 then
     blk_creator := false;
-  elsif blk_live & owner[p].valid & req[p].restart & req[p].flow = 0 then
-    blk_stale := true;
+  elsif found_valid & owner[p].valid & owner[p].way = found_way & req[p].op = WRITEBACK
+        & req[p].restart then
+    lose_found();
   endif;
   owner[p].valid := false;
   undefine owner[p].way;
@@ -403,7 +465,7 @@ begin
   epoch := 0;
   stage_valid := false;
   undefine stage_block;
-  undefine stage_conn;
+  undefine stage_frame;
   undefine stage_port;
   undefine stage_flow;
   for s: slot_t do empty_slot(s); endfor;
@@ -430,7 +492,7 @@ begin
     undefine client_flow[p];
     undefine client_blocked[p];
     undefine client_gen[p];
-    undefine client_conn[p];
+    undefine client_frame[p];
     blocked_while_owned[p] := false;
   endfor;
   blk_valid := false;
@@ -440,31 +502,42 @@ end;
 -- flow clients present one request at a time and take every response at once
 ruleset p: port_t; f: flow_t do
   rule "client presents lookup"
-    flow_port(f) = p & client[p] = IDLE & !req[p].valid
+    flow_port(f) = p & client[p] = IDLE & !req[p].valid & (p != 0 | frame_allowed())
   ==>
   begin
     req[p].valid := true;
     req[p].op := LOOKUP;
     req[p].flow := f;
     req[p].restart := false;
+    if p = 0 then
+      start_frame();
+      req[p].frame := 0;
+      client_frame[p] := 0;
+    endif;
     client[p] := WAITING;
     client_flow[p] := f;
   end;
 endruleset;
 
--- Egress may drop a frame of flow a and block the flow with the generation of the frame,
--- which for a SYN is the one that its write-back starts. Only flow a restarts, and at most
--- once while its block waits, as the design bounds the restarts between a lookup and its block.
+rule "port 0 frame without a flow operation"
+  client[0] = IDLE & !req[0].valid & frame_allowed()
+==>
+begin
+  start_frame();
+end;
+
+-- Egress may drop a frame of flow a and block the flow with the frame's number. Only flow a
+-- restarts.
 ruleset p: port_t; op: op_t; syn: boolean; drop: boolean do
   rule "client presents write-back or release"
     op != LOOKUP & (op = WRITEBACK | !syn) & client[p] = OWNER & !req[p].valid
     & !((drop | syn) & client_flow[p] != 0) & !(drop & blk_live)
-    & !(syn & blk_live & blk_stale)
   ==>
   begin
     req[p].valid := true;
     req[p].op := op;
     req[p].flow := client_flow[p];
+    if p = 0 then req[p].frame := client_frame[p]; endif;
     req[p].restart := syn;
     if op = WRITEBACK then
       req[p].blocked := client_blocked[p] & !syn;
@@ -473,13 +546,17 @@ ruleset p: port_t; op: op_t; syn: boolean; drop: boolean do
     if drop then
       blk_valid := true;
       blk_live := true;
-      blk_conn := next_conn(client_conn[p], syn);
+      blk_frame := client_frame[p];
       blk_creator := true;
+      if owner[p].valid then
+        found_valid := true;
+        found_way := owner[p].way;
+      endif;
     endif;
     client[p] := IDLE;
     undefine client_blocked[p];
     undefine client_gen[p];
-    undefine client_conn[p];
+    undefine client_frame[p];
   end;
 endruleset;
 
@@ -493,16 +570,36 @@ ruleset p: port_t do
       client[p] := OWNER;
       client_blocked[p] := rsp_record[p].blocked;
       client_gen[p] := rsp_record[p].gen;
-      client_conn[p] := rsp_record[p].conn;
     else
       client[p] := IDLE;
       undefine client_flow[p];
+      undefine client_frame[p];
     endif;
     rsp_valid[p] := false;
     undefine rsp_status[p];
     undefine rsp_record[p];
   end;
 endruleset;
+
+-- A clear begins only with no probe in flight and no write pending, and lookups are answered
+-- CLEARING until it ends, which the message model covers. Here it takes one step.
+rule "clear"
+  !stage_valid & !slot[0].valid & !slot[1].valid & !pending_write.valid & !result.valid
+  & !result_cycle & !patch.valid
+==>
+begin
+  for w: way_t do
+    empty_record(mem[w]);
+    empty_record(spec[w]);
+  endfor;
+  for p: port_t do
+    owner[p].valid := false;
+    undefine owner[p].way;
+    owner[p].block_pending := false;
+    blocked_while_owned[p] := false;
+  endfor;
+  lose_found();
+end;
 
 -- one clock of the engine, ready is the sram command port, beat a read word arriving
 ruleset ready: boolean; pick: port_t do
@@ -582,7 +679,7 @@ ruleset ready: boolean; pick: port_t do
       s := free_slot();
       slot[s].valid := true;
       slot[s].block := stage_block;
-      if stage_block then slot[s].conn := stage_conn; else undefine slot[s].conn; endif;
+      if !isundefined(stage_frame) then slot[s].frame := stage_frame; endif;
       slot[s].port := stage_port;
       slot[s].flow := stage_flow;
       slot[s].beats := 0;
@@ -593,7 +690,7 @@ ruleset ready: boolean; pick: port_t do
       endfor;
       stage_valid := false;
       undefine stage_block;
-      undefine stage_conn;
+      undefine stage_frame;
       undefine stage_port;
       undefine stage_flow;
       done := true;
@@ -611,7 +708,7 @@ ruleset ready: boolean; pick: port_t do
           endfor;
           stage_valid := true;
           stage_block := false;
-          undefine stage_conn;
+          if p = 0 then stage_frame := req[p].frame; else undefine stage_frame; endif;
           stage_port := p;
           stage_flow := req[p].flow;
           inflight[p] := true;
@@ -622,7 +719,7 @@ ruleset ready: boolean; pick: port_t do
       if !done & blk_valid then
         stage_valid := true;
         stage_block := true;
-        stage_conn := blk_conn;
+        stage_frame := blk_frame;
         stage_port := 0;
         stage_flow := 0;
         blk_valid := false;
@@ -693,6 +790,9 @@ invariant "busy is never answered"
 
 invariant "one probe per bucket in flight"
   !(slot[0].valid & slot[1].valid);
+
+invariant "found record kept"
+  found_valid -> (blk_live & spec[found_way].valid & spec[found_way].flow = 0);
 
 liveness "port 0 served" !req[0].valid;
 liveness "port 1 served" !req[1].valid;

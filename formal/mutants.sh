@@ -2,7 +2,7 @@
 # plants one fault at a time in copies of the models and fails unless each gives an error
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
-out=${OUT:-$here/../build/flow/formal_mutants}
+out=${BUILD:-$here/../build}/flow/formal_mutants
 mkdir -p "$out"
 missed=0
 
@@ -34,9 +34,13 @@ plant lost_owner flow_messages '0,/^        owner\[p\].state := OWNS;/s//       
 plant lookup_while_owner flow_messages 's/    flow_port(f) = p \& client\[p\].state = IDLE \& !req\[p\].full/    flow_port(f) = p \& client[p].state != WAITING \& !req[p].full/'
 plant stray_response flow_messages 's/^  blocked_while_owned\[p\] := false;$/  blocked_while_owned[p] := false; rsp[p].full := true; rsp[p].status := REFUSED;/'
 plant block_lost flow_messages 's/bucket\[w\].blocked := req\[p\].blocked | (owner\[p\].block_pending \& !req\[p\].restart);/bucket[w].blocked := req[p].blocked;/'
-plant no_conn_check flow_messages 's/      if bucket\[w\].valid \& bucket\[w\].flow = blk.flow \& bucket\[w\].conn = blk.conn then/      if bucket[w].valid \& bucket[w].flow = blk.flow then/'
+plant no_stamp_check flow_messages 's/^         \& behind(blk.frame, bucket\[w\].stamp) <= WINDOW then/         then/'
+plant block_equal flow_messages 's/\& behind(blk.frame, bucket\[w\].stamp) <= WINDOW then/\& behind(blk.frame, bucket[w].stamp) = 0 then/'
+plant no_refresh flow_messages 's/          if behind(req\[p\].frame, bucket\[hw\].stamp) > WINDOW then/          if false then/'
+plant refresh_to_frame flow_messages 's/            bucket\[hw\].stamp := (req\[p\].frame + FRAMES - WINDOW) % FRAMES;/            bucket[hw].stamp := req[p].frame;/'
+plant restart_keeps_stamp flow_messages 's/^        bucket\[w\].stamp := req\[p\].frame;/        bucket[w].stamp := owner[p].stamp;/'
+plant span_past_window flow_messages 's/^  SPAN: 3;/  SPAN: 4;/'
 plant syn_keeps_block flow_messages 's/(owner\[p\].block_pending \& !req\[p\].restart)/owner[p].block_pending/'
-plant syn_block_old_conn flow_messages 's/blk.conn := next_conn(client\[p\].conn, syn);/blk.conn := client[p].conn;/'
 plant owner_kept_at_clear flow_messages '/rule "engine begins clear"/,/^end;/s/    if owner\[p\].state = OWNS then/    if false then/'
 plant port_starved flow_messages 's/req\[p\].op = LOOKUP \& !rsp\[p\].full \& !release_pending()/req[p].op = LOOKUP \& !rsp[p].full \& !release_pending() \& p = 0/'
 plant no_patch flow_pipeline 's/^      patch_slots(patch.way, patch.data);/      -- patch removed/'
@@ -47,7 +51,10 @@ plant no_table_wait flow_pipeline 's/if !done \& cmp_fresh \& !table_changed \& 
 plant write_dropped flow_pipeline 's/^      mem\[pending_write.way\] := pending_write.data;/      -- write dropped/'
 plant result_age flow_pipeline 's/^      result.data := r;/      result.data := r; result.data.age := (r.age + 1) % EPOCHS;/'
 plant block_lost_pipeline flow_pipeline 's/r.blocked := req\[p\].blocked | (owner\[p\].block_pending \& !req\[p\].restart);/r.blocked := req[p].blocked;/'
-plant no_conn_check_pipeline flow_pipeline 's/          if slot\[s\].buf\[x\].conn = slot\[s\].conn then/          if true then/'
-plant restart_keeps_conn flow_pipeline 's/      r.conn := next_conn(r.conn, req\[p\].restart);/      r.conn := r.conn;/'
+plant no_stamp_check_pipeline flow_pipeline 's/          if behind(slot\[s\].frame, slot\[s\].buf\[x\].stamp) <= WINDOW then/          if true then/'
+plant restart_keeps_stamp_pipeline flow_pipeline 's/^        r.stamp := req\[p\].frame;/        r.stamp := r.stamp;/'
+plant no_refresh_pipeline flow_pipeline 's/      if f = 0 \& behind(slot\[s\].frame, r.stamp) > WINDOW then/      if false then/'
+plant clear_keeps_owner_pipeline flow_pipeline '/^rule "clear"$/,/^end;/{/owner\[p\]\.\(valid\|way\)/d}'
+plant span_past_window_pipeline flow_pipeline 's/^  SPAN: 1;/  SPAN: 2;/'
 
 exit $missed

@@ -2,7 +2,7 @@
 # model-checks the flow-engine ownership protocol, fails on any error or a run past five minutes
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
-out=${OUT:-$here/../build/flow/formal}
+out=${1:-${BUILD:-$here/../build}/flow/formal}
 mkdir -p "$out"
 status=0
 

@@ -211,15 +211,15 @@ registers.
 =================  =====  =======  =====  =====  ===  =======  ==========
 Unit               LUT4   DPR16X4  FF     CCU2C  EBR  Packed   fmax (MHz)
 =================  =====  =======  =====  =====  ===  =======  ==========
-flow_engine        2,839  24       2,105  230    5    not run  167.8
+flow_engine        2,883  24       2,089  230    5    not run  174.6
 sram_ctrl          264    0        640    10     0             not placed
 both, pair build                                               166.6
 =================  =====  =======  =====  =====  ===  =======  ==========
 
-The engine figures are from the design with the connection generation.
+The engine figures are from the design with the record stamp (1718de4).
 The packed count, the LUT sites in the full design, the pair build and the
-DPR16X4 count below are from 2c1be5a, before it, and were not measured
-again.
+DPR16X4 count below are from 2c1be5a, before the connection generation,
+and were not measured again.
 
 In the full design the unused bits of the log and of the counters are
 removed, which leaves 2,798 LUT sites in the engine (LUT4, two per CCU2C
@@ -296,6 +296,8 @@ patch hold on one flag, pending write zeroed when idle      182.4
 record lanes in block RAM, patch from the command data      172.3
 connection generation in the owner table, probe slots and   167.8
 compare, increment on the write-back record
+record stamp compared and moved up a cycle ahead of the      174.6
+decision, frame number on the write-back record
 ==========================================================  ==========
 
 The figures move by several MHz between runs of similar logic, because
@@ -316,21 +318,30 @@ Both models have two ports, one bucket of two ways and three flows (a and
 c on port 0, b on port 1), with the epoch cut to 2 bits. Clients present
 one request at a time, take each response at once and may write back with
 or without SYN. A frame of flow a may be dropped as it is written back,
-which sends a block with the generation of the frame. The generation has
-one bit, an install writes 0, and at most one SYN write-back of flow a is
-served while its block waits, which stands for the design's bound of fewer
-than 256. In the pipeline model only flow a writes back with SYN. ``formal/run.sh`` runs both with rumur and fails on any
-error or after five minutes.
+which sends a block with the frame's number. Frame numbers of port 0 are
+kept relative to the port's latest frame, and a frame of port 0 may also
+be numbered without any flow operation, as an uninspected frame is. The
+stamp rules of the interface manual are scaled down to ``FRAMES`` frame
+numbers, a window of ``WINDOW`` and at most ``SPAN`` frames numbered while
+a block waits (8, 4 and 3 in the message model, 4, 2 and 1 in the pipeline
+model). A record installed or restarted by a later frame ``N + k``, with
+``k`` at most ``SPAN``, is ``FRAMES - k`` behind the block, and one
+refreshed by it ``WINDOW - k``, so the rules hold whenever ``SPAN`` is at
+most ``WINDOW`` and ``WINDOW`` is below ``FRAMES - SPAN``. The design (124,
+128 and 256) and both models meet this, each model with the largest
+``SPAN`` it allows. In the pipeline model only flow a writes back with
+SYN, and a clear takes one step between probes. ``formal/run.sh`` runs
+both with rumur and fails on any error or after five minutes.
 
 ================  ====================================  ==========  =======
 Model             Contents                              States      Time
 ================  ====================================  ==========  =======
-flow_messages     messages (lookup, response,           1,210,940   20 s
+flow_messages     messages (lookup, response,           958,516     14 s
                   write-back, release, block, clear)
                   served atomically, a message that
                   the receiving state does not expect
                   is an error
-flow_pipeline     one clock per step, with the owner    5,249,904   107 s
+flow_pipeline     one clock per step, with the owner    5,626,428   91 s
                   table, epoch, stage, two probe
                   slots with their word buffers and
                   patch bits, the registered compare,
@@ -349,11 +360,14 @@ block kept                             a block of the owner's connection served
                                        write-back unless it is a SYN write-back
 restarted connection open              a SYN write-back never leaves its record
                                        blocked
-no block of an earlier connection      a block whose flow has had a SYN
-                                       write-back since its frame's lookup
-                                       changes nothing
-block of the current connection        a block whose frame's connection is the
-applied                                record's sets ``blocked``
+block only of the found record         a block changes no record but the one
+                                       that its frame's lookup found, or that
+                                       its own SYN write-back restarted, through
+                                       eviction, reinstall, clear and restart
+block of the found record applied      a block served while that record is
+                                       present sets ``blocked``
+found record kept                      the ghost of the found record always
+                                       names a record of flow a or none
 record at every decision               each decision sees exactly the reference
                                        record of both ways, never torn, stale or
                                        misplaced
@@ -368,13 +382,12 @@ busy                                   BUSY is never answered
 Counterexamples
 ---------------
 
-``formal/mutants.sh`` plants 22 faults in copies of the models, at least
+``formal/mutants.sh`` plants 29 faults in copies of the models, at least
 one for every check, and fails unless each is reported. The rows below are
 the faults that a design change could plausibly introduce, with the error
 that the model reported. Each trace became a directed test in
 ``tb/unit/flow_engine``, and ``tb/unit/flow_engine/mutants.sh`` plants the
-same faults in copies of the RTL. The trace of the last row became a model
-test instead.
+same faults in copies of the RTL.
 
 =====================================  ==============================  ==========================
 Fault planted                          Model result                    Directed test
@@ -392,14 +405,19 @@ decision without the wait after an     decision differs from the       release a
 owner-table change                     reference                       40 delays
 owned way taken as victim              two owners of one record        refused
 owner kept across a clear              owned record not kept           clear
-generation not compared at a block     block reached a restarted       block after a SYN write-back,
-                                       connection                      1 to 3 SYNs
+stamp not compared at a block          block reached a record that     late block after an eviction
+                                       its frame did not find          and a reinstall as the 256th
+                                                                       install
+block compared for an equal stamp      block of the found record lost  blocks at distances 0 and
+                                                                       128
+no refresh at a hit                    block of the found record lost  hits 128 and 129 frames
+                                                                       ahead
 SYN write-back keeps a merged block    restarted connection blocked    block merged into a SYN
                                                                        owner's write-back
-SYN write-back keeps the generation    block of the current            block after a SYN write-back,
-                                       connection lost                 1 to 3 SYNs
-SYN's block sent with the generation   block of the current            model test of a dropped SYN
-of its lookup                          connection lost                 (pytest)
+SYN write-back keeps the owner's       block reached a record that     block of an earlier frame
+stamp                                  its frame did not find          after a SYN write-back
+block waits one frame past the bound   block reached a record that     (the model's bound check in
+                                       its frame did not find          every top-level run)
 =====================================  ==============================  ==========================
 
 One planted fault gave no error and is equivalent. A compare taken in
@@ -413,10 +431,9 @@ The models have one bucket, so the second probe slot and the epoch order
 between buckets are exercised only by the unit testbench. The pipeline
 model returns a bucket in four half-record words instead of eight words,
 issues reads after a nondeterministic wait for the command port and
-returns words one per step. It leaves out the clear, which only the
-message model and the unit testbench cover, and it blocks only flow a.
-The hash, the key compare width and the counters are not modelled. A
-block is counted stale or current by a ghost state that the model clears
-when the record of flow a is evicted or cleared, so the models do not
-check a block against a record installed again, which the generation tells
-apart only by the install count.
+returns words one per step, and it blocks only flow a. The hash, the key
+compare width and the counters are not modelled. The frame-number bound is
+an assumption of both models (``SPAN``), and a model with ``SPAN`` one
+above its limit fails. The design's bound rests on the argument in the
+specification (Verdicts) and on the model's check of every block in the
+top-level runs.

@@ -149,14 +149,14 @@ BLOCK                        changes the record only if ``n - stamp`` is at
 The parser sets ``restart`` on the write-back of every SYN segment, and
 egress sends the number of a dropped frame with its BLOCK. Because the
 receive port is part of the key, every frame of a record has the same
-port and the frames are numbered in order. Fewer than 125 frames of a port
-are looked up between a frame's lookup and the service of its BLOCK
-(specification, Verdicts). The record that the frame's lookup found (or
-that its own SYN write-back restarted) therefore has ``n - stamp`` between
-0 and 128 when the BLOCK is served. A record that was installed or
-restarted after that lookup, by a SYN, after an eviction or after a clear,
-was stamped by a frame 1 to 124 numbers later and has ``n - stamp`` between
-132 and 255.
+port and the frames are numbered in order. Every lookup of the port
+served before the BLOCK belongs to a frame numbered less than 128 after
+the BLOCK's frame (specification, Verdicts). The record that the frame's
+lookup found (or that its own SYN write-back restarted) therefore has
+``n - stamp`` between 0 and 128 when the BLOCK is served. A record that was
+installed or restarted after that lookup, by a SYN, after an eviction or
+after a clear, was stamped by a frame 1 to 127 numbers later and has
+``n - stamp`` between 129 and 255.
 
 A CLEAR drops every ownership, and a
 write-back or release of an orphaned frame is served without effect. A

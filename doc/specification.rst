@@ -794,13 +794,17 @@ SYN the record that its write-back restarted. A record installed or
 restarted later is left open, whether a SYN restarted it or it was
 evicted or cleared and installed again. A block of an earlier connection,
 served after the SYN in any order, therefore leaves the restarted record
-open. The record keeps a stamp of frame numbers for
-this (interface manual, Operations and ownership), which is exact while
-fewer than 128 frames of a port are looked up between a frame's lookup and
-the service of its block. At most 111 frames of a port wait behind a frame
-in egress and at most three more have had their lookup in the parser.
-While the block waits, the engine stages at most one lookup of the port
-ahead of each of the four blocks in the block arbiter, and at most three
-probes are already staged or reading, so fewer than 125 frames of one port
-fall between them. The model reports a block served after a lookup of its
-port 128 or more frames later.
+open. The record keeps a stamp of frame numbers for this (interface
+manual, Operations and ownership), which is exact while every lookup of
+the port served before the block belongs to a frame numbered less than 128
+after the blocked frame. The parser numbers every frame that it reads from
+its receive FIFO, inspected or not. When the blocked frame leaves egress,
+at most 111 frames of its port wait behind it and the parser holds at most
+four more, three in its split queue and the one that it reads. The block
+then waits in the block arbiter and the flow engine behind at most one
+lookup of each port and the three probes already staged or reading, a few
+hundred nanoseconds against the 672 ns of a minimum frame, so about 117
+numbers fall between them. The wait of the block has no proof of its own.
+The model reports every block served after a lookup of its port 128 or
+more frames later, and the largest distance in the full configuration of
+45d3eb8 was 6 frames.

@@ -29,11 +29,15 @@ byte an install writes ``n``, a hit moves a stamp that is more than 128
 frames behind up to ``n - 128`` in the record write that it already makes,
 and a SYN write-back writes ``n``. A block acts only while ``n - stamp`` is
 at most 128. The key holds the receive port, so the frames of a record are
-frames of one port, numbered in order, and fewer than 125 frames of a port
-are looked up between a frame's lookup and the service of its block. The
-record that the frame's lookup found is therefore 0 to 128 frames behind
-the block, and any record installed or restarted after that lookup is 132
-to 255 behind, whether a SYN, an eviction or a clear came between. The
+frames of one port, numbered in order. While every lookup served before a
+block belongs to a frame numbered less than 128 after the block's frame,
+the record that the frame's lookup found is 0 to 128 frames behind the
+block, and any record installed or restarted after that lookup is 129 to
+255 behind, whether a SYN, an eviction or a clear came between. The
+specification (Verdicts) bounds that distance at about 117 by argument,
+with no proof of the block's wait in the flow engine, and the model checks
+it at every block. The largest distance in the full configuration of
+45d3eb8 was 6. The
 descriptor, the flow response and the block request lose their ``conn``
 field. The model applies the same rules and reports a block served after a
 lookup of its port 128 or more frames later.
@@ -68,5 +72,15 @@ and a reset, and replay a block served 127 and 128 frames late to see the
 bound check pass and fail. Six planted model faults (M07 to M12 of
 ``tests/mutants.tsv``) are caught.
 
+The flow-engine unit testbench (655ab10) reads the stamp back from the
+SRAM for every rule, including a late block after an eviction whose
+reinstall is the 256th install and after a clear, and catches seven new
+planted stamp faults. The Murphi models (476a4dd) follow the found record
+through eviction, reinstall, clear and restart with scaled frame numbers
+and pass with 958,516 and 5,626,428 states, and all 29 planted faults are
+reported, among them a block that waits one frame longer than the scaled
+bound allows.
+
 The case does not probe the 128-frame window itself, because only one
-frame of the port lies between the dropped segment and the SYN.
+frame of the port lies between the dropped segment and the SYN, and no
+top-level case fills the egress queue behind a dropped frame.

@@ -27,9 +27,10 @@ make test
 ```
 
 It lints the RTL, runs the pytest suite, the ten unit testbenches and the
-short top-level testbench of both variants against the model, synthesizes
-both variants and packs them for the device, and checks the planted faults
-of `tests/mutants.tsv`. `.ci/run` installs what it needs and calls it.
+short top-level testbench of both variants against the model, checks the
+reset crossings of both elaborated variants, synthesizes both variants and
+packs them for the device, and checks the planted faults of
+`tests/mutants.tsv`. `.ci/run` installs what it needs and calls it.
 
 Outside CI: `make release` (place and route of both variants on four seeds,
 line coverage, the netlist smoke test, the four-state run and the full
@@ -40,41 +41,45 @@ placement, one colour per unit, with `syn/placement_png.py`.
 
 ## Status
 
-Figures are from commit 266738f unless a run record or commit is named.
-CI (`make test`) passed on a clean clone of 266738f with an empty HOME in
-about 5.5 minutes (325 s).
+Figures are from commit 45d3eb8 (the RTL of the landing commit) unless a
+run record or commit is named. CI (`make test`) passed on a clean clone of
+the landing commit with an empty HOME; its time is in the commit that
+records it.
 
 Met:
 
 | Item | Figure |
 |---|---|
 | Lint | `make lint` clean for both variants (Verilator `-Wall`) |
-| Rule compiler and model | pytest 370 passed, none expected to fail |
+| Rule compiler and model | pytest 393 passed, none expected to fail |
 | Unit testbenches | ten units pass (dispatcher, egress, export, flow engine, MAC, matcher, parser, payload buffer, shell, verifier), each with its planted faults caught |
+| Reset crossings | `make reset-cross` finds no flop outside its table of 26 intended receivers per variant, each a settling flop, the first flop of a synchronizer or the free-running counter scan index (`runs/reset_crossing_8f476ee.rst`); the MAC testbench cuts the receive clock at 40 phases and sees the signals of the core logic change only at core_clk edges |
 | Short top-level runs against the model | both cases of both variants pass (inline ci 2,651 and resets 3,450 comparisons, sensor ci 1,658 and resets 2,479) |
-| Full configuration (`runs/full_config_266738f.rst`) | all 20 inline and 16 sensor cases pass, with the load cases at the stated rate |
+| Full configuration (`runs/full_config_45d3eb8.rst`) | all 21 inline and 16 sensor cases pass, with the load cases at the stated rate |
 | Stated rate | `load` at 64 (inline) and 80 (sensor) programs per KB on 64- to 1,518-byte frames at line rate, and the lighter `load-light`: no frame refused and no guard cancel in either variant |
-| Inline latency | worst 32.38 us over 8,000 forwarded frames of `load`, none over 50 us; a guarded frame is bounded at 49.5 us with the reset value of `GUARD_LIMIT` (specification, Inline latency) |
+| Inline latency | worst 32.02 us over 8,000 forwarded frames of `load`, none over 50 us; a guarded frame is bounded at 49.5 us with the reset value of `GUARD_LIMIT` (specification, Inline latency) |
 | Guard acknowledgement | a guarded verdict leaves the dispatcher at most 36 + 30C `verify_clk` cycles after the later of cancel and descriptor (276 inline, 336 sensor), whatever the backlog; the dispatcher testbench checks the bound and the 65,280-frame wrap |
 | Adversarial load (finding R6) | `repeat-load` guards exactly its 1,000 repeated-pattern frames, each with one counted guarded verdict, and every other frame compares |
 | Resets and stalls | a PHY clock lost inside a frame resets only its receive domain (`clock-cut`, every port), and a host that stops reading loses only export data, counted in EXPORT (`host-stall`) |
+| Late blocks | a block acts only on the record that its frame's lookup found: `syn-after-drop` and `reinstall-block` (a SYN that installs the evicted flow again after 250 to 258 installs) leave the new connection open (`runs/flow_stamp_1718de4.rst`) |
 | Rule sets | sensor 3,000 rules in 29,187 of 32,768 store words and 2,484 fingerprints; inline 2,000 rules in 19,379 of 24,576 words |
 | Pin plan | 173 ports placed and checked against the Trellis database |
-| Protocol models | both Murphi models pass with the connection generation (1,210,940 and 5,249,904 states) and report all 22 planted faults of `formal/mutants.sh` (88cc65e) |
-| Pack | both variants pack for the device (inline 94,083 TRELLIS_COMB and 197 of 208 DP16KD, sensor 103,873 and 208) |
-| Line coverage | 98.3% of 4,723 counted RTL lines over the 40 short and full cases of both variants, every case passing (5f5bd0f, `runs/release_checks_5f5bd0f.rst`) |
-| Netlist smoke test | passes on both synthesized netlists (inline 293, sensor 249 comparisons, 5f5bd0f) |
-| Four-state run | no listed control output unknown in 1,200 us after reset in both variants (5f5bd0f) |
-| Out-of-context timing | parser, register file and the matcher-to-dispatcher crossing (`runs/area_round_55a567f.rst`), flow engine alone (167.8 MHz against 166 MHz, 87c2960) and matcher (172.3 and 173.5 MHz on seeds 1 and 2) meet their targets; dispatcher at ten clusters 119.2 and 121.9 MHz against 119 MHz (`runs/rate_attempts_a2f2952.rst`) |
+| Protocol models | both Murphi models pass with the record stamp (958,516 and 5,626,428 states) and report all 29 planted faults of `formal/mutants.sh` (476a4dd) |
+| Pack | both variants pack for the device (inline 94,233 TRELLIS_COMB and 197 of 208 DP16KD, sensor 104,234 and 208) |
+| Line coverage | 98.3% of 4,747 counted RTL lines over the 41 short and full cases of both variants, every case passing (d653d45, `runs/release_checks_d653d45.rst`) |
+| Netlist smoke test | passes on both synthesized netlists (inline 293, sensor 249 comparisons, d653d45) |
+| Four-state run | no listed control output unknown in 1,200 us after reset (d653d45, see the run record for the sensor variant) |
+| Out-of-context timing | parser, register file and the matcher-to-dispatcher crossing (`runs/area_round_55a567f.rst`), flow engine alone (174.6 MHz against 166 MHz on seed 1, 1718de4) and matcher (172.3 and 173.5 MHz on seeds 1 and 2) meet their targets; dispatcher at ten clusters 119.2 and 121.9 MHz against 119 MHz (`runs/rate_attempts_a2f2952.rst`) |
 
 Open (known issues):
 
 1. **The design does not fit the device.** After packing, the inline
-   variant needs 94,083 LUT sites (112%) and the sensor 103,873 (124%) of
-   83,640, against 91,686 (109%) and 102,635 (122%) at 22fedc4. This
-   round's mends added about 2,400 sites and four EBRs inline (blocked-key
-   list, egress start rule, receive stamp, connection generation, bounded
-   cancel, once mark) and about 1,200 sites in the sensor. The sensor uses all 208 EBRs. At 55a567f eight clusters take
+   variant needs 94,233 LUT sites (112%) and the sensor 104,234 (125%) of
+   83,640, against 91,686 (109%) and 102,635 (122%) at 22fedc4. The mends
+   since then added about 2,550 sites and four EBRs inline (blocked-key
+   list, egress start rule, receive stamp, connection generation and
+   stamp, bounded cancel, once mark, receive read stages) and about 1,600
+   sites in the sensor. The sensor uses all 208 EBRs. At 55a567f eight clusters take
    42,592 sites and ten take 53,240, against estimates of 17,600 and
    22,000, and the other units together are within about 2,200 sites of
    theirs. Every cluster design so far misses the estimate of 2,200 LUTs.
@@ -110,8 +115,8 @@ Open (known issues):
    paths are in the unpack stage and the frame reader write address.
    Payload buffer 118.8 MHz on verify_clk (a22f213). Flow engine with its
    SRAM controller placed together 166.6 MHz on seed 1 and 164.3 MHz on
-   seed 2 (before the connection generation), with the SRAM I/O cells
-   replaced by fabric registers.
+   seed 2 (before the connection generation and the stamp), with the SRAM
+   I/O cells replaced by fabric registers.
 4. **Release checks** (`doc/verification.rst`). The four-state run
    checks the RTL as Yosys elaborates it, because Icarus rejects the RTL
    as written, and only its control outputs. No top-level case reaches the
@@ -121,20 +126,30 @@ Open (known issues):
    and are unchecked. The RGMII receive budget leaves the PHY's clock skew
    open (pin manual, RGMII timing), and the SRAM's read-to-write bus
    turnaround has no budget.
-5. **Checks that rest on argument.** The cluster checks a header against
+5. **Checks that rest on argument.** A reset edge inside a capture window
+   cannot be simulated, so the reset crossing mends rest on the argument in
+   the specification (Clocks and crossings). The structural check leaves
+   out flops without a reset and memories, so the event toggle of
+   `mac_event_cross` and the receive FIFO's read data are covered only by
+   that argument. `fifo_open`, `fifo_room` and `refused` sample the same
+   `wr_ready` in three flops that can disagree in the cycle of a core
+   reset, and a reset inside the settling window of a frame's status word
+   can leave that frame out of `rx_flushes`. The stamp of a flow record is
+   exact while every lookup served before a block belongs to a frame
+   numbered less than 128 after the block's frame; the specification
+   bounds this at about 117 by argument, the block's wait in the flow
+   engine has no proof, and the model checks every block of every run (at
+   most 6 in the full configuration). The cluster checks a header against
    one tuple register, which holds only while no other start reaches the
    cluster before a thread's HDR word; a simulation assertion checks it,
    and hardware has none (review row A3). The USB bridge takes a refused
    byte to void the byte behind it, which holds only while TXE# stays high
    for at least two edges, as the pin manual assumes; the testbench's host
    model fails a run that breaks it.
-6. **Limits of the blocked-key list and the generation.** Inline egress
-   keeps the blocked keys of the last 128 frames of each port and searches
-   them in up to 384 cycles before each decision. A segment looked up more
-   than 128 frames of its port before its flow's block reached the table
-   is forwarded. The connection generation of a record starts from an
-   8-bit install count, so a record evicted and installed again with the
-   same count can take a late block meant for its previous connection.
+6. **Limits of the blocked-key list.** Inline egress keeps the blocked
+   keys of the last 128 frames of each port and searches them in up to 384
+   cycles before each decision. A segment looked up more than 128 frames of
+   its port before its flow's block reached the table is forwarded.
 7. **Watches and bridge turns.** A stall watch shared by several units
    (the matchers, the receive ports) counts the progress of any as
    progress, so one unit hung while another moves is not caught. The guard
@@ -159,3 +174,12 @@ Open (known issues):
     the counters.
 12. **Flowbits**, the later change, is not started, and the sensor has no
     EBR left for it.
+13. **Testbench limits.** The cluster testbench reaches the stale short
+    window of review row M8 in one round of fifty, so a change of the
+    cluster's timing can move it out of reach, and the reach check then
+    fails the run. `tools/mutate.py` counts any non-zero exit of a check as
+    a caught fault, so a planted fault that breaks a unit build is counted
+    as caught. The clear edge of `clock_reset` moved to the configuration
+    reset cannot be told apart from its old place in simulation, and the
+    host path cannot send a table word inside the two cycles in which the
+    settled `quiescent` lags.

@@ -90,8 +90,9 @@ module flow_engine
   localparam logic [15:0][103:0] HASH_ROWS = hash_rows();
 
   // A block belongs to the record when the stamp is at most 128 frames behind the block's
-  // frame. A record installed or restarted after the frame's lookup is 1 to 124 frames
-  // ahead of it, because fewer than 125 frames of a port are looked up before the block.
+  // frame. A record installed or restarted after the frame's lookup is 1 to 127 frames
+  // ahead of it, as long as every lookup served before the block is of a frame numbered
+  // less than 128 after the block's frame.
   function automatic logic near(input logic [7:0] frame, input logic [7:0] stamp);
     logic [7:0] behind;
     behind = frame - stamp;

@@ -41,8 +41,9 @@ placement, one colour per unit, with `syn/placement_png.py`.
 
 ## Status
 
-Figures are from commit 45d3eb8 (the RTL of the landing commit) unless a
-run record or commit is named. CI (`make test`) passed on a clean clone of
+Figures are from commit 45d3eb8, whose RTL differs from the landing
+commit only in one comment of `rtl/flow_engine.sv`, unless a run record or
+commit is named. CI (`make test`) passed on a clean clone of
 the landing commit with an empty HOME; its time is in the commit that
 records it.
 

@@ -270,17 +270,18 @@ Results
 -------
 
 The figures below are from the tree named in each row. The run records
-``runs/release_checks_b434521.rst`` and ``runs/release_checks_5f5bd0f.rst``
-keep the report lines, the run times and the failures of earlier trees.
+``runs/release_checks_b434521.rst``, ``runs/release_checks_5f5bd0f.rst`` and
+``runs/release_checks_d653d45.rst`` keep the report lines, the run times
+and the failures of each tree.
 
 =============  =======  ===========  ===============================================
 Check          Variant  Tree         Result
 =============  =======  ===========  ===============================================
-coverage       both     ``5f5bd0f``  98.3% of 4,723 lines, all 40 cases pass
-netlist smoke  inline   ``5f5bd0f``  pass, 293 comparisons (RTL run 293)
-netlist smoke  sensor   ``5f5bd0f``  pass, 249 comparisons (RTL run 249)
-four-state     inline   ``5f5bd0f``  pass, no listed output unknown in 1,200 us
-four-state     sensor   ``5f5bd0f``  pass, no listed output unknown in 1,200 us
+coverage       both     ``d653d45``  98.3% of 4,747 lines, all 41 cases pass
+netlist smoke  inline   ``d653d45``  pass, 293 comparisons (RTL run 293)
+netlist smoke  sensor   ``d653d45``  pass, 249 comparisons (RTL run 249)
+four-state     inline   ``d653d45``  pass, no listed output unknown in 1,200 us
+four-state     sensor   ``d653d45``  pass, no listed output unknown in 1,200 us
 =============  =======  ===========  ===============================================
 
 The counted lines that no case reaches are mostly error paths. The least

@@ -69,7 +69,7 @@ Met:
 | Pack | both variants pack for the device (inline 94,233 TRELLIS_COMB and 197 of 208 DP16KD, sensor 104,234 and 208) |
 | Line coverage | 98.3% of 4,747 counted RTL lines over the 41 short and full cases of both variants, every case passing (d653d45, `runs/release_checks_d653d45.rst`) |
 | Netlist smoke test | passes on both synthesized netlists (inline 293, sensor 249 comparisons, d653d45) |
-| Four-state run | no listed control output unknown in 1,200 us after reset (d653d45, see the run record for the sensor variant) |
+| Four-state run | no listed control output unknown in 1,200 us after reset in both variants (d653d45) |
 | Out-of-context timing | parser, register file and the matcher-to-dispatcher crossing (`runs/area_round_55a567f.rst`), flow engine alone (174.6 MHz against 166 MHz on seed 1, 1718de4) and matcher (172.3 and 173.5 MHz on seeds 1 and 2) meet their targets; dispatcher at ten clusters 119.2 and 121.9 MHz against 119 MHz (`runs/rate_attempts_a2f2952.rst`) |
 
 Open (known issues):

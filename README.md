@@ -43,9 +43,8 @@ placement, one colour per unit, with `syn/placement_png.py`.
 
 Figures are from commit 45d3eb8, whose RTL differs from the landing
 commit only in one comment of `rtl/flow_engine.sv`, unless a run record or
-commit is named. CI (`make test`) passed on a clean clone of
-the landing commit with an empty HOME; its time is in the commit that
-records it.
+commit is named. CI (`make test`) passed on a clean clone of ffc59da with
+an empty HOME in about 3.7 minutes (225 s), and on ab7f87f in 285 s.
 
 Met:
 
